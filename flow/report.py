@@ -32,6 +32,21 @@ ECLK_ROUTE = re.compile(r"trying dedicated routing for edge clock source (\S+)")
 ECLK_FABRIC = re.compile(r"(fabric routing|allow-fabric-eclk)", re.IGNORECASE)
 FINISHED = re.compile(r"^Info: Program finished normally\.")
 SITE = re.compile(r"^clocksite: (\S+) (\S+) (\S+)$")
+TOOL = re.compile(r"\(Version (nextpnr-\S+?)\)")
+ROUTED = re.compile(r"^Info: Routing complete\.")
+TIMING_REPORT = re.compile(r"^Info: (Critical path report for|Max frequency for clock|No Fmax available)")
+PATH_ANY = re.compile(r"^Info: Critical path report for ")
+CROSS_HEAD = re.compile(r"^Info: Critical path report for cross-domain path '([^']+)' -> '([^']+)':")
+HOLD_COUNT = re.compile(r"^Info: (\d+) Hold/min time violations \(showing \d+ worst paths\):")
+HOLD_HEAD = re.compile(r"^(?:ERROR|Warning): Hold/min time violation for (?:clock '([^']+)'|path '([^']+)' -> '([^']+)'):")
+HOLD_STEP = re.compile(r"^Info:\s+hold\s+([\d.-]+)\s+([\d.-]+)\s+Source\s+(\S+)")
+CLOCK_TO_CLOCK = re.compile(r"^Info:\s+clk-to-clk\s+([\d.-]+)\s")
+ERROR = re.compile(r"^ERROR: ")
+HOLD_SHOWN = 10
+
+# Versions on which tests/cases/hold_violation was seen reported. nextpnr prints nothing when it
+# finds no hold violation, so a silent log counts only from one of these.
+HOLD_TOOLS = ("nextpnr-0.11.1",)
 EDGE_PRIMITIVES = ("EHXPLLL", "ECLKSYNCB", "ECLKBRIDGECS", "CLKDIVF")
 
 
@@ -101,6 +116,109 @@ def parse(lines):
     return result
 
 
+# HOLD
+# nextpnr checks hold in its timing report after routing, on paths within one clock and between
+# clocks it finds related (one common driver through logic). It times global clock nets with no
+# skew and leaves paths from inputs untimed for hold.
+def parse_hold(lines):
+    hold = {"routed": False, "timing_report": False, "announced": 0, "paths": [], "related": [],
+            "unparsed": [], "errors": [], "shortest_ns": {}}
+    start = None
+    for index, line in enumerate(lines):
+        if ROUTED.match(line):
+            start = index
+    if start is None:
+        return hold
+    hold["routed"] = True
+    context = None
+    path = None
+    for line in lines[start + 1:]:
+        if TIMING_REPORT.match(line):
+            hold["timing_report"] = True
+        if PATH_ANY.match(line):
+            match = CROSS_HEAD.match(line)
+            context = (clock_name(match.group(1)), clock_name(match.group(2))) if match else None
+            path = None
+            continue
+        match = HOLD_COUNT.match(line)
+        if match:
+            hold["announced"] = int(match.group(1))
+            continue
+        match = HOLD_HEAD.match(line)
+        if match:
+            launch = match.group(1) or match.group(2)
+            capture = match.group(1) or match.group(3)
+            path = {"launch": clock_name(launch), "capture": clock_name(capture), "endpoint": None,
+                    "slack_ns": None}
+            hold["paths"].append(path)
+            context = (path["launch"], path["capture"])
+            continue
+        if ERROR.match(line):
+            hold["errors"].append(line.strip())
+            continue
+        match = CLOCK_TO_CLOCK.match(line)
+        if match and context:
+            pair = {"launch": context[0], "capture": context[1], "delay_ns": float(match.group(1))}
+            if pair not in hold["related"]:
+                hold["related"].append(pair)
+        match = HOLD_STEP.match(line)
+        if match and path is not None:
+            # The total on the hold line is the slack that nextpnr judged
+            path["endpoint"] = match.group(3)
+            path["slack_ns"] = float(match.group(2))
+            path = None
+    for path in hold["paths"]:
+        if path["slack_ns"] is None:
+            hold["unparsed"].append(f"{path['launch']} -> {path['capture']}")
+    return hold
+
+
+def shortest_paths(report):
+    shortest = {}
+    for net in report["detailed_net_timings"]:
+        launch = clock_name(net["event"])
+        for endpoint in net["endpoints"]:
+            if clock_name(endpoint["event"]) != launch or launch == "<async>":
+                continue
+            delay = min(endpoint["delay"]) if isinstance(endpoint["delay"], list) else endpoint["delay"]
+            if launch not in shortest or delay < shortest[launch]["delay_ns"]:
+                shortest[launch] = {"delay_ns": round(delay, 3), "from": f"{net['driver']}.{net['port']}",
+                                    "to": f"{endpoint['cell']}.{endpoint['port']}"}
+    return shortest
+
+
+def check_hold(hold, tool):
+    problems = []
+    if tool is None:
+        problems.append("missing section: nextpnr version of the run, needed to trust a silent hold check")
+    elif tool not in HOLD_TOOLS:
+        problems.append(f"hold analysis of {tool} not shown; tests/cases/hold_violation shows it for "
+                        + ", ".join(HOLD_TOOLS))
+    if not hold["routed"] or not hold["timing_report"]:
+        problems.append("missing section: timing report after routing, which holds the hold check")
+        return problems
+    shown = min(hold["announced"], HOLD_SHOWN)
+    if len(hold["paths"]) != shown:
+        problems.append(f"unparsed hold report: {hold['announced']} violations announced, "
+                        f"{len(hold['paths'])} paths found")
+    for pair in hold["unparsed"]:
+        problems.append(f"unparsed hold path {pair}: no hold line")
+    if hold["announced"] or hold["paths"]:
+        worst = min((path for path in hold["paths"] if path["slack_ns"] is not None),
+                    key=lambda path: path["slack_ns"], default=None)
+        where = (f", worst slack {worst['slack_ns']:.2f} ns at {worst['endpoint']} "
+                 f"({worst['launch']} -> {worst['capture']})") if worst else ""
+        count = max(hold["announced"], len(hold["paths"]))
+        problems.append(f"hold fails: {count} violation{'s' if count != 1 else ''}{where}")
+    for pair in hold["related"]:
+        problems.append(f"related clocks {pair['launch']} -> {pair['capture']} "
+                        f"({pair['delay_ns']:.2f} ns apart): nextpnr 0.11.1 applies that delay with "
+                        f"its sign reversed, so hold between them is not checked")
+    for line in hold["errors"]:
+        problems.append(f"error in the log: {line}")
+    return problems
+
+
 def check(result, clocks):
     problems = []
     if not result["finished"]:
@@ -129,6 +247,14 @@ def check(result, clocks):
     for line in result["eclk_fabric"]:
         problems.append(f"edge clock on general routing: {line}")
     return problems
+
+
+def parse_tool(lines):
+    for line in lines:
+        match = TOOL.search(line)
+        if match:
+            return match.group(1)
+    return None
 
 
 def parse_sites(lines):
@@ -160,6 +286,21 @@ def summary(result):
                      f"  {path.get('source')} -> {path.get('sink')} ({path.get('delay_ns')} ns)")
     for clock in result["no_paths"]:
         lines.append(f"  {clock:<18} no register-to-register path")
+    hold = result.get("hold")
+    if hold:
+        lines.append(f"Hold ({result.get('tool')})")
+        worst = min((path["slack_ns"] for path in hold["paths"] if path["slack_ns"] is not None), default=None)
+        lines.append(f"  violations         {hold['announced']}"
+                     + (f", worst slack {worst:.2f} ns" if worst is not None else ""))
+        for path in hold["paths"]:
+            slack = "unparsed" if path["slack_ns"] is None else f"{path['slack_ns']:.2f} ns"
+            lines.append(f"  {path['launch']} -> {path['capture']}  {path['endpoint']}  {slack}")
+        for pair in hold["related"]:
+            lines.append(f"  related clocks {pair['launch']} -> {pair['capture']}  {pair['delay_ns']:.2f} ns")
+        for clock, path in sorted(hold["shortest_ns"].items()):
+            lines.append(f"  shortest {clock:<18} {path['delay_ns']:6.3f} ns  {path['from']} -> {path['to']}")
+    if result.get("hold_only"):
+        return "\n".join(lines)
     lines.append("Edge clocks")
     for entry in result["eclk_promoted"]:
         lines.append(f"  {entry['net']:<18} bank {entry['bank']} {entry['eclk']}")
@@ -177,7 +318,10 @@ def main():
     parser.add_argument("log")
     parser.add_argument("--json", help="write the extracted figures here")
     parser.add_argument("--clock", action="append", help="clock that must have a timed path")
-    parser.add_argument("--sites", help="standard output of the run, with the clocking sites")
+    parser.add_argument("--sites", help="standard output of the run, with the nextpnr version and the clocking sites")
+    parser.add_argument("--timing", help="timing report of the run with per-net timing, for the shortest paths")
+    parser.add_argument("--hold-only", action="store_true",
+                        help="a small case: check only the end of the run and hold")
     args = parser.parse_args()
     try:
         with open(args.log, errors="replace") as handle:
@@ -186,15 +330,31 @@ def main():
         print(f"report: cannot read {args.log}: {error}")
         return 1
     result = parse(lines)
-    problems = check(result, args.clock or FABRIC_CLOCKS)
+    result["hold"] = parse_hold(lines)
+    result["hold_only"] = args.hold_only
+    if args.hold_only:
+        problems = [] if result["finished"] else ["missing section: normal end of the run"]
+    else:
+        problems = check(result, args.clock or FABRIC_CLOCKS)
+    result["tool"] = None
     if args.sites:
         try:
             with open(args.sites, errors="replace") as handle:
-                result["sites"] = parse_sites(handle.read().splitlines())
+                output = handle.read().splitlines()
         except OSError as error:
             print(f"report: cannot read {args.sites}: {error}")
             return 1
-        problems += check_sites(result["sites"])
+        result["tool"] = parse_tool(output)
+        result["sites"] = parse_sites(output)
+        if not args.hold_only:
+            problems += check_sites(result["sites"])
+    problems += check_hold(result["hold"], result["tool"])
+    if args.timing:
+        try:
+            with open(args.timing) as handle:
+                result["hold"]["shortest_ns"] = shortest_paths(json.load(handle))
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            problems.append(f"missing section: per-net timing in {args.timing} ({error!r})")
     print(summary(result))
     if args.json:
         with open(args.json, "w") as handle:
