@@ -4,7 +4,7 @@ import subprocess
 import sys
 
 MAKEFILE = sys.argv[1] if len(sys.argv) > 1 else "flow/fpga.mk"
-VARIABLES = ["SYNTH_SCRIPT", "PACK_ARGS", "PNR_ARGS", "NEXTPNR_DEVICE", "FPGA_LPF", "FPGA_TOP"]
+VARIABLES = ["SYNTH_SCRIPT", "PACK_ARGS", "PNR_ARGS", "REPORT_ARGS", "NEXTPNR_DEVICE", "FPGA_LPF", "FPGA_TOP"]
 
 
 def expand():
@@ -43,12 +43,15 @@ def main():
             (f"{stage} has no allow-unconstrained option", "allow-unconstrained" not in args),
             (f"{stage} keeps edge clocks off fabric routing", "allow-fabric-eclk" not in args),
             (f"{stage} does not ignore loops", "ignore-loops" not in args),
+            (f"{stage} keeps the relations between clocks", "ignore-rel-clk" not in args),
         ]
     checks += [
         ("place and route writes a timing report", "--report " in values["PNR_ARGS"]),
         ("place and route sets a seed", "--seed " in values["PNR_ARGS"]),
         ("place and route reports per-net timing for the crossing check",
          "--detailed-timing-report" in values["PNR_ARGS"]),
+        ("the seed report reads the run's output, with the nextpnr version", "--sites " in values["REPORT_ARGS"]),
+        ("the seed report reads per-net timing for the shortest paths", "--timing " in values["REPORT_ARGS"]),
     ]
     failed = 0
     for name, good in checks:

@@ -63,14 +63,21 @@ pnr: $(FPGA_SEED_DIR)/report.txt
 $(FPGA_SEED_DIR)/pnr.hash: $(FPGA_NETLIST) fpga-force
 	$(call fpga_stamp,$(FPGA_NETLIST) $(FPGA_LPF) flow/preplace.py flow/clock_sites.py,$(PNR_ARGS))
 
+REPORT_ARGS = --sites $(FPGA_SEED_DIR)/pnr.out --timing $(FPGA_SEED_DIR)/timing.json \
+  --json $(FPGA_SEED_DIR)/report.json
+
+# The version goes first in the run's output, because the report trusts a log without hold
+# violations only from a version whose hold check was seen to work. A run that fails, for
+# example on hold, still leaves its report for the seed table.
 $(FPGA_SEED_DIR)/pnr.log: $(FPGA_SEED_DIR)/pnr.hash
-	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(PNR_ARGS) -q --log $@.tmp > $(FPGA_SEED_DIR)/pnr.out; \
-	  status=$$?; cat $(FPGA_SEED_DIR)/pnr.out; exit $$status
+	nextpnr-ecp5 --version > $(FPGA_SEED_DIR)/pnr.out 2>&1
+	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(PNR_ARGS) -q --log $@.tmp >> $(FPGA_SEED_DIR)/pnr.out; \
+	  status=$$?; cat $(FPGA_SEED_DIR)/pnr.out; \
+	  if [ $$status -ne 0 ]; then $(PYTHON) flow/report.py $@.tmp $(REPORT_ARGS); fi; exit $$status
 	mv $@.tmp $@
 
 $(FPGA_SEED_DIR)/report.txt: $(FPGA_SEED_DIR)/pnr.log flow/report.py
-	$(PYTHON) flow/report.py $< --sites $(FPGA_SEED_DIR)/pnr.out --json $(FPGA_SEED_DIR)/report.json \
-	  > $@.tmp || { cat $@.tmp; exit 1; }
+	$(PYTHON) flow/report.py $< $(REPORT_ARGS) > $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 	cat $@
 

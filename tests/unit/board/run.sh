@@ -100,16 +100,19 @@ rebuild_by_content() {
 run rebuild_by_content rebuild_by_content
 
 # REPORT PARSER ON BAD LOGS
+# The run's own output goes with each, so that only the planted fault can fail it
 LOG=$WORK/flow/seed1/pnr.log
+OUTPUT=$WORK/flow/seed1/pnr.out
+run report_good python3 flow/report.py "$LOG" --sites "$OUTPUT"
 awk '/Device utilisation:/ {skip=1; next} skip && /^Info: \t/ {next} {skip=0; print}' "$LOG" > "$WORK/no_utilisation.log"
-refuse report_missing_utilisation python3 flow/report.py "$WORK/no_utilisation.log"
+refuse report_missing_utilisation python3 flow/report.py "$WORK/no_utilisation.log" --sites "$OUTPUT"
 grep -v "Max frequency for clock.*clk_core" "$LOG" > "$WORK/no_core_fmax.log"
-refuse report_missing_clock python3 flow/report.py "$WORK/no_core_fmax.log"
+refuse report_missing_clock python3 flow/report.py "$WORK/no_core_fmax.log" --sites "$OUTPUT"
 sed 's/(PASS at 50.00 MHz)/(FAIL at 50.00 MHz)/' "$LOG" > "$WORK/core_fails.log"
-refuse report_failing_clock python3 flow/report.py "$WORK/core_fails.log"
+refuse report_failing_clock python3 flow/report.py "$WORK/core_fails.log" --sites "$OUTPUT"
 { cat "$LOG"; echo "Info:     routing edge clock source eclk_tx_left using fabric routing"; } > "$WORK/fabric_eclk.log"
-refuse report_fabric_eclk python3 flow/report.py "$WORK/fabric_eclk.log"
-refuse report_no_log python3 flow/report.py "$WORK/absent.log"
+refuse report_fabric_eclk python3 flow/report.py "$WORK/fabric_eclk.log" --sites "$OUTPUT"
+refuse report_no_log python3 flow/report.py "$WORK/absent.log" --sites "$OUTPUT"
 grep -v "^clocksite: CLKDIVF\|^clocksite: ECLK\|^clocksite: EHXPLLL" "$WORK/flow/seed1/pnr.out" > "$WORK/no_sites.out"
 refuse report_missing_sites python3 flow/report.py "$LOG" --sites "$WORK/no_sites.out"
 
