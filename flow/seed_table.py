@@ -20,7 +20,7 @@ def main():
             with open(path) as handle:
                 results[seed] = json.load(handle)
         except (OSError, ValueError) as error:
-            results[seed] = {"fmax": {}, "problems": [f"no report: {error}"]}
+            results[seed] = {"fmax": {}, "hold": None, "problems": [f"no report: {error}"]}
 
     clocks = sorted({clock for result in results.values() for clock in result.get("fmax", {})})
     print(f"{'clock':<20}" + "".join(f"{'seed ' + seed:>16}" for seed in seeds))
@@ -31,11 +31,24 @@ def main():
             cells.append(f"{fmax['achieved_mhz']:8.2f}/{fmax['target_mhz']:<7.2f}" if fmax else "-")
         print(f"{clock:<20}" + "".join(f"{cell:>16}" for cell in cells))
 
+    # Hold violations and the worst slack, which nextpnr prints only for a violation
+    cells = []
+    for seed in seeds:
+        hold = results[seed].get("hold")
+        if not hold or not hold.get("routed"):
+            cells.append("-")
+            continue
+        slacks = [path["slack_ns"] for path in hold.get("paths", []) if path.get("slack_ns") is not None]
+        cells.append(f"{hold.get('announced', 0)}" + (f", {min(slacks):.2f} ns" if slacks else ""))
+    print(f"{'hold':<20}" + "".join(f"{cell:>16}" for cell in cells))
+
     closed = []
     for seed in seeds:
-        problems = results[seed].get("problems", ["no problem list in the report"])
+        problems = list(results[seed].get("problems", ["no problem list in the report"]))
+        if "hold" not in results[seed]:
+            problems.append("no hold result in the report")
         verdict = "PASS" if not problems else "FAIL"
-        print(f"{verdict} seed {seed}: " + ("every clock met" if not problems else "; ".join(problems)))
+        print(f"{verdict} seed {seed}: " + ("every clock met, no hold violation" if not problems else "; ".join(problems)))
         if not problems:
             closed.append(seed)
     others = [seed for seed in closed if seed != args.committed]

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off scripts on small designs and on altered reports: crossings, coverage, unknown values, seeds.
+# Sign-off scripts on small designs and on altered reports: crossings, coverage, unknown values, seeds, hold.
 set -u
 cd "$(dirname "$0")/../../.."
 
@@ -118,6 +118,56 @@ accept seeds_two_reports python3 flow/seed_table.py --committed 1 $CASES/seeds/s
   $CASES/seeds/seed2/report.json
 refuse seeds_committed_fails "FAIL seed 2: clock clk_core fails" \
   python3 flow/seed_table.py --committed 2 $CASES/seeds/seed1/report.json $CASES/seeds/seed2_core_fails/report.json
+
+# HOLD
+# Small cases placed and routed on the device, a few seconds each
+HOLD="bash $CASES/hold_violation/run.sh"
+HOLD_WORK=$WORK/hold
+accept hold_global_clock $HOLD global "$HOLD_WORK/global/seed2"
+refuse hold_fabric_skew "FAIL skew: hold fails:" $HOLD skew "$HOLD_WORK/skew/seed1"
+refuse hold_capture_late "FAIL capture_late: related clocks clk -> clk_capture" \
+  $HOLD capture_late "$HOLD_WORK/capture_late/seed1"
+refuse hold_launch_late "FAIL launch_late: hold fails: 1 violation," $HOLD launch_late "$HOLD_WORK/launch_late/seed1"
+refuse seeds_hold_fails "FAIL seed 1: hold fails:" python3 flow/seed_table.py --committed 1 \
+  "$HOLD_WORK/skew/seed1/report.json" "$HOLD_WORK/global/seed2/report.json"
+accept seeds_hold_clean python3 flow/seed_table.py --committed 2 $CASES/seeds/seed1/report.json \
+  "$HOLD_WORK/global/seed2/report.json"
+
+# The report parser alone, with its problems as FAIL lines
+hold_report() {
+  local output status
+  output=$(python3 flow/report.py "$@" --hold-only)
+  status=$?
+  echo "$output" | grep "^report: " | grep -v "^report: \(PASS\|FAIL\)$" | sed 's/^report: /FAIL /'
+  return $status
+}
+SKEW_LOG=$HOLD_WORK/skew/seed1/pnr.log
+SKEW_OUT=$HOLD_WORK/skew/seed1/pnr.out
+sed '/^Info: Routing complete\./,$d' "$SKEW_LOG" > "$HOLD_WORK/unrouted.log"
+echo "Info: Program finished normally." >> "$HOLD_WORK/unrouted.log"
+refuse hold_no_timing_report "missing section: timing report after routing" \
+  hold_report "$HOLD_WORK/unrouted.log" --sites "$SKEW_OUT"
+grep -v "(Version " "$SKEW_OUT" > "$HOLD_WORK/no_version.out"
+refuse hold_no_version "missing section: nextpnr version" \
+  hold_report "$HOLD_WORK/global/seed2/pnr.log" --sites "$HOLD_WORK/no_version.out"
+sed 's/(Version nextpnr-[^)]*)/(Version nextpnr-0.7)/' "$SKEW_OUT" > "$HOLD_WORK/old_version.out"
+refuse hold_other_version "hold analysis of nextpnr-0.7 not shown" \
+  hold_report "$HOLD_WORK/global/seed2/pnr.log" --sites "$HOLD_WORK/old_version.out"
+grep -v "^Info: \+hold " "$SKEW_LOG" > "$HOLD_WORK/no_hold_line.log"
+refuse hold_unparsed_path "unparsed hold path clk -> clk: no hold line" \
+  hold_report "$HOLD_WORK/no_hold_line.log" --sites "$SKEW_OUT"
+sed 's/^Info: [0-9]* Hold\/min time violations/Info: 11 Hold\/min time violations/' "$SKEW_LOG" > "$HOLD_WORK/eleven.log"
+refuse hold_count_mismatch "unparsed hold report: 11 violations announced" \
+  hold_report "$HOLD_WORK/eleven.log" --sites "$SKEW_OUT"
+python3 - "$CASES/seeds/seed2/report.json" "$HOLD_WORK/seed2/report.json" <<'PY'
+import json, os, sys
+report = json.load(open(sys.argv[1]))
+del report["hold"]
+os.makedirs(os.path.dirname(sys.argv[2]), exist_ok=True)
+json.dump(report, open(sys.argv[2], "w"))
+PY
+refuse seeds_no_hold "FAIL seed 2: no hold result in the report" python3 flow/seed_table.py --committed 1 \
+  $CASES/seeds/seed1/report.json "$HOLD_WORK/seed2/report.json"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
