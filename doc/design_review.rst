@@ -220,9 +220,10 @@ replace the top-level test beside it.
      - PLL1 makes 142.857 MHz (x 40/7), the constraint stays at 143.0 MHz, and
        the SDRAM parts are rated for 166 MHz at CL3.
      - The place and route met the 143.0 MHz constraint on seeds 1 to 4, at
-       157.46 to 174.09 MHz. This nextpnr reports no hold analysis, so hold is
-       not checked. ``top_dma_4k`` and every other passing top-level test ran
-       with 0 timing errors from the SDRAM models. The SDRAM budget of the
+       157.46 to 174.09 MHz. Hold was not judged in those runs. The seed check
+       now fails a seed on any hold violation that nextpnr reports, and the
+       image has yet to be run with it. ``top_dma_4k`` and every other passing
+       top-level test ran with 0 timing errors from the SDRAM models. The SDRAM budget of the
        External interface timing, with the part figures marked as assumed.
        ``tests/unit/memhost/tb_sdram.sv``, check ``SDRAM model timing checks``:
        the controller keeps every assumed part figure at the 143.0 MHz period,

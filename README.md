@@ -15,7 +15,7 @@ The subsystem RTL under `rtl/subsystem/` is written as it would be taped out, wi
 
 ## Building and testing
 
-The HDL tools are the ones this machine kind has on its PATH: yosys with read_slang, nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus Verilog 13 and python3. `.ci/run` installs the Debian packages it needs and then runs the test command:
+The HDL tools are the ones this machine kind has on its PATH: yosys with read_slang, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, Icarus Verilog 13 and python3. `.ci/run` installs the Debian packages it needs and then runs the test command:
 
 ```
 make test
@@ -39,7 +39,7 @@ The landed RTL is that of commit 2fbfd78: commit 0dbb437 changed the speed bridg
 |---|---|---|
 | Whole image builds, synthesizes and packs for LFE5U-85F-8BG756 | met | 28,093 LUT4 and carry cells, 25,168 FF, 136 DP16KD, 2 PLL, 132 I/O on seed 1 (runs/2026-12-21-pnr-final) |
 | Every clock meets its constraint on the committed seed and at least one other | met on 4 of 4 seeds | core 57.7 to 59.3 MHz at 50, lanes 106.1 to 144.8 at 100, SDRAM 157.5 to 174.1 at 143.0, host 145.3 to 156.5 at 60 (runs/2026-12-21-pnr-final) |
-| Hold on every clock | not checked | nextpnr-ecp5 0.11 reports no hold analysis |
+| Hold on every clock | checked by the seed check, full image not yet run | every seed's log is read for the hold violations of nextpnr-ecp5 0.11.1, which planted cases show it reports (runs/2026-12-21-hold-check.md). Global clocks are timed without skew and inputs not at all. The full-image figures come from the release run |
 | No edge clock on general routing; every clocking primitive on its planned site | met | all four seeds |
 | Every port has its pin and I/O standard | met | `tests/unit/constraints/run.sh` and the pin-table check |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met | 113 crossings, all four seeds (doc/crossings.rst) |
@@ -66,7 +66,7 @@ CI (`make test`, through `.ci/run` on a clean clone of commit 0dbb437 with an em
 
 Each entry says what is missing or weak and why.
 
-1. Hold is not checked. nextpnr-ecp5 0.11 has no hold analysis, and no other timer for this device is in the flow.
+1. Hold is checked only as far as nextpnr-ecp5 0.11.1 analyses it, and the full image has not yet been placed and routed with the check, so its figures come from the release run. After routing, nextpnr checks the paths within one clock and between related clocks, and prints nothing when it finds no violation. The planted cases in `tests/cases/hold_violation` show that it reports a capture clock made late by fabric routing. The seed check fails a seed on any reported violation, on a log whose hold section it cannot read and on a nextpnr version not seen on those cases. Global clock nets are timed without skew, so on the image, whose clocks are all global, each path is compared only with its register's own hold figure, and no skew figure for the device is in our documents. nextpnr also applies the delay between related clocks with its sign reversed and misses a capture clock made late through logic, so the seed check fails any related pair instead. The earlier runs of the image had none. Paths from inputs are not analysed for hold, and the interface timing document budgets them with assumed figures.
 2. The netlist smoke test has not run. `make release-netlist-smoke` is written, but the top testbench binds probes into RTL hierarchy and has no gate-level variant, so it does not build against the netlist.
 3. The four-state run of the top level has not run. Icarus 13 cannot compile the testbench's `bind` statements and package variables. Each unit suite runs its own four-state Icarus test instead (pcs, link, frame, memhost, trace).
 4. Line coverage by the top-level tests is 88.8% against 90% (commit 72e903d, 16 tests, `make release-coverage`). Trace capture had no top-level test in that run, and the initiator's error paths (timeouts, malformed responses) are reached only by its unit suite. `top_trace` was added afterwards and has not been measured for coverage.
