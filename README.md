@@ -6,6 +6,7 @@ The subsystem RTL under `rtl/subsystem/` is written as it would be taped out, wi
 
 | Document | Contents |
 |---|---|
+| doc/architecture.rst | units and their memories, pins by bank, clocks and resets with their sites, floorplan regions, main budgets and closure aims, and the plan's figures where the design differs |
 | doc/specification.rst | block coding, lane and bond states, frames, ordering, loss and recovery, clock and reset plans, rates and buffer sizes, protocol model findings |
 | doc/interface.rst | ports with pins, banks and I/O standards, registers, host byte protocol, outcomes where requests meet |
 | doc/design_review.rst | the review table: failing case, severity, fix, covering test |
