@@ -1,13 +1,14 @@
 Design review
 =============
 
-The architecture was reviewed against the requirements before design work
-started. The review worked concrete cases through the plan, recomputed its
-budgets, and kept only faults that it could show with a failing case. Rows 1
-to 9 are those faults. Rows 10 to 16 are further failing cases, settled in the
-specification or the RTL in the same way. Row 17 is a later change of the
-architecture. Every fix below is in the architecture, the specification or the
-RTL.
+The plan behind the Chip-to-chip link architecture was reviewed against the
+requirements before design work started. The review worked concrete cases
+through the plan, recomputed its budgets, and kept only faults that it could
+show with a failing case. Rows 1 to 9 are those faults. Rows 10 to 16 are
+further failing cases, settled in the specification or the RTL in the same
+way. Row 17 is a later change to the plan's memories (Chip-to-chip link
+architecture, section Units and memories). Every fix below is in the
+Chip-to-chip link architecture, the specification or the RTL.
 
 The review recomputed and found sound the link rates (3.103, 3.055 and
 3.019 Gb/s), the 3% core slack at +-100 ppm, the SDRAM demand against its peak,
@@ -335,7 +336,8 @@ replace the top-level test beside it.
    * - 17
      - Trace readout moved from a dual-clock trace RAM read in the host
        domain to the register bus in the core domain. This removes the trace
-       crossing from the architecture and changes the readout time.
+       crossing of the plan (Chip-to-chip link architecture, section Units
+       and memories) and changes the readout time.
      - minor
      - The host reads the trace through the register map. The trace unit is
        a single-clock block, and a full readout takes about 3.3 ms.

@@ -289,9 +289,9 @@ below can be reached from both.
   clears. A core reset shows them as 0 with the stale bit set until the next
   snapshot completes, a few core cycles later.
 
-The architecture leaves these rules open, as it does the counter widths, the
-DMA parameter checks and the readable CTL_CMD, and we chose them as a user of
-the link would expect them.
+The Chip-to-chip link architecture leaves these rules open, as it does the
+counter widths, the DMA parameter checks and the readable CTL_CMD, and we
+chose them as a user of the link would expect them.
 
 .. list-table::
    :header-rows: 1

@@ -10,12 +10,12 @@ lane name, so any lane permutation and up to 32 blocks of skew are accepted.
 Frames on the bonded stream carry memory reads and writes to the peer's SDRAM
 and control requests to the peer's register bus.
 
-Units, clocks, pins and the main budgets are fixed in the architecture. This
-document gives the bit layouts, the state rules and every threshold that the
-RTL and the testbench are written from, and derives the sizes and margins that
-follow from them. The register map and the pins are in the Chip-to-chip link
-interface. Where the architecture left a point open we say so in one
-sentence and give the rule we chose.
+Units, memories, clocks, pins and the floorplan are fixed in the Chip-to-chip
+link architecture. This document gives the bit layouts, the state rules and
+every threshold that the RTL and the testbench are written from, and derives
+the sizes and margins that follow from them. The register map and the pins are
+in the Chip-to-chip link interface. Where the architecture left a point open
+we say so in one sentence and give the rule we chose.
 
 Times below use the block time of a lane, 66 bits at 400 Mb/s = 165 ns. A row
 is eight blocks, one per lane, and also takes 165 ns.
@@ -1038,8 +1038,8 @@ average, 2.93 and 3.68 Gb/s.
 
 On average 7 tags carry 3.7 Gb/s against the 3.02 Gb/s that the link allows,
 so the link and not the pool sets the rate, with 22% to spare. Even with every
-wait at its worst, 7 tags still give 2.93 Gb/s. The round trip in the
-architecture (section Rates and budgets) was 46 us. Release gating adds 21.1 us
+wait at its worst, 7 tags still give 2.93 Gb/s. The plan's round trip
+(Chip-to-chip link architecture, section Budgets) was 46 us. Release gating adds 21.1 us
 to it at worst, and staging or the local write adds 10.5 us, because the tag is
 held while they run.
 

@@ -80,7 +80,7 @@ Each entry says what is missing or weak and why.
 11. The host byte protocol has no inter-byte timeout, so a host that loses its byte count can only resynchronize through a reset.
 12. CTL_CMD codes 5 to 7 are sent to the peer, which drops them as malformed, and the request then ends by timeout instead of at once.
 13. A write takes its tag before its payload is staged from local SDRAM. By the specification's arithmetic the pool still carries 3.69 Gb/s on average but only 2.93 Gb/s with every wait at its worst.
-14. DMA payloads are staged in the TX frame buffer's slots rather than in a 512 x 72 buffer per channel, and trace is read over the register bus rather than from a dual-clock RAM by the host. Both differ from the architecture's memory plan, so the design uses 136 block RAMs against the estimate of 146. The trace change is row 17 of the review table.
+14. DMA payloads are staged in the TX frame buffer's slots rather than in a 512 x 72 buffer per channel, and trace is read over the register bus rather than from a dual-clock RAM by the host. Both differ from the plan's memories (Chip-to-chip link architecture, section Units and memories), so the design uses 136 block RAMs against the plan's estimate of 146. The trace change is row 17 of the review table.
 15. Not yet tested at top level: a response lost to a corrupted frame that times out and whose late copy is discarded (`top_timeout`), relock time after a lane loss with the clock present, and lane counter reads by the peer. The reset tests reach the register bus 5 or more core cycles after a reset ends; the exact first cycle is tested in the unit suites.
 16. The protocol models leave out a second read tag on side B, two faults in one run, and REINIT and REMOTE_RESET as frames, to stay under five minutes.
 17. Out of context the SDRAM bridge with its pins reaches 181.9 MHz against the 190 MHz aim of a third in hand; the full image still closes at 154.5 MHz or more.
