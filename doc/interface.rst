@@ -732,6 +732,16 @@ the last entry can be a first half. A reader drops such unpaired halves.
      - Not issued by the register bank. A READ_LO or READ_HI in the cycle
        after a READ_ADDR write or a READ_HI read would return the entry
        before the move.
+   * - POST_COUNT written while armed
+     - Taken when the trigger fires if it has not yet fired, otherwise at
+       the next arm. With the immediate trigger the capture keeps the count
+       that was set when it was armed.
+   * - TRIG_MATCH or TRIG_MASK written while armed
+     - The compare uses the new value for headers seen after the write.
+   * - The host and the peer reading the buffer at once
+     - READ_ADDR is shared and every READ_HI advances it, so two readouts
+       interleaved on the register bus skip each other's entries. Only one
+       source may read the buffer at a time.
 
 
 Host protocol
@@ -777,6 +787,11 @@ ignored, and the host domain has no bit of its own.
 Requests that meet
 ------------------
 
+The table gives the outcome, or says that the order is free, wherever two
+requests meet on one address or resource. Cases of the trace buffer are in
+the table under Trace capture, and what each reset does to the other domains
+is in the Chip-to-chip link specification (section Resets).
+
 .. list-table::
    :header-rows: 1
 
@@ -793,10 +808,44 @@ Requests that meet
      - The target (the peer's writes) and our initiator (read replies stored
        locally) share the memory port. Whole commands are granted, one at a
        time, and the later command's words remain. The order is free.
+   * - A control request and DMA frames ready to issue in the same cycle
+     - The control request is issued first. It has tag 7 to itself, so it
+       never waits for a memory tag, and the channels never take tag 7. The
+       tag table takes one event a cycle, in the order response, staging
+       failure, timeout, issue. A write frame posts its header only when its
+       payload is staged, so a control request or a read frame issued after
+       it can leave first. Between control requests and DMA frames the order
+       on the link is free.
+   * - Request and response frames both waiting at the framer TX
+     - Whole frames alternate while both wait, so a request leaves after the
+       current response frame and a waiting response after the current
+       request frame. Frames never interleave, and each source keeps its own
+       order (specification, section TX arbiter).
+   * - A response in the cycle its tag times out
+     - The response wins, and the command ends with its status. A response
+       that arrives after the timeout has been taken is discarded and
+       counted as stale. The tag stays retired until the re-init that the
+       timeout starts advances the generation.
+   * - A memory tag freed while the framer TX still reads its slot
+     - The tag is not issued again until the framer returns the slot of its
+       write payload, so a new frame never overwrites a payload still being
+       sent.
+   * - Host and remote register requests in the same cycle
+     - The register bus grants the two sources in turn, one request every
+       two cycles, so neither waits for more than one request of the other.
+       Each source gets its own response.
    * - A host register write racing a remote register write
      - Both pass the register bus arbiter, round-robin per request. Each
        write takes effect whole and the one granted later remains. The order
        is free, and each source gets its own response.
+   * - Host and peer both programming one DMA channel, the control registers
+       or the trace readout
+     - The registers are shared, so the writes of one source can fall
+       between those of the other. A go or a CTL_CMD write uses the values
+       present in its cycle, and a READ_HI from either source moves
+       READ_ADDR for both. The order is free, and software must leave each
+       channel, the control registers and the trace readout to one source
+       at a time.
    * - Host and remote accesses to the same counter
      - Reads have no side effect, so the order is free. Both values come
        from the same counter.
@@ -807,23 +856,51 @@ Requests that meet
        Memory commands in flight are abandoned by the sdram side, so part of
        a write may be in the SDRAM. Our TX lanes restart, so the peer's link
        drops and its outstanding commands end with an error.
+   * - A host register access and a core reset
+     - An access pending when the reset starts ends with NAK. An access that
+       arrives during the reset waits for the host crossing, and is served
+       if the crossing is active again within 1024 host cycles and answered
+       NAK otherwise (section Host protocol).
+   * - Memory commands and an sdram reset
+     - Commands in flight end with TARGET_ERROR at the target and with an
+       error at a local DMA channel, and their remaining beats are discarded
+       (section Memory port). The link stays up.
    * - A DMA go while the channel is busy
      - The go is ignored and the register write answers without error. The
        running transfer continues. Address, length and direction written while
        busy take effect at the next go.
-   * - A control request while one is pending
+   * - A control request while one is pending, from either source
      - The CTL_CMD write starts nothing and answers without error, but CTL_CMD
        then reads back the new code. The pending request continues with its
        own command. CTL_ADDR and CTL_WDATA written meanwhile are used by the
        next request.
+   * - A DMA go or a control request in the cycle the link drops
+     - It ends at once with done and error, as when the link is already
+       down. A control request still waiting to leave when the link drops
+       ends the same way.
    * - A remote write to LINK_CTRL or a remote re-init
      - Our link drops and relocks. The requesting side's register write may
        end with an error, because its acknowledge can be lost with the link.
-   * - A re-init requested while one is in progress
-     - The two merge into one relock.
+   * - Two re-inits of one side (a LINK_CTRL write from the host or the
+       peer, a remote re-init, a timeout)
+     - A re-init that arrives while the TX restart of another is still
+       running (at least 8 core cycles) merges into it. A later one, before
+       the link is back, restarts the TX lanes again and drops the bond or
+       restarts the search for it, so the relock starts over from it.
+   * - LINK_CTRL written on both sides at once
+     - Each side drops its receive bond and restarts its TX lanes, which
+       also drops the other side's bond. Re-inits that come within one relock
+       overlap in that relock, and later ones cause a second. Every fall of
+       ``link_up`` ends the outstanding commands with an error and advances
+       the generation.
    * - A SNAPSHOT request while counters count
      - All copies are taken in one core cycle. An event in that cycle shows
        in the next snapshot.
+   * - Reads of the snapshot or lane registers while new copies arrive
+     - Each register read returns the copy present in its cycle. A SNAPSHOT
+       request between two reads of 0x020 to 0x02B, or a lane snapshot
+       between two reads of one lane's counters, gives values from two
+       copies. The five counters of a lane are always copied together.
    * - A remote lane counter read while our lane clock is stopped
      - The read is answered at once from the last snapshot with the stale bit
        set in LANE_STATE.
