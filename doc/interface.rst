@@ -820,7 +820,7 @@ is in the Chip-to-chip link specification (section Resets).
      - Whole frames alternate while both wait, so a request leaves after the
        current response frame and a waiting response after the current
        request frame. Frames never interleave, and each source keeps its own
-       order (specification, section TX arbiter).
+       order (Chip-to-chip link specification, section TX arbiter).
    * - A response in the cycle its tag times out
      - The response wins, and the command ends with its status. A response
        that arrives after the timeout has been taken is discarded and

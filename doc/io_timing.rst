@@ -30,10 +30,35 @@ is late by our ECLKBRIDGECS1. Only the difference between the two bridges of
 two devices is left.
 
 The sample sits in the middle of the bit when the edge clock reaches the
-gearboxes UI/2 after the delayed data, modulo one UI. With 40 taps at 25 ps
-(1.0 ns) that needs the edge-clock path to be 2.25 ns longer than the data
-input path (or 0.25 ns shorter), which we assume. An error in that figure moves the sample by the
-same amount.
+gearboxes UI/2 after the delayed data, modulo one UI. The forwarded clock has
+no DELAYF, so only the data side can be moved, and the tap count is fixed at
+build time (``RX_DELAY_TAPS``). The tap count was chosen from an assumed
+clock-path delay, not from a measurement:
+
+.. list-table:: Clock path against data path
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - Forwarded clock, pad through PCLKT7_0, ECLKSYNCB and the edge-clock
+       tree to the IDDRX2F, less the data pad to the IDDRX2F without its
+       DELAYF. On the right side our ECLKBRIDGECS1 is set against the peer's
+       ECLKBRIDGECS0 and only their residue counts, in the eye below.
+     - 2.25 ns (or -0.25 ns, one UI less)
+     - assumed
+   * - DELAYF at 40 taps
+     - 1.0 ns
+     - design taps, assumed 25 ps a tap
+   * - Clock path less delayed data path
+     - 1.25 ns, UI/2
+     -
+
+Every lane on both sides rests on the first figure. An error in it moves the
+sample by the same amount on every lane of a side, and nothing in the design
+can correct it while the link runs. No tool in this flow times the
+path (nextpnr does not analyse inputs), and no run in this project measures
+it. The delay can only be changed by a build with another ``RX_DELAY_TAPS``.
 
 .. list-table:: Eye at the IDDRX2F, one UI
    :header-rows: 1
@@ -72,8 +97,11 @@ same amount.
      - 975 (+-487 about the centre)
      -
 
-The sample may therefore sit up to 487 ps from the centre of the bit. Note
-that an error in the edge-clock path figure above takes from the same 487 ps.
+The sample may therefore sit up to 487 ps from the centre of the bit. That
+margin is also all that an error in the assumed clock-path figure may take,
+so the budget closes only while the real difference lies between 1.76 and
+2.74 ns (or -0.74 and 0.24 ns), and then only with every other item at its
+assumed width.
 A sample too close to an edge gives bit errors, which the PCS sees as invalid
 sync headers, so the lock-loss and invalid-header counters of every lane are
 the first place to look. No run in this project checks this budget.
