@@ -6,8 +6,8 @@ LVDS lanes at 400 Mb/s and a forwarded 200 MHz clock, and over the bonded
 lanes either side reads and writes the other's 64-bit SDR SDRAM. The design
 has two parts. The subsystem (``c2c_subsystem``, under ``rtl/subsystem/``) is
 the RTL that will be taped out: lane PCS, bond, framer, target and initiator,
-register bank and trace. It reaches its memories only through the dual-port
-wrapper ``c2c_sram_2p``. The board logic (under ``rtl/board/``) is FPGA-only:
+register bank and trace. Its buffer RAMs sit behind the dual-port wrapper
+``c2c_sram_2p``. The board logic (under ``rtl/board/``) is FPGA-only:
 I/O cells, PLLs and edge clocks, the lane I/O shims, the SDRAM speed bridge and
 controller, and the USB FIFO host bridge.
 
@@ -22,12 +22,13 @@ differs from what was built, its figure is given here and called the plan's.
 Units and memories
 ------------------
 
-Every memory of the subsystem is a ``c2c_sram_2p`` (one write port, one
-registered read port). On the FPGA a 512 x 72 memory takes two DP16KD block
-RAMs (512 x 36 each), and deeper memories take two per 512 words. Queues of 16
-entries or fewer are distributed RAM. The block RAM counts below were read
-from a synthesis of the present RTL, and they add up to the 136 of the release
-run.
+Every buffer RAM is a ``c2c_sram_2p`` (one write port, one registered read
+port), the lane and SDRAM FIFOs included. On the FPGA a 512 x 72 RAM takes two
+DP16KD block RAMs (512 x 36 each), and deeper ones take two per 512 words.
+Queues of 16 entries or fewer are register arrays or small FIFOs, which
+synthesis puts in distributed RAM. The block RAM counts below were read
+by instance from a synthesis of commit 2ce4f28, and they add up to the 136 of
+the release run.
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +159,8 @@ candidate) used:
 
 Two changes from the plan make up the 10 block RAMs. DMA write payloads are
 staged in the TX frame buffer slot of their tag instead of a buffer per
-channel, and the host bridge's crossing FIFOs are too small for block RAM.
+channel, and the host bridge and register bank use no block RAM where the plan
+allowed 2.
 The trace buffer is read over the register bus instead of through a
 dual-clock port in the host domain, which removed the trace crossing and made
 the trace unit a single-clock block (row 17 of the review table).
