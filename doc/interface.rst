@@ -889,10 +889,10 @@ is in the Chip-to-chip link specification (section Resets).
        restarts the search for it, so the relock starts over from it.
    * - LINK_CTRL written on both sides at once
      - Each side drops its receive bond and restarts its TX lanes, which
-       also drops the other side's bond. Re-inits that come within one relock
-       overlap in that relock, and later ones cause a second. Every fall of
-       ``link_up`` ends the outstanding commands with an error and advances
-       the generation.
+       also drops the other side's bond. As for one side, a re-init before
+       the link is back starts the relock over, and one after it causes a
+       second relock. Every fall of ``link_up`` ends the outstanding commands
+       with an error and advances the generation.
    * - A SNAPSHOT request while counters count
      - All copies are taken in one core cycle. An event in that cycle shows
        in the next snapshot.
