@@ -106,6 +106,7 @@ module c2c_initiator
   logic [24:0]       tag_local [TAGS];       // local word address of a read frame
   logic [31:0]       tag_timer [TAGS];
   logic [TAGS-1:0]   tag_expired;
+  logic [TAGS-1:0]   tag_timed;              // TIMEOUT was not 0 at allocation
   logic [TAGS-1:0]   slot_held;              // TX buffer slot still owned by the framer
 
   // COMMIT STAGE REGISTER
@@ -471,7 +472,8 @@ module c2c_initiator
     // A timer sees the registered state; a commit to the same tag wins.
     for (int t = 0; t < TAGS; t++) begin
       if (tag_state[t] == BUSY && tag_timer[t] != 0) tag_timer[t] <= tag_timer[t] - 32'd1;
-      if (tag_state[t] == BUSY && tag_timer[t] == 0 && !(commit.valid && commit.tag == 3'(t)))
+      if (tag_state[t] == BUSY && tag_timed[t] && tag_timer[t] == 0 &&
+          !(commit.valid && commit.tag == 3'(t)))
         tag_expired[t] <= 1'b1;
     end
 
@@ -514,7 +516,8 @@ module c2c_initiator
           tag_cmd[commit.tag]     <= commit.cmd;
           tag_len[commit.tag]     <= commit.len;
           tag_local[commit.tag]   <= commit.local_addr[27:3];
-          tag_timer[commit.tag]   <= timeout_cycles == 0 ? 32'd1 : timeout_cycles;
+          tag_timer[commit.tag]   <= timeout_cycles;
+          tag_timed[commit.tag]   <= timeout_cycles != 0;
           tag_expired[commit.tag] <= 1'b0;
         end
         A_POST: ctl_done_set <= 1'b1;
@@ -588,6 +591,7 @@ module c2c_initiator
         tag_state[t] <= FREE;
         tag_timer[t] <= '0;
       end
+      tag_timed   <= '0;
       tag_expired <= '0;
       commit      <= '0;
       rr_next     <= '0;

@@ -40,7 +40,7 @@ run_test() {
   fi
 }
 
-tests="write_4k read_4k all_channels timeout stale_reply link_down_mid link_down_issue
+tests="write_4k read_4k all_channels timeout timeout_zero stale_reply link_down_mid link_down_issue
        mem_abort bad_request target_order target_link_down control core_reset"
 
 # Every protocol case of this unit must name a test that exists here.

@@ -615,6 +615,26 @@ module tb_mem;
     timeout_cycles <= 32'd50_000;
   endtask
 
+  // TIMEOUT 0 turns the timer off: a dropped request stays outstanding, and its reply, held
+  // back far beyond any default timeout, still completes the read exactly.
+  task automatic test_timeout_zero();
+    timeout_cycles <= 32'd0;
+    fill(1, 32'h0074_0000, 4096, 11);
+    hold_responses = 1;
+    start_dma(0, 1, 32'h0024_0000, 32'h0074_0000, 4096);
+    while (held.size() == 0) tick();
+    tick(60_000);
+    expect_equal("no timeout with TIMEOUT 0", timeouts_seen, 0);
+    expect_equal("channel still busy", dma_busy[0], 1);
+    hold_responses = 0;
+    to_initiator.push_back(held.pop_front());
+    to_initiator[0].due = cycle;
+    wait_dma(4'b0001);
+    expect_equal("read error", error_seen[0], 0);
+    compare(1, 32'h0074_0000, 0, 32'h0024_0000, 4096);
+    timeout_cycles <= 32'd50_000;
+  endtask
+
   task automatic test_stale_reply();
     int stale_before;
     logic [7:0] gen_before;
@@ -920,6 +940,7 @@ module tb_mem;
       "timeout":           test_timeout();
       "retired_tag":       test_timeout();
       "stale_reply":       test_stale_reply();
+      "timeout_zero":      test_timeout_zero();
       "link_down_mid":     test_link_down_mid();
       "link_down_issue":   test_link_down_issue();
       "mem_abort":         test_mem_abort();
