@@ -616,8 +616,9 @@ response is discarded and counted as stale.
 Timeout
 ~~~~~~~
 
-Every outstanding tag has a timer, started when its request frame leaves the
-framer TX. The TIMEOUT register sets it in core cycles (default 50,000, 1 ms).
+Every outstanding tag has a timer, started when the tag is allocated, so a
+write's timer also covers the staging of its payload. The TIMEOUT register
+sets it in core cycles (default 50,000, 1 ms).
 On expiry:
 
 - the command ends with an error,
