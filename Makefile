@@ -50,4 +50,7 @@ lint:
 	if verilator --lint-only -Wall --timescale 1ps/1ps --top-module c2c_board_top $(LINT_BOARD) \
 	    > $(BUILD)/lint/board.log 2>&1; then echo "PASS lint c2c_board_top"; \
 	else cat $(BUILD)/lint/board.log; echo "FAIL lint c2c_board_top"; failed=$$((failed + 1)); fi; \
-	echo "$$((2 - failed)) passed, $$failed failed"; test $$failed -eq 0
+	if verilator --lint-only -Wall -DC2C_TAPEOUT --timescale 1ps/1ps --top-module c2c_subsystem $(LINT_SUBSYSTEM) \
+	    > $(BUILD)/lint/subsystem_tapeout.log 2>&1; then echo "PASS lint c2c_subsystem with C2C_TAPEOUT"; \
+	else cat $(BUILD)/lint/subsystem_tapeout.log; echo "FAIL lint c2c_subsystem with C2C_TAPEOUT"; failed=$$((failed + 1)); fi; \
+	echo "$$((3 - failed)) passed, $$failed failed"; test $$failed -eq 0

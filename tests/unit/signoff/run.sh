@@ -98,6 +98,21 @@ refuse crossings_unbounded "against 10.00 ns" \
 refuse crossings_no_report "cannot read" $CROSSINGS "$WORK/cdc_good.json" --report "$WORK/absent.json"
 refuse crossings_no_netlist "cannot analyse" $CROSSINGS "$WORK/absent.json"
 
+# CLOCK SOURCES
+# The clock wrappers in their prototype form, then a clock gated by an AND gate and one divided by a flop
+synth_clocks() {
+  yosys -q -l "$WORK/clocks_$1.synth.log" -p "read_slang $2 --top $1; synth_ecp5 -top $1 -json $WORK/clocks_$1.json"
+}
+CLOCKS="python3 flow/check_clocks.py"
+accept clocks_wrappers_synth synth_clocks gate_top \
+  "$COMMON/c2c_clock_gate.sv $COMMON/c2c_clock_divider.sv $CASES/clocks/gate_top.sv"
+accept clocks_wrappers $CLOCKS --top gate_top "$WORK/clocks_gate_top.json"
+accept clocks_planted_synth synth_clocks gated_clock "$CASES/clocks/gated_clock.sv"
+refuse clocks_planted_gate "clock gated_clk driven by LUT4.Z" $CLOCKS --top gated_clock "$WORK/clocks_gated_clock.json"
+refuse clocks_planted_divider "clock divider[1] driven by TRELLIS_FF.Q" \
+  $CLOCKS --top gated_clock "$WORK/clocks_gated_clock.json"
+refuse clocks_no_netlist "cannot read" $CLOCKS "$WORK/absent.json"
+
 # COVERAGE
 accept coverage_95 python3 flow/coverage.py $CASES/coverage/rtl_95.info
 refuse coverage_85 "FAIL coverage: 85.0% of 40 lines under rtl/ against 90%" \
