@@ -10,7 +10,8 @@ cd "$ROOT"
 # SYNTHESIS
 yosys -q -l "$OUT/yosys.log" -p "
   read_slang rtl/subsystem/c2c_pkg.sv rtl/subsystem/frame/c2c_secded_enc.sv rtl/subsystem/frame/c2c_secded_dec.sv \
-    rtl/subsystem/common/c2c_sram_2p.sv rtl/subsystem/trace/c2c_trace.sv --top c2c_trace
+    rtl/subsystem/common/c2c_sram_2p.sv rtl/subsystem/common/c2c_clock_gate.sv rtl/subsystem/trace/c2c_trace.sv \
+    --top c2c_trace
   synth_ecp5 -nowidelut -top c2c_trace -json $OUT/trace.json
   tee -o $OUT/utilization.txt stat
 "

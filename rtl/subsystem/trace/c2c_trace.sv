@@ -181,6 +181,23 @@ module c2c_trace
   assign post_now    = triggered || trigger_now;
   assign state_event = arm_first || state_q != state_prev;
 
+  // CAPTURE CLOCK
+  // The queues, arbiter and buffer write stop while disarmed. The gate opens in the cycle that
+  // arms, stops or resets, so those take effect as before, and the input samples and registers
+  // stay on clk so that the cycle after arming sees the same history.
+  logic capture_on;
+  logic capture_clk;
+  logic capture_clk_en;
+
+  assign capture_on = rst || ctrl_write || armed || arm_first;
+
+  c2c_clock_gate u_capture_gate (
+    .clk        (clk),
+    .enable     (capture_on),
+    .gated_clk  (capture_clk),
+    .clk_enable (capture_clk_en)
+  );
+
   // EVENT QUEUES, one a direction
   // An element is {post, header, control, bad, time, data}. A header element becomes two entries.
   localparam int ELEMENT_W = 4 + TIME_W + 64;
@@ -229,19 +246,21 @@ module c2c_trace
   assign rx_full          = queue_count[0] == (QPTR_W + 1)'(QUEUE_DEPTH);
   assign tx_full          = queue_count[1] == (QPTR_W + 1)'(QUEUE_DEPTH);
 
-  always_ff @(posedge clk) begin
-    for (int direction = 0; direction < 2; direction++) begin
-      if (queue_push[direction]) begin
-        queue_slots[direction][queue_write[direction]] <= queue_element[direction];
-        queue_write[direction] <= queue_write[direction] + 1'b1;
-      end
-      if (queue_pop[direction]) queue_read[direction] <= queue_read[direction] + 1'b1;
-      queue_count[direction] <= queue_count[direction] + (QPTR_W + 1)'(queue_push[direction])
-                                - (QPTR_W + 1)'(queue_pop[direction]);
-      if (flush) begin
-        queue_write[direction] <= '0;
-        queue_read[direction]  <= '0;
-        queue_count[direction] <= '0;
+  always_ff @(posedge capture_clk) begin
+    if (capture_clk_en) begin
+      for (int direction = 0; direction < 2; direction++) begin
+        if (queue_push[direction]) begin
+          queue_slots[direction][queue_write[direction]] <= queue_element[direction];
+          queue_write[direction] <= queue_write[direction] + 1'b1;
+        end
+        if (queue_pop[direction]) queue_read[direction] <= queue_read[direction] + 1'b1;
+        queue_count[direction] <= queue_count[direction] + (QPTR_W + 1)'(queue_push[direction])
+                                  - (QPTR_W + 1)'(queue_pop[direction]);
+        if (flush) begin
+          queue_write[direction] <= '0;
+          queue_read[direction]  <= '0;
+          queue_count[direction] <= '0;
+        end
       end
     end
   end
@@ -268,34 +287,36 @@ module c2c_trace
     return sum[LOST_W] ? '1 : sum[LOST_W-1:0];
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (grant_state) state_waiting <= 1'b0;
-    if (armed && record_mask[2] && state_event) begin
-      state_waiting <= 1'b1;
-      state_entry   <= {ENTRY_STATE, sample_time[TIME_W-1:0], 5'd0, state_q};
-      state_post    <= post_now;
-    end
-
-    if (grant_lost) begin
-      lost_waiting <= 1'b0;
-      lost_pending <= '0;
-    end
-    if (drops != 2'd0) begin
-      lost_waiting <= 1'b1;
-      lost_pending <= add_saturate(grant_lost ? '0 : lost_pending, drops);
-      lost_total   <= add_saturate(lost_total, drops);
-      if (!lost_waiting || grant_lost) begin
-        lost_time <= sample_time[TIME_W-1:0];
-        lost_post <= post_now;
+  always_ff @(posedge capture_clk) begin
+    if (capture_clk_en) begin
+      if (grant_state) state_waiting <= 1'b0;
+      if (armed && record_mask[2] && state_event) begin
+        state_waiting <= 1'b1;
+        state_entry   <= {ENTRY_STATE, sample_time[TIME_W-1:0], 5'd0, state_q};
+        state_post    <= post_now;
       end
-    end
 
-    if (flush) begin
-      state_waiting <= 1'b0;
-      lost_waiting  <= 1'b0;
-      lost_pending  <= '0;
+      if (grant_lost) begin
+        lost_waiting <= 1'b0;
+        lost_pending <= '0;
+      end
+      if (drops != 2'd0) begin
+        lost_waiting <= 1'b1;
+        lost_pending <= add_saturate(grant_lost ? '0 : lost_pending, drops);
+        lost_total   <= add_saturate(lost_total, drops);
+        if (!lost_waiting || grant_lost) begin
+          lost_time <= sample_time[TIME_W-1:0];
+          lost_post <= post_now;
+        end
+      end
+
+      if (flush) begin
+        state_waiting <= 1'b0;
+        lost_waiting  <= 1'b0;
+        lost_pending  <= '0;
+      end
+      if (rst || arm_request) lost_total <= '0;
     end
-    if (rst || arm_request) lost_total <= '0;
   end
 
   // ARBITER
@@ -342,36 +363,38 @@ module c2c_trace
     return {entry_type, element[64 +: TIME_W], payload};
   endfunction
 
-  always_ff @(posedge clk) begin
-    write_valid <= grant_state || grant_lost || grant_rx || grant_tx;
-    if (grant_state) begin
-      write_entry <= state_entry;
-      write_post  <= state_post;
-    end else if (grant_lost) begin
-      write_entry <= {ENTRY_LOST, lost_time, {(32 - LOST_W){1'b0}}, lost_pending};
-      write_post  <= lost_post;
-    end else if (grant_rx) begin
-      write_entry <= element_entry(rx_head[ELEMENT_W-2:0], rx_second_half, 1'b0);
-      write_post  <= rx_head[ELEMENT_W-1];
-    end else begin
-      write_entry <= element_entry(tx_head[ELEMENT_W-2:0], tx_second_half, 1'b1);
-      write_post  <= tx_head[ELEMENT_W-1];
-    end
+  always_ff @(posedge capture_clk) begin
+    if (capture_clk_en) begin
+      write_valid <= grant_state || grant_lost || grant_rx || grant_tx;
+      if (grant_state) begin
+        write_entry <= state_entry;
+        write_post  <= state_post;
+      end else if (grant_lost) begin
+        write_entry <= {ENTRY_LOST, lost_time, {(32 - LOST_W){1'b0}}, lost_pending};
+        write_post  <= lost_post;
+      end else if (grant_rx) begin
+        write_entry <= element_entry(rx_head[ELEMENT_W-2:0], rx_second_half, 1'b0);
+        write_post  <= rx_head[ELEMENT_W-1];
+      end else begin
+        write_entry <= element_entry(tx_head[ELEMENT_W-2:0], tx_second_half, 1'b1);
+        write_post  <= tx_head[ELEMENT_W-1];
+      end
 
-    if (grant_rx) begin
-      rx_second_half <= rx_head[ELEMENT_W-2] && !rx_second_half;
-      last_tx        <= 1'b0;
-    end
-    if (grant_tx) begin
-      tx_second_half <= tx_head[ELEMENT_W-2] && !tx_second_half;
-      last_tx        <= 1'b1;
-    end
+      if (grant_rx) begin
+        rx_second_half <= rx_head[ELEMENT_W-2] && !rx_second_half;
+        last_tx        <= 1'b0;
+      end
+      if (grant_tx) begin
+        tx_second_half <= tx_head[ELEMENT_W-2] && !tx_second_half;
+        last_tx        <= 1'b1;
+      end
 
-    if (flush) begin
-      write_valid    <= 1'b0;
-      rx_second_half <= 1'b0;
-      tx_second_half <= 1'b0;
-      last_tx        <= 1'b0;
+      if (flush) begin
+        write_valid    <= 1'b0;
+        rx_second_half <= 1'b0;
+        tx_second_half <= 1'b0;
+        last_tx        <= 1'b0;
+      end
     end
   end
 
@@ -394,62 +417,64 @@ module c2c_trace
     .code (buffer_wr_code)
   );
 
-  always_ff @(posedge clk) begin
-    arm_first <= 1'b0;
+  always_ff @(posedge capture_clk) begin
+    if (capture_clk_en) begin
+      arm_first <= 1'b0;
 
-    if (buffer_wr_en) begin
-      write_ptr <= write_ptr + 1'b1;
-      if (write_ptr == PTR_W'(DEPTH - 1)) wrapped <= 1'b1;
-      if (write_post) begin
-        post_left <= post_left - 1'b1;
-        if (!post_seen) trigger_index <= write_ptr;
-        post_seen <= 1'b1;
-        if (post_left == PTR_W'(1)) begin
-          armed <= 1'b0;
-          done  <= 1'b1;
+      if (buffer_wr_en) begin
+        write_ptr <= write_ptr + 1'b1;
+        if (write_ptr == PTR_W'(DEPTH - 1)) wrapped <= 1'b1;
+        if (write_post) begin
+          post_left <= post_left - 1'b1;
+          if (!post_seen) trigger_index <= write_ptr;
+          post_seen <= 1'b1;
+          if (post_left == PTR_W'(1)) begin
+            armed <= 1'b0;
+            done  <= 1'b1;
+          end
         end
       end
-    end
 
-    if (trigger_now) begin
-      triggered    <= 1'b1;
-      trigger_time <= sample_time;
-      post_left    <= post_count;
-      if (post_count == '0) begin
-        armed         <= 1'b0;
-        done          <= 1'b1;
-        trigger_index <= write_ptr + PTR_W'(buffer_wr_en);
+      if (trigger_now) begin
+        triggered    <= 1'b1;
+        trigger_time <= sample_time;
+        post_left    <= post_count;
+        if (post_count == '0) begin
+          armed         <= 1'b0;
+          done          <= 1'b1;
+          trigger_index <= write_ptr + PTR_W'(buffer_wr_en);
+        end
       end
-    end
 
-    if (arm_request) begin
-      armed         <= !immediate_empty;
-      arm_first     <= 1'b1;
-      triggered     <= arm_immediate;
-      done          <= immediate_empty;
-      write_ptr     <= '0;
-      wrapped       <= 1'b0;
-      post_left     <= post_count;
-      post_seen     <= 1'b0;
-      trigger_index <= '0;
-      trigger_time  <= cycle_count;
-    end
-    if (stop_request && armed) begin
-      armed <= 1'b0;
-      done  <= 1'b1;
-    end
+      if (arm_request) begin
+        armed         <= !immediate_empty;
+        arm_first     <= 1'b1;
+        triggered     <= arm_immediate;
+        done          <= immediate_empty;
+        write_ptr     <= '0;
+        wrapped       <= 1'b0;
+        post_left     <= post_count;
+        post_seen     <= 1'b0;
+        trigger_index <= '0;
+        trigger_time  <= cycle_count;
+      end
+      if (stop_request && armed) begin
+        armed <= 1'b0;
+        done  <= 1'b1;
+      end
 
-    if (rst) begin
-      armed         <= 1'b0;
-      arm_first     <= 1'b0;
-      triggered     <= 1'b0;
-      done          <= 1'b0;
-      write_ptr     <= '0;
-      wrapped       <= 1'b0;
-      post_left     <= '0;
-      post_seen     <= 1'b0;
-      trigger_index <= '0;
-      trigger_time  <= '0;
+      if (rst) begin
+        armed         <= 1'b0;
+        arm_first     <= 1'b0;
+        triggered     <= 1'b0;
+        done          <= 1'b0;
+        write_ptr     <= '0;
+        wrapped       <= 1'b0;
+        post_left     <= '0;
+        post_seen     <= 1'b0;
+        trigger_index <= '0;
+        trigger_time  <= '0;
+      end
     end
   end
 

@@ -20,24 +20,33 @@ record() {
 PKG=rtl/subsystem/c2c_pkg.sv
 FRAME=rtl/subsystem/frame
 RTL="$PKG $FRAME/c2c_secded_enc.sv $FRAME/c2c_secded_dec.sv rtl/subsystem/common/c2c_sram_2p.sv \
-  rtl/subsystem/trace/c2c_trace.sv"
+  rtl/subsystem/common/c2c_clock_gate.sv rtl/subsystem/trace/c2c_trace.sv"
 
-# LINT
-if verilator --lint-only -Wall tests/unit/trace/lint.vlt $RTL --top-module c2c_trace > "$OUT/lint.log" 2>&1; then
-  record pass "lint c2c_trace"
-else
-  grep -m 5 '%' "$OUT/lint.log"
-  record fail "lint c2c_trace"
-fi
+# LINT, prototype and chip forms of the capture clock gate
+for form in prototype tapeout; do
+  define=""
+  [ $form = tapeout ] && define="-DC2C_TAPEOUT"
+  if verilator --lint-only -Wall $define tests/unit/trace/lint.vlt $RTL --top-module c2c_trace \
+       > "$OUT/lint_$form.log" 2>&1; then
+    record pass "lint c2c_trace $form"
+  else
+    grep -m 5 '%' "$OUT/lint_$form.log"
+    record fail "lint c2c_trace $form"
+  fi
+done
 
 # BUILD
 VFLAGS="--binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2"
-TB="$OUT/tb_trace/tb_trace"
-if ! verilator $VFLAGS --Mdir "$OUT/tb_trace" -o tb_trace --top-module tb_trace $RTL tests/unit/trace/tb_trace.sv \
-     > "$OUT/build_tb_trace.log" 2>&1; then
-  tail -20 "$OUT/build_tb_trace.log"
-  record fail "build tb_trace"
-fi
+for form in prototype tapeout; do
+  define=""
+  [ $form = tapeout ] && define="-DC2C_TAPEOUT"
+  if ! verilator $VFLAGS $define --Mdir "$OUT/tb_trace_$form" -o tb_trace --top-module tb_trace $RTL \
+       tests/unit/trace/tb_trace.sv > "$OUT/build_tb_trace_$form.log" 2>&1; then
+    tail -20 "$OUT/build_tb_trace_$form.log"
+    record fail "build tb_trace $form"
+  fi
+done
+TB="$OUT/tb_trace_prototype/tb_trace"
 
 # run_case name expect(pass|fail) args...
 run_case() {
@@ -72,16 +81,31 @@ for seed in 11 4242; do
 done
 run_case header_tx_bad_model fail +test=header_tx +bad_model
 
-# FOUR-STATE RUN
-if iverilog -g2012 -o "$OUT/xcheck.vvp" $RTL tests/unit/trace/tb_trace_xcheck.sv -s tb_trace_xcheck \
-     > "$OUT/build_xcheck.log" 2>&1; then
-  TB=vvp
-  run_case xcheck pass -n "$OUT/xcheck.vvp"
-  run_case xcheck_unknown_input fail -n "$OUT/xcheck.vvp" +unknown_input
-else
-  grep -v sorry "$OUT/build_xcheck.log" | head -5
-  record fail "build tb_trace_xcheck"
-fi
+# CAPTURE CLOCK GATE
+# Every run also compares the gated trace with an ungated copy, cycle by cycle.
+run_case gated pass +test=gated
+run_case gated_seed77 pass +test=gated +verilator+seed+77
+run_case gated_bad_gate fail +test=gated +bad_gate
+TB="$OUT/tb_trace_tapeout/tb_trace"
+for test in gated dense reset header_tx; do
+  run_case "${test}_tapeout" pass +test=$test
+done
+run_case gated_bad_gate_tapeout fail +test=gated +bad_gate
+
+# FOUR-STATE RUNS
+TB=vvp
+for form in prototype tapeout; do
+  define=""
+  [ $form = tapeout ] && define="-DC2C_TAPEOUT"
+  if iverilog -g2012 $define -o "$OUT/xcheck_$form.vvp" $RTL tests/unit/trace/tb_trace_xcheck.sv -s tb_trace_xcheck \
+       > "$OUT/build_xcheck_$form.log" 2>&1; then
+    run_case "xcheck_$form" pass -n "$OUT/xcheck_$form.vvp"
+  else
+    grep -v sorry "$OUT/build_xcheck_$form.log" | head -5
+    record fail "build tb_trace_xcheck $form"
+  fi
+done
+[ -f "$OUT/xcheck_prototype.vvp" ] && run_case xcheck_unknown_input fail -n "$OUT/xcheck_prototype.vvp" +unknown_input
 
 echo "trace: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -58,6 +58,44 @@ module tb_trace;
 
   c2c_trace dut (.*);
 
+  // UNGATED REFERENCE
+  // A second copy with its capture gate held open runs on the same inputs. Its outputs and buffer
+  // writes must match the gated copy in every cycle.
+  logic        ref_rsp_valid;
+  logic [31:0] ref_rdata;
+  logic        ref_rsp_error;
+  logic        ref_ecc_corrected;
+  logic        ref_ecc_fatal;
+
+  c2c_trace reference (
+    .clk, .rst, .rx_blk_valid, .rx_blk_ctrl, .rx_blk_data, .rx_blk_bad, .tx_blk_valid, .tx_blk_ready,
+    .tx_blk_ctrl, .tx_blk_data, .lane_locked, .lane_qualified, .lane_in_bond, .rx_bonded, .tx_up, .link_up,
+    .trace_reg_sel, .trace_reg_write, .trace_reg_addr, .trace_reg_wdata,
+    .trace_reg_rsp_valid(ref_rsp_valid),
+    .trace_reg_rdata    (ref_rdata),
+    .trace_reg_rsp_error(ref_rsp_error),
+    .cnt_ecc_corrected  (ref_ecc_corrected),
+    .cnt_ecc_fatal      (ref_ecc_fatal)
+  );
+
+  initial force reference.capture_on = 1'b1;
+
+  // The bad gate closes one cycle early, in the cycle that writes the last post-trigger entry.
+  logic bad_gate = 1'b0;
+
+  initial if ($test$plusargs("bad_gate")) begin
+    $display("note: the capture gate closes one cycle early");
+    bad_gate = 1'b1;
+  end
+
+  always @(negedge clk) begin
+    if (bad_gate && dut.buffer_wr_en && dut.write_post && dut.post_left == 13'd1) begin
+      force dut.capture_on = 1'b0;
+      @(negedge clk);
+      release dut.capture_on;
+    end
+  end
+
   // CHECK BOOKKEEPING
   int errors = 0;
   int checks = 0;
@@ -89,6 +127,35 @@ module tb_trace;
     if (cnt_ecc_fatal === 1'b1) fatal_pulses++;
     cycle <= rst ? 0 : cycle + 1;
   end
+
+  // LOCKSTEP WITH THE REFERENCE
+  int unsigned gated_cycles = 0;
+  int unsigned capture_edges = 0;
+  int          lockstep_errors = 0;
+
+  always @(negedge clk) begin
+    logic [75:0] got;
+    logic [75:0] want;
+    got  = {trace_reg_rsp_valid, trace_reg_rsp_error, cnt_ecc_corrected, cnt_ecc_fatal,
+            trace_reg_rsp_valid ? trace_reg_rdata : 32'd0, 8'd0};
+    want = {ref_rsp_valid, ref_rsp_error, ref_ecc_corrected, ref_ecc_fatal,
+            ref_rsp_valid ? ref_rdata : 32'd0, 8'd0};
+    if (dut.u_buffer.wr_en !== reference.u_buffer.wr_en ||
+        (reference.u_buffer.wr_en && {dut.u_buffer.wr_addr, dut.u_buffer.wr_data} !==
+                                     {reference.u_buffer.wr_addr, reference.u_buffer.wr_data})) begin
+      lockstep_errors++;
+      fail($sformatf("buffer write %b %h %h, ungated %b %h %h", dut.u_buffer.wr_en, dut.u_buffer.wr_addr,
+                     dut.u_buffer.wr_data, reference.u_buffer.wr_en, reference.u_buffer.wr_addr,
+                     reference.u_buffer.wr_data));
+    end
+    if (got !== want) begin
+      lockstep_errors++;
+      fail($sformatf("outputs %h, ungated %h", got, want));
+    end
+    if (!rst && dut.capture_on === 1'b0) gated_cycles++;
+  end
+
+  always @(posedge dut.capture_clk) capture_edges++;
 
   // RECORD MODEL
   // Runs on the port values of each cycle. Register writes of a cycle act on that cycle's events,
@@ -791,8 +858,11 @@ module tb_trace;
     flip = $urandom_range(71);
     dut.u_buffer.mem[single_index][flip] = ~dut.u_buffer.mem[single_index][flip];
     dut.u_buffer.mem[double_index][flip] = ~dut.u_buffer.mem[double_index][flip];
+    reference.u_buffer.mem[single_index][flip] = ~reference.u_buffer.mem[single_index][flip];
+    reference.u_buffer.mem[double_index][flip] = ~reference.u_buffer.mem[double_index][flip];
     flip = (flip + 1 + $urandom_range(70)) % 72;
     dut.u_buffer.mem[double_index][flip] = ~dut.u_buffer.mem[double_index][flip];
+    reference.u_buffer.mem[double_index][flip] = ~reference.u_buffer.mem[double_index][flip];
     corrected_pulses = 0;
     fatal_pulses     = 0;
     read_buffer();
@@ -857,6 +927,63 @@ module tb_trace;
     check_exact("armed in the first cycle after reset");
   endtask
 
+  // The capture registers hold while disarmed, register reads still answer, and the next
+  // captures match the model and the ungated copy.
+  task automatic test_gated();
+    logic [31:0]  value;
+    logic [31:0]  status;
+    logic [127:0] held;
+    int unsigned  closed_before;
+    int unsigned  edges_before;
+    int unsigned  start_cycle;
+
+    test_header(1'b0, 40, 200);
+    held = {dut.write_ptr, dut.queue_count[0], dut.queue_count[1], dut.queue_read[0], dut.queue_read[1],
+            dut.write_valid, dut.state_waiting, dut.lost_waiting, dut.armed, dut.done, dut.triggered,
+            dut.write_entry};
+    closed_before = gated_cycles;
+    edges_before  = capture_edges;
+    start_cycle   = cycle;
+    reg_read(R_STATUS, status);
+    for (int round = 0; round < 40; round++) begin
+      random_actions(10);
+      reg_read(R_STATUS, value);
+      expect_equal("STATUS while gated", 64'(value), 64'(status));
+      reg_read(R_TRIG_TIME, value);
+      expect_equal("TRIG_TIME while gated", 64'(value), 64'(model_trigger_cycle));
+      reg_write(R_READ_ADDR, 32'(round));
+      reg_read(R_READ_LO, value);
+      expect_equal("READ_LO while gated", 64'(value), 64'(expected[round].entry[31:0]));
+    end
+    checks++;
+    if ({dut.write_ptr, dut.queue_count[0], dut.queue_count[1], dut.queue_read[0], dut.queue_read[1],
+         dut.write_valid, dut.state_waiting, dut.lost_waiting, dut.armed, dut.done, dut.triggered,
+         dut.write_entry} !== held)
+      fail("capture registers changed while gated");
+    if (gated_cycles - closed_before + 2 < cycle - start_cycle)
+      fail($sformatf("capture gate closed in %0d of %0d disarmed cycles", gated_cycles - closed_before,
+                     cycle - start_cycle));
+    $display("gated: capture gate closed in %0d of %0d disarmed cycles, %0d capture clock edges",
+             gated_cycles - closed_before, cycle - start_cycle, capture_edges - edges_before);
+`ifdef C2C_TAPEOUT
+    expect_equal("capture clock edges while gated", 64'(capture_edges - edges_before), 64'd0);
+`endif
+
+    // immediate, state and header captures after the gated stretch
+    reg_write(R_POST_COUNT, 60);
+    reg_write(R_CTRL, ctrl_word(1'b1, 1'b0, 4'hF, 2'd0));
+    wait_done(200);
+    quiet(10);
+    check_exact("immediate after the gated stretch");
+    random_actions(100);
+    test_header(1'b1, 30, 100);
+    reg_write(R_POST_COUNT, 0);
+    reg_write(R_CTRL, ctrl_word(1'b1, 1'b0, 4'hF, 2'd0));
+    random_actions(50);
+    check_exact("immediate, no entries, then gated");
+    test_header(1'b0, 1, 50);
+  endtask
+
   // MAIN
   string test_name;
 
@@ -880,9 +1007,11 @@ module tb_trace;
       "registers":     test_registers();
       "ecc":           test_ecc();
       "reset":         test_reset();
+      "gated":         test_gated();
       default:         fail({"unknown test ", test_name});
     endcase
     quiet(5);
+    if (lockstep_errors != 0) $display("lockstep: %0d cycles differ from the ungated copy", lockstep_errors);
     if (errors == 0 && checks > 0) $display("PASS %s: %0d checks", test_name, checks);
     else $display("FAIL %s: %0d errors in %0d checks", test_name, errors, checks);
     $finish;
