@@ -1,6 +1,7 @@
 // Self-synchronizing x^58 + x^39 + 1 descrambler for one lane, one block per valid cycle.
 module c2c_descrambler (
   input  logic        clk,
+  input  logic        clk_en,
   input  logic        rst,
   input  logic        in_valid,
   input  logic [65:0] in_block,
@@ -19,15 +20,17 @@ module c2c_descrambler (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      history   <= '0;
-      out_valid <= 1'b0;
-      out_block <= '0;
-    end else begin
-      out_valid <= in_valid;
-      if (in_valid) begin
-        history   <= in_block[65:8];
-        out_block <= {payload, in_block[1:0]};
+    if (clk_en) begin
+      if (rst) begin
+        history   <= '0;
+        out_valid <= 1'b0;
+        out_block <= '0;
+      end else begin
+        out_valid <= in_valid;
+        if (in_valid) begin
+          history   <= in_block[65:8];
+          out_block <= {payload, in_block[1:0]};
+        end
       end
     end
   end

@@ -35,8 +35,26 @@ module c2c_pcs_rx
     .block      (raw_block)
   );
 
+  // BLOCK CLOCK
+  // Everything after header lock changes only in a cycle that carries a block, clears a valid, or
+  // follows a lock loss, so it runs on a gated clock. A lane without lock leaves it stopped.
+  logic fresh;
+  logic block_on;
+  logic block_clk;
+  logic block_clk_en;
+
+  assign block_on = rst || raw_valid || desc_valid || fifo_wr_en || (!locked && !fresh);
+
+  c2c_clock_gate block_gate (
+    .clk        (clk),
+    .enable     (block_on),
+    .gated_clk  (block_clk),
+    .clk_enable (block_clk_en)
+  );
+
   c2c_descrambler descrambler (
-    .clk      (clk),
+    .clk      (block_clk),
+    .clk_en   (block_clk_en),
     .rst      (rst),
     .in_valid (raw_valid),
     .in_block (raw_block),
@@ -45,13 +63,15 @@ module c2c_pcs_rx
   );
 
   // The descrambler history is empty for the first block after lock, so that block is dropped.
-  logic fresh, block;
+  logic block;
 
   assign block = desc_valid && !fresh;
 
-  always_ff @(posedge clk) begin
-    if (rst || !locked) fresh <= 1'b1;
-    else if (desc_valid) fresh <= 1'b0;
+  always_ff @(posedge block_clk) begin
+    if (block_clk_en) begin
+      if (rst || !locked) fresh <= 1'b1;
+      else if (desc_valid) fresh <= 1'b0;
+    end
   end
 
   // BLOCK CLASSES
@@ -70,14 +90,16 @@ module c2c_pcs_rx
 
   assign lose_lock = block && sync_bad && (window_bad == 5'(LOCK_LOSS_BAD - 1));
 
-  always_ff @(posedge clk) begin
-    if (rst || !locked) begin
-      window_count <= '0;
-      window_bad   <= '0;
-    end else if (block) begin
-      window_count <= window_count + 6'd1;
-      if (window_count == 6'(MARKER_ROWS - 1)) window_bad <= '0;
-      else if (sync_bad)                        window_bad <= window_bad + 5'd1;
+  always_ff @(posedge block_clk) begin
+    if (block_clk_en) begin
+      if (rst || !locked) begin
+        window_count <= '0;
+        window_bad   <= '0;
+      end else if (block) begin
+        window_count <= window_count + 6'd1;
+        if (window_count == 6'(MARKER_ROWS - 1)) window_bad <= '0;
+        else if (sync_bad)                        window_bad <= window_bad + 5'd1;
+      end
     end
   end
 
@@ -131,22 +153,24 @@ module c2c_pcs_rx
 
   assign qualify_loss  = block && state == QUALIFIED && state_next != QUALIFIED;
 
-  always_ff @(posedge clk) begin
-    if (rst || !locked) begin
-      state           <= HUNT;
-      since_marker    <= '0;
-      marker_name     <= '0;
-      marker_sequence <= '0;
-      bad_run         <= '0;
-    end else if (block) begin
-      state   <= state_next;
-      bad_run <= !sync_bad ? 2'd0 : (bad_run == 2'd3 ? 2'd3 : bad_run + 2'd1);
-      if (marker_ok) begin
+  always_ff @(posedge block_clk) begin
+    if (block_clk_en) begin
+      if (rst || !locked) begin
+        state           <= HUNT;
         since_marker    <= '0;
-        marker_name     <= name;
-        marker_sequence <= seq_count;
-      end else begin
-        since_marker <= since_marker + 6'd1;
+        marker_name     <= '0;
+        marker_sequence <= '0;
+        bad_run         <= '0;
+      end else if (block) begin
+        state   <= state_next;
+        bad_run <= !sync_bad ? 2'd0 : (bad_run == 2'd3 ? 2'd3 : bad_run + 2'd1);
+        if (marker_ok) begin
+          since_marker    <= '0;
+          marker_name     <= name;
+          marker_sequence <= seq_count;
+        end else begin
+          since_marker <= since_marker + 6'd1;
+        end
       end
     end
   end
@@ -155,30 +179,34 @@ module c2c_pcs_rx
   assign lane_name = marker_name;
 
   // LANE FIFO ENTRY
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fifo_wr_en   <= 1'b0;
-      fifo_wr_data <= '0;
-    end else begin
-      fifo_wr_en <= block;
-      if (block) fifo_wr_data <= {3'b000, state_next == QUALIFIED, marker_ok, sync_bad, desc_block};
+  always_ff @(posedge block_clk) begin
+    if (block_clk_en) begin
+      if (rst) begin
+        fifo_wr_en   <= 1'b0;
+        fifo_wr_data <= '0;
+      end else begin
+        fifo_wr_en <= block;
+        if (block) fifo_wr_data <= {3'b000, state_next == QUALIFIED, marker_ok, sync_bad, desc_block};
+      end
     end
   end
 
   // COUNTERS
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      count_blocks          <= '0;
-      count_invalid_headers <= '0;
-      count_lock_losses     <= '0;
-      count_marker_errors   <= '0;
-      count_qualify_losses  <= '0;
-    end else begin
-      if (block)                 count_blocks          <= count_blocks + 32'd1;
-      if (block && sync_bad)     count_invalid_headers <= count_invalid_headers + 32'd1;
-      if (lose_lock)             count_lock_losses     <= count_lock_losses + 32'd1;
-      if (block && marker_error) count_marker_errors   <= count_marker_errors + 32'd1;
-      if (qualify_loss)          count_qualify_losses  <= count_qualify_losses + 32'd1;
+  always_ff @(posedge block_clk) begin
+    if (block_clk_en) begin
+      if (rst) begin
+        count_blocks          <= '0;
+        count_invalid_headers <= '0;
+        count_lock_losses     <= '0;
+        count_marker_errors   <= '0;
+        count_qualify_losses  <= '0;
+      end else begin
+        if (block)                 count_blocks          <= count_blocks + 32'd1;
+        if (block && sync_bad)     count_invalid_headers <= count_invalid_headers + 32'd1;
+        if (lose_lock)             count_lock_losses     <= count_lock_losses + 32'd1;
+        if (block && marker_error) count_marker_errors   <= count_marker_errors + 32'd1;
+        if (qualify_loss)          count_qualify_losses  <= count_qualify_losses + 32'd1;
+      end
     end
   end
 

@@ -10,7 +10,8 @@ mkdir -p "$OUT"
 RTL="$ROOT/rtl/subsystem"
 TESTS="$ROOT/tests/unit/pcs"
 COMMON="$RTL/common/c2c_sync_bit.sv $RTL/common/c2c_sram_2p.sv $RTL/common/c2c_async_fifo.sv"
-PCS="$RTL/pcs/c2c_scrambler.sv $RTL/pcs/c2c_descrambler.sv $RTL/pcs/c2c_header_lock.sv $RTL/pcs/c2c_pcs_tx.sv $RTL/pcs/c2c_pcs_rx.sv"
+PCS="$RTL/common/c2c_clock_gate.sv $RTL/pcs/c2c_scrambler.sv $RTL/pcs/c2c_descrambler.sv $RTL/pcs/c2c_header_lock.sv \
+  $RTL/pcs/c2c_pcs_tx.sv $RTL/pcs/c2c_pcs_rx.sv"
 SIM_FLAGS="--binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD"
 
 passed=0
@@ -35,6 +36,7 @@ lint reset_sync c2c_reset_sync "$RTL/common/c2c_reset_sync.sv"
 lint async_fifo_1x4 c2c_async_fifo -GWIDTH=1 -GDEPTH_LOG2=2 $COMMON
 lint pcs_tx c2c_pcs_tx "$RTL/c2c_pkg.sv" $PCS
 lint pcs_rx c2c_pcs_rx "$RTL/c2c_pkg.sv" $PCS
+lint pcs_rx_tapeout c2c_pcs_rx -DC2C_TAPEOUT "$RTL/c2c_pkg.sv" $PCS
 
 # RAM INFERENCE
 for depth in 512 8192; do
@@ -82,6 +84,7 @@ build fifo2 tb_async_fifo -DDEPTH_LOG2=2 $COMMON "$TESTS/tb_async_fifo.sv"
 build sync_cells tb_sync_cells "$RTL/common/c2c_sync_bit.sv" "$RTL/common/c2c_pulse_sync.sv" "$RTL/common/c2c_reset_sync.sv" "$TESTS/tb_sync_cells.sv"
 build snapshot tb_snapshot "$RTL/common/c2c_sync_bit.sv" "$RTL/common/c2c_snapshot.sv" "$TESTS/tb_snapshot.sv"
 build loopback tb_pcs_loopback "$RTL/c2c_pkg.sv" $COMMON $PCS "$TESTS/tb_pcs_loopback.sv"
+build loopback_tapeout tb_pcs_loopback -DC2C_TAPEOUT "$RTL/c2c_pkg.sv" $COMMON $PCS "$TESTS/tb_pcs_loopback.sv"
 
 for clocks in "5000 6850" "9100 3300" "3000 23000" "5000 5000"; do
   set -- $clocks
@@ -103,14 +106,28 @@ for offset in 0 1 2 3; do
 done
 run tx_underrun_and_restart "$OUT/obj_loopback/sim" +scenario=underrun +offset=1 +seed=3
 
-# FOUR-STATE RUN
-if iverilog -g2012 -o "$OUT/four_state.vvp" -s tb_four_state "$RTL/c2c_pkg.sv" $COMMON \
-     "$RTL/common/c2c_snapshot.sv" "$RTL/common/c2c_pulse_sync.sv" $PCS "$TESTS/tb_four_state.sv" \
-     > "$OUT/build_four_state.log" 2>&1; then
-  run four_state vvp -n "$OUT/four_state.vvp"
-else
-  fail "build_four_state"; tail -20 "$OUT/build_four_state.log"
-fi
+# BLOCK CLOCK GATE
+# Every loopback run above also compares the gated receive PCS with an ungated copy, cycle by cycle.
+for offset in 0 5 66; do
+  run "held_lane_offset$offset" "$OUT/obj_loopback/sim" +scenario=held +offset=$offset +seed=$((offset + 21))
+  run "held_lane_tapeout_offset$offset" "$OUT/obj_loopback_tapeout/sim" +scenario=held +offset=$offset \
+    +seed=$((offset + 21))
+done
+run faults_tapeout_offset2 "$OUT/obj_loopback_tapeout/sim" +scenario=faults +offset=2 +seed=9
+run clean_tapeout_offset29 "$OUT/obj_loopback_tapeout/sim" +scenario=clean +offset=29 +seed=30
+
+# FOUR-STATE RUNS, prototype and chip forms of the clock gate
+for form in prototype tapeout; do
+  define=""
+  [ $form = tapeout ] && define="-DC2C_TAPEOUT"
+  if iverilog -g2012 $define -o "$OUT/four_state_$form.vvp" -s tb_four_state "$RTL/c2c_pkg.sv" $COMMON \
+       "$RTL/common/c2c_snapshot.sv" "$RTL/common/c2c_pulse_sync.sv" $PCS "$TESTS/tb_four_state.sv" \
+       > "$OUT/build_four_state_$form.log" 2>&1; then
+    run "four_state_$form" vvp -n "$OUT/four_state_$form.vvp"
+  else
+    fail "build_four_state_$form"; tail -20 "$OUT/build_four_state_$form.log"
+  fi
+done
 
 # The loopback check must catch a wrong expected qualified flag on entry 500.
 log="$OUT/run_wrong_expect.log"
@@ -120,6 +137,18 @@ if grep -q "^FAIL pcs_loopback_exact" "$log" && grep -q "entry 500 .* flags" "$l
 else
   fail "wrong_expected_vector_is_caught"
 fi
+
+# The lockstep check must catch a block gate that closes one cycle early.
+for binary in obj_loopback obj_loopback_tapeout; do
+  log="$OUT/run_bad_gate_$binary.log"
+  timeout 300 "$OUT/$binary/sim" +scenario=held +offset=5 +seed=26 +bad_gate > "$log" 2>&1
+  grep -m 2 "^ERROR" "$log" | sed "s/^/    /"
+  if grep -q "^FAIL pcs_held_lane_stops_and_resumes" "$log" && grep -q "ungated" "$log"; then
+    pass "early_closing_block_gate_is_caught ($binary)"
+  else
+    fail "early_closing_block_gate_is_caught ($binary)"
+  fi
+done
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -55,6 +55,25 @@ module tb_pcs_loopback;
     .count_lock_losses(count_lock_losses), .count_marker_errors(count_marker_errors),
     .count_qualify_losses(count_qualify_losses));
 
+  // UNGATED REFERENCE
+  // A second receive PCS with its block gate held open takes the same bits. Its outputs must match
+  // the gated one in every cycle.
+  logic        ref_wr_en;
+  logic [71:0] ref_wr_data;
+  logic        ref_locked, ref_qualified;
+  logic [2:0]  ref_lane_name;
+  logic [4:0][31:0] ref_counts;
+
+  c2c_pcs_rx reference (
+    .clk(rx_clk), .rst(rx_rst), .rx_bits(rx_bits),
+    .fifo_wr_en(ref_wr_en), .fifo_wr_data(ref_wr_data),
+    .locked(ref_locked), .qualified(ref_qualified), .lane_name(ref_lane_name),
+    .count_blocks(ref_counts[0]), .count_invalid_headers(ref_counts[1]),
+    .count_lock_losses(ref_counts[2]), .count_marker_errors(ref_counts[3]),
+    .count_qualify_losses(ref_counts[4]));
+
+  initial force reference.block_on = 1'b1;
+
   logic        rxf_full, rxf_wr_active, rxf_rd_valid, rxf_rd_active;
   logic [9:0]  rxf_wr_level, rxf_rd_level;
   logic [71:0] rxf_rd_data;
@@ -75,6 +94,37 @@ module tb_pcs_loopback;
   string scenario = "clean";
   int    offset = 0;
   int    wrong_expect = -1;
+
+  // LOCKSTEP WITH THE REFERENCE
+  int lockstep_errors = 0;
+  int gated_cycles = 0, gated_locked = 0, block_edges = 0;
+
+  always @(negedge rx_clk) begin
+    logic [239:0] got, want;
+    got  = {rxf_wr_en, rxf_wr_en ? rxf_wr_data : 72'd0, locked, qualified, lane_name, count_blocks,
+            count_invalid_headers, count_lock_losses, count_marker_errors, count_qualify_losses, 3'd0};
+    want = {ref_wr_en, ref_wr_en ? ref_wr_data : 72'd0, ref_locked, ref_qualified, ref_lane_name, ref_counts[0],
+            ref_counts[1], ref_counts[2], ref_counts[3], ref_counts[4], 3'd0};
+    if (got !== want) begin
+      lockstep_errors++;
+      fail($sformatf("receive PCS outputs %h, ungated %h", got, want));
+    end
+    if (!rx_rst && pcs_rx.block_on === 1'b0) gated_cycles++;
+    if (!rx_rst && locked && pcs_rx.block_on === 1'b0) gated_locked++;
+  end
+
+  always @(posedge pcs_rx.block_clk) block_edges++;
+
+  // The bad gate closes one cycle early, in the cycle that only clears the FIFO write.
+  bit bad_gate = 0;
+
+  always @(negedge rx_clk) begin
+    if (bad_gate && !rx_rst && rxf_wr_en && !pcs_rx.raw_valid && !pcs_rx.desc_valid) begin
+      force pcs_rx.block_on = 1'b0;
+      @(negedge rx_clk);
+      release pcs_rx.block_on;
+    end
+  end
 
   // TX BLOCK SOURCE (core)
   logic [65:0] sent [$];
@@ -195,12 +245,13 @@ module tb_pcs_loopback;
   // CHANNEL
   bit     channel [$];
   bit     square_wave = 0;
+  bit     lane_dead = 0;                 // the channel sends zeros
 
   always @(posedge rx_clk) begin
     logic [3:0] word;
     // The channel runs from the first transmitted word, so the offset bits arrive first.
     for (int i = 0; i < 4; i++) word[i] = (word_index > 1 && channel.size() > 0) ? channel.pop_front() : 1'($urandom_range(1));
-    rx_bits <= square_wave ? 4'b1100 : word;
+    rx_bits <= lane_dead ? 4'b0000 : square_wave ? 4'b1100 : word;
   end
 
   // EXPECTED LANE BEHAVIOUR (core, on the sent blocks)
@@ -300,7 +351,7 @@ module tb_pcs_loopback;
     if (rxf_rd_valid && !exact) begin
       received++;
       if (rxf_rd_data[65:0] == idle_block(1'b0)) idle_entries++;
-      if (rxf_rd_data[RXF_SYNC_BAD]) fail("invalid header on a clean lane");
+      if (rxf_rd_data[RXF_SYNC_BAD] && scenario != "held") fail("invalid header on a clean lane");
     end
     if (rxf_rd_valid && exact && !square_wave) begin
       if (next_j < 0) begin
@@ -394,6 +445,10 @@ module tb_pcs_loopback;
     void'($value$plusargs("scenario=%s", scenario));
     void'($value$plusargs("offset=%d", offset));
     void'($value$plusargs("wrong_expect=%d", wrong_expect));
+    if ($test$plusargs("bad_gate")) begin
+      $display("note: the block gate closes one cycle early");
+      bad_gate = 1;
+    end
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     for (int i = 0; i < offset; i++) channel.push_back(1'($urandom_range(1)));
     square_wave = scenario == "square";
@@ -433,6 +488,54 @@ module tb_pcs_loopback;
       wait_blocks(600);
       core_cycles(100);
       report("loopback_exact", errors == 0 && checked > 700);
+    end
+
+    // The channel goes quiet: the lane loses lock, its block path stops and holds its counters,
+    // and it locks and qualifies again when the channel returns.
+    if (scenario == "held") begin
+      int          gated_before, edges_before, cycles;
+      logic [159:0] held;
+      errors_at = errors;
+      @(posedge core_clk);
+      exact = 0;
+      lane_dead = 1;
+      cycles = 0;
+      while (locked && cycles < 2000) begin
+        @(posedge rx_clk);
+        cycles++;
+      end
+      if (locked) fail("the lane kept lock on a quiet channel");
+      repeat (4) @(posedge rx_clk);
+      held         = {count_blocks, count_invalid_headers, count_lock_losses, count_marker_errors, count_qualify_losses};
+      gated_before = gated_cycles;
+      edges_before = block_edges;
+      repeat (3000) @(posedge rx_clk);
+      if ({count_blocks, count_invalid_headers, count_lock_losses, count_marker_errors, count_qualify_losses} !== held)
+        fail("counters changed while the lane was held without lock");
+      if (qualified || rxf_wr_en) fail("a lane without lock is qualified or writes its FIFO");
+      if (gated_cycles - gated_before != 3000)
+        fail($sformatf("block gate closed in %0d of 3000 cycles without lock", gated_cycles - gated_before));
+      $display("info: block gate closed in %0d of 3000 cycles without lock, %0d block clock edges",
+               gated_cycles - gated_before, block_edges - edges_before);
+`ifdef C2C_TAPEOUT
+      if (block_edges != edges_before) fail("the block clock ran while the lane had no lock");
+`endif
+      if (count_lock_losses != 32'd1) fail($sformatf("lock losses %0d on a quiet channel", count_lock_losses));
+      lane_dead = 0;
+      cycles = 0;
+      while (!qualified && cycles < 20000) begin
+        @(posedge rx_clk);
+        cycles++;
+      end
+      if (!qualified) fail("the lane did not qualify again after the channel returned");
+      $display("info: qualified %0d rx cycles after the channel returned", cycles);
+      wait_blocks(300);
+      core_cycles(100);
+      if (count_blocks != 32'(received)) fail($sformatf("block counter %0d, %0d entries read", count_blocks, received));
+      report("held_lane_stops_and_resumes", errors == errors_at && lockstep_errors == 0);
+      $display("info: block gate closed in %0d of %0d rx cycles, %0d of them with lock", gated_cycles,
+               rx_cycles, gated_locked);
+      $finish;
     end
 
     if (scenario == "underrun") begin
@@ -585,22 +688,27 @@ module tb_pcs_loopback;
       core_cycles(100);
     end
 
-    // counters against the model, and the whole entry stream
-    if (count_blocks != 32'(received)) fail($sformatf("block counter %0d, %0d entries read", count_blocks, received));
-    if (count_invalid_headers != 32'(expect_invalid)) fail($sformatf("invalid header counter %0d, expected %0d", count_invalid_headers, expect_invalid));
-    if (exact) begin
-      if (count_marker_errors != 32'(expect_marker_errors)) fail($sformatf("marker error counter %0d, expected %0d", count_marker_errors, expect_marker_errors));
-      if (count_qualify_losses != 32'(expect_qualify_losses)) fail($sformatf("qualify loss counter %0d, expected %0d", count_qualify_losses, expect_qualify_losses));
-    end else if (count_marker_errors == 0 || count_qualify_losses == 0) begin
-      fail("missing markers were not counted");
+    // counters against the model, and the whole entry stream, except for the held lane
+    if (scenario != "held") begin
+      if (count_blocks != 32'(received)) fail($sformatf("block counter %0d, %0d entries read", count_blocks, received));
+      if (count_invalid_headers != 32'(expect_invalid)) fail($sformatf("invalid header counter %0d, expected %0d", count_invalid_headers, expect_invalid));
+      if (exact) begin
+        if (count_marker_errors != 32'(expect_marker_errors)) fail($sformatf("marker error counter %0d, expected %0d", count_marker_errors, expect_marker_errors));
+        if (count_qualify_losses != 32'(expect_qualify_losses)) fail($sformatf("qualify loss counter %0d, expected %0d", count_qualify_losses, expect_qualify_losses));
+      end else if (count_marker_errors == 0 || count_qualify_losses == 0) begin
+        fail("missing markers were not counted");
+      end
+      if (count_lock_losses != 32'(expect_lock_losses)) fail($sformatf("lock loss counter %0d, expected %0d", count_lock_losses, expect_lock_losses));
+      if (underrun) fail("TX underrun");
+      $display("info: %0d entries read, %0d checked exactly (%0d qualified, %0d markers); counters: %0d blocks, %0d invalid headers, %0d marker errors, %0d qualify losses, %0d lock losses",
+               received, checked, qualified_entries, marker_entries, count_blocks, count_invalid_headers,
+               count_marker_errors, count_qualify_losses, count_lock_losses);
+      $display("info: block gate closed in %0d of %0d rx cycles, %0d of them with lock", gated_cycles,
+               rx_cycles, gated_locked);
+      if (lockstep_errors != 0) $display("info: %0d cycles differ from the ungated receive PCS", lockstep_errors);
+      report({scenario, "_entries_and_counters"}, errors == 0);
+      $finish;
     end
-    if (count_lock_losses != 32'(expect_lock_losses)) fail($sformatf("lock loss counter %0d, expected %0d", count_lock_losses, expect_lock_losses));
-    if (underrun) fail("TX underrun");
-    $display("info: %0d entries read, %0d checked exactly (%0d qualified, %0d markers); counters: %0d blocks, %0d invalid headers, %0d marker errors, %0d qualify losses, %0d lock losses",
-             received, checked, qualified_entries, marker_entries, count_blocks, count_invalid_headers,
-             count_marker_errors, count_qualify_losses, count_lock_losses);
-    report({scenario, "_entries_and_counters"}, errors == 0);
-    $finish;
   end
 
   initial begin
