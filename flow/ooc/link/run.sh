@@ -36,7 +36,8 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --seed 1 --thre
 
 # ACTIVITY MONITOR, synthesis only
 yosys -q -l "$OUT/c2c_activity_monitor_synth.log" -p "
-  read_slang $RTL/common/c2c_sync_bit.sv $RTL/link/c2c_activity_monitor.sv --top c2c_activity_monitor
+  read_slang $RTL/common/c2c_sync_bit.sv $RTL/common/c2c_reset_sync.sv $RTL/common/c2c_clock_divider.sv \
+    $RTL/link/c2c_activity_monitor.sv --top c2c_activity_monitor
   synth_ecp5 -nowidelut -top c2c_activity_monitor
   tee -o $OUT/c2c_activity_monitor_stat.txt stat"
 

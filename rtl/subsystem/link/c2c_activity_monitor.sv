@@ -17,21 +17,31 @@ module c2c_activity_monitor #(
 
   // RX CLOCK DIVIDER
   // Only the power-on reset clears the divider, so it keeps running while the lane domain is
-  // held in reset.
-  logic       por_rx;
-  logic [3:0] divider;
+  // held in reset. The toggle halves the divided clock again, to the lane clock divided by 16.
+  // Its reset is asynchronous because the divided clock stands still during the power-on reset.
+  logic por_rx;
+  logic divided_clk;
+  logic divided_clk_en;
+  logic rx_toggle;
 
   c2c_reset_sync sync_por (.clk(rx_clk), .rst_in(por), .rst_out(por_rx));
 
-  always_ff @(posedge rx_clk) begin
-    if (por_rx) divider <= '0;
-    else        divider <= divider + 1'b1;
+  c2c_clock_divider #(.RATIO(8)) divider (
+    .clk        (rx_clk),
+    .rst        (por_rx),
+    .divided_clk(divided_clk),
+    .clk_enable (divided_clk_en)
+  );
+
+  always_ff @(posedge divided_clk or posedge por_rx) begin
+    if (por_rx)              rx_toggle <= 1'b0;
+    else if (divided_clk_en) rx_toggle <= !rx_toggle;
   end
 
   // CORE SIDE
   logic toggle, toggle_q, edge_seen;
 
-  c2c_sync_bit #(.WIDTH(1)) sync_toggle (.clk(clk), .d(divider[3]), .q(toggle));
+  c2c_sync_bit #(.WIDTH(1)) sync_toggle (.clk(clk), .d(rx_toggle), .q(toggle));
 
   always_ff @(posedge clk) toggle_q <= toggle;
 

@@ -9,7 +9,7 @@ cd "$OUT"
 RTL=$ROOT/rtl/subsystem
 TB=$ROOT/tests/unit/link
 PKG=$RTL/c2c_pkg.sv
-SYNC="$RTL/common/c2c_sync_bit.sv $RTL/common/c2c_reset_sync.sv"
+SYNC="$RTL/common/c2c_sync_bit.sv $RTL/common/c2c_reset_sync.sv $RTL/common/c2c_clock_divider.sv"
 VFLAGS="--binary --timing -O2 -j 2 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD"
 
 passed=0
@@ -100,13 +100,25 @@ else
   fail "tb_row_scheduler four-state build, see $OUT/sched_4state_build.log"
 fi
 
-# ACTIVITY MONITOR, four-state
-if iverilog -g2012 -o activity.vvp $SYNC "$RTL/link/c2c_activity_monitor.sv" \
-     "$TB/tb_activity_monitor.sv" > activity_build.log 2>&1; then
-  vvp -n activity.vvp > activity.log 2>&1
-  tally tb_activity_monitor activity.log
-else
-  fail "tb_activity_monitor build, see $OUT/activity_build.log"
+# ACTIVITY MONITOR, four-state, with the prototype and chip forms of the divider
+for form in prototype tapeout; do
+  define=""
+  [ $form = tapeout ] && define="-DC2C_TAPEOUT"
+  if iverilog -g2012 $define -o "activity_$form.vvp" $SYNC "$RTL/link/c2c_activity_monitor.sv" \
+       "$TB/tb_activity_monitor.sv" > "activity_${form}_build.log" 2>&1; then
+    vvp -n "activity_$form.vvp" > "activity_$form.log" 2>&1
+    tally "tb_activity_monitor $form" "activity_$form.log"
+  else
+    fail "tb_activity_monitor $form build, see $OUT/activity_${form}_build.log"
+  fi
+done
+if [ -f activity_prototype.vvp ]; then
+  vvp -n activity_prototype.vvp +bad_divider > activity_bad_divider.log 2>&1
+  if grep -q "^FAIL toggle_every_8_lane_clocks" activity_bad_divider.log; then
+    pass "divided toggle check catches an enable held high"
+  else
+    fail "divided toggle check missed an enable held high, see $OUT/activity_bad_divider.log"
+  fi
 fi
 
 echo "$passed passed, $failed failed"

@@ -40,6 +40,29 @@ module tb_activity_monitor;
     req_q     <= rx_lane_reset_req;
   end
 
+  // DIVIDED CLOCK
+  // The toggle sent to the core must change on every eighth lane clock edge in both forms of the
+  // divider, across the clock stops below.
+  int   rx_edges = 0, toggle_changes = 0, toggle_wrong = 0, divided_edges = 0;
+  logic toggle_last = 1'b0;
+
+  always @(posedge rx_clk) rx_edges++;
+  always @(posedge dut.divided_clk) divided_edges++;
+
+  always @(negedge rx_clk) begin
+    if (!por && dut.rx_toggle !== toggle_last) begin
+      if (toggle_changes > 0 && rx_edges != 8) toggle_wrong++;
+      toggle_changes++;
+      rx_edges = 0;
+    end
+    toggle_last = dut.rx_toggle;
+  end
+
+  initial if ($test$plusargs("bad_divider")) begin
+    $display("note: the divided clock enable is held high");
+    force dut.divided_clk_en = 1'b1;
+  end
+
   int passed = 0, failed = 0;
 
   task automatic verdict(string name, logic ok, string detail);
@@ -123,6 +146,10 @@ module tb_activity_monitor;
     #3000;
     verdict("returns_after_reset", rx_clk_present && !rx_lane_reset_req,
             $sformatf("present %b request %b", rx_clk_present, rx_lane_reset_req));
+
+    verdict("toggle_every_8_lane_clocks", toggle_wrong == 0 && toggle_changes > 100,
+            $sformatf("%0d changes, %0d not 8 lane clocks apart, %0d divided clock edges", toggle_changes,
+                      toggle_wrong, divided_edges));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
