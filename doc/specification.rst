@@ -846,6 +846,70 @@ We assume the peer's clock within +-100 ppm of ours.
 
 Every crossing gets a routed-delay bound in the timing report.
 
+Clock gates and dividers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The subsystem gates or divides a clock only through two wrappers,
+``c2c_clock_gate`` and ``c2c_clock_divider``. Each has a chip form and a
+prototype form, and the define ``C2C_TAPEOUT`` selects the chip form. No flow
+in this repository sets it, so lint, simulation and synthesis build the
+prototype form unless a unit suite asks for the other.
+
+- On the chip the gate is a latch-based gating cell. The latch is open while
+  the clock is low and the gated clock is the clock ANDed with it, so an
+  enable that settles within a cycle passes or stops the next rising edge.
+- On the chip the divider is a counter whose top bit is the divided clock. It
+  rises on the source edge that takes the count to half the ratio.
+- In the prototype both pass the source clock through unchanged and hand out a
+  clock enable instead, high in exactly the cycles whose closing edge the chip
+  form would pass. Every register on a gated or divided clock is written only
+  under that enable, which the chip form ties high, so both forms update the
+  same registers on the same source edges and the image has no clock driven
+  by logic.
+
+A unit with a port on a divided clock takes both the divided clock and its
+enable, which is the phase of that clock on the source clock, so it connects
+the same way in both forms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Runs when
+     - Why
+   * - trace capture clock
+     - ``core``, gated
+     - core reset, a write to TRACE_CTRL, armed, or the first cycle after
+       arming
+     - The event queues, the writer and the capture control (about 1,000
+       flops) hold while the trace is disarmed, which is most of the time.
+       The input samples, header detection, cycle count and registers stay
+       on ``core``, so register reads answer while the gate is closed and the
+       first armed cycle sees the same history as without a gate.
+   * - block clock of each receive lane
+     - that lane's ``rx_lane_left`` or ``rx_lane_right``, gated
+     - lane reset, a block from header lock or the descrambler, a FIFO write
+       to clear, or a lock loss not yet applied
+     - The descrambler, the lock-loss window, qualification, the FIFO entry
+       and the lane counters change only when a block passes, one cycle in
+       16.5. A lane without header lock stops them altogether and holds its
+       counters. Header lock stays on the lane clock, because it tests every
+       offset in every cycle.
+   * - activity monitor clock of each receive side
+     - that side's receive lane clock divided by 8
+     - always
+     - The toggle that the core watches is a flop on this clock, so it runs at
+       the lane clock divided by 16. Its reset is asynchronous, because the
+       divided clock stands still while power-on resets the divider.
+
+A lane held in reset keeps its block clock running, because its registers
+take a synchronous reset. In the unit tests the block gate is closed in 82%
+of the lane cycles with lock and in every cycle without lock, and the capture
+gate in every disarmed cycle. Each gated unit is compared cycle by cycle with
+a copy whose gate is held open, in both forms. The synthesis step checks that
+every clock pin of the image is driven by a pin or a clocking cell.
+
 
 Resets
 ------

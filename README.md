@@ -2,7 +2,7 @@
 
 The chip-to-chip link subsystem of a radio baseband SoC, prototyped on an LFE5U-85F-8BG756. Two boards run the same image and are joined by eight bonded 64B/66B LVDS lanes in each direction at 400 Mb/s with a forwarded clock. Over that link each side reads and writes the other's 64-bit SDR SDRAM. Lanes are known only by the marker that names them, so the bond accepts any permutation and up to 32 blocks of skew, and a lane joins only after its markers decode.
 
-The subsystem RTL under `rtl/subsystem/` is written as it would be taped out, with its memories behind `c2c_sram_2p`. The board logic under `rtl/board/` (I/O cells, PLLs, edge clocks, lane shims, SDRAM controller, USB FIFO host bridge) is FPGA-only.
+The subsystem RTL under `rtl/subsystem/` is written as it would be taped out, with its memories behind `c2c_sram_2p` and its clock gates and dividers behind `c2c_clock_gate` and `c2c_clock_divider`, which the prototype builds as clock enables. The board logic under `rtl/board/` (I/O cells, PLLs, edge clocks, lane shims, SDRAM controller, USB FIFO host bridge) is FPGA-only.
 
 | Document | Contents |
 |---|---|
