@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/memhost/ooc
+out=${BUILD:-$root/build}/memhost/ooc
 mkdir -p "$out"
 cd "$out"
 

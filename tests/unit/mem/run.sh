@@ -2,7 +2,7 @@
 # Unit tests of the remote-memory target and initiator.
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/mem/unit
+build=${BUILD:-$root/build}/mem/unit
 mkdir -p "$build"
 
 verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \

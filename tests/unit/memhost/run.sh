@@ -4,7 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/memhost
-out=$root/build/memhost
+out=${BUILD:-$root/build}/memhost
 mkdir -p "$out"
 cd "$root"
 
