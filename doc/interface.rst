@@ -398,8 +398,8 @@ the link would expect them.
      - RW
      - 0
      - [2:0] command: 0 register write, 1 register read, 2 re-init, 3
-       snapshot, 4 remote reset. A write starts it. Reads return the last
-       command.
+       snapshot, 4 remote reset, 5 to 7 unused. A write starts it. Reads
+       return the last command.
    * - 0x063
      - CTL_STATUS
      - RO, W1C
@@ -560,9 +560,14 @@ for done alone and then read error.
    * - 4 remote reset
      - the frame has left, and the peer's core then resets
      - never
+   * - 5 to 7 unused
+     - two core cycles after the response to the CTL_CMD write, and nothing
+       is sent
+     - always
 
-A command code of 5 to 7 must start nothing. The register write itself is
-answered without error, because the register bank does not check the code.
+The initiator checks the code when it takes the request, because the peer
+would drop an unused code as a malformed frame and the request would only end
+by timeout. The register write itself is answered without error.
 
 Trace capture
 ~~~~~~~~~~~~~

@@ -535,12 +535,13 @@ module c2c_initiator
     end
 
     // CONTROL REQUESTS
+    // Codes above remote reset end at once, because the peer would drop them as malformed.
     if (ctl_go && !ctl_busy) begin
       ctl_command <= ctl_cmd;
       ctl_address <= ctl_addr;
       ctl_data    <= ctl_wdata;
-      if (link_up && !gen_change) ctl_pending   <= 1'b1;
-      else                        begin ctl_error_set <= 1'b1; ctl_done_set <= 1'b1; end
+      if (link_up && !gen_change && ctl_cmd <= CMD_REMOTE_RESET[2:0]) ctl_pending <= 1'b1;
+      else begin ctl_error_set <= 1'b1; ctl_done_set <= 1'b1; end
     end
 
     // CHANNELS

@@ -402,8 +402,9 @@ module tb_mem;
   // HOST SIDE
   bit [3:0] done_seen = '0, error_seen = '0;
   bit       ctl_done_seen = 0, ctl_error_seen = 0;
-  int       timeouts_seen = 0, stale_seen = 0, reinits_seen = 0;
+  int       timeouts_seen = 0, stale_seen = 0, reinits_seen = 0, posts_seen = 0;
   always @(posedge clk) begin
+    if (ini_tx_valid && ini_tx_ready) posts_seen++;
     done_seen  = done_seen | dma_done_set;
     error_seen = error_seen | dma_error_set;
     if (ctl_done_set) ctl_done_seen = 1;
@@ -871,6 +872,41 @@ module tb_mem;
       expect_equal("remote reset done", ctl_done_seen, 1);
       expect_equal("remote reset pulses at the target", reinits, 1);
     end
+
+    // codes 5 to 7 end at once and send nothing
+    for (int code = 5; code < 8; code++) begin
+      int posts_before = posts_seen;
+      int cycles = 0;
+      ctl_cmd <= 3'(code);
+      ctl_done_seen = 0;
+      ctl_error_seen = 0;
+      tick();
+      ctl_go <= 1'b1;
+      tick();
+      ctl_go <= 1'b0;
+      while (!ctl_done_seen && cycles < 400) begin
+        tick();
+        cycles++;
+      end
+      if (cycles > 2) fail($sformatf("code %0d ended after %0d cycles", code, cycles));
+      expect_equal($sformatf("code %0d error", code), ctl_error_seen, 1);
+      tick(400);
+      expect_equal($sformatf("frames posted for code %0d", code), posts_seen - posts_before, 0);
+      expect_equal($sformatf("control busy after code %0d", code), ctl_busy, 0);
+    end
+
+    // a valid request still completes after them
+    ctl_addr <= REG_SCRATCH;
+    ctl_cmd  <= 3'(CMD_REG_READ);
+    ctl_done_seen = 0;
+    ctl_error_seen = 0;
+    tick();
+    ctl_go <= 1'b1;
+    tick();
+    ctl_go <= 1'b0;
+    while (!ctl_done_seen && !ctl_error_seen) tick();
+    expect_equal("read after codes 5 to 7 error", ctl_error_seen, 0);
+    expect_equal("read after codes 5 to 7 data", ctl_rdata, 32'h1234_5678);
   endtask
 
   task automatic test_core_reset();
