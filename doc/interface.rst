@@ -771,8 +771,23 @@ further rules:
 - While the host crossing is inactive (the core in reset) a register access
   waits for it up to 1024 host cycles (17 us) and then answers NAK. An access
   pending when the core reset starts ends with NAK.
-- A partly received command waits for its remaining bytes with no time limit,
-  so the host must always send whole commands.
+- A command whose next byte does not arrive within 8192 host cycles
+  (136.5 us) of the one before is dropped without a reply, and the bridge
+  waits for a command byte again. Bytes of it that arrive later are parsed as
+  new commands.
+
+The inter-byte timeout is set by the USB side of the FIFO chip. A command that
+the host sends in one USB write reaches the chip in one bulk packet, or in two
+where it straddles a packet boundary. USB 2.0 may give up to 80% of every
+125 us microframe to periodic transfers, so the second packet can trail the
+first by about 100 us on a busy bus. 8192 cycles cover that with a margin and
+still let a host recover in well under a millisecond. A command split across
+two USB writes has no such bound, so the host sends each command in one write.
+
+A host that has lost its byte count sends nothing for at least 137 us, drops
+every byte it still receives, and then resumes with whole commands. The
+partial command gets no reply, as bytes that start no command get none, so
+every reply still belongs to one whole command.
 
 A host domain reset discards the pending access. Its late response from the
 core is dropped and never reaches the next access. Mask bits 7 and 6 are

@@ -37,6 +37,8 @@ module c2c_host_bridge (
   localparam int RESET_PULSE = 64;
   localparam int REQ_W       = 45;
   localparam int RSP_W       = 33;
+  localparam int ISSUE_LIMIT = 1023;   // host cycles for the core crossing, 17 us
+  localparam int BYTE_LIMIT  = 8191;   // host cycles after a byte of a command, 136.5 us
 
   // I/O REGISTERS
   // The chip can change its outputs before CLKOUT has reached our registers, so they are
@@ -266,7 +268,7 @@ module c2c_host_bridge (
   logic [31:0]  data;
   logic [5:0]   reset_mask;
   logic [6:0]   reset_timer;
-  logic [9:0]   issue_timer;
+  logic [12:0]  wait_timer;
 
   logic             req_wr_full, req_wr_active;
   logic             rsp_rd_valid, rsp_rd_active, rsp_pop;
@@ -297,13 +299,13 @@ module c2c_host_bridge (
 
   assign rsp_pop    = parse_state == PARSE_WAIT && rsp_rd_valid;
   assign issue_push = parse_state == PARSE_ISSUE && command != BYTE_RESET &&
-                      address[15:12] == 4'd0 && issue_timer != '1 && !req_wr_full;
+                      address[15:12] == 4'd0 && wait_timer != 13'(ISSUE_LIMIT) && !req_wr_full;
 
   always_ff @(posedge clk_host) begin
     reply_start <= 1'b0;
     case (parse_state)
       PARSE_COMMAND: begin
-        issue_timer <= '0;
+        wait_timer <= '0;
         if (rx_pop && fields_of(rx_byte) != 3'd0) begin
           command     <= rx_byte;
           field_index <= '0;
@@ -326,7 +328,13 @@ module c2c_host_bridge (
             default: data[31:24]   <= rx_byte;
           endcase
           field_index <= field_index + 3'd1;
+          wait_timer  <= '0;
           if (field_index + 3'd1 == field_count) parse_state <= PARSE_ISSUE;
+        end else if (wait_timer == 13'(BYTE_LIMIT)) begin
+          // The rest of the command never came, so it is dropped without a reply.
+          parse_state <= PARSE_COMMAND;
+        end else begin
+          wait_timer <= wait_timer + 13'd1;
         end
       end
 
@@ -335,14 +343,14 @@ module c2c_host_bridge (
           reset_timer <= 7'(RESET_PULSE);
           set_reply(1'b1, 1'b0, 32'd0);
           parse_state <= PARSE_REPLY;
-        end else if (address[15:12] != 4'd0 || issue_timer == '1) begin
+        end else if (address[15:12] != 4'd0 || wait_timer == 13'(ISSUE_LIMIT)) begin
           // Out-of-range address, or the core side has stayed in reset for 1024 cycles
           set_reply(1'b0, command == BYTE_READ, 32'd0);
           parse_state <= PARSE_REPLY;
         end else if (issue_push) begin
           parse_state <= PARSE_WAIT;
         end
-        issue_timer <= issue_timer + 10'd1;
+        wait_timer <= wait_timer + 13'd1;
       end
 
       PARSE_WAIT: begin

@@ -150,6 +150,10 @@ module tb_host #(
     send(address[15:8]);
   endtask
 
+  task automatic wait_drained();
+    while (to_board_head != to_board_tail) @(posedge usb_clkout);
+  endtask
+
   task automatic receive(output logic [7:0] value, output logic ok);
     int cycles;
     cycles = 0;
@@ -292,6 +296,52 @@ module tb_host #(
       check("streamed commands with TXE# busy, unknown bytes dropped", all_ok);
     end
     txe_busy_percent = 0;
+
+    // INTER-BYTE TIMEOUT
+    // A gap is counted from the chip's last byte of the first part. The bridge takes a byte
+    // a few cycles after the chip gives it, so gaps 60 cycles either side of the 8192-cycle
+    // limit stay clear of that latency.
+    requests_before = requests_seen;
+    send(8'h57);
+    send(8'h31);
+    send(8'h01);
+    wait_drained();
+    repeat (8192 - 60) @(posedge clk_host);
+    for (int i = 0; i < 4; i++) send(8'(8'hC1 + i));
+    expect_reply("write with a gap under the limit ACK", 8'h06, 1'b0, 0);
+    check("write with a gap under the limit written",
+          requests_seen == requests_before + 1 && registers[12'h131] == 32'hC4C3_C2C1);
+
+    requests_before = requests_seen;
+    registers[12'h132] = 32'h0132_0132;
+    send(8'h57);
+    send(8'h32);
+    send(8'h01);
+    send(8'h77);
+    wait_drained();
+    repeat (8192 + 60) @(posedge clk_host);
+    check("truncated write: no reply", to_host_head == to_host_tail);
+    check("truncated write: nothing sent to the core", requests_seen == requests_before);
+    send_read(16'h0132);
+    expect_reply("read after a truncated write returns its own data", 8'h06, 1'b1, 32'h0132_0132);
+    send_write(16'h0133, 32'h1357_9BDF);
+    expect_reply("write after a truncated write ACK", 8'h06, 1'b0, 0);
+    send_read(16'h0133);
+    expect_reply("write after a truncated write reads back", 8'h06, 1'b1, 32'h1357_9BDF);
+    check("truncated write: register unchanged", registers[12'h132] == 32'h0132_0132);
+
+    requests_before = requests_seen;
+    send(8'h52);
+    send(8'h34);
+    wait_drained();
+    repeat (8192 + 60) @(posedge clk_host);
+    send(8'h58);
+    wait_drained();
+    repeat (8192 + 60) @(posedge clk_host);
+    check("truncated read and reset: no reply, nothing sent, no reset pulse",
+          to_host_head == to_host_tail && requests_seen == requests_before && reset_seen == 6'd0);
+    send_read(16'h0035);
+    expect_reply("read after a truncated read", 8'h06, 1'b1, 32'h1000_0035);
 
     // Domain reset pulses
     send(8'h58);
