@@ -236,16 +236,17 @@ USB FIFO
 --------
 
 The USB FIFO chip drives ``usb_clkout`` at 60 MHz (16.667 ns) into the PCLKT0_0
-pin. The host bridge takes the chip's outputs (D, RXF#, TXE#) on the falling
-edge of ``clk_host`` in I/O registers and moves them to the rising edge half a
-cycle later, so the sequencer sees each value at the same rising edge as with a
-rising-edge capture and the protocol is unchanged. RD#, WR# and OE# leave from
-I/O registers on the rising edge. An I/O cell of D holds only one register,
-which is the input register, so the data output and enable registers stay in
-the fabric. The sequencer puts each byte on D a cycle before WR# falls, and the
-enable rises a cycle before the first WR#, so only the strobes meet the chip's
-setup at the edge that follows them. The chip's figures are assumed, typical of
-a synchronous 8-bit FIFO mode.
+pin. The host bridge takes the chip's outputs (D, RXF#, TXE#) on the rising
+edge of ``clk_host`` in I/O registers, each behind a DELAYF at its longest
+fixed setting of 127 taps. The chip changes its outputs before CLKOUT has
+reached our registers, and the delay keeps the old value at the register past
+that edge. RD#, WR# and OE# leave from I/O registers on the rising edge. An
+I/O cell of D holds only one register, which is the input register, so the
+data output and enable registers stay in the fabric. The sequencer puts each
+byte on D a cycle before WR# falls, and the enable rises a cycle before the
+first WR#, so only the strobes meet the chip's setup at the edge that follows
+them. The chip's figures are assumed, typical of a synchronous 8-bit FIFO
+mode.
 
 .. list-table:: Figures
    :header-rows: 1
@@ -259,17 +260,20 @@ a synchronous 8-bit FIFO mode.
    * - Chip inputs (data, RD#, WR#, OE#) setup, hold at CLKOUT
      - 8.0 ns, 0 ns
      - assumed
-   * - CLKOUT high time
-     - 7.5 to 9.17 ns (45% to 55%)
-     - assumed
    * - Board flight time, CLKOUT and every signal
      - 0.5 ns
      - assumed
    * - Clock pin to the host bridge registers (global network)
      - 2.0 to 3.0 ns
      - assumed
-   * - Pad to input register
+   * - Pad to input register, without the DELAYF taps
      - 0.5 to 1.5 ns
+     - assumed
+   * - DELAYF taps
+     - 127
+     - design
+   * - DELAYF at 127 taps (25 ps a tap, 20% either way)
+     - 2.54 to 3.81 ns
      - assumed
    * - I/O register clock to pad, LVCMOS33 fast slew
      - 2.5 to 3.5 ns
@@ -283,8 +287,8 @@ a synchronous 8-bit FIFO mode.
 
 Times below run from a CLKOUT edge at the chip. CLKOUT reaches our registers
 after 0.5 + 2.0 = 2.5 ns at the earliest and 0.5 + 3.0 = 3.5 ns at the latest,
-and a chip output reaches the input register 1.0 + 0.5 + 0.5 = 2.0 ns to 7.15 +
-0.5 + 1.5 = 9.15 ns after the edge.
+and a chip output reaches the input register 1.0 + 0.5 + 0.5 + 2.54 = 4.54 ns
+to 7.15 + 0.5 + 1.5 + 3.81 = 12.96 ns after the edge.
 
 .. list-table:: Checks
    :header-rows: 1
@@ -292,12 +296,12 @@ and a chip output reaches the input register 1.0 + 0.5 + 0.5 = 2.0 ns to 7.15 +
    * - Check
      - Arithmetic
      - Margin
-   * - Inputs, setup at the falling edge
-     - 7.5 + 2.5 - 9.15 - 0.3
-     - 0.55 ns
-   * - Inputs, hold at the falling edge
-     - (16.667 + 2.0) - (9.17 + 3.5) - 0.3
-     - 5.70 ns
+   * - Inputs, setup at the next rising edge
+     - 16.667 + 2.5 - 12.96 - 0.3
+     - 5.91 ns
+   * - Inputs, hold at the same rising edge
+     - 4.54 - 3.5 - 0.3
+     - 0.74 ns
    * - RD#, WR#, OE#, setup at the chip
      - 16.667 - 8.0 - (3.5 + 3.5 + 0.5)
      - 1.17 ns
@@ -311,41 +315,45 @@ and a chip output reaches the input register 1.0 + 0.5 + 0.5 = 2.0 ns to 7.15 +
      - (2.5 + 2.9 + 0.5) - 0
      - 5.90 ns
 
-The same figures with every input taken on the rising edge and D launched with
-WR#, as the bridge did before, give these margins:
+The input hold of 0.74 ns is now the smallest margin of this budget. It rests
+on the tap delay, and it closes while 127 taps give more than 1.8 ns, that is
+down to 14.2 ps a tap, 29% below the shortest tap assumed. Setup closes up to
+76.5 ps a tap. The fixed delay of the DELAYF at zero taps is not counted,
+because it only adds to the hold margin and takes from the 5.91 ns of setup.
+Both limits must still be checked against the device data sheet, as must the
+chip's output delay, before the board is built.
 
-.. list-table:: Rising-edge capture, for comparison
+We worked two other arrangements with the same figures. The clock's high
+time (7.5 to 9.17 ns, 45% to 55%, assumed) enters only the falling-edge one.
+
+.. list-table:: Other input captures, for comparison
    :header-rows: 1
 
-   * - Check
-     - Arithmetic
-     - Margin
-   * - Inputs, setup at the next rising edge
-     - 16.667 + 2.5 - 9.15 - 0.3
-     - 9.72 ns
-   * - Inputs, hold at the same rising edge
-     - 2.0 - 3.5 - 0.3
-     - -1.80 ns
-   * - D, setup at the chip (launched with WR#)
-     - 16.667 - 8.0 - (3.5 + 4.9 + 0.5)
-     - -0.23 ns
+   * - Capture
+     - Setup
+     - Hold
+   * - Rising edge, no delay
+     - 16.667 + 2.5 - 9.15 - 0.3 = 9.72 ns
+     - 2.0 - 3.5 - 0.3 = -1.80 ns
+   * - Falling edge, no delay, moved to the rising edge half a cycle later
+     - 7.5 + 2.5 - 9.15 - 0.3 = 0.55 ns
+     - (16.667 + 2.0) - (9.17 + 3.5) - 0.3 = 5.70 ns
 
-A hold miss takes a byte or a flag one cycle early, and the D setup miss
-writes a wrong byte to the host. The falling-edge capture trades input setup
-for hold. Its 0.55 ns setup margin is the smallest in this budget and rests on
-the assumed CLKOUT high time and chip output delay, so both must be checked
-against the chip's data sheet before the board is built. A fixed DELAYF on the
-inputs was the other choice. With a rising-edge capture it would need more than
-1.8 ns at every corner, about 90 taps at an assumed 25 ps with the 20% spread
-that the lane budget assumes, and its margins would then rest on one more
-assumed figure.
+A hold miss takes a byte or a flag one cycle early. The falling-edge capture
+failed below a 41.7% high time and could not be widened by a data delay,
+because any delay on the data takes from its setup. The rising-edge capture
+with the DELAYF moves the risk to a figure with more room, and 127 taps is the
+largest setting, which puts the most margin on the hold side where it is
+short. The sequencer sees each value at the same rising edge as with the
+falling-edge capture, so the protocol is unchanged. nextpnr packs the delay and the register of every input into one
+I/O cell, which the out-of-context run of the bridge shows as DEL_VALUE 127
+and an input register in each of the ten cells.
 
-The host testbench puts these figures between the bridge and its chip model.
-It checks the chip's 8.0 ns setup on RD#, WR#, OE# and on D while WR# is low,
-and runs at three corners: the hold corner (clock 3.5 ns, chip outputs 1.7 ns),
-the input setup corner (clock 2.5 ns, chip outputs 9.45 ns) and the output setup
-corner (clock 3.5 ns, strobes 4.0 ns, D 5.4 ns at the chip). The chip outputs
-include our register's hold or setup. It uses a 50% CLKOUT, so the high-time
-figure is not simulated. A chip output at 11.5 ns and a strobe path of 5.5 ns
-must fail. The bridge as it was before fails the hold corner and shows a D
-setup of 7.77 ns at the output setup corner.
+The host testbench puts these figures between the bridge and its chip model,
+and its DELAYF model takes the tap as a parameter. It checks the chip's 8.0 ns
+setup on RD#, WR#, OE# and on D while WR# is low, and runs at three corners:
+the hold corner (clock 3.5 ns, chip outputs 1.7 ns, taps 20 ps), the input
+setup corner (clock 2.5 ns, chip outputs 9.45 ns, taps 30 ps) and the output
+setup corner (clock 3.5 ns, taps 30 ps, strobes 4.0 ns, D 5.4 ns at the chip).
+The chip outputs include our register's hold or setup. A chip output at
+15.6 ns, taps of 13 ps and a strobe path of 5.5 ns must fail.

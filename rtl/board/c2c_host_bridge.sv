@@ -37,16 +37,16 @@ module c2c_host_bridge (
   localparam int RESET_PULSE = 64;
   localparam int REQ_W       = 45;
   localparam int RSP_W       = 33;
+  localparam int INPUT_TAPS  = 127;    // DELAYF taps ahead of every input register
   localparam int ISSUE_LIMIT = 1023;   // host cycles for the core crossing, 17 us
   localparam int BYTE_LIMIT  = 8191;   // host cycles after a byte of a command, 136.5 us
 
   // I/O REGISTERS
-  // The chip can change its outputs before CLKOUT has reached our registers, so they are
-  // taken on the falling edge and passed to the rising edge half a cycle later. A value is
-  // therefore seen at the same rising edge as before, and the protocol is unchanged.
-  (* syn_useioff *) logic [7:0] d_in_fall;
-  (* syn_useioff *) logic       rxf_n_fall;
-  (* syn_useioff *) logic       txe_n_fall;
+  // The chip can change its outputs before CLKOUT has reached our registers. Every input
+  // therefore passes the longest fixed DELAYF, so the rising edge still takes the old value.
+  (* syn_useioff *) logic [7:0] d_in_q;
+  (* syn_useioff *) logic       rxf_n_q;
+  (* syn_useioff *) logic       txe_n_q;
   (* syn_useioff *) logic       rd_n_q;
   (* syn_useioff *) logic       wr_n_q;
   (* syn_useioff *) logic       oe_n_q;
@@ -57,10 +57,6 @@ module c2c_host_bridge (
   // before WR# falls, so only the I/O registers of the strobes meet the chip's setup edge.
   logic [7:0] d_out_q;
   logic [7:0] d_oe_q;
-
-  logic [7:0] d_in_q;
-  logic       rxf_n_q;
-  logic       txe_n_q;
 
   // Copy of RD# for the fabric, stored inverted so that synthesis keeps it apart from the
   // I/O register, which can drive nothing but its pad.
@@ -75,16 +71,33 @@ module c2c_host_bridge (
     assign usb_d[bit_index] = d_oe_q[bit_index] ? d_out_q[bit_index] : 1'bz;
   end
 
-  always_ff @(negedge clk_host) begin
-    d_in_fall  <= usb_d;
-    rxf_n_fall <= usb_rxf_n;
-    txe_n_fall <= usb_txe_n;
+  // INPUT DELAYS
+  logic [9:0] pins_in;
+  logic [9:0] pins_delayed;
+
+  assign pins_in = {usb_txe_n, usb_rxf_n, usb_d};
+
+  // The delays are fixed, so their limit flags are left open
+  /* verilator lint_off PINCONNECTEMPTY */
+  for (genvar pin = 0; pin < 10; pin++) begin : g_input
+    DELAYF #(
+      .DEL_MODE  ("USER_DEFINED"),
+      .DEL_VALUE (INPUT_TAPS)
+    ) delay (
+      .A         (pins_in[pin]),
+      .LOADN     (1'b1),
+      .MOVE      (1'b0),
+      .DIRECTION (1'b0),
+      .Z         (pins_delayed[pin]),
+      .CFLAG     ()
+    );
   end
+  /* verilator lint_on PINCONNECTEMPTY */
 
   always_ff @(posedge clk_host) begin
-    d_in_q  <= d_in_fall;
-    rxf_n_q <= rxf_n_fall;
-    txe_n_q <= txe_n_fall;
+    d_in_q  <= pins_delayed[7:0];
+    rxf_n_q <= pins_delayed[8];
+    txe_n_q <= pins_delayed[9];
   end
 
   // RECEIVED BYTES

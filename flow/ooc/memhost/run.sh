@@ -45,12 +45,15 @@ ooc mem_arbiter c2c_mem_arbiter 67 "$root/rtl/subsystem/mem/c2c_mem_arbiter.sv"
 # Each bridge is placed with its I/O cells on the banks of the pin plan, which shows the I/O
 # register packing and the crossing FIFO paths. The SDRAM bridge is timed a third above its
 # clocks like the units above, the host bridge at its real clocks.
+# The cell library is read as empty blackboxes, as in the full flow, so that parameters of
+# primitives such as DELAYF reach the netlist.
 database=/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
+cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 pins() {
   local name=$1 harness=$2 pin_script=$3 clocks=$4
   shift 4
   python3 "$pin_script" "$database" "$name.lpf"
-  yosys -l "$name.yosys.log" -q -p "read_verilog -lib +/ecp5/cells_bb.v; read_slang $* $harness \
+  yosys -l "$name.yosys.log" -q -p "read_slang --empty-blackboxes $cells $* $harness \
     --top ${name}_pins; synth_ecp5 -nowidelut -top ${name}_pins; write_json $name.json"
   if nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf "$name.lpf" --pre-pack "$clocks" \
        --seed 1 --threads 2 --json "$name.json" --log "$name.nextpnr.log" --quiet; then

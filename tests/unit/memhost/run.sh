@@ -38,7 +38,7 @@ fifo_sources="$common/c2c_sync_bit.sv $common/c2c_sram_2p.sv $common/c2c_async_f
 lint c2c_sdram_ctrl rtl/board/c2c_sdram_ctrl.sv
 lint c2c_sdram_bridge $fifo_sources rtl/board/c2c_sdram_ctrl.sv rtl/board/c2c_sdram_bridge.sv \
   "$root/tb/models/ecp5/ODDRX1F.sv" --timescale 1ps/1ps
-lint c2c_host_bridge $fifo_sources rtl/board/c2c_host_bridge.sv
+lint c2c_host_bridge $fifo_sources rtl/board/c2c_host_bridge.sv "$root/tb/models/ecp5/DELAYF.sv" --timescale 1ps/1ps
 lint c2c_mem_arbiter rtl/subsystem/mem/c2c_mem_arbiter.sv
 lint c2c_regbank rtl/subsystem/c2c_pkg.sv rtl/subsystem/regs/c2c_regbank.sv
 
@@ -70,8 +70,8 @@ sdram_sources="$common/c2c_sync_bit.sv $common/c2c_sram_2p.sv $common/c2c_async_
   rtl/board/c2c_sdram_bridge.sv $root/tb/models/ecp5/ODDRX1F.sv $here/sdram_model.sv $here/tb_sdram.sv"
 
 simulate tb_sdram 600 "" "" $sdram_sources
-simulate tb_host 300 "" "" $common/c2c_sync_bit.sv $common/c2c_sram_2p.sv $common/c2c_async_fifo.sv \
-  rtl/board/c2c_host_bridge.sv "$here/tb_host.sv"
+host_sources="$fifo_sources $root/tb/models/ecp5/DELAYF.sv rtl/board/c2c_host_bridge.sv $here/tb_host.sv"
+simulate tb_host 300 "" "" $host_sources
 simulate tb_arbiter 300 "" "" rtl/subsystem/mem/c2c_mem_arbiter.sv "$here/tb_arbiter.sv"
 simulate tb_regbank 300 "" "" rtl/subsystem/c2c_pkg.sv rtl/subsystem/regs/c2c_regbank.sv \
   "$here/tb_regbank.sv"
@@ -108,18 +108,20 @@ capture 1.3125 1 reject
 capture 4.375 0 reject
 
 # USB FIFO CORNERS
-# The host testbench runs by default at the hold corner of the interface timing budget. The
-# input setup corner takes the chip's slowest output with an early clock, and the output
-# setup corner a late clock with the slowest output paths. Outside the budget, a chip output
-# that arrives after the falling edge and a strobe too slow for the chip's setup must fail.
+# The host testbench runs by default at the hold corner of the interface timing budget, with
+# the input DELAYFs at their shortest assumed tap. The input setup corner takes the chip's
+# slowest output with an early clock and the longest tap, and the output setup corner a late
+# clock with the slowest output paths. Outside the budget, a chip output that arrives after
+# the next rising edge, taps too short to hold the old value past the edge, and a strobe too
+# slow for the chip's setup must fail.
 host_corner() {
   local name=$1 expect=$2
   shift 2
   local log=$out/tb_host_$name.log
   local params=""
   for setting in "$@"; do params="$params -Ptb_host.$setting"; done
-  iverilog -g2012 $params -o "$out/tb_host_corner.vvp" -s tb_host $fifo_sources rtl/board/c2c_host_bridge.sv \
-    "$here/tb_host.sv" > "$log" 2>&1 && timeout 300 vvp -n "$out/tb_host_corner.vvp" >> "$log" 2>&1
+  iverilog -g2012 $params -o "$out/tb_host_corner.vvp" -s tb_host $host_sources > "$log" 2>&1 &&
+    timeout 300 vvp -n "$out/tb_host_corner.vvp" >> "$log" 2>&1
   local outcome=fail
   grep -qE "^[1-9][0-9]* passed, 0 failed$" "$log" && outcome=pass
   if [ "$expect" = reject ]; then
@@ -130,9 +132,10 @@ host_corner() {
   fi
 }
 
-host_corner input_setup pass CLOCK_DELAY=2.5 CHIP_DELAY=9.45
-host_corner output_setup pass CLOCK_DELAY=3.5 CHIP_DELAY=9.45 STROBE_DELAY=4.0 DATA_DELAY=5.4
-host_corner late_chip_output reject CLOCK_DELAY=2.5 CHIP_DELAY=11.5
+host_corner input_setup pass CLOCK_DELAY=2.5 CHIP_DELAY=9.45 TAP_PS=30
+host_corner output_setup pass CLOCK_DELAY=3.5 CHIP_DELAY=9.45 TAP_PS=30 STROBE_DELAY=4.0 DATA_DELAY=5.4
+host_corner late_chip_output reject CLOCK_DELAY=2.5 CHIP_DELAY=15.6 TAP_PS=30
+host_corner short_taps reject CLOCK_DELAY=3.5 CHIP_DELAY=1.7 TAP_PS=13
 host_corner slow_strobe reject CLOCK_DELAY=3.5 STROBE_DELAY=5.5
 
 # BAD INPUT

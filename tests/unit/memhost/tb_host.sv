@@ -6,7 +6,8 @@ module tb_host #(
   parameter real CLOCK_DELAY  = 3.5,   // CLKOUT flight and clock network to our registers
   parameter real CHIP_DELAY   = 1.7,   // chip output, flight and pad, less our register's hold
   parameter real STROBE_DELAY = 3.0,   // I/O register of RD#, WR# and OE# to the chip's pin
-  parameter real DATA_DELAY   = 3.4    // fabric register of D to the chip's pin
+  parameter real DATA_DELAY   = 3.4,   // fabric register of D to the chip's pin
+  parameter int  TAP_PS       = 20     // input DELAYF tap, shortest assumed
 );
 
   localparam real HOST_PERIOD = 16.667;
@@ -45,6 +46,18 @@ module tb_host #(
     .host_reg_req_wdata, .host_reg_rsp_valid, .host_reg_rsp_rdata, .host_reg_rsp_error,
     .domain_reset_req
   );
+
+  // INPUT DELAY TAPS
+  defparam dut.g_input[0].delay.STEP_PS = TAP_PS;
+  defparam dut.g_input[1].delay.STEP_PS = TAP_PS;
+  defparam dut.g_input[2].delay.STEP_PS = TAP_PS;
+  defparam dut.g_input[3].delay.STEP_PS = TAP_PS;
+  defparam dut.g_input[4].delay.STEP_PS = TAP_PS;
+  defparam dut.g_input[5].delay.STEP_PS = TAP_PS;
+  defparam dut.g_input[6].delay.STEP_PS = TAP_PS;
+  defparam dut.g_input[7].delay.STEP_PS = TAP_PS;
+  defparam dut.g_input[8].delay.STEP_PS = TAP_PS;
+  defparam dut.g_input[9].delay.STEP_PS = TAP_PS;
 
   // RESULTS
   int passed = 0;
