@@ -43,7 +43,7 @@ The landed RTL is that of commit 2fbfd78: commit 0dbb437 changed the speed bridg
 | No edge clock on general routing; every clocking primitive on its planned site | met | all four seeds |
 | Every port has its pin and I/O standard | met | `tests/unit/constraints/run.sh` and the pin-table check |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met | 113 crossings, all four seeds (doc/crossings.rst) |
-| Interface timing budgets | written, assumed figures | doc/io_timing.rst; USB input setup has only 0.55 ns |
+| Interface timing budgets | written, assumed figures | doc/io_timing.rst; the smallest USB margin is the 0.74 ns input hold, which rests on the DELAYF tap |
 | Bond accepts any permutation and up to 32 blocks of skew | met | `top_bringup_perm`: identity, reversed and 8 random permutations |
 | 4 KB writes read back byte-exact, one at the last 4 KB of 256 MB | met | `top_dma_4k` |
 | A square-wave lane locks its headers and stays out of the bond | met | `top_square_wave` |
@@ -72,12 +72,12 @@ Each entry says what is missing or weak and why.
 4. Line coverage by the top-level tests is 88.8% against 90% (commit 72e903d, 16 tests, `make release-coverage`). Trace capture had no top-level test in that run, and the initiator's error paths (timeouts, malformed responses) are reached only by its unit suite. `top_trace` was added afterwards and has not been measured for coverage.
 5. Writes in both directions at once reach only 1.55 Gb/s each way (commit 72e903d, `top_rate_full`), against 2.9; reads reach 3.0 Gb/s. A write's data reaches the memory port at the core rate, so a 4 KB write takes 10.2 us to arrive, and the initiator's single staging engine waits behind it in command order for every outgoing frame. One attempt, commit 0dbb437, let the other client's reads pass a write still waiting for its data. Its unit and short top-level tests passed, but its full-rate runs did not finish in 25 minutes where the earlier ones took 11, which points to a stall under sustained two-way traffic, so it was reverted without a diagnosis. A second staging engine, or that bypass with the stall found, is the next step. The full-rate runs use 1 MB per board and phase (`+megabytes=1`) and measure over 1 ms.
 6. The forwarded receive clock has no DELAYF, because on this package nextpnr routes that delay's output to the edge clock only over general routing. The data inputs' DELAYFs (40 taps, 25 ps a tap assumed) centre the eye instead, so the LVDS budget rests on an assumed clock-path delay.
-7. Every figure of the external interfaces is assumed, and the USB input setup has only 0.55 ns at an assumed 45% CLKOUT high time. The phase between the two SDRAM clocks is not seen by nextpnr; the capture hop was read from an out-of-context run by hand (2.91 ns of 4.37 ns).
+7. Every figure of the external interfaces is assumed. The USB inputs are taken on the rising edge behind 127-tap DELAYFs, and their smallest margin is the 0.74 ns hold at an assumed shortest tap of 20 ps; it closes down to 14.2 ps a tap. The full image with these DELAYFs has been placed and routed on seed 1 only, where every clock met (host 164.6 MHz at 60, core 52.9 MHz at 50) and all ten inputs have the delay and the register in one I/O cell; the four-seed record predates them. The phase between the two SDRAM clocks is not seen by nextpnr; the capture hop was read from an out-of-context run by hand (2.91 ns of 4.37 ns).
 8. The IDDRX2F and ODDRX2F bit order (Q0 and D0 earliest) could not be confirmed from a vendor waveform, and the simulation models were written on the same reading as the RTL, so a wrong reading would not show in simulation.
 9. A double-bit ECC error found in the target's read-reply buffer after the reply header has left is counted but cannot fail the reply, so the peer could receive wrong data reported good. Framer TX ends such a frame early, which the peer drops, but the target's own buffer has no such path yet.
 10. The ECC counter takes one pulse a cycle from the OR of four buffers, so errors in two buffers in the same cycle count once.
-11. The host byte protocol has no inter-byte timeout, so a host that loses its byte count can only resynchronize through a reset.
-12. CTL_CMD codes 5 to 7 are sent to the peer, which drops them as malformed, and the request then ends by timeout instead of at once.
+11. The host bridge drops a command whose next byte is 8192 host cycles (136.5 us) late. That limit assumes a busy USB bus delays a bulk packet by at most about 100 us, and a command that the host splits across two USB writes can still be cut by it, so the host must send each command in one write. `top_host_protocol` tests the timeout at top level, and the unit suite tests both sides of the limit.
+12. CTL_CMD codes 5 to 7 now end at once with done and error and send nothing, but the CTL_CMD write itself is still answered without error, so software learns of a bad code only from CTL_STATUS.
 13. A write takes its tag before its payload is staged from local SDRAM. By the specification's arithmetic the pool still carries 3.69 Gb/s on average but only 2.93 Gb/s with every wait at its worst.
 14. DMA payloads are staged in the TX frame buffer's slots rather than in a 512 x 72 buffer per channel, and trace is read over the register bus rather than from a dual-clock RAM by the host. Both differ from the architecture's memory plan, so the design uses 136 block RAMs against the estimate of 146. The trace change is row 17 of the review table.
 15. Not yet tested at top level: a response lost to a corrupted frame that times out and whose late copy is discarded (`top_timeout`), relock time after a lane loss with the clock present, and lane counter reads by the peer. The reset tests reach the register bus 5 or more core cycles after a reset ends; the exact first cycle is tested in the unit suites.
