@@ -203,10 +203,13 @@ module tb_top;
   int usb_ticket [2];
   int usb_serving [2];
 
+  // The turn is polled. Verilator 5.046 never wakes a wait on this expression once several
+  // processes are queued, which stalled every forked test at its first accesses.
   task automatic usb_claim(input int board);
-    int ticket = usb_ticket[board];
+    int ticket;
+    ticket = usb_ticket[board];
     usb_ticket[board]++;
-    wait (usb_serving[board] == ticket);
+    while (usb_serving[board] != ticket) #(10);
   endtask
 
   function automatic void usb_release(input int board);
