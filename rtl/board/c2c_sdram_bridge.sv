@@ -95,13 +95,28 @@ module c2c_sdram_bridge #(
   assign core_active = cmd_wr_active && wdata_wr_active && rdata_rd_active && wresp_rd_active;
   assign mem_active  = core_active;
 
-  assign mem_cmd_ready = core_active && !cmd_wr_full;
+  // WRITE HOLD
+  // A write command is accepted at once but crosses only in the cycle its last beat enters the
+  // write FIFO. Its beats arrive at the core rate, a 4 KB write over 10.2 us, and the SDRAM
+  // would otherwise serve nothing behind it meanwhile. Reads cross at once, so they can pass a
+  // held write. No second write is taken while one is held, and the arbiter issues nothing
+  // more for the writing client, so each client keeps its own order.
+  logic             held_valid;
+  logic [CMD_W-1:0] held_cmd;
+  logic             push_held;
+  logic             last_beat;
+
+  assign last_beat     = beats_owed == 16'd1;
+  assign push_held     = held_valid && wdata_fire && last_beat;
+  assign mem_cmd_ready = core_active && !cmd_wr_full && !push_held && !(held_valid && mem_cmd_write);
   assign cmd_fire      = mem_cmd_valid && mem_cmd_ready;
 
   // Write beats are taken only against commands already accepted. The count is cleared
   // whenever the crossing is inactive, so beats owed to an aborted command are never
-  // accepted and cannot shift into the next command.
-  assign mem_wdata_ready = core_active && !wdata_wr_full && beats_owed != 16'd0;
+  // accepted and cannot shift into the next command. The last beat waits for room in the
+  // command FIFO, which its command enters with it.
+  assign mem_wdata_ready = core_active && !wdata_wr_full && beats_owed != 16'd0 &&
+                           !(last_beat && cmd_wr_full);
   assign wdata_fire      = mem_wdata_valid && mem_wdata_ready;
 
   always_ff @(posedge clk_core) begin
@@ -110,6 +125,10 @@ module c2c_sdram_bridge #(
     else
       beats_owed <= beats_owed + (cmd_fire && mem_cmd_write ? {6'd0, mem_cmd_len} : 16'd0)
                                - {15'd0, wdata_fire};
+
+    if (rst_core || !core_active || push_held) held_valid <= 1'b0;
+    else if (cmd_fire && mem_cmd_write)        held_valid <= 1'b1;
+    if (cmd_fire && mem_cmd_write) held_cmd <= {mem_cmd_write, mem_cmd_addr, mem_cmd_len};
   end
 
   assign mem_rdata_valid = rdata_rd_valid && core_active;
@@ -124,8 +143,8 @@ module c2c_sdram_bridge #(
   c2c_async_fifo #(.WIDTH(CMD_W), .DEPTH_LOG2(4)) command_fifo (
     .wr_clk    (clk_core),
     .wr_rst    (rst_core),
-    .wr_en     (cmd_fire),
-    .wr_data   ({mem_cmd_write, mem_cmd_addr, mem_cmd_len}),
+    .wr_en     ((cmd_fire && !mem_cmd_write) || push_held),
+    .wr_data   (push_held ? held_cmd : {mem_cmd_write, mem_cmd_addr, mem_cmd_len}),
     .wr_full   (cmd_wr_full),
     .wr_level  (cmd_wr_level),
     .wr_active (cmd_wr_active),

@@ -68,6 +68,10 @@ module c2c_mem_arbiter #(
   localparam logic CLIENT_INI = 1'b1;
 
   logic flush;
+  logic       write_client;
+  logic [9:0] write_length;
+  logic [9:0] write_count;
+  logic       beat_fire;
 
   // ROUTE QUEUES
   // Write data route holds {client, length}, response and read routes hold the client.
@@ -104,10 +108,18 @@ module c2c_mem_arbiter #(
     return write ? (wroom && broom) : rroom;
   endfunction
 
+  // One write at a time has beats outstanding, and its client issues nothing more until the
+  // last beat is taken. The memory port may serve the other client's reads ahead of that
+  // write, so only the order within each client is kept.
+  logic tgt_blocked, ini_blocked;
+
+  assign tgt_blocked = write_pending && (write_client == CLIENT_TGT || tgt_mem_cmd_write);
+  assign ini_blocked = write_pending && (write_client == CLIENT_INI || ini_mem_cmd_write);
+
   assign out_ready   = !mem_cmd_valid || mem_cmd_ready;
-  assign tgt_request = tgt_mem_cmd_valid &&
+  assign tgt_request = tgt_mem_cmd_valid && !tgt_blocked &&
                        room_for(tgt_mem_cmd_write, write_room, response_room, read_room);
-  assign ini_request = ini_mem_cmd_valid &&
+  assign ini_request = ini_mem_cmd_valid && !ini_blocked &&
                        room_for(ini_mem_cmd_write, write_room, response_room, read_room);
   assign take        = !flush && out_ready && (tgt_request || ini_request);
   assign take_ini    = ini_request && (!tgt_request || !last_ini);
@@ -151,10 +163,6 @@ module c2c_mem_arbiter #(
   end
 
   // WRITE DATA ROUTING
-  logic       write_client;
-  logic [9:0] write_length;
-  logic [9:0] write_count;
-  logic       beat_fire;
 
   assign {write_client, write_length} = write_route[write_head[ROUTE_DEPTH_LOG2-1:0]];
 

@@ -70,6 +70,9 @@ sdram_sources="$common/c2c_sync_bit.sv $common/c2c_sram_2p.sv $common/c2c_async_
   rtl/board/c2c_sdram_bridge.sv $root/tb/models/ecp5/ODDRX1F.sv $here/sdram_model.sv $here/tb_sdram.sv"
 
 simulate tb_sdram 600 "" "" $sdram_sources
+simulate tb_mempath 300 "" "" $common/c2c_sync_bit.sv $common/c2c_sram_2p.sv $common/c2c_async_fifo.sv \
+  rtl/board/c2c_sdram_ctrl.sv rtl/board/c2c_sdram_bridge.sv "$root/tb/models/ecp5/ODDRX1F.sv" \
+  rtl/subsystem/mem/c2c_mem_arbiter.sv "$here/sdram_model.sv" "$here/tb_mempath.sv"
 host_sources="$fifo_sources $root/tb/models/ecp5/DELAYF.sv rtl/board/c2c_host_bridge.sv $here/tb_host.sv"
 simulate tb_host 300 "" "" $host_sources
 simulate tb_arbiter 300 "" "" rtl/subsystem/mem/c2c_mem_arbiter.sv "$here/tb_arbiter.sv"

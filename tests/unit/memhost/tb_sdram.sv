@@ -202,11 +202,17 @@ module tb_sdram #(
 
   // COMMANDS
   logic command_aborted;
+  logic keep_order = 1'b1;
+  logic read_passed;
 
   task automatic issue(input logic write, input int slot, input int bank, input int column,
                        input int length);
     logic [24:0] address;
     int          index;
+    // The port keeps a client's order only behind a write whose beats have all been taken; a
+    // command presented earlier may be served first. This bench is one client, so it waits for
+    // those beats as the arbiter makes each client wait.
+    while (keep_order && beat_head != beat_tail && mem_active) @(posedge clk_core);
     address = {slot_row(slot), 2'(bank), 10'(column)};
     for (int beat = 0; beat < length; beat++) begin
       index = exp_index(slot, bank, column + beat);
@@ -381,6 +387,26 @@ module tb_sdram #(
     drain(100000);
     check("4 KB at the last 4 KB of 256 MB", read_mismatches == 0 && read_beats > 0 &&
           model.last_active_row == 13'd8191 && model.last_active_bank == 2'd3);
+
+    // A READ PASSES A WRITE STILL ARRIVING
+    // A write whose beats are withheld stays on the core side, and a read presented behind it
+    // is served meanwhile. Once its last beat is taken the write lands and is answered.
+    drain(100000);
+    beats_before  = read_beats;
+    writes_before = wresp_count;
+    keep_order    = 1'b0;
+    client_enable = 1'b0;
+    issue(1'b1, 3, 1, 512, 64);
+    issue(1'b0, 2, 2, 512, 64);
+    repeat (400) @(posedge clk_core);
+    read_passed   = read_beats == beats_before + 64 && wresp_count == writes_before;
+    client_enable = 1'b1;
+    keep_order    = 1'b1;
+    issue(1'b0, 3, 1, 512, 64);
+    drain(100000);
+    check("a read passes a write whose beats are still arriving", read_passed &&
+          wresp_count == writes_before + 1 && read_beats == beats_before + 128 &&
+          read_mismatches == 0);
 
     // LINE-RATE MIX
     // Writes and reads of 4 KB alternate with the clients never stalling, as the target's
