@@ -20,6 +20,7 @@ TYPE_START = 0x78
 TYPE_END = 0x87
 TYPE_MARKER = 0x4B
 MARKER_SIG = 0xC2C5A
+ABORT_BODY = (1 << 56) - 1      # END body that aborts the frame
 
 # LOCK RULES
 LOCK_GOOD_HEADERS = 64
@@ -67,6 +68,10 @@ def end_block():
     return ctrl_block(TYPE_END, 0)
 
 
+def abort_block():
+    return ctrl_block(TYPE_END, ABORT_BODY)
+
+
 def marker_block(name, seq, rx_bond):
     info = ((rx_bond & 1) << 7) | ((seq & 7) << 4) | (name & 7)
     body = (info | ((~info & 0xFF) << 8) | (MARKER_SIG << 16)
@@ -96,7 +101,7 @@ def marker_fields(blk):
 def classify(blk):
     """Return (kind, detail) for an unscrambled block.
 
-    kind is DATA, IDLE, START, END, MARKER, BADCTRL or BADSYNC; detail is the
+    kind is DATA, IDLE, START, END, ABORT, MARKER, BADCTRL or BADSYNC; detail is the
     payload for DATA, the bond bit for IDLE and (name, seq, bond) for MARKER.
     """
     sync = blk & 3
@@ -115,6 +120,8 @@ def classify(blk):
         return 'START', None
     if block_type == TYPE_END and body == 0:
         return 'END', None
+    if block_type == TYPE_END and body == ABORT_BODY:
+        return 'ABORT', None
     if block_type == TYPE_MARKER:
         fields = marker_fields(blk)
         if fields is not None:
@@ -203,17 +210,22 @@ def length_checked(hdr):
     return (f['cls'] == 0 and f['cmd'] in (0, 1)) or (f['cls'] == 1 and f['cmd'] in (0, 1))
 
 
-def encode_frame(hdr, beats=()):
-    return [start_block(), data_block(hdr)] + [data_block(b) for b in beats] + [end_block()]
+def encode_frame(hdr, beats=(), abort_at=None):
+    """Blocks of a frame; with abort_at, beat abort_at and the rest are replaced by one ABORT."""
+    if abort_at is None:
+        return [start_block(), data_block(hdr)] + [data_block(b) for b in beats] + [end_block()]
+    return ([start_block(), data_block(hdr)] + [data_block(b) for b in beats[:abort_at]]
+            + [abort_block()])
 
 
 class Frame:
-    def __init__(self, hdr, beats, position, epoch):
+    def __init__(self, hdr, beats, position, epoch, aborted=False):
         self.hdr = hdr
         self.beats = list(beats)
         self.position = position
         self.epoch = epoch
         self.confirmed = True
+        self.aborted = aborted
 
     def fields(self):
         f = header_fields(self.hdr)
@@ -239,6 +251,8 @@ class Frame:
         text += ' '.join('%s=%s' % (k, f[k]) for k in keys)
         text += ' hdr=%s epoch=%d at=%d confirmed=%d' % (f['hdr'], self.epoch, self.position,
                                                          int(self.confirmed))
+        if self.aborted:
+            text += ' aborted=1'
         if f['data']:
             text += ' data=' + f['data']
         return text
@@ -276,7 +290,7 @@ class FrameParser:
             return
         if self.state == 'DISCARD':
             # rest of a dropped frame, up to its END or the next START
-            if kind == 'END':
+            if kind in ('END', 'ABORT'):
                 self.state = 'OUT'
                 return
             if kind != 'START':
@@ -303,7 +317,7 @@ class FrameParser:
             else:
                 self.beats.append(detail)
             return
-        # END
+        # END or ABORT
         if self.state == 'OUT':
             self.malformed.append((position, 'end_outside', None))
             return
@@ -319,10 +333,14 @@ class FrameParser:
             if length == 0 or length > MAX_BEATS:
                 self._bad(position, 'bad_length', discard=False)
                 return
-        if len(self.beats) != expected:
+        aborted = kind == 'ABORT'
+        if aborted and expected == 0:
+            self._bad(position, 'abort_without_payload', discard=False)
+            return
+        if len(self.beats) > expected or (len(self.beats) < expected and not aborted):
             self._bad(position, 'beat_count', discard=False)
             return
-        self.frames.append(Frame(self.hdr, self.beats, self.start_position, self.epoch))
+        self.frames.append(Frame(self.hdr, self.beats, self.start_position, self.epoch, aborted))
         self.state = 'OUT'
         self.hdr = None
         self.beats = []
@@ -764,7 +782,14 @@ def check(frames_path, expect_path):
             if not words or words[0].startswith('#'):
                 continue
             if words[0] in ('expect', 'frame') and len(words) >= 3:
-                expects.append((number, words[1], words[2], parse_fields(words[3:])))
+                fields = parse_fields(words[3:])
+                # an encoder line with abort=K expects the frame aborted after K beats
+                if 'abort' in fields:
+                    kept = int(fields.pop('abort'))
+                    fields['aborted'] = '1'
+                    if 'data' in fields:
+                        fields['data'] = fields['data'][:16 * kept]
+                expects.append((number, words[1], words[2], fields))
             elif words[0] == 'option':
                 for key, value in parse_fields(words[1:]).items():
                     if key not in options and key not in ('lanes', 'skew', 'tx-start', 'frames'):
@@ -780,6 +805,9 @@ def check(frames_path, expect_path):
         for k in range(cursor, len(frames)):
             f = frames[k]
             if f['cls'] != cls or f['cmd'] != cmd:
+                continue
+            # a frame is aborted only where the expectation says so
+            if f.get('aborted', '0') != fields.get('aborted', '0'):
                 continue
             if all(value == '*' or normal(key, f.get(key, '')) == normal(key, value)
                    for key, value in fields.items()):
@@ -864,7 +892,8 @@ def read_frame_spec(path):
                               STATUSES.index(f.get('status', 'OK')), length, addr)
             data = f.get('data', '')
             beats = [int(data[i:i + 16], 16) for i in range(0, len(data), 16)]
-            frames.append((hdr, beats))
+            abort_at = int(f['abort']) if 'abort' in f else None
+            frames.append((hdr, beats, abort_at))
     return frames
 
 
@@ -915,7 +944,7 @@ def main(argv=None):
             failures = check(args.frames, args.expect)
         else:
             frames = read_frame_spec(args.spec)
-            blocks = [b for hdr, beats in frames for b in encode_frame(hdr, beats)]
+            blocks = [b for hdr, beats, abort_at in frames for b in encode_frame(hdr, beats, abort_at)]
             rows = args.rows or (len(blocks) // LANES + 2) * MARKER_ROWS // 63 + 2 * MARKER_ROWS
             tx = tx_lane_bits(tx_rows(blocks, rows))
             permutation = [int(x) for x in args.perm.split(',')]

@@ -24,6 +24,7 @@ package c2c_pkg;
   localparam logic [7:0] TYPE_MARKER = 8'h4B;
 
   localparam logic [19:0] MARKER_SIG = 20'hC2C5A;
+  localparam logic [55:0] ABORT_BODY = '1;   // END body that aborts the frame
 
   // RX LANE FIFO FLAGS
   localparam int RXF_SYNC_BAD  = 66;
@@ -139,7 +140,7 @@ package c2c_pkg;
     case (pl[7:0])
       TYPE_IDLE:   return pl[9] == ~pl[8] && pl[63:10] == '0;
       TYPE_START:  return pl[63:8] == '0;
-      TYPE_END:    return pl[63:8] == '0;
+      TYPE_END:    return pl[63:8] == '0 || pl[63:8] == ABORT_BODY;
       TYPE_MARKER: return marker_valid(blk);
       default:     return 1'b0;
     endcase

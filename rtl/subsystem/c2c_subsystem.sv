@@ -286,6 +286,7 @@ module c2c_subsystem
   // FRAMER RX
   logic        tgt_req_valid, tgt_req_ready;
   logic [63:0] tgt_req_hdr;
+  logic        tgt_req_aborted;
   logic        tgt_req_data_valid, tgt_req_data_ready, tgt_req_data_last, tgt_req_data_ecc_fatal;
   logic [63:0] tgt_req_data;
   logic        ini_rsp_valid, ini_rsp_ready;
@@ -311,6 +312,7 @@ module c2c_subsystem
     .tgt_req_valid         (tgt_req_valid),
     .tgt_req_ready         (tgt_req_ready),
     .tgt_req_hdr           (tgt_req_hdr),
+    .tgt_req_aborted       (tgt_req_aborted),
     .tgt_req_data_valid    (tgt_req_data_valid),
     .tgt_req_data_ready    (tgt_req_data_ready),
     .tgt_req_data          (tgt_req_data),
@@ -338,7 +340,7 @@ module c2c_subsystem
   logic [63:0] txbuf_wr_data;
   logic        ini_tx_valid, ini_tx_ready;
   logic [63:0] ini_tx_hdr;
-  logic        tgt_tx_valid, tgt_tx_ready, tgt_tx_data_valid, tgt_tx_data_ready;
+  logic        tgt_tx_valid, tgt_tx_ready, tgt_tx_data_valid, tgt_tx_data_ready, tgt_tx_data_abort;
   logic [63:0] tgt_tx_hdr, tgt_tx_data;
 
   c2c_framer_tx u_framer_tx (
@@ -361,6 +363,7 @@ module c2c_subsystem
     .tgt_tx_data_valid(tgt_tx_data_valid),
     .tgt_tx_data_ready(tgt_tx_data_ready),
     .tgt_tx_data      (tgt_tx_data),
+    .tgt_tx_data_abort(tgt_tx_data_abort),
     .tx_blk_valid     (tx_blk_valid),
     .tx_blk_ready     (tx_blk_ready),
     .tx_blk_ctrl      (tx_blk_ctrl),
@@ -416,6 +419,7 @@ module c2c_subsystem
     .tgt_req_valid         (tgt_req_valid),
     .tgt_req_ready         (tgt_req_ready),
     .tgt_req_hdr           (tgt_req_hdr),
+    .tgt_req_aborted       (tgt_req_aborted),
     .tgt_req_data_valid    (tgt_req_data_valid),
     .tgt_req_data_ready    (tgt_req_data_ready),
     .tgt_req_data          (tgt_req_data),
@@ -427,6 +431,7 @@ module c2c_subsystem
     .tgt_tx_data_valid     (tgt_tx_data_valid),
     .tgt_tx_data_ready     (tgt_tx_data_ready),
     .tgt_tx_data           (tgt_tx_data),
+    .tgt_tx_data_abort     (tgt_tx_data_abort),
     .tgt_mem_cmd_valid     (tgt_mem_cmd_valid),
     .tgt_mem_cmd_ready     (tgt_mem_cmd_ready),
     .tgt_mem_cmd_write     (tgt_mem_cmd_write),

@@ -19,6 +19,7 @@ module c2c_framer_rx
   output logic        tgt_req_valid,
   input  logic        tgt_req_ready,
   output logic [63:0] tgt_req_hdr,
+  output logic        tgt_req_aborted,
   output logic        tgt_req_data_valid,
   input  logic        tgt_req_data_ready,
   output logic [63:0] tgt_req_data,
@@ -48,7 +49,8 @@ module c2c_framer_rx
   localparam int INDEX_W   = 9;          // 512 words a slot
   localparam int BEATS_W   = 10;
   localparam int PTR_W     = $clog2(HDR_DEPTH) + 1;
-  localparam int ENTRY_W   = BEATS_W + SLOT_W + 64;
+  localparam int BEATS_AT  = 64 + SLOT_W;       // queue entry: {aborted, beats, slot, header}
+  localparam int ENTRY_W   = 1 + BEATS_W + SLOT_W + 64;
   localparam int OUT_DEPTH = 4;
   localparam int DROPS_W   = 8;
 
@@ -78,6 +80,7 @@ module c2c_framer_rx
   logic in_body_zero;
   logic is_start;
   logic is_end;
+  logic is_abort;
   logic is_data;
   logic is_skip;
   logic is_invalid;
@@ -85,10 +88,12 @@ module c2c_framer_rx
   assign in_body_zero = in_data[63:8] == '0;
   assign is_start   = in_valid && in_ctrl && !in_bad && in_data[7:0] == TYPE_START && in_body_zero;
   assign is_end     = in_valid && in_ctrl && !in_bad && in_data[7:0] == TYPE_END && in_body_zero;
+  assign is_abort   = in_valid && in_ctrl && !in_bad && in_data[7:0] == TYPE_END &&
+                      in_data[63:8] == ABORT_BODY;
   assign is_data    = in_valid && !in_ctrl && !in_bad;
   assign is_skip    = in_valid && in_ctrl && !in_bad &&
                       (in_data[7:0] == TYPE_IDLE || in_data[7:0] == TYPE_MARKER);
-  assign is_invalid = in_valid && !is_start && !is_end && !is_data && !is_skip;
+  assign is_invalid = in_valid && !is_start && !is_end && !is_abort && !is_data && !is_skip;
 
   // HEADER CHECK
   // Only class, command, status and length are checked, so the rest of the header is not read here.
@@ -149,6 +154,7 @@ module c2c_framer_rx
   logic               malformed;
   logic               drop_one;
   logic               push;
+  logic               push_aborted;
   logic               alloc;
   logic               writer_release;
   logic               buffer_wr_en;
@@ -159,6 +165,7 @@ module c2c_framer_rx
     malformed      = 1'b0;
     drop_one       = 1'b0;
     push           = 1'b0;
+    push_aborted   = 1'b0;
     alloc          = 1'b0;
     writer_release = 1'b0;
     buffer_wr_en   = 1'b0;
@@ -170,7 +177,7 @@ module c2c_framer_rx
         end else if (is_data) begin
           malformed  = 1'b1;
           parse_next = SKIP;
-        end else if (is_end) begin
+        end else if (is_end || is_abort) begin
           malformed = 1'b1;
         end
       end
@@ -189,7 +196,7 @@ module c2c_framer_rx
           end
         end else if (is_start) begin
           malformed = 1'b1;
-        end else if (is_end) begin
+        end else if (is_end || is_abort) begin
           malformed  = 1'b1;
           parse_next = OUTSIDE;
         end else if (is_invalid) begin
@@ -218,6 +225,18 @@ module c2c_framer_rx
           end else begin
             push = 1'b1;
           end
+        end else if (is_abort) begin
+          // The sender found a bad payload word. The frame is delivered as failed, without its beats.
+          parse_next     = OUTSIDE;
+          writer_release = frame_has_slot;
+          if (frame_beats == '0) begin
+            malformed = 1'b1;
+          end else if (queue_full[frame_queue]) begin
+            drop_one = 1'b1;
+          end else begin
+            push         = 1'b1;
+            push_aborted = 1'b1;
+          end
         end else if (is_start) begin
           malformed      = 1'b1;
           writer_release = frame_has_slot;
@@ -230,8 +249,8 @@ module c2c_framer_rx
       end
 
       SKIP: begin
-        if (is_end)        parse_next = OUTSIDE;
-        else if (is_start) parse_next = HEADER;
+        if (is_end || is_abort) parse_next = OUTSIDE;
+        else if (is_start)      parse_next = HEADER;
       end
     endcase
 
@@ -241,6 +260,7 @@ module c2c_framer_rx
       malformed      = 1'b0;
       drop_one       = 1'b0;
       push           = 1'b0;
+      push_aborted   = 1'b0;
       alloc          = 1'b0;
       writer_release = 1'b0;
       buffer_wr_en   = 1'b0;
@@ -264,6 +284,18 @@ module c2c_framer_rx
     end else if (buffer_wr_en) begin
       frame_count <= frame_count + 1'b1;
     end
+  end
+
+  // QUEUE ENTRY
+  // An aborted response is queued as TARGET_ERROR with no beats, so the initiator ends its command at
+  // once. An aborted request keeps its header and is flagged to the target.
+  logic [ENTRY_W-1:0] queue_entry;
+  frame_hdr_t         entry_hdr;
+
+  always_comb begin
+    entry_hdr = frame_hdr;
+    if (push_aborted && frame_queue) entry_hdr.status = ST_TARGET_ERROR;
+    queue_entry = {push_aborted, push_aborted ? BEATS_W'(0) : frame_beats, frame_slot, entry_hdr};
   end
 
   // FRAME BUFFER
@@ -319,6 +351,10 @@ module c2c_framer_rx
   logic [1:0]              hdr_valid;
   logic [1:0]              hdr_ready;
   logic [63:0]             hdr_out [2];
+  // The initiator needs no flag, because its aborted responses already carry TARGET_ERROR.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]              hdr_aborted;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]              data_valid;
   logic [1:0]              data_ready;
   logic [65:0]             data_out [2];
@@ -349,7 +385,7 @@ module c2c_framer_rx
     assign held_count[c] = wr_ptr - rd_next;
 
     always_ff @(posedge clk) begin
-      if (queue_push) queue_mem[wr_ptr[PTR_W-2:0]] <= {frame_beats, frame_slot, frame_hdr};
+      if (queue_push) queue_mem[wr_ptr[PTR_W-2:0]] <= queue_entry;
     end
 
     // A frame completing in the same cycle as the marker pulse waits for the next marker row.
@@ -382,6 +418,7 @@ module c2c_framer_rx
     assign stream_index[c] = index;
     assign hdr_valid[c]    = rel_ptr != rd_ptr && !stream_active && !rst;
     assign hdr_out[c]    = head[63:0];
+    assign hdr_aborted[c] = head[ENTRY_W-1];
     assign issue_want[c] = stream_left != '0 &&
                            3'(out_count + 3'(inflight[c]) + 3'(loaded[c])) < 3'(OUT_DEPTH);
     assign stream_release[c] = issue_grant[c] && stream_left == BEATS_W'(1);
@@ -389,16 +426,16 @@ module c2c_framer_rx
     always_comb begin
       busy_mask[c] = '0;
       if (stream_left != '0 && !stream_release[c]) busy_mask[c][stream_slot[c]] = 1'b1;
-      if (accept && head[ENTRY_W-1 -: BEATS_W] != '0) busy_mask[c][head[64 +: SLOT_W]] = 1'b1;
+      if (accept && head[BEATS_AT +: BEATS_W] != '0) busy_mask[c][head[64 +: SLOT_W]] = 1'b1;
     end
 
     always_ff @(posedge clk) begin
       if (rst) begin
         stream_active <= 1'b0;
         stream_left   <= '0;
-      end else if (accept && head[ENTRY_W-1 -: BEATS_W] != '0) begin
+      end else if (accept && head[BEATS_AT +: BEATS_W] != '0) begin
         stream_active   <= 1'b1;
-        stream_left     <= head[ENTRY_W-1 -: BEATS_W];
+        stream_left     <= head[BEATS_AT +: BEATS_W];
         slot            <= head[64 +: SLOT_W];
         index           <= '0;
       end else begin
@@ -508,6 +545,7 @@ module c2c_framer_rx
   assign tgt_req_valid          = hdr_valid[0];
   assign hdr_ready[0]           = tgt_req_ready;
   assign tgt_req_hdr            = hdr_out[0];
+  assign tgt_req_aborted        = hdr_valid[0] && hdr_aborted[0];
   assign tgt_req_data_valid     = data_valid[0];
   assign data_ready[0]          = tgt_req_data_ready;
   assign tgt_req_data           = data_out[0][63:0];

@@ -27,6 +27,7 @@ module c2c_framer_tx
   input  logic        tgt_tx_data_valid,
   output logic        tgt_tx_data_ready,
   input  logic [63:0] tgt_tx_data,
+  input  logic        tgt_tx_data_abort,
 
   // BLOCKS TO THE ROW SCHEDULER
   output logic        tx_blk_valid,
@@ -46,6 +47,7 @@ module c2c_framer_tx
 
   localparam logic [63:0] START_BLOCK = {56'd0, TYPE_START};
   localparam logic [63:0] END_BLOCK   = {56'd0, TYPE_END};
+  localparam logic [63:0] ABORT_BLOCK = {ABORT_BODY, TYPE_END};
 
   // FRAME SHAPE
   function automatic logic uses_slot(input logic [5:0] kind);    // {cmd, cls}
@@ -204,6 +206,7 @@ module c2c_framer_tx
   logic        stage_ctrl;
   logic        stage_from_ram;
   logic        stage_frame_end;
+  logic        stage_abort;
   logic [63:0] stage_data;
 
   always_ff @(posedge clk) begin
@@ -215,6 +218,7 @@ module c2c_framer_tx
     stage_ctrl      <= start || end_issue;
     stage_from_ram  <= ram_issue;
     stage_frame_end <= end_issue;
+    stage_abort     <= target_take && tgt_tx_data_abort;
     unique case (1'b1)
       start:        stage_data <= START_BLOCK;
       header_issue: stage_data <= gen_hdr;
@@ -228,6 +232,7 @@ module c2c_framer_tx
   logic        read_ctrl;
   logic        read_from_ram;
   logic        read_frame_end;
+  logic        read_abort;
   logic [63:0] read_block;
 
   always_ff @(posedge clk) begin
@@ -239,22 +244,26 @@ module c2c_framer_tx
     read_ctrl      <= stage_ctrl;
     read_from_ram  <= stage_from_ram;
     read_frame_end <= stage_frame_end;
+    read_abort     <= stage_abort;
     read_block     <= stage_data;
     read_code      <= buffer_rd_code;
   end
 
-  // A payload word with a double-bit error ends the frame early with END, so the peer sees a short
-  // frame, drops it as malformed and the command ends with an error instead of carrying bad data.
+  // A payload word with a double-bit error, or a reply beat the target marks bad, is replaced by the
+  // abort form of END. The rest of the frame is read and discarded, so the peer delivers the command
+  // as failed instead of carrying bad data.
   logic        poisoned;
   logic        out_push;
   logic        out_push_ctrl;
   logic [63:0] out_push_data;
+  logic        ram_fatal;
   logic        payload_fatal;
 
-  assign payload_fatal = read_valid && read_from_ram && !poisoned && read_fatal;
+  assign ram_fatal     = read_valid && read_from_ram && !poisoned && read_fatal;
+  assign payload_fatal = ram_fatal || (read_valid && read_abort && !poisoned);
   assign out_push      = read_valid && !link_down && !poisoned;
   assign out_push_ctrl = read_ctrl || payload_fatal;
-  assign out_push_data = payload_fatal ? END_BLOCK : (read_from_ram ? read_data : read_block);
+  assign out_push_data = payload_fatal ? ABORT_BLOCK : (read_from_ram ? read_data : read_block);
 
   always_ff @(posedge clk) begin
     if (rst || link_down) begin
@@ -331,6 +340,6 @@ module c2c_framer_tx
   // COUNTERS
   assign cnt_frames_sent   = out_pop && tx_blk_ctrl && tx_blk_data[7:0] == TYPE_END;
   assign cnt_ecc_corrected = read_valid && read_from_ram && !poisoned && !link_down && read_corrected;
-  assign cnt_ecc_fatal     = payload_fatal && !link_down;
+  assign cnt_ecc_fatal     = ram_fatal && !link_down;
 
 endmodule

@@ -11,6 +11,7 @@ module c2c_target
   input  logic        tgt_req_valid,
   output logic        tgt_req_ready,
   input  logic [63:0] tgt_req_hdr,
+  input  logic        tgt_req_aborted,
   input  logic        tgt_req_data_valid,
   output logic        tgt_req_data_ready,
   input  logic [63:0] tgt_req_data,
@@ -24,6 +25,7 @@ module c2c_target
   output logic        tgt_tx_data_valid,
   input  logic        tgt_tx_data_ready,
   output logic [63:0] tgt_tx_data,
+  output logic        tgt_tx_data_abort,
 
   // MEMORY CLIENT PORT
   output logic        tgt_mem_cmd_valid,
@@ -108,6 +110,7 @@ module c2c_target
 
   frame_hdr_t req_in;
   logic       req_is_mem, req_is_write, req_is_read, req_is_ctl;
+  logic       req_has_beats;
   logic       req_range_ok;
   logic       req_take;
   logic [12:0] req_end;
@@ -117,6 +120,7 @@ module c2c_target
   assign req_is_ctl   = req_in.cls == CLS_CTL_REQ;
   assign req_is_write = req_is_mem && req_in.cmd == CMD_WRITE;
   assign req_is_read  = req_is_mem && req_in.cmd == CMD_READ;
+  assign req_has_beats = req_is_write && !tgt_req_aborted;
 
   // Length 1..512, 8-byte aligned, below 256 MB and inside one 4 KB page.
   assign req_end      = {1'b0, req_in.addr[11:0]} + {req_in.length[9:0], 3'b000};
@@ -132,7 +136,8 @@ module c2c_target
 
   // REQUEST DECODE
   // Every executed request except REINIT and REMOTE_RESET takes an entry for its response.
-  // A request that cannot run is answered at once and its write beats are drained.
+  // A request that cannot run is answered at once and its write beats are drained. A write whose
+  // frame the peer aborted arrives without beats and is answered with TARGET_ERROR, untouched.
   logic       req_executes, alloc, alloc_done;
   logic [1:0] alloc_status;
   dispatch_t  next_dispatch;
@@ -145,15 +150,15 @@ module c2c_target
     next_dispatch = D_IDLE;
     if (!link_up) begin
       // Its response could not be sent, so the request is not executed.
-      if (req_is_write) next_dispatch = D_DRAIN;
+      if (req_has_beats) next_dispatch = D_DRAIN;
     end else if (req_is_mem) begin
       alloc = 1'b1;
       if (!req_range_ok || req_in.cmd > CMD_READ) begin
         alloc_status = ST_BAD_REQUEST;
-        if (req_is_write) next_dispatch = D_DRAIN;
-      end else if (!tgt_mem_active) begin
+        if (req_has_beats) next_dispatch = D_DRAIN;
+      end else if (!tgt_mem_active || tgt_req_aborted) begin
         alloc_status = ST_TARGET_ERROR;
-        if (req_is_write) next_dispatch = D_DRAIN;
+        if (req_has_beats) next_dispatch = D_DRAIN;
       end else begin
         alloc_done    = 1'b0;
         next_dispatch = D_MEM_CMD;
@@ -404,7 +409,8 @@ module c2c_target
 
   // RESPONSE SENDER
   // Beats are prefetched into a four-entry FIFO before the header is offered, so the payload
-  // follows the header without gaps.
+  // follows the header without gaps. A beat read with a double-bit error is passed on marked bad,
+  // and the framer then aborts the reply in its place.
   typedef enum logic [1:0] { S_IDLE, S_HEADER, S_DATA } send_t;
 
   send_t       send;
@@ -412,6 +418,7 @@ module c2c_target
   logic [8:0]  fetch_index;
   logic        fetch_pending;           // read issued last cycle
   logic [63:0] beat_fifo [4];
+  logic [3:0]  beat_bad;
   logic [1:0]  beat_wr, beat_rd;
   logic [2:0]  beat_count;
   logic        beat_pop, beat_push;
@@ -436,6 +443,7 @@ module c2c_target
   assign tgt_tx_hdr        = head_hdr;
   assign tgt_tx_data_valid = !rst && send == S_DATA && beat_count != 0 && !link_down;
   assign tgt_tx_data       = beat_fifo[beat_rd];
+  assign tgt_tx_data_abort = tgt_tx_data_valid && beat_bad[beat_rd];
 
   assign send_pop = (send == S_IDLE && head_ready && entry_drop[head]) ||
                     (send == S_HEADER && tgt_tx_valid && tgt_tx_ready && !entry_data[head]) ||
@@ -450,6 +458,7 @@ module c2c_target
     end
     if (beat_push) begin
       beat_fifo[beat_wr] <= buf_rd_data;
+      beat_bad[beat_wr]  <= buf_fatal;
       beat_wr            <= beat_wr + 2'd1;
     end
     if (beat_pop) beat_rd <= beat_rd + 2'd1;

@@ -58,7 +58,7 @@ run_case() {
   local verdict=none
   grep -q '^PASS ' "$log" && verdict=pass
   grep -q '^FAIL ' "$log" && verdict=fail
-  grep '^ERROR\|^FAIL\|^PASS\|^rate:\|^arbiter:\|^loop:\|^secded:\|^xcheck:\|^reset:\|^rule' "$log" \
+  grep '^ERROR\|^FAIL\|^PASS\|^rate:\|^abort:\|^arbiter:\|^loop:\|^secded:\|^xcheck:\|^reset:\|^rule' "$log" \
     | head -8 | sed 's/^/    /'
   if [ "$expect" = pass ] && [ "$verdict" = pass ]; then
     record pass "$name"
@@ -84,6 +84,7 @@ for seed in 7 1234; do
   run_case "framer_loop_mixed_seed$seed" "$TB" pass +test=loop_mixed +verilator+seed+$seed
 done
 run_case framer_ecc "$TB" pass +test=ecc
+run_case framer_abort "$TB" pass +test=abort
 run_case framer_corrupted_beat "$TB" fail +test=loop_mixed +corrupt
 
 # FOUR-STATE RUN

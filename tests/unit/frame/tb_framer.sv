@@ -38,6 +38,7 @@ module tb_framer;
   logic        tgt_tx_data_valid = 1'b0;
   logic        tgt_tx_data_ready;
   logic [63:0] tgt_tx_data = '0;
+  logic        tgt_tx_data_abort = 1'b0;
   logic        tx_blk_valid;
   logic        tx_blk_ready = 1'b0;
   logic        tx_blk_ctrl;
@@ -53,6 +54,7 @@ module tb_framer;
   logic        tgt_req_valid;
   logic        tgt_req_ready = 1'b0;
   logic [63:0] tgt_req_hdr;
+  logic        tgt_req_aborted;
   logic        tgt_req_data_valid;
   logic        tgt_req_data_ready = 1'b0;
   logic [63:0] tgt_req_data;
@@ -92,6 +94,7 @@ module tb_framer;
     .tgt_tx_data_valid (tgt_tx_data_valid),
     .tgt_tx_data_ready (tgt_tx_data_ready),
     .tgt_tx_data       (tgt_tx_data),
+    .tgt_tx_data_abort (tgt_tx_data_abort),
     .tx_blk_valid      (tx_blk_valid),
     .tx_blk_ready      (tx_blk_ready),
     .tx_blk_ctrl       (tx_blk_ctrl),
@@ -113,6 +116,7 @@ module tb_framer;
     .tgt_req_valid          (tgt_req_valid),
     .tgt_req_ready          (tgt_req_ready),
     .tgt_req_hdr            (tgt_req_hdr),
+    .tgt_req_aborted        (tgt_req_aborted),
     .tgt_req_data_valid     (tgt_req_data_valid),
     .tgt_req_data_ready     (tgt_req_data_ready),
     .tgt_req_data           (tgt_req_data),
@@ -137,7 +141,19 @@ module tb_framer;
   class frame_c;
     logic [63:0] hdr;
     logic [63:0] data [$];
+    bit          aborted = 1'b0;     // expected at its consumer as aborted
+    int          abort_at = -1;      // beat the target source marks bad
   endclass
+
+  // What the receiver delivers for a frame aborted at its sender: a response turns into
+  // TARGET_ERROR without beats, a request keeps its header and is flagged.
+  function automatic frame_c delivered_aborted(input frame_c sent);
+    frame_c frame = new();
+    frame.hdr     = sent.hdr;
+    frame.aborted = 1'b1;
+    if (sent.hdr[0]) frame.hdr[7:6] = ST_TARGET_ERROR;
+    return frame;
+  endfunction
 
   function automatic logic [63:0] make_hdr(input logic [1:0] cls, input logic [3:0] cmd,
                                            input logic [1:0] status, input logic [2:0] tag,
@@ -286,6 +302,8 @@ module tb_framer;
   int     tgt_frames_left = 0;
   int     tgt_gap_pct = 20;
   int     tgt_data_gap_pct = 0;
+  int     tgt_abort_pct = 0;             // replies with payload that the source aborts
+  int     tgt_aborted = 0;
   int     tgt_sent = 0;
   int     tgt_discarded = 0;
   int     tgt_phase = 0;                 // 0 idle, 1 offering, 2 streaming
@@ -303,6 +321,8 @@ module tb_framer;
           if (tgt_frames_left > 0 && (inflight_limit == 0 || tgt_sent - initiator_delivered < inflight_limit) &&
               $urandom_range(99) >= tgt_gap_pct) begin
             tgt_frame    = random_response();
+            if (tgt_frame.data.size() != 0 && $urandom_range(99) < tgt_abort_pct)
+              tgt_frame.abort_at = $urandom_range(tgt_frame.data.size() - 1);
             tgt_tx_valid <= 1'b1;
             tgt_tx_hdr   <= tgt_frame.hdr;
             tgt_phase    = 1;
@@ -314,8 +334,9 @@ module tb_framer;
             tgt_tx_valid <= 1'b0;
             tgt_frames_left--;
             if (link_up) begin
-              expect_initiator.push_back(tgt_frame);
+              expect_initiator.push_back(tgt_frame.abort_at < 0 ? tgt_frame : delivered_aborted(tgt_frame));
               tgt_sent++;
+              if (tgt_frame.abort_at >= 0) tgt_aborted++;
             end else begin
               tgt_discarded++;
             end
@@ -323,6 +344,7 @@ module tb_framer;
               tgt_dindex        = 0;
               tgt_tx_data_valid <= 1'b1;
               tgt_tx_data       <= tgt_frame.data[0];
+              tgt_tx_data_abort <= tgt_frame.abort_at == 0;
               tgt_phase         = 2;
             end else begin
               tgt_phase = 0;
@@ -334,12 +356,14 @@ module tb_framer;
           if (tgt_tx_data_valid && tgt_tx_data_ready) tgt_dindex++;
           if (tgt_dindex == tgt_frame.data.size()) begin
             tgt_tx_data_valid <= 1'b0;
+            tgt_tx_data_abort <= 1'b0;
             tgt_phase         = 0;
           end else if ($urandom_range(99) < tgt_data_gap_pct) begin
             tgt_tx_data_valid <= 1'b0;
           end else begin
             tgt_tx_data_valid <= 1'b1;
             tgt_tx_data       <= tgt_frame.data[tgt_dindex];
+            tgt_tx_data_abort <= tgt_dindex == tgt_frame.abort_at;
           end
         end
       endcase
@@ -480,9 +504,11 @@ module tb_framer;
             target_frame = expect_target.pop_front();
             if (tgt_req_hdr !== target_frame.hdr)
               fail($sformatf("request header %h, expected %h", tgt_req_hdr, target_frame.hdr));
+            if (tgt_req_aborted !== target_frame.aborted)
+              fail($sformatf("request %h aborted flag %b", tgt_req_hdr, tgt_req_aborted));
           end
         end
-        if (beats_of(tgt_req_hdr) != 0) begin
+        if (beats_of(tgt_req_hdr) != 0 && !tgt_req_aborted) begin
           target_streaming = 1'b1;
           target_index     = 0;
         end else begin
@@ -643,6 +669,8 @@ module tb_framer;
   task automatic put_end();
     put_block(1'b1, {56'd0, TYPE_END});
   endtask
+
+  localparam logic [63:0] ABORT_WORD = {ABORT_BODY, TYPE_END};
 
   task automatic put_frame(input frame_c frame);
     put_start();
@@ -819,6 +847,7 @@ module tb_framer;
     frame_c      frame;
     logic [65:0] idle_payload;
     logic [65:0] marker_payload;
+    int          beats_before;
     auto_markers = 1'b0;
     clear_tallies();
 
@@ -905,6 +934,49 @@ module tb_framer;
     put_block(1'b0, frame.data[1]); put_end();
     expect_target.push_back(frame);
     expect_rule("skipped blocks", 0);
+
+    // abort form of END
+    put_block(1'b1, ABORT_WORD);
+    put_good(write_frame(2));
+    expect_rule("ABORT outside a frame", 1);
+
+    put_start(); put_block(1'b1, ABORT_WORD);
+    put_good(read_frame());
+    expect_rule("ABORT before the header", 1);
+
+    put_start(); put_block(1'b0, read_frame().hdr); put_block(1'b1, ABORT_WORD);
+    frame = reply_frame(3);
+    frame.hdr[7:6] = ST_TARGET_ERROR;
+    put_start(); put_block(1'b0, frame.hdr); put_block(1'b1, ABORT_WORD);
+    put_good(write_frame(2));
+    expect_rule("ABORT in a frame without payload", 2);
+
+    beats_before = target_beats;
+    frame = write_frame(5);
+    put_start(); put_block(1'b0, frame.hdr); put_block(1'b0, frame.data[0]);
+    put_block(1'b0, frame.data[1]); put_block(1'b1, ABORT_WORD);
+    expect_target.push_back(delivered_aborted(frame));
+    frame = reply_frame(4);
+    put_start(); put_block(1'b0, frame.hdr); put_block(1'b1, ABORT_WORD);
+    expect_initiator.push_back(delivered_aborted(frame));
+    frame = write_frame(512);
+    put_start(); put_block(1'b0, frame.hdr);
+    foreach (frame.data[n]) put_block(1'b0, frame.data[n]);
+    put_block(1'b1, ABORT_WORD);
+    expect_target.push_back(delivered_aborted(frame));
+    put_good(write_frame(3));
+    expect_rule("aborted writes and reply", 0);
+    expect_count("request beats delivered", target_beats - beats_before, 3);
+
+    // an ABORT ends skipping as END does, so the DATA after it is outside a frame
+    put_block(1'b0, 64'h77); put_block(1'b1, ABORT_WORD); put_block(1'b0, 64'h78);
+    put_good(reply_frame(2));
+    expect_rule("ABORT ends the skipped blocks", 2);
+
+    frame = write_frame(3);
+    put_start(); put_block(1'b0, frame.hdr); put_block(1'b1, ABORT_WORD ^ (64'h1 << 40));
+    put_good(write_frame(3));
+    expect_rule("damaged ABORT inside a frame", 1);
   endtask
 
   // SLOT AND QUEUE EXHAUSTION
@@ -1187,7 +1259,7 @@ module tb_framer;
     expect_count("receive fatal", n_rx_fatal, 1);
     expect_count("beats flagged fatal", fatal_beats, 1);
 
-    // transmit buffer: a double-bit word cuts the frame short, so the receiver drops it
+    // transmit buffer: a double-bit word aborts the frame, and the receiver flags it to the target
     clear_tallies();
     fatal_beats = 0;
     bring_link_up();
@@ -1214,13 +1286,17 @@ module tb_framer;
     end
     @(negedge clk);
     ini_tx_valid = 1'b0;
+    expect_target.push_back(delivered_aborted(frame));
     idle(3000);
     put_marker();
     idle(200);
     expect_count("transmit corrected", n_tx_corrected, 1);
     expect_count("transmit fatal", n_tx_fatal, 1);
-    expect_count("receive malformed", n_malformed, 1);
-    expect_count("delivered", target_delivered, 1);
+    expect_count("receive malformed", n_malformed, 0);
+    expect_count("frames received", n_received, 1);
+    expect_count("delivered", target_delivered, 2);
+    expect_count("request beats", target_beats, 8);
+    if (expect_target.size() != 0) fail("aborted write not delivered");
     if (tag_busy != '0) fail("slot not returned after the cut frame");
   endtask
 
@@ -1257,6 +1333,12 @@ module tb_framer;
       "gating":    run_gating();
       "txlink":    run_txlink();
       "ecc":       run_ecc();
+      "abort": begin
+        tgt_abort_pct = 25;
+        run_loop(300);
+        $display("abort: %0d of %0d responses aborted by the source", tgt_aborted, tgt_sent);
+        if (tgt_aborted == 0) fail("no response was aborted");
+      end
       "reset":     run_reset();
       default:     fail({"unknown test ", test_name});
     endcase

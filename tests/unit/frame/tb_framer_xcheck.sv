@@ -21,7 +21,7 @@ module tb_framer_xcheck;
   logic [2:0]  txbuf_free_slot;
   logic [2:0]  tx_counts;
   logic [4:0]  rx_counts;
-  logic        tgt_req_valid, tgt_req_data_valid, tgt_req_data_last, tgt_req_data_ecc_fatal;
+  logic        tgt_req_valid, tgt_req_aborted, tgt_req_data_valid, tgt_req_data_last, tgt_req_data_ecc_fatal;
   logic        ini_rsp_valid, ini_rsp_data_valid, ini_rsp_data_last, ini_rsp_data_ecc_fatal;
   logic [63:0] tgt_req_hdr, tgt_req_data, ini_rsp_hdr, ini_rsp_data;
 
@@ -32,6 +32,7 @@ module tb_framer_xcheck;
     .ini_tx_valid (ini_tx_valid), .ini_tx_ready (ini_tx_ready), .ini_tx_hdr (ini_tx_hdr),
     .tgt_tx_valid (1'b0), .tgt_tx_ready (tgt_tx_ready), .tgt_tx_hdr (64'd0),
     .tgt_tx_data_valid (1'b0), .tgt_tx_data_ready (tgt_tx_data_ready), .tgt_tx_data (64'd0),
+    .tgt_tx_data_abort (1'b0),
     .tx_blk_valid (loop_valid), .tx_blk_ready (tx_blk_ready), .tx_blk_ctrl (loop_ctrl),
     .tx_blk_data (loop_data),
     .cnt_frames_sent (tx_counts[0]), .cnt_ecc_corrected (tx_counts[1]), .cnt_ecc_fatal (tx_counts[2])
@@ -42,6 +43,7 @@ module tb_framer_xcheck;
     .rx_blk_valid (loop_valid && tx_blk_ready), .rx_blk_ctrl (loop_ctrl), .rx_blk_data (loop_data),
     .rx_blk_bad (1'b0), .row_marker_ok (row_marker_ok), .link_down (link_down),
     .tgt_req_valid (tgt_req_valid), .tgt_req_ready (1'b1), .tgt_req_hdr (tgt_req_hdr),
+    .tgt_req_aborted (tgt_req_aborted),
     .tgt_req_data_valid (tgt_req_data_valid), .tgt_req_data_ready (1'b1), .tgt_req_data (tgt_req_data),
     .tgt_req_data_last (tgt_req_data_last), .tgt_req_data_ecc_fatal (tgt_req_data_ecc_fatal),
     .ini_rsp_valid (ini_rsp_valid), .ini_rsp_ready (1'b1), .ini_rsp_hdr (ini_rsp_hdr),
@@ -55,8 +57,8 @@ module tb_framer_xcheck;
   int checked = 0;
   int delivered = 0;
 
-  wire [22:0] controls = {ini_tx_ready, tgt_tx_ready, tgt_tx_data_ready, txbuf_free_valid, loop_valid,
-                          loop_valid ? loop_ctrl : 1'b0, tx_counts, rx_counts, tgt_req_valid,
+  wire [23:0] controls = {ini_tx_ready, tgt_tx_ready, tgt_tx_data_ready, txbuf_free_valid, loop_valid,
+                          loop_valid ? loop_ctrl : 1'b0, tx_counts, rx_counts, tgt_req_valid, tgt_req_aborted,
                           tgt_req_data_valid, tgt_req_data_last, tgt_req_data_ecc_fatal, ini_rsp_valid,
                           ini_rsp_data_valid, ini_rsp_data_last, ini_rsp_data_ecc_fatal};
 

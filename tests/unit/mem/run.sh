@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
-# Unit tests of the remote-memory target and initiator.
+# Unit tests of the remote-memory target and initiator, alone and joined through the framers.
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/mem/unit
+build=${BUILD:-$root/build}/mem/unit
+case "$build" in /*) ;; *) build=$root/$build ;; esac
 mkdir -p "$build"
 
 verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
@@ -22,26 +23,43 @@ if [ $? -ne 0 ]; then
   exit 1
 fi
 
+# The path testbench joins the initiator and the target through both framers.
+verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module tb_path -Mdir "$build/path" -o tb_path \
+  "$root/rtl/subsystem/c2c_pkg.sv" \
+  "$root/rtl/subsystem/common/c2c_sram_2p.sv" \
+  "$root/rtl/subsystem/frame/c2c_secded_enc.sv" \
+  "$root/rtl/subsystem/frame/c2c_secded_dec.sv" \
+  "$root/rtl/subsystem/frame/c2c_framer_tx.sv" \
+  "$root/rtl/subsystem/frame/c2c_framer_rx.sv" \
+  "$root/rtl/subsystem/mem/c2c_target.sv" \
+  "$root/rtl/subsystem/mem/c2c_initiator.sv" \
+  "$root/tests/unit/mem/tb_mem_model.sv" \
+  "$root/tests/unit/mem/tb_path.sv" > "$build/build_path.log" 2>&1
+path_built=$?
+[ $path_built -ne 0 ] && tail -30 "$build/build_path.log"
+
 passed=0
 failed=0
 
 run_test() {
-  local name=$1
+  local label=$1 name=$1 binary=$build/obj/tb_mem
   shift
-  if timeout 600 "$build/obj/tb_mem" +test="$name" "$@" > "$build/$name.log" 2>&1 &&
-     grep -q "^PASS $name" "$build/$name.log" && ! grep -q "^FAIL" "$build/$name.log"; then
-    echo "PASS $name"
-    grep -E "^     " "$build/$name.log"
+  case "$name" in path_*) binary=$build/path/tb_path; name=${name#path_} ;; esac
+  if timeout 600 "$binary" +test="$name" "$@" > "$build/$label.log" 2>&1 &&
+     grep -q "^PASS $name" "$build/$label.log" && ! grep -q "^FAIL" "$build/$label.log"; then
+    echo "PASS $label"
+    grep -E "^     " "$build/$label.log"
     passed=$((passed + 1))
   else
-    echo "FAIL $name"
-    grep -E "^FAIL|Error|error" "$build/$name.log" | head -8
+    echo "FAIL $label"
+    grep -E "^FAIL|Error|error" "$build/$label.log" | head -8
     failed=$((failed + 1))
   fi
 }
 
 tests="write_4k read_4k all_channels timeout stale_reply link_down_mid link_down_issue
-       mem_abort bad_request target_order target_link_down control core_reset"
+       mem_abort bad_request reply_ecc write_aborted target_order target_link_down control core_reset"
 
 # Every protocol case of this unit must name a test that exists here.
 for case_file in "$root"/tests/cases/protocol/*.txt; do
@@ -60,6 +78,14 @@ done
 for name in $tests; do
   run_test "$name"
 done
+
+if [ $path_built -eq 0 ]; then
+  run_test path_reply_ecc
+  run_test path_write_ecc
+else
+  echo "FAIL build tb_path"
+  failed=$((failed + 1))
+fi
 
 # The data check must reject a corrupted copy.
 if timeout 600 "$build/obj/tb_mem" +test=write_4k +corrupt > "$build/corrupt.log" 2>&1 &&

@@ -100,6 +100,7 @@ module tb_mem;
   // TARGET PORTS
   logic        tgt_req_valid = 1'b0, tgt_req_ready;
   logic [63:0] tgt_req_hdr = '0;
+  logic        tgt_req_aborted = 1'b0;
   logic        tgt_req_data_valid = 1'b0, tgt_req_data_ready;
   logic [63:0] tgt_req_data = '0;
   logic        tgt_req_data_last = 1'b0, tgt_req_data_ecc_fatal = 1'b0;
@@ -107,6 +108,7 @@ module tb_mem;
   logic [63:0] tgt_tx_hdr;
   logic        tgt_tx_data_valid, tgt_tx_data_ready = 1'b0;
   logic [63:0] tgt_tx_data;
+  logic        tgt_tx_data_abort;
 
   logic        b_cmd_valid, b_cmd_ready, b_cmd_write;
   logic [24:0] b_cmd_addr;
@@ -123,10 +125,11 @@ module tb_mem;
 
   c2c_target u_target (
     .clk, .rst, .link_up, .link_down,
-    .tgt_req_valid, .tgt_req_ready, .tgt_req_hdr,
+    .tgt_req_valid, .tgt_req_ready, .tgt_req_hdr, .tgt_req_aborted,
     .tgt_req_data_valid, .tgt_req_data_ready, .tgt_req_data, .tgt_req_data_last,
     .tgt_req_data_ecc_fatal,
     .tgt_tx_valid, .tgt_tx_ready, .tgt_tx_hdr, .tgt_tx_data_valid, .tgt_tx_data_ready, .tgt_tx_data,
+    .tgt_tx_data_abort,
     .tgt_mem_cmd_valid(b_cmd_valid), .tgt_mem_cmd_ready(b_cmd_ready),
     .tgt_mem_cmd_write(b_cmd_write), .tgt_mem_cmd_addr(b_cmd_addr), .tgt_mem_cmd_len(b_cmd_len),
     .tgt_mem_wdata_valid(b_wdata_valid), .tgt_mem_wdata_ready(b_wdata_ready),
@@ -181,6 +184,7 @@ module tb_mem;
     logic [63:0] hdr;
     logic [63:0] beats [$];
     int          due;
+    bit          aborted;
   } frame_t;
 
   localparam int WIRE_DELAY = 60;
@@ -290,8 +294,10 @@ module tb_mem;
     end else if (!rx_b_header && !rx_b_data && to_target.size() != 0 && to_target[0].due <= cycle) begin
       rx_b = to_target.pop_front();
       rx_b_header = 1;
-      tgt_req_valid <= 1'b1;
-      tgt_req_hdr   <= rx_b.hdr;
+      if (rx_b.aborted) rx_b.beats.delete();
+      tgt_req_valid   <= 1'b1;
+      tgt_req_hdr     <= rx_b.hdr;
+      tgt_req_aborted <= rx_b.aborted;
     end
     if (rx_b_data && !(tgt_req_data_valid && !tgt_req_data_ready) && ($urandom % 5) != 0) begin
       logic [63:0] beat_value;
@@ -315,6 +321,7 @@ module tb_mem;
   frame_t tx_b;
   bit     tx_b_data = 0;
   int     reply_gaps = 0;
+  int     replies_aborted = 0;
   always @(posedge clk) begin
     tgt_tx_ready      <= !tx_b_data && $urandom % 3 != 0;
     tgt_tx_data_ready <= tx_b_data || !link_up;
@@ -322,6 +329,7 @@ module tb_mem;
       tx_b.hdr = tgt_tx_hdr;
       tx_b.beats.delete();
       tx_b.due = cycle + WIRE_DELAY;
+      tx_b.aborted = 0;
       tx_b_data = data_beats(tgt_tx_hdr) != 0;
       tgt_tx_ready      <= 1'b0;
       tgt_tx_data_ready <= tx_b_data;
@@ -334,9 +342,15 @@ module tb_mem;
     if (tx_b_data && tgt_tx_data_ready) begin
       if (tgt_tx_data_valid) begin
         tx_b.beats.push_back(tgt_tx_data);
+        if (tgt_tx_data_abort) tx_b.aborted = 1;
         if (tx_b.beats.size() == data_beats(tx_b.hdr)) begin
           tx_b_data = 0;
           tgt_tx_data_ready <= 1'b0;
+          if (tx_b.aborted) begin
+            tx_b.hdr[7:6] = ST_TARGET_ERROR;
+            tx_b.beats.delete();
+            replies_aborted++;
+          end
           if (hold_responses) held.push_back(tx_b);
           else to_initiator.push_back(tx_b);
           response_log.push_back(tx_b.hdr);
@@ -402,8 +416,9 @@ module tb_mem;
   // HOST SIDE
   bit [3:0] done_seen = '0, error_seen = '0;
   bit       ctl_done_seen = 0, ctl_error_seen = 0;
-  int       timeouts_seen = 0, stale_seen = 0, reinits_seen = 0;
+  int       timeouts_seen = 0, stale_seen = 0, reinits_seen = 0, target_fatal_seen = 0;
   always @(posedge clk) begin
+    if (tgt_ecc_fatal) target_fatal_seen++;
     done_seen  = done_seen | dma_done_set;
     error_seen = error_seen | dma_error_set;
     if (ctl_done_set) ctl_done_seen = 1;
@@ -481,10 +496,12 @@ module tb_mem;
   endtask
 
   // Inject a request straight into the target's receive queue.
-  task automatic inject_request(input frame_hdr_t h, input int beats, input int seed);
+  task automatic inject_request(input frame_hdr_t h, input int beats, input int seed,
+                                input bit aborted = 0);
     frame_t f;
     f.hdr = h;
     f.due = cycle;
+    f.aborted = aborted;
     for (int i = 0; i < beats; i++) f.beats.push_back({32'(seed), 32'(i)});
     to_target.push_back(f);
   endtask
@@ -733,6 +750,54 @@ module tb_mem;
     expect_equal("ECC-fatal reply ends the read with error", error_seen[0], 1);
   endtask
 
+  // A double-bit error in the read-reply buffer after the reply header has left.
+  task automatic test_reply_ecc();
+    logic [2:0]  slot;
+    logic [11:0] word;
+    int          start;
+    fill(1, 32'h0046_0000, 4096, 17);
+    fill(0, 32'h0009_0000, 4096, 98);
+    start_dma(0, 1, 32'h0009_0000, 32'h0046_0000, 4096);
+    while (!(tgt_tx_valid && tgt_tx_ready)) tick();
+    slot = u_target.head;
+    word = {slot, 9'd100};
+    u_target.u_reply_buffer.mem[word][3]  = ~u_target.u_reply_buffer.mem[word][3];
+    u_target.u_reply_buffer.mem[word][50] = ~u_target.u_reply_buffer.mem[word][50];
+    start = cycle;
+    wait_dma(4'b0001);
+    $display("     reply_ecc: read ended %0d cycles after the reply header", cycle - start);
+    expect_equal("read ended with error", error_seen[0], 1);
+    expect_equal("double-bit errors counted at the target", target_fatal_seen, 1);
+    expect_equal("replies aborted", replies_aborted, 1);
+    expect_equal("timeouts", timeouts_seen, 0);
+    if (cycle - start > 2000) fail("the read did not end at once");
+    compare(0, 32'h0009_0000, 0, 32'h0009_0000, 4096);
+    begin
+      logic [63:0] v = u_mem_a.peek(32'h0009_0000 >> 3);
+      if (v != ({32'd98, 32'd0} ^ 64'h5A5A_0000_0000_0000)) fail("aborted reply written to local memory");
+    end
+    start_dma(0, 1, 32'h0009_0000, 32'h0046_0000, 4096);
+    wait_dma(4'b0001);
+    expect_equal("later read error", error_seen[0], 0);
+    compare(1, 32'h0046_0000, 0, 32'h0009_0000, 4096);
+  endtask
+
+  // A write whose frame the peer aborted is answered with TARGET_ERROR and never reaches memory.
+  task automatic test_write_aborted();
+    int          first = response_log.size();
+    int          commands = u_mem_b.commands_seen;
+    logic [63:0] prior = u_mem_b.peek(32'h00D0_0000 >> 3);
+    inject_request(mem_request(CMD_WRITE, 3'd4, generation, 16, 32'h00D0_0000), 16, 41, 1);
+    wait_responses(first + 1);
+    expect_equal("aborted write status", hdr_status(response_log[first]), ST_TARGET_ERROR);
+    expect_equal("memory commands", u_mem_b.commands_seen, commands);
+    expect_equal("memory unchanged", u_mem_b.peek(32'h00D0_0000 >> 3), prior);
+    inject_request(mem_request(CMD_WRITE, 3'd4, generation, 16, 32'h00D0_0000), 16, 42);
+    wait_responses(first + 2);
+    expect_equal("later write status", hdr_status(response_log[first + 1]), ST_OK);
+    expect_equal("later write data", u_mem_b.peek((32'h00D0_0000 >> 3) + 5), {32'd42, 32'd5});
+  endtask
+
   task automatic test_target_order();
     int first = response_log.size();
     logic [7:0] old_gen = generation - 8'd1;
@@ -924,6 +989,8 @@ module tb_mem;
       "link_down_issue":   test_link_down_issue();
       "mem_abort":         test_mem_abort();
       "bad_request":       test_bad_request();
+      "reply_ecc":         test_reply_ecc();
+      "write_aborted":     test_write_aborted();
       "target_order":      test_target_order();
       "target_link_down":  test_target_link_down();
       "control":           test_control();

@@ -106,6 +106,26 @@ def test_idle_by_hand():
     assert ref.classify(ref.ctrl_block(ref.TYPE_START, 1 << 40))[0] == 'BADCTRL'
 
 
+def test_abort_by_hand():
+    fields = case_fields('abort_block.txt')
+    blk = ref.abort_block()
+    assert ref.block_to_bits(blk)[:2] == fields['wire_header']
+    assert ref.block_payload(blk) == int(fields['payload'], 16), '%016x' % ref.block_payload(blk)
+    assert ref.classify(blk) == ('ABORT', None)
+    assert ref.classify(ref.end_block()) == ('END', None)
+
+
+def test_line_error_never_swaps_end_and_abort():
+    # one wire bit error reaches the descrambled payload at bits n, n+39 and n+58
+    for blk in (ref.end_block(), ref.abort_block()):
+        for n in range(64):
+            flipped = blk
+            for bit in (n, n + 39, n + 58):
+                if bit < 64:
+                    flipped ^= 1 << (bit + 2)
+            assert ref.classify(flipped)[0] == 'BADCTRL', (ref.classify(blk), n)
+
+
 def test_sync_header_wire_order():
     assert ref.block_to_bits(ref.data_block(0))[:2] == '01'
     assert ref.block_to_bits(ref.start_block())[:2] == '10'
@@ -173,13 +193,22 @@ def test_rows_and_markers():
     assert ref.classify(rows[199][7]) == ('IDLE', 1)
 
 
-def test_generated_reversed_capture():
-    link = ref.LinkDecode(ref.read_capture(os.path.join(CASES, 'capture_reversed.txt')))
+def generated_capture_failures(name):
+    link = ref.LinkDecode(ref.read_capture(os.path.join(CASES, name + '.txt')))
     with tempfile.TemporaryDirectory() as tmp:
         out = os.path.join(tmp, 'frames.txt')
         with open(out, 'w') as handle:
             handle.write('\n'.join(link.report_lines()) + '\n')
-        failures = ref.check(out, os.path.join(CASES, 'capture_reversed.expect'))
+        return ref.check(out, os.path.join(CASES, name + '.expect'))
+
+
+def test_generated_reversed_capture():
+    failures = generated_capture_failures('capture_reversed')
+    assert failures == [], failures
+
+
+def test_generated_abort_capture():
+    failures = generated_capture_failures('capture_abort')
     assert failures == [], failures
 
 
@@ -258,6 +287,50 @@ def test_lane_hold_mid_frame_is_malformed():
     assert reasons[0] == 'invalid_block', reasons
 
 
+def test_aborted_frames():
+    rng = random.Random(41)
+    reply = [rng.getrandbits(64) for _ in range(512)]
+    write = [rng.getrandbits(64) for _ in range(30)]
+    reply_hdr = ref.make_header(1, 1, 3, 8, 0, 512, 0x40000)
+    write_hdr = ref.make_header(0, 0, 2, 8, 0, 30, 0x80000)
+    frames = random_frames(rng, 4)
+    blocks = [b for hdr, beats in frames[:2] for b in ref.encode_frame(hdr, beats)]
+    blocks += ref.encode_frame(reply_hdr, reply, abort_at=100)
+    blocks += ref.encode_frame(write_hdr, write, abort_at=0)
+    blocks += [b for hdr, beats in frames[2:] for b in ref.encode_frame(hdr, beats)]
+    rows = (len(blocks) // 8 + 2) * 64 // 63 + 128
+    tx = ref.tx_lane_bits(ref.tx_rows(blocks, rows))
+    link = ref.LinkDecode(ref.wire_lanes(tx, [7 - p for p in range(8)],
+                                         [0, 66 * 32, 5, 66 * 9 + 3, 0, 700, 1, 66], 120))
+    got = [(f.hdr, f.beats, f.aborted) for f in link.parser.frames]
+    want = [(h, b, False) for h, b in frames[:2]] + [(reply_hdr, reply[:100], True),
+                                                     (write_hdr, [], True)]
+    want += [(h, b, False) for h, b in frames[2:]]
+    assert got == want
+    assert link.parser.malformed == [] and link.errors == []
+
+
+def test_check_matches_aborted_frames_only_when_told():
+    reply_hdr = ref.make_header(1, 1, 3, 8, 0, 4, 0x40)
+    blocks = ref.encode_frame(reply_hdr, [1, 2, 3, 4], abort_at=2)
+    tx = ref.tx_lane_bits(ref.tx_rows(blocks, 200))
+    link = ref.LinkDecode(ref.wire_lanes(tx, list(range(8)), [0] * 8, 100))
+    with tempfile.TemporaryDirectory() as tmp:
+        out = os.path.join(tmp, 'frames.txt')
+        with open(out, 'w') as handle:
+            handle.write('\n'.join(link.report_lines()) + '\n')
+        results = []
+        for line in ('expect MEM_RSP READ_REPLY len=4 aborted=1 data=%016x%016x' % (1, 2),
+                     'expect MEM_RSP READ_REPLY len=4',
+                     'frame MEM_RSP READ_REPLY tag=3 gen=8 len=4 addr=0x40 abort=2 data=%s'
+                     % ''.join('%016x' % b for b in (1, 2, 3, 4))):
+            expect = os.path.join(tmp, 'x.expect')
+            with open(expect, 'w') as handle:
+                handle.write(line + '\n')
+            results.append(len(ref.check(out, expect)))
+    assert results == [0, 1, 0], results
+
+
 def test_tx_restart_starts_new_epoch():
     frames_a = random_frames(random.Random(6), 3)
     frames_b = random_frames(random.Random(7), 3)
@@ -290,17 +363,22 @@ def test_malformed_rules():
     s, e = ref.start_block(), ref.end_block()
     d = ref.data_block
     write2 = ref.make_header(0, 0, 1, 0, 0, 2, 0x100)
-    cases = {
-        'start_in_frame': [s, d(write2), d(1), s, d(ref.make_header(0, 1, 2, 0, 0, 4, 0)), e],
-        'data_outside': [d(5)],
-        'end_outside': [e],
-        'end_before_header': [s, e],
-        'beat_count': [s, d(write2), d(1), e],
-        'bad_length': [s, d(ref.make_header(0, 1, 2, 0, 0, 0, 0)), e],
-        'unknown_command': [s, d(ref.make_header(3, 2, 7, 0, 0, 0, 0)), e],
-        'invalid_block': [s, d(write2), d(1), ref.ctrl_block(0x33, 0), d(2), e],
-    }
-    for reason, blocks in cases.items():
+    cases = [
+        ('start_in_frame', [s, d(write2), d(1), s, d(ref.make_header(0, 1, 2, 0, 0, 4, 0)), e]),
+        ('data_outside', [d(5)]),
+        ('end_outside', [e]),
+        ('end_before_header', [s, e]),
+        ('beat_count', [s, d(write2), d(1), e]),
+        ('bad_length', [s, d(ref.make_header(0, 1, 2, 0, 0, 0, 0)), e]),
+        ('unknown_command', [s, d(ref.make_header(3, 2, 7, 0, 0, 0, 0)), e]),
+        ('invalid_block', [s, d(write2), d(1), ref.ctrl_block(0x33, 0), d(2), e]),
+        ('end_outside', [ref.abort_block()]),
+        ('end_before_header', [s, ref.abort_block()]),
+        ('abort_without_payload', [s, d(ref.make_header(0, 1, 2, 0, 0, 4, 0)), ref.abort_block()]),
+        ('beat_count', [s, d(write2), d(1), d(2), d(3), ref.abort_block()]),
+        ('bad_length', [s, d(ref.make_header(0, 0, 2, 0, 0, 0, 0)), ref.abort_block()]),
+    ]
+    for reason, blocks in cases:
         parser = ref.FrameParser()
         for k, b in enumerate(blocks):
             parser.block(b, k, 0)
@@ -329,6 +407,8 @@ def test_command_line():
             handle.write('frame MEM_REQ WRITE tag=2 gen=9 len=2 addr=0x0fffffe0 '
                          'data=00112233445566778899aabbccddeeff\n')
             handle.write('frame CTL_REQ REG_READ tag=7 gen=9 reg=0x002\n')
+            handle.write('frame MEM_RSP READ_REPLY tag=1 gen=9 len=3 addr=0x00000100 abort=1 '
+                         'data=000000000000000a000000000000000b000000000000000c\n')
         capture = os.path.join(tmp, 'capture.txt')
         result = subprocess.run([sys.executable, MODEL, 'encode', spec, '-o', capture,
                                  '--perm', '7,6,5,4,3,2,1,0', '--skew',
