@@ -373,9 +373,13 @@ module c2c_subsystem
     .cnt_ecc_fatal    (tx_ecc_fatal)
   );
 
-  assign cnt_inc[CNT_ECC_CORRECTED] = rx_ecc_corrected || tx_ecc_corrected || tgt_ecc_corrected ||
-                                      trace_ecc_corrected;
-  assign cnt_inc[CNT_ECC_FATAL]     = rx_ecc_fatal || tx_ecc_fatal || tgt_ecc_fatal || trace_ecc_fatal;
+  // The ECC counters take the four buffers apart, so that errors in one cycle count one each.
+  logic [3:0] ecc_corrected, ecc_fatal;
+
+  assign ecc_corrected = {trace_ecc_corrected, tgt_ecc_corrected, tx_ecc_corrected, rx_ecc_corrected};
+  assign ecc_fatal     = {trace_ecc_fatal, tgt_ecc_fatal, tx_ecc_fatal, rx_ecc_fatal};
+  assign cnt_inc[CNT_ECC_CORRECTED] = 1'b0;
+  assign cnt_inc[CNT_ECC_FATAL]     = 1'b0;
 
   // TARGET, INITIATOR, MEMORY ARBITER, REGISTERS
   logic        tgt_mem_cmd_valid, tgt_mem_cmd_ready, tgt_mem_cmd_write;
@@ -632,6 +636,8 @@ module c2c_subsystem
     .ctl_rdata         (ctl_rdata),
     .ctl_rdata_set     (ctl_rdata_set),
     .cnt_inc           (cnt_inc),
+    .cnt_ecc_corrected (ecc_corrected),
+    .cnt_ecc_fatal     (ecc_fatal),
     .snapshot_req      (snapshot_req),
     .lane_locked       (lane_locked),
     .lane_qualified    (lane_qualified),

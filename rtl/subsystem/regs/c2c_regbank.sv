@@ -58,7 +58,10 @@ module c2c_regbank
   input  logic                      ctl_rdata_set,
 
   // COUNTERS
+  // The ECC counters count one bit a buffer, and their cnt_inc bits are not used.
   input  logic [COUNTERS-1:0]       cnt_inc,
+  input  logic [3:0]                cnt_ecc_corrected,
+  input  logic [3:0]                cnt_ecc_fatal,
   input  logic                      snapshot_req,
 
   // LANES
@@ -211,10 +214,24 @@ module c2c_regbank
   end
 
   // COUNTERS AND SNAPSHOT
+  // Buffers that report in the same cycle add one each.
+  logic [COUNTERS-1:0][2:0]  counter_step;
+  logic [COUNTERS-1:0][31:0] counter_next;
+  logic [32:0]               counter_sum;
+
+  always_comb begin
+    for (int index = 0; index < COUNTERS; index++) counter_step[index] = {2'd0, cnt_inc[index]};
+    counter_step[CNT_ECC_CORRECTED] = 3'($countones(cnt_ecc_corrected));
+    counter_step[CNT_ECC_FATAL]     = 3'($countones(cnt_ecc_fatal));
+    counter_sum = '0;
+    for (int index = 0; index < COUNTERS; index++) begin
+      counter_sum         = {1'b0, counters[index]} + {30'd0, counter_step[index]};
+      counter_next[index] = counter_sum[32] ? 32'hFFFF_FFFF : counter_sum[31:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    for (int index = 0; index < COUNTERS; index++)
-      if (cnt_inc[index] && counters[index] != 32'hFFFF_FFFF)
-        counters[index] <= counters[index] + 32'd1;
+    counters <= counter_next;
     if (snapshot_req) snapshot <= counters;
     if (rst) begin
       counters <= '0;

@@ -4,7 +4,8 @@ set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/memhost
-out=$root/build/memhost
+out=${BUILD:-$root/build}/memhost
+case "$out" in /*) ;; *) out=$root/$out ;; esac
 mkdir -p "$out"
 cd "$root"
 

@@ -36,6 +36,7 @@ module tb_regbank;
   logic [31:0] ctl_rdata = '0;
   logic        ctl_rdata_set = 1'b0;
   logic [COUNTERS-1:0] cnt_inc = '0;
+  logic [3:0]  cnt_ecc_corrected = '0, cnt_ecc_fatal = '0;
   logic        snapshot_req = 1'b0;
   logic [7:0]  lane_locked = 8'hFF, lane_qualified = 8'h7F, lane_in_bond = 8'h3C;
   logic [7:0]  lane_stale = 8'h81;
@@ -68,7 +69,7 @@ module tb_regbank;
     .dma_done_set, .dma_error_set, .dma_frames_done,
     .ctl_addr, .ctl_wdata, .ctl_cmd, .ctl_go, .ctl_busy, .ctl_done_set, .ctl_error_set,
     .ctl_rdata, .ctl_rdata_set,
-    .cnt_inc, .snapshot_req,
+    .cnt_inc, .cnt_ecc_corrected, .cnt_ecc_fatal, .snapshot_req,
     .lane_locked, .lane_qualified, .lane_in_bond, .lane_stale, .lane_counters,
     .trace_reg_sel, .trace_reg_write, .trace_reg_addr, .trace_reg_wdata,
     .trace_reg_rsp_valid, .trace_reg_rdata, .trace_reg_rsp_error
@@ -274,6 +275,28 @@ module tb_regbank;
     pulse_counter(CNT_TIMEOUT, 5);
     expect_read("counter saturates", REG_COUNTERS + 12'(CNT_TIMEOUT), 32'hFFFF_FFFF, 1'b0);
     expect_read("counter index past the last", REG_COUNTERS + 12'(COUNTERS), 32'd0, 1'b1);
+
+    // ECC EVENTS OF SEVERAL BUFFERS IN ONE CYCLE
+    @(posedge clk);
+    cnt_ecc_corrected <= 4'b0101;
+    cnt_ecc_fatal     <= 4'b1011;
+    @(posedge clk);
+    cnt_ecc_corrected <= 4'b1000;
+    cnt_ecc_fatal     <= 4'b0000;
+    @(posedge clk);
+    cnt_ecc_corrected <= 4'b0000;
+    expect_read("ECC corrected adds one a buffer", REG_COUNTERS + 12'(CNT_ECC_CORRECTED), 32'd3, 1'b0);
+    expect_read("ECC uncorrectable adds one a buffer", REG_COUNTERS + 12'(CNT_ECC_FATAL), 32'd3, 1'b0);
+    pulse_counter(CNT_ECC_FATAL, 2);
+    expect_read("ECC counter ignores its cnt_inc bit", REG_COUNTERS + 12'(CNT_ECC_FATAL), 32'd3, 1'b0);
+    force dut.counters[CNT_ECC_FATAL] = 32'hFFFF_FFFD;
+    @(posedge clk);
+    release dut.counters[CNT_ECC_FATAL];
+    cnt_ecc_fatal <= 4'b1111;
+    @(posedge clk);
+    cnt_ecc_fatal <= 4'b0000;
+    expect_read("ECC counter saturates on a step of four", REG_COUNTERS + 12'(CNT_ECC_FATAL),
+                32'hFFFF_FFFF, 1'b0);
 
     // LANES
     expect_read("lane 0 state", REG_LANE_BASE, {23'd0, 1'b1, 1'b0, 3'o7, 1'b0, 3'b011}, 1'b0);
