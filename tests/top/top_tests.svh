@@ -16,6 +16,7 @@
 `include "top_idle_bit_error.svh"
 `include "top_reset_tx_left.svh"
 `include "top_lane_counter_stale.svh"
+`include "top_reply_ecc.svh"
 
 task automatic run_test(input string name);
   if (name == "top_smoke") top_smoke();
@@ -38,6 +39,7 @@ task automatic run_test(input string name);
   else if (name == "top_both_read") top_both_read();
   else if (name == "top_sdram_hold") top_sdram_hold();
   else if (name == "top_trace") top_trace();
+  else if (name == "top_reply_ecc") top_reply_ecc();
   else
     fail($sformatf("unknown test %s", name));
 endtask

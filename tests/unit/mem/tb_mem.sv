@@ -758,7 +758,7 @@ module tb_mem;
     fill(1, 32'h0046_0000, 4096, 17);
     fill(0, 32'h0009_0000, 4096, 98);
     start_dma(0, 1, 32'h0009_0000, 32'h0046_0000, 4096);
-    while (!(tgt_tx_valid && tgt_tx_ready)) tick();
+    while (!(tgt_tx_valid && tgt_tx_ready)) @(negedge clk);
     slot = u_target.head;
     word = {slot, 9'd100};
     u_target.u_reply_buffer.mem[word][3]  = ~u_target.u_reply_buffer.mem[word][3];

@@ -343,7 +343,7 @@ module tb_path;
     fork
       dma(1, 32'h0002_0000, 32'h0010_0000, 4096, cycles);
       begin
-        while (!(tgt_tx_valid && tgt_tx_ready)) tick();
+        while (!(tgt_tx_valid && tgt_tx_ready)) @(negedge clk);
         word = {u_target.head, 9'd200};
         u_target.u_reply_buffer.mem[word][7]  = ~u_target.u_reply_buffer.mem[word][7];
         u_target.u_reply_buffer.mem[word][61] = ~u_target.u_reply_buffer.mem[word][61];
@@ -374,7 +374,7 @@ module tb_path;
     fork
       dma(0, 32'h0004_0000, 32'h0020_0000, 4096, cycles);
       begin
-        while (!(ini_tx_valid && ini_tx_ready)) tick();
+        while (!(ini_tx_valid && ini_tx_ready)) @(negedge clk);
         word = {ini_tx_hdr[10:8], 9'd300};
         u_ftx_a.u_buffer.mem[word][0]  = ~u_ftx_a.u_buffer.mem[word][0];
         u_ftx_a.u_buffer.mem[word][33] = ~u_ftx_a.u_buffer.mem[word][33];
