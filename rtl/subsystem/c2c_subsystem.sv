@@ -373,7 +373,7 @@ module c2c_subsystem
     .cnt_ecc_fatal    (tx_ecc_fatal)
   );
 
-  // The ECC counters take the four buffers apart, so that errors in one cycle count one each.
+  // One bit a buffer, so that errors of several buffers in one cycle count one each
   logic [3:0] ecc_corrected, ecc_fatal;
 
   assign ecc_corrected = {trace_ecc_corrected, tgt_ecc_corrected, tx_ecc_corrected, rx_ecc_corrected};

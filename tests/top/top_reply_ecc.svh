@@ -62,9 +62,11 @@ task automatic top_reply_ecc();
   if (!ok) fail("the later read ended with an error");
   check_memory(A, LATER, 512, 61, "later read");
 
+  // The later read reuses tag 0 in the same generation, so its request repeats the first one.
   #(15_000);
   for (int k = 0; k < 2; k++)
     expect_line(A_TO_B, $sformatf("expect MEM_REQ READ status=OK len=512 addr=0x%08h", REMOTE));
+  expect_line(A_TO_B, "option duplicates=1");
   expect_line(B_TO_A, $sformatf("expect MEM_RSP READ_REPLY status=OK len=512 addr=0x%08h aborted=1 data=%s",
                                 REMOTE, pattern_hex(61, 0, BAD_BEAT)));
   expect_line(B_TO_A, $sformatf("expect MEM_RSP READ_REPLY status=OK len=512 addr=0x%08h data=%s",
