@@ -6,7 +6,7 @@ started. The review worked concrete cases through the plan, recomputed its
 budgets, and kept only faults that it could show with a failing case. Rows 1
 to 9 are those faults. Rows 10 to 16 are further failing cases, settled in the
 specification or the RTL in the same way. Row 17 is a later change of the
-architecture. Every fix below is in the architecture, the specification or the
+architecture. Rows 18 to 20 are faults of the RTL found later and fixed there. Every fix below is in the architecture, the specification or the
 RTL.
 
 The review recomputed and found sound the link rates (3.103, 3.055 and
@@ -20,7 +20,8 @@ Top-level tests live in ``tests/top/`` and unit tests in
 below as file and case. Every top-level test named below as passing was run
 with ``tests/top/run.sh`` on Verilator 5.046 on commit 72e903d and again
 on commit 0dbb437, whose speed bridge change was later reverted
-(``top_sdram_hold`` and ``top_trace`` on 0dbb437 only).
+(``top_sdram_hold`` and ``top_trace`` on 0dbb437 only, ``top_reply_ecc`` on
+47f3814 only).
 Each run joins two full images through the lane model, and the reference model
 checks every capture in both directions. Every top-level test also carries the
 bound design probes (the TX lane FIFO fill limit and a write into any full
@@ -342,3 +343,55 @@ replace the top-level test beside it.
        trigger, wrap, dense traffic with drops, ECC and reset, each read back
        through the register port and checked against a model. A planted model
        error and an unknown input in the four-state run are caught.
+   * - 18
+     - A double-bit error in the read-reply buffer, found after the reply
+       header had left, was only counted. The bad beat went out as read, so
+       the peer's read ended good with wrong data in its local memory.
+     - serious
+     - The target marks the beat, and framer TX sends ABORT (END with an
+       all-ones body) in its place and drops the rest of the payload. The
+       peer's framer RX delivers an aborted reply as TARGET_ERROR without
+       beats, so the read ends with an error after one round trip and
+       writes nothing.
+     - ``top_reply_ecc`` passed on commit 47f3814. Two bits of one of B's
+       reply buffer words were flipped once the header had left. A's read
+       ended with an error 28.2 us after it was started, its local buffer
+       unchanged, with one uncorrectable word counted at B and no timeout or
+       malformed frame at A. A later read of the same 4 KB was exact, and the
+       reference model decoded the aborted reply bit-exact up to the bad
+       beat.
+       ``tests/unit/mem/tb_path.sv``, case ``reply_ecc``: through the real
+       framers the read ends with an error in about 950 cycles with no
+       timeout and no malformed frame, and a later read is exact. Without
+       the abort it ended good with its local range overwritten.
+       ``tests/unit/mem/tb_mem.sv``, case ``reply_ecc``.
+       ``tests/unit/frame/tb_framer.sv``, case ``abort`` (34 of 300 replies
+       aborted at random points, all delivered as TARGET_ERROR) and the ABORT
+       rules of case ``malformed``. The reference model's ABORT cases in
+       ``tests/unit/refmodel/test_refmodel.py``.
+   * - 19
+     - A double-bit error in a write payload in the TX frame buffer ended the
+       frame early with END. The peer dropped the short frame as malformed,
+       so the write ended only by the 1 ms timeout, and the re-init that the
+       timeout starts ended every other command in flight on both sides.
+     - minor
+     - The word is replaced by ABORT as in row 18. The peer's target gets
+       the write flagged as aborted and without beats, leaves its memory
+       untouched and answers TARGET_ERROR.
+     - ``tests/unit/mem/tb_path.sv``, case ``write_ecc``: the write ends with
+       an error in about 1,000 cycles, the target issues no memory command,
+       no timeout and no malformed frame are counted, and a later write is
+       exact. With the old END it timed out. ``tests/unit/mem/tb_mem.sv``,
+       case ``write_aborted``, and ``tests/unit/frame/tb_framer.sv``, case
+       ``ecc``. Not tested at top level.
+   * - 20
+     - Errors in two buffers in the same cycle counted once, because the
+       ECC counters took one pulse from the OR of the RX frame buffer, TX
+       frame buffer, read-reply buffer and trace buffer.
+     - minor
+     - The register bank takes one bit a buffer and adds their number,
+       saturating at all ones.
+     - ``tests/unit/memhost/tb_regbank.sv``, checks ``ECC corrected adds one
+       a buffer`` (two buffers in one cycle, then one), ``ECC uncorrectable
+       adds one a buffer`` (three) and ``ECC counter saturates on a step of
+       four``. With the OR in place these checks fail.

@@ -487,20 +487,22 @@ lane counters are 32 bits and wrap. Reads have no side effect.
    * - 0x016
      - ECC corrected
      - words read with a corrected single-bit error from the frame buffers,
-       the read-reply buffer and the trace buffer
+       the read-reply buffer and the trace buffer. Buffers that report in the
+       same cycle add one each.
    * - 0x017
      - ECC uncorrectable
-     - words read with a double-bit error from the same buffers
+     - words read with a double-bit error from the same buffers, counted in
+       the same way
    * - 0x018
      - stale responses
      - responses discarded for their tag or generation
    * - 0x019
      - frames sent
-     - frames that left the framer TX
+     - frames that left the framer TX, aborted ones included
    * - 0x01A
      - frames received
-     - well-formed frames whose END has arrived and that are queued for
-       release. A frame dropped later at a link loss is also counted as
+     - well-formed frames whose END or ABORT has arrived and that are queued
+       for release. A frame dropped later at a link loss is also counted as
        dropped.
    * - 0x01B
      - peer-bond changes
@@ -529,6 +531,32 @@ that never returns. When every frame has completed, busy clears and done
 sets, and error sets in the same cycle if any frame failed. After an error the
 channel sends no further frames and waits for those outstanding. An error
 means the outcome at the target is unknown.
+
+A word that a buffer holds with a double-bit error is never reported good.
+The outcomes at the ports are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where the word is
+     - Transfer
+     - Memory
+   * - the peer's read-reply buffer, a reply to our read
+     - ends with error after one round trip, no timeout
+     - our local range unchanged
+   * - our TX frame buffer, a payload of our write
+     - ends with error after one round trip, no timeout
+     - the peer's range unchanged
+   * - our RX frame buffer, a reply to our read
+     - ends with error
+     - our local range unknown
+   * - the peer's RX frame buffer, a payload of our write
+     - ends with error
+     - the peer's range unknown
+
+The buffer that found the word counts it in ECC uncorrectable on its own
+side. The receiver of an aborted reply or write payload counts it only as a
+received frame, and the requester sees a response with TARGET_ERROR.
 
 Control requests
 ~~~~~~~~~~~~~~~~
@@ -693,7 +721,8 @@ What is recorded:
 
 - An RX block entry for every control or bad block of the bonded receive
   stream, a TX block entry for every control block that the row scheduler
-  accepts. DATA blocks are never recorded.
+  accepts. DATA blocks are never recorded. An entry keeps only the type
+  byte, so an ABORT is recorded as END.
 - A header for the first DATA block after a START, in either direction, with
   no other block between them. Both halves carry the same timestamp.
 - A state entry when any of its 27 bits changes, and one in the cycle of

@@ -73,7 +73,7 @@ fixed body that does not match, is an invalid control block.
    * - END
      - control
      - 8'h87
-     - ``pl[63:8]`` = 0
+     - ``pl[63:8]`` = 0, or all ones in the abort form (ABORT)
    * - MARKER
      - control
      - 8'h4B
@@ -86,7 +86,9 @@ fixed body that does not match, is an invalid control block.
 The bond bit in IDLE is sent with its complement. Every bit of an IDLE is
 checked, and a line bit error reaches the descrambled payload at bits n, n+39
 and n+58, never at two adjacent bits. One line error therefore makes the IDLE
-invalid and can never flip the bond bit and its complement together.
+invalid and can never flip the bond bit and its complement together. For the
+same reason one line error changes at most 3 of the 56 body bits of an END, so
+it makes END or ABORT invalid and never turns one into the other.
 
 Marker
 ~~~~~~
@@ -415,7 +417,9 @@ Frames
 
 A frame is START, one header beat (a DATA block), zero or more DATA beats,
 and END. IDLE and MARKER blocks may appear between any two blocks of a frame.
-Frames longer than 512 data beats (4 KB) are never sent.
+Frames longer than 512 data beats (4 KB) are never sent. A frame whose sender
+cannot send a payload word intact ends with ABORT instead (see Aborted
+frames).
 
 Header beat
 ~~~~~~~~~~~
@@ -526,8 +530,9 @@ A frame is malformed on any of:
 
 - START inside a frame, which counts the open frame as malformed and starts
   the new one,
-- DATA or END outside a frame,
-- END before the header beat,
+- DATA, END or ABORT outside a frame,
+- END or ABORT before the header beat,
+- ABORT in a frame whose header implies no data beats,
 - a data-beat count that differs from the count its header implies (a DATA
   beat beyond the count, or END before it is reached),
 - a memory length of 0 or above 512 (the field is a register address in
@@ -535,21 +540,62 @@ A frame is malformed on any of:
 - an unknown class or command,
 - an invalid header or an invalid control block inside the frame.
 
-After a malformed frame the framer skips blocks until the next END or START.
-Invalid blocks outside a frame are ignored by the framer. The lane counters
-already count them.
+After a malformed frame the framer skips blocks until the next END, ABORT or
+START. Invalid blocks outside a frame are ignored by the framer. The lane
+counters already count them.
 
 A well-formed frame that finds no free buffer slot for its payload at its
 header beat, or a full header queue at its END, is dropped and counted as
 dropped, not as malformed. Its command also ends with an error through the
 timeout or a bond loss.
 
+Aborted frames
+~~~~~~~~~~~~~~
+
+Framer TX sends ABORT in place of a payload word that it cannot send intact.
+This is a word of the TX frame buffer that decodes with a double-bit error, or
+a READ_REPLY beat that the target marks because it came out of the read-reply
+buffer with a double-bit error. The header and the beats before that word have
+already left. The rest of the payload is read and discarded, and no END
+follows.
+
+An ABORT in a frame whose header implies data beats, after no more beats than
+the header implies, ends the frame as aborted. The beats already written are
+discarded with the frame's buffer slot. The frame is counted as received and
+is held for release gating like any other, so its header is trusted only after
+the next marker row. It is then delivered without beats:
+
+- an aborted READ_REPLY goes to the initiator as a READ_REPLY with status
+  TARGET_ERROR, so the read ends with an error at once and writes nothing to
+  local memory,
+- an aborted WRITE goes to the target flagged as aborted. The target does not
+  touch memory and answers WRITE_ACK with TARGET_ERROR, so the write ends with
+  an error at the initiator and the target's memory keeps its old contents.
+
+We decided on ABORT rather than ending the frame early with END, which was
+the first rule. The short frame is dropped as malformed, so its command ends
+only by the 1 ms timeout. The timeout then starts a link re-init, which ends
+every other command in flight on both sides with an error. A user of the
+subsystem expects a bad word in one transfer to fail that transfer and
+nothing else, and soon. With ABORT the command ends after one round trip, as
+a good one does, and the link stays up. The form is END with its body
+inverted, so the bond and the lane qualification accept it as a valid control
+block, and no line error turns it into END or back (see Blocks). The change
+is confined to the framers and the target.
+
+A double-bit error in the RX frame buffer is found only as the beat streams to
+its consumer, after the header was delivered. The target then answers the
+write with TARGET_ERROR after its memory command has run, and the initiator
+ends the read with an error after the beats are written. In both cases the
+outcome in that memory range is unknown.
+
 Release gating
 ~~~~~~~~~~~~~~
 
-A frame whose END has arrived is held in the RX frame buffer until the next
-``row_marker_ok``, which proves that all eight lanes were still sound. A frame
-whose END arrives in the same cycle as the pulse waits for the next one. If
+A frame whose END or ABORT has arrived is held in the RX frame buffer until
+the next ``row_marker_ok``, which proves that all eight lanes were still
+sound. A frame whose END arrives in the same cycle as the pulse waits for the
+next one. If
 ``link_down`` comes first (``rx_bonded`` or ``link_up`` falls), every held,
 partial and released but not yet accepted frame is dropped and counted. Only
 released frames go to the target or the initiator.
@@ -1073,11 +1119,11 @@ Buffers
 
 The frame buffers and the read-reply buffer hold 72-bit words, 64 data and 8
 SECDED bits (Hamming 72,64). Single-bit errors are corrected and counted. A
-double-bit error in a payload read from the RX frame buffer or the read-reply
-buffer ends that command with TARGET_ERROR at the target or with an error at
-the initiator. A double-bit error in a payload word of the TX frame buffer
-ends the frame early with END in place of that word, so the peer drops the
-short frame as malformed and the command ends with an error by its timeout.
+double-bit error is counted and never passed on as good data. In a payload
+word of the TX frame buffer or the read-reply buffer it aborts the frame, and
+in the RX frame buffer it ends the command with TARGET_ERROR at the target or
+with an error at the initiator (see Aborted frames). The ECC counters add one
+for every buffer that reports in a cycle.
 
 .. list-table::
    :header-rows: 1

@@ -74,8 +74,8 @@ Each entry says what is missing or weak and why.
 6. The forwarded receive clock has no DELAYF, because on this package nextpnr routes that delay's output to the edge clock only over general routing. The data inputs' DELAYFs (40 taps, 25 ps a tap assumed) centre the eye instead, so the LVDS budget rests on an assumed clock-path delay.
 7. Every figure of the external interfaces is assumed, and the USB input setup has only 0.55 ns at an assumed 45% CLKOUT high time. The phase between the two SDRAM clocks is not seen by nextpnr; the capture hop was read from an out-of-context run by hand (2.91 ns of 4.37 ns).
 8. The IDDRX2F and ODDRX2F bit order (Q0 and D0 earliest) could not be confirmed from a vendor waveform, and the simulation models were written on the same reading as the RTL, so a wrong reading would not show in simulation.
-9. A double-bit ECC error found in the target's read-reply buffer after the reply header has left is counted but cannot fail the reply, so the peer could receive wrong data reported good. Framer TX ends such a frame early, which the peer drops, but the target's own buffer has no such path yet.
-10. The ECC counter takes one pulse a cycle from the OR of four buffers, so errors in two buffers in the same cycle count once.
+9. An uncorrectable word in a read reply or a write payload now aborts its frame, and the command ends with an error after one round trip. The receiving side counts the aborted frame only as received, so there it cannot be told from a memory-port TARGET_ERROR. A double-bit error in the RX frame buffer is found only while the payload streams out, so the command ends with an error but the memory range it was writing is left unknown. `top_reply_ecc` reaches the reply buffer through the design hierarchy and does not run against a netlist (known issue 2).
+10. The ECC counters add one for each buffer that reports in a cycle, but they do not say which buffer it was. Only the trace buffer has its own count (TRACE_ECC_STATUS).
 11. The host byte protocol has no inter-byte timeout, so a host that loses its byte count can only resynchronize through a reset.
 12. CTL_CMD codes 5 to 7 are sent to the peer, which drops them as malformed, and the request then ends by timeout instead of at once.
 13. A write takes its tag before its payload is staged from local SDRAM. By the specification's arithmetic the pool still carries 3.69 Gb/s on average but only 2.93 Gb/s with every wait at its worst.
