@@ -214,24 +214,18 @@ module c2c_regbank
   end
 
   // COUNTERS AND SNAPSHOT
-  // Buffers that report in the same cycle add one each.
-  logic [COUNTERS-1:0][2:0]  counter_step;
-  logic [COUNTERS-1:0][31:0] counter_next;
-  logic [32:0]               counter_sum;
+  // The ECC counters add one for each buffer that reports in the cycle.
+  logic [32:0] corrected_sum, fatal_sum;
 
-  always_comb begin
-    for (int index = 0; index < COUNTERS; index++) counter_step[index] = {2'd0, cnt_inc[index]};
-    counter_step[CNT_ECC_CORRECTED] = 3'($countones(cnt_ecc_corrected));
-    counter_step[CNT_ECC_FATAL]     = 3'($countones(cnt_ecc_fatal));
-    counter_sum = '0;
-    for (int index = 0; index < COUNTERS; index++) begin
-      counter_sum         = {1'b0, counters[index]} + {30'd0, counter_step[index]};
-      counter_next[index] = counter_sum[32] ? 32'hFFFF_FFFF : counter_sum[31:0];
-    end
-  end
+  assign corrected_sum = {1'b0, counters[CNT_ECC_CORRECTED]} + 33'($countones(cnt_ecc_corrected));
+  assign fatal_sum     = {1'b0, counters[CNT_ECC_FATAL]} + 33'($countones(cnt_ecc_fatal));
 
   always_ff @(posedge clk) begin
-    counters <= counter_next;
+    for (int index = 0; index < COUNTERS; index++)
+      if (cnt_inc[index] && counters[index] != 32'hFFFF_FFFF)
+        counters[index] <= counters[index] + 32'd1;
+    counters[CNT_ECC_CORRECTED] <= corrected_sum[32] ? 32'hFFFF_FFFF : corrected_sum[31:0];
+    counters[CNT_ECC_FATAL]     <= fatal_sum[32] ? 32'hFFFF_FFFF : fatal_sum[31:0];
     if (snapshot_req) snapshot <= counters;
     if (rst) begin
       counters <= '0;
