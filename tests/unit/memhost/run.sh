@@ -5,6 +5,7 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/memhost
 out=${BUILD:-$root/build}/memhost
+case "$out" in /*) ;; *) out=$root/$out ;; esac
 mkdir -p "$out"
 cd "$root"
 
