@@ -16,6 +16,6 @@ The cause is in the testbench. Commit 2fbfd78 gave the USB access of each board 
 | `wait (serving == ticket)` | 9 | 1 | 1 of 32 |
 | `while (serving != ticket) #(10)` | 32 | 32 | 32 of 32 |
 
-Commit df8163e polls the turn every 10 ps in `usb_claim`. The memory-path change that replaces the reverted one (commit 4ff45af, the write held until its last beat is in the write FIFO) was tested with the same bench, and the full-length figures on it are in the full-length rate record.
+Commit df8163e polls the turn every 10 ns in `usb_claim`. The memory-path change that replaces the reverted one (commit 4ff45af, the write held until its last beat is in the write FIFO) was tested with the same bench, and the full-length figures on it are in the full-length rate record.
 
 Not checked: why Verilator's scheduler misses the wake-up was not traced into its source, and 0dbb437 itself was not run again at full length with the fix.
