@@ -399,3 +399,20 @@ replace the top-level test beside it.
        a buffer`` (two buffers in one cycle, then one), ``ECC uncorrectable
        adds one a buffer`` (three) and ``ECC counter saturates on a step of
        four``. With the OR in place these checks fail.
+   * - 21
+     - With both boards writing into each other, each write's data reached
+       the memory port at the core rate, 10.2 us for 4 KB, while its command
+       already held the SDRAM in command order. The initiator's staging reads
+       waited behind it, so writes reached 1.55 Gb/s each way against 2.9.
+     - serious
+     - The speed bridge passes a write to the SDRAM only when its last beat
+       is in the write data FIFO, so the other client's reads are served
+       meanwhile. The memory arbiter keeps each client's own order (section
+       Memory port and SDRAM of the specification).
+     - ``tests/unit/memhost/tb_mempath.sv``: the target's 4 KB write stream
+       at the core rate beside the initiator's one-at-a-time 4 KB reads gives
+       3.187 Gb/s of writes and 3.126 Gb/s of reads, against 3.19 and 1.08
+       before; check ``a read issued behind its own client's slow write sees
+       that write`` fails with the arbiter's own-client block removed.
+       ``tests/unit/memhost/tb_sdram.sv``, check ``a read passes a write whose
+       beats are still arriving``, which fails on the previous bridge.

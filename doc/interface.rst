@@ -262,8 +262,13 @@ by command order.
 A fall of ``mem_active`` aborts every command in flight. The subsystem ends
 them with an error and expects no further responses for them, and the
 speed bridge drops the beats it was still owed. An aborted command is never
-reported with an error flag. Commands are executed one at a time in the order
-accepted, and a read accepted after a write's response sees that write.
+reported with an error flag. The SDRAM executes one command at a time. The
+speed bridge passes a write to the SDRAM only when its last beat has been
+taken, so a read accepted while a write still owes beats can be executed
+before that write. Otherwise commands are executed in the order accepted, and
+a read accepted after a write's last beat sees that write. The memory arbiter
+issues nothing for a client whose write still owes beats, so each client's
+own commands are executed in its order.
 
 
 Registers
@@ -857,6 +862,14 @@ is in the Chip-to-chip link specification (section Resets).
      - The target (the peer's writes) and our initiator (read replies stored
        locally) share the memory port. Whole commands are granted, one at a
        time, and the later command's words remain. The order is free.
+   * - A local DMA access and a peer's access on one SDRAM address
+     - Our initiator reads local memory to stage a write frame and writes
+       the replies to our reads into it, while the target serves the peer's
+       writes and reads. Each is one memory command executed whole, so a
+       read returns all or none of an overlapping write's words. A read of
+       one client can be executed before an earlier write of the other whose
+       data is still arriving (Memory port). The order is free. Each client's
+       own commands keep their order.
    * - A control request and DMA frames ready to issue in the same cycle
      - The control request is issued first. It has tag 7 to itself, so it
        never waits for a memory tag, and the channels never take tag 7. The

@@ -1179,6 +1179,52 @@ speed bridge, and a read only when the read data FIFO has room for all its
 beats plus 11 entries for reads still in flight, so a burst never stalls in
 the middle.
 
+Write data reaches the port at the core rate, so the 512 beats of a 4 KB write
+take 10.2 us to arrive, while the SDRAM could write them in 3.6 us. The speed
+bridge therefore takes a write command at once but passes it to the SDRAM
+side only in the cycle its last beat enters the write data FIFO. Reads pass
+to the SDRAM side at once, so the other client's reads are served while a
+write's data is still arriving. With both boards writing into each other, the
+target's write stream and the initiator's staging reads then share the SDRAM
+at the rates above instead of taking turns at the core rate. The memory
+arbiter keeps each client's own order. While a write still owes beats, its
+client issues nothing, and neither client issues another write.
+
+The bridge's FIFO depths follow from this.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIFO
+     - Depth
+     - Derivation
+   * - Write data
+     - 1024 beats
+     - one whole 4 KB write waiting for the SDRAM (512) and the next one
+       arriving at the core rate beside it (512)
+   * - Read data
+     - 1024 beats
+     - a 4 KB read starts with room for 512 + 11, and a second one can
+       start while the first drains at the core rate
+   * - Commands
+     - 16
+     - the arbiter's route queues hold at most 8 reads and 8 writes in
+       flight
+   * - Write responses
+     - 16
+     - at most 8 writes in flight
+
+A write that waits with all its beats in the FIFO behind reads in command
+order is not a hazard. Its beats are already off the core side, and the next
+write can arrive beside it. A last beat that finds the write data FIFO or the
+command FIFO full waits, and the SDRAM side empties both without help from
+the core side.
+
+This changes the outcome where a local DMA access and a peer's access meet on
+one SDRAM address (Chip-to-chip link interface, section Requests that meet).
+The target's own order is unchanged, which is the only memory order that the
+message model checks (section Protocol models), so the model was not rerun.
+
 Buffers
 ~~~~~~~
 
