@@ -5,6 +5,7 @@
 RELEASE_DIR    ?= $(BUILD)/signoff
 RELEASE_SEEDS  ?= $(FPGA_SEED) 2 3 4
 RELEASE_JOBS   ?= 4
+COVERAGE_JOBS  ?= 8
 RELEASE_STEPS  ?= constraints pin-table rate seeds crossings coverage netlist-smoke xprop bitstream
 SMOKE_TEST     ?= top_bringup_perm
 XPROP_TEST     ?= top_bringup_perm
@@ -88,13 +89,12 @@ release-coverage:
 	verilator $(TB_FLAGS) --coverage-line -Mdir $(RELEASE_DIR)/coverage/obj -o sim \
 	  $$($(PYTHON) flow/tb_sources.py) > $(RELEASE_DIR)/coverage/build.log 2>&1
 	@rm -f $(RELEASE_DIR)/coverage/failed.txt
-	@for test in $(COVERAGE_TESTS); do \
-	  mkdir -p $(RELEASE_DIR)/coverage/$$test; \
-	  $(RELEASE_DIR)/coverage/obj/sim +test=$$test +out_dir=$(RELEASE_DIR)/coverage/$$test \
-	    +verilator+coverage+file+$(RELEASE_DIR)/coverage/$$test.dat > $(RELEASE_DIR)/coverage/$$test/sim.log 2>&1; \
-	  if grep -q "^TEST $$test PASSED" $(RELEASE_DIR)/coverage/$$test/sim.log; \
-	    then echo "PASS $$test"; else echo "FAIL $$test"; echo $$test >> $(RELEASE_DIR)/coverage/failed.txt; fi; \
-	done
+	@echo $(COVERAGE_TESTS) | tr ' ' '\n' | xargs -P $(COVERAGE_JOBS) -I{} sh -c ' \
+	  mkdir -p $(RELEASE_DIR)/coverage/{}; \
+	  $(RELEASE_DIR)/coverage/obj/sim +test={} +out_dir=$(RELEASE_DIR)/coverage/{} \
+	    +verilator+coverage+file+$(RELEASE_DIR)/coverage/{}.dat > $(RELEASE_DIR)/coverage/{}/sim.log 2>&1; \
+	  if grep -q "^TEST {} PASSED" $(RELEASE_DIR)/coverage/{}/sim.log; \
+	    then echo "PASS {}"; else echo "FAIL {}"; echo {} >> $(RELEASE_DIR)/coverage/failed.txt; fi'
 	verilator_coverage --write-info $(RELEASE_DIR)/coverage/coverage.info $(RELEASE_DIR)/coverage/*.dat
 	$(PYTHON) flow/coverage.py $(RELEASE_DIR)/coverage/coverage.info --under rtl/ --target 90
 	@! test -f $(RELEASE_DIR)/coverage/failed.txt || \
