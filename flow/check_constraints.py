@@ -173,7 +173,10 @@ def read_lpf(path):
             scale = {"MHz": 1.0, "KHz": 1e-3, "Hz": 1e-6}[unit]
             clocks.append((kind, name, float(value) * scale, number))
             continue
-        if re.match(r"(BLOCK|SYSCONFIG)\b", statement):
+        if re.match(r"(BLOCK|MULTICYCLE|MAXDELAY)\b", statement):
+            errors.append(f"line {number}: '{statement}' would time a path other than in one cycle")
+            continue
+        if re.match(r"SYSCONFIG\b", statement):
             continue
         errors.append(f"line {number}: unparsed statement '{statement}'")
     return locate, iobuf, clocks, errors

@@ -272,6 +272,9 @@ def render(crossings, periods):
              "report, the figure is the arrival at each listed flop, which includes the insertion",
              "delay of the launching clock and so errs high. Without them it is the worst path that",
              "nextpnr reports between the two clocks, which bounds every crossing between them.", "",
+             "No path within one clock is timed other than in one cycle. The constraint file holds",
+             "only clock periods, pins and I/O settings, and the constraint check refuses any BLOCK,",
+             "MULTICYCLE or MAXDELAY statement, so no multicycle or false path needs a proof.", "",
              ".. list-table::", "   :header-rows: 1", "",
              "   * - Instance", "     - Kind", "     - From", "     - To", "     - Flops", "     - Bound (ns)"]
     for (scope, launch, capture), entry in sorted(crossings.items()):

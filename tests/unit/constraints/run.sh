@@ -45,6 +45,8 @@ CHECK="python3 flow/check_constraints.py"
 accept constraints_board $CHECK constraints/c2c_board.lpf
 refuse constraints_core_clock_halved "FAIL clock clk_core: 25.000 MHz, specified 50.000 MHz" \
   $CHECK $CASES/core_clock_halved.lpf
+refuse constraints_core_multicycle "would time a path other than in one cycle" \
+  $CHECK $CASES/core_multicycle.lpf
 refuse constraints_dq_wrong_bank "FAIL port sdram_dq[0]: bank 3, planned for bank 6" \
   $CHECK $CASES/dq_wrong_bank.lpf
 refuse constraints_usb_rd_no_io_type "FAIL port usb_rd_n: no IO_TYPE" \
