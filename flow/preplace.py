@@ -34,24 +34,94 @@ def region_of(cell_name, cell_type):
     return None
 
 
+# PACKED GROUPS
+# The packer keeps a flip-flop in the slice of the LUT or carry cell that drives its DI input,
+# and a carry chain in one row of slices. Such a group is placed as a whole, but its cells take
+# their names from different parts of the hierarchy after flattening (a LUT of the register
+# bank's read mux may be named after a lane counter), and the packer's own carry cells
+# ($nextpnr_CCU2C_*) have none. A group held in two regions, or half in one, could not be
+# legalised, so every cell of a group takes the region that most of its named cells have.
+def port_net(cell, port_name):
+    for item in cell.ports:
+        if item.first == port_name:
+            return item.second.net
+    return None
+
+
+# Indexing the users of a constant net raises inside the bindings, and such a net links nothing.
+def net_users(net):
+    try:
+        return [net.users[index] for index in range(len(net.users))]
+    except Exception:
+        return []
+
+
+def groups():
+    parent = {}
+
+    def find(name):
+        while parent.setdefault(name, name) != name:
+            parent[name] = parent[parent[name]]
+            name = parent[name]
+        return name
+
+    for cell_name, cell in ctx.cells:
+        if cell.type != "TRELLIS_COMB":
+            continue
+        links = []
+        carry = port_net(cell, "FCO")
+        if carry is not None:
+            links += [user.cell.name for user in net_users(carry) if user.port == "FCI"]
+        for output in ("F", "OFX"):
+            net = port_net(cell, output)
+            if net is not None and len(net.users) <= 64:
+                links += [user.cell.name for user in net_users(net)
+                          if user.cell.type == "TRELLIS_FF" and user.port == "DI"]
+        for other in links:
+            parent[find(other)] = find(cell_name)
+    members = {}
+    for name in parent:
+        members.setdefault(find(name), []).append(name)
+    return [group for group in members.values() if len(group) > 1]
+
+
+def assign():
+    region = {}
+    for cell_name, cell in ctx.cells:
+        region[cell_name] = region_of(cell_name, cell.type)
+    moved = 0
+    for group in groups():
+        named = [region[name] for name in group if region[name] is not None]
+        if not named:
+            continue
+        choice = max(set(named), key=named.count)
+        for name in group:
+            if region[name] != choice:
+                region[name] = choice
+                moved += 1
+    return region, moved
+
+
 def constrain():
     for name, (x0, y0, x1, y1) in REGIONS.items():
         ctx.createRectangularRegion(name, x0, y0, x1, y1)
-    counts = {region: 0 for region in REGIONS}
-    for cell_name, cell in ctx.cells:
-        region = region_of(cell_name, cell.type)
-        if region is not None:
-            ctx.constrainCellToRegion(cell_name, region)
-            counts[region] += 1
-    for region, count in counts.items():
-        print(f"preplace: {count} cells constrained to {region}")
+    region, moved = assign()
+    counts = {name: 0 for name in REGIONS}
+    for cell_name, cell_region in region.items():
+        if cell_region is not None:
+            ctx.constrainCellToRegion(cell_name, cell_region)
+            counts[cell_region] += 1
+    for name, count in counts.items():
+        print(f"preplace: {count} cells constrained to {name}")
+    print(f"preplace: {moved} cells take the region of their packed group")
 
 
 # After placement, with PLACE_CHECK set by the caller: count the cells outside their region
 def check():
     outside = 0
+    assigned, _ = assign()
     for cell_name, cell in ctx.cells:
-        region = region_of(cell_name, cell.type)
+        region = assigned[cell_name]
         if region is None:
             continue
         x0, y0, x1, y1 = REGIONS[region]
