@@ -354,6 +354,16 @@ blocks, 5.3 us), and its eight IDLE blocks satisfy the rule by themselves. Our
 frames, its next marker row would carry the state within 64 rows, 17.9 us in
 all.
 
+A re-init or a core reset restarts our TX lanes while the peer still reports
+its bond on our old stream, and our own bond can form again on the peer's next
+marker row before the restart has reached the peer. ``tx_up`` is therefore
+held low for 1024 core cycles (20.5 us) after either. Our restarted stream
+drops the peer's bond within 7.3 us, and the peer's report of it takes another
+7.3 us by the rule above, 14.6 us in all. Otherwise the side that started a
+re-init would raise ``link_up`` on the old report and lose it again when the
+new one arrives, so its generation would advance twice and a command issued in
+between would end with an error.
+
 
 Transmit scheduling
 -------------------

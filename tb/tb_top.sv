@@ -200,47 +200,97 @@ module tb_top;
   // Tests fork several processes that share one USB FIFO per board, so each access holds the
   // board's FIFO until its reply is in. Accesses are served in the order they asked, so a
   // process that polls in a loop cannot starve the others.
-  int usb_ticket [2];
-  int usb_serving [2];
+  int   usb_ticket [2];
+  int   usb_serving [2];
+  event usb_released;
 
   task automatic usb_claim(input int board);
     int ticket = usb_ticket[board];
     usb_ticket[board]++;
-    wait (usb_serving[board] == ticket);
+    while (usb_serving[board] != ticket)
+      @(usb_released);
   endtask
 
   function automatic void usb_release(input int board);
     usb_serving[board]++;
+    -> usb_released;
   endfunction
 
-  task automatic reg_write(input int board, input logic [11:0] address, input logic [31:0] data);
-    bit ok;
+  // One process per board runs the FIFO model's host tasks. Verilator inlines every task at each
+  // call site, so an access task that called the model itself would copy both boards' protocol
+  // code into every test, and the testbench would take far longer to compile. The hand-over uses
+  // events, because a wait on an expression that stays pending slows the whole simulation.
+  localparam int USB_WRITE = 0;
+  localparam int USB_READ  = 1;
+  localparam int USB_RESET = 2;
+  int          usb_operation [2];
+  logic [11:0] usb_address [2];
+  logic [31:0] usb_data [2];
+  bit          usb_ok [2];
+  event        usb_go_a, usb_go_b, usb_done_a, usb_done_b;
+
+  function automatic void usb_refused(input int board);
+    if (usb_ok[board])
+      return;
+    case (usb_operation[board])
+      USB_WRITE: fail($sformatf("board %s refused a write of %08h to register %03h", board_name(board),
+                                usb_data[board], usb_address[board]));
+      USB_READ:  fail($sformatf("board %s refused a read of register %03h", board_name(board), usb_address[board]));
+      default:   fail($sformatf("board %s refused domain reset %02h", board_name(board), usb_data[board][7:0]));
+    endcase
+  endfunction
+
+  initial forever begin
+    @(usb_go_a);
+    case (usb_operation[A])
+      USB_WRITE: usb_a.reg_write(usb_address[A], usb_data[A], usb_ok[A]);
+      USB_READ:  usb_a.reg_read(usb_address[A], usb_data[A], usb_ok[A]);
+      default:   usb_a.domain_reset(usb_data[A][7:0], usb_ok[A]);
+    endcase
+    usb_refused(A);
+    -> usb_done_a;
+  end
+
+  initial forever begin
+    @(usb_go_b);
+    case (usb_operation[B])
+      USB_WRITE: usb_b.reg_write(usb_address[B], usb_data[B], usb_ok[B]);
+      USB_READ:  usb_b.reg_read(usb_address[B], usb_data[B], usb_ok[B]);
+      default:   usb_b.domain_reset(usb_data[B][7:0], usb_ok[B]);
+    endcase
+    usb_refused(B);
+    -> usb_done_b;
+  end
+
+  task automatic usb_access(input int board, input int operation, input logic [11:0] address,
+                            inout logic [31:0] data);
     usb_claim(board);
-    if (board == A) usb_a.reg_write(address, data, ok);
-    else            usb_b.reg_write(address, data, ok);
+    usb_operation[board] = operation;
+    usb_address[board] = address;
+    usb_data[board] = data;
+    if (board == A) begin
+      -> usb_go_a;
+      @(usb_done_a);
+    end else begin
+      -> usb_go_b;
+      @(usb_done_b);
+    end
+    data = usb_data[board];
     usb_release(board);
-    if (!ok)
-      fail($sformatf("board %s refused a write of %08h to register %03h", board_name(board), data, address));
+  endtask
+
+  task automatic reg_write(input int board, input logic [11:0] address, input logic [31:0] data);
+    usb_access(board, USB_WRITE, address, data);
   endtask
 
   task automatic reg_read(input int board, input logic [11:0] address, output logic [31:0] data);
-    bit ok;
-    usb_claim(board);
-    if (board == A) usb_a.reg_read(address, data, ok);
-    else            usb_b.reg_read(address, data, ok);
-    usb_release(board);
-    if (!ok)
-      fail($sformatf("board %s refused a read of register %03h", board_name(board), address));
+    data = 0;
+    usb_access(board, USB_READ, address, data);
   endtask
 
   task automatic domain_reset(input int board, input logic [7:0] mask);
-    bit ok;
-    usb_claim(board);
-    if (board == A) usb_a.domain_reset(mask, ok);
-    else            usb_b.domain_reset(mask, ok);
-    usb_release(board);
-    if (!ok)
-      fail($sformatf("board %s refused domain reset %02h", board_name(board), mask));
+    logic [31:0] data = {24'd0, mask};
+    usb_access(board, USB_RESET, 12'h000, data);
   endtask
 
   // LINK STATE
@@ -397,7 +447,8 @@ module tb_top;
   endfunction
 
   // POWER-UP
-  task automatic power_up();
+  // The short tests of CI wait for both memory ports instead of the fixed 260 us.
+  task automatic power_up(input bit until_memory = 0);
     rst_n_a = 0;
     rst_n_b = 0;
     #(1000);
@@ -405,7 +456,9 @@ module tb_top;
     #(333);
     rst_n_b = 1;
     // the SDRAM controllers take 200 us to initialize, and no memory command is served before
-    if (!$test$plusargs("early_access"))
+    if (until_memory)
+      wait (board_a.u_subsystem.mem_active && board_b.u_subsystem.mem_active);
+    else if (!$test$plusargs("early_access"))
       #(260_000);
   endtask
 

@@ -16,6 +16,12 @@
 `include "top_idle_bit_error.svh"
 `include "top_reset_tx_left.svh"
 `include "top_lane_counter_stale.svh"
+`include "top_timeout.svh"
+`include "top_lane_loss.svh"
+`include "top_control_frames.svh"
+`include "top_first_cycle.svh"
+`include "top_reset_core_short.svh"
+`include "top_lane_loss_short.svh"
 
 task automatic run_test(input string name);
   if (name == "top_smoke") top_smoke();
@@ -34,6 +40,12 @@ task automatic run_test(input string name);
   else if (name == "top_lane_toggle") top_lane_toggle();
   else if (name == "top_idle_bit_error") top_idle_bit_error();
   else if (name == "top_lane_counter_stale") top_lane_counter_stale();
+  else if (name == "top_timeout") top_timeout();
+  else if (name == "top_lane_loss") top_lane_loss();
+  else if (name == "top_lane_loss_short") top_lane_loss_short();
+  else if (name == "top_reset_core_short") top_reset_core_short();
+  else if (name == "top_control_frames") top_control_frames();
+  else if (name == "top_first_cycle") top_first_cycle();
   else if (name == "top_rate_full") top_rate_full();
   else if (name == "top_both_read") top_both_read();
   else if (name == "top_sdram_hold") top_sdram_hold();

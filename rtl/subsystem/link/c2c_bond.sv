@@ -333,9 +333,20 @@ module c2c_bond
   // corrupted IDLE can never flip it. Any invalid block restarts the run.
   logic [$clog2(AGREE_BLOCKS)-1:0] agree;
 
+  // A re-init or a core reset restarts our TX lanes while the peer still reports its bond on our
+  // old stream. Our own bond can form again before that report turns to 0, so tx_up is held
+  // low until the peer's loss of our stream can have come back (14.6 us at 32 blocks of skew).
+  localparam int STALE_PEER_CYCLES = 1024;            // 20.5 us
+  logic [$clog2(STALE_PEER_CYCLES):0] stale_peer;
+
+  always_ff @(posedge clk) begin
+    if (rst || reinit_q)       stale_peer <= ($bits(stale_peer))'(STALE_PEER_CYCLES);
+    else if (stale_peer != '0) stale_peer <= stale_peer - 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     cnt_peer_bond_change <= 1'b0;
-    if (rst || drop || !rx_bonded) begin
+    if (rst || drop || !rx_bonded || stale_peer != '0) begin
       tx_up <= 1'b0;
       agree <= '0;
     end else if (pick_valid && pick_invalid) begin

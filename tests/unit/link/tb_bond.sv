@@ -634,6 +634,20 @@ module tb_bond;
     repeat (4) @(negedge clk);
     verdict("bond_loss_clears_tx_up", !rx_bonded && !tx_up && !link_up,
             $sformatf("rx_bonded %b tx_up %b", rx_bonded, tx_up));
+
+    // After our own re-init the bond forms again on the next marker row, while the peer still
+    // reports its bond on our old stream. tx_up waits out the 1024 cycles of that stale report.
+    begin
+      int waited = 0;
+      int bonded_at = -1;
+      while (!tx_up && waited < 4000) begin
+        @(posedge clk);
+        waited++;
+        if (bonded_at < 0 && rx_bonded) bonded_at = waited;
+      end
+      verdict("stale_peer_bond_held", tx_up && bonded_at >= 0 && bonded_at < 1024 && waited >= 1024,
+              $sformatf("bond again after %0d cycles, tx_up after %0d", bonded_at, waited));
+    end
     run_rows(200);
 
     $display("%0d passed, %0d failed", passed, failed);
