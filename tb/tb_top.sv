@@ -200,20 +200,20 @@ module tb_top;
   // Tests fork several processes that share one USB FIFO per board, so each access holds the
   // board's FIFO until its reply is in. Accesses are served in the order they asked, so a
   // process that polls in a loop cannot starve the others.
-  int   usb_ticket [2];
-  int   usb_serving [2];
-  event usb_released;
+  int usb_ticket [2];
+  int usb_serving [2];
 
+  // The turn is polled. Verilator 5.046 never wakes a wait on this expression once several
+  // processes are queued, which stalled every forked test at its first accesses.
   task automatic usb_claim(input int board);
-    int ticket = usb_ticket[board];
+    int ticket;
+    ticket = usb_ticket[board];
     usb_ticket[board]++;
-    while (usb_serving[board] != ticket)
-      @(usb_released);
+    while (usb_serving[board] != ticket) #(10);
   endtask
 
   function automatic void usb_release(input int board);
     usb_serving[board]++;
-    -> usb_released;
   endfunction
 
   // One process per board runs the FIFO model's host tasks. Verilator inlines every task at each

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off scripts on small designs and on altered reports: crossings, coverage, unknown values, seeds.
+# Sign-off scripts on small designs and on altered reports: crossings, coverage, unknown values, seeds, hold.
 set -u
 cd "$(dirname "$0")/../../.."
 
@@ -98,6 +98,21 @@ refuse crossings_unbounded "against 10.00 ns" \
 refuse crossings_no_report "cannot read" $CROSSINGS "$WORK/cdc_good.json" --report "$WORK/absent.json"
 refuse crossings_no_netlist "cannot analyse" $CROSSINGS "$WORK/absent.json"
 
+# CLOCK SOURCES
+# The clock wrappers in their prototype form, then a clock gated by an AND gate and one divided by a flop
+synth_clocks() {
+  yosys -q -l "$WORK/clocks_$1.synth.log" -p "read_slang $2 --top $1; synth_ecp5 -top $1 -json $WORK/clocks_$1.json"
+}
+CLOCKS="python3 flow/check_clocks.py"
+accept clocks_wrappers_synth synth_clocks gate_top \
+  "$COMMON/c2c_clock_gate.sv $COMMON/c2c_clock_divider.sv $CASES/clocks/gate_top.sv"
+accept clocks_wrappers $CLOCKS --top gate_top "$WORK/clocks_gate_top.json"
+accept clocks_planted_synth synth_clocks gated_clock "$CASES/clocks/gated_clock.sv"
+refuse clocks_planted_gate "clock gated_clk driven by LUT4.Z" $CLOCKS --top gated_clock "$WORK/clocks_gated_clock.json"
+refuse clocks_planted_divider "clock divider[1] driven by TRELLIS_FF.Q" \
+  $CLOCKS --top gated_clock "$WORK/clocks_gated_clock.json"
+refuse clocks_no_netlist "cannot read" $CLOCKS "$WORK/absent.json"
+
 # COVERAGE
 accept coverage_95 python3 flow/coverage.py $CASES/coverage/rtl_95.info
 refuse coverage_85 "FAIL coverage: 85.0% of 40 lines under rtl/ against 90%" \
@@ -118,6 +133,56 @@ accept seeds_two_reports python3 flow/seed_table.py --committed 1 $CASES/seeds/s
   $CASES/seeds/seed2/report.json
 refuse seeds_committed_fails "FAIL seed 2: clock clk_core fails" \
   python3 flow/seed_table.py --committed 2 $CASES/seeds/seed1/report.json $CASES/seeds/seed2_core_fails/report.json
+
+# HOLD
+# Small cases placed and routed on the device, a few seconds each
+HOLD="bash $CASES/hold_violation/run.sh"
+HOLD_WORK=$WORK/hold
+accept hold_global_clock $HOLD global "$HOLD_WORK/global/seed2"
+refuse hold_fabric_skew "FAIL skew: hold fails:" $HOLD skew "$HOLD_WORK/skew/seed1"
+refuse hold_capture_late "FAIL capture_late: related clocks clk -> clk_capture" \
+  $HOLD capture_late "$HOLD_WORK/capture_late/seed1"
+refuse hold_launch_late "FAIL launch_late: hold fails: 1 violation," $HOLD launch_late "$HOLD_WORK/launch_late/seed1"
+refuse seeds_hold_fails "FAIL seed 1: hold fails:" python3 flow/seed_table.py --committed 1 \
+  "$HOLD_WORK/skew/seed1/report.json" "$HOLD_WORK/global/seed2/report.json"
+accept seeds_hold_clean python3 flow/seed_table.py --committed 2 $CASES/seeds/seed1/report.json \
+  "$HOLD_WORK/global/seed2/report.json"
+
+# The report parser alone, with its problems as FAIL lines
+hold_report() {
+  local output status
+  output=$(python3 flow/report.py "$@" --hold-only)
+  status=$?
+  echo "$output" | grep "^report: " | grep -v "^report: \(PASS\|FAIL\)$" | sed 's/^report: /FAIL /'
+  return $status
+}
+SKEW_LOG=$HOLD_WORK/skew/seed1/pnr.log
+SKEW_OUT=$HOLD_WORK/skew/seed1/pnr.out
+sed '/^Info: Routing complete\./,$d' "$SKEW_LOG" > "$HOLD_WORK/unrouted.log"
+echo "Info: Program finished normally." >> "$HOLD_WORK/unrouted.log"
+refuse hold_no_timing_report "missing section: timing report after routing" \
+  hold_report "$HOLD_WORK/unrouted.log" --sites "$SKEW_OUT"
+grep -v "(Version " "$SKEW_OUT" > "$HOLD_WORK/no_version.out"
+refuse hold_no_version "missing section: nextpnr version" \
+  hold_report "$HOLD_WORK/global/seed2/pnr.log" --sites "$HOLD_WORK/no_version.out"
+sed 's/(Version nextpnr-[^)]*)/(Version nextpnr-0.7)/' "$SKEW_OUT" > "$HOLD_WORK/old_version.out"
+refuse hold_other_version "hold analysis of nextpnr-0.7 not shown" \
+  hold_report "$HOLD_WORK/global/seed2/pnr.log" --sites "$HOLD_WORK/old_version.out"
+grep -v "^Info: \+hold " "$SKEW_LOG" > "$HOLD_WORK/no_hold_line.log"
+refuse hold_unparsed_path "unparsed hold path clk -> clk: no hold line" \
+  hold_report "$HOLD_WORK/no_hold_line.log" --sites "$SKEW_OUT"
+sed 's/^Info: [0-9]* Hold\/min time violations/Info: 11 Hold\/min time violations/' "$SKEW_LOG" > "$HOLD_WORK/eleven.log"
+refuse hold_count_mismatch "unparsed hold report: 11 violations announced" \
+  hold_report "$HOLD_WORK/eleven.log" --sites "$SKEW_OUT"
+python3 - "$CASES/seeds/seed2/report.json" "$HOLD_WORK/seed2/report.json" <<'PY'
+import json, os, sys
+report = json.load(open(sys.argv[1]))
+del report["hold"]
+os.makedirs(os.path.dirname(sys.argv[2]), exist_ok=True)
+json.dump(report, open(sys.argv[2], "w"))
+PY
+refuse seeds_no_hold "FAIL seed 2: no hold result in the report" python3 flow/seed_table.py --committed 1 \
+  $CASES/seeds/seed1/report.json "$HOLD_WORK/seed2/report.json"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
