@@ -85,14 +85,19 @@ module c2c_initiator
   typedef enum logic [2:0] { A_ACCEPT, A_DISCARD, A_RELEASE, A_RETIRE, A_CLEAR, A_ALLOCATE, A_POST } action_t;
 
   // GENERATION
-  // Kept by power-on reset only. It advances on link_down and when a core reset ends.
+  // Kept by power-on reset only. It advances when link_up falls and when a core reset ends.
+  // link_down pulses again when rx_bonded falls after link_up has fallen, as at the peer's re-init,
+  // whose bond bit turns 0 before its lane restart reaches us. That pulse finds no command
+  // outstanding and is not counted, so one loss advances the generation once.
   logic rst_q;
+  logic link_up_q;
   logic gen_change;
 
-  assign gen_change = link_down && !rst;
+  assign gen_change = link_down && link_up_q && !rst;
 
   always_ff @(posedge clk) begin
-    rst_q <= rst;
+    rst_q     <= rst;
+    link_up_q <= link_up && !rst;
     if (por)                               generation <= '0;
     else if ((rst_q && !rst) || gen_change) generation <= generation + 8'd1;
   end

@@ -59,7 +59,8 @@ run_test() {
 }
 
 tests="write_4k read_4k all_channels timeout timeout_zero stale_reply link_down_mid link_down_issue
-       mem_abort bad_request reply_ecc write_aborted target_order target_link_down control core_reset"
+       link_down_twice mem_abort bad_request reply_ecc write_aborted target_order target_link_down control
+       core_reset"
 
 # Every protocol case of this unit must name a test that exists here.
 for case_file in "$root"/tests/cases/protocol/*.txt; do

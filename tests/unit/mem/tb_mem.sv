@@ -709,6 +709,35 @@ module tb_mem;
     compare(0, 32'h0024_0000, 1, 32'h0080_0000, 32768);
   endtask
 
+  // The peer's re-init drops its bond bit first, so link_up falls, and its lane restart then
+  // drops rx_bonded, a second link_down pulse. The generation advances once.
+  task automatic test_link_down_twice();
+    logic [7:0] gen_before;
+    fill(1, 32'h007A_0000, 4096, 13);
+    hold_responses = 1;
+    start_dma(0, 1, 32'h0026_0000, 32'h007A_0000, 4096);
+    while (held.size() == 0) tick();
+    gen_before = generation;
+    pulse_link_down();
+    wait_dma(4'b0001);
+    expect_equal("read ended with error", error_seen[0], 1);
+    tick(15);
+    link_down <= 1'b1;
+    tick();
+    link_down <= 1'b0;
+    tick(5);
+    expect_equal("generation after two link_down pulses", generation, 8'(gen_before + 8'd1));
+    held.delete();
+    hold_responses = 0;
+    link_return();
+    done_seen = '0;
+    error_seen = '0;
+    start_dma(0, 1, 32'h0026_0000, 32'h007A_0000, 4096);
+    wait_dma(4'b0001);
+    expect_equal("read after return error", error_seen[0], 0);
+    compare(1, 32'h007A_0000, 0, 32'h0026_0000, 4096);
+  endtask
+
   task automatic test_link_down_issue();
     // link_down lands on each cycle of the issue window in turn
     for (int offset = 0; offset < 24; offset++) begin
@@ -1045,6 +1074,7 @@ module tb_mem;
       "timeout_zero":      test_timeout_zero();
       "link_down_mid":     test_link_down_mid();
       "link_down_issue":   test_link_down_issue();
+      "link_down_twice":   test_link_down_twice();
       "mem_abort":         test_mem_abort();
       "bad_request":       test_bad_request();
       "reply_ecc":         test_reply_ecc();
