@@ -59,6 +59,7 @@ task automatic top_first_cycle();
   int          offsets [3] = '{16, 1, 0};
   bit          up;
   bit          got;
+  bit          ok_a, ok_b;
   logic [7:0]  reply;
   logic [31:0] value;
   logic        rxf_at_first;
@@ -88,6 +89,9 @@ task automatic top_first_cycle();
   usb_b.send(8'h52);
   usb_b.send(8'h00);
   usb_b.send(8'h00);
+  segment_start("");
+  fill_memory(A, 32'h0010_0000, 512, 151);
+  fill_memory(B, 32'h0020_0000, 512, 152);
   power_up();
   fcy_receive(5, reply, value, got);
   if (host_release == 0)
@@ -186,4 +190,27 @@ task automatic top_first_cycle();
   reg_read(B, 12'h001, value);
   if (value != 0)
     fail($sformatf("SCRATCH reads %08h after the core reset", value));
+
+  // the link returns after B's core reset and carries exact writes
+  wait_link(1000, up);
+  if (!up)
+    fail("link did not return after B's core reset");
+  dma(A, 0, 32'h0010_0000, 32'h0310_0000, 4096, 0, 2000, ok_a);
+  dma(B, 1, 32'h0020_0000, 32'h0410_0000, 4096, 0, 2000, ok_b);
+  if (!ok_a || !ok_b)
+    fail("a write after B's core reset ended with an error");
+  check_memory(B, 32'h0310_0000, 512, 151, "A to B write after the core reset");
+  check_memory(A, 32'h0410_0000, 512, 152, "B to A write after the core reset");
+
+  #(15_000);
+  // B's lanes restart at its core reset, which can cut a block on the wire
+  for (int d = 0; d < 2; d++)
+    expect_line(d, "option duplicates=0 malformed=0");
+  expect_line(A_TO_B, "option errors=0");
+  expect_line(B_TO_A, "option min-epochs=2 errors=any");
+  expect_line(A_TO_B, $sformatf("expect MEM_REQ WRITE status=OK len=512 addr=0x03100000 data=%s",
+                                pattern_hex(151, 0, 512)));
+  expect_line(B_TO_A, $sformatf("expect MEM_REQ WRITE status=OK len=512 addr=0x04100000 data=%s",
+                                pattern_hex(152, 0, 512)));
+  segment_end();
 endtask

@@ -84,8 +84,11 @@ task automatic top_reset_core_short();
   check_memory(A, 32'h0410_0000, 512, 134, "B to A write after the reset");
 
   #(12_000);
+  // B's lanes restart at its core reset, which can cut a block on the wire
   for (int d = 0; d < 2; d++)
-    expect_line(d, "option duplicates=0 truncated=any malformed=any errors=0");
+    expect_line(d, "option duplicates=0 truncated=any malformed=any");
+  expect_line(A_TO_B, "option errors=0");
+  expect_line(B_TO_A, "option min-epochs=2 errors=any");
   expect_line(A_TO_B, $sformatf("expect MEM_REQ WRITE status=OK len=512 addr=0x03100000 data=%s",
                                 pattern_hex(133, 0, 512)));
   expect_line(B_TO_A, $sformatf("expect MEM_REQ WRITE status=OK len=512 addr=0x04100000 data=%s",
