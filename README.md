@@ -24,7 +24,7 @@ make test
 
 | Command | What it runs |
 |---|---|
-| `make test` | the CI set, six suites at a time: whole-design lint, every unit suite, the reference model, the testbench models, the short top-level tests (bring-up on ten permutations, 4 KB DMA both ways, square wave, smoke), constraint, pin-table, flow-settings and document checks, synthesis and pack, and the planted faults. It ends with `N passed, M failed`. |
+| `make test` | the CI set, six suites at a time: whole-design lint, every unit suite, the reference model, the testbench models, the short top-level tests (bring-up on ten permutations, 4 KB DMA both ways, square wave, smoke, a core reset and a lane drop in mid-transfer), constraint, pin-table, flow-settings and document checks, synthesis and pack, and the planted faults. It ends with `N passed, M failed`. |
 | `make model` | the two Murphi protocol models and their planted faults (needs Debian's `rumur`, outside CI) |
 | `make synth`, `make pnr FPGA_SEED=N`, `make placement-png`, `make bit` | synthesis, place and route of one seed, its placement picture, the bitstream |
 | `make release` | the full-size runs from committed files: constraints, pin table, full-length rate runs, four seeds, crossings, coverage, netlist smoke test, four-state run, bitstream |
@@ -48,9 +48,9 @@ The landed RTL is that of commit 2fbfd78: commit 0dbb437 changed the speed bridg
 | Bond accepts any permutation and up to 32 blocks of skew | met | `top_bringup_perm`: identity, reversed and 8 random permutations |
 | 4 KB writes read back byte-exact, one at the last 4 KB of 256 MB | met | `top_dma_4k` |
 | A square-wave lane locks its headers and stays out of the bond | met | `top_square_wave` |
-| Loss ends commands with an error; relock and payload within 100 us, no host action | met | `top_relock_budget`: 82.2 to 88.0 us from the clock's return to the first payload |
+| Loss ends commands with an error; relock and payload within 100 us, no host action | met | `top_relock_budget`: 82.2 to 88.0 us from the clock's return to the first payload; `top_lane_loss` and `top_lane_loss_short`: 67.4 to 72.9 us from a lane's return to the first write frame at the peer's target, with the clock present (commit 57cf6f4, seeds 1 to 3) |
 | 2.9 Gb/s of payload each way for writes and for reads | reads met, writes not met | on commit 72e903d, `top_rate_full`: reads 2.999 and 2.991 Gb/s, writes 1.554 and 1.559 Gb/s; `top_both_read`: 3.028 Gb/s each way |
-| Each reset alone in mid-traffic, access just after it ends | met | `top_reset_tx_left`, `_tx_right`, `_rx_left`, `_rx_right`, `_core`, `_sdram`, `_host`, `top_sdram_hold` (reset tests reach the bus 5 or more cycles after the end; the unit suites test the first cycle) |
+| Each reset alone in mid-traffic, access just after it ends | met | `top_reset_tx_left`, `_tx_right`, `_rx_left`, `_rx_right`, `_core`, `_sdram`, `_host`, `top_sdram_hold`, `top_reset_core_short`; `top_first_cycle` takes a USB byte in the first host cycle after the host reset (the other ports have no pin in their first cycle, and the unit suites test it) |
 | The five review cases of the second review | met | `top_lane_toggle`, `top_reset_sdram`, `top_reset_host`, `top_idle_bit_error`, `top_reset_tx_left`, `top_lane_counter_stale` |
 | Protocol models | met | 2,089,425 and 126,441 states in 147 s and 37 s, five planted faults caught (runs/2026-12-21-protocol-models.md) |
 | Planted faults in CI | met | 6 of 6 caught, one each in the constraint file and the flow settings |
@@ -81,7 +81,7 @@ Each entry says what is missing or weak and why.
 12. CTL_CMD codes 5 to 7 now end at once with done and error and send nothing, but the CTL_CMD write itself is still answered without error, so software learns of a bad code only from CTL_STATUS.
 13. A write takes its tag before its payload is staged from local SDRAM. By the specification's arithmetic the pool still carries 3.69 Gb/s on average but only 2.93 Gb/s with every wait at its worst.
 14. DMA payloads are staged in the TX frame buffer's slots rather than in a 512 x 72 buffer per channel, and trace is read over the register bus rather than from a dual-clock RAM by the host. Both differ from the plan's memories (Chip-to-chip link architecture, section Units and memories), so the design uses 136 block RAMs against the plan's estimate of 146. The trace change is row 17 of the review table.
-15. Not yet tested at top level: a response lost to a corrupted frame that times out and whose late copy is discarded (`top_timeout`), relock time after a lane loss with the clock present, and lane counter reads by the peer. The reset tests reach the register bus 5 or more core cycles after a reset ends; the exact first cycle is tested in the unit suites.
+15. Only the host port is reached from the pins in the first cycle after its reset (`top_first_cycle`). After a core reset a waiting USB read reaches the register bus 9 core cycles after the reset ends, the memory port has no pin, and the transmit lanes take nothing from the pins, so the exact first cycle of those ports is tested in the unit suites only. The forced host resets of `top_first_cycle` drive the host reset net directly, because the reset command has no bit for the host domain.
 16. The protocol models leave out a second read tag on side B, two faults in one run, and REINIT and REMOTE_RESET as frames, to stay under five minutes.
 17. Out of context the SDRAM bridge with its pins reaches 181.9 MHz against the 190 MHz aim of a third in hand; the full image still closes at 154.5 MHz or more.
 18. The per-lane payload checker of the later change is not built.
