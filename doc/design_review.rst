@@ -7,7 +7,7 @@ through the plan, recomputed its budgets, and kept only faults that it could
 show with a failing case. Rows 1 to 9 are those faults. Rows 10 to 16 are
 further failing cases, settled in the specification or the RTL in the same
 way. Row 17 is a later change to the plan's memories (Chip-to-chip link
-architecture, section Units and memories). Rows 18 to 20 are faults of the
+architecture, section Units and memories). Rows 18 to 23 are faults of the
 RTL found later and fixed there. Every fix below is in the Chip-to-chip link
 architecture, the specification or the RTL.
 
@@ -416,3 +416,33 @@ replace the top-level test beside it.
        that write`` fails with the arbiter's own-client block removed.
        ``tests/unit/memhost/tb_sdram.sv``, check ``a read passes a write whose
        beats are still arriving``, which fails on the previous bridge.
+   * - 22
+     - After a re-init or a core reset our bond formed again on the peer's
+       next marker row, while the peer still reported its bond on our old
+       stream. ``link_up`` rose on that stale report and fell again when the
+       peer's loss of our restarted stream came back, so a command issued in
+       between ended with an error.
+     - serious
+     - ``tx_up`` is held low for 1024 core cycles (20.5 us) after a re-init
+       or a core reset, longer than the 14.6 us that the peer's report of our
+       restart takes at 32 blocks of skew (section Peer bond state of the
+       specification).
+     - ``tests/unit/link/tb_bond.sv``, check ``stale_peer_bond_held``, which
+       fails with the hold cut to one cycle (bond again after 171 cycles,
+       ``tx_up`` after 181). ``top_control_frames`` (re-init relocked in
+       20.7 us with no command ending in error) and ``top_timeout``.
+   * - 23
+     - The peer of a re-init advanced its generation twice for one loss. The
+       side that re-inits drops its bond bit first, so the peer's ``link_up``
+       fell, and its lane restart then dropped the peer's ``rx_bonded``,
+       which gave a second ``link_down`` pulse. A generation that moves on
+       twice still discards stale replies, but it no longer counts losses and
+       broke the checks that compare it across a re-init.
+     - minor
+     - The initiator advances the generation only on a ``link_down`` pulse
+       while ``link_up`` was high in the cycle before. The framers and the
+       target still act on every pulse.
+     - ``tests/unit/mem/tb_mem.sv``, case ``link_down_twice``, which fails on
+       the previous RTL (generation 3, expected 2). ``top_timeout`` and
+       ``top_control_frames`` check one step of the generation per re-init on
+       each side, and failed before the fix (1 to 3 and 3 to 5).

@@ -666,8 +666,8 @@ both images.
 The generation is 8 bits. It advances when ``link_up`` falls and when any core
 reset ends. A fall of ``rx_bonded`` while ``link_up`` is already low, as at the
 peer's re-init, whose bond bit turns 0 before its lane restart reaches us,
-finds no command outstanding and does not advance it. It is cleared only by ``por``, which the board supplies apart from
-``rst_core``. A response is accepted only when
+finds no command outstanding and does not advance it. It is cleared only by
+``por``, which the board supplies apart from ``rst_core``. A response is accepted only when
 its tag is outstanding and its generation equals the current one. Any other
 response is discarded and counted as stale.
 
