@@ -270,6 +270,13 @@ a read accepted after a write's last beat sees that write. The memory arbiter
 issues nothing for a client whose write still owes beats, so each client's
 own commands are executed in its order.
 
+The bridge holds ``mem_cmd_ready`` low for a write while an earlier write
+still owes beats, and for any command in the cycle that takes a write's last
+beat. A write's beats can wait for reads ahead of it to leave the read data
+FIFO, so the subsystem must never make ``mem_rdata_ready`` wait for a command
+or a write beat to be accepted. Both of its clients hold it high out of
+reset.
+
 
 Registers
 ---------

@@ -1123,8 +1123,8 @@ period.
      - Worst
      - Average
    * - Stage 512 beats from local SDRAM
-     - 10.5 us
-     - 10.5 us
+     - 14.1 us
+     - 10.4 us
    * - Send 515 blocks, with markers and an acknowledge beside it
      - 10.8 us
      - 10.8 us
@@ -1135,8 +1135,8 @@ period.
      - 10.6 us
      - 5.3 us
    * - Commit 512 beats to SDRAM and the write response
-     - 10.5 us
-     - 10.5 us
+     - 17.6 us
+     - 14.1 us
    * - Acknowledge waits behind the frame the target is sending
      - 10.8 us
      - 5.4 us
@@ -1147,24 +1147,37 @@ period.
      - 10.6 us
      - 5.3 us
    * - Lifetime
-     - 78.2 us
-     - 62.2 us
+     - 88.9 us
+     - 65.8 us
    * - Rate of 7 tags
-     - 2.93 Gb/s
-     - 3.69 Gb/s
+     - 2.58 Gb/s
+     - 3.49 Gb/s
+
+Staging reads 512 beats at the core rate (10.24 us) and may first wait for one
+write burst already passed to the SDRAM (3.8 us). A commit cannot start its
+burst before its last beat has arrived at the core rate, and then may wait for
+one read burst that was passed ahead of it (3.6 us) before its own burst and
+the response (3.8 us). The averages of both are measured in the memory-path
+unit bench with the target's write stream beside one-at-a-time staging reads
+(``tests/unit/memhost/tb_mempath.sv``, 10.44 and 14.12 us).
 
 A 4 KB read with both sides reading has the same shape. Its request waits
 behind the current reply (10.8 us worst), the target reads the SDRAM into the
-reply slot (10.5 us), and the initiator writes the reply into local SDRAM
-(10.5 us) before the tag is free. Its lifetime is 78.4 us worst and 62.4 us on
-average, 2.93 and 3.68 Gb/s.
+reply slot (14.1 us), and the initiator writes the reply into local SDRAM
+(17.6 us) before the tag is free. Its lifetime is 89.1 us worst and 65.9 us on
+average, 2.57 and 3.48 Gb/s.
 
-On average 7 tags carry 3.7 Gb/s against the 3.02 Gb/s that the link allows,
-so the link and not the pool sets the rate, with 22% to spare. Even with every
-wait at its worst, 7 tags still give 2.93 Gb/s. The plan's round trip
-(Chip-to-chip link architecture, section Budgets) was 46 us. Release gating adds 21.1 us
-to it at worst, and staging or the local write adds 10.5 us, because the tag is
-held while they run.
+On average 7 tags carry 3.49 Gb/s against the 3.02 Gb/s that the link allows,
+so the link and not the pool sets the rate, with 15% to spare. With every wait
+at its worst in the same lifetime, 7 tags carry only 2.58 Gb/s, below the
+2.9 Gb/s target. That needs each of four waits at its worst at once, and the
+full-length runs count the cycles in which a request waits for a free tag.
+Taking a write's tag only after its payload is staged would remove
+14.1 us from the worst lifetime (3.07 Gb/s), but the TX frame buffer slot is
+tied to the tag, so the slot would need its own allocation. The plan's round
+trip (Chip-to-chip link architecture, section Budgets) was 46 us. Release
+gating adds 21.1 us to it at worst, and staging or the local write adds up to
+17.6 us, because the tag is held while they run.
 
 Memory port and SDRAM
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1227,10 +1240,15 @@ The bridge's FIFO depths follow from this.
      - at most 8 writes in flight
 
 A write that waits with all its beats in the FIFO behind reads in command
-order is not a hazard. Its beats are already off the core side, and the next
-write can arrive beside it. A last beat that finds the write data FIFO or the
-command FIFO full waits, and the SDRAM side empties both without help from
-the core side.
+order holds the next write's last beat when the write data FIFO is full. A
+read at the head of the command FIFO starts only when the read data FIFO has
+room, so the write FIFO then drains only after the core side has taken read
+beats. The port therefore stays live only because both clients take read
+data in every cycle out of reset and never make it wait for a command or a
+write beat to be accepted (Chip-to-chip link interface, section Memory port).
+In the memory-path unit bench the write data FIFO peaks at 570 beats and the
+command FIFO at 1 entry. The command FIFO can hold at most 15 entries, 8
+reads and 7 passed writes, so a last beat never finds it full.
 
 This changes the outcome where a local DMA access and a peer's access meet on
 one SDRAM address (Chip-to-chip link interface, section Requests that meet).

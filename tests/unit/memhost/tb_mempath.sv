@@ -230,6 +230,59 @@ module tb_mempath;
     if (mem_rdata_valid && mem_rdata_ready) read_beats++;
   end
 
+  // TAG LIFETIME STEPS
+  // The two memory steps of a tag's lifetime (Round trip against the pool): the commit of a
+  // peer write, from its first beat at the port to its response, and the staging of our own
+  // write frame, from its read command to its last beat.
+  localparam real COMMIT_LIMIT_US  = 17.6;
+  localparam real STAGING_LIMIT_US = 14.1;
+
+  realtime write_starts [$];
+  realtime read_starts [$];
+  int      commit_beat = 0;
+  int      staging_beat = 0;
+  bit      timing_steps = 1'b0;
+  real     commit_sum = 0.0, commit_max = 0.0, staging_sum = 0.0, staging_max = 0.0;
+  int      commits = 0, stagings = 0;
+
+  always @(posedge clk_core) if (run_clients) begin
+    if (tgt_wdata_valid && tgt_wdata_ready) begin
+      if (commit_beat == 0) write_starts.push_back($realtime);
+      commit_beat = (commit_beat + 1) % BEATS;
+    end
+    if (tgt_wresp_valid && write_starts.size() > 0) begin
+      real step;
+      step = ($realtime - write_starts.pop_front()) / 1000.0;
+      if (timing_steps) begin
+        commits++;
+        commit_sum += step;
+        if (step > commit_max) commit_max = step;
+      end
+    end
+    if (ini_cmd_valid && ini_cmd_ready) read_starts.push_back($realtime);
+    if (ini_rdata_valid && ini_rdata_ready) begin
+      staging_beat = (staging_beat + 1) % BEATS;
+      if (staging_beat == 0 && read_starts.size() > 0) begin
+        real step;
+        step = ($realtime - read_starts.pop_front()) / 1000.0;
+        if (timing_steps) begin
+          stagings++;
+          staging_sum += step;
+          if (step > staging_max) staging_max = step;
+        end
+      end
+    end
+  end
+
+  // FIFO PEAKS
+  int write_fifo_peak = 0;
+  int command_fifo_peak = 0;
+
+  always @(posedge clk_core) if (run_clients) begin
+    if (int'(bridge.wdata_wr_level) > write_fifo_peak) write_fifo_peak = int'(bridge.wdata_wr_level);
+    if (int'(bridge.cmd_wr_level) > command_fifo_peak) command_fifo_peak = int'(bridge.cmd_wr_level);
+  end
+
   // PRELOAD
   // The initiator's region is written through the port before the clients start.
   task automatic preload();
@@ -316,7 +369,9 @@ module tb_mempath;
     start_writes = write_beats;
     start_reads  = read_beats;
     start_time   = $realtime;
+    timing_steps = 1'b1;
     #(window_ns);
+    timing_steps = 1'b0;
     write_gbps = (write_beats - start_writes) * 64.0 / ($realtime - start_time);
     read_gbps  = (read_beats - start_reads) * 64.0 / ($realtime - start_time);
     $display("INFO window %.0f ns: target writes %.3f Gb/s, initiator reads %.3f Gb/s, %0d and %0d frames",
@@ -326,6 +381,16 @@ module tb_mempath;
     check($sformatf("initiator reads at %.2f Gb/s or more beside target writes", TARGET_GBPS),
           read_gbps >= TARGET_GBPS);
     check("staged data exact", ini_mismatches == 0 && ini_frames > 0);
+    $display("INFO commit of a 4 KB write %.2f us on average, %.2f us at most, over %0d writes",
+             commit_sum / commits, commit_max, commits);
+    $display("INFO staging of a 4 KB frame %.2f us on average, %.2f us at most, over %0d frames",
+             staging_sum / stagings, staging_max, stagings);
+    $display("INFO write data FIFO peak %0d of 1024 beats, command FIFO peak %0d of 16",
+             write_fifo_peak, command_fifo_peak);
+    check($sformatf("commit within %.1f us and staging within %.1f us", COMMIT_LIMIT_US,
+                    STAGING_LIMIT_US),
+          commits > 0 && stagings > 0 && commit_max <= COMMIT_LIMIT_US &&
+          staging_max <= STAGING_LIMIT_US);
 
     run_clients = 1'b0;
     wait (tgt_frames == tgt_commands && tgt_wresps == tgt_commands);
