@@ -40,7 +40,8 @@ def region_of(cell_name, cell_type):
 # their names from different parts of the hierarchy after flattening (a LUT of the register
 # bank's read mux may be named after a lane counter), and the packer's own carry cells
 # ($nextpnr_CCU2C_*) have none. A group held in two regions, or half in one, could not be
-# legalised, so every cell of a group takes the region that most of its named cells have.
+# legalised. A group whose named cells share one region is held there whole, and a group
+# whose cells name two regions is left free.
 def port_net(cell, port_name):
     for item in cell.ports:
         if item.first == port_name:
@@ -91,10 +92,10 @@ def assign():
         region[cell_name] = region_of(cell_name, cell.type)
     moved = 0
     for group in groups():
-        named = [region[name] for name in group if region[name] is not None]
+        named = set(region[name] for name in group if region[name] is not None)
         if not named:
             continue
-        choice = max(set(named), key=named.count)
+        choice = named.pop() if len(named) == 1 else None
         for name in group:
             if region[name] != choice:
                 region[name] = choice
@@ -113,7 +114,7 @@ def constrain():
             counts[cell_region] += 1
     for name, count in counts.items():
         print(f"preplace: {count} cells constrained to {name}")
-    print(f"preplace: {moved} cells take the region of their packed group")
+    print(f"preplace: {moved} cells take the region of their packed group or are freed with it")
 
 
 # After placement, with PLACE_CHECK set by the caller: count the cells outside their region

@@ -201,6 +201,14 @@ module tb_mem;
   logic [63:0] txbuf [8][512];
   bit debug = 0;
   initial debug = $test$plusargs("debug");
+  // READ DATA READY
+  // The memory port stays live only if neither client makes read data wait, whatever else it
+  // is doing (Chip-to-chip link interface, section Memory port).
+  always @(posedge clk)
+    if (!rst && (a_rdata_ready !== 1'b1 || b_rdata_ready !== 1'b1))
+      fail($sformatf("read data ready low out of reset, initiator %b target %b", a_rdata_ready,
+                     b_rdata_ready));
+
   always @(posedge clk) if (debug) begin
     if (ini_tx_valid && ini_tx_ready) $display("%0d A posts %h", cycle, ini_tx_hdr);
     if (tgt_req_valid && tgt_req_ready) $display("%0d B takes %h beats %0d data %b", cycle, tgt_req_hdr, rx_b.beats.size(), rx_b_data);
