@@ -18,10 +18,11 @@ NEXTPNR_DEVICE = --85k --package CABGA756 --speed 8
 
 .PHONY: synth pack-check pnr pnr-seeds bit pin-table lpf-check fpga-force placement-png
 
+# Each run writes its own temporary stamp, so that runs side by side never remove another's.
 define fpga_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # SYNTHESIS

@@ -5,7 +5,7 @@
 RELEASE_DIR    ?= $(BUILD)/signoff
 RELEASE_SEEDS  ?= $(FPGA_SEED) 2 3 4
 RELEASE_JOBS   ?= 4
-COVERAGE_JOBS  ?= 8
+COVERAGE_JOBS  ?= 6
 RELEASE_STEPS  ?= constraints pin-table rate seeds crossings coverage netlist-smoke xprop bitstream
 SMOKE_TEST     ?= top_bringup_perm
 XPROP_TEST     ?= top_bringup_perm
@@ -20,15 +20,32 @@ TB_FLAGS   = --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDR
 
 .PHONY: release crossings-doc $(addprefix release-,$(RELEASE_STEPS))
 
+# Synthesis runs first, because several steps read its netlist. The steps that read only
+# the netlist or the sources then run side by side, and the crossing check and the bitstream
+# follow the seeds they read.
+RELEASE_LATE = crossings bitstream
+RELEASE_EARLY = $(filter-out $(RELEASE_LATE),$(RELEASE_STEPS))
+
 release:
 	@mkdir -p $(RELEASE_DIR)
-	@rm -f $(RELEASE_DIR)/results.txt
-	@for step in $(RELEASE_STEPS); do \
+	@rm -f $(RELEASE_DIR)/results.txt $(RELEASE_DIR)/*.result
+	@$(RELEASE_MAKE) synth > $(RELEASE_DIR)/synth.log 2>&1 \
+	  || echo "FAIL synth: see $(RELEASE_DIR)/synth.log" | tee -a $(RELEASE_DIR)/results.txt
+	@for step in $(RELEASE_EARLY); do \
+	  ( if $(RELEASE_MAKE) release-$$step > $(RELEASE_DIR)/$$step.log 2>&1; \
+	      then result=PASS; else result=FAIL; fi; \
+	    echo "$$result $$step: $$(grep -E '^(PASS|FAIL)' $(RELEASE_DIR)/$$step.log | tail -1)" \
+	      > $(RELEASE_DIR)/$$step.result ) & \
+	done; wait
+	@for step in $(RELEASE_LATE); do \
 	  if $(RELEASE_MAKE) release-$$step > $(RELEASE_DIR)/$$step.log 2>&1; \
 	    then result=PASS; else result=FAIL; fi; \
 	  echo "$$result $$step: $$(grep -E '^(PASS|FAIL)' $(RELEASE_DIR)/$$step.log | tail -1)" \
-	    | tee -a $(RELEASE_DIR)/results.txt; \
+	    > $(RELEASE_DIR)/$$step.result; \
 	done
+	@for step in $(RELEASE_STEPS); do \
+	  cat $(RELEASE_DIR)/$$step.result 2>/dev/null || echo "FAIL $$step: no result"; \
+	done | tee -a $(RELEASE_DIR)/results.txt
 	@echo "release results in $(RELEASE_DIR)/results.txt"
 	@! grep -q '^FAIL' $(RELEASE_DIR)/results.txt
 
