@@ -36,12 +36,12 @@ def region_of(cell_name, cell_type):
 
 # PACKED GROUPS
 # The packer keeps a flip-flop in the slice of the LUT or carry cell that drives its DI input,
-# and a carry chain in one row of slices. Such a group is placed as a whole, but its cells take
-# their names from different parts of the hierarchy after flattening (a LUT of the register
-# bank's read mux may be named after a lane counter), and the packer's own carry cells
-# ($nextpnr_CCU2C_*) have none. A group held in two regions, or half in one, could not be
-# legalised. A group whose named cells share one region is held there whole, and a group
-# whose cells name two regions is left free.
+# and a carry chain in one row of slices, so such a group is placed as a whole. After
+# flattening its cells can carry names from different parts of the hierarchy: the register
+# bank's read-data flip-flops (core_middle) were packed with read-mux LUTs named after a lane
+# counter (lanes_left). Two regions that do not overlap leave no legal site, and the static
+# placer's strict legaliser then never finished. A group whose cells name two regions is
+# therefore left free.
 def port_net(cell, port_name):
     for item in cell.ports:
         if item.first == port_name:
@@ -93,12 +93,11 @@ def assign():
     moved = 0
     for group in groups():
         named = set(region[name] for name in group if region[name] is not None)
-        if not named:
+        if len(named) < 2:
             continue
-        choice = named.pop() if len(named) == 1 else None
         for name in group:
-            if region[name] != choice:
-                region[name] = choice
+            if region[name] is not None:
+                region[name] = None
                 moved += 1
     return region, moved
 
@@ -114,7 +113,7 @@ def constrain():
             counts[cell_region] += 1
     for name, count in counts.items():
         print(f"preplace: {count} cells constrained to {name}")
-    print(f"preplace: {moved} cells take the region of their packed group or are freed with it")
+    print(f"preplace: {moved} cells freed with a packed group that names two regions")
 
 
 # After placement, with PLACE_CHECK set by the caller: count the cells outside their region
