@@ -282,8 +282,10 @@ module c2c_regbank
         read_data = {29'd0, ctl_cmd};
         read_only = 1'b0;
       end
+      // Busy falls in the cycle that done is set, so the sets are read through and a poll
+      // never sees neither.
       REG_CTL_STATUS: begin
-        read_data = {29'd0, ctl_error, ctl_done, ctl_busy};
+        read_data = {29'd0, ctl_error | ctl_error_set, ctl_done | ctl_done_set, ctl_busy};
         read_only = 1'b0;
       end
       REG_CTL_RDATA:   read_data = ctl_rdata_q;
@@ -299,8 +301,8 @@ module c2c_regbank
             3'd1:    read_data = dma_remote_addr[channel];
             3'd2:    read_data = dma_length[channel];
             3'd3:    read_data = {30'd0, dma_dir[channel], 1'b0};
-            3'd4:    read_data = {29'd0, dma_error[channel], dma_done[channel],
-                                  dma_busy[channel]};
+            3'd4:    read_data = {29'd0, dma_error[channel] | dma_error_set[channel],
+                                  dma_done[channel] | dma_done_set[channel], dma_busy[channel]};
             default: read_data = dma_frames_done[channel];
           endcase
         end else if (in_block(req_addr, REG_LANE_BASE, 12'(8 * LANES)) && offset < 3'd6) begin

@@ -134,6 +134,7 @@ module tb_regbank;
 
   logic [31:0] value;
   logic        error;
+  logic        end_seen;
 
   task automatic expect_read(input string name, input logic [11:0] address,
                              input logic [31:0] expected, input logic expected_error);
@@ -235,6 +236,30 @@ module tb_regbank;
     expect_read("DMA 2 STATUS done cleared", 12'(REG_DMA_BASE + 16 + 4), 32'h1, 1'b0);
     expect_read("DMA 3 FRAMES_DONE", 12'(REG_DMA_BASE + 24 + 5), 32'h103, 1'b0);
     expect_read("DMA unmapped offset", 12'(REG_DMA_BASE + 6), 32'd0, 1'b1);
+
+    // CHANNEL END SEEN BY A POLL
+    // Busy falls in the cycle that done is set, so a status read near that cycle must show
+    // busy or done, never neither.
+    end_seen = 1'b1;
+    for (int lag = 0; lag < 6; lag++) begin
+      dma_busy[0] = 1'b1;
+      write_reg(12'(REG_DMA_BASE + 4), 32'h2);
+      fork
+        host_access(1'b0, 12'(REG_DMA_BASE + 4), 32'd0, value, error);
+        begin
+          repeat (lag) @(posedge clk);
+          dma_busy[0] <= 1'b0;
+          dma_done_set[0] <= 1'b1;
+          @(posedge clk);
+          dma_done_set[0] <= 1'b0;
+        end
+      join
+      if (value[1:0] == 2'b00) begin
+        end_seen = 1'b0;
+        $display("  read %0d cycles before the end shows neither busy nor done", lag);
+      end
+    end
+    check("DMA STATUS shows busy or done across the end of a channel", end_seen);
 
     // CONTROL REQUESTS
     write_reg(REG_CTL_ADDR, 32'h0ABC);
