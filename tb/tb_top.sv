@@ -206,7 +206,10 @@ module tb_top;
   task automatic usb_claim(input int board);
     int ticket = usb_ticket[board];
     usb_ticket[board]++;
-    wait (usb_serving[board] == ticket);
+    // A wait on an expression with the automatic ticket never wakes under Verilator 5.046 once
+    // two processes queue, so the loop waits on the counter itself.
+    while (usb_serving[board] != ticket)
+      @(usb_serving[board]);
   endtask
 
   function automatic void usb_release(input int board);
