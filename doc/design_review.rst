@@ -67,8 +67,9 @@ replace the top-level test beside it.
        entries, so a block waits at most 1.3 us.
      - The fill-limit probe (at most 8 entries in every TX lane FIFO) is
        bound into every top-level test and held in each passing test named
-       here. ``top_rate_full`` measures the full-length write and read rates
-       and the one-way latency. ``top_rate_full`` on commit 72e903d: reads 2.999 and 2.991 Gb/s, writes only 1.554 and 1.559 Gb/s each way, a missed target (see the known issues). The fill limit held (largest TX lane FIFO level 8). ``top_relock_budget`` delivered the
+       here. ``top_rate_write`` and ``top_rate_read`` measure the full-length
+       write and read rates and compare every byte that arrived. Their
+       predecessor ``top_rate_full`` on commit 72e903d: reads 2.999 and 2.991 Gb/s, writes only 1.554 and 1.559 Gb/s each way, a missed target (see the known issues). The fill limit held (largest TX lane FIFO level 8). ``top_relock_budget`` delivered the
        first payload at most 88.0 us after the clock returned (row 3).
        ``tests/unit/link/tb_row_scheduler.sv`` asserts the fill
        limit on every row. Cases ``line_rate_no_underrun`` and

@@ -9,7 +9,7 @@ RELEASE_STEPS  ?= constraints pin-table rate seeds crossings coverage netlist-sm
 SMOKE_TEST     ?= top_bringup_perm
 XPROP_TEST     ?= top_bringup_perm
 XPROP_ARGS     ?= +timeout_us=200
-COVERAGE_TESTS ?= $(filter-out top_rate_full,$(shell sed -n 's/.*name == "\(top_[a-z0-9_]*\)".*/\1/p' tests/top/top_tests.svh))
+COVERAGE_TESTS ?= $(filter-out top_rate_write top_rate_read,$(shell sed -n 's/.*name == "\(top_[a-z0-9_]*\)".*/\1/p' tests/top/top_tests.svh))
 
 RELEASE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 YOSYS_SHARE := $(shell yosys-config --datdir 2>/dev/null)
@@ -39,8 +39,24 @@ release-pin-table:
 	$(PYTHON) flow/check_pin_table.py doc/interface.rst $(FPGA_LPF)
 
 # FULL-LENGTH RATE RUNS
+# One build serves the three runs, which go side by side because each simulator is single-threaded.
+# Old logs are removed first, so a run that fails to start is never judged by an earlier one.
+RATE_TESTS     ?= top_rate_write top_rate_read top_both_read
+RATE_ARGS      ?= +megabytes=2
+RATE_MIN_BYTES ?= 2097152
+RATE_BUILD      = $(abspath $(RELEASE_DIR)/rate)
+
 release-rate:
-	bash tests/top/run.sh full
+	mkdir -p $(RATE_BUILD)
+	rm -rf $(addprefix $(RATE_BUILD)/,$(RATE_TESTS))
+	BUILD=$(RATE_BUILD) bash tests/top/run.sh build
+	for test in $(RATE_TESTS); do \
+	  BUILD=$(RATE_BUILD) SKIP_BUILD=1 PLUSARGS="$(RATE_ARGS)" bash tests/top/run.sh $$test \
+	    > $(RATE_BUILD)/$$test.out 2>&1 & \
+	done; wait
+	cat $(foreach test,$(RATE_TESTS),$(RATE_BUILD)/$(test).out)
+	$(PYTHON) flow/rate_summary.py --min-bytes $(RATE_MIN_BYTES) \
+	  $(foreach test,$(RATE_TESTS),$(RATE_BUILD)/$(test)/sim.log)
 
 # PLACE AND ROUTE ON FOUR SEEDS
 # Synthesis runs once. The seeds then run side by side, each in its own directory, and the

@@ -281,6 +281,10 @@ module tb_top;
   endtask
 
   // DMA
+  // The go of each channel is timed at its acknowledge, and done when the host reads it.
+  realtime dma_go_time [2][4];
+  realtime dma_done_time [2][4];
+
   task automatic dma(input int board, input int channel, input logic [31:0] local_address,
                      input logic [31:0] remote_address, input logic [31:0] length, input bit read,
                      input int timeout_us, output bit ok);
@@ -291,11 +295,13 @@ module tb_top;
     reg_write(board, base + 1, remote_address);
     reg_write(board, base + 2, length);
     reg_write(board, base + 3, {30'd0, read, 1'b1});
+    dma_go_time[board][channel] = $realtime;
     // A channel that shows neither busy, done nor error was cleared by a reset of its core.
     do begin
       #(1000);
       reg_read(board, base + 4, status);
     end while (status[2:0] == 3'b001 && $realtime < limit);
+    dma_done_time[board][channel] = $realtime;
     ok = status[1] && !status[2];
     if (status[0] && !status[1] && !status[2])
       $display("DMA on board %s channel %0d still busy after %0d us", board_name(board), channel, timeout_us);

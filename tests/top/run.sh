@@ -11,7 +11,8 @@ MORE_TESTS="top_lane_hold12 top_relock_budget top_reset_tx_left top_reset_tx_rig
 case "${1:-ci}" in
   ci)   TESTS=$CI_TESTS ;;
   more) TESTS="$CI_TESTS $MORE_TESTS" ;;
-  full) TESTS="$CI_TESTS $MORE_TESTS top_rate_full top_both_read" ;;
+  full) TESTS="$CI_TESTS $MORE_TESTS top_rate_write top_rate_read top_both_read" ;;
+  build) TESTS= ;;
   *)    TESTS=$* ;;
 esac
 mkdir -p "$BUILD"
@@ -45,19 +46,29 @@ while read -r line; do
 done < "${FILE_LIST:-$ROOT/tests/top/files.f}"
 
 # BUILD
-echo "building tb_top from ${#sources[@]} files"
-TRACE_FLAGS=
-[ -n "${TRACE:-}" ] && TRACE_FLAGS="--trace --trace-depth 6"
-if ! verilator --binary --timing -j 2 $TRACE_FLAGS -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-    --top-module tb_top -Mdir "$BUILD/obj" -o sim +incdir+"$ROOT/tests/top" \
-    "${sources[@]}" > "$BUILD/build.log" 2>&1; then
-  grep -m 20 -E '%Error' "$BUILD/build.log"
-  echo "FAIL build, see $BUILD/build.log"
-  echo "0 passed, 1 failed"
-  exit 1
+# SKIP_BUILD=1 runs the simulator already in $BUILD/obj, so that several runs can share one build.
+if [ -n "${SKIP_BUILD:-}" ]; then
+  if [ ! -x "$BUILD/obj/sim" ]; then
+    echo "FAIL build: SKIP_BUILD is set and $BUILD/obj/sim does not exist"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+else
+  echo "building tb_top from ${#sources[@]} files"
+  TRACE_FLAGS=
+  [ -n "${TRACE:-}" ] && TRACE_FLAGS="--trace --trace-depth 6"
+  if ! verilator --binary --timing -j 2 $TRACE_FLAGS -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+      --top-module tb_top -Mdir "$BUILD/obj" -o sim +incdir+"$ROOT/tests/top" \
+      "${sources[@]}" > "$BUILD/build.log" 2>&1; then
+    grep -m 20 -E '%Error' "$BUILD/build.log"
+    echo "FAIL build, see $BUILD/build.log"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
 fi
 
 # RUN
+# PLUSARGS goes to every test, and PLUSARGS_<test> to that test only.
 passed=0
 failed=0
 for test in $TESTS; do
@@ -66,7 +77,9 @@ for test in $TESTS; do
   mkdir -p "$dir"
   status=0
   start=$(date +%s)
-  "$BUILD/obj/sim" +test="$test" +out_dir="$dir" +verilator+seed+"$SEED" > "$dir/sim.log" 2>&1 || status=1
+  test_args=PLUSARGS_$test
+  "$BUILD/obj/sim" +test="$test" +out_dir="$dir" +verilator+seed+"$SEED" ${PLUSARGS:-} ${!test_args:-} \
+    > "$dir/sim.log" 2>&1 || status=1
   grep -q "^TEST $test PASSED" "$dir/sim.log" || status=1
 
   # every capture is decoded by the reference model and checked against its expectation

@@ -6,7 +6,7 @@
 `include "top_lane_hold12.svh"
 `include "top_relock_budget.svh"
 `include "top_reset_domains.svh"
-`include "top_rate_full.svh"
+`include "top_rate.svh"
 `include "top_both_read.svh"
 `include "top_sdram_hold.svh"
 `include "top_trace.svh"
@@ -34,7 +34,8 @@ task automatic run_test(input string name);
   else if (name == "top_lane_toggle") top_lane_toggle();
   else if (name == "top_idle_bit_error") top_idle_bit_error();
   else if (name == "top_lane_counter_stale") top_lane_counter_stale();
-  else if (name == "top_rate_full") top_rate_full();
+  else if (name == "top_rate_write") top_rate_write();
+  else if (name == "top_rate_read") top_rate_read();
   else if (name == "top_both_read") top_both_read();
   else if (name == "top_sdram_hold") top_sdram_hold();
   else if (name == "top_trace") top_trace();

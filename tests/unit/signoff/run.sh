@@ -119,5 +119,34 @@ accept seeds_two_reports python3 flow/seed_table.py --committed 1 $CASES/seeds/s
 refuse seeds_committed_fails "FAIL seed 2: clock clk_core fails" \
   python3 flow/seed_table.py --committed 2 $CASES/seeds/seed1/report.json $CASES/seeds/seed2_core_fails/report.json
 
+# RATE SUMMARY
+RATE_CASES=$CASES/rate
+RATE_LOGS="$RATE_CASES/top_rate_write/sim.log $RATE_CASES/top_rate_read/sim.log $RATE_CASES/top_both_read/sim.log"
+accept rate_good python3 flow/rate_summary.py $RATE_LOGS
+
+# each bad log is the good write log with one change
+rate_bad() {
+  mkdir -p "$WORK/rate_$1/top_rate_write"
+  sed "$2" $RATE_CASES/top_rate_write/sim.log > "$WORK/rate_$1/top_rate_write/sim.log"
+}
+rate_bad slow 's/window 3.000 Gb\/s, end-to-end 2.943 Gb\/s, 2097152 bytes compared, 0 differ$/window 1.550 Gb\/s, end-to-end 1.540 Gb\/s, 2097152 bytes compared, 0 differ/'
+refuse rate_slow "writes into B at 1.550 and 1.540 Gb/s against 2.9" \
+  python3 flow/rate_summary.py "$WORK/rate_slow/top_rate_write/sim.log"
+rate_bad differ '/into A/s/, 0 differ/, 1 differ/'
+refuse rate_differ "1 of 2097152 bytes writes into A differ" \
+  python3 flow/rate_summary.py "$WORK/rate_differ/top_rate_write/sim.log"
+rate_bad short 's/2097152 bytes/65536 bytes/'
+refuse rate_short "moved 65536 bytes, less than 2097152" \
+  python3 flow/rate_summary.py "$WORK/rate_short/top_rate_write/sim.log"
+rate_bad one_direction '/into A/d'
+refuse rate_one_direction "1 directions reported" \
+  python3 flow/rate_summary.py "$WORK/rate_one_direction/top_rate_write/sim.log"
+rate_bad unparsed '/into A/s/window 3.000/window nan/'
+refuse rate_unparsed "unparsed line" python3 flow/rate_summary.py "$WORK/rate_unparsed/top_rate_write/sim.log"
+rate_bad failed 's/PASSED/FAILED with 1 failures/'
+refuse rate_test_failed "no 'TEST top_rate_write PASSED' line" \
+  python3 flow/rate_summary.py "$WORK/rate_failed/top_rate_write/sim.log"
+refuse rate_no_log "cannot read" python3 flow/rate_summary.py "$WORK/rate_absent/top_rate_read/sim.log"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

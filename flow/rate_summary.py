@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+RATE = re.compile(r"^RATE (\S+) (writes|reads) into ([AB]): window (\d+\.\d+) Gb/s, "
+                  r"end-to-end (\d+\.\d+) Gb/s, (\d+) bytes compared, (\d+) differ$")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("logs", nargs="+", help="sim.log of each rate run, in a directory named after its test")
+    parser.add_argument("--target", type=float, default=2.9, help="Gb/s that every figure must reach")
+    parser.add_argument("--min-bytes", type=int, default=2 << 20, help="bytes each direction must move")
+    args = parser.parse_args()
+
+    problems = []
+    windows, end_to_ends, sizes = [], [], []
+    for path in args.logs:
+        test = os.path.basename(os.path.dirname(os.path.abspath(path)))
+        try:
+            with open(path) as handle:
+                lines = handle.read().splitlines()
+        except OSError as error:
+            problems.append(f"{test}: cannot read {path}: {error.strerror}")
+            continue
+
+        directions = set()
+        for line in lines:
+            if not line.startswith("RATE "):
+                continue
+            match = RATE.match(line)
+            if not match:
+                problems.append(f"{test}: unparsed line '{line}'")
+                continue
+            name, kind, into, window, end_to_end, size, differ = match.groups()
+            window, end_to_end, size, differ = float(window), float(end_to_end), int(size), int(differ)
+            print(line)
+            if name != test:
+                problems.append(f"{test}: a RATE line names {name}")
+            if (kind, into) in directions:
+                problems.append(f"{test}: {kind} into {into} reported twice")
+            directions.add((kind, into))
+            windows.append(window)
+            end_to_ends.append(end_to_end)
+            sizes.append(size)
+            if window < args.target or end_to_end < args.target:
+                problems.append(f"{test}: {kind} into {into} at {window:.3f} and {end_to_end:.3f} Gb/s "
+                                f"against {args.target}")
+            if size < args.min_bytes:
+                problems.append(f"{test}: {kind} into {into} moved {size} bytes, less than {args.min_bytes}")
+            if differ:
+                problems.append(f"{test}: {differ} of {size} bytes {kind} into {into} differ")
+
+        if len(directions) != 2 or len({kind for kind, _ in directions}) != 1:
+            problems.append(f"{test}: {len(directions)} directions reported, two of one kind expected")
+        if f"TEST {test} PASSED" not in lines:
+            problems.append(f"{test}: no 'TEST {test} PASSED' line")
+
+    for problem in problems:
+        print(f"  {problem}")
+    if problems:
+        print(f"FAIL rate: {len(problems)} of the checks failed in {len(args.logs)} runs, first: {problems[0]}")
+        sys.exit(1)
+    print(f"PASS rate: {len(args.logs)} runs, {len(windows)} directions, lowest window {min(windows):.3f} Gb/s, "
+          f"lowest end-to-end {min(end_to_ends):.3f} Gb/s, at least {min(sizes)} bytes compared each")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,198 @@
+// Full-length rate runs with every channel of both boards busy and every byte compared at its destination.
+localparam real RATE_TARGET_GBPS = 2.9;
+
+// shared with the forked channel and window processes
+int      rate_finished;
+int      rate_windows_done;
+bit      rate_window_started [2];
+longint  rate_window_beats [2];
+realtime rate_window_start [2];
+realtime rate_window_end [2];
+
+// Writes into one SDRAM between a quarter and three quarters of the expected beats.
+task automatic rate_window(input int direction, input int board, input longint beats);
+  longint  base = board == A ? sdram_a.writes : sdram_b.writes;
+  longint  count = base;
+  longint  start_count;
+
+  rate_window_started[direction] = 0;
+  rate_window_beats[direction] = 0;
+  while (count - base < beats / 4 && rate_finished < 8) begin
+    #(100);
+    count = board == A ? sdram_a.writes : sdram_b.writes;
+  end
+  start_count = count;
+  rate_window_start[direction] = $realtime;
+  rate_window_started[direction] = 1;
+
+  while (count - base < beats * 3 / 4 && rate_finished < 8) begin
+    #(100);
+    count = board == A ? sdram_a.writes : sdram_b.writes;
+  end
+  rate_window_end[direction] = $realtime;
+  if (count - base >= beats * 3 / 4)
+    rate_window_beats[direction] = count - start_count;
+  rate_windows_done++;
+endtask
+
+// Compare every byte of one region with its source pattern, printing the first few that differ.
+task automatic rate_compare(input int board, input logic [31:0] address, input int words, input int seed,
+                            inout int shown, inout longint differ);
+  logic [63:0] got;
+  logic [63:0] expected;
+  for (int i = 0; i < words; i++) begin
+    got = board == A ? sdram_a.peek((address >> 3) + i) : sdram_b.peek((address >> 3) + i);
+    expected = pattern(seed, i);
+    if (got === expected)
+      continue;
+    for (int b = 0; b < 8; b++)
+      if (got[8*b +: 8] !== expected[8*b +: 8]) begin
+        if (shown < 5)
+          $display("  byte at %08h on board %s: %02h, expected %02h", address + 8 * i + b, board_name(board),
+                   got[8*b +: 8], expected[8*b +: 8]);
+        shown++;
+        differ++;
+      end
+  end
+endtask
+
+task automatic rate_run(input bit read, input bit peer_probe);
+  localparam real REG_LIMIT_US = 100.0;     // well inside the 1 ms response timeout
+  logic [31:0] source_base = read ? 32'h0200_0000 : 32'h0100_0000;
+  logic [31:0] destination_base = read ? 32'h0400_0000 : 32'h0800_0000;
+  string       kind = read ? "reads" : "writes";
+  int          megabytes = 2;
+  int          kilobytes = 0;
+  int          corrupt_byte = -1;
+  longint      bytes;
+  logic [31:0] length;
+  int          words;
+  bit          up;
+
+  // size of each direction, split over four channels of 4 KB multiples
+  void'($value$plusargs("megabytes=%d", megabytes));
+  bytes = longint'(megabytes) << 20;
+  if ($value$plusargs("kilobytes=%d", kilobytes))
+    bytes = longint'(kilobytes) << 10;
+  if (bytes % 16384 != 0 || bytes == 0 || bytes > (longint'(16) << 20)) begin
+    fail($sformatf("%0d bytes a direction; a run needs a multiple of 16 KB up to 16 MB", bytes));
+    return;
+  end
+  length = 32'(bytes / 4);
+  words = int'(length / 8);
+
+  // self-test of the compare, inverts one byte of the data into the first destination
+  void'($value$plusargs("corrupt_byte=%d", corrupt_byte));
+
+  // source patterns, one seed per board and channel
+  for (int board = 0; board < 2; board++)
+    for (int channel = 0; channel < 4; channel++)
+      fill_memory(read ? 1 - board : board, source_base + (32'(channel) << 22), words,
+                  100 * (read + 1) + 10 * board + channel);
+
+  power_up();
+  wait_link(2000, up);
+  if (!up) begin
+    fail("link did not come up both ways");
+    return;
+  end
+
+  // one window per direction, on the SDRAM the data lands in
+  rate_finished = 0;
+  rate_windows_done = 0;
+  for (int d = 0; d < 2; d++) begin
+    automatic int direction = d;
+    fork
+      rate_window(direction, read ? direction : 1 - direction, bytes / 8);
+    join_none
+  end
+
+  for (int c = 0; c < 8; c++) begin
+    automatic int board = c / 4;
+    automatic int channel = c % 4;
+    fork
+      begin
+        bit          ok;
+        logic [31:0] source = source_base + (32'(channel) << 22);
+        logic [31:0] destination = destination_base + (32'(channel) << 22);
+        dma(board, channel, read ? destination : source, read ? source : destination, length, read, 100_000, ok);
+        if (!ok)
+          fail($sformatf("%s DMA on board %s channel %0d ended with an error", kind, board_name(board), channel));
+        rate_finished++;
+      end
+    join_none
+  end
+
+  // peer register read from A while the link is full
+  if (peer_probe) begin
+    realtime     start;
+    real         took;
+    logic [31:0] id;
+    bit          ok;
+    wait (rate_window_started[A] || rate_finished == 8);
+    start = $realtime;
+    peer_reg_read(A, 12'h000, id, ok);
+    took = ($realtime - start) / 1000.0;
+    $display("peer register read during the %s: %s, %08h, %.1f us", kind, ok ? "done" : "error", id, took);
+    if (!ok || id !== 32'hC2C0_0100)
+      fail($sformatf("peer register read during the %s did not return the peer's ID", kind));
+    if (took > REG_LIMIT_US)
+      fail($sformatf("peer register read took %.1f us during the %s", took, kind));
+  end
+
+  wait (rate_finished == 8 && rate_windows_done == 2);
+
+  if (corrupt_byte >= 0) begin
+    int          board = read ? A : B;
+    logic [31:0] address = destination_base + (32'(corrupt_byte / int'(length)) << 22) +
+                           32'(corrupt_byte % int'(length));
+    logic [63:0] word = board == A ? sdram_a.peek(address >> 3) : sdram_b.peek(address >> 3);
+    word[8 * address[2:0] +: 8] = ~word[8 * address[2:0] +: 8];
+    if (board == A) sdram_a.poke(address >> 3, word);
+    else            sdram_b.poke(address >> 3, word);
+    $display("self-test: byte %0d of the %s into %s inverted at %08h before the compare", corrupt_byte, kind,
+             board_name(board), address);
+  end
+
+  // compare and report each direction
+  for (int direction = 0; direction < 2; direction++) begin
+    int      destination_board = read ? direction : 1 - direction;
+    realtime first_go = dma_go_time[direction][0];
+    realtime last_done = dma_done_time[direction][0];
+    real     window = 0.0;
+    real     end_to_end;
+    int      shown = 0;
+    longint  differ = 0;
+
+    for (int channel = 0; channel < 4; channel++) begin
+      if (dma_go_time[direction][channel] < first_go) first_go = dma_go_time[direction][channel];
+      if (dma_done_time[direction][channel] > last_done) last_done = dma_done_time[direction][channel];
+      rate_compare(destination_board, destination_base + (32'(channel) << 22), words,
+                   100 * (read + 1) + 10 * direction + channel, shown, differ);
+    end
+    if (rate_window_beats[direction] > 0)
+      window = rate_window_beats[direction] * 64.0 / (rate_window_end[direction] - rate_window_start[direction]);
+    end_to_end = bytes * 8.0 / (last_done - first_go);
+
+    $display("  %s by board %s: window of %0d beats from %t to %t, first go %t, last done %t", kind,
+             board_name(direction), rate_window_beats[direction], rate_window_start[direction],
+             rate_window_end[direction], first_go, last_done);
+    $display("RATE %s %s into %s: window %.3f Gb/s, end-to-end %.3f Gb/s, %0d bytes compared, %0d differ",
+             test_name, kind, board_name(destination_board), window, end_to_end, bytes, differ);
+    if (rate_window_beats[direction] == 0)
+      fail($sformatf("%s into %s ended before the window closed", kind, board_name(destination_board)));
+    if (window < RATE_TARGET_GBPS || end_to_end < RATE_TARGET_GBPS)
+      fail($sformatf("%s into %s below %.1f Gb/s", kind, board_name(destination_board), RATE_TARGET_GBPS));
+    if (differ != 0)
+      fail($sformatf("%0d of %0d bytes of the %s into %s differ from their source", differ, bytes, kind,
+                     board_name(destination_board)));
+  end
+endtask
+
+task automatic top_rate_write();
+  rate_run(0, 0);
+endtask
+
+task automatic top_rate_read();
+  rate_run(1, 0);
+endtask

@@ -27,9 +27,20 @@ make test
 | `make model` | the two Murphi protocol models and their planted faults (needs Debian's `rumur`, outside CI) |
 | `make synth`, `make pnr FPGA_SEED=N`, `make placement-png`, `make bit` | synthesis, place and route of one seed, its placement picture, the bitstream |
 | `make release` | the full-size runs from committed files: constraints, pin table, full-length rate runs, four seeds, crossings, coverage, netlist smoke test, four-state run, bitstream |
+| `make release-rate` | the three full-length rate runs side by side from one testbench build, ending with one `PASS rate:` or `FAIL rate:` line |
 | `bash tests/top/run.sh more` | every top-level test except the full-rate runs |
 
-Build outputs go under `build/`, which may be a symlink. Each flow stage reruns when the content of its inputs changes.
+Build outputs go under `build/`, which may be a symlink. Each flow stage reruns when the content of its inputs changes. `tests/top/run.sh` passes `PLUSARGS` to every test it runs and `PLUSARGS_<test>` to that test alone, and `SKIP_BUILD=1` reuses the simulator already built in `$BUILD/obj`.
+
+### Rate runs
+
+The rate runs keep all four DMA channels of both boards busy at once: `top_rate_write` has each board write the other, `top_rate_read` has each board read the other, and `top_both_read` does the same reads with a register read of the peer in the middle. Each direction moves 2 MB (`+megabytes=N`, or `+kilobytes=N` in multiples of 16 KB), which the release needs. The source regions are filled by backdoor with a pattern seeded per board and channel, and after the last channel is done every byte at its destination is compared by backdoor. Each direction then gives one line:
+
+```
+RATE top_rate_read reads into A: window 3.001 Gb/s, end-to-end 2.950 Gb/s, 2097152 bytes compared, 0 differ
+```
+
+The window figure counts SDRAM write beats at the destination from a quarter to three quarters of the transfer. The end-to-end figure runs from the first go to the last done, as the host sees them (a go at its acknowledge, a done at the status read that shows it). Both must reach 2.9 Gb/s, and no byte may differ. Short runs are useful for the compare but not for the end-to-end figure, because the first and the last round trips do not shrink with the size. `+corrupt_byte=N` inverts byte N of the data that arrived before the compare, to show the compare failing.
 
 ## Status
 
