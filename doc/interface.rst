@@ -289,9 +289,9 @@ below can be reached from both.
   clears. A core reset shows them as 0 with the stale bit set until the next
   snapshot completes, a few core cycles later.
 
-The architecture leaves these rules open, as it does the counter widths, the
-DMA parameter checks and the readable CTL_CMD, and we chose them as a user of
-the link would expect them.
+The Chip-to-chip link architecture leaves these rules open, as it does the
+counter widths, the DMA parameter checks and the readable CTL_CMD, and we
+chose them as a user of the link would expect them.
 
 .. list-table::
    :header-rows: 1
@@ -398,8 +398,8 @@ the link would expect them.
      - RW
      - 0
      - [2:0] command: 0 register write, 1 register read, 2 re-init, 3
-       snapshot, 4 remote reset. A write starts it. Reads return the last
-       command.
+       snapshot, 4 remote reset, 5 to 7 unused. A write starts it. Reads
+       return the last command.
    * - 0x063
      - CTL_STATUS
      - RO, W1C
@@ -487,20 +487,22 @@ lane counters are 32 bits and wrap. Reads have no side effect.
    * - 0x016
      - ECC corrected
      - words read with a corrected single-bit error from the frame buffers,
-       the read-reply buffer and the trace buffer
+       the read-reply buffer and the trace buffer. Buffers that report in the
+       same cycle add one each.
    * - 0x017
      - ECC uncorrectable
-     - words read with a double-bit error from the same buffers
+     - words read with a double-bit error from the same buffers, counted in
+       the same way
    * - 0x018
      - stale responses
      - responses discarded for their tag or generation
    * - 0x019
      - frames sent
-     - frames that left the framer TX
+     - frames that left the framer TX, aborted ones included
    * - 0x01A
      - frames received
-     - well-formed frames whose END has arrived and that are queued for
-       release. A frame dropped later at a link loss is also counted as
+     - well-formed frames whose END or ABORT has arrived and that are queued
+       for release. A frame dropped later at a link loss is also counted as
        dropped.
    * - 0x01B
      - peer-bond changes
@@ -529,6 +531,32 @@ that never returns. When every frame has completed, busy clears and done
 sets, and error sets in the same cycle if any frame failed. After an error the
 channel sends no further frames and waits for those outstanding. An error
 means the outcome at the target is unknown.
+
+A word that a buffer holds with a double-bit error is never reported good.
+The outcomes at the ports are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where the word is
+     - Transfer
+     - Memory
+   * - the peer's read-reply buffer, a reply to our read
+     - ends with error after one round trip, no timeout
+     - our local range unchanged
+   * - our TX frame buffer, a payload of our write
+     - ends with error after one round trip, no timeout
+     - the peer's range unchanged
+   * - our RX frame buffer, a reply to our read
+     - ends with error
+     - our local range unknown
+   * - the peer's RX frame buffer, a payload of our write
+     - ends with error
+     - the peer's range unknown
+
+The buffer that found the word counts it in ECC uncorrectable on its own
+side. The receiver of an aborted reply or write payload counts it only as a
+received frame, and the requester sees a response with TARGET_ERROR.
 
 Control requests
 ~~~~~~~~~~~~~~~~
@@ -560,9 +588,14 @@ for done alone and then read error.
    * - 4 remote reset
      - the frame has left, and the peer's core then resets
      - never
+   * - 5 to 7 unused
+     - two core cycles after the response to the CTL_CMD write, and nothing
+       is sent
+     - always
 
-A command code of 5 to 7 must start nothing. The register write itself is
-answered without error, because the register bank does not check the code.
+The initiator checks the code when it takes the request, because the peer
+would drop an unused code as a malformed frame and the request would only end
+by timeout. The register write itself is answered without error.
 
 Trace capture
 ~~~~~~~~~~~~~
@@ -693,7 +726,8 @@ What is recorded:
 
 - An RX block entry for every control or bad block of the bonded receive
   stream, a TX block entry for every control block that the row scheduler
-  accepts. DATA blocks are never recorded.
+  accepts. DATA blocks are never recorded. An entry keeps only the type
+  byte, so an ABORT is recorded as END.
 - A header for the first DATA block after a START, in either direction, with
   no other block between them. Both halves carry the same timestamp.
 - A state entry when any of its 27 bits changes, and one in the cycle of
@@ -732,6 +766,16 @@ the last entry can be a first half. A reader drops such unpaired halves.
      - Not issued by the register bank. A READ_LO or READ_HI in the cycle
        after a READ_ADDR write or a READ_HI read would return the entry
        before the move.
+   * - POST_COUNT written while armed
+     - Taken when the trigger fires if it has not yet fired, otherwise at
+       the next arm. With the immediate trigger the capture keeps the count
+       that was set when it was armed.
+   * - TRIG_MATCH or TRIG_MASK written while armed
+     - The compare uses the new value for headers seen after the write.
+   * - The host and the peer reading the buffer at once
+     - READ_ADDR is shared and every READ_HI advances it, so two readouts
+       interleaved on the register bus skip each other's entries. Only one
+       source may read the buffer at a time.
 
 
 Host protocol
@@ -766,8 +810,23 @@ further rules:
 - While the host crossing is inactive (the core in reset) a register access
   waits for it up to 1024 host cycles (17 us) and then answers NAK. An access
   pending when the core reset starts ends with NAK.
-- A partly received command waits for its remaining bytes with no time limit,
-  so the host must always send whole commands.
+- A command whose next byte does not arrive within 8192 host cycles
+  (136.5 us) of the one before is dropped without a reply, and the bridge
+  waits for a command byte again. Bytes of it that arrive later are parsed as
+  new commands.
+
+The inter-byte timeout is set by the USB side of the FIFO chip. A command that
+the host sends in one USB write reaches the chip in one bulk packet, or in two
+where it straddles a packet boundary. USB 2.0 may give up to 80% of every
+125 us microframe to periodic transfers, so the second packet can trail the
+first by about 100 us on a busy bus. 8192 cycles cover that with a margin and
+still let a host recover in well under a millisecond. A command split across
+two USB writes has no such bound, so the host sends each command in one write.
+
+A host that has lost its byte count sends nothing for at least 137 us, drops
+every byte it still receives, and then resumes with whole commands. The
+partial command gets no reply, as bytes that start no command get none, so
+every reply still belongs to one whole command.
 
 A host domain reset discards the pending access. Its late response from the
 core is dropped and never reaches the next access. Mask bits 7 and 6 are
@@ -776,6 +835,11 @@ ignored, and the host domain has no bit of its own.
 
 Requests that meet
 ------------------
+
+The table gives the outcome, or says that the order is free, wherever two
+requests meet on one address or resource. Cases of the trace buffer are in
+the table under Trace capture, and what each reset does to the other domains
+is in the Chip-to-chip link specification (section Resets).
 
 .. list-table::
    :header-rows: 1
@@ -793,10 +857,44 @@ Requests that meet
      - The target (the peer's writes) and our initiator (read replies stored
        locally) share the memory port. Whole commands are granted, one at a
        time, and the later command's words remain. The order is free.
+   * - A control request and DMA frames ready to issue in the same cycle
+     - The control request is issued first. It has tag 7 to itself, so it
+       never waits for a memory tag, and the channels never take tag 7. The
+       tag table takes one event a cycle, in the order response, staging
+       failure, timeout, issue. A write frame posts its header only when its
+       payload is staged, so a control request or a read frame issued after
+       it can leave first. Between control requests and DMA frames the order
+       on the link is free.
+   * - Request and response frames both waiting at the framer TX
+     - Whole frames alternate while both wait, so a request leaves after the
+       current response frame and a waiting response after the current
+       request frame. Frames never interleave, and each source keeps its own
+       order (Chip-to-chip link specification, section TX arbiter).
+   * - A response in the cycle its tag times out
+     - The response wins, and the command ends with its status. A response
+       that arrives after the timeout has been taken is discarded and
+       counted as stale. The tag stays retired until the re-init that the
+       timeout starts advances the generation.
+   * - A memory tag freed while the framer TX still reads its slot
+     - The tag is not issued again until the framer returns the slot of its
+       write payload, so a new frame never overwrites a payload still being
+       sent.
+   * - Host and remote register requests in the same cycle
+     - The register bus grants the two sources in turn, one request every
+       two cycles, so neither waits for more than one request of the other.
+       Each source gets its own response.
    * - A host register write racing a remote register write
      - Both pass the register bus arbiter, round-robin per request. Each
        write takes effect whole and the one granted later remains. The order
        is free, and each source gets its own response.
+   * - Host and peer both programming one DMA channel, the control registers
+       or the trace readout
+     - The registers are shared, so the writes of one source can fall
+       between those of the other. A go or a CTL_CMD write uses the values
+       present in its cycle, and a READ_HI from either source moves
+       READ_ADDR for both. The order is free, and software must leave each
+       channel, the control registers and the trace readout to one source
+       at a time.
    * - Host and remote accesses to the same counter
      - Reads have no side effect, so the order is free. Both values come
        from the same counter.
@@ -807,23 +905,51 @@ Requests that meet
        Memory commands in flight are abandoned by the sdram side, so part of
        a write may be in the SDRAM. Our TX lanes restart, so the peer's link
        drops and its outstanding commands end with an error.
+   * - A host register access and a core reset
+     - An access pending when the reset starts ends with NAK. An access that
+       arrives during the reset waits for the host crossing, and is served
+       if the crossing is active again within 1024 host cycles and answered
+       NAK otherwise (section Host protocol).
+   * - Memory commands and an sdram reset
+     - Commands in flight end with TARGET_ERROR at the target and with an
+       error at a local DMA channel, and their remaining beats are discarded
+       (section Memory port). The link stays up.
    * - A DMA go while the channel is busy
      - The go is ignored and the register write answers without error. The
        running transfer continues. Address, length and direction written while
        busy take effect at the next go.
-   * - A control request while one is pending
+   * - A control request while one is pending, from either source
      - The CTL_CMD write starts nothing and answers without error, but CTL_CMD
        then reads back the new code. The pending request continues with its
        own command. CTL_ADDR and CTL_WDATA written meanwhile are used by the
        next request.
+   * - A DMA go or a control request in the cycle the link drops
+     - It ends at once with done and error, as when the link is already
+       down. A control request still waiting to leave when the link drops
+       ends the same way.
    * - A remote write to LINK_CTRL or a remote re-init
      - Our link drops and relocks. The requesting side's register write may
        end with an error, because its acknowledge can be lost with the link.
-   * - A re-init requested while one is in progress
-     - The two merge into one relock.
+   * - Two re-inits of one side (a LINK_CTRL write from the host or the
+       peer, a remote re-init, a timeout)
+     - A re-init that arrives while the TX restart of another is still
+       running (at least 8 core cycles) merges into it. A later one, before
+       the link is back, restarts the TX lanes again and drops the bond or
+       restarts the search for it, so the relock starts over from it.
+   * - LINK_CTRL written on both sides at once
+     - Each side drops its receive bond and restarts its TX lanes, which
+       also drops the other side's bond. As for one side, a re-init before
+       the link is back starts the relock over, and one after it causes a
+       second relock. Every fall of ``link_up`` ends the outstanding commands
+       with an error and advances the generation.
    * - A SNAPSHOT request while counters count
      - All copies are taken in one core cycle. An event in that cycle shows
        in the next snapshot.
+   * - Reads of the snapshot or lane registers while new copies arrive
+     - Each register read returns the copy present in its cycle. A SNAPSHOT
+       request between two reads of 0x020 to 0x02B, or a lane snapshot
+       between two reads of one lane's counters, gives values from two
+       copies. The five counters of a lane are always copied together.
    * - A remote lane counter read while our lane clock is stopped
      - The read is answered at once from the last snapshot with the stale bit
        set in LANE_STATE.

@@ -37,14 +37,16 @@ module c2c_host_bridge (
   localparam int RESET_PULSE = 64;
   localparam int REQ_W       = 45;
   localparam int RSP_W       = 33;
+  localparam int INPUT_TAPS  = 127;    // DELAYF taps ahead of every input register
+  localparam int ISSUE_LIMIT = 1023;   // host cycles for the core crossing, 17 us
+  localparam int BYTE_LIMIT  = 8191;   // host cycles after a byte of a command, 136.5 us
 
   // I/O REGISTERS
-  // The chip can change its outputs before CLKOUT has reached our registers, so they are
-  // taken on the falling edge and passed to the rising edge half a cycle later. A value is
-  // therefore seen at the same rising edge as before, and the protocol is unchanged.
-  (* syn_useioff *) logic [7:0] d_in_fall;
-  (* syn_useioff *) logic       rxf_n_fall;
-  (* syn_useioff *) logic       txe_n_fall;
+  // The chip can change its outputs before CLKOUT has reached our registers. Every input
+  // therefore passes the longest fixed DELAYF, so the rising edge still takes the old value.
+  (* syn_useioff *) logic [7:0] d_in_q;
+  (* syn_useioff *) logic       rxf_n_q;
+  (* syn_useioff *) logic       txe_n_q;
   (* syn_useioff *) logic       rd_n_q;
   (* syn_useioff *) logic       wr_n_q;
   (* syn_useioff *) logic       oe_n_q;
@@ -55,10 +57,6 @@ module c2c_host_bridge (
   // before WR# falls, so only the I/O registers of the strobes meet the chip's setup edge.
   logic [7:0] d_out_q;
   logic [7:0] d_oe_q;
-
-  logic [7:0] d_in_q;
-  logic       rxf_n_q;
-  logic       txe_n_q;
 
   // Copy of RD# for the fabric, stored inverted so that synthesis keeps it apart from the
   // I/O register, which can drive nothing but its pad.
@@ -73,16 +71,33 @@ module c2c_host_bridge (
     assign usb_d[bit_index] = d_oe_q[bit_index] ? d_out_q[bit_index] : 1'bz;
   end
 
-  always_ff @(negedge clk_host) begin
-    d_in_fall  <= usb_d;
-    rxf_n_fall <= usb_rxf_n;
-    txe_n_fall <= usb_txe_n;
+  // INPUT DELAYS
+  logic [9:0] pins_in;
+  logic [9:0] pins_delayed;
+
+  assign pins_in = {usb_txe_n, usb_rxf_n, usb_d};
+
+  // The delays are fixed, so their limit flags are left open
+  /* verilator lint_off PINCONNECTEMPTY */
+  for (genvar pin = 0; pin < 10; pin++) begin : g_input
+    DELAYF #(
+      .DEL_MODE  ("USER_DEFINED"),
+      .DEL_VALUE (INPUT_TAPS)
+    ) delay (
+      .A         (pins_in[pin]),
+      .LOADN     (1'b1),
+      .MOVE      (1'b0),
+      .DIRECTION (1'b0),
+      .Z         (pins_delayed[pin]),
+      .CFLAG     ()
+    );
   end
+  /* verilator lint_on PINCONNECTEMPTY */
 
   always_ff @(posedge clk_host) begin
-    d_in_q  <= d_in_fall;
-    rxf_n_q <= rxf_n_fall;
-    txe_n_q <= txe_n_fall;
+    d_in_q  <= pins_delayed[7:0];
+    rxf_n_q <= pins_delayed[8];
+    txe_n_q <= pins_delayed[9];
   end
 
   // RECEIVED BYTES
@@ -266,7 +281,7 @@ module c2c_host_bridge (
   logic [31:0]  data;
   logic [5:0]   reset_mask;
   logic [6:0]   reset_timer;
-  logic [9:0]   issue_timer;
+  logic [12:0]  wait_timer;
 
   logic             req_wr_full, req_wr_active;
   logic             rsp_rd_valid, rsp_rd_active, rsp_pop;
@@ -297,13 +312,13 @@ module c2c_host_bridge (
 
   assign rsp_pop    = parse_state == PARSE_WAIT && rsp_rd_valid;
   assign issue_push = parse_state == PARSE_ISSUE && command != BYTE_RESET &&
-                      address[15:12] == 4'd0 && issue_timer != '1 && !req_wr_full;
+                      address[15:12] == 4'd0 && wait_timer != 13'(ISSUE_LIMIT) && !req_wr_full;
 
   always_ff @(posedge clk_host) begin
     reply_start <= 1'b0;
     case (parse_state)
       PARSE_COMMAND: begin
-        issue_timer <= '0;
+        wait_timer <= '0;
         if (rx_pop && fields_of(rx_byte) != 3'd0) begin
           command     <= rx_byte;
           field_index <= '0;
@@ -326,7 +341,13 @@ module c2c_host_bridge (
             default: data[31:24]   <= rx_byte;
           endcase
           field_index <= field_index + 3'd1;
+          wait_timer  <= '0;
           if (field_index + 3'd1 == field_count) parse_state <= PARSE_ISSUE;
+        end else if (wait_timer == 13'(BYTE_LIMIT)) begin
+          // The rest of the command never came, so it is dropped without a reply.
+          parse_state <= PARSE_COMMAND;
+        end else begin
+          wait_timer <= wait_timer + 13'd1;
         end
       end
 
@@ -335,14 +356,14 @@ module c2c_host_bridge (
           reset_timer <= 7'(RESET_PULSE);
           set_reply(1'b1, 1'b0, 32'd0);
           parse_state <= PARSE_REPLY;
-        end else if (address[15:12] != 4'd0 || issue_timer == '1) begin
+        end else if (address[15:12] != 4'd0 || wait_timer == 13'(ISSUE_LIMIT)) begin
           // Out-of-range address, or the core side has stayed in reset for 1024 cycles
           set_reply(1'b0, command == BYTE_READ, 32'd0);
           parse_state <= PARSE_REPLY;
         end else if (issue_push) begin
           parse_state <= PARSE_WAIT;
         end
-        issue_timer <= issue_timer + 10'd1;
+        wait_timer <= wait_timer + 13'd1;
       end
 
       PARSE_WAIT: begin
