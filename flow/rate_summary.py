@@ -6,6 +6,9 @@ import sys
 
 RATE = re.compile(r"^RATE (\S+) (writes|reads) into ([AB]): window (\d+\.\d+) Gb/s, "
                   r"end-to-end (\d+\.\d+) Gb/s, (\d+) bytes compared, (\d+) differ$")
+POOL = re.compile(r"^POOL (\S+) board ([AB]): all 7 memory tags held (\d+\.\d)% of (\d+) core cycles, "
+                  r"held with a channel waiting (\d+\.\d)%, no tag for a waiting channel (\d+\.\d)%, "
+                  r"most held ([0-7])$")
 
 
 def main():
@@ -27,7 +30,20 @@ def main():
             continue
 
         directions = set()
+        boards = set()
         for line in lines:
+            if line.startswith("POOL "):
+                match = POOL.match(line)
+                if not match:
+                    problems.append(f"{test}: unparsed line '{line}'")
+                    continue
+                print(line)
+                if match.group(1) != test:
+                    problems.append(f"{test}: a POOL line names {match.group(1)}")
+                if match.group(2) in boards:
+                    problems.append(f"{test}: tag pool of board {match.group(2)} reported twice")
+                boards.add(match.group(2))
+                continue
             if not line.startswith("RATE "):
                 continue
             match = RATE.match(line)
@@ -55,6 +71,8 @@ def main():
 
         if len(directions) != 2 or len({kind for kind, _ in directions}) != 1:
             problems.append(f"{test}: {len(directions)} directions reported, two of one kind expected")
+        if len(boards) != 2:
+            problems.append(f"{test}: tag pool of {len(boards)} boards reported, two expected")
         if f"TEST {test} PASSED" not in lines:
             problems.append(f"{test}: no 'TEST {test} PASSED' line")
 

@@ -8,12 +8,13 @@ CI_TESTS="top_smoke top_bringup_perm top_dma_4k top_square_wave"
 MORE_TESTS="top_lane_hold12 top_relock_budget top_reset_tx_left top_reset_tx_right top_reset_rx_left
   top_reset_rx_right top_reset_core top_reset_sdram top_reset_host top_lane_toggle top_idle_bit_error
   top_lane_counter_stale top_sdram_hold top_trace top_host_protocol top_reply_ecc"
+RATE_SELF_TEST=1
 case "${1:-ci}" in
   ci)   TESTS=$CI_TESTS ;;
   more) TESTS="$CI_TESTS $MORE_TESTS" ;;
   full) TESTS="$CI_TESTS $MORE_TESTS top_rate_write top_rate_read top_both_read" ;;
-  build) TESTS= ;;
-  *)    TESTS=$* ;;
+  build) TESTS= RATE_SELF_TEST= ;;
+  *)    TESTS=$* RATE_SELF_TEST= ;;
 esac
 mkdir -p "$BUILD"
 
@@ -107,6 +108,31 @@ for test in $TESTS; do
     failed=$((failed + 1))
   fi
 done
+
+# RATE COMPARE SELF-TEST
+# A short write run with one byte inverted at its destination must report that byte and no
+# other, and the rate summary must refuse the log.
+if [ -n "$RATE_SELF_TEST" ]; then
+  dir=$BUILD/rate_self_test/top_rate_write
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  start=$(date +%s)
+  "$BUILD/obj/sim" +test=top_rate_write +out_dir="$dir" +verilator+seed+"$SEED" +kilobytes=64 +corrupt_byte=5000 \
+    > "$dir/sim.log" 2>&1
+  summary_status=0
+  python3 "$ROOT/flow/rate_summary.py" --target 0 --min-bytes 65536 "$dir/sim.log" > "$dir/summary.log" 2>&1 ||
+    summary_status=1
+  if grep -q "^FAIL: 1 of 65536 bytes of the writes into B differ from their source" "$dir/sim.log" &&
+      grep -q "^RATE top_rate_write writes into A: .*, 65536 bytes compared, 0 differ$" "$dir/sim.log" &&
+      [ $summary_status -eq 1 ] && grep -q "1 of 65536 bytes writes into B differ" "$dir/summary.log"; then
+    echo "PASS rate_compare_self_test ($(( $(date +%s) - start )) s)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL rate_compare_self_test ($(( $(date +%s) - start )) s): one inverted byte was not reported alone, see $dir"
+    grep -E '^(FAIL|ERROR|RATE)' "$dir/sim.log" | head -10 | sed 's/^/    /'
+    failed=$((failed + 1))
+  fi
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -56,6 +56,59 @@ task automatic rate_compare(input int board, input logic [31:0] address, input i
   end
 endtask
 
+// Where the cycles of each board went between the first go and the last done.
+task automatic rate_probe_report(input longint sdram_reads [2], input longint sdram_writes [2]);
+`ifdef TB_PROBES
+  for (int board = 0; board < 2; board++) begin
+    real   cycles = real'(tb_rate_pkg::core_cycles[board]);
+    real   sdram_cycles = real'(tb_rate_pkg::sdram_cycles[board]);
+    real   sdram_busy;
+    string histogram = "";
+
+    if (cycles == 0 || sdram_cycles == 0) begin
+      fail($sformatf("no probe cycles counted on board %s", board_name(board)));
+      continue;
+    end
+    for (int n = 0; n < 8; n++)
+      histogram = {histogram, $sformatf(" %0d:%.1f%%", n, 100.0 * tb_rate_pkg::tags_held[board][n] / cycles)};
+
+    $display("POOL %s board %s: all 7 memory tags held %.1f%% of %0d core cycles, held with a channel waiting %.1f%%, no tag for a waiting channel %.1f%%, most held %0d",
+             test_name, board_name(board), 100.0 * tb_rate_pkg::tags_held[board][7] / cycles,
+             tb_rate_pkg::core_cycles[board], 100.0 * tb_rate_pkg::pool_full_waiting[board] / cycles,
+             100.0 * tb_rate_pkg::no_tag_waiting[board] / cycles, tb_rate_pkg::most_held[board]);
+    $display("  board %s tags held, share of cycles:%s", board_name(board), histogram);
+    $display("  board %s staging: beats %.1f%%, command waits %.1f%%, first beat waits %.1f%%, gaps %.1f%%, header waits %.1f%%; write work with staging idle %.1f%%, behind staging %.1f%%",
+             board_name(board), 100.0 * tb_rate_pkg::engine_beats[board] / cycles,
+             100.0 * tb_rate_pkg::engine_command[board] / cycles,
+             100.0 * tb_rate_pkg::engine_first_beat[board] / cycles,
+             100.0 * tb_rate_pkg::engine_gaps[board] / cycles, 100.0 * tb_rate_pkg::engine_post[board] / cycles,
+             100.0 * tb_rate_pkg::write_idle_engine[board] / cycles,
+             100.0 * tb_rate_pkg::write_waits_engine[board] / cycles);
+    $display("  board %s target: nothing released %.1f%%, memory command waits %.1f%%, write beats %.1f%%, write beat stalls %.1f%%",
+             board_name(board), 100.0 * tb_rate_pkg::target_idle[board] / cycles,
+             100.0 * tb_rate_pkg::target_command[board] / cycles,
+             100.0 * tb_rate_pkg::target_beats[board] / cycles,
+             100.0 * tb_rate_pkg::target_beat_stalls[board] / cycles);
+    $display("  board %s bridge: write held %.1f%%, command refused %.1f%%", board_name(board),
+             100.0 * tb_rate_pkg::bridge_held[board] / cycles, 100.0 * tb_rate_pkg::bridge_refused[board] / cycles);
+    sdram_busy = sdram_cycles - tb_rate_pkg::sdram_idle_empty[board] - tb_rate_pkg::sdram_idle_waiting[board];
+    $display("  board %s SDRAM: %0d cycles, read beats %.1f%%, write beats %.1f%%, other busy %.1f%% (refresh %.1f%%), idle with no command %.1f%%, idle with a command waiting %.1f%%",
+             board_name(board), tb_rate_pkg::sdram_cycles[board], 100.0 * sdram_reads[board] / sdram_cycles,
+             100.0 * sdram_writes[board] / sdram_cycles,
+             100.0 * (sdram_busy - sdram_reads[board] - sdram_writes[board]) / sdram_cycles,
+             100.0 * tb_rate_pkg::sdram_refresh[board] / sdram_cycles,
+             100.0 * tb_rate_pkg::sdram_idle_empty[board] / sdram_cycles,
+             100.0 * tb_rate_pkg::sdram_idle_waiting[board] / sdram_cycles);
+    $display("  board %s TX: %0d rows, markers %.1f%%, IDLE fill %.1f%% of blocks, framer with nothing offered %.1f%%, request behind a response %.1f%%, response behind a request %.1f%%",
+             board_name(board), tb_rate_pkg::rows[board],
+             100.0 * tb_rate_pkg::marker_rows[board] / tb_rate_pkg::rows[board],
+             100.0 * tb_rate_pkg::idle_blocks[board] / (8.0 * tb_rate_pkg::rows[board]),
+             100.0 * tb_rate_pkg::framer_empty[board] / cycles, 100.0 * tb_rate_pkg::request_behind[board] / cycles,
+             100.0 * tb_rate_pkg::response_behind[board] / cycles);
+  end
+`endif
+endtask
+
 task automatic rate_run(input bit read, input bit peer_probe);
   localparam real REG_LIMIT_US = 100.0;     // well inside the 1 ms response timeout
   logic [31:0] source_base = read ? 32'h0200_0000 : 32'h0100_0000;
@@ -68,6 +121,8 @@ task automatic rate_run(input bit read, input bit peer_probe);
   logic [31:0] length;
   int          words;
   bit          up;
+  longint      sdram_reads [2];
+  longint      sdram_writes [2];
 
   // size of each direction, split over four channels of 4 KB multiples
   void'($value$plusargs("megabytes=%d", megabytes));
@@ -107,6 +162,16 @@ task automatic rate_run(input bit read, input bit peer_probe);
     join_none
   end
 
+  // probes count from here to the last done
+  sdram_reads[A]  = -longint'(sdram_a.reads);
+  sdram_reads[B]  = -longint'(sdram_b.reads);
+  sdram_writes[A] = -longint'(sdram_a.writes);
+  sdram_writes[B] = -longint'(sdram_b.writes);
+`ifdef TB_PROBES
+  tb_rate_pkg::clear();
+  tb_rate_pkg::counting = 1;
+`endif
+
   for (int c = 0; c < 8; c++) begin
     automatic int board = c / 4;
     automatic int channel = c % 4;
@@ -129,7 +194,7 @@ task automatic rate_run(input bit read, input bit peer_probe);
     real         took;
     logic [31:0] id;
     bit          ok;
-    wait (rate_window_started[A] || rate_finished == 8);
+    while (!rate_window_started[A] && rate_finished < 8) #(1000);
     start = $realtime;
     peer_reg_read(A, 12'h000, id, ok);
     took = ($realtime - start) / 1000.0;
@@ -140,7 +205,14 @@ task automatic rate_run(input bit read, input bit peer_probe);
       fail($sformatf("peer register read took %.1f us during the %s", took, kind));
   end
 
-  wait (rate_finished == 8 && rate_windows_done == 2);
+  while (rate_finished < 8 || rate_windows_done < 2) #(1000);
+`ifdef TB_PROBES
+  tb_rate_pkg::counting = 0;
+`endif
+  sdram_reads[A]  += longint'(sdram_a.reads);
+  sdram_reads[B]  += longint'(sdram_b.reads);
+  sdram_writes[A] += longint'(sdram_a.writes);
+  sdram_writes[B] += longint'(sdram_b.writes);
 
   if (corrupt_byte >= 0) begin
     int          board = read ? A : B;
@@ -154,11 +226,15 @@ task automatic rate_run(input bit read, input bit peer_probe);
              board_name(board), address);
   end
 
+  rate_probe_report(sdram_reads, sdram_writes);
+
   // compare and report each direction
   for (int direction = 0; direction < 2; direction++) begin
     int      destination_board = read ? direction : 1 - direction;
     realtime first_go = dma_go_time[direction][0];
-    realtime last_done = dma_done_time[direction][0];
+    realtime last_go = first_go;
+    realtime first_done = dma_done_time[direction][0];
+    realtime last_done = first_done;
     real     window = 0.0;
     real     end_to_end;
     int      shown = 0;
@@ -166,6 +242,8 @@ task automatic rate_run(input bit read, input bit peer_probe);
 
     for (int channel = 0; channel < 4; channel++) begin
       if (dma_go_time[direction][channel] < first_go) first_go = dma_go_time[direction][channel];
+      if (dma_go_time[direction][channel] > last_go) last_go = dma_go_time[direction][channel];
+      if (dma_done_time[direction][channel] < first_done) first_done = dma_done_time[direction][channel];
       if (dma_done_time[direction][channel] > last_done) last_done = dma_done_time[direction][channel];
       rate_compare(destination_board, destination_base + (32'(channel) << 22), words,
                    100 * (read + 1) + 10 * direction + channel, shown, differ);
@@ -174,11 +252,15 @@ task automatic rate_run(input bit read, input bit peer_probe);
       window = rate_window_beats[direction] * 64.0 / (rate_window_end[direction] - rate_window_start[direction]);
     end_to_end = bytes * 8.0 / (last_done - first_go);
 
-    $display("  %s by board %s: window of %0d beats from %t to %t, first go %t, last done %t", kind,
-             board_name(direction), rate_window_beats[direction], rate_window_start[direction],
-             rate_window_end[direction], first_go, last_done);
+    $display("  %s by board %s: window of %0d beats from %t to %t, goes from %t to %t, dones from %t to %t",
+             kind, board_name(direction), rate_window_beats[direction], rate_window_start[direction],
+             rate_window_end[direction], first_go, last_go, first_done, last_done);
     $display("RATE %s %s into %s: window %.3f Gb/s, end-to-end %.3f Gb/s, %0d bytes compared, %0d differ",
              test_name, kind, board_name(destination_board), window, end_to_end, bytes, differ);
+    // Every channel must be started before any ends, so that all four share the pool throughout.
+    if (last_go >= first_done)
+      fail($sformatf("a channel of board %s ended at %t before the last one started at %t",
+                     board_name(direction), first_done, last_go));
     if (rate_window_beats[direction] == 0)
       fail($sformatf("%s into %s ended before the window closed", kind, board_name(destination_board)));
     if (window < RATE_TARGET_GBPS || end_to_end < RATE_TARGET_GBPS)

@@ -185,33 +185,24 @@ refuse seeds_no_hold "FAIL seed 2: no hold result in the report" python3 flow/se
   $CASES/seeds/seed1/report.json "$HOLD_WORK/seed2/report.json"
 
 # RATE SUMMARY
+# Each bad log is the good write log with one change.
 RATE_CASES=$CASES/rate
-RATE_LOGS="$RATE_CASES/top_rate_write/sim.log $RATE_CASES/top_rate_read/sim.log $RATE_CASES/top_both_read/sim.log"
-accept rate_good python3 flow/rate_summary.py $RATE_LOGS
-
-# each bad log is the good write log with one change
-rate_bad() {
-  mkdir -p "$WORK/rate_$1/top_rate_write"
-  sed "$2" $RATE_CASES/top_rate_write/sim.log > "$WORK/rate_$1/top_rate_write/sim.log"
-}
-rate_bad slow 's/window 3.000 Gb\/s, end-to-end 2.943 Gb\/s, 2097152 bytes compared, 0 differ$/window 1.550 Gb\/s, end-to-end 1.540 Gb\/s, 2097152 bytes compared, 0 differ/'
-refuse rate_slow "writes into B at 1.550 and 1.540 Gb/s against 2.9" \
-  python3 flow/rate_summary.py "$WORK/rate_slow/top_rate_write/sim.log"
-rate_bad differ '/into A/s/, 0 differ/, 1 differ/'
-refuse rate_differ "1 of 2097152 bytes writes into A differ" \
-  python3 flow/rate_summary.py "$WORK/rate_differ/top_rate_write/sim.log"
-rate_bad short 's/2097152 bytes/65536 bytes/'
-refuse rate_short "moved 65536 bytes, less than 2097152" \
-  python3 flow/rate_summary.py "$WORK/rate_short/top_rate_write/sim.log"
-rate_bad one_direction '/into A/d'
-refuse rate_one_direction "1 directions reported" \
-  python3 flow/rate_summary.py "$WORK/rate_one_direction/top_rate_write/sim.log"
-rate_bad unparsed '/into A/s/window 3.000/window nan/'
-refuse rate_unparsed "unparsed line" python3 flow/rate_summary.py "$WORK/rate_unparsed/top_rate_write/sim.log"
-rate_bad failed 's/PASSED/FAILED with 1 failures/'
-refuse rate_test_failed "no 'TEST top_rate_write PASSED' line" \
-  python3 flow/rate_summary.py "$WORK/rate_failed/top_rate_write/sim.log"
-refuse rate_no_log "cannot read" python3 flow/rate_summary.py "$WORK/rate_absent/top_rate_read/sim.log"
+RATE_SUMMARY="python3 flow/rate_summary.py"
+accept rate_good $RATE_SUMMARY $RATE_CASES/good/top_rate_write/sim.log $RATE_CASES/good/top_rate_read/sim.log \
+  $RATE_CASES/good/top_both_read/sim.log
+refuse rate_slow "writes into B at 1.550 and 1.540 Gb/s against 2.9" $RATE_SUMMARY $RATE_CASES/slow_writes/top_rate_write/sim.log
+refuse rate_slow_end_to_end "writes into A at 3.000 and 2.871 Gb/s against 2.9" \
+  $RATE_SUMMARY $RATE_CASES/slow_end_to_end/top_rate_write/sim.log
+refuse rate_differ "1 of 2097152 bytes writes into A differ" $RATE_SUMMARY $RATE_CASES/byte_differs/top_rate_write/sim.log
+refuse rate_short "moved 65536 bytes, less than 2097152" $RATE_SUMMARY $RATE_CASES/short_run/top_rate_write/sim.log
+refuse rate_one_direction "1 directions reported" $RATE_SUMMARY $RATE_CASES/one_direction/top_rate_write/sim.log
+refuse rate_unparsed "unparsed line 'RATE top_rate_write writes into A: window nan" \
+  $RATE_SUMMARY $RATE_CASES/unparsed_rate/top_rate_write/sim.log
+refuse rate_test_failed "no 'TEST top_rate_write PASSED' line" $RATE_SUMMARY $RATE_CASES/test_failed/top_rate_write/sim.log
+refuse rate_no_pool "tag pool of 1 boards reported" $RATE_SUMMARY $RATE_CASES/no_pool/top_rate_write/sim.log
+refuse rate_unparsed_pool "unparsed line 'POOL top_rate_write board A" \
+  $RATE_SUMMARY $RATE_CASES/unparsed_pool/top_rate_write/sim.log
+refuse rate_no_log "cannot read" $RATE_SUMMARY "$WORK/rate_absent/top_rate_read/sim.log"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
