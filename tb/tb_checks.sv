@@ -109,6 +109,10 @@ package tb_rate_pkg;
   longint unsigned request_behind [2];        // a request frame waits while a response is sent
   longint unsigned response_behind [2];       // a response frame waits while a request is sent
 
+  // DMA status register, core cycles
+  int unsigned     dma_ends [2];              // a channel's busy fell
+  int unsigned     dma_blank_ends [2];        // and the next cycle showed neither busy nor done
+
   function automatic int board_of(input string path);
     for (int i = 0; i + 7 <= path.len(); i++)
       if (path.substr(i, i + 6) == "board_b") return 1;
@@ -146,6 +150,8 @@ package tb_rate_pkg;
       framer_empty[b] = 0;
       request_behind[b] = 0;
       response_behind[b] = 0;
+      dma_ends[b] = 0;
+      dma_blank_ends[b] = 0;
     end
   endfunction
 endpackage
@@ -299,6 +305,35 @@ module tb_framer_probe (
     end
 
 endmodule
+
+module tb_dma_status_probe (
+  input logic       clk,
+  input logic       rst,
+  input logic [3:0] busy,
+  input logic [3:0] done,
+  input logic [3:0] error
+);
+
+  int         board;
+  logic [3:0] busy_q = '0;
+
+  initial board = tb_rate_pkg::board_of($sformatf("%m"));
+
+  // A status read in the cycle after busy falls returns these same three bits.
+  always @(posedge clk) begin
+    if (!rst && tb_rate_pkg::counting)
+      for (int c = 0; c < 4; c++)
+        if (busy_q[c] && !busy[c]) begin
+          tb_rate_pkg::dma_ends[board]++;
+          if (!done[c] && !error[c]) tb_rate_pkg::dma_blank_ends[board]++;
+        end
+    busy_q = rst ? '0 : busy;
+  end
+
+endmodule
+
+bind c2c_regbank tb_dma_status_probe dma_status_probe (
+  .clk(clk), .rst(rst), .busy(dma_busy), .done(dma_done), .error(dma_error));
 
 bind c2c_initiator tb_initiator_probe initiator_probe (
   .clk(clk), .rst(rst),

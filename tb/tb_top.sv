@@ -305,6 +305,9 @@ module tb_top;
     ok = status[1] && !status[2];
     if (status[0] && !status[1] && !status[2])
       $display("DMA on board %s channel %0d still busy after %0d us", board_name(board), channel, timeout_us);
+    else if (!ok)
+      $display("DMA on board %s channel %0d ended with status %03b at %t", board_name(board), channel,
+               status[2:0], $realtime);
     reg_write(board, base + 4, 32'h6);
   endtask
 

@@ -99,6 +99,8 @@ task automatic rate_probe_report(input longint sdram_reads [2], input longint sd
              100.0 * tb_rate_pkg::sdram_refresh[board] / sdram_cycles,
              100.0 * tb_rate_pkg::sdram_idle_empty[board] / sdram_cycles,
              100.0 * tb_rate_pkg::sdram_idle_waiting[board] / sdram_cycles);
+    $display("  board %s DMA status: %0d of %0d channel ends showed neither busy nor done for a cycle",
+             board_name(board), tb_rate_pkg::dma_blank_ends[board], tb_rate_pkg::dma_ends[board]);
     $display("  board %s TX: %0d rows, markers %.1f%%, IDLE fill %.1f%% of blocks, framer with nothing offered %.1f%%, request behind a response %.1f%%, response behind a request %.1f%%",
              board_name(board), tb_rate_pkg::rows[board],
              100.0 * tb_rate_pkg::marker_rows[board] / tb_rate_pkg::rows[board],
@@ -117,6 +119,7 @@ task automatic rate_run(input bit read, input bit peer_probe);
   int          megabytes = 2;
   int          kilobytes = 0;
   int          corrupt_byte = -1;
+  int          skew_blocks = 32;
   longint      bytes;
   logic [31:0] length;
   int          words;
@@ -144,6 +147,16 @@ task automatic rate_run(input bit read, input bit peer_probe);
     for (int channel = 0; channel < 4; channel++)
       fill_memory(read ? 1 - board : board, source_base + (32'(channel) << 22), words,
                   100 * (read + 1) + 10 * board + channel);
+
+  // the board's reversed cable, with the slowest lane of each direction skew_blocks behind
+  void'($value$plusargs("skew_blocks=%d", skew_blocks));
+  cable_ab.set_reversed();
+  cable_ba.set_reversed();
+  for (int p = 0; p < 8; p++) begin
+    cable_ab.set_skew_blocks(p, skew_blocks * p / 7);
+    cable_ba.set_skew_blocks(p, skew_blocks * (7 - p) / 7);
+  end
+  $display("reversed lanes both ways, skew 0 to %0d blocks", skew_blocks);
 
   power_up();
   wait_link(2000, up);
