@@ -35,17 +35,25 @@ Build outputs go under `build/`, which may be a symlink. Each flow stage reruns 
 
 ### Rate runs
 
-The rate runs keep all four DMA channels of both boards busy at once: `top_rate_write` has each board write the other, `top_rate_read` has each board read the other, and `top_both_read` does the same reads with a register read of the peer in the middle. Each direction moves 2 MB (`+megabytes=N`, or `+kilobytes=N` in multiples of 16 KB), which the release needs. The source regions are filled by backdoor with a pattern seeded per board and channel, and after the last channel is done every byte at its destination is compared by backdoor. Each direction then gives one line:
+The rate runs keep all four DMA channels of both boards busy at once: `top_rate_write` has each board write the other, `top_rate_read` has each board read the other, and `top_both_read` does the same reads with a register read of the peer in the middle. The cable is reversed both ways, as on the board, and its lanes are skewed from 0 to 32 blocks (`+skew_blocks=N`). Each direction moves 2 MB (`+megabytes=N`, or `+kilobytes=N` in multiples of 16 KB), which the release needs. The source regions are filled by backdoor with a pattern seeded per board and channel, and after the last channel is done every byte at its destination is compared by backdoor. Each direction then gives one line:
 
 ```
-RATE top_rate_read reads into A: window 3.001 Gb/s, end-to-end 2.950 Gb/s, 2097152 bytes compared, 0 differ
+RATE top_rate_read reads into A: window 3.020 Gb/s, end-to-end 2.993 Gb/s, 2097152 bytes compared, 0 differ
 ```
 
-The window figure counts SDRAM write beats at the destination from a quarter to three quarters of the transfer. The end-to-end figure runs from the first go to the last done, as the host sees them (a go at its acknowledge, a done at the status read that shows it). Both must reach 2.9 Gb/s, and no byte may differ. Short runs are useful for the compare but not for the end-to-end figure, because the first and the last round trips do not shrink with the size. `+corrupt_byte=N` inverts byte N of the data that arrived before the compare, to show the compare failing.
+The window figure counts SDRAM write beats at the destination from a quarter to three quarters of the transfer. The end-to-end figure runs from the first go to the last done, as the host sees them (a go at its acknowledge, a done at the status read that shows it). Both must reach 2.9 Gb/s, and no byte may differ. Short runs are useful for the compare but not for the end-to-end figure, because the first and the last round trips do not shrink with the size. `+corrupt_byte=N` inverts byte N of the data that arrived before the compare, to show the compare failing, and the CI top-level suite does this on a 64 KB write.
+
+Probes bound into the design count, from the first go to the last done, how the initiator's seven memory tags are used, and each board gives one line, followed by the staging, target, speed bridge, SDRAM and TX figures of that board:
+
+```
+POOL top_rate_read board A: all 7 memory tags held 98.3% of 280661 core cycles, held with a channel waiting 98.1%, no tag for a waiting channel 98.1%, most held 7
+```
+
+`flow/rate_summary.py` reads the logs and fails on a missing or unreadable log or line, a failed test, a direction under 2 MB, a figure under 2.9 Gb/s or a byte that differs.
 
 ## Status
 
-The landed RTL is that of commit 2fbfd78: commit 0dbb437 changed the speed bridge to let reads pass a write still waiting for its data, and that change is reverted (known issue 5). Every top-level test except the two full-rate runs passed on the RTL of 72e903d, which differs from the landed RTL only by the initiator's DMA range check, and again on 0dbb437. Place and route figures come from 0dbb437 (runs/2026-12-21-pnr-final); the same record lists the run of 72e903d, which also met every clock on four seeds. Run records are under `runs/`.
+The speed bridge of commit 0dbb437, which let reads pass a write still waiting for its data, was reverted, and commit 4ff45af instead holds a write command until its last beat is in the write FIFO (runs/2026-12-21-forked-access-stall.md). The full-length rate runs ran on commit af226db (runs/2026-12-21-rate-full.md). Every top-level test except the two full-rate runs passed on the RTL of 72e903d, which differs from the landed RTL only by the initiator's DMA range check, and again on 0dbb437. Place and route figures come from 0dbb437 (runs/2026-12-21-pnr-final); the same record lists the run of 72e903d, which also met every clock on four seeds. Run records are under `runs/`.
 
 | Requirement or check | State | Figure and run |
 |---|---|---|
@@ -60,7 +68,7 @@ The landed RTL is that of commit 2fbfd78: commit 0dbb437 changed the speed bridg
 | 4 KB writes read back byte-exact, one at the last 4 KB of 256 MB | met | `top_dma_4k` |
 | A square-wave lane locks its headers and stays out of the bond | met | `top_square_wave` |
 | Loss ends commands with an error; relock and payload within 100 us, no host action | met | `top_relock_budget`: 82.2 to 88.0 us from the clock's return to the first payload; `top_lane_loss` and `top_lane_loss_short`: 67.4 to 72.9 us from a lane's return to the first write frame at the peer's target, with the clock present (commit 57cf6f4, seeds 1 to 3) |
-| 2.9 Gb/s of payload each way for writes and for reads | reads met, writes not met | on commit 72e903d, `top_rate_full`: reads 2.999 and 2.991 Gb/s, writes 1.554 and 1.559 Gb/s; `top_both_read`: 3.028 Gb/s each way |
+| 2.9 Gb/s of payload each way for writes and for reads | rates met; two read runs fail on the DMA status (known issue 5) | commit af226db, 2 MB each way on the reversed cable at 0 to 32 blocks of skew, every byte compared: `top_rate_write` window 3.009 and 3.020 Gb/s, end-to-end 2.945 and 2.935; `top_rate_read` and `top_both_read` window 3.020 and 3.021, end-to-end 2.993 and 2.994 (runs/2026-12-21-rate-full.md) |
 | Each reset alone in mid-traffic, access just after it ends | met | `top_reset_tx_left`, `_tx_right`, `_rx_left`, `_rx_right`, `_core`, `_sdram`, `_host`, `top_sdram_hold`, `top_reset_core_short`; `top_first_cycle` takes a USB byte in the first host cycle after the host reset (the other ports have no pin in their first cycle, and the unit suites test it) |
 | The five review cases of the second review | met | `top_lane_toggle`, `top_reset_sdram`, `top_reset_host`, `top_idle_bit_error`, `top_reset_tx_left`, `top_lane_counter_stale` |
 | Protocol models | met | 2,089,425 and 126,441 states in 147 s and 37 s, five planted faults caught (runs/2026-12-21-protocol-models.md) |
@@ -82,7 +90,7 @@ Each entry says what is missing or weak and why.
 2. The netlist smoke test has not run. `make release-netlist-smoke` is written, but the top testbench binds probes into RTL hierarchy and has no gate-level variant, so it does not build against the netlist.
 3. The four-state run of the top level has not run. Icarus 13 cannot compile the testbench's `bind` statements and package variables. Each unit suite runs its own four-state Icarus test instead (pcs, link, frame, memhost, trace).
 4. Line coverage by the top-level tests is 88.8% against 90% (commit 72e903d, 16 tests, `make release-coverage`). Trace capture had no top-level test in that run, and the initiator's error paths (timeouts, malformed responses) are reached only by its unit suite. `top_trace` was added afterwards and has not been measured for coverage.
-5. Writes in both directions at once reach only 1.55 Gb/s each way (commit 72e903d, `top_rate_full`), against 2.9; reads reach 3.0 Gb/s. A write's data reaches the memory port at the core rate, so a 4 KB write takes 10.2 us to arrive, and the initiator's single staging engine waits behind it in command order for every outgoing frame. One attempt, commit 0dbb437, let the other client's reads pass a write still waiting for its data. Its unit and short top-level tests passed, but its full-rate runs did not finish in 25 minutes where the earlier ones took 11, which points to a stall under sustained two-way traffic, so it was reverted without a diagnosis. A second staging engine, or that bypass with the stall found, is the next step. The full-rate runs use 1 MB per board and phase (`+megabytes=1`) and measure over 1 ms.
+5. DMA_STATUS reads neither busy nor done for one core cycle when a channel ends, because the initiator clears busy at the edge where it raises the done pulse and the register bank sets done one edge later. The interface specification says both change in the same cycle. A poll that lands in that cycle sees a channel cleared by a reset, and `top_rate_read` and `top_both_read` fail on it on commit af226db although every byte arrived (runs/2026-12-21-rate-full.md). The rate probe sees the gap at every channel end. The RTL is not yet changed. Keeping busy asserted while the done pulse is high would close it. CTL_STATUS is built the same way and was not measured.
 6. The forwarded receive clock has no DELAYF, because on this package nextpnr routes that delay's output to the edge clock only over general routing. The data inputs' DELAYFs (40 taps, 25 ps a tap assumed) centre the eye instead, so the LVDS budget rests on an assumed clock-path delay.
 7. Every figure of the external interfaces is assumed. The USB inputs are taken on the rising edge behind 127-tap DELAYFs, and their smallest margin is the 0.74 ns hold at an assumed shortest tap of 20 ps; it closes down to 14.2 ps a tap. The full image with these DELAYFs has been placed and routed on seed 1 only, where every clock met (host 164.6 MHz at 60, core 52.9 MHz at 50) and all ten inputs have the delay and the register in one I/O cell; the four-seed record predates them. The phase between the two SDRAM clocks is not seen by nextpnr; the capture hop was read from an out-of-context run by hand (2.91 ns of 4.37 ns).
 8. The IDDRX2F and ODDRX2F bit order (Q0 and D0 earliest) could not be confirmed from a vendor waveform, and the simulation models were written on the same reading as the RTL, so a wrong reading would not show in simulation.
@@ -90,7 +98,7 @@ Each entry says what is missing or weak and why.
 10. The ECC counters add one for each buffer that reports in a cycle, but they do not say which buffer it was. Only the trace buffer has its own count (TRACE_ECC_STATUS).
 11. The host bridge drops a command whose next byte is 8192 host cycles (136.5 us) late. That limit assumes a busy USB bus delays a bulk packet by at most about 100 us, and a command that the host splits across two USB writes can still be cut by it, so the host must send each command in one write. `top_host_protocol` tests the timeout at top level, and the unit suite tests both sides of the limit.
 12. CTL_CMD codes 5 to 7 now end at once with done and error and send nothing, but the CTL_CMD write itself is still answered without error, so software learns of a bad code only from CTL_STATUS.
-13. A write takes its tag before its payload is staged from local SDRAM. By the specification's arithmetic the pool still carries 3.69 Gb/s on average but only 2.93 Gb/s with every wait at its worst.
+13. A write takes its tag before its payload is staged from local SDRAM, and by the specification's arithmetic seven tags carry 3.49 Gb/s on average but 2.58 Gb/s with every wait at its worst. The full-length runs on commit af226db count the cycles with all seven memory tags held and a channel waiting: 2.9 and 3.0% for the writes and 98.1% for the reads. The link runs at its ceiling in both, so the pool does not set the rate, but the reads keep it full and cannot show its margin. The writes pass through one staging engine, which stages about 3.07 Gb/s, 2% over the link (runs/2026-12-21-rate-full.md).
 14. DMA payloads are staged in the TX frame buffer's slots rather than in a 512 x 72 buffer per channel, and trace is read over the register bus rather than from a dual-clock RAM by the host. Both differ from the plan's memories (Chip-to-chip link architecture, section Units and memories), so the design uses 136 block RAMs against the plan's estimate of 146. The trace change is row 17 of the review table.
 15. Only the host port is reached from the pins in the first cycle after its reset (`top_first_cycle`). After a core reset a waiting USB read reaches the register bus 9 core cycles after the reset ends, the memory port has no pin, and the transmit lanes take nothing from the pins, so the exact first cycle of those ports is tested in the unit suites only. The forced host resets of `top_first_cycle` drive the host reset net directly, because the reset command has no bit for the host domain.
 16. The protocol models leave out a second read tag on side B, two faults in one run, and REINIT and REMOTE_RESET as frames, to stay under five minutes.
