@@ -24,7 +24,7 @@ make test
 
 | Command | What it runs |
 |---|---|
-| `make test` | the CI set, six suites at a time: whole-design lint, every unit suite, the reference model, the testbench models, the short top-level tests (bring-up on ten permutations, 4 KB DMA both ways, square wave, smoke, a core reset and a lane drop in mid-transfer), constraint, pin-table, flow-settings and document checks, synthesis and pack, and the planted faults. It ends with `N passed, M failed`. |
+| `make test` | the CI set, six suites at a time: whole-design lint, every unit suite, the reference model, the testbench models, the short top-level tests (bring-up on ten permutations, 4 KB DMA both ways, square wave, smoke, a core reset and a lane drop in mid-transfer, and a 64 KB write with one byte inverted that the rate compare must report), constraint, pin-table, flow-settings and document checks, synthesis and pack, and the planted faults. It ends with `N passed, M failed`. |
 | `make model` | the two Murphi protocol models and their planted faults (needs Debian's `rumur`, outside CI) |
 | `make synth`, `make pnr FPGA_SEED=N`, `make placement-png`, `make bit` | synthesis, place and route of one seed, its placement picture, the bitstream |
 | `make release` | the full-size runs from committed files: constraints, pin table, full-length rate runs, four seeds, crossings, coverage, netlist smoke test, four-state run, bitstream |

@@ -74,7 +74,7 @@ The CI top-level suite runs a 64 KB `top_rate_write` with byte 5000 inverted at 
 
 ```
   byte at 08001388 on board B: 3a, expected c5
-FAIL: 1 of 65536 bytes of the writes into B differ from their source
+FAIL: 1 of 65536 bytes of the writes into B differ from their source at 497.514 us
 PASS rate_compare_self_test (51 s)
 ```
 
