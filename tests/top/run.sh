@@ -9,11 +9,13 @@ MORE_TESTS="top_lane_hold12 top_relock_budget top_reset_tx_left top_reset_tx_rig
   top_reset_rx_right top_reset_core top_reset_sdram top_reset_host top_lane_toggle top_idle_bit_error
   top_lane_counter_stale top_sdram_hold top_trace top_host_protocol top_reply_ecc top_timeout top_lane_loss
   top_control_frames top_first_cycle"
+RATE_SELF_TEST=1
 case "${1:-ci}" in
   ci)   TESTS=$CI_TESTS ;;
   more) TESTS="$CI_TESTS $MORE_TESTS" ;;
-  full) TESTS="$CI_TESTS $MORE_TESTS top_rate_full top_both_read" ;;
-  *)    TESTS=$* ;;
+  full) TESTS="$CI_TESTS $MORE_TESTS top_rate_write top_rate_read top_both_read" ;;
+  build) TESTS= RATE_SELF_TEST= ;;
+  *)    TESTS=$* RATE_SELF_TEST= ;;
 esac
 mkdir -p "$BUILD"
 
@@ -46,19 +48,29 @@ while read -r line; do
 done < "${FILE_LIST:-$ROOT/tests/top/files.f}"
 
 # BUILD
-echo "building tb_top from ${#sources[@]} files"
-TRACE_FLAGS=
-[ -n "${TRACE:-}" ] && TRACE_FLAGS="--trace --trace-depth 6"
-if ! verilator --binary --timing -j 2 $TRACE_FLAGS -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-    --top-module tb_top -Mdir "$BUILD/obj" -o sim +incdir+"$ROOT/tests/top" \
-    "${sources[@]}" > "$BUILD/build.log" 2>&1; then
-  grep -m 20 -E '%Error' "$BUILD/build.log"
-  echo "FAIL build, see $BUILD/build.log"
-  echo "0 passed, 1 failed"
-  exit 1
+# SKIP_BUILD=1 runs the simulator already in $BUILD/obj, so that several runs can share one build.
+if [ -n "${SKIP_BUILD:-}" ]; then
+  if [ ! -x "$BUILD/obj/sim" ]; then
+    echo "FAIL build: SKIP_BUILD is set and $BUILD/obj/sim does not exist"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+else
+  echo "building tb_top from ${#sources[@]} files"
+  TRACE_FLAGS=
+  [ -n "${TRACE:-}" ] && TRACE_FLAGS="--trace --trace-depth 6"
+  if ! verilator --binary --timing -j 2 $TRACE_FLAGS -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+      --top-module tb_top -Mdir "$BUILD/obj" -o sim +incdir+"$ROOT/tests/top" \
+      "${sources[@]}" > "$BUILD/build.log" 2>&1; then
+    grep -m 20 -E '%Error' "$BUILD/build.log"
+    echo "FAIL build, see $BUILD/build.log"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
 fi
 
 # RUN
+# PLUSARGS goes to every test, and PLUSARGS_<test> to that test only.
 passed=0
 failed=0
 for test in $TESTS; do
@@ -67,7 +79,9 @@ for test in $TESTS; do
   mkdir -p "$dir"
   status=0
   start=$(date +%s)
-  "$BUILD/obj/sim" +test="$test" +out_dir="$dir" +verilator+seed+"$SEED" > "$dir/sim.log" 2>&1 || status=1
+  test_args=PLUSARGS_$test
+  "$BUILD/obj/sim" +test="$test" +out_dir="$dir" +verilator+seed+"$SEED" ${PLUSARGS:-} ${!test_args:-} \
+    > "$dir/sim.log" 2>&1 || status=1
   grep -q "^TEST $test PASSED" "$dir/sim.log" || status=1
 
   # every capture is decoded by the reference model and checked against its expectation
@@ -95,6 +109,31 @@ for test in $TESTS; do
     failed=$((failed + 1))
   fi
 done
+
+# RATE COMPARE SELF-TEST
+# A short write run with one byte inverted at its destination must report that byte and no
+# other, and the rate summary must refuse the log.
+if [ -n "$RATE_SELF_TEST" ]; then
+  dir=$BUILD/rate_self_test/top_rate_write
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  start=$(date +%s)
+  "$BUILD/obj/sim" +test=top_rate_write +out_dir="$dir" +verilator+seed+"$SEED" +kilobytes=64 +corrupt_byte=5000 \
+    > "$dir/sim.log" 2>&1
+  summary_status=0
+  python3 "$ROOT/flow/rate_summary.py" --target 0 --min-bytes 65536 "$dir/sim.log" > "$dir/summary.log" 2>&1 ||
+    summary_status=1
+  if grep -q "^FAIL: 1 of 65536 bytes of the writes into B differ from their source" "$dir/sim.log" &&
+      grep -q "^RATE top_rate_write writes into A: .*, 65536 bytes compared, 0 differ$" "$dir/sim.log" &&
+      [ $summary_status -eq 1 ] && grep -q "1 of 65536 bytes writes into B differ" "$dir/summary.log"; then
+    echo "PASS rate_compare_self_test ($(( $(date +%s) - start )) s)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL rate_compare_self_test ($(( $(date +%s) - start )) s): one inverted byte was not reported alone, see $dir"
+    grep -E '^(FAIL|ERROR|RATE)' "$dir/sim.log" | head -10 | sed 's/^/    /'
+    failed=$((failed + 1))
+  fi
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
