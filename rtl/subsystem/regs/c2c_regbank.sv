@@ -214,11 +214,18 @@ module c2c_regbank
   end
 
   // COUNTERS AND SNAPSHOT
-  // The ECC counters add one for each buffer that reports in the cycle.
+  // The ECC counters add one for each buffer that reports in the cycle. The reports are
+  // registered first, because they come from the buffers' decoders across the die.
+  logic [3:0]  ecc_corrected_q, ecc_fatal_q;
   logic [32:0] corrected_sum, fatal_sum;
 
-  assign corrected_sum = {1'b0, counters[CNT_ECC_CORRECTED]} + 33'($countones(cnt_ecc_corrected));
-  assign fatal_sum     = {1'b0, counters[CNT_ECC_FATAL]} + 33'($countones(cnt_ecc_fatal));
+  always_ff @(posedge clk) begin
+    ecc_corrected_q <= rst ? '0 : cnt_ecc_corrected;
+    ecc_fatal_q     <= rst ? '0 : cnt_ecc_fatal;
+  end
+
+  assign corrected_sum = {1'b0, counters[CNT_ECC_CORRECTED]} + 33'($countones(ecc_corrected_q));
+  assign fatal_sum     = {1'b0, counters[CNT_ECC_FATAL]} + 33'($countones(ecc_fatal_q));
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < COUNTERS; index++)
