@@ -7,8 +7,6 @@ RELEASE_SEEDS  ?= $(FPGA_SEED) 2 3 4
 RELEASE_JOBS   ?= 4
 RELEASE_STEPS  ?= constraints pin-table rate seeds crossings coverage netlist-smoke xprop bitstream
 SMOKE_TEST     ?= top_bringup_perm
-XPROP_TEST     ?= top_bringup_perm
-XPROP_ARGS     ?= +timeout_us=200
 COVERAGE_TESTS ?= $(filter-out top_rate_full,$(shell sed -n 's/.*name == "\(top_[a-z0-9_]*\)".*/\1/p' tests/top/top_tests.svh))
 
 RELEASE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -122,14 +120,36 @@ release-netlist-smoke: synth
 	grep "^TEST $(SMOKE_TEST) PASSED" $(RELEASE_DIR)/netlist/sim.log
 
 # FOUR-STATE RUN
+# One image, its lanes looped through a reversing cable, runs in Icarus from power-up through
+# every reset it has, and its control outputs are watched for x and z on their own clocks.
+# Each planted unknown must fail a short run and name its output group before the full run
+# counts, so the watch is seen to work every time.
+XPROP_DIR     = $(RELEASE_DIR)/xprop
+XPROP_SOURCES = rtl/subsystem/c2c_pkg.sv $(sort $(wildcard rtl/subsystem/*/*.sv)) rtl/subsystem/c2c_subsystem.sv \
+  $(sort $(wildcard rtl/board/*.sv)) $(sort $(wildcard tb/models/ecp5/*.sv)) tb/sdram_model.sv tb/usb_fifo_model.sv \
+  tb/xprop/xprop_watch.sv tb/xprop/tb_xprop.sv
+XPROP_PLANTS ?= sdram_cke:sdram_control usb_siwu_n:usb_strobes lane_tx:lane_tx_left
+
 release-xprop:
-	rm -rf $(RELEASE_DIR)/xprop
-	mkdir -p $(RELEASE_DIR)/xprop
-	iverilog -g2012 -o $(RELEASE_DIR)/xprop/tb.vvp -s tb_top -s c2c_xprop_dump -I tests/top \
-	  $$($(PYTHON) flow/tb_sources.py) flow/xprop_dump.sv
-	vvp -n $(RELEASE_DIR)/xprop/tb.vvp +test=$(XPROP_TEST) +out_dir=$(RELEASE_DIR)/xprop $(XPROP_ARGS) \
-	  +xprop_vcd=$(RELEASE_DIR)/xprop/ports.vcd > $(RELEASE_DIR)/xprop/sim.log 2>&1 || true
-	$(PYTHON) flow/check_xprop.py $(RELEASE_DIR)/xprop/ports.vcd --scope tb_top.board_a --scope tb_top.board_b
+	rm -rf $(XPROP_DIR)
+	mkdir -p $(XPROP_DIR)
+	@iverilog -g2012 -s tb_xprop -o $(XPROP_DIR)/tb.vvp $(XPROP_SOURCES) > $(XPROP_DIR)/build.log 2>&1 \
+	  || { grep -v sorry $(XPROP_DIR)/build.log | head -20; echo "FAIL xprop: the bench does not build"; exit 1; }
+	@caught=0; planted=0; \
+	for plant in $(XPROP_PLANTS); do \
+	  name=$${plant%%:*}; group=$${plant##*:}; planted=$$((planted + 1)); \
+	  timeout 300 vvp -n $(XPROP_DIR)/tb.vvp +short +plant=$$name > $(XPROP_DIR)/plant_$$name.log 2>&1; \
+	  if grep -q "^XPROP FAILED" $(XPROP_DIR)/plant_$$name.log && grep -q "^UNKNOWN $$group " $(XPROP_DIR)/plant_$$name.log; \
+	    then echo "PASS xprop self-test: unknown planted on $$name caught in $$group"; caught=$$((caught + 1)); \
+	    else echo "FAIL xprop self-test: unknown planted on $$name not caught in $$group"; fi; \
+	done; \
+	start=$$(date +%s); \
+	timeout 900 vvp -n $(XPROP_DIR)/tb.vvp > $(XPROP_DIR)/sim.log 2>&1; \
+	grep -E '^(FAIL|UNKNOWN|link|TX lane FIFO|loop DMA|domain reset|run of|DQ output|[a-z_]+ +[0-9]+ reset releases)' $(XPROP_DIR)/sim.log; \
+	echo "full run took $$(( $$(date +%s) - start )) s"; \
+	if grep -q "^XPROP PASSED" $(XPROP_DIR)/sim.log && test $$caught -eq $$planted; \
+	  then echo "PASS xprop: no unknown control output after any reset, $$caught of $$planted planted unknowns caught"; \
+	  else echo "FAIL xprop: $$(grep -c '^FAIL' $(XPROP_DIR)/sim.log) failures in $(XPROP_DIR)/sim.log, $$caught of $$planted planted unknowns caught"; exit 1; fi
 
 # BITSTREAM
 release-bitstream: synth

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off scripts on small designs and on altered reports: crossings, coverage, unknown values, seeds.
+# Sign-off scripts on small designs and on altered reports: crossings, coverage, seeds.
 set -u
 cd "$(dirname "$0")/../../.."
 
@@ -103,13 +103,6 @@ accept coverage_95 python3 flow/coverage.py $CASES/coverage/rtl_95.info
 refuse coverage_85 "FAIL coverage: 85.0% of 40 lines under rtl/ against 90%" \
   python3 flow/coverage.py $CASES/coverage/rtl_85.info
 refuse coverage_no_file "cannot read" python3 flow/coverage.py "$WORK/absent.info"
-
-# UNKNOWN VALUES AFTER RESET
-XPROP="python3 flow/check_xprop.py --rtl $CASES/xprop/board_ports.sv --scope tb_top.board_a"
-accept xprop_clean $XPROP $CASES/xprop/bringup_clean.vcd
-refuse xprop_wr_unknown "FAIL tb_top.board_a.usb_wr_n: unknown value x at 5000" $XPROP $CASES/xprop/bringup_wr_unknown.vcd
-refuse xprop_no_board "not in the dump" python3 flow/check_xprop.py --rtl $CASES/xprop/board_ports.sv \
-  --scope tb_top.board_b $CASES/xprop/bringup_clean.vcd
 
 # SEEDS
 refuse seeds_one_report "FAIL seeds: committed seed 1 closes, 0 of 1 others close" \
