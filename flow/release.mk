@@ -99,25 +99,46 @@ release-coverage:
 	  { echo "FAIL coverage runs: $$(cat $(RELEASE_DIR)/coverage/failed.txt | xargs) failed"; exit 1; }
 
 # NETLIST SMOKE TEST
-# The synthesized netlist replaces the RTL under the top testbench. The ECP5 cell models and
-# the generic gate models (for the tristate buffers) are read where yosys installed them.
+# The synthesized netlist replaces the RTL under the top testbench, which then reads the
+# boards only at their pins. Yosys ships the models of the logic, flip-flop, carry and
+# distributed-RAM cells, and of the tristate buffers that synthesis leaves for the I/O cells.
+# Its block RAM model is an empty box, so the project's own is listed ahead of it, because
+# Verilator keeps the first of two definitions. The I/O and clock primitives are the
+# project's own models.
+NETLIST_DIR    = $(RELEASE_DIR)/netlist
+NETLIST_MODELS = tb/models/ecp5_netlist/DP16KD.sv $(ECP5_SIM)/cells_sim.v $(YOSYS_SHARE)/simcells.v
+SMOKE_ARGS    ?=
+
 release-netlist-smoke: synth
-	rm -rf $(RELEASE_DIR)/netlist
-	mkdir -p $(RELEASE_DIR)/netlist/$(SMOKE_TEST)
+	rm -rf $(NETLIST_DIR)
+	mkdir -p $(NETLIST_DIR)/$(SMOKE_TEST)
 	yosys -q -p "read_json $(FPGA_NETLIST); hierarchy -top $(FPGA_TOP); \
-	  write_verilog -noattr $(RELEASE_DIR)/netlist/$(FPGA_TOP).v"
-	verilator $(TB_FLAGS) +define+GATE_NETLIST -I$(ECP5_SIM) -Mdir $(RELEASE_DIR)/netlist/obj -o sim \
-	  $(ECP5_SIM)/cells_sim.v $(YOSYS_SHARE)/simcells.v $(RELEASE_DIR)/netlist/$(FPGA_TOP).v \
-	  $$($(PYTHON) flow/tb_sources.py --without rtl/) > $(RELEASE_DIR)/netlist/build.log 2>&1 \
-	  || { grep -m 20 '%Error' $(RELEASE_DIR)/netlist/build.log; exit 1; }
-	$(RELEASE_DIR)/netlist/obj/sim +test=$(SMOKE_TEST) +out_dir=$(RELEASE_DIR)/netlist/$(SMOKE_TEST) \
-	  > $(RELEASE_DIR)/netlist/sim.log 2>&1 || true
-	@for capture in $(RELEASE_DIR)/netlist/$(SMOKE_TEST)/*.capture; do \
+	  write_verilog -noattr $(NETLIST_DIR)/$(FPGA_TOP).v"
+	@echo "netlist $(NETLIST_DIR)/$(FPGA_TOP).v: $$(wc -l < $(NETLIST_DIR)/$(FPGA_TOP).v) lines"
+	@start=$$(date +%s); \
+	if ! verilator $(TB_FLAGS) -Wno-MODDUP +define+GATE_NETLIST +define+TB_NO_PROBES -I$(ECP5_SIM) \
+	    -Mdir $(NETLIST_DIR)/obj -o sim $(NETLIST_MODELS) $(NETLIST_DIR)/$(FPGA_TOP).v \
+	    $$($(PYTHON) flow/tb_sources.py --without rtl/) > $(NETLIST_DIR)/build.log 2>&1; then \
+	  grep -m 20 '%Error' $(NETLIST_DIR)/build.log; \
+	  echo "FAIL netlist smoke: the testbench does not build on the netlist"; exit 1; \
+	fi; \
+	echo "built on the netlist in $$(( $$(date +%s) - start )) s"
+	@start=$$(date +%s); \
+	$(NETLIST_DIR)/obj/sim +test=$(SMOKE_TEST) +out_dir=$(NETLIST_DIR)/$(SMOKE_TEST) $(SMOKE_ARGS) \
+	  > $(NETLIST_DIR)/sim.log 2>&1; \
+	echo "$(SMOKE_TEST) ran on the netlist in $$(( $$(date +%s) - start )) s"
+	@grep -E '^(FAIL|ERROR|link not up|setting)' $(NETLIST_DIR)/sim.log | head -20
+	@captures=0; for capture in $(NETLIST_DIR)/$(SMOKE_TEST)/*.capture; do \
 	  test -f "$$capture" || continue; \
+	  captures=$$((captures + 1)); \
 	  $(PYTHON) refmodel/c2c_ref.py run "$$capture" "$${capture%.capture}.expect" \
-	    -o "$${capture%.capture}.frames" || exit 1; \
-	done
-	grep "^TEST $(SMOKE_TEST) PASSED" $(RELEASE_DIR)/netlist/sim.log
+	    -o "$${capture%.capture}.frames" > "$${capture%.capture}.check" 2>&1 \
+	    || { echo "FAIL netlist smoke: reference model check of $$(basename $$capture)"; exit 1; }; \
+	done; \
+	echo "$$captures wire captures agree with the reference model"
+	@if grep -q "^TEST $(SMOKE_TEST) PASSED" $(NETLIST_DIR)/sim.log; \
+	  then echo "PASS netlist smoke: $(SMOKE_TEST) on the synthesized netlist of both boards"; \
+	  else echo "FAIL netlist smoke: $(SMOKE_TEST) did not pass on the netlist, see $(NETLIST_DIR)/sim.log"; exit 1; fi
 
 # FOUR-STATE RUN
 # One image, its lanes looped through a reversing cable, runs in Icarus from power-up through

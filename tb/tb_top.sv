@@ -68,6 +68,33 @@ module tb_top;
   wire  [7:0]  b_usb_d;
 
   // BOARDS
+`ifdef GATE_NETLIST
+  // The netlist has no parameters and no _n pins, whose complements its I/O buffers make
+  c2c_board_top board_a (
+    .clk25(clk25_a), .rst_n_pin(rst_n_a), .led(led_a),
+    .lane_rx_p(a_lane_rx_p), .fclk_rx_p(a_fclk_rx_p), .lane_tx_p(a_lane_tx_p), .fclk_tx_p(a_fclk_tx_p),
+    .sdram_clk(a_sdram_clk), .sdram_cke(a_sdram_cke), .sdram_cs_n(a_sdram_cs_n),
+    .sdram_ras_n(a_sdram_ras_n), .sdram_cas_n(a_sdram_cas_n), .sdram_we_n(a_sdram_we_n),
+    .sdram_ba(a_sdram_ba), .sdram_a(a_sdram_a), .sdram_dq(a_sdram_dq), .sdram_dqm(a_sdram_dqm),
+    .usb_clkout(a_usb_clkout), .usb_d(a_usb_d), .usb_rxf_n(a_usb_rxf_n), .usb_txe_n(a_usb_txe_n),
+    .usb_rd_n(a_usb_rd_n), .usb_wr_n(a_usb_wr_n), .usb_oe_n(a_usb_oe_n), .usb_siwu_n(a_usb_siwu_n)
+  );
+
+  c2c_board_top board_b (
+    .clk25(clk25_b), .rst_n_pin(rst_n_b), .led(led_b),
+    .lane_rx_p(b_lane_rx_p), .fclk_rx_p(b_fclk_rx_p), .lane_tx_p(b_lane_tx_p), .fclk_tx_p(b_fclk_tx_p),
+    .sdram_clk(b_sdram_clk), .sdram_cke(b_sdram_cke), .sdram_cs_n(b_sdram_cs_n),
+    .sdram_ras_n(b_sdram_ras_n), .sdram_cas_n(b_sdram_cas_n), .sdram_we_n(b_sdram_we_n),
+    .sdram_ba(b_sdram_ba), .sdram_a(b_sdram_a), .sdram_dq(b_sdram_dq), .sdram_dqm(b_sdram_dqm),
+    .usb_clkout(b_usb_clkout), .usb_d(b_usb_d), .usb_rxf_n(b_usb_rxf_n), .usb_txe_n(b_usb_txe_n),
+    .usb_rd_n(b_usb_rd_n), .usb_wr_n(b_usb_wr_n), .usb_oe_n(b_usb_oe_n), .usb_siwu_n(b_usb_siwu_n)
+  );
+
+  assign a_lane_tx_n = ~a_lane_tx_p;
+  assign a_fclk_tx_n = ~a_fclk_tx_p;
+  assign b_lane_tx_n = ~b_lane_tx_p;
+  assign b_fclk_tx_n = ~b_fclk_tx_p;
+`else
   c2c_board_top #(.POR_CYCLES_LOG2(`TB_POR_CYCLES_LOG2)) board_a (
     .clk25(clk25_a), .rst_n_pin(rst_n_a), .led(led_a),
     .lane_rx_p(a_lane_rx_p), .lane_rx_n(~a_lane_rx_p), .fclk_rx_p(a_fclk_rx_p), .fclk_rx_n(~a_fclk_rx_p),
@@ -89,6 +116,7 @@ module tb_top;
     .usb_clkout(b_usb_clkout), .usb_d(b_usb_d), .usb_rxf_n(b_usb_rxf_n), .usb_txe_n(b_usb_txe_n),
     .usb_rd_n(b_usb_rd_n), .usb_wr_n(b_usb_wr_n), .usb_oe_n(b_usb_oe_n), .usb_siwu_n(b_usb_siwu_n)
   );
+`endif
 
   // LANE CABLE, one model each way
   lane_model #(.NAME("AtoB")) cable_ab (
@@ -114,11 +142,26 @@ module tb_top;
     assign a_part_dq[i]  = a_part_sees_oe[i] ? a_part_sees[i] : 1'bz;
   end
 
+`ifdef TB_NO_PROBES
+  // The FPGA's own drive is read at its pins: a DQ pin that the traces leave undriven and
+  // that does not float is driven by the FPGA.
+  logic [63:0] a_fpga_oe, a_fpga_out;
+
+  for (genvar i = 0; i < 64; i++) begin : g_a_drive
+    assign a_fpga_oe[i] = !a_fpga_sees_oe[i] && a_sdram_dq[i] !== 1'bz;
+  end
+  assign a_fpga_out = a_sdram_dq;
+`endif
+
   sdram_board board_a_traces (
     .fpga_clk(a_sdram_clk), .fpga_cke(a_sdram_cke), .fpga_cs_n(a_sdram_cs_n),
     .fpga_ras_n(a_sdram_ras_n), .fpga_cas_n(a_sdram_cas_n), .fpga_we_n(a_sdram_we_n),
     .fpga_ba(a_sdram_ba), .fpga_a(a_sdram_a), .fpga_dqm(a_sdram_dqm),
+`ifdef TB_NO_PROBES
+    .fpga_oe(a_fpga_oe), .fpga_out(a_fpga_out),
+`else
     .fpga_oe(board_a.u_sdram.dq_oe), .fpga_out(board_a.u_sdram.dq_out),
+`endif
     .fpga_sees_oe(a_fpga_sees_oe), .fpga_sees(a_fpga_sees),
     .part_clk(a_part_clk), .part_cke(a_part_cke), .part_cs_n(a_part_cs_n),
     .part_ras_n(a_part_ras_n), .part_cas_n(a_part_cas_n), .part_we_n(a_part_we_n),
@@ -147,11 +190,26 @@ module tb_top;
     assign b_part_dq[i]  = b_part_sees_oe[i] ? b_part_sees[i] : 1'bz;
   end
 
+`ifdef TB_NO_PROBES
+  // The FPGA's own drive is read at its pins: a DQ pin that the traces leave undriven and
+  // that does not float is driven by the FPGA.
+  logic [63:0] b_fpga_oe, b_fpga_out;
+
+  for (genvar i = 0; i < 64; i++) begin : g_b_drive
+    assign b_fpga_oe[i] = !b_fpga_sees_oe[i] && b_sdram_dq[i] !== 1'bz;
+  end
+  assign b_fpga_out = b_sdram_dq;
+`endif
+
   sdram_board board_b_traces (
     .fpga_clk(b_sdram_clk), .fpga_cke(b_sdram_cke), .fpga_cs_n(b_sdram_cs_n),
     .fpga_ras_n(b_sdram_ras_n), .fpga_cas_n(b_sdram_cas_n), .fpga_we_n(b_sdram_we_n),
     .fpga_ba(b_sdram_ba), .fpga_a(b_sdram_a), .fpga_dqm(b_sdram_dqm),
+`ifdef TB_NO_PROBES
+    .fpga_oe(b_fpga_oe), .fpga_out(b_fpga_out),
+`else
     .fpga_oe(board_b.u_sdram.dq_oe), .fpga_out(board_b.u_sdram.dq_out),
+`endif
     .fpga_sees_oe(b_fpga_sees_oe), .fpga_sees(b_fpga_sees),
     .part_clk(b_part_clk), .part_cke(b_part_cke), .part_cs_n(b_part_cs_n),
     .part_ras_n(b_part_ras_n), .part_cas_n(b_part_cas_n), .part_we_n(b_part_we_n),
@@ -404,6 +462,10 @@ module tb_top;
     rst_n_a = 1;
     #(333);
     rst_n_b = 1;
+`ifdef GATE_NETLIST
+    // the netlist keeps the full power-on count of 65,536 oscillator cycles
+    #(65536 * 40.0);
+`endif
     // the SDRAM controllers take 200 us to initialize, and no memory command is served before
     if (!$test$plusargs("early_access"))
       #(260_000);

@@ -1,4 +1,5 @@
 // Single wire bit errors on the bond bit of IDLE blocks while both sides write: the link stays up.
+`ifndef TB_NO_PROBES
 bit idle_traffic;
 int idle_stopped;
 int idle_bad_blocks [2];
@@ -132,3 +133,8 @@ task automatic top_idle_bit_error();
                        count_before[b][c], count_after[b][c]));
     end
 endtask
+`else
+task automatic top_idle_bit_error();
+  fail("top_idle_bit_error watches signals inside the image, which a netlist build does not have");
+endtask
+`endif

@@ -1,4 +1,5 @@
 // Lane counters of B read while A's forwarded clock is stopped: prompt answers with the stale flag.
+`ifndef TB_NO_PROBES
 task automatic top_lane_counter_stale();
   bit          up;
   bit          ok;
@@ -82,3 +83,8 @@ task automatic top_lane_counter_stale();
       fail($sformatf("lane %0d block count still %0d after the clock returned", p, value));
   end
 endtask
+`else
+task automatic top_lane_counter_stale();
+  fail("top_lane_counter_stale watches signals inside the image, which a netlist build does not have");
+endtask
+`endif

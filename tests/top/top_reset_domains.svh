@@ -1,4 +1,5 @@
 // Each clock domain of B reset alone in mid-traffic; the link and memory traffic recover.
+`ifndef TB_NO_PROBES
 task automatic top_reset_domain(input int domain);
   bit          up;
   bit          ok_a, ok_b;
@@ -76,3 +77,8 @@ task automatic top_reset_domain(input int domain);
                                 pattern_hex(64, 0, 512)));
   segment_end();
 endtask
+`else
+task automatic top_reset_domain(input int domain);
+  fail($sformatf("top_reset_domain(%0d) shares the watches of top_reset_tx_left, which a netlist build does not have", domain));
+endtask
+`endif

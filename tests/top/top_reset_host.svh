@@ -1,6 +1,7 @@
 // B's host domain reset during a register read: the next read returns its own value.
 // The host domain has no bit in the reset command, so the testbench forces B's host reset net
 // for 64 host cycles, as the reset controller would drive it.
+`ifndef TB_NO_PROBES
 task automatic top_reset_host();
   bit          up;
   bit          ok;
@@ -79,3 +80,8 @@ task automatic top_reset_host();
   if (!value[2])
     fail($sformatf("link_up low after the host resets, LINK_STATUS %08h", value));
 endtask
+`else
+task automatic top_reset_host();
+  fail("top_reset_host watches signals inside the image, which a netlist build does not have");
+endtask
+`endif

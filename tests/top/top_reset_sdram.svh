@@ -1,4 +1,5 @@
 // B's sdram domain reset alone while A writes 4 KB frames into it on four channels.
+`ifndef TB_NO_PROBES
 bit      sdram_reset_watch;
 bit      sdram_link_fell;
 realtime sdram_reset_end;
@@ -189,3 +190,8 @@ task automatic top_reset_sdram();
     expect_line(d, "option duplicates=0 truncated=any malformed=any errors=any");
   segment_end();
 endtask
+`else
+task automatic top_reset_sdram();
+  fail("top_reset_sdram watches signals inside the image, which a netlist build does not have");
+endtask
+`endif

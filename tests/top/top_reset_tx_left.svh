@@ -1,4 +1,5 @@
 // B's tx_lane_left domain reset alone in mid-traffic: one joint TX restart, the peer rebonds in time.
+`ifndef TB_NO_PROBES
 typedef struct {
   int      board;
   int      index;
@@ -315,3 +316,8 @@ task automatic top_reset_tx_left();
     expect_line(d, "option duplicates=0 truncated=any malformed=any errors=any");
   segment_end();
 endtask
+`else
+task automatic top_reset_tx_left();
+  fail("top_reset_tx_left watches signals inside the image, which a netlist build does not have");
+endtask
+`endif

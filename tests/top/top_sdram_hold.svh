@@ -4,6 +4,7 @@
 // of B's sdram reset synchronizer. The target answers TARGET_ERROR at once while its memory port
 // is inactive, so no read waits for the response timeout. The hold is kept to 50 us, inside the
 // parts' refresh limit, so B's contents stay valid for the reads after it.
+`ifndef TB_NO_PROBES
 task automatic top_sdram_hold();
   localparam logic [31:0] REMOTE = 32'h0300_0000;
   bit up;
@@ -50,3 +51,8 @@ task automatic top_sdram_hold();
                  $sformatf("read %0d after the release", k));
   end
 endtask
+`else
+task automatic top_sdram_hold();
+  fail("top_sdram_hold watches signals inside the image, which a netlist build does not have");
+endtask
+`endif

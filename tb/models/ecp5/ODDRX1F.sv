@@ -1,6 +1,9 @@
 // Behavioural ECP5 2:1 output DDR cell, D0 on the rising half.
 `timescale 1ps / 1ps
-module ODDRX1F (
+/* verilator lint_off UNUSEDPARAM */
+module ODDRX1F #(
+  parameter GSR = "ENABLED"
+) (
   input  logic SCLK,
   input  logic RST,
   input  logic D0,
