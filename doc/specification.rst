@@ -10,12 +10,12 @@ lane name, so any lane permutation and up to 32 blocks of skew are accepted.
 Frames on the bonded stream carry memory reads and writes to the peer's SDRAM
 and control requests to the peer's register bus.
 
-Units, clocks, pins and the main budgets are fixed in the architecture. This
-document gives the bit layouts, the state rules and every threshold that the
-RTL and the testbench are written from, and derives the sizes and margins that
-follow from them. The register map and the pins are in the Chip-to-chip link
-interface. Where the architecture left a point open we say so in one
-sentence and give the rule we chose.
+Units, memories, clocks, pins and the floorplan are fixed in the Chip-to-chip
+link architecture. This document gives the bit layouts, the state rules and
+every threshold that the RTL and the testbench are written from, and derives
+the sizes and margins that follow from them. The register map and the pins are
+in the Chip-to-chip link interface. Where the architecture left a point open
+we say so in one sentence and give the rule we chose.
 
 Times below use the block time of a lane, 66 bits at 400 Mb/s = 165 ns. A row
 is eight blocks, one per lane, and also takes 165 ns.
@@ -73,7 +73,7 @@ fixed body that does not match, is an invalid control block.
    * - END
      - control
      - 8'h87
-     - ``pl[63:8]`` = 0
+     - ``pl[63:8]`` = 0, or all ones in the abort form (ABORT)
    * - MARKER
      - control
      - 8'h4B
@@ -86,7 +86,9 @@ fixed body that does not match, is an invalid control block.
 The bond bit in IDLE is sent with its complement. Every bit of an IDLE is
 checked, and a line bit error reaches the descrambled payload at bits n, n+39
 and n+58, never at two adjacent bits. One line error therefore makes the IDLE
-invalid and can never flip the bond bit and its complement together.
+invalid and can never flip the bond bit and its complement together. For the
+same reason one line error changes at most 3 of the 56 body bits of an END, so
+it makes END or ABORT invalid and never turns one into the other.
 
 Marker
 ~~~~~~
@@ -415,7 +417,9 @@ Frames
 
 A frame is START, one header beat (a DATA block), zero or more DATA beats,
 and END. IDLE and MARKER blocks may appear between any two blocks of a frame.
-Frames longer than 512 data beats (4 KB) are never sent.
+Frames longer than 512 data beats (4 KB) are never sent. A frame whose sender
+cannot send a payload word intact ends with ABORT instead (see Aborted
+frames).
 
 Header beat
 ~~~~~~~~~~~
@@ -526,8 +530,9 @@ A frame is malformed on any of:
 
 - START inside a frame, which counts the open frame as malformed and starts
   the new one,
-- DATA or END outside a frame,
-- END before the header beat,
+- DATA, END or ABORT outside a frame,
+- END or ABORT before the header beat,
+- ABORT in a frame whose header implies no data beats,
 - a data-beat count that differs from the count its header implies (a DATA
   beat beyond the count, or END before it is reached),
 - a memory length of 0 or above 512 (the field is a register address in
@@ -535,21 +540,62 @@ A frame is malformed on any of:
 - an unknown class or command,
 - an invalid header or an invalid control block inside the frame.
 
-After a malformed frame the framer skips blocks until the next END or START.
-Invalid blocks outside a frame are ignored by the framer. The lane counters
-already count them.
+After a malformed frame the framer skips blocks until the next END, ABORT or
+START. Invalid blocks outside a frame are ignored by the framer. The lane
+counters already count them.
 
 A well-formed frame that finds no free buffer slot for its payload at its
 header beat, or a full header queue at its END, is dropped and counted as
 dropped, not as malformed. Its command also ends with an error through the
 timeout or a bond loss.
 
+Aborted frames
+~~~~~~~~~~~~~~
+
+Framer TX sends ABORT in place of a payload word that it cannot send intact.
+This is a word of the TX frame buffer that decodes with a double-bit error, or
+a READ_REPLY beat that the target marks because it came out of the read-reply
+buffer with a double-bit error. The header and the beats before that word have
+already left. The rest of the payload is read and discarded, and no END
+follows.
+
+An ABORT in a frame whose header implies data beats, after no more beats than
+the header implies, ends the frame as aborted. The beats already written are
+discarded with the frame's buffer slot. The frame is counted as received and
+is held for release gating like any other, so its header is trusted only after
+the next marker row. It is then delivered without beats:
+
+- an aborted READ_REPLY goes to the initiator as a READ_REPLY with status
+  TARGET_ERROR, so the read ends with an error at once and writes nothing to
+  local memory,
+- an aborted WRITE goes to the target flagged as aborted. The target does not
+  touch memory and answers WRITE_ACK with TARGET_ERROR, so the write ends with
+  an error at the initiator and the target's memory keeps its old contents.
+
+We decided on ABORT rather than ending the frame early with END, which was
+the first rule. The short frame is dropped as malformed, so its command ends
+only by the 1 ms timeout. The timeout then starts a link re-init, which ends
+every other command in flight on both sides with an error. A user of the
+subsystem expects a bad word in one transfer to fail that transfer and
+nothing else, and soon. With ABORT the command ends after one round trip, as
+a good one does, and the link stays up. The form is END with its body
+inverted, so the bond and the lane qualification accept it as a valid control
+block, and no line error turns it into END or back (see Blocks). The change
+is confined to the framers and the target.
+
+A double-bit error in the RX frame buffer is found only as the beat streams to
+its consumer, after the header was delivered. The target then answers the
+write with TARGET_ERROR after its memory command has run, and the initiator
+ends the read with an error after the beats are written. In both cases the
+outcome in that memory range is unknown.
+
 Release gating
 ~~~~~~~~~~~~~~
 
-A frame whose END has arrived is held in the RX frame buffer until the next
-``row_marker_ok``, which proves that all eight lanes were still sound. A frame
-whose END arrives in the same cycle as the pulse waits for the next one. If
+A frame whose END or ABORT has arrived is held in the RX frame buffer until
+the next ``row_marker_ok``, which proves that all eight lanes were still
+sound. A frame whose END arrives in the same cycle as the pulse waits for the
+next one. If
 ``link_down`` comes first (``rx_bonded`` or ``link_up`` falls), every held,
 partial and released but not yet accepted frame is dropped and counted. Only
 released frames go to the target or the initiator.
@@ -616,8 +662,9 @@ response is discarded and counted as stale.
 Timeout
 ~~~~~~~
 
-Every outstanding tag has a timer, started when its request frame leaves the
-framer TX. The TIMEOUT register sets it in core cycles (default 50,000, 1 ms).
+Every outstanding tag has a timer, started when the tag is allocated, so a
+write's timer also covers the staging of its payload. The TIMEOUT register
+sets it in core cycles (default 50,000, 1 ms).
 On expiry:
 
 - the command ends with an error,
@@ -846,6 +893,70 @@ We assume the peer's clock within +-100 ppm of ours.
 
 Every crossing gets a routed-delay bound in the timing report.
 
+Clock gates and dividers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The subsystem gates or divides a clock only through two wrappers,
+``c2c_clock_gate`` and ``c2c_clock_divider``. Each has a chip form and a
+prototype form, and the define ``C2C_TAPEOUT`` selects the chip form. No flow
+in this repository sets it, so lint, simulation and synthesis build the
+prototype form unless a unit suite asks for the other.
+
+- On the chip the gate is a latch-based gating cell. The latch is open while
+  the clock is low and the gated clock is the clock ANDed with it, so an
+  enable that settles within a cycle passes or stops the next rising edge.
+- On the chip the divider is a counter whose top bit is the divided clock. It
+  rises on the source edge that takes the count to half the ratio.
+- In the prototype both pass the source clock through unchanged and hand out a
+  clock enable instead, high in exactly the cycles whose closing edge the chip
+  form would pass. Every register on a gated or divided clock is written only
+  under that enable, which the chip form ties high, so both forms update the
+  same registers on the same source edges and the image has no clock driven
+  by logic.
+
+A unit with a port on a divided clock takes both the divided clock and its
+enable, which is the phase of that clock on the source clock, so it connects
+the same way in both forms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Runs when
+     - Why
+   * - trace capture clock
+     - ``core``, gated
+     - core reset, a write to TRACE_CTRL, armed, or the first cycle after
+       arming
+     - The event queues, the writer and the capture control (about 1,000
+       flops) hold while the trace is disarmed, which is most of the time.
+       The input samples, header detection, cycle count and registers stay
+       on ``core``, so register reads answer while the gate is closed and the
+       first armed cycle sees the same history as without a gate.
+   * - block clock of each receive lane
+     - that lane's ``rx_lane_left`` or ``rx_lane_right``, gated
+     - lane reset, a block from header lock or the descrambler, a FIFO write
+       to clear, or a lock loss not yet applied
+     - The descrambler, the lock-loss window, qualification, the FIFO entry
+       and the lane counters change only when a block passes, one cycle in
+       16.5. A lane without header lock stops them altogether and holds its
+       counters. Header lock stays on the lane clock, because it tests every
+       offset in every cycle.
+   * - activity monitor clock of each receive side
+     - that side's receive lane clock divided by 8
+     - always
+     - The toggle that the core watches is a flop on this clock, so it runs at
+       the lane clock divided by 16. Its reset is asynchronous, because the
+       divided clock stands still while power-on resets the divider.
+
+A lane held in reset keeps its block clock running, because its registers
+take a synchronous reset. In the unit tests the block gate is closed in 82%
+of the lane cycles with lock and in every cycle without lock, and the capture
+gate in every disarmed cycle. Each gated unit is compared cycle by cycle with
+a copy whose gate is held open, in both forms. The synthesis step checks that
+every clock pin of the image is driven by a pin or a clocking cell.
+
 
 Resets
 ------
@@ -1038,8 +1149,8 @@ average, 2.93 and 3.68 Gb/s.
 
 On average 7 tags carry 3.7 Gb/s against the 3.02 Gb/s that the link allows,
 so the link and not the pool sets the rate, with 22% to spare. Even with every
-wait at its worst, 7 tags still give 2.93 Gb/s. The round trip in the
-architecture (section Rates and budgets) was 46 us. Release gating adds 21.1 us
+wait at its worst, 7 tags still give 2.93 Gb/s. The plan's round trip
+(Chip-to-chip link architecture, section Budgets) was 46 us. Release gating adds 21.1 us
 to it at worst, and staging or the local write adds 10.5 us, because the tag is
 held while they run.
 
@@ -1073,11 +1184,11 @@ Buffers
 
 The frame buffers and the read-reply buffer hold 72-bit words, 64 data and 8
 SECDED bits (Hamming 72,64). Single-bit errors are corrected and counted. A
-double-bit error in a payload read from the RX frame buffer or the read-reply
-buffer ends that command with TARGET_ERROR at the target or with an error at
-the initiator. A double-bit error in a payload word of the TX frame buffer
-ends the frame early with END in place of that word, so the peer drops the
-short frame as malformed and the command ends with an error by its timeout.
+double-bit error is counted and never passed on as good data. In a payload
+word of the TX frame buffer or the read-reply buffer it aborts the frame, and
+in the RX frame buffer it ends the command with TARGET_ERROR at the target or
+with an error at the initiator (see Aborted frames). The ECC counters add one
+for every buffer that reports in a cycle.
 
 .. list-table::
    :header-rows: 1

@@ -286,6 +286,7 @@ module c2c_subsystem
   // FRAMER RX
   logic        tgt_req_valid, tgt_req_ready;
   logic [63:0] tgt_req_hdr;
+  logic        tgt_req_aborted;
   logic        tgt_req_data_valid, tgt_req_data_ready, tgt_req_data_last, tgt_req_data_ecc_fatal;
   logic [63:0] tgt_req_data;
   logic        ini_rsp_valid, ini_rsp_ready;
@@ -311,6 +312,7 @@ module c2c_subsystem
     .tgt_req_valid         (tgt_req_valid),
     .tgt_req_ready         (tgt_req_ready),
     .tgt_req_hdr           (tgt_req_hdr),
+    .tgt_req_aborted       (tgt_req_aborted),
     .tgt_req_data_valid    (tgt_req_data_valid),
     .tgt_req_data_ready    (tgt_req_data_ready),
     .tgt_req_data          (tgt_req_data),
@@ -338,7 +340,7 @@ module c2c_subsystem
   logic [63:0] txbuf_wr_data;
   logic        ini_tx_valid, ini_tx_ready;
   logic [63:0] ini_tx_hdr;
-  logic        tgt_tx_valid, tgt_tx_ready, tgt_tx_data_valid, tgt_tx_data_ready;
+  logic        tgt_tx_valid, tgt_tx_ready, tgt_tx_data_valid, tgt_tx_data_ready, tgt_tx_data_abort;
   logic [63:0] tgt_tx_hdr, tgt_tx_data;
 
   c2c_framer_tx u_framer_tx (
@@ -361,6 +363,7 @@ module c2c_subsystem
     .tgt_tx_data_valid(tgt_tx_data_valid),
     .tgt_tx_data_ready(tgt_tx_data_ready),
     .tgt_tx_data      (tgt_tx_data),
+    .tgt_tx_data_abort(tgt_tx_data_abort),
     .tx_blk_valid     (tx_blk_valid),
     .tx_blk_ready     (tx_blk_ready),
     .tx_blk_ctrl      (tx_blk_ctrl),
@@ -370,9 +373,13 @@ module c2c_subsystem
     .cnt_ecc_fatal    (tx_ecc_fatal)
   );
 
-  assign cnt_inc[CNT_ECC_CORRECTED] = rx_ecc_corrected || tx_ecc_corrected || tgt_ecc_corrected ||
-                                      trace_ecc_corrected;
-  assign cnt_inc[CNT_ECC_FATAL]     = rx_ecc_fatal || tx_ecc_fatal || tgt_ecc_fatal || trace_ecc_fatal;
+  // One bit a buffer, so that errors of several buffers in one cycle count one each
+  logic [3:0] ecc_corrected, ecc_fatal;
+
+  assign ecc_corrected = {trace_ecc_corrected, tgt_ecc_corrected, tx_ecc_corrected, rx_ecc_corrected};
+  assign ecc_fatal     = {trace_ecc_fatal, tgt_ecc_fatal, tx_ecc_fatal, rx_ecc_fatal};
+  assign cnt_inc[CNT_ECC_CORRECTED] = 1'b0;
+  assign cnt_inc[CNT_ECC_FATAL]     = 1'b0;
 
   // TARGET, INITIATOR, MEMORY ARBITER, REGISTERS
   logic        tgt_mem_cmd_valid, tgt_mem_cmd_ready, tgt_mem_cmd_write;
@@ -416,6 +423,7 @@ module c2c_subsystem
     .tgt_req_valid         (tgt_req_valid),
     .tgt_req_ready         (tgt_req_ready),
     .tgt_req_hdr           (tgt_req_hdr),
+    .tgt_req_aborted       (tgt_req_aborted),
     .tgt_req_data_valid    (tgt_req_data_valid),
     .tgt_req_data_ready    (tgt_req_data_ready),
     .tgt_req_data          (tgt_req_data),
@@ -427,6 +435,7 @@ module c2c_subsystem
     .tgt_tx_data_valid     (tgt_tx_data_valid),
     .tgt_tx_data_ready     (tgt_tx_data_ready),
     .tgt_tx_data           (tgt_tx_data),
+    .tgt_tx_data_abort     (tgt_tx_data_abort),
     .tgt_mem_cmd_valid     (tgt_mem_cmd_valid),
     .tgt_mem_cmd_ready     (tgt_mem_cmd_ready),
     .tgt_mem_cmd_write     (tgt_mem_cmd_write),
@@ -627,6 +636,8 @@ module c2c_subsystem
     .ctl_rdata         (ctl_rdata),
     .ctl_rdata_set     (ctl_rdata_set),
     .cnt_inc           (cnt_inc),
+    .cnt_ecc_corrected (ecc_corrected),
+    .cnt_ecc_fatal     (ecc_fatal),
     .snapshot_req      (snapshot_req),
     .lane_locked       (lane_locked),
     .lane_qualified    (lane_qualified),

@@ -58,7 +58,10 @@ module c2c_regbank
   input  logic                      ctl_rdata_set,
 
   // COUNTERS
+  // The ECC counters count one bit a buffer, and their cnt_inc bits are not used.
   input  logic [COUNTERS-1:0]       cnt_inc,
+  input  logic [3:0]                cnt_ecc_corrected,
+  input  logic [3:0]                cnt_ecc_fatal,
   input  logic                      snapshot_req,
 
   // LANES
@@ -211,10 +214,18 @@ module c2c_regbank
   end
 
   // COUNTERS AND SNAPSHOT
+  // The ECC counters add one for each buffer that reports in the cycle.
+  logic [32:0] corrected_sum, fatal_sum;
+
+  assign corrected_sum = {1'b0, counters[CNT_ECC_CORRECTED]} + 33'($countones(cnt_ecc_corrected));
+  assign fatal_sum     = {1'b0, counters[CNT_ECC_FATAL]} + 33'($countones(cnt_ecc_fatal));
+
   always_ff @(posedge clk) begin
     for (int index = 0; index < COUNTERS; index++)
       if (cnt_inc[index] && counters[index] != 32'hFFFF_FFFF)
         counters[index] <= counters[index] + 32'd1;
+    counters[CNT_ECC_CORRECTED] <= corrected_sum[32] ? 32'hFFFF_FFFF : corrected_sum[31:0];
+    counters[CNT_ECC_FATAL]     <= fatal_sum[32] ? 32'hFFFF_FFFF : fatal_sum[31:0];
     if (snapshot_req) snapshot <= counters;
     if (rst) begin
       counters <= '0;

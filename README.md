@@ -2,10 +2,11 @@
 
 The chip-to-chip link subsystem of a radio baseband SoC, prototyped on an LFE5U-85F-8BG756. Two boards run the same image and are joined by eight bonded 64B/66B LVDS lanes in each direction at 400 Mb/s with a forwarded clock. Over that link each side reads and writes the other's 64-bit SDR SDRAM. Lanes are known only by the marker that names them, so the bond accepts any permutation and up to 32 blocks of skew, and a lane joins only after its markers decode.
 
-The subsystem RTL under `rtl/subsystem/` is written as it would be taped out, with its memories behind `c2c_sram_2p`. The board logic under `rtl/board/` (I/O cells, PLLs, edge clocks, lane shims, SDRAM controller, USB FIFO host bridge) is FPGA-only.
+The subsystem RTL under `rtl/subsystem/` is written as it would be taped out, with its memories behind `c2c_sram_2p` and its clock gates and dividers behind `c2c_clock_gate` and `c2c_clock_divider`, which the prototype builds as clock enables. The board logic under `rtl/board/` (I/O cells, PLLs, edge clocks, lane shims, SDRAM controller, USB FIFO host bridge) is FPGA-only.
 
 | Document | Contents |
 |---|---|
+| doc/architecture.rst | units and their memories, pins by bank, clocks and resets with their sites, floorplan regions, main budgets and closure aims, and the plan's figures where the design differs |
 | doc/specification.rst | block coding, lane and bond states, frames, ordering, loss and recovery, clock and reset plans, rates and buffer sizes, protocol model findings |
 | doc/interface.rst | ports with pins, banks and I/O standards, registers, host byte protocol, outcomes where requests meet |
 | doc/design_review.rst | the review table: failing case, severity, fix, covering test |
@@ -15,7 +16,7 @@ The subsystem RTL under `rtl/subsystem/` is written as it would be taped out, wi
 
 ## Building and testing
 
-The HDL tools are the ones this machine kind has on its PATH: yosys with read_slang, nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus Verilog 13 and python3. `.ci/run` installs the Debian packages it needs and then runs the test command:
+The HDL tools are the ones this machine kind has on its PATH: yosys with read_slang, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, Icarus Verilog 13 and python3. `.ci/run` installs the Debian packages it needs and then runs the test command:
 
 ```
 make test
@@ -39,11 +40,11 @@ The landed RTL is that of commit 2fbfd78: commit 0dbb437 changed the speed bridg
 |---|---|---|
 | Whole image builds, synthesizes and packs for LFE5U-85F-8BG756 | met | 28,093 LUT4 and carry cells, 25,168 FF, 136 DP16KD, 2 PLL, 132 I/O on seed 1 (runs/2026-12-21-pnr-final) |
 | Every clock meets its constraint on the committed seed and at least one other | met on 4 of 4 seeds | core 57.7 to 59.3 MHz at 50, lanes 106.1 to 144.8 at 100, SDRAM 157.5 to 174.1 at 143.0, host 145.3 to 156.5 at 60 (runs/2026-12-21-pnr-final) |
-| Hold on every clock | not checked | nextpnr-ecp5 0.11 reports no hold analysis |
+| Hold on every clock | checked by the seed check, full image not yet run | every seed's log is read for the hold violations of nextpnr-ecp5 0.11.1, which planted cases show it reports (runs/2026-12-21-hold-check.md). Global clocks are timed without skew and inputs not at all. The full-image figures come from the release run |
 | No edge clock on general routing; every clocking primitive on its planned site | met | all four seeds |
 | Every port has its pin and I/O standard | met | `tests/unit/constraints/run.sh` and the pin-table check |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met | 113 crossings, all four seeds (doc/crossings.rst) |
-| Interface timing budgets | written, assumed figures | doc/io_timing.rst; USB input setup has only 0.55 ns |
+| Interface timing budgets | written, assumed figures | doc/io_timing.rst; the smallest USB margin is the 0.74 ns input hold, which rests on the DELAYF tap |
 | Bond accepts any permutation and up to 32 blocks of skew | met | `top_bringup_perm`: identity, reversed and 8 random permutations |
 | 4 KB writes read back byte-exact, one at the last 4 KB of 256 MB | met | `top_dma_4k` |
 | A square-wave lane locks its headers and stays out of the bond | met | `top_square_wave` |
@@ -66,20 +67,20 @@ CI (`make test`, through `.ci/run` on a clean clone of commit 0dbb437 with an em
 
 Each entry says what is missing or weak and why.
 
-1. Hold is not checked. nextpnr-ecp5 0.11 has no hold analysis, and no other timer for this device is in the flow.
+1. Hold is checked only as far as nextpnr-ecp5 0.11.1 analyses it, and the full image has not yet been placed and routed with the check, so its figures come from the release run. After routing, nextpnr checks the paths within one clock and between related clocks, and prints nothing when it finds no violation. The planted cases in `tests/cases/hold_violation` show that it reports a capture clock made late by fabric routing. The seed check fails a seed on any reported violation, on a log whose hold section it cannot read and on a nextpnr version not seen on those cases. Global clock nets are timed without skew, so on the image, whose clocks are all global, each path is compared only with its register's own hold figure, and no skew figure for the device is in our documents. nextpnr also applies the delay between related clocks with its sign reversed and misses a capture clock made late through logic, so the seed check fails any related pair instead. The earlier runs of the image had none. Paths from inputs are not analysed for hold, and the interface timing document budgets them with assumed figures.
 2. The netlist smoke test has not run. `make release-netlist-smoke` is written, but the top testbench binds probes into RTL hierarchy and has no gate-level variant, so it does not build against the netlist.
 3. The four-state run of the top level has not run. Icarus 13 cannot compile the testbench's `bind` statements and package variables. Each unit suite runs its own four-state Icarus test instead (pcs, link, frame, memhost, trace).
 4. Line coverage by the top-level tests is 88.8% against 90% (commit 72e903d, 16 tests, `make release-coverage`). Trace capture had no top-level test in that run, and the initiator's error paths (timeouts, malformed responses) are reached only by its unit suite. `top_trace` was added afterwards and has not been measured for coverage.
 5. Writes in both directions at once reach only 1.55 Gb/s each way (commit 72e903d, `top_rate_full`), against 2.9; reads reach 3.0 Gb/s. A write's data reaches the memory port at the core rate, so a 4 KB write takes 10.2 us to arrive, and the initiator's single staging engine waits behind it in command order for every outgoing frame. One attempt, commit 0dbb437, let the other client's reads pass a write still waiting for its data. Its unit and short top-level tests passed, but its full-rate runs did not finish in 25 minutes where the earlier ones took 11, which points to a stall under sustained two-way traffic, so it was reverted without a diagnosis. A second staging engine, or that bypass with the stall found, is the next step. The full-rate runs use 1 MB per board and phase (`+megabytes=1`) and measure over 1 ms.
 6. The forwarded receive clock has no DELAYF, because on this package nextpnr routes that delay's output to the edge clock only over general routing. The data inputs' DELAYFs (40 taps, 25 ps a tap assumed) centre the eye instead, so the LVDS budget rests on an assumed clock-path delay.
-7. Every figure of the external interfaces is assumed, and the USB input setup has only 0.55 ns at an assumed 45% CLKOUT high time. The phase between the two SDRAM clocks is not seen by nextpnr; the capture hop was read from an out-of-context run by hand (2.91 ns of 4.37 ns).
+7. Every figure of the external interfaces is assumed. The USB inputs are taken on the rising edge behind 127-tap DELAYFs, and their smallest margin is the 0.74 ns hold at an assumed shortest tap of 20 ps; it closes down to 14.2 ps a tap. The full image with these DELAYFs has been placed and routed on seed 1 only, where every clock met (host 164.6 MHz at 60, core 52.9 MHz at 50) and all ten inputs have the delay and the register in one I/O cell; the four-seed record predates them. The phase between the two SDRAM clocks is not seen by nextpnr; the capture hop was read from an out-of-context run by hand (2.91 ns of 4.37 ns).
 8. The IDDRX2F and ODDRX2F bit order (Q0 and D0 earliest) could not be confirmed from a vendor waveform, and the simulation models were written on the same reading as the RTL, so a wrong reading would not show in simulation.
-9. A double-bit ECC error found in the target's read-reply buffer after the reply header has left is counted but cannot fail the reply, so the peer could receive wrong data reported good. Framer TX ends such a frame early, which the peer drops, but the target's own buffer has no such path yet.
-10. The ECC counter takes one pulse a cycle from the OR of four buffers, so errors in two buffers in the same cycle count once.
-11. The host byte protocol has no inter-byte timeout, so a host that loses its byte count can only resynchronize through a reset.
-12. CTL_CMD codes 5 to 7 are sent to the peer, which drops them as malformed, and the request then ends by timeout instead of at once.
+9. An uncorrectable word in a read reply or a write payload now aborts its frame, and the command ends with an error after one round trip. The receiving side counts the aborted frame only as received, so there it cannot be told from a memory-port TARGET_ERROR. A double-bit error in the RX frame buffer is found only while the payload streams out, so the command ends with an error but the memory range it was writing is left unknown. `top_reply_ecc` reaches the reply buffer through the design hierarchy and does not run against a netlist (known issue 2).
+10. The ECC counters add one for each buffer that reports in a cycle, but they do not say which buffer it was. Only the trace buffer has its own count (TRACE_ECC_STATUS).
+11. The host bridge drops a command whose next byte is 8192 host cycles (136.5 us) late. That limit assumes a busy USB bus delays a bulk packet by at most about 100 us, and a command that the host splits across two USB writes can still be cut by it, so the host must send each command in one write. `top_host_protocol` tests the timeout at top level, and the unit suite tests both sides of the limit.
+12. CTL_CMD codes 5 to 7 now end at once with done and error and send nothing, but the CTL_CMD write itself is still answered without error, so software learns of a bad code only from CTL_STATUS.
 13. A write takes its tag before its payload is staged from local SDRAM. By the specification's arithmetic the pool still carries 3.69 Gb/s on average but only 2.93 Gb/s with every wait at its worst.
-14. DMA payloads are staged in the TX frame buffer's slots rather than in a 512 x 72 buffer per channel, and trace is read over the register bus rather than from a dual-clock RAM by the host. Both differ from the architecture's memory plan, so the design uses 136 block RAMs against the estimate of 146. The trace change is row 17 of the review table.
+14. DMA payloads are staged in the TX frame buffer's slots rather than in a 512 x 72 buffer per channel, and trace is read over the register bus rather than from a dual-clock RAM by the host. Both differ from the plan's memories (Chip-to-chip link architecture, section Units and memories), so the design uses 136 block RAMs against the plan's estimate of 146. The trace change is row 17 of the review table.
 15. Not yet tested at top level: a response lost to a corrupted frame that times out and whose late copy is discarded (`top_timeout`), relock time after a lane loss with the clock present, and lane counter reads by the peer. The reset tests reach the register bus 5 or more core cycles after a reset ends; the exact first cycle is tested in the unit suites.
 16. The protocol models leave out a second read tag on side B, two faults in one run, and REINIT and REMOTE_RESET as frames, to stay under five minutes.
 17. Out of context the SDRAM bridge with its pins reaches 181.9 MHz against the 190 MHz aim of a third in hand; the full image still closes at 154.5 MHz or more.
