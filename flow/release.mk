@@ -150,6 +150,7 @@ XPROP_SOURCES = rtl/subsystem/c2c_pkg.sv $(sort $(wildcard rtl/subsystem/*/*.sv)
   $(sort $(wildcard rtl/board/*.sv)) $(sort $(wildcard tb/models/ecp5/*.sv)) tb/sdram_model.sv tb/usb_fifo_model.sv \
   tb/xprop/xprop_watch.sv tb/xprop/tb_xprop.sv
 XPROP_PLANTS ?= sdram_cke:sdram_control usb_siwu_n:usb_strobes lane_tx:lane_tx_left
+XPROP_TIMEOUT ?= 900
 
 release-xprop:
 	rm -rf $(XPROP_DIR)
@@ -165,10 +166,12 @@ release-xprop:
 	    else echo "FAIL xprop self-test: unknown planted on $$name not caught in $$group"; fi; \
 	done; \
 	start=$$(date +%s); \
-	timeout 900 vvp -n $(XPROP_DIR)/tb.vvp > $(XPROP_DIR)/sim.log 2>&1; \
+	timeout $(XPROP_TIMEOUT) vvp -n $(XPROP_DIR)/tb.vvp > $(XPROP_DIR)/sim.log 2>&1; \
+	status=$$?; \
 	grep -E '^(FAIL|UNKNOWN|link|TX lane FIFO|loop DMA|domain reset|run of|DQ output|[a-z_]+ +[0-9]+ reset releases)' $(XPROP_DIR)/sim.log; \
 	echo "full run took $$(( $$(date +%s) - start )) s"; \
-	if grep -q "^XPROP PASSED" $(XPROP_DIR)/sim.log && test $$caught -eq $$planted; \
+	test $$status -ne 124 || { echo "FAIL xprop: the full run timed out after $(XPROP_TIMEOUT) s"; exit 1; }; \
+	if grep -q "^XPROP PASSED" $(XPROP_DIR)/sim.log && test $$planted -gt 0 && test $$caught -eq $$planted; \
 	  then echo "PASS xprop: no unknown control output after any reset, $$caught of $$planted planted unknowns caught"; \
 	  else echo "FAIL xprop: $$(grep -c '^FAIL' $(XPROP_DIR)/sim.log) failures in $(XPROP_DIR)/sim.log, $$caught of $$planted planted unknowns caught"; exit 1; fi
 

@@ -103,6 +103,10 @@ module tb_xprop;
     .value({sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_dqm})
   );
 
+  xprop_watch #(.NAME("sdram_address"), .WIDTH(15)) watch_sdram_address (
+    .clk(board.clk_sdram), .rst(board.rst_sdram), .value({sdram_ba, sdram_a})
+  );
+
   xprop_watch #(.NAME("sdram_dq_oe"), .WIDTH(64)) watch_dq_oe (
     .clk(board.clk_sdram), .rst(board.rst_sdram), .value(board.u_sdram.dq_oe)
   );
@@ -357,6 +361,8 @@ module tb_xprop;
     $display("run of %0.1f us", $realtime / 1000.0);
     check_watch("sdram_control", watch_sdram.releases, watch_sdram.samples, watch_sdram.unknown,
                 releases_expected[5]);
+    check_watch("sdram_address", watch_sdram_address.releases, watch_sdram_address.samples,
+                watch_sdram_address.unknown, releases_expected[5]);
     check_watch("sdram_dq_oe", watch_dq_oe.releases, watch_dq_oe.samples, watch_dq_oe.unknown,
                 releases_expected[5]);
     check_watch("usb_strobes", watch_usb.releases, watch_usb.samples, watch_usb.unknown,
