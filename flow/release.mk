@@ -99,35 +99,52 @@ release-coverage:
 	  { echo "FAIL coverage runs: $$(cat $(RELEASE_DIR)/coverage/failed.txt | xargs) failed"; exit 1; }
 
 # NETLIST SMOKE TEST
-# The synthesized netlist replaces the RTL under the top testbench, which then reads the
-# boards only at their pins. Yosys ships the models of the logic, flip-flop, carry and
-# distributed-RAM cells, and of the tristate buffers that synthesis leaves for the I/O cells.
-# Its block RAM model is an empty box, so the project's own is listed ahead of it, because
-# Verilator keeps the first of two definitions. The I/O and clock primitives are the
-# project's own models.
-NETLIST_DIR    = $(RELEASE_DIR)/netlist
-NETLIST_MODELS = tb/models/ecp5_netlist/DP16KD.sv $(ECP5_SIM)/cells_sim.v $(YOSYS_SHARE)/simcells.v
-SMOKE_ARGS    ?=
+# The netlist of `make synth` replaces the RTL of both boards under the top testbench, which
+# then reads them only at their pins. Yosys ships the models of the logic, flip-flop, carry and
+# distributed-RAM cells and of the tristate buffers, and they are read where it installed them.
+# Its block RAM model in cells_sim.v is an empty box, so the two files that cells_sim.v includes
+# are read in its place, without the vendor flip-flop and buffer wrappers (NO_INCLUDES), and the
+# project's own DP16KD model stands in for the block RAM. The I/O and clock primitives are the
+# project's own models. The smoke test is one bring-up over the reversed cable with random skews.
+NETLIST_DIR     = $(RELEASE_DIR)/netlist
+NETLIST_MODELS  = tb/models/ecp5_netlist/DP16KD.sv $(ECP5_SIM)/common_sim.vh $(ECP5_SIM)/ccu2c_sim.vh \
+  $(YOSYS_SHARE)/simcells.v
+NETLIST_BUILD_TIMEOUT ?= 5400
+NETLIST_RUN_TIMEOUT   ?= 14400
+SMOKE_ARGS ?= +first_config=1 +configs=2
 
 release-netlist-smoke: synth
 	rm -rf $(NETLIST_DIR)
 	mkdir -p $(NETLIST_DIR)/$(SMOKE_TEST)
+	@for model in $(NETLIST_MODELS); do \
+	  test -f $$model || { echo "FAIL netlist smoke: no cell model $$model"; exit 1; }; \
+	done
 	yosys -q -p "read_json $(FPGA_NETLIST); hierarchy -top $(FPGA_TOP); \
 	  write_verilog -noattr $(NETLIST_DIR)/$(FPGA_TOP).v"
 	@echo "netlist $(NETLIST_DIR)/$(FPGA_TOP).v: $$(wc -l < $(NETLIST_DIR)/$(FPGA_TOP).v) lines"
-	@start=$$(date +%s); \
-	if ! verilator $(TB_FLAGS) -Wno-MODDUP +define+GATE_NETLIST +define+TB_NO_PROBES -I$(ECP5_SIM) \
-	    -Mdir $(NETLIST_DIR)/obj -o sim $(NETLIST_MODELS) $(NETLIST_DIR)/$(FPGA_TOP).v \
-	    $$($(PYTHON) flow/tb_sources.py --without rtl/) > $(NETLIST_DIR)/build.log 2>&1; then \
+	@sources=$$($(PYTHON) flow/tb_sources.py --without rtl/) || { echo "FAIL netlist smoke: no testbench file list"; exit 1; }; \
+	start=$$(date +%s); \
+	timeout $(NETLIST_BUILD_TIMEOUT) verilator $(TB_FLAGS) --build-jobs 4 --output-groups 0 \
+	  +define+GATE_NETLIST +define+TB_NO_PROBES +define+NO_INCLUDES -Mdir $(NETLIST_DIR)/obj -o sim \
+	  $(NETLIST_MODELS) $(NETLIST_DIR)/$(FPGA_TOP).v $$sources > $(NETLIST_DIR)/build.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ]; then \
 	  grep -m 20 '%Error' $(NETLIST_DIR)/build.log; \
-	  echo "FAIL netlist smoke: the testbench does not build on the netlist"; exit 1; \
+	  echo "FAIL netlist smoke: the testbench does not build on the netlist (status $$status)"; exit 1; \
+	fi; \
+	if grep -q MODDUP $(NETLIST_DIR)/build.log; then \
+	  grep MODDUP $(NETLIST_DIR)/build.log; echo "FAIL netlist smoke: a cell has two models"; exit 1; \
 	fi; \
 	echo "built on the netlist in $$(( $$(date +%s) - start )) s"
 	@start=$$(date +%s); \
-	$(NETLIST_DIR)/obj/sim +test=$(SMOKE_TEST) +out_dir=$(NETLIST_DIR)/$(SMOKE_TEST) $(SMOKE_ARGS) \
-	  > $(NETLIST_DIR)/sim.log 2>&1; \
-	echo "$(SMOKE_TEST) ran on the netlist in $$(( $$(date +%s) - start )) s"
-	@grep -E '^(FAIL|ERROR|link not up|setting)' $(NETLIST_DIR)/sim.log | head -20
+	timeout $(NETLIST_RUN_TIMEOUT) $(NETLIST_DIR)/obj/sim +test=$(SMOKE_TEST) +out_dir=$(NETLIST_DIR)/$(SMOKE_TEST) \
+	  $(SMOKE_ARGS) > $(NETLIST_DIR)/sim.log 2>&1; \
+	status=$$?; \
+	echo "$(SMOKE_TEST) $(SMOKE_ARGS) ran on the netlist in $$(( $$(date +%s) - start )) s, status $$status"; \
+	grep -E '^(FAIL|ERROR|link not up|setting|TEST)' $(NETLIST_DIR)/sim.log | head -20; \
+	test $$status -ne 124 || { echo "FAIL netlist smoke: time-out after $(NETLIST_RUN_TIMEOUT) s"; exit 1; }; \
+	grep -q "^TEST $(SMOKE_TEST) PASSED" $(NETLIST_DIR)/sim.log \
+	  || { echo "FAIL netlist smoke: $(SMOKE_TEST) did not pass on the netlist, see $(NETLIST_DIR)/sim.log"; exit 1; }
 	@captures=0; for capture in $(NETLIST_DIR)/$(SMOKE_TEST)/*.capture; do \
 	  test -f "$$capture" || continue; \
 	  captures=$$((captures + 1)); \
@@ -135,10 +152,9 @@ release-netlist-smoke: synth
 	    -o "$${capture%.capture}.frames" > "$${capture%.capture}.check" 2>&1 \
 	    || { echo "FAIL netlist smoke: reference model check of $$(basename $$capture)"; exit 1; }; \
 	done; \
-	echo "$$captures wire captures agree with the reference model"
-	@if grep -q "^TEST $(SMOKE_TEST) PASSED" $(NETLIST_DIR)/sim.log; \
-	  then echo "PASS netlist smoke: $(SMOKE_TEST) on the synthesized netlist of both boards"; \
-	  else echo "FAIL netlist smoke: $(SMOKE_TEST) did not pass on the netlist, see $(NETLIST_DIR)/sim.log"; exit 1; fi
+	test $$captures -gt 0 || { echo "FAIL netlist smoke: no wire capture written"; exit 1; }; \
+	echo "$$captures wire captures agree with the reference model"; \
+	echo "PASS netlist smoke: $(SMOKE_TEST) $(SMOKE_ARGS) on the synthesized netlist of both boards"
 
 # FOUR-STATE RUN
 # One image, its lanes looped through a reversing cable, runs in Icarus from power-up through
@@ -171,6 +187,7 @@ release-xprop:
 	grep -E '^(FAIL|UNKNOWN|link|TX lane FIFO|loop DMA|domain reset|run of|DQ output|[a-z_]+ +[0-9]+ reset releases)' $(XPROP_DIR)/sim.log; \
 	echo "full run took $$(( $$(date +%s) - start )) s"; \
 	test $$status -ne 124 || { echo "FAIL xprop: the full run timed out after $(XPROP_TIMEOUT) s"; exit 1; }; \
+	test $$status -ne 127 || { echo "FAIL xprop: vvp not found"; exit 1; }; \
 	if grep -q "^XPROP PASSED" $(XPROP_DIR)/sim.log && test $$planted -gt 0 && test $$caught -eq $$planted; \
 	  then echo "PASS xprop: no unknown control output after any reset, $$caught of $$planted planted unknowns caught"; \
 	  else echo "FAIL xprop: $$(grep -c '^FAIL' $(XPROP_DIR)/sim.log) failures in $(XPROP_DIR)/sim.log, $$caught of $$planted planted unknowns caught"; exit 1; fi

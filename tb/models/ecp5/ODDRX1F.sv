@@ -1,5 +1,6 @@
 // Behavioural ECP5 2:1 output DDR cell, D0 on the rising half.
 `timescale 1ps / 1ps
+// Simulation model only: unused vendor parameters are intended
 /* verilator lint_off UNUSEDPARAM */
 module ODDRX1F #(
   parameter GSR = "ENABLED"
