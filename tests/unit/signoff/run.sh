@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off scripts on small designs and on altered reports: crossings, coverage, seeds, hold.
+# Sign-off scripts on small designs and on altered reports: crossings, coverage, seeds, hold, release benches.
 set -u
 cd "$(dirname "$0")/../../.."
 
@@ -176,6 +176,15 @@ json.dump(report, open(sys.argv[2], "w"))
 PY
 refuse seeds_no_hold "FAIL seed 2: no hold result in the report" python3 flow/seed_table.py --committed 1 \
   $CASES/seeds/seed1/report.json "$HOLD_WORK/seed2/report.json"
+
+# RELEASE BENCHES
+# The netlist smoke test and the four-state run are release steps, so CI only sees that their
+# benches still elaborate: the top testbench's gate-level variant on the RTL, and the Icarus bench.
+accept tb_top_gate_level verilator --lint-only --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+  --top-module tb_top +incdir+tests/top +define+GATE_NETLIST +define+TB_NO_PROBES $(python3 flow/tb_sources.py)
+accept tb_xprop_builds iverilog -g2012 -s tb_xprop -o "$WORK/tb_xprop.vvp" rtl/subsystem/c2c_pkg.sv \
+  rtl/subsystem/*/*.sv rtl/subsystem/c2c_subsystem.sv rtl/board/*.sv tb/models/ecp5/*.sv tb/sdram_model.sv \
+  tb/usb_fifo_model.sv tb/xprop/xprop_watch.sv tb/xprop/tb_xprop.sv
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
