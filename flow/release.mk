@@ -128,6 +128,7 @@ release-netlist-smoke: synth
 	  +define+GATE_NETLIST +define+TB_NO_PROBES +define+NO_INCLUDES -Mdir $(NETLIST_DIR)/obj -o sim \
 	  $(NETLIST_MODELS) $(NETLIST_DIR)/$(FPGA_TOP).v $$sources > $(NETLIST_DIR)/build.log 2>&1; \
 	status=$$?; \
+	test $$status -ne 124 || { echo "FAIL netlist smoke: the build timed out after $(NETLIST_BUILD_TIMEOUT) s"; exit 1; }; \
 	if [ $$status -ne 0 ]; then \
 	  grep -m 20 '%Error' $(NETLIST_DIR)/build.log; \
 	  echo "FAIL netlist smoke: the testbench does not build on the netlist (status $$status)"; exit 1; \
