@@ -55,8 +55,8 @@ The landed RTL is that of commit 2fbfd78: commit 0dbb437 changed the speed bridg
 | Protocol models | met | 2,089,425 and 126,441 states in 147 s and 37 s, five planted faults caught (runs/2026-12-21-protocol-models.md) |
 | Planted faults in CI | met | 6 of 6 caught, one each in the constraint file and the flow settings |
 | Line coverage of rtl/ by the top-level tests, 90% | not met | 88.8% of 2,204 lines with 16 tests on commit 72e903d; trace capture (63%) and the initiator (82%) are the lowest; `top_trace` was added after that run |
-| Netlist smoke test | not run | the release step is written; the testbench has no gate-level variant yet |
-| Four-state run of the top level in Icarus | not run | Icarus cannot compile the testbench's bind statements; every unit suite has a four-state Icarus run |
+| Netlist smoke test | met | `top_bringup_perm` on the reversed cable passes on the netlist of both boards in 11 min after a 17 min build; `top_dma_4k` and `top_smoke` pass by hand on the same build (commit b47df2b, runs/2026-12-21-netlist-smoke-four-state.md) |
+| Four-state run of the top level in Icarus | met, with a joint reset after power-up | no x or z on the SDRAM, USB, LED and TX lane outputs after any of their resets, three planted unknowns caught (commit b47df2b, runs/2026-12-21-netlist-smoke-four-state.md); known issue 3 |
 | Bitstream | met | `make bit` from seed 1 |
 | Trace capture | met | `tests/unit/trace/run.sh`, and `top_trace` in the full image |
 | Per-lane payload checker (later change) | not built | register space 0x200 to 0x2FF is kept for it |
@@ -68,14 +68,14 @@ CI (`make test`, through `.ci/run` on a clean clone of commit 0dbb437 with an em
 Each entry says what is missing or weak and why.
 
 1. Hold is checked only as far as nextpnr-ecp5 0.11.1 analyses it, and the full image has not yet been placed and routed with the check, so its figures come from the release run. After routing, nextpnr checks the paths within one clock and between related clocks, and prints nothing when it finds no violation. The planted cases in `tests/cases/hold_violation` show that it reports a capture clock made late by fabric routing. The seed check fails a seed on any reported violation, on a log whose hold section it cannot read and on a nextpnr version not seen on those cases. Global clock nets are timed without skew, so on the image, whose clocks are all global, each path is compared only with its register's own hold figure, and no skew figure for the device is in our documents. nextpnr also applies the delay between related clocks with its sign reversed and misses a capture clock made late through logic, so the seed check fails any related pair instead. The earlier runs of the image had none. Paths from inputs are not analysed for hold, and the interface timing document budgets them with assumed figures.
-2. The netlist smoke test has not run. `make release-netlist-smoke` is written, but the top testbench binds probes into RTL hierarchy and has no gate-level variant, so it does not build against the netlist.
-3. The four-state run of the top level has not run. Icarus 13 cannot compile the testbench's `bind` statements and package variables. Each unit suite runs its own four-state Icarus test instead (pcs, link, frame, memhost, trace).
+2. The netlist smoke test runs the netlist before placement without delays in two-state Verilator, so it shows neither timing nor unknown values, and it reads each board only at its pins, so DQ contention between the FPGA and the SDRAM is not seen there. The tests that reach inside the design (`top_reset_tx_left` and the other domain resets, `top_reset_sdram`, `top_reset_host`, `top_sdram_hold`, `top_idle_bit_error`, `top_lane_counter_stale`, `top_reply_ecc`) fail at once in its build. The release step runs one bring-up and takes about 30 minutes with synthesis, because the netlist keeps the 2.6 ms power-on count.
+3. The four-state run uses its own bench of one looped image (`tb/xprop/tb_xprop.sv`), because Icarus 13 cannot compile the top testbench. After power-up alone its link does not come up: the core side of each lane FIFO leaves reset before the lane clocks start, and the reset handshake keeps the unknown values it samples from the lane side. The run sends a joint reset of the lane and core domains first, and every later reset recovers. The two-state runs come up from power-up, but whether every two-state starting value of the handshake leaves its unknown state has not been shown, which matters for a part without a global reset.
 4. Line coverage by the top-level tests is 88.8% against 90% (commit 72e903d, 16 tests, `make release-coverage`). Trace capture had no top-level test in that run, and the initiator's error paths (timeouts, malformed responses) are reached only by its unit suite. `top_trace` was added afterwards and has not been measured for coverage.
 5. Writes in both directions at once reach only 1.55 Gb/s each way (commit 72e903d, `top_rate_full`), against 2.9; reads reach 3.0 Gb/s. A write's data reaches the memory port at the core rate, so a 4 KB write takes 10.2 us to arrive, and the initiator's single staging engine waits behind it in command order for every outgoing frame. One attempt, commit 0dbb437, let the other client's reads pass a write still waiting for its data. Its unit and short top-level tests passed, but its full-rate runs did not finish in 25 minutes where the earlier ones took 11, which points to a stall under sustained two-way traffic, so it was reverted without a diagnosis. A second staging engine, or that bypass with the stall found, is the next step. The full-rate runs use 1 MB per board and phase (`+megabytes=1`) and measure over 1 ms.
 6. The forwarded receive clock has no DELAYF, because on this package nextpnr routes that delay's output to the edge clock only over general routing. The data inputs' DELAYFs (40 taps, 25 ps a tap assumed) centre the eye instead, so the LVDS budget rests on an assumed clock-path delay.
 7. Every figure of the external interfaces is assumed. The USB inputs are taken on the rising edge behind 127-tap DELAYFs, and their smallest margin is the 0.74 ns hold at an assumed shortest tap of 20 ps; it closes down to 14.2 ps a tap. The full image with these DELAYFs has been placed and routed on seed 1 only, where every clock met (host 164.6 MHz at 60, core 52.9 MHz at 50) and all ten inputs have the delay and the register in one I/O cell; the four-seed record predates them. The phase between the two SDRAM clocks is not seen by nextpnr; the capture hop was read from an out-of-context run by hand (2.91 ns of 4.37 ns).
 8. The IDDRX2F and ODDRX2F bit order (Q0 and D0 earliest) could not be confirmed from a vendor waveform, and the simulation models were written on the same reading as the RTL, so a wrong reading would not show in simulation.
-9. An uncorrectable word in a read reply or a write payload now aborts its frame, and the command ends with an error after one round trip. The receiving side counts the aborted frame only as received, so there it cannot be told from a memory-port TARGET_ERROR. A double-bit error in the RX frame buffer is found only while the payload streams out, so the command ends with an error but the memory range it was writing is left unknown. `top_reply_ecc` reaches the reply buffer through the design hierarchy and does not run against a netlist (known issue 2).
+9. An uncorrectable word in a read reply or a write payload now aborts its frame, and the command ends with an error after one round trip. The receiving side counts the aborted frame only as received, so there it cannot be told from a memory-port TARGET_ERROR. A double-bit error in the RX frame buffer is found only while the payload streams out, so the command ends with an error but the memory range it was writing is left unknown. `top_reply_ecc` reaches the reply buffer through the design hierarchy and does not run on the netlist (known issue 2).
 10. The ECC counters add one for each buffer that reports in a cycle, but they do not say which buffer it was. Only the trace buffer has its own count (TRACE_ECC_STATUS).
 11. The host bridge drops a command whose next byte is 8192 host cycles (136.5 us) late. That limit assumes a busy USB bus delays a bulk packet by at most about 100 us, and a command that the host splits across two USB writes can still be cut by it, so the host must send each command in one write. `top_host_protocol` tests the timeout at top level, and the unit suite tests both sides of the limit.
 12. CTL_CMD codes 5 to 7 now end at once with done and error and send nothing, but the CTL_CMD write itself is still answered without error, so software learns of a bad code only from CTL_STATUS.
