@@ -505,7 +505,8 @@ module tb_top;
   endfunction
 
   // POWER-UP
-  // The short tests of CI wait for both memory ports instead of the fixed 260 us.
+  // The short tests of CI wait for both memory ports instead of the fixed 260 us. A netlist
+  // build has no view of the ports and keeps the fixed wait.
   task automatic power_up(input bit until_memory = 0);
     rst_n_a = 0;
     rst_n_b = 0;
@@ -518,9 +519,12 @@ module tb_top;
     #(65536 * 40.0);
 `endif
     // the SDRAM controllers take 200 us to initialize, and no memory command is served before
+`ifndef TB_NO_PROBES
     if (until_memory)
       wait (board_a.u_subsystem.mem_active && board_b.u_subsystem.mem_active);
-    else if (!$test$plusargs("early_access"))
+    else
+`endif
+    if (!$test$plusargs("early_access"))
       #(260_000);
   endtask
 

@@ -1,5 +1,6 @@
 // Control frames end to end while both sides write: peer register access, counter snapshot, peer
 // lane counter reads, re-init and remote reset.
+`ifndef TB_NO_PROBES
 typedef struct {
   int      board;
   int      index;
@@ -496,3 +497,8 @@ task automatic top_control_frames();
                                 pattern_hex(125, 0, 512)));
   segment_end();
 endtask
+`else
+task automatic top_control_frames();
+  fail("top_control_frames watches signals inside the image, which a netlist build does not have");
+endtask
+`endif

@@ -8,6 +8,7 @@
 // by the target and initiator inside the core and has no pin (tb_arbiter.sv and tb_sdram.sv). The
 // lane model drives every receive lane in every cycle, so each lane reset test already presents
 // data in the first cycle after the reset, and the transmit lanes take nothing from the pins.
+`ifndef TB_NO_PROBES
 int fcy_oe_cycle;
 int fcy_rd_cycle;
 
@@ -214,3 +215,8 @@ task automatic top_first_cycle();
                                 pattern_hex(152, 0, 512)));
   segment_end();
 endtask
+`else
+task automatic top_first_cycle();
+  fail("top_first_cycle watches signals inside the image, which a netlist build does not have");
+endtask
+`endif

@@ -1,5 +1,6 @@
 // One receive lane dropped for a few us in mid-transfer with the clock present: commands in flight
 // end with an error, and the link relocks and delivers payload within 100 us of the lane's return.
+`ifndef TB_NO_PROBES
 realtime lls_fall [8][2];                 // link_up fall of each board in each round
 
 function automatic bit lls_write_delivered(input int board);
@@ -185,3 +186,8 @@ task automatic top_lane_loss();
                                 pattern_hex(113, 0, 512)));
   segment_end();
 endtask
+`else
+task automatic top_lane_loss();
+  fail("top_lane_loss watches signals inside the image, which a netlist build does not have");
+endtask
+`endif

@@ -1,5 +1,6 @@
 // One lane of A to B dropped for 3 us while a write runs each way, kept short for CI: both writes end
 // with an error, and a write issued at the link's return delivers its payload within 100 us.
+`ifndef TB_NO_PROBES
 task automatic top_lane_loss_short();
   int          lane = $urandom_range(7);
   bit          up;
@@ -84,3 +85,8 @@ task automatic top_lane_loss_short();
                                 pattern_hex(144, 0, 512)));
   segment_end();
 endtask
+`else
+task automatic top_lane_loss_short();
+  fail("top_lane_loss_short watches signals inside the image, which a netlist build does not have");
+endtask
+`endif

@@ -1,5 +1,6 @@
 // B's core reset while a write runs each way, kept short for CI: both transfers end without a good
 // status, the peer's bond drops and forms again, and the next writes are exact.
+`ifndef TB_NO_PROBES
 task automatic top_reset_core_short();
   bit          up;
   bit          ok_a, ok_b;
@@ -95,3 +96,8 @@ task automatic top_reset_core_short();
                                 pattern_hex(134, 0, 512)));
   segment_end();
 endtask
+`else
+task automatic top_reset_core_short();
+  fail("top_reset_core_short watches signals inside the image, which a netlist build does not have");
+endtask
+`endif

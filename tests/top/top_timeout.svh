@@ -1,5 +1,6 @@
 // A read reply lost to a corrupted frame ends by timeout; a late reply to a read whose timer ran
 // out before the reply arrived is discarded and counted stale.
+`ifndef TB_NO_PROBES
 bit      tmo_watch;
 int      tmo_retired_tag;
 int      tmo_retired_cycles;
@@ -347,3 +348,8 @@ task automatic top_timeout();
   expect_line(B_TO_A, "option min-malformed=1 errors=any");
   segment_end();
 endtask
+`else
+task automatic top_timeout();
+  fail("top_timeout watches signals inside the image, which a netlist build does not have");
+endtask
+`endif

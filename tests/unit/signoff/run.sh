@@ -179,9 +179,30 @@ refuse seeds_no_hold "FAIL seed 2: no hold result in the report" python3 flow/se
 
 # RELEASE BENCHES
 # The netlist smoke test and the four-state run are release steps, so CI only sees that their
-# benches still elaborate: the top testbench's gate-level variant on the RTL, and the Icarus bench.
-accept tb_top_gate_level verilator --lint-only --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-  --top-module tb_top +incdir+tests/top +define+GATE_NETLIST +define+TB_NO_PROBES $(python3 flow/tb_sources.py)
+# benches still elaborate. The top testbench's gate-level variant is linted against a board
+# that has the netlist's pins and nothing inside, so that any reach into the design fails here.
+board_pins() {
+  verilator -E -P -DSYNTHESIS rtl/board/c2c_board_top.sv | python3 -c '
+import re, sys
+ports = re.search(r"module\s+c2c_board_top\s*#\s*\(.*?\)\s*\((.*?)\);", sys.stdin.read(), re.S)
+if not ports:
+    sys.exit("FAIL board pins: no port list of c2c_board_top")
+print("module c2c_board_top (" + ports.group(1) + ");\nendmodule")'
+}
+board_pins > "$WORK/board_pins.sv" || echo "FAIL board pins: c2c_board_top does not preprocess" > "$WORK/board_pins.sv"
+gate_lint() {
+  local log=$WORK/gate_lint.log
+  if verilator --lint-only --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --top-module tb_top \
+      +incdir+tests/top +define+GATE_NETLIST "$@" "$WORK/board_pins.sv" \
+      $(python3 flow/tb_sources.py --without rtl/) > "$log" 2>&1; then
+    echo "gate-level testbench elaborates on the board pins"
+  else
+    echo "FAIL gate-level lint: $(grep -m1 '%Error' "$log")"
+    return 1
+  fi
+}
+accept tb_top_gate_level gate_lint +define+TB_NO_PROBES
+refuse tb_top_gate_level_probes "Can't find definition of 'u_sdram'" gate_lint
 accept tb_xprop_builds iverilog -g2012 -s tb_xprop -o "$WORK/tb_xprop.vvp" rtl/subsystem/c2c_pkg.sv \
   rtl/subsystem/*/*.sv rtl/subsystem/c2c_subsystem.sv rtl/board/*.sv tb/models/ecp5/*.sv tb/sdram_model.sv \
   tb/usb_fifo_model.sv tb/xprop/xprop_watch.sv tb/xprop/tb_xprop.sv
