@@ -55,8 +55,8 @@ The landed RTL is that of commit 2fbfd78: commit 0dbb437 changed the speed bridg
 | Protocol models | met | 2,089,425 and 126,441 states in 147 s and 37 s, five planted faults caught (runs/2026-12-21-protocol-models.md) |
 | Planted faults in CI | met | 6 of 6 caught, one each in the constraint file and the flow settings |
 | Line coverage of rtl/ by the top-level tests, 90% | not met | 88.8% of 2,204 lines with 16 tests on commit 72e903d; trace capture (63%) and the initiator (82%) are the lowest; `top_trace` was added after that run |
-| Netlist smoke test | met | `top_bringup_perm` on the reversed cable passes on the netlist of both boards in 11 min after a 17 min build; `top_dma_4k` and `top_smoke` pass by hand on the same build (commit b47df2b, runs/2026-12-21-netlist-smoke-four-state.md) |
-| Four-state run of the top level in Icarus | met, with a joint reset after power-up | no x or z on the SDRAM, USB, LED and TX lane outputs after any of their resets, three planted unknowns caught (commit b47df2b, runs/2026-12-21-netlist-smoke-four-state.md); known issue 3 |
+| Netlist smoke test | met | `top_bringup_perm` on the reversed cable passes on the netlist of both boards in 9 min after an 18 min build, and `top_dma_4k` passes by hand on the same build (commit 34084d3, runs/2026-12-21-netlist-smoke-four-state.md) |
+| Four-state run of the top level in Icarus | met, with a joint reset after power-up | no x or z on the SDRAM, USB, LED and TX lane outputs after any of their resets, three planted unknowns caught (commit 34084d3, runs/2026-12-21-netlist-smoke-four-state.md); known issue 3 |
 | Bitstream | met | `make bit` from seed 1 |
 | Trace capture | met | `tests/unit/trace/run.sh`, and `top_trace` in the full image |
 | Per-lane payload checker (later change) | not built | register space 0x200 to 0x2FF is kept for it |
@@ -68,7 +68,7 @@ CI (`make test`, through `.ci/run` on a clean clone of commit 0dbb437 with an em
 Each entry says what is missing or weak and why.
 
 1. Hold is checked only as far as nextpnr-ecp5 0.11.1 analyses it, and the full image has not yet been placed and routed with the check, so its figures come from the release run. After routing, nextpnr checks the paths within one clock and between related clocks, and prints nothing when it finds no violation. The planted cases in `tests/cases/hold_violation` show that it reports a capture clock made late by fabric routing. The seed check fails a seed on any reported violation, on a log whose hold section it cannot read and on a nextpnr version not seen on those cases. Global clock nets are timed without skew, so on the image, whose clocks are all global, each path is compared only with its register's own hold figure, and no skew figure for the device is in our documents. nextpnr also applies the delay between related clocks with its sign reversed and misses a capture clock made late through logic, so the seed check fails any related pair instead. The earlier runs of the image had none. Paths from inputs are not analysed for hold, and the interface timing document budgets them with assumed figures.
-2. The netlist smoke test runs the netlist before placement without delays in two-state Verilator, so it shows neither timing nor unknown values, and it reads each board only at its pins, so DQ contention between the FPGA and the SDRAM is not seen there. The tests that reach inside the design (`top_reset_tx_left` and the other domain resets, `top_reset_sdram`, `top_reset_host`, `top_sdram_hold`, `top_idle_bit_error`, `top_lane_counter_stale`, `top_reply_ecc`) fail at once in its build. The release step runs one bring-up and takes about 30 minutes with synthesis, because the netlist keeps the 2.6 ms power-on count.
+2. The netlist smoke test runs the netlist before placement without delays in two-state Verilator, so it shows neither timing nor unknown values, and it reads each board only at its pins, so DQ contention between the FPGA and the SDRAM is not seen there. The tests that reach inside the design fail at once in its build: `top_reset_tx_left` and the other domain resets, `top_reset_core_short`, `top_reset_sdram`, `top_reset_host`, `top_sdram_hold`, `top_first_cycle`, `top_idle_bit_error`, `top_lane_counter_stale`, `top_lane_loss`, `top_lane_loss_short`, `top_timeout`, `top_control_frames` and `top_reply_ecc`. The signoff suite lints that build against a board with only the netlist's pins, so a new reach into the design fails in CI. The release step runs one bring-up and takes about 30 minutes with synthesis, because the netlist keeps the 2.6 ms power-on count.
 3. The four-state run uses its own bench of one looped image (`tb/xprop/tb_xprop.sv`), because Icarus 13 cannot compile the top testbench. After power-up alone its link does not come up: the core side of each lane FIFO leaves reset before the lane clocks start, and the reset handshake keeps the unknown values it samples from the lane side. The run sends a joint reset of the lane and core domains first, and every later reset recovers. The two-state runs come up from power-up, but whether every two-state starting value of the handshake leaves its unknown state has not been shown, which matters for a part without a global reset.
 4. Line coverage by the top-level tests is 88.8% against 90% (commit 72e903d, 16 tests, `make release-coverage`). Trace capture had no top-level test in that run, and the initiator's error paths (timeouts, malformed responses) are reached only by its unit suite. `top_trace` was added afterwards and has not been measured for coverage.
 5. Writes in both directions at once reach only 1.55 Gb/s each way (commit 72e903d, `top_rate_full`), against 2.9; reads reach 3.0 Gb/s. A write's data reaches the memory port at the core rate, so a 4 KB write takes 10.2 us to arrive, and the initiator's single staging engine waits behind it in command order for every outgoing frame. One attempt, commit 0dbb437, let the other client's reads pass a write still waiting for its data. Its unit and short top-level tests passed, but its full-rate runs did not finish in 25 minutes where the earlier ones took 11, which points to a stall under sustained two-way traffic, so it was reverted without a diagnosis. A second staging engine, or that bypass with the stall found, is the next step. The full-rate runs use 1 MB per board and phase (`+megabytes=1`) and measure over 1 ms.

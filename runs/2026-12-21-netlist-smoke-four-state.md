@@ -1,6 +1,6 @@
 # Netlist smoke test and four-state run
 
-Both release steps ran from a clean clone of commit b47df2b with an empty build folder, while place and route and long simulations of other work shared the machine's 15 cores.
+Both release steps ran from a clean clone with an empty build folder, first at commit b47df2b and again at 34084d3 after the merge of later mainline work, while place and route and long simulations of other work shared the machine's 15 cores. The tables give the run of 34084d3 where both ran.
 
 ## Netlist smoke test
 
@@ -8,9 +8,9 @@ Both release steps ran from a clean clone of commit b47df2b with an empty build 
 
 | Cell | Per board |
 |---|---|
-| LUT4 | 19,966 |
-| CCU2C | 2,742 |
-| TRELLIS_FF | 25,270 |
+| LUT4 | 20,024 |
+| CCU2C | 2,755 |
+| TRELLIS_FF | 25,282 |
 | TRELLIS_DPR16X4 | 199 |
 | DP16KD (9, 18 and 36 bits wide) | 136 |
 | tristate buffers | 72 |
@@ -21,22 +21,29 @@ The netlist keeps the full power-on count of 65,536 oscillator cycles, which is 
 
 | Test on the netlist | Simulated | Wall time | Result |
 |---|---|---|---|
-| `top_bringup_perm +first_config=1 +configs=2` (release step: reversed cable, random skews) | 3 ms | 643 s (555 s on a quieter machine) | passed, both captures pass the reference model |
-| `top_dma_4k`, run by hand on the same build | 3 ms | 632 s | passed, 1,024 reads and 1,024 writes at each SDRAM, both captures pass |
-| `top_smoke`, run by hand on the same build | 3 ms | 543 s | passed |
+| `top_bringup_perm +first_config=1 +configs=2` (release step: reversed cable, random skews) | 3 ms | 545 s (555 and 643 s at b47df2b) | passed, both captures pass the reference model |
+| `top_dma_4k`, run by hand on the same build | 3 ms | 652 s | passed, 1,024 reads and 1,024 writes at each SDRAM, both captures pass (632 s at b47df2b) |
+| `top_smoke`, run by hand on the build of b47df2b | 3 ms | 543 s | passed |
 
 ```
-built on the netlist in 1015 s
-top_bringup_perm +first_config=1 +configs=2 ran on the netlist in 643 s, status 0
+built on the netlist in 1097 s
+top_bringup_perm +first_config=1 +configs=2 ran on the netlist in 545 s, status 0
 setting 1: A to B lanes 7,6,5,4,3,2,1,0, B to A lanes 7,6,5,4,3,2,1,0
 TEST top_bringup_perm PASSED
 2 wire captures agree with the reference model
 PASS netlist smoke: top_bringup_perm +first_config=1 +configs=2 on the synthesized netlist of both boards
 ```
 
-The whole target took 31 min 9 s: synthesis 3.5 min, the testbench build 17 min and the run 11 min. No difference between the RTL and the netlist showed.
+The whole target took 30 min 51 s: synthesis 3.5 min, the testbench build 18 min and the run 9 min (31 min 9 s at b47df2b). No difference between the RTL and the netlist showed.
 
 The step fails with its own FAIL line on a missing cell model, a missing simulator (status 127), a build or run past its time limit (`NETLIST_BUILD_TIMEOUT`, 5400 s, and `NETLIST_RUN_TIMEOUT`, 14400 s), a test that does not pass and a run that writes no wire capture. We saw each of the first four fail.
+
+The merge brought six tests and a wait in `power_up` that reach into the design, so the gate-level build of the merged tree would not have elaborated. CI now lints that build against a `c2c_board_top` made of the netlist's pins alone, which found the `power_up` reference, and it sees the lint fail when the probes are left in:
+
+```
+PASS tb_top_gate_level (gate-level testbench elaborates on the board pins)
+PASS tb_top_gate_level_probes (FAIL gate-level lint: %Error: tb/tb_top.sv:163:22: Can't find definition of 'u_sdram' in dotted scope/variable: 'board_a.u_sdram')
+```
 
 What the run does not check:
 - The netlist is the one before placement, and it runs with no delays, so it says nothing of timing.
@@ -52,16 +59,16 @@ What the run does not check:
 
 | Group | Pins | Reset releases | Samples | Unknown |
 |---|---|---|---|---|
-| sdram_control | CLK, CKE, CS#, RAS#, CAS#, WE#, DQM[7:0] | 3 | 50,528 | 0 |
-| sdram_address | BA[1:0], A[12:0] | 3 | 50,528 | 0 |
-| sdram_dq_oe | DQ output enables | 3 | 50,528 | 0 |
-| usb_strobes | RD#, WR#, OE#, SIWU# | 2 | 21,285 | 0 |
-| usb_d_oe | D output enables | 2 | 21,285 | 0 |
-| led | LED[3:0] | 4 | 17,622 | 0 |
-| lane_tx_left | TX lanes 0 to 3, both edges | 4 | 139,995 | 0 |
-| lane_tx_right | TX lanes 4 to 7 and the forwarded clock, both edges | 4 | 139,992 | 0 |
+| sdram_control | CLK, CKE, CS#, RAS#, CAS#, WE#, DQM[7:0] | 3 | 50,901 | 0 |
+| sdram_address | BA[1:0], A[12:0] | 3 | 50,901 | 0 |
+| sdram_dq_oe | DQ output enables | 3 | 50,901 | 0 |
+| usb_strobes | RD#, WR#, OE#, SIWU# | 2 | 21,441 | 0 |
+| usb_d_oe | D output enables | 2 | 21,441 | 0 |
+| led | LED[3:0] | 4 | 17,752 | 0 |
+| lane_tx_left | TX lanes 0 to 3, both edges | 4 | 141,035 | 0 |
+| lane_tx_right | TX lanes 4 to 7 and the forwarded clock, both edges | 4 | 141,032 | 0 |
 
-The run simulates 378.4 us in 179 s, and the whole step takes 3 min 21 s. The DQ output enables were high in 64 samples, so the drivers were used and not only held off. Before the full run counts, each of three planted unknowns must fail a short run and be named in its group:
+The run simulates 381.0 us in 191 s, and the whole step takes 3 min 53 s (378.4 us, 179 s and 3 min 21 s at b47df2b). The DQ output enables were high in 64 samples, so the drivers were used and not only held off. Before the full run counts, each of three planted unknowns must fail a short run and be named in its group:
 
 ```
 PASS xprop self-test: unknown planted on sdram_cke caught in sdram_control
