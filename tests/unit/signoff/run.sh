@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off scripts on small designs and on altered reports: crossings, coverage, seeds, hold, release benches.
+# Sign-off scripts on small designs and on altered reports: crossings, coverage, seeds, hold, rates, release benches.
 set -u
 cd "$(dirname "$0")/../../.."
 
@@ -176,6 +176,26 @@ json.dump(report, open(sys.argv[2], "w"))
 PY
 refuse seeds_no_hold "FAIL seed 2: no hold result in the report" python3 flow/seed_table.py --committed 1 \
   $CASES/seeds/seed1/report.json "$HOLD_WORK/seed2/report.json"
+
+# RATE SUMMARY
+# Each bad log is the good write log with one change.
+RATE_CASES=$CASES/rate
+RATE_SUMMARY="python3 flow/rate_summary.py"
+accept rate_good $RATE_SUMMARY $RATE_CASES/good/top_rate_write/sim.log $RATE_CASES/good/top_rate_read/sim.log \
+  $RATE_CASES/good/top_both_read/sim.log
+refuse rate_slow "writes into B at 1.550 and 1.540 Gb/s against 2.9" $RATE_SUMMARY $RATE_CASES/slow_writes/top_rate_write/sim.log
+refuse rate_slow_end_to_end "writes into A at 3.000 and 2.871 Gb/s against 2.9" \
+  $RATE_SUMMARY $RATE_CASES/slow_end_to_end/top_rate_write/sim.log
+refuse rate_differ "1 of 2097152 bytes writes into A differ" $RATE_SUMMARY $RATE_CASES/byte_differs/top_rate_write/sim.log
+refuse rate_short "moved 65536 bytes, less than 2097152" $RATE_SUMMARY $RATE_CASES/short_run/top_rate_write/sim.log
+refuse rate_one_direction "1 directions reported" $RATE_SUMMARY $RATE_CASES/one_direction/top_rate_write/sim.log
+refuse rate_unparsed "unparsed line 'RATE top_rate_write writes into A: window nan" \
+  $RATE_SUMMARY $RATE_CASES/unparsed_rate/top_rate_write/sim.log
+refuse rate_test_failed "no 'TEST top_rate_write PASSED' line" $RATE_SUMMARY $RATE_CASES/test_failed/top_rate_write/sim.log
+refuse rate_no_pool "tag pool of 1 boards reported" $RATE_SUMMARY $RATE_CASES/no_pool/top_rate_write/sim.log
+refuse rate_unparsed_pool "unparsed line 'POOL top_rate_write board A" \
+  $RATE_SUMMARY $RATE_CASES/unparsed_pool/top_rate_write/sim.log
+refuse rate_no_log "cannot read" $RATE_SUMMARY "$WORK/rate_absent/top_rate_read/sim.log"
 
 # RELEASE BENCHES
 # The netlist smoke test and the four-state run are release steps, so CI only sees that their
