@@ -8,8 +8,6 @@ RELEASE_JOBS   ?= 4
 COVERAGE_JOBS  ?= 6
 RELEASE_STEPS  ?= constraints pin-table rate seeds crossings coverage netlist-smoke xprop bitstream
 SMOKE_TEST     ?= top_bringup_perm
-XPROP_TEST     ?= top_bringup_perm
-XPROP_ARGS     ?= +timeout_us=200
 COVERAGE_TESTS ?= $(filter-out top_rate_write top_rate_read,$(shell sed -n 's/.*name == "\(top_[a-z0-9_]*\)".*/\1/p' tests/top/top_tests.svh))
 
 RELEASE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -134,35 +132,99 @@ release-coverage:
 	  { echo "FAIL coverage runs: $$(cat $(RELEASE_DIR)/coverage/failed.txt | xargs) failed"; exit 1; }
 
 # NETLIST SMOKE TEST
-# The synthesized netlist replaces the RTL under the top testbench. The ECP5 cell models and
-# the generic gate models (for the tristate buffers) are read where yosys installed them.
+# The netlist of `make synth` replaces the RTL of both boards under the top testbench, which
+# then reads them only at their pins. Yosys ships the models of the logic, flip-flop, carry and
+# distributed-RAM cells and of the tristate buffers, and they are read where it installed them.
+# Its block RAM model in cells_sim.v is an empty box, so the two files that cells_sim.v includes
+# are read in its place, without the vendor flip-flop and buffer wrappers (NO_INCLUDES), and the
+# project's own DP16KD model stands in for the block RAM. The I/O and clock primitives are the
+# project's own models. The smoke test is one bring-up over the reversed cable with random skews.
+NETLIST_DIR     = $(RELEASE_DIR)/netlist
+NETLIST_MODELS  = tb/models/ecp5_netlist/DP16KD.sv $(ECP5_SIM)/common_sim.vh $(ECP5_SIM)/ccu2c_sim.vh \
+  $(YOSYS_SHARE)/simcells.v
+NETLIST_BUILD_TIMEOUT ?= 5400
+NETLIST_RUN_TIMEOUT   ?= 14400
+SMOKE_ARGS ?= +first_config=1 +configs=2
+
 release-netlist-smoke: synth
-	rm -rf $(RELEASE_DIR)/netlist
-	mkdir -p $(RELEASE_DIR)/netlist/$(SMOKE_TEST)
-	yosys -q -p "read_json $(FPGA_NETLIST); hierarchy -top $(FPGA_TOP); \
-	  write_verilog -noattr $(RELEASE_DIR)/netlist/$(FPGA_TOP).v"
-	verilator $(TB_FLAGS) +define+GATE_NETLIST -I$(ECP5_SIM) -Mdir $(RELEASE_DIR)/netlist/obj -o sim \
-	  $(ECP5_SIM)/cells_sim.v $(YOSYS_SHARE)/simcells.v $(RELEASE_DIR)/netlist/$(FPGA_TOP).v \
-	  $$($(PYTHON) flow/tb_sources.py --without rtl/) > $(RELEASE_DIR)/netlist/build.log 2>&1 \
-	  || { grep -m 20 '%Error' $(RELEASE_DIR)/netlist/build.log; exit 1; }
-	$(RELEASE_DIR)/netlist/obj/sim +test=$(SMOKE_TEST) +out_dir=$(RELEASE_DIR)/netlist/$(SMOKE_TEST) \
-	  > $(RELEASE_DIR)/netlist/sim.log 2>&1 || true
-	@for capture in $(RELEASE_DIR)/netlist/$(SMOKE_TEST)/*.capture; do \
-	  test -f "$$capture" || continue; \
-	  $(PYTHON) refmodel/c2c_ref.py run "$$capture" "$${capture%.capture}.expect" \
-	    -o "$${capture%.capture}.frames" || exit 1; \
+	rm -rf $(NETLIST_DIR)
+	mkdir -p $(NETLIST_DIR)/$(SMOKE_TEST)
+	@for model in $(NETLIST_MODELS); do \
+	  test -f $$model || { echo "FAIL netlist smoke: no cell model $$model"; exit 1; }; \
 	done
-	grep "^TEST $(SMOKE_TEST) PASSED" $(RELEASE_DIR)/netlist/sim.log
+	yosys -q -p "read_json $(FPGA_NETLIST); hierarchy -top $(FPGA_TOP); \
+	  write_verilog -noattr $(NETLIST_DIR)/$(FPGA_TOP).v"
+	@echo "netlist $(NETLIST_DIR)/$(FPGA_TOP).v: $$(wc -l < $(NETLIST_DIR)/$(FPGA_TOP).v) lines"
+	@sources=$$($(PYTHON) flow/tb_sources.py --without rtl/) || { echo "FAIL netlist smoke: no testbench file list"; exit 1; }; \
+	start=$$(date +%s); \
+	timeout $(NETLIST_BUILD_TIMEOUT) verilator $(TB_FLAGS) --build-jobs 4 --output-groups 0 \
+	  +define+GATE_NETLIST +define+TB_NO_PROBES +define+NO_INCLUDES -Mdir $(NETLIST_DIR)/obj -o sim \
+	  $(NETLIST_MODELS) $(NETLIST_DIR)/$(FPGA_TOP).v $$sources > $(NETLIST_DIR)/build.log 2>&1; \
+	status=$$?; \
+	test $$status -ne 124 || { echo "FAIL netlist smoke: the build timed out after $(NETLIST_BUILD_TIMEOUT) s"; exit 1; }; \
+	if [ $$status -ne 0 ]; then \
+	  grep -m 20 '%Error' $(NETLIST_DIR)/build.log; \
+	  echo "FAIL netlist smoke: the testbench does not build on the netlist (status $$status)"; exit 1; \
+	fi; \
+	if grep -q MODDUP $(NETLIST_DIR)/build.log; then \
+	  grep MODDUP $(NETLIST_DIR)/build.log; echo "FAIL netlist smoke: a cell has two models"; exit 1; \
+	fi; \
+	echo "built on the netlist in $$(( $$(date +%s) - start )) s"
+	@start=$$(date +%s); \
+	timeout $(NETLIST_RUN_TIMEOUT) $(NETLIST_DIR)/obj/sim +test=$(SMOKE_TEST) +out_dir=$(NETLIST_DIR)/$(SMOKE_TEST) \
+	  $(SMOKE_ARGS) > $(NETLIST_DIR)/sim.log 2>&1; \
+	status=$$?; \
+	echo "$(SMOKE_TEST) $(SMOKE_ARGS) ran on the netlist in $$(( $$(date +%s) - start )) s, status $$status"; \
+	grep -E '^(FAIL|ERROR|link not up|setting|TEST)' $(NETLIST_DIR)/sim.log | head -20; \
+	test $$status -ne 124 || { echo "FAIL netlist smoke: time-out after $(NETLIST_RUN_TIMEOUT) s"; exit 1; }; \
+	grep -q "^TEST $(SMOKE_TEST) PASSED" $(NETLIST_DIR)/sim.log \
+	  || { echo "FAIL netlist smoke: $(SMOKE_TEST) did not pass on the netlist, see $(NETLIST_DIR)/sim.log"; exit 1; }
+	@captures=0; for capture in $(NETLIST_DIR)/$(SMOKE_TEST)/*.capture; do \
+	  test -f "$$capture" || continue; \
+	  captures=$$((captures + 1)); \
+	  $(PYTHON) refmodel/c2c_ref.py run "$$capture" "$${capture%.capture}.expect" \
+	    -o "$${capture%.capture}.frames" > "$${capture%.capture}.check" 2>&1 \
+	    || { echo "FAIL netlist smoke: reference model check of $$(basename $$capture)"; exit 1; }; \
+	done; \
+	test $$captures -gt 0 || { echo "FAIL netlist smoke: no wire capture written"; exit 1; }; \
+	echo "$$captures wire captures agree with the reference model"; \
+	echo "PASS netlist smoke: $(SMOKE_TEST) $(SMOKE_ARGS) on the synthesized netlist of both boards"
 
 # FOUR-STATE RUN
+# One image, its lanes looped through a reversing cable, runs in Icarus from power-up through
+# every reset it has, and its control outputs are watched for x and z on their own clocks.
+# Each planted unknown must fail a short run and name its output group before the full run
+# counts, so the watch is seen to work every time.
+XPROP_DIR     = $(RELEASE_DIR)/xprop
+XPROP_SOURCES = rtl/subsystem/c2c_pkg.sv $(sort $(wildcard rtl/subsystem/*/*.sv)) rtl/subsystem/c2c_subsystem.sv \
+  $(sort $(wildcard rtl/board/*.sv)) $(sort $(wildcard tb/models/ecp5/*.sv)) tb/sdram_model.sv tb/usb_fifo_model.sv \
+  tb/xprop/xprop_watch.sv tb/xprop/tb_xprop.sv
+XPROP_PLANTS ?= sdram_cke:sdram_control usb_siwu_n:usb_strobes lane_tx:lane_tx_left
+XPROP_TIMEOUT ?= 900
+
 release-xprop:
-	rm -rf $(RELEASE_DIR)/xprop
-	mkdir -p $(RELEASE_DIR)/xprop
-	iverilog -g2012 -o $(RELEASE_DIR)/xprop/tb.vvp -s tb_top -s c2c_xprop_dump -I tests/top \
-	  $$($(PYTHON) flow/tb_sources.py) flow/xprop_dump.sv
-	vvp -n $(RELEASE_DIR)/xprop/tb.vvp +test=$(XPROP_TEST) +out_dir=$(RELEASE_DIR)/xprop $(XPROP_ARGS) \
-	  +xprop_vcd=$(RELEASE_DIR)/xprop/ports.vcd > $(RELEASE_DIR)/xprop/sim.log 2>&1 || true
-	$(PYTHON) flow/check_xprop.py $(RELEASE_DIR)/xprop/ports.vcd --scope tb_top.board_a --scope tb_top.board_b
+	rm -rf $(XPROP_DIR)
+	mkdir -p $(XPROP_DIR)
+	@iverilog -g2012 -s tb_xprop -o $(XPROP_DIR)/tb.vvp $(XPROP_SOURCES) > $(XPROP_DIR)/build.log 2>&1 \
+	  || { grep -v sorry $(XPROP_DIR)/build.log | head -20; echo "FAIL xprop: the bench does not build"; exit 1; }
+	@caught=0; planted=0; \
+	for plant in $(XPROP_PLANTS); do \
+	  name=$${plant%%:*}; group=$${plant##*:}; planted=$$((planted + 1)); \
+	  timeout 300 vvp -n $(XPROP_DIR)/tb.vvp +short +plant=$$name > $(XPROP_DIR)/plant_$$name.log 2>&1; \
+	  if grep -q "^XPROP FAILED" $(XPROP_DIR)/plant_$$name.log && grep -q "^UNKNOWN $$group " $(XPROP_DIR)/plant_$$name.log; \
+	    then echo "PASS xprop self-test: unknown planted on $$name caught in $$group"; caught=$$((caught + 1)); \
+	    else echo "FAIL xprop self-test: unknown planted on $$name not caught in $$group"; fi; \
+	done; \
+	start=$$(date +%s); \
+	timeout $(XPROP_TIMEOUT) vvp -n $(XPROP_DIR)/tb.vvp > $(XPROP_DIR)/sim.log 2>&1; \
+	status=$$?; \
+	grep -E '^(FAIL|UNKNOWN|link|TX lane FIFO|loop DMA|domain reset|run of|DQ output|[a-z_]+ +[0-9]+ reset releases)' $(XPROP_DIR)/sim.log; \
+	echo "full run took $$(( $$(date +%s) - start )) s"; \
+	test $$status -ne 124 || { echo "FAIL xprop: the full run timed out after $(XPROP_TIMEOUT) s"; exit 1; }; \
+	test $$status -ne 127 || { echo "FAIL xprop: vvp not found"; exit 1; }; \
+	if grep -q "^XPROP PASSED" $(XPROP_DIR)/sim.log && test $$planted -gt 0 && test $$caught -eq $$planted; \
+	  then echo "PASS xprop: no unknown control output after any reset, $$caught of $$planted planted unknowns caught"; \
+	  else echo "FAIL xprop: $$(grep -c '^FAIL' $(XPROP_DIR)/sim.log) failures in $(XPROP_DIR)/sim.log, $$caught of $$planted planted unknowns caught"; exit 1; fi
 
 # BITSTREAM
 release-bitstream: synth

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off scripts on small designs and on altered reports: crossings, coverage, unknown values, seeds, hold.
+# Sign-off scripts on small designs and on altered reports: crossings, coverage, seeds, hold, rates, release benches.
 set -u
 cd "$(dirname "$0")/../../.."
 
@@ -119,13 +119,6 @@ refuse coverage_85 "FAIL coverage: 85.0% of 40 lines under rtl/ against 90%" \
   python3 flow/coverage.py $CASES/coverage/rtl_85.info
 refuse coverage_no_file "cannot read" python3 flow/coverage.py "$WORK/absent.info"
 
-# UNKNOWN VALUES AFTER RESET
-XPROP="python3 flow/check_xprop.py --rtl $CASES/xprop/board_ports.sv --scope tb_top.board_a"
-accept xprop_clean $XPROP $CASES/xprop/bringup_clean.vcd
-refuse xprop_wr_unknown "FAIL tb_top.board_a.usb_wr_n: unknown value x at 5000" $XPROP $CASES/xprop/bringup_wr_unknown.vcd
-refuse xprop_no_board "not in the dump" python3 flow/check_xprop.py --rtl $CASES/xprop/board_ports.sv \
-  --scope tb_top.board_b $CASES/xprop/bringup_clean.vcd
-
 # SEEDS
 refuse seeds_one_report "FAIL seeds: committed seed 1 closes, 0 of 1 others close" \
   python3 flow/seed_table.py --committed 1 $CASES/seeds/seed1/report.json "$WORK/seed2/report.json"
@@ -203,6 +196,36 @@ refuse rate_no_pool "tag pool of 1 boards reported" $RATE_SUMMARY $RATE_CASES/no
 refuse rate_unparsed_pool "unparsed line 'POOL top_rate_write board A" \
   $RATE_SUMMARY $RATE_CASES/unparsed_pool/top_rate_write/sim.log
 refuse rate_no_log "cannot read" $RATE_SUMMARY "$WORK/rate_absent/top_rate_read/sim.log"
+
+# RELEASE BENCHES
+# The netlist smoke test and the four-state run are release steps, so CI only sees that their
+# benches still elaborate. The top testbench's gate-level variant is linted against a board
+# that has the netlist's pins and nothing inside, so that any reach into the design fails here.
+board_pins() {
+  verilator -E -P -DSYNTHESIS rtl/board/c2c_board_top.sv | python3 -c '
+import re, sys
+ports = re.search(r"module\s+c2c_board_top\s*#\s*\(.*?\)\s*\((.*?)\);", sys.stdin.read(), re.S)
+if not ports:
+    sys.exit("FAIL board pins: no port list of c2c_board_top")
+print("module c2c_board_top (" + ports.group(1) + ");\nendmodule")'
+}
+board_pins > "$WORK/board_pins.sv" || echo "FAIL board pins: c2c_board_top does not preprocess" > "$WORK/board_pins.sv"
+gate_lint() {
+  local log=$WORK/gate_lint.log
+  if verilator --lint-only --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --top-module tb_top \
+      +incdir+tests/top +define+GATE_NETLIST "$@" "$WORK/board_pins.sv" \
+      $(python3 flow/tb_sources.py --without rtl/) > "$log" 2>&1; then
+    echo "gate-level testbench elaborates on the board pins"
+  else
+    echo "FAIL gate-level lint: $(grep -m1 '%Error' "$log")"
+    return 1
+  fi
+}
+accept tb_top_gate_level gate_lint +define+TB_NO_PROBES
+refuse tb_top_gate_level_probes "Can't find definition of 'u_sdram'" gate_lint
+accept tb_xprop_builds iverilog -g2012 -s tb_xprop -o "$WORK/tb_xprop.vvp" rtl/subsystem/c2c_pkg.sv \
+  rtl/subsystem/*/*.sv rtl/subsystem/c2c_subsystem.sv rtl/board/*.sv tb/models/ecp5/*.sv tb/sdram_model.sv \
+  tb/usb_fifo_model.sv tb/xprop/xprop_watch.sv tb/xprop/tb_xprop.sv
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
