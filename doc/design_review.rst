@@ -7,7 +7,7 @@ through the plan, recomputed its budgets, and kept only faults that it could
 show with a failing case. Rows 1 to 9 are those faults. Rows 10 to 16 are
 further failing cases, settled in the specification or the RTL in the same
 way. Row 17 is a later change to the plan's memories (Chip-to-chip link
-architecture, section Units and memories). Rows 18 to 23 are faults of the
+architecture, section Units and memories). Rows 18 to 24 are faults of the
 RTL found later and fixed there. Every fix below is in the Chip-to-chip link
 architecture, the specification or the RTL.
 
@@ -456,3 +456,16 @@ replace the top-level test beside it.
        the previous RTL (generation 3, expected 2). ``top_timeout`` and
        ``top_control_frames`` check one step of the generation per re-init on
        each side, and failed before the fix (1 to 3 and 3 to 5).
+   * - 24
+     - DMA_STATUS and CTL_STATUS read neither busy nor done for one core
+       cycle at the end of a request. The initiator cleared busy at the edge
+       where it raised the done pulse, and the register bank set done only at
+       the next edge. A poll in that cycle saw a channel as if a reset had
+       cleared it.
+     - minor
+     - A status read takes the done and error pulses of its own cycle as
+       set.
+     - ``tests/unit/memhost/tb_regbank.sv``, check ``DMA STATUS shows busy
+       or done across the end of a channel``, which reads at six lags across
+       the end and fails at lag 1 on the previous RTL. The full-length read
+       runs had failed on it.
