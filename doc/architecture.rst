@@ -383,6 +383,14 @@ puts them, and the core's worst path runs from the read-reply buffer across
 the die to the register bank. The board unit suite checks that every
 constrained cell stays in its region.
 
+A region is given by the cell's name, and the packer places a flip-flop with
+the LUT or carry cell on its DI input, and a carry chain, as one group. After
+flattening, the cells of one group can carry names from two regions (a
+register-bank read-data flip-flop with a read-mux LUT named after a lane
+counter). Two regions without a common site leave the group no legal place,
+and the strict legaliser then does not finish, so every group whose cells
+name two regions is left free.
+
 The lane regions leave room beside each lane's PCS for the per-lane payload
 checker that a later change will add. Its registers are reserved at 0x200 to
 0x2FF (Chip-to-chip link interface, section Registers).

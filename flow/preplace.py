@@ -113,7 +113,7 @@ def constrain():
             counts[cell_region] += 1
     for name, count in counts.items():
         print(f"preplace: {count} cells constrained to {name}")
-    print(f"preplace: {moved} cells freed with a packed group that names two regions")
+    print(f"preplace: freed {moved} cells of packed groups that name two regions")
 
 
 # After placement, with PLACE_CHECK set by the caller: count the cells outside their region
