@@ -8,7 +8,8 @@ show with a failing case. Rows 1 to 9 are those faults. Rows 10 to 16 are
 further failing cases, settled in the specification or the RTL in the same
 way. Row 17 is a later change to the plan's memories (Chip-to-chip link
 architecture, section Units and memories). Rows 18 to 24 are faults of the
-RTL found later and fixed there. Every fix below is in the Chip-to-chip link
+RTL found later and fixed there, and rows 25 and 26 came from a review of the
+write hold of the speed bridge. Every fix below is in the Chip-to-chip link
 architecture, the specification or the RTL.
 
 The review recomputed and found sound the link rates (3.103, 3.055 and
@@ -469,3 +470,29 @@ replace the top-level test beside it.
        or done across the end of a channel``, which reads at six lags across
        the end and fails at lag 1 on the previous RTL. The full-length read
        runs had failed on it.
+   * - 25
+     - The tag lifetime gave 10.5 us each to staging a 4 KB write frame and
+       to committing a peer write. A commit cannot start its burst before
+       its last beat has arrived at the core rate, and with the write hold a
+       read passed ahead of it adds one burst. The lifetime is 88.9 us at
+       worst, not 78.2 us, and seven tags carry 2.58 Gb/s then, not 2.93.
+     - minor
+     - The specification's table (section Round trip against the pool)
+       gives staging 14.1 us and commit 17.6 us at worst. The full-length
+       runs count the cycles in which a channel waits with every tag held.
+     - ``tests/unit/memhost/tb_mempath.sv``, check ``commit within 17.6 us
+       and staging within 14.1 us`` (14.96 and 10.48 us at most), which
+       fails on the previous bridge (staging 34.38 us). The POOL lines of
+       the full-length rate runs.
+   * - 26
+     - The memory port's liveness rests on a rule that was not written. A
+       write's last beat can wait for the write data FIFO, which drains only
+       after reads ahead of it leave the read data FIFO. A client that made
+       its read data wait for its own command or write beat to be accepted
+       would deadlock the port.
+     - minor
+     - The interface states that ``mem_rdata_ready`` never waits for a
+       command or a write beat, and both clients hold it high out of reset.
+     - ``tests/unit/mem/tb_mem.sv`` fails every test in which a client's
+       read-data ready is low out of reset. With the target's ready planted
+       as ``!rst && !tgt_mem_cmd_valid``, 17 of 21 tests fail.
