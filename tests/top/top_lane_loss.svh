@@ -127,7 +127,10 @@ task automatic top_lane_loss();
     reg_read(receiver, 12'h103 + 12'(8 * lane), lock_losses[1]);
     $display("round %0d: %s lane %0d counted %0d qualify losses and %0d lock losses", r, board_name(receiver), lane,
              qualify_losses[1] - qualify_losses[0], lock_losses[1] - lock_losses[0]);
-    if (qualify_losses[1] == qualify_losses[0] || lock_losses[1] == lock_losses[0])
+    // Lock falls on the 16th invalid header of a 64-block window, so a drop shorter than two
+    // windows' 16 blocks (32 blocks, 5.28 us) may split its bad headers and keep the lock.
+    if (qualify_losses[1] == qualify_losses[0] ||
+        (drop_ns >= 5600 && lock_losses[1] == lock_losses[0]))
       fail($sformatf("round %0d: %s lane %0d did not count the loss", r, board_name(receiver), lane));
   end
   #(40_000);
