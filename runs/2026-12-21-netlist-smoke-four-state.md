@@ -1,6 +1,6 @@
 # Netlist smoke test and four-state run
 
-Both release steps ran from a clean clone with an empty build folder, first at commit b47df2b and again at 34084d3 after the merge of later mainline work, while place and route and long simulations of other work shared the machine's 15 cores. The tables give the run of 34084d3 where both ran.
+Both release steps ran from a clean clone with an empty build folder, first at commit b47df2b and again at 34084d3 after the merge of later mainline work, while place and route and long simulations of other work shared the machine's 15 cores. The tables give the run of 34084d3 where both ran. After a second merge, commit fd902d3 passed both again from a clean clone: the netlist target in 28 min 19 s (build 933 s, run 586 s) and the four-state run over 381.0 us with the same sample counts in 150 s.
 
 ## Netlist smoke test
 
