@@ -332,8 +332,10 @@ module tb_dma_status_probe (
 
 endmodule
 
+// The status is watched as a read returns it, with the done and error pulses of the cycle.
 bind c2c_regbank tb_dma_status_probe dma_status_probe (
-  .clk(clk), .rst(rst), .busy(dma_busy), .done(dma_done), .error(dma_error));
+  .clk(clk), .rst(rst), .busy(dma_busy), .done(dma_done | dma_done_set),
+  .error(dma_error | dma_error_set));
 
 bind c2c_initiator tb_initiator_probe initiator_probe (
   .clk(clk), .rst(rst),
