@@ -55,10 +55,10 @@ replace the top-level test beside it.
        goes after the current response frame.
      - ``top_both_read`` has both sides read each other at full length, each
        direction to reach at least 2.9 Gb/s, and a register read during a long
-       peer read to complete well inside the timeout. ``top_both_read`` on commit af226db carried 3.020 and
-       3.021 Gb/s each way in the window and 2.993 and 2.994 Gb/s from the
-       first go to the last done, and the peer register read took 85.2 us.
-       The test still fails, on the DMA status gap of the known issues. The
+       peer read to complete well inside the timeout. ``top_both_read`` in the release run of commit
+       f4f0950 carried 3.020 and 3.021 Gb/s each way in the window and 2.993
+       and 2.994 Gb/s from the first go to the last done, and the peer
+       register read took 85.2 us. The
        message model's invariant that a waiting request is passed over by one
        response at most, and its liveness of waiting requests.
        ``tests/unit/frame/tb_framer.sv``, case ``arbiter``: with request and
@@ -76,7 +76,7 @@ replace the top-level test beside it.
        bound into every top-level test and held in each passing test named
        here. ``top_rate_write`` and ``top_rate_read`` measure the full-length
        write and read rates at 32 blocks of skew and compare every byte that
-       arrived. On commit af226db writes reached 3.009 and 3.020 Gb/s in
+       arrived. In the release run of commit f4f0950 writes reached 3.009 and 3.020 Gb/s in
        the window and 2.935 Gb/s or more end to end, reads 3.020 and
        3.021 Gb/s and 2.993 Gb/s or more, and the fill limit held (largest
        TX lane FIFO level 8). ``top_relock_budget`` delivered the
@@ -424,9 +424,9 @@ replace the top-level test beside it.
        that write`` fails with the arbiter's own-client block removed.
        ``tests/unit/memhost/tb_sdram.sv``, check ``a read passes a write whose
        beats are still arriving``, which fails on the previous bridge.
-       ``top_rate_write`` on commit af226db: 3.009 and 3.020 Gb/s in the
-       window and 2.945 and 2.935 Gb/s end to end, against 1.554 and
-       1.559 Gb/s on commit 72e903d.
+       ``top_rate_write`` in the release run of commit f4f0950: 3.009 and
+       3.020 Gb/s in the window and 2.945 and 2.935 Gb/s end to end, against
+       1.554 and 1.559 Gb/s on commit 72e903d.
    * - 22
      - After a re-init or a core reset our bond formed again on the peer's
        next marker row, while the peer still reported its bond on our old

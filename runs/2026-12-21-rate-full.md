@@ -4,6 +4,22 @@ The full-length runs are now three tests that `make release-rate` starts side by
 
 We ran them first on commit 5203889 with the identity cable and no skew, and then on aeaa7a7 and af226db on the board's reversed cable with the lanes skewed from 0 to 32 blocks, which the tag lifetime in the specification assumes. The runs of aeaa7a7 and af226db gave the same figures to the last digit. af226db holds the RTL of main with the write hold of commit 4ff45af.
 
+## Release run
+
+`make release` ran the three tests again on commit f4f0950, which reads a DMA or control status set through in its own cycle (see the failure below). All three passed, with the figures of af226db to the last digit, in 836, 782 and 796 s side by side:
+
+```
+RATE top_rate_write writes into B: window 3.009 Gb/s, end-to-end 2.945 Gb/s, 2097152 bytes compared, 0 differ
+RATE top_rate_write writes into A: window 3.020 Gb/s, end-to-end 2.935 Gb/s, 2097152 bytes compared, 0 differ
+RATE top_rate_read reads into A: window 3.020 Gb/s, end-to-end 2.993 Gb/s, 2097152 bytes compared, 0 differ
+RATE top_rate_read reads into B: window 3.021 Gb/s, end-to-end 2.994 Gb/s, 2097152 bytes compared, 0 differ
+RATE top_both_read reads into A: window 3.020 Gb/s, end-to-end 2.993 Gb/s, 2097152 bytes compared, 0 differ
+RATE top_both_read reads into B: window 3.021 Gb/s, end-to-end 2.994 Gb/s, 2097152 bytes compared, 0 differ
+PASS rate: 3 runs, 6 directions, lowest window 3.009 Gb/s, lowest end-to-end 2.935 Gb/s, at least 2097152 bytes compared each
+```
+
+In that run the DMA status probe still watched the stored status bits and counted 4 of 4 channel ends without busy or done on each board. A read returns the pulse of the cycle as well, and commit dcb7dfd moved the probe onto that view. {PROBERESULT}
+
 ## Figures
 
 | Run | Commit | Cable | Direction | Window Gb/s | End-to-end Gb/s | Bytes compared, differing | Test |
@@ -66,7 +82,7 @@ FAIL: reads DMA on board B channel 3 ended with an error at 5873.642 us
   board B DMA status: 4 of 4 channel ends showed neither busy nor done for a cycle
 ```
 
-The initiator clears busy and raises `dma_done_set` at one clock edge, and the register bank sets done from that pulse at the next edge. For one core cycle DMA_STATUS reads neither busy nor done, against the interface specification, which says busy clears and done sets in the same cycle. The probe, added after the first runs, saw this at every channel end of every run on aeaa7a7 and af226db (8 of 8 a run). A status poll that lands in that cycle sees a channel that a core reset has cleared, so the test fails it, depending only on where the polls fall. We did not change the RTL. A fix is to keep `dma_busy` asserted while `dma_done_set` is high in the initiator, or to read done as `dma_done | dma_done_set` in the register bank. CTL_STATUS is built the same way and may show the same gap, which was not measured.
+The initiator clears busy and raises `dma_done_set` at one clock edge, and the register bank sets done from that pulse at the next edge. For one core cycle DMA_STATUS reads neither busy nor done, against the interface specification, which says busy clears and done sets in the same cycle. The probe, added after the first runs, saw this at every channel end of every run on aeaa7a7 and af226db (8 of 8 a run). A status poll that lands in that cycle sees a channel that a core reset has cleared, so the test fails it, depending only on where the polls fall. Commit a74f29b reads done and error as `dma_done | dma_done_set` and `dma_error | dma_error_set` in the register bank, and CTL_STATUS likewise. `tests/unit/memhost/tb_regbank.sv` reads DMA_STATUS at six lags across the end of a channel and fails at lag 1 on the previous RTL.
 
 ## Checks of the checks
 
