@@ -395,10 +395,10 @@ The lane regions leave room beside each lane's PCS for the per-lane payload
 checker that a later change will add. Its registers are reserved at 0x200 to
 0x2FF (Chip-to-chip link interface, section Registers).
 
-.. figure:: ../runs/2026-12-21-pnr-final/placement_seed1.png
+.. figure:: ../runs/2026-12-21-release-1.0/placement_seed1.png
    :alt: Placement of seed 1 of the release run
 
-   Seed 1 of the release run. Lanes 0 to 3 at the left (RX blue, TX orange)
+   Seed 1 of the release 1.0 run. Lanes 0 to 3 at the left (RX blue, TX orange)
    and 4 to 7 at the right, bond and scheduler magenta, framer green, target
    and initiator red, trace grey, SDRAM bridge dark blue at the bottom, host
    bridge teal at the top.

@@ -20,19 +20,17 @@ blocks of skew, the rejection of a square wave, and the trace readout time.
 
 Top-level tests live in ``tests/top/`` and unit tests in
 ``tests/unit/<unit>/``, each suite run by its ``run.sh``. A unit case is named
-below as file and case. Every top-level test named below as passing was run
-with ``tests/top/run.sh`` on Verilator 5.046 on commit 72e903d and again
-on commit 0dbb437, whose speed bridge change was later reverted
-(``top_sdram_hold`` and ``top_trace`` on 0dbb437 only, ``top_reply_ecc`` on
-47f3814 only).
+below as file and case. Every top-level test named below as passing passed in
+the release 1.0 run of commit f4f0950 on Verilator 5.046: the full-length rate
+tests in its rate step and every other top-level test in its coverage step,
+except ``top_lane_loss``, whose lock-loss expectation was corrected afterwards
+and which passes on the same case on commit 1d3cf5a.
 Each run joins two full images through the lane model, and the reference model
 checks every capture in both directions. Every top-level test also carries the
 bound design probes (the TX lane FIFO fill limit and a write into any full
 crossing FIFO) and the SDRAM and USB models' own checks, and a test passes only
-with none of them firing. Place and route is the four-seed run of commit
-0dbb437 (run record Place and route of the release candidate). That record
-also lists the four-seed run of 72e903d, whose memory path is the one that
-landed, and both met every clock. Every unit case named below
+with none of them firing. Place and route is the four-seed run of the release (run
+record Release 1.0). Every unit case named below
 passes on the present RTL. A unit test covers its unit alone and does not
 replace the top-level test beside it.
 
