@@ -27,7 +27,7 @@ make test
 | `make test` | the CI set, six suites at a time: whole-design lint, every unit suite, the reference model, the testbench models, the short top-level tests (bring-up on ten permutations, 4 KB DMA both ways, square wave, smoke, a core reset and a lane drop in mid-transfer, and a 64 KB write with one byte inverted that the rate compare must report), constraint, pin-table, flow-settings and document checks, synthesis and pack, and the planted faults. It ends with `N passed, M failed`. |
 | `make model` | the two Murphi protocol models and their planted faults (needs Debian's `rumur`, outside CI) |
 | `make synth`, `make pnr FPGA_SEED=N`, `make placement-png`, `make bit` | synthesis, place and route of one seed, its placement picture, the bitstream |
-| `make release` | the full-size runs from committed files: constraints, pin table, full-length rate runs, four seeds, crossings, coverage, netlist smoke test, four-state run, bitstream |
+| `make release` | the full-size runs from committed files, side by side after one synthesis: constraints, pin table, full-length rate runs, four seeds, coverage, netlist smoke test and four-state run, then crossings and the bitstream from the seeds. Each step writes one result line to `build/signoff/results.txt`. It took 87 minutes on this machine. |
 | `make release-rate` | the three full-length rate runs side by side from one testbench build, ending with one `PASS rate:` or `FAIL rate:` line |
 | `bash tests/top/run.sh more` | every top-level test except the full-rate runs |
 
@@ -53,54 +53,62 @@ POOL top_rate_read board A: all 7 memory tags held 98.3% of 280661 core cycles, 
 
 ## Status
 
-The speed bridge of commit 0dbb437, which let reads pass a write still waiting for its data, was reverted, and commit 4ff45af instead holds a write command until its last beat is in the write FIFO (runs/2026-12-21-forked-access-stall.md). The full-length rate runs ran on commit af226db (runs/2026-12-21-rate-full.md). Every top-level test except the two full-rate runs passed on the RTL of 72e903d, which differs from the landed RTL only by the initiator's DMA range check, and again on 0dbb437. Place and route figures come from 0dbb437 (runs/2026-12-21-pnr-final); the same record lists the run of 72e903d, which also met every clock on four seeds. Run records are under `runs/`.
+Release 1.0 is commit f4f0950, on which `make release` ran from a clean clone with an empty build folder (runs/2026-12-21-release-1.0/README.md). Every step passed except coverage, which met its 90% but had one test fail on its own expectation (known issue 4). Later commits change only testbenches, documents, run records and the printed text of the placement script. Run records are under `runs/`.
 
 | Requirement or check | State | Figure and run |
 |---|---|---|
-| Whole image builds, synthesizes and packs for LFE5U-85F-8BG756 | met | 28,093 LUT4 and carry cells, 25,168 FF, 136 DP16KD, 2 PLL, 132 I/O on seed 1 (runs/2026-12-21-pnr-final) |
-| Every clock meets its constraint on the committed seed and at least one other | met on 4 of 4 seeds | core 57.7 to 59.3 MHz at 50, lanes 106.1 to 144.8 at 100, SDRAM 157.5 to 174.1 at 143.0, host 145.3 to 156.5 at 60 (runs/2026-12-21-pnr-final) |
-| Hold on every clock | checked by the seed check, full image not yet run | every seed's log is read for the hold violations of nextpnr-ecp5 0.11.1, which planted cases show it reports (runs/2026-12-21-hold-check.md). Global clocks are timed without skew and inputs not at all. The full-image figures come from the release run |
-| No edge clock on general routing; every clocking primitive on its planned site | met | all four seeds |
-| Every port has its pin and I/O standard | met | `tests/unit/constraints/run.sh` and the pin-table check |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | 113 crossings, all four seeds (doc/crossings.rst) |
+| Whole image builds, synthesizes and packs for LFE5U-85F-8BG756 | met | 28,510 LUT4 and carry cells, 25,193 FF, 136 DP16KD, 2 PLL, 132 I/O (release, seed 1) |
+| Every clock meets its constraint on the committed seed and at least one other | met on 4 of 4 seeds | core 59.00 to 63.22 MHz at 50, lanes 108.55 to 142.80 at 100, SDRAM 155.91 to 167.48 at 143.0, host 156.23 to 166.53 at 60 (release) |
+| Hold on every clock | no violation reported | 0 violations on all four seeds (release). nextpnr-ecp5 0.11.1 reports hold only on a violation, which planted cases show it does (runs/2026-12-21-hold-check.md); known issue 1 |
+| No edge clock on general routing; every clocking primitive on its planned site | met | every seed of the release |
+| Every port has its pin and I/O standard | met | release steps `constraints` and `pin-table` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | 112 crossings listed and bounded in the routed delays of all four seeds (release) (doc/crossings.rst) |
+| No multicycle or false path inside one clock | met | the constraint check refuses BLOCK, MULTICYCLE and MAXDELAY statements, shown on `tests/cases/constraints/core_multicycle.lpf` |
 | Interface timing budgets | written, assumed figures | doc/io_timing.rst; the smallest USB margin is the 0.74 ns input hold, which rests on the DELAYF tap |
 | Bond accepts any permutation and up to 32 blocks of skew | met | `top_bringup_perm`: identity, reversed and 8 random permutations |
 | 4 KB writes read back byte-exact, one at the last 4 KB of 256 MB | met | `top_dma_4k` |
 | A square-wave lane locks its headers and stays out of the bond | met | `top_square_wave` |
-| Loss ends commands with an error; relock and payload within 100 us, no host action | met | `top_relock_budget`: 82.2 to 88.0 us from the clock's return to the first payload; `top_lane_loss` and `top_lane_loss_short`: 67.4 to 72.9 us from a lane's return to the first write frame at the peer's target, with the clock present (commit 57cf6f4, seeds 1 to 3) |
-| 2.9 Gb/s of payload each way for writes and for reads | rates met; two read runs fail on the DMA status (known issue 5) | commit af226db, 2 MB each way on the reversed cable at 0 to 32 blocks of skew, every byte compared: `top_rate_write` window 3.009 and 3.020 Gb/s, end-to-end 2.945 and 2.935; `top_rate_read` and `top_both_read` window 3.020 and 3.021, end-to-end 2.993 and 2.994 (runs/2026-12-21-rate-full.md) |
-| Each reset alone in mid-traffic, access just after it ends | met | `top_reset_tx_left`, `_tx_right`, `_rx_left`, `_rx_right`, `_core`, `_sdram`, `_host`, `top_sdram_hold`, `top_reset_core_short`; `top_first_cycle` takes a USB byte in the first host cycle after the host reset (the other ports have no pin in their first cycle, and the unit suites test it) |
-| The five review cases of the second review | met | `top_lane_toggle`, `top_reset_sdram`, `top_reset_host`, `top_idle_bit_error`, `top_reset_tx_left`, `top_lane_counter_stale` |
-| Protocol models | met | 2,089,425 and 126,441 states in 147 s and 37 s, five planted faults caught (runs/2026-12-21-protocol-models.md) |
-| Planted faults in CI | met | 6 of 6 caught, one each in the constraint file and the flow settings |
-| Line coverage of rtl/ by the top-level tests, 90% | not met | 88.8% of 2,204 lines with 16 tests on commit 72e903d; trace capture (63%) and the initiator (82%) are the lowest; `top_trace` was added after that run |
-| Netlist smoke test | met | `top_bringup_perm` on the reversed cable passes on the netlist of both boards in 9 min after an 18 min build, and `top_dma_4k` passes by hand on the same build (commit 34084d3, runs/2026-12-21-netlist-smoke-four-state.md) |
-| Four-state run of the top level in Icarus | met, with a joint reset after power-up | no x or z on the SDRAM, USB, LED and TX lane outputs after any of their resets, three planted unknowns caught (commit 34084d3, runs/2026-12-21-netlist-smoke-four-state.md); known issue 3 |
-| Bitstream | met | `make bit` from seed 1 |
+| 2.9 Gb/s of payload each way for writes and for reads, every byte compared | met | release on f4f0950, 2 MB each way, reversed cable with 0 to 32 blocks of skew: `top_rate_write` window 3.009 and 3.020 Gb/s, end-to-end 2.945 and 2.935; `top_rate_read` and `top_both_read` window 3.020 and 3.021, end-to-end 2.993 and 2.994; no byte differs (runs/2026-12-21-rate-full.md) |
+| Loss ends commands with an error; relock and payload within 100 us, no host action | met | `top_relock_budget`: 82.2 to 88.0 us from the clock's return to the first payload; `top_lane_loss` and `top_lane_loss_short`: 63.9 to 76.1 us from a lane's return to the first write frame at the peer's target, with the clock present (release coverage run and commit 1d3cf5a) |
+| A lost response times out, its tag stays retired, the late copy is discarded | met | `top_timeout` |
+| Control frames in mid-traffic: peer register access, counter snapshot, peer lane counters, re-init, remote reset | met | `top_control_frames` |
+| Wrong data never reported good | met | `top_reply_ecc`: an uncorrectable reply word ends the read with an error after one round trip |
+| Each reset alone in mid-traffic, access just after it ends | met | `top_reset_tx_left`, `_tx_right`, `_rx_left`, `_rx_right`, `_core`, `_sdram`, `_host`, `top_sdram_hold`, `top_reset_core_short`; `top_first_cycle` takes a USB byte in the first host cycle after the host reset (known issue 14) |
+| Clock gates and dividers behind wrappers, no logic-driven clock in the image | met | `c2c_clock_gate` and `c2c_clock_divider` map to clock enables; the flow check refuses a clock pin driven by logic (doc/specification.rst, section Clock gates and dividers) |
+| The review cases | met | every row of doc/design_review.rst names its test |
+| Protocol models | met | 2,089,425 and 126,441 states in 147 s and 37 s, five planted faults caught (runs/2026-12-21-protocol-models.md); the write hold keeps the only memory order that the message model checks, so it was not rerun |
+| Planted faults in CI | met | 6 of 6 caught |
+| Line coverage of rtl/ by the top-level tests, 90% | met | 93.8% of 2,249 lines with 27 tests (release on f4f0950; known issue 4) |
+| Netlist smoke test | met | `top_bringup_perm` on the reversed cable passes with both boards on the synthesized netlist (release on f4f0950; runs/2026-12-21-netlist-smoke-four-state.md; known issue 2) |
+| Four-state run of the top level in Icarus | met, with a joint reset after power-up | no x or z on the SDRAM, USB, LED and TX lane outputs after any of their resets, three planted unknowns caught (release on f4f0950; known issue 3) |
+| Bitstream | met | packed from seed 1 of the release, 1,122,597 bytes |
 | Trace capture | met | `tests/unit/trace/run.sh`, and `top_trace` in the full image |
 | Per-lane payload checker (later change) | not built | register space 0x200 to 0x2FF is kept for it |
 
-CI (`make test`, through `.ci/run` on a clean clone of commit 0dbb437 with an empty HOME; the landed revert was checked with the lint, memory-and-host and board suites) ended with `444 passed, 0 failed` in 18 min 23 s on this machine, while four place-and-route seeds and two long simulations ran beside it.
+CI (`make test`, through `.ci/run` on a clean clone of commit bf479c7 with an empty HOME) ended with `554 passed, 0 failed` in 19 min 41 s on this machine, while seed 4 of the release was still routing beside it. The commits after bf479c7 change documents and run records only, and the document check passes on them.
 
 ## Known issues
 
 Each entry says what is missing or weak and why.
 
-1. Hold is checked only as far as nextpnr-ecp5 0.11.1 analyses it, and the full image has not yet been placed and routed with the check, so its figures come from the release run. After routing, nextpnr checks the paths within one clock and between related clocks, and prints nothing when it finds no violation. The planted cases in `tests/cases/hold_violation` show that it reports a capture clock made late by fabric routing. The seed check fails a seed on any reported violation, on a log whose hold section it cannot read and on a nextpnr version not seen on those cases. Global clock nets are timed without skew, so on the image, whose clocks are all global, each path is compared only with its register's own hold figure, and no skew figure for the device is in our documents. nextpnr also applies the delay between related clocks with its sign reversed and misses a capture clock made late through logic, so the seed check fails any related pair instead. The earlier runs of the image had none. Paths from inputs are not analysed for hold, and the interface timing document budgets them with assumed figures.
-2. The netlist smoke test runs the netlist before placement without delays in two-state Verilator, so it shows neither timing nor unknown values, and it reads each board only at its pins, so DQ contention between the FPGA and the SDRAM is not seen there. The tests that reach inside the design fail at once in its build: `top_reset_tx_left` and the other domain resets, `top_reset_core_short`, `top_reset_sdram`, `top_reset_host`, `top_sdram_hold`, `top_first_cycle`, `top_idle_bit_error`, `top_lane_counter_stale`, `top_lane_loss`, `top_lane_loss_short`, `top_timeout`, `top_control_frames` and `top_reply_ecc`. The signoff suite lints that build against a board with only the netlist's pins, so a new reach into the design fails in CI. The release step runs one bring-up and takes about 30 minutes with synthesis, because the netlist keeps the 2.6 ms power-on count.
+1. Hold is checked only as far as nextpnr-ecp5 0.11.1 analyses it. After routing, nextpnr checks the paths within one clock and between related clocks, and prints nothing when it finds no violation. The planted cases in `tests/cases/hold_violation` show that it reports a capture clock made late by fabric routing. The seed check fails a seed on any reported violation, on a log whose hold section it cannot read and on a nextpnr version not seen on those cases. Global clock nets are timed without skew, so on the image, whose clocks are all global, each path is compared only with its register's own hold figure, and no skew figure for the device is in our documents. nextpnr also applies the delay between related clocks with its sign reversed and misses a capture clock made late through logic, so the seed check fails any related pair instead; the release seeds had none. Paths from inputs are not analysed for hold, and the interface timing document budgets them with assumed figures.
+2. The netlist smoke test runs the netlist before placement without delays in two-state Verilator, so it shows neither timing nor unknown values, and it reads each board only at its pins, so DQ contention between the FPGA and the SDRAM is not seen there. The 17 tests that reach inside the design (the domain resets, lane loss, timeout, control frames, first cycle and ECC tests among them) are left out of the gate-level build. Its power-up wait is a fixed 65,536 oscillator cycles, which would go wrong without warning if the RTL's power-on count changed. The release step takes about 30 minutes.
 3. The four-state run uses its own bench of one looped image (`tb/xprop/tb_xprop.sv`), because Icarus 13 cannot compile the top testbench. After power-up alone its link does not come up: the core side of each lane FIFO leaves reset before the lane clocks start, and the reset handshake keeps the unknown values it samples from the lane side. The run sends a joint reset of the lane and core domains first, and every later reset recovers. The two-state runs come up from power-up, but whether every two-state starting value of the handshake leaves its unknown state has not been shown, which matters for a part without a global reset.
-4. Line coverage by the top-level tests is 88.8% against 90% (commit 72e903d, 16 tests, `make release-coverage`). Trace capture had no top-level test in that run, and the initiator's error paths (timeouts, malformed responses) are reached only by its unit suite. `top_trace` was added afterwards and has not been measured for coverage.
-5. DMA_STATUS reads neither busy nor done for one core cycle when a channel ends, because the initiator clears busy at the edge where it raises the done pulse and the register bank sets done one edge later. The interface specification says both change in the same cycle. A poll that lands in that cycle sees a channel cleared by a reset, and `top_rate_read` and `top_both_read` fail on it on commit af226db although every byte arrived (runs/2026-12-21-rate-full.md). The rate probe sees the gap at every channel end. The RTL is not yet changed. Keeping busy asserted while the done pulse is high would close it. CTL_STATUS is built the same way and was not measured.
+4. Line coverage is 93.8%, but the SECDED encoder and decoder functions show 0% and 23% because Verilator counts the lines of a function called from combinational logic poorly, and they are exercised by every ECC test. In the release's coverage run `top_lane_loss` failed on a test expectation (a 3.3 us drop kept its header lock, which the lock rule allows). The test was corrected, and the same case passes on the final commit; its coverage data of the release run is included.
+5. The full-length runs pass with little margin: the lowest figure is 2.935 Gb/s end to end (writes into A at 32 blocks of skew), 1.2% above the target. The writes pass through one staging engine, which stages about 3.07 Gb/s, 2% over the link. `top_rate_read` and `top_both_read` move the same traffic, and `top_both_read` adds one peer register read (85.2 us against its 100 us limit). Only one seed and one skew pattern are run, and the rate probes have not been checked against a planted fault.
 6. The forwarded receive clock has no DELAYF, because on this package nextpnr routes that delay's output to the edge clock only over general routing. The data inputs' DELAYFs (40 taps, 25 ps a tap assumed) centre the eye instead, so the LVDS budget rests on an assumed clock-path delay.
-7. Every figure of the external interfaces is assumed. The USB inputs are taken on the rising edge behind 127-tap DELAYFs, and their smallest margin is the 0.74 ns hold at an assumed shortest tap of 20 ps; it closes down to 14.2 ps a tap. The full image with these DELAYFs has been placed and routed on seed 1 only, where every clock met (host 164.6 MHz at 60, core 52.9 MHz at 50) and all ten inputs have the delay and the register in one I/O cell; the four-seed record predates them. The phase between the two SDRAM clocks is not seen by nextpnr; the capture hop was read from an out-of-context run by hand (2.91 ns of 4.37 ns).
+7. Every figure of the external interfaces is assumed. The USB inputs are taken on the rising edge behind 127-tap DELAYFs, and their smallest margin is the 0.74 ns hold at an assumed shortest tap of 20 ps; it closes down to 14.2 ps a tap. The phase between the two SDRAM clocks is not seen by nextpnr; the capture hop was read from an out-of-context run by hand (2.91 ns of 4.37 ns).
 8. The IDDRX2F and ODDRX2F bit order (Q0 and D0 earliest) could not be confirmed from a vendor waveform, and the simulation models were written on the same reading as the RTL, so a wrong reading would not show in simulation.
-9. An uncorrectable word in a read reply or a write payload now aborts its frame, and the command ends with an error after one round trip. The receiving side counts the aborted frame only as received, so there it cannot be told from a memory-port TARGET_ERROR. A double-bit error in the RX frame buffer is found only while the payload streams out, so the command ends with an error but the memory range it was writing is left unknown. `top_reply_ecc` reaches the reply buffer through the design hierarchy and does not run on the netlist (known issue 2).
+9. An uncorrectable word in a read reply or a write payload aborts its frame, and the command ends with an error after one round trip. The receiving side counts the aborted frame only as received, so there it cannot be told from a memory-port TARGET_ERROR. A double-bit error in the RX frame buffer is found only while the payload streams out, so the command ends with an error but the memory range it was writing is left unknown. The write-payload abort is tested in the unit suites only.
 10. The ECC counters add one for each buffer that reports in a cycle, but they do not say which buffer it was. Only the trace buffer has its own count (TRACE_ECC_STATUS).
-11. The host bridge drops a command whose next byte is 8192 host cycles (136.5 us) late. That limit assumes a busy USB bus delays a bulk packet by at most about 100 us, and a command that the host splits across two USB writes can still be cut by it, so the host must send each command in one write. `top_host_protocol` tests the timeout at top level, and the unit suite tests both sides of the limit.
-12. CTL_CMD codes 5 to 7 now end at once with done and error and send nothing, but the CTL_CMD write itself is still answered without error, so software learns of a bad code only from CTL_STATUS.
-13. A write takes its tag before its payload is staged from local SDRAM, and by the specification's arithmetic seven tags carry 3.49 Gb/s on average but 2.58 Gb/s with every wait at its worst. The full-length runs on commit af226db count the cycles with all seven memory tags held and a channel waiting: 2.9 and 3.0% for the writes and 98.1% for the reads. The link runs at its ceiling in both, so the pool does not set the rate, but the reads keep it full and cannot show its margin. The writes pass through one staging engine, which stages about 3.07 Gb/s, 2% over the link (runs/2026-12-21-rate-full.md).
-14. DMA payloads are staged in the TX frame buffer's slots rather than in a 512 x 72 buffer per channel, and trace is read over the register bus rather than from a dual-clock RAM by the host. Both differ from the plan's memories (Chip-to-chip link architecture, section Units and memories), so the design uses 136 block RAMs against the plan's estimate of 146. The trace change is row 17 of the review table.
-15. Only the host port is reached from the pins in the first cycle after its reset (`top_first_cycle`). After a core reset a waiting USB read reaches the register bus 9 core cycles after the reset ends, the memory port has no pin, and the transmit lanes take nothing from the pins, so the exact first cycle of those ports is tested in the unit suites only. The forced host resets of `top_first_cycle` drive the host reset net directly, because the reset command has no bit for the host domain.
-16. The protocol models leave out a second read tag on side B, two faults in one run, and REINIT and REMOTE_RESET as frames, to stay under five minutes.
-17. Out of context the SDRAM bridge with its pins reaches 181.9 MHz against the 190 MHz aim of a third in hand; the full image still closes at 154.5 MHz or more.
-18. The per-lane payload checker of the later change is not built.
+11. The host bridge drops a command whose next byte is 8192 host cycles (136.5 us) late. That limit assumes a busy USB bus delays a bulk packet by at most about 100 us, and a command that the host splits across two USB writes can still be cut by it, so the host must send each command in one write.
+12. CTL_CMD codes 5 to 7 end at once with done and error and send nothing, but the CTL_CMD write itself is answered without error, so software learns of a bad code only from CTL_STATUS.
+13. A write takes its tag before its payload is staged from local SDRAM, and by the specification's arithmetic seven tags carry 3.49 Gb/s on average but 2.58 Gb/s with every wait at its worst. In the full-length writes a channel waited with all seven tags held in 2.9% and 3.0% of the cycles, and the link, not the pool, set the rate. The reads keep the pool full while the link runs at its ceiling, so they cannot show its margin. The TX frame buffer slot is tied to the tag, so taking the tag after staging needs its own slot allocation.
+14. Only the host port is reached from the pins in the first cycle after its reset (`top_first_cycle`). After a core reset a waiting USB read reaches the register bus 9 core cycles after the reset ends, the memory port has no pin, and the transmit lanes take nothing from the pins, so the exact first cycle of those ports is tested in the unit suites only. The forced host resets drive the host reset net directly, because the reset command has no bit for the host domain.
+15. In `top_timeout` a timed-out tag is retired for only 2 core cycles before the re-init that the timeout starts frees it, and its late-reply case rests on a timer calibrated from one read. `top_lane_loss` drops lanes for 2.0 to 6.0 us only, and its relock figure runs to the first write frame at the target, so it includes the host's re-issue over USB.
+16. DMA payloads are staged in the TX frame buffer's slots rather than in a 512 x 72 buffer per channel, and trace is read over the register bus rather than from a dual-clock RAM by the host. Both differ from the plan's memories (Chip-to-chip link architecture, section Units and memories), so the design uses 136 block RAMs against the plan's estimate of 146. The trace change is row 17 of the review table.
+17. The protocol models leave out a second read tag on side B, two faults in one run, and REINIT and REMOTE_RESET as frames, to stay under five minutes.
+18. Out of context the SDRAM bridge with its pins reaches 168.80 MHz against the 190 MHz aim of a third in hand (commit 624c30e), on a path inside the controller, which alone reaches 197.20 MHz; 181.9 MHz was measured before the write hold on another placement. The full image closes it at 155.91 to 167.48 MHz against 143.0 on the four release seeds.
+19. The placement regions are given by cell names, and a packed group whose cells name two regions is left free. Groups are found along carry chains and LUT-to-DI connections only, so another packing rule that ties cells would not be seen, and the seed check would show it only as a placer that does not finish within its 90-minute limit (runs/2026-12-21-placement-groups.md). In the release, routing took 38 to 74 minutes a seed with the simulations running beside it, against 11 to 14 minutes for a whole seed on an idle machine before, so the 90-minute limit has little to spare.
+20. The memory-path unit bench covers a read that passes a write whose beats are withheld, and the reset sweep of that case with a reset around the held write's last beat was run outside the committed benches. Commands shorter than 4 KB were measured only there too: one-at-a-time staging of 1 KB frames beside the target's writes reached 2.84 Gb/s, below the 2.918 Gb/s that 1 KB frames allow on the link; the specification sets no rate for them.
+21. The per-lane payload checker of the later change is not built.

@@ -18,7 +18,7 @@ RATE top_both_read reads into B: window 3.021 Gb/s, end-to-end 2.994 Gb/s, 20971
 PASS rate: 3 runs, 6 directions, lowest window 3.009 Gb/s, lowest end-to-end 2.935 Gb/s, at least 2097152 bytes compared each
 ```
 
-In that run the DMA status probe still watched the stored status bits and counted 4 of 4 channel ends without busy or done on each board. A read returns the pulse of the cycle as well, and commit dcb7dfd moved the probe onto that view. {PROBERESULT}
+In that run the DMA status probe still watched the stored status bits and counted 4 of 4 channel ends without busy or done on each board. A read returns the pulse of the cycle as well, and commit dcb7dfd moved the probe onto that view. `top_rate_read` at 2 MB on that commit then counted 0 of 4 on each board, with the same figures (window 3.020 and 3.021 Gb/s, end-to-end 2.993 and 2.994 Gb/s, no byte differing) in 734 s.
 
 ## Figures
 
