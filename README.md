@@ -94,7 +94,7 @@ Each entry says what is missing or weak and why.
 1. Hold is checked only as far as nextpnr-ecp5 0.11.1 analyses it. After routing, nextpnr checks the paths within one clock and between related clocks, and prints nothing when it finds no violation. The planted cases in `tests/cases/hold_violation` show that it reports a capture clock made late by fabric routing. The seed check fails a seed on any reported violation, on a log whose hold section it cannot read and on a nextpnr version not seen on those cases. Global clock nets are timed without skew, so on the image, whose clocks are all global, each path is compared only with its register's own hold figure, and no skew figure for the device is in our documents. nextpnr also applies the delay between related clocks with its sign reversed and misses a capture clock made late through logic, so the seed check fails any related pair instead; the release seeds had none. Paths from inputs are not analysed for hold, and the interface timing document budgets them with assumed figures.
 2. The netlist smoke test runs the netlist before placement without delays in two-state Verilator, so it shows neither timing nor unknown values, and it reads each board only at its pins, so DQ contention between the FPGA and the SDRAM is not seen there. The 17 tests that reach inside the design (the domain resets, lane loss, timeout, control frames, first cycle and ECC tests among them) are left out of the gate-level build. Its power-up wait is a fixed 65,536 oscillator cycles, which would go wrong without warning if the RTL's power-on count changed. The release step takes about 30 minutes.
 3. The four-state run uses its own bench of one looped image (`tb/xprop/tb_xprop.sv`), because Icarus 13 cannot compile the top testbench. After power-up alone its link does not come up: the core side of each lane FIFO leaves reset before the lane clocks start, and the reset handshake keeps the unknown values it samples from the lane side. The run sends a joint reset of the lane and core domains first, and every later reset recovers. The two-state runs come up from power-up, but whether every two-state starting value of the handshake leaves its unknown state has not been shown, which matters for a part without a global reset.
-4. Line coverage is 93.8%, but the SECDED encoder and decoder functions show 0% and 23% because Verilator counts the lines of a function called from combinational logic poorly, and they are exercised by every ECC test. In the release's coverage run `top_lane_loss` failed on a test expectation (a 3.3 us drop kept its header lock, which the lock rule allows). The test was corrected, and the same case passes on the final commit; its coverage data of the release run is included.
+4. Line coverage is 93.8%, but the SECDED encoder and decoder functions show 0% and 23% because Verilator counts the lines of a function called from combinational logic poorly, and they are exercised by every ECC test. In the release's coverage run `top_lane_loss` failed on a test expectation (a 3.3 us drop kept its header lock, which the lock rule allows). The test was corrected in commit 1d3cf5a, on which the same case passes; its coverage data of the release run is included.
 5. The full-length runs pass with little margin: the lowest figure is 2.935 Gb/s end to end (writes into A at 32 blocks of skew), 1.2% above the target. The writes pass through one staging engine, which stages about 3.07 Gb/s, 2% over the link. `top_rate_read` and `top_both_read` move the same traffic, and `top_both_read` adds one peer register read (85.2 us against its 100 us limit). Only one seed and one skew pattern are run, and the rate probes have not been checked against a planted fault.
 6. The forwarded receive clock has no DELAYF, because on this package nextpnr routes that delay's output to the edge clock only over general routing. The data inputs' DELAYFs (40 taps, 25 ps a tap assumed) centre the eye instead, so the LVDS budget rests on an assumed clock-path delay.
 7. Every figure of the external interfaces is assumed. The USB inputs are taken on the rising edge behind 127-tap DELAYFs, and their smallest margin is the 0.74 ns hold at an assumed shortest tap of 20 ps; it closes down to 14.2 ps a tap. The phase between the two SDRAM clocks is not seen by nextpnr; the capture hop was read from an out-of-context run by hand (2.91 ns of 4.37 ns).
@@ -109,6 +109,6 @@ Each entry says what is missing or weak and why.
 16. DMA payloads are staged in the TX frame buffer's slots rather than in a 512 x 72 buffer per channel, and trace is read over the register bus rather than from a dual-clock RAM by the host. Both differ from the plan's memories (Chip-to-chip link architecture, section Units and memories), so the design uses 136 block RAMs against the plan's estimate of 146. The trace change is row 17 of the review table.
 17. The protocol models leave out a second read tag on side B, two faults in one run, and REINIT and REMOTE_RESET as frames, to stay under five minutes.
 18. Out of context the SDRAM bridge with its pins reaches 168.80 MHz against the 190 MHz aim of a third in hand (commit 624c30e), on a path inside the controller, which alone reaches 197.20 MHz; 181.9 MHz was measured before the write hold on another placement. The full image closes it at 155.91 to 167.48 MHz against 143.0 on the four release seeds.
-19. The placement regions are given by cell names, and a packed group whose cells name two regions is left free. Groups are found along carry chains and LUT-to-DI connections only, so another packing rule that ties cells would not be seen, and the seed check would show it only as a placer that does not finish within its 90-minute limit (runs/2026-12-21-placement-groups.md). In the release, routing took 38 to 74 minutes a seed with the simulations running beside it, against 11 to 14 minutes for a whole seed on an idle machine before, so the 90-minute limit has little to spare.
+19. The placement regions are given by cell names, and a packed group whose cells name two regions is left free. Groups are found along carry chains and LUT-to-DI connections only, so another packing rule that ties cells would not be seen, and the seed check would show it only as a placer that does not finish within its 90-minute limit (runs/2026-12-21-placement-groups.md). In the release, routing took 38 to 74 minutes a seed with the simulations running beside it, against 11 to 14 minutes for a whole seed in the four-seed run of commit 0dbb437, so the 90-minute limit has little to spare.
 20. The memory-path unit bench covers a read that passes a write whose beats are withheld, and the reset sweep of that case with a reset around the held write's last beat was run outside the committed benches. Commands shorter than 4 KB were measured only there too: one-at-a-time staging of 1 KB frames beside the target's writes reached 2.84 Gb/s, below the 2.918 Gb/s that 1 KB frames allow on the link; the specification sets no rate for them.
 21. The per-lane payload checker of the later change is not built.
