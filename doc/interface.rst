@@ -459,10 +459,10 @@ chose them as a user of the link would expect them.
      -
      - trace capture, see Trace capture. 0x18C to 0x1FF are unmapped.
    * - 0x200 to 0x2FF
-     - reserved
+     - PATTERN_*, CHECK_*
      -
      -
-     - per-lane payload checker, unmapped until it is added
+     - payload checker, see Payload checker
 
 Counters
 ~~~~~~~~
@@ -790,6 +790,123 @@ the last entry can be a first half. A reader drops such unpaired halves.
        source may read the buffer at a time.
 
 
+Payload checker
+---------------
+
+The payload checker's registers sit at 0x200 to 0x2FF. Every other address in
+that window reads 0 and answers with an error. The mode, the pattern periods,
+the checker rules and the counters are given in the Chip-to-chip link
+specification (section Payload checker).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields and side effects
+   * - 0x200
+     - PATTERN_CTRL
+     - RW, host only
+     - 0
+     - [0] pattern request of our transmit direction. A write from the peer
+       answers with an error and changes nothing. Reads back [0] the request,
+       [1] ``tx_pattern``, [2] ``rx_pattern``, [15:8] TX lane k active,
+       [23:16] checker of receive lane p active
+   * - 0x201
+     - CHECK_CTRL
+     - RW
+     - 0
+     - [7:0] arm bit of the checker of receive lane p. Setting it clears that
+       checker's counters.
+   * - 0x202
+     - CHECK_NAMES
+     - RW
+     - 0xFAC688
+     - [3p+2:3p] TX lane name expected on receive lane p (reset p). A write
+       while any checker is armed or active answers with an error and
+       changes nothing.
+   * - 0x203
+     - PATTERN_ADDR
+     - RW
+     - 0
+     - [8:0] word, [11:9] lane, [12] 1 for the checker RAM of receive lane,
+       0 for the RAM of TX lane
+   * - 0x204
+     - PATTERN_DATA_LO
+     - RW
+     - 0
+     - [31:0] low half of the next word
+   * - 0x205
+     - PATTERN_DATA_HI
+     - RW
+     - 0
+     - [31:0] high half. A write stores {HI, LO} at PATTERN_ADDR and advances
+       its word by 1, wrapping at 512. While that RAM is active the write
+       answers with an error and changes neither the RAM nor the address.
+       Reads back the last high half written.
+   * - 0x280 + 16 p
+     - CHECK_STATE
+     - RO
+     - live
+     - [0] armed, [1] active, [2] in a checked period, [3] stale: the copy is
+       not current because the lane's clock is stopped or its domain is in
+       reset
+   * - 0x281 + 16 p
+     - CHECK_BYTES_LO
+     - RO
+     - 0
+     - bytes compared [31:0]. The read latches [47:32] from the same copy.
+   * - 0x282 + 16 p
+     - CHECK_BYTES_HI
+     - RO
+     - 0
+     - [15:0] bytes compared [47:32] as latched by the last read of
+       CHECK_BYTES_LO of this lane
+   * - 0x283 + 16 p
+     - CHECK_DIFFER
+     - RO
+     - 0
+     - bytes that differ
+   * - 0x284 + 16 p
+     - CHECK_MISSING
+     - RO
+     - 0
+     - missing blocks
+   * - 0x285 + 16 p
+     - CHECK_MISROUTED
+     - RO
+     - 0
+     - misrouted periods
+   * - 0x286 + 16 p
+     - CHECK_PERIODS
+     - RO
+     - 0
+     - periods checked
+   * - 0x287 + 16 p
+     - CHECK_FIRST_INDEX
+     - RO
+     - 0
+     - [8:0] word index of the first differing block, [31] valid
+   * - 0x288 + 16 p
+     - CHECK_FIRST_XOR_LO
+     - RO
+     - 0
+     - [31:0] of the XOR of the received and the expected word
+   * - 0x289 + 16 p
+     - CHECK_FIRST_XOR_HI
+     - RO
+     - 0
+     - [63:32] of that XOR
+
+A session runs as follows. The host loads the TX RAMs on the sending side and
+the checker RAMs on the receiving side, sets CHECK_NAMES and arms the
+checkers, sets PATTERN_CTRL bit 0 on the sending side, waits, clears it,
+polls PATTERN_CTRL until the active bits of the sending side are 0, and
+reads the counters. The peer's registers can be reached only while neither
+direction is in pattern mode, so each side's host runs its own part.
+
 Host protocol
 -------------
 
@@ -973,3 +1090,37 @@ is in the Chip-to-chip link specification (section Resets).
    * - A remote lane counter read while our lane clock is stopped
      - The read is answered at once from the last snapshot with the stale bit
        set in LANE_STATE.
+   * - A pattern RAM write while that RAM is active
+     - The PATTERN_DATA_HI write answers with an error, and neither the RAM
+       nor PATTERN_ADDR changes. A TX RAM counts as active while
+       PATTERN_CTRL bit 0 or ``tx_pattern`` is set or its lane's active bit
+       reads 1, and a checker RAM while its arm bit or active bit is set.
+       The first write after the active bit reads 0 is stored.
+   * - A peer write to PATTERN_CTRL
+     - It answers with an error and changes nothing. The peer reaches the
+       other checker registers only while neither direction is in pattern
+       mode, because its requests need ``link_up``.
+   * - PATTERN_CTRL set or cleared with commands in flight both ways
+     - Our commands end at once with an error, and the peer's end when our
+       flagged marker row reaches it (within 12.3 us). Requests of the peer
+       that reach our target meanwhile are dropped. No command times out,
+       and neither side re-inits or relocks. After the bit is cleared and
+       the peer is out of pattern mode too, new commands run with no other
+       host action.
+   * - PATTERN_CTRL set and cleared again before the next marker row
+     - One flagged marker period is still sent, so the peer ends its
+       commands at once.
+   * - A checker counter read while it counts
+     - The read returns the last completed copy of that lane, which is at
+       most 8 core cycles old while the lane clock runs. All counters of a
+       lane are copied together, but two reads may see two copies.
+   * - CHECK_BYTES read in two halves
+     - A read of CHECK_BYTES_LO latches the high half of the same copy, and
+       CHECK_BYTES_HI returns the latched half, even if the count carries
+       between the two reads. The latch is shared by the host and the peer,
+       so a read of the low half by one between the other's two reads
+       changes the high half that the other reads.
+   * - Arming in the middle of a pattern period
+     - The checker starts at the next valid flagged marker.
+   * - CHECK_NAMES written while a checker is armed or active
+     - It answers with an error and changes nothing.

@@ -103,7 +103,8 @@ Marker
    * - [10:8]
      - lane name, the physical TX lane number 0 to 7
    * - [11]
-     - 0
+     - pattern flag, 1 when the 63 rows that follow are a pattern period (see
+       Payload checker)
    * - [14:12]
      - marker sequence count, +1 on each marker row, wraps at 8
    * - [15]
@@ -115,8 +116,9 @@ Marker
    * - [63:44]
      - 20'h3D3A5, the complement of the signature
 
-A marker is valid when its header is control, its type is 8'h4B, ``pl[11]`` is
-0, and the complement and both signature fields match. The sequence count is
+A marker is valid when its header is control, its type is 8'h4B, and the
+complement and both signature fields match. The pattern flag sits under the
+complement field, so one line error can never flip it alone. The sequence count is
 needed because 32 blocks of skew is half the marker period, so marker k on one
 lane and marker k+1 on another would otherwise be ambiguous. Three bits allow
 a mod-8 compare within a window of 4.
@@ -797,6 +799,204 @@ The requirement is 100 us, so 18 us remain. The peer relocks its own receive
 direction from our transmit lanes in parallel, within the same first four
 steps, so it is bonded when our bond state arrives. After a lane loss with
 the clock present the first step falls away.
+
+
+Payload checker
+---------------
+
+Each receive lane has a payload checker that compares the descrambled payload
+of its DATA blocks, byte for byte, with a 504-word pattern that the host has
+loaded. It qualifies the copper and I/O of every lane on the running image
+with exact error counts. The bond, the markers and lane qualification stay up
+while a direction carries pattern, and no frame crosses in either direction.
+
+Pattern mode
+~~~~~~~~~~~~
+
+Pattern mode is set per transmit direction by PATTERN_CTRL bit 0, which only
+the local host can write. The direction enters and leaves it only at a marker
+row, so every marker period carries either frames and IDLE or pattern.
+
+- While the request is set, the marker rows carry the pattern flag
+  (``pl[11]`` = 1) and the 63 rows after each flagged marker row are a pattern
+  period. A pattern period has no IDLE and no frame. Every one of its rows is
+  eight DATA blocks.
+- TX lane k sends word (s x 63 + n) of its own pattern RAM as the payload of
+  the n-th block after a flagged marker with sequence count s (n = 0 to 62).
+  The 504 words (4,032 bytes) repeat every eight marker periods. The row
+  scheduler writes the pattern rows with a zero payload, and the TX PCS puts
+  the pattern word in before the scrambler, so the core data path is
+  unchanged.
+- A request is taken at the next marker row after any frame in progress has
+  ended. The request takes ``link_up`` down at once (see Leaving link-up), so
+  the framer drops the rest of an open frame. If the rows already written
+  hold a START without its END, the scheduler closes that frame with an ABORT
+  block in the next row. The peer then counts one received and aborted frame
+  and no malformed one.
+- Once taken, a request always sends at least one flagged marker row, even if
+  the bit is cleared again before it, so the peer always learns that our
+  direction left link-up and ends its commands at once.
+- When the request is cleared, the next marker row is unflagged and the
+  direction is back in normal operation from that row.
+
+A TX restart in a pattern period flushes it. The first row after the restart
+is a marker row with sequence count 0, flagged if the request is still set.
+
+Each side learns of the peer's mode from the flag in the deskewed marker row.
+A marker row whose eight flags differ fails the row, which drops the bond,
+because one line error cannot flip a flag. The bond passes no block of a
+pattern period to the framer, so a pattern session counts no malformed frame.
+The flagged marker row itself still releases held frames (see Release
+gating), because it proves all eight lanes sound for the frames before it.
+
+Link-up in pattern mode
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Pattern mode on either direction counts as leaving link-up:
+
+.. code-block:: text
+
+   pattern_hold = request || tx_pattern || rx_pattern        (registered)
+   link_up      = rx_bonded && tx_up && !pattern_hold
+
+``request`` is PATTERN_CTRL bit 0, held in the scheduler until at least one
+flagged marker row has been written. ``tx_pattern`` is 1 from the write of a
+flagged marker row until the write of the next unflagged one, and ``rx_pattern`` is 1 from a flagged marker row at
+the bond output until the next unflagged one, and 0 while the bond is down.
+The hold is registered before it enters ``link_up``, so ``link_up`` falls one
+core cycle after ``row_marker_ok`` of the flagged row.
+
+- When ``link_up`` falls, commands in flight end at once with an error, the
+  generation advances, and the target drops its queued requests, as on any
+  fall of ``link_up``. New commands end at once with an error.
+- The bond, the markers and lane qualification stay up, so no response
+  timeout, link re-init or relock follows. The side that sets the request
+  leaves link-up at once and the peer within 12.3 us, at the flagged marker
+  row (10.56 us), its TX lane FIFO (1.3 us) and the wire and skew. A request
+  of the peer waiting at our target is dropped, and the peer ends it when its
+  own ``link_up`` falls.
+- Link-up returns when neither direction is in pattern mode. Frames wait for
+  the usual two rows after ``rx_bonded`` only when the bond was lost, so the
+  first frame can leave right behind the unflagged marker row. The peer has
+  left pattern mode on that row before the frame arrives. Traffic is exact
+  again with no other host action.
+
+Pattern RAMs and active states
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each TX lane and each receive lane has a 512 x 64 pattern RAM behind
+``c2c_sram_2p``, written from the core through the register bus and read on
+the lane clock. Only words 0 to 503 are sent or compared. Loading is
+indirect: PATTERN_ADDR selects the RAM and the word, PATTERN_DATA_LO holds the
+low half, and a write of PATTERN_DATA_HI writes the word and advances the
+address by one.
+
+A RAM is written only while its lane has stopped reading it. A mode change
+reaches the lanes up to a marker period plus the TX lane FIFO later, so the
+refusal follows active states reported back from the lanes:
+
+- A TX lane is active from the flagged marker row at its PCS until it takes
+  the next unflagged marker, a FIFO flush or its own reset. A write of a TX
+  pattern RAM is refused while the request is set, while ``tx_pattern`` is 1
+  or while that lane's synchronized active bit is 1. The request and
+  ``tx_pattern`` cover the time before the first flagged row reaches the
+  lane.
+- A checker is active from its arming until it is disarmed on its own clock.
+  A write of a checker RAM is refused while its arm bit is set or its
+  synchronized active bit is 1.
+
+A refused write answers with an error and changes neither the RAM nor the
+address. PATTERN_CTRL reads the active bits back, so the host polls them
+before it reloads. An active bit reaches PATTERN_CTRL 3 core cycles after its
+lane changes it. The active bit of a receive lane whose clock has stopped
+holds its last value.
+
+Checker
+~~~~~~~
+
+The checker of receive lane p sits after the descrambler, on the lane clock.
+It is aligned by every valid marker of its lane and needs no search. The
+host arms it with CHECK_CTRL bit p and names the TX lane it expects in
+CHECK_NAMES (the peer's lane 7-p on the reversed cable).
+
+- Arming clears the lane's checker counters. The first flagged valid marker
+  after it starts a period: with the expected name, the period counts as
+  checked and its blocks are compared; with another name, it counts as
+  misrouted and nothing of it is compared.
+- In a checked period the n-th block after the marker is compared with word
+  (s x 63 + n) of the lane's RAM. A DATA block adds 8 to bytes compared and
+  the number of its bytes whose XOR with the pattern is not zero to bytes
+  that differ. Any other block, and a block with an invalid sync header,
+  counts as a missing block.
+- A period ends after 63 blocks. A valid marker that arrives earlier ends
+  it, and the blocks not yet seen count as missing. An unflagged marker
+  leaves the checker waiting.
+- A loss of header lock or of qualification stops the period. The blocks not
+  yet seen count as missing, and the checker waits for the next valid
+  flagged marker, which need not be a qualifying one.
+- Disarming stops the checker at once. The counters keep their values until
+  the next arming, and the period in progress then stays partly counted.
+- The first block that differs after arming is kept as its word index and
+  the XOR of the received and the expected word.
+
+So, after a whole session with no lock loss, every checked period accounts
+for 63 blocks: bytes compared / 8 + missing blocks = 63 x periods checked.
+
+Bytes that differ
+~~~~~~~~~~~~~~~~~
+
+A line bit error in a payload bit reaches the descrambled payload three times,
+at payload stream bits b, b+39 and b+58 of the lane, where the stream counts
+only the 64 payload bits of each block. The three bits always lie in three
+different bytes, and they can spill into the next one or two blocks. Each of
+them that falls into a compared DATA block of a checked period makes its byte
+differ. A line error therefore makes one to three bytes differ: three inside
+a period, fewer at its end, where the later bits land in the marker or after
+the period. Errors closer than 58 bits can make a byte differ twice over,
+which still counts once. A line error in a sync header makes it 00 or 11, so
+the block counts as missing and its payload is not compared, while its
+payload bits still reach the next blocks through the descrambler.
+
+Counters
+~~~~~~~~
+
+The counters of each checker are kept in its lane domain and reach the core
+through a free-running snapshot (as the lane counters do).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Width
+     - Counts
+   * - bytes compared
+     - 48
+     - 8 for each compared DATA block, wraps after 68 days
+   * - bytes that differ
+     - 32
+     - bytes of a compared block that differ from the pattern
+   * - missing blocks
+     - 32
+     - blocks of a checked period that were not compared
+   * - misrouted periods
+     - 32
+     - flagged periods whose marker named another lane
+   * - periods checked
+     - 32
+     - flagged periods with the expected name
+   * - first difference
+     - 9 + 64
+     - word index and XOR of the first differing block, with a valid bit
+
+The 32-bit counters saturate at all ones. A read of the low half of bytes
+compared latches its high half from the same copy, and a read of the high half
+returns the latched value, so the two halves always belong together. The first
+difference is written once per arming, so its two halves read at any time
+agree.
+
+A reset of a receive lane domain clears that checker's counters and state.
+The core's arm bit is kept, so the checker restarts at the next flagged
+marker. A core reset clears the arm bits, the names and the request.
 
 
 Clocks
