@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import random
 import sys
 
@@ -9,6 +10,8 @@ BLOCK_BITS = 66
 MARKER_ROWS = 64
 MAX_SKEW = 32
 MAX_BEATS = 512
+PERIOD_BLOCKS = 63
+PATTERN_WORDS = 504
 
 # SYNC HEADERS, blk[0] first on the wire
 SYNC_DATA = 0b10
@@ -25,6 +28,7 @@ ABORT_BODY = (1 << 56) - 1      # END body that aborts the frame
 # LOCK RULES
 LOCK_GOOD_HEADERS = 64
 LOCK_LOSS_BAD = 16
+QUALIFY_LOSS_BAD = 4
 
 MASK58 = (1 << 58) - 1
 MASK64 = (1 << 64) - 1
@@ -72,8 +76,8 @@ def abort_block():
     return ctrl_block(TYPE_END, ABORT_BODY)
 
 
-def marker_block(name, seq, rx_bond):
-    info = ((rx_bond & 1) << 7) | ((seq & 7) << 4) | (name & 7)
+def marker_block(name, seq, rx_bond, flag=0):
+    info = ((rx_bond & 1) << 7) | ((seq & 7) << 4) | ((flag & 1) << 3) | (name & 7)
     body = (info | ((~info & 0xFF) << 8) | (MARKER_SIG << 16)
             | ((~MARKER_SIG & 0xFFFFF) << 36))
     return ctrl_block(TYPE_MARKER, body)
@@ -84,11 +88,11 @@ def block_payload(blk):
 
 
 def marker_fields(blk):
-    """Return (name, seq, rx_bond) of a valid marker, else None."""
+    """Return (name, seq, rx_bond) of a valid marker, flagged or not, else None."""
     if blk & 3 != SYNC_CTRL:
         return None
     pl = block_payload(blk)
-    if pl & 0xFF != TYPE_MARKER or (pl >> 11) & 1:
+    if pl & 0xFF != TYPE_MARKER:
         return None
     info = (pl >> 8) & 0xFF
     if (pl >> 16) & 0xFF != (~info & 0xFF):
@@ -96,6 +100,11 @@ def marker_fields(blk):
     if (pl >> 24) & 0xFFFFF != MARKER_SIG or (pl >> 44) & 0xFFFFF != (~MARKER_SIG & 0xFFFFF):
         return None
     return info & 7, (info >> 4) & 7, info >> 7
+
+
+def marker_flag(blk):
+    """The pattern flag pl[11] of a block, meaningful only for a valid marker."""
+    return (block_payload(blk) >> 11) & 1
 
 
 def classify(blk):
@@ -348,24 +357,43 @@ class FrameParser:
 
 # TRANSMIT SIDE
 
-def tx_rows(frame_blocks, rows, rx_bond=1, start_row=0, start_seq=0):
+def tx_rows(frame_blocks, rows, rx_bond=1, start_row=0, start_seq=0, flagged=None,
+            patterns=None):
     """Cut a bonded block stream into rows, with a marker row every 64 rows and IDLE fill.
 
     Returns a list of rows of eight unscrambled blocks. Row 0 of a restart is a
-    marker row with sequence count 0.
+    marker row with sequence count 0. flagged(k) says whether marker row k (counted
+    from start_row) starts a pattern period, whose rows carry word (seq x 63 + n) of
+    patterns[lane]; frame blocks wait for the next unflagged period.
     """
     out = []
     pending = list(frame_blocks)
     position = 0
     seq = start_seq
+    pattern_seq = None
+    in_frame = False
     for row in range(start_row, start_row + rows):
         if row % MARKER_ROWS == 0:
-            out.append([marker_block(lane, seq, rx_bond) for lane in range(LANES)])
+            flag = int(bool(flagged and flagged((row - start_row) // MARKER_ROWS)))
+            if flag and in_frame:
+                raise ValueError('a frame is open at the flagged marker row %d' % row)
+            out.append([marker_block(lane, seq, rx_bond, flag) for lane in range(LANES)])
+            pattern_seq = seq if flag else None
             seq = (seq + 1) & 7
+            continue
+        if pattern_seq is not None:
+            n = row % MARKER_ROWS - 1
+            out.append([data_block(patterns[lane][pattern_seq * PERIOD_BLOCKS + n])
+                        for lane in range(LANES)])
             continue
         line = []
         for _ in range(LANES):
             if position < len(pending):
+                kind = classify(pending[position])[0]
+                if kind == 'START':
+                    in_frame = True
+                elif kind in ('END', 'ABORT'):
+                    in_frame = False
                 line.append(pending[position])
                 position += 1
             else:
@@ -410,6 +438,11 @@ class LaneBlock:
 
 def lane_lock(bits):
     """Find locked segments as (first block bit, last block bit) pairs by the lock rules."""
+    return [(first, last) for first, last, _ in lane_lock_ends(bits)]
+
+
+def lane_lock_ends(bits):
+    """Locked segments as (first block bit, last block bit, lock lost at the last block)."""
     segments = []
     length = len(bits)
     i = 0
@@ -443,9 +476,9 @@ def lane_lock(bits):
                 bad = 0
             position += BLOCK_BITS
         if position + BLOCK_BITS > length:
-            segments.append((first, position - BLOCK_BITS))
+            segments.append((first, position - BLOCK_BITS, False))
             break
-        segments.append((first, position))
+        segments.append((first, position, True))
         i = position + 1
     return segments
 
@@ -491,11 +524,14 @@ class Epoch:
 class LinkDecode:
     """Deskew by markers and decode one direction of the link."""
 
-    def __init__(self, lane_bits):
+    def __init__(self, lane_bits, tx_patterns=None, exempt=None):
         if len(lane_bits) != LANES:
             raise CaptureError('capture has %d lanes, expected %d' % (len(lane_bits), LANES))
         self.lane_bits = lane_bits
         self.lanes = [lane_blocks(b) for b in lane_bits]
+        self.tx_patterns = tx_patterns or {}     # TX lane name -> 504 words
+        self.exempt = exempt or []              # (RX lane, first bit, last bit) of known faults
+        self.periods = []                       # flagged marker rows and what their rows held
         self.errors = []
         self.epochs = []
         self.bond_bits = []     # (position, value) changes of the peer rx_bond bit
@@ -551,6 +587,8 @@ class LinkDecode:
                 'position': [per_lane[p][chosen[p]][0] for p in range(LANES)],
                 'names': names, 'seq': seq,
                 'bond': [per_lane[p][chosen[p]][2][2] for p in range(LANES)],
+                'flags': [marker_flag(self.lanes[p][per_lane[p][chosen[p]][1]].blk)
+                          for p in range(LANES)],
                 'restart': all(self._restarted(p, per_lane[p][chosen[p]][1])
                                for p in range(LANES)),
             })
@@ -604,11 +642,55 @@ class LinkDecode:
             out[epoch.names[p]] = lane[index]
         return out
 
+    def _exempt(self, lane, position):
+        """A block whose bits or descrambler history meet a known lane fault."""
+        return any(p == lane and position - 58 <= last and position + BLOCK_BITS > first
+                   for p, first, last in self.exempt)
+
+    def _pattern_row(self, period, row, blocks):
+        for name, block in enumerate(blocks):
+            rx_lane = period['names'].index(name)
+            if self._exempt(rx_lane, block.position):
+                period['exempt'] += 1
+                continue
+            kind, detail = classify(block.blk)
+            if kind != 'DATA':
+                period['wrong'] += 1
+                self.errors.append('%s block at %d in the pattern period of %d, lane name %d'
+                                   % (kind, block.position, period['at'], name))
+                continue
+            pattern = self.tx_patterns.get(name)
+            if pattern is None:
+                continue
+            index = period['seq'] * PERIOD_BLOCKS + row - 1
+            if detail != pattern[index]:
+                period['wrong'] += 1
+                self.errors.append('pattern word %d of lane name %d at %d is %016x, expected %016x'
+                                   % (index, name, block.position, detail, pattern[index]))
+            else:
+                period['words'] += 1
+
     def _decode_frames(self):
         last_bond = None
         for number, epoch in enumerate(self.epochs):
             for g, group in enumerate(epoch.groups):
                 final = g == len(epoch.groups) - 1
+                flag = group['flags'][0]
+                period = None
+                if any(f != flag for f in group['flags']):
+                    self.errors.append('marker row at %d has pattern flags %s'
+                                       % (min(group['position']), group['flags']))
+                    flag = 0
+                if flag:
+                    period = {'at': min(group['position']), 'seq': group['seq'], 'rows': 0,
+                              'words': 0, 'wrong': 0, 'exempt': 0, 'names': epoch.names}
+                    self.periods.append(period)
+                    if self.parser.state != 'OUT':
+                        self.errors.append('a frame is open at the pattern period of %d'
+                                           % period['at'])
+                    if len(self.tx_patterns) != LANES:
+                        self.errors.append('pattern period at %d with no TX pattern to check it'
+                                           % period['at'])
                 for row in range(MARKER_ROWS):
                     blocks = self._row_blocks(epoch, group, row)
                     if blocks is None:
@@ -617,6 +699,11 @@ class LinkDecode:
                     if final and row and any(marker_fields(b.blk) or b.restart for b in blocks):
                         break
                     self.rows_decoded += 1
+                    if row and period is not None:
+                        # the bond passes nothing of a pattern period to the framer
+                        period['rows'] += 1
+                        self._pattern_row(period, row, blocks)
+                        continue
                     for name, block in enumerate(blocks):
                         kind, detail = classify(block.blk)
                         if row == 0:
@@ -663,12 +750,257 @@ class LinkDecode:
                 index, reason, position, 'none' if hdr is None else '0x%016x' % hdr))
         for index, (position, reason, hdr) in enumerate(self.parser.truncated):
             lines.append('truncated %d reason=%s at=%d' % (index, reason, position))
+        for index, period in enumerate(self.periods):
+            lines.append('pattern %d at=%d seq=%d rows=%d words=%d wrong=%d exempt=%d' % (
+                index, period['at'], period['seq'], period['rows'], period['words'],
+                period['wrong'], period['exempt']))
         for text in self.errors:
             lines.append('error ' + text)
-        lines.append('summary epochs=%d rows=%d frames=%d malformed=%d truncated=%d errors=%d' % (
-            len(self.epochs), self.rows_decoded, len(self.parser.frames),
-            len(self.parser.malformed), len(self.parser.truncated), len(self.errors)))
+        lines.append('summary epochs=%d rows=%d frames=%d malformed=%d truncated=%d errors=%d '
+                     'pattern_periods=%d' % (
+                         len(self.epochs), self.rows_decoded, len(self.parser.frames),
+                         len(self.parser.malformed), len(self.parser.truncated), len(self.errors),
+                         len(self.periods)))
         return lines
+
+
+# PAYLOAD CHECKER
+
+MASK32 = (1 << 32) - 1
+MASK48 = (1 << 48) - 1
+
+
+def pattern_word(seed, index):
+    """Word index of the pattern that the testbench loads from seed (its memory fill rule)."""
+    x = (seed * 0x9E3779B97F4A7C15 + index * 0xBF58476D1CE4E5B9) & MASK64
+    x ^= x >> 29
+    x = (x * 0x94D049BB133111EB) & MASK64
+    return x ^ (x >> 32)
+
+
+def seeded_pattern(seed):
+    return [pattern_word(seed, i) for i in range(PATTERN_WORDS)]
+
+
+def differing_bytes(word):
+    return sum(1 for k in range(8) if (word >> (8 * k)) & 0xFF)
+
+
+class Qualify:
+    """Lane qualification of the RX PCS, from header lock on."""
+
+    def __init__(self):
+        self.state = 'LOCKED'
+        self.name = self.seq = None
+        self.count = 0
+        self.bad_run = 0
+
+    @property
+    def qualified(self):
+        return self.state == 'QUALIFIED'
+
+    def _marker1(self, fields):
+        self.state = 'MARKER1'
+        self.name, self.seq = fields[0], fields[1]
+        self.count = 0
+
+    def block(self, sync_bad, kind, fields):
+        self.bad_run = self.bad_run + 1 if sync_bad else 0
+        if self.state == 'LOCKED':
+            if fields is not None:
+                self._marker1(fields)
+            return
+        self.count += 1
+        due = self.count == MARKER_ROWS
+        matches = (fields is not None and due and fields[0] == self.name
+                   and fields[1] == (self.seq + 1) & 7)
+        if self.state == 'MARKER1':
+            if matches:
+                self.state = 'QUALIFIED'
+                self.seq = fields[1]
+                self.count = 0
+            elif fields is not None:
+                self._marker1(fields)
+            elif sync_bad or kind == 'BADCTRL' or due:
+                self.state = 'LOCKED'
+            return
+        if matches:
+            self.seq = fields[1]
+            self.count = 0
+        elif fields is not None:
+            self._marker1(fields)
+        elif due or self.bad_run >= QUALIFY_LOSS_BAD:
+            self.state = 'LOCKED'
+
+
+class CheckerCounts:
+    def __init__(self):
+        self.periods = 0
+        self.misrouted = 0
+        self.bytes = 0
+        self.differ = 0
+        self.missing = 0
+        self.first = None           # (word index, XOR of received and expected)
+        self.open = False           # a checked period still runs where the capture ends
+        self.log = []               # (marker position, seq, name, 'checked' or 'misrouted')
+
+    def fields(self):
+        first = 'none' if self.first is None else '%d:%016x' % self.first
+        return {'periods': str(min(self.periods, MASK32)),
+                'misrouted': str(min(self.misrouted, MASK32)),
+                'bytes': str(self.bytes & MASK48), 'differ': str(min(self.differ, MASK32)),
+                'missing': str(min(self.missing, MASK32)), 'first': first}
+
+
+def predict_checker(bits, pattern, name, start=0):
+    """Counts of the checker of one receive lane, armed with name and pattern before bit start.
+
+    The lane is taken to be hunting for header lock from bit start, as after arming on a
+    locked lane the blocks before the first flagged marker do not count.
+    """
+    counts = CheckerCounts()
+    for first, last, lost in lane_lock_ends(bits[start:]):
+        first += start
+        last += start
+        # the block that completes lock and the next one are not written
+        entry = first + (LOCK_GOOD_HEADERS + 1) * BLOCK_BITS
+        if entry > last:
+            continue
+        history = int(bits[entry - 58:entry][::-1], 2)
+        qualify = Qualify()
+        period = None               # [seq, blocks seen] of a checked period
+        for position in range(entry, last + 1, BLOCK_BITS):
+            raw = bits_to_block(bits[position:position + BLOCK_BITS])
+            plain, history = descramble_payload(history, block_payload(raw))
+            sync = raw & 3
+            blk = (plain << 2) | sync
+            fields = marker_fields(blk)
+            was_qualified = qualify.qualified
+            qualify.block(sync in (0, 3), classify(blk)[0], fields)
+            if fields is not None:
+                if period is not None:
+                    counts.missing += PERIOD_BLOCKS - period[1]
+                    period = None
+                if marker_flag(blk):
+                    if fields[0] == name:
+                        counts.periods += 1
+                        period = [fields[1], 0]
+                        counts.log.append((position, fields[1], fields[0], 'checked'))
+                    else:
+                        counts.misrouted += 1
+                        counts.log.append((position, fields[1], fields[0], 'misrouted'))
+                continue
+            if period is not None:
+                index = period[0] * PERIOD_BLOCKS + period[1]
+                if sync == SYNC_DATA:
+                    xor = plain ^ pattern[index]
+                    counts.bytes += 8
+                    if xor:
+                        counts.differ += differing_bytes(xor)
+                        if counts.first is None:
+                            counts.first = (index, xor)
+                else:
+                    counts.missing += 1
+                period[1] += 1
+                if period[1] == PERIOD_BLOCKS:
+                    period = None
+            if period is not None and was_qualified and not qualify.qualified:
+                counts.missing += PERIOD_BLOCKS - period[1]
+                period = None
+        if period is not None:
+            if lost:
+                counts.missing += PERIOD_BLOCKS - period[1]
+            else:
+                counts.open = True
+    return counts
+
+
+def read_pattern_setup(expect_path):
+    """Patterns, names, line faults and checker readings that an expectation file gives."""
+    setup = {'tx': {}, 'rx': {}, 'names': {}, 'flips': [], 'exempt': [], 'checkers': []}
+    base = os.path.dirname(os.path.abspath(expect_path))
+    with open(expect_path) as handle:
+        for number, raw in enumerate(handle, 1):
+            words = raw.split()
+            if not words or words[0] not in ('pattern', 'flip', 'fault', 'checker'):
+                continue
+            where = '%s:%d' % (expect_path, number)
+            if words[0] == 'pattern':
+                if len(words) < 2 or words[1] not in ('tx', 'rx'):
+                    raise CaptureError('%s: pattern line needs tx or rx' % where)
+                fields = parse_fields(words[2:])
+                lane = int(fields['lane'])
+                if 'seed' in fields:
+                    words_list = seeded_pattern(int(fields['seed'], 0))
+                elif 'file' in fields:
+                    words_list = read_pattern_file(os.path.join(base, fields['file']))
+                else:
+                    raise CaptureError('%s: pattern line needs seed= or file=' % where)
+                setup[words[1]][lane] = words_list
+                if words[1] == 'rx':
+                    setup['names'][lane] = int(fields['name'])
+            elif words[0] == 'flip':
+                fields = parse_fields(words[1:])
+                setup['flips'].append((int(fields['lane']), int(fields['bit'])))
+            elif words[0] == 'fault':
+                fields = parse_fields(words[1:])
+                setup['exempt'].append((int(fields['lane']), int(fields['from']), int(fields['to'])))
+            else:
+                fields = parse_fields(words[1:])
+                lane = int(fields['lane'])
+                setup['checkers'].append(fields)
+    for fields in setup['checkers']:
+        if int(fields['lane']) not in setup['rx']:
+            raise CaptureError('%s: checker of lane %s has no rx pattern line'
+                               % (expect_path, fields['lane']))
+    return setup
+
+
+def read_pattern_file(path):
+    words = []
+    with open(path) as handle:
+        for raw in handle:
+            text = raw.split('#')[0].strip()
+            if text:
+                words.append(int(text, 16) & MASK64)
+    if len(words) < PATTERN_WORDS:
+        raise CaptureError('%s holds %d words, a pattern needs %d' % (path, len(words),
+                                                                      PATTERN_WORDS))
+    return words[:PATTERN_WORDS]
+
+
+def unflip(lane_bits, flips):
+    """The lane bits as sent, with the bits that the lane model flipped put back."""
+    lanes = [list(b) for b in lane_bits]
+    for lane, position in flips:
+        if position >= len(lanes[lane]):
+            raise CaptureError('flip at bit %d of lane %d is past the capture' % (position, lane))
+        lanes[lane][position] = '1' if lanes[lane][position] == '0' else '0'
+    return [''.join(b) for b in lanes]
+
+
+# A lane reset ends within a few blocks of the capture bit that the testbench records,
+# so a checker that restarts is predicted from each start and may match either.
+RESTART_SLACK = 2 * BLOCK_BITS
+
+
+def checker_lines(lane_bits, setup):
+    """One 'predict' line per checker reading, or several where its start is not exact."""
+    lines = []
+    for number, fields in enumerate(setup['checkers']):
+        lane = int(fields['lane'])
+        starts = [0]
+        if 'from' in fields:
+            start = int(fields['from'])
+            starts = sorted({max(0, start - RESTART_SLACK), start, start + RESTART_SLACK})
+        for start in starts:
+            counts = predict_checker(lane_bits[lane], setup['rx'][lane], setup['names'][lane], start)
+            text = ' '.join('%s=%s' % item for item in counts.fields().items())
+            lines.append('predict %d lane=%d start=%d %s open=%d log=%s' % (
+                number, lane, start, text, int(counts.open),
+                ','.join('%d:%d:%s' % (seq, name, kind[0]) for _, seq, name, kind in counts.log)
+                or 'none'))
+    return lines
 
 
 # FILE FORMATS
@@ -727,9 +1059,10 @@ def parse_fields(words):
     return fields
 
 
-def read_frames(path):
+def read_frames(path, with_patterns=False):
     """Read a decode report back into dictionaries."""
     frames, malformed, errors, epochs, truncated = [], [], [], [], []
+    periods, predictions = [], []
     summary = None
     with open(path) as handle:
         for raw in handle:
@@ -752,10 +1085,18 @@ def read_frames(path):
                 summary = parse_fields(words[1:])
             elif words[0] == 'bond':
                 continue
+            elif words[0] == 'pattern':
+                periods.append(parse_fields(words[2:]))
+            elif words[0] == 'predict':
+                fields = parse_fields(words[2:])
+                fields['number'] = int(words[1])
+                predictions.append(fields)
             else:
                 raise CaptureError('unparsed line in %s: %s' % (path, raw.strip()[:80]))
     if summary is None:
         raise CaptureError('%s has no summary line' % path)
+    if with_patterns:
+        return frames, malformed, truncated, errors, epochs, periods, predictions
     return frames, malformed, truncated, errors, epochs
 
 
@@ -771,11 +1112,14 @@ def normal(key, value):
 
 def check(frames_path, expect_path):
     """Compare a decode report with the expected transactions. Returns a list of failures."""
-    frames, malformed, truncated, errors, epochs = read_frames(frames_path)
+    frames, malformed, truncated, errors, epochs, periods, predictions = read_frames(
+        frames_path, with_patterns=True)
     failures = []
     expects = []
+    readings = []
     options = {'malformed': '0', 'errors': '0', 'truncated': 'any', 'min-epochs': '1',
-               'max-epochs': 'any', 'duplicates': '0', 'min-malformed': '0'}
+               'max-epochs': 'any', 'duplicates': '0', 'min-malformed': '0',
+               'min-pattern-periods': '0', 'max-pattern-periods': 'any'}
     with open(expect_path) as handle:
         for number, raw in enumerate(handle, 1):
             words = raw.split()
@@ -790,6 +1134,10 @@ def check(frames_path, expect_path):
                     if 'data' in fields:
                         fields['data'] = fields['data'][:16 * kept]
                 expects.append((number, words[1], words[2], fields))
+            elif words[0] == 'checker':
+                readings.append((number, parse_fields(words[1:])))
+            elif words[0] in ('pattern', 'flip', 'fault'):
+                continue
             elif words[0] == 'option':
                 for key, value in parse_fields(words[1:]).items():
                     if key not in options and key not in ('lanes', 'skew', 'tx-start', 'frames'):
@@ -855,6 +1203,24 @@ def check(frames_path, expect_path):
     if options.get('tx-start') == '1' and (not epochs or epochs[0]['tx_start'] != '1'):
         failures.append('first epoch does not begin with a TX start from the reset scrambler state')
 
+    # pattern periods and the checker readings against the model's prediction
+    if len(periods) < int(options['min-pattern-periods']):
+        failures.append('%d pattern periods decoded, at least %s expected' % (
+            len(periods), options['min-pattern-periods']))
+    if options['max-pattern-periods'] != 'any' and len(periods) > int(options['max-pattern-periods']):
+        failures.append('%d pattern periods decoded, at most %s allowed' % (
+            len(periods), options['max-pattern-periods']))
+    for number, (line, reading) in enumerate(readings):
+        choices = [p for p in predictions if p['number'] == number]
+        if not choices:
+            failures.append('checker reading of line %d has no prediction; decode with the '
+                            'expectation file' % line)
+            continue
+        misses = [reading_misses(reading, p) for p in choices]
+        if all(misses):
+            failures.append('checker of lane %s, line %d: %s' % (reading['lane'], line,
+                                                                 '; or '.join(misses)))
+
     # a write seen twice in one generation is a replay
     if options['duplicates'] != 'any':
         seen = {}
@@ -869,6 +1235,35 @@ def check(frames_path, expect_path):
         if duplicates > int(options['duplicates']):
             failures.append('%d repeated request frames (same header and data)' % duplicates)
     return failures
+
+
+CHECKER_KEYS = ('periods', 'misrouted', 'bytes', 'differ', 'missing', 'first')
+
+
+def reading_misses(reading, prediction):
+    """What of a checker reading differs from one prediction, or '' when it matches."""
+    partial = reading.get('partial') == '1'
+    if prediction['open'] != '0' and not partial:
+        return 'the capture ends inside a checked period'
+    missed = []
+    if partial:
+        # disarmed during the session: the reading is a prefix of the predicted periods
+        got = {k: int(reading[k]) for k in ('periods', 'misrouted', 'bytes', 'differ', 'missing')}
+        for key in ('periods', 'misrouted', 'bytes', 'differ'):
+            if got[key] > int(prediction[key]):
+                missed.append('%s=%d above the predicted %s' % (key, got[key], prediction[key]))
+        blocks = got['bytes'] // 8 + got['missing']
+        if not PERIOD_BLOCKS * max(0, got['periods'] - 1) <= blocks <= PERIOD_BLOCKS * got['periods']:
+            missed.append('%d blocks accounted in %d periods' % (blocks, got['periods']))
+        if reading.get('first', 'none') != 'none' and reading['first'] != prediction['first']:
+            missed.append('first=%s, predicted %s' % (reading['first'], prediction['first']))
+        return ', '.join(missed)
+    for key in CHECKER_KEYS:
+        if key not in reading:
+            continue
+        if reading[key].lower() != prediction[key]:
+            missed.append('%s=%s, predicted %s' % (key, reading[key], prediction[key]))
+    return ', '.join(missed)
 
 
 def read_frame_spec(path):
@@ -905,6 +1300,7 @@ def main(argv=None):
     p = sub.add_parser('decode', help='decode a lane capture into a frame list')
     p.add_argument('capture')
     p.add_argument('-o', '--output')
+    p.add_argument('--expect-file', help='take patterns, line faults and checkers from it')
     p = sub.add_parser('check', help='compare a frame list with expected transactions')
     p.add_argument('frames')
     p.add_argument('expect')
@@ -924,8 +1320,15 @@ def main(argv=None):
 
     try:
         if args.verb in ('decode', 'run'):
-            link = LinkDecode(read_capture(args.capture))
-            lines = link.report_lines()
+            captured = read_capture(args.capture)
+            expect_path = args.expect if args.verb == 'run' else args.expect_file
+            if expect_path:
+                setup = read_pattern_setup(expect_path)
+                link = LinkDecode(unflip(captured, setup['flips']), setup['tx'], setup['exempt'])
+                lines = link.report_lines() + checker_lines(captured, setup)
+            else:
+                link = LinkDecode(captured)
+                lines = link.report_lines()
             output = args.output or (None if args.verb == 'run' else '-')
             if output == '-':
                 print('\n'.join(lines))

@@ -432,6 +432,350 @@ def test_command_line():
         assert result.returncode == 2 and 'need 0 to 7' in result.stderr
 
 
+# PATTERN PERIODS AND THE PAYLOAD CHECKER
+
+def lane_patterns(base):
+    return {k: ref.seeded_pattern(base + k) for k in range(8)}
+
+
+def pattern_rows(first, count, before=(), after=(), patterns=None, extra_periods=2):
+    """Rows with marker periods first to first+count-1 flagged, frames before and after them."""
+    before = [b for hdr, beats in before for b in ref.encode_frame(hdr, beats)]
+    after = [b for hdr, beats in after for b in ref.encode_frame(hdr, beats)]
+    fill = first * 63 * 8 - len(before)
+    assert fill >= 0
+    blocks = before + [ref.idle_block(1)] * fill + after
+    rows = (first + count + extra_periods) * 64
+
+    def flagged(k):
+        return first <= k < first + count
+
+    return ref.tx_rows(blocks, rows, flagged=flagged, patterns=patterns)
+
+
+REVERSED = [7 - p for p in range(8)]
+SKEW = [0, 32 * 66 + 65, 5, 66 * 9 + 3, 17, 700, 1, 66]
+
+
+def pattern_capture(count=16, first=2, before=(), after=(), mutate=None, lead=150, seed=300,
+                    extra_periods=2):
+    patterns = lane_patterns(seed)
+    rows = pattern_rows(first, count, before, after, patterns, extra_periods)
+    tx = ref.tx_lane_bits(rows)
+    if mutate:
+        tx = mutate(tx)
+    return ref.wire_lanes(tx, REVERSED, SKEW, lead), patterns
+
+
+def checker_of(lanes, patterns, lane, name=None, start=0):
+    name = REVERSED[lane] if name is None else name
+    return ref.predict_checker(lanes[lane], patterns[name], name, start)
+
+
+def lane_marker_bits(skew_bits, lead, lane, period):
+    """First wire bit of marker row period on RX lane lane of a capture from pattern_capture."""
+    return lead + skew_bits[lane] + period * 64 * 66
+
+
+def test_flagged_marker_by_hand():
+    fields = case_fields('marker_flagged_name5_seq3_bond1.txt')
+    blk = ref.marker_block(int(fields['name']), int(fields['seq']), int(fields['bond']),
+                           int(fields['flag']))
+    assert ref.block_to_bits(blk)[:2] == fields['wire_header']
+    assert ref.block_payload(blk) == int(fields['payload'], 16), '%016x' % ref.block_payload(blk)
+    assert ref.classify(blk) == ('MARKER', (5, 3, 1))
+    assert ref.marker_flag(blk) == 1
+    assert ref.marker_flag(ref.marker_block(5, 3, 1)) == 0
+
+
+def test_pattern_flag_sits_under_the_complement():
+    flagged = ref.marker_block(2, 6, 1, 1)
+    assert ref.marker_fields(flagged ^ (1 << (11 + 2))) is None
+    assert ref.marker_fields(flagged ^ (1 << (19 + 2))) is None
+    both = flagged ^ (1 << (11 + 2)) ^ (1 << (19 + 2))
+    assert ref.marker_fields(both) == (2, 6, 1) and ref.marker_flag(both) == 0
+
+
+def test_pattern_words_match_the_testbench_rule():
+    for words in case_lines('pattern_words.txt'):
+        assert ref.pattern_word(int(words[0]), int(words[1])) == int(words[2], 16), words
+
+
+def test_pattern_session_decodes_and_checks():
+    rng = random.Random(21)
+    before, after = random_frames(rng, 5), random_frames(rng, 5)
+    lanes, patterns = pattern_capture(16, 2, before, after)
+    link = ref.LinkDecode(lanes, patterns)
+    assert link.errors == [], link.errors[:3]
+    assert frames_of(link) == before + after
+    assert len(link.periods) == 16
+    assert [p['seq'] for p in link.periods] == [(2 + k) & 7 for k in range(16)]
+    assert all(p['rows'] == 63 and p['words'] == 63 * 8 and p['wrong'] == 0 for p in link.periods)
+    for lane in range(8):
+        counts = checker_of(lanes, patterns, lane)
+        assert counts.fields() == {'periods': '16', 'misrouted': '0', 'bytes': str(16 * 63 * 8),
+                                   'differ': '0', 'missing': '0', 'first': 'none'}, counts.fields()
+        assert not counts.open
+
+
+def test_pattern_period_with_a_wrong_word_or_no_pattern_is_an_error():
+    lanes, patterns = pattern_capture(3)
+    wrong = dict(patterns)
+    wrong[4] = list(patterns[4])
+    wrong[4][2 * 63 + 10] ^= 1 << 33
+    link = ref.LinkDecode(lanes, wrong)
+    assert len(link.errors) == 1 and 'pattern word 136 of lane name 4' in link.errors[0], link.errors
+    link = ref.LinkDecode(lanes)
+    assert len(link.errors) == 3 and all('no TX pattern' in e for e in link.errors)
+
+
+def test_frame_open_at_a_pattern_period_is_an_error():
+    patterns = lane_patterns(5)
+    rows = ref.tx_rows([], 4 * 64, flagged=lambda k: k == 1, patterns=patterns)
+    hdr = ref.make_header(0, 0, 1, 2, 0, 2, 0x100)
+    rows[63] = [ref.idle_block(1)] * 6 + [ref.start_block(), ref.data_block(hdr)]
+    link = ref.LinkDecode(ref.wire_lanes(ref.tx_lane_bits(rows), REVERSED, SKEW, 100), patterns)
+    assert any('frame is open at the pattern period' in e for e in link.errors), link.errors
+    # the encoder refuses to flag a marker row while a frame is open
+    try:
+        ref.tx_rows([ref.start_block()], 2 * 64, flagged=lambda k: k == 1, patterns=patterns)
+        refused = False
+    except ValueError:
+        refused = True
+    assert refused
+
+
+def test_marker_row_with_mixed_flags_is_an_error():
+    patterns = lane_patterns(6)
+    rows = ref.tx_rows([], 4 * 64, flagged=lambda k: k == 1, patterns=patterns)
+    rows[64][3] = ref.marker_block(3, 1, 1, 0)
+    link = ref.LinkDecode(ref.wire_lanes(ref.tx_lane_bits(rows), REVERSED, SKEW, 100), patterns)
+    assert any('pattern flags' in e for e in link.errors), link.errors
+
+
+def flip_wire(lanes, lane, position):
+    bits = list(lanes[lane])
+    bits[position] = '1' if bits[position] == '0' else '0'
+    out = list(lanes)
+    out[lane] = ''.join(bits)
+    return out
+
+
+def payload_bit_position(lane, period, block, bit, lead=150):
+    """Wire bit of payload bit bit in block block after marker row period on RX lane lane."""
+    return lane_marker_bits(SKEW, lead, lane, period) + (block + 1) * 66 + 2 + bit
+
+
+def test_line_error_inside_a_period_makes_three_bytes_differ():
+    lanes, patterns = pattern_capture(4)
+    lane = 3
+    # marker row 3 has sequence count 3; block n = 20 after it, payload bit 4
+    hit = flip_wire(lanes, lane, payload_bit_position(lane, 3, 20, 4))
+    counts = checker_of(hit, patterns, lane)
+    assert counts.differ == 3, counts.fields()
+    assert counts.first == (3 * 63 + 20, (1 << 4) | (1 << 43) | (1 << 62)), counts.fields()
+    assert counts.bytes == 4 * 63 * 8 and counts.missing == 0
+    # bit 30 spills bits 69 and 88 into the next block
+    hit = flip_wire(lanes, lane, payload_bit_position(lane, 3, 20, 30))
+    counts = checker_of(hit, patterns, lane)
+    assert counts.differ == 3 and counts.first == (3 * 63 + 20, 1 << 30), counts.fields()
+    for other in range(8):
+        if other != lane:
+            assert checker_of(hit, patterns, other).differ == 0
+
+
+def test_line_error_at_a_period_end_makes_fewer_bytes_differ():
+    lanes, patterns = pattern_capture(4)
+    lane = 6
+    # last block of the period (n = 62): bit 10 keeps 10 and 49, 68 lands in the marker
+    hit = flip_wire(lanes, lane, payload_bit_position(lane, 2, 62, 10))
+    counts = checker_of(hit, patterns, lane)
+    assert counts.differ == 2 and counts.first == (2 * 63 + 62, (1 << 10) | (1 << 49)), \
+        counts.fields()
+    # bit 40 keeps only itself; 79 and 98 land in the marker
+    hit = flip_wire(lanes, lane, payload_bit_position(lane, 2, 62, 40))
+    counts = checker_of(hit, patterns, lane)
+    assert counts.differ == 1, counts.fields()
+    # the marker is then invalid, so the next period is not checked
+    assert counts.periods == 3, counts.fields()
+
+
+def test_byte_count_case_catches_a_wrong_model():
+    # planted fault: a model that counts one byte per differing word
+    right = ref.differing_bytes
+    ref.differing_bytes = lambda word: 1 if word else 0
+    try:
+        test_line_error_inside_a_period_makes_three_bytes_differ()
+        caught = False
+    except AssertionError:
+        caught = True
+    finally:
+        ref.differing_bytes = right
+    assert caught, 'the byte-count case passed on a model that counts words'
+
+
+def test_header_error_counts_a_missing_block():
+    lanes, patterns = pattern_capture(4)
+    lane = 1
+    hit = flip_wire(lanes, lane, lane_marker_bits(SKEW, 150, lane, 4) + 9 * 66 + 1)
+    counts = checker_of(hit, patterns, lane)
+    assert counts.missing == 1 and counts.differ == 0, counts.fields()
+    assert counts.bytes == (4 * 63 - 1) * 8 and counts.periods == 4
+
+
+def test_misrouted_periods_compare_nothing():
+    lanes, patterns = pattern_capture(5)
+    counts = checker_of(lanes, patterns, 2, name=2)
+    assert counts.fields() == {'periods': '0', 'misrouted': '5', 'bytes': '0', 'differ': '0',
+                               'missing': '0', 'first': 'none'}, counts.fields()
+
+
+def test_wrong_checker_pattern_counts_every_byte():
+    lanes, patterns = pattern_capture(2)
+    counts = ref.predict_checker(lanes[0], patterns[6], 7)
+    assert counts.periods == 2 and counts.bytes == 2 * 63 * 8
+    assert counts.first is not None and counts.first[0] == 2 * 63
+    assert counts.differ > 2 * 63 * 6
+
+
+def test_lane_drop_counts_missing_and_resumes_at_a_flagged_marker():
+    lane = 5
+    start = lane_marker_bits(SKEW, 150, lane, 5) + 30 * 66
+    lanes, patterns = pattern_capture(12)
+    dropped = list(lanes)
+    bits = lanes[lane]
+    dropped[lane] = bits[:start] + '0' * (40 * 66) + bits[start + 40 * 66:]
+    counts = checker_of(dropped, patterns, lane)
+    assert counts.differ == 0 and not counts.open
+    assert counts.bytes // 8 + counts.missing == 63 * counts.periods
+    # period 3 (marker row 5) is cut after 29 blocks, and lock returns too late for marker
+    # row 7, so periods 4 and 5 are not seen
+    assert counts.missing == 34, counts.fields()
+    assert counts.periods == 12 - 2, counts.fields()
+    assert [entry[1] for entry in counts.log] == [(2 + k) & 7 for k in range(12) if k not in (4, 5)]
+    # the lane's restart is predicted from the bit where the drop ends
+    late = checker_of(dropped, patterns, lane, start=start + 40 * 66)
+    assert late.periods == 6 and late.missing == 0, late.fields()
+
+
+def test_tx_restart_in_a_period_ends_it_early():
+    patterns = lane_patterns(9)
+    rows_a = ref.tx_rows([], 4 * 64 + 20, flagged=lambda k: k >= 2, patterns=patterns)
+    rows_b = ref.tx_rows([], 3 * 64, flagged=lambda k: k == 1, patterns=patterns)
+    rows_b = [[ref.idle_block(0)] * 8] * 3 + rows_b
+    tx = [a + b for a, b in zip(ref.tx_lane_bits(rows_a), ref.tx_lane_bits(rows_b))]
+    lanes = ref.wire_lanes(tx, REVERSED, SKEW, 150)
+    for lane in range(8):
+        counts = checker_of(lanes, patterns, lane)
+        assert counts.periods == 4 and counts.differ == 0, counts.fields()
+        # 19 blocks of the cut period arrived, the other 44 are missing
+        assert counts.bytes == (3 * 63 + 19) * 8 and counts.missing == 44, counts.fields()
+    link = ref.LinkDecode(lanes, patterns)
+    assert link.errors == [] and len(link.epochs) == 2 and len(link.periods) == 4
+
+
+def test_qualification_rules():
+    q = ref.Qualify()
+    marker = (3, 1, 1)
+    q.block(False, 'MARKER', marker)
+    assert q.state == 'MARKER1'
+    for _ in range(63):
+        q.block(False, 'DATA', None)
+    q.block(False, 'MARKER', (3, 2, 1))
+    assert q.qualified
+    for _ in range(3):
+        q.block(True, 'BADSYNC', None)
+    assert q.qualified
+    q.block(True, 'BADSYNC', None)
+    assert q.state == 'LOCKED'
+    q = ref.Qualify()
+    q.block(False, 'MARKER', marker)
+    for _ in range(63):
+        q.block(False, 'DATA', None)
+    q.block(False, 'MARKER', (3, 2, 1))
+    for _ in range(10):
+        q.block(False, 'DATA', None)
+    q.block(False, 'MARKER', (3, 3, 1))
+    assert q.state == 'MARKER1'
+    q = ref.Qualify()
+    q.block(False, 'MARKER', marker)
+    q.block(False, 'BADCTRL', None)
+    assert q.state == 'LOCKED'
+
+
+def test_open_period_and_counter_widths():
+    lanes, patterns = pattern_capture(3, extra_periods=0)
+    cut = [b[:len(b) - 40 * 66] for b in lanes]
+    counts = checker_of(cut, patterns, 0)
+    assert counts.open
+    counts = ref.CheckerCounts()
+    counts.bytes = (1 << 48) + 8
+    counts.differ = 1 << 33
+    counts.periods = 5
+    assert counts.fields()['bytes'] == '8' and counts.fields()['differ'] == str((1 << 32) - 1)
+
+
+def pattern_expect(tmp, lanes, patterns, readings, extra=()):
+    capture = os.path.join(tmp, 'capture.txt')
+    ref.write_capture(capture, lanes)
+    expect = os.path.join(tmp, 'session.expect')
+    with open(expect, 'w') as handle:
+        for k in range(8):
+            handle.write('pattern tx lane=%d seed=%d\n' % (k, 300 + k))
+            handle.write('pattern rx lane=%d seed=%d name=%d\n' % (k, 300 + REVERSED[k],
+                                                                    REVERSED[k]))
+        for line in readings + list(extra):
+            handle.write(line + '\n')
+    return capture, expect
+
+
+def run_model(capture, expect, tmp):
+    return subprocess.run([sys.executable, MODEL, 'run', capture, expect, '-o',
+                           os.path.join(tmp, 'frames.txt')], capture_output=True, text=True)
+
+
+def test_command_line_checks_checker_readings():
+    lanes, patterns = pattern_capture(4)
+    lane = 2
+    position = payload_bit_position(lane, 3, 7, 2)
+    hit = flip_wire(lanes, lane, position)
+    good = ['checker lane=%d periods=4 misrouted=0 bytes=2016 differ=0 missing=0 first=none' % p
+            for p in range(8) if p != lane]
+    first = '%d:%016x' % (3 * 63 + 7, (1 << 2) | (1 << 41) | (1 << 60))
+    good.append('checker lane=%d periods=4 bytes=2016 differ=3 missing=0 first=%s' % (lane, first))
+    options = ['option min-pattern-periods=4 max-pattern-periods=4', 'flip lane=%d bit=%d'
+               % (lane, position)]
+    with tempfile.TemporaryDirectory() as tmp:
+        capture, expect = pattern_expect(tmp, hit, patterns, good, options)
+        result = run_model(capture, expect, tmp)
+        assert result.returncode == 0, result.stdout + result.stderr
+        # one count off, the flip left out of the TX check, or too few periods: each fails
+        for change in ((good[-1], good[-1].replace('differ=3', 'differ=2')),
+                       (options[1], ''),
+                       (options[0], 'option min-pattern-periods=5')):
+            bad = [line.replace(*change) if line == change[0] else line for line in good + options]
+            capture, expect = pattern_expect(tmp, hit, patterns, bad)
+            result = run_model(capture, expect, tmp)
+            assert result.returncode == 1 and 'FAIL' in result.stdout, (change, result.stdout)
+
+
+def test_partial_reading_and_restart_choices():
+    lanes, patterns = pattern_capture(6)
+    full = checker_of(lanes, patterns, 4)
+    assert full.periods == 6
+    prediction = dict(full.fields(), open='0')
+    partial = {'lane': '4', 'partial': '1', 'periods': '3', 'misrouted': '0',
+               'bytes': str((2 * 63 + 10) * 8), 'differ': '0', 'missing': '0'}
+    assert ref.reading_misses(partial, prediction) == ''
+    partial['missing'] = '60'
+    assert 'blocks accounted' in ref.reading_misses(partial, prediction)
+    partial = dict(partial, missing='0', differ='1')
+    assert 'differ' in ref.reading_misses(partial, prediction)
+    setup = {'checkers': [{'lane': '4', 'from': '9000'}], 'rx': {4: patterns[3]}, 'names': {4: 3}}
+    lines = ref.checker_lines(lanes, setup)
+    assert len(lines) == 3 and all(line.startswith('predict 0 lane=4') for line in lines)
+
+
 TESTS = [(name, fn) for name, fn in sorted(globals().items()) if name.startswith('test_')]
 
 
