@@ -40,6 +40,16 @@ module lane_model #(
   logic        idle_bond_seen[8];
   realtime     idle_flip_time[8];
 
+  // PAYLOAD FLIPS
+  // A flip is armed on an RX lane and lands in one block after the next flagged marker.
+  bit          flip_armed  [8];
+  int          flip_block  [8];     // block after the marker, 0 to 62
+  int          flip_offset [8];     // bit of that block, 0 and 1 the header
+  longint      flip_at     [8];     // absolute bit index of the flip, or -1
+  int          flip_header [8];     // header alignment of the RX lane's output
+  int          flip_lane_log [$];
+  longint      flip_index_log [$];  // capture index of each flip made while capturing
+
   int unsigned errors;
   longint      bit_count;
   realtime     t_tx_change;
@@ -76,6 +86,8 @@ module lane_model #(
       idle_armed[p] = 0;
       idle_flip_at[p] = -1;
       idle_flips[p] = 0;
+      flip_armed[p] = 0;
+      flip_at[p] = -1;
     end
     clock_stopped = 0;
     errors = 0;
@@ -146,6 +158,21 @@ module lane_model #(
       if (flips[p] > 0) begin
         out[p] = ~out[p];
         flips[p]--;
+      end
+
+      // a block of the RX lane has just ended: arm the flip after a flagged marker
+      if (flip_armed[p] && n >= 2 * BLOCK && (n - flip_header[p]) % BLOCK == 0 &&
+          flagged_marker(out_history[p], n - BLOCK, n - 1)) begin
+        flip_armed[p] = 0;
+        flip_at[p] = n + longint'(flip_block[p]) * BLOCK + flip_offset[p];
+      end
+      if (n == flip_at[p]) begin
+        out[p] = ~out[p];
+        flip_at[p] = -1;
+        if (capture_on && !clock_stopped && captured.size() < capture_limit) begin
+          flip_lane_log.push_back(p);
+          flip_index_log.push_back(longint'(captured.size()));
+        end
       end
 
       // a data header just passed: the toggle starts on the next bit
@@ -337,6 +364,52 @@ module lane_model #(
     idle_armed[lane] = 1;
   endtask
 
+  // The descrambled block of an RX lane's output whose first bit is wire bit m, with bits up
+  // to n in the history.
+  function automatic logic [65:0] out_block(input logic [HISTORY-1:0] bits, input longint m,
+                                            input longint n);
+    logic [65:0] blk;
+    logic        s [-58:63];
+    for (int k = -58; k < 64; k++)
+      s[k] = (k < 0) ? bits[n - (m + k)] : bits[n - (m + 2 + k)];
+    blk[0] = bits[n - m];
+    blk[1] = bits[n - (m + 1)];
+    for (int i = 0; i < 64; i++)
+      blk[2 + i] = s[i] ^ s[i - 39] ^ s[i - 58];
+    return blk;
+  endfunction
+
+  function automatic bit flagged_marker(input logic [HISTORY-1:0] bits, input longint m,
+                                        input longint n);
+    logic [65:0] blk = out_block(bits, m, n);
+    logic [63:0] pl = blk[65:2];
+    return blk[1:0] == 2'b01 && pl[7:0] == 8'h4B && pl[23:16] == ~pl[15:8] &&
+           pl[43:24] == 20'hC2C5A && pl[63:44] == 20'h3D3A5 && pl[11];
+  endfunction
+
+  // Flip bit offset (0 and 1 the sync header, 2 + b payload bit b) of block number block after
+  // the next flagged marker on RX lane p, as its PCS sees the lane.
+  task automatic arm_flip(input int lane, input int block, input int offset);
+    flip_header[lane] = header_offset(out_history[lane], bit_count - 1);
+    if (flip_header[lane] < 0) begin
+      violation($sformatf("no header alignment on RX lane %0d to arm the flip", lane));
+      return;
+    end
+    flip_block[lane] = block;
+    flip_offset[lane] = offset;
+    flip_at[lane] = -1;
+    flip_armed[lane] = 1;
+  endtask
+
+  function automatic bit flip_pending(input int lane);
+    return flip_armed[lane] || flip_at[lane] >= 0;
+  endfunction
+
+  // capture index of the next bit taken
+  function automatic longint capture_index();
+    return longint'(captured.size());
+  endfunction
+
   task automatic stop_clock();
     clock_stopped = 1;
   endtask
@@ -347,6 +420,8 @@ module lane_model #(
 
   task automatic capture_start();
     captured.delete();
+    flip_lane_log.delete();
+    flip_index_log.delete();
     capture_on = 1;
   endtask
 

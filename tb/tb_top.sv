@@ -281,14 +281,21 @@ module tb_top;
   localparam int USB_WRITE = 0;
   localparam int USB_READ  = 1;
   localparam int USB_RESET = 2;
+  localparam int USB_BULK  = 3;
   int          usb_operation [2];
   logic [11:0] usb_address [2];
   logic [31:0] usb_data [2];
   bit          usb_ok [2];
   event        usb_go_a, usb_go_b, usb_done_a, usb_done_b;
 
+  // A test that expects a refusal sets usb_may_refuse around its access.
+  bit          usb_may_refuse [2] = '{0, 0};
+  logic [11:0] usb_bulk_address [2][$];
+  logic [31:0] usb_bulk_data [2][$];
+  int          usb_bulk_refused [2];
+
   function automatic void usb_refused(input int board);
-    if (usb_ok[board])
+    if (usb_ok[board] || usb_may_refuse[board])
       return;
     case (usb_operation[board])
       USB_WRITE: fail($sformatf("board %s refused a write of %08h to register %03h", board_name(board),
@@ -303,6 +310,10 @@ module tb_top;
     case (usb_operation[A])
       USB_WRITE: usb_a.reg_write(usb_address[A], usb_data[A], usb_ok[A]);
       USB_READ:  usb_a.reg_read(usb_address[A], usb_data[A], usb_ok[A]);
+      USB_BULK: begin
+        usb_a.reg_write_bulk(usb_bulk_address[A], usb_bulk_data[A], usb_bulk_refused[A]);
+        usb_ok[A] = usb_bulk_refused[A] == 0;
+      end
       default:   usb_a.domain_reset(usb_data[A][7:0], usb_ok[A]);
     endcase
     usb_refused(A);
@@ -314,6 +325,10 @@ module tb_top;
     case (usb_operation[B])
       USB_WRITE: usb_b.reg_write(usb_address[B], usb_data[B], usb_ok[B]);
       USB_READ:  usb_b.reg_read(usb_address[B], usb_data[B], usb_ok[B]);
+      USB_BULK: begin
+        usb_b.reg_write_bulk(usb_bulk_address[B], usb_bulk_data[B], usb_bulk_refused[B]);
+        usb_ok[B] = usb_bulk_refused[B] == 0;
+      end
       default:   usb_b.domain_reset(usb_data[B][7:0], usb_ok[B]);
     endcase
     usb_refused(B);
@@ -344,6 +359,68 @@ module tb_top;
   task automatic reg_read(input int board, input logic [11:0] address, output logic [31:0] data);
     data = 0;
     usb_access(board, USB_READ, address, data);
+  endtask
+
+  // An access that the test expects may be refused, with its outcome returned.
+  task automatic reg_write_try(input int board, input logic [11:0] address, input logic [31:0] data,
+                               output bit ok);
+    usb_claim(board);
+    usb_may_refuse[board] = 1;
+    usb_operation[board] = USB_WRITE;
+    usb_address[board] = address;
+    usb_data[board] = data;
+    if (board == A) begin
+      -> usb_go_a;
+      @(usb_done_a);
+    end else begin
+      -> usb_go_b;
+      @(usb_done_b);
+    end
+    ok = usb_ok[board];
+    usb_may_refuse[board] = 0;
+    usb_release(board);
+  endtask
+
+  task automatic reg_read_try(input int board, input logic [11:0] address, output logic [31:0] data,
+                              output bit ok);
+    usb_claim(board);
+    usb_may_refuse[board] = 1;
+    usb_operation[board] = USB_READ;
+    usb_address[board] = address;
+    usb_data[board] = 0;
+    if (board == A) begin
+      -> usb_go_a;
+      @(usb_done_a);
+    end else begin
+      -> usb_go_b;
+      @(usb_done_b);
+    end
+    data = usb_data[board];
+    ok = usb_ok[board];
+    usb_may_refuse[board] = 0;
+    usb_release(board);
+  endtask
+
+  // Register writes sent in one go, with how many were refused.
+  task automatic reg_write_bulk(input int board, input logic [11:0] address [$],
+                                input logic [31:0] data [$], output int refused);
+    usb_claim(board);
+    usb_may_refuse[board] = 1;
+    usb_operation[board] = USB_BULK;
+    usb_bulk_address[board] = address;
+    usb_bulk_data[board] = data;
+    if (board == A) begin
+      -> usb_go_a;
+      @(usb_done_a);
+    end else begin
+      -> usb_go_b;
+      @(usb_done_b);
+    end
+    refused = usb_bulk_refused[board];
+    usb_bulk_address[board].delete();
+    usb_bulk_data[board].delete();
+    usb_may_refuse[board] = 0;
+    usb_release(board);
   endtask
 
   task automatic domain_reset(input int board, input logic [7:0] mask);

@@ -24,6 +24,15 @@
 `include "top_first_cycle.svh"
 `include "top_reset_core_short.svh"
 `include "top_lane_loss_short.svh"
+`include "top_pattern_common.svh"
+`include "top_pattern.svh"
+`include "top_pattern_short.svh"
+`include "top_pattern_errors.svh"
+`include "top_pattern_lane_loss.svh"
+`include "top_pattern_traffic.svh"
+`include "top_pattern_race.svh"
+`include "top_pattern_misrouted.svh"
+`include "top_pattern_reset.svh"
 
 task automatic run_test(input string name);
   if (name == "top_smoke") top_smoke();
@@ -55,6 +64,14 @@ task automatic run_test(input string name);
   else if (name == "top_trace") top_trace();
   else if (name == "top_host_protocol") top_host_protocol();
   else if (name == "top_reply_ecc") top_reply_ecc();
+  else if (name == "top_pattern") top_pattern();
+  else if (name == "top_pattern_short") top_pattern_short();
+  else if (name == "top_pattern_errors") top_pattern_errors();
+  else if (name == "top_pattern_lane_loss") top_pattern_lane_loss();
+  else if (name == "top_pattern_traffic") top_pattern_traffic();
+  else if (name == "top_pattern_race") top_pattern_race();
+  else if (name == "top_pattern_misrouted") top_pattern_misrouted();
+  else if (name == "top_pattern_reset") top_pattern_reset();
   else
     fail($sformatf("unknown test %s", name));
 endtask

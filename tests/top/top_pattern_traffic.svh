@@ -1,0 +1,89 @@
+// Pattern mode set by A while DMA runs both ways and A's peer register read waits: every command
+// ends at once with an error, nothing times out, re-inits or relocks, and once the mode is
+// cleared 4 KB writes both ways are exact with no other host action.
+task automatic top_pattern_traffic();
+  bit           up;
+  bit           ok_write [2], ok_read;
+  bit           read_ok;
+  counter_set_t counts_before, counts_after;
+  realtime      set_at, read_end = 0, took;
+  logic [31:0]  status;
+
+  pat_cable();
+  fill_memory(A, 32'h0010_0000, 32768, 601);
+  fill_memory(B, 32'h0020_0000, 32768, 602);
+  fill_memory(B, 32'h0030_0000, 8192, 603);
+  power_up(1);
+  wait_link(200, up);
+  if (!up) begin
+    fail("link did not come up both ways");
+    return;
+  end
+  pat_load_board(A, 0, 6100);
+  pat_counters(counts_before);
+
+  segment_start("");
+  fork
+    dma(A, 0, 32'h0010_0000, 32'h0100_0000, 256 * 1024, 0, 2000, ok_write[A]);
+    dma(B, 0, 32'h0020_0000, 32'h0200_0000, 256 * 1024, 0, 2000, ok_write[B]);
+    dma(A, 1, 32'h0040_0000, 32'h0030_0000, 64 * 1024, 1, 2000, ok_read);
+    begin
+      #(40_000);
+      // the peer read is queued behind the frames, and the mode follows it at once
+      reg_write(A, 12'h060, 32'h001);
+      reg_write(A, 12'h062, 32'd1);
+      reg_write(A, PATTERN_CTRL, 32'd1);
+      set_at = $realtime;
+      do begin
+        reg_read(A, 12'h063, status);
+      end while (!status[1] && !status[2] && $realtime < set_at + 1_200_000.0);
+      read_end = $realtime;
+      read_ok = status[1] && !status[2];
+      reg_write(A, 12'h063, 32'h6);
+    end
+  join
+
+  $display("pattern mode set at %.1f us: A's write ended %s after %.1f us, B's write %s after %.1f us, A's read %s after %.1f us, A's peer register read %s after %.1f us",
+           set_at / 1000.0, ok_write[A] ? "good" : "with an error", (dma_done_time[A][0] - set_at) / 1000.0,
+           ok_write[B] ? "good" : "with an error", (dma_done_time[B][0] - set_at) / 1000.0,
+           ok_read ? "good" : "with an error", (dma_done_time[A][1] - set_at) / 1000.0,
+           read_ok ? "good" : "with an error", (read_end - set_at) / 1000.0);
+  if (ok_write[A] || ok_write[B] || ok_read || read_ok)
+    fail("a command in flight when pattern mode was set ended good");
+  if (dma_done_time[A][0] - set_at > 100_000.0 || dma_done_time[B][0] - set_at > 100_000.0 ||
+      dma_done_time[A][1] - set_at > 100_000.0 || read_end - set_at > 100_000.0)
+    fail("a command took more than 100 us to end after pattern mode was set");
+
+  #(3 * PERIOD_NS);
+  pat_stop(A, 40, took);
+  pat_wait_rx_done(B, 40);
+  wait_link(200, up);
+  if (!up)
+    fail("link_up did not return after pattern mode was cleared");
+  pat_counters(counts_after);
+  pat_counters_unchanged(counts_before, counts_after, '{CNT_TIMEOUTS, CNT_BOND_LOSSES, CNT_TX_RESTARTS, CNT_MALFORMED},
+                         "pattern mode entered under traffic");
+
+  fill_memory(A, 32'h0050_0000, 512, 611);
+  fill_memory(B, 32'h0060_0000, 512, 612);
+  fork
+    dma(A, 2, 32'h0050_0000, 32'h0070_0000, 4096, 0, 2000, ok_write[A]);
+    dma(B, 2, 32'h0060_0000, 32'h0080_0000, 4096, 0, 2000, ok_write[B]);
+  join
+  if (!ok_write[A] || !ok_write[B])
+    fail("a 4 KB write after pattern mode ended with an error");
+  check_memory(B, 32'h0070_0000, 512, 611, "A to B write after pattern mode");
+  check_memory(A, 32'h0080_0000, 512, 612, "B to A write after pattern mode");
+
+  #(15_000);
+  pat_expect_patterns(A);
+  expect_line(A_TO_B, "option min-pattern-periods=3 duplicates=0 truncated=any");
+  expect_line(B_TO_A, "option max-pattern-periods=0 duplicates=0 truncated=any");
+  expect_line(A_TO_B, $sformatf("expect MEM_REQ WRITE status=OK len=512 addr=0x00700000 data=%s",
+                                pattern_hex(611, 0, 512)));
+  expect_line(B_TO_A, $sformatf("expect MEM_REQ WRITE status=OK len=512 addr=0x00800000 data=%s",
+                                pattern_hex(612, 0, 512)));
+  expect_line(B_TO_A, "expect MEM_RSP WRITE_ACK status=OK len=512 addr=0x00700000");
+  expect_line(A_TO_B, "expect MEM_RSP WRITE_ACK status=OK len=512 addr=0x00800000");
+  segment_end();
+endtask
