@@ -839,8 +839,11 @@ row, so every marker period carries either frames and IDLE or pattern.
 - When the request is cleared, the next marker row is unflagged and the
   direction is back in normal operation from that row.
 
-A TX restart in a pattern period flushes it. The first row after the restart
-is a marker row with sequence count 0, flagged if the request is still set.
+A TX restart in a pattern period flushes it. The block in flight at the flush
+would leave scrambled from the all-ones state, so the TX PCS sends it as IDLE
+and the peer's checker counts it as missing rather than as differing bytes.
+The first row after the restart is a marker row with sequence count 0,
+flagged if the request is still set.
 
 Each side learns of the peer's mode from the flag in the deskewed marker row.
 A marker row whose eight flags differ fails the row, which drops the bond,
