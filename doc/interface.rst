@@ -1102,7 +1102,7 @@ is in the Chip-to-chip link specification (section Resets).
        mode, because its requests need ``link_up``.
    * - PATTERN_CTRL set or cleared with commands in flight both ways
      - Our commands end at once with an error, and the peer's end when our
-       flagged marker row reaches it (within 12.3 us). Requests of the peer
+       flagged marker row reaches it (within 18 us). Requests of the peer
        that reach our target meanwhile are dropped. No command times out,
        and neither side re-inits or relocks. After the bit is cleared and
        the peer is out of pattern mode too, new commands run with no other

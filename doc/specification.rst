@@ -874,8 +874,10 @@ core cycle after ``row_marker_ok`` of the flagged row.
   fall of ``link_up``. New commands end at once with an error.
 - The bond, the markers and lane qualification stay up, so no response
   timeout, link re-init or relock follows. The side that sets the request
-  leaves link-up at once and the peer within 12.3 us, at the flagged marker
-  row (10.56 us), its TX lane FIFO (1.3 us) and the wire and skew. A request
+  leaves link-up at once and the peer within 18 us: the flagged marker row
+  is written within a marker period and a row (10.7 us), and then passes our
+  TX lane FIFO (1.3 us), the wire (0.5 us) and up to 32 blocks of skew
+  (5.3 us). A request
   of the peer waiting at our target is dropped, and the peer ends it when its
   own ``link_up`` falls.
 - Link-up returns when neither direction is in pattern mode. Frames wait for
