@@ -2,8 +2,9 @@
 
 -- Side 0 (A) writes and reads the one address of B's memory on two tags and
 -- also has the control tag. Side 1 (B) reads A's memory on B_TAGS tags.
--- Direction d carries frames from side d to side 1-d. Faults draw on a
--- budget so that generations and write versions stay bounded.
+-- Direction d carries frames and pattern flag changes from side d to side
+-- 1-d. Faults draw on a budget so that generations and write versions stay
+-- bounded, and each host sets its pattern request PATTERN_SETS times.
 
 const
   MEM_TAGS: 2;
@@ -11,33 +12,37 @@ const
   VERSIONS: 2;             -- writes by side A
   B_TAGS: 1;               -- side B reads A's memory on this many tags
   FAULTS: 1;
-  GEN_MAX: 9;              -- generation never wraps inside the fault budget
   LINK_DEPTH: 2;           -- frames in flight on one direction
+  WIRE_DEPTH: 4;           -- those frames, a flagged and an unflagged marker row
+  PATTERN_SETS: 1;
   QUEUE_DEPTH: 4;          -- request and response queues of the TX arbiter
 
   -- planted faults, 0 in the real model
   BUG_NO_GEN_CHECK: 0;
   BUG_FREE_ON_TIMEOUT: 0;
   BUG_RESPONSE_PRIORITY: 0;
+  BUG_PEER_KEEPS_LINK: 0;
+  BUG_REQUEST_NOT_HELD: 0;
 
 type
   side_t: 0..1;
   tag_t: 0..CTL_TAG;
-  gen_t: 0..GEN_MAX;
   ver_t: 0..VERSIONS;
-  count_t: 0..LINK_DEPTH;
+  count_t: 0..WIRE_DEPTH;
   queue_count_t: 0..QUEUE_DEPTH;
   fault_t: 0..FAULTS;
 
-  kind_t: enum { REQ_WRITE, REQ_READ, REQ_CTL, RSP_WRITE_ACK, RSP_READ_REPLY, RSP_CTL };
+  kind_t: enum { REQ_WRITE, REQ_READ, REQ_CTL, RSP_WRITE_ACK, RSP_READ_REPLY, RSP_CTL,
+                 MARKER_FLAGGED, MARKER_UNFLAGGED };
   status_t: enum { ST_OK, ST_ERROR };
 
   frame_t: record
     kind: kind_t;
     tag: tag_t;
-    gen: gen_t;
+    stale: boolean;        -- the initiator's generation has advanced since issue
     value: ver_t;          -- write version, or read data
     status: status_t;
+    cut: boolean;          -- closed with ABORT at a link-up fall
   end;
 
   tag_state_t: enum { TAG_FREE, TAG_BUSY, TAG_RETIRED };
@@ -72,8 +77,15 @@ var
   link_up: array [side_t] of boolean;
   wire: array [side_t] of link_t;          -- frames in flight on direction d
 
+  -- PATTERN MODE
+  pattern_request: array [side_t] of boolean;  -- PATTERN_CTRL bit 0
+  request_held: array [side_t] of boolean;     -- no flagged marker row written yet
+  tx_pattern: array [side_t] of boolean;
+  rx_pattern: array [side_t] of boolean;
+  pattern_sets: array [side_t] of 0..PATTERN_SETS;
+  cut_open: array [side_t] of boolean;         -- the frame in progress may still be cut
+
   -- INITIATOR
-  gen: array [side_t] of gen_t;
   tags: array [side_t] of array [tag_t] of tag_rec_t;
   older: array [side_t] of array [tag_t] of array [tag_t] of boolean;  -- [u][t]: u issued first
   writes_issued: array [side_t] of ver_t;
@@ -123,6 +135,21 @@ begin
   wire[d].count := 0;
 end;
 
+procedure push_wire(d: side_t; f: frame_t);
+begin
+  assert wire[d].count < WIRE_DEPTH "wire overflow";
+  wire[d].slot[wire[d].count] := f;
+  wire[d].count := wire[d].count + 1;
+end;
+
+procedure push_marker(d: side_t; k: kind_t);
+var f: frame_t;
+begin
+  undefine f;
+  f.kind := k;
+  push_wire(d, f);
+end;
+
 procedure pop_wire(d: side_t);
 begin
   for i: count_t do
@@ -162,14 +189,88 @@ begin
   return f.kind = REQ_WRITE | f.kind = REQ_READ | f.kind = REQ_CTL;
 end;
 
+function is_marker(f: frame_t): boolean;
+begin
+  return f.kind = MARKER_FLAGGED | f.kind = MARKER_UNFLAGGED;
+end;
+
+function is_discarded(f: frame_t): boolean;
+begin
+  return !is_request(f) & !is_marker(f) & f.stale & BUG_NO_GEN_CHECK = 0;
+end;
+
+function frames_on_wire(d: side_t): count_t;
+var n: count_t;
+begin
+  n := 0;
+  for i: count_t do
+    if i < wire[d].count then
+      if !is_marker(wire[d].slot[i]) then n := n + 1; endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- The peer's flagged marker row is on its way and will take our link_up
+-- down well inside the response timeout.
+function flag_pending(s: side_t): boolean;
+begin
+  if !link_up[s] then return false; endif;
+  if request_held[1 - s] then return true; endif;
+  for i: count_t do
+    if i < wire[1 - s].count then
+      if wire[1 - s].slot[i].kind = MARKER_FLAGGED then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function pattern_hold(s: side_t): boolean;
+begin
+  return pattern_request[s] | request_held[s] | tx_pattern[s] |
+         (rx_pattern[s] & BUG_PEER_KEEPS_LINK = 0);
+end;
+
 -- LINK EVENTS
+
+-- The generation is kept as a stale flag on each frame, set on every frame
+-- of side s's commands when its generation advances. It never wraps. A
+-- stale response is discarded whatever it holds, so its fields are dropped.
+procedure make_stale(var f: frame_t);
+begin
+  f.stale := true;
+  if !is_request(f) & BUG_NO_GEN_CHECK = 0 then
+    undefine f.tag;
+    undefine f.value;
+    undefine f.status;
+    undefine f.cut;
+    f.kind := RSP_CTL;
+  endif;
+end;
+
+procedure advance_generation(s: side_t);
+begin
+  for i: queue_count_t do
+    if i < request_queue[s].count then make_stale(request_queue[s].slot[i]); endif;
+    if i < response_queue[1 - s].count then make_stale(response_queue[1 - s].slot[i]); endif;
+  endfor;
+  for i: count_t do
+    if i < wire[s].count then
+      if is_request(wire[s].slot[i]) then make_stale(wire[s].slot[i]); endif;
+    endif;
+    if i < wire[1 - s].count then
+      if !is_request(wire[1 - s].slot[i]) & !is_marker(wire[1 - s].slot[i]) then
+        make_stale(wire[1 - s].slot[i]);
+      endif;
+    endif;
+  endfor;
+end;
 
 -- Leaving link_up ends every command with an error, advances the
 -- generation and drops the target's queue and every unsent frame.
 procedure link_down(s: side_t);
 begin
-  assert gen[s] < GEN_MAX "generation range too small";
-  gen[s] := gen[s] + 1;
+  advance_generation(s);
   for t: tag_t do
     free_tag(s, t);
   endfor;
@@ -184,14 +285,16 @@ end;
 procedure update_links();
 begin
   for s: side_t do
-    if link_up[s] & !(rx_bonded[s] & tx_up[s]) then
+    if link_up[s] & !(rx_bonded[s] & tx_up[s] & !pattern_hold(s)) then
       link_up[s] := false;
       link_down(s);
+      cut_open[s] := rx_bonded[s] & tx_up[s];
     endif;
   endfor;
   for s: side_t do
-    if !link_up[s] & rx_bonded[s] & tx_up[s] & tx_up[1 - s] then
+    if !link_up[s] & rx_bonded[s] & tx_up[s] & tx_up[1 - s] & !pattern_hold(s) then
       link_up[s] := true;
+      cut_open[s] := false;
     endif;
   endfor;
 end;
@@ -201,15 +304,21 @@ procedure lose_rx_bond(s: side_t);
 begin
   rx_bonded[s] := false;
   tx_up[s] := false;
+  rx_pattern[s] := false;
   clear_wire(1 - s);
   update_links();
 end;
 
 -- A re-init or a core reset restarts every TX lane of side s together, so
 -- the peer loses its receive bond and our own bond is rebuilt.
+-- The first row after the restart is a flagged marker row if the pattern
+-- request is still set.
 procedure restart_tx(s: side_t);
 begin
   clear_wire(s);
+  cut_open[s] := false;
+  tx_pattern[s] := pattern_request[s] | request_held[s];
+  request_held[s] := false;
   lose_rx_bond(1 - s);
   lose_rx_bond(s);
 end;
@@ -230,18 +339,20 @@ begin
   n := 0;
   for i: queue_count_t do
     if i < request_queue[s].count then
-      if request_queue[s].slot[i].tag = t & request_queue[s].slot[i].gen = gen[s] then n := n + 1; endif;
+      if !request_queue[s].slot[i].stale & request_queue[s].slot[i].tag = t then n := n + 1; endif;
     endif;
     if i < response_queue[1 - s].count then
-      if response_queue[1 - s].slot[i].tag = t & response_queue[1 - s].slot[i].gen = gen[s] then n := n + 1; endif;
+      if !response_queue[1 - s].slot[i].stale & response_queue[1 - s].slot[i].tag = t then n := n + 1; endif;
     endif;
   endfor;
   for i: count_t do
     if i < wire[s].count then
-      if is_request(wire[s].slot[i]) & wire[s].slot[i].tag = t & wire[s].slot[i].gen = gen[s] then n := n + 1; endif;
+      if is_request(wire[s].slot[i]) & !wire[s].slot[i].stale & wire[s].slot[i].tag = t then n := n + 1; endif;
     endif;
     if i < wire[1 - s].count then
-      if !is_request(wire[1 - s].slot[i]) & wire[1 - s].slot[i].tag = t & wire[1 - s].slot[i].gen = gen[s] then n := n + 1; endif;
+      if !is_request(wire[1 - s].slot[i]) & !is_marker(wire[1 - s].slot[i]) then
+        if !wire[1 - s].slot[i].stale & wire[1 - s].slot[i].tag = t then n := n + 1; endif;
+      endif;
     endif;
   endfor;
   return n;
@@ -251,7 +362,7 @@ end;
 procedure take_response(s: side_t; f: frame_t);
 var expect: kind_t;
 begin
-  if f.gen != gen[s] & BUG_NO_GEN_CHECK = 0 then
+  if f.stale & BUG_NO_GEN_CHECK = 0 then
     return;                                  -- stale, discarded and counted
   endif;
 
@@ -298,7 +409,7 @@ begin
     return;
   endif;
 
-  r.tag := f.tag; r.gen := f.gen; r.status := ST_OK;
+  r.tag := f.tag; r.stale := f.stale; r.status := ST_OK; r.cut := false;
   undefine r.value;
   switch f.kind
   case REQ_WRITE:
@@ -317,7 +428,23 @@ begin
   if outcome != DONE then
     r.status := ST_ERROR;
   endif;
+  if r.stale then
+    make_stale(r);
+  endif;
   respond(s, r);
+end;
+
+-- MARKER ROW AT THE BOND OUTPUT
+procedure take_marker(s: side_t; f: frame_t);
+begin
+  if f.kind = MARKER_FLAGGED then
+    assert !rx_pattern[s] "flagged marker row while already in pattern mode";
+    rx_pattern[s] := true;
+  else
+    assert rx_pattern[s] "unflagged marker row outside pattern mode";
+    rx_pattern[s] := false;
+  endif;
+  update_links();
 end;
 
 -- STARTUP
@@ -329,7 +456,12 @@ begin
     tx_up[s] := true;
     link_up[s] := true;
     clear_wire(s);
-    gen[s] := 0;
+    pattern_request[s] := false;
+    request_held[s] := false;
+    tx_pattern[s] := false;
+    rx_pattern[s] := false;
+    pattern_sets[s] := 0;
+    cut_open[s] := false;
     for t: tag_t do
       free_tag(s, t);
     endfor;
@@ -358,8 +490,8 @@ ruleset s: side_t do
       writes_issued[s] := writes_issued[s] + 1;
       claim_tag(s, t, OP_WRITE);
       tags[s][t].version := writes_issued[s];
-      f.kind := REQ_WRITE; f.tag := t; f.gen := gen[s];
-      f.value := writes_issued[s]; f.status := ST_OK;
+      f.kind := REQ_WRITE; f.tag := t; f.stale := false;
+      f.value := writes_issued[s]; f.status := ST_OK; f.cut := false;
       push(request_queue[s], f);
     end;
 
@@ -370,8 +502,8 @@ ruleset s: side_t do
     begin
       claim_tag(s, t, OP_READ);
       tags[s][t].floor := last_acked[s];
-      f.kind := REQ_READ; f.tag := t; f.gen := gen[s];
-      undefine f.value; f.status := ST_OK;
+      f.kind := REQ_READ; f.tag := t; f.stale := false;
+      undefine f.value; f.status := ST_OK; f.cut := false;
       push(request_queue[s], f);
     end;
   endruleset;
@@ -382,9 +514,71 @@ ruleset s: side_t do
   var f: frame_t;
   begin
     claim_tag(s, CTL_TAG, OP_CTL);
-    f.kind := REQ_CTL; f.tag := CTL_TAG; f.gen := gen[s];
-    undefine f.value; f.status := ST_OK;
+    f.kind := REQ_CTL; f.tag := CTL_TAG; f.stale := false;
+    undefine f.value; f.status := ST_OK; f.cut := false;
     push(request_queue[s], f);
+  end;
+
+  -- PATTERN REQUEST
+  -- Either host sets and clears its own direction's request at any time.
+  -- Once taken, the request is held until a flagged marker row is written.
+  rule "pattern request set"
+    !pattern_request[s] & pattern_sets[s] < PATTERN_SETS
+  ==>
+  begin
+    pattern_sets[s] := pattern_sets[s] + 1;
+    pattern_request[s] := true;
+    request_held[s] := true;
+    update_links();
+  end;
+
+  rule "pattern request cleared"
+    pattern_request[s]
+  ==>
+  begin
+    pattern_request[s] := false;
+    if BUG_REQUEST_NOT_HELD = 1 then
+      request_held[s] := false;
+    endif;
+    update_links();
+  end;
+
+  -- The frame in progress when link_up fell is closed with ABORT in the next
+  -- row, ahead of any marker row.
+  rule "frame in progress cut"
+    cut_open[s] & wire[s].count > 0
+  ==>
+  begin
+    cut_open[s] := false;
+    if !is_marker(wire[s].slot[wire[s].count - 1]) &
+       !is_discarded(wire[s].slot[wire[s].count - 1]) then
+      wire[s].slot[wire[s].count - 1].cut := true;
+    endif;
+  end;
+
+  rule "flagged marker row written"
+    request_held[s]
+  ==>
+  begin
+    request_held[s] := false;
+    cut_open[s] := false;
+    if !tx_pattern[s] then
+      tx_pattern[s] := true;
+      if lanes_up[s] then
+        push_marker(s, MARKER_FLAGGED);
+      endif;
+    endif;
+  end;
+
+  rule "unflagged marker row written"
+    tx_pattern[s] & !pattern_request[s] & !request_held[s]
+  ==>
+  begin
+    tx_pattern[s] := false;
+    if lanes_up[s] then
+      push_marker(s, MARKER_UNFLAGGED);
+    endif;
+    update_links();
   end;
 
   -- TX ARBITER
@@ -392,7 +586,7 @@ ruleset s: side_t do
   -- A full direction holds the arbiter, as the TX lane FIFO fill limit does.
   rule "send frame"
     link_up[s] & (request_queue[s].count > 0 | response_queue[s].count > 0) &
-    wire[s].count < LINK_DEPTH
+    frames_on_wire(s) < LINK_DEPTH
   ==>
   var f: frame_t;
   var pick_request: boolean;
@@ -419,8 +613,7 @@ ruleset s: side_t do
     endif;
 
     if lanes_up[s] then
-      wire[s].slot[wire[s].count] := f;
-      wire[s].count := wire[s].count + 1;
+      push_wire(s, f);
     endif;
   end;
 
@@ -432,7 +625,7 @@ ruleset s: side_t do
     rule "deliver frame"
       wire[s].count > 0 & response_queue[1 - s].count < QUEUE_DEPTH &
       (outcome != DONE -> (faults < FAULTS & wire[s].slot[0].kind != REQ_CTL &
-                           is_request(wire[s].slot[0]))) &
+                           is_request(wire[s].slot[0]) & !wire[s].slot[0].cut)) &
       (outcome = ABORTED_WRITTEN -> wire[s].slot[0].kind = REQ_WRITE)
     ==>
     var f: frame_t;
@@ -443,17 +636,44 @@ ruleset s: side_t do
       f := wire[s].slot[0];
       pop_wire(s);
       if rx_bonded[1 - s] then
-        if is_request(f) then
-          take_request(1 - s, f, outcome);
+        if is_marker(f) then
+          take_marker(1 - s, f);
         else
-          take_response(1 - s, f);
+          assert !rx_pattern[1 - s] "frame inside a pattern period";
+          if is_discarded(f) then
+            -- stale, discarded and counted
+          elsif f.cut & !(f.kind = REQ_WRITE | (f.kind = RSP_READ_REPLY & f.status = ST_OK)) then
+            -- ABORT in a frame without data beats is malformed
+          elsif is_request(f) then
+            if f.cut then
+              take_request(1 - s, f, ABORTED_UNWRITTEN);
+            else
+              take_request(1 - s, f, outcome);
+            endif;
+          else
+            if f.cut then
+              f.status := ST_ERROR;
+              undefine f.value;
+            endif;
+            take_response(1 - s, f);
+          endif;
         endif;
       endif;
     end;
   endruleset;
 
+  -- A frame released by the flagged marker row but not yet accepted when
+  -- link_up falls one cycle later is dropped.
+  rule "frame dropped at the pattern fall"
+    wire[s].count > 1 & !is_marker(wire[s].slot[0]) &
+    wire[s].slot[1].kind = MARKER_FLAGGED
+  ==>
+  begin
+    pop_wire(s);
+  end;
+
   rule "malformed frame dropped"
-    wire[s].count > 0 & faults < FAULTS
+    wire[s].count > 0 & faults < FAULTS & !is_marker(wire[s].slot[0])
   ==>
   begin
     faults := faults + 1;
@@ -462,14 +682,19 @@ ruleset s: side_t do
 
   -- TIMEOUT
   -- A timed-out tag is retired until the generation advances and a re-init
-  -- is requested. A command whose frames are all gone always times out; one
+  -- is requested. A command whose frames are all gone times out unless the
+  -- peer's flagged marker row is on its way, which ends it far sooner. One
   -- that is merely slow times out only inside the fault budget.
   ruleset t: tag_t do
     rule "response timeout"
-      tags[s][t].state = TAG_BUSY & (faults < FAULTS | live_copies(s, t) = 0)
+      tags[s][t].state = TAG_BUSY &
+      (live_copies(s, t) = 0 -> !flag_pending(s)) &
+      (faults < FAULTS | live_copies(s, t) = 0)
     ==>
     begin
-      if faults < FAULTS & live_copies(s, t) > 0 then
+      if live_copies(s, t) = 0 then
+        assert faults > 0 "command timed out with no fault";
+      elsif faults < FAULTS then
         faults := faults + 1;
       endif;
       if BUG_FREE_ON_TIMEOUT = 1 then
@@ -498,19 +723,20 @@ ruleset s: side_t do
   ==>
   begin
     faults := faults + 1;
+    pattern_request[s] := false;
+    request_held[s] := false;
     restart_tx(s);
     for t: tag_t do
       free_tag(s, t);
     endfor;
     clear_queue(request_queue[s]);
     clear_queue(response_queue[s]);
-      reinit_pending[s] := false;
+    reinit_pending[s] := false;
     last_sent[s] := SENT_RESPONSE;
     passed_over[s] := 0;
     if !link_up[s] then
       -- the generation advances when the reset ends
-      assert gen[s] < GEN_MAX "generation range too small";
-      gen[s] := gen[s] + 1;
+      advance_generation(s);
     endif;
   end;
 
@@ -526,13 +752,16 @@ ruleset s: side_t do
 
   -- Lanes return and relock in one step. Relock takes longer than the
   -- peer needs to see our bond state drop, so the bond forms only after the
-  -- peer has cleared its tx_up.
+  -- peer has cleared its tx_up, and whatever it sent meanwhile has been lost.
+  -- The marker row that forms the bond carries the peer's pattern flag.
   rule "receive bond forms"
     !rx_bonded[s] & !tx_up[1 - s]
   ==>
   begin
     lanes_up[1 - s] := true;
     rx_bonded[s] := true;
+    clear_wire(1 - s);
+    rx_pattern[s] := tx_pattern[1 - s];
     update_links();
   end;
 
@@ -560,6 +789,18 @@ invariant "no acknowledged write is overwritten by an older one"
 
 invariant "a waiting request is passed over by one response at most"
   forall s: side_t do passed_over[s] <= 1 endforall;
+
+invariant "link_up only outside pattern mode"
+  forall s: side_t do
+    link_up[s] -> !(pattern_request[s] | request_held[s] | tx_pattern[s])
+  endforall;
+
+invariant "pattern mode keeps the bond"
+  faults = 0 ->
+  forall s: side_t do rx_bonded[s] & tx_up[s] & !reinit_pending[s] endforall;
+
+liveness "both sides can return to link-up"
+  link_up[0] & link_up[1];
 
 liveness "side A's tags can all be free again"
   forall t: tag_t do tags[0][t].state = TAG_FREE endforall;

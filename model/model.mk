@@ -8,7 +8,8 @@ MODEL_CC    := cc -O2 -mcx16
 
 MODELS      := c2c_messages c2c_tag_pipeline
 MODEL_BUGS  := c2c_messages:BUG_NO_GEN_CHECK c2c_messages:BUG_FREE_ON_TIMEOUT \
-               c2c_messages:BUG_RESPONSE_PRIORITY \
+               c2c_messages:BUG_RESPONSE_PRIORITY c2c_messages:BUG_PEER_KEEPS_LINK \
+               c2c_messages:BUG_REQUEST_NOT_HELD \
                c2c_tag_pipeline:BUG_NO_BYPASS c2c_tag_pipeline:BUG_NO_SQUASH
 
 .PHONY: model
