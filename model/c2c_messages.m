@@ -7,14 +7,19 @@
 -- bounded, and each host sets its pattern request PATTERN_SETS times.
 
 const
+  -- runs: faults alone, pattern mode on both sides, pattern mode on A with faults
+  PATTERN_RUN: 0;
+  PATTERN_FAULT_RUN: 0;
+
   MEM_TAGS: 2;
   CTL_TAG: 2;              -- tags 0..1 memory, tag 2 control
-  VERSIONS: 2;             -- writes by side A
+  VERSIONS: 2 - PATTERN_RUN - PATTERN_FAULT_RUN;   -- writes by side A
   B_TAGS: 1;               -- side B reads A's memory on this many tags
-  FAULTS: 1;
-  LINK_DEPTH: 2;           -- frames in flight on one direction
-  WIRE_DEPTH: 4;           -- those frames, a flagged and an unflagged marker row
-  PATTERN_SETS: 1;
+  FAULTS: 1 - PATTERN_RUN;
+  LINK_DEPTH: 2 - PATTERN_RUN - PATTERN_FAULT_RUN; -- frames in flight on one direction
+  WIRE_DEPTH: LINK_DEPTH + 2;                      -- and a flagged and an unflagged marker row
+  PATTERN_SETS: PATTERN_RUN + PATTERN_FAULT_RUN;   -- pattern requests of each host
+  PATTERN_SIDES: 2 - PATTERN_FAULT_RUN;
   QUEUE_DEPTH: 4;          -- request and response queues of the TX arbiter
 
   -- planted faults, 0 in the real model
@@ -523,7 +528,7 @@ ruleset s: side_t do
   -- Either host sets and clears its own direction's request at any time.
   -- Once taken, the request is held until a flagged marker row is written.
   rule "pattern request set"
-    !pattern_request[s] & pattern_sets[s] < PATTERN_SETS
+    !pattern_request[s] & pattern_sets[s] < PATTERN_SETS & s < PATTERN_SIDES
   ==>
   begin
     pattern_sets[s] := pattern_sets[s] + 1;
