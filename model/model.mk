@@ -56,5 +56,5 @@ model:
 	  rc=0; timeout 300 $$bin > $$bin.log 2>&1 || rc=$$?; \
 	  if [ $$rc -ne 1 ] || ! grep -q 'error(s) found' $$bin.log; then \
 	    echo "MODEL FAIL $$run not caught (exit $$rc)"; exit 1; fi; \
-	  echo "MODEL CAUGHT $$run: $$(grep -m1 -E 'failed|violated|^[[:space:]]+[a-z].*' $$bin.log | sed 's/^[[:space:]]*//')"; \
+	  echo "MODEL CAUGHT $$run: $$(sed -n '/error trace for the error/,/^[^[:space:]]/p' $$bin.log | grep -v 'error trace' | grep -m1 '[a-z]' | sed 's/^[[:space:]]*//')"; \
 	done

@@ -1,15 +1,21 @@
 # Protocol models
 
-We check the ordering, tag and loss rules of the remote-memory protocol with two Murphi models before trusting the bridge and DMA RTL. `make model` builds both with rumur, runs them on two threads, and then plants one fault at a time in copies of the models and requires that each copy fails.
+We check the ordering, tag and loss rules of the remote-memory protocol with two Murphi models before trusting the bridge and DMA RTL. `make model` builds them with rumur and runs each on two threads. The message model runs in three settings at once, chosen by the switches PATTERN_RUN and PATTERN_FAULT_RUN, and the tag pipeline follows. Then one fault at a time is planted in a copy of a model and each copy must fail.
 
-| Model | What it covers | States | Time |
-|---|---|---|---|
-| c2c_messages.m | frames between two sides, links, tags, generations, target, TX arbiter | 2,089,425 | 134 s |
-| c2c_tag_pipeline.m | the initiator's tag table pipeline, cycle by cycle | 126,441 | 33 s |
+| Model | Setting | What it covers | States | Time |
+|---|---|---|---|---|
+| c2c_messages.m | none | frames between two sides, links, tags, generations, target, TX arbiter, one fault | 914,402 | 142 s |
+| c2c_messages.m | PATTERN_RUN | pattern mode set and cleared by both hosts, no fault | 759,534 | 130 s |
+| c2c_messages.m | PATTERN_FAULT_RUN | pattern mode set and cleared by A, one fault | 973,812 | 161 s |
+| c2c_tag_pipeline.m | | the initiator's tag table pipeline, cycle by cycle | 126,441 | 48 s |
+
+The figures are from commit 2f105f4 on a shared machine. The three message settings ran in parallel, so the message model took 161 s, and the whole of `make model` with the seven planted faults took 350 s.
 
 ## Message model
 
-Side A has two memory tags, on which it writes and reads the one address of B's memory, and the control tag. Side B reads A's memory on one tag, so responses and requests meet in both TX arbiters. Each direction holds two frames in flight. One fault is allowed per run: a lane loss, a dropped frame, a core reset, a memory abort at the target, or the timeout of a command that is merely slow. A command whose frames are all gone may always time out.
+Side A has two memory tags, on which it writes and reads the one address of B's memory, and the control tag. Side B reads A's memory on one tag, so responses and requests meet in both TX arbiters. Each direction holds two frames in flight and A writes two versions, or one frame and one version in the pattern settings. One fault is allowed per run: a lane loss, a dropped frame, a core reset, a memory abort at the target, or the timeout of a command that is merely slow. A command whose frames are all gone may time out at any time, unless the peer's flagged marker row is on its way.
+
+Keeping the generation as a stale flag on each frame, with the fields of a stale response dropped, took the setting without pattern mode from 2,089,425 states to 914,402 with the same properties.
 
 The properties are:
 - a tag of the current generation is in flight at most once, and never while free;
@@ -29,6 +35,26 @@ Decisions we had to make to write it:
 - The generation does not wrap inside one run; the RTL's 8-bit count would need 255 link drops while one frame is in flight.
 
 Left out to stay under five minutes: a second tag on side B (the run did not finish in seven minutes), two faults in one run, frames longer than one step, and REINIT and REMOTE_RESET as frames (they appear as the re-init and core reset events).
+
+## Pattern mode in the message model
+
+Each host may set its own direction's pattern request once per run and clear it at any time. Setting it takes that side's link_up down at once, and the request is held until a flagged marker row has been written. The flagged and the unflagged marker rows travel on the wire in order with the frames, and the peer holds link_up low from the flagged one to the unflagged one. The frame that was in progress when link_up fell may be cut, and the frame just ahead of a flagged marker row may be dropped at the peer's fall. The bond stays, so a pattern period costs no fault.
+
+The added properties are:
+- no frame reaches a side between a flagged and an unflagged marker row, and a marker row that does not change the mode is an error;
+- link_up is low while the side's request is set, held or its direction is in pattern mode;
+- while no fault has happened, both bonds and both tx_up stay up and no re-init is pending;
+- a command whose frames are all gone times out only after a fault;
+- from every state both sides can return to link-up (rumur liveness).
+
+Decisions we had to make to write it:
+- A command whose frames are all gone does not time out while the peer's flagged marker row is on its way (its request held, or the row on the wire). The row ends the command within 12.3 us, and any TIMEOUT shorter than the 198 us round-trip bound would already fail good commands.
+- The frame in progress at any link_up fall caused by pattern mode, on either side, may be cut. A cut WRITE reaches the target as aborted and is answered with TARGET_ERROR if that target is still up. A cut READ_REPLY ends the read with an error at once, ahead of the reader's own fall. A cut frame without data beats is malformed at the peer and dropped.
+- A bond that forms during pattern mode takes the peer's mode from the marker row that forms it. Frames sent before relock are lost.
+- A TX restart while the request is set or held makes the first marker row flagged, which counts as the held request's flagged row. A core reset clears the request.
+- The generation is a stale flag on each frame, set on every frame of a side's commands when its generation advances. A stale response is discarded whatever it holds, so its fields are dropped to keep the state count down.
+
+Left out to stay under five minutes: pattern mode on both sides together with a fault (an early run of it, with two write versions and two frames in flight, passed 10.8 million states in seven minutes on four threads without finishing), and a second write version and a second frame in flight in the pattern settings (both sides, no fault, one write version and two frames in flight passed 2.8 million states in five minutes without finishing). Also left out are more than one pattern request per host, and the pattern RAMs, the checker and its counters, which carry no protocol state.
 
 ## Tag pipeline model
 
@@ -52,3 +78,6 @@ The model has three memory tags and the control tag, two channels and the contro
 | request_waits_one_response | planted fault: responses first | the TX arbiter alternates |
 | back_to_back_issue_distinct_tags | planted fault: no bypass | lookup reads the table with the commit write bypassed in |
 | allocation_squashed_by_link_down | planted fault: no squash | a generation change squashes both stages |
+| pattern_request_cuts_frame_without_beats | message model: a READ request cut by the request's link_up fall | the peer counts a cut frame as aborted only when its header implies data beats, and as malformed otherwise |
+| pattern_flag_drops_peer_link | planted fault: peer keeps link_up at the flag | the peer's link_up falls at the flagged marker row, so its command ends with an error and never by timeout |
+| pattern_request_cleared_before_marker | planted fault: request not held | a request taken sends at least one flagged marker row even if cleared at once |
