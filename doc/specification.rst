@@ -1659,15 +1659,36 @@ Protocol models
 
 The ordering, tag and loss rules are model-checked in Murphi with two models.
 The message model covers both sides' initiators, targets and TX arbiters with
-lane loss, dropped frames, core resets and timeouts. The tag-pipeline model
-follows the bridge's tag table cycle by cycle. Their findings, and the points
-that their writer had to decide, are listed below.
+lane loss, dropped frames, core resets, timeouts and pattern mode on each
+direction. The tag-pipeline model follows the bridge's tag table cycle by
+cycle. Their findings, and the points that their writer had to decide, are
+listed below.
 
-Both models run with ``make model`` (rumur, two threads) and each finishes
-in under five minutes: 2,089,425 states in 147 s for the message model and
-126,441 states in 37 s for the tag pipeline. Five planted faults, one at a
-time, are each caught. What the models leave out is listed in the models'
-own notes in ``model/``.
+Both models run with ``make model`` (rumur, two threads each). The message
+model runs in three settings in parallel and finishes in under five minutes.
+The figures below are from commit 2f105f4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model and setting
+     - States
+     - Time
+   * - Message model, one fault
+     - 914,402
+     - 142 s
+   * - Message model, pattern mode on both sides, no fault
+     - 759,534
+     - 130 s
+   * - Message model, pattern mode on side A, one fault
+     - 973,812
+     - 161 s
+   * - Tag pipeline
+     - 126,441
+     - 48 s
+
+Seven planted faults, one at a time, are each caught. What the models leave
+out is listed in the models' own notes in ``model/``.
 
 Findings
 ~~~~~~~~
