@@ -50,7 +50,9 @@ The added properties are:
 Decisions we had to make to write it:
 - A command whose frames are all gone does not time out while the peer's flagged marker row is on its way (its request held, or the row on the wire). The row ends the command within 12.3 us, and any TIMEOUT shorter than the 198 us round-trip bound would already fail good commands.
 - The frame in progress at any link_up fall caused by pattern mode, on either side, may be cut. A cut WRITE reaches the target as aborted and is answered with TARGET_ERROR if that target is still up. A cut READ_REPLY ends the read with an error at once, ahead of the reader's own fall. A cut frame without data beats is malformed at the peer and dropped.
-- A bond that forms during pattern mode takes the peer's mode from the marker row that forms it. Frames sent before relock are lost.
+- A bond that forms during pattern mode takes the peer's mode from the marker row that forms it, and marker rows sent before the relock are lost.
+- The request counts as taken when the host sets it, because link_up falls at once. A flagged marker row must therefore follow even if the bit is cleared before the next marker row.
+- The scheduler closes a cut frame with ABORT at every link_up fall that leaves the bond up, on the peer as well as on the side that set the request.
 - A TX restart while the request is set or held makes the first marker row flagged, which counts as the held request's flagged row. A core reset clears the request.
 - The generation is a stale flag on each frame, set on every frame of a side's commands when its generation advances. A stale response is discarded whatever it holds, so its fields are dropped to keep the state count down.
 
