@@ -831,8 +831,10 @@ row, so every marker period carries either frames and IDLE or pattern.
   ended. The request takes ``link_up`` down at once (see Leaving link-up), so
   the framer drops the rest of an open frame. If the rows already written
   hold a START without its END, the scheduler closes that frame with an ABORT
-  block in the next row. The peer then counts one received and aborted frame
-  and no malformed one.
+  block in the next row. The peer counts it as a received and aborted frame
+  when its header calls for data beats, and as a malformed frame otherwise
+  (see Malformed frames). Either way no command times out and no wrong data
+  is delivered.
 - Once taken, a request always sends at least one flagged marker row, even if
   the bit is cleared again before it, so the peer always learns that our
   direction left link-up and ends its commands at once.
