@@ -1735,6 +1735,19 @@ Each finding is now a rule of this specification and a case under
    * - ``allocation_squashed_by_link_down``
      - planted fault, no squash
      - A generation change squashes both pipeline stages.
+   * - ``pattern_request_cuts_frame_without_beats``
+     - message model, a READ request cut by the link-up fall of a pattern
+       request
+     - The ABORT that closes a cut frame without data beats is a malformed
+       frame at the peer, and no command waits on it.
+   * - ``pattern_flag_drops_peer_link``
+     - planted fault, the peer keeps ``link_up`` at the flag
+     - The peer's ``link_up`` falls at the flagged marker row, so its
+       commands end with an error, never by timeout.
+   * - ``pattern_request_cleared_before_marker``
+     - planted fault, request not held
+     - A request that was set sends at least one flagged marker row, even
+       if it is cleared at once.
 
 Decisions
 ~~~~~~~~~
@@ -1743,6 +1756,16 @@ To write the models we had to decide these points, and the RTL follows them:
 
 - The target executes a request as it arrives, so arrival order is
   execution order.
+- A pattern request counts as taken when the host sets it, because
+  ``link_up`` falls at once, so a flagged marker row must follow even if the
+  request is cleared before the next marker row. A core reset clears it.
+- A command whose frames were dropped at a pattern request ends when the
+  flagged marker row reaches the peer, within 18 us, which is far inside any
+  timeout above the 198 us round trip.
+- The frame that the flagged marker row releases but no consumer has yet
+  taken may be dropped at the fall of ``link_up``.
+- A bond that forms in pattern mode takes the peer's mode from the marker
+  row that forms it.
 - A core reset restarts both directions at once, and the generation advances
   when it ends.
 - An aborted write may or may not have reached the SDRAM. Its error status
