@@ -831,16 +831,21 @@ row, so every marker period carries either frames and IDLE or pattern.
   ended. The request takes ``link_up`` down at once (see Leaving link-up), so
   the framer drops the rest of an open frame. If the rows already written
   hold a START without its END, the scheduler closes that frame with an ABORT
-  block in the next row. The peer then counts one received and aborted frame
-  and no malformed one.
+  block in the next row. The peer counts it as a received and aborted frame
+  when its header calls for data beats, and as a malformed frame otherwise
+  (see Malformed frames). Either way no command times out and no wrong data
+  is delivered.
 - Once taken, a request always sends at least one flagged marker row, even if
   the bit is cleared again before it, so the peer always learns that our
   direction left link-up and ends its commands at once.
 - When the request is cleared, the next marker row is unflagged and the
   direction is back in normal operation from that row.
 
-A TX restart in a pattern period flushes it. The first row after the restart
-is a marker row with sequence count 0, flagged if the request is still set.
+A TX restart in a pattern period flushes it. The block in flight at the flush
+would leave scrambled from the all-ones state, so the TX PCS sends it as IDLE
+and the peer's checker counts it as missing rather than as differing bytes.
+The first row after the restart is a marker row with sequence count 0,
+flagged if the request is still set.
 
 Each side learns of the peer's mode from the flag in the deskewed marker row.
 A marker row whose eight flags differ fails the row, which drops the bond,
@@ -871,8 +876,10 @@ core cycle after ``row_marker_ok`` of the flagged row.
   fall of ``link_up``. New commands end at once with an error.
 - The bond, the markers and lane qualification stay up, so no response
   timeout, link re-init or relock follows. The side that sets the request
-  leaves link-up at once and the peer within 12.3 us, at the flagged marker
-  row (10.56 us), its TX lane FIFO (1.3 us) and the wire and skew. A request
+  leaves link-up at once and the peer within 18 us: the flagged marker row
+  is written within a marker period and a row (10.7 us), and then passes our
+  TX lane FIFO (1.3 us), the wire (0.5 us) and up to 32 blocks of skew
+  (5.3 us). A request
   of the peer waiting at our target is dropped, and the peer ends it when its
   own ``link_up`` falls.
 - Link-up returns when neither direction is in pattern mode. Frames wait for
@@ -1659,15 +1666,36 @@ Protocol models
 
 The ordering, tag and loss rules are model-checked in Murphi with two models.
 The message model covers both sides' initiators, targets and TX arbiters with
-lane loss, dropped frames, core resets and timeouts. The tag-pipeline model
-follows the bridge's tag table cycle by cycle. Their findings, and the points
-that their writer had to decide, are listed below.
+lane loss, dropped frames, core resets, timeouts and pattern mode on each
+direction. The tag-pipeline model follows the bridge's tag table cycle by
+cycle. Their findings, and the points that their writer had to decide, are
+listed below.
 
-Both models run with ``make model`` (rumur, two threads) and each finishes
-in under five minutes: 2,089,425 states in 147 s for the message model and
-126,441 states in 37 s for the tag pipeline. Five planted faults, one at a
-time, are each caught. What the models leave out is listed in the models'
-own notes in ``model/``.
+Both models run with ``make model`` (rumur, two threads each). The message
+model runs in three settings in parallel and finishes in under five minutes.
+The figures below are from commit 2f105f4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model and setting
+     - States
+     - Time
+   * - Message model, one fault
+     - 914,402
+     - 142 s
+   * - Message model, pattern mode on both sides, no fault
+     - 759,534
+     - 130 s
+   * - Message model, pattern mode on side A, one fault
+     - 973,812
+     - 161 s
+   * - Tag pipeline
+     - 126,441
+     - 48 s
+
+Seven planted faults, one at a time, are each caught. What the models leave
+out is listed in the models' own notes in ``model/``.
 
 Findings
 ~~~~~~~~
@@ -1707,6 +1735,19 @@ Each finding is now a rule of this specification and a case under
    * - ``allocation_squashed_by_link_down``
      - planted fault, no squash
      - A generation change squashes both pipeline stages.
+   * - ``pattern_request_cuts_frame_without_beats``
+     - message model, a READ request cut by the link-up fall of a pattern
+       request
+     - The ABORT that closes a cut frame without data beats is a malformed
+       frame at the peer, and no command waits on it.
+   * - ``pattern_flag_drops_peer_link``
+     - planted fault, the peer keeps ``link_up`` at the flag
+     - The peer's ``link_up`` falls at the flagged marker row, so its
+       commands end with an error, never by timeout.
+   * - ``pattern_request_cleared_before_marker``
+     - planted fault, request not held
+     - A request that was set sends at least one flagged marker row, even
+       if it is cleared at once.
 
 Decisions
 ~~~~~~~~~
@@ -1715,6 +1756,16 @@ To write the models we had to decide these points, and the RTL follows them:
 
 - The target executes a request as it arrives, so arrival order is
   execution order.
+- A pattern request counts as taken when the host sets it, because
+  ``link_up`` falls at once, so a flagged marker row must follow even if the
+  request is cleared before the next marker row. A core reset clears it.
+- A command whose frames were dropped at a pattern request ends when the
+  flagged marker row reaches the peer, within 18 us, which is far inside any
+  timeout above the 198 us round trip.
+- The frame that the flagged marker row releases but no consumer has yet
+  taken may be dropped at the fall of ``link_up``.
+- A bond that forms in pattern mode takes the peer's mode from the marker
+  row that forms it.
 - A core reset restarts both directions at once, and the generation advances
   when it ends.
 - An aborted write may or may not have reached the SDRAM. Its error status
