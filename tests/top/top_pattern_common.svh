@@ -42,7 +42,7 @@ int pat_rx_name [2][8];
 
 // LOADING
 // The address, then the low and high half of each word; every write must be taken.
-task automatic pat_load(input int board, input bit rx, input int lane, input int seed);
+task automatic pat_load_body(input int board, input bit rx, input int lane, input int seed);
   logic [11:0] addresses [$];
   logic [31:0] values [$];
   int          refused;
@@ -65,9 +65,9 @@ endtask
 
 // TX RAMs with seed + k, checker RAMs with the peer's TX seed of the lane that the reversed
 // cable brings to them.
-task automatic pat_load_board(input int board, input bit rx, input int seed);
+task automatic pat_load_board_body(input int board, input bit rx, input int seed);
   for (int k = 0; k < 8; k++)
-    pat_load(board, rx, k, rx ? seed + 7 - k : seed + k);
+    pat_load_body(board, rx, k, rx ? seed + 7 - k : seed + k);
 endtask
 
 task automatic pat_names(input int board, input int names [8]);
@@ -92,7 +92,7 @@ task automatic pat_ctrl(input int board, output logic [31:0] value);
 endtask
 
 // Clear the request and poll until the sending side's TX lanes are inactive.
-task automatic pat_stop(input int board, input int timeout_us, output realtime took);
+task automatic pat_stop_body(input int board, input int timeout_us, output realtime took);
   logic [31:0] value;
   realtime     start = $realtime;
   reg_write(board, PATTERN_CTRL, 32'd0);
@@ -106,7 +106,7 @@ task automatic pat_stop(input int board, input int timeout_us, output realtime t
 endtask
 
 // Poll until the receiving side has seen an unflagged marker row at its bond.
-task automatic pat_wait_rx_done(input int board, input int timeout_us);
+task automatic pat_wait_rx_done_body(input int board, input int timeout_us);
   logic [31:0] value;
   realtime     limit = $realtime + timeout_us * 1000.0;
   do begin
@@ -116,20 +116,85 @@ task automatic pat_wait_rx_done(input int board, input int timeout_us);
     fail($sformatf("board %s still reads rx_pattern %0d us on", board_name(board), timeout_us));
 endtask
 
+task automatic pat_read_checker_body(input int board, input int lane, output checker_t c);
+  logic [31:0] words [10];
+  for (int k = 0; k < 10; k++)
+    reg_read(board, check_reg(lane, k), words[k]);
+  c.state = words[CHECK_STATE];
+  c.bytes = {words[CHECK_BYTES_HI][15:0], words[CHECK_BYTES_LO]};
+  c.differ = words[CHECK_DIFFER];
+  c.missing = words[CHECK_MISSING];
+  c.misrouted = words[CHECK_MISROUTED];
+  c.periods = words[CHECK_PERIODS];
+  c.first_index = words[CHECK_FIRST_INDEX];
+  c.first_xor = {words[CHECK_FIRST_XOR_HI], words[CHECK_FIRST_XOR_LO]};
+endtask
+
+// PATTERN SERVICE
+// One process a board runs the longer register sequences for every test, so that a call costs
+// one hand-over at its site instead of a copy of the sequence, which Verilator would inline there.
+localparam int PAT_READ = 0, PAT_STOP = 1, PAT_WAIT_RX = 2, PAT_LOAD = 3;
+int       pat_op [2];
+int       pat_args [2][2];
+checker_t pat_reading [2];
+realtime  pat_took [2];
+event     pat_go_a, pat_go_b, pat_done_a, pat_done_b;
+int       pat_ticket [2] = '{0, 0};
+int       pat_serving [2] = '{0, 0};
+
+task automatic pat_run(input int board);
+  case (pat_op[board])
+    PAT_READ:    pat_read_checker_body(board, pat_args[board][0], pat_reading[board]);
+    PAT_STOP:    pat_stop_body(board, pat_args[board][0], pat_took[board]);
+    PAT_WAIT_RX: pat_wait_rx_done_body(board, pat_args[board][0]);
+    default:     pat_load_board_body(board, pat_args[board][0][0], pat_args[board][1]);
+  endcase
+endtask
+
+initial forever begin
+  @(pat_go_a);
+  pat_run(A);
+  -> pat_done_a;
+end
+
+initial forever begin
+  @(pat_go_b);
+  pat_run(B);
+  -> pat_done_b;
+end
+
+task automatic pat_service(input int board, input int op, input int arg0, input int arg1 = 0);
+  int ticket = pat_ticket[board];
+  pat_ticket[board]++;
+  while (pat_serving[board] != ticket) #(10);
+  pat_op[board] = op;
+  pat_args[board] = '{arg0, arg1};
+  if (board == A) begin
+    -> pat_go_a;
+    @(pat_done_a);
+  end else begin
+    -> pat_go_b;
+    @(pat_done_b);
+  end
+  pat_serving[board]++;
+endtask
+
 task automatic pat_read_checker(input int board, input int lane, output checker_t c);
-  logic [31:0] low, high;
-  reg_read(board, check_reg(lane, CHECK_STATE), c.state);
-  reg_read(board, check_reg(lane, CHECK_BYTES_LO), low);
-  reg_read(board, check_reg(lane, CHECK_BYTES_HI), high);
-  c.bytes = {high[15:0], low};
-  reg_read(board, check_reg(lane, CHECK_DIFFER), c.differ);
-  reg_read(board, check_reg(lane, CHECK_MISSING), c.missing);
-  reg_read(board, check_reg(lane, CHECK_MISROUTED), c.misrouted);
-  reg_read(board, check_reg(lane, CHECK_PERIODS), c.periods);
-  reg_read(board, check_reg(lane, CHECK_FIRST_INDEX), c.first_index);
-  reg_read(board, check_reg(lane, CHECK_FIRST_XOR_LO), low);
-  reg_read(board, check_reg(lane, CHECK_FIRST_XOR_HI), high);
-  c.first_xor = {high, low};
+  pat_service(board, PAT_READ, lane);
+  c = pat_reading[board];
+endtask
+
+task automatic pat_stop(input int board, input int timeout_us, output realtime took);
+  pat_service(board, PAT_STOP, timeout_us);
+  took = pat_took[board];
+endtask
+
+task automatic pat_wait_rx_done(input int board, input int timeout_us);
+  pat_service(board, PAT_WAIT_RX, timeout_us);
+endtask
+
+task automatic pat_load_board(input int board, input bit rx, input int seed);
+  pat_service(board, PAT_LOAD, rx, seed);
 endtask
 
 function automatic string checker_text(input checker_t c);
@@ -255,3 +320,35 @@ task automatic pat_one_way(input int sender, input string suffix, input int peri
   #(PERIOD_NS);
   segment_end();
 endtask
+
+// PATTERN TEST PROCESS
+// The pattern tests run in a process of their own. Verilator inlines a test into the process
+// that calls it, and the one that runs every other test is already the largest function of the
+// testbench, so its compile time would grow.
+string pat_test_name;
+event  pat_test_go, pat_test_done;
+
+function automatic bit pattern_test(input string name);
+  return name == "top_pattern" || name == "top_pattern_short" || name == "top_pattern_errors" ||
+         name == "top_pattern_lane_loss" || name == "top_pattern_traffic" || name == "top_pattern_race" ||
+         name == "top_pattern_misrouted" || name == "top_pattern_reset";
+endfunction
+
+task automatic run_pattern_test(input string name);
+  pat_test_name = name;
+  -> pat_test_go;
+  @(pat_test_done);
+endtask
+
+initial forever begin
+  @(pat_test_go);
+  if (pat_test_name == "top_pattern") top_pattern();
+  else if (pat_test_name == "top_pattern_short") top_pattern_short();
+  else if (pat_test_name == "top_pattern_errors") top_pattern_errors();
+  else if (pat_test_name == "top_pattern_lane_loss") top_pattern_lane_loss();
+  else if (pat_test_name == "top_pattern_traffic") top_pattern_traffic();
+  else if (pat_test_name == "top_pattern_race") top_pattern_race();
+  else if (pat_test_name == "top_pattern_misrouted") top_pattern_misrouted();
+  else top_pattern_reset();
+  -> pat_test_done;
+end

@@ -61,8 +61,13 @@ task automatic top_pattern_traffic();
   if (!up)
     fail("link_up did not return after pattern mode was cleared");
   pat_counters(counts_after);
-  pat_counters_unchanged(counts_before, counts_after, '{CNT_TIMEOUTS, CNT_BOND_LOSSES, CNT_TX_RESTARTS, CNT_MALFORMED},
+  pat_counters_unchanged(counts_before, counts_after, '{CNT_TIMEOUTS, CNT_BOND_LOSSES, CNT_TX_RESTARTS},
                          "pattern mode entered under traffic");
+  // a frame cut at the request is closed with ABORT, which is malformed only without data beats
+  for (int b = 0; b < 2; b++)
+    if (counts_after[b][CNT_MALFORMED] - counts_before[b][CNT_MALFORMED] > 1)
+      fail($sformatf("board %s counted %0d malformed frames, at most the one frame cut at the request",
+                     board_name(b), counts_after[b][CNT_MALFORMED] - counts_before[b][CNT_MALFORMED]));
 
   fill_memory(A, 32'h0050_0000, 512, 611);
   fill_memory(B, 32'h0060_0000, 512, 612);
@@ -77,8 +82,8 @@ task automatic top_pattern_traffic();
 
   #(15_000);
   pat_expect_patterns(A);
-  expect_line(A_TO_B, "option min-pattern-periods=3 duplicates=0 truncated=any");
-  expect_line(B_TO_A, "option max-pattern-periods=0 duplicates=0 truncated=any");
+  expect_line(A_TO_B, "option min-pattern-periods=3 duplicates=0 truncated=any malformed=1");
+  expect_line(B_TO_A, "option max-pattern-periods=0 duplicates=0 truncated=any malformed=1");
   expect_line(A_TO_B, $sformatf("expect MEM_REQ WRITE status=OK len=512 addr=0x00700000 data=%s",
                                 pattern_hex(611, 0, 512)));
   expect_line(B_TO_A, $sformatf("expect MEM_REQ WRITE status=OK len=512 addr=0x00800000 data=%s",

@@ -64,14 +64,7 @@ task automatic run_test(input string name);
   else if (name == "top_trace") top_trace();
   else if (name == "top_host_protocol") top_host_protocol();
   else if (name == "top_reply_ecc") top_reply_ecc();
-  else if (name == "top_pattern") top_pattern();
-  else if (name == "top_pattern_short") top_pattern_short();
-  else if (name == "top_pattern_errors") top_pattern_errors();
-  else if (name == "top_pattern_lane_loss") top_pattern_lane_loss();
-  else if (name == "top_pattern_traffic") top_pattern_traffic();
-  else if (name == "top_pattern_race") top_pattern_race();
-  else if (name == "top_pattern_misrouted") top_pattern_misrouted();
-  else if (name == "top_pattern_reset") top_pattern_reset();
+  else if (pattern_test(name)) run_pattern_test(name);
   else
     fail($sformatf("unknown test %s", name));
 endtask
