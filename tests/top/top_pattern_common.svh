@@ -130,14 +130,84 @@ task automatic pat_read_checker_body(input int board, input int lane, output che
   c.first_xor = {words[CHECK_FIRST_XOR_HI], words[CHECK_FIRST_XOR_LO]};
 endtask
 
+// BACKDOOR LOADING
+// Loading 16 RAMs through the host takes about 1.6 ms of simulated time a board, so the short
+// test of CI writes most words straight into the RAMs and a few through the host.
+`ifndef TB_NO_PROBES
+`define PAT_POKE_LANE(k) \
+  k: if (rx) begin \
+    if (board == A) board_a.u_subsystem.gen_rx_lane[k].u_check_ram.mem[word] = value; \
+    else            board_b.u_subsystem.gen_rx_lane[k].u_check_ram.mem[word] = value; \
+  end else begin \
+    if (board == A) board_a.u_subsystem.gen_tx_lane[k].u_pattern_ram.mem[word] = value; \
+    else            board_b.u_subsystem.gen_tx_lane[k].u_pattern_ram.mem[word] = value; \
+  end
+
+task automatic pat_poke(input int board, input bit rx, input int lane, input int word, input logic [63:0] value);
+  case (lane)
+    `PAT_POKE_LANE(0)
+    `PAT_POKE_LANE(1)
+    `PAT_POKE_LANE(2)
+    `PAT_POKE_LANE(3)
+    `PAT_POKE_LANE(4)
+    `PAT_POKE_LANE(5)
+    `PAT_POKE_LANE(6)
+    `PAT_POKE_LANE(7)
+    default: ;
+  endcase
+endtask
+`undef PAT_POKE_LANE
+`else
+task automatic pat_poke(input int board, input bit rx, input int lane, input int word, input logic [63:0] value);
+  fail("backdoor pattern loading needs the design hierarchy, which a netlist build does not have");
+endtask
+`endif
+
+// Every word by backdoor, then pairs of words from each given start put right through the
+// host, one address write a pair, after the backdoor left them inverted. A host write that is
+// lost or lands elsewhere shows in the checker and the model.
+task automatic pat_load_quick_body(input int board, input bit rx, input int seed, input int pair_starts [$]);
+  logic [11:0] addresses [$];
+  logic [31:0] values [$];
+  int          refused;
+  bit          by_host [PATTERN_WORDS];
+  foreach (pair_starts[j]) begin
+    by_host[pair_starts[j]] = 1;
+    by_host[pair_starts[j] + 1] = 1;
+  end
+  for (int k = 0; k < 8; k++) begin
+    int lane_seed = rx ? seed + 7 - k : seed + k;
+    for (int i = 0; i < PATTERN_WORDS; i++)
+      pat_poke(board, rx, k, i, by_host[i] ? ~pattern(lane_seed, i) : pattern(lane_seed, i));
+    foreach (pair_starts[j]) begin
+      addresses.push_back(PATTERN_ADDR);
+      values.push_back({19'd0, rx, 3'(k), 9'(pair_starts[j])});
+      for (int i = pair_starts[j]; i < pair_starts[j] + 2; i++) begin
+        logic [63:0] word;
+        word = pattern(lane_seed, i);
+        addresses.push_back(PATTERN_DATA_LO);
+        values.push_back(word[31:0]);
+        addresses.push_back(PATTERN_DATA_HI);
+        values.push_back(word[63:32]);
+      end
+    end
+    if (rx) pat_rx_seed[board][k] = lane_seed;
+    else    pat_tx_seed[board][k] = lane_seed;
+  end
+  reg_write_bulk(board, addresses, values, refused);
+  if (refused != 0)
+    fail($sformatf("board %s refused %0d of the host's pattern writes", board_name(board), refused));
+endtask
+
 // PATTERN SERVICE
 // One process a board runs the longer register sequences for every test, so that a call costs
 // one hand-over at its site instead of a copy of the sequence, which Verilator would inline there.
-localparam int PAT_READ = 0, PAT_STOP = 1, PAT_WAIT_RX = 2, PAT_LOAD = 3;
+localparam int PAT_READ = 0, PAT_STOP = 1, PAT_WAIT_RX = 2, PAT_LOAD = 3, PAT_QUICK = 4;
 int       pat_op [2];
 int       pat_args [2][2];
 checker_t pat_reading [2];
 realtime  pat_took [2];
+int       pat_pairs [2][$];
 event     pat_go_a, pat_go_b, pat_done_a, pat_done_b;
 int       pat_ticket [2] = '{0, 0};
 int       pat_serving [2] = '{0, 0};
@@ -147,6 +217,7 @@ task automatic pat_run(input int board);
     PAT_READ:    pat_read_checker_body(board, pat_args[board][0], pat_reading[board]);
     PAT_STOP:    pat_stop_body(board, pat_args[board][0], pat_took[board]);
     PAT_WAIT_RX: pat_wait_rx_done_body(board, pat_args[board][0]);
+    PAT_QUICK:   pat_load_quick_body(board, pat_args[board][0][0], pat_args[board][1], pat_pairs[board]);
     default:     pat_load_board_body(board, pat_args[board][0][0], pat_args[board][1]);
   endcase
 endtask
@@ -163,10 +234,12 @@ initial forever begin
   -> pat_done_b;
 end
 
-task automatic pat_service(input int board, input int op, input int arg0, input int arg1 = 0);
+task automatic pat_service(input int board, input int op, input int arg0, input int arg1 = 0,
+                           input int pairs [$] = '{});
   int ticket = pat_ticket[board];
   pat_ticket[board]++;
   while (pat_serving[board] != ticket) #(10);
+  pat_pairs[board] = pairs;
   pat_op[board] = op;
   pat_args[board] = '{arg0, arg1};
   if (board == A) begin
@@ -195,6 +268,10 @@ endtask
 
 task automatic pat_load_board(input int board, input bit rx, input int seed);
   pat_service(board, PAT_LOAD, rx, seed);
+endtask
+
+task automatic pat_load_quick(input int board, input bit rx, input int seed, input int pair_starts [$]);
+  pat_service(board, PAT_QUICK, rx, seed, pair_starts);
 endtask
 
 function automatic string checker_text(input checker_t c);

@@ -18,9 +18,9 @@ task automatic top_pattern_lane_loss();
     return;
   end
   fork
-    pat_load_board(A, 0, 4100);
+    pat_load_quick(A, 0, 4100, '{0, 300});
     begin
-      pat_load_board(B, 1, 4100);
+      pat_load_quick(B, 1, 4100, '{0, 300});
       pat_names_reversed(B);
     end
   join

@@ -19,9 +19,9 @@ task automatic top_pattern_misrouted();
   names[first] = 7 - (first + 1);
   names[first + 1] = 7 - first;
   fork
-    pat_load_board(A, 0, 5100);
+    pat_load_quick(A, 0, 5100, '{0, 300});
     begin
-      pat_load_board(B, 1, 5100);
+      pat_load_quick(B, 1, 5100, '{0, 300});
       pat_names(B, names);
     end
   join

@@ -68,9 +68,9 @@ task automatic top_pattern_race();
                    value));
 
   fork
-    pat_load_board(A, 0, 7100);
+    pat_load_quick(A, 0, 7100, '{0, 300});
     begin
-      pat_load_board(B, 1, 7100);
+      pat_load_quick(B, 1, 7100, '{0, 300});
       pat_names_reversed(B);
     end
   join

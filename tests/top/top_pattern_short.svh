@@ -1,4 +1,5 @@
-// A short pattern session for CI: A to B for 8 marker periods, every lane compared exactly.
+// A short pattern session for CI: A to B for 8 marker periods, every lane compared exactly, with
+// the patterns loaded mostly by backdoor.
 task automatic top_pattern_short();
   bit           up;
   checker_t     readings [8];
@@ -11,13 +12,10 @@ task automatic top_pattern_short();
     fail("link did not come up both ways");
     return;
   end
-  fork
-    pat_load_board(A, 0, 2100);
-    begin
-      pat_load_board(B, 1, 2100);
-      pat_names_reversed(B);
-    end
-  join
+  // most words by backdoor, three pairs of every RAM through the host
+  pat_load_quick(A, 0, 2100, '{0, 250 + $urandom_range(200), 502});
+  pat_load_quick(B, 1, 2100, '{0, 63 + $urandom_range(300), 502});
+  pat_names_reversed(B);
   pat_counters(counts_before);
   pat_one_way(A, "", 8, readings);
   foreach (readings[p])

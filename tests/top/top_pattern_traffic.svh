@@ -19,7 +19,7 @@ task automatic top_pattern_traffic();
     fail("link did not come up both ways");
     return;
   end
-  pat_load_board(A, 0, 6100);
+  pat_load_quick(A, 0, 6100, '{0, 300});
   pat_counters(counts_before);
 
   segment_start("");
