@@ -5,9 +5,10 @@ task automatic top_pattern_errors();
   checker_t readings [8];
   int       lane = $urandom_range(7);
   realtime  took;
-  // block after a flagged marker and bit of the block (0 and 1 the sync header, 2 + b payload bit b)
-  int       flip_block [4] = '{20, 40, 10, 62};
-  int       flip_offset [4] = '{2 + 4, 2 + 30, 0, 2 + 2};
+  // block after a flagged marker and bit of the block (0 and 1 the sync header, 2 + b payload bit b).
+  // The header flip comes last, because the lane model finds the block alignment from headers.
+  int       flip_block [4] = '{20, 40, 62, 10};
+  int       flip_offset [4] = '{2 + 4, 2 + 30, 2 + 2, 0};
 
   pat_cable();
   power_up(1);

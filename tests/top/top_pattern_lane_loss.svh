@@ -74,9 +74,11 @@ task automatic top_pattern_lane_loss();
       fail($sformatf("checker of lane %0d, which stayed up: %s", p, checker_text(readings[p])));
   end
   reg_write(B, CHECK_CTRL, 32'h00);
-  if (readings[lane].missing == 0 || readings[lane].differ != 0 || readings[lane].misrouted != 0 ||
+  // The block in which the drop begins can keep a valid header with part of its payload gone,
+  // so up to its 8 bytes may differ; the model predicts them exactly.
+  if (readings[lane].missing == 0 || readings[lane].differ > 8 || readings[lane].misrouted != 0 ||
       readings[lane].bytes / 8 + readings[lane].missing != 48'(readings[lane].periods) * 63)
-    fail($sformatf("checker of the dropped lane %0d: %s, expected missing blocks and whole periods",
+    fail($sformatf("checker of the dropped lane %0d: %s, expected missing blocks, whole periods and at most one block differing",
                    lane, checker_text(readings[lane])));
   // 20 us takes two or three periods away from the lane, which then resumes
   if (readings[lane].periods + 2 > readings[(lane + 1) % 8].periods ||
@@ -86,7 +88,8 @@ task automatic top_pattern_lane_loss();
 
   pat_expect_patterns(A);
   expect_line(A_TO_B, $sformatf("fault lane=%0d from=%0d to=%0d", lane, dropped_at - 4, restored_at + 4));
-  expect_line(A_TO_B, "option min-pattern-periods=14 errors=0");
+  // the periods around the drop have no whole marker row, so the model decodes fewer
+  expect_line(A_TO_B, "option min-pattern-periods=11 errors=0");
   #(PERIOD_NS);
   segment_end();
 endtask
