@@ -1119,7 +1119,8 @@ def check(frames_path, expect_path):
     readings = []
     options = {'malformed': '0', 'errors': '0', 'truncated': 'any', 'min-epochs': '1',
                'max-epochs': 'any', 'duplicates': '0', 'min-malformed': '0',
-               'min-pattern-periods': '0', 'max-pattern-periods': 'any'}
+               'min-pattern-periods': '0', 'max-pattern-periods': 'any',
+               'malformed-reasons': 'any'}
     with open(expect_path) as handle:
         for number, raw in enumerate(handle, 1):
             words = raw.split()
@@ -1175,6 +1176,12 @@ def check(frames_path, expect_path):
             failures.append('%d %s seen, at most %s allowed' % (count, name, allowed))
 
     limit('malformed', len(malformed))
+    if options['malformed-reasons'] != 'any':
+        allowed = options['malformed-reasons'].split(',')
+        for m in malformed:
+            if m['reason'] not in allowed:
+                failures.append('malformed frame at %s for %s, only %s allowed' % (
+                    m['at'], m['reason'], options['malformed-reasons']))
     if len(malformed) < int(options['min-malformed']):
         failures.append('%d malformed frames seen, at least %s expected' % (
             len(malformed), options['min-malformed']))

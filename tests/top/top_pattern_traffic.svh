@@ -1,12 +1,15 @@
 // Pattern mode set by A while DMA runs both ways and A's peer register read waits: every command
 // ends at once with an error, nothing times out, re-inits or relocks, and once the mode is
 // cleared 4 KB writes both ways are exact with no other host action.
+`ifndef TB_NO_PROBES
 task automatic top_pattern_traffic();
   bit           up;
   bit           ok_write [2], ok_read;
   bit           read_ok;
   counter_set_t counts_before, counts_after;
   realtime      set_at, read_end = 0, took;
+  realtime      fall [2] = '{0, 0};
+  realtime      idle_at [2][3];             // DMA channels 0 and 1 and the control request idle
   logic [31:0]  status;
 
   pat_cable();
@@ -34,6 +37,33 @@ task automatic top_pattern_traffic();
       reg_write(A, 12'h062, 32'd1);
       reg_write(A, PATTERN_CTRL, 32'd1);
       set_at = $realtime;
+      // the falls of link_up and of the busy bits, seen in the design
+      fork
+        begin
+          @(negedge board_a.u_subsystem.link_up);
+          fall[A] = $realtime;
+        end
+        begin
+          @(negedge board_b.u_subsystem.link_up);
+          fall[B] = $realtime;
+        end
+        begin
+          wait (!board_a.u_subsystem.dma_busy[0]);
+          idle_at[A][0] = $realtime;
+        end
+        begin
+          wait (!board_a.u_subsystem.dma_busy[1]);
+          idle_at[A][1] = $realtime;
+        end
+        begin
+          wait (!board_a.u_subsystem.ctl_busy);
+          idle_at[A][2] = $realtime;
+        end
+        begin
+          wait (!board_b.u_subsystem.dma_busy[0]);
+          idle_at[B][0] = $realtime;
+        end
+      join_none
       do begin
         reg_read(A, 12'h063, status);
       end while (!status[1] && !status[2] && $realtime < set_at + 1_200_000.0);
@@ -53,6 +83,13 @@ task automatic top_pattern_traffic();
   if (dma_done_time[A][0] - set_at > 100_000.0 || dma_done_time[B][0] - set_at > 100_000.0 ||
       dma_done_time[A][1] - set_at > 100_000.0 || read_end - set_at > 100_000.0)
     fail("a command took more than 100 us to end after pattern mode was set");
+  $display("in the design: link_up fell %.2f us (A) and %.2f us (B) after the request; A's write, read and peer read idle %.2f, %.2f and %.2f us after A's fall, B's write %.2f us after B's fall",
+           (fall[A] - set_at) / 1000.0, (fall[B] - set_at) / 1000.0, (idle_at[A][0] - fall[A]) / 1000.0,
+           (idle_at[A][1] - fall[A]) / 1000.0, (idle_at[A][2] - fall[A]) / 1000.0,
+           (idle_at[B][0] - fall[B]) / 1000.0);
+  // the peer leaves link-up within 18 us of the request
+  if (fall[A] == 0 || fall[B] == 0 || fall[A] - set_at > 1000.0 || fall[B] - set_at > 18_000.0)
+    fail("link_up did not fall at once on A and within 18 us on B");
 
   #(3 * PERIOD_NS);
   pat_stop(A, 40, took);
@@ -84,6 +121,10 @@ task automatic top_pattern_traffic();
   pat_expect_patterns(A);
   expect_line(A_TO_B, "option min-pattern-periods=3 duplicates=0 truncated=any malformed=1");
   expect_line(B_TO_A, "option max-pattern-periods=0 duplicates=0 truncated=any malformed=1");
+  // a frame cut at a fall of link_up is closed with ABORT on either side, and only one that
+  // calls for no data beats is malformed
+  for (int d = 0; d < 2; d++)
+    expect_line(d, "option malformed-reasons=abort_without_payload");
   expect_line(A_TO_B, $sformatf("expect MEM_REQ WRITE status=OK len=512 addr=0x00700000 data=%s",
                                 pattern_hex(611, 0, 512)));
   expect_line(B_TO_A, $sformatf("expect MEM_REQ WRITE status=OK len=512 addr=0x00800000 data=%s",
@@ -92,3 +133,8 @@ task automatic top_pattern_traffic();
   expect_line(A_TO_B, "expect MEM_RSP WRITE_ACK status=OK len=512 addr=0x00800000");
   segment_end();
 endtask
+`else
+task automatic top_pattern_traffic();
+  fail("top_pattern_traffic watches signals inside the image, which a netlist build does not have");
+endtask
+`endif

@@ -400,6 +400,29 @@ def test_malformed_rules():
     assert len(parser.frames) == 1 and parser.malformed == []
 
 
+def test_malformed_reasons_option():
+    s, e = ref.start_block(), ref.end_block()
+    read = ref.make_header(0, 1, 2, 0, 0, 4, 0x40)
+    blocks = [s, ref.data_block(read), ref.abort_block(), s, ref.data_block(read), s,
+              ref.data_block(read), e]
+    tx = ref.tx_lane_bits(ref.tx_rows(blocks, 200))
+    link = ref.LinkDecode(ref.wire_lanes(tx, list(range(8)), [0] * 8, 100))
+    assert [m[1] for m in link.parser.malformed] == ['abort_without_payload', 'start_in_frame']
+    with tempfile.TemporaryDirectory() as tmp:
+        out = os.path.join(tmp, 'frames.txt')
+        with open(out, 'w') as handle:
+            handle.write('\n'.join(link.report_lines()) + '\n')
+        expect = os.path.join(tmp, 'x.expect')
+        results = []
+        for line in ('option malformed=2', 'option malformed=2 malformed-reasons=abort_without_payload',
+                     'option malformed=2 malformed-reasons=abort_without_payload,start_in_frame'):
+            with open(expect, 'w') as handle:
+                handle.write(line + '\n')
+            results.append(ref.check(out, expect))
+    assert [len(r) for r in results] == [0, 1, 0], results
+    assert 'start_in_frame' in results[1][0]
+
+
 def test_command_line():
     with tempfile.TemporaryDirectory() as tmp:
         spec = os.path.join(tmp, 'spec.txt')
