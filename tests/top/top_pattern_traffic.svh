@@ -35,8 +35,6 @@ task automatic top_pattern_traffic();
       // the peer read is queued behind the frames, and the mode follows it at once
       reg_write(A, 12'h060, 32'h001);
       reg_write(A, 12'h062, 32'd1);
-      reg_write(A, PATTERN_CTRL, 32'd1);
-      set_at = $realtime;
       // the falls of link_up and of the busy bits, seen in the design
       fork
         begin
@@ -64,6 +62,8 @@ task automatic top_pattern_traffic();
           idle_at[B][0] = $realtime;
         end
       join_none
+      set_at = $realtime;
+      reg_write(A, PATTERN_CTRL, 32'd1);
       do begin
         reg_read(A, 12'h063, status);
       end while (!status[1] && !status[2] && $realtime < set_at + 1_200_000.0);
@@ -88,7 +88,8 @@ task automatic top_pattern_traffic();
            (idle_at[A][1] - fall[A]) / 1000.0, (idle_at[A][2] - fall[A]) / 1000.0,
            (idle_at[B][0] - fall[B]) / 1000.0);
   // the peer leaves link-up within 18 us of the request
-  if (fall[A] == 0 || fall[B] == 0 || fall[A] - set_at > 1000.0 || fall[B] - set_at > 18_000.0)
+  // the host's write itself takes about half a microsecond to reach the register bank
+  if (fall[A] == 0 || fall[B] == 0 || fall[A] - set_at > 2000.0 || fall[B] - set_at > 18_000.0)
     fail("link_up did not fall at once on A and within 18 us on B");
 
   #(3 * PERIOD_NS);
