@@ -294,6 +294,45 @@ module tb_top;
   logic [31:0] usb_bulk_data [2][$];
   int          usb_bulk_refused [2];
 
+  // Register writes sent in one go and their replies taken in order, as a host does in bulk.
+  task automatic usb_bulk_a();
+    logic [7:0] reply;
+    bit         got;
+    usb_bulk_refused[A] = 0;
+    foreach (usb_bulk_address[A][i]) begin
+      usb_a.send(8'h57);
+      usb_a.send(usb_bulk_address[A][i][7:0]);
+      usb_a.send({4'h0, usb_bulk_address[A][i][11:8]});
+      for (int k = 0; k < 4; k++)
+        usb_a.send(usb_bulk_data[A][i][8*k +: 8]);
+    end
+    foreach (usb_bulk_address[A][i]) begin
+      usb_a.receive(reply, got);
+      if (!got || reply != 8'h06)
+        usb_bulk_refused[A]++;
+    end
+    usb_ok[A] = usb_bulk_refused[A] == 0;
+  endtask
+
+  task automatic usb_bulk_b();
+    logic [7:0] reply;
+    bit         got;
+    usb_bulk_refused[B] = 0;
+    foreach (usb_bulk_address[B][i]) begin
+      usb_b.send(8'h57);
+      usb_b.send(usb_bulk_address[B][i][7:0]);
+      usb_b.send({4'h0, usb_bulk_address[B][i][11:8]});
+      for (int k = 0; k < 4; k++)
+        usb_b.send(usb_bulk_data[B][i][8*k +: 8]);
+    end
+    foreach (usb_bulk_address[B][i]) begin
+      usb_b.receive(reply, got);
+      if (!got || reply != 8'h06)
+        usb_bulk_refused[B]++;
+    end
+    usb_ok[B] = usb_bulk_refused[B] == 0;
+  endtask
+
   function automatic void usb_refused(input int board);
     if (usb_ok[board] || usb_may_refuse[board])
       return;
@@ -310,10 +349,7 @@ module tb_top;
     case (usb_operation[A])
       USB_WRITE: usb_a.reg_write(usb_address[A], usb_data[A], usb_ok[A]);
       USB_READ:  usb_a.reg_read(usb_address[A], usb_data[A], usb_ok[A]);
-      USB_BULK: begin
-        usb_a.reg_write_bulk(usb_bulk_address[A], usb_bulk_data[A], usb_bulk_refused[A]);
-        usb_ok[A] = usb_bulk_refused[A] == 0;
-      end
+      USB_BULK:  usb_bulk_a();
       default:   usb_a.domain_reset(usb_data[A][7:0], usb_ok[A]);
     endcase
     usb_refused(A);
@@ -325,10 +361,7 @@ module tb_top;
     case (usb_operation[B])
       USB_WRITE: usb_b.reg_write(usb_address[B], usb_data[B], usb_ok[B]);
       USB_READ:  usb_b.reg_read(usb_address[B], usb_data[B], usb_ok[B]);
-      USB_BULK: begin
-        usb_b.reg_write_bulk(usb_bulk_address[B], usb_bulk_data[B], usb_bulk_refused[B]);
-        usb_ok[B] = usb_bulk_refused[B] == 0;
-      end
+      USB_BULK:  usb_bulk_b();
       default:   usb_b.domain_reset(usb_data[B][7:0], usb_ok[B]);
     endcase
     usb_refused(B);

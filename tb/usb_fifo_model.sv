@@ -141,31 +141,6 @@ module usb_fifo_model #(
     ok = got && reply == ACK;
   endtask
 
-  // Register writes sent in one go and their replies taken in order, as a host does in bulk.
-  task automatic reg_write_bulk(input logic [11:0] address [$], input logic [31:0] data [$],
-                                output int refused);
-    logic [7:0] reply;
-    bit         got;
-    refused = 0;
-    foreach (address[i]) begin
-      send(8'h57);
-      send(address[i][7:0]);
-      send({4'h0, address[i][11:8]});
-      for (int k = 0; k < 4; k++)
-        send(data[i][8*k +: 8]);
-    end
-    foreach (address[i]) begin
-      receive(reply, got);
-      if (!got) begin
-        violation($sformatf("no reply to bulk register write %0d of %03h", i, address[i]));
-        refused = address.size();
-        return;
-      end
-      if (reply != ACK)
-        refused++;
-    end
-  endtask
-
   task automatic reg_read(input logic [11:0] address, output logic [31:0] data, output bit ok);
     logic [7:0] reply;
     logic [7:0] value;
