@@ -72,8 +72,8 @@ def abort_block():
     return ctrl_block(TYPE_END, ABORT_BODY)
 
 
-def marker_block(name, seq, rx_bond):
-    info = ((rx_bond & 1) << 7) | ((seq & 7) << 4) | (name & 7)
+def marker_block(name, seq, rx_bond, pattern):
+    info = ((rx_bond & 1) << 7) | ((seq & 7) << 4) | ((pattern & 1) << 3) | (name & 7)
     body = (info | ((~info & 0xFF) << 8) | (MARKER_SIG << 16)
             | ((~MARKER_SIG & 0xFFFFF) << 36))
     return ctrl_block(TYPE_MARKER, body)
@@ -88,7 +88,7 @@ def marker_fields(blk):
     if blk & 3 != SYNC_CTRL:
         return None
     pl = block_payload(blk)
-    if pl & 0xFF != TYPE_MARKER or (pl >> 11) & 1:
+    if pl & 0xFF != TYPE_MARKER:
         return None
     info = (pl >> 8) & 0xFF
     if (pl >> 16) & 0xFF != (~info & 0xFF):
@@ -360,7 +360,7 @@ def tx_rows(frame_blocks, rows, rx_bond=1, start_row=0, start_seq=0):
     seq = start_seq
     for row in range(start_row, start_row + rows):
         if row % MARKER_ROWS == 0:
-            out.append([marker_block(lane, seq, rx_bond) for lane in range(LANES)])
+            out.append([marker_block(lane, seq, rx_bond, 0) for lane in range(LANES)])
             seq = (seq + 1) & 7
             continue
         line = []

@@ -91,6 +91,13 @@ package c2c_pkg;
   localparam logic [11:0] REG_CTL_RDATA   = 12'h064;
   localparam logic [11:0] REG_LANE_BASE   = 12'h100;   // + 8 * lane
   localparam logic [11:0] REG_TRACE_BASE  = 12'h180;
+  localparam logic [11:0] REG_PATTERN_CTRL    = 12'h200;
+  localparam logic [11:0] REG_CHECK_CTRL      = 12'h201;
+  localparam logic [11:0] REG_CHECK_NAMES     = 12'h202;
+  localparam logic [11:0] REG_PATTERN_ADDR    = 12'h203;
+  localparam logic [11:0] REG_PATTERN_DATA_LO = 12'h204;
+  localparam logic [11:0] REG_PATTERN_DATA_HI = 12'h205;
+  localparam logic [11:0] REG_CHECK_BASE      = 12'h280;   // + 16 * receive lane
   localparam logic [31:0] ID_VALUE        = 32'hC2C0_0100;
 
   localparam int CNT_BOND_UP       = 0;
@@ -107,6 +114,21 @@ package c2c_pkg;
   localparam int CNT_PEER_BOND_CHG = 11;
   localparam int COUNTERS          = 12;
 
+  // PAYLOAD CHECKER
+  localparam int PATTERN_WORDS = 512;     // RAM depth, of which 504 words are used
+
+  // One copy of a checker's counters, as it crosses into core
+  typedef struct packed {
+    logic        first_valid;
+    logic [8:0]  first_index;
+    logic [63:0] first_xor;
+    logic [31:0] periods;
+    logic [31:0] misrouted;
+    logic [31:0] missing;
+    logic [31:0] differ;
+    logic [47:0] bytes;
+  } check_counts_t;
+
   // BLOCK BUILDERS
   function automatic logic [65:0] ctrl_block(input logic [7:0] block_type, input logic [55:0] body);
     return {body, block_type, SYNC_CTRL};
@@ -121,16 +143,16 @@ package c2c_pkg;
   endfunction
 
   function automatic logic [65:0] marker_block(input logic [2:0] name, input logic [2:0] seq,
-                                               input logic rx_bond);
+                                               input logic rx_bond, input logic pattern);
     logic [7:0] info;
-    info = {rx_bond, seq, 1'b0, name};
+    info = {rx_bond, seq, pattern, name};
     return ctrl_block(TYPE_MARKER, {~MARKER_SIG, MARKER_SIG, ~info, info});
   endfunction
 
   function automatic logic marker_valid(input logic [65:0] blk);
     logic [63:0] pl;
     pl = blk[65:2];
-    return blk[1:0] == SYNC_CTRL && pl[7:0] == TYPE_MARKER && !pl[11] &&
+    return blk[1:0] == SYNC_CTRL && pl[7:0] == TYPE_MARKER &&
            pl[23:16] == ~pl[15:8] && pl[43:24] == MARKER_SIG && pl[63:44] == ~MARKER_SIG;
   endfunction
 

@@ -928,7 +928,7 @@ module tb_framer;
     put_block(1'b1, {56'd0, 8'h55}); put_block(1'b0, 64'h0, 1'b1);
     frame = write_frame(2);
     idle_payload   = idle_block(1'b1);
-    marker_payload = marker_block(3'd2, 3'd1, 1'b1);
+    marker_payload = marker_block(3'd2, 3'd1, 1'b1, 1'b0);
     put_start(); put_block(1'b1, idle_payload[65:2]); put_block(1'b0, frame.hdr);
     put_block(1'b0, frame.data[0]); put_block(1'b1, marker_payload[65:2]);
     put_block(1'b0, frame.data[1]); put_end();

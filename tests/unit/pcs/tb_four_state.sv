@@ -81,7 +81,7 @@ module tb_four_state;
   always @(posedge core_clk) begin
     if (tx_wr_en && !tx_wr_full) sent = sent + 1;
     tx_wr_en <= tx_wr_active && tx_wr_level < 10'd8;
-    if (sent % 64 == 0) tx_wr_data <= {6'd0, marker_block(3'd2, 3'(sent / 64), 1'b0)};
+    if (sent % 64 == 0) tx_wr_data <= {6'd0, marker_block(3'd2, 3'(sent / 64), 1'b0, 1'b0)};
     else                tx_wr_data <= {6'd0, data_block({$random, $random})};
   end
 

@@ -137,9 +137,9 @@ module tb_pcs_loopback;
   function automatic logic [65:0] make_block(input int j);
     int kind;
     if (j % MARKER_ROWS == 0) begin
-      if (bad_marker.exists(j) && bad_marker[j] == 1) return marker_block(LANE, 3'(j / MARKER_ROWS + 2), 1'b1);
-      if (bad_marker.exists(j) && bad_marker[j] == 2) return marker_block(LANE + 3'd1, 3'(j / MARKER_ROWS), 1'b1);
-      return marker_block(LANE, 3'(j / MARKER_ROWS), 1'b1);
+      if (bad_marker.exists(j) && bad_marker[j] == 1) return marker_block(LANE, 3'(j / MARKER_ROWS + 2), 1'b1, 1'b0);
+      if (bad_marker.exists(j) && bad_marker[j] == 2) return marker_block(LANE + 3'd1, 3'(j / MARKER_ROWS), 1'b1, 1'b0);
+      return marker_block(LANE, 3'(j / MARKER_ROWS), 1'b1, 1'b0);
     end
     if (bad_control.exists(j)) return ctrl_block(8'h55, '0);
     kind = $urandom_range(99);

@@ -80,14 +80,14 @@ def frames_of(link):
 
 def test_marker_by_hand():
     fields = case_fields('marker_name5_seq3_bond1.txt')
-    blk = ref.marker_block(int(fields['name']), int(fields['seq']), int(fields['bond']))
+    blk = ref.marker_block(int(fields['name']), int(fields['seq']), int(fields['bond']), 0)
     assert ref.block_to_bits(blk)[:2] == fields['wire_header']
     assert ref.block_payload(blk) == int(fields['payload'], 16), '%016x' % ref.block_payload(blk)
     assert ref.classify(blk) == ('MARKER', (5, 3, 1))
 
 
 def test_marker_validity():
-    good = ref.marker_block(2, 6, 0)
+    good = ref.marker_block(2, 6, 0, 0)
     assert ref.marker_fields(good) == (2, 6, 0)
     for bit in range(2, 66):
         assert ref.marker_fields(good ^ (1 << bit)) is None, bit
