@@ -17,6 +17,7 @@ module c2c_bond
   // LOSS SOURCES
   input  logic [1:0]                        rx_clk_present,   // [0] left, [1] right
   input  logic                              reinit,
+  input  logic                              pattern_hold,     // either direction in pattern mode
 
   // BONDED BLOCK STREAM
   output logic                              rx_blk_valid,
@@ -32,6 +33,7 @@ module c2c_bond
   output logic                              link_up,
   output logic                              link_down,
   output logic                              row_marker_ok,
+  output logic                              rx_pattern,
   output logic [3*LANES-1:0]                bond_lane_map,
   output logic [LANES-1:0]                  lane_in_bond,
 
@@ -99,11 +101,13 @@ module c2c_bond
   logic [LANES-1:0] hold;
   logic [2:0]       head_name [LANES];
   logic [2:0]       head_seq [LANES];
+  logic [LANES-1:0] head_flag;
 
   always_comb begin
     for (int p = 0; p < LANES; p++) begin
       head_name[p] = head[p][12:10];                   // pl[10:8]
       head_seq[p]  = head[p][16:14];                   // pl[14:12]
+      head_flag[p] = head[p][13];                      // pl[11]
       head_marker[p] = head[p][RXF_MARKER_OK] && head[p][RXF_QUALIFIED];
       hold[p]      = head_valid[p] && head_marker[p];
     end
@@ -162,6 +166,7 @@ module c2c_bond
   logic [1:0]             bad_run [LANES];
   logic [LANES-1:0]       lane_fail;
   logic                   row_room;
+  logic                   period_flag;                 // the rows since the last marker row are pattern
 
   assign starve     = |empty_q && |deep_q;
   assign drop       = rx_bonded && (row_fail || starve || !clock_ok_q || reinit_q || !(&active_q));
@@ -172,7 +177,7 @@ module c2c_bond
     for (int p = 0; p < LANES; p++) begin
       logic marker_good;
       marker_good  = head[p][RXF_MARKER_OK] && head_name[p] == lane_name[p] &&
-                     head_seq[p] == expect_seq;
+                     head_seq[p] == expect_seq && head_flag[p] == head_flag[0];
       lane_fail[p] = !head[p][RXF_QUALIFIED] ||
                      (head[p][RXF_SYNC_BAD] && bad_run[p] == 2'(BAD_RUN_LOSS - 1)) ||
                      (marker_row ? !marker_good : head[p][RXF_MARKER_OK]);
@@ -198,6 +203,7 @@ module c2c_bond
       row_fail    <= 1'b0;
       row_index   <= '0;
       expect_seq  <= '0;
+      period_flag <= 1'b0;
       cnt_bond_up <= 1'b0;
       for (int p = 0; p < LANES; p++) begin
         lane_name[p] <= '0;
@@ -210,6 +216,7 @@ module c2c_bond
         rx_bonded  <= 1'b1;
         row_index  <= '0;
         expect_seq <= head_seq[0];
+        period_flag <= 1'b0;
         for (int p = 0; p < LANES; p++) begin
           lane_name[p] <= head_name[p];
           bad_run[p]   <= '0;
@@ -218,7 +225,10 @@ module c2c_bond
         rx_bonded  <= 1'b0;
       end else if (take) begin
         row_index <= row_index + 1'b1;
-        if (marker_row) expect_seq <= expect_seq + 1'b1;
+        if (marker_row) begin
+          expect_seq  <= expect_seq + 1'b1;
+          period_flag <= head_flag[0];
+        end
         for (int p = 0; p < LANES; p++) begin
           if (!head[p][RXF_SYNC_BAD])        bad_run[p] <= '0;
           else if (bad_run[p] != 2'd3)       bad_run[p] <= bad_run[p] + 1'b1;
@@ -232,6 +242,7 @@ module c2c_bond
   // refill, so a row can follow a row with no gap.
   logic [ROW_W-1:0] row [LANES];
   logic             row_valid, row_is_marker;
+  logic             row_flag, row_pattern;         // marker row flag, pattern row
   logic [2:0]       row_pos;
   logic [LANES-1:0] order [LANES];                     // one-hot lane for each position, rotating
 
@@ -241,6 +252,8 @@ module c2c_bond
     if (take) begin
       for (int p = 0; p < LANES; p++) row[p] <= head[p][ROW_W-1:0];
       row_is_marker <= marker_row;
+      row_flag      <= head_flag[0];
+      row_pattern   <= !marker_row && period_flag;
     end
   end
 
@@ -277,7 +290,7 @@ module c2c_bond
   end
 
   logic [ROW_W-1:0] pick;
-  logic             pick_valid, pick_marker_row;
+  logic             pick_valid, pick_marker_row, pick_flag, pick_pattern;
 
   always_ff @(posedge clk) begin
     if (rst || drop) begin
@@ -287,7 +300,9 @@ module c2c_bond
       pick_valid      <= row_valid;
       pick_marker_row <= row_valid && row_is_marker && row_pos == '0;
     end
-    pick <= crossed;
+    pick         <= crossed;
+    pick_flag    <= row_flag;
+    pick_pattern <= row_pattern;
   end
 
   // BLOCK DECODE
@@ -309,9 +324,21 @@ module c2c_bond
       rx_blk_valid  <= 1'b0;
       row_marker_ok <= 1'b0;
     end else begin
-      rx_blk_valid  <= pick_valid && !pick_carries;
+      rx_blk_valid  <= pick_valid && !pick_carries && !pick_pattern;
       row_marker_ok <= pick_valid && pick_marker_row;
     end
+  end
+
+  // PATTERN STATE
+  // rx_pattern changes with the row_marker_ok of its marker row, so the frames before a flagged
+  // row are released before link_up falls. The hold is registered here, because link_up is on
+  // the path from rx_bonded to the initiator.
+  logic pattern_hold_q;
+
+  always_ff @(posedge clk) begin
+    if (rst || drop || !rx_bonded)          rx_pattern <= 1'b0;
+    else if (pick_valid && pick_marker_row) rx_pattern <= pick_flag;
+    pattern_hold_q <= pattern_hold && !rst;
   end
 
   always_ff @(posedge clk) begin
@@ -377,7 +404,7 @@ module c2c_bond
     end
   end
 
-  assign link_up       = rx_bonded && tx_up;
+  assign link_up       = rx_bonded && tx_up && !pattern_hold_q;
   assign link_down     = (link_up_q && !link_up) || (rx_bonded_q && !rx_bonded);
   assign rx_bond_lost  = rx_bonded_q && !rx_bonded;
   assign cnt_bond_loss = rx_bond_lost;

@@ -18,6 +18,11 @@ module c2c_row_scheduler
   input  logic                              link_up,
   input  logic                              reinit,
 
+  // PATTERN MODE
+  input  logic                              pattern_request,  // PATTERN_CTRL[0]
+  output logic                              pattern_held,
+  output logic                              tx_pattern,
+
   // TX LANE FIFO WRITE SIDES
   output logic [LANES-1:0]                  wr_en,
   output logic [LANES-1:0][LANE_FIFO_W-1:0] wr_data,
@@ -101,7 +106,9 @@ module c2c_row_scheduler
   logic [2:0]             marker_seq;
   logic [1:0]             spacing;
   logic                   write_row, write_marker, write_staged, write_gather, move, accept;
+  logic                   write_abort;
   logic [2:0]             slot;
+  logic                   marker_flag, abort_due, frame_open;
 
   // BOND ANNOUNCEMENT
   // Frames wait until two whole rows have carried a new receive bond. The peer then has seen
@@ -119,10 +126,11 @@ module c2c_row_scheduler
 
   assign write_row    = phase == RUN && !trigger && room_q && spacing == '0;
   assign write_marker = write_row && row_index == '0;
-  assign write_staged = write_row && !write_marker && staged_valid;
-  assign write_gather = write_row && !write_marker && !staged_valid;
+  assign write_staged = write_row && !write_marker && !tx_pattern && staged_valid;
+  assign write_gather = write_row && !write_marker && !tx_pattern && !staged_valid;
+  assign write_abort  = write_gather && abort_due;
   assign move         = !write_gather && gather_count == 4'(LANES) && (!staged_valid || write_staged);
-  assign tx_blk_ready = phase == RUN && !trigger && link_up && announced &&
+  assign tx_blk_ready = phase == RUN && !trigger && link_up && announced && !pattern_held && !tx_pattern &&
                         (gather_count < 4'(LANES) || move || write_gather);
   assign accept       = tx_blk_valid && tx_blk_ready;
   assign slot         = (move || write_gather) ? 3'd0 : gather_count[2:0];
@@ -156,16 +164,79 @@ module c2c_row_scheduler
     end
   end
 
+  // PATTERN MODE
+  // The request is held until a flagged marker row has gone into the FIFOs, so a request that
+  // is cleared again at once still tells the peer. A restart flushes that row, so it is sent
+  // again. Blocks taken before the request are written out first, and a frame they leave open
+  // is closed with an ABORT, so the marker row that takes the request never cuts a frame.
+  logic flag_written;
+
+  assign marker_flag = pattern_held && !frame_open && gather_count == '0 && !staged_valid;
+  assign abort_due   = pattern_held && frame_open && gather_count == '0 && !staged_valid;
+
+  // frame state after the staged row or the gather row is written
+  logic [LANES-1:0][9:0] staged_head, gather_head;     // sync header and block type
+  logic                  staged_open, gather_open;
+
+  for (genvar k = 0; k < LANES; k++) begin : gen_head
+    assign staged_head[k] = staged[k][9:0];
+    assign gather_head[k] = gather[k][9:0];
+  end
+
+  always_comb begin
+    logic [9:0] head;
+    staged_open = frame_open;
+    gather_open = frame_open;
+    for (int k = 0; k < LANES; k++) begin
+      head = staged_head[k];
+      if (head[1:0] == SYNC_CTRL) begin
+        if (head[9:2] == TYPE_START)    staged_open = 1'b1;
+        else if (head[9:2] == TYPE_END) staged_open = 1'b0;
+      end
+      head = gather_head[k];
+      if (gather_count > 4'(k) && head[1:0] == SYNC_CTRL) begin
+        if (head[9:2] == TYPE_START)    gather_open = 1'b1;
+        else if (head[9:2] == TYPE_END) gather_open = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pattern_held <= 1'b0;
+      flag_written <= 1'b0;
+    end else begin
+      pattern_held <= pattern_request || (pattern_held && !flag_written);
+      if (!pattern_held || phase != RUN)  flag_written <= 1'b0;
+      else if (write_marker && marker_flag) flag_written <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || phase != RUN) begin
+      tx_pattern <= 1'b0;
+      frame_open <= 1'b0;
+    end else begin
+      if (write_marker) tx_pattern <= marker_flag;
+      if (write_staged)      frame_open <= staged_open;
+      else if (write_abort)  frame_open <= 1'b0;
+      else if (write_gather) frame_open <= gather_open;
+    end
+  end
+
   // ROW WRITE
+  // Pattern rows go out as DATA with a zero payload, which the TX PCS replaces.
   always_ff @(posedge clk) begin
     if (rst || phase != RUN) wr_en <= '0;
     else                     wr_en <= {LANES{write_row}};
     for (int p = 0; p < LANES; p++) begin
       logic [65:0] blk;
-      if (write_marker)               blk = marker_block(3'(p), marker_seq, rx_bonded);
-      else if (write_staged)          blk = staged[p];
-      else if (gather_count > 4'(p))  blk = gather[p];
-      else                            blk = idle_block(rx_bonded);
+      if (write_marker)                blk = marker_block(3'(p), marker_seq, rx_bonded, marker_flag);
+      else if (tx_pattern)             blk = data_block('0);
+      else if (write_staged)           blk = staged[p];
+      else if (gather_count > 4'(p))   blk = gather[p];
+      else if (abort_due && p == 0)    blk = ctrl_block(TYPE_END, ABORT_BODY);
+      else                             blk = idle_block(rx_bonded);
       if (write_row) wr_data[p] <= {{(LANE_FIFO_W - 66){1'b0}}, blk};
     end
   end

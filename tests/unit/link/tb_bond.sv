@@ -19,6 +19,7 @@ module tb_bond;
   logic [LANES-1:0][9:0]             rd_level;
   logic [1:0]                        rx_clk_present;
   logic                              reinit;
+  logic                              pattern_hold = 1'b0, rx_pattern;
   logic                              rx_blk_valid, rx_blk_ctrl, rx_blk_sync_bad, rx_blk_bad;
   logic [63:0]                       rx_blk_data;
   logic                              rx_bonded, rx_bond_lost, tx_up, link_up, link_down, row_marker_ok;
@@ -61,7 +62,7 @@ module tb_bond;
         g = r * LANES + k;
         ref_bad[g] = 1'b0;
         if (r % MARKER_ROWS == 0) begin
-          ref_blk[g] = marker_block(3'(tx_name[k]), 3'(r / MARKER_ROWS), peer_bond[r]);
+          ref_blk[g] = marker_block(3'(tx_name[k]), 3'(r / MARKER_ROWS), peer_bond[r], 1'b0);
         end else if (in_frame != 0) begin
           if (beats > 0) begin
             ref_blk[g] = data_block({16'hDA7A, 16'(r), 32'(g)});
@@ -522,7 +523,7 @@ module tb_bond;
     for (int p = 0; p < LANES; p++) skew[p] = int'($urandom_range(32));
     start(seed);
     // marker of TX lane 2 in row 256 with a wrong sequence count, still well formed
-    ref_blk[256 * LANES + 2] = marker_block(3'd2, 3'd5, 1'b1);
+    ref_blk[256 * LANES + 2] = marker_block(3'd2, 3'd5, 1'b1, 1'b0);
     run_rows(700);
     verdict("bad_marker_seq_drops_and_rebonds",
             losses == 1 && forms == 2 && bond_rows[1] == 320 && rx_bonded && checked > 500,

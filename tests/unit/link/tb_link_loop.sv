@@ -44,7 +44,8 @@ module tb_link_loop;
 
   c2c_row_scheduler scheduler (
     .clk, .rst, .tx_blk_valid, .tx_blk_ready, .tx_blk_ctrl, .tx_blk_data, .rx_bonded, .link_up,
-    .reinit(1'b0), .wr_en, .wr_data, .wr_level, .wr_active, .tx_underrun, .tx_flush, .cnt_tx_restart
+    .reinit(1'b0), .pattern_request(1'b0), .pattern_held(), .tx_pattern(), .wr_en, .wr_data, .wr_level,
+    .wr_active, .tx_underrun, .tx_flush, .cnt_tx_restart
   );
 
   logic [LANES-1:0]                  rd_valid, rd_en, rd_active;
@@ -59,8 +60,9 @@ module tb_link_loop;
 
   c2c_bond bond (
     .clk, .rst, .rd_valid, .rd_data, .rd_level, .rd_active, .rd_en, .rx_clk_present(2'b11),
-    .reinit(1'b0), .rx_blk_valid, .rx_blk_ctrl, .rx_blk_data, .rx_blk_sync_bad, .rx_blk_bad,
-    .rx_bonded, .rx_bond_lost, .tx_up, .link_up, .link_down, .row_marker_ok, .bond_lane_map,
+    .reinit(1'b0), .pattern_hold(1'b0), .rx_blk_valid, .rx_blk_ctrl, .rx_blk_data, .rx_blk_sync_bad,
+    .rx_blk_bad, .rx_bonded, .rx_bond_lost, .tx_up, .link_up, .link_down, .row_marker_ok, .rx_pattern(),
+    .bond_lane_map,
     .lane_in_bond, .cnt_bond_up, .cnt_bond_loss, .cnt_peer_bond_change
   );
 

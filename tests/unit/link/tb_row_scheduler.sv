@@ -20,6 +20,7 @@ module tb_row_scheduler;
   logic [LANES-1:0][LANE_FIFO_W-1:0] wr_data;
   logic [LANES-1:0][9:0]             wr_level;
   logic                              tx_flush, cnt_tx_restart;
+  logic                              pattern_request = 1'b0, pattern_held, tx_pattern;
 
   c2c_row_scheduler dut (.*);
 
@@ -181,7 +182,7 @@ module tb_row_scheduler;
       b    = lane_out[k][n];
       bond = lane_out_bond[k][n];
       if (n % MARKER_ROWS == 0) begin
-        if (b !== marker_block(3'(k), 3'(n / MARKER_ROWS), bond)) begin
+        if (b !== marker_block(3'(k), 3'(n / MARKER_ROWS), bond, 1'b0)) begin
           if (errors < 10) $display("FAIL row %0d lane %0d: expected marker seq %0d, got %h",
                                     n, k, (n / MARKER_ROWS) % 8, b);
           errors++;
