@@ -71,6 +71,22 @@ module c2c_regbank
   input  logic [LANES-1:0]          lane_stale,
   input  logic [LANES-1:0][4:0][31:0] lane_counters,
 
+  // PAYLOAD CHECKER, 0x200 TO 0x2FF
+  output logic                      pattern_request,
+  input  logic                      pattern_held,
+  input  logic                      tx_pattern,
+  input  logic                      rx_pattern,
+  input  logic [LANES-1:0]          tx_pattern_active,   // synchronized from the TX lanes
+  output logic [LANES-1:0]          check_arm,
+  output logic [3*LANES-1:0]        check_names,
+  input  logic [LANES-1:0]          check_active,        // synchronized from the receive lanes
+  input  logic [LANES-1:0]          check_in_period,
+  input  logic [LANES-1:0]          check_stale,
+  input  check_counts_t [LANES-1:0] check_counts,
+  output logic [2*LANES-1:0]        pattern_wr_en,       // [7:0] TX lane, [15:8] receive lane
+  output logic [8:0]                pattern_wr_addr,
+  output logic [63:0]               pattern_wr_data,
+
   // TRACE REGISTERS, 0x180 TO 0x1FF
   output logic                      trace_reg_sel,
   output logic                      trace_reg_write,
@@ -83,6 +99,7 @@ module c2c_regbank
 
   // REQUEST ARBITRATION
   logic        busy;
+  logic        second;                                 // a checker counter read takes two cycles
   logic        respond;
   logic        grant_tgt;
   logic        last_tgt;
@@ -90,6 +107,9 @@ module c2c_regbank
   logic        req_write;
   logic [11:0] req_addr;
   logic [31:0] req_wdata;
+  logic        in_check;
+
+  assign in_check = req_addr[11:7] == REG_CHECK_BASE[11:7];
 
   assign grant_tgt          = tgt_reg_req_valid && (!host_reg_req_valid || !last_tgt);
   assign host_reg_req_ready = !rst && !busy && !grant_tgt;
@@ -104,12 +124,16 @@ module c2c_regbank
       req_write <= grant_tgt ? tgt_reg_req_write : host_reg_req_write;
       req_addr  <= grant_tgt ? tgt_reg_req_addr : host_reg_req_addr;
       req_wdata <= grant_tgt ? tgt_reg_req_wdata : host_reg_req_wdata;
+    end else if (busy && in_check && !req_write && !second) begin
+      second <= 1'b1;
     end else if (busy) begin
       busy    <= 1'b0;
+      second  <= 1'b0;
       respond <= 1'b1;
     end
     if (rst) begin
       busy     <= 1'b0;
+      second   <= 1'b0;
       respond  <= 1'b0;
       last_tgt <= 1'b0;
     end
@@ -213,6 +237,104 @@ module c2c_regbank
     end
   end
 
+  // PAYLOAD CHECKER REGISTERS
+  // A pattern RAM is written only while its lane side has stopped reading it. The TX request and
+  // tx_pattern cover the time before the first flagged row reaches a lane's active bit.
+  logic [12:0] pattern_addr;                           // [12] checker RAM, [11:9] lane, [8:0] word
+  logic [31:0] pattern_lo, pattern_hi;
+  logic [2:0]  pattern_lane;
+  logic        ram_busy, names_locked, write_refused;
+
+  assign pattern_lane  = pattern_addr[11:9];
+  assign ram_busy      = pattern_addr[12] ? check_arm[pattern_lane] || check_active[pattern_lane]
+                                          : pattern_request || pattern_held || tx_pattern ||
+                                            tx_pattern_active[pattern_lane];
+  assign names_locked  = |check_arm || |check_active;
+  assign write_refused = (req_addr == REG_PATTERN_CTRL && from_tgt) ||
+                         (req_addr == REG_CHECK_NAMES && names_locked) ||
+                         (req_addr == REG_PATTERN_DATA_HI && ram_busy);
+
+  always_ff @(posedge clk) begin
+    pattern_wr_en <= '0;
+    if (write_now && !write_refused) begin
+      case (req_addr)
+        REG_PATTERN_CTRL:    pattern_request <= req_wdata[0];
+        REG_CHECK_CTRL:      check_arm <= req_wdata[LANES-1:0];
+        REG_CHECK_NAMES:     check_names <= req_wdata[3*LANES-1:0];
+        REG_PATTERN_ADDR:    pattern_addr <= req_wdata[12:0];
+        REG_PATTERN_DATA_LO: pattern_lo <= req_wdata;
+        REG_PATTERN_DATA_HI: begin
+          pattern_hi        <= req_wdata;
+          pattern_addr[8:0] <= pattern_addr[8:0] + 1'b1;
+          pattern_wr_en[{pattern_addr[12], pattern_lane}] <= 1'b1;
+        end
+        default: ;
+      endcase
+    end
+    pattern_wr_addr <= pattern_addr[8:0];
+    pattern_wr_data <= {req_wdata, pattern_lo};
+    if (rst) begin
+      pattern_request <= 1'b0;
+      check_arm       <= '0;
+      check_names     <= 24'o76543210;
+      pattern_addr    <= '0;
+      pattern_lo      <= '0;
+      pattern_hi      <= '0;
+      pattern_wr_en   <= '0;
+    end
+  end
+
+  // CHECKER COUNTER READS
+  // The copy of the addressed lane is registered in the first cycle and its word picked in the
+  // second, so the lane counters add no depth to the read mux. A read of the low half of bytes
+  // compared keeps the high half of that same copy for the next read of the high half.
+  typedef struct packed {
+    logic          stale;
+    logic          in_period;
+    logic          active;
+    logic          armed;
+    check_counts_t counts;
+  } check_view_t;
+
+  check_view_t            check_view_q;
+  logic [LANES-1:0][15:0] bytes_hi_held;
+  logic [2:0]             check_lane;
+  logic [3:0]             check_word;
+  logic [31:0]            check_data;
+  logic                   check_error;
+
+  assign check_lane = req_addr[6:4];
+  assign check_word = req_addr[3:0];
+
+  always_ff @(posedge clk) begin
+    check_view_q <= {check_stale[check_lane], check_in_period[check_lane], check_active[check_lane],
+                     check_arm[check_lane], check_counts[check_lane]};
+    if (busy && second && check_word == 4'd1)
+      bytes_hi_held[check_lane] <= check_view_q.counts.bytes[47:32];
+    if (rst) bytes_hi_held <= '0;
+  end
+
+  always_comb begin
+    check_error = 1'b0;
+    case (check_word)
+      4'd0:    check_data = {28'd0, check_view_q.stale, check_view_q.in_period, check_view_q.active,
+                             check_view_q.armed};
+      4'd1:    check_data = check_view_q.counts.bytes[31:0];
+      4'd2:    check_data = {16'd0, bytes_hi_held[check_lane]};
+      4'd3:    check_data = check_view_q.counts.differ;
+      4'd4:    check_data = check_view_q.counts.missing;
+      4'd5:    check_data = check_view_q.counts.misrouted;
+      4'd6:    check_data = check_view_q.counts.periods;
+      4'd7:    check_data = {check_view_q.counts.first_valid, 22'd0, check_view_q.counts.first_index};
+      4'd8:    check_data = check_view_q.counts.first_xor[31:0];
+      4'd9:    check_data = check_view_q.counts.first_xor[63:32];
+      default: begin
+        check_data  = '0;
+        check_error = 1'b1;
+      end
+    endcase
+  end
+
   // COUNTERS AND SNAPSHOT
   // The ECC counters add one for each buffer that reports in the cycle. The reports are
   // registered first, because they come from the buffers' decoders across the die.
@@ -296,6 +418,31 @@ module c2c_regbank
         read_only = 1'b0;
       end
       REG_CTL_RDATA:   read_data = ctl_rdata_q;
+      REG_PATTERN_CTRL: begin
+        read_data = {8'd0, check_active, tx_pattern_active, 5'd0, rx_pattern, tx_pattern,
+                     pattern_request || pattern_held};
+        read_only = 1'b0;
+      end
+      REG_CHECK_CTRL: begin
+        read_data = {24'd0, check_arm};
+        read_only = 1'b0;
+      end
+      REG_CHECK_NAMES: begin
+        read_data = {8'd0, check_names};
+        read_only = 1'b0;
+      end
+      REG_PATTERN_ADDR: begin
+        read_data = {19'd0, pattern_addr};
+        read_only = 1'b0;
+      end
+      REG_PATTERN_DATA_LO: begin
+        read_data = pattern_lo;
+        read_only = 1'b0;
+      end
+      REG_PATTERN_DATA_HI: begin
+        read_data = pattern_hi;
+        read_only = 1'b0;
+      end
       default: begin
         if (in_block(req_addr, REG_COUNTERS, 12'(COUNTERS)))
           read_data = counters[counter_index];
@@ -318,6 +465,9 @@ module c2c_regbank
                          lane_in_bond[lane], lane_qualified[lane], lane_locked[lane]};
           else
             read_data = lane_counter;
+        end else if (in_check) begin
+          read_data  = check_data;
+          read_error = check_error;
         end else begin
           read_error = 1'b1;
         end
@@ -349,7 +499,7 @@ module c2c_regbank
   always_ff @(posedge clk) begin
     if (busy) begin
       rsp_rdata <= req_write ? 32'd0 : read_data;
-      rsp_error <= read_error || (req_write && read_only);
+      rsp_error <= read_error || (req_write && (read_only || write_refused));
     end
     if (rst) begin
       rsp_rdata <= '0;

@@ -42,6 +42,16 @@ module tb_regbank;
   logic [7:0]  lane_stale = 8'h81;
   logic [8*5*32-1:0] lane_counters;
 
+  // PAYLOAD CHECKER
+  logic        pattern_request, pattern_held = 1'b0, tx_pattern = 1'b0, rx_pattern = 1'b0;
+  logic [7:0]  tx_pattern_active = '0, check_arm, check_active = '0, check_in_period = '0;
+  logic [7:0]  check_stale = '0;
+  logic [23:0] check_names;
+  check_counts_t [7:0] check_counts = '0;
+  logic [15:0] pattern_wr_en;
+  logic [8:0]  pattern_wr_addr;
+  logic [63:0] pattern_wr_data;
+
   // TRACE RESPONDER
   logic        trace_reg_sel, trace_reg_write, trace_reg_rsp_valid, trace_reg_rsp_error;
   logic [6:0]  trace_reg_addr;
@@ -71,6 +81,9 @@ module tb_regbank;
     .ctl_rdata, .ctl_rdata_set,
     .cnt_inc, .cnt_ecc_corrected, .cnt_ecc_fatal, .snapshot_req,
     .lane_locked, .lane_qualified, .lane_in_bond, .lane_stale, .lane_counters,
+    .pattern_request, .pattern_held, .tx_pattern, .rx_pattern, .tx_pattern_active, .check_arm,
+    .check_names, .check_active, .check_in_period, .check_stale, .check_counts, .pattern_wr_en,
+    .pattern_wr_addr, .pattern_wr_data,
     .trace_reg_sel, .trace_reg_write, .trace_reg_addr, .trace_reg_wdata,
     .trace_reg_rsp_valid, .trace_reg_rdata, .trace_reg_rsp_error
   );
@@ -336,7 +349,8 @@ module tb_regbank;
     expect_read("trace forwarded 0x180", 12'h180, 32'h7ACE_0000, 1'b0);
     expect_read("trace forwarded 0x18B", 12'h18B, 32'h7ACE_000B, 1'b0);
     expect_read("trace unmapped 0x1FF", 12'h1FF, 32'h7ACE_007F, 1'b1);
-    expect_read("reserved checker 0x200", 12'h200, 32'd0, 1'b1);
+    expect_read("unmapped checker 0x206", 12'h206, 32'd0, 1'b1);
+    expect_read("unmapped checker word 0x28A", 12'h28A, 32'd0, 1'b1);
     expect_read("unmapped 0xFFF", 12'hFFF, 32'd0, 1'b1);
 
     // TWO MASTERS
