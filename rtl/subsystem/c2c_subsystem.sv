@@ -72,6 +72,16 @@ module c2c_subsystem
   // COUNTER PULSES
   logic [COUNTERS-1:0] cnt_inc;
 
+  // PAYLOAD CHECKER
+  logic                       pattern_request, pattern_held, tx_pattern, rx_pattern;
+  logic [LANES-1:0]           tx_pattern_active;
+  logic [LANES-1:0]           check_arm, check_active, check_in_period, check_stale;
+  logic [3*LANES-1:0]         check_names;
+  check_counts_t [LANES-1:0]  check_counts;
+  logic [2*LANES-1:0]         pattern_wr_en;
+  logic [8:0]                 pattern_wr_addr;
+  logic [63:0]                pattern_wr_data;
+
   // TX LANES
   logic [LANES-1:0]                  tx_wr_en, tx_wr_active;
   logic [LANES-1:0][LANE_FIFO_W-1:0] tx_wr_data;
@@ -87,6 +97,9 @@ module c2c_subsystem
     /* verilator lint_off UNUSEDSIGNAL */
     logic wr_full;                             // the fill limit keeps it low
     /* verilator lint_on UNUSEDSIGNAL */
+    logic pattern_active, pattern_rd_en;
+    logic [8:0] pattern_rd_addr;
+    logic [63:0] pattern_rd_data;
 
     if (lane < LANES / 2) begin : gen_left
       assign lane_clk = clk_tx_left;
@@ -122,9 +135,26 @@ module c2c_subsystem
       .fifo_rd_valid (rd_valid),
       .fifo_rd_level (rd_level),
       .fifo_rd_active(rd_active),
-      .tx_bits       (tx_bits[4*lane +: 4]),
-      .underrun      (tx_underrun[lane])
+      .tx_bits        (tx_bits[4*lane +: 4]),
+      .underrun       (tx_underrun[lane]),
+      .pattern_active (pattern_active),
+      .pattern_rd_en  (pattern_rd_en),
+      .pattern_rd_addr(pattern_rd_addr),
+      .pattern_rd_data(pattern_rd_data)
     );
+
+    c2c_sram_2p #(.DEPTH(PATTERN_WORDS), .WIDTH(64)) u_pattern_ram (
+      .wr_clk (clk_core),
+      .wr_en  (pattern_wr_en[lane]),
+      .wr_addr(pattern_wr_addr),
+      .wr_data(pattern_wr_data),
+      .rd_clk (lane_clk),
+      .rd_en  (pattern_rd_en),
+      .rd_addr(pattern_rd_addr),
+      .rd_data(pattern_rd_data)
+    );
+
+    c2c_sync_bit u_pattern_active_sync (.clk(clk_core), .d(pattern_active), .q(tx_pattern_active[lane]));
   end
 
   // RX LANES
@@ -148,6 +178,10 @@ module c2c_subsystem
     logic [2:0] lane_name;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [4:0][31:0] counts;
+    logic check_active_lane, check_in_period_lane, check_rd_en;
+    logic [8:0] check_rd_addr;
+    logic [63:0] check_rd_data;
+    check_counts_t check_lane_counts;
 
     if (lane < LANES / 2) begin : gen_left
       assign lane_clk   = clk_rx_left;
@@ -207,6 +241,57 @@ module c2c_subsystem
       .value         (lane_counters[lane]),
       .stale         (lane_stale[lane])
     );
+
+    // payload checker beside the lane FIFO
+    c2c_sram_2p #(.DEPTH(PATTERN_WORDS), .WIDTH(64)) u_check_ram (
+      .wr_clk (clk_core),
+      .wr_en  (pattern_wr_en[LANES + lane]),
+      .wr_addr(pattern_wr_addr),
+      .wr_data(pattern_wr_data),
+      .rd_clk (lane_clk),
+      .rd_en  (check_rd_en),
+      .rd_addr(check_rd_addr),
+      .rd_data(check_rd_data)
+    );
+
+    c2c_pattern_check u_check (
+      .clk              (lane_clk),
+      .rst              (lane_rst),
+      .block_valid      (wr_en),
+      .block_entry      (wr_data[68:0]),
+      .locked           (locked),
+      .arm              (check_arm[lane]),
+      .expected_name    (check_names[3*lane +: 3]),
+      .active           (check_active_lane),
+      .in_period        (check_in_period_lane),
+      .pattern_rd_en    (check_rd_en),
+      .pattern_rd_addr  (check_rd_addr),
+      .pattern_rd_data  (check_rd_data),
+      .bytes_compared   (check_lane_counts.bytes),
+      .bytes_differ     (check_lane_counts.differ),
+      .missing_blocks   (check_lane_counts.missing),
+      .misrouted_periods(check_lane_counts.misrouted),
+      .periods_checked  (check_lane_counts.periods),
+      .first_valid      (check_lane_counts.first_valid),
+      .first_index      (check_lane_counts.first_index),
+      .first_xor        (check_lane_counts.first_xor)
+    );
+
+    c2c_sync_bit #(.WIDTH(2)) u_check_state_sync (
+      .clk(clk_core), .d({check_in_period_lane, check_active_lane}),
+      .q({check_in_period[lane], check_active[lane]})
+    );
+
+    c2c_snapshot #(.WIDTH($bits(check_counts_t))) u_check_counters (
+      .src_clk       (lane_clk),
+      .src_rst       (lane_rst),
+      .src_value     (check_lane_counts),
+      .core_clk      (clk_core),
+      .core_rst      (rst_core),
+      .src_clock_lost(clock_lost),
+      .value         (check_counts[lane]),
+      .stale         (check_stale[lane])
+    );
   end
 
   // PEER CLOCK ACTIVITY
@@ -242,6 +327,7 @@ module c2c_subsystem
     .rd_en               (rx_rd_en),
     .rx_clk_present      (rx_clk_present),
     .reinit              (reinit),
+    .pattern_hold        (pattern_held || tx_pattern || rx_pattern),
     .rx_blk_valid        (rx_blk_valid),
     .rx_blk_ctrl         (rx_blk_ctrl),
     .rx_blk_data         (rx_blk_data),
@@ -253,6 +339,7 @@ module c2c_subsystem
     .link_up             (link_up),
     .link_down           (link_down),
     .row_marker_ok       (row_marker_ok),
+    .rx_pattern          (rx_pattern),
     .bond_lane_map       (bond_lane_map),
     .lane_in_bond        (lane_in_bond),
     .cnt_bond_up         (cnt_inc[CNT_BOND_UP]),
@@ -274,6 +361,9 @@ module c2c_subsystem
     .rx_bonded     (rx_bonded),
     .link_up       (link_up),
     .reinit        (reinit),
+    .pattern_request(pattern_request),
+    .pattern_held  (pattern_held),
+    .tx_pattern    (tx_pattern),
     .wr_en         (tx_wr_en),
     .wr_data       (tx_wr_data),
     .wr_level      (tx_wr_level),
@@ -644,6 +734,20 @@ module c2c_subsystem
     .lane_in_bond      (lane_in_bond),
     .lane_stale        (lane_stale),
     .lane_counters     (lane_counter_words),
+    .pattern_request   (pattern_request),
+    .pattern_held      (pattern_held),
+    .tx_pattern        (tx_pattern),
+    .rx_pattern        (rx_pattern),
+    .tx_pattern_active (tx_pattern_active),
+    .check_arm         (check_arm),
+    .check_names       (check_names),
+    .check_active      (check_active),
+    .check_in_period   (check_in_period),
+    .check_stale       (check_stale),
+    .check_counts      (check_counts),
+    .pattern_wr_en     (pattern_wr_en),
+    .pattern_wr_addr   (pattern_wr_addr),
+    .pattern_wr_data   (pattern_wr_data),
     .trace_reg_sel     (trace_reg_sel),
     .trace_reg_write   (trace_reg_write),
     .trace_reg_addr    (trace_reg_addr),
