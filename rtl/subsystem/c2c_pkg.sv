@@ -130,7 +130,7 @@ package c2c_pkg;
   function automatic logic marker_valid(input logic [65:0] blk);
     logic [63:0] pl;
     pl = blk[65:2];
-    return blk[1:0] == SYNC_CTRL && pl[7:0] == TYPE_MARKER && !pl[11] &&
+    return blk[1:0] == SYNC_CTRL && pl[7:0] == TYPE_MARKER &&
            pl[23:16] == ~pl[15:8] && pl[43:24] == MARKER_SIG && pl[63:44] == ~MARKER_SIG;
   endfunction
 

@@ -16,7 +16,12 @@ module c2c_pcs_tx
   input  logic               fifo_rd_active,
 
   output logic [3:0]         tx_bits,
-  output logic               underrun
+  output logic               underrun,
+
+  output logic               pattern_active,
+  output logic               pattern_rd_en,
+  output logic [8:0]         pattern_rd_addr,
+  input  logic [63:0]        pattern_rd_data
 );
 
   localparam logic [65:0] IDLE_NO_BOND = idle_block(1'b0);
@@ -32,12 +37,14 @@ module c2c_pcs_tx
   logic [63:0] scrambled_payload;
   logic [57:0] history_next;
   logic        can_start, take;
+  logic        substitute;
+  logic [63:0] pattern_word;
 
   assign take = refill_step && fifo_rd_active && fifo_rd_valid && !underrun && (started || can_start);
   assign fifo_rd_en = take;
 
   c2c_scrambler scrambler (
-    .payload     (staged[65:2]),
+    .payload     (substitute ? pattern_word : staged[65:2]),
     .history     (reseed ? '1 : history),
     .scrambled   (scrambled_payload),
     .history_next(history_next)
@@ -86,6 +93,60 @@ module c2c_pcs_tx
       // A restart sends its first block from an all-ones scrambler state.
       reseed <= (reseed && !scramble_step) || (!fifo_rd_active && started);
     end
+  end
+
+  // PATTERN PERIOD
+  // A block taken at a refill step is decoded from staged in the next cycle, which also reads its
+  // pattern word. The word is registered before it reaches the scrambler, because the block RAM
+  // output is already the slowest start point of this clock. It is needed only at the next
+  // scramble step, 13 or more cycles after the decode.
+  logic       decode_step, word_step, took;
+  logic [5:0] period_left;               // blocks of the pattern period not yet taken
+  logic       staged_marker, staged_flag, staged_data;
+  logic [2:0] staged_sequence;
+
+  assign staged_marker   = marker_valid(staged);
+  assign staged_flag     = staged[13];
+  assign staged_sequence = staged[16:14];
+  assign staged_data     = staged[1:0] == SYNC_DATA;
+  assign pattern_rd_en   = decode_step && took && period_left != '0 && staged_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decode_step     <= 1'b0;
+      word_step       <= 1'b0;
+      took            <= 1'b0;
+      substitute      <= 1'b0;
+      pattern_active  <= 1'b0;
+      period_left     <= '0;
+      pattern_rd_addr <= '0;
+    end else begin
+      decode_step <= refill_step;
+      word_step   <= pattern_rd_en;
+      if (refill_step) took <= take;
+
+      // decode
+      if (decode_step) begin
+        substitute <= pattern_rd_en;
+        if (took && staged_marker) begin
+          pattern_active  <= staged_flag;
+          period_left     <= staged_flag ? 6'd63 : 6'd0;
+          pattern_rd_addr <= {staged_sequence, 6'd0} - 9'(staged_sequence);
+        end else if (took && period_left != '0) begin
+          period_left     <= period_left - 6'd1;
+          pattern_rd_addr <= pattern_rd_addr + 9'd1;
+        end
+      end
+
+      if (!fifo_rd_active) begin
+        pattern_active <= 1'b0;
+        period_left    <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_step) pattern_word <= pattern_rd_data;
   end
 
   // GEARBOX
