@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Out-of-context timing of one lane of PCS with its two lane FIFOs at 133 MHz.
+# Out-of-context timing of one lane of PCS with its lane FIFOs, pattern RAMs and checker at 133 MHz.
 set -eu
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -9,7 +9,7 @@ mkdir -p "$OUT"
 
 SOURCES="$RTL/c2c_pkg.sv $RTL/common/c2c_sync_bit.sv $RTL/common/c2c_sram_2p.sv $RTL/common/c2c_clock_gate.sv \
   $RTL/common/c2c_async_fifo.sv $RTL/pcs/c2c_scrambler.sv $RTL/pcs/c2c_descrambler.sv \
-  $RTL/pcs/c2c_header_lock.sv $RTL/pcs/c2c_pcs_tx.sv $RTL/pcs/c2c_pcs_rx.sv \
+  $RTL/pcs/c2c_header_lock.sv $RTL/pcs/c2c_pcs_tx.sv $RTL/pcs/c2c_pcs_rx.sv $RTL/pcs/c2c_pattern_check.sv \
   $ROOT/flow/ooc/pcs/c2c_pcs_lane_ooc.sv"
 
 yosys -q -l "$OUT/synth.log" -p "
