@@ -82,6 +82,10 @@ module c2c_pcs_tx
         if (fifo_rd_active && started && !fifo_rd_valid) underrun <= 1'b1;
       end
 
+      // The block in flight at a flush is scrambled from the reloaded state and arrives garbled.
+      // In a pattern period it goes out as IDLE, so the peer's checker counts it as missing.
+      if (!fifo_rd_active && pattern_active) staged <= IDLE_NO_BOND;
+
       // A flush can be shorter than one block, so it is seen on every cycle, not only at a
       // refill step. A lane that kept its started flag across a flush would find the FIFO empty
       // at once, report an underrun and restart all lanes again, without end.
@@ -141,6 +145,7 @@ module c2c_pcs_tx
       if (!fifo_rd_active) begin
         pattern_active <= 1'b0;
         period_left    <= '0;
+        substitute     <= 1'b0;
       end
     end
   end

@@ -50,6 +50,7 @@ run errors +scenario=errors +seed=4
 run errors_seed5 +scenario=errors +seed=5
 run lockloss +scenario=lockloss +seed=6
 run disarm +scenario=disarm +seed=7
+run flush +scenario=flush +seed=8
 
 # The reference must catch RAM words that differ from what it expects.
 log="$OUT/run_reference_fault.log"

@@ -45,9 +45,10 @@ module tb_pattern_lane_smoke;
   logic [9:0]  txf_rd_level;
   logic [3:0]  tx_bits;
   logic        underrun, tx_pattern_active;
+  logic        tx_flush = 0;
 
   c2c_async_fifo #(.WIDTH(72), .DEPTH_LOG2(9)) tx_fifo (
-    .wr_clk(core_clk), .wr_rst(core_rst), .wr_en(txf_wr_en), .wr_data(txf_wr_data),
+    .wr_clk(core_clk), .wr_rst(core_rst || tx_flush), .wr_en(txf_wr_en), .wr_data(txf_wr_data),
     .wr_full(txf_full), .wr_level(txf_wr_level), .wr_active(txf_wr_active),
     .rd_clk(tx_clk), .rd_rst(tx_rst), .rd_en(txf_rd_en), .rd_data(txf_rd_data),
     .rd_valid(txf_rd_valid), .rd_level(txf_rd_level), .rd_active(txf_rd_active));
@@ -124,9 +125,11 @@ module tb_pattern_lane_smoke;
     return ctrl_block(TYPE_MARKER, {~MARKER_SIG, MARKER_SIG, ~info, info});
   endfunction
 
-  int sent = 0;
+  // A flush restarts the row count, so blocks are numbered from the last restart.
+  int sent = 0, origin = 0;
   function automatic logic [65:0] make_block(input int j);
     int kind;
+    j = j - origin;
     if (j % MARKER_ROWS == 0) return flagged_marker(LANE, 3'(j / MARKER_ROWS), flagged(j / MARKER_ROWS));
     if (flagged(j / MARKER_ROWS)) return data_block('0);
     kind = $urandom_range(9);
@@ -246,7 +249,7 @@ module tb_pattern_lane_smoke;
   endtask
 
   function automatic int period_now();
-    return (sent - 24) / MARKER_ROWS;
+    return (sent - origin - 24) / MARKER_ROWS;
   endfunction
 
   task automatic wait_period(input int period);
@@ -302,6 +305,17 @@ module tb_pattern_lane_smoke;
       repeat (40 * 17) @(posedge rx_clk);
       lane_dead = 0;
     end
+    if (scenario == "flush") begin
+      wait_period(6);
+      repeat (300) @(posedge core_clk);
+      if (!tx_pattern_active) fail("TX pattern not active in a flagged period");
+      @(negedge core_clk);
+      tx_flush = 1;
+      repeat (4) @(negedge core_clk);
+      tx_flush = 0;
+      origin = sent;
+      if (tx_pattern_active) fail("TX pattern still active after a flush");
+    end
     if (scenario == "disarm") begin
       wait_period(8);
       repeat (300) @(posedge rx_clk);
@@ -321,7 +335,9 @@ module tb_pattern_lane_smoke;
       fail($sformatf("%0d received DATA payloads differ from the sent pattern or plain data", tx_mismatch));
     if (tx_words_seen < 63 * 8 || plain_seen < 100) fail($sformatf("only %0d pattern and %0d plain blocks seen", tx_words_seen, plain_seen));
     if (tx_pattern_active) fail("TX pattern still active after an unflagged marker");
-    if (scenario != "lockloss" && scenario != "errors" && (count_qualify_losses != 0 || count_marker_errors != 0))
+    if (scenario == "flush" && (tx_mismatch != 0 || bytes_differ != 0))
+      fail("the block in flight at the flush was sent or compared as data");
+    if (scenario != "lockloss" && scenario != "errors" && scenario != "flush" && (count_qualify_losses != 0 || count_marker_errors != 0))
       fail("flagged markers upset lane qualification");
 
     case (scenario)
@@ -335,6 +351,9 @@ module tb_pattern_lane_smoke;
                      first_xor != 64'h0000_00FF_0000_0100) fail("planted word counts");
       "misrouted": if (periods_checked != 0 || misrouted_periods != 16 || bytes_compared != 0) fail("misrouted counts");
       "errors": if (bytes_differ < 12 || bytes_differ > 36 + 8 * missing_blocks) fail("line error counts");
+      "flush": if (missing_blocks == 0 || periods_checked != 20 ||
+                   48'(missing_blocks) + bytes_compared / 8 != 48'(63) * periods_checked)
+        fail("flush counts");
       "lockloss": if (count_lock_losses != 1 || missing_blocks == 0 ||
                       48'(missing_blocks) + bytes_compared / 8 != 48'(63) * periods_checked)
         fail("lock loss counts");
