@@ -103,7 +103,7 @@ module c2c_pcs_tx
   // A block taken at a refill step is decoded from staged in the next cycle, which also reads its
   // pattern word. The word is registered before it reaches the scrambler, because the block RAM
   // output is already the slowest start point of this clock. It is needed only at the next
-  // scramble step, 13 or more cycles after the decode.
+  // scramble step, at least 14 cycles after the decode.
   logic       decode_step, word_step, took;
   logic [5:0] period_left;               // blocks of the pattern period not yet taken
   logic       staged_marker, staged_flag, staged_data;
