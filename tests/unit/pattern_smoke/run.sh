@@ -28,7 +28,7 @@ done
 
 # SIMULATION
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tb_pattern_lane_smoke \
-     -Mdir "$OUT/obj" -o sim $SOURCES "$ROOT/tests/unit/pattern/tb_pattern_lane_smoke.sv" > "$OUT/build.log" 2>&1; then
+     -Mdir "$OUT/obj" -o sim $SOURCES "$ROOT/tests/unit/pattern_smoke/tb_pattern_lane_smoke.sv" > "$OUT/build.log" 2>&1; then
   fail build; tail -20 "$OUT/build.log"
   echo "$passed passed, $failed failed"
   exit 1
