@@ -130,8 +130,8 @@ module c2c_row_scheduler
   assign write_gather = write_row && !write_marker && !tx_pattern && !staged_valid;
   assign write_abort  = write_gather && abort_due;
   assign move         = !write_gather && gather_count == 4'(LANES) && (!staged_valid || write_staged);
-  assign tx_blk_ready = phase == RUN && !trigger && link_up && announced && !pattern_held && !tx_pattern &&
-                        (gather_count < 4'(LANES) || move || write_gather);
+  assign tx_blk_ready = phase == RUN && !trigger && link_up && announced && !pattern_held &&
+                        !tx_pattern && (gather_count < 4'(LANES) || move || write_gather);
   assign accept       = tx_blk_valid && tx_blk_ready;
   assign slot         = (move || write_gather) ? 3'd0 : gather_count[2:0];
 
