@@ -18,6 +18,7 @@ SUITES = \
 	lint="$(MAKE) --no-print-directory lint" \
 	refmodel="bash tests/unit/refmodel/run.sh" \
 	pcs="bash tests/unit/pcs/run.sh" \
+	pattern_smoke="bash tests/unit/pattern_smoke/run.sh" \
 	link="bash tests/unit/link/run.sh" \
 	frame="bash tests/unit/frame/run.sh" \
 	mem="bash tests/unit/mem/run.sh" \

@@ -284,7 +284,8 @@ Registers
 The register bus is 32 bits wide with 12-bit word addresses. It takes one
 request at a time and gives every request exactly one response, two cycles
 after the request is accepted, so it accepts at most one request every two
-cycles. Two sources share it, the host bridge and the target (the peer's
+cycles. A read of the payload checker's counters at 0x280 to 0x2FF answers
+one cycle later, three cycles after it is accepted. Two sources share it, the host bridge and the target (the peer's
 control requests), and are granted round-robin per request. Every register
 below can be reached from both.
 
@@ -811,7 +812,8 @@ specification (section Payload checker).
      - RW, host only
      - 0
      - [0] pattern request of our transmit direction. A write from the peer
-       answers with an error and changes nothing. Reads back [0] the request,
+       answers with an error and changes nothing. Reads back [0] the request
+       or the scheduler's hold of it until its flagged marker row is written,
        [1] ``tx_pattern``, [2] ``rx_pattern``, [15:8] TX lane k active,
        [23:16] checker of receive lane p active
    * - 0x201
@@ -844,8 +846,8 @@ specification (section Payload checker).
      - 0
      - [31:0] high half. A write stores {HI, LO} at PATTERN_ADDR and advances
        its word by 1, wrapping at 512. While that RAM is active the write
-       answers with an error and changes neither the RAM nor the address.
-       Reads back the last high half written.
+       answers with an error and changes neither the RAM, the address nor
+       the high half read back. Reads back the last high half stored.
    * - 0x280 + 16 p
      - CHECK_STATE
      - RO
@@ -1094,7 +1096,8 @@ is in the Chip-to-chip link specification (section Resets).
      - The PATTERN_DATA_HI write answers with an error, and neither the RAM
        nor PATTERN_ADDR changes. A TX RAM counts as active while
        PATTERN_CTRL bit 0 or ``tx_pattern`` is set or its lane's active bit
-       reads 1, and a checker RAM while its arm bit or active bit is set.
+       reads 1, and a checker RAM while its arm bit or active bit is set
+       or its arm bit was cleared less than six core cycles before.
        The first write after the active bit reads 0 is stored.
    * - A peer write to PATTERN_CTRL
      - It answers with an error and changes nothing. The peer reaches the

@@ -909,8 +909,9 @@ refusal follows active states reported back from the lanes:
   ``tx_pattern`` cover the time before the first flagged row reaches the
   lane.
 - A checker is active from its arming until it is disarmed on its own clock.
-  A write of a checker RAM is refused while its arm bit is set or its
-  synchronized active bit is 1.
+  A write of a checker RAM is refused while its arm bit is set, in the six
+  core cycles after it is cleared (the round trip of the arm bit to the lane
+  and of its active bit back), or while its synchronized active bit is 1.
 
 A refused write answers with an error and changes neither the RAM nor the
 address. PATTERN_CTRL reads the active bits back, so the host polls them

@@ -246,10 +246,26 @@ module c2c_regbank
   logic        ram_busy, names_locked, write_refused;
 
   assign pattern_lane  = pattern_addr[11:9];
-  assign ram_busy      = pattern_addr[12] ? check_arm[pattern_lane] || check_active[pattern_lane]
+  // An arm bit cleared before its active bit has come back from the lane would leave a gap of a
+  // few cycles, so the refusal also covers the arm bit's last six cycles.
+  localparam int ARM_TRAIL = 6;
+  logic [ARM_TRAIL-1:0][LANES-1:0] arm_trail;
+  logic [LANES-1:0]                arm_recent;
+
+  always_ff @(posedge clk) begin
+    arm_trail <= {arm_trail[ARM_TRAIL-2:0], check_arm};
+    if (rst) arm_trail <= '0;
+  end
+
+  always_comb begin
+    arm_recent = check_arm;
+    for (int age = 0; age < ARM_TRAIL; age++) arm_recent = arm_recent | arm_trail[age];
+  end
+
+  assign ram_busy      = pattern_addr[12] ? arm_recent[pattern_lane] || check_active[pattern_lane]
                                           : pattern_request || pattern_held || tx_pattern ||
                                             tx_pattern_active[pattern_lane];
-  assign names_locked  = |check_arm || |check_active;
+  assign names_locked  = |arm_recent || |check_active;
   assign write_refused = (req_addr == REG_PATTERN_CTRL && from_tgt) ||
                          (req_addr == REG_CHECK_NAMES && names_locked) ||
                          (req_addr == REG_PATTERN_DATA_HI && ram_busy);
