@@ -17,6 +17,12 @@ CROSSING_MODULES = {
 }
 CONTAINERS = {"c2c_async_fifo", "c2c_pulse_sync", "c2c_snapshot"}
 
+# A block RAM written on one clock and read on another outside a FIFO carries data across
+# clocks with no synchronizer. Only these instances may do so, because the register bank
+# writes them only while the lane side has stopped reading them (Chip-to-chip link
+# specification, section Payload checker).
+GUARDED_RAMS = {"u_pattern_ram", "u_check_ram"}
+
 # Same PLL, same frequency, fixed phase: timed as a phase transfer, not synchronized
 RELATED = {("clk_sdram_capture", "clk_sdram")}
 
@@ -155,6 +161,18 @@ class Netlist:
                                 found.append((name, port, launch, capture, launch_cell))
         return found
 
+    # Block RAMs whose two ports run on different clocks, by the instance that holds them
+    def dual_clock_rams(self):
+        found = []
+        for name, cell in self.cells.items():
+            if cell["type"] != "DP16KD":
+                continue
+            clocks = [self.clock(cell["connections"][port][0]) for port in ("CLKA", "CLKB")
+                      if cell["connections"].get(port)]
+            if len(set(clocks)) == 2:
+                found.append((name, clocks[0], clocks[1]))
+        return found
+
 
 def module_of(cell):
     source = cell.get("attributes", {}).get("src", "").split("|")[0]
@@ -209,6 +227,24 @@ def analyse(netlist):
         entry = crossings.setdefault(key, {"kind": kind, "module": module, "flops": set(), "launch": {}})
         entry["flops"].add(cell)
         entry["launch"].setdefault(cell, launch_cell)
+    for cell, clock_a, clock_b in netlist.dual_clock_rams():
+        parts = cell.split(".")
+        inside = [".".join(parts[:length]) for length in range(1, len(parts))]
+        if any(scopes.get(scope, set()) & CONTAINERS for scope in inside):
+            continue
+        guard = next((length for length in range(len(parts) - 1, 0, -1)
+                      if parts[length - 1] in GUARDED_RAMS), None)
+        kind = "guarded RAM" if guard else "direct RAM"
+        scope = ".".join(parts[:guard]) if guard else re.sub(r"\.mem(\.\d+)*$", "", cell)
+        # The 36-bit pseudo dual port writes on A, any other mode on the port whose enable is used
+        ram = netlist.cells[cell]
+        wide = netlist.model(ram) is SEQUENTIAL["DP16KD_36"]
+        written_a = wide or ram["connections"].get("WEA", ["0"])[0] != "0"
+        launch, capture = (clock_a, clock_b) if written_a else (clock_b, clock_a)
+        entry = crossings.setdefault((scope, launch, capture),
+                                     {"kind": kind, "module": "c2c_sram_2p", "flops": set(), "launch": {}})
+        entry["flops"].add(cell)
+        entry["launch"].setdefault(cell, cell)
     instances = sorted(scope for scope, modules in scopes.items() if modules & set(CROSSING_MODULES))
     return crossings, instances
 
@@ -244,6 +280,9 @@ def bound_crossing(key, entry, periods, pairs, arrivals, detailed):
     scope, launch, capture = key
     if launch not in periods or capture not in periods:
         return False, None, f"no FREQUENCY for {launch if launch not in periods else capture}"
+    if entry["kind"] == "guarded RAM":
+        return True, None, ("no path between the clocks: each port is timed in its own clock, and "
+                            "a write is refused while the other port reads")
     bound = min(periods[launch], periods[capture])
     if detailed:
         figures = [arrivals.get((flop, launch)) for flop in sorted(entry["flops"])]
@@ -267,6 +306,10 @@ def render(crossings, periods):
              "Two kinds need no synchronizer. A gearbox reset reaches the I/O gearing while the",
              "reset sequence holds its edge clock stopped, and the SDRAM capture clock and",
              "``clk_sdram`` are two outputs of one PLL at a fixed phase. A direct flop is a fault.",
+             "A block RAM written on one clock and read on another outside a FIFO is listed too,",
+             "with its count of block RAMs in the Flops column. Only the pattern RAMs of the",
+             "payload checker may do so (guarded RAM), because a write is refused while the lane",
+             "side reads them, so no path between the clocks is timed. Any other is a fault.",
              "The bound is one period of the faster of the two clocks and is checked against the",
              "routed delays of every place-and-route run. With per-endpoint timings in the nextpnr",
              "report, the figure is the arrival at each listed flop, which includes the insertion",
@@ -280,6 +323,8 @@ def render(crossings, periods):
     for (scope, launch, capture), entry in sorted(crossings.items()):
         bound = (f"{min(periods[launch], periods[capture]):.2f}"
                  if launch in periods and capture in periods else "none")
+        if entry["kind"] == "guarded RAM":
+            bound = "no timed path"
         lines += [f"   * - ``{scope}``", f"     - {entry['kind']}", f"     - ``{launch}``",
                   f"     - ``{capture}``", f"     - {len(entry['flops'])}", f"     - {bound}"]
     return "\n".join(lines) + "\n"
@@ -324,9 +369,14 @@ def main():
 
     for key, entry in sorted(crossings.items()):
         scope, launch, capture = key
-        ok = entry["kind"] not in ("direct flop",)
-        detail = f"{entry['kind']}, {len(entry['flops'])} flops"
-        if not ok:
+        ok = entry["kind"] not in ("direct flop", "direct RAM")
+        count = len(entry["flops"])
+        detail = f"{entry['kind']}, {count} flops"
+        if entry["kind"].endswith("RAM"):
+            detail = f"{entry['kind']}, {count} block RAM{'s' if count > 1 else ''}"
+            if not ok:
+                detail += ", written and read on different clocks outside a FIFO"
+        elif not ok:
             flop = sorted(entry["flops"])[0]
             detail += (f", not synchronized ({flop} of {module_of(netlist.cells[flop])} "
                        f"from {entry['launch'][flop]})")

@@ -1,4 +1,4 @@
-// Two clocks joined by a FIFO, a pulse, a snapshot and a reset synchronizer, for the crossing finder.
+// Two clocks joined by a FIFO, a pulse, a snapshot, a reset synchronizer and RAMs, for the crossing finder.
 module cdc_top (
   input  logic clk_a,
   input  logic clk_b,
@@ -40,6 +40,24 @@ module cdc_top (
   c2c_snapshot #(.WIDTH(8)) copy (.src_clk(clk_a), .src_rst(rst_a), .src_value(count), .core_clk(clk_b),
                                   .core_rst(rst_b), .src_clock_lost(1'b0), .value(snapshot), .stale(stale));
 
+  // RAMS WRITTEN ON CLOCK A AND READ ON CLOCK B
+  // The guarded one has the name of a pattern RAM. The other is the fault the finder must catch.
+  logic [63:0] guarded_word, plain_word;
+
+  c2c_sram_2p #(.DEPTH(512), .WIDTH(64)) u_pattern_ram (
+    .wr_clk(clk_a), .wr_en(count[1]), .wr_addr({1'b0, count}), .wr_data({8{count}}),
+    .rd_clk(clk_b), .rd_en(1'b1), .rd_addr({1'b0, fifo_data}), .rd_data(guarded_word)
+  );
+
+`ifdef DIRECT_RAM
+  c2c_sram_2p #(.DEPTH(512), .WIDTH(64)) plain_ram (
+    .wr_clk(clk_a), .wr_en(count[2]), .wr_addr({1'b0, count}), .wr_data({8{count}}),
+    .rd_clk(clk_b), .rd_en(1'b1), .rd_addr({1'b0, fifo_data}), .rd_data(plain_word)
+  );
+`else
+  assign plain_word = '0;
+`endif
+
   // SINK, CLOCK B
   logic result;
 
@@ -54,7 +72,8 @@ module cdc_top (
   assign direct = 1'b0;
 `endif
 
-  always_ff @(posedge clk_b) result <= ^fifo_data ^ fifo_valid ^ pulse ^ ^snapshot ^ stale ^ direct;
+  always_ff @(posedge clk_b) result <= ^fifo_data ^ fifo_valid ^ pulse ^ ^snapshot ^ stale ^ direct ^
+                                        ^guarded_word ^ ^plain_word;
 
   assign dout = result;
 

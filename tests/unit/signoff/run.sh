@@ -51,6 +51,7 @@ synth_cdc() {
 }
 accept cdc_synth synth_cdc good ""
 accept cdc_synth_direct synth_cdc direct "-D DIRECT_FLOP"
+accept cdc_synth_direct_ram synth_cdc direct_ram "-D DIRECT_RAM"
 
 pnr_cdc() {
   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$WORK/cdc_good.json" --lpf $CDC_LPF --seed 1 \
@@ -60,7 +61,7 @@ accept cdc_pnr pnr_cdc
 
 accept crossings_found $CROSSINGS "$WORK/cdc_good.json" --write "$WORK/cdc_crossings.rst"
 run_kinds() {
-  for kind in "gray-pointer FIFO" "toggle pulse synchronizer" "handshake snapshot"; do
+  for kind in "gray-pointer FIFO" "toggle pulse synchronizer" "handshake snapshot" "guarded RAM"; do
     grep -q "^PASS crossing .*: $kind" "$WORK/crossings_found.log" || { echo "FAIL no $kind found"; return 1; }
   done
   echo "every kind of crossing found"
@@ -70,6 +71,7 @@ accept crossings_listed_bounded $CROSSINGS "$WORK/cdc_good.json" --listed "$WORK
   --report "$WORK/cdc_timing.json"
 refuse crossings_direct_flop "direct flop, 1 flops, not synchronized (direct_TRELLIS_FF_Q of cdc_top from count" \
   $CROSSINGS "$WORK/cdc_direct.json"
+refuse crossings_direct_ram "direct RAM, 2 block RAMs, written and read on different clocks outside a FIFO" $CROSSINGS "$WORK/cdc_direct_ram.json"
 
 # The committed table without its pulse row
 python3 - "$WORK/cdc_crossings.rst" "$WORK/cdc_missing_row.rst" <<'PY'
