@@ -26,7 +26,7 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 67 --see
 # BOND WITH ITS LANE FIFOS AT THE DIE SIDES
 # Lanes 0-3 sit on the left edge and 4-7 on the right, so the crossbar gathers across the die.
 yosys -q -l "$OUT/c2c_bond_sides_synth.log" -p "
-  read_slang $RTL/c2c_pkg.sv $RTL/common/c2c_sync_bit.sv $RTL/common/c2c_sram_2p.sv \
+  read_slang $RTL/c2c_pkg.sv $RTL/common/c2c_sync_bit.sv $RTL/common/c2c_reset_sync.sv $RTL/common/c2c_sram_2p.sv \
     $RTL/common/c2c_async_fifo.sv $RTL/link/c2c_bond.sv $ROOT/flow/ooc/link/c2c_bond_sides.sv --top c2c_bond_sides
   synth_ecp5 -nowidelut -top c2c_bond_sides -json $OUT/c2c_bond_sides.json"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --seed 1 --threads 2 --quiet \

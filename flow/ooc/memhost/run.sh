@@ -71,10 +71,10 @@ pins() {
 
 here=$root/flow/ooc/memhost
 pins sdram_bridge "$here/sdram_bridge_pins.sv" "$here/sdram_pins.py" "$here/sdram_clocks.py" \
-  "$common/c2c_sync_bit.sv" "$common/c2c_sram_2p.sv" "$common/c2c_async_fifo.sv" \
+  "$common/c2c_sync_bit.sv" "$common/c2c_reset_sync.sv" "$common/c2c_sram_2p.sv" "$common/c2c_async_fifo.sv" \
   "$root/rtl/board/c2c_sdram_ctrl.sv" "$root/rtl/board/c2c_sdram_bridge.sv"
 pins host_bridge "$here/host_bridge_pins.sv" "$here/host_pins.py" "$here/host_clocks.py" \
-  "$common/c2c_sync_bit.sv" "$common/c2c_sram_2p.sv" "$common/c2c_async_fifo.sv" \
+  "$common/c2c_sync_bit.sv" "$common/c2c_reset_sync.sv" "$common/c2c_sram_2p.sv" "$common/c2c_async_fifo.sv" \
   "$root/rtl/board/c2c_host_bridge.sv"
 
 if [ "$failures" -ne 0 ]; then

@@ -35,7 +35,7 @@ lint() {
   fi
 }
 
-fifo_sources="$common/c2c_sync_bit.sv $common/c2c_sram_2p.sv $common/c2c_async_fifo.sv"
+fifo_sources="$common/c2c_sync_bit.sv $common/c2c_reset_sync.sv $common/c2c_sram_2p.sv $common/c2c_async_fifo.sv"
 lint c2c_sdram_ctrl rtl/board/c2c_sdram_ctrl.sv
 lint c2c_sdram_bridge $fifo_sources rtl/board/c2c_sdram_ctrl.sv rtl/board/c2c_sdram_bridge.sv \
   "$root/tb/models/ecp5/ODDRX1F.sv" --timescale 1ps/1ps
@@ -67,11 +67,11 @@ simulate() {
   failed=$((failed + $(echo "$counts" | awk '{print $3}')))
 }
 
-sdram_sources="$common/c2c_sync_bit.sv $common/c2c_sram_2p.sv $common/c2c_async_fifo.sv rtl/board/c2c_sdram_ctrl.sv
+sdram_sources="$common/c2c_sync_bit.sv $common/c2c_reset_sync.sv $common/c2c_sram_2p.sv $common/c2c_async_fifo.sv rtl/board/c2c_sdram_ctrl.sv
   rtl/board/c2c_sdram_bridge.sv $root/tb/models/ecp5/ODDRX1F.sv $here/sdram_model.sv $here/tb_sdram.sv"
 
 simulate tb_sdram 600 "" "" $sdram_sources
-simulate tb_mempath 300 "" "" $common/c2c_sync_bit.sv $common/c2c_sram_2p.sv $common/c2c_async_fifo.sv \
+simulate tb_mempath 300 "" "" $common/c2c_sync_bit.sv $common/c2c_reset_sync.sv $common/c2c_sram_2p.sv $common/c2c_async_fifo.sv \
   rtl/board/c2c_sdram_ctrl.sv rtl/board/c2c_sdram_bridge.sv "$root/tb/models/ecp5/ODDRX1F.sv" \
   rtl/subsystem/mem/c2c_mem_arbiter.sv "$here/sdram_model.sv" "$here/tb_mempath.sv"
 host_sources="$fifo_sources $root/tb/models/ecp5/DELAYF.sv rtl/board/c2c_host_bridge.sv $here/tb_host.sv"

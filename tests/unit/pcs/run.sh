@@ -9,7 +9,7 @@ mkdir -p "$OUT"
 
 RTL="$ROOT/rtl/subsystem"
 TESTS="$ROOT/tests/unit/pcs"
-COMMON="$RTL/common/c2c_sync_bit.sv $RTL/common/c2c_sram_2p.sv $RTL/common/c2c_async_fifo.sv"
+COMMON="$RTL/common/c2c_sync_bit.sv $RTL/common/c2c_reset_sync.sv $RTL/common/c2c_sram_2p.sv $RTL/common/c2c_async_fifo.sv"
 PCS="$RTL/common/c2c_clock_gate.sv $RTL/pcs/c2c_scrambler.sv $RTL/pcs/c2c_descrambler.sv $RTL/pcs/c2c_header_lock.sv \
   $RTL/pcs/c2c_pcs_tx.sv $RTL/pcs/c2c_pcs_rx.sv"
 SIM_FLAGS="--binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD"
