@@ -84,11 +84,18 @@ module c2c_sdram_bridge #(
   // here and fanned out again from two local copies, so the long route ends at a flop and never
   // feeds logic. Both copies lag rst_sdram by the same two cycles. The sdram side of every
   // crossing stays in reset until the part is initialized, so mem_active rises only when a
-  // command can be served.
-  always_ff @(posedge clk_sdram) begin
-    rst_sdram_local <= rst_sdram;
-    controller_rst  <= rst_sdram_local;
-    sdram_fifo_rst  <= rst_sdram_local || !init_done;
+  // command can be served. The three registers are set asynchronously, as in a reset
+  // synchronizer, because every crossing needs its reset asserted before its clock runs.
+  always_ff @(posedge clk_sdram or posedge rst_sdram) begin
+    if (rst_sdram) begin
+      rst_sdram_local <= 1'b1;
+      controller_rst  <= 1'b1;
+      sdram_fifo_rst  <= 1'b1;
+    end else begin
+      rst_sdram_local <= 1'b0;
+      controller_rst  <= rst_sdram_local;
+      sdram_fifo_rst  <= rst_sdram_local || !init_done;
+    end
   end
 
   // CORE SIDE

@@ -193,9 +193,12 @@ module c2c_subsystem
     );
 
     // lane status and counters into core
-    c2c_sync_bit #(.WIDTH(2)) u_status_sync (
-      .clk(clk_core), .d({qualified, locked}), .q({lane_qualified[lane], lane_locked[lane]})
-    );
+    // A lane whose clock is absent reads unlocked, because its registers may never have run.
+    logic [1:0] status_at_core;
+
+    c2c_sync_bit #(.WIDTH(2)) u_status_sync (.clk(clk_core), .d({qualified, locked}), .q(status_at_core));
+
+    assign {lane_qualified[lane], lane_locked[lane]} = clock_lost ? 2'b00 : status_at_core;
 
     c2c_snapshot #(.WIDTH(160)) u_counters (
       .src_clk       (lane_clk),

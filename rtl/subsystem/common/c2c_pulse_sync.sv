@@ -21,10 +21,12 @@ module c2c_pulse_sync (
   c2c_sync_bit sync_toggle (.clk(dst_clk), .d(src_toggle), .q(dst_toggle));
 
   // A source reset that clears a set toggle gives one destination pulse. Pulses closer than
-  // three destination cycles can merge.
+  // three destination cycles can merge. A pulse is given only for a change seen between two
+  // known samples, so an unclocked source that is unknown in four-state simulation gives none.
   always_ff @(posedge dst_clk) begin
-    dst_seen  <= dst_toggle;
-    dst_pulse <= !dst_rst && (dst_toggle != dst_seen);
+    dst_seen <= dst_toggle;
+    if (!dst_rst && dst_toggle != dst_seen) dst_pulse <= 1'b1;
+    else                                    dst_pulse <= 1'b0;
   end
 
 endmodule

@@ -25,11 +25,14 @@ module c2c_snapshot #(
   // SOURCE SIDE
   c2c_sync_bit #(.WIDTH(2)) sync_request (.clk(src_clk), .d(request_tag), .q(request_tag_at_src));
 
-  // The reset leaves the answer one bit away from the request so that the first copy after
-  // the reset is taken from the restarted source.
+  // The reset sets the answer to a constant, never to the request it sees, because core may
+  // be unclocked with any tag. The value is captured through the reset, so an answer that the
+  // reset gives carries a copy taken during the reset. A tag is answered only when it is
+  // seen to differ, so an unknown tag in four-state simulation is never answered.
   always_ff @(posedge src_clk) begin
     if (src_rst) begin
-      answer_tag <= request_tag_at_src ^ 2'b01;
+      answer_tag <= 2'b00;
+      held       <= src_value;
     end else if (request_tag_at_src != answer_tag) begin
       answer_tag <= request_tag_at_src;
       held       <= src_value;
