@@ -193,13 +193,16 @@ release-netlist-smoke: synth
 # FOUR-STATE RUN
 # One image, its lanes looped through a reversing cable, runs in Icarus from power-up through
 # every reset it has, and its control outputs are watched for x and z on their own clocks.
-# Each planted unknown must fail a short run and name its output group before the full run
-# counts, so the watch is seen to work every time.
+# The full run goes once with the receive clock starting 50 us after the core reset and once
+# with it running from power-up, side by side, and each must bring the link up without help.
+# Each planted unknown must fail a short run and name its output group before the full runs
+# count, so the watch is seen to work every time.
 XPROP_DIR     = $(RELEASE_DIR)/xprop
 XPROP_SOURCES = rtl/subsystem/c2c_pkg.sv $(sort $(wildcard rtl/subsystem/*/*.sv)) rtl/subsystem/c2c_subsystem.sv \
   $(sort $(wildcard rtl/board/*.sv)) $(sort $(wildcard tb/models/ecp5/*.sv)) tb/sdram_model.sv tb/usb_fifo_model.sv \
   tb/xprop/xprop_watch.sv tb/xprop/tb_xprop.sv
 XPROP_PLANTS ?= sdram_cke:sdram_control usb_siwu_n:usb_strobes lane_tx:lane_tx_left
+XPROP_RX_CLOCKS ?= late early
 XPROP_TIMEOUT ?= 900
 
 release-xprop:
@@ -216,15 +219,25 @@ release-xprop:
 	    else echo "FAIL xprop self-test: unknown planted on $$name not caught in $$group"; fi; \
 	done; \
 	start=$$(date +%s); \
-	timeout $(XPROP_TIMEOUT) vvp -n $(XPROP_DIR)/tb.vvp > $(XPROP_DIR)/sim.log 2>&1; \
-	status=$$?; \
-	grep -E '^(FAIL|UNKNOWN|link|TX lane FIFO|loop DMA|domain reset|run of|DQ output|[a-z_]+ +[0-9]+ reset releases)' $(XPROP_DIR)/sim.log; \
-	echo "full run took $$(( $$(date +%s) - start )) s"; \
-	test $$status -ne 124 || { echo "FAIL xprop: the full run timed out after $(XPROP_TIMEOUT) s"; exit 1; }; \
-	test $$status -ne 127 || { echo "FAIL xprop: vvp not found"; exit 1; }; \
-	if grep -q "^XPROP PASSED" $(XPROP_DIR)/sim.log && test $$planted -gt 0 && test $$caught -eq $$planted; \
-	  then echo "PASS xprop: no unknown control output after any reset, $$caught of $$planted planted unknowns caught"; \
-	  else echo "FAIL xprop: $$(grep -c '^FAIL' $(XPROP_DIR)/sim.log) failures in $(XPROP_DIR)/sim.log, $$caught of $$planted planted unknowns caught"; exit 1; fi
+	for clock in $(XPROP_RX_CLOCKS); do \
+	  ( timeout $(XPROP_TIMEOUT) vvp -n $(XPROP_DIR)/tb.vvp +rx_clock=$$clock > $(XPROP_DIR)/sim_$$clock.log 2>&1; \
+	    echo $$? > $(XPROP_DIR)/status_$$clock ) & \
+	done; wait; \
+	echo "full runs took $$(( $$(date +%s) - start )) s"; \
+	runs=0; good=0; \
+	for clock in $(XPROP_RX_CLOCKS); do \
+	  runs=$$((runs + 1)); status=$$(cat $(XPROP_DIR)/status_$$clock 2>/dev/null || echo none); \
+	  echo "receive clock $$clock:"; \
+	  grep -E '^(FAIL|UNKNOWN|link|receive clock|loop DMA|domain reset|run of|DQ output|[a-z_]+ +[0-9]+ reset releases)' \
+	    $(XPROP_DIR)/sim_$$clock.log | sed 's/^/  /'; \
+	  if [ "$$status" = 124 ]; then echo "FAIL xprop: the $$clock run timed out after $(XPROP_TIMEOUT) s"; \
+	  elif [ "$$status" = 127 ]; then echo "FAIL xprop: vvp not found"; \
+	  elif grep -q "^XPROP PASSED" $(XPROP_DIR)/sim_$$clock.log; then good=$$((good + 1)); \
+	  else echo "FAIL xprop: the $$clock run failed (status $$status), see $(XPROP_DIR)/sim_$$clock.log"; fi; \
+	done; \
+	if [ $$runs -gt 0 ] && [ $$good -eq $$runs ] && [ $$planted -gt 0 ] && [ $$caught -eq $$planted ]; \
+	  then echo "PASS xprop: link up from power-up in $$runs runs (receive clock $(XPROP_RX_CLOCKS)), no unknown control output after any reset, $$caught of $$planted planted unknowns caught"; \
+	  else echo "FAIL xprop: $$good of $$runs full runs passed, $$caught of $$planted planted unknowns caught"; exit 1; fi
 
 # BITSTREAM
 release-bitstream: synth

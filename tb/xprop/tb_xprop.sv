@@ -34,19 +34,53 @@ module tb_xprop;
 
   // REVERSING CABLE
   // TX lane i reaches RX lane 7-i, and the forwarded clock comes back with the same delay.
-  // Transport delays keep every edge.
-  localparam real CABLE_DELAY = 1.5;
+  // Transport delays keep every edge. The peer may join at any time, so the cable passes nothing
+  // until the receive clock starts, either RX_LATE_US after the first end of the core reset
+  // (+rx_clock=late, the default) or from power-up (+rx_clock=early). An early clock comes from
+  // an oscillator of the bench with the lanes held low, and the loop takes over on the first
+  // rising edge of the forwarded clock RX_TAKEOVER_US after the core reset ends.
+  localparam real CABLE_DELAY    = 1.5;
+  localparam int  RX_LATE_US     = 50;
+  localparam int  RX_TAKEOVER_US = 2;
+
+  string   rx_clock = "late";
+  bit      looped = 1'b0;
+  logic    early_clk = 1'b0;
+  realtime core_released, rx_started;
 
   initial begin
     lane_rx_p = '0;
     fclk_rx_p = 1'b0;
+    void'($value$plusargs("rx_clock=%s", rx_clock));
+    if (rx_clock != "late" && rx_clock != "early") begin
+      $display("FAIL: unknown receive clock start %s", rx_clock);
+      $finish;
+    end
+    if (rx_clock == "early")
+      rx_started = $realtime;
+    @(negedge board.rst_core);
+    core_released = $realtime;
+    if (rx_clock == "late") begin
+      #(RX_LATE_US * 1000.0);
+    end else begin
+      #(RX_TAKEOVER_US * 1000.0);
+      @(posedge fclk_tx_p);
+    end
+    looped = 1'b1;
+    if (rx_clock == "late")
+      rx_started = $realtime;
+    $display("receive clock %s: started at %0t, core reset ended at %0t, loop from %0t", rx_clock,
+             rx_started, core_released, $realtime);
   end
+
+  always #2.5 if (rx_clock == "early" && !looped) early_clk = ~early_clk;
 
   for (genvar i = 0; i < 8; i++) begin : g_cable
-    always @(lane_tx_p[i]) lane_rx_p[7 - i] <= #(CABLE_DELAY) lane_tx_p[i];
+    always @(lane_tx_p[i] or looped) lane_rx_p[7 - i] <= #(CABLE_DELAY) looped ? lane_tx_p[i] : 1'b0;
   end
 
-  always @(fclk_tx_p) fclk_rx_p <= #(CABLE_DELAY) fclk_tx_p;
+  always @(fclk_tx_p or early_clk or looped)
+    fclk_rx_p <= #(CABLE_DELAY) looped ? fclk_tx_p : early_clk;
 
   // SDRAM AND ITS BOARD TRACES
   localparam real CLOCK_DELAY   = 4.0;
@@ -311,18 +345,10 @@ module tb_xprop;
     if ($test$plusargs("short")) begin
       #(20_000);
     end else begin
-      // The core side of each lane FIFO leaves reset before the lane clocks start, so its
-      // reset handshake still sees the unknown registers of the lane side. A joint reset of
-      // the lane and core domains, with every clock running, gives the handshakes known values.
-      wait_link("after power-up", 100, 0, up);
-      if (!up) begin
-        $display("TX lane FIFO 0 active on its core side: %b, on its lane side: %b",
-                 board.u_subsystem.gen_tx_lane[0].u_fifo.wr_active,
-                 board.u_subsystem.gen_tx_lane[0].u_fifo.rd_active);
-        domain_reset(8'h1F, "of the lane and core domains together");
-        releases_expected = '{2, 2, 2, 2, 2, 1, 1};
-      end
-      wait_link("after the lane and core reset", 200, 1, up);
+      wait_link("after power-up", 300, 1, up);
+      if (up)
+        $display("link up %0.1f us after the receive clock started, %0.1f us after the core reset ended",
+                 ($realtime - rx_started) / 1000.0, ($realtime - core_released) / 1000.0);
 
       // SDRAM power-up wait, then a write and a read through the loop
       wait (board.u_sdram.init_done === 1'b1);
