@@ -30,6 +30,7 @@ SUITES = \
 	docs="$(PYTHON) flow/check_docs.py" \
 	signoff="bash tests/unit/signoff/run.sh" \
 	trace="bash tests/unit/trace/run.sh" \
+	formal_fifo_reset="bash tests/formal/fifo_reset/run.sh" \
 	synth_pack="bash flow/synth_pack.sh" \
 	faults="$(PYTHON) mutation/mutate.py run --work $(BUILD)/faults"
 
