@@ -247,7 +247,10 @@ RX lane FIFO
 ~~~~~~~~~~~~
 
 After lock the PCS writes every block into its RX lane FIFO (512 x 72, one
-entry per block, about 6.06 M entries/s).
+entry per block, about 6.06 M entries/s). The core side of the FIFO is
+inactive while the lane domain is in reset, also while the lane clock is
+absent, and becomes active a few cycles after the lane's reset ends (see
+Resets).
 
 .. list-table::
    :header-rows: 1
@@ -746,7 +749,8 @@ by 16 in the core domain.
 
 - The clock is lost after 32 core cycles (640 ns) without a toggle. The
   monitor then clears its clock-present bit and requests the lane reset of
-  that side.
+  that side. While clock-present is low, core reads the lanes of that side as
+  unlocked and unqualified, because their registers may never have run.
 - The clock is back after 4 toggles (about 0.4 us). The monitor sets
   clock-present and holds the lane reset request for 50 more core cycles
   (1 us).
@@ -979,7 +983,8 @@ the others running. The resets come from power-on (PLL lock and the reset
 pin), the host's reset command, the remote reset (core only) and the board's
 lane reset on clock return (receive lanes only). We decided that the reset pin
 acts as power-on, so it also clears the generation. A reset of a domain whose
-clock is stopped takes effect when the clock runs again.
+clock is stopped takes effect when the clock runs again, except at the
+crossing FIFOs, whose other side goes inactive at once.
 
 - Power-on (``por``) ends 65,536 oscillator cycles (2.6 ms) after the reset
   pin is released with PLL0 locked. Only the pin starts it again.
@@ -1045,13 +1050,49 @@ No port accepts a transfer while the logic behind it is in reset:
   in reset,
 - the SDRAM controller holds ``sdram_cs_n`` high while in reset.
 
-Every clock-crossing FIFO is reset as one unit. A reset on either side clears
-both pointers, and neither side accepts a transfer until both have seen the
-reset end (``active`` low meanwhile). A fall of ``active`` on the running side
-means that the other side was reset. The running side then aborts its
-transaction, ends the command with an error, and discards the remaining beats
-and any late response. An access in the first cycle after a reset ends is
-refused while ``active`` is still low and accepted normally after it rises.
+Every clock-crossing FIFO is reset as one unit. Either side's reset asserts a
+unit reset on both sides at once, through a reset synchronizer on each side's
+own clock, and each side clears its pointers while its unit reset is asserted.
+A side's unit reset ends three edges of its own clock after both resets have
+fallen. The side becomes active one cycle after its own unit reset and the
+other side's, seen through a two-flop synchronizer, have both ended. So a
+reset on either side clears both pointers, and neither side accepts a transfer
+until both have seen the reset end (``active`` low meanwhile). A side's
+``active`` falls on its first clock edge after either reset is asserted, and a
+transfer offered in that cycle is dropped.
+
+The assertion needs no clock, so a side whose clock is stopped, or has not yet
+started, holds the other side inactive. The unit therefore reaches its active
+state from the two domains' own resets alone, with the clocks starting in any
+order and at any time, and no register keeps a value sampled from an unclocked
+side. For the same reason every reset input of a crossing FIFO must be asserted
+from power-up without a clock. A reset synchronizer's output is, and the SDRAM
+bridge sets its local copies of ``rst_sdram`` asynchronously for this.
+
+A fall of ``active`` on the running side means that the other side was reset.
+The running side then aborts its transaction, ends the command with an error,
+and discards the remaining beats and any late response. An access in the first
+cycle after a reset ends is refused while ``active`` is still low and accepted
+normally after it rises.
+
+The unit reset is proved with SymbiYosys on a FIFO of 4 entries of 2 bits
+(``tests/formal/fifo_reset``). Every register starts with any value, both
+resets are asserted at power-up, and afterwards each reset rises and falls at
+any time while each clock starts, stops and runs at any rate. The following
+hold.
+
+- Proved by ``abc pdr``: a side accepts a write or a read only while both
+  sides have cleared their pointers on an edge of their own clock since
+  either reset was last asserted.
+- Proved by ``abc pdr``: once both resets have stayed low for six rounds,
+  both sides are active. A round ends when both clocks have risen since the
+  last one. Five rounds are not enough.
+- Checked for the first 40 global steps only: a write finds its slot free, and
+  every entry read was written and not yet read, with the value written.
+
+Three planted faults each fail the proof: a side that does not wait for the
+other side's unit reset, a read side reset only by its own reset, and a side
+that never becomes active.
 
 Lane counters are read through handshake snapshots. The core keeps the last
 completed snapshot of each lane and answers register reads from it at once,
@@ -1059,7 +1100,11 @@ so a read never waits on a lane clock. We decided that snapshots are taken
 continuously. A lane reset or a reported clock loss aborts the handshake in
 progress, which restarts when the lane runs again. The stale flag of that lane
 is set on an abort and on a core reset, and cleared when a snapshot completes.
-A core reset also clears the kept copy to 0 until the next snapshot.
+A core reset also clears the kept copy to 0 until the next snapshot. The
+lane's reset sets the answer tag to a constant, never to the request tag it
+sees, because core may be unclocked with any tag, and it captures the counters
+through the reset. An answer given by the reset therefore carries a copy taken
+during it, and core discards the first answer after an abort anyway.
 
 
 Rates and buffers
