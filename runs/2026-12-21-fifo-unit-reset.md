@@ -43,10 +43,8 @@ The bond with its eight RX lane FIFOs at the die sides (`flow/ooc/link`), routed
 
 ## Other tests
 
-`make test` on commit 0f8ef00 with three suites at a time ended with `559 passed, 0 failed` in 28 min 33 s, the new suite included. The top-level reset tests of review row 7 and the other reset and loss tests were run beside it from the same build and all passed: `top_reset_tx_left`, `_tx_right`, `_rx_left`, `_rx_right`, `_core`, `_sdram`, `_host`, `top_sdram_hold`, `top_relock_budget` (82.2, 86.9 and 88.0 us from the clock's return to the first payload, as in the release), `top_lane_loss`, `top_first_cycle`, `top_lane_counter_stale`, `top_timeout`, `top_control_frames` and `top_host_protocol`.
+`make test` on commit 68d1a97 with three suites at a time ended with `559 passed, 0 failed` in 28 min 33 s, the new suite included, and the document check passed again on 0f8ef00. The top-level reset tests of review row 7 and the other reset and loss tests were run beside it from the same build and all passed: `top_reset_tx_left`, `_tx_right`, `_rx_left`, `_rx_right`, `_core`, `_sdram`, `_host`, `top_sdram_hold`, `top_relock_budget` (82.2, 86.9 and 88.0 us from the clock's return to the first payload, as in the release), `top_lane_loss`, `top_first_cycle`, `top_lane_counter_stale`, `top_timeout`, `top_control_frames` and `top_host_protocol`.
 
 ## Not checked
 
-
-
-The TX lane clocks start with the board's edge-clock sequence, 0.64 us after the core reset ends, and the bench cannot start them earlier. The early run starts the receive clock on an oscillator of the bench with the lanes held low, and the loop takes over on one edge of the forwarded clock. The value check of the proof is bounded.
+The TX lane clocks start with the board's edge-clock sequence, about 0.6 us after the core reset ends, and the bench cannot start them earlier. The early run starts the receive clock on an oscillator of the bench with the lanes held low, and the loop takes over on one edge of the forwarded clock. The value check of the proof is bounded.
