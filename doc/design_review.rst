@@ -9,7 +9,9 @@ further failing cases, settled in the specification or the RTL in the same
 way. Row 17 is a later change to the plan's memories (Chip-to-chip link
 architecture, section Units and memories). Rows 18 to 24 are faults of the
 RTL found later and fixed there, and rows 25 and 26 came from a review of the
-write hold of the speed bridge. Every fix below is in the Chip-to-chip link
+write hold of the speed bridge. Rows 27 to 31 came from a review of the
+payload checker's plan before its design work, and rows 32 to 34 are faults
+that its design and the four-state run found. Every fix below is in the Chip-to-chip link
 architecture, the specification or the RTL.
 
 The review recomputed and found sound the link rates (3.103, 3.055 and
@@ -494,3 +496,106 @@ replace the top-level test beside it.
      - ``tests/unit/mem/tb_mem.sv`` fails every test in which a client's
        read-data ready is low out of reset. With the target's ready planted
        as ``!rst && !tgt_mem_cmd_valid``, 17 of 21 tests fail.
+   * - 27
+     - The host clears transmit pattern mode, but the lanes leave it only at
+       the next marker row (up to 10.6 us) plus the TX lane FIFO (1.3 us). A
+       pattern RAM write accepted on the register bit 0.6 us later changes a
+       word before its lane reads it, and the peer's checker counts up to 8
+       differing bytes that the copper never caused.
+     - serious
+     - A pattern RAM write is refused while its lane still reads it, as
+       reported back from the lanes: a TX lane from the flagged marker at its
+       PCS to the next unflagged one, a checker from its arming until it is
+       disarmed on its own clock. The request and ``tx_pattern`` cover the
+       time before the first flagged row reaches a lane, and a cleared arm
+       bit is held for six cycles. PATTERN_CTRL reads the active bits back.
+     - ``top_pattern_race``: the mode is cleared and a TX RAM write is tried
+       at once and every few rows until the active bit drops, then the same
+       for a checker RAM. Every write before the drop is refused, the first
+       after it lands, and the peer's checker counts 0 differing bytes.
+       ``tests/unit/pattern`` checks the refusals at the register bank.
+   * - 28
+     - The 48-bit bytes-compared counter wraps its low word every 90 s at
+       47.7 MB/s. Low and high halves read from two copies 0.5 us apart give
+       a count 2^32 too high or too low.
+     - minor
+     - A read of the low half latches the high half of the same copy, and a
+       read of the high half returns the latched half.
+     - ``tests/unit/pattern``, the case that forces a carry of the counter
+       between the reads of its two halves. The interface's register table
+       and its table of requests that meet give the rule.
+   * - 29
+     - Pattern DATA blocks reach the receive framer outside a frame, so every
+       entry into pattern mode, and every bond drop during it, counts a
+       malformed frame.
+     - minor
+     - The bond passes no block of a pattern period to the framer.
+     - ``top_pattern`` asserts that the malformed and dropped frame counters
+       do not move over a whole session, entry and exit included, in each
+       direction and both at once.
+   * - 30
+     - The plan put all new logic in the lane domains, but the link-up gating
+       sits on the core's worst path (``rx_bonded`` to the initiator), and the
+       register bank, the scheduler and 16 RAM write ports also change. At
+       168 block RAMs the pattern RAMs may land across the die from their
+       lanes on a 100 MHz read.
+     - minor
+     - Every changed unit, core ones included, is timed out of context with a
+       third in hand. The pattern hold is registered in the bond before it
+       enters ``link_up``, the RAM write bus is registered at the register
+       bank, and each pattern word is registered after its RAM.
+     - The out-of-context runs of the lane unit (``flow/ooc/pcs``), the bond
+       (``flow/ooc/link``), the scheduler and the register bank, and the four
+       seeds of the release, setup and hold. The release's placement picture
+       shows where the pattern RAMs went.
+   * - 31
+     - The plan let the other direction stay in service while one carries
+       pattern, and let the peer reach the RAMs and counters, while its own
+       protocol rule takes ``link_up`` down both ways. A design that let the
+       other direction carry frames would meet a 1 ms timeout, a re-init and
+       a relock.
+     - minor
+     - No frame crosses in either direction during pattern mode. The peer
+       reaches the checker registers only while neither direction is in
+       pattern mode.
+     - ``top_pattern_traffic``: pattern mode entered while DMA runs both
+       ways and a peer register read waits. Every command ends at once with
+       an error, the timeout, bond-loss and TX-restart counters do not move,
+       and 4 KB DMA both ways is exact after the mode is cleared.
+   * - 32
+     - After power-up alone the core side of each lane FIFO left reset before
+       the lane clocks started, and the four-phase reset handshake copied the
+       unknown values that it sampled from the lane side back and forth, so
+       the link never came up in the four-state run. On the chip the same
+       registers start with any value while the peer's clock is absent.
+     - serious
+     - Either side's reset asserts a reset synchronizer on each side's own
+       clock, without a clock, and a side is active only after both unit
+       resets have ended. No register keeps a value sampled from the other
+       side. The snapshot, the pulse synchronizer and the SDRAM bridge's
+       reset copies were changed the same way.
+     - ``tests/formal/fifo_reset``: abc pdr proves, from any starting state
+       and any order of clock starts and reset releases, that no side takes
+       a transfer before both have cleared their pointers and that both are
+       active six rounds after the resets end, and three planted faults
+       fail. The four-state run from power-up with the receive clock started
+       late and early (run record Unit reset of the crossing FIFOs from
+       power-up alone), which fails on the release 1.0 FIFO.
+   * - 33
+     - A TX flush scrambles the block in flight from the reloaded all-ones
+       state. In a pattern period that block reached the peer's checker as 8
+       differing bytes that the copper never caused.
+     - minor
+     - In a pattern period the TX PCS sends the block in flight at a flush
+       as IDLE, so the peer's checker counts it as missing.
+     - ``tests/unit/pattern_smoke``, the flush run, which fails with 8
+       differing bytes without the fix.
+   * - 34
+     - The plan said that the ABORT closing a frame cut by a pattern request
+       is counted as an aborted frame. For a frame with no data beats (a
+       READ, a control frame, an acknowledge) an ABORT is malformed.
+     - minor
+     - The specification counts it as malformed, which ends no command
+       early and delivers no data.
+     - The message model's case ``pattern_request_cuts_frame_without_beats``
+       and ``top_pattern_cut_frame``.
