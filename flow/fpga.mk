@@ -52,7 +52,7 @@ $(FPGA_BUILD)/pack.log: $(FPGA_BUILD)/pack.hash
 # PLACE AND ROUTE
 PNR_ARGS = $(NEXTPNR_DEVICE) --json $(FPGA_NETLIST) --lpf $(FPGA_LPF) \
   --placer static --seed $(FPGA_SEED) --threads 2 --pre-place flow/preplace.py \
-  --post-route flow/clock_sites.py \
+  --pre-route flow/stage_time.py --post-route flow/clock_sites.py \
   --write $(FPGA_SEED_DIR)/routed.json --report $(FPGA_SEED_DIR)/timing.json --detailed-timing-report \
   --textcfg $(FPGA_SEED_DIR)/$(FPGA_TOP).config
 
@@ -62,7 +62,7 @@ PNR_TIMEOUT ?= 5400
 pnr: $(FPGA_SEED_DIR)/report.txt
 
 $(FPGA_SEED_DIR)/pnr.hash: $(FPGA_NETLIST) fpga-force
-	$(call fpga_stamp,$(FPGA_NETLIST) $(FPGA_LPF) flow/preplace.py flow/clock_sites.py,$(PNR_ARGS))
+	$(call fpga_stamp,$(FPGA_NETLIST) $(FPGA_LPF) flow/preplace.py flow/stage_time.py flow/clock_sites.py,$(PNR_ARGS))
 
 REPORT_ARGS = --sites $(FPGA_SEED_DIR)/pnr.out --timing $(FPGA_SEED_DIR)/timing.json \
   --json $(FPGA_SEED_DIR)/report.json
@@ -116,4 +116,4 @@ placement-png: $(FPGA_SEED_DIR)/placement.png
 
 $(FPGA_SEED_DIR)/placement.png: flow/placement_png.py
 	test -s $(FPGA_SEED_DIR)/routed.json
-	$(PYTHON) flow/placement_png.py $(FPGA_SEED_DIR)/routed.json $@
+	$(PYTHON) flow/placement_png.py $(FPGA_SEED_DIR)/routed.json $@ --wires $(FPGA_SEED_DIR)/wires.png

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Draw the placed cells of a routed nextpnr-ecp5 netlist as a small PNG, coloured by unit."""
+import argparse
 import json
 import re
 import struct
@@ -25,6 +26,8 @@ UNITS = [
     (re.compile(r"^u_host\."), (0, 120, 120)),
 ]
 OTHER = (90, 90, 90)
+# Wires per tile drawn in full red
+WIRES_FULL = 48
 BACKGROUND = (255, 255, 255)
 
 
@@ -49,9 +52,43 @@ def write_png(path, width, height, pixels):
         handle.write(chunk(b"IEND", b""))
 
 
+# General routing wires (H00 to V06) used in each tile, from the routing of every net
+def wire_use(top):
+    used = {}
+    for name, net in top["netnames"].items():
+        routing = net.get("attributes", {}).get("ROUTING")
+        if not routing or name.startswith("$glbnet$"):
+            continue
+        for wire in routing.split(";")[0::3]:
+            match = re.match(r"X(\d+)/Y(\d+)/[HV]0\d", wire)
+            if match:
+                tile = (int(match.group(1)), int(match.group(2)))
+                used[tile] = used.get(tile, 0) + 1
+    return used
+
+
+def draw_wires(path, used):
+    pixels = [[BACKGROUND] * (COLUMNS * SCALE) for _ in range(ROWS * SCALE)]
+    for (x, y), count in used.items():
+        if x >= COLUMNS or y >= ROWS:
+            continue
+        level = min(count, WIRES_FULL) / WIRES_FULL
+        rgb = (255, int(255 * (1 - level)), int(255 * (1 - level)))
+        for dy in range(SCALE):
+            for dx in range(SCALE):
+                pixels[y * SCALE + dy][x * SCALE + dx] = rgb
+    write_png(path, COLUMNS * SCALE, ROWS * SCALE, pixels)
+    print(f"wires: {sum(used.values())} general wires in {len(used)} tiles drawn to {path}, "
+          f"{sum(1 for count in used.values() if count >= WIRES_FULL)} tiles at {WIRES_FULL} or more")
+
+
 def main():
-    netlist, out = sys.argv[1], sys.argv[2]
-    design = json.load(open(netlist))
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist", help="routed.json of a seed")
+    parser.add_argument("out", help="placement picture")
+    parser.add_argument("--wires", help="also draw the general routing wires used per tile here")
+    args = parser.parse_args()
+    design = json.load(open(args.netlist))
     modules = design["modules"]
     top = next(iter(modules.values()))
     pixels = [[BACKGROUND] * (COLUMNS * SCALE) for _ in range(ROWS * SCALE)]
@@ -75,8 +112,14 @@ def main():
     if placed == 0:
         print("placement: no placed cell found")
         return 1
-    write_png(out, COLUMNS * SCALE, ROWS * SCALE, pixels)
-    print(f"placement: {placed} cells drawn to {out}")
+    write_png(args.out, COLUMNS * SCALE, ROWS * SCALE, pixels)
+    print(f"placement: {placed} cells drawn to {args.out}")
+    if args.wires:
+        used = wire_use(top)
+        if not used:
+            print("wires: no routed general wire found")
+            return 1
+        draw_wires(args.wires, used)
     return 0
 
 

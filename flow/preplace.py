@@ -1,10 +1,17 @@
 import re
+import sys
+import time
+
+sys.setrecursionlimit(10000)
 
 # REGIONS, device tile coordinates (x0, y0, x1, y1) of the 127 x 96 grid
+# The core region reaches the bottom edge over the SDRAM region, and the lane regions reach
+# row 60, because a core region filled to 61% to 67% of its LUTs took the router four to seven
+# times as long. The lane regions keep room for the payload checker.
 REGIONS = {
-    "lanes_left": (2, 4, 36, 52),      # beside bank 7
-    "lanes_right": (90, 4, 124, 52),   # beside bank 2
-    "core_middle": (37, 14, 89, 78),   # bond, crossbar, framer, bridge, DMA
+    "lanes_left": (2, 4, 36, 60),      # beside bank 7
+    "lanes_right": (90, 4, 124, 60),   # beside bank 2
+    "core_middle": (37, 14, 89, 93),   # bond, crossbar, framer, bridge, DMA
     "host_top": (37, 2, 89, 16),       # host bridge and trace read port, under banks 0 and 1
     "sdram_bottom": (20, 72, 106, 93), # SDRAM controller over bank 4 and the lower side banks
 }
@@ -86,23 +93,75 @@ def groups():
     return [group for group in members.values() if len(group) > 1]
 
 
+# REGIONS OF COMBINATIONAL CELLS
+# Yosys names a LUT or carry cell after a net beside it, often an input, and an unnamed cell
+# after the chain of cells back to the nearest named net. The register bank's read mux was
+# named after the lane status flip-flops it reads first, so that about 2,000 of its cells were
+# held in the lane regions and its buses crossed the die twice. A combinational cell therefore
+# takes the region of the flip-flops that its output reaches through other combinational cells,
+# and is left free when they lie in two regions or in none. A cell whose name falls in a free
+# unit stays free.
+OUTPUTS = ("F", "OFX", "FCO")
+
+
+def fed_regions(cells, named):
+    fed = {}
+
+    def visit(cell_name):
+        if cell_name in fed:
+            return fed[cell_name]
+        fed[cell_name] = frozenset()
+        found = set()
+        for output in OUTPUTS:
+            net = port_net(cells[cell_name], output)
+            if net is None:
+                continue
+            for user in net_users(net):
+                if user.cell.type == "TRELLIS_FF":
+                    found.add(named[user.cell.name])
+                elif user.cell.type == "TRELLIS_COMB":
+                    found |= visit(user.cell.name)
+        fed[cell_name] = frozenset(found)
+        return fed[cell_name]
+
+    for cell_name, cell in cells.items():
+        if cell.type == "TRELLIS_COMB":
+            visit(cell_name)
+    return fed
+
+
 def assign():
-    region = {}
+    cells, named = {}, {}
     for cell_name, cell in ctx.cells:
-        region[cell_name] = region_of(cell_name, cell.type)
-    moved = 0
+        cells[cell_name] = cell
+        named[cell_name] = region_of(cell_name, cell.type)
+    fed = fed_regions(cells, named)
+    region = dict(named)
+    moved = freed = 0
+    for cell_name, regions in fed.items():
+        if named[cell_name] is None:
+            continue
+        region[cell_name] = next(iter(regions)) if len(regions) == 1 else None
+        if region[cell_name] is None:
+            freed += 1
+        elif region[cell_name] != named[cell_name]:
+            moved += 1
+    print(f"preplace: {moved} combinational cells moved to the region of the flip-flops they feed")
+    print(f"preplace: {freed} combinational cells freed, feeding flip-flops of two regions or of none")
+    grouped = 0
     for group in groups():
-        named = set(region[name] for name in group if region[name] is not None)
-        if len(named) < 2:
+        held = set(region[name] for name in group if region[name] is not None)
+        if len(held) < 2:
             continue
         for name in group:
             if region[name] is not None:
                 region[name] = None
-                moved += 1
-    return region, moved
+                grouped += 1
+    return region, grouped
 
 
 def constrain():
+    print(f"stage: {time.time():.1f}")
     for name, (x0, y0, x1, y1) in REGIONS.items():
         ctx.createRectangularRegion(name, x0, y0, x1, y1)
     region, moved = assign()

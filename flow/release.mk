@@ -5,8 +5,8 @@
 RELEASE_DIR    ?= $(BUILD)/signoff
 RELEASE_SEEDS  ?= $(FPGA_SEED) 2 3 4
 RELEASE_JOBS   ?= 4
-COVERAGE_JOBS  ?= 6
-RELEASE_STEPS  ?= constraints pin-table rate seeds crossings coverage netlist-smoke xprop bitstream
+COVERAGE_JOBS  ?= 4
+RELEASE_STEPS  ?= seeds constraints pin-table rate crossings coverage netlist-smoke xprop bitstream
 SMOKE_TEST     ?= top_bringup_perm
 COVERAGE_TESTS ?= $(filter-out top_rate_write top_rate_read,$(shell sed -n 's/.*name == "\(top_[a-z0-9_]*\)".*/\1/p' tests/top/top_tests.svh))
 
@@ -20,30 +20,41 @@ TB_FLAGS   = --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDR
 
 # Synthesis runs first, because several steps read its netlist. The steps that read only
 # the netlist or the sources then run side by side, and the crossing check and the bitstream
-# follow the seeds they read.
-RELEASE_LATE = crossings bitstream
+# follow the seeds they read. The seeds are the longest step and each router is single-threaded,
+# so they keep the normal priority and every other step runs beside them at a lower one. A
+# simulation then takes only the cores that the seeds leave idle. Each result line ends with
+# the step's own time.
+RELEASE_LATE = $(filter crossings bitstream,$(RELEASE_STEPS))
 RELEASE_EARLY = $(filter-out $(RELEASE_LATE),$(RELEASE_STEPS))
+RELEASE_FIRST = seeds
+RELEASE_NICE ?= 10
 
 release:
 	@mkdir -p $(RELEASE_DIR)
 	@rm -f $(RELEASE_DIR)/results.txt $(RELEASE_DIR)/*.result
+	@echo "release started at $$(date +%s)" > $(RELEASE_DIR)/times.txt
 	@$(RELEASE_MAKE) synth > $(RELEASE_DIR)/synth.log 2>&1 \
 	  || echo "FAIL synth: see $(RELEASE_DIR)/synth.log" | tee -a $(RELEASE_DIR)/results.txt
-	@for step in $(RELEASE_EARLY); do \
-	  ( if $(RELEASE_MAKE) release-$$step > $(RELEASE_DIR)/$$step.log 2>&1; \
+	@for step in $(filter $(RELEASE_FIRST),$(RELEASE_EARLY)) $(filter-out $(RELEASE_FIRST),$(RELEASE_EARLY)); do \
+	  case " $(RELEASE_FIRST) " in *" $$step "*) nice=0;; *) nice=$(RELEASE_NICE);; esac; \
+	  ( start=$$(date +%s); \
+	    if nice -n $$nice $(RELEASE_MAKE) release-$$step > $(RELEASE_DIR)/$$step.log 2>&1; \
 	      then result=PASS; else result=FAIL; fi; \
-	    echo "$$result $$step: $$(grep -E '^(PASS|FAIL)' $(RELEASE_DIR)/$$step.log | tail -1)" \
+	    echo "$$result $$step: $$(grep -E '^(PASS|FAIL)' $(RELEASE_DIR)/$$step.log | tail -1) [$$(( $$(date +%s) - start )) s]" \
 	      > $(RELEASE_DIR)/$$step.result ) & \
 	done; wait
 	@for step in $(RELEASE_LATE); do \
+	  start=$$(date +%s); \
 	  if $(RELEASE_MAKE) release-$$step > $(RELEASE_DIR)/$$step.log 2>&1; \
 	    then result=PASS; else result=FAIL; fi; \
-	  echo "$$result $$step: $$(grep -E '^(PASS|FAIL)' $(RELEASE_DIR)/$$step.log | tail -1)" \
+	  echo "$$result $$step: $$(grep -E '^(PASS|FAIL)' $(RELEASE_DIR)/$$step.log | tail -1) [$$(( $$(date +%s) - start )) s]" \
 	    > $(RELEASE_DIR)/$$step.result; \
 	done
 	@for step in $(RELEASE_STEPS); do \
 	  cat $(RELEASE_DIR)/$$step.result 2>/dev/null || echo "FAIL $$step: no result"; \
 	done | tee -a $(RELEASE_DIR)/results.txt
+	@echo "release took $$(( $$(date +%s) - $$(cut -d' ' -f4 $(RELEASE_DIR)/times.txt) )) s" \
+	  | tee -a $(RELEASE_DIR)/results.txt
 	@echo "release results in $(RELEASE_DIR)/results.txt"
 	@! grep -q '^FAIL' $(RELEASE_DIR)/results.txt
 

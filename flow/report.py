@@ -42,6 +42,8 @@ HOLD_HEAD = re.compile(r"^(?:ERROR|Warning): Hold/min time violation for (?:cloc
 HOLD_STEP = re.compile(r"^Info:\s+hold\s+([\d.-]+)\s+([\d.-]+)\s+Source\s+(\S+)")
 CLOCK_TO_CLOCK = re.compile(r"^Info:\s+clk-to-clk\s+([\d.-]+)\s")
 ERROR = re.compile(r"^ERROR: ")
+STAGE = re.compile(r"^stage: ([\d.]+)$")
+ROUTER_TIME = re.compile(r"^Info: Router[12] time ([\d.]+)s$")
 HOLD_SHOWN = 10
 
 # Versions on which tests/cases/hold_violation was seen reported. nextpnr prints nothing when it
@@ -257,6 +259,25 @@ def parse_tool(lines):
     return None
 
 
+# STAGE TIMES
+# The pre-place and pre-route scripts stamp the run's output, and the router logs its own time.
+def parse_times(output, lines):
+    stamps = [float(match.group(1)) for match in map(STAGE.match, output) if match]
+    routed = [float(match.group(1)) for match in map(ROUTER_TIME.match, lines) if match]
+    return {"place_s": round(stamps[1] - stamps[0], 1) if len(stamps) == 2 else None,
+            "route_s": routed[-1] if routed else None, "stamps": len(stamps)}
+
+
+def check_times(times):
+    problems = []
+    if times["place_s"] is None or times["place_s"] < 0:
+        problems.append(f"missing section: placement time, from the stage stamps before placement and "
+                        f"routing ({times['stamps']} found, 2 needed)")
+    if times["route_s"] is None:
+        problems.append("missing section: routing time, from the router's time line")
+    return problems
+
+
 def parse_sites(lines):
     sites = []
     for line in lines:
@@ -278,6 +299,11 @@ def summary(result):
     for key, cell in RESOURCES.items():
         count, total = used.get(cell, (0, 0))
         lines.append(f"  {key:<12} {count:>7} / {total}")
+    times = result.get("times") or {}
+    lines.append("Times")
+    for key, label in (("place_s", "placement"), ("route_s", "routing")):
+        value = times.get(key)
+        lines.append(f"  {label:<12} " + (f"{value:7.0f} s" if value is not None else "      -"))
     lines.append("Clocks")
     for clock, fmax in sorted(result["fmax"].items()):
         path = result["paths"].get(clock, {})
@@ -337,6 +363,7 @@ def main():
     else:
         problems = check(result, args.clock or FABRIC_CLOCKS)
     result["tool"] = None
+    output = []
     if args.sites:
         try:
             with open(args.sites, errors="replace") as handle:
@@ -348,6 +375,8 @@ def main():
         result["sites"] = parse_sites(output)
         if not args.hold_only:
             problems += check_sites(result["sites"])
+    result["times"] = parse_times(output, lines)
+    problems += check_times(result["times"])
     problems += check_hold(result["hold"], result["tool"])
     if args.timing:
         try:

@@ -42,11 +42,24 @@ def main():
         cells.append(f"{hold.get('announced', 0)}" + (f", {min(slacks):.2f} ns" if slacks else ""))
     print(f"{'hold':<20}" + "".join(f"{cell:>16}" for cell in cells))
 
+    # Placement and routing time, so that a slow route shows in the record
+    for key, label in (("place_s", "placement s"), ("route_s", "routing s")):
+        cells = []
+        for seed in seeds:
+            value = (results[seed].get("times") or {}).get(key)
+            cells.append(f"{value:.0f}" if isinstance(value, (int, float)) else "-")
+        print(f"{label:<20}" + "".join(f"{cell:>16}" for cell in cells))
+
     closed = []
     for seed in seeds:
         problems = list(results[seed].get("problems", ["no problem list in the report"]))
         if "hold" not in results[seed]:
             problems.append("no hold result in the report")
+        times = results[seed].get("times") or {}
+        for key, label in (("place_s", "placement time"), ("route_s", "routing time")):
+            if not isinstance(times.get(key), (int, float)) and not any(
+                    label in problem or problem.startswith("no report") for problem in problems):
+                problems.append(f"missing section: {label}")
         verdict = "PASS" if not problems else "FAIL"
         print(f"{verdict} seed {seed}: " + ("every clock met, no hold violation" if not problems else "; ".join(problems)))
         if not problems:

@@ -27,7 +27,8 @@ yosys -q -l "$OUT/synth.log" -p "read_slang --empty-blackboxes $SOURCES $DEFINES
 # A hold violation ends nextpnr with status 1. The report below judges the log either way.
 nextpnr-ecp5 --version > "$OUT/pnr.out" 2>&1
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$OUT/$TOP.json" --lpf $HERE/hold.lpf --seed 1 \
-  --threads 2 $PNR_OPTIONS --report "$OUT/timing.json" --detailed-timing-report -q --log "$OUT/pnr.log" \
+  --threads 2 $PNR_OPTIONS --pre-place flow/stage_time.py --pre-route flow/stage_time.py \
+  --report "$OUT/timing.json" --detailed-timing-report -q --log "$OUT/pnr.log" \
   >> "$OUT/pnr.out" 2>&1
 status=$?
 echo "nextpnr exit status $status"

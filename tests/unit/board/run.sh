@@ -115,6 +115,10 @@ refuse report_fabric_eclk python3 flow/report.py "$WORK/fabric_eclk.log" --sites
 refuse report_no_log python3 flow/report.py "$WORK/absent.log" --sites "$OUTPUT"
 grep -v "^clocksite: CLKDIVF\|^clocksite: ECLK\|^clocksite: EHXPLLL" "$WORK/flow/seed1/pnr.out" > "$WORK/no_sites.out"
 refuse report_missing_sites python3 flow/report.py "$LOG" --sites "$WORK/no_sites.out"
+grep -v "^Info: Router1 time" "$LOG" > "$WORK/no_route_time.log"
+refuse report_no_route_time python3 flow/report.py "$WORK/no_route_time.log" --sites "$OUTPUT"
+grep -v "^stage: " "$OUTPUT" > "$WORK/no_stages.out"
+refuse report_no_place_time python3 flow/report.py "$LOG" --sites "$WORK/no_stages.out"
 
 # LANE LOOPBACK SIMULATION
 SIM_SOURCES="$MODELS $COMMON rtl/board/c2c_clocks.sv rtl/board/c2c_reset_ctrl.sv rtl/board/c2c_lane_shim_rx.sv rtl/board/c2c_lane_shim_tx.sv tests/unit/board/tb_lane_loop.sv"

@@ -126,6 +126,8 @@ accept seeds_two_reports python3 flow/seed_table.py --committed 1 $CASES/seeds/s
   $CASES/seeds/seed2/report.json
 refuse seeds_committed_fails "FAIL seed 2: clock clk_core fails" \
   python3 flow/seed_table.py --committed 2 $CASES/seeds/seed1/report.json $CASES/seeds/seed2_core_fails/report.json
+refuse seeds_no_route_time "FAIL seed 3: missing section: routing time" \
+  python3 flow/seed_table.py --committed 1 $CASES/seeds/seed1/report.json $CASES/seeds/seed3_no_route_time/report.json
 
 # HOLD
 # Small cases placed and routed on the device, a few seconds each

@@ -1,0 +1,3 @@
+import time
+
+print(f"stage: {time.time():.1f}")
