@@ -50,6 +50,8 @@ def main():
         ("place and route sets a seed", "--seed " in values["PNR_ARGS"]),
         ("place and route reports per-net timing for the crossing check",
          "--detailed-timing-report" in values["PNR_ARGS"]),
+        ("place and route stamps the start of routing for the seed times",
+         "--pre-route flow/stage_time.py" in values["PNR_ARGS"]),
         ("the seed report reads the run's output, with the nextpnr version", "--sites " in values["REPORT_ARGS"]),
         ("the seed report reads per-net timing for the shortest paths", "--timing " in values["REPORT_ARGS"]),
     ]
