@@ -14,12 +14,16 @@ REGIONS = {
     "core_middle": (37, 14, 89, 93),   # bond, crossbar, framer, bridge, DMA
     "host_top": (37, 2, 89, 16),       # host bridge and trace read port, under banks 0 and 1
     "sdram_bottom": (20, 72, 106, 93), # SDRAM controller over bank 4 and the lower side banks
+    "core_reset": (58, 44, 68, 54),    # the core's reset flop, amid its flip-flops
 }
 
 # First match wins, and None leaves the cell free. Board clocking, resets and lane I/O
 # registers stay free to sit next to their I/O cells and clock sources, and the lane FIFOs to
-# settle between the lane logic and the core.
+# settle between the lane logic and the core. The core reset flop is held amid the core,
+# because a net that spans the core gives its driver no pull in the placer's wirelength, and
+# it was left at the top edge with 3.5 ns of routing into the core's logic.
 RULES = [
+    (re.compile(r"^rst_core_TRELLIS_FF_Q"), "core_reset"),
     (re.compile(r"^u_subsystem\.gen_\w*lane\[\d\]\.u_fifo\."), None),
     (re.compile(r"^u_subsystem\.gen_\w*lane\[[0-3]\]\."), "lanes_left"),
     (re.compile(r"^u_subsystem\.gen_\w*lane\[[4-7]\]\."), "lanes_right"),
