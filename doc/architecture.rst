@@ -346,7 +346,7 @@ Floorplan
 The subsystem's logic depth is set for the ASIC library and is not
 repipelined for the FPGA. Timing on the core is closed by placement instead.
 The nextpnr pre-place script ``flow/preplace.py`` constrains logic cells to
-five rectangles of the 127 x 96 tile grid:
+six rectangles of the 127 x 96 tile grid:
 
 .. list-table::
    :header-rows: 1
@@ -355,14 +355,14 @@ five rectangles of the 127 x 96 tile grid:
      - Tiles (x0, y0) to (x1, y1)
      - Contents
    * - ``lanes_left``
-     - (2, 4) to (36, 52)
+     - (2, 4) to (36, 60)
      - TX and RX PCS, status synchronizers and counter snapshots of lanes 0
        to 3, beside bank 7
    * - ``lanes_right``
-     - (90, 4) to (124, 52)
+     - (90, 4) to (124, 60)
      - the same for lanes 4 to 7, beside bank 2
    * - ``core_middle``
-     - (37, 14) to (89, 78)
+     - (37, 14) to (89, 93)
      - the rest of the subsystem: bond, scheduler, framer, target,
        initiator, arbiter, register bank, trace, activity monitors
    * - ``host_top``
@@ -372,6 +372,9 @@ five rectangles of the 127 x 96 tile grid:
      - (20, 72) to (106, 93)
      - SDRAM speed bridge and controller, over bank 4 and the lower side
        banks
+   * - ``core_reset``
+     - (58, 44) to (68, 54)
+     - the core's reset flop, amid the core
 
 Only LUTs, flip-flops and distributed RAM are constrained. The lane FIFOs are
 left free to settle between their lane and the core, and the board clocking,
@@ -379,17 +382,20 @@ resets and lane shims to sit by their I/O cells and clock sources. Block RAMs
 are left free too, because the middle region holds fewer block RAM sites than
 the framer, target and trace buffers need, and the strict legaliser does not
 finish when a region is short. The buffers therefore land where the placer
-puts them, and the core's worst path runs from the read-reply buffer across
-the die to the register bank. The board unit suite checks that every
+puts them. The board unit suite checks that every
 constrained cell stays in its region.
 
-A region is given by the cell's name, and the packer places a flip-flop with
-the LUT or carry cell on its DI input, and a carry chain, as one group. After
-flattening, the cells of one group can carry names from two regions (a
-register-bank read-data flip-flop with a read-mux LUT named after a lane
-counter). Two regions without a common site leave the group no legal place,
-and the strict legaliser then does not finish, so every group whose cells
-name two regions is left free.
+A flip-flop's region is given by its name. A LUT or carry cell is named after
+a net beside it, often an input, so it takes the region of the flip-flops its
+output reaches through other LUTs and carry cells, and is left free when those
+lie in two regions or in none. Held by the names of its inputs, the register
+bank's read mux sat in both lane regions, and its buses crossed the die twice.
+The core region reaches the bottom edge, because with 61% to 67% of its LUT
+sites filled a seed still routed for 17 minutes after that fix, against 6 to
+9 minutes now (Routing time of the placement regions, run record). The packer
+places a flip-flop with the LUT or carry cell on its DI input, and a carry
+chain, as one group, and a group whose cells fall in two regions is left free,
+because two regions without a common site leave it no legal place.
 
 The lane regions leave room beside each lane's PCS for the per-lane payload
 checker that a later change will add. Its registers are reserved at 0x200 to
