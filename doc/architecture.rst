@@ -27,8 +27,8 @@ port), the lane and SDRAM FIFOs included. On the FPGA a 512 x 72 RAM takes two
 DP16KD block RAMs (512 x 36 each), and deeper ones take two per 512 words.
 Queues of 16 entries or fewer are register arrays or small FIFOs, which
 synthesis puts in distributed RAM. The block RAM counts below were read
-by instance from a synthesis of commit 2ce4f28, and they add up to the 136 of
-the release run.
+by instance from a synthesis of commit 2ce4f28, and the payload checker's 32
+from one of commit 89f61f5. They add up to 168.
 
 .. list-table::
    :header-rows: 1
@@ -55,6 +55,19 @@ the release run.
      - 16
      - RX lane FIFO per lane, 512 x 72, lane clock to core
      -
+   * - TX pattern RAMs, 8
+     - ``c2c_pcs_tx``
+     - 16
+     - pattern RAM per TX lane, 512 x 64, written from the core and read on
+       the lane clock only in pattern periods
+     - 16, added with the payload checker
+   * - Payload checkers, 8
+     - ``c2c_pattern_check``
+     - 16
+     - checker RAM per receive lane, 512 x 64, written from the core and read
+       on the lane clock while armed. Counters copied into the core by
+       ``c2c_snapshot``.
+     - 16, added with the payload checker
    * - Activity monitors, 2
      - ``c2c_activity_monitor``
      - 0
@@ -127,11 +140,12 @@ the release run.
      - 0
    * - Total
      -
-     - 136
+     - 168
      -
-     - 146
+     - 178
 
-The plan estimated 44,800 LUTs (54% of the device) and 146 block RAMs (70%).
+The plan estimated 44,800 LUTs (54% of the device) and 146 block RAMs (70%),
+and the payload checker 32 block RAMs more.
 Seed 1 of the release run (run record Place and route of the release
 candidate) used:
 
