@@ -5,12 +5,12 @@ import time
 sys.setrecursionlimit(10000)
 
 # REGIONS, device tile coordinates (x0, y0, x1, y1) of the 127 x 96 grid
-# The core region reaches the bottom edge over the SDRAM region, and the lane regions reach
-# row 60, because a core region filled to 61% to 67% of its LUTs took the router four to seven
-# times as long. The lane regions keep room for the payload checker.
+# The core region reaches the bottom edge over the SDRAM region, because a core region filled
+# to 61% to 67% of its LUTs took the router four to seven times as long. The lane regions reach
+# row 70, above the SDRAM region, to hold the payload checkers.
 REGIONS = {
-    "lanes_left": (2, 4, 36, 60),      # beside bank 7
-    "lanes_right": (90, 4, 124, 60),   # beside bank 2
+    "lanes_left": (2, 4, 36, 70),      # beside bank 7
+    "lanes_right": (90, 4, 124, 70),   # beside bank 2
     "core_middle": (37, 14, 89, 93),   # bond, crossbar, framer, bridge, DMA
     "host_top": (37, 2, 89, 16),       # host bridge and trace read port, under banks 0 and 1
     "sdram_bottom": (20, 72, 106, 93), # SDRAM controller over bank 4 and the lower side banks
@@ -36,13 +36,23 @@ RULES = [
 PLACEABLE = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
 
 
-def region_of(cell_name, cell_type):
+# A lane block also holds the core side of its snapshots and synchronizers. Held in the lane
+# region, those core flip-flops took a fifth of its flip-flop sites with a third clock, and the
+# strict legaliser of the payload checker's image did not finish, so they are left free.
+def region_of(cell_name, cell_type, clock=None):
     if cell_type not in PLACEABLE:
         return None
     for pattern, region in RULES:
         if pattern.search(cell_name):
+            if region and region.startswith("lanes_") and clock == "clk_core":
+                return None
             return region
     return None
+
+
+def clock_of(cell):
+    net = port_net(cell, "CLK")
+    return re.sub(r"^\$glbnet\$", "", net.name) if net is not None else None
 
 
 # PACKED GROUPS
@@ -138,7 +148,8 @@ def assign():
     cells, named = {}, {}
     for cell_name, cell in ctx.cells:
         cells[cell_name] = cell
-        named[cell_name] = region_of(cell_name, cell.type)
+        named[cell_name] = region_of(cell_name, cell.type,
+                                     clock_of(cell) if cell.type == "TRELLIS_FF" else None)
     fed = fed_regions(cells, named)
     region = dict(named)
     moved = freed = 0
