@@ -301,18 +301,12 @@ module c2c_regbank
   end
 
   // CHECKER COUNTER READS
-  // The copy of the addressed lane is registered in the first cycle and its word picked in the
-  // second, so the lane counters add no depth to the read mux. A read of the low half of bytes
-  // compared keeps the high half of that same copy for the next read of the high half.
-  typedef struct packed {
-    logic          stale;
-    logic          in_period;
-    logic          active;
-    logic          armed;
-    check_counts_t counts;
-  } check_view_t;
-
-  check_view_t            check_view_q;
+  // Each lane's word is picked and registered beside that lane's copy in the first cycle, and
+  // the lane is picked in the second, so that 32 bits a lane cross the die instead of the whole
+  // copy. A read of the low half of bytes compared keeps the high half of the same copy for the
+  // next read of the high half.
+  logic [LANES-1:0][31:0] lane_word_q;
+  logic [LANES-1:0][15:0] lane_high_q;
   logic [LANES-1:0][15:0] bytes_hi_held;
   logic [2:0]             check_lane;
   logic [3:0]             check_word;
@@ -322,34 +316,35 @@ module c2c_regbank
   assign check_lane = req_addr[6:4];
   assign check_word = req_addr[3:0];
 
+  function automatic logic [31:0] check_word_of(input check_counts_t counts, input logic [3:0] state,
+                                                input logic [3:0] word);
+    case (word)
+      4'd0:    return {28'd0, state};
+      4'd1:    return counts.bytes[31:0];
+      4'd3:    return counts.differ;
+      4'd4:    return counts.missing;
+      4'd5:    return counts.misrouted;
+      4'd6:    return counts.periods;
+      4'd7:    return {counts.first_valid, 22'd0, counts.first_index};
+      4'd8:    return counts.first_xor[31:0];
+      4'd9:    return counts.first_xor[63:32];
+      default: return '0;
+    endcase
+  endfunction
+
   always_ff @(posedge clk) begin
-    check_view_q <= {check_stale[check_lane], check_in_period[check_lane], check_active[check_lane],
-                     check_arm[check_lane], check_counts[check_lane]};
+    for (int p = 0; p < LANES; p++) begin
+      lane_word_q[p] <= check_word_of(check_counts[p], {check_stale[p], check_in_period[p], check_active[p],
+                                                        check_arm[p]}, check_word);
+      lane_high_q[p] <= check_counts[p].bytes[47:32];
+    end
     if (busy && second && check_word == 4'd1)
-      bytes_hi_held[check_lane] <= check_view_q.counts.bytes[47:32];
+      bytes_hi_held[check_lane] <= lane_high_q[check_lane];
     if (rst) bytes_hi_held <= '0;
   end
 
-  always_comb begin
-    check_error = 1'b0;
-    case (check_word)
-      4'd0:    check_data = {28'd0, check_view_q.stale, check_view_q.in_period, check_view_q.active,
-                             check_view_q.armed};
-      4'd1:    check_data = check_view_q.counts.bytes[31:0];
-      4'd2:    check_data = {16'd0, bytes_hi_held[check_lane]};
-      4'd3:    check_data = check_view_q.counts.differ;
-      4'd4:    check_data = check_view_q.counts.missing;
-      4'd5:    check_data = check_view_q.counts.misrouted;
-      4'd6:    check_data = check_view_q.counts.periods;
-      4'd7:    check_data = {check_view_q.counts.first_valid, 22'd0, check_view_q.counts.first_index};
-      4'd8:    check_data = check_view_q.counts.first_xor[31:0];
-      4'd9:    check_data = check_view_q.counts.first_xor[63:32];
-      default: begin
-        check_data  = '0;
-        check_error = 1'b1;
-      end
-    endcase
-  end
+  assign check_error = check_word > 4'd9;
+  assign check_data  = check_word == 4'd2 ? {16'd0, bytes_hi_held[check_lane]} : lane_word_q[check_lane];
 
   // COUNTERS AND SNAPSHOT
   // The ECC counters add one for each buffer that reports in the cycle. The reports are
