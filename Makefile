@@ -18,6 +18,7 @@ SUITES = \
 	lint="$(MAKE) --no-print-directory lint" \
 	refmodel="bash tests/unit/refmodel/run.sh" \
 	pcs="bash tests/unit/pcs/run.sh" \
+	pattern_smoke="bash tests/unit/pattern_smoke/run.sh" \
 	link="bash tests/unit/link/run.sh" \
 	frame="bash tests/unit/frame/run.sh" \
 	mem="bash tests/unit/mem/run.sh" \
@@ -31,6 +32,7 @@ SUITES = \
 	signoff="bash tests/unit/signoff/run.sh" \
 	trace="bash tests/unit/trace/run.sh" \
 	pattern="bash tests/unit/pattern/run.sh" \
+	formal_fifo_reset="bash tests/formal/fifo_reset/run.sh" \
 	synth_pack="bash flow/synth_pack.sh" \
 	faults="$(PYTHON) mutation/mutate.py run --work $(BUILD)/faults"
 

@@ -27,8 +27,8 @@ port), the lane and SDRAM FIFOs included. On the FPGA a 512 x 72 RAM takes two
 DP16KD block RAMs (512 x 36 each), and deeper ones take two per 512 words.
 Queues of 16 entries or fewer are register arrays or small FIFOs, which
 synthesis puts in distributed RAM. The block RAM counts below were read
-by instance from a synthesis of commit 2ce4f28, and they add up to the 136 of
-the release run.
+by instance from a synthesis of commit 2ce4f28, and the payload checker's 32
+from one of commit 89f61f5. They add up to 168.
 
 .. list-table::
    :header-rows: 1
@@ -55,6 +55,19 @@ the release run.
      - 16
      - RX lane FIFO per lane, 512 x 72, lane clock to core
      -
+   * - TX pattern RAMs, 8
+     - ``c2c_pcs_tx``
+     - 16
+     - pattern RAM per TX lane, 512 x 64, written from the core and read on
+       the lane clock only in pattern periods
+     - 16, added with the payload checker
+   * - Payload checkers, 8
+     - ``c2c_pattern_check``
+     - 16
+     - checker RAM per receive lane, 512 x 64, written from the core and read
+       on the lane clock while armed. Counters copied into the core by
+       ``c2c_snapshot``.
+     - 16, added with the payload checker
    * - Activity monitors, 2
      - ``c2c_activity_monitor``
      - 0
@@ -127,11 +140,12 @@ the release run.
      - 0
    * - Total
      -
-     - 136
+     - 168
      -
-     - 146
+     - 178
 
-The plan estimated 44,800 LUTs (54% of the device) and 146 block RAMs (70%).
+The plan estimated 44,800 LUTs (54% of the device) and 146 block RAMs (70%),
+and the payload checker 32 block RAMs more.
 Seed 1 of the release run (run record Place and route of the release
 candidate) used:
 
@@ -346,7 +360,7 @@ Floorplan
 The subsystem's logic depth is set for the ASIC library and is not
 repipelined for the FPGA. Timing on the core is closed by placement instead.
 The nextpnr pre-place script ``flow/preplace.py`` constrains logic cells to
-five rectangles of the 127 x 96 tile grid:
+six rectangles of the 127 x 96 tile grid:
 
 .. list-table::
    :header-rows: 1
@@ -355,14 +369,14 @@ five rectangles of the 127 x 96 tile grid:
      - Tiles (x0, y0) to (x1, y1)
      - Contents
    * - ``lanes_left``
-     - (2, 4) to (36, 52)
+     - (2, 4) to (36, 60)
      - TX and RX PCS, status synchronizers and counter snapshots of lanes 0
        to 3, beside bank 7
    * - ``lanes_right``
-     - (90, 4) to (124, 52)
+     - (90, 4) to (124, 60)
      - the same for lanes 4 to 7, beside bank 2
    * - ``core_middle``
-     - (37, 14) to (89, 78)
+     - (37, 14) to (89, 93)
      - the rest of the subsystem: bond, scheduler, framer, target,
        initiator, arbiter, register bank, trace, activity monitors
    * - ``host_top``
@@ -372,6 +386,9 @@ five rectangles of the 127 x 96 tile grid:
      - (20, 72) to (106, 93)
      - SDRAM speed bridge and controller, over bank 4 and the lower side
        banks
+   * - ``core_reset``
+     - (58, 44) to (68, 54)
+     - the core's reset flop, amid the core
 
 Only LUTs, flip-flops and distributed RAM are constrained. The lane FIFOs are
 left free to settle between their lane and the core, and the board clocking,
@@ -379,17 +396,20 @@ resets and lane shims to sit by their I/O cells and clock sources. Block RAMs
 are left free too, because the middle region holds fewer block RAM sites than
 the framer, target and trace buffers need, and the strict legaliser does not
 finish when a region is short. The buffers therefore land where the placer
-puts them, and the core's worst path runs from the read-reply buffer across
-the die to the register bank. The board unit suite checks that every
+puts them. The board unit suite checks that every
 constrained cell stays in its region.
 
-A region is given by the cell's name, and the packer places a flip-flop with
-the LUT or carry cell on its DI input, and a carry chain, as one group. After
-flattening, the cells of one group can carry names from two regions (a
-register-bank read-data flip-flop with a read-mux LUT named after a lane
-counter). Two regions without a common site leave the group no legal place,
-and the strict legaliser then does not finish, so every group whose cells
-name two regions is left free.
+A flip-flop's region is given by its name. A LUT or carry cell is named after
+a net beside it, often an input, so it takes the region of the flip-flops its
+output reaches through other LUTs and carry cells, and is left free when those
+lie in two regions or in none. Held by the names of its inputs, the register
+bank's read mux sat in both lane regions, and its buses crossed the die twice.
+The core region reaches the bottom edge, because with 61% to 67% of its LUT
+sites filled a seed still routed for 17 minutes after that fix, against 6 to
+9 minutes now (Routing time of the placement regions, run record). The packer
+places a flip-flop with the LUT or carry cell on its DI input, and a carry
+chain, as one group, and a group whose cells fall in two regions is left free,
+because two regions without a common site leave it no legal place.
 
 The lane regions leave room beside each lane's PCS for the per-lane payload
 checker that a later change will add. Its registers are reserved at 0x200 to

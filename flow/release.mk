@@ -5,8 +5,8 @@
 RELEASE_DIR    ?= $(BUILD)/signoff
 RELEASE_SEEDS  ?= $(FPGA_SEED) 2 3 4
 RELEASE_JOBS   ?= 4
-COVERAGE_JOBS  ?= 6
-RELEASE_STEPS  ?= constraints pin-table rate seeds crossings coverage netlist-smoke xprop bitstream
+COVERAGE_JOBS  ?= 4
+RELEASE_STEPS  ?= seeds constraints pin-table rate crossings coverage netlist-smoke xprop bitstream
 SMOKE_TEST     ?= top_bringup_perm
 COVERAGE_TESTS ?= $(filter-out top_rate_write top_rate_read,$(shell sed -n 's/.*name == "\(top_[a-z0-9_]*\)".*/\1/p' tests/top/top_tests.svh))
 
@@ -20,30 +20,41 @@ TB_FLAGS   = --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDR
 
 # Synthesis runs first, because several steps read its netlist. The steps that read only
 # the netlist or the sources then run side by side, and the crossing check and the bitstream
-# follow the seeds they read.
-RELEASE_LATE = crossings bitstream
+# follow the seeds they read. The seeds are the longest step and each router is single-threaded,
+# so they keep the normal priority and every other step runs beside them at a lower one. A
+# simulation then takes only the cores that the seeds leave idle. Each result line ends with
+# the step's own time.
+RELEASE_LATE = $(filter crossings bitstream,$(RELEASE_STEPS))
 RELEASE_EARLY = $(filter-out $(RELEASE_LATE),$(RELEASE_STEPS))
+RELEASE_FIRST = seeds
+RELEASE_NICE ?= 10
 
 release:
 	@mkdir -p $(RELEASE_DIR)
 	@rm -f $(RELEASE_DIR)/results.txt $(RELEASE_DIR)/*.result
+	@echo "release started at $$(date +%s)" > $(RELEASE_DIR)/times.txt
 	@$(RELEASE_MAKE) synth > $(RELEASE_DIR)/synth.log 2>&1 \
 	  || echo "FAIL synth: see $(RELEASE_DIR)/synth.log" | tee -a $(RELEASE_DIR)/results.txt
-	@for step in $(RELEASE_EARLY); do \
-	  ( if $(RELEASE_MAKE) release-$$step > $(RELEASE_DIR)/$$step.log 2>&1; \
+	@for step in $(filter $(RELEASE_FIRST),$(RELEASE_EARLY)) $(filter-out $(RELEASE_FIRST),$(RELEASE_EARLY)); do \
+	  case " $(RELEASE_FIRST) " in *" $$step "*) nice=0;; *) nice=$(RELEASE_NICE);; esac; \
+	  ( start=$$(date +%s); \
+	    if nice -n $$nice $(RELEASE_MAKE) release-$$step > $(RELEASE_DIR)/$$step.log 2>&1; \
 	      then result=PASS; else result=FAIL; fi; \
-	    echo "$$result $$step: $$(grep -E '^(PASS|FAIL)' $(RELEASE_DIR)/$$step.log | tail -1)" \
+	    echo "$$result $$step: $$(grep -E '^(PASS|FAIL)' $(RELEASE_DIR)/$$step.log | tail -1) [$$(( $$(date +%s) - start )) s]" \
 	      > $(RELEASE_DIR)/$$step.result ) & \
 	done; wait
 	@for step in $(RELEASE_LATE); do \
+	  start=$$(date +%s); \
 	  if $(RELEASE_MAKE) release-$$step > $(RELEASE_DIR)/$$step.log 2>&1; \
 	    then result=PASS; else result=FAIL; fi; \
-	  echo "$$result $$step: $$(grep -E '^(PASS|FAIL)' $(RELEASE_DIR)/$$step.log | tail -1)" \
+	  echo "$$result $$step: $$(grep -E '^(PASS|FAIL)' $(RELEASE_DIR)/$$step.log | tail -1) [$$(( $$(date +%s) - start )) s]" \
 	    > $(RELEASE_DIR)/$$step.result; \
 	done
 	@for step in $(RELEASE_STEPS); do \
 	  cat $(RELEASE_DIR)/$$step.result 2>/dev/null || echo "FAIL $$step: no result"; \
 	done | tee -a $(RELEASE_DIR)/results.txt
+	@echo "release took $$(( $$(date +%s) - $$(cut -d' ' -f4 $(RELEASE_DIR)/times.txt) )) s" \
+	  | tee -a $(RELEASE_DIR)/results.txt
 	@echo "release results in $(RELEASE_DIR)/results.txt"
 	@! grep -q '^FAIL' $(RELEASE_DIR)/results.txt
 
@@ -193,13 +204,16 @@ release-netlist-smoke: synth
 # FOUR-STATE RUN
 # One image, its lanes looped through a reversing cable, runs in Icarus from power-up through
 # every reset it has, and its control outputs are watched for x and z on their own clocks.
-# Each planted unknown must fail a short run and name its output group before the full run
-# counts, so the watch is seen to work every time.
+# The full run goes once with the receive clock starting 50 us after the core reset and once
+# with it running from power-up, side by side, and each must bring the link up without help.
+# Each planted unknown must fail a short run and name its output group before the full runs
+# count, so the watch is seen to work every time.
 XPROP_DIR     = $(RELEASE_DIR)/xprop
 XPROP_SOURCES = rtl/subsystem/c2c_pkg.sv $(sort $(wildcard rtl/subsystem/*/*.sv)) rtl/subsystem/c2c_subsystem.sv \
   $(sort $(wildcard rtl/board/*.sv)) $(sort $(wildcard tb/models/ecp5/*.sv)) tb/sdram_model.sv tb/usb_fifo_model.sv \
   tb/xprop/xprop_watch.sv tb/xprop/tb_xprop.sv
 XPROP_PLANTS ?= sdram_cke:sdram_control usb_siwu_n:usb_strobes lane_tx:lane_tx_left
+XPROP_RX_CLOCKS ?= late early
 XPROP_TIMEOUT ?= 900
 
 release-xprop:
@@ -216,15 +230,25 @@ release-xprop:
 	    else echo "FAIL xprop self-test: unknown planted on $$name not caught in $$group"; fi; \
 	done; \
 	start=$$(date +%s); \
-	timeout $(XPROP_TIMEOUT) vvp -n $(XPROP_DIR)/tb.vvp > $(XPROP_DIR)/sim.log 2>&1; \
-	status=$$?; \
-	grep -E '^(FAIL|UNKNOWN|link|TX lane FIFO|loop DMA|domain reset|run of|DQ output|[a-z_]+ +[0-9]+ reset releases)' $(XPROP_DIR)/sim.log; \
-	echo "full run took $$(( $$(date +%s) - start )) s"; \
-	test $$status -ne 124 || { echo "FAIL xprop: the full run timed out after $(XPROP_TIMEOUT) s"; exit 1; }; \
-	test $$status -ne 127 || { echo "FAIL xprop: vvp not found"; exit 1; }; \
-	if grep -q "^XPROP PASSED" $(XPROP_DIR)/sim.log && test $$planted -gt 0 && test $$caught -eq $$planted; \
-	  then echo "PASS xprop: no unknown control output after any reset, $$caught of $$planted planted unknowns caught"; \
-	  else echo "FAIL xprop: $$(grep -c '^FAIL' $(XPROP_DIR)/sim.log) failures in $(XPROP_DIR)/sim.log, $$caught of $$planted planted unknowns caught"; exit 1; fi
+	for clock in $(XPROP_RX_CLOCKS); do \
+	  ( timeout $(XPROP_TIMEOUT) vvp -n $(XPROP_DIR)/tb.vvp +rx_clock=$$clock > $(XPROP_DIR)/sim_$$clock.log 2>&1; \
+	    echo $$? > $(XPROP_DIR)/status_$$clock ) & \
+	done; wait; \
+	echo "full runs took $$(( $$(date +%s) - start )) s"; \
+	runs=0; good=0; \
+	for clock in $(XPROP_RX_CLOCKS); do \
+	  runs=$$((runs + 1)); status=$$(cat $(XPROP_DIR)/status_$$clock 2>/dev/null || echo none); \
+	  echo "receive clock $$clock:"; \
+	  grep -E '^(FAIL|UNKNOWN|link|receive clock|loop DMA|domain reset|run of|DQ output|[a-z_]+ +[0-9]+ reset releases)' \
+	    $(XPROP_DIR)/sim_$$clock.log | sed 's/^/  /'; \
+	  if [ "$$status" = 124 ]; then echo "FAIL xprop: the $$clock run timed out after $(XPROP_TIMEOUT) s"; \
+	  elif [ "$$status" = 127 ]; then echo "FAIL xprop: vvp not found"; \
+	  elif grep -q "^XPROP PASSED" $(XPROP_DIR)/sim_$$clock.log; then good=$$((good + 1)); \
+	  else echo "FAIL xprop: the $$clock run failed (status $$status), see $(XPROP_DIR)/sim_$$clock.log"; fi; \
+	done; \
+	if [ $$runs -gt 0 ] && [ $$good -eq $$runs ] && [ $$planted -gt 0 ] && [ $$caught -eq $$planted ]; \
+	  then echo "PASS xprop: link up from power-up in $$runs runs (receive clock $(XPROP_RX_CLOCKS)), no unknown control output after any reset, $$caught of $$planted planted unknowns caught"; \
+	  else echo "FAIL xprop: $$good of $$runs full runs passed, $$caught of $$planted planted unknowns caught"; exit 1; fi
 
 # BITSTREAM
 release-bitstream: synth
