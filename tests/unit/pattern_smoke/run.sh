@@ -8,7 +8,7 @@ OUT="$BUILD_DIR/pattern_smoke"
 mkdir -p "$OUT"
 
 RTL="$ROOT/rtl/subsystem"
-SOURCES="$RTL/c2c_pkg.sv $RTL/common/c2c_sync_bit.sv $RTL/common/c2c_sram_2p.sv $RTL/common/c2c_async_fifo.sv \
+SOURCES="$RTL/c2c_pkg.sv $RTL/common/c2c_sync_bit.sv $RTL/common/c2c_sram_2p.sv $RTL/common/c2c_reset_sync.sv $RTL/common/c2c_async_fifo.sv \
   $RTL/common/c2c_clock_gate.sv $RTL/pcs/c2c_scrambler.sv $RTL/pcs/c2c_descrambler.sv $RTL/pcs/c2c_header_lock.sv \
   $RTL/pcs/c2c_pcs_tx.sv $RTL/pcs/c2c_pcs_rx.sv $RTL/pcs/c2c_pattern_check.sv"
 
