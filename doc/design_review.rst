@@ -599,3 +599,16 @@ replace the top-level test beside it.
        early and delivers no data.
      - The message model's case ``pattern_request_cuts_frame_without_beats``
        and ``top_pattern_cut_frame``.
+   * - 35
+     - A frame that we were sending when the peer's flagged marker row took
+       our ``link_up`` down was cut without an END or ABORT. Both bonds stay
+       up in pattern mode, so the peer's framer held the frame open and
+       counted it malformed at our next START (a READ_REPLY cut this way in
+       ``top_pattern_traffic``, which the reference model refused).
+     - minor
+     - The row scheduler closes a frame left open by any fall of
+       ``link_up`` with an ABORT in the next row, as it does for its own
+       pattern request.
+     - ``top_pattern_traffic``, whose reference model check allows a
+       malformed frame only for an ABORT without data beats and fails on the
+       previous scheduler (``start_in_frame`` on the B to A capture).

@@ -838,7 +838,10 @@ row, so every marker period carries either frames and IDLE or pattern.
   block in the next row. The peer counts it as a received and aborted frame
   when its header calls for data beats, and as a malformed frame otherwise
   (see Malformed frames). Either way no command times out and no wrong data
-  is delivered.
+  is delivered. The scheduler closes a frame left open by any other fall of
+  ``link_up`` in the same way. This matters when the peer enters pattern
+  mode, because our bond and the peer's stay up and the peer's framer would
+  otherwise hold the frame open until our next START.
 - Once taken, a request always sends at least one flagged marker row, even if
   the bit is cleared again before it, so the peer always learns that our
   direction left link-up and ends its commands at once.

@@ -169,10 +169,12 @@ module c2c_row_scheduler
   // is cleared again at once still tells the peer. A restart flushes that row, so it is sent
   // again. Blocks taken before the request are written out first, and a frame they leave open
   // is closed with an ABORT, so the marker row that takes the request never cuts a frame.
+  // A frame left open by any other fall of link_up is closed the same way, because the peer's
+  // bond survives a fall caused by the peer's own pattern mode and would keep the frame open.
   logic flag_written;
 
   assign marker_flag = pattern_held && !frame_open && gather_count == '0 && !staged_valid;
-  assign abort_due   = pattern_held && frame_open && gather_count == '0 && !staged_valid;
+  assign abort_due   = (pattern_held || !link_up) && frame_open && gather_count == '0 && !staged_valid;
 
   // frame state after the staged row or the gather row is written
   logic [LANES-1:0][9:0] staged_head, gather_head;     // sync header and block type
