@@ -1,6 +1,6 @@
 # zaratite-c2c
 
-The chip-to-chip link subsystem of a radio baseband SoC, prototyped on an LFE5U-85F-8BG756. Two boards run the same image and are joined by eight bonded 64B/66B LVDS lanes in each direction at 400 Mb/s with a forwarded clock. Over that link each side reads and writes the other's 64-bit SDR SDRAM. Lanes are known only by the marker that names them, so the bond accepts any permutation and up to 32 blocks of skew, and a lane joins only after its markers decode.
+The chip-to-chip link subsystem of a radio baseband SoC, prototyped on an LFE5U-85F-8BG756. Two boards run the same image and are joined by eight bonded 64B/66B LVDS lanes in each direction at 400 Mb/s with a forwarded clock. Over that link each side reads and writes the other's 64-bit SDR SDRAM. Lanes are known only by the marker that names them, so the bond accepts any permutation and up to 32 blocks of skew, and a lane joins only after its markers decode. For bring-up on the bench, each direction can be put in pattern mode, in which every TX lane sends a host-loaded 504-word pattern and a payload checker on each receive lane compares it byte for byte (doc/specification.rst, section Payload checker).
 
 The subsystem RTL under `rtl/subsystem/` is written as it would be taped out, with its memories behind `c2c_sram_2p` and its clock gates and dividers behind `c2c_clock_gate` and `c2c_clock_divider`, which the prototype builds as clock enables. The board logic under `rtl/board/` (I/O cells, PLLs, edge clocks, lane shims, SDRAM controller, USB FIFO host bridge) is FPGA-only.
 
@@ -24,10 +24,10 @@ make test
 
 | Command | What it runs |
 |---|---|
-| `make test` | the CI set, six suites at a time: whole-design lint, every unit suite, the reference model, the testbench models, the short top-level tests (bring-up on ten permutations, 4 KB DMA both ways, square wave, smoke, a core reset and a lane drop in mid-transfer, and a 64 KB write with one byte inverted that the rate compare must report), constraint, pin-table, flow-settings and document checks, synthesis and pack, and the planted faults. It ends with `N passed, M failed`. |
+| `make test` | the CI set, six suites at a time: whole-design lint, every unit suite (the payload checker's among them), the reference model, the testbench models, the proof of the FIFO unit reset, the short top-level tests (bring-up on ten permutations, 4 KB DMA both ways, square wave, smoke, a core reset and a lane drop in mid-transfer, a pattern session, and a 64 KB write with one byte inverted that the rate compare must report), constraint, pin-table, flow-settings and document checks, synthesis and pack, and the planted faults. It ends with `N passed, M failed`. |
 | `make model` | the two Murphi protocol models and their planted faults (needs Debian's `rumur`, outside CI) |
 | `make synth`, `make pnr FPGA_SEED=N`, `make placement-png`, `make bit` | synthesis, place and route of one seed, its placement picture, the bitstream |
-| `make release` | the full-size runs from committed files, side by side after one synthesis: constraints, pin table, full-length rate runs, four seeds, coverage, netlist smoke test and four-state run, then crossings and the bitstream from the seeds. Each step writes one result line to `build/signoff/results.txt`. It took 87 minutes on this machine. |
+| `make release` | the full-size runs from committed files after one synthesis: the four seeds first at normal priority, and beside them at `nice -n 10` constraints, pin table, full-length rate runs, coverage, the netlist smoke test and pattern session, and the four-state run, then crossings and the bitstream from the seeds. Each step writes one result line with its time to `build/signoff/results.txt`. It took RELEASE_TIME on this machine. |
 | `make release-rate` | the three full-length rate runs side by side from one testbench build, ending with one `PASS rate:` or `FAIL rate:` line |
 | `bash tests/top/run.sh more` | every top-level test except the full-rate runs |
 
