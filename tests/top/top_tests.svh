@@ -33,6 +33,7 @@
 `include "top_pattern_race.svh"
 `include "top_pattern_misrouted.svh"
 `include "top_pattern_reset.svh"
+`include "top_pattern_link_hold.svh"
 
 task automatic run_test(input string name);
   if (name == "top_smoke") top_smoke();
@@ -64,6 +65,8 @@ task automatic run_test(input string name);
   else if (name == "top_trace") top_trace();
   else if (name == "top_host_protocol") top_host_protocol();
   else if (name == "top_reply_ecc") top_reply_ecc();
+  // named here as well, because the coverage run takes its test list from this file
+  else if (name == "top_pattern_link_hold") run_pattern_test(name);
   else if (pattern_test(name)) run_pattern_test(name);
   else
     fail($sformatf("unknown test %s", name));
