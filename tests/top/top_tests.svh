@@ -34,6 +34,7 @@
 `include "top_pattern_misrouted.svh"
 `include "top_pattern_reset.svh"
 `include "top_pattern_link_hold.svh"
+`include "top_pattern_cut_frame.svh"
 
 task automatic run_test(input string name);
   if (name == "top_smoke") top_smoke();
@@ -67,6 +68,7 @@ task automatic run_test(input string name);
   else if (name == "top_reply_ecc") top_reply_ecc();
   // named here as well, because the coverage run takes its test list from this file
   else if (name == "top_pattern_link_hold") run_pattern_test(name);
+  else if (name == "top_pattern_cut_frame") run_pattern_test(name);
   else if (pattern_test(name)) run_pattern_test(name);
   else
     fail($sformatf("unknown test %s", name));
