@@ -563,10 +563,13 @@ module c2c_initiator
         ch_remote[c] <= ch_remote[c] + commit.bytes;
       end
 
+      // A frame of an old generation that is still staging does not hold its channel. The
+      // engine drains the beats of its read on its own, and no write frame is picked until it
+      // is idle again.
       if (ch_busy[c] && ch_out[c] == 0 && !ch_issued[c] && ch_finished[c] == 0 &&
           (ch_left[c] == 0 || ch_error[c]) &&
           !(lookup.valid && lookup.action == A_ALLOCATE && lookup.owner == 3'(c)) &&
-          !(engine != E_IDLE && tag_owner[engine_tag] == 3'(c))) begin
+          !(engine != E_IDLE && engine_gen == generation && tag_owner[engine_tag] == 3'(c))) begin
         ch_busy[c] <= 1'b0;
         dma_done_set[c] <= 1'b1;
         if (ch_error[c]) dma_error_set[c] <= 1'b1;
