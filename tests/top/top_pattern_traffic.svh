@@ -87,6 +87,10 @@ task automatic top_pattern_traffic();
            (fall[A] - set_at) / 1000.0, (fall[B] - set_at) / 1000.0, (idle_at[A][0] - fall[A]) / 1000.0,
            (idle_at[A][1] - fall[A]) / 1000.0, (idle_at[A][2] - fall[A]) / 1000.0,
            (idle_at[B][0] - fall[B]) / 1000.0);
+  // every command in flight ends within a microsecond of its own side's fall of link_up
+  if (idle_at[A][0] - fall[A] > 1000.0 || idle_at[A][1] - fall[A] > 1000.0 || idle_at[A][2] - fall[A] > 1000.0 ||
+      idle_at[B][0] - fall[B] > 1000.0)
+    fail("a command did not end within 1 us of its side's fall of link_up");
   // the peer leaves link-up within 18 us of the request
   // the host's write itself takes about half a microsecond to reach the register bank
   if (fall[A] == 0 || fall[B] == 0 || fall[A] - set_at > 2000.0 || fall[B] - set_at > 18_000.0)
