@@ -612,3 +612,15 @@ replace the top-level test beside it.
      - ``top_pattern_traffic``, whose reference model check allows a
        malformed frame only for an ABORT without data beats and fails on the
        previous scheduler (``start_in_frame`` on the B to A capture).
+   * - 36
+     - A write channel whose frame was still staging from local SDRAM when
+       ``link_up`` fell stayed busy until the staging read had drained, 36.28
+       us in ``top_pattern_traffic``, behind reads queued ahead of it at the
+       memory port. The specification ends every command at once.
+     - minor
+     - A frame of an old generation that is still staging no longer holds
+       its channel. The engine drains its read on its own, and no write frame
+       is picked until it is idle.
+     - ``top_pattern_traffic`` requires every command in flight to end
+       within 1 us of its own side's fall of ``link_up``, and fails on the
+       previous initiator.
