@@ -408,7 +408,7 @@ event  pat_test_go, pat_test_done;
 function automatic bit pattern_test(input string name);
   return name == "top_pattern" || name == "top_pattern_short" || name == "top_pattern_errors" ||
          name == "top_pattern_lane_loss" || name == "top_pattern_traffic" || name == "top_pattern_race" ||
-         name == "top_pattern_misrouted" || name == "top_pattern_reset";
+         name == "top_pattern_misrouted" || name == "top_pattern_reset" || name == "top_pattern_pins";
 endfunction
 
 task automatic run_pattern_test(input string name);
@@ -426,6 +426,7 @@ initial forever begin
   else if (pat_test_name == "top_pattern_traffic") top_pattern_traffic();
   else if (pat_test_name == "top_pattern_race") top_pattern_race();
   else if (pat_test_name == "top_pattern_misrouted") top_pattern_misrouted();
+  else if (pat_test_name == "top_pattern_pins") top_pattern_pins();
   else top_pattern_reset();
   -> pat_test_done;
 end

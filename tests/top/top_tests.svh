@@ -33,6 +33,7 @@
 `include "top_pattern_race.svh"
 `include "top_pattern_misrouted.svh"
 `include "top_pattern_reset.svh"
+`include "top_pattern_pins.svh"
 
 task automatic run_test(input string name);
   if (name == "top_smoke") top_smoke();
