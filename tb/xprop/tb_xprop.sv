@@ -314,6 +314,174 @@ module tb_xprop;
     if (board.u_sdram.dq_oe[0] === 1'b1)
       dq_oe_high++;
 
+  // PATTERN SESSION
+  // Every pattern word goes into the RAM arrays by backdoor, because 16 RAMs through the host take
+  // about 7 ms, more than ten times the rest of the run. One word of each 63-word slice of every
+  // RAM is then written through the host over a backdoor word left inverted, so whichever marker
+  // periods are checked, the host's writes are compared too.
+  localparam logic [11:0] PATTERN_CTRL    = 12'h200;
+  localparam logic [11:0] CHECK_CTRL      = 12'h201;
+  localparam logic [11:0] CHECK_NAMES     = 12'h202;
+  localparam logic [11:0] PATTERN_ADDR    = 12'h203;
+  localparam logic [11:0] PATTERN_DATA_LO = 12'h204;
+  localparam logic [11:0] PATTERN_DATA_HI = 12'h205;
+  localparam int          PATTERN_WORDS   = 504;
+  localparam int          PERIOD_WORDS    = 63;
+  localparam real         PERIOD_NS       = 64 * 165.0;
+  localparam int          PATTERN_SEED    = 3100;
+
+  // TX lane k sends seed + k, and RX lane p checks what TX lane 7-p sends
+  int pattern_tx_seed [8];
+  int pattern_rx_seed [8];
+  int pattern_rx_name [8];
+  event pattern_poke;
+
+  function automatic logic [63:0] pattern_word(input int seed, input int index);
+    logic [63:0] x;
+    x = 64'(seed) * 64'h9E37_79B9_7F4A_7C15 + 64'(index) * 64'hBF58_476D_1CE4_E5B9;
+    x = x ^ (x >> 29);
+    x = x * 64'h94D0_49BB_1331_11EB;
+    return x ^ (x >> 32);
+  endfunction
+
+  function automatic bit by_host(input int lane, input bit rx, input int index);
+    return index % PERIOD_WORDS == (7 * lane + 31 * rx + 3) % PERIOD_WORDS;
+  endfunction
+
+  for (genvar k = 0; k < 8; k++) begin : g_pattern_poke
+    always @(pattern_poke)
+      for (int i = 0; i < PATTERN_WORDS; i++) begin
+        board.u_subsystem.gen_tx_lane[k].u_pattern_ram.mem[i] =
+          by_host(k, 0, i) ? ~pattern_word(pattern_tx_seed[k], i) : pattern_word(pattern_tx_seed[k], i);
+        board.u_subsystem.gen_rx_lane[k].u_check_ram.mem[i] =
+          by_host(k, 1, i) ? ~pattern_word(pattern_rx_seed[k], i) : pattern_word(pattern_rx_seed[k], i);
+      end
+  end
+
+  // A register write sent without waiting for its reply, as a host loads in bulk. Icarus crashed
+  // on queue arguments, so the writes are sent as they are made and the replies counted after.
+  task automatic send_write(input logic [11:0] address, input logic [31:0] value);
+    usb.send(8'h57);
+    usb.send(address[7:0]);
+    usb.send({4'h0, address[11:8]});
+    for (int b = 0; b < 4; b++)
+      usb.send(value[8*b +: 8]);
+  endtask
+
+  task automatic pattern_load();
+    logic [63:0] word;
+    logic [7:0]  reply;
+    bit          got, rx;
+    int          lane, seed, sent, refused;
+    for (int k = 0; k < 8; k++) begin
+      pattern_tx_seed[k] = PATTERN_SEED + k;
+      pattern_rx_seed[k] = PATTERN_SEED + 7 - k;
+      pattern_rx_name[k] = 7 - k;
+    end
+    -> pattern_poke;
+    #(1);
+
+    sent = 0;
+    for (int ram = 0; ram < 16; ram++) begin
+      rx = ram >= 8;
+      lane = ram % 8;
+      seed = rx ? pattern_rx_seed[lane] : pattern_tx_seed[lane];
+      for (int i = 0; i < PATTERN_WORDS; i++)
+        if (by_host(lane, rx, i)) begin
+          word = pattern_word(seed, i);
+          send_write(PATTERN_ADDR, {19'd0, rx, 3'(lane), 9'(i)});
+          send_write(PATTERN_DATA_LO, word[31:0]);
+          send_write(PATTERN_DATA_HI, word[63:32]);
+          sent += 3;
+        end
+    end
+
+    refused = 0;
+    for (int n = 0; n < sent; n++) begin
+      usb.receive(reply, got);
+      if (!got || reply !== 8'h06)
+        refused++;
+    end
+    if (refused != 0)
+      fail($sformatf("%0d of %0d pattern writes through the host refused", refused, sent));
+  endtask
+
+  function automatic int unknown_samples();
+    return watch_sdram.unknown + watch_sdram_address.unknown + watch_dq_oe.unknown + watch_usb.unknown +
+           watch_usb_oe.unknown + watch_led.unknown + watch_tx_left.unknown + watch_tx_right.unknown;
+  endfunction
+
+  // Poll PATTERN_CTRL until the masked bits are 0
+  task automatic pattern_wait_idle(input logic [31:0] mask, input string what);
+    logic [31:0] value;
+    realtime     start = $realtime;
+    do begin
+      reg_read(PATTERN_CTRL, value);
+    end while ((value & mask) !== 0 && $realtime - start < 40_000.0);
+    if ((value & mask) !== 0)
+      fail($sformatf("%s: PATTERN_CTRL %08h after %0.1f us", what, value, ($realtime - start) / 1000.0));
+  endtask
+
+  // Load, name, arm, send, clear and read every checker of the loop. The result line is read by
+  // the release step.
+  task automatic pattern_session();
+    logic [31:0]      names = 0;
+    logic [31:0]      value;
+    logic [7:0][31:0] counts [8];
+    int               unknown_before, periods_min, periods_max;
+    longint           bytes = 0, differ = 0, missing = 0, misrouted = 0;
+    realtime          start;
+    int               periods = 4;
+
+    void'($value$plusargs("pattern_periods=%d", periods));
+    unknown_before = unknown_samples();
+    start = $realtime;
+    pattern_load();
+    for (int p = 0; p < 8; p++)
+      names[3 * p +: 3] = 3'(pattern_rx_name[p]);
+    reg_write(CHECK_NAMES, names);
+    reg_write(CHECK_CTRL, 32'hFF);
+    reg_write(PATTERN_CTRL, 32'd1);
+    #((periods + 1) * PERIOD_NS + 2000.0);
+    reg_write(PATTERN_CTRL, 32'd0);
+    pattern_wait_idle(32'h0000_FF03, "TX lanes still active after the request was cleared");
+    pattern_wait_idle(32'h0000_0004, "rx_pattern still set after the request was cleared");
+    // the counter snapshots follow within a few lane cycles
+    #(2000);
+
+    // CHECK_STATE to CHECK_FIRST_INDEX of each lane
+    for (int p = 0; p < 8; p++)
+      for (int k = 0; k < 8; k++) begin
+        reg_read(12'h280 + 12'(16 * p + k), value);
+        counts[p][k] = value;
+      end
+    reg_write(CHECK_CTRL, 32'h00);
+
+    for (int p = 0; p < 8; p++) begin
+      logic [47:0] lane_bytes;
+      lane_bytes = {counts[p][2][15:0], counts[p][1]};
+      $display("pattern checker of lane %0d: state=%08h periods=%0d misrouted=%0d bytes=%0d differ=%0d missing=%0d first=%08h",
+               p, counts[p][0], counts[p][6], counts[p][5], lane_bytes, counts[p][3], counts[p][4], counts[p][7]);
+      if ($isunknown(counts[p]))
+        fail($sformatf("checker of lane %0d reads unknown bits", p));
+      if (counts[p][6] < periods || counts[p][5] != 0 || counts[p][3] != 0 || counts[p][4] != 0 ||
+          counts[p][7][31] || lane_bytes != 48'(counts[p][6]) * PERIOD_WORDS * 8)
+        fail($sformatf("checker of lane %0d: %0d periods, %0d misrouted, %0d bytes, %0d differ, %0d missing",
+                       p, counts[p][6], counts[p][5], lane_bytes, counts[p][3], counts[p][4]));
+      periods_min = p == 0 || counts[p][6] < periods_min ? counts[p][6] : periods_min;
+      periods_max = p == 0 || counts[p][6] > periods_max ? counts[p][6] : periods_max;
+      bytes += lane_bytes;
+      differ += counts[p][3];
+      missing += counts[p][4];
+      misrouted += counts[p][5];
+    end
+    if (periods_min != periods_max)
+      fail($sformatf("the checkers counted %0d to %0d periods", periods_min, periods_max));
+    $display("pattern session: lanes=8 periods_min=%0d periods_max=%0d bytes=%0d differ=%0d missing=%0d misrouted=%0d unknown=%0d took=%0.1fus",
+             periods_min, periods_max, bytes, differ, missing, misrouted, unknown_samples() - unknown_before,
+             ($realtime - start) / 1000.0);
+  endtask
+
   // RUN
   int releases_expected [7];   // tx_left, tx_right, rx_left, rx_right, core, sdram, host
 
@@ -349,6 +517,12 @@ module tb_xprop;
       if (up)
         $display("link up %0.1f us after the receive clock started, %0.1f us after the core reset ended",
                  ($realtime - rx_started) / 1000.0, ($realtime - core_released) / 1000.0);
+
+      // pattern mode on the loop, then the link must return by itself
+      if (up) begin
+        pattern_session();
+        wait_link("after the pattern session", 100, 1, up);
+      end
 
       // SDRAM power-up wait, then a write and a read through the loop
       wait (board.u_sdram.init_done === 1'b1);
