@@ -149,17 +149,23 @@ release-coverage:
 # Its block RAM model in cells_sim.v is an empty box, so the two files that cells_sim.v includes
 # are read in its place, without the vendor flip-flop and buffer wrappers (NO_INCLUDES), and the
 # project's own DP16KD model stands in for the block RAM. The I/O and clock primitives are the
-# project's own models. The smoke test is one bring-up over the reversed cable with random skews.
+# project's own models. One build serves two runs side by side: the smoke test, one bring-up over
+# the reversed cable with random skews, and a pattern session from A to B whose pattern RAMs are
+# all loaded through the host, because the netlist has no RAM arrays to load by backdoor.
 NETLIST_DIR     = $(RELEASE_DIR)/netlist
 NETLIST_MODELS  = tb/models/ecp5_netlist/DP16KD.sv $(ECP5_SIM)/common_sim.vh $(ECP5_SIM)/ccu2c_sim.vh \
   $(YOSYS_SHARE)/simcells.v
+NETLIST_BUILD_JOBS    ?= 4
 NETLIST_BUILD_TIMEOUT ?= 5400
 NETLIST_RUN_TIMEOUT   ?= 14400
 SMOKE_ARGS ?= +first_config=1 +configs=2
+PATTERN_TEST ?= top_pattern_pins
+PATTERN_ARGS ?=
+PATTERN_PERIODS ?= 8
 
 release-netlist-smoke: synth
 	rm -rf $(NETLIST_DIR)
-	mkdir -p $(NETLIST_DIR)/$(SMOKE_TEST)
+	mkdir -p $(NETLIST_DIR)/$(SMOKE_TEST) $(NETLIST_DIR)/$(PATTERN_TEST)
 	@for model in $(NETLIST_MODELS); do \
 	  test -f $$model || { echo "FAIL netlist smoke: no cell model $$model"; exit 1; }; \
 	done
@@ -168,7 +174,7 @@ release-netlist-smoke: synth
 	@echo "netlist $(NETLIST_DIR)/$(FPGA_TOP).v: $$(wc -l < $(NETLIST_DIR)/$(FPGA_TOP).v) lines"
 	@sources=$$($(PYTHON) flow/tb_sources.py --without rtl/) || { echo "FAIL netlist smoke: no testbench file list"; exit 1; }; \
 	start=$$(date +%s); \
-	timeout $(NETLIST_BUILD_TIMEOUT) verilator $(TB_FLAGS) --build-jobs 4 --output-groups 0 \
+	timeout $(NETLIST_BUILD_TIMEOUT) verilator $(TB_FLAGS) --build-jobs $(NETLIST_BUILD_JOBS) --output-groups 0 \
 	  +define+GATE_NETLIST +define+TB_NO_PROBES +define+NO_INCLUDES -Mdir $(NETLIST_DIR)/obj -o sim \
 	  $(NETLIST_MODELS) $(NETLIST_DIR)/$(FPGA_TOP).v $$sources > $(NETLIST_DIR)/build.log 2>&1; \
 	status=$$?; \
@@ -181,25 +187,51 @@ release-netlist-smoke: synth
 	  grep MODDUP $(NETLIST_DIR)/build.log; echo "FAIL netlist smoke: a cell has two models"; exit 1; \
 	fi; \
 	echo "built on the netlist in $$(( $$(date +%s) - start )) s"
-	@start=$$(date +%s); \
-	timeout $(NETLIST_RUN_TIMEOUT) $(NETLIST_DIR)/obj/sim +test=$(SMOKE_TEST) +out_dir=$(NETLIST_DIR)/$(SMOKE_TEST) \
-	  $(SMOKE_ARGS) > $(NETLIST_DIR)/sim.log 2>&1; \
-	status=$$?; \
-	echo "$(SMOKE_TEST) $(SMOKE_ARGS) ran on the netlist in $$(( $$(date +%s) - start )) s, status $$status"; \
-	grep -E '^(FAIL|ERROR|link not up|setting|TEST)' $(NETLIST_DIR)/sim.log | head -20; \
-	test $$status -ne 124 || { echo "FAIL netlist smoke: time-out after $(NETLIST_RUN_TIMEOUT) s"; exit 1; }; \
-	grep -q "^TEST $(SMOKE_TEST) PASSED" $(NETLIST_DIR)/sim.log \
-	  || { echo "FAIL netlist smoke: $(SMOKE_TEST) did not pass on the netlist, see $(NETLIST_DIR)/sim.log"; exit 1; }
-	@captures=0; for capture in $(NETLIST_DIR)/$(SMOKE_TEST)/*.capture; do \
-	  test -f "$$capture" || continue; \
-	  captures=$$((captures + 1)); \
-	  $(PYTHON) refmodel/c2c_ref.py run "$$capture" "$${capture%.capture}.expect" \
-	    -o "$${capture%.capture}.frames" > "$${capture%.capture}.check" 2>&1 \
-	    || { echo "FAIL netlist smoke: reference model check of $$(basename $$capture)"; exit 1; }; \
+	@for test in $(SMOKE_TEST) $(PATTERN_TEST); do \
+	  if [ $$test = $(SMOKE_TEST) ]; then args="$(SMOKE_ARGS)"; else args="$(PATTERN_ARGS)"; fi; \
+	  ( start=$$(date +%s); \
+	    timeout $(NETLIST_RUN_TIMEOUT) $(NETLIST_DIR)/obj/sim +test=$$test +out_dir=$(NETLIST_DIR)/$$test $$args \
+	      > $(NETLIST_DIR)/$$test/sim.log 2>&1; \
+	    echo "$$? $$(( $$(date +%s) - start ))" > $(NETLIST_DIR)/$$test/status ) & \
+	done; wait
+	@failed=0; captures=0; \
+	for test in $(SMOKE_TEST) $(PATTERN_TEST); do \
+	  if [ $$test = $(SMOKE_TEST) ]; then args="$(SMOKE_ARGS)"; else args="$(PATTERN_ARGS)"; fi; \
+	  read status took < $(NETLIST_DIR)/$$test/status || { status=none; took=none; }; \
+	  echo "$$test $$args ran on the netlist in $$took s, status $$status"; \
+	  grep -E '^(FAIL|ERROR|link not up|setting|TEST|pattern RAMs|AtoB checker|AtoB:)' $(NETLIST_DIR)/$$test/sim.log | head -20; \
+	  if [ "$$status" = 124 ]; then \
+	    echo "FAIL netlist smoke: $$test timed out after $(NETLIST_RUN_TIMEOUT) s"; failed=1; continue; \
+	  fi; \
+	  if ! grep -q "^TEST $$test PASSED" $(NETLIST_DIR)/$$test/sim.log; then \
+	    echo "FAIL netlist smoke: $$test did not pass on the netlist, see $(NETLIST_DIR)/$$test/sim.log"; failed=1; \
+	  fi; \
+	  found=0; \
+	  for capture in $(NETLIST_DIR)/$$test/*.capture; do \
+	    test -f "$$capture" || continue; \
+	    found=$$((found + 1)); \
+	    if $(PYTHON) refmodel/c2c_ref.py run "$$capture" "$${capture%.capture}.expect" \
+	        -o "$${capture%.capture}.frames" > "$${capture%.capture}.check" 2>&1; then \
+	      captures=$$((captures + 1)); \
+	    else \
+	      echo "FAIL netlist smoke: reference model check of $$test/$$(basename $$capture)"; \
+	      head -5 "$${capture%.capture}.check"; failed=1; \
+	    fi; \
+	  done; \
+	  test $$found -gt 0 || { echo "FAIL netlist smoke: $$test wrote no wire capture"; failed=1; }; \
 	done; \
-	test $$captures -gt 0 || { echo "FAIL netlist smoke: no wire capture written"; exit 1; }; \
+	clean=$$(awk -v min=$(PATTERN_PERIODS) '/^AtoB checker of lane [0-7]: / { \
+	    delete value; for (i = 6; i <= NF; i++) { split($$i, field, "="); value[field[1]] = field[2] } \
+	    if (value["periods"] >= min && value["misrouted"] == "0" && value["differ"] == "0" && \
+	        value["missing"] == "0" && value["first"] == "none" && value["bytes"] == 504 * value["periods"]) \
+	      lanes[$$5] = 1 } \
+	  END { n = 0; for (lane in lanes) n++; print n }' $(NETLIST_DIR)/$(PATTERN_TEST)/sim.log); \
+	if [ "$$clean" != 8 ]; then \
+	  echo "FAIL netlist smoke: $$clean of 8 checkers of B compared $(PATTERN_PERIODS) or more whole periods exactly"; failed=1; \
+	fi; \
+	test $$failed -eq 0 || exit 1; \
 	echo "$$captures wire captures agree with the reference model"; \
-	echo "PASS netlist smoke: $(SMOKE_TEST) $(SMOKE_ARGS) on the synthesized netlist of both boards"
+	echo "PASS netlist smoke: $(SMOKE_TEST) $(SMOKE_ARGS) and $(PATTERN_TEST) (8 of 8 lanes of B exact over $(PATTERN_PERIODS) or more periods) on the synthesized netlist of both boards, $$captures wire captures agree with the reference model"
 
 # FOUR-STATE RUN
 # One image, its lanes looped through a reversing cable, runs in Icarus from power-up through
@@ -207,7 +239,8 @@ release-netlist-smoke: synth
 # The full run goes once with the receive clock starting 50 us after the core reset and once
 # with it running from power-up, side by side, and each must bring the link up without help.
 # Each planted unknown must fail a short run and name its output group before the full runs
-# count, so the watch is seen to work every time.
+# count, so the watch is seen to work every time. Once the link is up, each full run holds a
+# pattern session on the loop, and its result line must show every checker clean.
 XPROP_DIR     = $(RELEASE_DIR)/xprop
 XPROP_SOURCES = rtl/subsystem/c2c_pkg.sv $(sort $(wildcard rtl/subsystem/*/*.sv)) rtl/subsystem/c2c_subsystem.sv \
   $(sort $(wildcard rtl/board/*.sv)) $(sort $(wildcard tb/models/ecp5/*.sv)) tb/sdram_model.sv tb/usb_fifo_model.sv \
@@ -215,6 +248,7 @@ XPROP_SOURCES = rtl/subsystem/c2c_pkg.sv $(sort $(wildcard rtl/subsystem/*/*.sv)
 XPROP_PLANTS ?= sdram_cke:sdram_control usb_siwu_n:usb_strobes lane_tx:lane_tx_left
 XPROP_RX_CLOCKS ?= late early
 XPROP_TIMEOUT ?= 900
+XPROP_PATTERN_PERIODS ?= 4
 
 release-xprop:
 	rm -rf $(XPROP_DIR)
@@ -231,24 +265,36 @@ release-xprop:
 	done; \
 	start=$$(date +%s); \
 	for clock in $(XPROP_RX_CLOCKS); do \
-	  ( timeout $(XPROP_TIMEOUT) vvp -n $(XPROP_DIR)/tb.vvp +rx_clock=$$clock > $(XPROP_DIR)/sim_$$clock.log 2>&1; \
+	  ( timeout $(XPROP_TIMEOUT) vvp -n $(XPROP_DIR)/tb.vvp +rx_clock=$$clock +pattern_periods=$(XPROP_PATTERN_PERIODS) \
+	      > $(XPROP_DIR)/sim_$$clock.log 2>&1; \
 	    echo $$? > $(XPROP_DIR)/status_$$clock ) & \
 	done; wait; \
 	echo "full runs took $$(( $$(date +%s) - start )) s"; \
-	runs=0; good=0; \
+	runs=0; good=0; sessions=0; periods=; \
 	for clock in $(XPROP_RX_CLOCKS); do \
 	  runs=$$((runs + 1)); status=$$(cat $(XPROP_DIR)/status_$$clock 2>/dev/null || echo none); \
 	  echo "receive clock $$clock:"; \
-	  grep -E '^(FAIL|UNKNOWN|link|receive clock|loop DMA|domain reset|run of|DQ output|[a-z_]+ +[0-9]+ reset releases)' \
+	  grep -E '^(FAIL|UNKNOWN|link|receive clock|loop DMA|domain reset|run of|DQ output|pattern|[a-z_]+ +[0-9]+ reset releases)' \
 	    $(XPROP_DIR)/sim_$$clock.log | sed 's/^/  /'; \
 	  if [ "$$status" = 124 ]; then echo "FAIL xprop: the $$clock run timed out after $(XPROP_TIMEOUT) s"; \
 	  elif [ "$$status" = 127 ]; then echo "FAIL xprop: vvp not found"; \
 	  elif grep -q "^XPROP PASSED" $(XPROP_DIR)/sim_$$clock.log; then good=$$((good + 1)); \
 	  else echo "FAIL xprop: the $$clock run failed (status $$status), see $(XPROP_DIR)/sim_$$clock.log"; fi; \
+	  session=$$(grep '^pattern session: ' $(XPROP_DIR)/sim_$$clock.log | tail -1); \
+	  if [ -z "$$session" ]; then echo "FAIL xprop: the $$clock run printed no pattern session line"; \
+	  elif echo "$$session" | awk -v min=$(XPROP_PATTERN_PERIODS) '{ \
+	      for (i = 3; i <= NF; i++) { split($$i, field, "="); value[field[1]] = field[2] } \
+	      n = split("lanes periods_min periods_max bytes differ missing misrouted unknown", keys, " "); \
+	      for (k = 1; k <= n; k++) if (!(keys[k] in value) || value[keys[k]] !~ /^[0-9]+$$/) exit 1; \
+	      exit !(value["lanes"] == 8 && value["periods_min"] == value["periods_max"] && value["periods_min"] >= min && \
+	             value["bytes"] == 8 * 504 * value["periods_min"] && value["differ"] == 0 && value["missing"] == 0 && \
+	             value["misrouted"] == 0 && value["unknown"] == 0) }'; then \
+	    sessions=$$((sessions + 1)); periods="$$periods $$(echo "$$session" | sed -n 's/.*periods_min=\([0-9]*\).*/\1/p')"; \
+	  else echo "FAIL xprop: the pattern session of the $$clock run is not clean: $$session"; fi; \
 	done; \
-	if [ $$runs -gt 0 ] && [ $$good -eq $$runs ] && [ $$planted -gt 0 ] && [ $$caught -eq $$planted ]; \
-	  then echo "PASS xprop: link up from power-up in $$runs runs (receive clock $(XPROP_RX_CLOCKS)), no unknown control output after any reset, $$caught of $$planted planted unknowns caught"; \
-	  else echo "FAIL xprop: $$good of $$runs full runs passed, $$caught of $$planted planted unknowns caught"; exit 1; fi
+	if [ $$runs -gt 0 ] && [ $$good -eq $$runs ] && [ $$sessions -eq $$runs ] && [ $$planted -gt 0 ] && [ $$caught -eq $$planted ]; \
+	  then echo "PASS xprop: link up from power-up in $$runs runs (receive clock $(XPROP_RX_CLOCKS)), pattern session on the loop exact on 8 lanes in each ($$(echo $$periods | tr ' ' '/') periods), no unknown control output after any reset, $$caught of $$planted planted unknowns caught"; \
+	  else echo "FAIL xprop: $$good of $$runs full runs passed, $$sessions of $$runs pattern sessions clean, $$caught of $$planted planted unknowns caught"; exit 1; fi
 
 # BITSTREAM
 release-bitstream: synth
