@@ -35,6 +35,7 @@
 `include "top_pattern_reset.svh"
 `include "top_pattern_link_hold.svh"
 `include "top_pattern_cut_frame.svh"
+`include "top_pattern_pins.svh"
 
 task automatic run_test(input string name);
   if (name == "top_smoke") top_smoke();
@@ -66,10 +67,18 @@ task automatic run_test(input string name);
   else if (name == "top_trace") top_trace();
   else if (name == "top_host_protocol") top_host_protocol();
   else if (name == "top_reply_ecc") top_reply_ecc();
-  // named here as well, because the coverage run takes its test list from this file
+  // every test named on a line of its own, because the coverage run takes its list from this file
+  else if (name == "top_pattern") run_pattern_test(name);
+  else if (name == "top_pattern_short") run_pattern_test(name);
+  else if (name == "top_pattern_errors") run_pattern_test(name);
+  else if (name == "top_pattern_lane_loss") run_pattern_test(name);
+  else if (name == "top_pattern_traffic") run_pattern_test(name);
+  else if (name == "top_pattern_race") run_pattern_test(name);
+  else if (name == "top_pattern_misrouted") run_pattern_test(name);
+  else if (name == "top_pattern_reset") run_pattern_test(name);
   else if (name == "top_pattern_link_hold") run_pattern_test(name);
   else if (name == "top_pattern_cut_frame") run_pattern_test(name);
-  else if (pattern_test(name)) run_pattern_test(name);
+  else if (name == "top_pattern_pins") run_pattern_test(name);
   else
     fail($sformatf("unknown test %s", name));
 endtask
