@@ -33,7 +33,7 @@ Every unit that the checker changed was placed and routed alone with nextpnr `--
 | | TX lane | 133 MHz | 152.14 MHz |
 | | RX lane | 133 MHz | 149.77 MHz |
 | bond, `flow/ooc/link` | core | 67 MHz | 147.69 MHz |
-| row scheduler | core | 67 MHz | 101.41 MHz |
+| row scheduler | core | 67 MHz | 109.96 MHz |
 | bond with its lane FIFOs at the die sides | core | 67 MHz | 71.01 MHz |
 | register bank, `flow/ooc/memhost` | core | 67 MHz | 122.46 MHz |
 
