@@ -8,12 +8,14 @@ Every top-level test was run at commit ff9392d from one testbench build, seven a
 | `top_pattern_short` (CI) | pass, 93 s | A to B for 10 periods: every lane 5,040 bytes, 0 differ, 0 missing, 0 misrouted |
 | `top_pattern_errors` | pass, 69 s | 4 flips on RX lane 0 of B: 9 differing bytes, 1 missing block (the flipped sync header), first difference at word 146, all as the model predicts; lanes 1 to 7 at 0 |
 | `top_pattern_lane_loss` | pass, 76 s | RX lane 0 of B dropped for 20 us: 5 missing blocks and 8 differing bytes in the block where the drop began, 12 periods against 15 on the other lanes, which kept exact counts; bond formed again 24.9 us after the lane's return, pattern mode still in force |
-| `top_pattern_traffic` | pass, 70 s | pattern mode set under DMA both ways and a waiting peer read: every command ended with an error (A's within 0.04 us of its fall, B's write 36.28 us after B's fall), link_up fell 0.99 us (A) and 16.31 us (B) after the request, no timeout, bond loss or TX restart, 4 KB both ways exact afterwards |
+| `top_pattern_traffic` | pass, 70 s | pattern mode set under DMA both ways and a waiting peer read: every command ended with an error within 0.04 us of its own side's fall of link_up (B's write 36.28 us after it before commit 43f494d), link_up fell 0.99 us (A) and 16.31 us (B) after the request, no timeout, bond loss or TX restart, 4 KB both ways exact afterwards |
 | `top_pattern_race` | pass, 84 s | TX RAM of lane 0: 6 writes refused before one landed; checker RAM: the first write after the disarm landed; peer's checkers 0 differing bytes; a peer write to PATTERN_CTRL refused |
 | `top_pattern_misrouted` | pass, 64 s | lanes 0 and 1 armed with each other's names: 9 misrouted periods each, 0 bytes compared, 0 differ; the others exact |
 | `top_pattern_reset` | pass, 81 s | a reset of one RX lane domain and then of A's core in a session: the checkers restarted, the others kept counting, link back 28.6 us after the core reset |
 
 The other 25 top-level tests passed in the same run. `top_pattern_traffic` had failed before commit ff9392d: a READ_REPLY that B was sending when A's flagged marker row took B's `link_up` down was never closed, so A's framer counted it malformed at B's next START, and the reference model refused the B to A capture (`malformed frame at 68027 for start_in_frame, only abort_without_payload allowed`). The row scheduler now closes a frame left open by any fall of `link_up` with an ABORT (review row 35).
+
+The same test showed B's write channel busy for 36.28 us after B's `link_up` fell, while A's commands ended within 0.04 us. The write engine was still staging the channel's frame from local SDRAM, behind reads queued ahead of it at the memory port, and the channel waited for the engine. From commit 43f494d a frame of an old generation no longer holds its channel, and the engine drains its read on its own (review row 36). The test now requires every command to end within 1 us of its own side's fall. Rerun at 1159bd3, it fails on the previous initiator (`a command did not end within 1 us of its side's fall of link_up`) and passes with the fix, B's write ending 0.04 us after B's fall. `tests/unit/mem` passes with the fix, and `top_pattern_link_hold` and `top_pattern_short` pass on the merged tests at 092d483.
 
 ## Unit suites and planted fault
 
@@ -42,4 +44,3 @@ The lane unit and register bank figures are from commit b5d981e, whose lane unit
 ## Not checked
 
 - The message model does not represent the ABORT that closes a frame cut by the peer's pattern mode.
-- B's write in `top_pattern_traffic` ended 36.28 us after B's `link_up` fell, not within a cycle as A's commands did. It ends with an error long before any timeout, but the cause was not traced.
