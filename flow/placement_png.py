@@ -26,6 +26,9 @@ UNITS = [
     (re.compile(r"^u_host\."), (0, 120, 120)),
 ]
 OTHER = (90, 90, 90)
+# Pattern RAMs of the payload checker, drawn last as whole black tiles
+PATTERN_RAM = re.compile(r"^u_subsystem\.gen_(tx|rx)_lane\[(\d)\]\.u_(pattern|check)_ram\.")
+PATTERN_RGB = (0, 0, 0)
 # Wires per tile drawn in full red
 WIRES_FULL = 48
 BACKGROUND = (255, 255, 255)
@@ -93,6 +96,7 @@ def main():
     top = next(iter(modules.values()))
     pixels = [[BACKGROUND] * (COLUMNS * SCALE) for _ in range(ROWS * SCALE)]
     placed = 0
+    pattern_rams = []
     for name, cell in top["cells"].items():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
         if not bel:
@@ -101,6 +105,9 @@ def main():
         if not match:
             continue
         x, y, site = int(match.group(1)), int(match.group(2)), match.group(3)
+        ram = PATTERN_RAM.search(name)
+        if ram and cell.get("type") == "DP16KD":
+            pattern_rams.append((ram.group(1), int(ram.group(2)), x, y))
         slot = {"A": 0, "B": 1, "C": 2, "D": 3}.get(site[-1], 0) if site.startswith("SLICE") else 0
         px, py = x * SCALE + slot % 2 * 2, y * SCALE + slot // 2 * 2
         rgb = colour(name)
@@ -112,6 +119,15 @@ def main():
     if placed == 0:
         print("placement: no placed cell found")
         return 1
+    for _, _, x, y in pattern_rams:
+        for dy in range(SCALE):
+            for dx in range(SCALE):
+                pixels[y * SCALE + dy][x * SCALE + dx] = PATTERN_RGB
+    for side in ("tx", "rx"):
+        for lane in range(8):
+            tiles = sorted(f"X{x}/Y{y}" for s, k, x, y in pattern_rams if s == side and k == lane)
+            if tiles:
+                print(f"pattern RAM {side} lane {lane}: {len(tiles)} block RAMs at {' '.join(tiles)}")
     write_png(args.out, COLUMNS * SCALE, ROWS * SCALE, pixels)
     print(f"placement: {placed} cells drawn to {args.out}")
     if args.wires:
