@@ -175,7 +175,7 @@ def main():
     draw_parser.add_argument("files", nargs="+", help="FILE=CHECK_COMMAND, one fault drawn per entry")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--work", required=True)
-    run_parser.add_argument("--timeout", type=int, default=1800)
+    run_parser.add_argument("--timeout", type=int, default=3600)
     run_parser.add_argument("--only", nargs="*")
     run_parser.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()
