@@ -131,7 +131,7 @@ task automatic pat_read_checker_body(input int board, input int lane, output che
 endtask
 
 // BACKDOOR LOADING
-// Loading 16 RAMs through the host takes about 1.6 ms of simulated time a board, so the short
+// Loading 16 RAMs through the host takes about 7 ms of simulated time a board, so the short
 // test of CI writes most words straight into the RAMs and a few through the host.
 `ifndef TB_NO_PROBES
 `define PAT_POKE_LANE(k) \
