@@ -21,7 +21,7 @@ RESOURCES = {
 
 UTIL_HEAD = re.compile(r"^Info: Device utilisation:")
 UTIL_LINE = re.compile(r"^Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+\d+%")
-FMAX = re.compile(r"^Info: Max frequency for clock\s+'([^']+)':\s+([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
+FMAX = re.compile(r"^(?:Info|ERROR): Max frequency for clock\s+'([^']+)':\s+([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 NO_PATHS = re.compile(r"^Info: Clock '([^']+)' has no interior paths")
 PATH_HEAD = re.compile(r"^Info: Critical path report for clock '([^']+)' \(posedge -> posedge\):")
 PATH_STEP = re.compile(r"^Info:\s+(clk-to-q|logic|routing|setup)\s+([\d.-]+)\s+([\d.-]+)\s+(Source|Net)\s+(\S+)")

@@ -124,6 +124,17 @@ refuse coverage_no_file "cannot read" python3 flow/coverage.py "$WORK/absent.inf
 # SEEDS
 refuse seeds_one_report "FAIL seeds: committed seed 1 closes, 0 of 1 others close" \
   python3 flow/seed_table.py --committed 1 $CASES/seeds/seed1/report.json "$WORK/seed2/report.json"
+# A failing clock's figure after routing is printed on an ERROR line, after the placer's estimate
+accept seeds_failed_clock_routed_figure python3 -c '
+import sys
+sys.path.insert(0, "flow")
+import report
+result = report.parse(open(sys.argv[1]).read().splitlines())
+achieved = result["fmax"]["clk_rx_left"]["achieved_mhz"]
+print(f"clk_rx_left {achieved} MHz")
+if achieved != 96.92:
+    print("FAIL routed figure of a failing clock not taken from its ERROR line")
+' $CASES/seeds/failed_clock/pnr_tail.log
 accept seeds_two_reports python3 flow/seed_table.py --committed 1 $CASES/seeds/seed1/report.json \
   $CASES/seeds/seed2/report.json
 refuse seeds_committed_fails "FAIL seed 2: clock clk_core fails" \
