@@ -27,7 +27,7 @@ make test
 | `make test` | the CI set, six suites at a time: whole-design lint, every unit suite (the payload checker's among them), the reference model, the testbench models, the proof of the FIFO unit reset, the short top-level tests (bring-up on ten permutations, 4 KB DMA both ways, square wave, smoke, a core reset and a lane drop in mid-transfer, a pattern session, and a 64 KB write with one byte inverted that the rate compare must report), constraint, pin-table, flow-settings and document checks, synthesis and pack, and the planted faults. It ends with `N passed, M failed`. |
 | `make model` | the two Murphi protocol models and their planted faults (needs Debian's `rumur`, outside CI) |
 | `make synth`, `make pnr FPGA_SEED=N`, `make placement-png`, `make bit` | synthesis, place and route of one seed, its placement picture, the bitstream |
-| `make release` | the full-size runs from committed files after one synthesis: the four seeds first at normal priority, and beside them at `nice -n 10` constraints, pin table, full-length rate runs, coverage, the netlist smoke test and pattern session, and the four-state run, then crossings and the bitstream from the seeds. Each step writes one result line with its time to `build/signoff/results.txt`. It took RELEASE_TIME on this machine. |
+| `make release` | the full-size runs from committed files after one synthesis: the four seeds first at normal priority, and beside them at `nice -n 10` constraints, pin table, full-length rate runs, coverage, the netlist smoke test and pattern session, and the four-state run, then crossings and the bitstream from the seeds. Each step writes one result line with its time to `build/signoff/results.txt`. It took 114 minutes on this machine. |
 | `make release-rate` | the three full-length rate runs side by side from one testbench build, ending with one `PASS rate:` or `FAIL rate:` line |
 | `bash tests/top/run.sh more` | every top-level test except the full-rate runs |
 
@@ -53,49 +53,53 @@ POOL top_rate_read board A: all 7 memory tags held 98.3% of 280661 core cycles, 
 
 ## Status
 
-Release 1.0 is commit f4f0950, on which `make release` ran from a clean clone with an empty build folder (runs/2026-12-21-release-1.0/README.md). Every step passed except coverage, which met its 90% but had one test fail on its own expectation (known issue 4). Later commits change only testbenches, documents, run records and the printed text of the placement script. Run records are under `runs/`.
+Release 1.1 is commit 092d483, on which `make release` ran from a clean clone with an empty build folder (runs/2026-12-22-release-1.1/README.md). Every step passed in 114 minutes. Seeds 1, 3 and 4 meet every clock and seed 2 misses the left receive lanes (known issue 22). Later commits change documents, run records, the CI tool check, the planted-fault time limit, the seed report's reading of a failing clock and the placement picture only. Release 1.0 was commit f4f0950. Run records are under `runs/`.
 
 | Requirement or check | State | Figure and run |
 |---|---|---|
-| Whole image builds, synthesizes and packs for LFE5U-85F-8BG756 | met | 28,510 LUT4 and carry cells, 25,193 FF, 136 DP16KD, 2 PLL, 132 I/O (release, seed 1) |
-| Every clock meets its constraint on the committed seed and at least one other | met on 4 of 4 seeds | core 59.00 to 63.22 MHz at 50, lanes 108.55 to 142.80 at 100, SDRAM 155.91 to 167.48 at 143.0, host 156.23 to 166.53 at 60 (release) |
-| Hold on every clock | no violation reported | 0 violations on all four seeds (release). nextpnr-ecp5 0.11.1 reports hold only on a violation, which planted cases show it does (runs/2026-12-21-hold-check.md); known issue 1 |
-| No edge clock on general routing; every clocking primitive on its planned site | met | every seed of the release |
+| Whole image builds, synthesizes and packs for LFE5U-85F-8BG756 | met | 35,440 LUT4 and carry cells, 33,919 FF, 168 DP16KD, 2 PLL, 132 I/O (release 1.1, seed 1) |
+| Every clock meets its constraint on the committed seed and at least one other | met on 3 of 4 seeds | seeds 1, 3 and 4: core 57.91 to 58.69 MHz at 50, lanes 100.43 to 146.71 at 100, SDRAM 156.72 to 163.32 at 143.0, host 161.84 to 171.64 at 60; seed 2 misses clk_rx_left at 96.92 MHz (release 1.1) |
+| Hold on every clock | no violation reported | 0 violations on all four seeds (release 1.1). nextpnr-ecp5 0.11.1 reports hold only on a violation, which planted cases show it does (runs/2026-12-21-hold-check.md); known issue 1 |
+| Place and route time | inside the limit | placement 941 to 1,398 s and routing 2,121 to 4,762 s a seed beside the other steps, at most 5,737 s against the two-hour limit (release 1.1); known issue 19 |
+| No edge clock on general routing; every clocking primitive on its planned site | met | every seed of release 1.1 |
 | Every port has its pin and I/O standard | met | release steps `constraints` and `pin-table` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | 112 crossings listed and bounded in the routed delays of all four seeds (release) (doc/crossings.rst) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | 176 crossings listed, 16 of them the guarded pattern RAMs, and bounded in the routed delays of all four seeds (355 checks on seed 1, 354 on each of the others; seed 2 checked by hand) (release 1.1) (doc/crossings.rst) |
 | No multicycle or false path inside one clock | met | the constraint check refuses BLOCK, MULTICYCLE and MAXDELAY statements, shown on `tests/cases/constraints/core_multicycle.lpf` |
 | Interface timing budgets | written, assumed figures | doc/io_timing.rst; the smallest USB margin is the 0.74 ns input hold, which rests on the DELAYF tap |
 | Bond accepts any permutation and up to 32 blocks of skew | met | `top_bringup_perm`: identity, reversed and 8 random permutations |
 | 4 KB writes read back byte-exact, one at the last 4 KB of 256 MB | met | `top_dma_4k` |
 | A square-wave lane locks its headers and stays out of the bond | met | `top_square_wave` |
-| 2.9 Gb/s of payload each way for writes and for reads, every byte compared | met | release on f4f0950, 2 MB each way, reversed cable with 0 to 32 blocks of skew: `top_rate_write` window 3.009 and 3.020 Gb/s, end-to-end 2.945 and 2.935; `top_rate_read` and `top_both_read` window 3.020 and 3.021, end-to-end 2.993 and 2.994; no byte differs (runs/2026-12-21-rate-full.md) |
-| Loss ends commands with an error; relock and payload within 100 us, no host action | met | `top_relock_budget`: 82.2 to 88.0 us from the clock's return to the first payload; `top_lane_loss` and `top_lane_loss_short`: 63.9 to 76.1 us from a lane's return to the first write frame at the peer's target, with the clock present (release coverage run and commit 1d3cf5a) |
+| 2.9 Gb/s of payload each way for writes and for reads, every byte compared | met | release 1.1 with the checker in the image and pattern mode off, 2 MB each way, reversed cable with 0 to 32 blocks of skew: `top_rate_write` window 3.009 and 3.020 Gb/s, end-to-end 2.945 and 2.935; `top_rate_read` and `top_both_read` window 3.020 and 3.021, end-to-end 2.993 and 2.994; no byte differs (runs/2026-12-21-rate-full.md for the method) |
+| Loss ends commands with an error; relock and payload within 100 us, no host action | met | `top_relock_budget`: 82.2 to 88.0 us from the clock's return to the first payload; `top_lane_loss` and `top_lane_loss_short`: 63.9 to 76.1 us from a lane's return to the first write frame at the peer's target, with the clock present (release 1.0 coverage run and commit 1d3cf5a); every top-level test passed again in the coverage step of release 1.1 |
 | A lost response times out, its tag stays retired, the late copy is discarded | met | `top_timeout` |
 | Control frames in mid-traffic: peer register access, counter snapshot, peer lane counters, re-init, remote reset | met | `top_control_frames` |
 | Wrong data never reported good | met | `top_reply_ecc`: an uncorrectable reply word ends the read with an error after one round trip |
 | Each reset alone in mid-traffic, access just after it ends | met | `top_reset_tx_left`, `_tx_right`, `_rx_left`, `_rx_right`, `_core`, `_sdram`, `_host`, `top_sdram_hold`, `top_reset_core_short`; `top_first_cycle` takes a USB byte in the first host cycle after the host reset (known issue 14) |
+| Power-up without a joint reset | met | the FIFO unit reset: `tests/formal/fifo_reset` proves by abc pdr that from any two-state start and any order of clock starts and reset releases both sides become active and neither takes a transfer before, and three planted faults fail (runs/2026-12-21-fifo-unit-reset.md); the value check is bounded (known issue 3) |
 | Clock gates and dividers behind wrappers, no logic-driven clock in the image | met | `c2c_clock_gate` and `c2c_clock_divider` map to clock enables; the flow check refuses a clock pin driven by logic (doc/specification.rst, section Clock gates and dividers) |
-| The review cases | met | every row of doc/design_review.rst names its test |
-| Protocol models | met | 2,089,425 and 126,441 states in 147 s and 37 s, five planted faults caught (runs/2026-12-21-protocol-models.md); the write hold keeps the only memory order that the message model checks, so it was not rerun |
-| Planted faults in CI | met | 6 of 6 caught |
-| Line coverage of rtl/ by the top-level tests, 90% | met | 93.8% of 2,249 lines with 27 tests (release on f4f0950; known issue 4) |
-| Netlist smoke test | met | `top_bringup_perm` on the reversed cable passes with both boards on the synthesized netlist (release on f4f0950; runs/2026-12-21-netlist-smoke-four-state.md; known issue 2) |
-| Four-state run of the top level in Icarus | met, with a joint reset after power-up | no x or z on the SDRAM, USB, LED and TX lane outputs after any of their resets, three planted unknowns caught (release on f4f0950; known issue 3) |
-| Bitstream | met | packed from seed 1 of the release, 1,122,597 bytes |
+| Per-lane payload checker: pattern mode, checkers, counters, pattern RAMs | met | `top_pattern`: 17 periods each way and both at once, every lane 8,568 bytes compared, 0 differ, 0 missing, 0 misrouted, as the reference model predicts; `top_pattern_errors`, `_lane_loss`, `_traffic`, `_race`, `_misrouted`, `_reset`, `_link_hold`, `_cut_frame` and `top_pattern_short` in CI (runs/2026-12-22-payload-checker.md) |
+| Pattern mode leaves link-up without timeout, re-init or relock | met | `top_pattern_traffic`, `top_pattern_link_hold`, `top_pattern_cut_frame`; known issue 21 |
+| Out-of-context timing of every unit the checker changed, a third in hand | met | lane unit 149.77 to 186.46 MHz at 133, bond 147.69, scheduler 109.96, bond at the die sides 71.01, register bank 122.46 MHz at 67 (runs/2026-12-22-payload-checker.md) |
+| The review cases | met | every row of doc/design_review.rst names its test, rows 27 to 35 the payload checker's and the FIFO reset's |
+| Protocol models | met | message model with pattern mode in three settings, 914,402, 759,534 and 973,812 states in 142, 130 and 161 s, tag pipeline 126,441 states, seven planted faults caught (model/README.md, commit 2f105f4) |
+| Planted faults in CI | met | 7 of 7 caught, the payload checker's arming condition among them |
+| Line coverage of rtl/ by the top-level tests, 90% | met | 93.7% of 2,486 lines with 38 tests, all passed, the 11 pattern tests among them, no line excluded (release 1.1; known issue 4) |
+| Netlist smoke test and pattern session | met | `top_bringup_perm` on the reversed cable and `top_pattern_pins` (every pattern word through the host, 9 periods A to B, every lane of B exact) pass with both boards on the synthesized netlist, and all 4 wire captures agree with the reference model (release 1.1; known issue 2) |
+| Four-state run of the top level in Icarus, from power-up alone | met | receive clock late and early, link up 79.8 and 38.2 us after the core reset with no joint reset, a pattern session of 5 periods exact on 8 lanes in each run, no x or z on the SDRAM, USB, LED and TX lane outputs after any reset, three planted unknowns caught (release 1.1; known issue 3) |
+| Bitstream | met | packed from seed 1 of release 1.1, 1,349,638 bytes |
 | Trace capture | met | `tests/unit/trace/run.sh`, and `top_trace` in the full image |
-| Per-lane payload checker (later change) | not built | register space 0x200 to 0x2FF is kept for it |
 
-CI (`make test`, through `.ci/run` on a clean clone of commit bf479c7 with an empty HOME) ended with `554 passed, 0 failed` in 19 min 41 s on this machine, while seed 4 of the release was still routing beside it. The commits after bf479c7 change documents and run records only, and the document check passes on them.
+`make test` on commit 8afcf77 ended with `619 passed, 0 failed` in 28 minutes on this machine, with its build folder kept from earlier runs. The commits after it change the README and run records only. A `make test` of commit 9c3c639 beside the release ended with `617 passed, 1 failed` (known issue 24).
 
 ## Known issues
 
 Each entry says what is missing or weak and why.
 
 1. Hold is checked only as far as nextpnr-ecp5 0.11.1 analyses it. After routing, nextpnr checks the paths within one clock and between related clocks, and prints nothing when it finds no violation. The planted cases in `tests/cases/hold_violation` show that it reports a capture clock made late by fabric routing. The seed check fails a seed on any reported violation, on a log whose hold section it cannot read and on a nextpnr version not seen on those cases. Global clock nets are timed without skew, so on the image, whose clocks are all global, each path is compared only with its register's own hold figure, and no skew figure for the device is in our documents. nextpnr also applies the delay between related clocks with its sign reversed and misses a capture clock made late through logic, so the seed check fails any related pair instead; the release seeds had none. Paths from inputs are not analysed for hold, and the interface timing document budgets them with assumed figures.
-2. The netlist smoke test runs the netlist before placement without delays in two-state Verilator, so it shows neither timing nor unknown values, and it reads each board only at its pins, so DQ contention between the FPGA and the SDRAM is not seen there. The 17 tests that reach inside the design (the domain resets, lane loss, timeout, control frames, first cycle and ECC tests among them) are left out of the gate-level build. Its power-up wait is a fixed 65,536 oscillator cycles, which would go wrong without warning if the RTL's power-on count changed. The release step takes about 30 minutes.
-3. The four-state run uses its own bench of one looped image (`tb/xprop/tb_xprop.sv`), because Icarus 13 cannot compile the top testbench. After power-up alone its link does not come up: the core side of each lane FIFO leaves reset before the lane clocks start, and the reset handshake keeps the unknown values it samples from the lane side. The run sends a joint reset of the lane and core domains first, and every later reset recovers. The two-state runs come up from power-up, but whether every two-state starting value of the handshake leaves its unknown state has not been shown, which matters for a part without a global reset.
-4. Line coverage is 93.8%, but the SECDED encoder and decoder functions show 0% and 23% because Verilator counts the lines of a function called from combinational logic poorly, and they are exercised by every ECC test. In the release's coverage run `top_lane_loss` failed on a test expectation (a 3.3 us drop kept its header lock, which the lock rule allows). The test was corrected in commit 1d3cf5a, on which the same case passes; its coverage data of the release run is included.
-5. The full-length runs pass with little margin: the lowest figure is 2.935 Gb/s end to end (writes into A at 32 blocks of skew), 1.2% above the target. The writes pass through one staging engine, which stages about 3.07 Gb/s, 2% over the link. `top_rate_read` and `top_both_read` move the same traffic, and `top_both_read` adds one peer register read (85.2 us against its 100 us limit). Only one seed and one skew pattern are run, and the rate probes have not been checked against a planted fault.
+2. The netlist smoke test runs the netlist before placement without delays in two-state Verilator, so it shows neither timing nor unknown values, and it reads each board only at its pins, so DQ contention between the FPGA and the SDRAM is not seen there. The tests that reach inside the design (the domain resets, lane loss, timeout, control frames, first cycle, ECC and most pattern tests among them) are left out of the gate-level build. Its pattern session, `top_pattern_pins`, loads every pattern word through the host and runs one direction only. Its power-up wait is a fixed 65,536 oscillator cycles, which would go wrong without warning if the RTL's power-on count changed.
+3. The four-state run uses its own bench of one looped image (`tb/xprop/tb_xprop.sv`), because Icarus 13 cannot compile the top testbench. It now comes up from power-up alone with the receive clock started late and early, but the TX lane clocks start with the board's edge-clock sequence, about 0.6 us after the core reset, and the bench cannot start them earlier. Its pattern session loads most pattern words by backdoor. The proof of the FIFO unit reset shows reset safety and liveness unbounded, but the check that every entry read was written and keeps its value is bounded to 40 steps: abc pdr ran 15 and 24 minutes on it without closing.
+4. Line coverage is 93.7%, but the SECDED encoder and decoder functions show 0% and 23% because Verilator counts the lines of a function called from combinational logic poorly, and they are exercised by every ECC test. The trace unit (88.6%), the RX framer (89.1%) and the initiator (89.6%) are below the 90% of the whole.
+5. The full-length runs pass with little margin: the lowest figure is 2.935 Gb/s end to end (writes into A at 32 blocks of skew), 1.2% above the target, in release 1.1 as in 1.0. The writes pass through one staging engine, which stages about 3.07 Gb/s, 2% over the link. `top_rate_read` and `top_both_read` move the same traffic, and `top_both_read` adds one peer register read. Only one seed and one skew pattern are run, and the rate probes have not been checked against a planted fault.
 6. The forwarded receive clock has no DELAYF, because on this package nextpnr routes that delay's output to the edge clock only over general routing. The data inputs' DELAYFs (40 taps, 25 ps a tap assumed) centre the eye instead, so the LVDS budget rests on an assumed clock-path delay.
 7. Every figure of the external interfaces is assumed. The USB inputs are taken on the rising edge behind 127-tap DELAYFs, and their smallest margin is the 0.74 ns hold at an assumed shortest tap of 20 ps; it closes down to 14.2 ps a tap. The phase between the two SDRAM clocks is not seen by nextpnr; the capture hop was read from an out-of-context run by hand (2.91 ns of 4.37 ns).
 8. The IDDRX2F and ODDRX2F bit order (Q0 and D0 earliest) could not be confirmed from a vendor waveform, and the simulation models were written on the same reading as the RTL, so a wrong reading would not show in simulation.
@@ -106,9 +110,12 @@ Each entry says what is missing or weak and why.
 13. A write takes its tag before its payload is staged from local SDRAM, and by the specification's arithmetic seven tags carry 3.49 Gb/s on average but 2.58 Gb/s with every wait at its worst. In the full-length writes a channel waited with all seven tags held in 2.9% and 3.0% of the cycles, and the link, not the pool, set the rate. The reads keep the pool full while the link runs at its ceiling, so they cannot show its margin. The TX frame buffer slot is tied to the tag, so taking the tag after staging needs its own slot allocation.
 14. Only the host port is reached from the pins in the first cycle after its reset (`top_first_cycle`). After a core reset a waiting USB read reaches the register bus 9 core cycles after the reset ends, the memory port has no pin, and the transmit lanes take nothing from the pins, so the exact first cycle of those ports is tested in the unit suites only. The forced host resets drive the host reset net directly, because the reset command has no bit for the host domain.
 15. In `top_timeout` a timed-out tag is retired for only 2 core cycles before the re-init that the timeout starts frees it, and its late-reply case rests on a timer calibrated from one read. `top_lane_loss` drops lanes for 2.0 to 6.0 us only, and its relock figure runs to the first write frame at the target, so it includes the host's re-issue over USB.
-16. DMA payloads are staged in the TX frame buffer's slots rather than in a 512 x 72 buffer per channel, and trace is read over the register bus rather than from a dual-clock RAM by the host. Both differ from the plan's memories (Chip-to-chip link architecture, section Units and memories), so the design uses 136 block RAMs against the plan's estimate of 146. The trace change is row 17 of the review table.
+16. DMA payloads are staged in the TX frame buffer's slots rather than in a 512 x 72 buffer per channel, and trace is read over the register bus rather than from a dual-clock RAM by the host. Both differ from the plan's memories (Chip-to-chip link architecture, section Units and memories), so the design uses 168 block RAMs with the payload checker's 32 against the plan's estimate of 178. The trace change is row 17 of the review table.
 17. The protocol models leave out a second read tag on side B, two faults in one run, and REINIT and REMOTE_RESET as frames, to stay under five minutes.
 18. Out of context the SDRAM bridge with its pins reaches 168.80 MHz against the 190 MHz aim of a third in hand (commit 624c30e), on a path inside the controller, which alone reaches 197.20 MHz; 181.9 MHz was measured before the write hold on another placement. The full image closes it at 155.91 to 167.48 MHz against 143.0 on the four release seeds.
-19. The placement regions are given by cell names, and a packed group whose cells name two regions is left free. Groups are found along carry chains and LUT-to-DI connections only, so another packing rule that ties cells would not be seen, and the seed check would show it only as a placer that does not finish within its 90-minute limit (runs/2026-12-21-placement-groups.md). In the release, routing took 38 to 74 minutes a seed with the simulations running beside it, against 11 to 14 minutes for a whole seed in the four-seed run of commit 0dbb437, so the 90-minute limit has little to spare.
+19. The placement regions are given by cell names, and a packed group whose cells name two regions is left free. Groups are found along carry chains and LUT-to-DI connections only, so another packing rule that ties cells would not be seen, and the seed check would show it only as a placer that does not finish within its limit (runs/2026-12-21-placement-groups.md). With the payload checker, routing takes four to nine times longer than before it: on the RTL of commit 968a3b7 the four seeds routed in 1,962 to 3,136 s after 757 to 898 s of placement, beside other runs, against 358 to 519 s of routing without the checker at commit ce37844. The routed image uses 294,057 general wires against 196,377, and 1,580 tiles carry 48 wires or more against 511. Nets of the checker (its logic, counters, counter copies and state synchronizers, and the pattern RAM write bus) hold about 16% of the routed arcs on seed 2 of that run. The place and route limit was raised from 90 minutes to two hours, and in release 1.1 the longest seed took 5,737 s, more than the old limit (runs/2026-12-22-release-1.1/README.md). The TX pattern RAMs of lanes 0 and 6 were placed near the die's centre on seed 1, where the first sets the worst left TX path (7.05 ns), because the placement regions hold no block RAM.
 20. The memory-path unit bench covers a read that passes a write whose beats are withheld, and the reset sweep of that case with a reset around the held write's last beat was run outside the committed benches. Commands shorter than 4 KB were measured only there too: one-at-a-time staging of 1 KB frames beside the target's writes reached 2.84 Gb/s, below the 2.918 Gb/s that 1 KB frames allow on the link; the specification sets no rate for them.
-21. The per-lane payload checker of the later change is not built.
+21. Pattern mode has these limits. `top_pattern_cut_frame` hits its one-cycle window by timing the last USB byte of the PATTERN_CTRL write from the testbench and tries up to 12 times; in the round that hits, B's own read reply, released by the flagged row, is dropped at B's fall, so B's read ends with an error. The message model does not represent the ABORT with which the row scheduler closes a frame cut by any fall of `link_up` (review row 35). The pattern RAMs start with unknown contents on a part without configuration, so the host must load them before a session. A bit error that corrupts a sync header makes its block missing rather than differing.
+22. The left receive lanes close with little margin. In release 1.1 seed 1 meets them at 100.43 MHz and seeds 3 and 4 at 105.78 and 104.93, and seed 2 misses them at 96.92 MHz. The path is inside one RX PCS, from the descrambler's output register to the qualification-loss counter's enable (9.96 ns on seed 1, 10.32 ns on seed 2), which the checker's 64-bit compare now loads as well. Out of context the lane unit reaches 149.77 MHz on the RX lane clock. Release 1.0 had 8.5% in hand on the lanes.
+23. The netlist step now takes about 108 minutes beside the other release steps: the build 2,244 s, the smoke run 1,366 s and the pattern session 4,215 s, most of it loading 8,072 pattern words a board through the host. The netlist pattern session runs from A to B only.
+24. A planted fault counts as not caught when its check has not ended within its time limit, now an hour. Beside a release, the memory-path suite with fault 4 had not ended within the earlier 1,800 s although 9 of its cases had failed.
