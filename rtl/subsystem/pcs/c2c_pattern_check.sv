@@ -37,18 +37,35 @@ module c2c_pattern_check
   assign arm_rise = armed && !armed_seen;
   assign active   = armed;
 
+  // INPUT STAGE
+  // The checker works on its own copy of the lane's block, one cycle late, so that the
+  // descrambler's output register does not drive the 64-bit compare beside the PCS's own loads.
+  logic        block_seen, locked_seen;
+  logic [68:0] entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      block_seen  <= 1'b0;
+      locked_seen <= 1'b0;
+    end else begin
+      block_seen  <= block_valid;
+      locked_seen <= locked;
+    end
+    entry <= block_entry;
+  end
+
   // BLOCK FIELDS
   logic        entry_qualified, entry_marker, entry_data, entry_flag;
   logic [2:0]  entry_name, entry_sequence;
   logic [63:0] entry_payload;
 
-  assign entry_qualified = block_entry[RXF_QUALIFIED];
-  assign entry_marker    = block_entry[RXF_MARKER_OK];
-  assign entry_data      = block_entry[1:0] == SYNC_DATA && !block_entry[RXF_SYNC_BAD];
-  assign entry_flag      = block_entry[13];
-  assign entry_name      = block_entry[12:10];
-  assign entry_sequence  = block_entry[16:14];
-  assign entry_payload   = block_entry[65:2];
+  assign entry_qualified = entry[RXF_QUALIFIED];
+  assign entry_marker    = entry[RXF_MARKER_OK];
+  assign entry_data      = entry[1:0] == SYNC_DATA && !entry[RXF_SYNC_BAD];
+  assign entry_flag      = entry[13];
+  assign entry_name      = entry[12:10];
+  assign entry_sequence  = entry[16:14];
+  assign entry_payload   = entry[65:2];
 
   // PATTERN WORD
   // The RAM is read while armed, and its word is registered on every cycle. The address moves
@@ -94,19 +111,19 @@ module c2c_pattern_check
       count_missing   <= 1'b0;
       count_checked   <= 1'b0;
       count_misrouted <= 1'b0;
-      if (block_valid) was_qualified <= entry_qualified;
+      if (block_seen) was_qualified <= entry_qualified;
 
       if (arm_rise || !armed) begin
         checking <= 1'b0;
 
       // lock loss
-      end else if (checking && !locked) begin
+      end else if (checking && !locked_seen) begin
         checking      <= 1'b0;
         count_missing <= 1'b1;
         missing_add   <= unseen;
 
       // An early marker also ends qualification, and is then taken as a marker.
-      end else if (block_valid && entry_marker) begin
+      end else if (block_seen && entry_marker) begin
         if (checking) begin
           count_missing <= 1'b1;
           missing_add   <= unseen;
@@ -118,13 +135,13 @@ module c2c_pattern_check
         pattern_rd_addr <= {entry_sequence, 6'd0} - 9'(entry_sequence);
 
       // qualification loss
-      end else if (block_valid && checking && was_qualified && !entry_qualified) begin
+      end else if (block_seen && checking && was_qualified && !entry_qualified) begin
         checking      <= 1'b0;
         count_missing <= 1'b1;
         missing_add   <= unseen;
 
       // compare
-      end else if (block_valid && checking) begin
+      end else if (block_seen && checking) begin
         compare         <= entry_data;
         count_missing   <= !entry_data;
         missing_add     <= 6'd1;
