@@ -10,9 +10,12 @@ way. Row 17 is a later change to the plan's memories (Chip-to-chip link
 architecture, section Units and memories). Rows 18 to 24 are faults of the
 RTL found later and fixed there, and rows 25 and 26 came from a review of the
 write hold of the speed bridge. Rows 27 to 31 came from a review of the
-payload checker's plan before its design work, and rows 32 to 34 are faults
-that its design and the four-state run found. Every fix below is in the Chip-to-chip link
-architecture, the specification or the RTL.
+payload checker's plan before its design work, and rows 32 to 36 are faults
+that its design, its tests and the four-state run found. Rows 37 to 46 came
+from a review of the release 1.2 plan (receive delay control, eye scan and
+routing with the checker) before its design work. Every fix below is in the
+Chip-to-chip link architecture, the specification, the interface, the flow
+or the RTL.
 
 The review recomputed and found sound the link rates (3.103, 3.055 and
 3.019 Gb/s), the 3% core slack at +-100 ppm, the SDRAM demand against its peak,
@@ -32,9 +35,10 @@ checks every capture in both directions. Every top-level test also carries the
 bound design probes (the TX lane FIFO fill limit and a write into any full
 crossing FIFO) and the SDRAM and USB models' own checks, and a test passes only
 with none of them firing. Place and route is the four-seed run of the release (run
-record Release 1.0). Every unit case named below
+record Release 1.0). Every unit case named in rows 1 to 36
 passes on the present RTL. A unit test covers its unit alone and does not
-replace the top-level test beside it.
+replace the top-level test beside it. The tests and runs of rows 37 to 46 are
+those that release 1.2 must pass, and no run of them is recorded here yet.
 
 .. list-table::
    :header-rows: 1
@@ -624,3 +628,123 @@ replace the top-level test beside it.
      - ``top_pattern_traffic`` requires every command in flight to end
        within 1 us of its own side's fall of ``link_up``, and fails on the
        previous initiator.
+   * - 37
+     - With 25 ps taps one UI is 100 taps. A lane whose failing window is
+       taps 30 to 45 passes 0 to 29 and 46 to 127. The plan reported such a
+       lane because its longer run touched tap 127, and left it at 40,
+       inside the failing window, so it never decoded, though tap 87 has 42
+       taps of margin each side. At 20 ps a tap 82% of lanes would have been
+       reported.
+     - serious
+     - The lane is set to the centre of its longest passing run whether or
+       not the run touches tap 0 or 127. A lane is reported only when no tap
+       passes or its run is shorter than 27 taps, the width derived in the
+       External interface timing (section LVDS lanes).
+     - ``top_eye_scan`` and ``top_eye_scan_short``, with lane-model eyes
+       failing at taps 30 to 45 on one lane and 50 to 65 on another and the
+       DELAYF model at 25 and at 20 ps a tap. Each lane must end at least 30
+       taps (at 25 ps) from a failing tap, and the link must come up.
+   * - 38
+     - Periods checked rises at the flagged marker that starts a period. A
+       host that waited for N periods and then read the differing bytes saw
+       about 6 of 63 blocks compared, so it missed a difference in block 30,
+       and a tap at a bit error rate of 1e-3 passed about two times in
+       three.
+     - serious
+     - The host waits for periods checked to grow by N + 1, and a tap passes
+       only when bytes compared / 8 plus missing blocks cover at least
+       63 x N blocks, with 0 differing bytes and 0 missing blocks.
+     - The checker's unit suite (``tests/unit/pattern``), with a difference
+       in block 40 of the last period. ``top_eye_scan_flip`` arms a flip in
+       one period at one tap, and the scan must fail that tap.
+   * - 39
+     - A board that needs lane 2 at tap 87 is power-cycled. Its delays
+       return to 40, lane 2 never locks, the peer's transmit direction never
+       bonds, and the link stays down until a host scans again, although it
+       must relock within 100 us with no host action.
+     - serious
+     - Each board has a committed calibration list of its 8 taps. The flow
+       checks it, writes it into the DEL_VALUE word of each lane DELAYF after
+       routing, without placing or routing again, and reads it back from the
+       packed image. Without a list every lane is at 40. Taps survive every
+       domain reset, and the power-up measurement gives the shadow counts.
+     - ``top_calibrated_powerup``: with a lane-model eye that excludes tap
+       40 on one lane and that board's calibrated taps, the link comes up
+       with no host access. Its run without the list leaves the lane at 40,
+       and the link stays down. The cases under ``tests/cases/calibration``
+       give the check bad lists, each of which must fail with its file and
+       line. The release's bitstream step compares the DEL_VALUE words read
+       back from the packed image with the list.
+   * - 40
+     - A core reset of the scanning side mid-scan returned the checker names
+       to lane p on lane p, so on the reversed cable every later tap was
+       misrouted and failed. A reset of the peer's core ended the flagged
+       periods, and a clock loss split the passing run. Each moved the chosen
+       centre, from 87 to 57 or 106.
+     - minor
+     - A tap reading is void when a checker is no longer armed, a counter
+       copy is stale, the generation or the names changed, or no lane's
+       periods checked grew within the limit. A void tap is redone up to 3
+       times and the scan then aborts. No centre comes from a void reading.
+       A tap at which every lane is closed also reads as void
+       (Chip-to-chip link specification, section Eye scan).
+     - ``top_eye_scan_void``: a core reset of the scanning side, a clear of
+       the peer's pattern request and a clock stop mid-scan. Each scan must
+       redo the tap or abort, and none may report a wrong centre.
+   * - 41
+     - With lane eyes spread by up to 900 ps (36 taps) and all lanes stepped
+       together, some lane is inside its failing window at most taps and
+       never relocks, so a wait for relock never ends.
+     - minor
+     - Each tap has a limit of header lock, the next flagged marker and
+       N + 1 periods, 100 + 64 x (N + 2) blocks or 48.2 us at N = 1. A lane
+       not done within it fails the tap.
+     - ``top_eye_scan`` and ``top_eye_scan_short``, whose lanes fail at
+       different taps, must end in bounded time.
+   * - 42
+     - A scan of all 128 taps is about 5 ms of simulated time for one side
+       at N = 1, about 750 s of simulation, against a CI that already took
+       28 minutes.
+     - minor
+     - CI scans a window of taps around the lane model's known edges, and
+       the release scans the whole range.
+     - ``top_eye_scan_short`` in CI, and the release's full scan.
+   * - 43
+     - A step to a tap at the eye's edge, at a bit error rate of 1e-4, keeps
+       lock, markers and qualification, and puts 1 to 3 wrong bytes into
+       about 0.4 of the 4 KB frames on that lane, which are acknowledged as
+       good.
+     - minor
+     - A load or step is refused with NAK while ``link_up`` is high, and
+       nothing changes.
+     - ``top_delay_refused``: a delay write during DMA must answer NAK and
+       leave the tap unchanged.
+   * - 44
+     - One write that set DIRECTION and raised MOVE in the same host cycle,
+       over untimed routes to banks 2 and 7, could step the old way while the
+       shadow count moved the new way, 2 taps off for each reversal.
+     - minor
+     - DIRECTION is set first and MOVE rises at least one host cycle later,
+       both from flip-flops.
+     - The board unit bench of the delay control reverses the direction on
+       every step and checks each shadow count against the DELAYF model's
+       tap.
+   * - 45
+     - The plan said that the RTL to be taped out would not change, while
+       its closure fix adds a register stage to the checker.
+     - minor
+     - Recorded as a change to the checker in the subsystem RTL. The checker
+       works on a registered copy of its lane's block and lock state, one
+       cycle later, and no count changes. The PCS's own logic is unchanged.
+     - The checker's unit suite and the top-level pattern tests must give
+       the same counts as before, and the release's four seeds show the lane
+       clocks' margin.
+   * - 46
+     - With a cable order other than the one the checker names assume, every
+       period is misrouted, and every lane would be reported as having no
+       passing tap.
+     - minor
+     - A lane that saw misrouted periods and no checked period at every tap
+       is reported as misnamed, not as closed.
+     - An eye scan with one checker armed with a wrong name must report that
+       lane as misnamed.

@@ -922,9 +922,10 @@ it, one command at a time and in order. Multi-byte fields are little-endian.
      - Bytes from the host
      - Reply
    * - register write
-     - 0x57 ('W'), addr[7:0], addr[11:8] in the low nibble, data[7:0],
-       data[15:8], data[23:16], data[31:24]
-     - 0x06 (ACK), or 0x15 (NAK) on a register error
+     - 0x57 ('W'), addr[7:0], addr[15:8], data[7:0], data[15:8],
+       data[23:16], data[31:24]
+     - 0x06 (ACK), or 0x15 (NAK) on a register error or a refused board
+       register write
    * - register read
      - 0x52 ('R'), addr[7:0], addr[15:8]
      - 0x06 and 4 data bytes, or 0x15 and 4 zero bytes
@@ -937,7 +938,9 @@ Bytes that do not start a known command are dropped. We decided on three
 further rules:
 
 - A register address above 0xFFF (a bit set in addr[15:12]) answers NAK
-  without reaching the register bus. A read NAK is followed by 4 zero bytes.
+  without reaching the register bus, except the board registers at 0x8000
+  to 0x80FF (section Board registers). A read NAK is followed by 4 zero
+  bytes.
 - While the host crossing is inactive (the core in reset) a register access
   waits for it up to 1024 host cycles (17 us) and then answers NAK. An access
   pending when the core reset starts ends with NAK.
@@ -962,6 +965,158 @@ every reply still belongs to one whole command.
 A host domain reset discards the pending access. Its late response from the
 core is dropped and never reaches the next access. Mask bits 7 and 6 are
 ignored, and the host domain has no bit of its own.
+
+
+Board registers
+---------------
+
+Each receive data input (``lane_rx_p[p]``) has its own DELAYF, whose LOADN,
+MOVE and DIRECTION are driven from flip-flops in the host domain of
+``c2c_board_top``. The host domain runs whether or not the peer's forwarded
+clock is present. The host reaches the delays through the board registers at
+0x8000 to 0x80FF, with the register write and read commands and 0x80 as the
+second address byte. The board registers never reach the register bus, so
+the peer cannot reach them, the register map above is unchanged, and an
+access to them does not wait for the host crossing. An unused address in the
+window and a write to a read-only board register answer NAK.
+
+The delay line reports no tap. The board keeps a shadow tap count for each
+input instead. It learns the power-up taps once after configuration
+(Chip-to-chip link specification, section Power-up measurement), and after
+that a load sets the shadow count to the power-up value and every step that
+is not refused moves it by one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x8000
+     - RX_DELAY_CTRL
+     - RW
+     - [7:0] lane mask, bit p for input p. [9:8] operation: 0 none, 1 load
+       (back to the power-up value), 2 step up (one tap more delay,
+       DIRECTION 0), 3 step down (one tap less, DIRECTION 1). Other bits are
+       ignored. A read returns the last accepted write.
+   * - 0x8001
+     - RX_DELAY_STATUS
+     - RO
+     - [7:0] lanes whose step the last step command refused. [8]
+       ``link_up`` as the host domain sees it, through two flops. [9]
+       power-up taps measured, so the shadow counts are valid. [10] a delay
+       operation or the power-up measurement is running.
+   * - 0x8008 + p
+     - RX_DELAY_TAP
+     - RO
+     - input p (0 to 7): [6:0] shadow tap count (0 to 127), [7] valid, as
+       RX_DELAY_STATUS bit 9
+
+A write to RX_DELAY_CTRL is answered after its operation has finished.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write
+     - Action
+     - Reply
+   * - any, while ``link_up`` is high in the host domain
+     - none. No LOADN or MOVE, no shadow count changes, and the refused
+       lanes of RX_DELAY_STATUS stay as they were.
+     - NAK
+   * - any, before the power-up measurement is done
+     - none, as above
+     - NAK
+   * - operation 0, or an empty mask
+     - none
+     - ACK
+   * - load
+     - LOADN is pulsed low for 2 host cycles on the selected inputs, and
+       their shadow counts return to the measured power-up values.
+     - ACK
+   * - step up or step down
+     - as below
+     - ACK if no selected lane was refused, NAK if any was
+
+A step sets DIRECTION of the selected inputs first, raises MOVE at least one
+host cycle later, holds it for 2 cycles and lowers it. DIRECTION must settle
+first because its routes to the I/O cells in banks 2 and 7 are not timed,
+and a DELAYF that saw MOVE rise before the new DIRECTION would step the old
+way while the shadow count moved the new way.
+
+- A lane whose shadow count is already 127 (step up) or 0 (step down) is not
+  moved and is refused.
+- The CFLAG of each moved lane is taken through two flops after MOVE. A high
+  CFLAG marks the lane refused and restores its shadow count.
+- Every other selected lane moves one tap, and its shadow count follows.
+- RX_DELAY_STATUS[7:0] holds the refused lanes of this step. The other
+  selected lanes have moved even when the reply is NAK.
+
+
+Calibration list
+----------------
+
+A board has 8 receive data inputs (``lane_rx_p[7:0]``, one DELAYF each, 4 in
+bank 7 for lanes 0 to 3 and 4 in bank 2 for lanes 4 to 7). The Chip-to-chip
+link architecture counts 16 taps, one per receive data input, over both
+boards, so the list of one board has 8.
+
+The power-up tap of input p is the DEL_VALUE of its DELAYF, bits [7p+6:7p] of
+the 56-bit parameter ``RX_DELAY_TAPS`` of ``c2c_board_top``, which defaults to
+40 on every input. Each board's taps, as found by its eye scan
+(Chip-to-chip link specification, section Eye scan), are kept in a committed
+list, ``constraints/calibration/<board>.txt``:
+
+.. code-block:: text
+
+   # comment lines and blank lines are ignored
+   board board_b
+   lane 0 40
+   lane 1 40
+   lane 2 40
+   lane 3 40
+   lane 4 40
+   lane 5 40
+   lane 6 40
+   lane 7 87
+
+``board NAME`` comes once and first, with a name of lower-case letters,
+digits and underscores. Exactly 8 ``lane P TAP`` lines follow, with each P
+from 0 to 7 once and TAP a decimal from 0 to 127. P is the receive data
+input (``lane_rx_p[P]``). Any other line fails the check, which names the
+file and the line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command of ``flow/calibration.py``
+     - Result
+   * - ``check LIST``
+     - ``PASS calibration LIST: board NAME, taps T0 .. T7`` and exit 0, or
+       one ``FAIL calibration LIST:LINE: reason`` line for each fault and
+       exit 1
+   * - ``verilog LIST``
+     - the ``RX_DELAY_TAPS`` value as ``56'h...``, after a passing check
+   * - ``patch LIST ROUTED_JSON CONFIG_IN CONFIG_OUT``
+     - the textual configuration with the 8 lane DEL_VALUE words written.
+       It fails before anything is packed on a bad list or on a lane DELAYF
+       that it cannot find in the routed netlist.
+   * - ``readback LIST ROUTED_JSON UNPACKED_CONFIG``
+     - a comparison of every lane DEL_VALUE word of an ``ecpunpack`` output
+       with the list. It fails on a mismatch or a missing word.
+
+The FPGA flow keeps the parameter's default and takes the list from the make
+variable ``CALIBRATION``. It checks the list before packing. After routing,
+``patch`` writes the taps into the DEL_VALUE word of each lane DELAYF of the
+routed configuration, without placing or routing again, and that
+configuration is packed. The packed image is unpacked again and ``readback``
+compares its words with the list. With ``CALIBRATION`` empty the routed
+configuration is packed as routed and every lane powers up at 40. One routed
+design therefore serves both boards, and their images differ in these 8 words
+alone. In simulation ``tb/tb_top.sv`` passes ``TB_RX_DELAY_TAPS_A`` and
+``TB_RX_DELAY_TAPS_B`` (as printed by ``verilog``, 40 on every input by
+default) to the two boards.
 
 
 Requests that meet
@@ -1127,3 +1282,35 @@ is in the Chip-to-chip link specification (section Resets).
      - The checker starts at the next valid flagged marker.
    * - CHECK_NAMES written while a checker is armed or active
      - It answers with an error and changes nothing.
+   * - A delay write while ``link_up`` is high
+     - NAK, and nothing changes. The value of ``link_up`` in the host domain
+       at the write decides. The host moves delays before link-up or while a
+       direction is in pattern mode (Chip-to-chip link specification, section
+       Receive delay control).
+   * - A delay write before the power-up measurement is done
+     - NAK, and nothing changes. RX_DELAY_STATUS bit 9 shows when the
+       measurement is done.
+   * - A step at the end of the range
+     - A lane at 127 for a step up, or at 0 for a step down, is not moved and
+       is refused. A moved lane whose CFLAG is high after the step is refused
+       too, and its shadow count is restored. The other selected lanes move,
+       the write answers NAK, and RX_DELAY_STATUS[7:0] names the refused
+       lanes.
+   * - A step racing a rising ``link_up``
+     - A write taken while ``link_up`` was low in the host domain runs to its
+       end. A lane that the step puts out of its eye is a lane fault like any
+       other, handled by loss and recovery (Chip-to-chip link specification,
+       section Loss and recovery).
+   * - A reset of any domain, the host's included, and the receive delays
+     - Taps and shadow counts are kept, because their flip-flops have
+       power-up values and no reset. Only a load or a new configuration
+       returns them to the power-up values, and the power-up measurement
+       runs once per configuration. LOADN, MOVE and DIRECTION return to idle
+       (LOADN high, MOVE low), and a falling MOVE never steps. A reset during
+       an eye scan voids its reading (Chip-to-chip link specification,
+       section Eye scan).
+   * - A host domain reset during a delay operation
+     - The host domain is reset by power-on only, the reset pin included. The
+       operation stops without a reply. A lane whose MOVE had already risen
+       can then differ from its shadow count by that step, so the host loads
+       the lanes that it was moving before it relies on their shadow counts.

@@ -19,7 +19,8 @@ edges leave aligned with the data edges. The receiver feeds the forwarded
 clock from the PCLKT7_0 pin to the left ECLKSYNCB and, through
 ECLKBRIDGECS1, to the right one. The clock pin has no delay element that
 reaches the edge-clock synchronizer, so every data input goes through a
-DELAYF with a fixed 40 taps instead.
+DELAYF instead, at 40 taps unless the board's calibration list gives
+another.
 
 The bridges cancel because of the reversed copper. Our left receive lanes
 (0 to 3) meet the peer's right transmit lanes, which are clocked from PLL0
@@ -31,9 +32,8 @@ two devices is left.
 
 The sample sits in the middle of the bit when the edge clock reaches the
 gearboxes UI/2 after the delayed data, modulo one UI. The forwarded clock has
-no DELAYF, so only the data side can be moved, and the tap count is fixed at
-build time (``RX_DELAY_TAPS``). The tap count was chosen from an assumed
-clock-path delay, not from a measurement:
+no DELAYF, so only the data side can be moved. The default of 40 taps was
+chosen from an assumed clock-path delay, not from a measurement:
 
 .. list-table:: Clock path against data path
    :header-rows: 1
@@ -54,11 +54,19 @@ clock-path delay, not from a measurement:
      - 1.25 ns, UI/2
      -
 
-Every lane on both sides rests on the first figure. An error in it moves the
-sample by the same amount on every lane of a side, and nothing in the design
-can correct it while the link runs. No tool in this flow times the
-path (nextpnr does not analyse inputs), and no run in this project measures
-it. The delay can only be changed by a build with another ``RX_DELAY_TAPS``.
+A board without a calibration list rests on the first figure on every lane.
+An error in it moves the sample by the same amount on every lane of a side.
+No tool in this flow times the path (nextpnr does not analyse inputs), and no
+run in this project measures it on a board. The host can move the delay of
+each data input while ``link_up`` is low, though. The eye scan finds the
+passing taps of each lane and sets the lane to the centre of its longest
+passing run (Chip-to-chip link specification, section Eye scan), and the
+board's calibration list makes those taps the power-up taps of its image
+(Chip-to-chip link interface, section Calibration list). A calibrated lane
+sits where its eye was measured, so the clock-path figure and the skews of
+the table below no longer place its sample. What it must still allow for is
+the change of the delay since the scan (section Delay range and minimum
+width).
 
 .. list-table:: Eye at the IDDRX2F, one UI
    :header-rows: 1
@@ -97,7 +105,8 @@ it. The delay can only be changed by a build with another ``RX_DELAY_TAPS``.
      - 975 (+-487 about the centre)
      -
 
-The sample may therefore sit up to 487 ps from the centre of the bit. That
+At the default taps the sample may therefore sit up to 487 ps from the
+centre of the bit. That
 margin is also all that an error in the assumed clock-path figure may take,
 so the budget closes only while the real difference lies between 1.76 and
 2.74 ns (or -0.74 and 0.24 ns), and then only with every other item at its
@@ -105,6 +114,50 @@ assumed width.
 A sample too close to an edge gives bit errors, which the PCS sees as invalid
 sync headers, so the lock-loss and invalid-header counters of every lane are
 the first place to look. No run in this project checks this budget.
+
+Delay range and minimum width
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - DELAYF tap
+     - 25 ps
+     - assumed
+   * - Change of the DELAYF delay over voltage and temperature
+     - 10% either way
+     - assumed
+   * - CFLAG after a step that the delay line refused at 0 or 127
+     - high until the next accepted step or a load
+     - assumed
+   * - Settings
+     - 0 to 127 taps
+     - design
+
+The 128 settings span 127 steps. One UI (2,500 ps) is 100 taps at 25 ps a tap
+and 125 taps at 20 ps, so the range covers one UI down to 2,500 / 127 =
+19.7 ps a tap. Every sampling phase within the bit is then reached by some
+tap, and a scan meets each lane's failing window at least once.
+
+A lane is scanned at one voltage and temperature, and its delay then changes
+with both. The change is largest at the largest setting, where 10% of 127
+taps is 12.7 taps. The figure is a count of taps and holds at any tap size.
+The tap that the scan sets needs 12.7 passing taps on each side, so the
+passing run must be at least 12.7 + 1 + 12.7 = 26.4 taps, that is 27. A run
+of 27 taps puts its centre 13 taps from either end. A run of 26 leaves only
+12 taps below its centre, which is rounded down. The eye scan reports a
+shorter run as narrow. The eye budget above allows the same 10% at 40 taps
+(200 ps in all). The USB FIFO budget below takes 20% either way, because its
+taps are not scanned and it must also cover the spread between devices. Only
+the change of the DELAYF is counted here. A change of the clock path over
+voltage and temperature would come on top and is not budgeted.
+
+The power-up measurement and the refusal of a step at the end of the range
+rely on the assumed CFLAG. The DELAYF model behaves so, and no run checks it
+against the device.
 
 
 SDRAM

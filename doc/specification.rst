@@ -930,9 +930,16 @@ Checker
 ~~~~~~~
 
 The checker of receive lane p sits after the descrambler, on the lane clock.
-It is aligned by every valid marker of its lane and needs no search. The
-host arms it with CHECK_CTRL bit p and names the TX lane it expects in
-CHECK_NAMES (the peer's lane 7-p on the reversed cable).
+It works on a registered copy of the lane's block, its valid strobe and its
+lock state, one lane clock cycle behind the descrambler, so that the
+descrambler's output register does not drive the 64-bit compare beside the
+PCS's own loads. The three are registered together, so the checker sees the
+same sequence one cycle later and no count changes. This is a change to the
+checker in the subsystem RTL. The PCS's own logic is unchanged.
+
+The checker is aligned by every valid marker of its lane and needs no
+search. The host arms it with CHECK_CTRL bit p and names the TX lane it
+expects in CHECK_NAMES (the peer's lane 7-p on the reversed cable).
 
 - Arming clears the lane's checker counters. The first flagged valid marker
   after it starts a period: with the expected name, the period counts as
@@ -1014,6 +1021,130 @@ The core's arm bit is kept, so the checker restarts at the next flagged
 marker. A core reset clears the arm bits, the names and the request.
 
 
+Receive delay control
+---------------------
+
+Each receive data input passes through a DELAYF before its IDDRX2F, and the
+host can load or step the delays of any set of inputs (Chip-to-chip link
+interface, section Board registers). A board powers up at the taps of its
+calibration list, or at 40 taps without one, so it joins the link after
+configuration with no host action. The host finds each lane's taps with the
+eye scan below, and the list keeps them in the board's image.
+
+Delay moves while the link is up
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A load or a step is refused while ``link_up`` is high. A tap at the edge of a
+lane's eye can keep header lock, the markers and qualification while it
+corrupts payload, and the link has no checksum, so frames with wrong bytes
+would be acknowledged as good. At a bit error rate of 1e-4 a 4 KB frame takes
+about 0.4 line errors on each lane, and each makes 1 to 3 bytes wrong
+(section Bytes that differ). The host therefore moves delays before link-up,
+or while a direction is in pattern mode, which takes ``link_up`` down while
+the bond stays up. A step that races a rising ``link_up`` is a lane fault like
+any other and is left to loss and recovery.
+
+Power-up measurement
+~~~~~~~~~~~~~~~~~~~~
+
+The DELAYF reports no tap, and the power-up tap of each input is written into
+the image after routing, so the board logic learns it once after
+configuration:
+
+1. When the host domain first leaves reset with ``link_up`` low, all eight
+   inputs are stepped down together until the step of each one is refused by
+   CFLAG at tap 0. The accepted steps of each input are counted.
+2. Each input is stepped up by its own count, which takes it back to its
+   power-up tap.
+3. The count becomes the input's power-up value and shadow count, and the
+   shadow counts are marked valid.
+
+The measurement takes at most 2 x 128 steps, under 25 us at 60 MHz. It is
+held off while ``link_up`` is high and runs once per configuration, because
+its done flag has a power-up value and no reset. Delay writes are refused
+until it is done. It relies on a high CFLAG after a step that the delay line
+refused at tap 0, which the External interface timing marks as assumed.
+
+Eye scan
+~~~~~~~~
+
+The eye scan finds the taps at which each receive lane of one side S delivers
+exact payload, and sets each lane to the middle of them. It uses the payload
+checker while the peer P sends pattern, and it is run by the hosts of both
+sides. The testbench carries it as a host task. N is the number of whole
+pattern periods compared at each tap, 1 in CI and in the release.
+
+1. P's host loads P's TX pattern RAMs, and S's host loads S's checker RAMs
+   with the pattern that the cable delivers to each receive lane. S's host
+   arms checker p with the lane name that the cable delivers to lane p (7 - p
+   on the reversed cable), and P's host sets pattern mode on P's transmit
+   direction. ``link_up`` falls on both sides, so delay writes are accepted.
+2. S's host moves all 8 inputs to tap 0, by stepping down until every lane is
+   at 0, or by a load and then steps down by each lane's shadow count.
+3. For each tap t = 0 to 127, with all lanes stepped up together by one
+   between taps, the host takes each lane's periods checked at the step's
+   reply. It waits until every lane's periods checked has grown by N + 1, or
+   until the per-tap limit of 100 + 64 x (N + 2) blocks (48.2 us at N = 1)
+   has passed since the reply. It then reads periods checked, bytes compared,
+   bytes that differ, missing blocks and misrouted periods of each lane. The
+   tap passes for a lane when, grown over this tap, bytes compared / 8 +
+   missing blocks >= 63 x N, with 0 bytes that differ and 0 missing blocks.
+   A lane not done within the limit fails the tap.
+4. A tap reading is void when a checker is no longer armed, a counter copy is
+   stale, the generation or the checker names have changed, or no lane's
+   periods checked grew within the limit. A void tap is done again, up to 3
+   times, and then the scan aborts and reports no centre.
+5. For each lane the host takes the longest run of passing taps, the lower
+   one on a tie, and sets the lane's tap to its centre, (first + last) / 2
+   rounded down, whether or not the run touches tap 0 or 127. A lane is
+   reported as misnamed when at every tap it saw misrouted periods and no
+   checked period, as closed when no tap passed, and as narrow when its run
+   is shorter than 27 taps (External interface timing, section LVDS lanes).
+   A reported lane is left at its power-up value.
+6. S's host steps each lane to its tap. P's host clears pattern mode and S's
+   host disarms its checkers. ``link_up`` returns with no other host action.
+
+The steps are there for these reasons:
+
+- Only P's host can set pattern mode on P's transmit direction. Pattern mode
+  fills every marker period with a known pattern and takes ``link_up`` down
+  on both sides, which delay writes need.
+- On the reversed cable our lane p carries the peer's lane 7 - p. A checker
+  armed with another name counts every period as misrouted and compares
+  nothing, so every tap would fail.
+- Each lane has its own checker, so one pass over the taps scans all eight
+  lanes.
+- Periods checked rises at the flagged marker that starts a period. After a
+  growth of N the last period has only begun, and a host reading then would
+  see about 6 of its 63 blocks compared and miss a difference in block 30.
+  A growth of N + 1 closes N whole periods, and the byte rule makes sure that
+  they were compared.
+- A lane inside its failing window never locks, so a wait for every lane
+  would not end. The limit allows header lock (100 blocks), the wait for the
+  next flagged marker (64) and N + 1 periods of 64 blocks, at 165 ns a block.
+- A core reset of S clears the arm bits and returns the names to lane p on
+  lane p, a cleared pattern request at P ends the flagged periods, and a
+  clock stop loses lock for a while. Each would fail taps that pass, split a
+  passing run and move the centre by tens of taps, so no centre comes from a
+  void reading.
+- The eye repeats every UI and the range spans more than one UI at 25 ps a
+  tap, so a failing window inside the range splits the passing taps in two,
+  and the longer run is a good eye even where the range ends it. A lane that
+  fails taps 30 to 45 at 25 ps a tap passes 0 to 29 and 46 to 127 and is set
+  to tap 86, 41 taps from tap 45 and 44 from the next failing tap at 130.
+- A lane that sees only misrouted periods has a wrong name in its checker or
+  a cable in another order, not a closed eye.
+
+One side's whole scan takes at most 128 x 48.2 us = 6.2 ms of simulated time
+at N = 1, plus the reads. CI scans a window of taps around the lane model's
+known edges, and the release scans the whole range.
+
+Note that a tap at which all eight lanes are inside their failing windows
+reads as void, because no lane's periods checked grows, just as when the
+flagged periods stop. A side whose eight eyes close at the same taps
+therefore aborts its scan.
+
+
 Clocks
 ------
 
@@ -1082,8 +1213,9 @@ peer's bridged RX side, so the two bridge delays largely cancel.
 The forwarded clock has no DELAYF. A DELAYF on its pad reaches the edge-clock
 synchronizer only through fabric routing, and nextpnr would then route the
 edge clock on general routing. The DELAYF of every data input centres its
-sampling instead, with ``RX_DELAY_TAPS`` taps (default 40, about 1.0 ns at an
-assumed 25 ps a tap). The shim does no word alignment, because the PCS header
+sampling instead. It powers up at the tap of the board's calibration list, or
+at 40 (about 1.0 ns at an assumed 25 ps a tap) without one, and the host can
+move it while ``link_up`` is low (section Receive delay control). The shim does no word alignment, because the PCS header
 lock absorbs any rotation of the 4-bit groups.
 
 Each CLKDIVF can start on either edge, so the two halves of each direction
@@ -1245,7 +1377,8 @@ crossing FIFOs, whose other side goes inactive at once.
        transfers that use the memory port end with an error. The link stays
        up.
    * - ``host``
-     - the host bridge restarts
+     - the host bridge restarts, and the delay control returns to idle with
+       its taps kept
      - The pending host access is discarded. Its late response from the core
        is dropped and never reaches the next access. The core and the link
        are not affected.
