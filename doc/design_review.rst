@@ -38,7 +38,8 @@ with none of them firing. Place and route is the four-seed run of the release (r
 record Release 1.0). Every unit case named in rows 1 to 36
 passes on the present RTL. A unit test covers its unit alone and does not
 replace the top-level test beside it. The tests and runs of rows 37 to 46 are
-those that release 1.2 must pass, and no run of them is recorded here yet.
+those that release 1.2 must pass. Apart from the checker's unit suite in
+row 45, no run of them is recorded here yet.
 
 .. list-table::
    :header-rows: 1
@@ -738,7 +739,9 @@ those that release 1.2 must pass, and no run of them is recorded here yet.
        cycle later, and no count changes. The PCS's own logic is unchanged.
      - The checker's unit suite and the top-level pattern tests must give
        the same counts as before, and the release's four seeds show the lane
-       clocks' margin.
+       clocks' margin. The unit suite (``tests/unit/pattern``) passes all 19
+       cases on the registered checker of commit 74c378c.
+       The top-level pattern tests have not been run on it yet.
    * - 46
      - With a cable order other than the one the checker names assume, every
        period is misrouted, and every lane would be reported as having no

@@ -1286,7 +1286,7 @@ is in the Chip-to-chip link specification (section Resets).
      - NAK, and nothing changes. The value of ``link_up`` in the host domain
        at the write decides. The host moves delays before link-up or while a
        direction is in pattern mode (Chip-to-chip link specification, section
-       Receive delay control).
+       Delay moves while the link is up).
    * - A delay write before the power-up measurement is done
      - NAK, and nothing changes. RX_DELAY_STATUS bit 9 shows when the
        measurement is done.

@@ -1082,7 +1082,7 @@ pattern periods compared at each tap, 1 in CI and in the release.
 2. S's host moves all 8 inputs to tap 0, by stepping down until every lane is
    at 0, or by a load and then steps down by each lane's shadow count.
 3. For each tap t = 0 to 127, with all lanes stepped up together by one
-   between taps, the host takes each lane's periods checked at the step's
+   between taps, the host takes each lane's periods checked after the step's
    reply. It waits until every lane's periods checked has grown by N + 1, or
    until the per-tap limit of 100 + 64 x (N + 2) blocks (48.2 us at N = 1)
    has passed since the reply. It then reads periods checked, bytes compared,
