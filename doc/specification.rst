@@ -1091,9 +1091,13 @@ pattern periods compared at each tap, 1 in CI and in the release.
    missing blocks >= 63 x N, with 0 bytes that differ and 0 missing blocks.
    A lane not done within the limit fails the tap.
 4. A tap reading is void when a checker is no longer armed, a counter copy is
-   stale, the generation or the checker names have changed, or no lane's
-   periods checked grew within the limit. A void tap is done again, up to 3
-   times, and then the scan aborts and reports no centre.
+   stale, the generation or the checker names have changed, P's transmit
+   pattern is no longer active (P's host reads PATTERN_CTRL after each tap),
+   or no lane's periods checked grew within the limit. A void tap is done
+   again, up to 3 times, and then the scan aborts and reports no centre. The
+   one exception is a tap at which no lane's periods grew on every try while
+   P still sent pattern and every checker stayed armed with fresh copies.
+   That tap fails on every lane after its third try, and the scan goes on.
 5. For each lane the host takes the longest run of passing taps, the lower
    one on a tie, and sets the lane's tap to its centre, (first + last) / 2
    rounded down, whether or not the run touches tap 0 or 127. A lane is
@@ -1127,6 +1131,9 @@ The steps are there for these reasons:
   clock stop loses lock for a while. Each would fail taps that pass, split a
   passing run and move the centre by tens of taps, so no centre comes from a
   void reading.
+- A clock-path error moves every lane of a side together, so all eight eyes
+  can close at the same taps. Such a tap looks like a stopped pattern from S
+  alone, so P's own state decides between the two.
 - The eye repeats every UI and the range spans more than one UI at 25 ps a
   tap, so a failing window inside the range splits the passing taps in two,
   and the longer run is a good eye even where the range ends it. A lane that
