@@ -14,27 +14,28 @@ include flow/fpga.mk
 include flow/release.mk
 include model/model.mk
 
+# The longest suites go first, because the runner starts them in this order.
 SUITES = \
-	lint="$(MAKE) --no-print-directory lint" \
-	refmodel="bash tests/unit/refmodel/run.sh" \
+	top="bash tests/top/run.sh ci" \
+	faults="$(PYTHON) mutation/mutate.py run --work $(BUILD)/faults" \
+	trace="bash tests/unit/trace/run.sh" \
+	synth_pack="bash flow/synth_pack.sh" \
+	memhost="bash tests/unit/memhost/run.sh" \
+	formal_fifo_reset="bash tests/formal/fifo_reset/run.sh" \
 	pcs="bash tests/unit/pcs/run.sh" \
-	pattern_smoke="bash tests/unit/pattern_smoke/run.sh" \
+	board="bash tests/unit/board/run.sh" \
 	link="bash tests/unit/link/run.sh" \
+	tbmodels="bash tests/unit/tbmodels/run.sh" \
 	frame="bash tests/unit/frame/run.sh" \
 	mem="bash tests/unit/mem/run.sh" \
-	memhost="bash tests/unit/memhost/run.sh" \
-	board="bash tests/unit/board/run.sh" \
-	tbmodels="bash tests/unit/tbmodels/run.sh" \
-	top="bash tests/top/run.sh ci" \
+	pattern="bash tests/unit/pattern/run.sh" \
+	signoff="bash tests/unit/signoff/run.sh" \
+	lint="$(MAKE) --no-print-directory lint" \
+	refmodel="bash tests/unit/refmodel/run.sh" \
+	pattern_smoke="bash tests/unit/pattern_smoke/run.sh" \
 	constraints="bash tests/unit/constraints/run.sh" \
 	flow_settings="$(PYTHON) flow/check_flow.py" \
-	docs="$(PYTHON) flow/check_docs.py" \
-	signoff="bash tests/unit/signoff/run.sh" \
-	trace="bash tests/unit/trace/run.sh" \
-	pattern="bash tests/unit/pattern/run.sh" \
-	formal_fifo_reset="bash tests/formal/fifo_reset/run.sh" \
-	synth_pack="bash flow/synth_pack.sh" \
-	faults="$(PYTHON) mutation/mutate.py run --work $(BUILD)/faults"
+	docs="$(PYTHON) flow/check_docs.py"
 
 test:
 	mkdir -p $(BUILD)/logs

@@ -2,8 +2,10 @@
 """Planted-fault checks: draw faults into the committed table, plant them in copies, run their checks."""
 import argparse
 import csv
+import os
 import random
 import re
+import signal
 import shutil
 import subprocess
 import sys
@@ -13,6 +15,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "mutation" / "faults.tsv"
+FAIL_LINE = re.compile(r"^FAIL\b", re.MULTILINE)
 FIELDS = ["id", "file", "anchor", "operator", "check", "status", "note"]
 
 # OPERATORS
@@ -125,14 +128,26 @@ def run_one(row, work, timeout):
     path.write_text("".join(lines))
     start = time.time()
     log = copy / "build" / "check.log"
+    # The first FAIL line of the check already shows the fault caught, because every suite
+    # ends with a failure count and exit status that include it. The rest of the check is
+    # stopped then, so a fault that makes many cases wait for their time limits costs only one.
     with open(log, "w") as handle:
-        try:
-            result = subprocess.run(row["check"], shell=True, cwd=copy, stdout=handle,
-                                    stderr=subprocess.STDOUT, timeout=timeout)
-            caught = result.returncode != 0
-        except subprocess.TimeoutExpired:
-            # a check that hangs on the fault has not shown that it catches it
-            caught = False
+        process = subprocess.Popen(row["check"], shell=True, cwd=copy, stdout=handle,
+                                   stderr=subprocess.STDOUT, start_new_session=True)
+        caught = None
+        while caught is None:
+            try:
+                status = process.wait(timeout=2)
+                caught = status != 0
+            except subprocess.TimeoutExpired:
+                if FAIL_LINE.search(log.read_text(errors="replace")):
+                    caught = True
+                elif time.time() - start > timeout:
+                    # a check that hangs on the fault has not shown that it catches it
+                    caught = False
+                if caught is not None:
+                    os.killpg(process.pid, signal.SIGKILL)
+                    process.wait()
     return caught, time.time() - start
 
 

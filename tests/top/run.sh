@@ -62,7 +62,7 @@ else
   echo "building tb_top from ${#sources[@]} files"
   TRACE_FLAGS=
   [ -n "${TRACE:-}" ] && TRACE_FLAGS="--trace --trace-depth 6"
-  if ! verilator --binary --timing -j 2 $TRACE_FLAGS -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+  if ! verilator --binary --timing -j "${TOP_BUILD_JOBS:-6}" $TRACE_FLAGS -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
       --top-module tb_top -Mdir "$BUILD/obj" -o sim +incdir+"$ROOT/tests/top" \
       "${sources[@]}" > "$BUILD/build.log" 2>&1; then
     grep -m 20 -E '%Error' "$BUILD/build.log"
@@ -73,23 +73,23 @@ else
 fi
 
 # RUN
-# PLUSARGS goes to every test, and PLUSARGS_<test> to that test only.
-passed=0
-failed=0
-for test in $TESTS; do
-  dir=$BUILD/$test
+# PLUSARGS goes to every test, and PLUSARGS_<test> to that test only. Each simulator is
+# single-threaded, so TOP_JOBS tests run side by side and their results are printed in order.
+run_test() {
+  local test=$1
+  local dir=$BUILD/$test
   rm -rf "$dir"
   mkdir -p "$dir"
-  status=0
-  start=$(date +%s)
-  test_args=PLUSARGS_$test
+  local status=0
+  local start=$(date +%s)
+  local test_args=PLUSARGS_$test
   "$BUILD/obj/sim" +test="$test" +out_dir="$dir" +verilator+seed+"$SEED" ${PLUSARGS:-} ${!test_args:-} \
     > "$dir/sim.log" 2>&1 || status=1
   grep -q "^TEST $test PASSED" "$dir/sim.log" || status=1
 
   # every capture is decoded by the reference model and checked against its expectation
   for capture in "$dir"/*.capture; do
-    base=${capture%.capture}
+    local base=${capture%.capture}
     if [ ! -f "$base.expect" ]; then
       echo "  no expectation for $(basename "$capture")"
       status=1
@@ -105,10 +105,29 @@ for test in $TESTS; do
 
   if [ $status -eq 0 ]; then
     echo "PASS $test ($(( $(date +%s) - start )) s)"
-    passed=$((passed + 1))
   else
     echo "FAIL $test ($(( $(date +%s) - start )) s), see $dir/sim.log"
     grep -E '^(FAIL|ERROR)' "$dir/sim.log" | head -10 | sed 's/^/    /'
+  fi
+}
+
+passed=0
+failed=0
+results=$BUILD/results
+rm -rf "$results"
+mkdir -p "$results"
+for test in $TESTS; do
+  while [ "$(jobs -rp | wc -l)" -ge "${TOP_JOBS:-4}" ]; do
+    wait -n
+  done
+  run_test "$test" > "$results/$test.txt" 2>&1 &
+done
+wait
+for test in $TESTS; do
+  cat "$results/$test.txt"
+  if grep -q "^PASS $test " "$results/$test.txt"; then
+    passed=$((passed + 1))
+  else
     failed=$((failed + 1))
   fi
 done
