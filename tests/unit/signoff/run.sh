@@ -212,6 +212,27 @@ refuse rate_unparsed_pool "unparsed line 'POOL top_rate_write board A" \
   $RATE_SUMMARY $RATE_CASES/unparsed_pool/top_rate_write/sim.log
 refuse rate_no_log "cannot read" $RATE_SUMMARY "$WORK/rate_absent/top_rate_read/sim.log"
 
+# CALIBRATION LIST
+CALIBRATION="python3 flow/calibration.py"
+accept calibration_good $CALIBRATION check $CASES/calibration/good.txt
+accept calibration_verilog sh -c "$CALIBRATION verilog $CASES/calibration/good.txt | grep -x \"56'hfef1bb25aa119e\""
+for board in board_a board_b; do
+  accept calibration_$board $CALIBRATION check constraints/calibration/$board.txt
+done
+refuse calibration_tap_128 "tap_128.txt:13: tap '128' of lane 7 is not a decimal 0 to 127" \
+  $CALIBRATION check $CASES/calibration/tap_128.txt
+refuse calibration_tap_minus_1 "tap '-1' of lane 0" $CALIBRATION check $CASES/calibration/tap_minus_1.txt
+refuse calibration_tap_not_numeric "tap 'forty' of lane 2" $CALIBRATION check $CASES/calibration/tap_not_numeric.txt
+refuse calibration_lanes_7 "no line for lane 6" $CALIBRATION check $CASES/calibration/lanes_7.txt
+refuse calibration_lanes_9 "lane '8' is not 0 to 7" $CALIBRATION check $CASES/calibration/lanes_9.txt
+refuse calibration_lane_8 "lane '8' is not 0 to 7" $CALIBRATION check $CASES/calibration/lane_8.txt
+refuse calibration_lane_repeated "lane 5 given again (first on line 11)" \
+  $CALIBRATION check $CASES/calibration/lane_repeated.txt
+refuse calibration_no_board "lane line before the 'board NAME' line" $CALIBRATION check $CASES/calibration/no_board.txt
+refuse calibration_stray_line "unparsed line 'DEL_VALUE 40'" $CALIBRATION check $CASES/calibration/stray_line.txt
+refuse calibration_verilog_bad "tap '128'" $CALIBRATION verilog $CASES/calibration/tap_128.txt
+refuse calibration_no_list "cannot read" $CALIBRATION check "$WORK/absent.txt"
+
 # RELEASE BENCHES
 # The netlist smoke test and the four-state run are release steps, so CI only sees that their
 # benches still elaborate. The top testbench's gate-level variant is linted against a board
