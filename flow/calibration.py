@@ -148,14 +148,14 @@ def read_config(path):
 
 
 def tile_words(lines):
-    """Tiles in order with their line span, and the DEL_VALUE words in each by I/O logic letter."""
+    """The DEL_VALUE words of each tile, by I/O logic letter, with their line index."""
     tiles = {}
     current = None
     for index, line in enumerate(lines):
         match = TILE.match(line)
         if match:
             current = match.group(1)
-            tiles[current] = {"line": index, "words": {}}
+            tiles[current] = {"words": {}}
             continue
         match = WORD.match(line)
         if match and current is not None:
@@ -189,7 +189,7 @@ def locate(lanes, tiles):
 
 
 def word_text(value):
-    # The word is written most significant bit first; its last character is bit 0 of the database
+    # Most significant bit first, so the last character is the first bit that the Trellis database lists
     return format(value, f"0{TAP_BITS}b")
 
 
@@ -304,6 +304,39 @@ def command_readback(args):
     return 0
 
 
+# Two images of one routing must differ in the lane DEL_VALUE words alone
+def command_compare(args):
+    try:
+        lanes = lane_delays(args.routed)
+        configs = [read_config(path) for path in (args.first, args.second)]
+    except (OSError, ValueError, KeyError, json.JSONDecodeError) as error:
+        print(f"FAIL calibration compare: {error}")
+        return 1
+    rest = []
+    words = []
+    for lines in configs:
+        tiles = tile_words(lines)
+        lane_lines = {}
+        for lane, entry in lanes.items():
+            for name in site_tiles(entry, tiles):
+                if entry["letter"] in tiles[name]["words"]:
+                    index, value = tiles[name]["words"][entry["letter"]]
+                    lane_lines[index] = (lane, int(value, 2))
+        rest.append([line for index, line in enumerate(lines) if index not in lane_lines])
+        words.append(dict(lane_lines.values()))
+    if rest[0] != rest[1]:
+        index = next((number for number, (first, second) in enumerate(zip(*rest)) if first != second),
+                     min(map(len, rest)))
+        shown = [lines[index].strip() if index < len(lines) else "end of file" for lines in rest]
+        print(f"FAIL calibration compare: {args.first} and {args.second} differ outside the lane DEL_VALUE "
+              f"words, first at '{shown[0]}' against '{shown[1]}'")
+        return 1
+    differing = [lane for lane in range(LANES) if words[0].get(lane) != words[1].get(lane)]
+    print(f"PASS calibration compare: {args.first} and {args.second} differ in the lane DEL_VALUE words alone, "
+          f"on {len(differing)} of {LANES} inputs" + (f" ({' '.join(map(str, differing))})" if differing else ""))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -315,9 +348,12 @@ def main():
     readback = commands.add_parser("readback")
     for name in ("list", "routed", "unpacked"):
         readback.add_argument(name)
+    compare = commands.add_parser("compare")
+    for name in ("routed", "first", "second"):
+        compare.add_argument(name)
     args = parser.parse_args()
     return {"check": command_check, "verilog": command_verilog, "patch": command_patch,
-            "readback": command_readback}[args.command](args)
+            "readback": command_readback, "compare": command_compare}[args.command](args)
 
 
 if __name__ == "__main__":

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Check the FPGA flow's tool settings against the sign-off rules."""
+import re
 import subprocess
 import sys
 
 MAKEFILE = sys.argv[1] if len(sys.argv) > 1 else "flow/fpga.mk"
-VARIABLES = ["SYNTH_SCRIPT", "PACK_ARGS", "PNR_ARGS", "REPORT_ARGS", "NEXTPNR_DEVICE", "FPGA_LPF", "FPGA_TOP"]
+VARIABLES = ["SYNTH_SCRIPT", "PACK_ARGS", "PNR_ARGS", "REPORT_ARGS", "NEXTPNR_DEVICE", "FPGA_LPF", "FPGA_TOP",
+             "FPGA_SEED_DIR", "CALIBRATION", "BIT_PATCH", "BIT_PACK", "BIT_UNPACK", "BIT_READBACK"]
 
 
 def expand():
@@ -54,6 +56,20 @@ def main():
          "--pre-route flow/stage_time.py" in values["PNR_ARGS"]),
         ("the seed report reads the run's output, with the nextpnr version", "--sites " in values["REPORT_ARGS"]),
         ("the seed report reads per-net timing for the shortest paths", "--timing " in values["REPORT_ARGS"]),
+    ]
+    routed_config = f" --input {values['FPGA_SEED_DIR'].strip()}/{values['FPGA_TOP'].strip()}.config "
+    image = re.search(r"--bit (\S+)", values["BIT_PACK"])
+    unpacked = re.search(r"--textcfg (\S+)", values["BIT_UNPACK"])
+    checks += [
+        ("no calibration list unless one is given", not values["CALIBRATION"].strip()),
+        ("the bitstream is packed from the routed configuration", routed_config in values["BIT_PACK"]),
+        ("a calibration list is written into the routed configuration",
+         " flow/calibration.py patch " in values["BIT_PATCH"]),
+        ("the packed image is unpacked", bool(image and unpacked)
+         and f" --input {image.group(1)} " in values["BIT_UNPACK"]),
+        ("the lane DEL_VALUE words are read back from the unpacked image", bool(unpacked)
+         and " flow/calibration.py readback " in values["BIT_READBACK"]
+         and values["BIT_READBACK"].rstrip().endswith(f" {unpacked.group(1)}")),
     ]
     failed = 0
     for name, good in checks:

@@ -94,10 +94,38 @@ pnr-seeds:
 	test $$(echo $$failed | wc -w) -lt $$(( $(words $(FPGA_SEEDS)) - 1 ))
 
 # BITSTREAM
-bit: $(FPGA_BUILD)/$(FPGA_TOP).bit
+# The routed configuration is packed without placing or routing again, as routed or with the
+# lane delays of a calibration list written into its DEL_VALUE words. The image is unpacked
+# and every lane delay is read back before the image is kept. Without a list the routed value,
+# 40 taps (the default of RX_DELAY_TAPS), is read back on every input.
+CALIBRATION  ?=
+FPGA_IMAGE    = $(FPGA_BUILD)/$(FPGA_TOP)$(if $(CALIBRATION),_$(basename $(notdir $(CALIBRATION))))
+ROUTED_TAPS   = $(FPGA_BUILD)/routed_taps.txt
+BIT_ROUTED    = $(FPGA_SEED_DIR)/routed.json
+BIT_PATCH     = $(PYTHON) flow/calibration.py patch $(CALIBRATION) $(BIT_ROUTED) \
+  $(FPGA_SEED_DIR)/$(FPGA_TOP).config $(FPGA_IMAGE).config
+BIT_PACK      = ecppack --compress --input $(if $(CALIBRATION),$(FPGA_IMAGE).config,$(FPGA_SEED_DIR)/$(FPGA_TOP).config) \
+  --bit $(FPGA_IMAGE).bit.tmp
+BIT_UNPACK    = ecpunpack --input $(FPGA_IMAGE).bit.tmp --textcfg $(FPGA_IMAGE).readback.config
+BIT_READBACK  = $(PYTHON) flow/calibration.py readback $(or $(CALIBRATION),$(ROUTED_TAPS)) $(BIT_ROUTED) \
+  $(FPGA_IMAGE).readback.config
 
-$(FPGA_BUILD)/$(FPGA_TOP).bit: $(FPGA_SEED_DIR)/report.txt
-	ecppack --compress --input $(FPGA_SEED_DIR)/$(FPGA_TOP).config --bit $@
+bit: $(FPGA_IMAGE).bit
+
+$(FPGA_IMAGE).hash: fpga-force
+	$(call fpga_stamp,$(CALIBRATION) flow/calibration.py,$(if $(CALIBRATION),$(BIT_PATCH)) $(BIT_PACK) $(BIT_UNPACK) $(BIT_READBACK))
+
+$(FPGA_IMAGE).bit: $(FPGA_SEED_DIR)/report.txt $(FPGA_IMAGE).hash
+	rm -f $@ $(FPGA_IMAGE).readback.config
+ifeq ($(CALIBRATION),)
+	{ echo "board routed"; for lane in 0 1 2 3 4 5 6 7; do echo "lane $$lane 40"; done; } > $(ROUTED_TAPS)
+else
+	$(BIT_PATCH)
+endif
+	$(BIT_PACK)
+	$(BIT_UNPACK)
+	$(BIT_READBACK)
+	mv $(FPGA_IMAGE).bit.tmp $@
 
 # PINS
 lpf-check:

@@ -297,7 +297,31 @@ release-xprop:
 	  else echo "FAIL xprop: $$good of $$runs full runs passed, $$sessions of $$runs pattern sessions clean, $$caught of $$planted planted unknowns caught"; exit 1; fi
 
 # BITSTREAM
+# One image a board from the committed seed's routing, each with its own calibration list. The
+# seed must have passed, and its routing is used as it stands, so nothing is placed again.
+RELEASE_BOARDS  ?= board_a board_b
+CALIBRATION_DIR ?= constraints/calibration
+
 release-bitstream: synth
-	$(RELEASE_MAKE) bit -o $(FPGA_NETLIST) -o $(FPGA_BUILD)/synth.hash
-	test -s $(FPGA_BUILD)/$(FPGA_TOP).bit
-	@echo "packed $(FPGA_BUILD)/$(FPGA_TOP).bit, $$(stat -c %s $(FPGA_BUILD)/$(FPGA_TOP).bit) bytes"
+	@mkdir -p $(RELEASE_DIR)
+	@test -f $(FPGA_SEED_DIR)/report.txt || { echo "FAIL bitstream: seed $(FPGA_SEED) has no passing report"; exit 1; }
+	@for board in $(RELEASE_BOARDS); do \
+	  $(RELEASE_MAKE) bit CALIBRATION=$(CALIBRATION_DIR)/$$board.txt -o $(FPGA_NETLIST) -o $(FPGA_BUILD)/synth.hash \
+	    -o $(FPGA_SEED_DIR)/report.txt > $(RELEASE_DIR)/bitstream_$$board.log 2>&1; \
+	  status=$$?; grep -E '^(lane|PASS|FAIL)' $(RELEASE_DIR)/bitstream_$$board.log | sed "s/^/$$board: /"; \
+	  test $$status -eq 0 || { echo "FAIL bitstream: $$board not packed, see $(RELEASE_DIR)/bitstream_$$board.log"; exit 1; }; \
+	done
+	@first=$(FPGA_BUILD)/$(FPGA_TOP)_$(firstword $(RELEASE_BOARDS)); summary=; differ=; \
+	for board in $(RELEASE_BOARDS); do \
+	  image=$(FPGA_BUILD)/$(FPGA_TOP)_$$board; \
+	  test -s $$image.bit || { echo "FAIL bitstream: no image $$image.bit"; exit 1; }; \
+	  name=$$(sed -n 's/^PASS calibration readback: board \([a-z0-9_]*\),.*/\1/p' $(RELEASE_DIR)/bitstream_$$board.log); \
+	  summary="$$summary$$board $$(stat -c %s $$image.bit) bytes from $(CALIBRATION_DIR)/$$board.txt (board $$name), "; \
+	  if [ $$image != $$first ]; then \
+	    $(PYTHON) flow/calibration.py compare $(FPGA_SEED_DIR)/routed.json $$first.readback.config $$image.readback.config \
+	      > $(RELEASE_DIR)/bitstream_compare_$$board.log; status=$$?; cat $(RELEASE_DIR)/bitstream_compare_$$board.log; \
+	    test $$status -eq 0 || { echo "FAIL bitstream: the images of $(firstword $(RELEASE_BOARDS)) and $$board differ outside the lane delays"; exit 1; }; \
+	    differ="$$differ$$(sed -n 's/.*alone, on \([0-9]* of [0-9]*\) inputs.*/\1/p' $(RELEASE_DIR)/bitstream_compare_$$board.log) "; \
+	  fi; \
+	done; \
+	echo "PASS bitstream: $${summary}DEL_VALUE read back on 8 inputs of each$${differ:+, the images differ in the lane DEL_VALUE words alone ($${differ% } inputs differ)}"

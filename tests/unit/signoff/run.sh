@@ -233,6 +233,97 @@ refuse calibration_stray_line "unparsed line 'DEL_VALUE 40'" $CALIBRATION check 
 refuse calibration_verilog_bad "tap '128'" $CALIBRATION verilog $CASES/calibration/tap_128.txt
 refuse calibration_no_list "cannot read" $CALIBRATION check "$WORK/absent.txt"
 
+# Lane delays in a routed design of eight lanes and one host input, described as nextpnr writes
+# it after packing, with the DELAYF merged into the I/O logic cell of its pad
+routed_lanes() {
+  python3 - "$@" <<'PY'
+import json, sys
+out, change = sys.argv[1], sys.argv[2:]
+sites = [f"X{x}/Y{y}" for x, y in ((0, 26), (0, 26), (0, 28), (0, 28), (126, 26), (126, 26), (126, 28), (126, 28))]
+cells = {}
+def pad(name, bit, site, letter, value, delay=True):
+    cells[f"{name}$tr_io"] = {"type": "TRELLIS_IO", "attributes": {"NEXTPNR_BEL": f"{site}/PIO{letter}"},
+        "parameters": {"DIR": "INPUT"}, "connections": {"B": [bit], "O": [bit + 100]}}
+    top = site.endswith("/Y0")
+    logic = {"type": "SIOLOGIC" if top else "IOLOGIC",
+             "attributes": {"NEXTPNR_BEL": f"{site}/{'S' if top else ''}IOLOGIC{letter}"},
+             "parameters": {"DELAY.OUTDEL": "DISABLED"}, "connections": {"PADDI": [bit + 100]}}
+    if delay:
+        logic["parameters"]["DELAY.DEL_VALUE"] = format(value, "032b")
+        logic["connections"].update({"INDD": [bit + 200], "DI": [bit + 200], "LOADN": [bit + 300],
+                                     "MOVE": [bit + 400], "DIRECTION": [bit + 500]})
+    cells[f"{name}$tr_io$IOL"] = logic
+for lane in range(8):
+    routed = 41 if change == ["routed", str(lane)] else 40
+    pad(f"lane_rx_p[{lane}]", 10 + lane, sites[lane], "ABCDABCD"[lane], routed, change != ["no_delay", str(lane)])
+pad("usb_d[0]", 30, "X56/Y0", "A", 127)
+ports = {"lane_rx_p": {"direction": "input", "bits": list(range(10, 18))},
+         "usb_d": {"direction": "inout", "bits": [30]}}
+json.dump({"creator": "signoff case", "modules": {"top": {"ports": ports, "cells": cells,
+           "netnames": {"lane_rx_p": {"bits": list(range(10, 18))}}}}}, open(out, "w"), indent=1)
+PY
+}
+routed_lanes "$WORK/lanes_routed.json"
+routed_lanes "$WORK/lanes_no_delay.json" no_delay 5
+routed_lanes "$WORK/lanes_routed_41.json" routed 6
+EXCERPT=$CASES/calibration/excerpt.config
+accept calibration_patch $CALIBRATION patch $CASES/calibration/excerpt.txt "$WORK/lanes_routed.json" $EXCERPT \
+  "$WORK/excerpt_patched.config"
+
+# Lane 4 stays at 40, every other lane word takes its tap and nothing else changes
+patched_words() {
+  diff $EXCERPT "$WORK/excerpt_patched.config" | grep '^[<>]' | sed 's/^> /new /; s/^< /old /' > "$WORK/patched_words.txt"
+  diff - "$WORK/patched_words.txt" <<'WORDS' || { echo "FAIL patched words differ from the expected ones"; return 1; }
+old word: IOLOGICA.DELAY.DEL_VALUE 0101000
+new word: IOLOGICA.DELAY.DEL_VALUE 0000000
+old word: IOLOGICB.DELAY.DEL_VALUE 0101000
+new word: IOLOGICB.DELAY.DEL_VALUE 0000001
+old word: IOLOGICB.DELAY.DEL_VALUE 0101000
+new word: IOLOGICB.DELAY.DEL_VALUE 1010111
+old word: IOLOGICC.DELAY.DEL_VALUE 0101000
+new word: IOLOGICC.DELAY.DEL_VALUE 0000010
+old word: IOLOGICD.DELAY.DEL_VALUE 0101000
+new word: IOLOGICD.DELAY.DEL_VALUE 1000000
+old word: IOLOGICC.DELAY.DEL_VALUE 0101000
+new word: IOLOGICC.DELAY.DEL_VALUE 1111110
+old word: IOLOGICD.DELAY.DEL_VALUE 0101000
+new word: IOLOGICD.DELAY.DEL_VALUE 1111111
+WORDS
+  echo "7 lane words changed, lane 4 and the host input unchanged"
+}
+accept calibration_patched_words patched_words
+refuse calibration_patch_no_delay "lane_rx_p[5]: 0 input delay elements" \
+  $CALIBRATION patch $CASES/calibration/excerpt.txt "$WORK/lanes_no_delay.json" $EXCERPT "$WORK/excerpt_no_delay.config"
+grep -v "^word: IOLOGICC" $EXCERPT > "$WORK/excerpt_no_word.config"
+refuse calibration_patch_no_word "lane 2 (X0/Y28/IOLOGICC): 0 tiles with an IOLOGICC.DELAY.DEL_VALUE word" \
+  $CALIBRATION patch $CASES/calibration/excerpt.txt "$WORK/lanes_routed.json" "$WORK/excerpt_no_word.config" \
+  "$WORK/excerpt_no_word_patched.config"
+refuse calibration_patch_other_routing "lane 6: MIB_R28C126:PICR2_DQS1 holds 40 and the routed netlist 41" \
+  $CALIBRATION patch $CASES/calibration/excerpt.txt "$WORK/lanes_routed_41.json" $EXCERPT "$WORK/excerpt_41.config"
+rm -f "$WORK/excerpt_bad_list.config"
+refuse calibration_patch_bad_list "tap '128' of lane 7" \
+  $CALIBRATION patch $CASES/calibration/tap_128.txt "$WORK/lanes_routed.json" $EXCERPT "$WORK/excerpt_bad_list.config"
+if [ -e "$WORK/excerpt_bad_list.config" ]; then fail "calibration_patch_bad_list wrote a configuration"; fi
+
+# Packed and unpacked: ecpunpack leaves out the word of lane 0, which is at its default of 0
+pack_excerpt() {
+  ecppack --input "$WORK/excerpt_patched.config" --bit "$WORK/excerpt.bit" &&
+    ecpunpack --input "$WORK/excerpt.bit" --textcfg "$WORK/excerpt_unpacked.config"
+}
+accept calibration_pack pack_excerpt
+accept calibration_readback $CALIBRATION readback $CASES/calibration/excerpt.txt "$WORK/lanes_routed.json" \
+  "$WORK/excerpt_unpacked.config"
+refuse calibration_readback_other_list "lane 0 X0/Y26/IOLOGICA in MIB_R26C0:PICL0 (no word, at its default): 0, list 30" \
+  $CALIBRATION readback $CASES/calibration/good.txt "$WORK/lanes_routed.json" "$WORK/excerpt_unpacked.config"
+grep -v "^word: IOLOGICD" "$WORK/excerpt_unpacked.config" > "$WORK/excerpt_unpacked_no_word.config"
+refuse calibration_readback_no_word "lane 3 X0/Y28/IOLOGICD in MIB_R28C0:PICL2_DQS1 (no word, at its default): 0, list 64" \
+  $CALIBRATION readback $CASES/calibration/excerpt.txt "$WORK/lanes_routed.json" "$WORK/excerpt_unpacked_no_word.config"
+accept calibration_compare $CALIBRATION compare "$WORK/lanes_routed.json" $EXCERPT "$WORK/excerpt_patched.config"
+sed 's/^word: IOLOGICA.DELAY.DEL_VALUE 1111111$/word: IOLOGICA.DELAY.DEL_VALUE 1111110/' \
+  "$WORK/excerpt_patched.config" > "$WORK/excerpt_host_changed.config"
+refuse calibration_compare_host_word "differ outside the lane DEL_VALUE words" \
+  $CALIBRATION compare "$WORK/lanes_routed.json" $EXCERPT "$WORK/excerpt_host_changed.config"
+
 # RELEASE BENCHES
 # The netlist smoke test and the four-state run are release steps, so CI only sees that their
 # benches still elaborate. The top testbench's gate-level variant is linted against a board
