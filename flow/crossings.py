@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import hashlib
 import json
+import os
 import re
 import sys
 
@@ -345,6 +347,8 @@ def main():
     parser.add_argument("--write", help="write the crossing table here")
     parser.add_argument("--listed", help="committed crossing table that must list every crossing")
     parser.add_argument("--report", help="nextpnr --report JSON of a routed run")
+    parser.add_argument("--seed", action="append", default=[], metavar="NAME=DIR",
+                        help="place-and-route directory of a seed, whose timing report must bound every crossing")
     args = parser.parse_args()
     passed = failed = 0
 
@@ -409,8 +413,64 @@ def main():
         except (OSError, KeyError, ValueError, json.JSONDecodeError) as error:
             record(False, "routed report", f"cannot read: {error}")
 
+    bounded = []
+    unchecked = []
+    missed = []
+    for spec in args.seed:
+        name, _, directory = spec.partition("=")
+        ok, detail = check_seed(name, directory, args.netlist, crossings, periods, record)
+        record(ok, f"seed {name}", detail)
+        (bounded if ok else unchecked).append(name)
+        if ok and not os.path.exists(os.path.join(directory, "report.txt")):
+            missed.append(name)
+    if args.seed:
+        record(not unchecked and not failed, "crossings",
+               f"{len(crossings)} crossings, bounded in the routed delays of seed{'s' if len(bounded) > 1 else ''} "
+               f"{' '.join(bounded) or 'none'}"
+               + (f" (seed {' '.join(missed)} from a run that failed its seed report)" if missed else "")
+               + (f", not of seed {' '.join(unchecked)}" if unchecked else ""))
+
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
+
+
+# A seed that missed a clock still leaves its routed timing report, and its crossings are bounded
+# there like any other's. A seed without one, or routed from another netlist, fails the check.
+def check_seed(name, directory, netlist_path, crossings, periods, record):
+    stamp = os.path.join(directory, "pnr.hash")
+    report = os.path.join(directory, "timing.json")
+    try:
+        with open(netlist_path, "rb") as handle:
+            digest = hashlib.sha256(handle.read()).hexdigest()
+        with open(stamp) as handle:
+            if digest not in handle.read():
+                return False, f"routed from another netlist than {netlist_path} ({stamp})"
+    except OSError as error:
+        return False, f"no place-and-route stamp: {error}"
+    if not os.path.exists(report):
+        return False, f"no routed timing report {report}, so its crossings are not bounded"
+    try:
+        pairs, arrivals, detailed = routed_delays(report)
+    except (OSError, KeyError, ValueError, TypeError) as error:
+        return False, f"cannot read {report}: {error}"
+    count = 0
+    for key, entry in sorted(crossings.items()):
+        ok, _, detail = bound_crossing(key, entry, periods, pairs, arrivals, detailed)
+        record(ok, f"seed {name} bounded {key[0]} {key[1]} -> {key[2]}", detail)
+        count += ok
+    if count != len(crossings):
+        return False, f"{len(crossings) - count} of {len(crossings)} crossings unbounded in {report}"
+    state = "the run passed its seed report"
+    if not os.path.exists(os.path.join(directory, "report.txt")):
+        state = "the run failed its seed report"
+        try:
+            with open(os.path.join(directory, "report.json")) as handle:
+                problems = json.load(handle).get("problems", [])
+            if problems:
+                state += f" ({problems[0]})"
+        except (OSError, ValueError):
+            pass
+    return True, f"{count} crossings bounded in {report}, {'with' if detailed else 'without'} per-endpoint arrivals; {state}"
 
 
 if __name__ == "__main__":

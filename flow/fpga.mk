@@ -71,8 +71,11 @@ REPORT_ARGS = --sites $(FPGA_SEED_DIR)/pnr.out --timing $(FPGA_SEED_DIR)/timing.
 
 # The version goes first in the run's output, because the report trusts a log without hold
 # violations only from a version whose hold check was seen to work. A run that fails, for
-# example on hold, still leaves its report for the seed table.
+# example on hold, still leaves its report for the seed table. A run that misses a clock also
+# leaves its routed timing report, which the crossing check reads, so the outputs of an earlier
+# run are removed first and are never taken for this run's.
 $(FPGA_SEED_DIR)/pnr.log: $(FPGA_SEED_DIR)/pnr.hash
+	rm -f $(FPGA_SEED_DIR)/routed.json $(FPGA_SEED_DIR)/timing.json $(FPGA_SEED_DIR)/$(FPGA_TOP).config
 	nextpnr-ecp5 --version > $(FPGA_SEED_DIR)/pnr.out 2>&1
 	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(PNR_ARGS) -q --log $@.tmp >> $(FPGA_SEED_DIR)/pnr.out; \
 	  status=$$?; cat $(FPGA_SEED_DIR)/pnr.out; \

@@ -100,26 +100,15 @@ release-seed-%:
 	  > $(FPGA_BUILD)/seed$*.out 2>&1
 
 # CLOCK CROSSINGS
-# The table is checked against the committed one, and the routed delays of every seed that
-# completed are checked against their bounds. The committed seed must be among them. A seed
-# routed from another netlist is refused, because its paths need not match the crossings.
+# The table is checked against the committed one, and every seed's crossings are bounded in its
+# routed delays, those of a seed that missed a clock included. A seed without a timing report,
+# or routed from another netlist, fails the step.
+CROSSINGS_TABLE ?= doc/crossings.rst
+
 release-crossings: synth
 	@mkdir -p $(RELEASE_DIR)
-	@netlist=$$(sha256sum $(FPGA_NETLIST) | cut -d' ' -f1); \
-	for seed in $(RELEASE_SEEDS); do \
-	  test -f $(FPGA_BUILD)/seed$$seed/report.txt || continue; \
-	  grep -q "$$netlist" $(FPGA_BUILD)/seed$$seed/pnr.hash \
-	    || { echo "FAIL seed $$seed was routed from another netlist"; exit 1; }; \
-	done
-	$(PYTHON) flow/crossings.py $(FPGA_NETLIST) --lpf $(FPGA_LPF) --listed doc/crossings.rst \
-	  --write $(RELEASE_DIR)/crossings.rst --report $(FPGA_BUILD)/seed$(FPGA_SEED)/timing.json
-	@for seed in $(filter-out $(FPGA_SEED),$(RELEASE_SEEDS)); do \
-	  test -f $(FPGA_BUILD)/seed$$seed/report.txt || continue; \
-	  $(PYTHON) flow/crossings.py $(FPGA_NETLIST) --lpf $(FPGA_LPF) \
-	    --report $(FPGA_BUILD)/seed$$seed/timing.json > $(RELEASE_DIR)/crossings_seed$$seed.txt \
-	    || { echo "seed $$seed: unbounded crossing, see $(RELEASE_DIR)/crossings_seed$$seed.txt"; exit 1; }; \
-	  echo "seed $$seed: $$(tail -1 $(RELEASE_DIR)/crossings_seed$$seed.txt)"; \
-	done
+	$(PYTHON) flow/crossings.py $(FPGA_NETLIST) --top $(FPGA_TOP) --lpf $(FPGA_LPF) --listed $(CROSSINGS_TABLE) \
+	  --write $(RELEASE_DIR)/crossings.rst $(foreach seed,$(RELEASE_SEEDS),--seed $(seed)=$(FPGA_BUILD)/seed$(seed))
 
 crossings-doc: synth
 	$(PYTHON) flow/crossings.py $(FPGA_NETLIST) --lpf $(FPGA_LPF) --write doc/crossings.rst

@@ -100,6 +100,47 @@ refuse crossings_unbounded "against 10.00 ns" \
 refuse crossings_no_report "cannot read" $CROSSINGS "$WORK/cdc_good.json" --report "$WORK/absent.json"
 refuse crossings_no_netlist "cannot analyse" $CROSSINGS "$WORK/absent.json"
 
+# A run that misses a clock exits with an error but still writes its routed timing report
+sed 's/FREQUENCY \(PORT\|NET\) \("[^"]*"\) [0-9.]* MHz/FREQUENCY \1 \2 900 MHz/' $CDC_LPF > "$WORK/cdc_fast.lpf"
+pnr_cdc_fast() {
+  rm -f "$WORK/cdc_fast_timing.json"
+  if nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$WORK/cdc_good.json" --lpf "$WORK/cdc_fast.lpf" --seed 1 \
+      --threads 2 --report "$WORK/cdc_fast_timing.json" --detailed-timing-report -q --log "$WORK/cdc_fast_pnr.log"; then
+    echo "FAIL the run met 900 MHz"
+  elif ! grep -q "^ERROR: Max frequency for clock" "$WORK/cdc_fast_pnr.log"; then
+    echo "FAIL the run failed, but not on a clock"
+  elif ! test -s "$WORK/cdc_fast_timing.json"; then
+    echo "FAIL the run that missed its clocks left no timing report"
+  else
+    echo "missed its clocks and left $(wc -c < "$WORK/cdc_fast_timing.json") bytes of timing report"
+  fi
+}
+accept crossings_failed_run_report pnr_cdc_fast
+
+# The release step on the small design: seed 1 routed, seed 2 missed its clocks, seed 3 left nothing
+SEEDS=$WORK/crossing_seeds
+rm -rf "$SEEDS"
+for seed in 1 2 3; do
+  mkdir -p "$SEEDS/seed$seed"
+  sha256sum "$WORK/cdc_good.json" > "$SEEDS/seed$seed/pnr.hash"
+done
+cp "$WORK/cdc_good.json" "$SEEDS/cdc_top.json"
+sed -i "s|$WORK/cdc_good.json|$SEEDS/cdc_top.json|" "$SEEDS"/seed*/pnr.hash
+cp "$WORK/cdc_timing.json" "$SEEDS/seed1/timing.json"
+touch "$SEEDS/seed1/report.txt"
+cp "$WORK/cdc_fast_timing.json" "$SEEDS/seed2/timing.json"
+release_crossings() {
+  make --no-print-directory release-crossings FPGA_BUILD="$SEEDS" FPGA_TOP=cdc_top FPGA_LPF=$CDC_LPF FPGA_SEED=1 \
+    CROSSINGS_TABLE="$WORK/cdc_crossings.rst" RELEASE_DIR="$SEEDS/release" RELEASE_SEEDS="$*" \
+    -o "$SEEDS/cdc_top.json" -o "$SEEDS/synth.hash"
+}
+accept crossings_step_failed_seed release_crossings 1 2
+refuse crossings_step_missing_report "FAIL seed 3: no routed timing report $SEEDS/seed3/timing.json" \
+  release_crossings 1 2 3
+sha256sum "$WORK/cdc_direct.json" > "$SEEDS/seed3/pnr.hash"
+cp "$WORK/cdc_timing.json" "$SEEDS/seed3/timing.json"
+refuse crossings_step_other_netlist "FAIL seed 3: routed from another netlist" release_crossings 1 3
+
 # CLOCK SOURCES
 # The clock wrappers in their prototype form, then a clock gated by an AND gate and one divided by a flop
 synth_clocks() {
