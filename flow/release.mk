@@ -100,26 +100,15 @@ release-seed-%:
 	  > $(FPGA_BUILD)/seed$*.out 2>&1
 
 # CLOCK CROSSINGS
-# The table is checked against the committed one, and the routed delays of every seed that
-# completed are checked against their bounds. The committed seed must be among them. A seed
-# routed from another netlist is refused, because its paths need not match the crossings.
+# The table is checked against the committed one, and every seed's crossings are bounded in its
+# routed delays, those of a seed that missed a clock included. A seed without a timing report,
+# or routed from another netlist, fails the step.
+CROSSINGS_TABLE ?= doc/crossings.rst
+
 release-crossings: synth
 	@mkdir -p $(RELEASE_DIR)
-	@netlist=$$(sha256sum $(FPGA_NETLIST) | cut -d' ' -f1); \
-	for seed in $(RELEASE_SEEDS); do \
-	  test -f $(FPGA_BUILD)/seed$$seed/report.txt || continue; \
-	  grep -q "$$netlist" $(FPGA_BUILD)/seed$$seed/pnr.hash \
-	    || { echo "FAIL seed $$seed was routed from another netlist"; exit 1; }; \
-	done
-	$(PYTHON) flow/crossings.py $(FPGA_NETLIST) --lpf $(FPGA_LPF) --listed doc/crossings.rst \
-	  --write $(RELEASE_DIR)/crossings.rst --report $(FPGA_BUILD)/seed$(FPGA_SEED)/timing.json
-	@for seed in $(filter-out $(FPGA_SEED),$(RELEASE_SEEDS)); do \
-	  test -f $(FPGA_BUILD)/seed$$seed/report.txt || continue; \
-	  $(PYTHON) flow/crossings.py $(FPGA_NETLIST) --lpf $(FPGA_LPF) \
-	    --report $(FPGA_BUILD)/seed$$seed/timing.json > $(RELEASE_DIR)/crossings_seed$$seed.txt \
-	    || { echo "seed $$seed: unbounded crossing, see $(RELEASE_DIR)/crossings_seed$$seed.txt"; exit 1; }; \
-	  echo "seed $$seed: $$(tail -1 $(RELEASE_DIR)/crossings_seed$$seed.txt)"; \
-	done
+	$(PYTHON) flow/crossings.py $(FPGA_NETLIST) --top $(FPGA_TOP) --lpf $(FPGA_LPF) --listed $(CROSSINGS_TABLE) \
+	  --write $(RELEASE_DIR)/crossings.rst $(foreach seed,$(RELEASE_SEEDS),--seed $(seed)=$(FPGA_BUILD)/seed$(seed))
 
 crossings-doc: synth
 	$(PYTHON) flow/crossings.py $(FPGA_NETLIST) --lpf $(FPGA_LPF) --write doc/crossings.rst
@@ -297,7 +286,31 @@ release-xprop:
 	  else echo "FAIL xprop: $$good of $$runs full runs passed, $$sessions of $$runs pattern sessions clean, $$caught of $$planted planted unknowns caught"; exit 1; fi
 
 # BITSTREAM
+# One image a board from the committed seed's routing, each with its own calibration list. The
+# seed must have passed, and its routing is used as it stands, so nothing is placed again.
+RELEASE_BOARDS  ?= board_a board_b
+CALIBRATION_DIR ?= constraints/calibration
+
 release-bitstream: synth
-	$(RELEASE_MAKE) bit -o $(FPGA_NETLIST) -o $(FPGA_BUILD)/synth.hash
-	test -s $(FPGA_BUILD)/$(FPGA_TOP).bit
-	@echo "packed $(FPGA_BUILD)/$(FPGA_TOP).bit, $$(stat -c %s $(FPGA_BUILD)/$(FPGA_TOP).bit) bytes"
+	@mkdir -p $(RELEASE_DIR)
+	@test -f $(FPGA_SEED_DIR)/report.txt || { echo "FAIL bitstream: seed $(FPGA_SEED) has no passing report"; exit 1; }
+	@for board in $(RELEASE_BOARDS); do \
+	  $(RELEASE_MAKE) bit CALIBRATION=$(CALIBRATION_DIR)/$$board.txt -o $(FPGA_NETLIST) -o $(FPGA_BUILD)/synth.hash \
+	    -o $(FPGA_SEED_DIR)/report.txt > $(RELEASE_DIR)/bitstream_$$board.log 2>&1; \
+	  status=$$?; grep -E '^(lane|PASS|FAIL)' $(RELEASE_DIR)/bitstream_$$board.log | sed "s/^/$$board: /"; \
+	  test $$status -eq 0 || { echo "FAIL bitstream: $$board not packed, see $(RELEASE_DIR)/bitstream_$$board.log"; exit 1; }; \
+	done
+	@first=$(FPGA_BUILD)/$(FPGA_TOP)_$(firstword $(RELEASE_BOARDS)); summary=; differ=; \
+	for board in $(RELEASE_BOARDS); do \
+	  image=$(FPGA_BUILD)/$(FPGA_TOP)_$$board; \
+	  test -s $$image.bit || { echo "FAIL bitstream: no image $$image.bit"; exit 1; }; \
+	  name=$$(sed -n 's/^PASS calibration readback: board \([a-z0-9_]*\),.*/\1/p' $(RELEASE_DIR)/bitstream_$$board.log); \
+	  summary="$$summary$$board $$(stat -c %s $$image.bit) bytes from $(CALIBRATION_DIR)/$$board.txt (board $$name), "; \
+	  if [ $$image != $$first ]; then \
+	    $(PYTHON) flow/calibration.py compare $(FPGA_SEED_DIR)/routed.json $$first.readback.config $$image.readback.config \
+	      > $(RELEASE_DIR)/bitstream_compare_$$board.log; status=$$?; cat $(RELEASE_DIR)/bitstream_compare_$$board.log; \
+	    test $$status -eq 0 || { echo "FAIL bitstream: the images of $(firstword $(RELEASE_BOARDS)) and $$board differ outside the lane delays"; exit 1; }; \
+	    differ="$$differ$$(sed -n 's/.*alone, on \([0-9]* of [0-9]*\) inputs.*/\1/p' $(RELEASE_DIR)/bitstream_compare_$$board.log) "; \
+	  fi; \
+	done; \
+	echo "PASS bitstream: $${summary}DEL_VALUE read back on 8 inputs of each$${differ:+, the images differ in the lane DEL_VALUE words alone ($${differ% } inputs differ)}"
