@@ -348,7 +348,8 @@ module tb_sdram #(
     drain(20000);
     check("first access after power-up", read_mismatches == 0 && read_beats == 8 &&
           wresp_count == 1);
-    if ($test$plusargs("quick")) begin
+    // Every later part waits on accesses that a controller failing its first one may never end
+    if ($test$plusargs("quick") || failed != 0) begin
       check("SDRAM model timing checks", model.errors == 0);
       $display("%0d passed, %0d failed", passed, failed);
       $finish;
