@@ -4,6 +4,12 @@
 `ifndef TB_POR_CYCLES_LOG2
 `define TB_POR_CYCLES_LOG2 8
 `endif
+`ifndef TB_RX_DELAY_TAPS_A
+`define TB_RX_DELAY_TAPS_A {8{7'd40}}
+`endif
+`ifndef TB_RX_DELAY_TAPS_B
+`define TB_RX_DELAY_TAPS_B {8{7'd40}}
+`endif
 
 module tb_top;
 
@@ -95,7 +101,9 @@ module tb_top;
   assign b_lane_tx_n = ~b_lane_tx_p;
   assign b_fclk_tx_n = ~b_fclk_tx_p;
 `else
-  c2c_board_top #(.POR_CYCLES_LOG2(`TB_POR_CYCLES_LOG2)) board_a (
+  c2c_board_top #(
+    .POR_CYCLES_LOG2(`TB_POR_CYCLES_LOG2), .RX_DELAY_TAPS(56'(`TB_RX_DELAY_TAPS_A))
+  ) board_a (
     .clk25(clk25_a), .rst_n_pin(rst_n_a), .led(led_a),
     .lane_rx_p(a_lane_rx_p), .lane_rx_n(~a_lane_rx_p), .fclk_rx_p(a_fclk_rx_p), .fclk_rx_n(~a_fclk_rx_p),
     .lane_tx_p(a_lane_tx_p), .lane_tx_n(a_lane_tx_n), .fclk_tx_p(a_fclk_tx_p), .fclk_tx_n(a_fclk_tx_n),
@@ -106,7 +114,9 @@ module tb_top;
     .usb_rd_n(a_usb_rd_n), .usb_wr_n(a_usb_wr_n), .usb_oe_n(a_usb_oe_n), .usb_siwu_n(a_usb_siwu_n)
   );
 
-  c2c_board_top #(.POR_CYCLES_LOG2(`TB_POR_CYCLES_LOG2)) board_b (
+  c2c_board_top #(
+    .POR_CYCLES_LOG2(`TB_POR_CYCLES_LOG2), .RX_DELAY_TAPS(56'(`TB_RX_DELAY_TAPS_B))
+  ) board_b (
     .clk25(clk25_b), .rst_n_pin(rst_n_b), .led(led_b),
     .lane_rx_p(b_lane_rx_p), .lane_rx_n(~b_lane_rx_p), .fclk_rx_p(b_fclk_rx_p), .fclk_rx_n(~b_fclk_rx_p),
     .lane_tx_p(b_lane_tx_p), .lane_tx_n(b_lane_tx_n), .fclk_tx_p(b_fclk_tx_p), .fclk_tx_n(b_fclk_tx_n),

@@ -1,8 +1,8 @@
 // Board top: pins, clocks, resets and lane I/O around the link subsystem.
 module c2c_board_top #(
-  parameter int POR_CYCLES_LOG2     = 16,
-  parameter int RX_DELAY_TAPS       = 40,
-  parameter int SDRAM_CAPTURE_STEPS = 12
+  parameter int          POR_CYCLES_LOG2     = 16,
+  parameter logic [55:0] RX_DELAY_TAPS       = {8{7'd40}},   // power-up taps, input p in [7p+6:7p]
+  parameter int          SDRAM_CAPTURE_STEPS = 12
 ) (
   input  logic        clk25,
   input  logic        rst_n_pin,
@@ -121,16 +121,21 @@ module c2c_board_top #(
   // Lanes 0-3 sit in bank 7 (left), lanes 4-7 and the forwarded clock out in bank 2 (right).
   logic [4*8-1:0] rx_bits;
   logic [4*8-1:0] tx_bits;
+  logic [7:0]     delay_loadn, delay_move, delay_direction, delay_cflag;
 
   for (genvar lane = 0; lane < 8; lane++) begin : gen_lane
     localparam bit RIGHT = lane >= 4;
 
-    c2c_lane_shim_rx #(.DELAY_TAPS(RX_DELAY_TAPS)) u_rx (
-      .pad      (lane_rx_p[lane]),
-      .eclk     (RIGHT ? eclk_rx_right : eclk_rx_left),
-      .sclk     (RIGHT ? clk_rx_right : clk_rx_left),
-      .gear_rst (RIGHT ? rx_div_rst[1] : rx_div_rst[0]),
-      .rx_bits  (rx_bits[4*lane +: 4])
+    c2c_lane_shim_rx #(.DELAY_TAPS(int'(RX_DELAY_TAPS[7*lane +: 7]))) u_rx (
+      .pad             (lane_rx_p[lane]),
+      .eclk            (RIGHT ? eclk_rx_right : eclk_rx_left),
+      .sclk            (RIGHT ? clk_rx_right : clk_rx_left),
+      .gear_rst        (RIGHT ? rx_div_rst[1] : rx_div_rst[0]),
+      .rx_bits         (rx_bits[4*lane +: 4]),
+      .delay_loadn     (delay_loadn[lane]),
+      .delay_move      (delay_move[lane]),
+      .delay_direction (delay_direction[lane]),
+      .delay_cflag     (delay_cflag[lane])
     );
 
     c2c_lane_shim_tx u_tx (
@@ -255,6 +260,30 @@ module c2c_board_top #(
     .sdram_dqm         (sdram_dqm)
   );
 
+  // RECEIVE DELAY CONTROL
+  logic        board_req_valid, board_req_write;
+  logic [7:0]  board_req_offset;
+  logic [31:0] board_req_wdata;
+  logic        board_rsp_valid, board_rsp_error;
+  logic [31:0] board_rsp_rdata;
+
+  c2c_rx_delay_ctrl #(.RX_DELAY_TAPS(RX_DELAY_TAPS)) u_rx_delay (
+    .clk_host        (clk_host),
+    .rst_host        (rst_host),
+    .link_up         (led_status[0]),
+    .delay_loadn     (delay_loadn),
+    .delay_move      (delay_move),
+    .delay_direction (delay_direction),
+    .delay_cflag     (delay_cflag),
+    .reg_req_valid   (board_req_valid),
+    .reg_req_write   (board_req_write),
+    .reg_req_offset  (board_req_offset),
+    .reg_req_wdata   (board_req_wdata),
+    .reg_rsp_valid   (board_rsp_valid),
+    .reg_rsp_rdata   (board_rsp_rdata),
+    .reg_rsp_error   (board_rsp_error)
+  );
+
   // USB HOST BRIDGE
   c2c_host_bridge u_host (
     .clk_host           (clk_host),
@@ -276,6 +305,13 @@ module c2c_board_top #(
     .host_reg_rsp_valid (host_reg_rsp_valid),
     .host_reg_rsp_rdata (host_reg_rsp_rdata),
     .host_reg_rsp_error (host_reg_rsp_error),
+    .board_req_valid    (board_req_valid),
+    .board_req_write    (board_req_write),
+    .board_req_offset   (board_req_offset),
+    .board_req_wdata    (board_req_wdata),
+    .board_rsp_valid    (board_rsp_valid),
+    .board_rsp_rdata    (board_rsp_rdata),
+    .board_rsp_error    (board_rsp_error),
     .domain_reset_req   (domain_reset_req)
   );
 

@@ -1,4 +1,4 @@
-// Host bridge from the synchronous USB FIFO to the core-domain register bus.
+// Host bridge from the synchronous USB FIFO to the core-domain register bus and the board registers.
 module c2c_host_bridge (
   input  logic        clk_host,
   input  logic        rst_host,
@@ -24,6 +24,15 @@ module c2c_host_bridge (
   input  logic [31:0] host_reg_rsp_rdata,
   input  logic        host_reg_rsp_error,
 
+  // BOARD REGISTERS, host domain
+  output logic        board_req_valid,
+  output logic        board_req_write,
+  output logic [7:0]  board_req_offset,
+  output logic [31:0] board_req_wdata,
+  input  logic        board_rsp_valid,
+  input  logic [31:0] board_rsp_rdata,
+  input  logic        board_rsp_error,
+
   // DOMAIN RESET REQUESTS
   output logic [5:0]  domain_reset_req
 );
@@ -33,6 +42,8 @@ module c2c_host_bridge (
   localparam logic [7:0] BYTE_RESET = 8'h58;
   localparam logic [7:0] BYTE_ACK   = 8'h06;
   localparam logic [7:0] BYTE_NAK   = 8'h15;
+
+  localparam logic [7:0] BOARD_PAGE = 8'h80;   // addresses 0x8000 to 0x80FF
 
   localparam int RESET_PULSE = 64;
   localparam int REQ_W       = 45;
@@ -270,6 +281,7 @@ module c2c_host_bridge (
     PARSE_FIELDS,
     PARSE_ISSUE,
     PARSE_WAIT,
+    PARSE_BOARD,
     PARSE_REPLY
   } parse_state_t;
 
@@ -310,12 +322,17 @@ module c2c_host_bridge (
     reply_start <= 1'b1;
   endtask
 
+  assign board_req_write  = command == BYTE_WRITE;
+  assign board_req_offset = address[7:0];
+  assign board_req_wdata  = data;
+
   assign rsp_pop    = parse_state == PARSE_WAIT && rsp_rd_valid;
   assign issue_push = parse_state == PARSE_ISSUE && command != BYTE_RESET &&
                       address[15:12] == 4'd0 && wait_timer != 13'(ISSUE_LIMIT) && !req_wr_full;
 
   always_ff @(posedge clk_host) begin
-    reply_start <= 1'b0;
+    reply_start     <= 1'b0;
+    board_req_valid <= 1'b0;
     case (parse_state)
       PARSE_COMMAND: begin
         wait_timer <= '0;
@@ -356,6 +373,9 @@ module c2c_host_bridge (
           reset_timer <= 7'(RESET_PULSE);
           set_reply(1'b1, 1'b0, 32'd0);
           parse_state <= PARSE_REPLY;
+        end else if (address[15:8] == BOARD_PAGE) begin
+          board_req_valid <= 1'b1;
+          parse_state     <= PARSE_BOARD;
         end else if (address[15:12] != 4'd0 || wait_timer == 13'(ISSUE_LIMIT)) begin
           // Out-of-range address, or the core side has stayed in reset for 1024 cycles
           set_reply(1'b0, command == BYTE_READ, 32'd0);
@@ -377,6 +397,14 @@ module c2c_host_bridge (
         end
       end
 
+      // The board registers answer every request, a delay operation once it has finished
+      PARSE_BOARD: begin
+        if (board_rsp_valid) begin
+          set_reply(!board_rsp_error, command == BYTE_READ, board_rsp_rdata);
+          parse_state <= PARSE_REPLY;
+        end
+      end
+
       PARSE_REPLY: begin
         if (reply_done) parse_state <= PARSE_COMMAND;
       end
@@ -390,6 +418,7 @@ module c2c_host_bridge (
     if (rst_host) begin
       parse_state      <= PARSE_COMMAND;
       reply_start      <= 1'b0;
+      board_req_valid  <= 1'b0;
       reset_timer      <= '0;
       domain_reset_req <= '0;
     end

@@ -1,31 +1,34 @@
-// Receive I/O cell of one lane: fixed input delay and 1:4 DDR gearing.
+// Receive I/O cell of one lane: settable input delay and 1:4 DDR gearing.
 module c2c_lane_shim_rx #(
-  parameter int DELAY_TAPS = 40   // DELAYF taps that centre the data on the edge clock
+  parameter int DELAY_TAPS = 40   // DELAYF power-up taps
 ) (
   input  logic       pad,
   input  logic       eclk,       // 200 MHz edge clock of this side
   input  logic       sclk,       // 100 MHz lane clock from the same edge clock
   input  logic       gear_rst,   // held with the side's CLKDIVF reset
-  output logic [3:0] rx_bits     // bit 0 earliest on the wire
+  output logic [3:0] rx_bits,    // bit 0 earliest on the wire
+
+  // DELAY CONTROL, host domain
+  input  logic       delay_loadn,
+  input  logic       delay_move,
+  input  logic       delay_direction,
+  output logic       delay_cflag
 );
 
   logic delayed;
   logic [3:0] gear;
 
-  // The delay is fixed, so its limit flag is left open
-  /* verilator lint_off PINCONNECTEMPTY */
   DELAYF #(
     .DEL_MODE  ("USER_DEFINED"),
     .DEL_VALUE (DELAY_TAPS)
   ) delay (
     .A         (pad),
-    .LOADN     (1'b1),
-    .MOVE      (1'b0),
-    .DIRECTION (1'b0),
+    .LOADN     (delay_loadn),
+    .MOVE      (delay_move),
+    .DIRECTION (delay_direction),
     .Z         (delayed),
-    .CFLAG     ()
+    .CFLAG     (delay_cflag)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // Q0 holds the oldest of the four bits
   IDDRX2F gearbox (

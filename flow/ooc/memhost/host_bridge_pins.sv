@@ -17,12 +17,21 @@ module host_bridge_pins (
   logic        req_valid, req_write, rsp_valid;
   logic [11:0] req_addr;
   logic [31:0] req_wdata, rsp_rdata, scratch;
+  logic        board_req_valid, board_req_write, board_rsp_valid;
+  logic [7:0]  board_req_offset;
+  logic [31:0] board_req_wdata, board_rsp_rdata, board_scratch;
 
   // REGISTER RESPONDER
   always_ff @(posedge clk_core) begin
     rsp_valid <= req_valid;
     rsp_rdata <= scratch ^ {20'd0, req_addr};
     if (req_valid && req_write) scratch <= req_wdata;
+  end
+
+  always_ff @(posedge usb_clkout) begin
+    board_rsp_valid <= board_req_valid;
+    board_rsp_rdata <= board_scratch ^ {24'd0, board_req_offset};
+    if (board_req_valid && board_req_write) board_scratch <= board_req_wdata;
   end
 
   c2c_host_bridge bridge (
@@ -39,6 +48,13 @@ module host_bridge_pins (
     .host_reg_rsp_valid (rsp_valid),
     .host_reg_rsp_rdata (rsp_rdata),
     .host_reg_rsp_error (rsp_rdata[31]),
+    .board_req_valid,
+    .board_req_write,
+    .board_req_offset,
+    .board_req_wdata,
+    .board_rsp_valid,
+    .board_rsp_rdata,
+    .board_rsp_error    (board_rsp_rdata[31]),
     .domain_reset_req
   );
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Board logic: lint, pins, synthesis, pack, place and route with stand-in units, report parser,
-# and the lane loopback simulation on the primitive models.
+# the lane loopback simulation on the primitive models and the receive delay control.
 set -u
 cd "$(dirname "$0")/../../.."
 
@@ -37,7 +37,7 @@ refuse() {
 }
 
 COMMON="rtl/subsystem/common/c2c_reset_sync.sv rtl/subsystem/common/c2c_sync_bit.sv rtl/subsystem/common/c2c_pulse_sync.sv"
-BOARD="rtl/board/c2c_clocks.sv rtl/board/c2c_reset_ctrl.sv rtl/board/c2c_lane_shim_rx.sv rtl/board/c2c_lane_shim_tx.sv rtl/board/c2c_board_top.sv"
+BOARD="rtl/board/c2c_clocks.sv rtl/board/c2c_reset_ctrl.sv rtl/board/c2c_lane_shim_rx.sv rtl/board/c2c_lane_shim_tx.sv rtl/board/c2c_rx_delay_ctrl.sv rtl/board/c2c_board_top.sv"
 STUBS="tests/unit/board/stubs/c2c_subsystem.sv tests/unit/board/stubs/c2c_sdram_bridge.sv tests/unit/board/stubs/c2c_host_bridge.sv"
 MODELS=$(ls tb/models/ecp5/*.sv)
 SOURCES="rtl/subsystem/c2c_pkg.sv $COMMON $BOARD $STUBS"
@@ -45,7 +45,7 @@ MAKE_FPGA="make --no-print-directory -f flow/fpga.mk BUILD=$BUILD FPGA_BUILD=$WO
 
 # LINT
 lint() {
-  for top in c2c_clocks c2c_reset_ctrl c2c_lane_shim_rx c2c_lane_shim_tx c2c_board_top; do
+  for top in c2c_clocks c2c_reset_ctrl c2c_lane_shim_rx c2c_lane_shim_tx c2c_rx_delay_ctrl c2c_board_top; do
     verilator --lint-only -Wall --timing --timescale 1ps/1ps $MODELS $COMMON $BOARD $STUBS \
       --top-module $top || return 1
   done
@@ -137,6 +137,29 @@ sim_icarus() {
   grep -q "^[1-9][0-9]* passed, 0 failed" "$WORK/sim_icarus.out"
 }
 run sim_icarus sim_icarus
+
+# RECEIVE DELAY CONTROL
+# The bench also measures one lane's delay, so the run at 20 ps a tap shows the plusarg taking
+# effect on the model.
+DELAY_SOURCES="$MODELS rtl/subsystem/common/c2c_sync_bit.sv rtl/board/c2c_rx_delay_ctrl.sv tests/unit/board/tb_rx_delay.sv"
+delay_icarus() {
+  local name=$1
+  shift
+  iverilog -g2012 -s tb_rx_delay -o "$WORK/tb_rx_delay.vvp" $DELAY_SOURCES || return 1
+  timeout 300 vvp -n "$WORK/tb_rx_delay.vvp" "$@" | tee "$WORK/$name.out"
+  grep -q "^[1-9][0-9]* passed, 0 failed" "$WORK/$name.out"
+}
+run rx_delay_icarus delay_icarus rx_delay_icarus
+run rx_delay_icarus_20ps delay_icarus rx_delay_icarus_20ps +delayf_step_ps=20
+
+delay_verilator() {
+  verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
+    --top-module tb_rx_delay -Mdir "$WORK/verilator_rx_delay" $DELAY_SOURCES \
+    > "$WORK/verilator_rx_delay_build.log" 2>&1 || { cat "$WORK/verilator_rx_delay_build.log"; return 1; }
+  timeout 300 "$WORK/verilator_rx_delay/Vtb_rx_delay" | tee "$WORK/rx_delay_verilator.out"
+  grep -q "^[1-9][0-9]* passed, 0 failed" "$WORK/rx_delay_verilator.out"
+}
+run rx_delay_verilator delay_verilator
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -99,7 +99,8 @@ module tb_lane_loop;
     c2c_lane_shim_rx u_rx (
       .pad(rx_pad[lane]), .eclk(RIGHT ? eclk_rx_right : eclk_rx_left),
       .sclk(RIGHT ? clk_rx_right : clk_rx_left), .gear_rst(RIGHT ? rx_div_rst[1] : rx_div_rst[0]),
-      .rx_bits(rx_bits[lane])
+      .rx_bits(rx_bits[lane]),
+      .delay_loadn(1'b1), .delay_move(1'b0), .delay_direction(1'b0), .delay_cflag()
     );
   end
 

@@ -39,11 +39,20 @@ module tb_host #(
   logic        host_reg_rsp_error;
   logic [5:0]  domain_reset_req;
 
+  logic        board_req_valid, board_req_write;
+  logic [7:0]  board_req_offset;
+  logic [31:0] board_req_wdata;
+  logic        board_rsp_valid = 1'b0;
+  logic [31:0] board_rsp_rdata = '0;
+  logic        board_rsp_error = 1'b0;
+
   c2c_host_bridge dut (
     .clk_host, .rst_host, .clk_core, .rst_core,
     .usb_d, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
     .host_reg_req_valid, .host_reg_req_ready, .host_reg_req_write, .host_reg_req_addr,
     .host_reg_req_wdata, .host_reg_rsp_valid, .host_reg_rsp_rdata, .host_reg_rsp_error,
+    .board_req_valid, .board_req_write, .board_req_offset, .board_req_wdata,
+    .board_rsp_valid, .board_rsp_rdata, .board_rsp_error,
     .domain_reset_req
   );
 
@@ -238,6 +247,36 @@ module tb_host #(
     end
   end
 
+  // BOARD REGISTER RESPONDER
+  // Offsets 0x00 to 0x0F hold words, and the rest answer with an error, after board_delay
+  // host cycles.
+  logic [31:0] board_registers [16];
+  int          board_delay = 2;
+  int          board_requests = 0;
+  int          board_countdown = -1;
+  logic        board_pending_write;
+  logic [7:0]  board_pending_offset;
+
+  always @(posedge clk_host) begin
+    board_rsp_valid <= 1'b0;
+    if (board_req_valid) begin
+      board_requests++;
+      board_countdown = board_delay;
+      board_pending_write = board_req_write;
+      board_pending_offset = board_req_offset;
+      if (board_req_write && board_req_offset < 8'h10)
+        board_registers[board_req_offset[3:0]] = board_req_wdata;
+    end else if (board_countdown > 0) begin
+      board_countdown--;
+    end else if (board_countdown == 0) begin
+      board_countdown = -1;
+      board_rsp_valid <= 1'b1;
+      board_rsp_error <= board_pending_offset >= 8'h10;
+      board_rsp_rdata <= board_pending_write || board_pending_offset >= 8'h10 ? 32'h5A5A_5A5A
+                         : board_registers[board_pending_offset[3:0]];
+    end
+  end
+
   // RESET PULSE MONITOR
   int          reset_cycles = 0;
   logic [5:0]  reset_seen = '0;
@@ -259,7 +298,7 @@ module tb_host #(
     repeat (5) @(posedge clk_host);
     check("no unknown control output in reset",
           (^{usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n, host_reg_req_valid,
-                       host_reg_req_write, host_reg_req_addr, domain_reset_req}) !== 1'bx);
+                       host_reg_req_write, host_reg_req_addr, domain_reset_req, board_req_valid}) !== 1'bx);
     // Bytes waiting in the chip in the first cycle after the host reset ends
     send_read(16'h0012);
     @(posedge clk_host);
@@ -278,6 +317,30 @@ module tb_host #(
     send_read(16'h1000);
     expect_reply("address above 12 bits gives NAK", 8'h15, 1'b1, 32'd0);
     check("address above 12 bits not sent to core", requests_seen == requests_before);
+
+    // BOARD REGISTERS
+    for (int i = 0; i < 16; i++) board_registers[i] = 32'hB0A0_0000 + i;
+    requests_before = requests_seen;
+    send_write(16'h8000, 32'h0000_02A5);
+    expect_reply("board write ACK", 8'h06, 1'b0, 0);
+    check("board write reaches offset 0", board_requests == 1 && board_registers[0] == 32'h0000_02A5);
+    send_read(16'h8009);
+    expect_reply("board read data", 8'h06, 1'b1, 32'hB0A0_0009);
+    send_read(16'h80FF);
+    expect_reply("board read error gives NAK and zeros", 8'h15, 1'b1, 32'd0);
+    send_write(16'h8020, 32'h1);
+    expect_reply("board write error gives NAK", 8'h15, 1'b0, 0);
+    board_delay = 1500;
+    send_read(16'h8003);
+    expect_reply("slow board read still answered", 8'h06, 1'b1, 32'hB0A0_0003);
+    board_delay = 2;
+    check("board accesses not sent to core", requests_seen == requests_before);
+    send_read(16'h8100);
+    expect_reply("address 0x8100 gives NAK", 8'h15, 1'b1, 32'd0);
+    send_write(16'h7FFF, 32'h1);
+    expect_reply("address 0x7FFF gives NAK", 8'h15, 1'b0, 0);
+    check("addresses outside 0x8000 to 0x80FF reach neither side",
+          requests_seen == requests_before && board_requests == 5);
 
     // Unknown bytes dropped, then commands queued back to back with TXE# busy at random
     send(8'h00);
@@ -398,6 +461,8 @@ module tb_host #(
     repeat (10) @(posedge clk_core);
     send_read(16'h0079);
     expect_reply("core held in reset: NAK, no hang", 8'h15, 1'b1, 32'd0);
+    send_read(16'h8004);
+    expect_reply("core held in reset: board read answered", 8'h06, 1'b1, 32'hB0A0_0004);
     rst_core <= 1'b0;
     repeat (10) @(posedge clk_core);
     send_read(16'h0079);

@@ -1,0 +1,274 @@
+// Receive data delay control: DELAYF loads and steps, shadow tap counts and the board registers.
+module c2c_rx_delay_ctrl #(
+  parameter logic [55:0] RX_DELAY_TAPS = {8{7'd40}}   // DEL_VALUE of input p in [7p+6:7p]
+) (
+  input  logic        clk_host,
+  input  logic        rst_host,
+  input  logic        link_up,           // core domain
+
+  // DELAY LINES
+  output logic [7:0]  delay_loadn,
+  output logic [7:0]  delay_move,
+  output logic [7:0]  delay_direction,   // 1 for less delay
+  input  logic [7:0]  delay_cflag,
+
+  // BOARD REGISTER PORT
+  input  logic        reg_req_valid,
+  input  logic        reg_req_write,
+  input  logic [7:0]  reg_req_offset,
+  input  logic [31:0] reg_req_wdata,
+  output logic        reg_rsp_valid,
+  output logic [31:0] reg_rsp_rdata,
+  output logic        reg_rsp_error
+);
+
+  localparam logic [7:0] OFFSET_CTRL   = 8'h00;
+  localparam logic [7:0] OFFSET_STATUS = 8'h01;
+  localparam logic [4:0] OFFSET_TAPS   = 5'b0000_1;   // 0x08 to 0x0F
+
+  localparam logic [1:0] OP_LOAD = 2'd1;
+  localparam logic [1:0] OP_UP   = 2'd2;
+  localparam logic [1:0] OP_DOWN = 2'd3;
+
+  localparam int MEASURE_STEPS = 128;   // down steps that bring tap 127 to a refused step at 0
+
+  // SYNCHRONIZERS
+  logic       link_up_host;
+  logic [7:0] cflag_host;
+
+  c2c_sync_bit #(.WIDTH(1)) link_sync (.clk(clk_host), .d(link_up), .q(link_up_host));
+  c2c_sync_bit #(.WIDTH(8)) cflag_sync (.clk(clk_host), .d(delay_cflag), .q(cflag_host));
+
+  // KEPT STATE
+  // These flops have power-up values and no reset, so the taps and what we know of them
+  // survive a host-domain reset. The measurement runs again only after a new configuration.
+  /* verilator lint_off PROCASSINIT */
+  logic [7:0][6:0] shadow  = RX_DELAY_TAPS;
+  logic [7:0][6:0] powerup = RX_DELAY_TAPS;
+  logic            measured = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  // SEQUENCER
+  typedef enum logic [2:0] {
+    IDLE,
+    LOAD_FIRST,
+    LOAD_SECOND,
+    RAISE,
+    HOLD,
+    LOWER,
+    SETTLE,
+    DECIDE
+  } state_t;
+
+  typedef enum logic [1:0] {
+    MODE_HOST,
+    MODE_DOWN,
+    MODE_UP
+  } mode_t;
+
+  state_t      state;
+  mode_t       mode;
+  logic [7:0]  moving;
+  logic        step_down;
+  logic [7:0]  op_refused;
+  logic [7:0]  steps_left;
+  logic [7:0]  refused;
+  logic [31:0] ctrl_value;
+
+  // Request decode
+  logic        ctrl_write;
+  logic        ctrl_allowed;
+  logic [7:0]  mask;
+  logic [1:0]  operation;
+  logic        step_request_down;
+  logic [7:0]  at_end;
+
+  assign ctrl_write        = reg_req_valid && reg_req_write && reg_req_offset == OFFSET_CTRL;
+  assign ctrl_allowed      = !link_up_host && measured && state == IDLE && !rst_host;
+  assign mask              = reg_req_wdata[7:0];
+  assign operation         = reg_req_wdata[9:8];
+  assign step_request_down = operation == OP_DOWN;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++)
+      at_end[p] = step_request_down ? shadow[p] == 7'd0 : shadow[p] == 7'd127;
+  end
+
+  // Outcome of a finished step
+  logic [7:0]      cflag_refused;
+  logic [7:0]      down_next;
+  logic [7:0]      up_next;
+  logic [7:0][6:0] powerup_counted;
+  logic [7:0][6:0] shadow_kept;
+
+  assign cflag_refused = moving & cflag_host;
+  assign down_next     = moving & ~cflag_host;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      powerup_counted[p] = powerup[p] + 7'(down_next[p] && powerup[p] != 7'd127);
+      shadow_kept[p]     = shadow[p];
+      if (cflag_refused[p]) shadow_kept[p] = step_down ? shadow[p] + 7'd1 : shadow[p] - 7'd1;
+      up_next[p]         = moving[p] && !cflag_refused[p] && shadow_kept[p] != powerup[p];
+    end
+  end
+
+  always_ff @(posedge clk_host) begin
+    reg_rsp_valid <= 1'b0;
+    reg_rsp_error <= 1'b0;
+    reg_rsp_rdata <= '0;
+
+    case (state)
+      IDLE: begin
+        // Power-up measurement, started with a load so that a run cut short by a reset
+        // begins again from the configured taps
+        if (!measured && !link_up_host) begin
+          delay_loadn <= '0;
+          mode        <= MODE_DOWN;
+          state       <= LOAD_FIRST;
+        end
+      end
+
+      LOAD_FIRST: state <= LOAD_SECOND;
+
+      LOAD_SECOND: begin
+        delay_loadn <= '1;
+        if (mode == MODE_DOWN) begin
+          powerup         <= '0;
+          steps_left      <= 8'(MEASURE_STEPS);
+          step_down       <= 1'b1;
+          moving          <= '1;
+          delay_direction <= '1;
+          state           <= RAISE;
+        end else begin
+          reg_rsp_valid <= 1'b1;
+          state         <= IDLE;
+        end
+      end
+
+      // The shadow moves on the edge that raises MOVE, so a reset at any point leaves it
+      // equal to the tap. A refused step is undone at DECIDE.
+      RAISE: begin
+        delay_move <= moving;
+        if (mode != MODE_DOWN && !rst_host)
+          for (int p = 0; p < 8; p++)
+            if (moving[p]) shadow[p] <= step_down ? shadow[p] - 7'd1 : shadow[p] + 7'd1;
+        state <= HOLD;
+      end
+
+      HOLD: state <= LOWER;
+
+      LOWER: begin
+        delay_move <= '0;
+        state      <= SETTLE;
+      end
+
+      SETTLE: state <= DECIDE;
+
+      DECIDE: begin
+        state <= IDLE;
+        case (mode)
+          MODE_HOST: begin
+            shadow        <= shadow_kept;
+            refused       <= op_refused | cflag_refused;
+            reg_rsp_valid <= 1'b1;
+            reg_rsp_error <= (op_refused | cflag_refused) != '0;
+          end
+
+          // Count each lane's accepted steps down until CFLAG refuses one at tap 0
+          MODE_DOWN: begin
+            powerup    <= powerup_counted;
+            steps_left <= steps_left - 8'd1;
+            if (down_next != '0 && steps_left != 8'd1) begin
+              moving <= down_next;
+              state  <= RAISE;
+            end else begin
+              shadow <= '0;
+              mode   <= MODE_UP;
+              for (int p = 0; p < 8; p++) moving[p] <= powerup_counted[p] != 7'd0;
+              step_down       <= 1'b0;
+              delay_direction <= '0;
+              if (powerup_counted != '0) state <= RAISE;
+              else                       measured <= 1'b1;
+            end
+          end
+
+          // Step each lane back up by its own count
+          default: begin
+            shadow <= shadow_kept;
+            moving <= up_next;
+            if (up_next != '0) state <= RAISE;
+            else               measured <= 1'b1;
+          end
+        endcase
+      end
+
+      default: state <= IDLE;
+    endcase
+
+    // REGISTER REQUESTS
+    if (reg_req_valid) begin
+      reg_rsp_valid <= 1'b1;
+      if (ctrl_write) begin
+        reg_rsp_valid <= !ctrl_allowed || mask == '0 || operation == 2'd0;
+        reg_rsp_error <= !ctrl_allowed;
+        if (ctrl_allowed) begin
+          ctrl_value <= reg_req_wdata;
+          mode       <= MODE_HOST;
+          if (mask != '0) begin
+            case (operation)
+              OP_LOAD: begin
+                delay_loadn <= ~mask;
+                for (int p = 0; p < 8; p++) if (mask[p]) shadow[p] <= powerup[p];
+                state <= LOAD_FIRST;
+              end
+              OP_UP, OP_DOWN: begin
+                // A lane at its range end is refused without moving
+                step_down  <= step_request_down;
+                moving     <= mask & ~at_end;
+                op_refused <= mask & at_end;
+                for (int p = 0; p < 8; p++)
+                  if (mask[p] && !at_end[p]) delay_direction[p] <= step_request_down;
+                if ((mask & ~at_end) == '0) begin
+                  refused       <= mask;
+                  reg_rsp_valid <= 1'b1;
+                  reg_rsp_error <= 1'b1;
+                end else begin
+                  state <= RAISE;
+                end
+              end
+              default: ;
+            endcase
+          end
+        end
+      end else if (reg_req_write) begin
+        reg_rsp_error <= 1'b1;
+      end else if (reg_req_offset == OFFSET_CTRL) begin
+        reg_rsp_rdata <= ctrl_value;
+      end else if (reg_req_offset == OFFSET_STATUS) begin
+        reg_rsp_rdata <= {21'd0, state != IDLE, measured, link_up_host, refused};
+      end else if (reg_req_offset[7:3] == OFFSET_TAPS) begin
+        reg_rsp_rdata <= {24'd0, measured, shadow[reg_req_offset[2:0]]};
+      end else begin
+        reg_rsp_error <= 1'b1;
+      end
+    end
+
+    if (rst_host) begin
+      state           <= IDLE;
+      mode            <= MODE_HOST;
+      moving          <= '0;
+      step_down       <= 1'b0;
+      op_refused      <= '0;
+      steps_left      <= '0;
+      refused         <= '0;
+      ctrl_value      <= '0;
+      delay_loadn     <= '1;
+      delay_move      <= '0;
+      delay_direction <= '0;
+      reg_rsp_valid   <= 1'b0;
+      reg_rsp_error   <= 1'b0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,453 @@
+// Receive delay control against eight DELAYF models, driven through its board-register port.
+`timescale 1ps / 1ps
+module tb_rx_delay;
+
+  localparam real HOST_PERIOD = 16667.0;
+  localparam logic [55:0] TAPS = {7'd63, 7'd40, 7'd126, 7'd1, 7'd127, 7'd87, 7'd40, 7'd0};
+
+  localparam logic [7:0] CTRL   = 8'h00;
+  localparam logic [7:0] STATUS = 8'h01;
+  localparam logic [7:0] TAP0   = 8'h08;
+  localparam logic [1:0] LOAD = 2'd1, UP = 2'd2, DOWN = 2'd3;
+
+  // CLOCK AND DUT
+  logic clk_host = 1'b0;
+  logic rst_host = 1'b1;
+  logic link_up = 1'b1;
+
+  always #(HOST_PERIOD / 2.0) clk_host = !clk_host;
+
+  logic        reg_req_valid = 1'b0;
+  logic        reg_req_write = 1'b0;
+  logic [7:0]  reg_req_offset = '0;
+  logic [31:0] reg_req_wdata = '0;
+  logic        reg_rsp_valid, reg_rsp_error;
+  logic [31:0] reg_rsp_rdata;
+  logic [7:0]  loadn, move, direction, cflag;
+
+  c2c_rx_delay_ctrl #(.RX_DELAY_TAPS(TAPS)) dut (
+    .clk_host, .rst_host, .link_up,
+    .delay_loadn(loadn), .delay_move(move), .delay_direction(direction), .delay_cflag(cflag),
+    .reg_req_valid, .reg_req_write, .reg_req_offset, .reg_req_wdata,
+    .reg_rsp_valid, .reg_rsp_rdata, .reg_rsp_error
+  );
+
+  // DELAY LINES AND THEIR MONITORS
+  logic [7:0] jam = '0;
+  int      move_rises [8];
+  int      loadn_falls [8];
+  int      control_faults = 0;
+  realtime direction_changed [8];
+  realtime move_rose [8];
+  realtime loadn_fell [8];
+  int      step_ps = 25;
+
+  initial if (!$value$plusargs("delayf_step_ps=%d", step_ps)) step_ps = 25;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : gen_lane
+    logic pad = 1'b0;
+    logic delayed;
+
+    DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(int'(TAPS[7*lane +: 7]))) delay (
+      .A(pad), .LOADN(loadn[lane]), .MOVE(move[lane]), .DIRECTION(direction[lane]),
+      .Z(delayed), .CFLAG(cflag[lane])
+    );
+
+    // Puts the delay line at 127 behind the controller's back
+    always @(posedge jam[lane]) delay.taps = 127;
+
+    initial begin
+      move_rises[lane] = 0;
+      loadn_falls[lane] = 0;
+      direction_changed[lane] = 0.0;
+    end
+
+    // A DIRECTION change in the time step of the MOVE edge counts whichever process runs first
+    logic direction_recorded;
+
+    always @(direction[lane]) begin
+      direction_changed[lane] = $realtime;
+      direction_recorded = direction[lane];
+    end
+
+    always @(posedge move[lane]) begin
+      move_rises[lane]++;
+      move_rose[lane] = $realtime;
+      if (direction[lane] !== direction_recorded ||
+          $realtime - direction_changed[lane] < HOST_PERIOD - 1.0) begin
+        control_faults++;
+        $display("%0t lane %0d: MOVE rose %0.0f ps after DIRECTION changed", $time, lane,
+                 $realtime - direction_changed[lane]);
+      end
+    end
+
+    always @(negedge move[lane]) begin
+      if (move_rises[lane] > 0 && !rst_host && $realtime - move_rose[lane] < 2.0 * HOST_PERIOD - 1.0) begin
+        control_faults++;
+        $display("%0t lane %0d: MOVE high for %0.0f ps", $time, lane, $realtime - move_rose[lane]);
+      end
+    end
+
+    always @(negedge loadn[lane]) begin
+      loadn_falls[lane]++;
+      loadn_fell[lane] = $realtime;
+    end
+
+    always @(posedge loadn[lane]) begin
+      if (loadn_falls[lane] > 0 && !rst_host && $realtime - loadn_fell[lane] < 2.0 * HOST_PERIOD - 1.0) begin
+        control_faults++;
+        $display("%0t lane %0d: LOADN low for %0.0f ps", $time, lane, $realtime - loadn_fell[lane]);
+      end
+    end
+  end
+
+  // RESULTS
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input string name, input logic ok);
+    if (ok) begin
+      passed++;
+      $display("PASS %s", name);
+    end else begin
+      failed++;
+      $display("FAIL %s", name);
+    end
+  endtask
+
+  // REGISTER ACCESS
+  // Inputs change and outputs are sampled at the falling edge, away from the DUT's edge
+  int last_cycles;
+
+  task automatic access(input logic write, input logic [7:0] offset, input logic [31:0] value,
+                        output logic error, output logic [31:0] data);
+    @(negedge clk_host);
+    reg_req_valid  <= 1'b1;
+    reg_req_write  <= write;
+    reg_req_offset <= offset;
+    reg_req_wdata  <= value;
+    @(negedge clk_host);
+    reg_req_valid  <= 1'b0;
+    last_cycles = 0;
+    while (!reg_rsp_valid && last_cycles < 2000) begin
+      @(negedge clk_host);
+      last_cycles++;
+    end
+    error = reg_rsp_error || !reg_rsp_valid;
+    data  = reg_rsp_rdata;
+    if (!reg_rsp_valid) $display("no response to offset %h", offset);
+  endtask
+
+  function automatic logic [31:0] command(input logic [1:0] operation, input logic [7:0] mask);
+    return {22'd0, operation, mask};
+  endfunction
+
+  task automatic write_ctrl(input logic [1:0] operation, input logic [7:0] mask, output logic error);
+    logic [31:0] data;
+    access(1'b1, CTRL, command(operation, mask), error, data);
+  endtask
+
+  task automatic read(input logic [7:0] offset, output logic [31:0] data);
+    logic error;
+    access(1'b0, offset, 32'd0, error, data);
+    if (error) $display("read of %h answered with an error", offset);
+  endtask
+
+  // STATE OF THE DELAY LINES AND SHADOWS
+  int   powerup [8];
+  int   expected [8];
+  int   kept [8];
+  int   shadow [8];
+  logic valid;
+
+  function automatic int model_tap(input int p);
+    case (p)
+      0:       return gen_lane[0].delay.taps;
+      1:       return gen_lane[1].delay.taps;
+      2:       return gen_lane[2].delay.taps;
+      3:       return gen_lane[3].delay.taps;
+      4:       return gen_lane[4].delay.taps;
+      5:       return gen_lane[5].delay.taps;
+      6:       return gen_lane[6].delay.taps;
+      default: return gen_lane[7].delay.taps;
+    endcase
+  endfunction
+
+  // Shadow counts and valid bits as the registers give them
+  task automatic read_taps();
+    logic [31:0] data;
+    valid = 1'b1;
+    for (int p = 0; p < 8; p++) begin
+      read(TAP0 + 8'(p), data);
+      shadow[p] = int'(data[6:0]);
+      valid = valid && data[7] && data[31:8] == '0;
+    end
+  endtask
+
+  function automatic bit taps_are_expected();
+    for (int p = 0; p < 8; p++) if (model_tap(p) != expected[p]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit taps_are_powerup();
+    for (int p = 0; p < 8; p++) if (model_tap(p) != powerup[p]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit taps_are_kept();
+    for (int p = 0; p < 8; p++) if (model_tap(p) != kept[p]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit shadows_equal_taps();
+    for (int p = 0; p < 8; p++) if (shadow[p] != model_tap(p)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic keep_taps();
+    for (int p = 0; p < 8; p++) kept[p] = model_tap(p);
+  endtask
+
+  task automatic expect_powerup();
+    for (int p = 0; p < 8; p++) expected[p] = powerup[p];
+  endtask
+
+  task automatic shadows_match(input string name);
+    read_taps();
+    for (int p = 0; p < 8; p++)
+      if (shadow[p] != model_tap(p))
+        $display("  lane %0d: shadow %0d, delay line %0d", p, shadow[p], model_tap(p));
+    check(name, shadows_equal_taps() && valid);
+  endtask
+
+  function automatic int activity();
+    int sum = 0;
+    for (int p = 0; p < 8; p++) sum += move_rises[p] + loadn_falls[p];
+    return sum;
+  endfunction
+
+  // SEQUENCE
+  logic        error;
+  logic [31:0] data;
+  logic [31:0] status_before, ctrl_before;
+  int          activity_before;
+  realtime     measure_start;
+
+  initial begin
+    for (int p = 0; p < 8; p++) powerup[p] = int'(TAPS[7*p +: 7]);
+
+    // POWER-UP WITH THE LINK UP: measurement held off
+    repeat (10) @(negedge clk_host);
+    rst_host <= 1'b0;
+    repeat (100) @(negedge clk_host);
+    read(STATUS, data);
+    check("link up at power-up: measurement held off", data[10:8] == 3'b001 && activity() == 0);
+    write_ctrl(UP, 8'hFF, error);
+    check("link up and not measured: write NAK, nothing moved", error && activity() == 0 &&
+          taps_are_powerup());
+
+    // MEASUREMENT, cut short by a host reset and then run whole
+    link_up <= 1'b0;
+    repeat (300) @(negedge clk_host);
+    read(STATUS, data);
+    check("measurement running: STATUS busy, not valid", data[10:9] == 2'b10 && data[8] == 1'b0);
+    write_ctrl(DOWN, 8'h01, error);
+    read(CTRL, data);
+    check("write during the measurement: NAK, CTRL unchanged", error && data == 32'd0);
+    rst_host <= 1'b1;
+    repeat (5) @(negedge clk_host);
+    rst_host <= 1'b0;
+    @(negedge loadn[0]);
+    measure_start = $realtime;
+    wait (dut.measured);
+    $display("INFO measurement after the load: %0.2f us", ($realtime - measure_start) / 1.0e6);
+    check("measurement under 25 us at 60 MHz", $realtime - measure_start < 25.0e6);
+    read_taps();
+    begin
+      bit same;
+      same = 1'b1;
+      for (int p = 0; p < 8; p++) same = same && shadow[p] == powerup[p];
+      check("measured taps equal the power-up values 0 40 87 127 1 126 40 63",
+            valid && same && taps_are_powerup());
+    end
+    read(STATUS, data);
+    check("STATUS after measurement: valid, idle, link down, none refused",
+          data == 32'h0000_0200);
+
+    // STEPS AND LOAD
+    write_ctrl(UP, 8'b0000_0110, error);
+    check("step up of lanes 1 and 2: ACK", !error);
+    read(CTRL, data);
+    check("CTRL reads the last accepted write", data == command(UP, 8'b0000_0110));
+    expect_powerup();
+    expected[1]++;
+    expected[2]++;
+    check("step up: lanes 1 and 2 one tap more", taps_are_expected());
+    shadows_match("step up: shadows follow");
+    write_ctrl(DOWN, 8'b1000_0010, error);
+    expected[1]--;
+    expected[7]--;
+    check("step down of lanes 1 and 7: ACK and moved", !error && taps_are_expected());
+    shadows_match("step down: shadows follow");
+    write_ctrl(LOAD, 8'b1000_0110, error);
+    check("load: ACK, taps back to the power-up values", !error && taps_are_powerup());
+    shadows_match("load: shadows back to the power-up values");
+
+    // REFUSED AT THE RANGE ENDS
+    write_ctrl(UP, 8'b0000_1010, error);
+    read(STATUS, data);
+    expect_powerup();
+    expected[1]++;
+    check("step up with lane 3 at 127: NAK, lane 1 moved, lane 3 not",
+          error && taps_are_expected());
+    check("STATUS refused lane 3", data[7:0] == 8'b0000_1000 && data[10:9] == 2'b01);
+    write_ctrl(DOWN, 8'b0000_0001, error);
+    read(STATUS, data);
+    check("step down with lane 0 at 0: NAK, nothing moved", error && taps_are_expected());
+    check("STATUS refused lane 0", data[7:0] == 8'b0000_0001);
+    write_ctrl(DOWN, 8'b0000_0010, error);
+    read(STATUS, data);
+    expected[1]--;
+    check("next step clears the refused mask", !error && data[7:0] == 8'd0 && taps_are_expected());
+
+    // Refused by CFLAG: the delay line is at 127 while the shadow says 87
+    jam[2] <= 1'b1;
+    #1;
+    write_ctrl(UP, 8'b0001_0100, error);
+    read(STATUS, data);
+    read_taps();
+    expected[4]++;
+    expected[2] = 127;
+    check("step refused by CFLAG: NAK, lane 2 refused, lane 4 moved",
+          error && data[7:0] == 8'b0000_0100 && taps_are_expected());
+    check("step refused by CFLAG: shadow of lane 2 restored", shadow[2] == 87 && shadow[4] == 2);
+    write_ctrl(LOAD, 8'b0001_0100, error);
+    check("load after a CFLAG refusal: taps and shadows agree", !error && taps_are_powerup());
+    shadows_match("load after a CFLAG refusal: shadows");
+
+    // NOTHING TO DO
+    activity_before = activity();
+    write_ctrl(2'd0, 8'hFF, error);
+    check("operation 0: ACK, nothing moved", !error && activity() == activity_before);
+    write_ctrl(UP, 8'h00, error);
+    check("empty mask: ACK, nothing moved", !error && activity() == activity_before &&
+          taps_are_powerup());
+
+    // REGISTER MAP EDGES
+    access(1'b1, STATUS, 32'h1, error, data);
+    check("write to STATUS: NAK", error);
+    access(1'b1, TAP0 + 8'd3, 32'h1, error, data);
+    check("write to a TAP register: NAK", error);
+    access(1'b0, 8'h02, 32'h0, error, data);
+    check("read of an unknown offset: NAK", error);
+    access(1'b0, 8'h10, 32'h0, error, data);
+    check("read of offset 0x10: NAK", error);
+    check("register map edges moved nothing", activity() == activity_before);
+
+    // DIRECTION REVERSED ON EVERY STEP
+    begin
+      bit same;
+      same = 1'b1;
+      for (int i = 0; i < 60; i++) begin
+        logic [7:0] mask;
+        mask = i % 5 == 4 ? 8'hFF : 8'($urandom);
+        write_ctrl(i % 2 == 0 ? UP : DOWN, mask, error);
+        read_taps();
+        same = same && shadows_equal_taps();
+      end
+      check("60 steps reversing direction: shadows equal the delay lines", same);
+    end
+    write_ctrl(LOAD, 8'hFF, error);
+
+    // LINK UP: refused, nothing changes
+    write_ctrl(UP, 8'h02, error);
+    write_ctrl(DOWN, 8'h01, error);
+    link_up <= 1'b1;
+    repeat (4) @(negedge clk_host);
+    read(STATUS, status_before);
+    read(CTRL, ctrl_before);
+    keep_taps();
+    activity_before = activity();
+    check("STATUS shows the link up", status_before[8] && status_before[7:0] == 8'h01);
+    write_ctrl(UP, 8'hFF, error);
+    check("link up: step answers NAK", error);
+    write_ctrl(LOAD, 8'hFF, error);
+    check("link up: load answers NAK", error);
+    write_ctrl(2'd0, 8'h00, error);
+    check("link up: empty write answers NAK", error);
+    read(STATUS, data);
+    check("link up: no LOADN, no MOVE, taps kept", activity() == activity_before &&
+          taps_are_kept());
+    check("link up: refused mask unchanged", data == status_before);
+    read(CTRL, data);
+    check("link up: CTRL unchanged", data == ctrl_before);
+    shadows_match("link up: shadows unchanged");
+    link_up <= 1'b0;
+    repeat (4) @(negedge clk_host);
+
+    // HOST RESET
+    write_ctrl(UP, 8'b0100_0000, error);
+    write_ctrl(UP, 8'b0100_0000, error);
+    keep_taps();
+    activity_before = activity();
+    rst_host <= 1'b1;
+    repeat (20) @(negedge clk_host);
+    rst_host <= 1'b0;
+    repeat (200) @(negedge clk_host);
+    read(STATUS, data);
+    check("host reset: taps kept, no new measurement", taps_are_kept() &&
+          activity() == activity_before && data[9] && !data[10]);
+    shadows_match("host reset: shadows kept");
+    read(CTRL, data);
+    check("host reset: CTRL reads 0", data == 32'd0);
+
+    // Reset at every cycle of a step
+    begin
+      bit same;
+      same = 1'b1;
+      for (int offset = 0; offset < 10; offset++) begin
+        @(negedge clk_host);
+        reg_req_valid  <= 1'b1;
+        reg_req_write  <= 1'b1;
+        reg_req_offset <= CTRL;
+        reg_req_wdata  <= command(offset % 2 == 0 ? DOWN : UP, 8'h5A);
+        @(negedge clk_host);
+        reg_req_valid  <= 1'b0;
+        repeat (offset) @(negedge clk_host);
+        rst_host <= 1'b1;
+        repeat (3) @(negedge clk_host);
+        rst_host <= 1'b0;
+        repeat (3) @(negedge clk_host);
+        read_taps();
+        same = same && shadows_equal_taps();
+      end
+      check("host reset at each cycle of a step: shadows equal the delay lines", same);
+    end
+
+    // TAP DELAY OF THE MODEL
+    begin
+      realtime sent;
+      write_ctrl(LOAD, 8'hFF, error);
+      gen_lane[1].pad = 1'b1;
+      sent = $realtime;
+      @(posedge gen_lane[1].delayed);
+      $display("INFO lane 1 at 40 taps delays by %0.0f ps, %0d ps a tap expected",
+               $realtime - sent, step_ps);
+      check("DELAYF delay is 40 taps at the expected step", $realtime - sent == 40.0 * step_ps);
+    end
+
+    check("DIRECTION settled a cycle before every MOVE, MOVE and LOADN held 2 cycles",
+          control_faults == 0);
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #2_000_000_000;
+    $display("FAIL time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule
