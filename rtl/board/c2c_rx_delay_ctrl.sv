@@ -95,21 +95,42 @@ module c2c_rx_delay_ctrl #(
   end
 
   // Outcome of a finished step
-  logic [7:0]      cflag_refused;
-  logic [7:0]      down_next;
-  logic [7:0]      up_next;
-  logic [7:0][6:0] powerup_counted;
-  logic [7:0][6:0] shadow_kept;
+  logic [7:0] cflag_refused;
+  logic [7:0] down_next;
+  logic [7:0] up_next;
 
   assign cflag_refused = moving & cflag_host;
   assign down_next     = moving & ~cflag_host;
 
   always_comb begin
+    for (int p = 0; p < 8; p++) up_next[p] = down_next[p] && shadow[p] != powerup[p];
+  end
+
+  // SHADOW ADJUST
+  // One adder a lane serves the step, the undo of a refused step, and the measurement, which
+  // counts accepted down steps in the shadow. The step is taken on the edge that raises MOVE,
+  // so a reset at any point leaves the shadow equal to the tap.
+  logic [7:0]      adjust;
+  logic            adjust_down;
+  logic [7:0][6:0] shadow_adjusted;
+  logic [7:0][6:0] shadow_next;
+
+  always_comb begin
+    adjust      = '0;
+    adjust_down = step_down;
+    case (state)
+      RAISE:  if (mode != MODE_DOWN && !rst_host) adjust = moving;
+      DECIDE: begin
+        adjust_down = !step_down;
+        adjust      = cflag_refused;
+        if (mode == MODE_DOWN)
+          for (int p = 0; p < 8; p++) adjust[p] = down_next[p] && shadow[p] != 7'd127;
+      end
+      default: ;
+    endcase
     for (int p = 0; p < 8; p++) begin
-      powerup_counted[p] = powerup[p] + 7'(down_next[p] && powerup[p] != 7'd127);
-      shadow_kept[p]     = shadow[p];
-      if (cflag_refused[p]) shadow_kept[p] = step_down ? shadow[p] + 7'd1 : shadow[p] - 7'd1;
-      up_next[p]         = moving[p] && !cflag_refused[p] && shadow_kept[p] != powerup[p];
+      shadow_adjusted[p] = adjust_down ? shadow[p] - 7'd1 : shadow[p] + 7'd1;
+      shadow_next[p]     = adjust[p] ? shadow_adjusted[p] : shadow[p];
     end
   end
 
@@ -117,6 +138,7 @@ module c2c_rx_delay_ctrl #(
     reg_rsp_valid <= 1'b0;
     reg_rsp_error <= 1'b0;
     reg_rsp_rdata <= '0;
+    shadow        <= shadow_next;
 
     case (state)
       IDLE: begin
@@ -134,7 +156,7 @@ module c2c_rx_delay_ctrl #(
       LOAD_SECOND: begin
         delay_loadn <= '1;
         if (mode == MODE_DOWN) begin
-          powerup         <= '0;
+          shadow          <= '0;
           steps_left      <= 8'(MEASURE_STEPS);
           step_down       <= 1'b1;
           moving          <= '1;
@@ -146,14 +168,9 @@ module c2c_rx_delay_ctrl #(
         end
       end
 
-      // The shadow moves on the edge that raises MOVE, so a reset at any point leaves it
-      // equal to the tap. A refused step is undone at DECIDE.
       RAISE: begin
         delay_move <= moving;
-        if (mode != MODE_DOWN && !rst_host)
-          for (int p = 0; p < 8; p++)
-            if (moving[p]) shadow[p] <= step_down ? shadow[p] - 7'd1 : shadow[p] + 7'd1;
-        state <= HOLD;
+        state      <= HOLD;
       end
 
       HOLD: state <= LOWER;
@@ -169,7 +186,6 @@ module c2c_rx_delay_ctrl #(
         state <= IDLE;
         case (mode)
           MODE_HOST: begin
-            shadow        <= shadow_kept;
             refused       <= op_refused | cflag_refused;
             reg_rsp_valid <= 1'b1;
             reg_rsp_error <= (op_refused | cflag_refused) != '0;
@@ -177,25 +193,24 @@ module c2c_rx_delay_ctrl #(
 
           // Count each lane's accepted steps down until CFLAG refuses one at tap 0
           MODE_DOWN: begin
-            powerup    <= powerup_counted;
             steps_left <= steps_left - 8'd1;
             if (down_next != '0 && steps_left != 8'd1) begin
               moving <= down_next;
               state  <= RAISE;
             end else begin
-              shadow <= '0;
-              mode   <= MODE_UP;
-              for (int p = 0; p < 8; p++) moving[p] <= powerup_counted[p] != 7'd0;
+              powerup <= shadow_next;
+              shadow  <= '0;
+              mode    <= MODE_UP;
+              for (int p = 0; p < 8; p++) moving[p] <= shadow_next[p] != 7'd0;
               step_down       <= 1'b0;
               delay_direction <= '0;
-              if (powerup_counted != '0) state <= RAISE;
-              else                       measured <= 1'b1;
+              if (shadow_next != '0) state <= RAISE;
+              else                   measured <= 1'b1;
             end
           end
 
           // Step each lane back up by its own count
           default: begin
-            shadow <= shadow_kept;
             moving <= up_next;
             if (up_next != '0) state <= RAISE;
             else               measured <= 1'b1;
