@@ -44,6 +44,8 @@ SEQUENTIAL = {
     "ODDRX2F": [("SCLK", r"D\d|RST", None)],
     "ODDRX1F": [("SCLK", r"D\d|RST", None)],
 }
+# A delay line's controls are not clocked, and a move shifts the sample of the lane clock
+DELAY_CONTROLS = ("LOADN", "MOVE", "DIRECTION")
 COMBINATIONAL = {"LUT4", "PFUMX", "L6MUX21", "CCU2C", "INV", "$_TBUF_", "DELAYF"}
 CLOCKING = {"EHXPLLL", "CLKDIVF", "ECLKSYNCB", "ECLKBRIDGECS", "DCCA", "DCSC", "OSCG"}
 IGNORED = {"$scopeinfo"}
@@ -163,6 +165,27 @@ class Netlist:
                                 found.append((name, port, launch, capture, launch_cell))
         return found
 
+    # DELAYF controls driven from a clock other than the one that samples the delayed input
+    def delay_controls(self):
+        found = []
+        readers = collections.defaultdict(list)
+        for name, cell in self.cells.items():
+            if cell["type"] == "IDDRX2F":
+                for bit in cell["connections"].get("D", []):
+                    readers[bit].append(name)
+        for name, cell in self.cells.items():
+            if cell["type"] != "DELAYF":
+                continue
+            captures = {self.clock(self.cells[reader]["connections"]["SCLK"][0])
+                        for bit in cell["connections"].get("Z", []) for reader in readers[bit]}
+            for port in DELAY_CONTROLS:
+                for bit in cell["connections"].get(port, []):
+                    for launch, launch_cell in self.domains(bit).items():
+                        for capture in captures:
+                            if launch != capture:
+                                found.append((name, port, launch, capture, launch_cell))
+        return found
+
     # Block RAMs whose two ports run on different clocks, by the instance that holds them
     def dual_clock_rams(self):
         found = []
@@ -229,6 +252,12 @@ def analyse(netlist):
         entry = crossings.setdefault(key, {"kind": kind, "module": module, "flops": set(), "launch": {}})
         entry["flops"].add(cell)
         entry["launch"].setdefault(cell, launch_cell)
+    for cell, port, launch, capture, launch_cell in netlist.delay_controls():
+        scope = cell.rsplit(".", 1)[0] if "." in cell else cell
+        entry = crossings.setdefault((scope, launch, capture),
+                                     {"kind": "delay control", "module": "DELAYF", "flops": set(), "launch": {}})
+        entry["flops"].add(cell)
+        entry["launch"].setdefault(f"{cell}.{port}", launch_cell)
     for cell, clock_a, clock_b in netlist.dual_clock_rams():
         parts = cell.split(".")
         inside = [".".join(parts[:length]) for length in range(1, len(parts))]
@@ -275,6 +304,10 @@ def routed_delays(path):
             delay = max(endpoint["delay"]) if isinstance(endpoint["delay"], list) else endpoint["delay"]
             key = (endpoint["cell"], launch)
             arrivals[key] = max(arrivals.get(key, 0.0), delay)
+            # delay line controls, found by the flop that drives them
+            if endpoint["port"] in DELAY_CONTROLS:
+                key = (net["driver"], endpoint["port"])
+                arrivals[key] = max(arrivals.get(key, 0.0), delay)
     return pairs, arrivals, "detailed_net_timings" in report
 
 
@@ -285,6 +318,17 @@ def bound_crossing(key, entry, periods, pairs, arrivals, detailed):
     if entry["kind"] == "guarded RAM":
         return True, None, ("no path between the clocks: each port is timed in its own clock, and "
                             "a write is refused while the other port reads")
+    if entry["kind"] == "delay control":
+        # DIRECTION is set a launch-clock cycle before MOVE rises, so each control net must
+        # reach its delay line within that cycle
+        bound = periods[launch]
+        figures = [arrivals.get((driver, pin.rsplit(".", 1)[1]))
+                   for pin, driver in sorted(entry["launch"].items())]
+        if not detailed or None in figures:
+            return False, None, "no routed delay of a delay line control in the report"
+        worst = max(figures)
+        return worst <= bound, worst, (f"control net {worst:.2f} ns against one {launch} cycle, "
+                                       f"{bound:.2f} ns")
     bound = min(periods[launch], periods[capture])
     if detailed:
         figures = [arrivals.get((flop, launch)) for flop in sorted(entry["flops"])]
@@ -312,6 +356,11 @@ def render(crossings, periods):
              "with its count of block RAMs in the Flops column. Only the pattern RAMs of the",
              "payload checker may do so (guarded RAM), because a write is refused while the lane",
              "side reads them, so no path between the clocks is timed. Any other is a fault.",
+             "A delay control is a receive DELAYF whose LOADN, MOVE and DIRECTION come from",
+             "host-domain flops while its output is sampled on a lane clock. The controls are not",
+             "clocked, and the host moves a delay only while ``link_up`` is low, so a sample",
+             "disturbed by a move is a lane fault that loss and recovery handle. DIRECTION is set",
+             "a host cycle before MOVE rises, so the bound is one host period on each control net.",
              "The bound is one period of the faster of the two clocks and is checked against the",
              "routed delays of every place-and-route run. With per-endpoint timings in the nextpnr",
              "report, the figure is the arrival at each listed flop, which includes the insertion",
@@ -327,6 +376,8 @@ def render(crossings, periods):
                  if launch in periods and capture in periods else "none")
         if entry["kind"] == "guarded RAM":
             bound = "no timed path"
+        if entry["kind"] == "delay control" and launch in periods:
+            bound = f"{periods[launch]:.2f}"
         lines += [f"   * - ``{scope}``", f"     - {entry['kind']}", f"     - ``{launch}``",
                   f"     - ``{capture}``", f"     - {len(entry['flops'])}", f"     - {bound}"]
     return "\n".join(lines) + "\n"
@@ -376,7 +427,9 @@ def main():
         ok = entry["kind"] not in ("direct flop", "direct RAM")
         count = len(entry["flops"])
         detail = f"{entry['kind']}, {count} flops"
-        if entry["kind"].endswith("RAM"):
+        if entry["kind"] == "delay control":
+            detail = f"{entry['kind']}, {count} delay line{'s' if count > 1 else ''}"
+        elif entry["kind"].endswith("RAM"):
             detail = f"{entry['kind']}, {count} block RAM{'s' if count > 1 else ''}"
             if not ok:
                 detail += ", written and read on different clocks outside a FIFO"
