@@ -28,6 +28,7 @@ const
   BUG_RESPONSE_PRIORITY: 0;
   BUG_PEER_KEEPS_LINK: 0;
   BUG_REQUEST_NOT_HELD: 0;
+  BUG_ABORT_OWN_REQUEST_ONLY: 0;
 
 type
   side_t: 0..1;
@@ -40,6 +41,7 @@ type
   kind_t: enum { REQ_WRITE, REQ_READ, REQ_CTL, RSP_WRITE_ACK, RSP_READ_REPLY, RSP_CTL,
                  MARKER_FLAGGED, MARKER_UNFLAGGED };
   status_t: enum { ST_OK, ST_ERROR };
+  ending_t: enum { ENDED, ABORTED, LEFT_OPEN };  -- END, ABORT, or cut with neither
 
   frame_t: record
     kind: kind_t;
@@ -47,7 +49,7 @@ type
     stale: boolean;        -- the initiator's generation has advanced since issue
     value: ver_t;          -- write version, or read data
     status: status_t;
-    cut: boolean;          -- closed with ABORT at a link-up fall
+    ending: ending_t;
   end;
 
   tag_state_t: enum { TAG_FREE, TAG_BUSY, TAG_RETIRED };
@@ -89,6 +91,9 @@ var
   rx_pattern: array [side_t] of boolean;
   pattern_sets: array [side_t] of 0..PATTERN_SETS;
   cut_open: array [side_t] of boolean;         -- the frame in progress may still be cut
+
+  -- FRAMER RX
+  rx_open: array [side_t] of boolean;          -- a frame without END or ABORT is held open
 
   -- INITIATOR
   tags: array [side_t] of array [tag_t] of tag_rec_t;
@@ -138,6 +143,7 @@ procedure clear_wire(d: side_t);
 begin
   undefine wire[d];
   wire[d].count := 0;
+  cut_open[d] := false;
 end;
 
 procedure push_wire(d: side_t; f: frame_t);
@@ -164,6 +170,9 @@ begin
   endfor;
   wire[d].count := wire[d].count - 1;
   undefine wire[d].slot[wire[d].count];
+  if wire[d].count = 0 then
+    cut_open[d] := false;
+  endif;
 end;
 
 procedure free_tag(s: side_t; t: tag_t);
@@ -202,6 +211,25 @@ end;
 function is_discarded(f: frame_t): boolean;
 begin
   return !is_request(f) & !is_marker(f) & f.stale & BUG_NO_GEN_CHECK = 0;
+end;
+
+-- The header of the frame implies data beats.
+function has_beats(f: frame_t): boolean;
+begin
+  return f.kind = REQ_WRITE | (f.kind = RSP_READ_REPLY & f.status = ST_OK);
+end;
+
+-- The last frame sent on direction d is still on the wire, has not been
+-- closed by an earlier cut, and a cut of it could change what the peer does
+-- with it.
+function cut_candidate(d: side_t): boolean;
+var last: count_t;
+begin
+  if wire[d].count = 0 then return false; endif;
+  last := wire[d].count - 1;
+  if is_marker(wire[d].slot[last]) then return false; endif;
+  if wire[d].slot[last].ending != ENDED then return false; endif;
+  return !is_discarded(wire[d].slot[last]) | BUG_ABORT_OWN_REQUEST_ONLY = 1;
 end;
 
 function frames_on_wire(d: side_t): count_t;
@@ -248,7 +276,9 @@ begin
     undefine f.tag;
     undefine f.value;
     undefine f.status;
-    undefine f.cut;
+    if f.ending != LEFT_OPEN then
+      f.ending := ENDED;
+    endif;
     f.kind := RSP_CTL;
   endif;
 end;
@@ -292,8 +322,9 @@ begin
   for s: side_t do
     if link_up[s] & !(rx_bonded[s] & tx_up[s] & !pattern_hold(s)) then
       link_up[s] := false;
+      rx_open[s] := false;
       link_down(s);
-      cut_open[s] := rx_bonded[s] & tx_up[s];
+      cut_open[s] := cut_candidate(s);
     endif;
   endfor;
   for s: side_t do
@@ -310,6 +341,7 @@ begin
   rx_bonded[s] := false;
   tx_up[s] := false;
   rx_pattern[s] := false;
+  rx_open[s] := false;
   clear_wire(1 - s);
   update_links();
 end;
@@ -321,7 +353,6 @@ end;
 procedure restart_tx(s: side_t);
 begin
   clear_wire(s);
-  cut_open[s] := false;
   tx_pattern[s] := pattern_request[s] | request_held[s];
   request_held[s] := false;
   lose_rx_bond(1 - s);
@@ -414,7 +445,7 @@ begin
     return;
   endif;
 
-  r.tag := f.tag; r.stale := f.stale; r.status := ST_OK; r.cut := false;
+  r.tag := f.tag; r.stale := f.stale; r.status := ST_OK; r.ending := ENDED;
   undefine r.value;
   switch f.kind
   case REQ_WRITE:
@@ -467,6 +498,7 @@ begin
     rx_pattern[s] := false;
     pattern_sets[s] := 0;
     cut_open[s] := false;
+    rx_open[s] := false;
     for t: tag_t do
       free_tag(s, t);
     endfor;
@@ -496,7 +528,7 @@ ruleset s: side_t do
       claim_tag(s, t, OP_WRITE);
       tags[s][t].version := writes_issued[s];
       f.kind := REQ_WRITE; f.tag := t; f.stale := false;
-      f.value := writes_issued[s]; f.status := ST_OK; f.cut := false;
+      f.value := writes_issued[s]; f.status := ST_OK; f.ending := ENDED;
       push(request_queue[s], f);
     end;
 
@@ -508,7 +540,7 @@ ruleset s: side_t do
       claim_tag(s, t, OP_READ);
       tags[s][t].floor := last_acked[s];
       f.kind := REQ_READ; f.tag := t; f.stale := false;
-      undefine f.value; f.status := ST_OK; f.cut := false;
+      undefine f.value; f.status := ST_OK; f.ending := ENDED;
       push(request_queue[s], f);
     end;
   endruleset;
@@ -520,7 +552,7 @@ ruleset s: side_t do
   begin
     claim_tag(s, CTL_TAG, OP_CTL);
     f.kind := REQ_CTL; f.tag := CTL_TAG; f.stale := false;
-    undefine f.value; f.status := ST_OK; f.cut := false;
+    undefine f.value; f.status := ST_OK; f.ending := ENDED;
     push(request_queue[s], f);
   end;
 
@@ -549,15 +581,38 @@ ruleset s: side_t do
   end;
 
   -- The frame in progress when link_up fell is closed with ABORT in the next
-  -- row, ahead of any marker row.
+  -- row, ahead of any marker row, whatever took link_up down. The framer TX
+  -- has dropped the rest of it. A TX restart flushes the frame instead.
   rule "frame in progress cut"
     cut_open[s] & wire[s].count > 0
   ==>
+  var last: count_t;
   begin
     cut_open[s] := false;
-    if !is_marker(wire[s].slot[wire[s].count - 1]) &
-       !is_discarded(wire[s].slot[wire[s].count - 1]) then
-      wire[s].slot[wire[s].count - 1].cut := true;
+    last := wire[s].count - 1;
+    if BUG_ABORT_OWN_REQUEST_ONLY = 1 & !request_held[s] then
+      wire[s].slot[last].ending := LEFT_OPEN;
+    elsif !is_discarded(wire[s].slot[last]) then
+      wire[s].slot[last].ending := ABORTED;
+    endif;
+  end;
+
+  -- A fall between START and the header beat leaves ABORT before the header,
+  -- which is malformed at the peer whatever the header would have said. The
+  -- peer drops the frame, so it leaves the wire here. Only a frame with data
+  -- beats fares differently from the rule above.
+  rule "frame in progress cut before its header beat"
+    cut_open[s] & wire[s].count > 0 &
+    !is_discarded(wire[s].slot[wire[s].count - 1]) &
+    has_beats(wire[s].slot[wire[s].count - 1])
+  ==>
+  begin
+    cut_open[s] := false;
+    if BUG_ABORT_OWN_REQUEST_ONLY = 1 & !request_held[s] then
+      wire[s].slot[wire[s].count - 1].ending := LEFT_OPEN;
+    else
+      wire[s].count := wire[s].count - 1;
+      undefine wire[s].slot[wire[s].count];
     endif;
   end;
 
@@ -630,7 +685,7 @@ ruleset s: side_t do
     rule "deliver frame"
       wire[s].count > 0 & response_queue[1 - s].count < QUEUE_DEPTH &
       (outcome != DONE -> (faults < FAULTS & wire[s].slot[0].kind != REQ_CTL &
-                           is_request(wire[s].slot[0]) & !wire[s].slot[0].cut)) &
+                           is_request(wire[s].slot[0]) & wire[s].slot[0].ending = ENDED)) &
       (outcome = ABORTED_WRITTEN -> wire[s].slot[0].kind = REQ_WRITE)
     ==>
     var f: frame_t;
@@ -645,18 +700,21 @@ ruleset s: side_t do
           take_marker(1 - s, f);
         else
           assert !rx_pattern[1 - s] "frame inside a pattern period";
-          if is_discarded(f) then
+          assert !rx_open[1 - s] "START inside a frame that a link_up fall left open";
+          if f.ending = LEFT_OPEN then
+            rx_open[1 - s] := true;      -- no END or ABORT, held open
+          elsif is_discarded(f) then
             -- stale, discarded and counted
-          elsif f.cut & !(f.kind = REQ_WRITE | (f.kind = RSP_READ_REPLY & f.status = ST_OK)) then
+          elsif f.ending = ABORTED & !has_beats(f) then
             -- ABORT in a frame without data beats is malformed
           elsif is_request(f) then
-            if f.cut then
+            if f.ending = ABORTED then
               take_request(1 - s, f, ABORTED_UNWRITTEN);
             else
               take_request(1 - s, f, outcome);
             endif;
           else
-            if f.cut then
+            if f.ending = ABORTED then
               f.status := ST_ERROR;
               undefine f.value;
             endif;

@@ -14,6 +14,7 @@ MODEL_BUGS  := c2c_messages:BUG_NO_GEN_CHECK c2c_messages:BUG_FREE_ON_TIMEOUT \
                c2c_messages:BUG_RESPONSE_PRIORITY \
                c2c_messages:PATTERN_RUN+BUG_PEER_KEEPS_LINK \
                c2c_messages:PATTERN_RUN+BUG_REQUEST_NOT_HELD \
+               c2c_messages:PATTERN_RUN+BUG_ABORT_OWN_REQUEST_ONLY \
                c2c_tag_pipeline:BUG_NO_BYPASS c2c_tag_pipeline:BUG_NO_SQUASH
 
 # $(call model_build,ENTRY) sets $$m, $$run and $$bin and builds the verifier
