@@ -616,7 +616,9 @@ row 45, no run of them is recorded here yet.
        pattern request.
      - ``top_pattern_traffic``, whose reference model check allows a
        malformed frame only for an ABORT without data beats and fails on the
-       previous scheduler (``start_in_frame`` on the B to A capture).
+       previous scheduler (``start_in_frame`` on the B to A capture). The
+       message model's case ``pattern_peer_fall_closes_frame``, whose planted
+       fault is caught in the pattern-mode setting.
    * - 36
      - A write channel whose frame was still staging from local SDRAM when
        ``link_up`` fell stayed busy until the staging read had drained, 36.28

@@ -841,7 +841,11 @@ row, so every marker period carries either frames and IDLE or pattern.
   is delivered. The scheduler closes a frame left open by any other fall of
   ``link_up`` in the same way. This matters when the peer enters pattern
   mode, because our bond and the peer's stay up and the peer's framer would
-  otherwise hold the frame open until our next START.
+  otherwise hold the frame open until our next START. A frame cut between
+  its START and its header beat is closed in the same way, and the peer
+  counts that ABORT as malformed (ABORT before the header beat). The peer's
+  framer RX takes the ABORT even while its own ``link_up`` is low, because
+  the row still carries a bond that it accepts.
 - Once taken, a request always sends at least one flagged marker row, even if
   the bit is cleared again before it, so the peer always learns that our
   direction left link-up and ends its commands at once.
@@ -1862,7 +1866,11 @@ listed below.
 
 Both models run with ``make model`` (rumur, two threads each). The message
 model runs in three settings in parallel and finishes in under five minutes.
-The figures below are from commit 2f105f4.
+The message model follows each frame to its END or ABORT, or to neither when
+a fall of ``link_up`` cuts it, and keeps per side whether the RX framer holds
+a frame open. It asserts that no START reaches a framer holding a frame
+open. The figures below are from the run record of 2026-12-22 on the message
+model with cut frames (rumur 2025.02.02, two threads).
 
 .. list-table::
    :header-rows: 1
@@ -1871,19 +1879,21 @@ The figures below are from commit 2f105f4.
      - States
      - Time
    * - Message model, one fault
-     - 914,402
-     - 142 s
+     - 1,087,534
+     - 134 s
    * - Message model, pattern mode on both sides, no fault
-     - 759,534
-     - 130 s
+     - 716,294
+     - 96 s
    * - Message model, pattern mode on side A, one fault
-     - 973,812
-     - 161 s
+     - 986,361
+     - 140 s
    * - Tag pipeline
      - 126,441
-     - 48 s
+     - 43 s
 
-Seven planted faults, one at a time, are each caught. What the models leave
+Eight planted faults, one at a time, are each caught. The eighth writes the
+ABORT only at the side's own pattern request, and fails in the pattern-mode
+setting with a START inside a frame that a ``link_up`` fall left open. What the models leave
 out is listed in the models' own notes in ``model/``.
 
 Findings
@@ -1937,6 +1947,10 @@ Each finding is now a rule of this specification and a case under
      - planted fault, request not held
      - A request that was set sends at least one flagged marker row, even
        if it is cleared at once.
+   * - ``pattern_peer_fall_closes_frame``
+     - planted fault, ABORT only at the side's own pattern request
+     - A frame cut by any fall of ``link_up``, the peer's flagged marker row
+       included, is closed with ABORT in the next row.
 
 Decisions
 ~~~~~~~~~
