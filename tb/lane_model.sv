@@ -1,4 +1,4 @@
-// One direction of the lane cable: permutation, skew, lane faults, clock stop and wire capture.
+// One direction of the lane cable: permutation, skew, lane faults, eyes, clock stop and wire capture.
 `timescale 1ns / 1ps
 
 module lane_model #(
@@ -50,6 +50,17 @@ module lane_model #(
   int          flip_lane_log [$];
   longint      flip_index_log [$];  // capture index of each flip made while capturing
 
+  // EYES
+  // A lane with an eye leaves the bit pipe through a queue of its own, so that lanes without
+  // one keep the direct drive and its speed.
+  int          eye_offset [8];      // ps after today's bit start, 0 to 2499
+  int          eye_window [8];      // ps of random level from the bit's start
+  logic [7:0]  eye_lanes;
+  realtime     eye_due   [8][$];
+  logic        eye_level [8][$];
+  event        eye_push  [8];
+  logic [31:0] eye_random [8];      // xorshift state, apart from the simulator's own stream
+
   int unsigned errors;
   longint      bit_count;
   realtime     t_tx_change;
@@ -88,7 +99,11 @@ module lane_model #(
       idle_flips[p] = 0;
       flip_armed[p] = 0;
       flip_at[p] = -1;
+      eye_offset[p] = 0;
+      eye_window[p] = 0;
+      eye_random[p] = 32'h2545_F491 + 32'(p);
     end
+    eye_lanes = '0;
     clock_stopped = 0;
     errors = 0;
     bit_count = 0;
@@ -197,12 +212,58 @@ module lane_model #(
 
     #(DRIVE_AT - SAMPLE_AT);
     if (!clock_stopped) begin
-      rx_p = out;
+      if (eye_lanes == 0)
+        rx_p = out;
+      else begin
+        rx_p = (rx_p & eye_lanes) | (out & ~eye_lanes);
+        for (int p = 0; p < 8; p++)
+          if (eye_lanes[p])
+            eye_send(p, out[p]);
+      end
       fclk_out = clock_level;
       if (capture_on && captured.size() < capture_limit) begin
         if (captured.size() == 0)
           capture_first_time = $realtime;
         captured.push_back(out);
+      end
+    end
+  end
+
+  // EYE DRIVE
+  function automatic logic eye_coin(input int lane);
+    logic [31:0] x = eye_random[lane];
+    x ^= x << 13;
+    x ^= x >> 17;
+    x ^= x << 5;
+    eye_random[lane] = x;
+    return x[16];
+  endfunction
+
+  task automatic eye_send(input int lane, input logic value);
+    realtime start = $realtime + eye_offset[lane] / 1000.0;
+    if (eye_window[lane] > 0) begin
+      eye_due[lane].push_back(start);
+      eye_level[lane].push_back(eye_coin(lane));
+      start += eye_window[lane] / 1000.0;
+    end
+    eye_due[lane].push_back(start);
+    eye_level[lane].push_back(value);
+    -> eye_push[lane];
+  endtask
+
+  for (genvar p = 0; p < 8; p++) begin : g_eye
+    initial forever begin
+      realtime due;
+      logic    value;
+      if (eye_due[p].size() == 0)
+        @(eye_push[p]);
+      while (eye_due[p].size() > 0) begin
+        due = eye_due[p].pop_front();
+        value = eye_level[p].pop_front();
+        if (due > $realtime)
+          #(due - $realtime);
+        if (eye_lanes[p])
+          rx_p[p] = value;
       end
     end
   end
@@ -217,6 +278,26 @@ module lane_model #(
   task automatic set_reversed();
     for (int p = 0; p < 8; p++)
       source[p] = 7 - p;
+  endtask
+
+  // RX lane p's bits start offset_ps late and carry a random level for their first window_ps.
+  // Offset and window 0 give the direct drive back.
+  task automatic set_eye(input int lane, input int offset_ps, input int window_ps);
+    if (offset_ps < 0 || offset_ps > 2499 || window_ps < 0 || window_ps > 2499) begin
+      violation($sformatf("eye of RX lane %0d at %0d ps with a %0d ps window is outside the UI", lane,
+                          offset_ps, window_ps));
+      return;
+    end
+    eye_offset[lane] = offset_ps;
+    eye_window[lane] = window_ps;
+    eye_lanes[lane] = offset_ps != 0 || window_ps != 0;
+    eye_due[lane].delete();
+    eye_level[lane].delete();
+  endtask
+
+  task automatic clear_eyes();
+    for (int p = 0; p < 8; p++)
+      set_eye(p, 0, 0);
   endtask
 
   task automatic set_skew_blocks(input int lane, input int blocks, input int extra_bits = 0);

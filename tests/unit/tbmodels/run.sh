@@ -32,7 +32,10 @@ verilate() {
 
 for model in sdram_model usb_fifo_model lane_model; do
   top=tb_$model
-  if verilate "$top" "$ROOT/tb/$model.sv" "$ROOT/tests/unit/tbmodels/$top.sv"; then
+  extra=()
+  # the lane model's eyes are checked behind the delay line model
+  [ $model = lane_model ] && extra=("$ROOT/tb/models/ecp5/DELAYF.sv")
+  if verilate "$top" "$ROOT/tb/$model.sv" "${extra[@]}" "$ROOT/tests/unit/tbmodels/$top.sv"; then
     "./obj_$top/sim" > "$top.log" 2>&1
     status=$?
     tally_ok "$top.log" || status=1

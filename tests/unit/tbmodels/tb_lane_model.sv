@@ -1,4 +1,4 @@
-// Self-check of the lane model: permutation, skew, faults, clock stop and capture.
+// Self-check of the lane model: permutation, skew, faults, eyes, clock stop and capture.
 `timescale 1ns / 1ps
 
 module tb_lane_model;
@@ -78,6 +78,104 @@ module tb_lane_model;
       rx_value.push_back(rx_p);
     end
   end
+
+  // EYE BEHIND TWO DELAY LINES
+  // RX lane 2 feeds a delay line of 25 ps and one of 20 ps a tap, both stepped together and
+  // sampled right on the forwarded clock's edges, as the receive gearbox does.
+  localparam int EYE_LANE = 2;
+  logic       delay_move = 0;
+  logic       delay_down = 0;
+  logic       delayed_25, delayed_20;
+  logic       flag_25, flag_20;
+  bit         eye_recording = 0;
+  longint     eye_index [$];
+  logic [1:0] eye_value [$];
+
+  DELAYF #(.DEL_VALUE(0), .STEP_PS(25)) delay_25 (
+    .A(rx_p[EYE_LANE]), .LOADN(1'b1), .MOVE(delay_move), .DIRECTION(delay_down), .Z(delayed_25), .CFLAG(flag_25)
+  );
+
+  DELAYF #(.DEL_VALUE(0), .STEP_PS(20)) delay_20 (
+    .A(rx_p[EYE_LANE]), .LOADN(1'b1), .MOVE(delay_move), .DIRECTION(delay_down), .Z(delayed_20), .CFLAG(flag_20)
+  );
+
+  always @(posedge fclk_rx or negedge fclk_rx)
+    if (eye_recording) begin
+      eye_index.push_back(lanes.bit_count - 1);
+      eye_value.push_back({delayed_20, delayed_25});
+    end
+
+  // A tap passes when its samples are the lane's bits at one fixed lag.
+  function automatic bit eye_samples_good(input int which);
+    for (int lag = 0; lag < 4; lag++) begin
+      bit good = 1;
+      foreach (eye_index[i]) begin
+        longint n = eye_index[i] - lag - lanes.skew_bits[EYE_LANE];
+        if (eye_value[i][which] !== tx_bits[n][lanes.source[EYE_LANE]]) begin
+          good = 0;
+          break;
+        end
+      end
+      if (good)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // The lane fails where (offset + delay) mod 2500 lies in (2500 - window, 2500].
+  function automatic bit eye_model_fails(input int offset, input int window, input int delay);
+    int x = (offset + delay) % 2500;
+    if (x == 0)
+      x = 2500;
+    return x > 2500 - window;
+  endfunction
+
+  task automatic check_eye(input int offset, input int window);
+    string found [2] = '{"", ""};
+    string model [2] = '{"", ""};
+    int    steps [2] = '{25, 20};
+    int    differ = 0;
+    lanes.set_eye(EYE_LANE, offset, window);
+    for (int tap = 0; tap < 128; tap++) begin
+      if (tap > 0) begin
+        delay_move = 1;
+        #1;
+        delay_move = 0;
+      end
+      repeat (4) @(posedge fclk);
+      eye_index.delete();
+      eye_value.delete();
+      eye_recording = 1;
+      repeat (100) @(posedge fclk);
+      eye_recording = 0;
+      for (int k = 0; k < 2; k++) begin
+        bit fails = !eye_samples_good(k);
+        bit expected = eye_model_fails(offset, window, tap * steps[k]);
+        found[k] = {found[k], fails ? "x" : "."};
+        model[k] = {model[k], expected ? "x" : "."};
+        differ += fails != expected;
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      $display("eye at %0d ps with a %0d ps window, %0d ps a tap, failing taps marked x", offset, window, steps[k]);
+      $display("  found %s", found[k]);
+      $display("  model %s", model[k]);
+    end
+    expect_true(differ == 0 && delay_25.taps == 127 && delay_20.taps == 127,
+                $sformatf("failing taps of an eye at %0d ps with a %0d ps window where the arithmetic puts them",
+                          offset, window));
+    lanes.set_eye(EYE_LANE, 0, 0);
+    // back to tap 0 for the next eye
+    delay_down = 1;
+    for (int k = 0; k < 127; k++) begin
+      #1;
+      delay_move = 1;
+      #1;
+      delay_move = 0;
+    end
+    #1;
+    delay_down = 0;
+  endtask
 
   // CHECKS
   int failures = 0;
@@ -221,6 +319,11 @@ module tb_lane_model;
       expect_true(flipped == 5, "five bits inverted on one lane");
       check_mapping("lane hold ends by itself");
     end
+
+    check_eye(1370, 400);
+    check_eye(870, 400);
+    check_eye(2100, 1000);
+    check_mapping("eyes cleared");
 
     lanes.stop_clock();
     #20;
