@@ -8,7 +8,12 @@ RELEASE_JOBS   ?= 4
 COVERAGE_JOBS  ?= 4
 RELEASE_STEPS  ?= seeds constraints pin-table rate crossings coverage netlist-smoke xprop bitstream
 SMOKE_TEST     ?= top_bringup_perm
-COVERAGE_TESTS ?= $(filter-out top_rate_write top_rate_read,$(shell sed -n 's/.*name == "\(top_[a-z0-9_]*\)".*/\1/p' tests/top/top_tests.svh))
+# A test with plusargs is given as name+plusarg=value. The calibrated power-up test needs board
+# B built with its calibration list, so it runs on a second build.
+COVERAGE_CALIBRATED ?= top_calibrated_powerup
+COVERAGE_CALIBRATION_LIST ?= tests/cases/calibration/board_b_eye.txt
+COVERAGE_EXTRA ?= top_eye_scan+delayf_step_ps=20
+COVERAGE_TESTS ?= $(filter-out top_rate_write top_rate_read $(COVERAGE_CALIBRATED),$(shell sed -n 's/.*name == "\(top_[a-z0-9_]*\)".*/\1/p' tests/top/top_tests.svh)) $(COVERAGE_EXTRA)
 
 RELEASE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 YOSYS_SHARE := $(shell yosys-config --datdir 2>/dev/null)
@@ -130,13 +135,21 @@ release-coverage:
 	mkdir -p $(RELEASE_DIR)/coverage
 	verilator $(TB_FLAGS) --coverage-line -Mdir $(RELEASE_DIR)/coverage/obj -o sim \
 	  $$($(PYTHON) flow/tb_sources.py) > $(RELEASE_DIR)/coverage/build.log 2>&1
+	taps=$$($(PYTHON) flow/calibration.py verilog $(COVERAGE_CALIBRATION_LIST)) && \
+	verilator $(TB_FLAGS) --coverage-line +define+TB_RX_DELAY_TAPS_B="$$taps" -Mdir $(RELEASE_DIR)/coverage/calibrated \
+	  -o sim $$($(PYTHON) flow/tb_sources.py) > $(RELEASE_DIR)/coverage/build_calibrated.log 2>&1
 	@rm -f $(RELEASE_DIR)/coverage/failed.txt
-	@echo $(COVERAGE_TESTS) | tr ' ' '\n' | xargs -P $(COVERAGE_JOBS) -I{} sh -c ' \
-	  mkdir -p $(RELEASE_DIR)/coverage/{}; \
-	  $(RELEASE_DIR)/coverage/obj/sim +test={} +out_dir=$(RELEASE_DIR)/coverage/{} \
-	    +verilator+coverage+file+$(RELEASE_DIR)/coverage/{}.dat > $(RELEASE_DIR)/coverage/{}/sim.log 2>&1; \
-	  if grep -q "^TEST {} PASSED" $(RELEASE_DIR)/coverage/{}/sim.log; \
-	    then echo "PASS {}"; else echo "FAIL {}"; echo {} >> $(RELEASE_DIR)/coverage/failed.txt; fi'
+	@{ for spec in $(COVERAGE_TESTS); do echo "obj $$spec"; done; \
+	   for spec in $(COVERAGE_CALIBRATED); do echo "calibrated $$spec"; done; } | \
+	  xargs -P $(COVERAGE_JOBS) -L 1 sh -c ' \
+	  name=$${1%%+*}; args=$$(echo "$${1#$$name}" | sed "s/+/ +/g"); run=$$(echo "$$1" | tr "+=" "__"); \
+	  mkdir -p $(RELEASE_DIR)/coverage/$$run; \
+	  start=$$(date +%s); \
+	  $(RELEASE_DIR)/coverage/$$0/sim +test=$$name +out_dir=$(RELEASE_DIR)/coverage/$$run $$args \
+	    +verilator+coverage+file+$(RELEASE_DIR)/coverage/$$run.dat > $(RELEASE_DIR)/coverage/$$run/sim.log 2>&1; \
+	  took=$$(( $$(date +%s) - start )); \
+	  if grep -q "^TEST $$name PASSED" $(RELEASE_DIR)/coverage/$$run/sim.log; \
+	    then echo "PASS $$1 ($$took s)"; else echo "FAIL $$1 ($$took s)"; echo $$1 >> $(RELEASE_DIR)/coverage/failed.txt; fi'
 	verilator_coverage --write-info $(RELEASE_DIR)/coverage/coverage.info $(RELEASE_DIR)/coverage/*.dat
 	$(PYTHON) flow/coverage.py $(RELEASE_DIR)/coverage/coverage.info --under rtl/ --target 90
 	@! test -f $(RELEASE_DIR)/coverage/failed.txt || \

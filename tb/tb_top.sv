@@ -282,6 +282,7 @@ module tb_top;
   localparam int USB_READ  = 1;
   localparam int USB_RESET = 2;
   localparam int USB_BULK  = 3;
+  localparam int USB_RAW   = 4;
   int          usb_operation [2];
   logic [11:0] usb_address [2];
   logic [31:0] usb_data [2];
@@ -333,10 +334,46 @@ module tb_top;
     usb_ok[B] = usb_bulk_refused[B] == 0;
   endtask
 
+  // Command bytes sent in one go and a given number of reply bytes taken, for the board
+  // registers above 0xFFF and for reads in bulk.
+  logic [7:0]  usb_raw_out [2][$];
+  logic [7:0]  usb_raw_in [2][$];
+  int          usb_raw_count [2];
+
+  task automatic usb_raw_a();
+    logic [7:0] value;
+    bit         got = 1;
+    foreach (usb_raw_out[A][i])
+      usb_a.send(usb_raw_out[A][i]);
+    usb_raw_in[A].delete();
+    while (got && usb_raw_in[A].size() < usb_raw_count[A]) begin
+      usb_a.receive(value, got);
+      if (got)
+        usb_raw_in[A].push_back(value);
+    end
+    usb_ok[A] = got;
+  endtask
+
+  task automatic usb_raw_b();
+    logic [7:0] value;
+    bit         got = 1;
+    foreach (usb_raw_out[B][i])
+      usb_b.send(usb_raw_out[B][i]);
+    usb_raw_in[B].delete();
+    while (got && usb_raw_in[B].size() < usb_raw_count[B]) begin
+      usb_b.receive(value, got);
+      if (got)
+        usb_raw_in[B].push_back(value);
+    end
+    usb_ok[B] = got;
+  endtask
+
   function automatic void usb_refused(input int board);
     if (usb_ok[board] || usb_may_refuse[board])
       return;
     case (usb_operation[board])
+      USB_RAW:   fail($sformatf("board %s sent %0d of %0d reply bytes", board_name(board), usb_raw_in[board].size(),
+                                usb_raw_count[board]));
       USB_WRITE: fail($sformatf("board %s refused a write of %08h to register %03h", board_name(board),
                                 usb_data[board], usb_address[board]));
       USB_READ:  fail($sformatf("board %s refused a read of register %03h", board_name(board), usb_address[board]));
@@ -350,6 +387,7 @@ module tb_top;
       USB_WRITE: usb_a.reg_write(usb_address[A], usb_data[A], usb_ok[A]);
       USB_READ:  usb_a.reg_read(usb_address[A], usb_data[A], usb_ok[A]);
       USB_BULK:  usb_bulk_a();
+      USB_RAW:   usb_raw_a();
       default:   usb_a.domain_reset(usb_data[A][7:0], usb_ok[A]);
     endcase
     usb_refused(A);
@@ -362,6 +400,7 @@ module tb_top;
       USB_WRITE: usb_b.reg_write(usb_address[B], usb_data[B], usb_ok[B]);
       USB_READ:  usb_b.reg_read(usb_address[B], usb_data[B], usb_ok[B]);
       USB_BULK:  usb_bulk_b();
+      USB_RAW:   usb_raw_b();
       default:   usb_b.domain_reset(usb_data[B][7:0], usb_ok[B]);
     endcase
     usb_refused(B);
@@ -453,6 +492,24 @@ module tb_top;
     usb_bulk_address[board].delete();
     usb_bulk_data[board].delete();
     usb_may_refuse[board] = 0;
+    usb_release(board);
+  endtask
+
+  task automatic usb_raw(input int board, input logic [7:0] bytes [$], input int reply_bytes,
+                         output logic [7:0] reply [$]);
+    usb_claim(board);
+    usb_operation[board] = USB_RAW;
+    usb_raw_out[board] = bytes;
+    usb_raw_count[board] = reply_bytes;
+    if (board == A) begin
+      -> usb_go_a;
+      @(usb_done_a);
+    end else begin
+      -> usb_go_b;
+      @(usb_done_b);
+    end
+    reply = usb_raw_in[board];
+    usb_raw_out[board].delete();
     usb_release(board);
   endtask
 

@@ -50,26 +50,68 @@ while read -r line; do
   done
 done < "${FILE_LIST:-$ROOT/tests/top/files.f}"
 
-# BUILD
-# SKIP_BUILD=1 runs the simulator already in $BUILD/obj, so that several runs can share one build.
-if [ -n "${SKIP_BUILD:-}" ]; then
-  if [ ! -x "$BUILD/obj/sim" ]; then
-    echo "FAIL build: SKIP_BUILD is set and $BUILD/obj/sim does not exist"
-    echo "0 passed, 1 failed"
-    exit 1
-  fi
-else
-  echo "building tb_top from ${#sources[@]} files"
+# BUILD VARIANTS
+# A test named here runs on a build of its own, with board B's receive taps taken from a
+# calibration list; every other test shares the default build.
+declare -A VARIANT_LIST=([top_calibrated_powerup]=tests/cases/calibration/board_b_eye.txt)
+
+# A test given as name+plusarg=value+... runs with those plusargs, in a folder of that name.
+test_name() {
+  echo "${1%%+*}"
+}
+
+variant_of() {
+  local list=${VARIANT_LIST[$(test_name "$1")]:-}
+  [ -n "$list" ] && basename "$list" .txt
+}
+
+build_sim() {
+  local obj=$1
+  shift
+  echo "building tb_top from ${#sources[@]} files in $obj $*"
   TRACE_FLAGS=
   [ -n "${TRACE:-}" ] && TRACE_FLAGS="--trace --trace-depth 6"
   if ! verilator --binary --timing -j 2 $TRACE_FLAGS -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-      --top-module tb_top -Mdir "$BUILD/obj" -o sim +incdir+"$ROOT/tests/top" \
-      "${sources[@]}" > "$BUILD/build.log" 2>&1; then
-    grep -m 20 -E '%Error' "$BUILD/build.log"
-    echo "FAIL build, see $BUILD/build.log"
+      --top-module tb_top -Mdir "$obj" -o sim +incdir+"$ROOT/tests/top" "$@" \
+      "${sources[@]}" > "$obj.log" 2>&1; then
+    grep -m 20 -E '%Error' "$obj.log"
+    echo "FAIL build, see $obj.log"
     echo "0 passed, 1 failed"
     exit 1
   fi
+}
+
+# BUILD
+# SKIP_BUILD=1 runs the simulators already in $BUILD, so that several runs can share one build.
+declare -A variant_lists
+for test in $TESTS; do
+  variant=$(variant_of "$test") && variant_lists[$variant]=${VARIANT_LIST[$(test_name "$test")]}
+done
+if [ -n "${SKIP_BUILD:-}" ]; then
+  objs=(obj)
+  for variant in "${!variant_lists[@]}"; do
+    objs+=("variant_$variant")
+  done
+  for obj in "${objs[@]}"; do
+    if [ ! -x "$BUILD/$obj/sim" ]; then
+      echo "FAIL build: SKIP_BUILD is set and $BUILD/$obj/sim does not exist"
+      echo "0 passed, 1 failed"
+      exit 1
+    fi
+  done
+else
+  build_sim "$BUILD/obj"
+  mv "$BUILD/obj.log" "$BUILD/build.log"
+  for variant in "${!variant_lists[@]}"; do
+    list=$ROOT/${variant_lists[$variant]}
+    if ! taps=$(python3 "$ROOT/flow/calibration.py" verilog "$list" 2>&1); then
+      echo "$taps" | head -5
+      echo "FAIL build variant $variant: no receive taps from $list"
+      echo "0 passed, 1 failed"
+      exit 1
+    fi
+    build_sim "$BUILD/variant_$variant" +define+TB_RX_DELAY_TAPS_B="$taps"
+  done
 fi
 
 # RUN
@@ -77,15 +119,19 @@ fi
 passed=0
 failed=0
 for test in $TESTS; do
-  dir=$BUILD/$test
+  name=$(test_name "$test")
+  extra=${test#"$name"}
+  dir=$BUILD/${test//[+=]/_}
+  sim=$BUILD/obj/sim
+  variant=$(variant_of "$test") && sim=$BUILD/variant_$variant/sim
   rm -rf "$dir"
   mkdir -p "$dir"
   status=0
   start=$(date +%s)
-  test_args=PLUSARGS_$test
-  "$BUILD/obj/sim" +test="$test" +out_dir="$dir" +verilator+seed+"$SEED" ${PLUSARGS:-} ${!test_args:-} \
+  test_args=PLUSARGS_$name
+  "$sim" +test="$name" +out_dir="$dir" +verilator+seed+"$SEED" ${PLUSARGS:-} ${!test_args:-} ${extra//+/ +} \
     > "$dir/sim.log" 2>&1 || status=1
-  grep -q "^TEST $test PASSED" "$dir/sim.log" || status=1
+  grep -q "^TEST $name PASSED" "$dir/sim.log" || status=1
 
   # every capture is decoded by the reference model and checked against its expectation
   for capture in "$dir"/*.capture; do

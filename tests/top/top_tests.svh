@@ -36,6 +36,13 @@
 `include "top_pattern_link_hold.svh"
 `include "top_pattern_cut_frame.svh"
 `include "top_pattern_pins.svh"
+`include "top_eye_common.svh"
+`include "top_eye_scan.svh"
+`include "top_eye_scan_short.svh"
+`include "top_eye_scan_flip.svh"
+`include "top_eye_scan_void.svh"
+`include "top_delay_refused.svh"
+`include "top_calibrated_powerup.svh"
 
 task automatic run_test(input string name);
   if (name == "top_smoke") top_smoke();
@@ -79,6 +86,13 @@ task automatic run_test(input string name);
   else if (name == "top_pattern_link_hold") run_pattern_test(name);
   else if (name == "top_pattern_cut_frame") run_pattern_test(name);
   else if (name == "top_pattern_pins") run_pattern_test(name);
+  else if (name == "top_eye_scan") run_eye_test(name);
+  else if (name == "top_eye_scan_short") run_eye_test(name);
+  else if (name == "top_eye_scan_flip") run_eye_test(name);
+  else if (name == "top_eye_scan_void") run_eye_test(name);
+  else if (name == "top_delay_refused") run_eye_test(name);
+  else if (name == "top_calibrated_powerup") run_eye_test(name);
+  else if (name == "top_calibrated_powerup_missing") run_eye_test(name);
   else
     fail($sformatf("unknown test %s", name));
 endtask
