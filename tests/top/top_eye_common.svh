@@ -254,6 +254,9 @@ localparam int EYE_COUNTERS = 7;
 localparam int EC_PERIODS = 0, EC_BYTES_LO = 1, EC_BYTES_HI = 2, EC_DIFFER = 3, EC_MISSING = 4,
                EC_MISROUTED = 5, EC_STATE = 6;
 
+logic [31:0] eye_reading [8][EYE_COUNTERS];   // the last reading of every counter
+bit          eye_last_sound;
+
 function automatic logic [11:0] eye_counter_reg(input int lane, input int counter);
   int offsets [EYE_COUNTERS] = '{CHECK_PERIODS, CHECK_BYTES_LO, CHECK_BYTES_HI, CHECK_DIFFER, CHECK_MISSING,
                                  CHECK_MISROUTED, CHECK_STATE};
@@ -298,7 +301,27 @@ task automatic eye_read_tap(input int side, input realtime start, input logic [3
   bit          acks [$];
   string       late_reason = "";
 
-  eye_read_all(side, first, reason);
+  // Only periods checked is taken at the start; the other counts grow from the last sound
+  // reading, so that the reads fit the limit. A full reading starts the scan and every redo.
+  if (eye_last_sound) begin
+    first = eye_reading;
+    addresses.delete();
+    for (int p = 0; p < 8; p++) begin
+      addresses.push_back(16'(eye_counter_reg(p, EC_PERIODS)));
+      addresses.push_back(16'(eye_counter_reg(p, EC_STATE)));
+    end
+    reads_bulk(side, addresses, values, acks);
+    for (int p = 0; p < 8; p++) begin
+      first[p][EC_PERIODS] = values[2 * p];
+      if (late_reason == "" && (!acks[2 * p] || !acks[2 * p + 1]))
+        late_reason = $sformatf("read of lane %0d refused", p);
+      else if (late_reason == "" && !values[2 * p + 1][0])
+        late_reason = $sformatf("checker of lane %0d not armed", p);
+      else if (late_reason == "" && values[2 * p + 1][3])
+        late_reason = $sformatf("counter copy of lane %0d stale", p);
+    end
+  end else
+    eye_read_all(side, first, late_reason);
   -> eye_tap_started;
 
   // wait for N + 1 periods on every lane, or the limit
@@ -362,6 +385,8 @@ task automatic eye_read_tap(input int side, input realtime start, input logic [3
   end
   if (reason == "" && !grew)
     reason = "no lane's periods checked grew within the limit";
+  eye_reading = last;
+  eye_last_sound = reason == "";
 endtask
 
 task automatic eye_scan_body();
@@ -377,6 +402,7 @@ task automatic eye_scan_body();
   eye_aborted = 0;
   eye_abort_reason = "";
   eye_voids = 0;
+  eye_last_sound = 0;
   for (int t = 0; t < 128; t++) begin
     eye_read[t] = 0;
     for (int p = 0; p < 8; p++) begin
@@ -606,6 +632,17 @@ int eye_spread_offsets [8] = '{130, 430, 1370, 1690, 2010, 870, 2310, 1130};
 task automatic eye_spread();
   for (int p = 0; p < 8; p++)
     cable_ab.set_eye(p, eye_spread_offsets[p], 400);
+endtask
+
+// Power-up for the tests that use no memory: the boards' resets without the wait for the
+// SDRAM controllers.
+task automatic eye_power_up();
+  rst_n_a = 0;
+  rst_n_b = 0;
+  #(1000);
+  rst_n_a = 1;
+  #(333);
+  rst_n_b = 1;
 endtask
 
 // link_up of both boards at their status LEDs, so the host is not involved.

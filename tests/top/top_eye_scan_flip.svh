@@ -9,7 +9,7 @@ task automatic top_eye_scan_flip();
   int flip_tap = 41;
 
   eye_cable();
-  power_up(1);
+  eye_power_up();
   wait_link_pins(200, up);
   if (!up) begin
     fail("link did not come up both ways");

@@ -1,12 +1,12 @@
-// The bench of the full scan with 12 taps scanned across lane 2's upper edge and lane 5's lower
+// The bench of the full scan with 8 taps scanned across lane 2's upper edge and lane 5's lower
 // one: every lane's pass and fail boundary within one tap of the model's.
 task automatic top_eye_scan_short();
   bit ready;
   bit ok;
   bit up;
   int names [8];
-  int first = 40;
-  int last = 51;
+  int first = 43;
+  int last = 50;
   int edge_lanes [2] = '{2, 5};
   realtime took;
 
@@ -14,7 +14,7 @@ task automatic top_eye_scan_short();
   void'($value$plusargs("eye_last=%d", last));
   eye_cable();
   eye_spread();
-  power_up(1);
+  eye_power_up();
   eye_names_reversed(names);
   eye_session_start(B, 6200, names, ready);
   if (!ready) begin

@@ -1,7 +1,8 @@
 // Scans disturbed in mid-scan, each in a session of its own: a core reset of B, the scanning side,
-// and a clear of A's pattern request must abort the scan, and a stop of A's forwarded clock must
-// void the tap and redo it; none may give a centre from a void reading. Then two checkers armed
-// with each other's names are reported as misnamed.
+// and a clear of A's pattern request must abort the scan (the clear by void readings or by the
+// refused step once the link is up again), and a stop of A's forwarded clock must void the tap and
+// redo it; none may give a centre from a void reading. Then two checkers armed with each other's
+// names are reported as misnamed.
 task automatic top_eye_scan_void();
   bit    ready;
   bit    ok;
@@ -14,7 +15,7 @@ task automatic top_eye_scan_void();
   eye_cable();
   // lane 2 fails at taps 50 to 65 at 25 ps a tap, and tap 40 passes on every lane
   cable_ab.set_eye(2, 870, 400);
-  power_up(1);
+  eye_power_up();
   wait_link_pins(200, up);
   if (!up) begin
     fail("link did not come up both ways");
@@ -75,9 +76,10 @@ task automatic top_eye_scan_void();
                          eye_map_errors(p)));
     end
 
-    // every lane back at its power-up value, A's pattern mode cleared, B's checkers disarmed
+    // Every lane back at its power-up value, A's pattern mode cleared, B's checkers disarmed.
+    // With A's request cleared the link may already be up again, and B then refuses the load.
     eye_session_end(ok);
-    if (!ok)
+    if (!ok && !(c == 1 && led_b[0]))
       fail($sformatf("%s: B did not take its taps back", cases[c]));
     wait_link_pins(300, up);
     if (!up) begin
