@@ -5,18 +5,20 @@ ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/top}
 SEED=${SEED:-1}
 CI_TESTS="top_smoke top_bringup_perm top_dma_4k top_square_wave top_reset_core_short top_lane_loss_short
-  top_pattern_short"
+  top_pattern_short top_eye_scan_short"
 MORE_TESTS="top_lane_hold12 top_relock_budget top_reset_tx_left top_reset_tx_right top_reset_rx_left
   top_reset_rx_right top_reset_core top_reset_sdram top_reset_host top_lane_toggle top_idle_bit_error
   top_lane_counter_stale top_sdram_hold top_trace top_host_protocol top_reply_ecc top_timeout top_lane_loss
   top_control_frames top_first_cycle top_pattern top_pattern_errors top_pattern_lane_loss top_pattern_traffic
   top_pattern_race top_pattern_misrouted top_pattern_reset top_pattern_link_hold top_pattern_cut_frame
-  top_pattern_pins"
+  top_pattern_pins top_eye_scan_flip top_eye_scan_void top_delay_refused top_calibrated_powerup
+  top_calibrated_powerup_missing"
 RATE_SELF_TEST=1
 case "${1:-ci}" in
   ci)   TESTS=$CI_TESTS ;;
   more) TESTS="$CI_TESTS $MORE_TESTS" ;;
-  full) TESTS="$CI_TESTS $MORE_TESTS top_rate_write top_rate_read top_both_read" ;;
+  full) TESTS="$CI_TESTS $MORE_TESTS top_eye_scan top_eye_scan+delayf_step_ps=20 top_rate_write top_rate_read
+    top_both_read" ;;
   build) TESTS= RATE_SELF_TEST= ;;
   *)    TESTS=$* RATE_SELF_TEST= ;;
 esac
@@ -71,7 +73,7 @@ build_sim() {
   echo "building tb_top from ${#sources[@]} files in $obj $*"
   TRACE_FLAGS=
   [ -n "${TRACE:-}" ] && TRACE_FLAGS="--trace --trace-depth 6"
-  if ! verilator --binary --timing -j 2 $TRACE_FLAGS -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+  if ! verilator --binary --timing -j "${TOP_BUILD_JOBS:-6}" $TRACE_FLAGS -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
       --top-module tb_top -Mdir "$obj" -o sim +incdir+"$ROOT/tests/top" "$@" \
       "${sources[@]}" > "$obj.log" 2>&1; then
     grep -m 20 -E '%Error' "$obj.log"
@@ -115,27 +117,29 @@ else
 fi
 
 # RUN
-# PLUSARGS goes to every test, and PLUSARGS_<test> to that test only.
-passed=0
-failed=0
-for test in $TESTS; do
-  name=$(test_name "$test")
-  extra=${test#"$name"}
-  dir=$BUILD/${test//[+=]/_}
-  sim=$BUILD/obj/sim
+# PLUSARGS goes to every test, and PLUSARGS_<test> to that test only. Each simulator is
+# single-threaded, so TOP_JOBS tests run side by side and their results are printed in order.
+# A test given as name+plusarg=value runs in a folder of that whole name.
+run_test() {
+  local test=$1
+  local name=$(test_name "$test")
+  local extra=${test#"$name"}
+  local dir=$BUILD/${test//[+=]/_}
+  local sim=$BUILD/obj/sim
+  local variant
   variant=$(variant_of "$test") && sim=$BUILD/variant_$variant/sim
   rm -rf "$dir"
   mkdir -p "$dir"
-  status=0
-  start=$(date +%s)
-  test_args=PLUSARGS_$name
+  local status=0
+  local start=$(date +%s)
+  local test_args=PLUSARGS_$name
   "$sim" +test="$name" +out_dir="$dir" +verilator+seed+"$SEED" ${PLUSARGS:-} ${!test_args:-} ${extra//+/ +} \
     > "$dir/sim.log" 2>&1 || status=1
   grep -q "^TEST $name PASSED" "$dir/sim.log" || status=1
 
   # every capture is decoded by the reference model and checked against its expectation
   for capture in "$dir"/*.capture; do
-    base=${capture%.capture}
+    local base=${capture%.capture}
     if [ ! -f "$base.expect" ]; then
       echo "  no expectation for $(basename "$capture")"
       status=1
@@ -151,10 +155,29 @@ for test in $TESTS; do
 
   if [ $status -eq 0 ]; then
     echo "PASS $test ($(( $(date +%s) - start )) s)"
-    passed=$((passed + 1))
   else
     echo "FAIL $test ($(( $(date +%s) - start )) s), see $dir/sim.log"
     grep -E '^(FAIL|ERROR)' "$dir/sim.log" | head -10 | sed 's/^/    /'
+  fi
+}
+
+passed=0
+failed=0
+results=$BUILD/results
+rm -rf "$results"
+mkdir -p "$results"
+for test in $TESTS; do
+  while [ "$(jobs -rp | wc -l)" -ge "${TOP_JOBS:-4}" ]; do
+    wait -n
+  done
+  run_test "$test" > "$results/${test//[+=]/_}.txt" 2>&1 &
+done
+wait
+for test in $TESTS; do
+  cat "$results/${test//[+=]/_}.txt"
+  if grep -q "^PASS $test " "$results/${test//[+=]/_}.txt"; then
+    passed=$((passed + 1))
+  else
     failed=$((failed + 1))
   fi
 done
