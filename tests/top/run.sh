@@ -5,18 +5,20 @@ ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/top}
 SEED=${SEED:-1}
 CI_TESTS="top_smoke top_bringup_perm top_dma_4k top_square_wave top_reset_core_short top_lane_loss_short
-  top_pattern_short"
+  top_pattern_short top_eye_scan_short"
 MORE_TESTS="top_lane_hold12 top_relock_budget top_reset_tx_left top_reset_tx_right top_reset_rx_left
   top_reset_rx_right top_reset_core top_reset_sdram top_reset_host top_lane_toggle top_idle_bit_error
   top_lane_counter_stale top_sdram_hold top_trace top_host_protocol top_reply_ecc top_timeout top_lane_loss
   top_control_frames top_first_cycle top_pattern top_pattern_errors top_pattern_lane_loss top_pattern_traffic
   top_pattern_race top_pattern_misrouted top_pattern_reset top_pattern_link_hold top_pattern_cut_frame
-  top_pattern_pins"
+  top_pattern_pins top_eye_scan_flip top_eye_scan_void top_delay_refused top_calibrated_powerup
+  top_calibrated_powerup_missing"
 RATE_SELF_TEST=1
 case "${1:-ci}" in
   ci)   TESTS=$CI_TESTS ;;
   more) TESTS="$CI_TESTS $MORE_TESTS" ;;
-  full) TESTS="$CI_TESTS $MORE_TESTS top_rate_write top_rate_read top_both_read" ;;
+  full) TESTS="$CI_TESTS $MORE_TESTS top_eye_scan top_eye_scan+delayf_step_ps=20 top_rate_write top_rate_read
+    top_both_read" ;;
   build) TESTS= RATE_SELF_TEST= ;;
   *)    TESTS=$* RATE_SELF_TEST= ;;
 esac
@@ -50,42 +52,90 @@ while read -r line; do
   done
 done < "${FILE_LIST:-$ROOT/tests/top/files.f}"
 
-# BUILD
-# SKIP_BUILD=1 runs the simulator already in $BUILD/obj, so that several runs can share one build.
-if [ -n "${SKIP_BUILD:-}" ]; then
-  if [ ! -x "$BUILD/obj/sim" ]; then
-    echo "FAIL build: SKIP_BUILD is set and $BUILD/obj/sim does not exist"
-    echo "0 passed, 1 failed"
-    exit 1
-  fi
-else
-  echo "building tb_top from ${#sources[@]} files"
+# BUILD VARIANTS
+# A test named here runs on a build of its own, with board B's receive taps taken from a
+# calibration list; every other test shares the default build.
+declare -A VARIANT_LIST=([top_calibrated_powerup]=tests/cases/calibration/board_b_eye.txt)
+
+# A test given as name+plusarg=value+... runs with those plusargs, in a folder of that name.
+test_name() {
+  echo "${1%%+*}"
+}
+
+variant_of() {
+  local list=${VARIANT_LIST[$(test_name "$1")]:-}
+  [ -n "$list" ] && basename "$list" .txt
+}
+
+build_sim() {
+  local obj=$1
+  shift
+  echo "building tb_top from ${#sources[@]} files in $obj $*"
   TRACE_FLAGS=
   [ -n "${TRACE:-}" ] && TRACE_FLAGS="--trace --trace-depth 6"
   if ! verilator --binary --timing -j "${TOP_BUILD_JOBS:-6}" $TRACE_FLAGS -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-      --top-module tb_top -Mdir "$BUILD/obj" -o sim +incdir+"$ROOT/tests/top" \
-      "${sources[@]}" > "$BUILD/build.log" 2>&1; then
-    grep -m 20 -E '%Error' "$BUILD/build.log"
-    echo "FAIL build, see $BUILD/build.log"
+      --top-module tb_top -Mdir "$obj" -o sim +incdir+"$ROOT/tests/top" "$@" \
+      "${sources[@]}" > "$obj.log" 2>&1; then
+    grep -m 20 -E '%Error' "$obj.log"
+    echo "FAIL build, see $obj.log"
     echo "0 passed, 1 failed"
     exit 1
   fi
+}
+
+# BUILD
+# SKIP_BUILD=1 runs the simulators already in $BUILD, so that several runs can share one build.
+declare -A variant_lists
+for test in $TESTS; do
+  variant=$(variant_of "$test") && variant_lists[$variant]=${VARIANT_LIST[$(test_name "$test")]}
+done
+if [ -n "${SKIP_BUILD:-}" ]; then
+  objs=(obj)
+  for variant in "${!variant_lists[@]}"; do
+    objs+=("variant_$variant")
+  done
+  for obj in "${objs[@]}"; do
+    if [ ! -x "$BUILD/$obj/sim" ]; then
+      echo "FAIL build: SKIP_BUILD is set and $BUILD/$obj/sim does not exist"
+      echo "0 passed, 1 failed"
+      exit 1
+    fi
+  done
+else
+  build_sim "$BUILD/obj"
+  mv "$BUILD/obj.log" "$BUILD/build.log"
+  for variant in "${!variant_lists[@]}"; do
+    list=$ROOT/${variant_lists[$variant]}
+    if ! taps=$(python3 "$ROOT/flow/calibration.py" verilog "$list" 2>&1); then
+      echo "$taps" | head -5
+      echo "FAIL build variant $variant: no receive taps from $list"
+      echo "0 passed, 1 failed"
+      exit 1
+    fi
+    build_sim "$BUILD/variant_$variant" +define+TB_RX_DELAY_TAPS_B="$taps"
+  done
 fi
 
 # RUN
 # PLUSARGS goes to every test, and PLUSARGS_<test> to that test only. Each simulator is
 # single-threaded, so TOP_JOBS tests run side by side and their results are printed in order.
+# A test given as name+plusarg=value runs in a folder of that whole name.
 run_test() {
   local test=$1
-  local dir=$BUILD/$test
+  local name=$(test_name "$test")
+  local extra=${test#"$name"}
+  local dir=$BUILD/${test//[+=]/_}
+  local sim=$BUILD/obj/sim
+  local variant
+  variant=$(variant_of "$test") && sim=$BUILD/variant_$variant/sim
   rm -rf "$dir"
   mkdir -p "$dir"
   local status=0
   local start=$(date +%s)
-  local test_args=PLUSARGS_$test
-  "$BUILD/obj/sim" +test="$test" +out_dir="$dir" +verilator+seed+"$SEED" ${PLUSARGS:-} ${!test_args:-} \
+  local test_args=PLUSARGS_$name
+  "$sim" +test="$name" +out_dir="$dir" +verilator+seed+"$SEED" ${PLUSARGS:-} ${!test_args:-} ${extra//+/ +} \
     > "$dir/sim.log" 2>&1 || status=1
-  grep -q "^TEST $test PASSED" "$dir/sim.log" || status=1
+  grep -q "^TEST $name PASSED" "$dir/sim.log" || status=1
 
   # every capture is decoded by the reference model and checked against its expectation
   for capture in "$dir"/*.capture; do
@@ -120,12 +170,12 @@ for test in $TESTS; do
   while [ "$(jobs -rp | wc -l)" -ge "${TOP_JOBS:-4}" ]; do
     wait -n
   done
-  run_test "$test" > "$results/$test.txt" 2>&1 &
+  run_test "$test" > "$results/${test//[+=]/_}.txt" 2>&1 &
 done
 wait
 for test in $TESTS; do
-  cat "$results/$test.txt"
-  if grep -q "^PASS $test " "$results/$test.txt"; then
+  cat "$results/${test//[+=]/_}.txt"
+  if grep -q "^PASS $test " "$results/${test//[+=]/_}.txt"; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
