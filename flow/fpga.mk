@@ -56,10 +56,10 @@ PNR_ARGS = $(NEXTPNR_DEVICE) --json $(FPGA_NETLIST) --lpf $(FPGA_LPF) \
   --write $(FPGA_SEED_DIR)/routed.json --report $(FPGA_SEED_DIR)/timing.json --detailed-timing-report \
   --textcfg $(FPGA_SEED_DIR)/$(FPGA_TOP).config
 
-# A placer that stalls ends as a failed run rather than holding the release. With the payload
-# checker a seed placed in 13 to 15 minutes and routed in 33 to 52 minutes beside three others
-# and the simulations, so two hours leave room for a slower router.
-PNR_TIMEOUT ?= 7200
+# A placer that stalls ends as a failed run rather than holding the release. With the
+# registered checker and the delay control, four seeds side by side placed in 318 to 383 s and
+# routed in 631 to 2,529 s, so 90 minutes leave room for a slower router.
+PNR_TIMEOUT ?= 5400
 
 pnr: $(FPGA_SEED_DIR)/report.txt
 
