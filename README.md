@@ -53,23 +53,23 @@ POOL top_rate_read board A: all 7 memory tags held 98.3% of 280661 core cycles, 
 
 ## Status
 
-Release 1.1 is commit 092d483, on which `make release` ran from a clean clone with an empty build folder (runs/2026-12-22-release-1.1/README.md). Every step passed in 114 minutes. Seeds 1, 3 and 4 meet every clock and seed 2 misses the left receive lanes (known issue 22). Later commits change documents, run records, the CI tool check, the planted-fault time limit, the seed report's reading of a failing clock and the placement picture only. Release 1.0 was commit f4f0950. Run records are under `runs/`.
+Release 1.2 is commit 9ce5af9, on which `make release` ran from a clean clone with an empty build folder (runs/2026-12-22-release-1.2/README.md). Every step passed in 74 minutes. Seeds 1, 3 and 4 meet every clock and seed 2 misses the left receive lanes at 96.99 MHz (known issue 22). The image carries the payload checker with its registered input and the receive delay control, with the delay registers, the eye scan and the per-board calibration lists. Later commits change the README and run records only. Release 1.1 was commit 092d483 and release 1.0 commit f4f0950. Run records are under `runs/`.
 
 | Requirement or check | State | Figure and run |
 |---|---|---|
-| Whole image builds, synthesizes and packs for LFE5U-85F-8BG756 | met | 35,440 LUT4 and carry cells, 33,919 FF, 168 DP16KD, 2 PLL, 132 I/O (release 1.1, seed 1) |
-| Every clock meets its constraint on the committed seed and at least one other | met on 3 of 4 seeds | seeds 1, 3 and 4: core 57.91 to 58.69 MHz at 50, lanes 100.43 to 146.71 at 100, SDRAM 156.72 to 163.32 at 143.0, host 161.84 to 171.64 at 60; seed 2 misses clk_rx_left at 96.92 MHz (release 1.1) |
-| Hold on every clock | no violation reported | 0 violations on all four seeds (release 1.1). nextpnr-ecp5 0.11.1 reports hold only on a violation, which planted cases show it does (runs/2026-12-21-hold-check.md); known issue 1 |
-| Place and route time | inside the limit | placement 941 to 1,398 s and routing 2,121 to 4,762 s a seed beside the other steps, at most 5,737 s against the two-hour limit (release 1.1); known issue 19 |
-| No edge clock on general routing; every clocking primitive on its planned site | met | every seed of release 1.1 |
+| Whole image builds, synthesizes and packs for LFE5U-85F-8BG756 | met | 36,286 LUT4 and carry cells, 34,749 FF, 168 DP16KD on seed 1 (release 1.2) |
+| Every clock meets its constraint on the committed seed and at least one other | met on 3 of 4 seeds | seeds 1, 3 and 4 meet every clock, seed 2 misses clk_rx_left at 96.99 MHz (release 1.2). The aims of 5% in hand on every lane clock on every seed and 15% on the core: core met (22% to 28%), lanes not met (left lanes 0.7% to 3.3%, known issue 22) |
+| Hold on every clock | no violation reported | 0 violations on seeds 1, 3 and 4 (release 1.2), nextpnr-ecp5 0.11.1 (known issue 1) |
+| Place and route time | met | placement 323 to 403 s and routing 633 to 2,188 s a seed beside the other release steps, longest seed 2,580 s against the 45-minute aim, limit 90 minutes (release 1.2) |
+| No edge clock on general routing; every clocking primitive on its planned site | met | every seed of release 1.2 |
 | Every port has its pin and I/O standard | met | release steps `constraints` and `pin-table` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | 176 crossings listed, 16 of them the guarded pattern RAMs, and bounded in the routed delays of all four seeds (355 checks on seed 1, 354 on each of the others; seed 2 checked by hand) (release 1.1) (doc/crossings.rst) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | 185 crossings listed, the 8 receive delay controls among them, each bounded in the routed delays of all four seeds, seed 2 included (release 1.2) |
 | No multicycle or false path inside one clock | met | the constraint check refuses BLOCK, MULTICYCLE and MAXDELAY statements, shown on `tests/cases/constraints/core_multicycle.lpf` |
 | Interface timing budgets | written, assumed figures | doc/io_timing.rst; the smallest USB margin is the 0.74 ns input hold, which rests on the DELAYF tap |
 | Bond accepts any permutation and up to 32 blocks of skew | met | `top_bringup_perm`: identity, reversed and 8 random permutations |
 | 4 KB writes read back byte-exact, one at the last 4 KB of 256 MB | met | `top_dma_4k` |
 | A square-wave lane locks its headers and stays out of the bond | met | `top_square_wave` |
-| 2.9 Gb/s of payload each way for writes and for reads, every byte compared | met | release 1.1 with the checker in the image and pattern mode off, 2 MB each way, reversed cable with 0 to 32 blocks of skew: `top_rate_write` window 3.009 and 3.020 Gb/s, end-to-end 2.945 and 2.935; `top_rate_read` and `top_both_read` window 3.020 and 3.021, end-to-end 2.993 and 2.994; no byte differs (runs/2026-12-21-rate-full.md for the method) |
+| 2.9 Gb/s of payload each way for writes and for reads, every byte compared | met | release 1.2 with the checker and the delay control in the image, pattern mode off, taps at power-up: 2 MB each way, lowest window 3.009 Gb/s, lowest end-to-end 2.935 Gb/s |
 | Loss ends commands with an error; relock and payload within 100 us, no host action | met | `top_relock_budget`: 82.2 to 88.0 us from the clock's return to the first payload; `top_lane_loss` and `top_lane_loss_short`: 63.9 to 76.1 us from a lane's return to the first write frame at the peer's target, with the clock present (release 1.0 coverage run and commit 1d3cf5a); every top-level test passed again in the coverage step of release 1.1 |
 | A lost response times out, its tag stays retired, the late copy is discarded | met | `top_timeout` |
 | Control frames in mid-traffic: peer register access, counter snapshot, peer lane counters, re-init, remote reset | met | `top_control_frames` |
@@ -81,15 +81,19 @@ Release 1.1 is commit 092d483, on which `make release` ran from a clean clone wi
 | Pattern mode leaves link-up without timeout, re-init or relock | met | `top_pattern_traffic`, `top_pattern_link_hold`, `top_pattern_cut_frame`; known issue 21 |
 | Out-of-context timing of every unit the checker changed, a third in hand | met | lane unit 149.77 to 186.46 MHz at 133, bond 147.69, scheduler 109.96, bond at the die sides 71.01, register bank 122.46 MHz at 67 (runs/2026-12-22-payload-checker.md) |
 | The review cases | met | every row of doc/design_review.rst names its test, rows 27 to 35 the payload checker's and the FIFO reset's |
-| Protocol models | met | message model with pattern mode in three settings, 914,402, 759,534 and 973,812 states in 142, 130 and 161 s, tag pipeline 126,441 states, seven planted faults caught (model/README.md, commit 2f105f4) |
-| Planted faults in CI | met | 7 of 7 caught, the payload checker's arming condition among them |
-| Line coverage of rtl/ by the top-level tests, 90% | met | 93.7% of 2,486 lines with 38 tests, all passed, the 11 pattern tests among them, no line excluded (release 1.1; known issue 4) |
+| Protocol models | met | message model with cut frames in three settings, 1,087,534, 716,294 and 986,361 states in 134, 96 and 140 s, and the tag pipeline, 126,441 states in 43 s (runs/2026-12-22-message-model-abort.md) |
+| Planted faults in CI | met | 8 of 8 caught, fault 8 in the receive delay control (`.ci/run` of 9ce5af9) |
+| Line coverage of rtl/ by the top-level tests, 90% | met | 94.1% of 2,634 lines with every top-level test and the full scan at 20 ps, all passed, no line excluded (release 1.2; known issue 4) |
 | Netlist smoke test and pattern session | met | `top_bringup_perm` on the reversed cable and `top_pattern_pins` (every pattern word through the host, 9 periods A to B, every lane of B exact) pass with both boards on the synthesized netlist, and all 4 wire captures agree with the reference model (release 1.1; known issue 2) |
 | Four-state run of the top level in Icarus, from power-up alone | met | receive clock late and early, link up 79.8 and 38.2 us after the core reset with no joint reset, a pattern session of 5 periods exact on 8 lanes in each run, no x or z on the SDRAM, USB, LED and TX lane outputs after any reset, three planted unknowns caught (release 1.1; known issue 3) |
-| Bitstream | met | packed from seed 1 of release 1.1, 1,349,638 bytes |
+| Bitstream | met | board_a and board_b packed from seed 1 of release 1.2 with their calibration lists, 1,367,529 bytes each, DEL_VALUE read back on 8 inputs each; the two images differ in the lane DEL_VALUE words alone, and with both lists at 40 taps they do not differ (known issue 6) |
 | Trace capture | met | `tests/unit/trace/run.sh`, and `top_trace` in the full image |
+| Receive delay control from the host, refused while `link_up` is high | met | `top_delay_refused`, board suite (27 passed) |
+| Eye scan with the payload checker | met | `top_eye_scan` at 25 and 20 ps a tap: every lane's found failing taps equal the model's (release 1.2 record); `top_eye_scan_short` in CI; `top_eye_scan_flip`; `top_eye_scan_void` passed in release 1.2 and failed once at another seed (known issue 25) |
+| Power-up at calibrated taps | met | `top_calibrated_powerup`: link up with no host access, relock 41.1 and 45.3 us after a forwarded clock returns; `top_calibrated_powerup_missing` stays out of link-up without the list |
+| CI from a clean checkout within 20 minutes | met | 729 s, `671 passed, 0 failed` (`.ci/run` of 9ce5af9) |
 
-`make test` on commit 8afcf77 ended with `619 passed, 0 failed` in 28 minutes on this machine, with its build folder kept from earlier runs. The commits after it change the README and run records only. A `make test` of commit 9c3c639 beside the release ended with `617 passed, 1 failed` (known issue 24).
+`.ci/run` on a clean clone of commit 9ce5af9 with an empty HOME and an empty build folder ended with `671 passed, 0 failed` in 729 s (12 minutes), beside the release run of the same commit (release 1.2 record).
 
 ## Known issues
 
@@ -100,7 +104,7 @@ Each entry says what is missing or weak and why.
 3. The four-state run uses its own bench of one looped image (`tb/xprop/tb_xprop.sv`), because Icarus 13 cannot compile the top testbench. It now comes up from power-up alone with the receive clock started late and early, but the TX lane clocks start with the board's edge-clock sequence, about 0.6 us after the core reset, and the bench cannot start them earlier. Its pattern session loads most pattern words by backdoor. The proof of the FIFO unit reset shows reset safety and liveness unbounded, but the check that every entry read was written and keeps its value is bounded to 40 steps: abc pdr ran 15 and 24 minutes on it without closing.
 4. Line coverage is 93.7%, but the SECDED encoder and decoder functions show 0% and 23% because Verilator counts the lines of a function called from combinational logic poorly, and they are exercised by every ECC test. The trace unit (88.6%), the RX framer (89.1%) and the initiator (89.6%) are below the 90% of the whole.
 5. The full-length runs pass with little margin: the lowest figure is 2.935 Gb/s end to end (writes into A at 32 blocks of skew), 1.2% above the target, in release 1.1 as in 1.0. The writes pass through one staging engine, which stages about 3.07 Gb/s, 2% over the link. `top_rate_read` and `top_both_read` move the same traffic, and `top_both_read` adds one peer register read. Only one seed and one skew pattern are run, and the rate probes have not been checked against a planted fault.
-6. The forwarded receive clock has no DELAYF, because on this package nextpnr routes that delay's output to the edge clock only over general routing. The data inputs' DELAYFs (40 taps, 25 ps a tap assumed) centre the eye instead, so the LVDS budget rests on an assumed clock-path delay.
+6. The forwarded receive clock has no DELAYF, because on this package nextpnr routes that delay's output to the edge clock only over general routing. The data inputs' DELAYFs power up at the taps of the board's calibration list and can be loaded and stepped from the host while `link_up` is low, and the eye scan finds each lane's eye with the payload checker. Both committed lists still hold 40 taps on every input, which is not a measured value, so the two images are identical. The bitstream step reads back one DEL_VALUE word per receive lane, 8 an image. The tap size (25 ps) and CFLAG at a range end are taken from the models, not from a board, and the power-up measurement is not stopped by a rising `link_up`. doc/architecture.rst still describes the DELAYFs as fixed at 40 taps.
 7. Every figure of the external interfaces is assumed. The USB inputs are taken on the rising edge behind 127-tap DELAYFs, and their smallest margin is the 0.74 ns hold at an assumed shortest tap of 20 ps; it closes down to 14.2 ps a tap. The phase between the two SDRAM clocks is not seen by nextpnr; the capture hop was read from an out-of-context run by hand (2.91 ns of 4.37 ns).
 8. The IDDRX2F and ODDRX2F bit order (Q0 and D0 earliest) could not be confirmed from a vendor waveform, and the simulation models were written on the same reading as the RTL, so a wrong reading would not show in simulation.
 9. An uncorrectable word in a read reply or a write payload aborts its frame, and the command ends with an error after one round trip. The receiving side counts the aborted frame only as received, so there it cannot be told from a memory-port TARGET_ERROR. A double-bit error in the RX frame buffer is found only while the payload streams out, so the command ends with an error but the memory range it was writing is left unknown. The write-payload abort is tested in the unit suites only.
@@ -113,9 +117,11 @@ Each entry says what is missing or weak and why.
 16. DMA payloads are staged in the TX frame buffer's slots rather than in a 512 x 72 buffer per channel, and trace is read over the register bus rather than from a dual-clock RAM by the host. Both differ from the plan's memories (Chip-to-chip link architecture, section Units and memories), so the design uses 168 block RAMs with the payload checker's 32 against the plan's estimate of 178. The trace change is row 17 of the review table.
 17. The protocol models leave out a second read tag on side B, two faults in one run, and REINIT and REMOTE_RESET as frames, to stay under five minutes.
 18. Out of context the SDRAM bridge with its pins reaches 168.80 MHz against the 190 MHz aim of a third in hand (commit 624c30e), on a path inside the controller, which alone reaches 197.20 MHz; 181.9 MHz was measured before the write hold on another placement. The full image closes it at 155.91 to 167.48 MHz against 143.0 on the four release seeds.
-19. The placement regions are given by cell names, and a packed group whose cells name two regions is left free. Groups are found along carry chains and LUT-to-DI connections only, so another packing rule that ties cells would not be seen, and the seed check would show it only as a placer that does not finish within its limit (runs/2026-12-21-placement-groups.md). With the payload checker, routing takes four to nine times longer than before it: on the RTL of commit 968a3b7 the four seeds routed in 1,962 to 3,136 s after 757 to 898 s of placement, beside other runs, against 358 to 519 s of routing without the checker at commit ce37844. The routed image uses 294,057 general wires against 196,377, and 1,580 tiles carry 48 wires or more against 511. Nets of the checker (its logic, counters, counter copies and state synchronizers, and the pattern RAM write bus) hold about 16% of the routed arcs on seed 2 of that run. The place and route limit was raised from 90 minutes to two hours, and in release 1.1 the longest seed took 5,737 s, more than the old limit (runs/2026-12-22-release-1.1/README.md). The TX pattern RAMs of lanes 0 and 6 were placed near the die's centre on seed 1, where the first sets the worst left TX path (7.05 ns), because the placement regions hold no block RAM.
+19. The placement regions are given by cell names, and a packed group whose cells name two regions is left free. Groups are found along carry chains and LUT-to-DI connections only, so another packing rule that ties cells would not be seen, and the seed check would show it only as a placer that does not finish within its limit (runs/2026-12-21-placement-groups.md). In release 1.2 the four seeds placed in 323 to 403 s and routed in 633 to 2,188 s, the longest in 2,580 s against the 45-minute aim, and the limit is back to 90 minutes. General wires and hot tiles did not fall (301,261 and 1,604 on seed 1, against 290,726 and 1,435 in release 1.1), so the cause of the faster routing is read as the timing-driven rip-up on the receive path and was not separated in a run of its own.
 20. The memory-path unit bench covers a read that passes a write whose beats are withheld, and the reset sweep of that case with a reset around the held write's last beat was run outside the committed benches. Commands shorter than 4 KB were measured only there too: one-at-a-time staging of 1 KB frames beside the target's writes reached 2.84 Gb/s, below the 2.918 Gb/s that 1 KB frames allow on the link; the specification sets no rate for them.
 21. Pattern mode has these limits. `top_pattern_cut_frame` hits its one-cycle window by timing the last USB byte of the PATTERN_CTRL write from the testbench and tries up to 12 times; in the round that hits, B's own read reply, released by the flagged row, is dropped at B's fall, so B's read ends with an error. The message model does not represent the ABORT with which the row scheduler closes a frame cut by any fall of `link_up` (review row 35). The pattern RAMs start with unknown contents on a part without configuration, so the host must load them before a session. A bit error that corrupts a sync header makes its block missing rather than differing.
-22. The left receive lanes close with little margin. In release 1.1 seed 1 meets them at 100.43 MHz and seeds 3 and 4 at 105.78 and 104.93, and seed 2 misses them at 96.92 MHz. The path is inside one RX PCS, from the descrambler's output register to the qualification-loss counter's enable (9.96 ns on seed 1, 10.32 ns on seed 2), which the checker's 64-bit compare now loads as well. Out of context the lane unit reaches 149.77 MHz on the RX lane clock. Release 1.0 had 8.5% in hand on the lanes.
+22. The left receive lanes close with little margin. In release 1.2 seeds 1, 3 and 4 meet them at 100.74, 102.00 and 103.31 MHz (0.7% to 3.3% in hand, against the aim of 5%), and seed 2 misses them at 96.99 MHz. The path is inside one RX PCS, from the descrambler's output register to the enable of a PCS counter (9.93 ns on seed 1). The checker now works on a registered copy of the block, which took the lane unit out of context from 149.77 to 166.44 MHz at commit 74c378c, but the full-image path did not move, so the checker's load was not its cause. A trial placement with the lane regions in the die's lower corners missed the right receive lanes on every seed. Release 1.0 had 8.5% in hand on the lanes. The aim of 5% on every seed is not met after these two attempts.
 23. The netlist step now takes about 108 minutes beside the other release steps: the build 2,244 s, the smoke run 1,366 s and the pattern session 4,215 s, most of it loading 8,072 pattern words a board through the host. The netlist pattern session runs from A to B only.
 24. A planted fault counts as not caught when its check has not ended within its time limit, now an hour. Beside a release, the memory-path suite with fault 4 had not ended within the earlier 1,800 s although 9 of its cases had failed.
+25. `top_eye_scan_void` failed once at Verilator seed 1, in its forwarded-clock stop case: after the stop, lane 7 was found failing at taps 44 and 49 where the lane model has no failing tap, so a reading taken while a lane relocks can be taken as sound. It passed in the release's coverage step. The cause is not yet found.
+26. The delay control crossings are bounded in the routed delays of every seed of release 1.2, but the host sets DIRECTION one host cycle before MOVE by the RTL alone, and the DELAYF's own settling time is taken from its model.
