@@ -967,6 +967,62 @@ core is dropped and never reaches the next access. Mask bits 7 and 6 are
 ignored, and the host domain has no bit of its own.
 
 
+Host program transport
+----------------------
+
+The host program ``c2c_host`` speaks the host protocol above over a byte
+stream to one board's USB FIFO. The stream is cut into records, so that the
+bench can keep whole commands together. A record is a 2-byte little-endian
+length L followed by L bytes.
+
+On the bench the transport is a program that the bench provides, which the
+host program starts and talks to on its standard input and output. The
+project names no FIFO part, so this program is the bench's own, with this
+contract:
+
+- Each record it reads from its standard input holds whole commands, 1 to
+  512 bytes. It writes each one to the FIFO chip in one USB write.
+- It writes every reply byte that it receives from the chip to its standard
+  output as soon as it has it, in records of 1 to 512 bytes.
+- It exits when its standard input closes.
+
+Time on the bench is the PC's monotonic clock.
+
+In simulation the transport is a Unix socket that the top-level testbench
+serves for each board, named by the plusargs ``+host_socket_a=PATH`` and
+``+host_socket_b=PATH``. The same records carry a type byte ahead of the
+payload, and time is simulated time. Simulated time advances only while at
+least one connected program waits in a wait record, so a program that is
+computing sees no time pass unless another one waits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record from the program
+     - Payload after the type byte
+     - Answer from the testbench
+   * - ``C`` (0x43), command bytes
+     - 1 to 512 bytes, given to the board's FIFO model at once in one burst
+     - none
+   * - ``W`` (0x57), wait
+     - count (u32), limit in ns (u64)
+     - ``D`` (0x44): time in ns (u64) and the reply bytes received, once
+       ``count`` of them are held or ``limit`` has passed, at most ``count``
+       bytes. A count of 0 waits for the limit and reads the time.
+   * - ``B`` (0x42), backdoor load
+     - RAM (u8: 0 TX pattern, 1 checker pattern), lane (u8), first word
+       (u16), words of 64 bits (u64 each)
+     - ``A`` (0x41) once written, or ``E`` (0x45) and a text reason
+   * - ``Q`` (0x51), end
+     - status (u8, 0 pass), text
+     - none. The test ends when every connected program has sent ``Q``, and
+       fails if any status is not 0.
+
+A test that uses the socket fails when its program disconnects without
+``Q``, when no program connects within 60 s of real time, or when the
+testbench waits more than 300 s of real time for a record.
+
+
 Board registers
 ---------------
 
@@ -1052,6 +1108,170 @@ way while the shadow count moved the new way.
 - Every other selected lane moves one tap, and its shadow count follows.
 - RX_DELAY_STATUS[7:0] holds the refused lanes of this step. The other
   selected lanes have moved even when the reply is NAK.
+
+
+Memory engine and traffic meter
+-------------------------------
+
+The board logic has a memory engine, through which the local host fills and
+checks ranges of its own SDRAM and reads or writes single words, and a
+traffic meter on the subsystem's memory port. Both are in the core domain.
+The host reaches them through the board registers at 0x8100 to 0x81FF. These
+requests cross into the core domain as register requests do, so they wait for
+the host crossing and answer NAK after 1024 host cycles while the core is in
+reset, but they never reach the register bus and the peer cannot reach them.
+An unused address in this window and a write to a read-only register answer
+NAK.
+
+The engine sits between the subsystem's memory port and the speed bridge. It
+is granted the port by whole commands (a command and all its write beats)
+when the subsystem has no command waiting, and the responses are returned to
+each client in its own command order. The subsystem's commands keep their
+order, and while the engine is idle the subsystem's port reaches the speed
+bridge with no added cycle. The engine issues commands of up to 512 beats
+that never cross a 4 KB boundary.
+
+Pattern words
+~~~~~~~~~~~~~
+
+A fill writes, and a check expects, at byte address ``a`` the 64-bit word
+``W(seed, base, a)``:
+
+.. code-block:: text
+
+   i  = ((a - base) mod 2^28) >> 3          word offset from the base, 25 bits
+   x  = seed ^ i                            32 bits, i zero-extended
+   y  = x ^ (x << 13);  y = y ^ (y >> 17);  y = y ^ (y << 5)    32-bit shifts
+   W  = {y ^ 32'h6A09E667, x}               x in bits [31:0]
+
+Bits [7:0] of a word are the byte at its address, as on the memory port.
+Since the word depends on the offset from the base and not on the address, a
+range copied to another address checks against the source's seed and base,
+and any part of a range can be checked alone. A destination should be filled
+with another seed first, so that a transfer that never arrived cannot check
+equal. The testbench's backdoor fill and compare use the same definition
+(``c2c_mem_pattern_word`` in ``rtl/board/c2c_board_pkg.sv``), and the host
+program has its own copy, which a test compares with it.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x8100
+     - MEM_CTRL
+     - RW
+     - [2:0] operation: 0 none, 1 fill, 2 check, 3 read word, 4 write word.
+       A write with a nonzero operation starts it. A read returns the last
+       accepted write.
+   * - 0x8101
+     - MEM_STATUS
+     - RO
+     - [0] busy, [1] done, [2] error, [6:4] cause of the error: 0 none,
+       1 range, 2 alignment, 3 aborted by the SDRAM, 4 unknown operation.
+       [8] ``mem_active`` as the engine sees it.
+   * - 0x8102
+     - MEM_ADDR
+     - RW
+     - [27:0] byte address of the first word, 8-byte aligned
+   * - 0x8103
+     - MEM_LENGTH
+     - RW
+     - [28:0] bytes, a multiple of 8 from 8 to 0x10000000. Not used by the
+       word operations.
+   * - 0x8104
+     - MEM_SEED
+     - RW
+     - [31:0] seed of the pattern
+   * - 0x8105
+     - MEM_BASE
+     - RW
+     - [27:0] byte address from which the pattern's offset counts, 8-byte
+       aligned
+   * - 0x8106, 0x8107
+     - MEM_DATA_LO, MEM_DATA_HI
+     - RW
+     - [31:0] and [63:32] of the word to write, and of the word read by the
+       last read word
+   * - 0x8108
+     - MEM_WORDS
+     - RO
+     - words written by the last fill or compared by the last check so far
+   * - 0x8109
+     - MEM_DIFF_BYTES
+     - RO
+     - bytes that differ in the last check, saturating at 0xFFFFFFFF
+   * - 0x810A
+     - MEM_FIRST_ADDR
+     - RO
+     - [27:0] byte address of the lowest word that differs, [31] valid
+   * - 0x810B, 0x810C
+     - MEM_FIRST_XOR_LO, MEM_FIRST_XOR_HI
+     - RO
+     - [31:0] and [63:32] of the XOR of that word with its pattern word
+   * - 0x8110
+     - METER_SNAPSHOT
+     - RO
+     - a read copies the three counters below in one core cycle and returns
+       the number of such reads since the core reset
+   * - 0x8112, 0x8113
+     - METER_WRITE_BYTES_LO, _HI
+     - RO
+     - [63:0] at the last snapshot: bytes of write data the subsystem's
+       memory port has passed to the speed bridge
+   * - 0x8114, 0x8115
+     - METER_READ_BYTES_LO, _HI
+     - RO
+     - [63:0] at the last snapshot: bytes of read data the subsystem's
+       memory port has taken
+   * - 0x8116, 0x8117
+     - METER_CYCLES_LO, _HI
+     - RO
+     - [63:0] at the last snapshot: core cycles (50 MHz) since the core reset
+
+A write to MEM_CTRL with a nonzero operation clears done, error, the cause,
+MEM_WORDS, MEM_DIFF_BYTES and MEM_FIRST_ADDR bit 31, sets busy and answers
+ACK. The operation copies MEM_ADDR, MEM_LENGTH, MEM_SEED, MEM_BASE and the
+data registers when it starts. A fill ends when the write response of its
+last command has returned, a check when its last word has been compared, and
+a word operation when its one beat has completed. Busy then clears and done
+sets, with error in the same cycle if the operation failed. The meter counts
+from the core reset and never stops, so the host takes a window rate as
+bytes x 8 x 50 MHz / cycles between two snapshots.
+
+Requests that meet the engine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Outcome
+   * - any write to MEM_CTRL or to a parameter register while busy
+     - NAK, and nothing changes. Reads are answered at any time.
+   * - an operation whose MEM_ADDR or MEM_BASE has a bit set in [2:0]
+     - ends at once with done, error and cause 2. No memory access.
+   * - a fill or check whose MEM_LENGTH is 0, not a multiple of 8, or whose
+       range ends above 0x10000000
+     - ends at once with done, error and cause 1. No memory access.
+   * - an operation code 5 to 7
+     - ends at once with done, error and cause 4
+   * - any operation while the SDRAM is in its first initialization after
+       configuration
+     - waits for it, then runs
+   * - an SDRAM reset after the first initialization (``mem_active`` falls)
+     - the operation ends with done, error and cause 3. Words of a fill may
+       be written or not, and a check's counts stop where it was.
+   * - a core reset
+     - the engine and meter return to their reset values (idle, done clear,
+       counters 0). A fill may be partly written.
+   * - a DMA or a peer write into a range the engine fills or checks
+     - the order of the two is free. Each word holds one of the two values,
+       and a check sees whichever was there when it read the word.
 
 
 Calibration list
