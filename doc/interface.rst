@@ -1150,7 +1150,7 @@ range copied to another address checks against the source's seed and base,
 and any part of a range can be checked alone. A destination should be filled
 with another seed first, so that a transfer that never arrived cannot check
 equal. The testbench's backdoor fill and compare use the same definition
-(``c2c_mem_pattern_word`` in ``rtl/board/c2c_board_pkg.sv``), and the host
+(``c2c_mem_pattern_word`` in ``rtl/board/c2c_board_pkg.sv``, on word addresses), and the host
 program has its own copy, which a test compares with it.
 
 Registers
