@@ -1087,21 +1087,25 @@ pattern periods compared at each tap, 1 in CI and in the release.
    at 0, or by a load and then steps down by each lane's shadow count.
 3. For each tap t = 0 to 127, with all lanes stepped up together by one
    between taps, the host takes each lane's periods checked after the step's
-   reply. It waits until every lane's periods checked has grown by N + 1, or
-   until the per-tap limit of 100 + 64 x (N + 2) blocks (48.2 us at N = 1)
-   has passed since the reply. It then reads periods checked, bytes compared,
+   reply. At the first tap and at every redo this first reading takes every
+   count of every lane (56 registers). The per-tap limit of 100 + 64 x (N + 2)
+   blocks (48.2 us at N = 1) is counted from the reply to this first reading,
+   and the host waits until every lane's periods checked has grown by N + 1
+   or the limit has passed. It then reads periods checked, bytes compared,
    bytes that differ, missing blocks and misrouted periods of each lane. The
    tap passes for a lane when, grown over this tap, bytes compared / 8 +
    missing blocks >= 63 x N, with 0 bytes that differ and 0 missing blocks.
    A lane not done within the limit fails the tap.
 4. A tap reading is void when a checker is no longer armed, a counter copy is
    stale, the generation or the checker names have changed, P's transmit
-   pattern is no longer active (P's host reads PATTERN_CTRL after each tap),
-   or no lane's periods checked grew within the limit. A void tap is done
-   again, up to 3 times, and then the scan aborts and reports no centre. The
-   one exception is a tap at which no lane's periods grew on every try while
-   P still sent pattern and every checker stayed armed with fresh copies.
-   That tap fails on every lane after its third try, and the scan goes on.
+   pattern is no longer active (P's host reads PATTERN_CTRL after each tap,
+   and both the request and ``tx_pattern`` must read 1), or no lane's periods
+   checked grew within the limit. A void tap is done again, up to 3 times
+   (4 tries), and then the scan aborts and reports no centre. The one
+   exception is a tap at which no lane's periods grew on each of its first
+   3 tries while P still sent pattern and every checker stayed armed with
+   fresh copies. That tap fails on every lane after its third try, and the
+   scan goes on.
 5. For each lane the host takes the longest run of passing taps, the lower
    one on a tie, and sets the lane's tap to its centre, (first + last) / 2
    rounded down, whether or not the run touches tap 0 or 127. A lane is
@@ -1130,6 +1134,13 @@ The steps are there for these reasons:
 - A lane inside its failing window never locks, so a wait for every lane
   would not end. The limit allows header lock (100 blocks), the wait for the
   next flagged marker (64) and N + 1 periods of 64 blocks, at 165 ns a block.
+- The limit starts at the reply to the tap's first reading and not at the
+  step, because growth is counted from the value that reading returns. The
+  full reading takes about 30 us over USB, longer than header lock
+  (16.5 us), so a lane read late in it may be locked before its first count
+  is taken. Its growth of N + 1 can then take the next flagged marker and
+  N + 1 periods after that count, and a limit counted from the step would
+  fail a clean lane at the first tap and after every redo.
 - A core reset of S clears the arm bits and returns the names to lane p on
   lane p, a cleared pattern request at P ends the flagged periods, and a
   clock stop loses lock for a while. Each would fail taps that pass, split a
@@ -1151,9 +1162,10 @@ at N = 1, plus the reads. CI scans a window of taps around the lane model's
 known edges, and the release scans the whole range.
 
 Note that a tap at which all eight lanes are inside their failing windows
-reads as void, because no lane's periods checked grows, just as when the
-flagged periods stop. A side whose eight eyes close at the same taps
-therefore aborts its scan.
+reads as void on each try, because no lane's periods checked grows, just as
+when the flagged periods stop. P's PATTERN_CTRL tells the two apart, so a
+side whose eight eyes close at the same taps fails those taps on every lane
+and still finishes its scan.
 
 
 Clocks

@@ -208,9 +208,10 @@ endfunction
 
 // EYE SCAN
 // Scanning side S, peer P. The per-tap limit is header lock, the next flagged marker and N + 1
-// periods of 64 blocks, counted from the reply to the step.
+// periods of 64 blocks, counted from the reply to the tap's first reading.
 localparam int EYE_MIN_WIDTH = 27;
 localparam int EYE_REDOS     = 3;
+localparam int EYE_STALLS    = 3;   // tries with no growth before a tap fails on every lane
 localparam real BLOCK_NS     = 165.0;
 
 typedef enum int {EYE_CENTRED, EYE_CLOSED, EYE_NARROW, EYE_MISNAMED, EYE_ABORTED} eye_report_t;
@@ -242,6 +243,7 @@ eye_report_t eye_report [8];
 bit          eye_aborted;
 string       eye_abort_reason;
 int          eye_voids;
+int          eye_stalled_taps;
 realtime     eye_took;
 
 // progress, for tests that act in mid-scan: the tap and attempt just started, signalled once
@@ -287,15 +289,16 @@ task automatic eye_read_all(input int side, output logic [31:0] values [8][EYE_C
 endtask
 
 // One reading of the current tap: counters taken, the wait, counters again. Each lane's pass is
-// returned, with the void reason or "".
-task automatic eye_read_tap(input int side, input realtime start, input logic [31:0] generation,
-                            input logic [31:0] names, output bit pass [8], output bit misrouted_only [8],
+// returned, with the void reason or "". A reading whose only fault is that no lane's periods grew
+// is returned as stalled.
+task automatic eye_read_tap(input int side, input logic [31:0] generation, input logic [31:0] names,
+                            output bit pass [8], output bit misrouted_only [8], output bit stalled,
                             output string reason);
   logic [31:0] first [8][EYE_COUNTERS];
   logic [31:0] last [8][EYE_COUNTERS];
   bit          done [8];
   bit          grew = 0;
-  realtime     limit = start + (100 + 64 * (eye_n + 2)) * BLOCK_NS;
+  realtime     limit;
   logic [15:0] addresses [$];
   logic [31:0] values [$];
   bit          acks [$];
@@ -322,6 +325,10 @@ task automatic eye_read_tap(input int side, input realtime start, input logic [3
     end
   end else
     eye_read_all(side, first, late_reason);
+
+  // The limit starts at this reply, not at the step. The full reading takes about 30 us, and a
+  // lane read late in it may already have passed a flagged marker, so it needs one period more.
+  limit = $realtime + (100 + 64 * (eye_n + 2)) * BLOCK_NS;
   -> eye_tap_started;
 
   // wait for N + 1 periods on every lane, or the limit
@@ -372,6 +379,13 @@ task automatic eye_read_tap(input int side, input realtime start, input logic [3
   else if (reason == "" && values[1] != names)
     reason = $sformatf("checker names %08h, %08h at the start of the scan", values[1], names);
 
+  // P's own request and tx_pattern
+  reads_bulk(1 - side, '{16'(PATTERN_CTRL)}, values, acks);
+  if (reason == "" && !acks[0])
+    reason = $sformatf("read of %s's PATTERN_CTRL refused", board_name(1 - side));
+  else if (reason == "" && values[0][1:0] != 2'b11)
+    reason = $sformatf("%s's PATTERN_CTRL reads %08h, pattern no longer sent", board_name(1 - side), values[0]);
+
   for (int p = 0; p < 8; p++) begin
     logic [47:0] bytes = {last[p][EC_BYTES_HI][15:0], last[p][EC_BYTES_LO]} -
                          {first[p][EC_BYTES_HI][15:0], first[p][EC_BYTES_LO]};
@@ -383,7 +397,8 @@ task automatic eye_read_tap(input int side, input realtime start, input logic [3
     pass[p] = done[p] && bytes / 8 + 48'(missing) >= 48'(63 * eye_n) && differ == 0 && missing == 0;
     misrouted_only[p] = misrouted != 0 && periods == 0;
   end
-  if (reason == "" && !grew)
+  stalled = reason == "" && !grew;
+  if (stalled)
     reason = "no lane's periods checked grew within the limit";
   eye_reading = last;
   eye_last_sound = reason == "";
@@ -402,6 +417,7 @@ task automatic eye_scan_body();
   eye_aborted = 0;
   eye_abort_reason = "";
   eye_voids = 0;
+  eye_stalled_taps = 0;
   eye_last_sound = 0;
   for (int t = 0; t < 128; t++) begin
     eye_read[t] = 0;
@@ -427,10 +443,11 @@ task automatic eye_scan_body();
   end
 
   for (int t = eye_first; t <= eye_last && !eye_aborted; t++) begin
-    realtime start;
-    bit      pass [8];
-    bit      misrouted_only [8];
-    string   reason;
+    bit    pass [8];
+    bit    misrouted_only [8];
+    bit    stalled;
+    int    stalls = 0;
+    string reason;
     if (t > eye_first) begin
       delay_write(side, 8'hFF, DELAY_UP, ok);
       if (!ok) begin
@@ -439,16 +456,27 @@ task automatic eye_scan_body();
         break;
       end
     end
-    start = $realtime;
     eye_tap_now = t;
     for (eye_attempt = 0; eye_attempt <= EYE_REDOS; eye_attempt++) begin
-      eye_read_tap(side, start, generation, names, pass, misrouted_only, reason);
+      eye_read_tap(side, generation, names, pass, misrouted_only, stalled, reason);
       if (reason == "")
         break;
       eye_voids++;
+      stalls += stalled;
       $display("eye scan of %s: tap %0d reading %0d void at %t: %s", board_name(side), t, eye_attempt, $realtime,
                reason);
-      start = $realtime;
+
+      // Every lane closed at this tap looks like a stopped pattern from S alone, but P still
+      // sends and every checker is armed and fresh, so the tap fails and the scan goes on.
+      if (stalls == EYE_STALLS && stalls == eye_attempt + 1) begin
+        $display("eye scan of %s: tap %0d fails on every lane, no growth in %0d tries", board_name(side), t, stalls);
+        eye_stalled_taps++;
+        eye_last_sound = 1;
+        for (int p = 0; p < 8; p++)
+          pass[p] = 0;
+        reason = "";
+        break;
+      end
     end
     if (reason != "") begin
       eye_aborted = 1;
@@ -489,8 +517,9 @@ endtask
 // The scan's table: each lane's failing taps as found beside the model's, its longest run,
 // its tap and its report.
 task automatic eye_print(input string title);
-  $display("eye scan %s: board %s, %0d ps a tap, taps %0d to %0d, N = %0d: %0d void readings, %.1f us%s", title,
-           board_name(eye_side), eye_step_ps, eye_first, eye_last, eye_n, eye_voids, eye_took / 1000.0,
+  $display("eye scan %s: board %s, %0d ps a tap, taps %0d to %0d, N = %0d: %0d void readings, %0d taps with no growth, %.1f us%s",
+           title, board_name(eye_side), eye_step_ps, eye_first, eye_last, eye_n, eye_voids, eye_stalled_taps,
+           eye_took / 1000.0,
            eye_aborted ? {", aborted: ", eye_abort_reason} : "");
   $display("  lane  offset  window  model failing taps    found failing taps    run       tap  report");
   for (int p = 0; p < 8; p++) begin

@@ -2,7 +2,8 @@
 // and a clear of A's pattern request must abort the scan (the clear by void readings or by the
 // refused step once the link is up again), and a stop of A's forwarded clock must void the tap and
 // redo it; none may give a centre from a void reading. Then two checkers armed with each other's
-// names are reported as misnamed.
+// names are reported as misnamed, and taps at which every lane is closed fail on every lane while
+// the scan goes on.
 task automatic top_eye_scan_void();
   bit    ready;
   bit    ok;
@@ -108,7 +109,37 @@ task automatic top_eye_scan_void();
     if (!ok)
       fail("misnamed checkers: B did not take its taps back");
     wait_link_pins(300, up);
-    if (!up)
+    if (!up) begin
       fail("misnamed checkers: link not up 300 us after the session ended");
+      return;
+    end
+  end
+
+  // every lane closed at taps 48 to 51 at 25 ps a tap
+  begin
+    for (int p = 0; p < 8; p++)
+      cable_ab.set_eye(p, 1210, 100);
+    eye_names_reversed(names);
+    eye_session_start(B, 6900, names, ready);
+    if (!ready) begin
+      fail("eyes closed together: B does not accept delay moves");
+      return;
+    end
+    eye_scan(B, 46, 53);
+    eye_print("with every eye closed at the same taps");
+    if (eye_aborted)
+      fail($sformatf("eyes closed together: scan aborted: %s", eye_abort_reason));
+    if (eye_stalled_taps == 0)
+      fail("eyes closed together: no tap failed on every lane");
+    for (int p = 0; p < 8; p++)
+      if (eye_map_errors(p) != 0)
+        fail($sformatf("eyes closed together: lane %0d has %0d taps away from the model's edges against the model",
+                       p, eye_map_errors(p)));
+    eye_session_end(ok);
+    if (!ok)
+      fail("eyes closed together: B did not take its taps back");
+    wait_link_pins(300, up);
+    if (!up)
+      fail("eyes closed together: link not up 300 us after the session ended");
   end
 endtask
