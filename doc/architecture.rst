@@ -41,8 +41,11 @@ from one of commit 89f61f5. They add up to 168.
    * - Lane I/O shims, 8 RX and 9 TX
      - ``c2c_lane_shim_rx``, ``c2c_lane_shim_tx``
      - 0
-     - IDDRX2F behind a DELAYF of 40 taps per RX lane, ODDRX2F per TX lane and
-       for the forwarded clock
+     - IDDRX2F behind a DELAYF per RX lane, ODDRX2F per TX lane and for the
+       forwarded clock. The DELAYFs power up at the taps of the board's
+       calibration list (40 without one), and the host loads and steps them
+       while ``link_up`` is low (Chip-to-chip link interface, sections Board
+       registers and Calibration list).
      - 0
    * - TX lane PCS, 8
      - ``c2c_pcs_tx``, ``c2c_scrambler``

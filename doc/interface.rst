@@ -966,6 +966,51 @@ A host domain reset discards the pending access. Its late response from the
 core is dropped and never reaches the next access. Mask bits 7 and 6 are
 ignored, and the host domain has no bit of its own.
 
+Board window
+~~~~~~~~~~~~
+
+The second address byte (addr[15:8]) selects where an access goes, in a
+write as in a read. A value of 0x00 to 0x0F reaches the register bus through
+the host crossing, and 0x80 reaches the board registers, with addr[7:0] as
+their offset. The board registers sit in the host domain beside the bridge,
+so a board access never enters the host crossing. It does not wait for the
+core (there is no 1024-cycle wait), it is answered while the core is in
+reset, and a read of the window is answered at any time, also while a delay
+operation or the power-up measurement runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Read
+     - Write
+   * - 0x00, RX_DELAY_CTRL
+     - ACK and the last accepted write
+     - ACK or NAK as in section Board registers
+   * - 0x01, RX_DELAY_STATUS
+     - ACK and the status
+     - NAK, nothing changes
+   * - 0x08 to 0x0F, RX_DELAY_TAP
+     - ACK and the shadow count
+     - NAK, nothing changes
+   * - 0x02 to 0x07, 0x10 to 0xFF
+     - NAK and 4 zero bytes
+     - NAK, nothing changes
+
+A write to RX_DELAY_CTRL is accepted when ``link_up`` is low in the host
+domain, the power-up measurement is done and no delay operation runs. Its
+whole 32-bit value is then kept and read back, also when the step is refused
+on every selected lane and the reply is NAK. A write that is not accepted
+leaves the kept value as it was.
+
+A host domain reset ends the command in progress, a board access too, with
+no reply, and a reply already being written to the FIFO is cut short. A load
+or step that it cuts short stops with LOADN and MOVE released, and the shadow
+count still equals the tap, because a step is counted on the edge that
+raises MOVE. The taps, the shadow counts, the power-up values and the
+measured flag survive the reset. RX_DELAY_CTRL then reads 0 and the refused
+lanes of RX_DELAY_STATUS are cleared.
+
 
 Host program transport
 ----------------------
