@@ -145,7 +145,7 @@ DELAY_SOURCES="$MODELS rtl/subsystem/common/c2c_sync_bit.sv rtl/board/c2c_rx_del
 delay_icarus() {
   local name=$1
   shift
-  iverilog -g2012 -s tb_rx_delay -o "$WORK/tb_rx_delay.vvp" $DELAY_SOURCES || return 1
+  iverilog -g2012 -I tests/unit/common -s tb_rx_delay -o "$WORK/tb_rx_delay.vvp" $DELAY_SOURCES || return 1
   timeout 300 vvp -n "$WORK/tb_rx_delay.vvp" "$@" | tee "$WORK/$name.out"
   grep -q "^[1-9][0-9]* passed, 0 failed" "$WORK/$name.out"
 }
@@ -153,7 +153,7 @@ run rx_delay_icarus delay_icarus rx_delay_icarus
 run rx_delay_icarus_20ps delay_icarus rx_delay_icarus_20ps +delayf_step_ps=20
 
 delay_verilator() {
-  verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
+  verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 -Itests/unit/common \
     --top-module tb_rx_delay -Mdir "$WORK/verilator_rx_delay" $DELAY_SOURCES \
     > "$WORK/verilator_rx_delay_build.log" 2>&1 || { cat "$WORK/verilator_rx_delay_build.log"; return 1; }
   timeout 300 "$WORK/verilator_rx_delay/Vtb_rx_delay" | tee "$WORK/rx_delay_verilator.out"

@@ -102,18 +102,7 @@ module tb_rx_delay;
   end
 
   // RESULTS
-  int passed = 0;
-  int failed = 0;
-
-  task automatic check(input string name, input logic ok);
-    if (ok) begin
-      passed++;
-      $display("PASS %s", name);
-    end else begin
-      failed++;
-      $display("FAIL %s", name);
-    end
-  endtask
+  `include "check_results.svh"
 
   // REGISTER ACCESS
   // Inputs change and outputs are sampled at the falling edge, away from the DUT's edge

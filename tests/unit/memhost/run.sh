@@ -50,7 +50,7 @@ simulate() {
   local name=$1 limit=$2 defines=$3 plusargs=$4
   shift 4
   local log=$out/$name.log
-  if ! iverilog -g2012 $defines -o "$out/$name.vvp" -s "${name%%_bad*}" "$@" > "$log" 2>&1; then
+  if ! iverilog -g2012 -I "$root/tests/unit/common" $defines -o "$out/$name.vvp" -s "${name%%_bad*}" "$@" > "$log" 2>&1; then
     cat "$log"
     result "$name builds" fail
     return
@@ -91,7 +91,7 @@ capture() {
   local corner=fast
   [ "$slow" = 1 ] && corner=slow
   local log=$out/tb_sdram_lag_${lag}_$corner.log
-  iverilog -g2012 -Ptb_sdram.CAPTURE_LAG=$lag -Ptb_sdram.SLOW_BOARD=$slow -o "$out/tb_sdram_lag.vvp" \
+  iverilog -g2012 -I "$root/tests/unit/common" -Ptb_sdram.CAPTURE_LAG=$lag -Ptb_sdram.SLOW_BOARD=$slow -o "$out/tb_sdram_lag.vvp" \
     -s tb_sdram $sdram_sources > "$log" 2>&1 && timeout 300 vvp -n "$out/tb_sdram_lag.vvp" +quick >> "$log" 2>&1
   local outcome=fail
   grep -qE "^[1-9][0-9]* passed, 0 failed$" "$log" && outcome=pass
@@ -124,7 +124,7 @@ host_corner() {
   local log=$out/tb_host_$name.log
   local params=""
   for setting in "$@"; do params="$params -Ptb_host.$setting"; done
-  iverilog -g2012 $params -o "$out/tb_host_corner.vvp" -s tb_host $host_sources > "$log" 2>&1 &&
+  iverilog -g2012 -I "$root/tests/unit/common" $params -o "$out/tb_host_corner.vvp" -s tb_host $host_sources > "$log" 2>&1 &&
     timeout 300 vvp -n "$out/tb_host_corner.vvp" >> "$log" 2>&1
   local outcome=fail
   grep -qE "^[1-9][0-9]* passed, 0 failed$" "$log" && outcome=pass
@@ -146,7 +146,7 @@ host_corner slow_strobe reject CLOCK_DELAY=3.5 STROBE_DELAY=5.5
 # The controller is built one cycle short on tRCD. The SDRAM model must flag it and the
 # testbench must fail, or the timing checks prove nothing.
 log=$out/tb_sdram_bad_trcd.log
-if iverilog -g2012 -DBAD_TRCD -o "$out/tb_sdram_bad_trcd.vvp" -s tb_sdram $sdram_sources > "$log" 2>&1 &&
+if iverilog -g2012 -I "$root/tests/unit/common" -DBAD_TRCD -o "$out/tb_sdram_bad_trcd.vvp" -s tb_sdram $sdram_sources > "$log" 2>&1 &&
    { timeout 300 vvp -n "$out/tb_sdram_bad_trcd.vvp" +quick >> "$log" 2>&1; true; } &&
    grep -q "SDRAM MODEL VIOLATION: tRCD" "$log" &&
    grep -q "^FAIL SDRAM model timing checks" "$log"; then

@@ -69,18 +69,7 @@ module tb_host #(
   defparam dut.g_input[9].delay.STEP_PS = TAP_PS;
 
   // RESULTS
-  int passed = 0;
-  int failed = 0;
-
-  task automatic check(input string name, input logic ok);
-    if (ok) begin
-      passed++;
-      $display("PASS %s", name);
-    end else begin
-      failed++;
-      $display("FAIL %s", name);
-    end
-  endtask
+  `include "check_results.svh"
 
   // USB FIFO CHIP MODEL
   logic [7:0] to_board [4096];

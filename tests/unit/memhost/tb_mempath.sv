@@ -125,18 +125,7 @@ module tb_mempath;
   );
 
   // RESULTS
-  int passed = 0;
-  int failed = 0;
-
-  task automatic check(input string name, input logic ok);
-    if (ok) begin
-      passed++;
-      $display("PASS %s", name);
-    end else begin
-      failed++;
-      $display("FAIL %s", name);
-    end
-  endtask
+  `include "check_results.svh"
 
   // DATA PATTERN
   function automatic logic [63:0] pattern(input logic [24:0] word);

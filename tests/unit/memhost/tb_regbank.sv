@@ -89,18 +89,7 @@ module tb_regbank;
   );
 
   // RESULTS
-  int passed = 0;
-  int failed = 0;
-
-  task automatic check(input string name, input logic ok);
-    if (ok) begin
-      passed++;
-      $display("PASS %s", name);
-    end else begin
-      failed++;
-      $display("FAIL %s", name);
-    end
-  endtask
+  `include "check_results.svh"
 
   // BUS MASTERS
   int host_responses = 0, tgt_responses = 0;

@@ -111,19 +111,8 @@ module tb_sdram #(
   );
 
   // RESULTS
-  int passed = 0;
-  int failed = 0;
+  `include "check_results.svh"
   int errors = 0;
-
-  task automatic check(input string name, input logic ok);
-    if (ok) begin
-      passed++;
-      $display("PASS %s", name);
-    end else begin
-      failed++;
-      $display("FAIL %s", name);
-    end
-  endtask
 
   // EXPECTED CONTENTS
   // Slot s stands for one row of every bank; slot 16 is row 8191, the last of the space.
