@@ -39,11 +39,12 @@ module c2c_pcs_rx
   // Everything after header lock changes only in a cycle that carries a block, clears a valid, or
   // follows a lock loss, so it runs on a gated clock. A lane without lock leaves it stopped.
   logic fresh;
+  logic classed;                         // a block's classes are held
   logic block_on;
   logic block_clk;
   logic block_clk_en;
 
-  assign block_on = rst || raw_valid || desc_valid || fifo_wr_en || (!locked && !fresh);
+  assign block_on = rst || raw_valid || desc_valid || classed || fifo_wr_en || (!locked && !fresh);
 
   c2c_clock_gate block_gate (
     .clk        (clk),
@@ -75,27 +76,43 @@ module c2c_pcs_rx
   end
 
   // BLOCK CLASSES
+  // The classes are registered a cycle after the descrambler, and lock loss, qualification, the
+  // FIFO entry and the counters act on them, so the 64-bit compares end at a register.
   logic       sync_bad, marker_ok, ctrl_bad;
   logic [2:0] name, seq_count;
 
-  assign sync_bad  = desc_block[0] == desc_block[1];
-  assign marker_ok = marker_valid(desc_block);
-  assign ctrl_bad  = desc_block[1:0] == SYNC_CTRL && !ctrl_block_valid(desc_block);
-  assign name      = desc_block[12:10];
-  assign seq_count = desc_block[16:14];
+  always_ff @(posedge block_clk) begin
+    if (block_clk_en) begin
+      if (rst) begin
+        classed   <= 1'b0;
+        sync_bad  <= 1'b0;
+        marker_ok <= 1'b0;
+        ctrl_bad  <= 1'b0;
+        name      <= '0;
+        seq_count <= '0;
+      end else begin
+        classed   <= block;
+        sync_bad  <= desc_block[0] == desc_block[1];
+        marker_ok <= marker_valid(desc_block);
+        ctrl_bad  <= desc_block[1:0] == SYNC_CTRL && !ctrl_block_valid(desc_block);
+        name      <= desc_block[12:10];
+        seq_count <= desc_block[16:14];
+      end
+    end
+  end
 
   // LOCK LOSS WINDOW
   logic [5:0] window_count;
   logic [4:0] window_bad;
 
-  assign lose_lock = block && sync_bad && (window_bad == 5'(LOCK_LOSS_BAD - 1));
+  assign lose_lock = classed && sync_bad && (window_bad == 5'(LOCK_LOSS_BAD - 1));
 
   always_ff @(posedge block_clk) begin
     if (block_clk_en) begin
       if (rst || !locked) begin
         window_count <= '0;
         window_bad   <= '0;
-      end else if (block) begin
+      end else if (classed) begin
         window_count <= window_count + 6'd1;
         if (window_count == 6'(MARKER_ROWS - 1)) window_bad <= '0;
         else if (sync_bad)                        window_bad <= window_bad + 5'd1;
@@ -151,7 +168,7 @@ module c2c_pcs_rx
     if (lose_lock) state_next = HUNT;
   end
 
-  assign qualify_loss  = block && state == QUALIFIED && state_next != QUALIFIED;
+  assign qualify_loss  = classed && state == QUALIFIED && state_next != QUALIFIED;
 
   always_ff @(posedge block_clk) begin
     if (block_clk_en) begin
@@ -161,7 +178,7 @@ module c2c_pcs_rx
         marker_name     <= '0;
         marker_sequence <= '0;
         bad_run         <= '0;
-      end else if (block) begin
+      end else if (classed) begin
         state   <= state_next;
         bad_run <= !sync_bad ? 2'd0 : (bad_run == 2'd3 ? 2'd3 : bad_run + 2'd1);
         if (marker_ok) begin
@@ -179,14 +196,16 @@ module c2c_pcs_rx
   assign lane_name = marker_name;
 
   // LANE FIFO ENTRY
+  // The block itself is taken from the descrambler, which holds it until the next block at least
+  // 16 cycles later, rather than from a 66-bit copy beside the classes.
   always_ff @(posedge block_clk) begin
     if (block_clk_en) begin
       if (rst) begin
         fifo_wr_en   <= 1'b0;
         fifo_wr_data <= '0;
       end else begin
-        fifo_wr_en <= block;
-        if (block) fifo_wr_data <= {3'b000, state_next == QUALIFIED, marker_ok, sync_bad, desc_block};
+        fifo_wr_en <= classed;
+        if (classed) fifo_wr_data <= {3'b000, state_next == QUALIFIED, marker_ok, sync_bad, desc_block};
       end
     end
   end
@@ -201,11 +220,11 @@ module c2c_pcs_rx
         count_marker_errors   <= '0;
         count_qualify_losses  <= '0;
       end else begin
-        if (block)                 count_blocks          <= count_blocks + 32'd1;
-        if (block && sync_bad)     count_invalid_headers <= count_invalid_headers + 32'd1;
-        if (lose_lock)             count_lock_losses     <= count_lock_losses + 32'd1;
-        if (block && marker_error) count_marker_errors   <= count_marker_errors + 32'd1;
-        if (qualify_loss)          count_qualify_losses  <= count_qualify_losses + 32'd1;
+        if (classed)                 count_blocks          <= count_blocks + 32'd1;
+        if (classed && sync_bad)     count_invalid_headers <= count_invalid_headers + 32'd1;
+        if (lose_lock)               count_lock_losses     <= count_lock_losses + 32'd1;
+        if (classed && marker_error) count_marker_errors   <= count_marker_errors + 32'd1;
+        if (qualify_loss)            count_qualify_losses  <= count_qualify_losses + 32'd1;
       end
     end
   end
