@@ -245,6 +245,19 @@ A marker error is counted in MARKER1 and QUALIFIED when a block that is due
 carries no matching marker, or when a valid marker arrives off schedule. A
 lane that is still hunting in LOCKED counts no marker errors.
 
+Block classes
+~~~~~~~~~~~~~
+
+The header check, the marker and control block checks and the marker's name
+and sequence count of each descrambled block are registered one lane clock
+cycle after the descrambler. The lock-loss window, qualification, the FIFO
+entry and the lane counters act on these registered classes, so the 64-bit
+compares never feed a state or a counter enable in the same cycle. A block
+arrives at most once in 16 lane cycles, so the stage adds one cycle of latency
+on every lane alike and costs no throughput. The block's entry is written two
+cycles after the descrambler's output register takes it, and a lock loss
+drops ``locked`` in the same cycle as the last entry is written.
+
 RX lane FIFO
 ~~~~~~~~~~~~
 
@@ -934,12 +947,11 @@ Checker
 ~~~~~~~
 
 The checker of receive lane p sits after the descrambler, on the lane clock.
-It works on a registered copy of the lane's block, its valid strobe and its
-lock state, one lane clock cycle behind the descrambler, so that the
-descrambler's output register does not drive the 64-bit compare beside the
-PCS's own loads. The three are registered together, so the checker sees the
-same sequence one cycle later and no count changes. This is a change to the
-checker in the subsystem RTL. The PCS's own logic is unchanged.
+It works on a registered copy of the lane's FIFO entry, its write strobe and
+its lock state, one lane clock cycle behind the FIFO write, so that its 64-bit
+compare is placed apart from the PCS's own loads. The three are registered
+together, so the checker sees the same sequence one cycle later and no count
+changes.
 
 The checker is aligned by every valid marker of its lane and needs no
 search. The host arms it with CHECK_CTRL bit p and names the TX lane it
@@ -1306,8 +1318,9 @@ the same way in both forms.
        first armed cycle sees the same history as without a gate.
    * - block clock of each receive lane
      - that lane's ``rx_lane_left`` or ``rx_lane_right``, gated
-     - lane reset, a block from header lock or the descrambler, a FIFO write
-       to clear, or a lock loss not yet applied
+     - lane reset, a block from header lock or the descrambler, a block's
+       registered classes, a FIFO write to clear, or a lock loss not yet
+       applied
      - The descrambler, the lock-loss window, qualification, the FIFO entry
        and the lane counters change only when a block passes, one cycle in
        16.5. A lane without header lock stops them altogether and holds its
@@ -1321,7 +1334,7 @@ the same way in both forms.
        divided clock stands still while power-on resets the divider.
 
 A lane held in reset keeps its block clock running, because its registers
-take a synchronous reset. In the unit tests the block gate is closed in 82%
+take a synchronous reset. In the unit tests the block gate is closed in 76%
 of the lane cycles with lock and in every cycle without lock, and the capture
 gate in every disarmed cycle. Each gated unit is compared cycle by cycle with
 a copy whose gate is held open, in both forms. The synthesis step checks that
