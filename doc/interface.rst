@@ -258,6 +258,8 @@ the command has been taken, and beats can never shift into another command.
 In the subsystem the memory arbiter grants whole commands to the target and
 the initiator in turn and routes write beats, read data and write responses
 by command order.
+On the board the memory engine shares the port with the subsystem ahead of
+the speed bridge in the same way (section Memory engine and traffic meter).
 
 A fall of ``mem_active`` aborts every command in flight. The subsystem ends
 them with an error and expects no further responses for them, and the
@@ -939,11 +941,12 @@ further rules:
 
 - A register address above 0xFFF (a bit set in addr[15:12]) answers NAK
   without reaching the register bus, except the board registers at 0x8000
-  to 0x80FF (section Board registers). A read NAK is followed by 4 zero
-  bytes.
-- While the host crossing is inactive (the core in reset) a register access
-  waits for it up to 1024 host cycles (17 us) and then answers NAK. An access
-  pending when the core reset starts ends with NAK.
+  to 0x80FF (section Board registers) and the memory engine at 0x8100 to
+  0x81FF (section Memory engine and traffic meter). A read NAK is followed by
+  4 zero bytes.
+- While the host crossing is inactive (the core in reset) a register or
+  memory engine access waits for it up to 1024 host cycles (17 us) and then
+  answers NAK. An access pending when the core reset starts ends with NAK.
 - A command whose next byte does not arrive within 8192 host cycles
   (136.5 us) of the one before is dropped without a reply, and the bridge
   waits for a command byte again. Bytes of it that arrive later are parsed as
@@ -1125,11 +1128,16 @@ NAK.
 
 The engine sits between the subsystem's memory port and the speed bridge. It
 is granted the port by whole commands (a command and all its write beats)
-when the subsystem has no command waiting, and the responses are returned to
-each client in its own command order. The subsystem's commands keep their
-order, and while the engine is idle the subsystem's port reaches the speed
-bridge with no added cycle. The engine issues commands of up to 512 beats
-that never cross a 4 KB boundary.
+when the subsystem has no command waiting and no write still owing beats, and
+the responses are returned to each client in its own command order. The
+subsystem's commands keep their order, and while the engine is idle the
+subsystem's port reaches the speed bridge with no added cycle. The engine
+issues commands of up to 512 beats that never cross a 4 KB boundary, with at
+most 2 reads and 4 writes of its own outstanding, and takes its read data in
+every cycle. The order of the responses is kept in 16 entries for writes and
+16 for reads, and no command of either client is passed while either is
+full. With the subsystem idle a fill or a check of 2 MB takes about
+265,000 core cycles (5.3 ms).
 
 Pattern words
 ~~~~~~~~~~~~~
@@ -1218,7 +1226,8 @@ Registers
      - METER_SNAPSHOT
      - RO
      - a read copies the three counters below in one core cycle and returns
-       the number of such reads since the core reset
+       the number of such reads since the core reset, itself included (1 for
+       the first)
    * - 0x8112, 0x8113
      - METER_WRITE_BYTES_LO, _HI
      - RO
@@ -1263,7 +1272,8 @@ Requests that meet the engine:
    * - any operation while the SDRAM is in its first initialization after
        configuration
      - waits for it, then runs
-   * - an SDRAM reset after the first initialization (``mem_active`` falls)
+   * - an SDRAM reset after the first initialization (``mem_active`` falls,
+       or is low when the operation starts)
      - the operation ends with done, error and cause 3. Words of a fill may
        be written or not, and a check's counts stop where it was.
    * - a core reset

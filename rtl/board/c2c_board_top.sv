@@ -162,15 +162,15 @@ module c2c_board_top #(
 `endif
 
   // SUBSYSTEM
-  logic        mem_cmd_valid, mem_cmd_ready, mem_cmd_write;
-  logic [24:0] mem_cmd_addr;
-  logic [9:0]  mem_cmd_len;
-  logic        mem_wdata_valid, mem_wdata_ready;
-  logic [63:0] mem_wdata;
-  logic        mem_wresp_valid, mem_wresp_error;
-  logic        mem_rdata_valid, mem_rdata_ready, mem_rdata_last, mem_rdata_error;
-  logic [63:0] mem_rdata;
-  logic        mem_active;
+  logic        sub_mem_cmd_valid, sub_mem_cmd_ready, sub_mem_cmd_write;
+  logic [24:0] sub_mem_cmd_addr;
+  logic [9:0]  sub_mem_cmd_len;
+  logic        sub_mem_wdata_valid, sub_mem_wdata_ready;
+  logic [63:0] sub_mem_wdata;
+  logic        sub_mem_wresp_valid, sub_mem_wresp_error;
+  logic        sub_mem_rdata_valid, sub_mem_rdata_ready, sub_mem_rdata_last, sub_mem_rdata_error;
+  logic [63:0] sub_mem_rdata;
+  logic        sub_mem_active;
 
   logic        host_reg_req_valid, host_reg_req_ready, host_reg_req_write;
   logic [11:0] host_reg_req_addr;
@@ -194,22 +194,22 @@ module c2c_board_top #(
     .por                (por),
     .rx_bits            (rx_bits),
     .tx_bits            (tx_bits),
-    .mem_cmd_valid      (mem_cmd_valid),
-    .mem_cmd_ready      (mem_cmd_ready),
-    .mem_cmd_write      (mem_cmd_write),
-    .mem_cmd_addr       (mem_cmd_addr),
-    .mem_cmd_len        (mem_cmd_len),
-    .mem_wdata_valid    (mem_wdata_valid),
-    .mem_wdata_ready    (mem_wdata_ready),
-    .mem_wdata          (mem_wdata),
-    .mem_wresp_valid    (mem_wresp_valid),
-    .mem_wresp_error    (mem_wresp_error),
-    .mem_rdata_valid    (mem_rdata_valid),
-    .mem_rdata_ready    (mem_rdata_ready),
-    .mem_rdata          (mem_rdata),
-    .mem_rdata_last     (mem_rdata_last),
-    .mem_rdata_error    (mem_rdata_error),
-    .mem_active         (mem_active),
+    .mem_cmd_valid      (sub_mem_cmd_valid),
+    .mem_cmd_ready      (sub_mem_cmd_ready),
+    .mem_cmd_write      (sub_mem_cmd_write),
+    .mem_cmd_addr       (sub_mem_cmd_addr),
+    .mem_cmd_len        (sub_mem_cmd_len),
+    .mem_wdata_valid    (sub_mem_wdata_valid),
+    .mem_wdata_ready    (sub_mem_wdata_ready),
+    .mem_wdata          (sub_mem_wdata),
+    .mem_wresp_valid    (sub_mem_wresp_valid),
+    .mem_wresp_error    (sub_mem_wresp_error),
+    .mem_rdata_valid    (sub_mem_rdata_valid),
+    .mem_rdata_ready    (sub_mem_rdata_ready),
+    .mem_rdata          (sub_mem_rdata),
+    .mem_rdata_last     (sub_mem_rdata_last),
+    .mem_rdata_error    (sub_mem_rdata_error),
+    .mem_active         (sub_mem_active),
     .host_reg_req_valid (host_reg_req_valid),
     .host_reg_req_ready (host_reg_req_ready),
     .host_reg_req_write (host_reg_req_write),
@@ -224,6 +224,83 @@ module c2c_board_top #(
   );
 
   assign led = led_status;
+
+  // HOST REQUESTS IN THE CORE DOMAIN
+  // The bridge holds one request at a time, so the two responses never meet.
+  logic        bridge_req_valid, bridge_req_ready, bridge_req_write, bridge_req_engine;
+  logic [11:0] bridge_req_addr;
+  logic [31:0] bridge_req_wdata;
+  logic        bridge_rsp_valid, bridge_rsp_error;
+  logic [31:0] bridge_rsp_rdata;
+  logic        engine_req_valid, engine_req_ready;
+  logic        engine_rsp_valid, engine_rsp_error;
+  logic [31:0] engine_rsp_rdata;
+
+  assign host_reg_req_valid = bridge_req_valid && !bridge_req_engine;
+  assign host_reg_req_write = bridge_req_write;
+  assign host_reg_req_addr  = bridge_req_addr;
+  assign host_reg_req_wdata = bridge_req_wdata;
+  assign engine_req_valid   = bridge_req_valid && bridge_req_engine;
+  assign bridge_req_ready   = bridge_req_engine ? engine_req_ready : host_reg_req_ready;
+  assign bridge_rsp_valid   = host_reg_rsp_valid || engine_rsp_valid;
+  assign bridge_rsp_rdata   = engine_rsp_valid ? engine_rsp_rdata : host_reg_rsp_rdata;
+  assign bridge_rsp_error   = engine_rsp_valid ? engine_rsp_error : host_reg_rsp_error;
+
+  // MEMORY ENGINE AND TRAFFIC METER
+  logic        mem_cmd_valid, mem_cmd_ready, mem_cmd_write;
+  logic [24:0] mem_cmd_addr;
+  logic [9:0]  mem_cmd_len;
+  logic        mem_wdata_valid, mem_wdata_ready;
+  logic [63:0] mem_wdata;
+  logic        mem_wresp_valid, mem_wresp_error;
+  logic        mem_rdata_valid, mem_rdata_ready, mem_rdata_last, mem_rdata_error;
+  logic [63:0] mem_rdata;
+  logic        mem_active;
+
+  c2c_mem_engine u_mem_engine (
+    .clk_core            (clk_core),
+    .rst_core            (rst_core),
+    .reg_req_valid       (engine_req_valid),
+    .reg_req_ready       (engine_req_ready),
+    .reg_req_write       (bridge_req_write),
+    .reg_req_offset      (bridge_req_addr[7:0]),
+    .reg_req_wdata       (bridge_req_wdata),
+    .reg_rsp_valid       (engine_rsp_valid),
+    .reg_rsp_rdata       (engine_rsp_rdata),
+    .reg_rsp_error       (engine_rsp_error),
+    .sub_mem_cmd_valid   (sub_mem_cmd_valid),
+    .sub_mem_cmd_ready   (sub_mem_cmd_ready),
+    .sub_mem_cmd_write   (sub_mem_cmd_write),
+    .sub_mem_cmd_addr    (sub_mem_cmd_addr),
+    .sub_mem_cmd_len     (sub_mem_cmd_len),
+    .sub_mem_wdata_valid (sub_mem_wdata_valid),
+    .sub_mem_wdata_ready (sub_mem_wdata_ready),
+    .sub_mem_wdata       (sub_mem_wdata),
+    .sub_mem_wresp_valid (sub_mem_wresp_valid),
+    .sub_mem_wresp_error (sub_mem_wresp_error),
+    .sub_mem_rdata_valid (sub_mem_rdata_valid),
+    .sub_mem_rdata_ready (sub_mem_rdata_ready),
+    .sub_mem_rdata       (sub_mem_rdata),
+    .sub_mem_rdata_last  (sub_mem_rdata_last),
+    .sub_mem_rdata_error (sub_mem_rdata_error),
+    .sub_mem_active      (sub_mem_active),
+    .mem_cmd_valid       (mem_cmd_valid),
+    .mem_cmd_ready       (mem_cmd_ready),
+    .mem_cmd_write       (mem_cmd_write),
+    .mem_cmd_addr        (mem_cmd_addr),
+    .mem_cmd_len         (mem_cmd_len),
+    .mem_wdata_valid     (mem_wdata_valid),
+    .mem_wdata_ready     (mem_wdata_ready),
+    .mem_wdata           (mem_wdata),
+    .mem_wresp_valid     (mem_wresp_valid),
+    .mem_wresp_error     (mem_wresp_error),
+    .mem_rdata_valid     (mem_rdata_valid),
+    .mem_rdata_ready     (mem_rdata_ready),
+    .mem_rdata           (mem_rdata),
+    .mem_rdata_last      (mem_rdata_last),
+    .mem_rdata_error     (mem_rdata_error),
+    .mem_active          (mem_active)
+  );
 
   // SDRAM CONTROLLER AND SPEED BRIDGE
   c2c_sdram_bridge u_sdram (
@@ -297,14 +374,15 @@ module c2c_board_top #(
     .usb_wr_n           (usb_wr_n),
     .usb_oe_n           (usb_oe_n),
     .usb_siwu_n         (usb_siwu_n),
-    .host_reg_req_valid (host_reg_req_valid),
-    .host_reg_req_ready (host_reg_req_ready),
-    .host_reg_req_write (host_reg_req_write),
-    .host_reg_req_addr  (host_reg_req_addr),
-    .host_reg_req_wdata (host_reg_req_wdata),
-    .host_reg_rsp_valid (host_reg_rsp_valid),
-    .host_reg_rsp_rdata (host_reg_rsp_rdata),
-    .host_reg_rsp_error (host_reg_rsp_error),
+    .host_reg_req_valid  (bridge_req_valid),
+    .host_reg_req_ready  (bridge_req_ready),
+    .host_reg_req_write  (bridge_req_write),
+    .host_reg_req_addr   (bridge_req_addr),
+    .host_reg_req_engine (bridge_req_engine),
+    .host_reg_req_wdata  (bridge_req_wdata),
+    .host_reg_rsp_valid  (bridge_rsp_valid),
+    .host_reg_rsp_rdata  (bridge_rsp_rdata),
+    .host_reg_rsp_error  (bridge_rsp_error),
     .board_req_valid    (board_req_valid),
     .board_req_write    (board_req_write),
     .board_req_offset   (board_req_offset),

@@ -1,4 +1,4 @@
-// Host bridge from the synchronous USB FIFO to the core-domain register bus and the board registers.
+// Host bridge from the synchronous USB FIFO to the core-domain register bus, the memory engine and the board registers.
 module c2c_host_bridge (
   input  logic        clk_host,
   input  logic        rst_host,
@@ -19,6 +19,7 @@ module c2c_host_bridge (
   input  logic        host_reg_req_ready,
   output logic        host_reg_req_write,
   output logic [11:0] host_reg_req_addr,
+  output logic        host_reg_req_engine,   // memory engine window 0x8100 to 0x81FF
   output logic [31:0] host_reg_req_wdata,
   input  logic        host_reg_rsp_valid,
   input  logic [31:0] host_reg_rsp_rdata,
@@ -43,10 +44,11 @@ module c2c_host_bridge (
   localparam logic [7:0] BYTE_ACK   = 8'h06;
   localparam logic [7:0] BYTE_NAK   = 8'h15;
 
-  localparam logic [7:0] BOARD_PAGE = 8'h80;   // addresses 0x8000 to 0x80FF
+  localparam logic [7:0] BOARD_PAGE  = 8'h80;   // addresses 0x8000 to 0x80FF
+  localparam logic [7:0] ENGINE_PAGE = 8'h81;   // addresses 0x8100 to 0x81FF, in the core domain
 
   localparam int RESET_PULSE = 64;
-  localparam int REQ_W       = 45;
+  localparam int REQ_W       = 46;
   localparam int RSP_W       = 33;
   localparam int INPUT_TAPS  = 127;    // DELAYF taps ahead of every input register
   localparam int ISSUE_LIMIT = 1023;   // host cycles for the core crossing, 17 us
@@ -294,6 +296,7 @@ module c2c_host_bridge (
   logic [5:0]   reset_mask;
   logic [6:0]   reset_timer;
   logic [12:0]  wait_timer;
+  logic         core_address;
 
   logic             req_wr_full, req_wr_active;
   logic             rsp_rd_valid, rsp_rd_active, rsp_pop;
@@ -326,9 +329,11 @@ module c2c_host_bridge (
   assign board_req_offset = address[7:0];
   assign board_req_wdata  = data;
 
-  assign rsp_pop    = parse_state == PARSE_WAIT && rsp_rd_valid;
-  assign issue_push = parse_state == PARSE_ISSUE && command != BYTE_RESET &&
-                      address[15:12] == 4'd0 && wait_timer != 13'(ISSUE_LIMIT) && !req_wr_full;
+  // Register bus and memory engine addresses cross into the core domain
+  assign core_address = address[15:12] == 4'd0 || address[15:8] == ENGINE_PAGE;
+  assign rsp_pop      = parse_state == PARSE_WAIT && rsp_rd_valid;
+  assign issue_push   = parse_state == PARSE_ISSUE && command != BYTE_RESET &&
+                        core_address && wait_timer != 13'(ISSUE_LIMIT) && !req_wr_full;
 
   always_ff @(posedge clk_host) begin
     reply_start     <= 1'b0;
@@ -376,7 +381,7 @@ module c2c_host_bridge (
         end else if (address[15:8] == BOARD_PAGE) begin
           board_req_valid <= 1'b1;
           parse_state     <= PARSE_BOARD;
-        end else if (address[15:12] != 4'd0 || wait_timer == 13'(ISSUE_LIMIT)) begin
+        end else if (!core_address || wait_timer == 13'(ISSUE_LIMIT)) begin
           // Out-of-range address, or the core side has stayed in reset for 1024 cycles
           set_reply(1'b0, command == BYTE_READ, 32'd0);
           parse_state <= PARSE_REPLY;
@@ -437,7 +442,7 @@ module c2c_host_bridge (
     .wr_clk    (clk_host),
     .wr_rst    (rst_host),
     .wr_en     (issue_push),
-    .wr_data   ({command == BYTE_WRITE, address[11:0], data}),
+    .wr_data   ({command == BYTE_WRITE, address[15:8] == ENGINE_PAGE, address[11:0], data}),
     .wr_full   (req_wr_full),
     .wr_level  (req_wr_level),
     .wr_active (req_wr_active),
@@ -479,25 +484,27 @@ module c2c_host_bridge (
 
   always_ff @(posedge clk_core) begin
     if (req_pop) begin
-      host_reg_req_valid <= 1'b1;
-      host_reg_req_write <= req_rd_data[44];
-      host_reg_req_addr  <= req_rd_data[43:32];
-      host_reg_req_wdata <= req_rd_data[31:0];
-      aborted            <= 1'b0;
+      host_reg_req_valid  <= 1'b1;
+      host_reg_req_write  <= req_rd_data[45];
+      host_reg_req_engine <= req_rd_data[44];
+      host_reg_req_addr   <= req_rd_data[43:32];
+      host_reg_req_wdata  <= req_rd_data[31:0];
+      aborted             <= 1'b0;
     end else if (host_reg_req_valid && host_reg_req_ready) begin
-      host_reg_req_valid <= 1'b0;
-      in_flight          <= 1'b1;
+      host_reg_req_valid  <= 1'b0;
+      in_flight           <= 1'b1;
     end
     if (host_reg_rsp_valid) in_flight <= 1'b0;
     if ((host_reg_req_valid || in_flight) && (!rsp_wr_active || !req_rd_active))
       aborted <= 1'b1;
     if (rst_core) begin
-      host_reg_req_valid <= 1'b0;
-      host_reg_req_write <= 1'b0;
-      host_reg_req_addr  <= '0;
-      host_reg_req_wdata <= '0;
-      in_flight          <= 1'b0;
-      aborted            <= 1'b0;
+      host_reg_req_valid  <= 1'b0;
+      host_reg_req_write  <= 1'b0;
+      host_reg_req_engine <= 1'b0;
+      host_reg_req_addr   <= '0;
+      host_reg_req_wdata  <= '0;
+      in_flight           <= 1'b0;
+      aborted             <= 1'b0;
     end
   end
 

@@ -37,7 +37,7 @@ refuse() {
 }
 
 COMMON="rtl/subsystem/common/c2c_reset_sync.sv rtl/subsystem/common/c2c_sync_bit.sv rtl/subsystem/common/c2c_pulse_sync.sv"
-BOARD="rtl/board/c2c_clocks.sv rtl/board/c2c_reset_ctrl.sv rtl/board/c2c_lane_shim_rx.sv rtl/board/c2c_lane_shim_tx.sv rtl/board/c2c_rx_delay_ctrl.sv rtl/board/c2c_board_top.sv"
+BOARD="rtl/board/c2c_board_pkg.sv rtl/board/c2c_clocks.sv rtl/board/c2c_reset_ctrl.sv rtl/board/c2c_lane_shim_rx.sv rtl/board/c2c_lane_shim_tx.sv rtl/board/c2c_rx_delay_ctrl.sv rtl/board/c2c_mem_engine.sv rtl/board/c2c_board_top.sv"
 STUBS="tests/unit/board/stubs/c2c_subsystem.sv tests/unit/board/stubs/c2c_sdram_bridge.sv tests/unit/board/stubs/c2c_host_bridge.sv"
 MODELS=$(ls tb/models/ecp5/*.sv)
 SOURCES="rtl/subsystem/c2c_pkg.sv $COMMON $BOARD $STUBS"
@@ -45,7 +45,7 @@ MAKE_FPGA="make --no-print-directory -f flow/fpga.mk BUILD=$BUILD FPGA_BUILD=$WO
 
 # LINT
 lint() {
-  for top in c2c_clocks c2c_reset_ctrl c2c_lane_shim_rx c2c_lane_shim_tx c2c_rx_delay_ctrl c2c_board_top; do
+  for top in c2c_clocks c2c_reset_ctrl c2c_lane_shim_rx c2c_lane_shim_tx c2c_rx_delay_ctrl c2c_mem_engine c2c_board_top; do
     verilator --lint-only -Wall --timing --timescale 1ps/1ps $MODELS $COMMON $BOARD $STUBS \
       --top-module $top || return 1
   done

@@ -33,6 +33,7 @@ module tb_host #(
   logic        host_reg_req_ready;
   logic        host_reg_req_write;
   logic [11:0] host_reg_req_addr;
+  logic        host_reg_req_engine;
   logic [31:0] host_reg_req_wdata;
   logic        host_reg_rsp_valid = 1'b0;
   logic [31:0] host_reg_rsp_rdata;
@@ -50,6 +51,7 @@ module tb_host #(
     .clk_host, .rst_host, .clk_core, .rst_core,
     .usb_d, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
     .host_reg_req_valid, .host_reg_req_ready, .host_reg_req_write, .host_reg_req_addr,
+    .host_reg_req_engine,
     .host_reg_req_wdata, .host_reg_rsp_valid, .host_reg_rsp_rdata, .host_reg_rsp_error,
     .board_req_valid, .board_req_write, .board_req_offset, .board_req_wdata,
     .board_rsp_valid, .board_rsp_rdata, .board_rsp_error,
@@ -215,6 +217,7 @@ module tb_host #(
   logic [31:0] registers [4096];
   int          responder_delay = 3;
   int          requests_seen = 0;
+  int          engine_requests = 0;
   logic        pending = 1'b0;
   int          countdown;
   logic        pending_write;
@@ -228,6 +231,7 @@ module tb_host #(
       pending <= 1'b0;
     end else if (host_reg_req_valid && host_reg_req_ready) begin
       requests_seen++;
+      if (host_reg_req_engine) engine_requests++;
       pending       <= 1'b1;
       countdown     = responder_delay;
       pending_write <= host_reg_req_write;
@@ -335,12 +339,20 @@ module tb_host #(
     expect_reply("slow board read still answered", 8'h06, 1'b1, 32'hB0A0_0003);
     board_delay = 2;
     check("board accesses not sent to core", requests_seen == requests_before);
-    send_read(16'h8100);
-    expect_reply("address 0x8100 gives NAK", 8'h15, 1'b1, 32'd0);
+    send_read(16'h8200);
+    expect_reply("address 0x8200 gives NAK", 8'h15, 1'b1, 32'd0);
     send_write(16'h7FFF, 32'h1);
     expect_reply("address 0x7FFF gives NAK", 8'h15, 1'b0, 0);
-    check("addresses outside 0x8000 to 0x80FF reach neither side",
-          requests_seen == requests_before && board_requests == 5);
+    check("addresses outside the board windows reach neither side",
+          requests_seen == requests_before && board_requests == 5 && engine_requests == 0);
+
+    // The memory engine window crosses to the core with its page marked
+    send_write(16'h8105, 32'h5EED_0105);
+    expect_reply("memory engine write ACK", 8'h06, 1'b0, 0);
+    send_read(16'h8105);
+    expect_reply("memory engine read data", 8'h06, 1'b1, 32'h5EED_0105);
+    check("memory engine accesses reach the core marked for the engine",
+          requests_seen == requests_before + 2 && engine_requests == 2 && board_requests == 5);
 
     // Unknown bytes dropped, then commands queued back to back with TXE# busy at random
     send(8'h00);

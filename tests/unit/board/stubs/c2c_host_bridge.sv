@@ -15,6 +15,7 @@ module c2c_host_bridge (
   input  logic        host_reg_req_ready,
   output logic        host_reg_req_write,
   output logic [11:0] host_reg_req_addr,
+  output logic        host_reg_req_engine,
   output logic [31:0] host_reg_req_wdata,
   input  logic        host_reg_rsp_valid,
   input  logic [31:0] host_reg_rsp_rdata,
@@ -74,11 +75,13 @@ module c2c_host_bridge (
       host_reg_req_valid <= 1'b0;
       host_reg_req_write <= 1'b0;
       host_reg_req_addr  <= '0;
+      host_reg_req_engine <= 1'b0;
       host_reg_req_wdata <= '0;
     end else begin
       host_reg_req_valid <= request[31] && host_reg_req_ready;
       host_reg_req_write <= request[30];
       host_reg_req_addr  <= request[11:0];
+      host_reg_req_engine <= request[12];
       host_reg_req_wdata <= request ^ {31'd0, host_reg_rsp_valid ^ host_reg_rsp_error};
     end
   end
