@@ -246,9 +246,12 @@ the core domain. Valid and ready transfer when both are high.
    * - ``mem_active``
      - in
      - low while the sdram side or its crossing is in reset, and until the
-       SDRAM is initialized (about 200 us after the first sdram reset ends
-       after configuration, under 1 us after a later one, which keeps CKE
-       high and the SDRAM contents)
+       SDRAM is initialized, under 1 us after an sdram reset ends (CKE stays
+       high and the SDRAM keeps its contents). The first initialization
+       after configuration takes the SDRAM part's power-up wait (200 us,
+       Chip-to-chip link specification, section SDRAM part figures). Until
+       it ends the board holds ``mem_active`` high and ``mem_cmd_ready``
+       low, so commands wait for it instead of ending with an error.
 
 The board's speed bridge crosses the port to the sdram domain through four
 dual-clock FIFOs: commands (16), write data (1024 beats), read data (1024
@@ -1040,10 +1043,12 @@ access to them does not wait for the host crossing. An unused address in the
 window and a write to a read-only board register answer NAK.
 
 The delay line reports no tap. The board keeps a shadow tap count for each
-input instead. It learns the power-up taps once after configuration
-(Chip-to-chip link specification, section Power-up measurement), and after
-that a load sets the shadow count to the power-up value and every step that
-is not refused moves it by one.
+input instead. It learns the power-up taps once after configuration, at the
+first load or step that it accepts (Chip-to-chip link specification, section
+Power-up measurement), and after that a load sets the shadow count to the
+power-up value and every step that is not refused moves it by one. No LOADN
+or MOVE is driven before that request, so until then the taps stay where
+configuration put them and the shadow counts read as not valid.
 
 .. list-table::
    :header-rows: 1
@@ -1065,7 +1070,8 @@ is not refused moves it by one.
      - [7:0] lanes whose step the last step command refused. [8]
        ``link_up`` as the host domain sees it, through two flops. [9]
        power-up taps measured, so the shadow counts are valid. [10] a delay
-       operation or the power-up measurement is running.
+       operation or the power-up measurement is running, or an accepted
+       request waits for the measurement.
    * - 0x8008 + p
      - RX_DELAY_TAP
      - RO
@@ -1080,16 +1086,17 @@ A write to RX_DELAY_CTRL is answered after its operation has finished.
    * - Write
      - Action
      - Reply
-   * - any, while ``link_up`` is high in the host domain
+   * - any, while ``link_up`` is high in the host domain, whether or not
+       the power-up taps have been measured
      - none. No LOADN or MOVE, no shadow count changes, and the refused
        lanes of RX_DELAY_STATUS stay as they were.
      - NAK
-   * - any, before the power-up measurement is done
-     - none, as above
-     - NAK
    * - operation 0, or an empty mask
-     - none
+     - none, and no measurement
      - ACK
+   * - the first load or step accepted after configuration
+     - the power-up measurement, and then the load or step as below
+     - as below, after both
    * - load
      - LOADN is pulsed low for 2 host cycles on the selected inputs, and
        their shadow counts return to the measured power-up values.
@@ -1518,7 +1525,9 @@ is in the Chip-to-chip link specification (section Resets).
        direction is in pattern mode (Chip-to-chip link specification, section
        Delay moves while the link is up).
    * - A delay write before the power-up measurement is done
-     - NAK, and nothing changes. RX_DELAY_STATUS bit 9 shows when the
+     - With ``link_up`` low, the first load or step runs the measurement and
+       then acts, and its reply follows both. With ``link_up`` high it answers
+       NAK and nothing moves, as above. RX_DELAY_STATUS bit 9 shows when the
        measurement is done.
    * - A step at the end of the range
      - A lane at 127 for a step up, or at 0 for a step down, is not moved and
@@ -1535,7 +1544,9 @@ is in the Chip-to-chip link specification (section Resets).
      - Taps and shadow counts are kept, because their flip-flops have
        power-up values and no reset. Only a load or a new configuration
        returns them to the power-up values, and the power-up measurement
-       runs once per configuration. LOADN, MOVE and DIRECTION return to idle
+       runs once per configuration, at the first accepted load or step. A
+       host domain reset that cuts the measurement short loads every input
+       back to its power-up tap when the reset ends. LOADN, MOVE and DIRECTION return to idle
        (LOADN high, MOVE low), and a falling MOVE never steps. A reset during
        an eye scan voids its reading (Chip-to-chip link specification,
        section Eye scan).

@@ -1053,21 +1053,40 @@ Power-up measurement
 
 The DELAYF reports no tap, and the power-up tap of each input is written into
 the image after routing, so the board logic learns it once after
-configuration:
+configuration. The taps never move without a host request, so the
+measurement runs at the first load or step that the board accepts (a write of
+RX_DELAY_CTRL with a nonzero operation and a non-empty mask while ``link_up``
+is low), before that request acts:
 
-1. When the host domain first leaves reset with ``link_up`` low, all eight
-   inputs are stepped down together until the step of each one is refused by
-   CFLAG at tap 0. The accepted steps of each input are counted.
+1. All eight inputs are loaded, then stepped down together until the step of
+   each one is refused by CFLAG at tap 0. The accepted steps of each input are
+   counted.
 2. Each input is stepped up by its own count, which takes it back to its
    power-up tap.
 3. The count becomes the input's power-up value and shadow count, and the
    shadow counts are marked valid.
+4. The accepted load or step is then carried out, and the write is answered.
 
-The measurement takes at most 2 x 128 steps, under 25 us at 60 MHz. It is
-held off while ``link_up`` is high and runs once per configuration, because
-its done flag has a power-up value and no reset. Delay writes are refused
-until it is done. It relies on a high CFLAG after a step that the delay line
-refused at tap 0, which the External interface timing marks as assumed.
+The measurement takes at most 2 x 128 steps, under 25 us at 60 MHz, and runs
+once per configuration, because its done flag has a power-up value and no
+reset. Until it is done the shadow counts read as not valid. A write while
+``link_up`` is high is refused with NAK before the measurement as after it,
+and starts nothing. A write with operation 0 or an empty mask is answered
+without a measurement. The request that started the measurement is carried
+out even if ``link_up`` rises meanwhile, which is the race of a step with a
+rising ``link_up`` above.
+
+A host domain reset during the measurement drops the request, and when the
+reset ends every input is loaded back to its power-up tap, because a cut
+measurement can leave an input anywhere below it. The measurement runs again
+at the next accepted request.
+
+We moved the measurement from the host domain's first reset release to the
+first request because a board configured while its peer runs would otherwise
+step every receive tap through closed windows while its lanes lock, which adds
+up to 21 us to the relock. The measurement relies on a high CFLAG after a step
+that the delay line refused at tap 0, which the External interface timing
+marks as assumed.
 
 Eye scan
 ~~~~~~~~
@@ -1382,7 +1401,9 @@ crossing FIFOs, whose other side goes inactive at once.
        re-initializes from the precharge in under 1 us. Refresh stops only
        for the reset itself, so the contents survive a short reset, except
        the words of a write that the reset cut.
-     - The memory port is inactive until the SDRAM is initialized. Commands
+     - The memory port is inactive until the SDRAM is initialized, except
+       during the first initialization after configuration, when commands
+       wait for it (section SDRAM part figures). Commands
        in flight end with TARGET_ERROR at the target, and the core aborts
        them and discards their remaining beats and late responses. Local DMA
        transfers that use the memory port end with an error. The link stays
@@ -1848,7 +1869,12 @@ that only configuration clears records the first completed initialization and
 selects the short one with CKE high after it. We decided that ``mem_active``
 rises only after initialization, about 200 us after the first sdram reset ends
 and under 1 us after a later one, and that the controller executes commands one
-at a time in the order it accepts them. A refresh that falls due during a
+at a time in the order it accepts them. The board's memory engine holds the
+subsystem's ``mem_active`` high until the bridge's first rises after
+configuration, and passes no command meanwhile, so a peer request that meets
+the first initialization waits for it, well inside the 1 ms response timeout.
+A later sdram reset takes ``mem_active`` low and still ends requests with an
+error. A refresh that falls due during a
 command waits for its end, so one gap can reach about 11 us (1100 cycles and a
 4 KB command), while the count of owed refreshes keeps the average at one every
 1100 cycles, 8192 in 63 ms. Up to 7 can be owed.

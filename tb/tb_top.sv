@@ -691,8 +691,10 @@ module tb_top;
   endfunction
 
   // POWER-UP
-  // The short tests of CI wait for both memory ports instead of the fixed 260 us. A netlist
-  // build has no view of the ports and keeps the fixed wait.
+  // The short tests of CI wait for both speed bridges' memory ports instead of the fixed 260 us.
+  // The subsystem's own mem_active is held high during the first SDRAM initialization, so it
+  // cannot tell when the memory is ready. A netlist build has no view of the ports and keeps the
+  // fixed wait.
   task automatic power_up(input bit until_memory = 0);
     rst_n_a = 0;
     rst_n_b = 0;
@@ -707,7 +709,7 @@ module tb_top;
     // the SDRAM controllers take 200 us to initialize, and no memory command is served before
 `ifndef TB_NO_PROBES
     if (until_memory)
-      wait (board_a.u_subsystem.mem_active && board_b.u_subsystem.mem_active);
+      wait (board_a.u_sdram.mem_active && board_b.u_sdram.mem_active);
     else
 `endif
     if (!$test$plusargs("early_access"))

@@ -41,11 +41,14 @@ module c2c_rx_delay_ctrl #(
 
   // KEPT STATE
   // These flops have power-up values and no reset, so the taps and what we know of them
-  // survive a host-domain reset. The measurement runs again only after a new configuration.
+  // survive a host-domain reset. The measurement runs once per configuration, at the first
+  // accepted request. A host reset that cuts it short leaves measuring set, and the inputs
+  // are then loaded back to their power-up taps, because they may stand anywhere below them.
   /* verilator lint_off PROCASSINIT */
   logic [7:0][6:0] shadow  = RX_DELAY_TAPS;
   logic [7:0][6:0] powerup = RX_DELAY_TAPS;
   logic            measured = 1'b0;
+  logic            measuring = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   // SEQUENCER
@@ -63,7 +66,8 @@ module c2c_rx_delay_ctrl #(
   typedef enum logic [1:0] {
     MODE_HOST,
     MODE_DOWN,
-    MODE_UP
+    MODE_UP,
+    MODE_RESTORE
   } mode_t;
 
   state_t      state;
@@ -74,25 +78,18 @@ module c2c_rx_delay_ctrl #(
   logic [7:0]  steps_left;
   logic [7:0]  refused;
   logic [31:0] ctrl_value;
+  logic        pending;                 // accepted request waiting for the measurement
 
   // Request decode
   logic        ctrl_write;
   logic        ctrl_allowed;
   logic [7:0]  mask;
   logic [1:0]  operation;
-  logic        step_request_down;
-  logic [7:0]  at_end;
 
-  assign ctrl_write        = reg_req_valid && reg_req_write && reg_req_offset == OFFSET_CTRL;
-  assign ctrl_allowed      = !link_up_host && measured && state == IDLE && !rst_host;
-  assign mask              = reg_req_wdata[7:0];
-  assign operation         = reg_req_wdata[9:8];
-  assign step_request_down = operation == OP_DOWN;
-
-  always_comb begin
-    for (int p = 0; p < 8; p++)
-      at_end[p] = step_request_down ? shadow[p] == 7'd0 : shadow[p] == 7'd127;
-  end
+  assign ctrl_write   = reg_req_valid && reg_req_write && reg_req_offset == OFFSET_CTRL;
+  assign ctrl_allowed = !link_up_host && state == IDLE && !pending && !rst_host;
+  assign mask         = reg_req_wdata[7:0];
+  assign operation    = reg_req_wdata[9:8];
 
   // Outcome of a finished step
   logic [7:0] cflag_refused;
@@ -134,6 +131,37 @@ module c2c_rx_delay_ctrl #(
     end
   end
 
+  // OPERATION START
+  // A load or a step of the selected lanes. A lane at its range end is refused without moving.
+  task automatic start_operation(input logic [7:0] lanes, input logic [1:0] code);
+    logic [7:0] at_end;
+    for (int p = 0; p < 8; p++)
+      at_end[p] = code == OP_DOWN ? shadow[p] == 7'd0 : shadow[p] == 7'd127;
+    mode <= MODE_HOST;
+    case (code)
+      OP_LOAD: begin
+        delay_loadn <= ~lanes;
+        for (int p = 0; p < 8; p++) if (lanes[p]) shadow[p] <= powerup[p];
+        state <= LOAD_FIRST;
+      end
+      OP_UP, OP_DOWN: begin
+        step_down  <= code == OP_DOWN;
+        moving     <= lanes & ~at_end;
+        op_refused <= lanes & at_end;
+        for (int p = 0; p < 8; p++)
+          if (lanes[p] && !at_end[p]) delay_direction[p] <= code == OP_DOWN;
+        if ((lanes & ~at_end) == '0) begin
+          refused       <= lanes;
+          reg_rsp_valid <= 1'b1;
+          reg_rsp_error <= 1'b1;
+        end else begin
+          state <= RAISE;
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
   always_ff @(posedge clk_host) begin
     reg_rsp_valid <= 1'b0;
     reg_rsp_error <= 1'b0;
@@ -142,11 +170,12 @@ module c2c_rx_delay_ctrl #(
 
     case (state)
       IDLE: begin
-        // Power-up measurement, started with a load so that a run cut short by a reset
-        // begins again from the configured taps
-        if (!measured && !link_up_host) begin
+        if (pending) begin
+          pending <= 1'b0;
+          start_operation(ctrl_value[7:0], ctrl_value[9:8]);
+        end else if (measuring) begin
           delay_loadn <= '0;
-          mode        <= MODE_DOWN;
+          mode        <= MODE_RESTORE;
           state       <= LOAD_FIRST;
         end
       end
@@ -155,7 +184,10 @@ module c2c_rx_delay_ctrl #(
 
       LOAD_SECOND: begin
         delay_loadn <= '1;
-        if (mode == MODE_DOWN) begin
+        if (mode == MODE_RESTORE) begin
+          measuring <= 1'b0;
+          state     <= IDLE;
+        end else if (mode == MODE_DOWN) begin
           shadow          <= '0;
           steps_left      <= 8'(MEASURE_STEPS);
           step_down       <= 1'b1;
@@ -204,16 +236,24 @@ module c2c_rx_delay_ctrl #(
               for (int p = 0; p < 8; p++) moving[p] <= shadow_next[p] != 7'd0;
               step_down       <= 1'b0;
               delay_direction <= '0;
-              if (shadow_next != '0) state <= RAISE;
-              else                   measured <= 1'b1;
+              if (shadow_next != '0) begin
+                state <= RAISE;
+              end else begin
+                measured  <= 1'b1;
+                measuring <= 1'b0;
+              end
             end
           end
 
           // Step each lane back up by its own count
           default: begin
             moving <= up_next;
-            if (up_next != '0) state <= RAISE;
-            else               measured <= 1'b1;
+            if (up_next != '0) begin
+              state <= RAISE;
+            end else begin
+              measured  <= 1'b1;
+              measuring <= 1'b0;
+            end
           end
         endcase
       end
@@ -229,31 +269,18 @@ module c2c_rx_delay_ctrl #(
         reg_rsp_error <= !ctrl_allowed;
         if (ctrl_allowed) begin
           ctrl_value <= reg_req_wdata;
-          mode       <= MODE_HOST;
-          if (mask != '0) begin
-            case (operation)
-              OP_LOAD: begin
-                delay_loadn <= ~mask;
-                for (int p = 0; p < 8; p++) if (mask[p]) shadow[p] <= powerup[p];
-                state <= LOAD_FIRST;
-              end
-              OP_UP, OP_DOWN: begin
-                // A lane at its range end is refused without moving
-                step_down  <= step_request_down;
-                moving     <= mask & ~at_end;
-                op_refused <= mask & at_end;
-                for (int p = 0; p < 8; p++)
-                  if (mask[p] && !at_end[p]) delay_direction[p] <= step_request_down;
-                if ((mask & ~at_end) == '0) begin
-                  refused       <= mask;
-                  reg_rsp_valid <= 1'b1;
-                  reg_rsp_error <= 1'b1;
-                end else begin
-                  state <= RAISE;
-                end
-              end
-              default: ;
-            endcase
+          if (mask != '0 && operation != 2'd0) begin
+            if (measured) begin
+              start_operation(mask, operation);
+            end else begin
+              // The power-up measurement goes first, started with a load so that a run cut
+              // short by a reset begins again from the configured taps
+              pending     <= 1'b1;
+              measuring   <= 1'b1;
+              delay_loadn <= '0;
+              mode        <= MODE_DOWN;
+              state       <= LOAD_FIRST;
+            end
           end
         end
       end else if (reg_req_write) begin
@@ -261,7 +288,7 @@ module c2c_rx_delay_ctrl #(
       end else if (reg_req_offset == OFFSET_CTRL) begin
         reg_rsp_rdata <= ctrl_value;
       end else if (reg_req_offset == OFFSET_STATUS) begin
-        reg_rsp_rdata <= {21'd0, state != IDLE, measured, link_up_host, refused};
+        reg_rsp_rdata <= {21'd0, state != IDLE || pending, measured, link_up_host, refused};
       end else if (reg_req_offset[7:3] == OFFSET_TAPS) begin
         reg_rsp_rdata <= {24'd0, measured, shadow[reg_req_offset[2:0]]};
       end else begin
@@ -278,6 +305,7 @@ module c2c_rx_delay_ctrl #(
       steps_left      <= '0;
       refused         <= '0;
       ctrl_value      <= '0;
+      pending         <= 1'b0;
       delay_loadn     <= '1;
       delay_move      <= '0;
       delay_direction <= '0;

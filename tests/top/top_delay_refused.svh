@@ -1,5 +1,5 @@
-// Delay moves that must be refused: a load and a step on either board during DMA, and steps past
-// either end of the range. Steps that reverse direction every time keep the shadow count equal to
+// Delay moves that must be refused: a load and a step on either board during DMA, before the
+// power-up taps are measured, and steps past either end of the range. Steps that reverse direction every time keep the shadow count equal to
 // the delay line's own tap. Unknown and read-only board registers answer NAK.
 task automatic top_delay_refused();
   bit          up;
@@ -27,13 +27,13 @@ task automatic top_delay_refused();
   for (int board = 0; board < 2; board++) begin
     delay_read(board, status, taps, valid);
     $display("board %s: RX_DELAY_STATUS %08h, shadow taps %s", board_name(board), status, taps_text(taps));
-    if (!valid || status[8] != 1'b1 || status[10] != 1'b0)
-      fail($sformatf("board %s: RX_DELAY_STATUS %08h with the link up, expected link_up, measured and idle",
+    if (valid || status[9:8] != 2'b01 || status[10] != 1'b0)
+      fail($sformatf("board %s: RX_DELAY_STATUS %08h with the link up, expected link_up, not measured and idle",
                      board_name(board), status));
     for (int p = 0; p < 8; p++)
-      if (taps[p] != 40)
-        fail($sformatf("board %s: lane %0d measured at power-up tap %0d, built with 40", board_name(board), p,
-                       taps[p]));
+      if (taps[p] != 40 || delayf_tap(board, p) != 40)
+        fail($sformatf("board %s: lane %0d has shadow %0d and delay line tap %0d before any request, built with 40",
+                       board_name(board), p, taps[p], delayf_tap(board, p)));
     board_write(board, RX_DELAY_STATUS, 32'h0, ack);
     if (ack)
       fail($sformatf("board %s acknowledged a write of RX_DELAY_STATUS", board_name(board)));
@@ -74,6 +74,8 @@ task automatic top_delay_refused();
           fail("the DMA ended before the delay moves");
         delay_read(board, status, taps, valid);
         board_read(board, RX_DELAY_CTRL, value, ack);
+        if (status[9])
+          fail($sformatf("board %s measured its power-up taps at a refused move", board_name(board)));
         if (status[7:0] != status_before[7:0] || value != ctrl_before)
           fail($sformatf("board %s: refused mask %02h and RX_DELAY_CTRL %08h after the refused moves, %02h and %08h before",
                          board_name(board), status[7:0], value, status_before[7:0], ctrl_before));

@@ -86,14 +86,21 @@ function automatic string taps_text(input int taps [8]);
   return text;
 endfunction
 
-// Wait for the power-up measurement and for link_up low as the host domain sees it.
+// Wait for link_up low as the host domain sees it. The power-up taps are measured at the first
+// accepted load or step, so a board that has not measured them yet is given a load of every
+// lane, which leaves each at its power-up tap.
 task automatic delay_wait_ready(input int board, input int timeout_us, output bit ready);
   logic [31:0] status;
   bit          ack;
   realtime     limit = $realtime + timeout_us * 1000.0;
   do begin
     board_read(board, RX_DELAY_STATUS, status, ack);
-    ready = ack && status[9] && !status[8] && !status[10];
+    ready = ack && !status[8] && !status[10];
+    if (ready && !status[9]) begin
+      delay_write(board, 8'hFF, DELAY_LOAD, ack);
+      board_read(board, RX_DELAY_STATUS, status, ready);
+      ready &= ack && status[9];
+    end
     if (!ready)
       #(1000);
   end while (!ready && $realtime < limit);

@@ -129,7 +129,7 @@ module tb_rx_delay;
     @(negedge clk_host);
     reg_req_valid  <= 1'b0;
     last_cycles = 0;
-    while (!reg_rsp_valid && last_cycles < 2000) begin
+    while (!reg_rsp_valid && last_cycles < 5000) begin
       @(negedge clk_host);
       last_cycles++;
     end
@@ -236,43 +236,80 @@ module tb_rx_delay;
   initial begin
     for (int p = 0; p < 8; p++) powerup[p] = int'(TAPS[7*p +: 7]);
 
-    // POWER-UP WITH THE LINK UP: measurement held off
+    // POWER-UP: the taps stay where configuration put them until a request is accepted
     repeat (10) @(negedge clk_host);
     rst_host <= 1'b0;
     repeat (100) @(negedge clk_host);
     read(STATUS, data);
-    check("link up at power-up: measurement held off", data[10:8] == 3'b001 && activity() == 0);
+    check("power-up with the link up: not measured, idle", data[10:8] == 3'b001 && activity() == 0);
     write_ctrl(UP, 8'hFF, error);
     check("link up and not measured: write NAK, nothing moved", error && activity() == 0 &&
           taps_are_powerup());
-
-    // MEASUREMENT, cut short by a host reset and then run whole
     link_up <= 1'b0;
+    repeat (2000) @(negedge clk_host);
+    read(STATUS, data);
+    read_taps();
+    check("link down: no measurement without a request, STATUS and TAP valid bits 0",
+          data[10:8] == 3'b000 && !valid && activity() == 0);
+    write_ctrl(2'd0, 8'hFF, error);
+    check("operation 0 before the measurement: ACK, nothing moved", !error && activity() == 0);
+    write_ctrl(UP, 8'h00, error);
+    check("empty mask before the measurement: ACK, nothing moved", !error && activity() == 0);
+    check("no MOVE or LOADN from power-up until the first accepted request",
+          activity() == 0 && taps_are_powerup());
+
+    // MEASUREMENT AT THE FIRST ACCEPTED REQUEST, cut short by a host reset
+    @(negedge clk_host);
+    reg_req_valid  <= 1'b1;
+    reg_req_write  <= 1'b1;
+    reg_req_offset <= CTRL;
+    reg_req_wdata  <= command(DOWN, 8'h02);
+    @(negedge clk_host);
+    reg_req_valid  <= 1'b0;
     repeat (300) @(negedge clk_host);
     read(STATUS, data);
     check("measurement running: STATUS busy, not valid", data[10:9] == 2'b10 && data[8] == 1'b0);
     write_ctrl(DOWN, 8'h01, error);
     read(CTRL, data);
-    check("write during the measurement: NAK, CTRL unchanged", error && data == 32'd0);
+    check("write during the measurement: NAK, CTRL keeps the accepted request",
+          error && data == command(DOWN, 8'h02));
     rst_host <= 1'b1;
     repeat (5) @(negedge clk_host);
+    activity_before = activity();
     rst_host <= 1'b0;
-    @(negedge loadn[0]);
-    measure_start = $realtime;
-    wait (dut.measured);
-    $display("INFO measurement after the load: %0.2f us", ($realtime - measure_start) / 1.0e6);
+    repeat (100) @(negedge clk_host);
+    read(STATUS, data);
+    check("measurement cut by a host reset: one load back to the power-up taps, not measured",
+          activity() == activity_before + 8 && taps_are_powerup() && data[10:9] == 2'b00);
+
+    // MEASUREMENT RUN WHOLE, then the request acts
+    activity_before = activity();
+    fork
+      begin
+        @(negedge loadn[0]);
+        measure_start = $realtime;
+        wait (dut.measured);
+        $display("INFO measurement after the load: %0.2f us", ($realtime - measure_start) / 1.0e6);
+      end
+      write_ctrl(DOWN, 8'h02, error);
+    join
     check("measurement under 25 us at 60 MHz", $realtime - measure_start < 25.0e6);
+    expect_powerup();
+    expected[1]--;
+    check("first accepted request: ACK, measured, then lane 1 one tap less",
+          !error && dut.measured && taps_are_expected());
     read_taps();
     begin
       bit same;
       same = 1'b1;
-      for (int p = 0; p < 8; p++) same = same && shadow[p] == powerup[p];
-      check("measured taps equal the power-up values 0 40 87 127 1 126 40 63",
-            valid && same && taps_are_powerup());
+      for (int p = 0; p < 8; p++) same = same && shadow[p] == expected[p];
+      check("measured taps equal the power-up values 0 40 87 127 1 126 40 63, lane 1 stepped",
+            valid && same);
     end
+    write_ctrl(LOAD, 8'h02, error);
     read(STATUS, data);
     check("STATUS after measurement: valid, idle, link down, none refused",
-          data == 32'h0000_0200);
+          !error && taps_are_powerup() && data == 32'h0000_0200);
 
     // STEPS AND LOAD
     write_ctrl(UP, 8'b0000_0110, error);
