@@ -1206,8 +1206,11 @@ A fill writes, and a check expects, at byte address ``a`` the 64-bit word
 
 Bits [7:0] of a word are the byte at its address, as on the memory port.
 Since the word depends on the offset from the base and not on the address, a
-range copied to another address checks against the source's seed and base,
-and any part of a range can be checked alone. A destination should be filled
+range copied to another address checks against the source's seed with the
+base moved by the same distance. We fill a range with its start address as
+the base, so a copy is checked with the source's seed and the destination's
+start as the base, and any part of a range can be checked alone with the
+range's own base. A destination should be filled
 with another seed first, so that a transfer that never arrived cannot check
 equal. The testbench's backdoor fill and compare use the same definition
 (``c2c_mem_pattern_word`` in ``rtl/board/c2c_board_pkg.sv``, on word addresses), and the host
