@@ -95,13 +95,14 @@ class Board:
 
     # REGISTERS
     def read(self, name, index=None):
-        return self.link.read(address(name, index))
+        return self.link.read(name if isinstance(name, int) else address(name, index))
 
     def write(self, name, value, index=None):
         try:
-            self.link.write(address(name, index), value)
+            self.link.write(name if isinstance(name, int) else address(name, index), value)
         except NakError:
-            raise BoardError(f"{self.name}: write of {value:#x} to {name if index is None else f'{name}_{index}'} "
+            where = f"{name:#06x}" if isinstance(name, int) else name if index is None else f"{name}_{index}"
+            raise BoardError(f"{self.name}: write of {value:#x} to {where} "
                              f"refused (NAK)") from None
 
     def read_many(self, names):
