@@ -558,3 +558,62 @@ class FakeTransport(Transport):
 
     def close(self, status=0, text=""):
         self.closed = (status, text)
+
+
+def serve(path, transport):
+    """Serve one connection on a Unix socket with the typed records of the simulation transport, answered
+    by `transport` (a FakeTransport). Returns the thread; its `ended` attribute holds the Q status and text."""
+    import os
+    import socket
+    import struct
+    import threading
+
+    if os.path.exists(path):
+        os.unlink(path)
+    server = socket.socket(socket.AF_UNIX, socket.SOCK_STREAM)
+    server.bind(path)
+    server.listen(1)
+
+    def exactly(sock, size):
+        data = b""
+        while len(data) < size:
+            chunk = sock.recv(size - len(data))
+            if not chunk:
+                raise EOFError
+            data += chunk
+        return data
+
+    def answer(sock, body):
+        sock.sendall(struct.pack("<H", len(body)) + body)
+
+    def loop_():
+        sock, _ = server.accept()
+        try:
+            while True:
+                (length,) = struct.unpack("<H", exactly(sock, 2))
+                body = exactly(sock, length)
+                kind, payload = body[:1], body[1:]
+                if kind == b"C":
+                    transport.send(payload)
+                elif kind == b"W":
+                    count, limit = struct.unpack("<IQ", payload)
+                    data = transport.receive(count, limit)
+                    answer(sock, b"D" + struct.pack("<Q", transport.now()) + data)
+                elif kind == b"B":
+                    ram, lane, first = struct.unpack("<BBH", payload[:4])
+                    words = [struct.unpack("<Q", payload[k:k + 8])[0] for k in range(4, len(payload), 8)]
+                    transport.backdoor(ram, lane, first, words)
+                    answer(sock, b"A")
+                elif kind == b"Q":
+                    thread.ended = (payload[0], payload[1:].decode(errors="replace"))
+                    break
+        except EOFError:
+            thread.ended = None
+        finally:
+            sock.close()
+            server.close()
+
+    thread = threading.Thread(target=loop_, daemon=True)
+    thread.ended = None
+    thread.start()
+    return thread

@@ -255,16 +255,17 @@ class ProgramTransport(Transport):
             self.process.wait()
 
 
-def open_transport(socket_path=None, tcp=None, program=None, reply_timeout_ns=None):
+def open_transport(socket_path=None, tcp=None, program=None, reply_timeout_ns=None, connect_timeout_s=60.0):
     """One transport from the command-line forms: a socket path, "HOST:PORT" or a program command."""
     given = [x for x in (socket_path, tcp, program) if x]
     if len(given) != 1:
         raise TransportError("give exactly one of a socket path, a TCP address and a bench program")
     if socket_path:
-        return SocketTransport(path=socket_path, reply_timeout_ns=reply_timeout_ns)
+        return SocketTransport(path=socket_path, connect_timeout_s=connect_timeout_s, reply_timeout_ns=reply_timeout_ns)
     if tcp:
         host, _, port = tcp.rpartition(":")
         if not host or not port.isdigit():
             raise TransportError(f"TCP address '{tcp}' is not HOST:PORT")
-        return SocketTransport(host=host, port=int(port), reply_timeout_ns=reply_timeout_ns)
+        return SocketTransport(host=host, port=int(port), connect_timeout_s=connect_timeout_s,
+                               reply_timeout_ns=reply_timeout_ns)
     return ProgramTransport(program, reply_timeout_ns=reply_timeout_ns)
