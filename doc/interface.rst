@@ -1022,6 +1022,32 @@ A test that uses the socket fails when its program disconnects without
 ``Q``, when no program connects within 60 s of real time, or when the
 testbench waits more than 300 s of real time for a record.
 
+The length L counts the type byte, and every field is little-endian. The
+testbench powers both boards up and waits until the SDRAM controllers are
+active before it serves a record, and it serves none until every socket that
+a plusarg names has its program connected, so a program that does not need a
+board still connects to it and sends ``Q``. Records are taken in order, and a
+record that follows a ``W`` is taken only after that wait is answered. The
+limit of a ``W`` counts from the time the record is taken, and the ``D``
+answer carries the simulated time at which it was sent, which is exact at the
+limit because time then runs in steps that end on it. While a program waits,
+its reply bytes are looked for every 20 ns and the sockets are read every
+1 us of simulated time.
+
+A ``B`` record writes its words into the RAM of the socket's board from the
+first word on, as the PATTERN_ADDR fields name them (lane k of the TX RAMs,
+the checker of receive lane p). The load takes no simulated time and does not
+pass through the register bus, so it is not refused while the RAM is active.
+It is answered with ``E`` when the RAM or lane does not exist, when the words
+would run past word 503, when the payload is not a whole number of words, and
+in a netlist build, which has no RAM arrays. A ``B`` record may hold all 504
+words, because the 512-byte limit is that of the bench's USB write.
+
+The real-time limits can be shortened for a test with ``+host_connect_limit_s=N``
+and ``+host_record_limit_s=N``. In ``tests/top/run.sh`` a test whose name
+starts with ``host_`` runs the testbench and the program of that name side by
+side, each board on a socket of its own, and passes only when both pass.
+
 
 Board registers
 ---------------

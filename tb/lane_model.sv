@@ -262,7 +262,7 @@ module lane_model #(
         value = eye_level[p].pop_front();
         if (due > $realtime)
           #(due - $realtime);
-        if (eye_lanes[p])
+        if (eye_lanes[p] && !clock_stopped)
           rx_p[p] = value;
       end
     end
@@ -496,6 +496,21 @@ module lane_model #(
   endtask
 
   task automatic start_clock();
+    clock_stopped = 0;
+  endtask
+
+  // A pulled cable: every lane and the clock low at once until plug.
+  task automatic pull();
+    for (int p = 0; p < 8; p++)
+      drop_lane(p);
+    clock_stopped = 1;
+    rx_p = '0;
+    fclk_out = 0;
+  endtask
+
+  task automatic plug();
+    for (int p = 0; p < 8; p++)
+      restore_lane(p);
     clock_stopped = 0;
   endtask
 

@@ -13,37 +13,40 @@
 
 module tb_top;
 
+  localparam int A = 0;
+  localparam int B = 1;
+
   // BOARD OSCILLATORS
   // Each board's 25 MHz oscillator runs off nominal by its own ppm figure. Edge times are kept
-  // as real numbers so that the offset survives rounding to the time precision.
-  real  ppm_a = -40.0;
-  real  ppm_b = 55.0;
-  logic clk25_a = 0;
-  logic clk25_b = 0;
+  // as real numbers so that the offset survives rounding to the time precision. A board's
+  // oscillator can start late (+osc_delay_a_us, +osc_delay_b_us), as on a bench where one
+  // board is configured while the other runs.
+  real  ppm [2] = '{-40.0, 55.0};
+  real  osc_delay_us [2] = '{0.0, 0.0};
+  logic clk25 [2] = '{1'b0, 1'b0};
+  logic clk25_a, clk25_b;
+
+  assign clk25_a = clk25[A];
+  assign clk25_b = clk25[B];
 
   initial begin
     int value;
-    if ($value$plusargs("ppm_a=%d", value)) ppm_a = value;
-    if ($value$plusargs("ppm_b=%d", value)) ppm_b = value;
+    if ($value$plusargs("ppm_a=%d", value)) ppm[A] = value;
+    if ($value$plusargs("ppm_b=%d", value)) ppm[B] = value;
+    if ($value$plusargs("osc_delay_a_us=%d", value)) osc_delay_us[A] = value;
+    if ($value$plusargs("osc_delay_b_us=%d", value)) osc_delay_us[B] = value;
   end
 
-  initial begin
-    realtime next_edge = 0;
-    #1;
-    forever begin
-      next_edge += 20.0 * (1.0 + ppm_a * 1.0e-6);
-      #(next_edge - $realtime);
-      clk25_a = ~clk25_a;
-    end
-  end
-
-  initial begin
-    realtime next_edge = 7.3;
-    #1;
-    forever begin
-      next_edge += 20.0 * (1.0 + ppm_b * 1.0e-6);
-      #(next_edge - $realtime);
-      clk25_b = ~clk25_b;
+  for (genvar board = 0; board < 2; board++) begin : g_oscillator
+    initial begin
+      realtime next_edge = board == A ? 0.0 : 7.3;
+      #1;
+      next_edge += osc_delay_us[board] * 1000.0;
+      forever begin
+        next_edge += 20.0 * (1.0 + ppm[board] * 1.0e-6);
+        #(next_edge - $realtime);
+        clk25[board] = ~clk25[board];
+      end
     end
   end
 
@@ -129,13 +132,46 @@ module tb_top;
 `endif
 
   // LANE CABLE, one model each way
+  // With +loop, cable_ab carries board A's lanes and forwarded clock back to board A, and board
+  // B's receive pins are held low, so B never sees a link and never disturbs A.
+  bit         loop_board = 0;
+  logic [7:0] ab_rx_p, ba_rx_p;
+  logic       ab_fclk, ba_fclk;
+
+  initial loop_board = $test$plusargs("loop");
+
   lane_model #(.NAME("AtoB")) cable_ab (
-    .tx_p(a_lane_tx_p), .fclk_in(a_fclk_tx_p), .rx_p(b_lane_rx_p), .fclk_out(b_fclk_rx_p)
+    .tx_p(a_lane_tx_p), .fclk_in(a_fclk_tx_p), .rx_p(ab_rx_p), .fclk_out(ab_fclk)
   );
 
   lane_model #(.NAME("BtoA")) cable_ba (
-    .tx_p(b_lane_tx_p), .fclk_in(b_fclk_tx_p), .rx_p(a_lane_rx_p), .fclk_out(a_fclk_rx_p)
+    .tx_p(b_lane_tx_p), .fclk_in(b_fclk_tx_p), .rx_p(ba_rx_p), .fclk_out(ba_fclk)
   );
+
+  assign a_lane_rx_p = loop_board ? ab_rx_p : ba_rx_p;
+  assign a_fclk_rx_p = loop_board ? ab_fclk : ba_fclk;
+  assign b_lane_rx_p = loop_board ? 8'h00 : ab_rx_p;
+  assign b_fclk_rx_p = loop_board ? 1'b0 : ab_fclk;
+
+  // Every lane and the forwarded clock of the loop lost together, as a pulled cable.
+  task automatic loop_pull();
+    cable_ab.pull();
+  endtask
+
+  task automatic loop_restore();
+    cable_ab.plug();
+  endtask
+
+  // The board's reversed cable with the slowest lane skew_blocks behind, in each direction
+  // that carries a link.
+  task automatic board_cable(input int skew_blocks = 32);
+    cable_ab.set_reversed();
+    cable_ba.set_reversed();
+    for (int p = 0; p < 8; p++) begin
+      cable_ab.set_skew_blocks(p, skew_blocks * p / 7);
+      cable_ba.set_skew_blocks(p, skew_blocks * (7 - p) / 7);
+    end
+  endtask
 
   // MEMORIES AND HOST CHIPS
   // board traces between image A and its SDRAM
@@ -244,14 +280,44 @@ module tb_top;
     .rd_n(b_usb_rd_n), .wr_n(b_usb_wr_n), .oe_n(b_usb_oe_n), .siwu_n(b_usb_siwu_n)
   );
 
+  // USB CLOCK START
+  // A board's USB clock can start a given time after its forwarded clock output starts, or when
+  // its link_up rises, as on a bench whose host opens the FIFO chip late.
+  logic [1:0] fclk_tx_out, link_up_pin;
+
+  assign fclk_tx_out = {b_fclk_tx_p, a_fclk_tx_p};
+  assign link_up_pin = {led_b[0], led_a[0]};
+
+  function automatic void usb_clock_run(input int board, input bit run);
+    if (board == A) usb_a.running = run;
+    else            usb_b.running = run;
+  endfunction
+
+  for (genvar board = 0; board < 2; board++) begin : g_usb_clock
+    initial begin
+      int after_us;
+      if ($value$plusargs(board == A ? "host_clk_after_fclk_a_us=%d" : "host_clk_after_fclk_b_us=%d", after_us)) begin
+        usb_clock_run(board, 0);
+        @(posedge fclk_tx_out[board]);
+        $display("board %s forwarded clock starts at %t, its USB clock %0d us later", board_name(board), $realtime,
+                 after_us);
+        #(after_us * 1000.0);
+        usb_clock_run(board, 1);
+      end else if ($test$plusargs(board == A ? "host_clk_after_link_a" : "host_clk_after_link_b")) begin
+        usb_clock_run(board, 0);
+        @(posedge link_up_pin[board]);
+        $display("board %s link_up rises at %t, its USB clock starts", board_name(board), $realtime);
+        usb_clock_run(board, 1);
+      end
+    end
+  end
+
   // TEST STATE
   string test_name;
   string out_dir = ".";
   int    test_failures = 0;
   int    expect_file [2] = '{0, 0};
   string capture_suffix = "";
-  localparam int A = 0;
-  localparam int B = 1;
   localparam int A_TO_B = 0;
   localparam int B_TO_A = 1;
 
@@ -717,6 +783,244 @@ module tb_top;
   // TESTS
 `include "top_tests.svh"
 
+  // HOST PROGRAM SOCKETS
+  // A host program drives each board's USB FIFO model over a Unix socket in records of a
+  // 2-byte length and a type byte (Chip-to-chip link interface, section Host program
+  // transport). Simulated time runs only while some program waits in a W record, so whenever
+  // none waits the testbench blocks in poll() and time stands still.
+  import "DPI-C" function int    host_socket_listen(input int board, input string path);
+  import "DPI-C" function string host_socket_error(input int board);
+  import "DPI-C" function int    host_socket_state(input int board);
+  import "DPI-C" function int    host_socket_poll(input int timeout_ms);
+  import "DPI-C" function int    host_socket_record(input int board);
+  import "DPI-C" function int    host_socket_pending(input int board);
+  import "DPI-C" function int    host_socket_byte(input int board, input int index);
+  import "DPI-C" function void   host_socket_next(input int board);
+  import "DPI-C" function void   host_socket_put(input int board, input int value);
+  import "DPI-C" function int    host_socket_send(input int board);
+  import "DPI-C" function void   host_socket_close(input int board);
+  import "DPI-C" function real   host_socket_seconds();
+
+  localparam int  SOCKET_LISTENING = 1;
+  localparam int  SOCKET_CONNECTED = 2;
+  localparam int  SOCKET_CLOSED    = 3;
+  localparam real HOST_STEP_NS     = 20.0;     // reply check while a program waits
+  localparam real HOST_POLL_NS     = 1000.0;   // socket poll while time runs
+
+  bit      host_named [2];
+  bit      host_quit [2];
+  bit      host_waiting [2];
+  int      host_wait_count [2];
+  realtime host_wait_until [2];
+  int      host_connect_limit_s = 60;
+  int      host_record_limit_s = 300;
+
+  function automatic int host_fifo_held(input int board);
+    return board == A ? usb_a.from_board.size() : usb_b.from_board.size();
+  endfunction
+
+  function automatic logic [7:0] host_fifo_take(input int board);
+    return board == A ? usb_a.from_board.pop_front() : usb_b.from_board.pop_front();
+  endfunction
+
+  function automatic void host_fifo_give(input int board, input logic [7:0] value);
+    if (board == A) usb_a.to_board.push_back(value);
+    else            usb_b.to_board.push_back(value);
+  endfunction
+
+  // little-endian field of the record at the front
+  function automatic longint host_field(input int board, input int first, input int bytes);
+    longint value = 0;
+    for (int i = bytes - 1; i >= 0; i--)
+      value = (value << 8) | longint'(host_socket_byte(board, first + i));
+    return value;
+  endfunction
+
+  function automatic string host_text(input int board, input int first);
+    string text = "";
+    for (int i = first; i < host_socket_record(board); i++)
+      text = {text, string'(8'(host_socket_byte(board, i)))};
+    return text;
+  endfunction
+
+  function automatic void host_answer_text(input int board, input string kind, input string text);
+    host_socket_put(board, kind[0]);
+    for (int i = 0; i < text.len(); i++)
+      host_socket_put(board, text[i]);
+    void'(host_socket_send(board));
+  endfunction
+
+  task automatic host_listen();
+    string path;
+    void'($value$plusargs("host_connect_limit_s=%d", host_connect_limit_s));
+    void'($value$plusargs("host_record_limit_s=%d", host_record_limit_s));
+    for (int board = 0; board < 2; board++)
+      if ($value$plusargs(board == A ? "host_socket_a=%s" : "host_socket_b=%s", path)) begin
+        host_named[board] = 1;
+        if (host_socket_listen(board, path) != 0)
+          fail($sformatf("board %s socket: %s", board_name(board), host_socket_error(board)));
+        else
+          $display("board %s serves its USB FIFO on %s", board_name(board), path);
+      end
+    if (!host_named[A] && !host_named[B])
+      fail("no +host_socket_a or +host_socket_b given");
+  endtask
+
+  // The backdoor load of a pattern RAM: RAM, lane, first word, then the words.
+  task automatic host_backdoor(input int board);
+    int ram = int'(host_field(board, 1, 1));
+    int lane = int'(host_field(board, 2, 1));
+    int first = int'(host_field(board, 3, 2));
+    int words = (host_socket_record(board) - 5) / 8;
+`ifdef TB_NO_PROBES
+    host_answer_text(board, "E", "a netlist build has no pattern RAMs to load");
+`else
+    if (ram > 1 || lane > 7 || words < 1 || (host_socket_record(board) - 5) % 8 != 0 ||
+        first + words > PATTERN_WORDS) begin
+      host_answer_text(board, "E", $sformatf("no load of %0d words from word %0d into RAM %0d of lane %0d",
+                                             words, first, ram, lane));
+      return;
+    end
+    for (int i = 0; i < words; i++)
+      pat_poke(board, ram == 1, lane, first + i, 64'(host_field(board, 5 + 8 * i, 8)));
+    host_answer_text(board, "A", "");
+`endif
+  endtask
+
+  // Takes one record; returns 0 when the test must end.
+  task automatic host_take(input int board, output bit go_on);
+    int    length = host_socket_record(board);
+    string kind = string'(8'(host_socket_byte(board, 0)));
+    go_on = 1;
+    case (kind)
+      "C": begin
+        if (length < 2 || length > 513) begin
+          fail($sformatf("board %s program sent a C record of %0d bytes", board_name(board), length - 1));
+          go_on = 0;
+        end
+        for (int i = 1; i < length; i++)
+          host_fifo_give(board, 8'(host_socket_byte(board, i)));
+      end
+      "W": begin
+        if (length != 13) begin
+          fail($sformatf("board %s program sent a W record of %0d bytes", board_name(board), length - 1));
+          go_on = 0;
+        end
+        host_waiting[board] = 1;
+        host_wait_count[board] = int'(host_field(board, 1, 4));
+        host_wait_until[board] = $realtime + real'(host_field(board, 5, 8));
+      end
+      "B": host_backdoor(board);
+      "Q": begin
+        int status = length > 1 ? int'(host_field(board, 1, 1)) : -1;
+        $display("board %s program ended with status %0d: %s", board_name(board), status, host_text(board, 2));
+        if (status != 0)
+          fail($sformatf("board %s program ended with status %0d", board_name(board), status));
+        host_quit[board] = 1;
+      end
+      default: begin
+        fail($sformatf("board %s program sent a record of type %02h", board_name(board),
+                       host_socket_byte(board, 0)));
+        go_on = 0;
+      end
+    endcase
+    host_socket_next(board);
+    if (host_quit[board])
+      host_socket_close(board);
+  endtask
+
+  // Answers a wait once its reply bytes are held or its limit has passed.
+  function automatic void host_answer_wait(input int board);
+    longint now_ns = longint'($realtime);
+    int     count;
+    if (!host_waiting[board] || ($realtime < host_wait_until[board] &&
+                                 (host_wait_count[board] == 0 || host_fifo_held(board) < host_wait_count[board])))
+      return;
+    count = host_fifo_held(board) < host_wait_count[board] ? host_fifo_held(board) : host_wait_count[board];
+    host_socket_put(board, "D");
+    for (int i = 0; i < 8; i++)
+      host_socket_put(board, int'(now_ns >> (8 * i)) & 8'hFF);
+    for (int i = 0; i < count; i++)
+      host_socket_put(board, host_fifo_take(board));
+    void'(host_socket_send(board));
+    host_waiting[board] = 0;
+  endfunction
+
+  // Serves the named sockets until every program has sent Q or one of them fails.
+  task automatic host_serve();
+    real     since = host_socket_seconds();
+    realtime next_poll = $realtime;
+    bit      go_on = 1;
+
+    // every named socket connected before any record is served
+    while (!((!host_named[A] || host_socket_state(A) != SOCKET_LISTENING) &&
+             (!host_named[B] || host_socket_state(B) != SOCKET_LISTENING))) begin
+      void'(host_socket_poll(200));
+      if (host_socket_seconds() - since > host_connect_limit_s) begin
+        fail($sformatf("no program connected within %0d s", host_connect_limit_s));
+        return;
+      end
+    end
+
+    while (go_on) begin
+      bit waiting = 0;
+      for (int board = 0; board < 2; board++) begin
+        if (!host_named[board] || host_quit[board])
+          continue;
+        while (go_on && !host_quit[board] && !host_waiting[board] && host_socket_record(board) > 0)
+          host_take(board, go_on);
+        host_answer_wait(board);
+        waiting |= host_waiting[board];
+        if (go_on && !host_quit[board] && !host_waiting[board] && host_socket_record(board) == 0 &&
+            host_socket_state(board) != SOCKET_CONNECTED) begin
+          fail($sformatf("board %s program disconnected without Q (%s, %0d bytes of a record left)",
+                         board_name(board), host_socket_error(board), host_socket_pending(board)));
+          go_on = 0;
+        end
+      end
+      if ((!host_named[A] || host_quit[A]) && (!host_named[B] || host_quit[B]))
+        break;
+      if (!go_on)
+        break;
+
+      if (waiting) begin
+        // time runs, in steps that land on the earliest limit
+        realtime step = HOST_STEP_NS;
+        for (int board = 0; board < 2; board++)
+          if (host_waiting[board] && host_wait_until[board] - $realtime < step)
+            step = host_wait_until[board] - $realtime;
+        #(step);
+        if ($realtime >= next_poll) begin
+          void'(host_socket_poll(0));
+          next_poll = $realtime + HOST_POLL_NS;
+        end
+      end else begin
+        // time stands still until a record or a disconnect arrives
+        real blocked = host_socket_seconds();
+        while (host_socket_poll(1000) == 0 &&
+               !(host_named[A] && !host_quit[A] && host_socket_state(A) != SOCKET_CONNECTED) &&
+               !(host_named[B] && !host_quit[B] && host_socket_state(B) != SOCKET_CONNECTED))
+          if (host_socket_seconds() - blocked > host_record_limit_s) begin
+            fail($sformatf("no record from any program for %0d s", host_record_limit_s));
+            go_on = 0;
+            break;
+          end
+      end
+    end
+    host_socket_close(A);
+    host_socket_close(B);
+  endtask
+
+  // The boards brought up on the board's cable, or on the loop, and served.
+  task automatic host_socket();
+    host_listen();
+    if (test_failures != 0)
+      return;
+    board_cable();
+    power_up(1);
+    host_serve();
+  endtask
+
   // RUN
   initial begin
     $timeformat(-6, 3, " us", 12);
@@ -734,8 +1038,9 @@ module tb_top;
     finish_test();
   end
 
+  // A host program sets its own pace, so its runs are bounded by real time instead.
   initial begin
-    int timeout_us = 20_000;
+    int timeout_us = $test$plusargs("host_socket_") ? 1_000_000 : 20_000;
     void'($value$plusargs("timeout_us=%d", timeout_us));
     #(timeout_us * 1000.0);
     fail($sformatf("time-out after %0d us", timeout_us));

@@ -27,7 +27,7 @@ module usb_fifo_model #(
   int          rxf_stall_percent;     // chance of holding RXF# high on a cycle with data
   int          txe_stall_percent;     // chance of holding TXE# high on a cycle with room
   int          reply_timeout_cycles;
-  bit          running;
+  bit          running = 1;  // CLKOUT toggles
 
   logic [7:0] to_board   [$];
   logic [7:0] from_board [$];
@@ -43,7 +43,6 @@ module usb_fifo_model #(
     rxf_stall_percent = 0;
     txe_stall_percent = 0;
     reply_timeout_cycles = 60_000;
-    running = 1;
     clkout = 0;
     forever begin
       #(HALF_PERIOD);

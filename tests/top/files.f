@@ -12,3 +12,4 @@ tb/sdram_model.sv
 tb/sdram_board.sv
 tb/usb_fifo_model.sv
 tb/tb_top.sv
+tb/host_socket.c

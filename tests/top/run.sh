@@ -5,7 +5,7 @@ ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/top}
 SEED=${SEED:-1}
 CI_TESTS="top_smoke top_bringup_perm top_dma_4k top_square_wave top_reset_core_short top_lane_loss_short
-  top_pattern_short top_eye_scan_short"
+  top_pattern_short top_eye_scan_short host_transport_smoke host_transport_smoke+loop"
 MORE_TESTS="top_lane_hold12 top_relock_budget top_reset_tx_left top_reset_tx_right top_reset_rx_left
   top_reset_rx_right top_reset_core top_reset_sdram top_reset_host top_lane_toggle top_idle_bit_error
   top_lane_counter_stale top_sdram_hold top_trace top_host_protocol top_reply_ecc top_timeout top_lane_loss
@@ -14,13 +14,49 @@ MORE_TESTS="top_lane_hold12 top_relock_budget top_reset_tx_left top_reset_tx_rig
   top_pattern_pins top_eye_scan_flip top_eye_scan_void top_delay_refused top_calibrated_powerup
   top_calibrated_powerup_missing"
 RATE_SELF_TEST=1
+HOST_SELF_TEST=1
 case "${1:-ci}" in
   ci)   TESTS=$CI_TESTS ;;
   more) TESTS="$CI_TESTS $MORE_TESTS" ;;
   full) TESTS="$CI_TESTS $MORE_TESTS top_eye_scan top_eye_scan+delayf_step_ps=20 top_rate_write top_rate_read
     top_both_read" ;;
-  build) TESTS= RATE_SELF_TEST= ;;
-  *)    TESTS=$* RATE_SELF_TEST= ;;
+  build) TESTS= RATE_SELF_TEST= HOST_SELF_TEST= ;;
+  -h|--help)
+    cat << 'END'
+usage: bash tests/top/run.sh [ci | more | full | build | TEST...]
+
+A TEST is a name from tests/top/top_tests.svh, optionally followed by plusargs
+(top_rate_write+kilobytes=64+skew_blocks=8), and runs in build/top/<TEST>.
+
+A test whose name starts with host_ runs the simulation as +test=host_socket,
+which brings both boards up on the reversed cable and serves each board's USB
+FIFO on a fresh Unix socket, and beside it the program
+  python3 tests/host/<name>.py --socket-a PATH --socket-b PATH [--loop]
+with host/ and tests/host/ on PYTHONPATH (--loop when +loop is given). It
+passes only if the simulation passes and the program exits 0. A program that
+exits nonzero, disconnects without a Q record or runs past HOST_TIME_LIMIT
+seconds (1800) fails the test, and the other side is killed. The records are
+given in the interface document, section Host program transport.
+
+Plusargs of the testbench:
+  +loop                  board A's lanes and forwarded clock return to A
+                         through cable_ab, and B's receive pins are held low
+  +osc_delay_a_us=N      start that board's 25 MHz oscillator N us late
+  +osc_delay_b_us=N
+  +host_clk_after_fclk_a_us=N
+  +host_clk_after_fclk_b_us=N
+                         start that board's USB clock N us after its
+                         forwarded clock output starts
+  +host_clk_after_link_a start that board's USB clock when its link_up rises
+  +host_clk_after_link_b
+  +host_connect_limit_s=N, +host_record_limit_s=N
+                         real-time limits of the host sockets (60 and 300 s)
+
+Environment: PLUSARGS (every test), PLUSARGS_<test> (that test alone), SEED,
+TOP_JOBS (4), SKIP_BUILD=1, BUILD, HOST_TIME_LIMIT.
+END
+    exit 0 ;;
+  *)    TESTS=$* RATE_SELF_TEST= HOST_SELF_TEST= ;;
 esac
 mkdir -p "$BUILD"
 
@@ -53,17 +89,26 @@ while read -r line; do
 done < "${FILE_LIST:-$ROOT/tests/top/files.f}"
 
 # BUILD VARIANTS
-# A test named here runs on a build of its own, with board B's receive taps taken from a
-# calibration list; every other test shares the default build.
-declare -A VARIANT_LIST=([top_calibrated_powerup]=tests/cases/calibration/board_b_eye.txt)
+# A test named here, or given +calibration_b=NAME for tests/cases/calibration/NAME.txt, runs on a
+# build of its own with board B's receive taps taken from that calibration list. Every other
+# test shares the default build.
+declare -A VARIANT_LIST=([top_calibrated_powerup]=tests/cases/calibration/board_b_eye.txt
+  [top_peer_late_start]=tests/cases/calibration/board_b_eye_20ps.txt)
 
 # A test given as name+plusarg=value+... runs with those plusargs, in a folder of that name.
 test_name() {
   echo "${1%%+*}"
 }
 
+list_of() {
+  case "$1" in
+    *+calibration_b=*) echo "tests/cases/calibration/$(echo "$1" | sed 's/.*+calibration_b=\([^+]*\).*/\1/').txt" ;;
+    *) echo "${VARIANT_LIST[$(test_name "$1")]:-}" ;;
+  esac
+}
+
 variant_of() {
-  local list=${VARIANT_LIST[$(test_name "$1")]:-}
+  local list=$(list_of "$1")
   [ -n "$list" ] && basename "$list" .txt
 }
 
@@ -87,7 +132,7 @@ build_sim() {
 # SKIP_BUILD=1 runs the simulators already in $BUILD, so that several runs can share one build.
 declare -A variant_lists
 for test in $TESTS; do
-  variant=$(variant_of "$test") && variant_lists[$variant]=${VARIANT_LIST[$(test_name "$test")]}
+  variant=$(variant_of "$test") && variant_lists[$variant]=$(list_of "$test")
 done
 if [ -n "${SKIP_BUILD:-}" ]; then
   objs=(obj)
@@ -116,6 +161,66 @@ else
   done
 fi
 
+# HOST PROGRAM RUNS
+# The simulation serves both boards on sockets of its own folder, and the program of the test's
+# name drives them. Whichever ends first with a failure, or is still running at the time limit,
+# has the other killed. Sockets stay short, because a Unix socket path holds at most 107 bytes.
+run_host() {
+  local sim=$1 dir=$2 name=$3
+  shift 3
+  local sockets
+  sockets=$(mktemp -d /tmp/c2c.XXXXXX) || return 1
+  local loop=
+  for arg in "$@"; do
+    [ "$arg" = +loop ] && loop=--loop
+  done
+  "$sim" +test=host_socket +out_dir="$dir" +verilator+seed+"$SEED" +host_socket_a="$sockets/a" \
+    +host_socket_b="$sockets/b" "$@" > "$dir/sim.log" 2>&1 &
+  local sim_pid=$!
+  local limit=$(( $(date +%s) + ${HOST_TIME_LIMIT:-1800} ))
+  while [ ! -S "$sockets/a" ] || [ ! -S "$sockets/b" ]; do
+    if ! kill -0 $sim_pid 2> /dev/null || [ "$(date +%s)" -ge "$limit" ]; then
+      break
+    fi
+    sleep 0.2
+  done
+  HOST_PLUSARGS="$*" PYTHONPATH="$ROOT/host:$ROOT/tests/host${PYTHONPATH:+:$PYTHONPATH}" \
+    python3 "$ROOT/tests/host/$name.py" --socket-a "$sockets/a" --socket-b "$sockets/b" $loop \
+    > "$dir/program.log" 2>&1 < /dev/null &
+  local program_pid=$!
+
+  # once one side has ended, the other has 10 s to follow
+  local sim_status= program_status= reason="time limit of ${HOST_TIME_LIMIT:-1800} s"
+  while [ -z "$sim_status" ] || [ -z "$program_status" ]; do
+    if [ -z "$sim_status" ] && ! kill -0 $sim_pid 2> /dev/null; then
+      wait $sim_pid
+      sim_status=$?
+    fi
+    if [ -z "$program_status" ] && ! kill -0 $program_pid 2> /dev/null; then
+      wait $program_pid
+      program_status=$?
+    fi
+    if [ -n "$sim_status$program_status" ] && [ "$limit" -gt $(( $(date +%s) + 10 )) ]; then
+      limit=$(( $(date +%s) + 10 ))
+      reason="the other side ended 10 s before"
+    fi
+    if [ "$(date +%s)" -ge "$limit" ]; then
+      echo "FAIL: $reason, simulation status ${sim_status:-running}, program status ${program_status:-running}" \
+        >> "$dir/sim.log"
+      [ -z "$sim_status" ] && kill $sim_pid 2> /dev/null && sim_status=killed
+      [ -z "$program_status" ] && kill $program_pid 2> /dev/null && program_status=killed
+    fi
+    sleep 0.2
+  done
+  wait 2> /dev/null
+  rm -rf "$sockets"
+  sed 's/^/program: /' "$dir/program.log" >> "$dir/sim.log"
+  if [ "$program_status" != 0 ]; then
+    echo "FAIL: program tests/host/$name.py ended with status $program_status" >> "$dir/sim.log"
+  fi
+  [ "$sim_status" = 0 ] && [ "$program_status" = 0 ]
+}
+
 # RUN
 # PLUSARGS goes to every test, and PLUSARGS_<test> to that test only. Each simulator is
 # single-threaded, so TOP_JOBS tests run side by side and their results are printed in order.
@@ -133,9 +238,14 @@ run_test() {
   local status=0
   local start=$(date +%s)
   local test_args=PLUSARGS_$name
-  "$sim" +test="$name" +out_dir="$dir" +verilator+seed+"$SEED" ${PLUSARGS:-} ${!test_args:-} ${extra//+/ +} \
-    > "$dir/sim.log" 2>&1 || status=1
-  grep -q "^TEST $name PASSED" "$dir/sim.log" || status=1
+  if [ "${name:0:5}" = host_ ]; then
+    run_host "$sim" "$dir" "$name" ${PLUSARGS:-} ${!test_args:-} ${extra//+/ +} || status=1
+    grep -q "^TEST host_socket PASSED" "$dir/sim.log" || status=1
+  else
+    "$sim" +test="$name" +out_dir="$dir" +verilator+seed+"$SEED" ${PLUSARGS:-} ${!test_args:-} ${extra//+/ +} \
+      > "$dir/sim.log" 2>&1 || status=1
+    grep -q "^TEST $name PASSED" "$dir/sim.log" || status=1
+  fi
 
   # every capture is decoded by the reference model and checked against its expectation
   for capture in "$dir"/*.capture; do
@@ -205,6 +315,33 @@ if [ -n "$RATE_SELF_TEST" ]; then
     grep -E '^(FAIL|ERROR|RATE)' "$dir/sim.log" | head -10 | sed 's/^/    /'
     failed=$((failed + 1))
   fi
+fi
+
+# HOST TRANSPORT SELF-TEST
+# A program that ends with a bad status, exits nonzero after its Q, hangs or disconnects without
+# Q must fail its run, each for its own reason.
+if [ -n "$HOST_SELF_TEST" ]; then
+  declare -A HOST_FAIL_REASON=(
+    [status]="^FAIL: board A program ended with status 2 "
+    [exit]="^FAIL: program tests/host/host_transport_fail.py ended with status 3$"
+    [hang]="^FAIL: no record from any program for 5 s "
+    [disconnect]="^FAIL: board A program disconnected without Q ")
+  for mode in status exit hang disconnect; do
+    run_test host_transport_fail+fail_mode=$mode+host_record_limit_s=5 > "$results/host_fail_$mode.txt" 2>&1 &
+  done
+  wait
+  for mode in status exit hang disconnect; do
+    log=$BUILD/host_transport_fail_fail_mode_${mode}_host_record_limit_s_5/sim.log
+    if grep -q "^FAIL host_transport_fail" "$results/host_fail_$mode.txt" && grep -q "${HOST_FAIL_REASON[$mode]}" "$log"
+    then
+      echo "PASS host_transport_self_test $mode: $(grep -m 1 "${HOST_FAIL_REASON[$mode]}" "$log")"
+      passed=$((passed + 1))
+    else
+      echo "FAIL host_transport_self_test $mode: the run did not fail for its reason, see $log"
+      cat "$results/host_fail_$mode.txt"
+      failed=$((failed + 1))
+    fi
+  done
 fi
 
 echo "$passed passed, $failed failed"

@@ -150,12 +150,7 @@ task automatic rate_run(input bit read, input bit peer_probe);
 
   // the board's reversed cable, with the slowest lane of each direction skew_blocks behind
   void'($value$plusargs("skew_blocks=%d", skew_blocks));
-  cable_ab.set_reversed();
-  cable_ba.set_reversed();
-  for (int p = 0; p < 8; p++) begin
-    cable_ab.set_skew_blocks(p, skew_blocks * p / 7);
-    cable_ba.set_skew_blocks(p, skew_blocks * (7 - p) / 7);
-  end
+  board_cable(skew_blocks);
   $display("reversed lanes both ways, skew 0 to %0d blocks", skew_blocks);
 
   power_up();

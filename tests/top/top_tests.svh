@@ -93,6 +93,7 @@ task automatic run_test(input string name);
   else if (name == "top_delay_refused") run_eye_test(name);
   else if (name == "top_calibrated_powerup") run_eye_test(name);
   else if (name == "top_calibrated_powerup_missing") run_eye_test(name);
+  else if (name == "host_socket") host_socket();
   else
     fail($sformatf("unknown test %s", name));
 endtask
