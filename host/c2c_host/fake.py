@@ -56,7 +56,7 @@ class FakeBoard:
         self.tap_time = [0] * regmap.LANES
         self.refused = 0
         # eye of each receive lane: arrival offset and closed window in ps, as the testbench's lane model
-        self.eyes = eyes or [(130 + 300 * p, 400) for p in range(regmap.LANES)]
+        self.eyes = eyes or [(offset, 400) for offset in (130, 430, 730, 1030, 1530, 1830, 2130, 2430)]
         self.step_ps = step_ps
         self.tx_ram = [[0] * 512 for _ in range(regmap.LANES)]
         self.check_ram = [[0] * 512 for _ in range(regmap.LANES)]
@@ -118,11 +118,9 @@ class FakeBoard:
 
     def core_reset(self, t):
         self.advance(t)
-        for name in ("CTL_STATUS", "CTL_CMD", "CHECK_CTRL", "PATTERN_CTRL", "TRACE_CTRL", "MEM_CTRL"):
-            self.regs[address(name)] = regmap.REGISTERS[name]["reset"]
-        for ch in range(regmap.DMA_CHANNELS):
-            self.regs[address("STATUS", ch)] = 0
-        self.regs[address("CHECK_NAMES")] = regmap.REGISTERS["CHECK_NAMES"]["reset"]
+        for entry in regmap.REGISTERS.values():
+            if entry["address"] < 0x1000 or entry["address"] >= 0x8100:
+                self.regs[entry["address"]] = entry["reset"] or 0
         self.dma_jobs.clear()
         self.pending = None
         self.pattern_request = False
@@ -228,6 +226,8 @@ class FakeBoard:
             return True, value | (4 if self.link_up(t) else 0)
         if a == address("GENERATION"):
             return True, self.generation
+        if a == address("LANE_MAP"):
+            return True, sum((7 - p if self.reversed else p) << 3 * p for p in range(regmap.LANES))
         if 0x010 <= a <= 0x01B:
             return True, self.counter(regmap.COUNTERS[a - 0x010])
         if 0x100 <= a < 0x140:
@@ -235,6 +235,8 @@ class FakeBoard:
             if offset == 0:
                 locked = self.physical(t) and not self._lane_fails(lane, self.taps[lane])
                 return True, (0b111 if locked else 0) | (7 - lane) << 4
+            if offset == 1:
+                return True, (t // 165) & 0xFFFFFFFF
             if offset <= 5:
                 return True, 0
         if 0x280 <= a < 0x300:
