@@ -55,6 +55,8 @@ def commands():
 
     sub.add_parser("status", help="ID, link, generation, lanes, delay, memory engine and pattern state")
     sub.add_parser("lanes", help="state of each receive lane")
+    p = sub.add_parser("wait-link", help="wait until link_up is high")
+    p.add_argument("--timeout-ms", type=float, default=1.0)
     p = sub.add_parser("counters", help="link counters, lane counters, or the peer's by snapshot")
     p.add_argument("--lanes", action="store_true")
     p.add_argument("--peer", action="store_true")
@@ -150,6 +152,7 @@ def commands():
     sub.add_parser("trace-status")
     p = sub.add_parser("trace-read", help="read out and decode a finished capture")
     p.add_argument("--wait-ms", type=float, default=0.0, help="wait this long for done first")
+    p.add_argument("--stop", action="store_true", help="stop a capture still armed, then read it")
     p.add_argument("--out", metavar="FILE")
 
     p = sub.add_parser("script", help="run one command a line on the same connections")
@@ -173,6 +176,8 @@ def run(args, board, peer, out):
     elif command == "lanes":
         for p, lane in enumerate(board.lane_states()):
             out(f"lane {p}: {flags(lane)}")
+    elif command == "wait-link":
+        board.wait_link_up(int(args.timeout_ms * 1e6))
     elif command == "counters":
         if args.lanes:
             lanes = board.peer_lane_counters() if args.peer else board.lane_counters()
@@ -286,7 +291,14 @@ def run(args, board, peer, out):
         out(flags(board.trace_status()))
     elif command == "trace-read":
         if args.wait_ms:
-            board.trace_wait_done(int(args.wait_ms * 1e6))
+            try:
+                board.trace_wait_done(int(args.wait_ms * 1e6))
+            except BoardError:
+                if not args.stop:
+                    raise
+        if args.stop and board.trace_status()["armed"]:
+            board.trace_stop()
+            out("capture stopped before its post count was reached")
         lines = decode(board.trace_read())
         if args.out:
             with open(args.out, "w") as handle:

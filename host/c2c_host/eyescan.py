@@ -267,6 +267,7 @@ def eye_scan(local, peer, n=1, first=0, last=127, seed=1, names=None, backdoor=F
     finally:
         peer.pattern_stop()
         local.disarm_checkers()
+    local.wait_link_up(1_000_000)
     result.took_ns = local.now() - began
     return result
 
