@@ -162,7 +162,10 @@ addresses, seeds and lengths are examples.
    two such samples, which a 2 MB transfer (about 5.8 ms) gives only when the
    round trip is well under a millisecond. The end-to-end figure runs from
    the sample taken in the record of the go to the poll that saw done, and is
-   a lower bound.
+   a lower bound. For a write, A's meter counts the source reads that stage
+   the frames, which run ahead of the link by the frames staged, so a short
+   transfer can show a window above the link's 3.10 Gb/s. For a read it
+   counts the data as it arrives.
 
 4. Check B's destination against the source seed:
 
@@ -316,3 +319,49 @@ when either shows the stale bit. The five counters of a lane can still come
 from two consecutive copies. The pattern of TX lane k for seed s is
 W(s + k, 0, 8 i) for word i, and the checker of lane p is loaded with the
 pattern of the TX lane that it expects.
+
+
+What has been run
+-----------------
+
+No image has been run on a board, and no bench program exists in the
+project. The runs below used the top-level testbench (``+test=host_socket``,
+Verilator, about 11 us of simulated time a second) with the command line and
+a script, and the fake boards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - two boards: status, counters, lane counters, 64 KB fills, a check of a
+       destination before its DMA
+     - the check reported 40,960 bytes differing and the program ended with
+       status 1, which failed the test as it must
+   * - two boards: 64 KB DMA writes each way and a 16 KB read, each checked
+       by the engine
+     - 0 bytes differ every time, meter window 3.11 to 3.12 Gb/s (source
+       reads, see above)
+   * - two boards: word write and read, meter sample, peer read and write,
+       the peer's counters by snapshot, a trace triggered on a control
+       request header, remote reset, local and remote re-init
+     - every value as expected, the trace decoded with the REG_READ request
+       and its response paired, GENERATION advanced by one for each reset or
+       re-init
+   * - two boards: eye scan of A's taps 36 to 44 with the backdoor load
+     - no void reading, every lane passing, reported narrow for the short
+       window and left at tap 40, list accepted by ``flow/calibration.py
+       check``
+   * - looped board (``+loop``): 16 KB DMA into its own SDRAM, peer access,
+       remote reset with polls 1 ms apart
+     - 0 bytes differ, the peer access reached its own registers, GENERATION
+       went from 1 to 2 and SCRATCH read 0 after the reset
+   * - fake boards: one command byte lost at every offset of the first 700,
+       one reply byte lost at every offset, replies held 2 ms, records split
+       at every offset 100 and 140 us apart
+     - no wrong value, every operation that met a fault raised an error and
+       passed when it was tried again
+
+Not run: the 2 MB session of the bench procedure in simulation (about 50 ms
+of simulated time), the pattern load through the protocol in simulation, and
+anything on the bench.
