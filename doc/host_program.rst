@@ -352,6 +352,15 @@ a script, and the fake boards.
      - no void reading, every lane passing, reported narrow for the short
        window and left at tap 40, list accepted by ``flow/calibration.py
        check``
+   * - two boards: eye scan of A's whole range with the backdoor load, on the
+       lane model's default eyes
+     - 8.24 ms of simulated time, no void reading, every lane failing at tap
+       101 only (a delay of one UI), run 0 to 100, every lane centred at tap
+       50, list accepted by ``flow/calibration.py check``
+   * - two boards: A's TX pattern RAMs loaded through the protocol (8 x 504
+       words), B's checkers by backdoor, 120 us of pattern
+     - 11 to 14 periods on every lane, 0 bytes differ, 0 missing, 0
+       misrouted, and both links up again after the session
    * - looped board (``+loop``): 16 KB DMA into its own SDRAM, peer access,
        remote reset with polls 1 ms apart
      - 0 bytes differ, the peer access reached its own registers, GENERATION
@@ -363,5 +372,7 @@ a script, and the fake boards.
        passed when it was tried again
 
 Not run: the 2 MB session of the bench procedure in simulation (about 50 ms
-of simulated time), the pattern load through the protocol in simulation, and
-anything on the bench.
+of simulated time, over an hour at this speed), an eye scan with its pattern
+loaded through the protocol, the TCP and bench program transports against
+the testbench (both were tried only against the fake boards), and anything
+on the bench.
