@@ -21,6 +21,7 @@ SUITES = \
 	trace="bash tests/unit/trace/run.sh" \
 	synth_pack="bash flow/synth_pack.sh" \
 	memhost="bash tests/unit/memhost/run.sh" \
+	memengine="bash tests/unit/memengine/run.sh" \
 	formal_fifo_reset="bash tests/formal/fifo_reset/run.sh" \
 	pcs="bash tests/unit/pcs/run.sh" \
 	board="bash tests/unit/board/run.sh" \
