@@ -1156,9 +1156,9 @@ module tb_mem_engine;
         done = 1;
       end
       begin
-        engine_run(OP_FILL, 28'h0C00000, 29'h20000, 32'h3E7E4, 28'h0C00000, status);
+        engine_run(OP_FILL, 28'h0D00000, 29'h20000, 32'h3E7E4, 28'h0D00000, status);
         expect_status(status, 1'b0, 0);
-        engine_run(OP_CHECK, 28'h0C00000, 29'h20000, 32'h3E7E4, 28'h0C00000, status);
+        engine_run(OP_CHECK, 28'h0D00000, 29'h20000, 32'h3E7E4, 28'h0D00000, status);
         expect_status(status, 1'b0, 0);
         expect_results(16384, 0, 1'b0, '0, '0);
       end
