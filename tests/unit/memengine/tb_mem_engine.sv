@@ -1078,13 +1078,20 @@ module tb_mem_engine;
   task automatic test_no_added_cycle();
     int compared = 0, mismatches = 0;
     bit checking = 1;
+    logic [31:0] status;
+
+    // the engine has run and is idle again, so no grant is left over from it
+    engine_run(OP_FILL, 28'h0E00000, 29'h1000, 32'h1D1E, 28'h0E00000, status);
+    expect_status(status, 1'b0, 0);
+    engine_run(OP_CHECK, 28'h0E00000, 29'h1000, 32'h1D1E, 28'h0E00000, status);
+    expect_status(status, 1'b0, 0);
 
     fork
       begin
         sub_traffic(100, 32);
         sub_drain();
         if (sub_late_accepts != 0) error($sformatf("%0d subsystem commands accepted after the cycle they were offered", sub_late_accepts));
-        claim($sformatf("engine idle, bridge always ready: all %0d subsystem commands accepted in the cycle offered",
+        claim($sformatf("engine idle after a fill and a check, bridge always ready: all %0d subsystem commands accepted in the cycle offered",
                         sub_log_addr.size()));
         bridge.cmd_ready_percent = 50;
         bridge.wdata_ready_percent = 50;
