@@ -32,7 +32,10 @@ else
 fi
 
 # BUILD
+# The testbench inlines its tasks into one large function, which takes minutes to compile with
+# optimization and seconds without; the simulations are short either way.
 if ! verilator --binary --timing --timescale 1ns/1ps -j 3 -Wno-fatal -Wno-lint -Wno-style \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     --top-module tb_mem_engine -Mdir "$out/obj" -o tb_mem_engine \
     rtl/board/c2c_board_pkg.sv rtl/board/c2c_mem_engine.sv \
     "$here/tb_mem_bridge.sv" "$here/tb_mem_engine.sv" > "$out/build.log" 2>&1; then

@@ -235,25 +235,34 @@ module tb_mem_engine;
   end
 
   // REGISTER PORT
-  // Concurrent branches of a test take turns on the port.
-  bit reg_port_taken = 1'b0;
+  // One process drives the port, and the tasks below post their requests to it. Concurrent
+  // branches of a test take turns, and the tasks stay small where Verilator inlines them.
+  int          tickets_issued = 0;   // turns are taken in order of asking
+  int          ticket_serving = 0;
+  bit          job_write;
+  logic [7:0]  job_offset;
+  logic [31:0] job_wdata, job_rdata;
+  bit          job_error;
+  int          jobs_posted = 0;
+  int          jobs_done = 0;
 
-  task automatic reg_access(input bit write, input logic [7:0] offset, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output bit failed_access);
-    int waited = 0;
-    int expected;
+  // A request posted at a falling edge is presented 1 ns later, so it meets the next rising edge.
+  initial forever begin
+    int waited, expected;
     @(negedge clk_core);
-    while (reg_port_taken) @(negedge clk_core);
-    reg_port_taken = 1'b1;
+    #1;
+    if (jobs_posted == jobs_done) continue;
     reg_req_valid  = 1'b1;
-    reg_req_write  = write;
-    reg_req_offset = offset;
-    reg_req_wdata  = wdata;
+    reg_req_write  = job_write;
+    reg_req_offset = job_offset;
+    reg_req_wdata  = job_wdata;
+    waited = 0;
     forever begin
       #1;
       if (reg_req_ready) break;
       @(negedge clk_core);
-      if (++waited > 5000) abort($sformatf("register request at 0x%02h never accepted", offset));
+      #1;
+      if (++waited > 5000) abort($sformatf("register request at 0x%02h never accepted", job_offset));
     end
     expected = reg_accept_count + 1;
     @(posedge clk_core);
@@ -262,11 +271,25 @@ module tb_mem_engine;
     waited = 0;
     while (reg_rsp_count < expected) begin
       @(negedge clk_core);
-      if (++waited > 5000) abort($sformatf("register request at 0x%02h never answered", offset));
+      if (++waited > 5000) abort($sformatf("register request at 0x%02h never answered", job_offset));
     end
-    rdata = rsp_rdata;
-    failed_access = rsp_error;
-    reg_port_taken = 1'b0;
+    job_rdata = rsp_rdata;
+    job_error = rsp_error;
+    jobs_done++;
+  end
+
+  task automatic reg_access(input bit write, input logic [7:0] offset, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit failed_access);
+    int ticket = tickets_issued++;
+    wait (ticket_serving == ticket);
+    job_write  = write;
+    job_offset = offset;
+    job_wdata  = wdata;
+    jobs_posted++;
+    wait (jobs_done == jobs_posted);
+    rdata = job_rdata;
+    failed_access = job_error;
+    ticket_serving++;
   endtask
 
   task automatic reg_write(input logic [7:0] offset, input logic [31:0] data);
@@ -424,15 +447,27 @@ module tb_mem_engine;
     sub_writes_done++;
   endtask
 
+  // The client runs as its own process; sub_traffic hands it a number of random commands.
+  int sub_commands_wanted = 0;
+  int sub_max_len = 1;
+
+  initial forever begin
+    bit write;
+    int len, offset;
+    wait (sub_commands_wanted > 0);
+    write = chance(50);
+    len = $urandom_range(sub_max_len, 1);
+    offset = $urandom_range(SUB_WORDS - 1, 0);
+    if (offset % 512 + len > 512) offset = offset - (offset % 512 + len - 512);
+    if (offset + len > SUB_WORDS) offset = SUB_WORDS - len;
+    sub_command(write, SUB_FIRST_WORD + 25'(offset), len);
+    sub_commands_wanted--;
+  end
+
   task automatic sub_traffic(input int count, input int max_len);
-    for (int n = 0; n < count; n++) begin
-      automatic bit write = chance(50);
-      automatic int len = $urandom_range(max_len, 1);
-      automatic int offset = $urandom_range(SUB_WORDS - 1, 0);
-      if (offset % 512 + len > 512) offset = offset - (offset % 512 + len - 512);
-      if (offset + len > SUB_WORDS) offset = SUB_WORDS - len;
-      sub_command(write, SUB_FIRST_WORD + 25'(offset), len);
-    end
+    sub_max_len = max_len;
+    sub_commands_wanted = count;
+    wait (sub_commands_wanted == 0);
   endtask
 
   task automatic sub_drain();
