@@ -175,6 +175,8 @@ module tb_mem_engine;
   int          sub_writes_done = 0;
   int          sub_wresp_count = 0;
   int          sub_reads_done = 0;
+  int          sub_reads_issued = 0;
+  int          sub_writes_issued = 0;
 
   always @(posedge clk_core) begin
     // register port
@@ -203,6 +205,8 @@ module tb_mem_engine;
       sub_log_addr.push_back(sub_mem_cmd_addr);
       sub_log_len.push_back(int'(sub_mem_cmd_len));
       if (sub_offer_cycle != cycle) sub_late_accepts++;
+      if (sub_mem_cmd_write) sub_writes_issued++;
+      else sub_reads_issued++;
       if (!sub_mem_cmd_write)
         for (int k = 0; k < int'(sub_mem_cmd_len); k++) begin
           automatic logic [24:0] word = sub_mem_cmd_addr + 25'(k);
@@ -983,6 +987,9 @@ module tb_mem_engine;
     rst_core = 1'b0;
     sub_expect_data.delete();
     sub_writes_done = 0;
+    sub_writes_issued = 0;
+    sub_reads_issued = 0;
+    sub_reads_done = 0;
     sub_wresp_count = 0;
 
     // the first access after the reset is presented in its first cycle
@@ -1003,7 +1010,7 @@ module tb_mem_engine;
       check_eq($sformatf("meter register 0x%02h after a core reset", offset), value, 0);
     end
     reg_read(METER_SNAPSHOT, value);
-    if (value > 1) error($sformatf("METER_SNAPSHOT %0d at its first read after a core reset", value));
+    check_eq("METER_SNAPSHOT at its first read after a core reset", value, 1);
     reg_read64(METER_CYCLES_LO, wide);
     if (wide == 0 || wide > longint'(cycle)) error($sformatf("METER_CYCLES %0d after the first snapshot", wide));
     claim($sformatf("the meter restarts: latched counts 0, the first snapshot read returns %0d", value));
@@ -1111,7 +1118,7 @@ module tb_mem_engine;
   endtask
 
   task automatic test_no_added_cycle();
-    int compared = 0, mismatches = 0;
+    int compared = 0, mismatches = 0, held = 0;
     bit checking = 1;
     logic [31:0] status;
 
@@ -1141,6 +1148,13 @@ module tb_mem_engine;
         @(negedge clk_core);
         #2;
         compared++;
+        // With 16 reads or 16 writes of the subsystem owed, their order entries are full and no
+        // command is passed.
+        if (sub_mem_cmd_valid && !mem_cmd_valid && !sub_mem_cmd_ready &&
+            (sub_reads_issued - sub_reads_done >= 16 || sub_writes_issued - sub_wresp_count >= 16)) begin
+          held++;
+          continue;
+        end
         // readies are compared only where a valid needs them
         if (mem_cmd_valid !== sub_mem_cmd_valid ||
             (sub_mem_cmd_valid && (sub_mem_cmd_ready !== mem_cmd_ready || mem_cmd_write !== sub_mem_cmd_write ||
@@ -1150,14 +1164,19 @@ module tb_mem_engine;
             sub_mem_rdata_valid !== mem_rdata_valid ||
             (mem_rdata_valid && (mem_rdata_ready !== sub_mem_rdata_ready || sub_mem_rdata !== mem_rdata ||
                                  sub_mem_rdata_last !== mem_rdata_last))) begin
-          if (mismatches < 4) error("memory port differs from the subsystem port in the same cycle");
+          if (mismatches < 4)
+            error($sformatf("memory port differs from the subsystem port in the same cycle: cmd %0b%0b ready %0b%0b, wdata %0b%0b ready %0b%0b, rdata %0b%0b ready %0b%0b, writes owed %0d, reads owed %0d",
+                            sub_mem_cmd_valid, mem_cmd_valid, sub_mem_cmd_ready, mem_cmd_ready,
+                            sub_mem_wdata_valid, mem_wdata_valid, sub_mem_wdata_ready, mem_wdata_ready,
+                            sub_mem_rdata_valid, mem_rdata_valid, sub_mem_rdata_ready, mem_rdata_ready,
+                            sub_writes_issued - sub_wresp_count, sub_reads_issued - sub_reads_done));
           mismatches++;
         end
       end
     join
     check_sub_order();
-    claim($sformatf("%0d cycles with stalls compared: commands, write beats, read data and responses pass in the same cycle, %0d differ",
-                    compared, mismatches));
+    claim($sformatf("%0d cycles with stalls compared: commands, write beats and read data pass in the same cycle, %0d differ, %0d held with 16 reads or writes owed",
+                    compared - held, mismatches, held));
   endtask
 
   task automatic snapshot(output logic [31:0] count, output logic [63:0] written, output logic [63:0] read,
@@ -1205,8 +1224,9 @@ module tb_mem_engine;
         expect_results(16384, 0, 1'b0, '0, '0);
       end
       begin
-        repeat (3000) @(negedge clk_core);
+        repeat (8000) @(negedge clk_core);
         snapshot(count1, written, read, cycles, accept1, rsp1, wl, wh, rl, rh);
+        if (written == 0 || read == 0) error("no write or no read counted before the mid-traffic snapshot");
         if (written < wl || written > wh) error($sformatf("mid-traffic write bytes %0d outside %0d to %0d", written, wl, wh));
         if (read < rl || read > rh) error($sformatf("mid-traffic read bytes %0d outside %0d to %0d", read, rl, rh));
         if (cycles + 1 < accept1 || cycles > rsp1) error($sformatf("mid-traffic cycles %0d outside %0d to %0d", cycles, accept1, rsp1));
@@ -1226,7 +1246,7 @@ module tb_mem_engine;
     snapshot(count2, written, read, cycles, accept2, rsp2, wl, wh, rl, rh);
     check_eq("METER_WRITE_BYTES", written, sub_write_beats * 8);
     check_eq("METER_READ_BYTES", read, sub_read_beats * 8);
-    if (count1 != count0 + 1 || count2 != count1 + 1)
+    if (count0 != 1 || count1 != 2 || count2 != 3)
       error($sformatf("METER_SNAPSHOT returned %0d, %0d, %0d", count0, count1, count2));
     if (cycles - cycles0 != accept2 - accept0)
       error($sformatf("METER_CYCLES advanced %0d between snapshots, the bench counted %0d", cycles - cycles0, accept2 - accept0));
