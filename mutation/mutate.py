@@ -29,6 +29,7 @@ RTL_OPERATORS = {
     "zero_to_one": (re.compile(r"1'b0"), "1'b1"),
     "plus_to_minus": (re.compile(r"(?<=\w|\)) \+ 1'b1|(?<=\w|\)) \+ 1\b"), " - 1"),
     "lt_to_le": (re.compile(r" < (?!=)"), " <= "),
+    "inc_to_dec": (re.compile(r"(?<=\w|\)) \+ (?=\d+'d1\b)"), " - "),
 }
 LPF_OPERATORS = {
     "freq_halve": (re.compile(r"(FREQUENCY\s+(?:PORT|NET)\s+\S+\s+)([0-9.]+)"), None),
@@ -86,6 +87,27 @@ def locate(row, root):
     return path, lines, hits[0]
 
 
+SECTION = re.compile(r"^\s*//\s*([A-Z0-9][A-Z0-9 ,/-]*)\s*$")
+
+
+def section_lines(text, section):
+    """Lines under a capitals section comment, up to the next one; the whole file without a section."""
+    if section is None:
+        return text
+    inside = False
+    chosen = []
+    for line in text:
+        heading = SECTION.match(line)
+        if heading:
+            inside = heading.group(1).strip() == section
+            continue
+        if inside:
+            chosen.append(line)
+    if not chosen:
+        raise SystemExit(f"no section {section!r}")
+    return chosen
+
+
 def draw(args):
     rows = read_table()
     taken = {(row["file"], row["anchor"]) for row in rows}
@@ -93,12 +115,13 @@ def draw(args):
     next_id = max([int(row["id"]) for row in rows] + [0]) + 1
     for spec in args.files:
         name, check = spec.split("=", 1)
+        name, _, section = name.partition("@")
         text = (ROOT / name).read_text().splitlines()
         candidates = []
         counts = {}
         for line in text:
             counts[line.strip()] = counts.get(line.strip(), 0) + 1
-        for line in text:
+        for line in section_lines(text, section or None):
             if not eligible(line) or counts[line.strip()] != 1 or (name, line.strip()) in taken:
                 continue
             for operator, (pattern, _) in operators_for(name).items():
@@ -187,7 +210,9 @@ def main():
     sub = parser.add_subparsers(dest="command", required=True)
     draw_parser = sub.add_parser("draw")
     draw_parser.add_argument("--seed", type=int, required=True)
-    draw_parser.add_argument("files", nargs="+", help="FILE=CHECK_COMMAND, one fault drawn per entry")
+    draw_parser.add_argument("files", nargs="+",
+                             help="FILE=CHECK_COMMAND or FILE@SECTION=CHECK_COMMAND, one fault drawn per entry; "
+                                  "SECTION names a capitals section comment of the file")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--work", required=True)
     run_parser.add_argument("--timeout", type=int, default=3600)
