@@ -71,15 +71,16 @@ with open(sys.argv[1], "w") as handle:
 EOF
 
 # TESTS
-# Each test is a fresh simulation from power-up; one that ends without its count line fails.
+# Each test is a fresh simulation from power-up, and one that ends without its count line fails.
+# A test's lines are printed when it ends, so a failure shows before the slower tests are over.
 tests="pattern_formula fill_check_2m fill_check_stalls copy_and_part word_ops errors word_base_alignment busy
        window sdram_reset core_reset first_init mixed no_added_cycle meter"
 
 run_test() {
-  local name=$1
-  shift
-  timeout 900 "$out/obj/tb_mem_engine" +test="$name" +vectors="$out/pattern_vectors.txt" "$@" \
-    > "$out/$name.log" 2>&1
+  local name=$1 log=$out/$1.log
+  timeout 600 "$out/obj/tb_mem_engine" +test="$name" +vectors="$out/pattern_vectors.txt" > "$log" 2>&1
+  grep -E "^(PASS|FAIL|  error)" "$log" | head -60
+  grep -qE "^[0-9]+ passed, [0-9]+ failed$" "$log" || echo "FAIL $name ran to its end"
 }
 
 jobs_running=0
@@ -94,12 +95,9 @@ done
 wait
 
 for name in $tests; do
-  log=$out/$name.log
-  grep -E "^(PASS|FAIL|  error)" "$log" | head -60
-  counts=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$log" | tail -n 1)
+  counts=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$out/$name.log" | tail -n 1)
   if [ -z "$counts" ]; then
-    tail -5 "$log"
-    result "$name ran to its end" fail
+    failed=$((failed + 1))
     continue
   fi
   passed=$((passed + $(echo "$counts" | awk '{print $1}')))

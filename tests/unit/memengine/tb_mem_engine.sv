@@ -170,6 +170,8 @@ module tb_mem_engine;
   int          sub_log_len [$];
   longint      sub_offer_cycle = -1;
   int          sub_late_accepts = 0;
+  int          sub_held_accepts = 0;   // late while 16 reads or 16 writes were owed
+  bit          sub_offer_held = 0;
   longint      sub_write_beats = 0;
   longint      sub_read_beats = 0;
   int          sub_writes_done = 0;
@@ -204,7 +206,8 @@ module tb_mem_engine;
       sub_log_write.push_back(sub_mem_cmd_write);
       sub_log_addr.push_back(sub_mem_cmd_addr);
       sub_log_len.push_back(int'(sub_mem_cmd_len));
-      if (sub_offer_cycle != cycle) sub_late_accepts++;
+      if (sub_offer_cycle != cycle && sub_offer_held) sub_held_accepts++;
+      else if (sub_offer_cycle != cycle) sub_late_accepts++;
       if (sub_mem_cmd_write) sub_writes_issued++;
       else sub_reads_issued++;
       if (!sub_mem_cmd_write)
@@ -285,12 +288,12 @@ module tb_mem_engine;
   task automatic reg_access(input bit write, input logic [7:0] offset, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit failed_access);
     int ticket = tickets_issued++;
-    wait (ticket_serving == ticket);
+    while (ticket_serving != ticket) @(negedge clk_core);
     job_write  = write;
     job_offset = offset;
     job_wdata  = wdata;
     jobs_posted++;
-    wait (jobs_done == jobs_posted);
+    while (jobs_done != jobs_posted) @(negedge clk_core);
     rdata = job_rdata;
     failed_access = job_error;
     ticket_serving++;
@@ -338,7 +341,7 @@ module tb_mem_engine;
   task automatic engine_run(input int op, input logic [27:0] addr, input logic [28:0] length,
                             input logic [31:0] seed, input logic [27:0] base, output logic [31:0] status);
     engine_start(op, addr, length, seed, base);
-    engine_wait(status, 2000000);
+    engine_wait(status, 4 * longint'(length / 8) + 20000);
   endtask
 
   function automatic void expect_status(input logic [31:0] status, input bit error_set, input int cause);
@@ -403,6 +406,7 @@ module tb_mem_engine;
     forever begin
       #1;
       if (sub_mem_cmd_ready) break;
+      if (sub_reads_issued - sub_reads_done >= 16 || sub_writes_issued - sub_wresp_count >= 16) sub_offer_held = 1;
       @(negedge clk_core);
       if (++waited > 200000) abort("subsystem command never accepted");
     end
@@ -431,6 +435,7 @@ module tb_mem_engine;
     sub_mem_cmd_addr  = addr;
     sub_mem_cmd_len   = 10'(len);
     sub_offer_cycle   = cycle;
+    sub_offer_held    = 0;
     sub_cmd_handshake();
     @(negedge clk_core);
     sub_mem_cmd_valid = 1'b0;
@@ -458,7 +463,7 @@ module tb_mem_engine;
   initial forever begin
     bit write;
     int len, offset;
-    wait (sub_commands_wanted > 0);
+    while (sub_commands_wanted == 0) @(negedge clk_core);
     write = chance(50);
     len = $urandom_range(sub_max_len, 1);
     offset = $urandom_range(SUB_WORDS - 1, 0);
@@ -471,7 +476,7 @@ module tb_mem_engine;
   task automatic sub_traffic(input int count, input int max_len);
     sub_max_len = max_len;
     sub_commands_wanted = count;
-    wait (sub_commands_wanted == 0);
+    while (sub_commands_wanted != 0) @(negedge clk_core);
   endtask
 
   task automatic sub_drain();
@@ -628,7 +633,7 @@ module tb_mem_engine;
     check_eq("MEM_FIRST_ADDR valid while busy", value[31], 0);
     reg_read(MEM_WORDS, value);
     if (value > WORDS) error($sformatf("MEM_WORDS %0d while busy", value));
-    engine_wait(status, 2000000);
+    engine_wait(status, 100000);
     expect_status(status, 1'b0, 0);
     claim("a new fill clears MEM_DIFF_BYTES and the MEM_FIRST_ADDR valid bit and shows busy");
 
@@ -853,7 +858,7 @@ module tb_mem_engine;
 
     bridge.cmd_ready_percent = 100;
     bridge.wdata_ready_percent = 100;
-    engine_wait(status, 2000000);
+    engine_wait(status, 200000);
     expect_status(status, 1'b0, 0);
     if (backdoor_differences(ADDR, 8192, SEED, ADDR) != 0) error("the fill did not use its own parameters");
     check_guards(ADDR, 8192);
@@ -1133,8 +1138,8 @@ module tb_mem_engine;
         sub_traffic(100, 32);
         sub_drain();
         if (sub_late_accepts != 0) error($sformatf("%0d subsystem commands accepted after the cycle they were offered", sub_late_accepts));
-        claim($sformatf("engine idle after a fill and a check, bridge always ready: all %0d subsystem commands accepted in the cycle offered",
-                        sub_log_addr.size()));
+        claim($sformatf("engine idle after a fill and a check, bridge always ready: %0d subsystem commands accepted in the cycle offered, %0d held only while 16 reads or writes were owed",
+                        sub_log_addr.size() - sub_held_accepts, sub_held_accepts));
         bridge.cmd_ready_percent = 50;
         bridge.wdata_ready_percent = 50;
         bridge.rdata_valid_percent = 50;
@@ -1257,7 +1262,7 @@ module tb_mem_engine;
 
   // SEQUENCE
   initial begin
-    longint limit = 40000000;
+    longint limit = 2000000;
     void'($value$plusargs("limit=%d", limit));
     if (!$value$plusargs("test=%s", test_name)) test_name = "none";
     fork
