@@ -99,9 +99,15 @@ module tb_mem_engine;
     errors++;
   endfunction
 
+  // Breaches of the port rules are counted apart and reported by the last claim of a test.
+  int protocol_errors = 0;
+
+  function automatic void protocol_error(input string message);
+    $display("  error: %s (cycle %0d)", message, cycle);
+    protocol_errors++;
+  endfunction
+
   function automatic void claim(input string text);
-    errors += bridge.violations;
-    bridge.violations = 0;
     if (errors == 0) begin
       $display("PASS %s: %s", test_name, text);
       passed++;
@@ -113,6 +119,7 @@ module tb_mem_engine;
   endfunction
 
   task automatic finish();
+    errors += protocol_errors + bridge.violations;
     claim($sformatf("port rules held for %0d bridge commands and %0d register requests",
                     bridge.cmd_count, reg_accept_count));
     $display("%0d passed, %0d failed", passed, failed);
@@ -185,7 +192,7 @@ module tb_mem_engine;
     if (rst_core) reg_rsp_count = reg_accept_count;
     else begin
       if (reg_rsp_valid) begin
-        if (reg_rsp_count >= reg_accept_count) error("register response with no request waiting for it");
+        if (reg_rsp_count >= reg_accept_count) protocol_error("register response with no request waiting for it");
         else reg_rsp_count++;
         rsp_rdata       = reg_rsp_rdata;
         rsp_error       = reg_rsp_error;
