@@ -21,7 +21,10 @@ def main():
     problems = []
     windows, end_to_ends, sizes = [], [], []
     for path in args.logs:
-        test = os.path.basename(os.path.dirname(os.path.abspath(path)))
+        # A run with plusargs sits in a directory named test_plusarg, so its lines name the test alone.
+        run = os.path.basename(os.path.dirname(os.path.abspath(path)))
+        test = run.split("_loop")[0] if run.startswith("loop_") else run
+        looped = test.startswith("loop_")
         try:
             with open(path) as handle:
                 lines = handle.read().splitlines()
@@ -69,9 +72,13 @@ def main():
             if differ:
                 problems.append(f"{test}: {differ} of {size} bytes {kind} into {into} differ")
 
-        if len(directions) != 2 or len({kind for kind, _ in directions}) != 1:
+        # A looped board has one link direction, and its rate runs print no tag pool lines.
+        if looped:
+            if len(directions) != 1:
+                problems.append(f"{test}: {len(directions)} directions reported on the loop, one expected")
+        elif len(directions) != 2 or len({kind for kind, _ in directions}) != 1:
             problems.append(f"{test}: {len(directions)} directions reported, two of one kind expected")
-        if len(boards) != 2:
+        if not looped and len(boards) != 2:
             problems.append(f"{test}: tag pool of {len(boards)} boards reported, two expected")
         if f"TEST {test} PASSED" not in lines:
             problems.append(f"{test}: no 'TEST {test} PASSED' line")

@@ -73,14 +73,15 @@ release-pin-table:
 # FULL-LENGTH RATE RUNS
 # One build serves the three runs, which go side by side because each simulator is single-threaded.
 # Old logs are removed first, so a run that fails to start is never judged by an earlier one.
-RATE_TESTS     ?= top_rate_write top_rate_read top_both_read
+RATE_TESTS     ?= top_rate_write top_rate_read top_both_read loop_rate_write+loop loop_rate_read+loop
 RATE_ARGS      ?= +megabytes=2
 RATE_MIN_BYTES ?= 2097152
 RATE_BUILD      = $(abspath $(RELEASE_DIR)/rate)
+RATE_RUNS       = $(subst =,_,$(subst +,_,$(RATE_TESTS)))
 
 release-rate:
 	mkdir -p $(RATE_BUILD)
-	rm -rf $(addprefix $(RATE_BUILD)/,$(RATE_TESTS))
+	rm -rf $(addprefix $(RATE_BUILD)/,$(RATE_RUNS))
 	BUILD=$(RATE_BUILD) bash tests/top/run.sh build
 	for test in $(RATE_TESTS); do \
 	  BUILD=$(RATE_BUILD) SKIP_BUILD=1 PLUSARGS="$(RATE_ARGS)" bash tests/top/run.sh $$test \
@@ -88,7 +89,7 @@ release-rate:
 	done; wait
 	cat $(foreach test,$(RATE_TESTS),$(RATE_BUILD)/$(test).out)
 	$(PYTHON) flow/rate_summary.py --min-bytes $(RATE_MIN_BYTES) \
-	  $(foreach test,$(RATE_TESTS),$(RATE_BUILD)/$(test)/sim.log)
+	  $(foreach run,$(RATE_RUNS),$(RATE_BUILD)/$(run)/sim.log)
 
 # PLACE AND ROUTE ON FOUR SEEDS
 # Synthesis runs once. The seeds then run side by side, each in its own directory, and the
