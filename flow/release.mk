@@ -71,7 +71,7 @@ release-pin-table:
 	$(PYTHON) flow/check_pin_table.py doc/interface.rst $(FPGA_LPF)
 
 # FULL-LENGTH RATE RUNS
-# One build serves the three runs, which go side by side because each simulator is single-threaded.
+# One build serves the five runs, which go side by side because each simulator is single-threaded.
 # Old logs are removed first, so a run that fails to start is never judged by an earlier one.
 RATE_TESTS     ?= top_rate_write top_rate_read top_both_read loop_rate_write+loop loop_rate_read+loop
 RATE_ARGS      ?= +megabytes=2
