@@ -154,6 +154,8 @@ release-coverage:
 # project's own models. One build serves two runs side by side: the smoke test, one bring-up over
 # the reversed cable with random skews, and a pattern session from A to B whose pattern RAMs are
 # all loaded through the host, because the netlist has no RAM arrays to load by backdoor.
+# The board package stays beside the netlist, because the testbench takes the memory engine's
+# pattern word from it.
 NETLIST_DIR     = $(RELEASE_DIR)/netlist
 NETLIST_MODELS  = tb/models/ecp5_netlist/DP16KD.sv $(ECP5_SIM)/common_sim.vh $(ECP5_SIM)/ccu2c_sim.vh \
   $(YOSYS_SHARE)/simcells.v
@@ -174,7 +176,7 @@ release-netlist-smoke: synth
 	yosys -q -p "read_json $(FPGA_NETLIST); hierarchy -top $(FPGA_TOP); \
 	  write_verilog -noattr $(NETLIST_DIR)/$(FPGA_TOP).v"
 	@echo "netlist $(NETLIST_DIR)/$(FPGA_TOP).v: $$(wc -l < $(NETLIST_DIR)/$(FPGA_TOP).v) lines"
-	@sources=$$($(PYTHON) flow/tb_sources.py --without rtl/) || { echo "FAIL netlist smoke: no testbench file list"; exit 1; }; \
+	@sources=$$($(PYTHON) flow/tb_sources.py --without rtl/ --keep rtl/board/c2c_board_pkg.sv) || { echo "FAIL netlist smoke: no testbench file list"; exit 1; }; \
 	start=$$(date +%s); \
 	timeout $(NETLIST_BUILD_TIMEOUT) verilator $(TB_FLAGS) --build-jobs $(NETLIST_BUILD_JOBS) --output-groups 0 \
 	  +define+GATE_NETLIST +define+TB_NO_PROBES +define+NO_INCLUDES -Mdir $(NETLIST_DIR)/obj -o sim \

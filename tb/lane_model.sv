@@ -499,19 +499,16 @@ module lane_model #(
     clock_stopped = 0;
   endtask
 
-  // A pulled cable: every lane and the clock low at once until plug.
-  task automatic pull();
+  // A pulled cable: every lane and the clock low at once, until it is plugged again.
+  task automatic set_pulled(input bit pulled);
     for (int p = 0; p < 8; p++)
-      drop_lane(p);
-    clock_stopped = 1;
-    rx_p = '0;
-    fclk_out = 0;
-  endtask
-
-  task automatic plug();
-    for (int p = 0; p < 8; p++)
-      restore_lane(p);
-    clock_stopped = 0;
+      if (pulled) drop_lane(p);
+      else        restore_lane(p);
+    clock_stopped = pulled;
+    if (pulled) begin
+      rx_p = '0;
+      fclk_out = 0;
+    end
   endtask
 
   task automatic capture_start();

@@ -155,11 +155,11 @@ module tb_top;
 
   // Every lane and the forwarded clock of the loop lost together, as a pulled cable.
   task automatic loop_pull();
-    cable_ab.pull();
+    cable_ab.set_pulled(1);
   endtask
 
   task automatic loop_restore();
-    cable_ab.plug();
+    cable_ab.set_pulled(0);
   endtask
 
   // The board's reversed cable with the slowest lane skew_blocks behind, in each direction
@@ -282,11 +282,15 @@ module tb_top;
 
   // USB CLOCK START
   // A board's USB clock can start a given time after its forwarded clock output starts, or when
-  // its link_up rises, as on a bench whose host opens the FIFO chip late.
-  logic [1:0] fclk_tx_out, link_up_pin;
+  // its link_up rises, as on a bench whose host opens the FIFO chip late. The held clock gives
+  // one rising edge first, while the power-on reset is asserted, because the simulator sets an
+  // asynchronous reset synchronizer only on an edge and the host domain would otherwise never
+  // see its reset. In the device that set acts on the level.
+  logic [1:0] fclk_tx_out, link_up_pin, usb_clock;
 
   assign fclk_tx_out = {b_fclk_tx_p, a_fclk_tx_p};
   assign link_up_pin = {led_b[0], led_a[0]};
+  assign usb_clock = {b_usb_clkout, a_usb_clkout};
 
   function automatic void usb_clock_run(input int board, input bit run);
     if (board == A) usb_a.running = run;
@@ -297,6 +301,7 @@ module tb_top;
     initial begin
       int after_us;
       if ($value$plusargs(board == A ? "host_clk_after_fclk_a_us=%d" : "host_clk_after_fclk_b_us=%d", after_us)) begin
+        @(posedge usb_clock[board]);
         usb_clock_run(board, 0);
         @(posedge fclk_tx_out[board]);
         $display("board %s forwarded clock starts at %t, its USB clock %0d us later", board_name(board), $realtime,
@@ -304,6 +309,7 @@ module tb_top;
         #(after_us * 1000.0);
         usb_clock_run(board, 1);
       end else if ($test$plusargs(board == A ? "host_clk_after_link_a" : "host_clk_after_link_b")) begin
+        @(posedge usb_clock[board]);
         usb_clock_run(board, 0);
         @(posedge link_up_pin[board]);
         $display("board %s link_up rises at %t, its USB clock starts", board_name(board), $realtime);
@@ -371,77 +377,57 @@ module tb_top;
   logic [31:0] usb_bulk_data [2][$];
   int          usb_bulk_refused [2];
 
-  // Register writes sent in one go and their replies taken in order, as a host does in bulk.
-  task automatic usb_bulk_a();
-    logic [7:0] reply;
-    bit         got;
-    usb_bulk_refused[A] = 0;
-    foreach (usb_bulk_address[A][i]) begin
-      usb_a.send(8'h57);
-      usb_a.send(usb_bulk_address[A][i][7:0]);
-      usb_a.send({4'h0, usb_bulk_address[A][i][11:8]});
-      for (int k = 0; k < 4; k++)
-        usb_a.send(usb_bulk_data[A][i][8*k +: 8]);
-    end
-    foreach (usb_bulk_address[A][i]) begin
-      usb_a.receive(reply, got);
-      if (!got || reply != 8'h06)
-        usb_bulk_refused[A]++;
-    end
-    usb_ok[A] = usb_bulk_refused[A] == 0;
-  endtask
-
-  task automatic usb_bulk_b();
-    logic [7:0] reply;
-    bit         got;
-    usb_bulk_refused[B] = 0;
-    foreach (usb_bulk_address[B][i]) begin
-      usb_b.send(8'h57);
-      usb_b.send(usb_bulk_address[B][i][7:0]);
-      usb_b.send({4'h0, usb_bulk_address[B][i][11:8]});
-      for (int k = 0; k < 4; k++)
-        usb_b.send(usb_bulk_data[B][i][8*k +: 8]);
-    end
-    foreach (usb_bulk_address[B][i]) begin
-      usb_b.receive(reply, got);
-      if (!got || reply != 8'h06)
-        usb_bulk_refused[B]++;
-    end
-    usb_ok[B] = usb_bulk_refused[B] == 0;
-  endtask
-
   // Command bytes sent in one go and a given number of reply bytes taken, for the board
   // registers above 0xFFF and for reads in bulk.
   logic [7:0]  usb_raw_out [2][$];
   logic [7:0]  usb_raw_in [2][$];
   int          usb_raw_count [2];
 
-  task automatic usb_raw_a();
-    logic [7:0] value;
-    bit         got = 1;
-    foreach (usb_raw_out[A][i])
-      usb_a.send(usb_raw_out[A][i]);
-    usb_raw_in[A].delete();
-    while (got && usb_raw_in[A].size() < usb_raw_count[A]) begin
-      usb_a.receive(value, got);
-      if (got)
-        usb_raw_in[A].push_back(value);
-    end
-    usb_ok[A] = got;
+  // the FIFO model of one board
+  task automatic usb_send(input int board, input logic [7:0] value);
+    if (board == A) usb_a.send(value);
+    else            usb_b.send(value);
   endtask
 
-  task automatic usb_raw_b();
+  task automatic usb_receive(input int board, output logic [7:0] value, output bit got);
+    if (board == A) usb_a.receive(value, got);
+    else            usb_b.receive(value, got);
+  endtask
+
+  // Register writes sent in one go and their replies taken in order, as a host does in bulk.
+  task automatic usb_bulk_run(input int board);
+    logic [7:0] reply;
+    bit         got;
+    usb_bulk_refused[board] = 0;
+    foreach (usb_bulk_address[board][i]) begin
+      logic [11:0] address;
+      address = usb_bulk_address[board][i];
+      usb_send(board, 8'h57);
+      usb_send(board, address[7:0]);
+      usb_send(board, {4'h0, address[11:8]});
+      for (int k = 0; k < 4; k++)
+        usb_send(board, usb_bulk_data[board][i][8*k +: 8]);
+    end
+    foreach (usb_bulk_address[board][i]) begin
+      usb_receive(board, reply, got);
+      if (!got || reply != 8'h06)
+        usb_bulk_refused[board]++;
+    end
+    usb_ok[board] = usb_bulk_refused[board] == 0;
+  endtask
+
+  task automatic usb_raw_run(input int board);
     logic [7:0] value;
     bit         got = 1;
-    foreach (usb_raw_out[B][i])
-      usb_b.send(usb_raw_out[B][i]);
-    usb_raw_in[B].delete();
-    while (got && usb_raw_in[B].size() < usb_raw_count[B]) begin
-      usb_b.receive(value, got);
+    foreach (usb_raw_out[board][i])
+      usb_send(board, usb_raw_out[board][i]);
+    usb_raw_in[board].delete();
+    while (got && usb_raw_in[board].size() < usb_raw_count[board]) begin
+      usb_receive(board, value, got);
       if (got)
-        usb_raw_in[B].push_back(value);
+        usb_raw_in[board].push_back(value);
     end
-    usb_ok[B] = got;
+    usb_ok[board] = got;
   endtask
 
   function automatic void usb_refused(input int board);
@@ -457,38 +443,32 @@ module tb_top;
     endcase
   endfunction
 
-  initial forever begin
-    @(usb_go_a);
-    case (usb_operation[A])
-      USB_WRITE: usb_a.reg_write(usb_address[A], usb_data[A], usb_ok[A]);
-      USB_READ:  usb_a.reg_read(usb_address[A], usb_data[A], usb_ok[A]);
-      USB_BULK:  usb_bulk_a();
-      USB_RAW:   usb_raw_a();
-      default:   usb_a.domain_reset(usb_data[A][7:0], usb_ok[A]);
+  task automatic usb_run(input int board);
+    case (usb_operation[board])
+      USB_WRITE: if (board == A) usb_a.reg_write(usb_address[A], usb_data[A], usb_ok[A]);
+                 else            usb_b.reg_write(usb_address[B], usb_data[B], usb_ok[B]);
+      USB_READ:  if (board == A) usb_a.reg_read(usb_address[A], usb_data[A], usb_ok[A]);
+                 else            usb_b.reg_read(usb_address[B], usb_data[B], usb_ok[B]);
+      USB_BULK:  usb_bulk_run(board);
+      USB_RAW:   usb_raw_run(board);
+      default:   if (board == A) usb_a.domain_reset(usb_data[A][7:0], usb_ok[A]);
+                 else            usb_b.domain_reset(usb_data[B][7:0], usb_ok[B]);
     endcase
-    usb_refused(A);
-    -> usb_done_a;
+    usb_refused(board);
+  endtask
+
+  for (genvar board = 0; board < 2; board++) begin : g_usb_service
+    initial forever begin
+      if (board == A) @(usb_go_a);
+      else            @(usb_go_b);
+      usb_run(board);
+      if (board == A) -> usb_done_a;
+      else            -> usb_done_b;
+    end
   end
 
-  initial forever begin
-    @(usb_go_b);
-    case (usb_operation[B])
-      USB_WRITE: usb_b.reg_write(usb_address[B], usb_data[B], usb_ok[B]);
-      USB_READ:  usb_b.reg_read(usb_address[B], usb_data[B], usb_ok[B]);
-      USB_BULK:  usb_bulk_b();
-      USB_RAW:   usb_raw_b();
-      default:   usb_b.domain_reset(usb_data[B][7:0], usb_ok[B]);
-    endcase
-    usb_refused(B);
-    -> usb_done_b;
-  end
-
-  task automatic usb_access(input int board, input int operation, input logic [11:0] address,
-                            inout logic [31:0] data);
-    usb_claim(board);
-    usb_operation[board] = operation;
-    usb_address[board] = address;
-    usb_data[board] = data;
+  // The access is handed to the board's process, and the caller resumes with its outcome.
+  task automatic usb_hand_over(input int board);
     if (board == A) begin
       -> usb_go_a;
       @(usb_done_a);
@@ -496,6 +476,15 @@ module tb_top;
       -> usb_go_b;
       @(usb_done_b);
     end
+  endtask
+
+  task automatic usb_access(input int board, input int operation, input logic [11:0] address,
+                            inout logic [31:0] data);
+    usb_claim(board);
+    usb_operation[board] = operation;
+    usb_address[board] = address;
+    usb_data[board] = data;
+    usb_hand_over(board);
     data = usb_data[board];
     usb_release(board);
   endtask
@@ -517,13 +506,7 @@ module tb_top;
     usb_operation[board] = USB_WRITE;
     usb_address[board] = address;
     usb_data[board] = data;
-    if (board == A) begin
-      -> usb_go_a;
-      @(usb_done_a);
-    end else begin
-      -> usb_go_b;
-      @(usb_done_b);
-    end
+    usb_hand_over(board);
     ok = usb_ok[board];
     usb_may_refuse[board] = 0;
     usb_release(board);
@@ -536,13 +519,7 @@ module tb_top;
     usb_operation[board] = USB_READ;
     usb_address[board] = address;
     usb_data[board] = 0;
-    if (board == A) begin
-      -> usb_go_a;
-      @(usb_done_a);
-    end else begin
-      -> usb_go_b;
-      @(usb_done_b);
-    end
+    usb_hand_over(board);
     data = usb_data[board];
     ok = usb_ok[board];
     usb_may_refuse[board] = 0;
@@ -557,13 +534,7 @@ module tb_top;
     usb_operation[board] = USB_BULK;
     usb_bulk_address[board] = address;
     usb_bulk_data[board] = data;
-    if (board == A) begin
-      -> usb_go_a;
-      @(usb_done_a);
-    end else begin
-      -> usb_go_b;
-      @(usb_done_b);
-    end
+    usb_hand_over(board);
     refused = usb_bulk_refused[board];
     usb_bulk_address[board].delete();
     usb_bulk_data[board].delete();
@@ -577,13 +548,7 @@ module tb_top;
     usb_operation[board] = USB_RAW;
     usb_raw_out[board] = bytes;
     usb_raw_count[board] = reply_bytes;
-    if (board == A) begin
-      -> usb_go_a;
-      @(usb_done_a);
-    end else begin
-      -> usb_go_b;
-      @(usb_done_b);
-    end
+    usb_hand_over(board);
     reply = usb_raw_in[board];
     usb_raw_out[board].delete();
     usb_release(board);
@@ -660,6 +625,7 @@ module tb_top;
   endtask
 
   // MEMORY CONTENTS
+  // Pattern RAM words for the payload checker tests.
   function automatic logic [63:0] pattern(input int seed, input int index);
     logic [63:0] x;
     x = 64'(seed) * 64'h9E37_79B9_7F4A_7C15 + 64'(index) * 64'hBF58_476D_1CE4_E5B9;
@@ -668,22 +634,45 @@ module tb_top;
     return x ^ (x >> 32);
   endfunction
 
+  // SDRAM ranges hold the memory engine's pattern word, a function of the seed and of each word's
+  // offset from the range's base, so that a range filled or checked here and one filled or
+  // checked by the engine agree. A base of -1 is the range's own first word, so a copy checks
+  // against its source's seed at any address.
+  function automatic logic [63:0] memory_word(input int seed, input longint offset);
+    return c2c_board_pkg::c2c_mem_pattern_word(32'(seed), 25'd0, 25'(offset));
+  endfunction
+
+  function automatic logic [63:0] sdram_peek(input int board, input logic [31:0] byte_address);
+    return board == A ? sdram_a.peek(byte_address >> 3) : sdram_b.peek(byte_address >> 3);
+  endfunction
+
+  function automatic void sdram_poke(input int board, input logic [31:0] byte_address, input logic [63:0] value);
+    if (board == A) sdram_a.poke(byte_address >> 3, value);
+    else            sdram_b.poke(byte_address >> 3, value);
+  endfunction
+
+  function automatic longint range_offset(input logic [31:0] byte_address, input longint base_address);
+    return base_address < 0 ? 0 : (longint'(byte_address) - base_address) / 8;
+  endfunction
+
   task automatic fill_memory(input int board, input logic [31:0] byte_address, input int words,
-                             input int seed);
+                             input int seed, input longint base_address = -1);
+    longint first = range_offset(byte_address, base_address);
     for (int i = 0; i < words; i++)
-      if (board == A) sdram_a.poke((byte_address >> 3) + i, pattern(seed, i));
-      else            sdram_b.poke((byte_address >> 3) + i, pattern(seed, i));
+      sdram_poke(board, byte_address + 8 * i, memory_word(seed, first + i));
   endtask
 
   task automatic check_memory(input int board, input logic [31:0] byte_address, input int words,
-                              input int seed, input string what);
-    int bad = 0;
+                              input int seed, input string what, input longint base_address = -1);
+    longint      first = range_offset(byte_address, base_address);
+    int          bad = 0;
     logic [63:0] got;
     for (int i = 0; i < words; i++) begin
-      got = (board == A) ? sdram_a.peek((byte_address >> 3) + i) : sdram_b.peek((byte_address >> 3) + i);
-      if (got !== pattern(seed, i)) begin
+      got = sdram_peek(board, byte_address + 8 * i);
+      if (got !== memory_word(seed, first + i)) begin
         if (bad < 4)
-          $display("  word %0d at %08h: %016h, expected %016h", i, byte_address + 8 * i, got, pattern(seed, i));
+          $display("  word %0d at %08h: %016h, expected %016h", i, byte_address + 8 * i, got,
+                   memory_word(seed, first + i));
         bad++;
       end
     end
@@ -691,10 +680,11 @@ module tb_top;
       fail($sformatf("%s: %0d of %0d words differ on board %s", what, bad, words, board_name(board)));
   endtask
 
+  // Words first to first + words - 1 of a range, as hex for the reference model's payload lines.
   function automatic string pattern_hex(input int seed, input int first, input int words);
     string text = "";
     for (int i = 0; i < words; i++)
-      text = {text, $sformatf("%016h", pattern(seed, first + i))};
+      text = {text, $sformatf("%016h", memory_word(seed, first + i))};
     return text;
   endfunction
 
@@ -806,6 +796,10 @@ module tb_top;
   localparam int  SOCKET_CLOSED    = 3;
   localparam real HOST_STEP_NS     = 20.0;     // reply check while a program waits
   localparam real HOST_POLL_NS     = 1000.0;   // socket poll while time runs
+
+  // A step that lands on a limit can end a few femtoseconds short of it, and a delay that
+  // rounds to zero would then repeat in one time slot forever.
+  localparam real HOST_TIME_EPSILON_NS = 0.001;
 
   bit      host_named [2];
   bit      host_quit [2];
@@ -933,7 +927,7 @@ module tb_top;
   function automatic void host_answer_wait(input int board);
     longint now_ns = longint'($realtime);
     int     count;
-    if (!host_waiting[board] || ($realtime < host_wait_until[board] &&
+    if (!host_waiting[board] || ($realtime < host_wait_until[board] - HOST_TIME_EPSILON_NS &&
                                  (host_wait_count[board] == 0 || host_fifo_held(board) < host_wait_count[board])))
       return;
     count = host_fifo_held(board) < host_wait_count[board] ? host_fifo_held(board) : host_wait_count[board];
@@ -989,7 +983,7 @@ module tb_top;
         for (int board = 0; board < 2; board++)
           if (host_waiting[board] && host_wait_until[board] - $realtime < step)
             step = host_wait_until[board] - $realtime;
-        #(step);
+        #(step > HOST_TIME_EPSILON_NS ? step : HOST_TIME_EPSILON_NS);
         if ($realtime >= next_poll) begin
           void'(host_socket_poll(0));
           next_poll = $realtime + HOST_POLL_NS;

@@ -1,22 +1,15 @@
 #!/usr/bin/env python3
-import argparse
 import os
 import sys
 import time
 
-from host_transport_smoke import Board
+from host_transport_smoke import connect
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--socket-a", required=True)
-    parser.add_argument("--socket-b", required=True)
-    parser.add_argument("--loop", action="store_true")
-    args = parser.parse_args()
+    a, b, _ = connect()
     plusargs = dict(arg[1:].split("=", 1) for arg in os.environ.get("HOST_PLUSARGS", "").split() if "=" in arg)
     mode = plusargs.get("fail_mode")
-    a = Board("A", args.socket_a)
-    b = Board("B", args.socket_b)
     print(f"board A ID {a.read(0):08x}, failing by {mode}")
 
     if mode == "status":

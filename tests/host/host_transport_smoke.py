@@ -123,34 +123,42 @@ def smoke(a, b, loop):
     names = sum((7 - p) << (3 * p) for p in range(8))
     receiver.write(CHECK_NAMES, names)
     receiver.write(CHECK_CTRL, 1 << 7)
+    # a period carries 63 words of each lane, so every word of the RAM passes within 9 periods
     sender.write(PATTERN_CTRL, 1)
-    sender.wait(0, 60_000)
+    sender.wait(0, 110_000)
     sender.write(PATTERN_CTRL, 0)
     while sender.read(PATTERN_CTRL) & 0xFF03:
         sender.wait(0, 2_000)
-    periods = receiver.read(check_register(7, 6))
-    index = receiver.read(check_register(7, 7))
-    xor = receiver.read(check_register(7, 8)) | receiver.read(check_register(7, 9)) << 32
-    print(f"checker of lane 7 on board {receiver.name}: {periods} periods, first index {index:08x}, XOR {xor:016x}")
-    expect(periods >= 2, f"{periods} periods checked")
+    counts = [receiver.read(check_register(7, offset)) for offset in range(10)]
+    periods, index = counts[6], counts[7]
+    xor = counts[8] | counts[9] << 32
+    print(f"checker of lane 7 on board {receiver.name}: {periods} periods, {counts[1]} bytes, {counts[3]} differ,"
+          f" {counts[4]} missing, {counts[5]} misrouted, first index {index:08x}, XOR {xor:016x}")
+    expect(periods >= 9, f"{periods} periods checked")
     expect(index == 0x80000000 | word_index, f"first difference at {index:08x}, loaded at word {word_index}")
     expect(xor == word, f"first XOR {xor:016x}, loaded {word:016x}")
 
 
-def main():
+def connect():
     parser = argparse.ArgumentParser()
     parser.add_argument("--socket-a", required=True)
     parser.add_argument("--socket-b", required=True)
     parser.add_argument("--loop", action="store_true")
     args = parser.parse_args()
-    a = Board("A", args.socket_a)
-    b = Board("B", args.socket_b)
+    return Board("A", args.socket_a), Board("B", args.socket_b), args.loop
+
+
+def main():
+    a, b, loop = connect()
     try:
-        smoke(a, b, args.loop)
+        smoke(a, b, loop)
     except TransportError as error:
         print(f"FAIL: {error}")
         for board in (a, b):
-            board.quit(1, str(error))
+            try:
+                board.quit(1, str(error))
+            except OSError:
+                pass
         return 1
     for board in (a, b):
         board.quit(0, "transport smoke passed")

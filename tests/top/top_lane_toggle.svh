@@ -42,9 +42,9 @@ task automatic top_lane_toggle();
 
     // remote memory holds either the old words or the new ones, never anything else
     for (int i = 0; i < WORDS; i++) begin
-      logic [63:0] word = sdram_b.peek((remote >> 3) + i);
-      if (word === pattern(71, i)) new_words++;
-      else if (word === pattern(80 + k, i)) old_words++;
+      logic [63:0] word = sdram_peek(B, remote + 8 * i);
+      if (word === memory_word(71, i)) new_words++;
+      else if (word === memory_word(80 + k, i)) old_words++;
     end
     if (ok && new_words != WORDS)
       fail($sformatf("attempt %0d: write reported good, but %0d of %0d words at B are exact", k,

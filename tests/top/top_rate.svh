@@ -41,8 +41,8 @@ task automatic rate_compare(input int board, input logic [31:0] address, input i
   logic [63:0] got;
   logic [63:0] expected;
   for (int i = 0; i < words; i++) begin
-    got = board == A ? sdram_a.peek((address >> 3) + i) : sdram_b.peek((address >> 3) + i);
-    expected = pattern(seed, i);
+    got = sdram_peek(board, address + 8 * i);
+    expected = memory_word(seed, i);
     if (got === expected)
       continue;
     for (int b = 0; b < 8; b++)
@@ -226,10 +226,9 @@ task automatic rate_run(input bit read, input bit peer_probe);
     int          board = read ? A : B;
     logic [31:0] address = destination_base + (32'(corrupt_byte / int'(length)) << 22) +
                            32'(corrupt_byte % int'(length));
-    logic [63:0] word = board == A ? sdram_a.peek(address >> 3) : sdram_b.peek(address >> 3);
+    logic [63:0] word = sdram_peek(board, address);
     word[8 * address[2:0] +: 8] = ~word[8 * address[2:0] +: 8];
-    if (board == A) sdram_a.poke(address >> 3, word);
-    else            sdram_b.poke(address >> 3, word);
+    sdram_poke(board, address, word);
     $display("self-test: byte %0d of the %s into %s inverted at %08h before the compare", corrupt_byte, kind,
              board_name(board), address);
   end
