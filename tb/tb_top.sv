@@ -1005,12 +1005,15 @@ module tb_top;
     host_socket_close(B);
   endtask
 
-  // The boards brought up on the board's cable, or on the loop, and served.
+  // The boards brought up on the board's cable, or on the loop, and served. +eye_spread gives
+  // the lanes that cable_ab carries the eyes of the full scan.
   task automatic host_socket();
     host_listen();
     if (test_failures != 0)
       return;
     board_cable();
+    if ($test$plusargs("eye_spread"))
+      eye_spread();
     power_up(1);
     host_serve();
   endtask

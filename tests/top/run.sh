@@ -49,6 +49,11 @@ Plusargs of the testbench:
                          forwarded clock output starts
   +host_clk_after_link_a start that board's USB clock when its link_up rises
   +host_clk_after_link_b
+  +eye_spread            host_ tests: the lanes of cable_ab get the eyes of
+                         top_eye_scan (eye_spread in top_eye_common.svh)
+  +calibration_b=NAME    build board B with tests/cases/calibration/NAME.txt
+                         (board_b_eye_20ps matches +eye_spread at
+                         +delayf_step_ps=20)
   +host_connect_limit_s=N, +host_record_limit_s=N
                          real-time limits of the host sockets (60 and 300 s)
 
