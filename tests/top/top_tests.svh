@@ -43,6 +43,8 @@
 `include "top_eye_scan_void.svh"
 `include "top_delay_refused.svh"
 `include "top_calibrated_powerup.svh"
+`include "top_mem_engine_common.svh"
+`include "top_mem_engine.svh"
 
 task automatic run_test(input string name);
   if (name == "top_smoke") top_smoke();
@@ -93,6 +95,8 @@ task automatic run_test(input string name);
   else if (name == "top_delay_refused") run_eye_test(name);
   else if (name == "top_calibrated_powerup") run_eye_test(name);
   else if (name == "top_calibrated_powerup_missing") run_eye_test(name);
+  else if (name == "top_mem_engine") run_engine_test(name);
+  else if (name == "top_mem_engine_short") run_engine_test(name);
   else
     fail($sformatf("unknown test %s", name));
 endtask
