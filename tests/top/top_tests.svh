@@ -97,6 +97,7 @@ task automatic run_test(input string name);
   else if (name == "top_calibrated_powerup_missing") run_eye_test(name);
   else if (name == "top_mem_engine") run_engine_test(name);
   else if (name == "top_mem_engine_short") run_engine_test(name);
+  else if (name == "host_socket") host_socket();
   else
     fail($sformatf("unknown test %s", name));
 endtask
