@@ -1,5 +1,5 @@
 // The memory engine from each board's host: fill and check with one byte inverted, and a DMA copy
-// checked against its source's seed and base. The short test adds the same check without the copy,
+// checked with its source's seed from its own start. The short test adds the same check without the copy,
 // word access at both ends of the SDRAM, refused operations, a core and an SDRAM reset in mid-fill,
 // and a fill beside a DMA.
 localparam logic [31:0] ENGINE_TOP = 32'h1000_0000;
@@ -61,27 +61,27 @@ task automatic top_mem_engine_run(input int kilobytes, input bit all_steps);
 
   // FILL, COPY BY DMA, CHECKS
   // The source on A and the copy's destination on B are filled together. After the copy, B's
-  // engine checks it against the source's seed and base while A's engine checks the source with
-  // one byte inverted.
+  // engine checks it with the source's seed and its own start as the base, since a word depends
+  // on its offset alone, while A's engine checks the source with one byte inverted.
   fork
     mem_fill(A, source, length, seed, source, "source");
     mem_fill(B, copy, length, other_seed, copy, "destination");
   join
   engine_backdoor_compare(A, source, length, seed, source, differ, first);
   claim(differ == 0, $sformatf("A's fill equals the testbench's pattern word in every byte (%0d differ)", differ));
-  engine_backdoor_compare(B, copy, length, seed, source, differ, first, 0);
+  engine_backdoor_compare(B, copy, length, seed, copy, differ, first, 0);
   claim(differ > 0, $sformatf("before the copy, %0d bytes of B's destination differ from the source", differ));
   dma(A, 0, source, copy, length, 0, 100 + length / 256, ok);
   claim(ok, $sformatf("A's DMA write of %0d bytes to B's %08h ends without error", length, copy));
   engine_invert_byte(A, planted);
   fork
-    mem_check(B, copy, length, seed, source, r);
+    mem_check(B, copy, length, seed, copy, r);
     mem_check(A, source, length, seed, source, planted_result);
   join
   claim(mem_good(r) && r.words == length / 8 && r.differ == 0 && !r.first[31],
         $sformatf("B's engine finds the copy at %08h to %08h equal to A's source (%0d bytes differ)", copy,
                   copy + length - 1, r.differ));
-  engine_backdoor_equal(B, copy, length, seed, source, "copy");
+  engine_backdoor_equal(B, copy, length, seed, copy, "copy");
   r = planted_result;
   claim(mem_good(r) && r.words == length / 8 && r.differ == 1 && r.first[31] &&
         r.first[27:0] == (planted[27:0] & ~28'h7) && r.first_xor == 64'hFF << (8 * planted[2:0]),
@@ -95,8 +95,8 @@ task automatic top_mem_engine_run(input int kilobytes, input bit all_steps);
 
   // THE SAME CHECK WITHOUT THE COPY
   mem_fill(B, not_copied, length, other_seed, not_copied, "range never copied");
-  engine_backdoor_compare(B, not_copied, length, seed, source, differ, first, 0);
-  mem_check(B, not_copied, length, seed, source, r);
+  engine_backdoor_compare(B, not_copied, length, seed, not_copied, differ, first, 0);
+  mem_check(B, not_copied, length, seed, not_copied, r);
   claim(mem_good(r) && differ > 0 && r.differ == 32'(differ) && r.first[31] && r.first[27:0] == first[27:0],
         $sformatf("a range that was never copied checks with %0d bytes differing from %08h (backdoor %0d from %08h)",
                   r.differ, r.first[27:0], differ, first));
@@ -209,8 +209,8 @@ task automatic top_mem_engine_run(input int kilobytes, input bit all_steps);
   end
   mem_check_equal(A, beside, length, seed + 3, beside, "fill beside a DMA");
   engine_backdoor_equal(A, beside, length, seed + 3, beside, "fill beside a DMA");
-  mem_check_equal(B, landing, length, seed, source, "DMA beside a fill");
-  engine_backdoor_equal(B, landing, length, seed, source, "DMA beside a fill");
+  mem_check_equal(B, landing, length, seed, landing, "DMA beside a fill");
+  engine_backdoor_equal(B, landing, length, seed, landing, "DMA beside a fill");
 
   claims_summary();
 endtask

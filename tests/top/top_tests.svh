@@ -45,6 +45,15 @@
 `include "top_calibrated_powerup.svh"
 `include "top_mem_engine_common.svh"
 `include "top_mem_engine.svh"
+`include "loop_common.svh"
+`include "loop_bringup.svh"
+`include "loop_dma_4k.svh"
+`include "loop_control.svh"
+`include "loop_cable_pull.svh"
+`include "loop_pattern.svh"
+`include "loop_eye_scan_short.svh"
+`include "loop_rate.svh"
+`include "top_peer_late_start.svh"
 
 task automatic run_test(input string name);
   if (name == "top_smoke") top_smoke();
@@ -98,6 +107,15 @@ task automatic run_test(input string name);
   else if (name == "top_mem_engine") run_engine_test(name);
   else if (name == "top_mem_engine_short") run_engine_test(name);
   else if (name == "host_socket") host_socket();
+  else if (name == "loop_bringup") run_loop_test(name);
+  else if (name == "loop_dma_4k") run_loop_test(name);
+  else if (name == "loop_control") run_loop_test(name);
+  else if (name == "loop_cable_pull") run_loop_test(name);
+  else if (name == "loop_pattern") run_loop_test(name);
+  else if (name == "loop_eye_scan_short") run_loop_test(name);
+  else if (name == "loop_rate_write") run_loop_test(name);
+  else if (name == "loop_rate_read") run_loop_test(name);
+  else if (name == "top_peer_late_start") run_late_start_test();
   else
     fail($sformatf("unknown test %s", name));
 endtask
