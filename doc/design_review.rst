@@ -13,7 +13,9 @@ write hold of the speed bridge. Rows 27 to 31 came from a review of the
 payload checker's plan before its design work, and rows 32 to 36 are faults
 that its design, its tests and the four-state run found. Rows 37 to 46 came
 from a review of the release 1.2 plan (receive delay control, eye scan and
-routing with the checker) before its design work. Every fix below is in the
+routing with the checker) before its design work. Rows 47 to 49 came from a
+review of the release 1.3 plan (memory engine, looped board, a board
+configured while its peer runs) before its design work. Every fix below is in the
 Chip-to-chip link architecture, the specification, the interface, the flow
 or the RTL.
 
@@ -753,3 +755,62 @@ row 45, no run of them is recorded here yet.
        is reported as misnamed, not as closed.
      - An eye scan with one checker armed with a wrong name must report that
        lane as misnamed.
+   * - 47
+     - With each pattern word of the memory engine a function of the seed
+       and its own address, a 2 MB copy from 0x0000000 to 0x1000000 leaves
+       the source's words at the destination while the check computes them
+       from the destination's addresses, so nearly all 262,144 words differ.
+       A copy onto the same address on a looped board checks equal even
+       when no frame arrived.
+     - serious
+     - Each word is a function of the seed and of its offset from a base
+       that every fill and every check is given, so a copy checks with the
+       source's seed and its own start as the base. A destination is filled
+       with another seed first.
+     - ``top_mem_engine_short`` (32 KB, CI) and ``top_mem_engine`` (2 MB):
+       B's engine finds the DMA copy of A's source, whose last 4 KB is the
+       last below 256 MB, equal, and the backdoor compare agrees. The same
+       check of a range that was never copied must report exactly the bytes
+       that the backdoor finds different, and one byte inverted by backdoor
+       in the source must be reported once, at its word, with its XOR.
+       ``loop_dma_4k`` and ``loop_rate_write`` and ``loop_rate_read`` copy
+       to destinations apart from their sources, filled with another
+       pattern first.
+   * - 48
+     - The power-up delay measurement stepped every tap down to 0 and back.
+       With a lane at tap 98 at 20 ps a tap and its eye closed at taps 49
+       to 68, the lane re-crossed the closed taps 13.9 us after the
+       measurement started and relocked 78.8 us later, 92.7 us in all
+       (100.1 us at tap 127). On a bench whose host clock starts late the
+       measurement ran at the first fall of ``link_up``, inside an
+       ordinary relock.
+     - serious
+     - Taps never move without a host request. The measurement runs at the
+       first delay request that is accepted (with ``link_up`` low), before
+       that request acts, and the shadow counts read as not valid until
+       then.
+     - ``top_peer_late_start``: B starts 200 us after A with the taps of its
+       20 ps calibration list (lanes 2 and 3 off tap 40, lane 7 at 98) and
+       the lane model's eyes to match, its USB clock started 0, 10 and 60 us
+       after its forwarded clock and once at its link-up, and once with A
+       starting late. ``link_up`` must rise once on each side within 100 us
+       of the late board's forwarded clock, the first frame must reach its
+       target within the same 100 us, no receive tap may move, and the late
+       board's host must read the shadow counts as not valid.
+   * - 49
+     - A newly configured board's SDRAM finishes its first initialization
+       about 200 us after its first SDRAM reset, and until then its target
+       answered memory requests with TARGET_ERROR, while the link is up by
+       about 100 us. The peer's first writes and reads failed for about
+       another 100 us.
+     - serious
+     - A memory request that meets the first initialization after
+       configuration waits for it, within the 1 ms response timeout. A
+       later SDRAM reset still ends requests with an error. The 200 us is
+       the SDRAM's external figure.
+     - ``top_peer_late_start``: the running board issues a 4 KB write and a
+       read of the late board at its own ``link_up``. The write must reach
+       the late board's target before that board's first initialization
+       ends, and both must end without error and byte-exact.
+       ``top_mem_engine_short`` cuts a fill with an SDRAM reset, which must
+       still end with an error.

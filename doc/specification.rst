@@ -804,6 +804,86 @@ direction from our transmit lanes in parallel, within the same first four
 steps, so it is bonded when our bond state arrives. After a lane loss with
 the clock present the first step falls away.
 
+Looped board
+------------
+
+A board can be its own peer. Its transmit lanes meet its own receive lanes
+through a cable that reverses them (our lane i meets our lane 7 - i), with up
+to 32 blocks of skew, and its forwarded clock returns to its own receive
+clock input. Nothing in the image changes for this. The bond forms on the
+board's own marker rows with receive lane p named 7 - p, ``tx_up`` follows
+the bond bit of the board's own IDLE rows, and ``link_up`` rises once with
+no host access, as on two boards. There is one link direction, which carries
+the board's requests and its responses to them.
+
+Each request that a board sends reaches its own target, its own registers or
+its own core. The outcome of each, and the status of the command that sent
+it, is below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request over the loop
+     - Outcome
+     - CTL_STATUS or DMA status of the sender
+   * - DMA write or read
+     - The board's own target writes or reads its own SDRAM. The source
+       and destination ranges must be apart, because a copy onto its own
+       source leaves the range as it was whether or not a frame arrived.
+     - done, as on two boards
+   * - Peer register write or read
+     - Reaches the board's own register. A peer write to LINK_CTRL
+       re-inits the board's own link, so its acknowledge can be lost with
+       the link.
+     - done, as on two boards
+   * - Counter snapshot
+     - Copies the board's own counters into its own snapshot registers.
+     - done, as on two boards
+   * - Re-init
+     - Drops the board's own receive bond and restarts its own TX lanes.
+       ``link_up`` falls once, about 16 us after the CTL_CMD write, and the
+       generation advances by one.
+     - done without error before ``link_up`` falls
+   * - Remote reset
+     - Resets the board's own core for 64 oscillator cycles (2.56 us),
+       about 15 us after the CTL_CMD write, and no other domain. The TX
+       lanes restart and the link relocks. GENERATION, which the core reset
+       does not clear, advances by one.
+     - done when the frame leaves, then 0 in every bit, because the core
+       reset clears CTL_STATUS
+
+These differ from two boards in three ways:
+
+- A re-init or a remote reset takes down the only direction, so the sender
+  loses its own link. On two boards the sender loses its link too, but
+  through the peer's TX restart.
+- The remote reset clears the sender's own CTL_STATUS, DMA registers and
+  SCRATCH. A host that polls CTL_STATUS later than about 15 us after its
+  CTL_CMD write never sees done, and a wait for done does not end. The host
+  judges the outcome of a remote reset by GENERATION advancing, on a loop
+  and on two boards alike.
+- The generation advances once for a remote reset over the loop, where two
+  boards advance once each.
+
+The relock after a re-init or a remote reset over the loop takes about 25 us
+from the fall of ``link_up``, because the lanes keep their clock and their
+lock. A pulled and restored loop cable loses every lane and the forwarded
+clock together. The board then sees a clock loss and its own missing bond bit
+at once, and the budget of section Loss and recovery applies unchanged:
+``link_up`` returns about 40 us after the cable, and payload (a transfer that
+the host issues again after the error) arrives within 100 us.
+
+In pattern mode the board's one request puts its only direction in pattern
+mode, so its own checkers compare its own TX lanes, checker p armed with the
+name 7 - p. ``link_up`` is low for the whole session, so a control request
+or a DMA go in it ends at once with done and error. The eye scan runs with
+the board as both the scanning side and the peer (section Eye scan).
+
+Write payload and read replies share the loop's one direction, so the rates
+of writes and reads are measured in separate runs. The SDRAM then carries the source reads
+and the destination writes of one stream, 6.04 Gb/s at the full link rate,
+as each board's SDRAM does in the two-board runs.
+
 
 Payload checker
 ---------------

@@ -90,6 +90,7 @@ task automatic loop_cable_pull();
     realtime back;
     realtime relocked;
     realtime delivered;
+    realtime first_frame;
     int      writes_before;
     #(30_000 + 1000 * $urandom_range(20));
     // pull while a transfer is under way, as the initiator's channel state shows
@@ -104,14 +105,21 @@ task automatic loop_cable_pull();
     back = $realtime;
     returned.push_back(back);
     relocked = 0;
+    first_frame = 0;
+    fork
+      begin
+        wait (board_a.u_subsystem.tgt_req_valid && board_a.u_subsystem.tgt_req_ready);
+        first_frame = $realtime;
+      end
+    join_none
     while (sdram_a.writes == writes_before && $realtime < back + 1_000_000.0) begin
       if (relocked == 0 && led_a[0])
         relocked = $realtime;
       #(100);
     end
     delivered = $realtime;
-    $display("round %0d: link up %.1f us and first payload written %.1f us after the cable returned", r,
-             (relocked - back) / 1000.0, (delivered - back) / 1000.0);
+    $display("round %0d: link up %.1f us, first frame at the target %.1f us and first payload written %.1f us after the cable returned",
+             r, (relocked - back) / 1000.0, (first_frame - back) / 1000.0, (delivered - back) / 1000.0);
     claim(relocked > 0 && delivered - back <= 100_000.0,
           $sformatf("round %0d: payload delivered %.1f us after the cable returned, within 100 us", r,
                     (delivered - back) / 1000.0));
@@ -138,6 +146,14 @@ task automatic loop_cable_pull();
         fail($sformatf("transfer %0d of channel %0d, started after the link returned, ended with an error", t.index,
                        t.channel));
     end
+  end
+  for (int r = 0; r < rounds; r++) begin
+    realtime first_go = 0;
+    foreach (loop_transfers[i])
+      if (loop_transfers[i].good && loop_transfers[i].go > returned[r] && (first_go == 0 || loop_transfers[i].go < first_go))
+        first_go = loop_transfers[i].go;
+    $display("round %0d: the first transfer to end good was started %.1f us after the cable returned", r,
+             (first_go - returned[r]) / 1000.0);
   end
   for (int r = 0; r < rounds; r++)
     claim(in_flight[r] > 0, $sformatf("pull %0d came with %0d transfers in flight", r, in_flight[r]));

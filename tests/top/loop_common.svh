@@ -28,11 +28,10 @@ task automatic loop_wait_pins(input int timeout_us, output bit up);
 endtask
 
 task automatic loop_power_up(output bit up);
-  realtime released;
+  realtime released = $realtime + 1000.0;
   power_up(1);
-  released = $realtime;
   loop_wait_pins(300, up);
-  claim(up, $sformatf("the looped board's link is up %.1f us after its memory was ready, with no host access",
+  claim(up, $sformatf("the looped board's link is up %.1f us after its reset pin was released, with no host access",
                       ($realtime - released) / 1000.0));
 endtask
 

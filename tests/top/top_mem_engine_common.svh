@@ -99,8 +99,9 @@ task automatic mem_op(input int board, input logic [2:0] operation, input logic 
   realtime start = $realtime;
   r = '{default: 0};
   mem_start(board, operation, address, length, seed, base, data, r.accepted);
+  // an operation started before the SDRAM's first initialization waits up to 200 us for it
   if (r.accepted)
-    mem_wait(board, 20 + length / 256, r);
+    mem_wait(board, 250 + length / 256, r);
   r.took = $realtime - start;
 endtask
 

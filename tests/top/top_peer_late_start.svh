@@ -54,7 +54,9 @@ task automatic top_peer_late_start();
   // WATCHERS
   fork
     begin
-      @(posedge fclk_tx_out[late]);
+      // The edge is picked by board, because a wait on fclk_tx_out[late] crashes Verilator 5.046
+      if (late == A) @(posedge a_fclk_tx_p);
+      else           @(posedge b_fclk_tx_p);
       clock_start = $realtime;
     end
     while (watching) begin
