@@ -5,21 +5,27 @@ ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/top}
 SEED=${SEED:-1}
 CI_TESTS="top_smoke top_bringup_perm top_dma_4k top_square_wave top_reset_core_short top_lane_loss_short
-  top_pattern_short top_eye_scan_short host_transport_smoke host_transport_smoke+loop"
+  top_pattern_short top_eye_scan_short host_transport_smoke host_transport_smoke+loop top_mem_engine_short
+  loop_bringup+loop loop_dma_4k+loop loop_control+loop loop_pattern+loop"
 MORE_TESTS="top_lane_hold12 top_relock_budget top_reset_tx_left top_reset_tx_right top_reset_rx_left
   top_reset_rx_right top_reset_core top_reset_sdram top_reset_host top_lane_toggle top_idle_bit_error
   top_lane_counter_stale top_sdram_hold top_trace top_host_protocol top_reply_ecc top_timeout top_lane_loss
   top_control_frames top_first_cycle top_pattern top_pattern_errors top_pattern_lane_loss top_pattern_traffic
   top_pattern_race top_pattern_misrouted top_pattern_reset top_pattern_link_hold top_pattern_cut_frame
   top_pattern_pins top_eye_scan_flip top_eye_scan_void top_delay_refused top_calibrated_powerup
-  top_calibrated_powerup_missing"
+  top_calibrated_powerup_missing loop_cable_pull+loop loop_eye_scan_short+loop
+  top_peer_late_start+delayf_step_ps=20+osc_delay_b_us=200+host_clk_after_fclk_b_us=0
+  top_peer_late_start+delayf_step_ps=20+osc_delay_b_us=200+host_clk_after_fclk_b_us=10
+  top_peer_late_start+delayf_step_ps=20+osc_delay_b_us=200+host_clk_after_fclk_b_us=60
+  top_peer_late_start+delayf_step_ps=20+osc_delay_b_us=200+host_clk_after_link_b
+  top_peer_late_start+delayf_step_ps=20+osc_delay_a_us=200+host_clk_after_fclk_a_us=0"
 RATE_SELF_TEST=1
 HOST_SELF_TEST=1
 case "${1:-ci}" in
   ci)   TESTS=$CI_TESTS ;;
   more) TESTS="$CI_TESTS $MORE_TESTS" ;;
   full) TESTS="$CI_TESTS $MORE_TESTS top_eye_scan top_eye_scan+delayf_step_ps=20 top_rate_write top_rate_read
-    top_both_read" ;;
+    top_both_read loop_rate_write+loop loop_rate_read+loop top_mem_engine+timeout_us=60000" ;;
   build) TESTS= RATE_SELF_TEST= HOST_SELF_TEST= ;;
   -h|--help)
     cat << 'END'

@@ -75,8 +75,10 @@ task automatic top_peer_late_start();
       if (!board_b.u_subsystem.link_up && up_time[B] > 0) falls[B]++;
     end
     begin
-      if (late == A) @(posedge board_a.u_subsystem.mem_active);
-      else           @(posedge board_b.u_subsystem.mem_active);
+      // the board's own mem_active, since the subsystem's is held high through the first
+      // initialization
+      if (late == A) @(posedge board_a.mem_active);
+      else           @(posedge board_b.mem_active);
       memory_ready = $realtime;
     end
     begin
