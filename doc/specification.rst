@@ -869,9 +869,9 @@ The relock after a re-init or a remote reset over the loop takes about 25 us
 from the fall of ``link_up``, because the lanes keep their clock and their
 lock. A pulled and restored loop cable loses every lane and the forwarded
 clock together. The board then sees a clock loss and its own missing bond bit
-at once, and the budget of section Loss and recovery applies unchanged:
-``link_up`` returns about 40 us after the cable, and payload (a transfer that
-the host issues again after the error) arrives within 100 us.
+at once, and the budget of section Loss and recovery applies unchanged, up
+to the first frame of a transfer that the host issues again after the
+error. Commands in flight at the pull end with an error.
 
 In pattern mode the board's one request puts its only direction in pattern
 mode, so its own checkers compare its own TX lanes, checker p armed with the
