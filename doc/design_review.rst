@@ -796,7 +796,13 @@ row 45, no run of them is recorded here yet.
        starting late. ``link_up`` must rise once on each side within 100 us
        of the late board's forwarded clock, the first frame must reach its
        target within the same 100 us, no receive tap may move, and the late
-       board's host must read the shadow counts as not valid.
+       board's host must read the shadow counts as not valid. On the RTL
+       before the fix the variant with B's USB clock at its forwarded clock
+       saw A's taps move 272 times and B's 449 times, and ``loop_cable_pull``
+       delivered the first payload after the first pull 116 to 130 us after
+       the cable's return in three seeds, because the measurement ran in
+       that relock. With the fix every pull of those seeds delivered within
+       81.5 to 97.1 us.
    * - 49
      - A newly configured board's SDRAM finishes its first initialization
        about 200 us after its first SDRAM reset, and until then its target
