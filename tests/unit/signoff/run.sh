@@ -382,7 +382,7 @@ gate_lint() {
   local log=$WORK/gate_lint.log
   if verilator --lint-only --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --top-module tb_top \
       +incdir+tests/top +define+GATE_NETLIST "$@" "$WORK/board_pins.sv" \
-      $(python3 flow/tb_sources.py --without rtl/) > "$log" 2>&1; then
+      $(python3 flow/tb_sources.py --without rtl/ --keep rtl/board/c2c_board_pkg.sv) > "$log" 2>&1; then
     echo "gate-level testbench elaborates on the board pins"
   else
     echo "FAIL gate-level lint: $(grep -m1 '%Error' "$log")"
