@@ -35,7 +35,8 @@ SUITES = \
 	pattern_smoke="bash tests/unit/pattern_smoke/run.sh" \
 	constraints="bash tests/unit/constraints/run.sh" \
 	flow_settings="$(PYTHON) flow/check_flow.py" \
-	docs="$(PYTHON) flow/check_docs.py"
+	docs="$(PYTHON) flow/check_docs.py" \
+	host="bash tests/unit/host/run.sh"
 
 test:
 	mkdir -p $(BUILD)/logs

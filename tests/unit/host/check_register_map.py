@@ -174,10 +174,13 @@ def subsystem_map(rtl):
     return registers
 
 
-ENGINE = ["MEM_CTRL", "MEM_STATUS", "MEM_ADDR", "MEM_LENGTH", "MEM_SEED", "MEM_BASE", "MEM_DATA_LO", "MEM_DATA_HI",
-          "MEM_WORDS", "MEM_DIFF_BYTES", "MEM_FIRST_ADDR", "MEM_FIRST_XOR_LO", "MEM_FIRST_XOR_HI", "METER_SNAPSHOT",
-          "METER_WRITE_BYTES_LO", "METER_WRITE_BYTES_HI", "METER_READ_BYTES_LO", "METER_READ_BYTES_HI",
-          "METER_CYCLES_LO", "METER_CYCLES_HI"]
+ENGINE = {"MEM_CTRL": "CTRL", "MEM_STATUS": "STATUS", "MEM_ADDR": "ADDR", "MEM_LENGTH": "LENGTH",
+          "MEM_SEED": "SEED", "MEM_BASE": "BASE", "MEM_DATA_LO": "DATA_LO", "MEM_DATA_HI": "DATA_HI",
+          "MEM_WORDS": "WORDS", "MEM_DIFF_BYTES": "DIFF_BYTES", "MEM_FIRST_ADDR": "FIRST_ADDR",
+          "MEM_FIRST_XOR_LO": "FIRST_XOR_L", "MEM_FIRST_XOR_HI": "FIRST_XOR_H", "METER_SNAPSHOT": "SNAPSHOT",
+          "METER_WRITE_BYTES_LO": "WRITES_LO", "METER_WRITE_BYTES_HI": "WRITES_HI",
+          "METER_READ_BYTES_LO": "READS_LO", "METER_READ_BYTES_HI": "READS_HI", "METER_CYCLES_LO": "CYCLES_LO",
+          "METER_CYCLES_HI": "CYCLES_HI"}
 
 
 def board_map(rtl):
@@ -199,8 +202,8 @@ def board_map(rtl):
     engine_file = "board/c2c_mem_engine.sv"
     engine = localparams(read(rtl, engine_file), engine_file)
     engine_page = need(bridge, "ENGINE_PAGE", bridge_file) << 8
-    for name in ENGINE:
-        registers[(name, None)] = engine_page + need(engine, "OFFSET_" + name, engine_file)
+    for name, symbol in ENGINE.items():
+        registers[(name, None)] = engine_page + need(engine, "OFFSET_" + symbol, engine_file)
     return registers
 
 

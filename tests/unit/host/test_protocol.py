@@ -122,23 +122,21 @@ def sent_during(board, first, last):
 
 
 def check_resync(board, call):
-    """The first ID read after the call comes at least the silence after the record before it,
-    and at least two ID reads come before any other command."""
+    """Every round of ID reads after the call starts at least the silence after the record before
+    it, and the first round has at least two ID reads before any other command."""
     records = [entry for entry in board.log[call["first"]:] if entry[0] == "C"]
     id_read = bytes([0x52, 0x00, 0x00])
-    for index, entry in enumerate(records):
-        if entry[2].startswith(id_read):
-            break
-    else:
+    rounds = [index for index, entry in enumerate(records)
+              if index > 0 and entry[2].startswith(id_read) and not records[index - 1][2].startswith(id_read)]
+    if not rounds:
         return [f"{call['where']}: no ID read after the lost count"]
-    if index == 0:
-        return [f"{call['where']}: the call's first record is an ID read"]
     faults = []
-    gap = entry[1] - records[index - 1][1]
-    if gap < call["silence"]:
-        faults.append(f"{call['where']}: ID reads {gap / 1000:.1f} us after the record before, "
-                      f"{call['silence'] / 1000:.0f} us needed")
-    commands = [command for at, command in board.commands if at >= entry[1]]
+    for index in rounds:
+        gap = records[index][1] - records[index - 1][1]
+        if gap < call["silence"]:
+            faults.append(f"{call['where']}: ID reads {gap / 1000:.1f} us after the record before, "
+                          f"{call['silence'] / 1000:.0f} us needed")
+    commands = [command for at, command in board.commands if at >= records[rounds[0]][1]]
     id_reads = 0
     for command in commands:
         if command != id_read:
@@ -157,6 +155,9 @@ def run_call(host, board, call):
         return [host.write(args[0], args[1])]
     if op == "reset":
         return [host.reset(args[0])]
+    if op == "sleep":
+        host.sleep(args[0] * 1000)
+        return []
     if op == "batch":
         return host.batch(call["items"])
     raise CaseError(f"{call['where']}: unknown operation {op}")
