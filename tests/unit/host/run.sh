@@ -50,6 +50,17 @@ else
   result "pattern word of the program against the RTL" fail
 fi
 
+# FAULT INJECTOR ON FAKE BOARDS
+# The injector of the host tests, on two fake boards instead of the simulation, with every
+# command and reply length.
+if timeout 600 python3 "$here/fake_pair.py" "$root/tests/host/host_fault_injector.py" +fault_full \
+    > "$out/injector.log" 2>&1; then
+  result "$(grep -m 1 "^PASS fault injector:" "$out/injector.log" | sed 's/^PASS //') on fake boards" pass
+else
+  grep "^FAIL" "$out/injector.log" | head -n 10
+  result "fault injector on fake boards" fail
+fi
+
 # PLANTED FAULTS
 # Each case plants one fault in a copy of rtl/ and host/, and its check must fail with the line it names.
 for plant in "$cases"/plant_*.txt; do
@@ -69,6 +80,9 @@ for plant in "$cases"/plant_*.txt; do
   case "$check" in
     register_map)
       python3 "$here/check_register_map.py" --rtl "$work/rtl" --program "$work/host" > "$log" 2>&1 || status=1 ;;
+    injector)
+      C2C_HOST_FOLDER=$work/host timeout 600 python3 "$here/fake_pair.py" "$root/tests/host/host_fault_injector.py" \
+        > "$log" 2>&1 || status=1 ;;
     pattern_word)
       python3 "$here/check_pattern_word.py" --root "$work" --work "$work" > "$log" 2>&1 || status=1 ;;
     protocol\ *)
