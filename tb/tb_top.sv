@@ -1011,12 +1011,48 @@ module tb_top;
     host_socket_close(B);
   endtask
 
-  // The boards brought up on the board's cable, or on the loop, and served.
+  // Write beats that the subsystem's memory port passes into one board's SDRAM, counted by the
+  // testbench beside the board's traffic meter. Engine fills do not pass that port.
+  longint host_port_beats [2];
+
+`ifndef TB_NO_PROBES
+  always @(posedge board_a.clk_core)
+    if (board_a.sub_mem_wdata_valid && board_a.sub_mem_wdata_ready) host_port_beats[A]++;
+  always @(posedge board_b.clk_core)
+    if (board_b.sub_mem_wdata_valid && board_b.sub_mem_wdata_ready) host_port_beats[B]++;
+`endif
+
+  // The window rate of the first transfer of bytes into a board, from a quarter to three quarters
+  // of its beats, as the rate runs take it.
+  task automatic host_rate_window(input int board, input longint bytes);
+    longint  beats = bytes / 8;
+    longint  first;
+    realtime start;
+    wait (host_port_beats[board] >= beats / 4);
+    first = host_port_beats[board];
+    start = $realtime;
+    wait (host_port_beats[board] >= beats * 3 / 4);
+    $display("RATE host_socket writes into %s: window %.3f Gb/s, %0d beats from %t to %t", board_name(board),
+             (host_port_beats[board] - first) * 64.0 / ($realtime - start), host_port_beats[board] - first, start,
+             $realtime);
+  endtask
+
+  // The boards brought up on the board's cable, or on the loop, and served. +eye_spread gives B's
+  // receive lanes the eyes of the eye-scan tests, and +host_rate_kb=N prints the testbench's
+  // window rate of the first N KB into each board.
   task automatic host_socket();
+    int rate_kb;
     host_listen();
     if (test_failures != 0)
       return;
     board_cable();
+    if ($test$plusargs("eye_spread"))
+      eye_spread();
+    if ($value$plusargs("host_rate_kb=%d", rate_kb))
+      fork
+        host_rate_window(A, 1024 * longint'(rate_kb));
+        host_rate_window(B, 1024 * longint'(rate_kb));
+      join_none
     power_up(1);
     host_serve();
   endtask
