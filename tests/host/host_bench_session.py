@@ -148,52 +148,76 @@ def pattern_session(run, through_host):
 
 
 # TRACE
-def trace(run):
+def read_raw(run, board, status):
+    """The entries again, with plain register reads of the trace registers."""
+    pointer = status["write_pointer"]
+    indices = list(range(pointer)) if not status["wrapped"] else [(pointer + k) % 8192 for k in range(8192)]
+    if not indices:
+        return []
+    protocol = c2c_host.protocol
+    commands = [protocol.write_command(regmap.address("TRACE_READ_ADDR"), indices[0])]
+    for _ in indices:
+        commands += [protocol.read_command(regmap.address("TRACE_READ_LO")),
+                     protocol.read_command(regmap.address("TRACE_READ_HI"))]
+    values = [reply.value() for reply in board.link.execute(commands)]
+    return [(index, values[1 + 2 * k] | values[2 + 2 * k] << 32) for k, index in enumerate(indices)]
+
+
+def capture(run, what, arm, act):
     from c2c_host import trace as decoder
     a = run.a
-    # trigger on A's own control request header, class CTL_REQ in bits [1:0]
-    a.trace_arm(trigger="header", post_count=48, match=0x2, mask=0x3)
-    a.peer_read(regmap.address("GENERATION"))
-    a.trace_wait_done(2 * MS)
+    arm()
+    act()
+    try:
+        a.trace_wait_done(500 * US)
+    except c2c_host.BoardError:
+        a.trace_stop()
     status = a.trace_status()
     entries = a.trace_read()
     lines = decoder.decode(entries)
-    run.note(f"trace of A: {len(entries)} entries, trigger at entry {status['trigger_index']}, "
-             f"{len(lines)} decoded lines")
-    for line in lines[:12]:
+    run.note(f"trace of A, {what}: {len(entries)} entries, triggered {status['triggered']} at entry "
+             f"{status['trigger_index']}, {len(lines)} decoded lines")
+    for line in lines[:10]:
         run.note(f"  {line}")
-
-    # the raw entries read again with plain register reads
-    link = a.link
-    pointer = status["write_pointer"]
-    indices = list(range(pointer)) if not status["wrapped"] else [(pointer + k) % 8192 for k in range(8192)]
-    commands = [c2c_host.protocol.write_command(regmap.address("TRACE_READ_ADDR"), indices[0])]
-    for _ in indices:
-        commands += [c2c_host.protocol.read_command(regmap.address("TRACE_READ_LO")),
-                     c2c_host.protocol.read_command(regmap.address("TRACE_READ_HI"))]
-    values = [reply.value() for reply in link.execute(commands)]
-    raw = [(index, values[1 + 2 * k] | values[2 + 2 * k] << 32) for k, index in enumerate(indices)]
-    run.check("trace entries read twice agree", raw == entries, f"{len(raw)} entries")
+    raw = read_raw(run, a, status)
+    run.check(f"trace {what}: entries read twice agree", raw == entries and len(raw) > 0, f"{len(raw)} entries")
     faults = trace_check.compare(raw, lines)
-    run.check("trace decode against the raw entries", not faults and len(lines) > 0, "; ".join(faults[:4]))
+    run.check(f"trace {what}: decode against the raw entries", not faults and len(lines) > 0, "; ".join(faults[:4]))
+    return raw, lines
+
+
+def trace(run):
+    a = run.a
+    # every source, triggered at once, 32 entries. Block entries come only from frames, so peer
+    # reads make them.
+    raw, lines = capture(run, "of every source", lambda: a.trace_arm(trigger="immediate", post_count=32),
+                         lambda: [a.peer_read(regmap.address("ID")) for _ in range(6)])
+    kinds = {line.split()[2] + " " + line.split()[3] for line in lines if len(line.split()) > 3}
+    run.check("trace of every source holds RX and TX blocks and a state", {"RX block", "TX block"} <= kinds and
+              any(" state " in line for line in lines), ", ".join(sorted(kinds)))
+
+    # states and headers, triggered by A's own control request (class CTL_REQ in bits [1:0])
+    raw, lines = capture(run, "of a peer read", lambda: a.trace_arm(sources=("states", "headers"), trigger="header",
+                                                                     post_count=4, match=0x2, mask=0x3),
+                         lambda: a.peer_read(regmap.address("GENERATION")))
     headers = [line for line in lines if "TX header CTL_REQ" in line and "register 0x004" in line]
     run.check("the trace holds A's peer read of GENERATION", len(headers) >= 1, headers[0] if headers else "none")
 
     # the comparison must fail on entries that differ from those decoded
     bad = list(raw)
-    index, value = bad[len(bad) // 2]
-    bad[len(bad) // 2] = (index, value ^ 1 << 40)
+    index, value = bad[0]
+    bad[0] = (index, value ^ 1 << 40)
     faults = trace_check.compare(bad, lines)
     run.check("trace decode comparison fails on a changed timestamp", bool(faults), "; ".join(faults[:1]))
 
 
 def body(run, given):
     through_host = bool(host_common.plusarg(given, "pattern_through_host", False))
-    status_and_counters(run)
-    memory_and_dma(run)
-    control_requests(run)
-    pattern_session(run, through_host)
-    trace(run)
+    parts = str(host_common.plusarg(given, "bench_parts", "status,memory,control,pattern,trace")).split(",")
+    steps = {"status": status_and_counters, "memory": memory_and_dma, "control": control_requests,
+             "pattern": lambda run: pattern_session(run, through_host), "trace": trace}
+    for part in parts:
+        steps[part](run)
 
 
 if __name__ == "__main__":
