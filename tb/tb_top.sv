@@ -1035,6 +1035,8 @@ module tb_top;
     $display("RATE host_socket writes into %s: window %.3f Gb/s, %0d beats from %t to %t", board_name(board),
              (host_port_beats[board] - first) * 64.0 / ($realtime - start), host_port_beats[board] - first, start,
              $realtime);
+    // the host program reads this line from the log while the run goes on
+    $fflush();
   endtask
 
   // The boards brought up on the board's cable, or on the loop, and served. +eye_spread gives B's
