@@ -753,3 +753,50 @@ row 45, no run of them is recorded here yet.
        is reported as misnamed, not as closed.
      - An eye scan with one checker armed with a wrong name must report that
        lane as misnamed.
+   * - 50
+     - A bench program that carries a byte stream cuts commands at USB chunk
+       boundaries (113 KB of pattern loads cross about 27 of them), and the
+       second part can trail by a 125 us microframe or more, so the bridge
+       drops the command at 136.5 us without a reply. A resync by 137 us of
+       silence does not clear bytes still queued (up to 2.8 ms) or replies
+       held by the FIFO chip's latency (1 to 16 ms), so stale ACK or data
+       bytes are taken as later replies.
+     - serious
+     - The transport carries length-prefixed records of whole commands, at
+       most 512 bytes, one USB write per record. The host program resyncs by
+       content: ID reads until two consecutive ACK and ID replies, ended by
+       a refused write and one more ID read as its mark.
+     - The host unit suite (``tests/unit/host``, CI) runs the protocol layer
+       on recorded byte streams: every command and reply, NAK, a short
+       reply, a reply held 2.1 ms, a lost count with stray bytes and a stray
+       ID reply after it, a second resync round, and a batch of 64 commands.
+       The same suite runs the fault injector on fake boards with every
+       split offset, lost byte and hold, and shows planted program faults
+       failing there. ``host_fault_injector`` (``more``) puts the injector
+       between the host program and the two-board simulation: a 13-byte
+       batch split at every offset 100 and 140 us apart, one byte lost at
+       every offset each way, and replies held 2 ms. Every operation must
+       return its value or an error.
+   * - 51
+     - Loading one direction's pattern RAMs through the host program in
+       simulation is 113 KB of commands, about 1.9 ms of simulated time and
+       about 300 s of CI.
+     - minor
+     - The simulation transport offers a backdoor pattern load, and the
+       looped board is a wiring option of the same testbench build.
+     - ``host_bench_session`` (CI) loads its pattern session by backdoor,
+       and ``host_bench_session+pattern_through_host`` (``more``) loads
+       A's transmit RAMs through the host protocol. The CI time of the
+       release commit is recorded in the README.
+   * - 52
+     - A remote reset sent over a loop sets done when the frame leaves, and
+       the board's own core reset clears it about 10 us later, so a bench
+       poll at 125 us or more never sees done and a wait for done hangs,
+       while simulation passes.
+     - minor
+     - The host program judges a remote reset by GENERATION advancing.
+     - ``host_loop_remote_reset+loop`` (CI): a remote reset through the host
+       program on the looped board, polled 1 ms apart, is judged by
+       GENERATION, finds CTL_STATUS done clear at its first poll, and the
+       loop relinks. ``host_bench_session`` does the same between two
+       boards.

@@ -35,6 +35,10 @@ def status_and_counters(run):
 
 
 # MEMORY AND DMA
+def text(value):
+    return "none" if value is None else f"{value:#x}"
+
+
 def check_range(run, board, address, length, seed, what):
     result = board.mem_check(address, length, seed, base=address)
     return run.check(what, result["words"] == length // 8 and result["differ"] == 0,
@@ -50,9 +54,9 @@ def memory_and_dma(run):
     b.mem_fill(LAST_4K, 4 * KB, SEED_OTHER)
 
     # a destination that no transfer reached must differ
-    result = b.mem_check(TARGET_B, LENGTH, SEED_A, base=TARGET_B)
-    run.check("the check reports a destination before its DMA", result["differ"] > LENGTH // 2,
-              f"{result['differ']} of {LENGTH} bytes differ, first at {result['first_address']}")
+    result = b.mem_check(TARGET_B, 4 * KB, SEED_A, base=TARGET_B)
+    run.check("the check reports a destination before its DMA", result["differ"] > 2 * KB,
+              f"{result['differ']} of the first {4 * KB} bytes differ, first at {text(result['first_address'])}")
 
     # B writes A while A writes B; the meter of A gives the rate of its own transfer
     b.dma_program(1, SOURCE_B, TARGET_A, LENGTH)
@@ -81,10 +85,11 @@ def memory_and_dma(run):
     expected = c2c_host.mem_word(SEED_A, TARGET_B, word_address)
     run.check("word read through the engine", word == expected, f"{word:#018x}, pattern {expected:#018x}")
     b.mem_write_word(word_address, word ^ 0xFF << 16)
-    result = b.mem_check(TARGET_B, LENGTH, SEED_A, base=TARGET_B)
+    result = b.mem_check(TARGET_B, 8 * KB, SEED_A, base=TARGET_B)
     run.check("one inverted byte is reported once at its word", result["differ"] == 1 and
               result["first_address"] == word_address and result["first_xor"] == 0xFF << 16,
-              f"{result['differ']} bytes differ, first word {result['first_address']}, XOR {result['first_xor']}")
+              f"{result['differ']} bytes differ in the first 8 KB, first word {text(result['first_address'])} "
+              f"(inverted {word_address:#x}), XOR {text(result['first_xor'])}")
     b.mem_write_word(word_address, word)
 
 

@@ -4,22 +4,23 @@ shopt -s globstar nullglob
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/top}
 SEED=${SEED:-1}
-CI_TESTS="top_smoke top_bringup_perm top_dma_4k top_square_wave top_reset_core_short top_lane_loss_short
-  top_pattern_short top_eye_scan_short host_transport_smoke host_transport_smoke+loop"
+CI_TESTS="host_bench_session top_smoke top_bringup_perm top_dma_4k top_square_wave top_reset_core_short
+  top_lane_loss_short top_pattern_short top_eye_scan_short host_transport_smoke host_transport_smoke+loop
+  host_loop_remote_reset+loop host_eye_scan+eye_spread"
 MORE_TESTS="top_lane_hold12 top_relock_budget top_reset_tx_left top_reset_tx_right top_reset_rx_left
   top_reset_rx_right top_reset_core top_reset_sdram top_reset_host top_lane_toggle top_idle_bit_error
   top_lane_counter_stale top_sdram_hold top_trace top_host_protocol top_reply_ecc top_timeout top_lane_loss
   top_control_frames top_first_cycle top_pattern top_pattern_errors top_pattern_lane_loss top_pattern_traffic
   top_pattern_race top_pattern_misrouted top_pattern_reset top_pattern_link_hold top_pattern_cut_frame
   top_pattern_pins top_eye_scan_flip top_eye_scan_void top_delay_refused top_calibrated_powerup
-  top_calibrated_powerup_missing"
+  top_calibrated_powerup_missing host_fault_injector host_bench_session+pattern_through_host"
 RATE_SELF_TEST=1
 HOST_SELF_TEST=1
 case "${1:-ci}" in
   ci)   TESTS=$CI_TESTS ;;
   more) TESTS="$CI_TESTS $MORE_TESTS" ;;
   full) TESTS="$CI_TESTS $MORE_TESTS top_eye_scan top_eye_scan+delayf_step_ps=20 top_rate_write top_rate_read
-    top_both_read" ;;
+    top_both_read host_eye_scan+eye_spread+eye_full host_rate+host_rate_kb=2048 host_fault_injector+fault_full" ;;
   build) TESTS= RATE_SELF_TEST= HOST_SELF_TEST= ;;
   -h|--help)
     cat << 'END'

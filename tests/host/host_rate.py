@@ -1,0 +1,133 @@
+#!/usr/bin/env python3
+import os
+import re
+
+import host_common
+from host_common import MS, c2c_host
+
+from c2c_host import regmap
+
+TARGET_GBPS = 2.9
+AGREEMENT = 0.01
+SOURCE, TARGET = 0x0100000, 0x0800000
+SEED_A, SEED_B, SEED_OTHER = 0x0A11CE55, 0x0B0B0B0B, 0x0FF0FF00
+TESTBENCH_RATE = re.compile(r"^RATE host_socket writes into ([AB]): window ([0-9.]+) Gb/s")
+
+
+def testbench_log(socket_path):
+    """The log of the simulation that serves socket_path: its standard output, found through
+    /proc, because the run gives the program only the socket."""
+    for pid in os.listdir("/proc"):
+        if not pid.isdigit():
+            continue
+        try:
+            arguments = open(f"/proc/{pid}/cmdline", "rb").read().split(b"\0")
+        except OSError:
+            continue
+        if f"+host_socket_a={socket_path}".encode() in arguments:
+            return os.readlink(f"/proc/{pid}/fd/1")
+    return None
+
+
+def testbench_rates(path):
+    rates = {}
+    for line in open(path, errors="replace"):
+        match = TESTBENCH_RATE.match(line)
+        if match:
+            rates[match.group(1)] = float(match.group(2))
+    return rates
+
+
+def body(run, given):
+    megabytes = int(host_common.plusarg(given, "megabytes", 2))
+    length = megabytes << 20
+    if int(host_common.plusarg(given, "host_rate_kb", 0)) != length >> 10:
+        raise RuntimeError(f"the testbench must be run with +host_rate_kb={length >> 10}")
+    a, b = run.a, run.b
+    a.wait_link_up(1 * MS)
+    b.wait_link_up(1 * MS)
+
+    # sources filled, destinations filled with another seed first, both engines at once
+    both(run, "fill", [(a, SOURCE, length, SEED_A), (b, SOURCE, length, SEED_B)])
+    both(run, "fill", [(a, TARGET, length, SEED_OTHER), (b, TARGET, length, SEED_OTHER)])
+
+    # each board writes the other over all four channels at once, and both meters are sampled
+    # until every channel is done
+    quarter = length // 4
+    for board in (a, b):
+        for channel in range(4):
+            board.dma_program(channel, SOURCE + channel * quarter, TARGET + channel * quarter, quarter)
+    first = {board.name: board.meter_sample() for board in (a, b)}
+    for channel in range(4):
+        a.dma_start(channel)
+        b.dma_start(channel)
+    samples = {"A": [], "B": []}
+    began = a.now()
+    while True:
+        busy = False
+        for board in (a, b):
+            samples[board.name].append(board.meter_sample())
+            for channel in range(4):
+                status = board.dma_status(channel)
+                if status["error"]:
+                    raise RuntimeError(f"DMA channel {channel} of {board.name} ended with an error")
+                busy |= bool(status["busy"]) or not status["done"]
+        if not busy:
+            break
+        if a.now() - began > 100 * MS:
+            raise RuntimeError("the transfers did not end within 100 ms")
+    took = (a.now() - began) / 1e6
+    run.note(f"{megabytes} MB each way in {took:.3f} ms, {len(samples['A'])} meter samples a board")
+
+    # the window into each board, from its first sample at a quarter to its last before three quarters
+    rates = {}
+    for board in (a, b):
+        moved = [(s.write_bytes - first[board.name].write_bytes, s) for s in samples[board.name]]
+        window = [s for done, s in moved if length / 4 <= done <= 3 * length / 4]
+        if len(window) < 2:
+            raise RuntimeError(f"fewer than two meter samples of {board.name} inside the window")
+        rates[board.name] = c2c_host.rate(window[0], window[-1])[0]
+        end_to_end = c2c_host.rate(first[board.name], samples[board.name][-1])[0]
+        run.note(f"  into {board.name}: window of {len(window)} samples, {rates[board.name]:.3f} Gb/s; "
+                 f"first sample to last {end_to_end:.3f} Gb/s")
+
+    results = both(run, "check", [(a, TARGET, length, SEED_B), (b, TARGET, length, SEED_A)])
+    for board, result in zip((a, b), results):
+        run.check(f"2 MB into {board.name}, by {board.name}'s engine",
+                  result["MEM_WORDS"] == length // 8 and result["MEM_DIFF_BYTES"] == 0,
+                  f"{result['MEM_WORDS']} words compared, {result['MEM_DIFF_BYTES']} bytes differ")
+
+    log = testbench_log(given.socket_a)
+    bench = testbench_rates(log) if log else {}
+    for name in ("A", "B"):
+        host, tb = rates[name], bench.get(name)
+        run.note(f"RATE host_rate writes into {name}: host window {host:.3f} Gb/s, testbench window "
+                 f"{'none' if tb is None else f'{tb:.3f} Gb/s'}")
+        run.check(f"host window into {name} at least {TARGET_GBPS} Gb/s", host >= TARGET_GBPS, f"{host:.3f} Gb/s")
+        run.check(f"host window into {name} within 1% of the testbench's", tb is not None and
+                  abs(host - tb) <= AGREEMENT * tb,
+                  "no RATE line of the testbench" if tb is None else f"{host:.3f} against {tb:.3f} Gb/s")
+
+
+def both(run, operation, jobs):
+    """One engine operation on each board at once, each over its range with the pattern's base at
+    the range; the counts of each when both are done."""
+    for board, address, length, seed in jobs:
+        board.link.writes([(regmap.address(name), value) for name, value in
+                           (("MEM_ADDR", address), ("MEM_LENGTH", length), ("MEM_SEED", seed), ("MEM_BASE", address),
+                            ("MEM_CTRL", regmap.MEM_OPERATIONS[operation]))])
+    results = []
+    for board, address, length, seed in jobs:
+        board.poll_ns = 50_000
+        board._poll(f"end of the memory {operation}", [regmap.address("MEM_STATUS")],
+                    lambda values: not values[0] & 1 and values[0] & 2, 40 * MS)
+        names = ["MEM_STATUS", "MEM_WORDS", "MEM_DIFF_BYTES"]
+        result = board.read_many(names)
+        if result["MEM_STATUS"] & 4:
+            raise RuntimeError(f"memory {operation} on {board.name} ended with status {result['MEM_STATUS']:#x}")
+        results.append(result)
+    return results
+
+
+if __name__ == "__main__":
+    host_common.main("host_rate", "2 MB each way from the host program alone, rated by the meter", body)
