@@ -13,7 +13,7 @@ from c2c_host.protocol import ProtocolError, read_command, write_command
 SCRATCH = regmap.address("SCRATCH")
 ID = regmap.address("ID")
 COMMAND_BYTES = {0x52, 0x57, 0x58}
-SHORT_TIMEOUT_NS = 250 * US
+SHORT_TIMEOUT_NS = 200 * US
 
 
 class Tally:
@@ -142,17 +142,20 @@ class Injector:
                     passed += self.trial(f"{kind} split at byte {offset}, {gap} us apart",
                                          lambda: self.proxy.split(offset, gap * US), operation, gap == 100)
                 outcomes[f"{kind} split {gap} us"] = (passed, size - 1)
+            # a lost byte at every offset with +fault_full, otherwise at the first, a middle and the last
             passed = 0
-            for offset in range(size):
+            offsets = range(size) if self.full else sorted({0, size // 2, size - 1})
+            for offset in offsets:
                 passed += self.trial(f"{kind} losing command byte {offset}",
                                      lambda: self.proxy.drop_command_byte(offset), operation, False)
-            outcomes[f"{kind} losing a command byte"] = (passed, size)
+            outcomes[f"{kind} losing a command byte"] = (passed, len(offsets))
             replies = {"batch": 11, "read": 5, "write": 1}[kind]
             passed = 0
-            for offset in range(replies):
+            offsets = range(replies) if self.full else sorted({0, replies // 2, replies - 1})
+            for offset in offsets:
                 passed += self.trial(f"{kind} losing reply byte {offset}",
                                      lambda: self.proxy.drop_reply_byte(offset), operation, False)
-            outcomes[f"{kind} losing a reply byte"] = (passed, replies)
+            outcomes[f"{kind} losing a reply byte"] = (passed, len(offsets))
 
         # replies held 2 ms, with the program's own reply timeout
         self.link.reply_timeout_ns = self.default_timeout

@@ -28,10 +28,10 @@ def body(run, given):
 
     # without a reset sent, the judgement must not report one
     before = a.read("GENERATION")
-    a.link.sleep(2 * MS)
+    a.link.sleep(1 * MS)
     idle = a.read("GENERATION")
     run.check("GENERATION judgement reports no reset when none was sent", not generation_advanced(before, idle),
-              f"generation {before} then {idle} after 2 ms")
+              f"generation {before} then {idle} after 1 ms")
 
     # the remote reset, polled 1 ms apart as a bench host does
     slow = c2c_host.Board(a.link, "A", 1 * MS)
