@@ -89,6 +89,14 @@ def body(run, given):
                   f"expected {expected[0]} {expected[1]}" + (f", {len(wrong)} taps off the model: {wrong[:6]}"
                                                               if wrong else ""))
 
+    # the comparison must fail against eyes a quarter of the UI away from the lane model's
+    moved = 0
+    for p in range(8):
+        shifted = [not fails(offsets[p] + UI_PS // 4, window, step_ps, t) for t in range(128)]
+        moved += sum(1 for t in range(first, last + 1) if result.read[t] and result.passing[p][t] != shifted[t])
+    run.check("the map comparison fails against eyes moved by a quarter UI", moved > 0,
+              f"{moved} taps differ from the moved eyes")
+
     # the calibration list, and the check of the list on a bad one
     folder = tempfile.mkdtemp(prefix="c2c_eye.")
     path = os.path.join(folder, "board_b.txt")

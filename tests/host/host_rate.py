@@ -97,6 +97,9 @@ def body(run, given):
                   result["MEM_WORDS"] == length // 8 and result["MEM_DIFF_BYTES"] == 0,
                   f"{result['MEM_WORDS']} words compared, {result['MEM_DIFF_BYTES']} bytes differ")
 
+    # the agreement rule must refuse a figure 2% off
+    run.check("the 1% rule refuses a testbench figure 2% off", not agree(3.0, 3.0 * 1.02), "3.000 against 3.060")
+
     log = testbench_log(given.socket_a)
     bench = testbench_rates(log) if log else {}
     for name in ("A", "B"):
@@ -104,9 +107,12 @@ def body(run, given):
         run.note(f"RATE host_rate writes into {name}: host window {host:.3f} Gb/s, testbench window "
                  f"{'none' if tb is None else f'{tb:.3f} Gb/s'}")
         run.check(f"host window into {name} at least {TARGET_GBPS} Gb/s", host >= TARGET_GBPS, f"{host:.3f} Gb/s")
-        run.check(f"host window into {name} within 1% of the testbench's", tb is not None and
-                  abs(host - tb) <= AGREEMENT * tb,
+        run.check(f"host window into {name} within 1% of the testbench's", tb is not None and agree(host, tb),
                   "no RATE line of the testbench" if tb is None else f"{host:.3f} against {tb:.3f} Gb/s")
+
+
+def agree(host, testbench):
+    return abs(host - testbench) <= AGREEMENT * testbench
 
 
 def both(run, operation, jobs):
