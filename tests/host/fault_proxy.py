@@ -33,7 +33,8 @@ class FaultProxy:
         self.hold_ns = 0
         self.log = []
         self.error = None
-        self.thread = threading.Thread(target=self.serve, daemon=True)
+        # not a daemon, so that the program's end record is passed on before the process exits
+        self.thread = threading.Thread(target=self.serve)
         self.thread.start()
 
     # FAULTS
@@ -147,6 +148,7 @@ class FaultProxy:
                         program.write(*answer)
                     elif kind == rec.END:
                         self.board_stream.write(kind, payload)
+                        self.board.close()
                         return
                     else:
                         self.board_stream.write(kind, payload)
