@@ -6,7 +6,7 @@ import sys
 import tempfile
 
 import host_common
-from host_common import MS, ROOT
+from host_common import MS, ROOT, c2c_host
 
 from c2c_host import eyescan
 
@@ -112,8 +112,14 @@ def body(run, given):
     run.check("a list with tap 128 fails the check", status == 1 and "FAIL" in text, text.splitlines()[0])
 
     if full:
-        b.wait_link_up(1 * MS)
-        run.check("the link returns at the chosen taps", b.link_up() and a.link_up(), f"taps {taps}")
+        try:
+            b.wait_link_up(1 * MS)
+            a.wait_link_up(1 * MS)
+        except c2c_host.BoardError as error:
+            run.note(str(error))
+        states = [board.read("LINK_STATUS") for board in (a, b)]
+        run.check("the link returns at the chosen taps", all(state & 4 for state in states),
+                  f"taps {taps}, LINK_STATUS of A {states[0]:#010x}, of B {states[1]:#010x}")
 
 
 if __name__ == "__main__":
