@@ -39,8 +39,9 @@ def testbench_rates(path):
 
 
 def body(run, given):
-    megabytes = int(host_common.plusarg(given, "megabytes", 2))
-    length = megabytes << 20
+    kilobytes = int(host_common.plusarg(given, "kilobytes", 2048))
+    length = kilobytes << 10
+    interval_ns = int(host_common.plusarg(given, "sample_us", 0)) * 1000
     if int(host_common.plusarg(given, "host_rate_kb", 0)) != length >> 10:
         raise RuntimeError(f"the testbench must be run with +host_rate_kb={length >> 10}")
     a, b = run.a, run.b
@@ -76,8 +77,10 @@ def body(run, given):
             break
         if a.now() - began > 100 * MS:
             raise RuntimeError("the transfers did not end within 100 ms")
+        if interval_ns:
+            a.link.sleep(interval_ns)
     took = (a.now() - began) / 1e6
-    run.note(f"{megabytes} MB each way in {took:.3f} ms, {len(samples['A'])} meter samples a board")
+    run.note(f"{kilobytes} KB each way in {took:.3f} ms, {len(samples['A'])} meter samples a board")
 
     # the window into each board, from its first sample at a quarter to its last before three quarters
     rates = {}
@@ -93,7 +96,7 @@ def body(run, given):
 
     results = both(run, "check", [(a, TARGET, length, SEED_B), (b, TARGET, length, SEED_A)])
     for board, result in zip((a, b), results):
-        run.check(f"2 MB into {board.name}, by {board.name}'s engine",
+        run.check(f"{length >> 10} KB into {board.name}, by {board.name}'s engine",
                   result["MEM_WORDS"] == length // 8 and result["MEM_DIFF_BYTES"] == 0,
                   f"{result['MEM_WORDS']} words compared, {result['MEM_DIFF_BYTES']} bytes differ")
 
