@@ -394,8 +394,8 @@ class Board:
         def ready(values):
             status = _decode("RX_DELAY_STATUS", values[0])
             if not status["measured"] and not status["link_up"] and not status["running"]:
-                # an empty request starts a measurement that waits for the first accepted request
-                self.link.execute([write_command(address("RX_DELAY_CTRL"), 0)])
+                # the first accepted load runs the measurement, and an empty request does not
+                self.link.execute([write_command(address("RX_DELAY_CTRL"), regmap.DELAY_OPERATIONS["load"] << 8 | 0xFF)])
             return status["measured"] and not status["link_up"] and not status["running"]
 
         self._poll("a board ready for delay moves", [address("RX_DELAY_STATUS")], ready, timeout_ns)
