@@ -9,8 +9,10 @@ from c2c_host import regmap
 
 TARGET_GBPS = 2.9
 AGREEMENT = 0.01
-SOURCE, TARGET = 0x0100000, 0x0800000
-SEED_A, SEED_B, SEED_OTHER = 0x0A11CE55, 0x0B0B0B0B, 0x0FF0FF00
+# the layout of the testbench's rate runs: each channel's range 4 MB from the next, sources from
+# 16 MB and destinations from 128 MB
+SOURCE, TARGET, CHANNEL_STRIDE = 0x1000000, 0x8000000, 0x400000
+SEED_A, SEED_B, SEED_OTHER = 0x0A11CE50, 0x0B0B0B00, 0x0FF0FF00
 TESTBENCH_RATE = re.compile(r"^RATE host_socket writes into ([AB]): window ([0-9.]+) Gb/s")
 
 
@@ -49,15 +51,17 @@ def body(run, given):
     b.wait_link_up(1 * MS)
 
     # sources filled, destinations filled with another seed first, both engines at once
-    both(run, "fill", [(a, SOURCE, length, SEED_A), (b, SOURCE, length, SEED_B)])
-    both(run, "fill", [(a, TARGET, length, SEED_OTHER), (b, TARGET, length, SEED_OTHER)])
+    quarter = length // 4
+    for channel in range(4):
+        offset = channel * CHANNEL_STRIDE
+        both(run, "fill", [(a, SOURCE + offset, quarter, SEED_A + channel), (b, SOURCE + offset, quarter, SEED_B + channel)])
+        both(run, "fill", [(a, TARGET + offset, quarter, SEED_OTHER), (b, TARGET + offset, quarter, SEED_OTHER)])
 
     # each board writes the other over all four channels at once, and both meters are sampled
     # until every channel is done
-    quarter = length // 4
     for board in (a, b):
         for channel in range(4):
-            board.dma_program(channel, SOURCE + channel * quarter, TARGET + channel * quarter, quarter)
+            board.dma_program(channel, SOURCE + channel * CHANNEL_STRIDE, TARGET + channel * CHANNEL_STRIDE, quarter)
     first = {board.name: board.meter_sample() for board in (a, b)}
     for channel in range(4):
         a.dma_start(channel)
@@ -94,11 +98,18 @@ def body(run, given):
         run.note(f"  into {board.name}: window of {len(window)} samples, {rates[board.name]:.3f} Gb/s; "
                  f"first sample to last {end_to_end:.3f} Gb/s")
 
-    results = both(run, "check", [(a, TARGET, length, SEED_B), (b, TARGET, length, SEED_A)])
-    for board, result in zip((a, b), results):
-        run.check(f"{length >> 10} KB into {board.name}, by {board.name}'s engine",
-                  result["MEM_WORDS"] == length // 8 and result["MEM_DIFF_BYTES"] == 0,
-                  f"{result['MEM_WORDS']} words compared, {result['MEM_DIFF_BYTES']} bytes differ")
+    words = {"A": 0, "B": 0}
+    differ = {"A": 0, "B": 0}
+    for channel in range(4):
+        offset = channel * CHANNEL_STRIDE
+        results = both(run, "check", [(a, TARGET + offset, quarter, SEED_B + channel),
+                                      (b, TARGET + offset, quarter, SEED_A + channel)])
+        for board, result in zip((a, b), results):
+            words[board.name] += result["MEM_WORDS"]
+            differ[board.name] += result["MEM_DIFF_BYTES"]
+    for name in ("A", "B"):
+        run.check(f"{length >> 10} KB into {name}, by {name}'s engine", words[name] == length // 8 and differ[name] == 0,
+                  f"{words[name]} words compared, {differ[name]} bytes differ")
 
     # the agreement rule must refuse a figure 2% off
     run.check("the 1% rule refuses a testbench figure 2% off", not agree(3.0, 3.0 * 1.02), "3.000 against 3.060")
