@@ -775,8 +775,11 @@ row 45, no run of them is recorded here yet.
        failing there. ``host_fault_injector`` (``more``) puts the injector
        between the host program and the two-board simulation: a 13-byte
        batch split at every offset 100 and 140 us apart, one byte lost at
-       every offset each way, and replies held 2 ms. Every operation must
-       return its value or an error.
+       three offsets each way (every offset with ``+fault_full``), and
+       replies held 2 ms. Every operation must return its value or an
+       error. On the simulation 96 operations gave 62 values, 34 errors and
+       no wrong value, with 17 resyncs; on the fake boards, with every
+       offset, 200 operations gave 119 values and 81 errors.
    * - 51
      - Loading one direction's pattern RAMs through the host program in
        simulation is 113 KB of commands, about 1.9 ms of simulated time and
@@ -786,8 +789,9 @@ row 45, no run of them is recorded here yet.
        looped board is a wiring option of the same testbench build.
      - ``host_bench_session`` (CI) loads its pattern session by backdoor,
        and ``host_bench_session+pattern_through_host`` (``more``) loads
-       A's transmit RAMs through the host protocol. The CI time of the
-       release commit is recorded in the README.
+       A's transmit RAMs through the host protocol. Both pass, in 423 s and
+       672 s of one simulator each. The CI time of the release commit is
+       recorded in the README.
    * - 52
      - A remote reset sent over a loop sets done when the frame leaves, and
        the board's own core reset clears it about 10 us later, so a bench
@@ -798,5 +802,6 @@ row 45, no run of them is recorded here yet.
      - ``host_loop_remote_reset+loop`` (CI): a remote reset through the host
        program on the looped board, polled 1 ms apart, is judged by
        GENERATION, finds CTL_STATUS done clear at its first poll, and the
-       loop relinks. ``host_bench_session`` does the same between two
-       boards.
+       loop relinks. It passes in 199 s: GENERATION went from 1 to 2 and was
+       seen 1,004 us after the request. ``host_bench_session`` does the same
+       between two boards.
