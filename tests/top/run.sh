@@ -4,9 +4,10 @@ shopt -s globstar nullglob
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/top}
 SEED=${SEED:-1}
-CI_TESTS="top_smoke top_bringup_perm top_dma_4k top_square_wave top_reset_core_short top_lane_loss_short
-  top_pattern_short top_eye_scan_short host_transport_smoke host_transport_smoke+loop top_mem_engine_short
-  loop_bringup+loop loop_dma_4k+loop loop_control+loop loop_pattern+loop"
+CI_TESTS="host_bench_session top_smoke top_bringup_perm top_dma_4k top_square_wave top_reset_core_short
+  top_lane_loss_short top_pattern_short top_eye_scan_short host_transport_smoke host_transport_smoke+loop
+  host_loop_remote_reset+loop host_eye_scan+eye_spread top_mem_engine_short loop_bringup+loop loop_dma_4k+loop
+  loop_control+loop loop_pattern+loop"
 MORE_TESTS="top_lane_hold12 top_relock_budget top_reset_tx_left top_reset_tx_right top_reset_rx_left
   top_reset_rx_right top_reset_core top_reset_sdram top_reset_host top_lane_toggle top_idle_bit_error
   top_lane_counter_stale top_sdram_hold top_trace top_host_protocol top_reply_ecc top_timeout top_lane_loss
@@ -18,14 +19,16 @@ MORE_TESTS="top_lane_hold12 top_relock_budget top_reset_tx_left top_reset_tx_rig
   top_peer_late_start+delayf_step_ps=20+osc_delay_b_us=200+host_clk_after_fclk_b_us=10
   top_peer_late_start+delayf_step_ps=20+osc_delay_b_us=200+host_clk_after_fclk_b_us=60
   top_peer_late_start+delayf_step_ps=20+osc_delay_b_us=200+host_clk_after_link_b
-  top_peer_late_start+delayf_step_ps=20+osc_delay_a_us=200+host_clk_after_fclk_a_us=0"
+  top_peer_late_start+delayf_step_ps=20+osc_delay_a_us=200+host_clk_after_fclk_a_us=0
+  host_fault_injector host_bench_session+pattern_through_host"
 RATE_SELF_TEST=1
 HOST_SELF_TEST=1
 case "${1:-ci}" in
   ci)   TESTS=$CI_TESTS ;;
   more) TESTS="$CI_TESTS $MORE_TESTS" ;;
   full) TESTS="$CI_TESTS $MORE_TESTS top_eye_scan top_eye_scan+delayf_step_ps=20 top_rate_write top_rate_read
-    top_both_read loop_rate_write+loop loop_rate_read+loop top_mem_engine+timeout_us=60000" ;;
+    top_both_read loop_rate_write+loop loop_rate_read+loop top_mem_engine+timeout_us=60000
+    host_eye_scan+eye_spread+eye_full host_rate+host_rate_kb=2048 host_fault_injector+fault_full" ;;
   build) TESTS= RATE_SELF_TEST= HOST_SELF_TEST= ;;
   -h|--help)
     cat << 'END'
