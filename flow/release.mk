@@ -6,7 +6,7 @@ RELEASE_DIR    ?= $(BUILD)/signoff
 RELEASE_SEEDS  ?= $(FPGA_SEED) 2 3 4
 RELEASE_JOBS   ?= 4
 COVERAGE_JOBS  ?= 4
-RELEASE_STEPS  ?= seeds constraints pin-table rate crossings coverage netlist-smoke xprop bitstream
+RELEASE_STEPS  ?= seeds constraints pin-table rate host crossings coverage netlist-smoke xprop bitstream
 SMOKE_TEST     ?= top_bringup_perm
 # A test with plusargs is given as name+plusarg=value. The calibrated power-up test needs board
 # B built with its calibration list, so it runs on a second build.
@@ -90,6 +90,29 @@ release-rate:
 	cat $(foreach test,$(RATE_TESTS),$(RATE_BUILD)/$(test).out)
 	$(PYTHON) flow/rate_summary.py --min-bytes $(RATE_MIN_BYTES) \
 	  $(foreach run,$(RATE_RUNS),$(RATE_BUILD)/$(run)/sim.log)
+
+# HOST PROGRAM RUNS
+# The full eye scan and the 2 MB rate run, each driven by the host program through the
+# simulation's sockets, from one build. The scan's calibration list is kept for the bitstream.
+HOST_TESTS   ?= host_eye_scan+eye_spread+eye_full host_rate+host_rate_kb=2048
+HOST_BUILD    = $(abspath $(RELEASE_DIR)/host)
+HOST_EYE_LIST = $(HOST_BUILD)/board_b_host_eye.txt
+
+release-host:
+	mkdir -p $(HOST_BUILD)
+	rm -f $(HOST_EYE_LIST) $(foreach test,$(HOST_TESTS),$(HOST_BUILD)/$(test).out)
+	BUILD=$(HOST_BUILD) bash tests/top/run.sh build
+	for test in $(HOST_TESTS); do \
+	  BUILD=$(HOST_BUILD) SKIP_BUILD=1 C2C_EYE_LIST=$(HOST_EYE_LIST) bash tests/top/run.sh $$test \
+	    > $(HOST_BUILD)/$$test.out 2>&1 & \
+	done; wait
+	@failed=; for test in $(HOST_TESTS); do \
+	  cat $(HOST_BUILD)/$$test.out; \
+	  grep -q "^1 passed, 0 failed" $(HOST_BUILD)/$$test.out || failed="$$failed $$test"; \
+	done; \
+	test -s $(HOST_EYE_LIST) || failed="$$failed (no calibration list)"; \
+	if [ -n "$$failed" ]; then echo "FAIL host:$$failed"; exit 1; fi; \
+	echo "PASS host: $(words $(HOST_TESTS)) runs passed, list $$($(PYTHON) flow/calibration.py check $(HOST_EYE_LIST) | sed 's/^PASS calibration [^:]*: //')"
 
 # PLACE AND ROUTE ON FOUR SEEDS
 # Synthesis runs once. The seeds then run side by side, each in its own directory, and the
@@ -310,6 +333,13 @@ CALIBRATION_DIR ?= constraints/calibration
 release-bitstream: synth
 	@mkdir -p $(RELEASE_DIR)
 	@test -f $(FPGA_SEED_DIR)/report.txt || { echo "FAIL bitstream: seed $(FPGA_SEED) has no passing report"; exit 1; }
+	@# the image packed with the host program's eye scan list reads back its taps
+	@test -s $(HOST_EYE_LIST) || { echo "FAIL bitstream: no list from the host program's eye scan"; exit 1; }
+	@$(RELEASE_MAKE) bit CALIBRATION=$(HOST_EYE_LIST) -o $(FPGA_NETLIST) -o $(FPGA_BUILD)/synth.hash \
+	  -o $(FPGA_SEED_DIR)/report.txt > $(RELEASE_DIR)/bitstream_host_eye.log 2>&1 \
+	  || { echo "FAIL bitstream: the host program's list not packed, see $(RELEASE_DIR)/bitstream_host_eye.log"; exit 1; }
+	@grep -E '^PASS calibration readback' $(RELEASE_DIR)/bitstream_host_eye.log \
+	  || { echo "FAIL bitstream: no readback of the host program's list"; exit 1; }
 	@for board in $(RELEASE_BOARDS); do \
 	  $(RELEASE_MAKE) bit CALIBRATION=$(CALIBRATION_DIR)/$$board.txt -o $(FPGA_NETLIST) -o $(FPGA_BUILD)/synth.hash \
 	    -o $(FPGA_SEED_DIR)/report.txt > $(RELEASE_DIR)/bitstream_$$board.log 2>&1; \
@@ -329,4 +359,4 @@ release-bitstream: synth
 	    differ="$$differ$$(sed -n 's/.*alone, on \([0-9]* of [0-9]*\) inputs.*/\1/p' $(RELEASE_DIR)/bitstream_compare_$$board.log) "; \
 	  fi; \
 	done; \
-	echo "PASS bitstream: $${summary}DEL_VALUE read back on 8 inputs of each$${differ:+, the images differ in the lane DEL_VALUE words alone ($${differ% } inputs differ)}"
+	echo "PASS bitstream: $${summary}DEL_VALUE read back on 8 inputs of each$${differ:+, the images differ in the lane DEL_VALUE words alone ($${differ% } inputs differ)}, and the host program's list read back"

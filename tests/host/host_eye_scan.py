@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import os
+import shutil
 import re
 import subprocess
 import sys
@@ -105,6 +106,11 @@ def body(run, given):
     status, text = check_list(path)
     run.check("calibration list passes flow/calibration.py check", status == 0 and text.startswith("PASS"), text)
     run.note(open(path).read().strip().replace("\n", " | "))
+    # the release packs an image with this list and reads its taps back
+    keep = os.environ.get("C2C_EYE_LIST")
+    if keep:
+        shutil.copyfile(path, keep)
+        run.note(f"calibration list kept as {keep}")
     bad = os.path.join(folder, "board_b_bad.txt")
     with open(bad, "w") as handle:
         handle.write(open(path).read().replace(f"lane 5 {taps[5]}", "lane 5 128"))
