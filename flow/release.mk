@@ -12,8 +12,14 @@ SMOKE_TEST     ?= top_bringup_perm
 # B built with its calibration list, so it runs on a second build.
 COVERAGE_CALIBRATED ?= top_calibrated_powerup
 COVERAGE_CALIBRATION_LIST ?= tests/cases/calibration/board_b_eye.txt
-COVERAGE_EXTRA ?= top_eye_scan+delayf_step_ps=20
-COVERAGE_TESTS ?= $(filter-out top_rate_write top_rate_read $(COVERAGE_CALIBRATED),$(shell sed -n 's/.*name == "\(top_[a-z0-9_]*\)".*/\1/p' tests/top/top_tests.svh)) $(COVERAGE_EXTRA)
+COVERAGE_EXTRA ?= top_eye_scan+delayf_step_ps=20 top_mem_engine+timeout_us=60000 \
+  $(addsuffix +loop,loop_bringup loop_dma_4k loop_control loop_cable_pull loop_pattern loop_eye_scan_short)
+# The late start needs board B built with the 20 ps list that moves a lane off tap 40.
+COVERAGE_LATE ?= $(addprefix top_peer_late_start+delayf_step_ps=20,+osc_delay_b_us=200+host_clk_after_fclk_b_us=0 \
+  +osc_delay_b_us=200+host_clk_after_fclk_b_us=60 +osc_delay_b_us=200+host_clk_after_link_b \
+  +osc_delay_a_us=200+host_clk_after_fclk_a_us=0)
+COVERAGE_LATE_LIST ?= tests/cases/calibration/board_b_eye_20ps.txt
+COVERAGE_TESTS ?= $(filter-out top_rate_write top_rate_read top_mem_engine top_peer_late_start $(COVERAGE_CALIBRATED),$(shell sed -n 's/.*name == "\(top_[a-z0-9_]*\)".*/\1/p' tests/top/top_tests.svh)) $(COVERAGE_EXTRA)
 
 RELEASE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 YOSYS_SHARE := $(shell yosys-config --datdir 2>/dev/null)
@@ -151,9 +157,13 @@ release-coverage:
 	taps=$$($(PYTHON) flow/calibration.py verilog $(COVERAGE_CALIBRATION_LIST)) && \
 	verilator $(TB_FLAGS) --coverage-line +define+TB_RX_DELAY_TAPS_B="$$taps" -Mdir $(RELEASE_DIR)/coverage/calibrated \
 	  -o sim $$($(PYTHON) flow/tb_sources.py) > $(RELEASE_DIR)/coverage/build_calibrated.log 2>&1
+	taps=$$($(PYTHON) flow/calibration.py verilog $(COVERAGE_LATE_LIST)) && \
+	verilator $(TB_FLAGS) --coverage-line +define+TB_RX_DELAY_TAPS_B="$$taps" -Mdir $(RELEASE_DIR)/coverage/late \
+	  -o sim $$($(PYTHON) flow/tb_sources.py) > $(RELEASE_DIR)/coverage/build_late.log 2>&1
 	@rm -f $(RELEASE_DIR)/coverage/failed.txt
 	@{ for spec in $(COVERAGE_TESTS); do echo "obj $$spec"; done; \
-	   for spec in $(COVERAGE_CALIBRATED); do echo "calibrated $$spec"; done; } | \
+	   for spec in $(COVERAGE_CALIBRATED); do echo "calibrated $$spec"; done; \
+	   for spec in $(COVERAGE_LATE); do echo "late $$spec"; done; } | \
 	  xargs -P $(COVERAGE_JOBS) -L 1 sh -c ' \
 	  name=$${1%%+*}; args=$$(echo "$${1#$$name}" | sed "s/+/ +/g"); run=$$(echo "$$1" | tr "+=" "__"); \
 	  mkdir -p $(RELEASE_DIR)/coverage/$$run; \
