@@ -38,17 +38,13 @@ PLACEABLE = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
 
 # A lane block also holds the core side of its snapshots and synchronizers. Held in the lane
 # region, those core flip-flops took a fifth of its flip-flop sites with a third clock, and the
-# strict legaliser of the payload checker's image did not finish, so they are left free. The
-# core side of the host crossing is left free too: its flip-flops feed the register bus and the
-# memory engine in the middle, and held in the top region a few were placed just below it.
+# strict legaliser of the payload checker's image did not finish, so they are left free.
 def region_of(cell_name, cell_type, clock=None):
     if cell_type not in PLACEABLE:
         return None
     for pattern, region in RULES:
         if pattern.search(cell_name):
             if region and region.startswith("lanes_") and clock == "clk_core":
-                return None
-            if region == "host_top" and clock == "clk_core":
                 return None
             return region
     return None
@@ -66,9 +62,7 @@ def clock_of(cell):
 # bank's read-data flip-flops (core_middle) were packed with read-mux LUTs named after a lane
 # counter (lanes_left). Two regions that do not overlap leave no legal site, and the static
 # placer's strict legaliser then never finished. A group whose cells name two regions is
-# therefore left free. So is a group whose cells name one region and none: the packer places
-# the group by its root, and a constrained cell packed under a free root was left outside its
-# region (SDRAM controller LUTs feeding memory engine flip-flops).
+# therefore left free.
 def port_net(cell, port_name):
     for item in cell.ports:
         if item.first == port_name:
@@ -172,8 +166,7 @@ def assign():
     grouped = 0
     for group in groups():
         held = set(region[name] for name in group if region[name] is not None)
-        free = any(region[name] is None for name in group)
-        if len(held) < 2 and not (held and free):
+        if len(held) < 2:
             continue
         for name in group:
             if region[name] is not None:
@@ -194,7 +187,7 @@ def constrain():
             counts[cell_region] += 1
     for name, count in counts.items():
         print(f"preplace: {count} cells constrained to {name}")
-    print(f"preplace: freed {moved} cells of packed groups that name two regions, or one and none")
+    print(f"preplace: freed {moved} cells of packed groups that name two regions")
 
 
 # After placement, with PLACE_CHECK set by the caller: count the cells outside their region

@@ -40,7 +40,8 @@ COMMON="rtl/subsystem/common/c2c_reset_sync.sv rtl/subsystem/common/c2c_sync_bit
 BOARD="rtl/board/c2c_board_pkg.sv rtl/board/c2c_clocks.sv rtl/board/c2c_reset_ctrl.sv rtl/board/c2c_lane_shim_rx.sv rtl/board/c2c_lane_shim_tx.sv rtl/board/c2c_rx_delay_ctrl.sv rtl/board/c2c_mem_engine.sv rtl/board/c2c_board_top.sv"
 STUBS="tests/unit/board/stubs/c2c_subsystem.sv tests/unit/board/stubs/c2c_sdram_bridge.sv tests/unit/board/stubs/c2c_host_bridge.sv"
 MODELS=$(ls tb/models/ecp5/*.sv)
-SOURCES="rtl/subsystem/c2c_pkg.sv $COMMON $BOARD $STUBS"
+# The memory engine has its own suite, so the placed image takes its stand-in as well
+SOURCES="rtl/subsystem/c2c_pkg.sv $COMMON ${BOARD/rtl\/board\/c2c_mem_engine.sv/tests/unit/board/stubs/engine/c2c_mem_engine.sv} $STUBS"
 MAKE_FPGA="make --no-print-directory -f flow/fpga.mk BUILD=$BUILD FPGA_BUILD=$WORK/flow"
 
 # LINT
