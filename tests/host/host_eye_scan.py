@@ -50,8 +50,10 @@ def check_list(path):
 
 def body(run, given):
     full = bool(host_common.plusarg(given, "eye_full", False))
-    first = 0 if full else int(host_common.plusarg(given, "eye_first", 43))
-    last = 127 if full else int(host_common.plusarg(given, "eye_last", 50))
+    # The short window is the narrowest (31 taps) in which lanes get centres, and every lane ends
+    # in a passing tap, so the link returns as the program's scan requires.
+    first = 0 if full else int(host_common.plusarg(given, "eye_first", 60))
+    last = 127 if full else int(host_common.plusarg(given, "eye_last", 90))
     step_ps = int(host_common.plusarg(given, "delayf_step_ps", 25))
     if not host_common.plusarg(given, "eye_spread", False):
         raise RuntimeError("the testbench must be run with +eye_spread")
@@ -111,15 +113,14 @@ def body(run, given):
     status, text = check_list(bad)
     run.check("a list with tap 128 fails the check", status == 1 and "FAIL" in text, text.splitlines()[0])
 
-    if full:
-        try:
-            b.wait_link_up(1 * MS)
-            a.wait_link_up(1 * MS)
-        except c2c_host.BoardError as error:
-            run.note(str(error))
-        states = [board.read("LINK_STATUS") for board in (a, b)]
-        run.check("the link returns at the chosen taps", all(state & 4 for state in states),
-                  f"taps {taps}, LINK_STATUS of A {states[0]:#010x}, of B {states[1]:#010x}")
+    try:
+        b.wait_link_up(1 * MS)
+        a.wait_link_up(1 * MS)
+    except c2c_host.BoardError as error:
+        run.note(str(error))
+    states = [board.read("LINK_STATUS") for board in (a, b)]
+    run.check("the link returns at the chosen taps", all(state & 4 for state in states),
+              f"taps {taps}, LINK_STATUS of A {states[0]:#010x}, of B {states[1]:#010x}")
 
 
 if __name__ == "__main__":
