@@ -9,7 +9,9 @@ the RTL that will be taped out: lane PCS, bond, framer, target and initiator,
 register bank and trace. Its buffer RAMs sit behind the dual-port wrapper
 ``c2c_sram_2p``. The board logic (under ``rtl/board/``) is FPGA-only:
 I/O cells, PLLs and edge clocks, the lane I/O shims, the SDRAM speed bridge and
-controller, and the USB FIFO host bridge.
+controller, the memory engine with its traffic meter, and the USB FIFO host
+bridge. The host program ``c2c_host`` (under ``host/``) drives a board through
+that bridge on the bench and in the top-level simulation.
 
 These notes fix what was built: units and memories, pins, clocks and resets,
 the floorplan and the budgets that size them. Bit layouts, state rules and the
@@ -131,6 +133,15 @@ from one of commit 89f61f5. They add up to 168.
      - write data FIFO 1024 x 64 and read data FIFO 1024 x 65, 4 each. Command
        and write response FIFOs of 16 in distributed RAM.
      - 8
+   * - Memory engine and traffic meter, between the subsystem's memory port
+       and the speed bridge, in the core domain
+     - ``c2c_mem_engine``
+     - 0
+     - order FIFOs of 16 for write responses and read data in registers.
+       Fills and checks local SDRAM for the host, reads and writes one word,
+       and counts the subsystem's memory traffic (Chip-to-chip link
+       interface, section Memory engine and traffic meter).
+     -
    * - Host bridge
      - ``c2c_host_bridge``
      - 0
@@ -399,8 +410,10 @@ resets and lane shims to sit by their I/O cells and clock sources. Block RAMs
 are left free too, because the middle region holds fewer block RAM sites than
 the framer, target and trace buffers need, and the strict legaliser does not
 finish when a region is short. The buffers therefore land where the placer
-puts them. The board unit suite checks that every
-constrained cell stays in its region.
+puts them. The memory engine is left free between the middle and the SDRAM
+bridge. The board unit suite checks, on an image with stand-ins for the
+subsystem, the engine and the two bridges, that every constrained cell stays
+in its region.
 
 A flip-flop's region is given by its name. A LUT or carry cell is named after
 a net beside it, often an input, so it takes the region of the flip-flops its

@@ -105,7 +105,7 @@ Each entry says what is missing or weak and why.
 3. The four-state run uses its own bench of one looped image (`tb/xprop/tb_xprop.sv`), because Icarus 13 cannot compile the top testbench. It now comes up from power-up alone with the receive clock started late and early, but the TX lane clocks start with the board's edge-clock sequence, about 0.6 us after the core reset, and the bench cannot start them earlier. Its pattern session loads most pattern words by backdoor. The proof of the FIFO unit reset shows reset safety and liveness unbounded, but the check that every entry read was written and keeps its value is bounded to 40 steps: abc pdr ran 15 and 24 minutes on it without closing.
 4. Line coverage is 93.7%, but the SECDED encoder and decoder functions show 0% and 23% because Verilator counts the lines of a function called from combinational logic poorly, and they are exercised by every ECC test. The trace unit (88.6%), the RX framer (89.1%) and the initiator (89.6%) are below the 90% of the whole.
 5. The full-length runs pass with little margin: the lowest figure is 2.935 Gb/s end to end (writes into A at 32 blocks of skew), 1.2% above the target, in release 1.1 as in 1.0. The writes pass through one staging engine, which stages about 3.07 Gb/s, 2% over the link. `top_rate_read` and `top_both_read` move the same traffic, and `top_both_read` adds one peer register read. Only one seed and one skew pattern are run, and the rate probes have not been checked against a planted fault.
-6. The forwarded receive clock has no DELAYF, because on this package nextpnr routes that delay's output to the edge clock only over general routing. The data inputs' DELAYFs power up at the taps of the board's calibration list and can be loaded and stepped from the host while `link_up` is low, and the eye scan finds each lane's eye with the payload checker. Both committed lists still hold 40 taps on every input, which is not a measured value, so the two images are identical. The bitstream step reads back one DEL_VALUE word per receive lane, 8 an image. The tap size (25 ps) and CFLAG at a range end are taken from the models, not from a board, and the power-up measurement is not stopped by a rising `link_up`. doc/architecture.rst still describes the DELAYFs as fixed at 40 taps.
+6. The forwarded receive clock has no DELAYF, because on this package nextpnr routes that delay's output to the edge clock only over general routing. The data inputs' DELAYFs power up at the taps of the board's calibration list and can be loaded and stepped from the host while `link_up` is low, and the eye scan finds each lane's eye with the payload checker. Both committed lists still hold 40 taps on every input, which is not a measured value, so the two board images are identical. The bitstream step reads back one DEL_VALUE word per receive lane, 8 an image. The tap size (25 ps) and CFLAG at a range end are taken from the models, not from a board. The power-up measurement now runs only at the first accepted delay request, with `link_up` low, but a request that has been accepted still runs to its end if `link_up` rises during its measurement. A step refused on every lane still updates the RX_DELAY_CTRL value that reads back.
 7. Every figure of the external interfaces is assumed. The USB inputs are taken on the rising edge behind 127-tap DELAYFs, and their smallest margin is the 0.74 ns hold at an assumed shortest tap of 20 ps; it closes down to 14.2 ps a tap. The phase between the two SDRAM clocks is not seen by nextpnr; the capture hop was read from an out-of-context run by hand (2.91 ns of 4.37 ns).
 8. The IDDRX2F and ODDRX2F bit order (Q0 and D0 earliest) could not be confirmed from a vendor waveform, and the simulation models were written on the same reading as the RTL, so a wrong reading would not show in simulation.
 9. An uncorrectable word in a read reply or a write payload aborts its frame, and the command ends with an error after one round trip. The receiving side counts the aborted frame only as received, so there it cannot be told from a memory-port TARGET_ERROR. A double-bit error in the RX frame buffer is found only while the payload streams out, so the command ends with an error but the memory range it was writing is left unknown. The write-payload abort is tested in the unit suites only.
@@ -118,11 +118,17 @@ Each entry says what is missing or weak and why.
 16. DMA payloads are staged in the TX frame buffer's slots rather than in a 512 x 72 buffer per channel, and trace is read over the register bus rather than from a dual-clock RAM by the host. Both differ from the plan's memories (Chip-to-chip link architecture, section Units and memories), so the design uses 168 block RAMs with the payload checker's 32 against the plan's estimate of 178. The trace change is row 17 of the review table.
 17. The protocol models leave out a second read tag on side B, two faults in one run, and REINIT and REMOTE_RESET as frames, to stay under five minutes.
 18. Out of context the SDRAM bridge with its pins reaches 168.80 MHz against the 190 MHz aim of a third in hand (commit 624c30e), on a path inside the controller, which alone reaches 197.20 MHz; 181.9 MHz was measured before the write hold on another placement. The full image closes it at 155.91 to 167.48 MHz against 143.0 on the four release seeds.
-19. The placement regions are given by cell names, and a packed group whose cells name two regions is left free. Groups are found along carry chains and LUT-to-DI connections only, so another packing rule that ties cells would not be seen, and the seed check would show it only as a placer that does not finish within its limit (runs/2026-12-21-placement-groups.md). In release 1.2 the four seeds placed in 323 to 403 s and routed in 633 to 2,188 s, the longest in 2,580 s against the 45-minute aim, and the limit is back to 90 minutes. General wires and hot tiles did not fall (301,261 and 1,604 on seed 1, against 290,726 and 1,435 in release 1.1), so the cause of the faster routing is read as the timing-driven rip-up on the receive path and was not separated in a run of its own.
+19. The placement regions are given by cell names, and a packed group whose cells name two regions is left free. Groups are found along carry chains and LUT-to-DI connections only, so another packing rule that ties cells would not be seen. With the memory engine in the board suite's stand-in image, the static placer left 5 cells of the SDRAM and host regions one to four rows outside their regions, next to the free engine logic. Freeing every group that joins a region with free cells kept the stand-in image inside its regions but freed 9,608 cells of the full image, whose seed 1 then missed clk_sdram at 140.71 MHz, so that rule was withdrawn and the stand-in image takes a stand-in engine, as it does for the subsystem and the SDRAM and host bridges. The full image is not checked for cells outside their regions.
 20. The memory-path unit bench covers a read that passes a write whose beats are withheld, and the reset sweep of that case with a reset around the held write's last beat was run outside the committed benches. Commands shorter than 4 KB were measured only there too: one-at-a-time staging of 1 KB frames beside the target's writes reached 2.84 Gb/s, below the 2.918 Gb/s that 1 KB frames allow on the link; the specification sets no rate for them.
 21. Pattern mode has these limits. `top_pattern_cut_frame` hits its one-cycle window by timing the last USB byte of the PATTERN_CTRL write from the testbench and tries up to 12 times; in the round that hits, B's own read reply, released by the flagged row, is dropped at B's fall, so B's read ends with an error. The message model does not represent the ABORT with which the row scheduler closes a frame cut by any fall of `link_up` (review row 35). The pattern RAMs start with unknown contents on a part without configuration, so the host must load them before a session. A bit error that corrupts a sync header makes its block missing rather than differing.
 22. The left receive lanes close with little margin. In release 1.2 seeds 1, 3 and 4 meet them at 100.74, 102.00 and 103.31 MHz (0.7% to 3.3% in hand, against the aim of 5%), and seed 2 misses them at 96.99 MHz. The path is inside one RX PCS, from the descrambler's output register to the enable of a PCS counter (9.93 ns on seed 1). The checker now works on a registered copy of the block, which took the lane unit out of context from 149.77 to 166.44 MHz at commit 74c378c, but the full-image path did not move, so the checker's load was not its cause. A trial placement with the lane regions in the die's lower corners missed the right receive lanes on every seed. Release 1.0 had 8.5% in hand on the lanes. The aim of 5% on every seed is not met after these two attempts.
 23. The netlist step now takes about 108 minutes beside the other release steps: the build 2,244 s, the smoke run 1,366 s and the pattern session 4,215 s, most of it loading 8,072 pattern words a board through the host. The netlist pattern session runs from A to B only.
 24. A planted fault counts as not caught when its check has not ended within its time limit, now an hour. Beside a release, the memory-path suite with fault 4 had not ended within the earlier 1,800 s although 9 of its cases had failed.
-25. `top_eye_scan_void` failed once at Verilator seed 1, in its forwarded-clock stop case: after the stop, lane 7 was found failing at taps 44 and 49 where the lane model has no failing tap, so a reading taken while a lane relocks can be taken as sound. It passed in the release's coverage step. The cause is not yet found.
+25. The eye scan's per-tap limit is counted from the reply to the tap's first reading, which fixed the failure of `top_eye_scan_void` at Verilator seed 1 (lane 7, read last in the full 56-register reading, ran out of time while clean), and the scan now reads the peer's PATTERN_CTRL after each tap. On a bench the 48.2 us limit is shorter than one USB round trip, so the host program's first poll already lands after it and its readings cover more periods than N + 1. Counts other than periods checked grow from the previous sound reading, so errors counted between that reading and the step are charged to the new tap, which can move an eye edge by one tap.
 26. The delay control crossings are bounded in the routed delays of every seed of release 1.2, but the host sets DIRECTION one host cycle before MOVE by the RTL alone, and the DELAYF's own settling time is taken from its model.
+27. The memory engine takes 1,853 LUT4 and carry cells and 1,195 flip-flops out of context (commit 0e683c4), several times the few hundred of the architecture's estimate. Most of it is what the registers ask for: three 64-bit meter counters with their copies, the read mux of 20 registers and the 64-bit data muxes and compare. The engine takes the memory port only when the subsystem has no command waiting, so a subsystem that never pauses would hold off a fill. An unaligned MEM_BASE ends a word operation with cause 2 although word operations do not use it. A board whose SDRAM is held in reset from configuration makes every memory request wait without end rather than fail.
+28. No image has been loaded on a board, so the host program has run only against the simulation (Unix socket) and against its fake boards (TCP and a bench program). The bench program's contract is untested with a FIFO chip, and the bench reply timeout of 250 ms is a guess. Resynchronization assumes that bytes are lost but never invented, and several bytes lost within one round could still mislead it. The host protocol has no checksum, so a lost command byte can make a board write wrong data, and a failed batch keeps the effect of the commands the board already ran.
+29. The traffic meter counts every byte through the subsystem's memory port, so at the sending board a write's window includes staging reads that run ahead of the link and a short write shows more than 3.10 Gb/s. The host rate is therefore taken at the destination. Local counters are read one register at a time, so a lane's five counters can come from two consecutive copies, and only the peer's counters come from one SNAPSHOT.
+30. On the looped board a remote reset advances GENERATION by 1, not 2 as between two boards, and a peer write to LINK_CTRL, which the specification says re-inits the board's own link, has no test. `loop_cable_pull` delivers the first payload 81.5 to 97.1 us after the cable returns, which includes the host's re-issue, so little of the 100 us is left. The loop rate runs use one seed and one skew pattern.
+31. The late-start runs are not in CI, because they need their own build of board B with the 20 ps list (about 8 minutes of compile). In the run where A starts late, A has no lane off tap 40. The first frame is measured at the late board's target, so it includes the running board's USB latency. A USB clock that starts after power-up needs one clock edge during the power-on reset in simulation, because Verilator applies the asynchronous set of the reset synchronizer on an edge.
+32. The board instances and the SDRAM trace blocks of `tb/tb_top.sv` are still written once per board. A host reset during a board-window operation, and the reply it cuts short, are not tested. Two runs of `tests/top/run.sh` in one build folder remove each other's results.
