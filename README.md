@@ -25,14 +25,15 @@ make test
 
 | Command | What it runs |
 |---|---|
-| `make test` | the CI set, six suites at a time: whole-design lint, every unit suite (the payload checker's among them), the reference model, the testbench models, the proof of the FIFO unit reset, the short top-level tests (bring-up on ten permutations, 4 KB DMA both ways, square wave, smoke, a core reset and a lane drop in mid-transfer, a pattern session, and a 64 KB write with one byte inverted that the rate compare must report), constraint, pin-table, flow-settings and document checks, synthesis and pack, and the planted faults. It ends with `N passed, M failed`. |
+| `make test` | the CI set, six suites at a time: whole-design lint, every unit suite (the payload checker's and the memory engine's among them), the host program's protocol suite, the reference model, the testbench models, the proof of the FIFO unit reset, the short top-level tests (bring-up on ten permutations, 4 KB DMA both ways, square wave, smoke, a core reset and a lane drop in mid-transfer, a pattern session, a short eye scan, the memory engine through the host port, the looped board's bring-up, DMA, control requests and pattern session, and the host program's bench session, looped remote reset and short eye scan on the simulation), constraint, pin-table, flow-settings and document checks, synthesis and pack, and the planted faults. It ends with `N passed, M failed`. |
 | `make model` | the two Murphi protocol models and their planted faults (needs Debian's `rumur`, outside CI) |
 | `make synth`, `make pnr FPGA_SEED=N`, `make placement-png`, `make bit` | synthesis, place and route of one seed, its placement picture, the bitstream |
-| `make release` | the full-size runs from committed files after one synthesis: the four seeds first at normal priority, and beside them at `nice -n 10` constraints, pin table, full-length rate runs, coverage, the netlist smoke test and pattern session, and the four-state run, then crossings and the bitstream from the seeds. Each step writes one result line with its time to `build/signoff/results.txt`. It took 114 minutes on this machine. |
-| `make release-rate` | the three full-length rate runs side by side from one testbench build, ending with one `PASS rate:` or `FAIL rate:` line |
+| `make release` | the full-size runs from committed files after one synthesis: the four seeds first at normal priority, and beside them at `nice -n 10` constraints, pin table, full-length rate runs (two boards and the looped board), the host program's full eye scan and 2 MB rate run, coverage, the netlist smoke test and pattern session, and the four-state run, then crossings and the bitstream from the seeds (board A, board B and the host program's calibration list, each read back). Each step writes one result line with its time to `build/signoff/results.txt`. |
+| `make release-rate` | the five full-length rate runs side by side from one testbench build, ending with one `PASS rate:` or `FAIL rate:` line |
+| `host/c2c-host` | the host program (Python 3, standard library), doc/host_program.rst |
 | `bash tests/top/run.sh more` | every top-level test except the full-rate runs |
 
-Build outputs go under `build/`, which may be a symlink. Each flow stage reruns when the content of its inputs changes. `tests/top/run.sh` passes `PLUSARGS` to every test it runs and `PLUSARGS_<test>` to that test alone, and `SKIP_BUILD=1` reuses the simulator already built in `$BUILD/obj`.
+Build outputs go under `build/`, which may be a symlink. Each flow stage reruns when the content of its inputs changes. `tests/top/run.sh` passes `PLUSARGS` to every test it runs and `PLUSARGS_<test>` to that test alone, and `SKIP_BUILD=1` reuses the simulator already built in `$BUILD/obj`. A test named `host_<name>` runs the two-board simulation with each board's USB FIFO served on a Unix socket and `tests/host/<name>.py` beside it, and `+loop` wires board A to itself through a reversing cable (`bash tests/top/run.sh --help`).
 
 ### Rate runs
 
