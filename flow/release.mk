@@ -103,13 +103,16 @@ release-rate:
 HOST_TESTS   ?= host_eye_scan+eye_spread+eye_full host_rate+host_rate_kb=2048
 HOST_BUILD    = $(abspath $(RELEASE_DIR)/host)
 HOST_EYE_LIST = $(HOST_BUILD)/board_b_host_eye.txt
+# The full scan and the 2 MB run each take 35 to 40 minutes of one simulator beside the seeds
+HOST_TIME_LIMIT ?= 7200
 
 release-host:
 	mkdir -p $(HOST_BUILD)
 	rm -f $(HOST_EYE_LIST) $(foreach test,$(HOST_TESTS),$(HOST_BUILD)/$(test).out)
 	BUILD=$(HOST_BUILD) bash tests/top/run.sh build
 	for test in $(HOST_TESTS); do \
-	  BUILD=$(HOST_BUILD) SKIP_BUILD=1 C2C_EYE_LIST=$(HOST_EYE_LIST) bash tests/top/run.sh $$test \
+	  BUILD=$(HOST_BUILD) SKIP_BUILD=1 HOST_TIME_LIMIT=$(HOST_TIME_LIMIT) C2C_EYE_LIST=$(HOST_EYE_LIST) \
+	    bash tests/top/run.sh $$test \
 	    > $(HOST_BUILD)/$$test.out 2>&1 & \
 	done; wait
 	@failed=; for test in $(HOST_TESTS); do \

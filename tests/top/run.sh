@@ -287,9 +287,9 @@ run_test() {
 
 passed=0
 failed=0
-results=$BUILD/results
-rm -rf "$results"
-mkdir -p "$results"
+# Each invocation keeps its results apart, because runs side by side share one build folder
+mkdir -p "$BUILD"
+results=$(mktemp -d "$BUILD/results.XXXXXX")
 for test in $TESTS; do
   while [ "$(jobs -rp | wc -l)" -ge "${TOP_JOBS:-4}" ]; do
     wait -n
