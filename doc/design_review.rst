@@ -13,9 +13,10 @@ write hold of the speed bridge. Rows 27 to 31 came from a review of the
 payload checker's plan before its design work, and rows 32 to 36 are faults
 that its design, its tests and the four-state run found. Rows 37 to 46 came
 from a review of the release 1.2 plan (receive delay control, eye scan and
-routing with the checker) before its design work. Rows 47 to 49 came from a
-review of the release 1.3 plan (memory engine, looped board, a board
-configured while its peer runs) before its design work. Every fix below is in the
+routing with the checker) before its design work. Rows 47 to 52 came from a
+review of the release 1.3 plan (memory engine, host program and its
+transport, looped board, a board configured while its peer runs) before its
+design work. Every fix below is in the
 Chip-to-chip link architecture, the specification, the interface, the flow
 or the RTL.
 
