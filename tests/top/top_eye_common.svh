@@ -386,12 +386,13 @@ task automatic eye_read_tap(input int side, input logic [31:0] generation, input
   else if (reason == "" && values[1] != names)
     reason = $sformatf("checker names %08h, %08h at the start of the scan", values[1], names);
 
-  // P's own request and tx_pattern
-  reads_bulk(1 - side, '{16'(PATTERN_CTRL)}, values, acks);
+  // P's own request and tx_pattern. On the loop the side is its own peer.
+  reads_bulk(loop_board ? side : 1 - side, '{16'(PATTERN_CTRL)}, values, acks);
   if (reason == "" && !acks[0])
-    reason = $sformatf("read of %s's PATTERN_CTRL refused", board_name(1 - side));
+    reason = $sformatf("read of %s's PATTERN_CTRL refused", board_name(loop_board ? side : 1 - side));
   else if (reason == "" && values[0][1:0] != 2'b11)
-    reason = $sformatf("%s's PATTERN_CTRL reads %08h, pattern no longer sent", board_name(1 - side), values[0]);
+    reason = $sformatf("%s's PATTERN_CTRL reads %08h, pattern no longer sent", board_name(loop_board ? side : 1 - side),
+                       values[0]);
 
   for (int p = 0; p < 8; p++) begin
     logic [47:0] bytes = {last[p][EC_BYTES_HI][15:0], last[p][EC_BYTES_LO]} -
