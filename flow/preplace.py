@@ -24,6 +24,8 @@ REGIONS = {
 # it was left at the top edge with 3.5 ns of routing into the core's logic.
 RULES = [
     (re.compile(r"^rst_core_TRELLIS_FF_Q"), "core_reset"),
+    (re.compile(r"^rst_rx_left_TRELLIS_FF_Q"), "lanes_left"),
+    (re.compile(r"^rst_rx_right_TRELLIS_FF_Q"), "lanes_right"),
     (re.compile(r"^u_subsystem\.gen_\w*lane\[\d\]\.u_fifo\."), None),
     (re.compile(r"^u_subsystem\.gen_\w*lane\[[0-3]\]\."), "lanes_left"),
     (re.compile(r"^u_subsystem\.gen_\w*lane\[[4-7]\]\."), "lanes_right"),
