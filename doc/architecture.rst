@@ -385,10 +385,11 @@ six rectangles of the 127 x 96 tile grid:
    * - ``lanes_left``
      - (2, 4) to (36, 60)
      - TX and RX PCS, status synchronizers and counter snapshots of lanes 0
-       to 3, beside bank 7
+       to 3, and the left receive reset flop, beside bank 7
    * - ``lanes_right``
      - (90, 4) to (124, 60)
-     - the same for lanes 4 to 7, beside bank 2
+     - the same for lanes 4 to 7 and the right receive reset flop, beside
+       bank 2
    * - ``core_middle``
      - (37, 14) to (89, 93)
      - the rest of the subsystem: bond, scheduler, framer, target,
