@@ -16,7 +16,7 @@ include model/model.mk
 
 # The longest suites go first, because the runner starts them in this order.
 SUITES = \
-	top="bash tests/top/run.sh ci" \
+	top="TOP_JOBS=6 TOP_BUILD_JOBS=12 bash tests/top/run.sh ci" \
 	faults="$(PYTHON) mutation/mutate.py run --work $(BUILD)/faults" \
 	trace="bash tests/unit/trace/run.sh" \
 	synth_pack="bash flow/synth_pack.sh" \

@@ -1020,6 +1020,13 @@ module tb_top;
 
   // The window rate of the first transfer of bytes into a board, from a quarter to three quarters
   // of its beats, as the rate runs take it.
+  // The design probes of the rate runs count from the first window's start to the last window's
+  // end, and their report follows the second RATE line.
+  int     host_windows_open;
+  int     host_windows_done;
+  longint host_sdram_reads [2];
+  longint host_sdram_writes [2];
+
   task automatic host_rate_window(input int board, input longint bytes);
     longint  beats = bytes / 8;
     longint  first;
@@ -1027,10 +1034,30 @@ module tb_top;
     wait (host_port_beats[board] >= beats / 4);
     first = host_port_beats[board];
     start = $realtime;
+    if (host_windows_open++ == 0) begin
+      host_sdram_reads[A]  = -longint'(sdram_a.reads);
+      host_sdram_reads[B]  = -longint'(sdram_b.reads);
+      host_sdram_writes[A] = -longint'(sdram_a.writes);
+      host_sdram_writes[B] = -longint'(sdram_b.writes);
+`ifdef TB_PROBES
+      tb_rate_pkg::clear();
+      tb_rate_pkg::counting = 1;
+`endif
+    end
     wait (host_port_beats[board] >= beats * 3 / 4);
     $display("RATE host_socket writes into %s: window %.3f Gb/s, %0d beats from %t to %t", board_name(board),
              (host_port_beats[board] - first) * 64.0 / ($realtime - start), host_port_beats[board] - first, start,
              $realtime);
+    if (++host_windows_done == 2) begin
+`ifdef TB_PROBES
+      tb_rate_pkg::counting = 0;
+`endif
+      host_sdram_reads[A]  += longint'(sdram_a.reads);
+      host_sdram_reads[B]  += longint'(sdram_b.reads);
+      host_sdram_writes[A] += longint'(sdram_a.writes);
+      host_sdram_writes[B] += longint'(sdram_b.writes);
+      rate_probe_report(host_sdram_reads, host_sdram_writes);
+    end
     // the host program reads this line from the log while the run goes on
     $fflush();
   endtask

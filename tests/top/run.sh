@@ -4,10 +4,10 @@ shopt -s globstar nullglob
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/top}
 SEED=${SEED:-1}
-CI_TESTS="host_bench_session top_smoke top_bringup_perm top_dma_4k top_square_wave top_reset_core_short
-  top_lane_loss_short top_pattern_short top_eye_scan_short host_transport_smoke host_transport_smoke+loop
-  host_loop_remote_reset+loop host_eye_scan+eye_spread top_mem_engine_short loop_bringup+loop loop_dma_4k+loop
-  loop_control+loop loop_pattern+loop"
+CI_TESTS="host_eye_scan+eye_spread host_bench_session host_loop_remote_reset+loop top_eye_scan_short
+  top_mem_engine_short top_bringup_perm loop_control+loop loop_pattern+loop top_pattern_short top_square_wave
+  top_dma_4k loop_dma_4k+loop host_transport_smoke top_reset_core_short host_transport_smoke+loop top_smoke
+  top_lane_loss_short loop_bringup+loop"
 MORE_TESTS="top_lane_hold12 top_relock_budget top_reset_tx_left top_reset_tx_right top_reset_rx_left
   top_reset_rx_right top_reset_core top_reset_sdram top_reset_host top_lane_toggle top_idle_bit_error
   top_lane_counter_stale top_sdram_hold top_trace top_host_protocol top_reply_ecc top_timeout top_lane_loss
@@ -285,18 +285,69 @@ run_test() {
   fi
 }
 
+# RATE COMPARE SELF-TEST
+# A short write run with one byte inverted at its destination must report that byte and no
+# other, and the rate summary must refuse the log.
+rate_self_test() {
+  local dir=$BUILD/rate_self_test/top_rate_write
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  local start=$(date +%s)
+  "$BUILD/obj/sim" +test=top_rate_write +out_dir="$dir" +verilator+seed+"$SEED" +kilobytes=64 +corrupt_byte=5000 \
+    > "$dir/sim.log" 2>&1
+  local summary_status=0
+  python3 "$ROOT/flow/rate_summary.py" --target 0 --min-bytes 65536 "$dir/sim.log" > "$dir/summary.log" 2>&1 ||
+    summary_status=1
+  if grep -q "^FAIL: 1 of 65536 bytes of the writes into B differ from their source" "$dir/sim.log" &&
+      grep -q "^RATE top_rate_write writes into A: .*, 65536 bytes compared, 0 differ$" "$dir/sim.log" &&
+      [ $summary_status -eq 1 ] && grep -q "1 of 65536 bytes writes into B differ" "$dir/summary.log"; then
+    echo "PASS rate_compare_self_test ($(( $(date +%s) - start )) s)"
+  else
+    echo "FAIL rate_compare_self_test ($(( $(date +%s) - start )) s): one inverted byte was not reported alone, see $dir"
+    grep -E '^(FAIL|ERROR|RATE)' "$dir/sim.log" | head -10 | sed 's/^/    /'
+  fi
+}
+
+# HOST TRANSPORT SELF-TEST
+# A program that ends with a bad status, exits nonzero after its Q, hangs or disconnects without
+# Q must fail its run, each for its own reason.
+declare -A HOST_FAIL_REASON=(
+  [status]="^FAIL: board A program ended with status 2 "
+  [exit]="^FAIL: program tests/host/host_transport_fail.py ended with status 3$"
+  [hang]="^FAIL: no record from any program for 5 s "
+  [disconnect]="^FAIL: board A program disconnected without Q ")
+HOST_FAIL_MODES="status exit hang disconnect"
+
+# POOL
+# TOP_JOBS runs at a time, started in the order given (the CI list puts its longest runs first);
+# the self-tests join the same pool behind the tests.
+wait_for_slot() {
+  while [ "$(jobs -rp | wc -l)" -ge "${TOP_JOBS:-4}" ]; do
+    wait -n
+  done
+}
+
 passed=0
 failed=0
 # Each invocation keeps its results apart, because runs side by side share one build folder
 mkdir -p "$BUILD"
 results=$(mktemp -d "$BUILD/results.XXXXXX")
 for test in $TESTS; do
-  while [ "$(jobs -rp | wc -l)" -ge "${TOP_JOBS:-4}" ]; do
-    wait -n
-  done
+  wait_for_slot
   run_test "$test" > "$results/${test//[+=]/_}.txt" 2>&1 &
 done
+if [ -n "$RATE_SELF_TEST" ]; then
+  wait_for_slot
+  rate_self_test > "$results/rate_self_test.txt" 2>&1 &
+fi
+if [ -n "$HOST_SELF_TEST" ]; then
+  for mode in $HOST_FAIL_MODES; do
+    wait_for_slot
+    run_test host_transport_fail+fail_mode=$mode+host_record_limit_s=5 > "$results/host_fail_$mode.txt" 2>&1 &
+  done
+fi
 wait
+
 for test in $TESTS; do
   cat "$results/${test//[+=]/_}.txt"
   if grep -q "^PASS $test " "$results/${test//[+=]/_}.txt"; then
@@ -306,45 +357,17 @@ for test in $TESTS; do
   fi
 done
 
-# RATE COMPARE SELF-TEST
-# A short write run with one byte inverted at its destination must report that byte and no
-# other, and the rate summary must refuse the log.
 if [ -n "$RATE_SELF_TEST" ]; then
-  dir=$BUILD/rate_self_test/top_rate_write
-  rm -rf "$dir"
-  mkdir -p "$dir"
-  start=$(date +%s)
-  "$BUILD/obj/sim" +test=top_rate_write +out_dir="$dir" +verilator+seed+"$SEED" +kilobytes=64 +corrupt_byte=5000 \
-    > "$dir/sim.log" 2>&1
-  summary_status=0
-  python3 "$ROOT/flow/rate_summary.py" --target 0 --min-bytes 65536 "$dir/sim.log" > "$dir/summary.log" 2>&1 ||
-    summary_status=1
-  if grep -q "^FAIL: 1 of 65536 bytes of the writes into B differ from their source" "$dir/sim.log" &&
-      grep -q "^RATE top_rate_write writes into A: .*, 65536 bytes compared, 0 differ$" "$dir/sim.log" &&
-      [ $summary_status -eq 1 ] && grep -q "1 of 65536 bytes writes into B differ" "$dir/summary.log"; then
-    echo "PASS rate_compare_self_test ($(( $(date +%s) - start )) s)"
+  cat "$results/rate_self_test.txt"
+  if grep -q "^PASS rate_compare_self_test " "$results/rate_self_test.txt"; then
     passed=$((passed + 1))
   else
-    echo "FAIL rate_compare_self_test ($(( $(date +%s) - start )) s): one inverted byte was not reported alone, see $dir"
-    grep -E '^(FAIL|ERROR|RATE)' "$dir/sim.log" | head -10 | sed 's/^/    /'
     failed=$((failed + 1))
   fi
 fi
 
-# HOST TRANSPORT SELF-TEST
-# A program that ends with a bad status, exits nonzero after its Q, hangs or disconnects without
-# Q must fail its run, each for its own reason.
 if [ -n "$HOST_SELF_TEST" ]; then
-  declare -A HOST_FAIL_REASON=(
-    [status]="^FAIL: board A program ended with status 2 "
-    [exit]="^FAIL: program tests/host/host_transport_fail.py ended with status 3$"
-    [hang]="^FAIL: no record from any program for 5 s "
-    [disconnect]="^FAIL: board A program disconnected without Q ")
-  for mode in status exit hang disconnect; do
-    run_test host_transport_fail+fail_mode=$mode+host_record_limit_s=5 > "$results/host_fail_$mode.txt" 2>&1 &
-  done
-  wait
-  for mode in status exit hang disconnect; do
+  for mode in $HOST_FAIL_MODES; do
     log=$BUILD/host_transport_fail_fail_mode_${mode}_host_record_limit_s_5/sim.log
     if grep -q "^FAIL host_transport_fail" "$results/host_fail_$mode.txt" && grep -q "${HOST_FAIL_REASON[$mode]}" "$log"
     then
