@@ -341,11 +341,11 @@ bind c2c_initiator tb_initiator_probe initiator_probe (
   .clk(clk), .rst(rst),
   .tag_busy({tag_state[6] != FREE, tag_state[5] != FREE, tag_state[4] != FREE, tag_state[3] != FREE,
              tag_state[2] != FREE, tag_state[1] != FREE, tag_state[0] != FREE}),
-  .tag_slot_held(slot_held[6:0]), .channel_waits(pick_valid), .tag_free(pick_tag_valid),
+  .tag_slot_held(slot_held[6:0]), .channel_waits(pick_valid || engine == E_TAG), .tag_free(pick_tag_valid),
   .write_work(|(ch_busy & ~ch_dir & ~ch_error & {ch_left[3] != 0, ch_left[2] != 0, ch_left[1] != 0,
                                                   ch_left[0] != 0})),
   .engine_idle(engine == E_IDLE), .engine_command(engine == E_CMD), .engine_data(engine == E_DATA),
-  .engine_post(engine == E_POST),
+  .engine_post(engine == E_TAG),
   .beat(ini_mem_rdata_valid && (engine == E_CMD || engine == E_DATA)));
 
 bind c2c_target tb_target_probe target_probe (

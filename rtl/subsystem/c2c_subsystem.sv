@@ -433,6 +433,7 @@ module c2c_subsystem
   logic [63:0] txbuf_wr_data;
   logic        ini_tx_valid, ini_tx_ready;
   logic [63:0] ini_tx_hdr;
+  logic [2:0]  ini_tx_slot;
   logic        tgt_tx_valid, tgt_tx_ready, tgt_tx_data_valid, tgt_tx_data_ready, tgt_tx_data_abort;
   logic [63:0] tgt_tx_hdr, tgt_tx_data;
 
@@ -450,6 +451,7 @@ module c2c_subsystem
     .ini_tx_valid     (ini_tx_valid),
     .ini_tx_ready     (ini_tx_ready),
     .ini_tx_hdr       (ini_tx_hdr),
+    .ini_tx_slot      (ini_tx_slot),
     .tgt_tx_valid     (tgt_tx_valid),
     .tgt_tx_ready     (tgt_tx_ready),
     .tgt_tx_hdr       (tgt_tx_hdr),
@@ -584,6 +586,7 @@ module c2c_subsystem
     .ini_tx_valid          (ini_tx_valid),
     .ini_tx_ready          (ini_tx_ready),
     .ini_tx_hdr            (ini_tx_hdr),
+    .ini_tx_slot           (ini_tx_slot),
     .ini_mem_cmd_valid     (ini_mem_cmd_valid),
     .ini_mem_cmd_ready     (ini_mem_cmd_ready),
     .ini_mem_cmd_write     (ini_mem_cmd_write),

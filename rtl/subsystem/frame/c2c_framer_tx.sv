@@ -19,6 +19,7 @@ module c2c_framer_tx
   input  logic        ini_tx_valid,
   output logic        ini_tx_ready,
   input  logic [63:0] ini_tx_hdr,
+  input  logic [2:0]  ini_tx_slot,       // frame buffer slot of a write request's payload
 
   // RESPONSE FRAMES FROM THE TARGET
   input  logic        tgt_tx_valid,
@@ -168,7 +169,7 @@ module c2c_framer_tx
             gen_hdr           <= pick_target ? tgt_tx_hdr : ini_tx_hdr;
             gen_left          <= pick_target ? data_beats(tgt_tx_hdr[7:0], tgt_tx_hdr[20 +: BEATS_W])
                                            : data_beats(ini_tx_hdr[7:0], ini_tx_hdr[20 +: BEATS_W]);
-            gen_slot          <= ini_tx_hdr[10:8];
+            gen_slot          <= ini_tx_slot;
             gen_slot_held     <= !pick_target && uses_slot(ini_tx_hdr[5:0]);
             gen_index         <= '0;
           end
@@ -315,7 +316,7 @@ module c2c_framer_tx
     if (link_down && gen_slot_held)           free_set[gen_slot] = 1'b1;
     if (end_issue && gen_slot_held)           free_set[gen_slot] = 1'b1;
     if (!link_up && ini_tx_valid && ini_tx_ready && uses_slot(ini_tx_hdr[5:0]))
-      free_set[ini_tx_hdr[10:8]] = 1'b1;
+      free_set[ini_tx_slot] = 1'b1;
   end
 
   always_comb begin

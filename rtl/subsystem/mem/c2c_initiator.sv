@@ -1,4 +1,6 @@
 // Initiator: four DMA channels and the control registers sharing eight tags to the peer.
+// A write frame stages its payload into a free TX frame buffer slot first and takes its tag only
+// when the payload is staged, so a tag is held from the request header to its response.
 module c2c_initiator
   import c2c_pkg::*;
 (
@@ -28,6 +30,7 @@ module c2c_initiator
   output logic        ini_tx_valid,
   input  logic        ini_tx_ready,
   output logic [63:0] ini_tx_hdr,
+  output logic [2:0]  ini_tx_slot,
 
   // MEMORY CLIENT PORT
   output logic        ini_mem_cmd_valid,
@@ -82,7 +85,8 @@ module c2c_initiator
   localparam logic [2:0] OWNER_CTL = 3'd4;
 
   typedef enum logic [1:0] { FREE, BUSY, RETIRED } tag_state_t;
-  typedef enum logic [2:0] { A_ACCEPT, A_DISCARD, A_RELEASE, A_RETIRE, A_CLEAR, A_ALLOCATE, A_POST } action_t;
+  typedef enum logic [2:0] { A_ACCEPT, A_DISCARD, A_RELEASE, A_RETIRE, A_CLEAR, A_ALLOCATE, A_POST, A_STAGE }
+    action_t;
 
   // GENERATION
   // Kept by power-on reset only. It advances when link_up falls and when a core reset ends.
@@ -112,13 +116,14 @@ module c2c_initiator
   logic [31:0]       tag_timer [TAGS];
   logic [TAGS-1:0]   tag_expired;
   logic [TAGS-1:0]   tag_timed;              // TIMEOUT was not 0 at allocation
-  logic [TAGS-1:0]   slot_held;              // TX buffer slot still owned by the framer
+  logic [TAGS-1:0]   slot_held;              // TX buffer slot taken by the framer and not yet returned
 
   // COMMIT STAGE REGISTER
   typedef struct packed {
     logic        valid;
     action_t     action;
-    logic [2:0]  tag;
+    logic [2:0]  tag;          // the TX buffer slot for A_STAGE
+    logic        staged;       // A_ALLOCATE of a staged write frame's tag
     logic [2:0]  owner;
     logic        rsp_ok;       // response status OK
     logic        rsp_data;     // response carries beats
@@ -140,7 +145,7 @@ module c2c_initiator
                                             input tag_state_t stored);
     if (commit_valid && commit_tag == t) begin
       case (action)
-        A_ACCEPT, A_RELEASE: return FREE;
+        A_ACCEPT:            return FREE;
         A_RETIRE:            return RETIRED;
         A_ALLOCATE:          return BUSY;
         default:             return stored;
@@ -170,13 +175,15 @@ module c2c_initiator
   logic [31:0] ctl_data;
 
   // WRITE ENGINE
-  // Reads one frame of local SDRAM into TX buffer slot = tag, then posts its header.
-  typedef enum logic [2:0] { E_IDLE, E_CMD, E_DATA, E_POST, E_RELEASE } engine_t;
+  // Reads one frame of local SDRAM into a free TX buffer slot, then takes a tag for it and posts
+  // its header. A frame that fails to stage ends without a tag.
+  typedef enum logic [2:0] { E_IDLE, E_CMD, E_DATA, E_TAG, E_RELEASE } engine_t;
   engine_t     engine;
-  logic [2:0]  engine_tag;
+  logic [2:0]  engine_slot;
+  logic [2:0]  engine_owner;
   logic [24:0] engine_local;
+  logic [31:0] engine_remote;
   logic [8:0]  engine_index;
-  logic [63:0] engine_hdr;
   logic [7:0]  engine_gen;
   logic        engine_error;
   logic [9:0]  engine_len;            // frame beats
@@ -205,9 +212,18 @@ module c2c_initiator
 
   // POSTED REQUEST HEADERS
   logic [63:0] post_hdr [8];
+  logic [2:0]  post_slot [8];
   logic [3:0]  post_head, post_tail;
   logic [3:0]  post_count;
-  logic        post_push_s2, post_push_engine;
+  logic        post_push_s2;
+
+  // TX BUFFER SLOTS
+  // A slot is in use from the issue of its write frame until the framer returns it, or until the
+  // frame ends without being posted.
+  logic [TAGS-1:0] slot_posted;
+  logic [TAGS-1:0] slot_busy;
+  logic [2:0]      pick_slot;
+  logic            pick_slot_valid;
 
   // MEMORY PORT ABORT
   logic mem_active_q, mem_abort;
@@ -219,7 +235,8 @@ module c2c_initiator
   /* verilator lint_off UNUSEDSIGNAL */
   frame_hdr_t rsp_hdr;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic       take_rsp, take_release, take_timeout, take_issue;
+  logic       take_rsp, take_release, take_timeout, take_tag, take_issue;
+  logic       tag_req;
   logic [2:0] expired_tag;
   logic       any_expired;
   logic       release_req;
@@ -247,17 +264,37 @@ module c2c_initiator
   // A channel already in the commit stage is masked so it is not granted twice.
   always_comb begin
     for (int c = 0; c < CHANNELS; c++)
-      grant_mask[c] = commit.valid && commit.action == A_ALLOCATE && commit.owner == 3'(c);
+      grant_mask[c] = commit.valid && (commit.action == A_ALLOCATE || commit.action == A_STAGE) &&
+                      commit.owner == 3'(c);
   end
 
   always_comb begin
     pick_tag_valid = 1'b0;
     pick_tag       = '0;
     for (int t = MEM_TAGS - 1; t >= 0; t--) begin
-      if (seen_state(3'(t), commit.valid, commit.tag, commit.action, tag_state[t]) == FREE &&
-          !slot_held[t]) begin
+      if (seen_state(3'(t), commit.valid, commit.tag, commit.action, tag_state[t]) == FREE) begin
         pick_tag_valid = 1'b1;
         pick_tag       = 3'(t);
+      end
+    end
+  end
+
+  always_comb begin
+    slot_posted = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (4'(i) < post_count && post_hdr[3'(post_head + 4'(i))][1:0] == CLS_MEM_REQ &&
+          post_hdr[3'(post_head + 4'(i))][5:2] == CMD_WRITE)
+        slot_posted[post_slot[3'(post_head + 4'(i))]] = 1'b1;
+    end
+    slot_busy = slot_held | slot_posted;
+    if (engine != E_IDLE)                               slot_busy[engine_slot] = 1'b1;
+    if (commit.valid && commit.action == A_STAGE)       slot_busy[commit.tag]  = 1'b1;
+    pick_slot_valid = 1'b0;
+    pick_slot       = '0;
+    for (int s = TAGS - 1; s >= 0; s--) begin
+      if (!slot_busy[s]) begin
+        pick_slot_valid = 1'b1;
+        pick_slot       = 3'(s);
       end
     end
   end
@@ -281,13 +318,16 @@ module c2c_initiator
                           seen_state(CTL_TAG, commit.valid, commit.tag, commit.action,
                                      tag_state[CTL_TAG]) == FREE);
 
-  // One event a cycle: response, then release, then timeout, then issue.
+  // One event a cycle: response, then release, then timeout, then a staged frame's tag, then issue.
+  // A write frame is issued with a free slot and a read frame with a free tag.
   assign take_rsp     = !gen_change && ini_rsp_valid && router == R_IDLE && wresp_count < 4'd6 &&
                         !(commit.valid && (commit.action == A_ACCEPT || commit.action == A_DISCARD));
   assign take_release = !gen_change && !take_rsp && release_req;
   assign take_timeout = !gen_change && !take_rsp && !release_req && any_expired;
-  assign take_issue   = !gen_change && !take_rsp && !release_req && !any_expired &&
-                        (ctl_can_issue || (pick_valid && pick_tag_valid));
+  assign take_tag     = !gen_change && !take_rsp && !release_req && !any_expired && tag_req && pick_tag_valid;
+  assign take_issue   = !gen_change && !take_rsp && !release_req && !any_expired && !take_tag &&
+                        (ctl_can_issue ||
+                         (pick_valid && (ch_dir[pick_channel[1:0]] ? pick_tag_valid : pick_slot_valid)));
 
   assign ini_rsp_ready = take_rsp && !rst;
 
@@ -327,7 +367,7 @@ module c2c_initiator
 
   always_comb begin
     lookup        = '0;
-    lookup.valid  = take_rsp || take_release || take_timeout || take_issue;
+    lookup.valid  = take_rsp || take_release || take_timeout || take_tag || take_issue;
     lookup.action = A_CLEAR;
 
     if (take_rsp) begin
@@ -344,17 +384,23 @@ module c2c_initiator
       lookup.local_addr = {4'd0, tag_local[rsp_tag], 3'd0};
       lookup.len       = tag_len[rsp_tag];
     end else if (take_release) begin
-      lookup.tag    = engine_tag;
-      lookup.owner  = tag_owner[engine_tag];
-      if (seen_state(engine_tag, commit.valid, commit.tag, commit.action,
-                     tag_state[engine_tag]) == BUSY)
-        lookup.action = A_RELEASE;
+      lookup.action = A_RELEASE;
+      lookup.owner  = engine_owner;
     end else if (take_timeout) begin
       lookup.tag    = expired_tag;
       lookup.owner  = tag_owner[expired_tag];
       if (seen_state(expired_tag, commit.valid, commit.tag, commit.action,
                      tag_state[expired_tag]) == BUSY)
         lookup.action = A_RETIRE;
+    end else if (take_tag) begin
+      lookup.action      = A_ALLOCATE;
+      lookup.staged      = 1'b1;
+      lookup.owner       = engine_owner;
+      lookup.tag         = pick_tag;
+      lookup.write       = 1'b1;
+      lookup.cmd         = CMD_WRITE;
+      lookup.len         = engine_len;
+      lookup.remote_addr = engine_remote;
     end else if (take_issue) begin
       if (ctl_can_issue) begin
         lookup.owner  = OWNER_CTL;
@@ -367,9 +413,9 @@ module c2c_initiator
         lookup.local_addr  = {20'd0, ctl_address};
         lookup.remote_addr = ctl_data;
       end else begin
-        lookup.action      = A_ALLOCATE;
+        lookup.action      = ch_dir[pick_channel[1:0]] ? A_ALLOCATE : A_STAGE;
         lookup.owner       = pick_channel;
-        lookup.tag         = pick_tag;
+        lookup.tag         = ch_dir[pick_channel[1:0]] ? pick_tag : pick_slot;
         lookup.write       = !ch_dir[pick_channel[1:0]];
         lookup.cmd         = ch_dir[pick_channel[1:0]] ? CMD_READ : CMD_WRITE;
         lookup.bytes       = pick_bytes;
@@ -381,7 +427,7 @@ module c2c_initiator
   end
 
   // COMMIT STAGE
-  logic       c_accept, c_discard, c_release, c_retire, c_allocate, c_post;
+  logic       c_accept, c_discard, c_release, c_retire, c_allocate, c_post, c_stage;
   logic       c_mem;
   frame_hdr_t request_hdr;
 
@@ -391,6 +437,7 @@ module c2c_initiator
   assign c_retire   = commit.valid && commit.action == A_RETIRE;
   assign c_allocate = commit.valid && commit.action == A_ALLOCATE;
   assign c_post     = commit.valid && commit.action == A_POST;
+  assign c_stage    = commit.valid && commit.action == A_STAGE;
   assign c_mem      = commit.owner != OWNER_CTL;
 
   always_comb begin
@@ -450,7 +497,12 @@ module c2c_initiator
         else
           ch_succeeded[c] = 1'b1;
       end
-      // Every busy tag ends with an error when the generation changes.
+      // Every busy tag ends with an error when the generation changes, and so does a write
+      // frame that is staging or waiting for its tag.
+      if (gen_change && engine != E_IDLE && engine_gen == generation && engine_owner == 3'(c)) begin
+        ch_finished[c] = ch_finished[c] + 4'd1;
+        ch_failed[c]   = 1'b1;
+      end
       if (gen_change) begin
         for (int t = 0; t < MEM_TAGS; t++) begin
           if (tag_state[t] == BUSY && tag_owner[t] == 3'(c)) begin
@@ -502,10 +554,6 @@ module c2c_initiator
           end
         end
         A_DISCARD: cnt_stale <= 1'b1;
-        A_RELEASE: begin
-          tag_state[commit.tag]   <= FREE;
-          tag_expired[commit.tag] <= 1'b0;
-        end
         A_RETIRE: begin
           tag_state[commit.tag]   <= RETIRED;
           tag_expired[commit.tag] <= 1'b0;
@@ -568,8 +616,9 @@ module c2c_initiator
       // is idle again.
       if (ch_busy[c] && ch_out[c] == 0 && !ch_issued[c] && ch_finished[c] == 0 &&
           (ch_left[c] == 0 || ch_error[c]) &&
-          !(lookup.valid && lookup.action == A_ALLOCATE && lookup.owner == 3'(c)) &&
-          !(engine != E_IDLE && engine_gen == generation && tag_owner[engine_tag] == 3'(c))) begin
+          !(lookup.valid && (lookup.action == A_ALLOCATE || lookup.action == A_STAGE) &&
+            lookup.owner == 3'(c)) &&
+          !(engine != E_IDLE && engine_gen == generation && engine_owner == 3'(c))) begin
         ch_busy[c] <= 1'b0;
         dma_done_set[c] <= 1'b1;
         if (ch_error[c]) dma_error_set[c] <= 1'b1;
@@ -617,14 +666,13 @@ module c2c_initiator
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++)
-      ch_issued[c] = c_allocate && !gen_change && commit.owner == 3'(c);
+      ch_issued[c] = ((c_allocate && !commit.staged) || c_stage) && !gen_change && commit.owner == 3'(c);
   end
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++)
       ch_want[c] = ch_busy[c] && !ch_error[c] && ch_left[c] != 0 && link_up &&
-                   (ch_dir[c] || (engine == E_IDLE &&
-                                  !(commit.valid && commit.action == A_ALLOCATE && commit.write)));
+                   (ch_dir[c] || (engine == E_IDLE && !c_stage));
   end
 
   assign dma_busy        = ch_busy;
@@ -635,17 +683,21 @@ module c2c_initiator
 
   // WRITE ENGINE
   logic engine_start;
-  assign engine_start = c_allocate && !gen_change && c_mem && commit.write;
-  assign release_req  = engine == E_RELEASE;
+  assign engine_start = c_stage && !gen_change;
+  // The engine waits in E_TAG and E_RELEASE until its request commits, so that a generation
+  // change that squashes the commit still finds the frame in the engine.
+  assign release_req  = engine == E_RELEASE && engine_gen == generation && !c_release;
+  assign tag_req      = engine == E_TAG && engine_gen == generation && !(c_allocate && commit.staged);
 
   always_ff @(posedge clk) begin
     case (engine)
       E_IDLE: if (engine_start) begin
         engine         <= E_CMD;
-        engine_tag     <= commit.tag;
+        engine_slot    <= commit.tag;
+        engine_owner   <= commit.owner;
         engine_local   <= commit.local_addr[27:3];
+        engine_remote  <= commit.remote_addr;
         engine_index   <= '0;
-        engine_hdr     <= request_hdr;
         engine_gen     <= generation;
         engine_error   <= 1'b0;
         engine_len     <= commit.len;
@@ -667,14 +719,14 @@ module c2c_initiator
           if (ini_mem_rdata_error) engine_error <= 1'b1;
           if (10'(engine_index) == engine_len - 10'd1) begin
             if (ini_mem_rdata_error || engine_error) engine <= E_RELEASE;
-            else                                     engine <= E_POST;
+            else                                     engine <= E_TAG;
           end
         end
         if (mem_abort || (engine == E_CMD && !ini_mem_active)) engine <= E_RELEASE;
       end
-      // A frame of an old generation is dropped, because its tag is already free.
-      E_POST: if (post_push_engine || generation != engine_gen) engine <= E_IDLE;
-      E_RELEASE: if (take_release || generation != engine_gen) engine <= E_IDLE;
+      // A frame of an old generation is dropped, and has already been counted as ended.
+      E_TAG: if ((c_allocate && commit.staged && !gen_change) || generation != engine_gen) engine <= E_IDLE;
+      E_RELEASE: if ((c_release && !gen_change) || generation != engine_gen) engine <= E_IDLE;
       default: engine <= E_IDLE;
     endcase
     if (rst) engine <= E_IDLE;
@@ -682,7 +734,7 @@ module c2c_initiator
 
   assign txbuf_wr_en    = !rst && (engine == E_CMD || engine == E_DATA) && ini_mem_rdata_valid &&
                           !mem_abort;
-  assign txbuf_wr_slot  = engine_tag;
+  assign txbuf_wr_slot  = engine_slot;
   assign txbuf_wr_index = engine_index;
   assign txbuf_wr_data  = ini_mem_rdata;
   assign ini_mem_rdata_ready = !rst;
@@ -803,24 +855,20 @@ module c2c_initiator
   assign ini_mem_cmd_len   = select_router ? router_cmd_len : engine_cmd_len;
 
   // REQUEST POSTING
-  assign post_push_s2     = !gen_change && ((c_allocate && !(c_mem && commit.write)) || c_post);
-  assign post_push_engine = !gen_change && engine == E_POST && !post_push_s2 &&
-                            generation == engine_gen;
+  assign post_push_s2 = !gen_change && (c_allocate || c_post);
 
   always_ff @(posedge clk) begin
     if (ini_tx_valid && ini_tx_ready) begin
       post_head <= post_head + 4'd1;
       if (link_up && ini_tx_hdr[1:0] == CLS_MEM_REQ && ini_tx_hdr[5:2] == CMD_WRITE)
-        slot_held[ini_tx_hdr[10:8]] <= 1'b1;
+        slot_held[ini_tx_slot] <= 1'b1;
     end
     if (txbuf_free_valid) slot_held[txbuf_free_slot] <= 1'b0;
 
     if (post_push_s2) begin
-      post_hdr[post_tail[2:0]] <= request_hdr;
-      post_tail                <= post_tail + 4'd1;
-    end else if (post_push_engine) begin
-      post_hdr[post_tail[2:0]] <= engine_hdr;
-      post_tail                <= post_tail + 4'd1;
+      post_hdr[post_tail[2:0]]  <= request_hdr;
+      post_slot[post_tail[2:0]] <= engine_slot;
+      post_tail                 <= post_tail + 4'd1;
     end
 
     if (gen_change) begin
@@ -837,5 +885,6 @@ module c2c_initiator
   assign post_count   = post_tail - post_head;
   assign ini_tx_valid = !rst && post_count != 0 && !gen_change;
   assign ini_tx_hdr   = post_hdr[post_head[2:0]];
+  assign ini_tx_slot  = post_slot[post_head[2:0]];
 
 endmodule

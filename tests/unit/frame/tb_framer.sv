@@ -88,6 +88,7 @@ module tb_framer;
     .ini_tx_valid      (ini_tx_valid),
     .ini_tx_ready      (ini_tx_ready),
     .ini_tx_hdr        (ini_tx_hdr),
+    .ini_tx_slot       (ini_tx_hdr[10:8]),   // this bench gives each write the slot of its tag
     .tgt_tx_valid      (tgt_tx_valid),
     .tgt_tx_ready      (tgt_tx_ready),
     .tgt_tx_hdr        (tgt_tx_hdr),

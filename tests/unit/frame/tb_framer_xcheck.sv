@@ -29,7 +29,7 @@ module tb_framer_xcheck;
     .clk (clk), .rst (rst), .link_up (link_up), .link_down (link_down),
     .txbuf_wr_en (1'b0), .txbuf_wr_slot (3'd0), .txbuf_wr_index (9'd0), .txbuf_wr_data (64'd0),
     .txbuf_free_valid (txbuf_free_valid), .txbuf_free_slot (txbuf_free_slot),
-    .ini_tx_valid (ini_tx_valid), .ini_tx_ready (ini_tx_ready), .ini_tx_hdr (ini_tx_hdr),
+    .ini_tx_valid (ini_tx_valid), .ini_tx_ready (ini_tx_ready), .ini_tx_hdr (ini_tx_hdr), .ini_tx_slot (ini_tx_hdr[10:8]),
     .tgt_tx_valid (1'b0), .tgt_tx_ready (tgt_tx_ready), .tgt_tx_hdr (64'd0),
     .tgt_tx_data_valid (1'b0), .tgt_tx_data_ready (tgt_tx_data_ready), .tgt_tx_data (64'd0),
     .tgt_tx_data_abort (1'b0),

@@ -44,6 +44,7 @@ module tb_mem;
   logic [2:0]  txbuf_free_slot = '0;
   logic        ini_tx_valid, ini_tx_ready = 1'b0;
   logic [63:0] ini_tx_hdr;
+  logic [2:0]  ini_tx_slot;
 
   logic        a_cmd_valid, a_cmd_ready, a_cmd_write;
   logic [24:0] a_cmd_addr;
@@ -71,7 +72,7 @@ module tb_mem;
     .ini_rsp_data_ecc_fatal,
     .txbuf_wr_en, .txbuf_wr_slot, .txbuf_wr_index, .txbuf_wr_data,
     .txbuf_free_valid, .txbuf_free_slot,
-    .ini_tx_valid, .ini_tx_ready, .ini_tx_hdr,
+    .ini_tx_valid, .ini_tx_ready, .ini_tx_hdr, .ini_tx_slot,
     .ini_mem_cmd_valid(a_cmd_valid), .ini_mem_cmd_ready(a_cmd_ready),
     .ini_mem_cmd_write(a_cmd_write), .ini_mem_cmd_addr(a_cmd_addr), .ini_mem_cmd_len(a_cmd_len),
     .ini_mem_wdata_valid(a_wdata_valid), .ini_mem_wdata_ready(a_wdata_ready),
@@ -258,10 +259,10 @@ module tb_mem;
       f.hdr = ini_tx_hdr;
       f.due = cycle + WIRE_DELAY;
       n     = data_beats(ini_tx_hdr);
-      for (int i = 0; i < n; i++) f.beats.push_back(txbuf[h.tag][i]);
+      for (int i = 0; i < n; i++) f.beats.push_back(txbuf[ini_tx_slot][i]);
       if (n != 0) begin
         free_due.push_back(cycle + n + 4);
-        free_slot.push_back(int'(h.tag));
+        free_slot.push_back(int'(ini_tx_slot));
       end
       if (h.gen != generation) fail("request offered with an old generation");
       if (h.cls == CLS_MEM_REQ || (h.cls == CLS_CTL_REQ && h.cmd != CMD_REINIT && h.cmd != CMD_REMOTE_RESET)) begin

@@ -36,6 +36,7 @@ module tb_path;
   logic [63:0] txbuf_wr_data;
   logic        ini_tx_valid, ini_tx_ready;
   logic [63:0] ini_tx_hdr;
+  logic [2:0]  ini_tx_slot;
 
   logic        a_cmd_valid, a_cmd_ready, a_cmd_write;
   logic [24:0] a_cmd_addr;
@@ -60,7 +61,7 @@ module tb_path;
     .ini_rsp_data_ecc_fatal,
     .txbuf_wr_en, .txbuf_wr_slot, .txbuf_wr_index, .txbuf_wr_data,
     .txbuf_free_valid, .txbuf_free_slot,
-    .ini_tx_valid, .ini_tx_ready, .ini_tx_hdr,
+    .ini_tx_valid, .ini_tx_ready, .ini_tx_hdr, .ini_tx_slot,
     .ini_mem_cmd_valid(a_cmd_valid), .ini_mem_cmd_ready(a_cmd_ready),
     .ini_mem_cmd_write(a_cmd_write), .ini_mem_cmd_addr(a_cmd_addr), .ini_mem_cmd_len(a_cmd_len),
     .ini_mem_wdata_valid(a_wdata_valid), .ini_mem_wdata_ready(a_wdata_ready),
@@ -97,7 +98,7 @@ module tb_path;
   c2c_framer_tx u_ftx_a (
     .clk, .rst, .link_up, .link_down,
     .txbuf_wr_en, .txbuf_wr_slot, .txbuf_wr_index, .txbuf_wr_data, .txbuf_free_valid, .txbuf_free_slot,
-    .ini_tx_valid, .ini_tx_ready, .ini_tx_hdr,
+    .ini_tx_valid, .ini_tx_ready, .ini_tx_hdr, .ini_tx_slot,
     .tgt_tx_valid(1'b0), .tgt_tx_ready(), .tgt_tx_hdr(64'd0), .tgt_tx_data_valid(1'b0),
     .tgt_tx_data_ready(), .tgt_tx_data(64'd0), .tgt_tx_data_abort(1'b0),
     .tx_blk_valid(ab_valid), .tx_blk_ready(ab_ready), .tx_blk_ctrl(ab_ctrl), .tx_blk_data(ab_data),
@@ -148,7 +149,7 @@ module tb_path;
     .clk, .rst, .link_up, .link_down,
     .txbuf_wr_en(1'b0), .txbuf_wr_slot(3'd0), .txbuf_wr_index(9'd0), .txbuf_wr_data(64'd0),
     .txbuf_free_valid(), .txbuf_free_slot(),
-    .ini_tx_valid(1'b0), .ini_tx_ready(), .ini_tx_hdr(64'd0),
+    .ini_tx_valid(1'b0), .ini_tx_ready(), .ini_tx_hdr(64'd0), .ini_tx_slot(3'd0),
     .tgt_tx_valid, .tgt_tx_ready, .tgt_tx_hdr, .tgt_tx_data_valid, .tgt_tx_data_ready, .tgt_tx_data,
     .tgt_tx_data_abort,
     .tx_blk_valid(ba_tx_valid), .tx_blk_ready(ba_tx_ready), .tx_blk_ctrl(ba_tx_ctrl),
@@ -375,7 +376,7 @@ module tb_path;
       dma(0, 32'h0004_0000, 32'h0020_0000, 4096, cycles);
       begin
         while (!(ini_tx_valid && ini_tx_ready)) @(negedge clk);
-        word = {ini_tx_hdr[10:8], 9'd300};
+        word = {ini_tx_slot, 9'd300};
         u_ftx_a.u_buffer.mem[word][0]  = ~u_ftx_a.u_buffer.mem[word][0];
         u_ftx_a.u_buffer.mem[word][33] = ~u_ftx_a.u_buffer.mem[word][33];
       end
