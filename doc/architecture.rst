@@ -97,8 +97,9 @@ from one of commit 89f61f5. They add up to 168.
    * - Framer TX
      - ``c2c_framer_tx``, ``c2c_secded_enc``
      - 16
-     - TX frame buffer, 4096 x 72 with SECDED, 8 slots, one per memory tag.
-       It also holds the DMA write payloads while they are staged.
+     - TX frame buffer, 4096 x 72 with SECDED, 8 slots. It holds the DMA
+       write payloads, each staged into a free slot before its frame takes a
+       tag.
      -
    * - Target
      - ``c2c_target``
@@ -186,7 +187,7 @@ candidate) used:
      - 365
 
 Two changes from the plan make up the 10 block RAMs. DMA write payloads are
-staged in the TX frame buffer slot of their tag instead of a buffer per
+staged in a free TX frame buffer slot instead of a buffer per
 channel, and the host bridge and register bank use no block RAM where the plan
 allowed 2.
 The trace buffer is read over the register bus instead of through a

@@ -1480,10 +1480,11 @@ is in the Chip-to-chip link specification (section Resets).
        that arrives after the timeout has been taken is discarded and
        counted as stale. The tag stays retired until the re-init that the
        timeout starts advances the generation.
-   * - A memory tag freed while the framer TX still reads its slot
-     - The tag is not issued again until the framer returns the slot of its
-       write payload, so a new frame never overwrites a payload still being
-       sent.
+   * - A write response that frees its tag while the framer TX still reads
+       the payload's slot
+     - The tag can be taken at once, but the slot is not staged into again
+       until the framer returns it, so a new frame never overwrites a
+       payload still being sent.
    * - Host and remote register requests in the same cycle
      - The register bus grants the two sources in turn, one request every
        two cycles, so neither waits for more than one request of the other.

@@ -675,9 +675,13 @@ both images.
 
 - We decided that a DMA frame takes the lowest free tag, and that channels with
   a frame ready are served round-robin, one frame at a time.
-- A write takes its tag before its payload is staged from local SDRAM into the
-  TX frame buffer slot of that tag, and is offered once the whole payload is
-  staged.
+- A write frame takes a free TX frame buffer slot, and its payload is staged
+  from local SDRAM into that slot. It takes its tag only when the whole
+  payload is staged, and its header is offered at once, with the slot named
+  beside it. The slot is free again when the framer returns it, and the tag
+  when the response is accepted. A frame that fails to stage, or that a
+  generation change meets while it stages or waits for its tag, ends its
+  channel with an error and takes no tag.
 - A read frees its tag when the last beat of the reply has been accepted by
   the memory port. The channel completes when every write response is back.
 
@@ -692,8 +696,9 @@ response is discarded and counted as stale.
 Timeout
 ~~~~~~~
 
-Every outstanding tag has a timer, started when the tag is allocated, so a
-write's timer also covers the staging of its payload. The TIMEOUT register
+Every outstanding tag has a timer, started when the tag is allocated. A
+write's tag is allocated after its payload is staged, so the timer covers the
+link and the peer only. The TIMEOUT register
 sets it in core cycles (default 50,000, 1 ms).
 On expiry:
 
@@ -1636,8 +1641,10 @@ scheduler builds one row in 8 cycles (160 ns against 165 ns).
 Round trip against the pool
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A tag is held from staging to the delivered response. Seven tags carry
-7 x 32,768 bits per tag lifetime. The lifetime of a 4 KB write with both sides
+A read's tag is held from its request to the last reply beat written
+locally, and a write's from its header to the delivered response, because a
+write stages its payload into a free slot before it takes its tag. Seven tags
+carry 7 x 32,768 bits per tag lifetime. The lifetime of a 4 KB write with both sides
 writing, at 32 blocks of skew, is below. The averages hold in steady state,
 because a frame period of about 66 rows walks through the 64-row marker
 period.
@@ -1648,9 +1655,6 @@ period.
    * - Step
      - Worst
      - Average
-   * - Stage 512 beats from local SDRAM
-     - 14.1 us
-     - 10.4 us
    * - Send 515 blocks, with markers and an acknowledge beside it
      - 10.8 us
      - 10.8 us
@@ -1673,19 +1677,28 @@ period.
      - 10.6 us
      - 5.3 us
    * - Lifetime
-     - 88.9 us
-     - 65.8 us
+     - 74.8 us
+     - 55.4 us
    * - Rate of 7 tags
-     - 2.58 Gb/s
-     - 3.49 Gb/s
+     - 3.07 Gb/s
+     - 4.14 Gb/s
 
-Staging reads 512 beats at the core rate (10.24 us) and may first wait for one
-write burst already passed to the SDRAM (3.8 us). A commit cannot start its
-burst before its last beat has arrived at the core rate, and then may wait for
-one read burst that was passed ahead of it (3.6 us) before its own burst and
-the response (3.8 us). The averages of both are measured in the memory-path
-unit bench with the target's write stream beside one-at-a-time staging reads
-(``tests/unit/memhost/tb_mempath.sv``, 10.44 and 14.12 us).
+A commit cannot start its burst before its last beat has arrived at the core
+rate, and then may wait for one read burst that was passed ahead of it
+(3.6 us) before its own burst and the response (3.8 us). Its average is
+measured in the memory-path unit bench with the target's write stream beside
+one-at-a-time staging reads (``tests/unit/memhost/tb_mempath.sv``, 14.12 us).
+Staging, which reads 512 beats at the core rate (10.24 us) after at most one
+write burst already passed to the SDRAM (3.8 us), is outside the lifetime.
+While the engine stages, every tag can be out, and the staged frame takes
+the first tag to return.
+
+The averages do not always hold. When the pool sets the pace, a write's
+header leaves as a response frees a tag, so the frame period locks to the
+response timing instead of walking through the marker period, and the waits
+can settle near their worst. With the tag taken at issue, as in release 1.3,
+the host program's 2 MB run settled there at 2.888 Gb/s each way while the
+testbench's run of the same traffic reached 3.009 Gb/s.
 
 A 4 KB read with both sides reading has the same shape. Its request waits
 behind the current reply (10.8 us worst), the target reads the SDRAM into the
@@ -1693,17 +1706,14 @@ reply slot (14.1 us), and the initiator writes the reply into local SDRAM
 (17.6 us) before the tag is free. Its lifetime is 89.1 us worst and 65.9 us on
 average, 2.57 and 3.48 Gb/s.
 
-On average 7 tags carry 3.49 Gb/s against the 3.02 Gb/s that the link allows,
-so the link and not the pool sets the rate, with 15% to spare. With every wait
-at its worst in the same lifetime, 7 tags carry only 2.58 Gb/s, below the
-2.9 Gb/s target. That needs each of four waits at its worst at once, and the
-full-length runs count the cycles in which a request waits for a free tag.
-Taking a write's tag only after its payload is staged would remove
-14.1 us from the worst lifetime (3.07 Gb/s), but the TX frame buffer slot is
-tied to the tag, so the slot would need its own allocation. The plan's round
-trip (Chip-to-chip link architecture, section Budgets) was 46 us. Release
-gating adds 21.1 us to it at worst, and staging or the local write adds up to
-17.6 us, because the tag is held while they run.
+With every wait at its worst in the same lifetime, 7 tags carry 3.07 Gb/s of
+writes, above the 3.02 Gb/s that the link allows, so the link sets the write
+rate. Reads keep 2.57 Gb/s at worst, below the 2.9 Gb/s target. That needs
+each of four waits at its worst at once, and the full-length runs count the
+cycles in which a request waits for a free tag. The plan's round trip
+(Chip-to-chip link architecture, section Budgets) was 46 us. Release gating
+adds 21.1 us to it at worst, and the local write of a read reply adds up to
+17.6 us, because the tag is held while it runs.
 
 Memory port and SDRAM
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1815,8 +1825,9 @@ for every buffer that reports in a cycle.
      - the peer's 7 memory requests and 1 control request
    * - TX frame buffer
      - 4096 x 72, 8 slots of 512 words
-     - 7
-     - one slot per memory tag
+     - 8
+     - 7 write frames with their tags, waiting for the framer or being sent,
+       and 1 being staged
    * - Read-reply buffer
      - 4096 x 72, 8 slots of 512 words
      - 7
