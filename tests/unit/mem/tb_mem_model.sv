@@ -40,6 +40,8 @@ module tb_mem_model #(
   int       seed = SEED;
   int       commands_seen;
   int       write_boundary_errors;
+  longint   poison_read = -1;   // word address whose next read beat carries the error flag
+  int       read_errors_sent;
 
   initial begin
     cmd_ready   = 1'b0;
@@ -125,6 +127,11 @@ module tb_mem_model #(
           rdata       <= peek(current.addr + 25'(beat));
           rdata_last  <= beat == current.len - 1;
           rdata_error <= 1'b0;
+          if (poison_read == longint'(current.addr + 25'(beat))) begin
+            rdata_error <= 1'b1;
+            poison_read = -1;
+            read_errors_sent++;
+          end
           beat++;
           if (beat == current.len) busy = 0;
         end
