@@ -71,7 +71,7 @@ module tb_mem;
     .ini_rsp_data_valid, .ini_rsp_data_ready, .ini_rsp_data, .ini_rsp_data_last,
     .ini_rsp_data_ecc_fatal,
     .txbuf_wr_en, .txbuf_wr_slot, .txbuf_wr_index, .txbuf_wr_data,
-    .txbuf_free_valid, .txbuf_free_slot,
+    .txbuf_free_valid(initiator_free_valid), .txbuf_free_slot(initiator_free_slot),
     .ini_tx_valid, .ini_tx_ready, .ini_tx_hdr, .ini_tx_slot,
     .ini_mem_cmd_valid(a_cmd_valid), .ini_mem_cmd_ready(a_cmd_ready),
     .ini_mem_cmd_write(a_cmd_write), .ini_mem_cmd_addr(a_cmd_addr), .ini_mem_cmd_len(a_cmd_len),
@@ -232,49 +232,183 @@ module tb_mem;
     return 0;
   endfunction
 
-  // TAG OWNERSHIP MONITOR
-  // A request leaves with a tag only when no earlier request of this generation on that tag
-  // is still waiting for its response.
-  bit [7:0] in_flight = '0;
-  int       peak_in_flight = 0;
-  int       requests_sent = 0;
+  // BENCH FAULTS
+  // Each fault breaks the bench on purpose, to show that a check catches it: tag_alias reads
+  // every request tag as 0, early_free hands a write slot back to the initiator as soon as its
+  // header is taken, and slot_name takes the payload from the slot after the one the header
+  // names.
+  string fault = "";
+  initial void'($value$plusargs("fault=%s", fault));
 
   // FRAMER TX OF SIDE A
-  int free_due [$];
-  int free_slot [$];
+  // A slot returns a few cycles after its payload has left, later by up to slot_delay_max
+  // random cycles, or when a test lets withheld slots go. A frame taken while the link is
+  // down is dropped and its slot returned at once. A core reset empties the framer.
+  int         free_due [$];
+  int         free_slot [$];
+  int         slots_withheld [$];
+  bit         hold_slots = 0;
+  int         slot_delay_max = 0;
+  logic [2:0] header_slot;
+  logic       early_free_valid = 1'b0;
+  logic [2:0] early_free_slot = '0;
+  logic       initiator_free_valid;
+  logic [2:0] initiator_free_slot;
+
+  assign header_slot          = fault == "slot_name" ? ini_tx_slot + 3'd1 : ini_tx_slot;
+  assign initiator_free_valid = fault == "early_free" ? early_free_valid : txbuf_free_valid;
+  assign initiator_free_slot  = fault == "early_free" ? early_free_slot : txbuf_free_slot;
+
   always @(posedge clk) begin
     ini_tx_ready <= $urandom % 4 != 0;
     txbuf_free_valid <= 1'b0;
-    if (free_due.size() != 0 && free_due[0] <= cycle) begin
-      void'(free_due.pop_front());
-      txbuf_free_valid <= 1'b1;
-      txbuf_free_slot  <= 3'(free_slot.pop_front());
+    early_free_valid <= 1'b0;
+    begin
+      int due;
+      due = -1;
+      foreach (free_due[i]) if (due < 0 && free_due[i] <= cycle) due = i;
+      if (due >= 0) begin
+        txbuf_free_valid <= 1'b1;
+        txbuf_free_slot  <= 3'(free_slot[due]);
+        free_due.delete(due);
+        free_slot.delete(due);
+      end
     end
-    if (ini_tx_valid && ini_tx_ready && link_up && !link_down) begin
+    if (ini_tx_valid && ini_tx_ready) begin
       frame_t f;
       frame_hdr_t h;
       int n;
+      bit live;
       h     = frame_hdr_t'(ini_tx_hdr);
+      live  = link_up && !link_down;
       f.beats.delete();
       f.hdr = ini_tx_hdr;
       f.due = cycle + WIRE_DELAY;
       n     = data_beats(ini_tx_hdr);
-      for (int i = 0; i < n; i++) f.beats.push_back(txbuf[ini_tx_slot][i]);
+      for (int i = 0; i < n; i++) f.beats.push_back(txbuf[header_slot][i]);
       if (n != 0) begin
-        free_due.push_back(cycle + n + 4);
-        free_slot.push_back(int'(ini_tx_slot));
+        early_free_valid <= 1'b1;
+        early_free_slot  <= header_slot;
+        if (!live) begin
+          free_due.push_back(cycle + 1);
+          free_slot.push_back(int'(header_slot));
+        end else if (hold_slots) begin
+          slots_withheld.push_back(int'(header_slot));
+        end else begin
+          free_due.push_back(cycle + n + 4 + (slot_delay_max > 0 ? $urandom % slot_delay_max : 0));
+          free_slot.push_back(int'(header_slot));
+        end
       end
-      if (h.gen != generation) fail("request offered with an old generation");
-      if (h.cls == CLS_MEM_REQ || (h.cls == CLS_CTL_REQ && h.cmd != CMD_REINIT && h.cmd != CMD_REMOTE_RESET)) begin
-        if (in_flight[h.tag]) fail($sformatf("tag %0d outstanding twice", h.tag));
-        in_flight[h.tag] = 1'b1;
+      if (live) begin
+        if (h.gen != generation) fail("request offered with an old generation");
+        if (drop_requests > 0) drop_requests--;
+        else to_target.push_back(f);
+      end
+    end
+    if (link_down) release_slots();
+    if (rst) begin
+      free_due.delete();
+      free_slot.delete();
+      slots_withheld.delete();
+    end
+  end
+
+  function automatic void release_slots();
+    hold_slots = 0;
+    while (slots_withheld.size() != 0) begin
+      free_due.push_back(cycle);
+      free_slot.push_back(slots_withheld.pop_front());
+    end
+  endfunction
+
+  // TAG AND SLOT MONITOR
+  // Active in every test. A request leaves with a tag only when no earlier request of this
+  // generation on that tag is still waiting for its response. A slot named by a write header
+  // stays held until the framer returns it, and no beat is staged into it and no header names
+  // it meanwhile. The named slot must hold every beat of the payload, staged since the framer
+  // last returned it. Beats of a staging that was given up (link loss, SDRAM abort, read
+  // error) are forgotten, so that they never count for a later header.
+  bit [7:0]    in_flight = '0;
+  int          peak_in_flight = 0;
+  int          requests_sent = 0;
+  bit [7:0]    slot_held = '0;
+  bit          slot_staged [8][512];
+  int          slot_writes [8];
+  int          last_staged_slot = 0;
+  int          staged_beats = 0;
+  int          write_headers = 0;
+  logic [63:0] write_hdr_log [$];
+  int          write_slot_log [$];
+  int          write_cycle_log [$];
+  int          offer_cycle_log [$];
+  bit          offer_pending = 0;
+  int          local_read_addr [$];
+  int          local_read_len [$];
+
+  always @(posedge clk) begin
+    if (ini_tx_valid && !offer_pending) offer_cycle_log.push_back(cycle);
+    offer_pending = ini_tx_valid && !ini_tx_ready;
+    if (a_cmd_valid && a_cmd_ready && !a_cmd_write) begin
+      local_read_addr.push_back(int'(a_cmd_addr));
+      local_read_len.push_back(int'(a_cmd_len));
+    end
+
+    if (txbuf_free_valid) begin
+      if (!slot_held[txbuf_free_slot]) fail($sformatf("slot %0d returned while not held", txbuf_free_slot));
+      slot_held[txbuf_free_slot] = 1'b0;
+      for (int i = 0; i < 512; i++) slot_staged[txbuf_free_slot][i] = 1'b0;
+    end
+
+    if (link_down || !port_active_a || (a_rdata_valid && a_rdata_ready && a_rdata_error))
+      for (int s = 0; s < 8; s++)
+        if (!slot_held[s] && (s == last_staged_slot || !(a_rdata_valid && a_rdata_error)))
+          for (int i = 0; i < 512; i++) slot_staged[s][i] = 1'b0;
+
+    if (txbuf_wr_en) begin
+      staged_beats++;
+      slot_writes[txbuf_wr_slot]++;
+      last_staged_slot = int'(txbuf_wr_slot);
+      if (slot_held[txbuf_wr_slot])
+        fail($sformatf("beat %0d staged into slot %0d, which the framer holds", txbuf_wr_index,
+                       txbuf_wr_slot));
+      slot_staged[txbuf_wr_slot][txbuf_wr_index] = 1'b1;
+    end
+
+    if (ini_tx_valid && ini_tx_ready) begin
+      frame_hdr_t h;
+      logic [2:0] tag;
+      int n;
+      h = frame_hdr_t'(ini_tx_hdr);
+      n = data_beats(ini_tx_hdr);
+      if (n != 0) begin
+        int missing;
+        missing = 0;
+        write_headers++;
+        write_hdr_log.push_back(ini_tx_hdr);
+        write_slot_log.push_back(int'(header_slot));
+        write_cycle_log.push_back(cycle);
+        for (int i = 0; i < n; i++) if (!slot_staged[header_slot][i]) missing++;
+        if (slot_held[header_slot])
+          fail($sformatf("write header tag %0d names slot %0d, which the framer holds", h.tag,
+                         header_slot));
+        else if (missing != 0)
+          fail($sformatf("write header tag %0d names slot %0d, which lacks %0d of its %0d beats",
+                         h.tag, header_slot, missing, n));
+        for (int i = 0; i < 512; i++) slot_staged[header_slot][i] = 1'b0;
+        slot_held[header_slot] = 1'b1;
+      end
+      if (link_up && !link_down &&
+          (h.cls == CLS_MEM_REQ ||
+           (h.cls == CLS_CTL_REQ && h.cmd != CMD_REINIT && h.cmd != CMD_REMOTE_RESET))) begin
+        tag = fault == "tag_alias" ? 3'd0 : h.tag;
+        if (in_flight[tag]) fail($sformatf("tag %0d outstanding twice", tag));
+        in_flight[tag] = 1'b1;
         requests_sent++;
         if ($countones(in_flight[6:0]) > peak_in_flight) peak_in_flight = $countones(in_flight[6:0]);
       end
-      if (drop_requests > 0) drop_requests--;
-      else to_target.push_back(f);
     end
     if (link_down) in_flight = '0;
+    if (rst) slot_held = '0;
   end
 
   // FRAMER RX OF SIDE B
@@ -379,6 +513,8 @@ module tb_mem;
   bit     rx_a_header = 0, rx_a_data = 0;
   int     rx_a_beat;
   int     poison_reply_beat = -1;
+  logic [63:0] accepted_hdr_log [$];
+  int          accepted_cycle_log [$];
   always @(posedge clk) begin
     if (ini_rsp_valid && ini_rsp_ready) begin
       frame_hdr_t h;
@@ -389,7 +525,9 @@ module tb_mem;
       rx_a_beat   = 0;
       responses_seen++;
       last_status = h.status;
-      if (h.gen == generation) in_flight[h.tag] = 1'b0;
+      accepted_hdr_log.push_back(rx_a.hdr);
+      accepted_cycle_log.push_back(cycle);
+      if (h.gen == generation) in_flight[fault == "tag_alias" ? 3'd0 : h.tag] = 1'b0;
     end
     if (ini_rsp_data_valid && ini_rsp_data_ready) begin
       ini_rsp_data_valid <= 1'b0;
@@ -427,6 +565,7 @@ module tb_mem;
   bit       ctl_done_seen = 0, ctl_error_seen = 0;
   int       timeouts_seen = 0, stale_seen = 0, reinits_seen = 0, posts_seen = 0;
   int       target_fatal_seen = 0;
+  int       timeout_cycle_log [$];
   always @(posedge clk) begin
     if (ini_tx_valid && ini_tx_ready) posts_seen++;
     if (tgt_ecc_fatal) target_fatal_seen++;
@@ -434,7 +573,10 @@ module tb_mem;
     error_seen = error_seen | dma_error_set;
     if (ctl_done_set) ctl_done_seen = 1;
     if (ctl_error_set) ctl_error_seen = 1;
-    if (cnt_timeout) timeouts_seen++;
+    if (cnt_timeout) begin
+      timeouts_seen++;
+      timeout_cycle_log.push_back(cycle);
+    end
     if (cnt_stale) stale_seen++;
     if (reinit_timeout) reinits_seen++;
   end
