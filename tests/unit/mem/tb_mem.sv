@@ -235,8 +235,9 @@ module tb_mem;
   // BENCH FAULTS
   // Each fault breaks the bench on purpose, to show that a check catches it: tag_alias reads
   // every request tag as 0, early_free hands a write slot back to the initiator as soon as its
-  // header is taken, and slot_name takes the payload from the slot after the one the header
-  // names.
+  // header is taken, slot_name takes the payload from the slot after the one the header names,
+  // read_error_lost never flags the staging read error, and keep_tag leaves one read
+  // outstanding before the tag pool is checked.
   string fault = "";
   initial void'($value$plusargs("fault=%s", fault));
 
@@ -1202,6 +1203,426 @@ module tb_mem;
     compare(0, 32'h0038_0000, 1, 32'h00C0_0000, 16384);
   endtask
 
+  // WRITE STAGING AND TAGS
+
+  function automatic int tags_held();
+    return $countones(in_flight[6:0]);
+  endfunction
+
+  function automatic bit tags_free();
+    for (int t = 0; t < 8; t++) if (u_initiator.tag_state[t] != 2'd0) return 0;
+    return 1;
+  endfunction
+
+  function automatic logic [63:0] pattern(input int seed, input int word);
+    return {32'(seed), 32'(word)} ^ 64'h5A5A_0000_0000_0000;
+  endfunction
+
+  // Beats staged into a slot since the pool was started, each index counted once.
+  function automatic int slot_fill(input int slot);
+    int n = 0;
+    if (slot < 0) return 0;
+    for (int i = 0; i < 512; i++) n += int'(slot_staged[slot][i]);
+    return n < slot_writes[slot] - pool_writes[slot] ? n : slot_writes[slot] - pool_writes[slot];
+  endfunction
+
+  task automatic release_responses(input int count = 64);
+    while (count > 0 && held.size() != 0) begin
+      frame_t f;
+      f = held.pop_front();
+      f.due = cycle;
+      to_initiator.push_back(f);
+      count--;
+    end
+  endtask
+
+  task automatic release_pool();
+    release_slots();
+    hold_responses = 0;
+    release_responses();
+  endtask
+
+  task automatic count_offers(input int cycles, output int offers);
+    int first = offer_cycle_log.size();
+    tick(cycles);
+    offers = offer_cycle_log.size() - first;
+  endtask
+
+  task automatic wait_held(input int count);
+    int n = 0;
+    while (held.size() < count && n < 20_000) begin
+      tick();
+      n++;
+    end
+    expect_equal("responses withheld", held.size(), count);
+  endtask
+
+  // Start a write of 4 KB frames with every response and returned slot withheld, and wait
+  // until seven of its headers hold the seven memory tags and seven slots.
+  int pool_writes [8];
+
+  task automatic hold_pool(input int ch, input logic [31:0] local_addr,
+                           input logic [31:0] remote_addr, input int frames, input int seed,
+                           output int spare);
+    int first = write_headers;
+    int n = 0;
+    spare = -1;
+    pool_writes = slot_writes;
+    fill(0, local_addr, frames * 4096, seed);
+    hold_responses = 1;
+    hold_slots = 1;
+    start_dma(ch, 0, local_addr, remote_addr, frames * 4096);
+    while (write_headers < first + 7 && n < 20_000) begin
+      tick();
+      n++;
+    end
+    tick();
+    if (write_headers < first + 7) begin
+      fail($sformatf("%0d write headers posted, expected 7 before the tags run out",
+                     write_headers - first));
+      return;
+    end
+    expect_equal("memory tags held", tags_held(), 7);
+    expect_equal("slots held", $countones(slot_held), 7);
+    for (int s = 0; s < 8; s++) if (!slot_held[s]) spare = s;
+  endtask
+
+  // The eighth frame must be staged into the spare slot while every tag is held, from the
+  // local reads of its own words.
+  task automatic wait_staged(input int spare, input logic [31:0] local_addr, input int seed,
+                             input int frame);
+    int n = 0;
+    int read_beats = 0;
+    int base = int'(local_addr[27:3]) + frame * 512;
+    while (slot_fill(spare) < 512 && n < 5000) begin
+      tick();
+      n++;
+    end
+    if (slot_fill(spare) < 512) begin
+      fail($sformatf("frame %0d not staged while every tag is held, %0d beats in slot %0d",
+                     frame, slot_fill(spare), spare));
+      return;
+    end
+    expect_equal("memory tags held after staging", tags_held(), 7);
+    for (int i = 0; i < 512; i++)
+      if (txbuf[spare][i] !== pattern(seed, frame * 512 + i)) begin
+        fail($sformatf("slot %0d beat %0d is %h, expected %h", spare, i, txbuf[spare][i],
+                       pattern(seed, frame * 512 + i)));
+        break;
+      end
+    foreach (local_read_addr[i])
+      if (local_read_addr[i] >= base && local_read_addr[i] < base + 512) read_beats += local_read_len[i];
+    expect_equal("local read beats of the staged frame", read_beats, 512);
+  endtask
+
+  task automatic expect_failed(input int ch, input int headers, input int expected_headers);
+    tick(600);
+    expect_equal($sformatf("channel %0d done", ch), done_seen[ch], 1);
+    expect_equal($sformatf("channel %0d error", ch), error_seen[ch], 1);
+    expect_equal($sformatf("channel %0d busy", ch), dma_busy[ch], 0);
+    expect_equal($sformatf("write headers of channel %0d", ch), headers, expected_headers);
+    if (!tags_free()) fail("a memory tag is left busy");
+  endtask
+
+  // A write of ten frames must take all seven tags and stage its eighth frame in the last
+  // slot, then complete exactly once everything is released.
+  task automatic check_pool(input int ch, input logic [31:0] local_addr,
+                            input logic [31:0] remote_addr, input int seed);
+    int spare;
+    if (fault == "keep_tag") begin
+      drop_requests = 1;
+      start_dma(3, 1, 32'h0070_0000, 32'h0070_0000, 4096);
+      tick(200);
+    end
+    hold_pool(ch, local_addr, remote_addr, 10, seed, spare);
+    wait_staged(spare, local_addr, seed, 7);
+    release_pool();
+    wait_dma(4'(1 << ch));
+    expect_equal("pool write error", error_seen[ch], 0);
+    expect_equal("pool write frames", dma_frames_done[ch], 10);
+    compare(0, local_addr, 1, remote_addr, 40960);
+  endtask
+
+  // The eighth header must be offered within OFFER_BOUND cycles of the response that frees its
+  // tag: one cycle to free the tag, two for the lookup and commit stages of the tag table and
+  // one for the header register. A restaged payload (512 beats) or a wire trip (60 cycles)
+  // is far beyond it.
+  localparam int OFFER_BOUND = 4;
+
+  task automatic test_write_tag_after_staging();
+    logic [31:0] local_addr = 32'h0010_0000;
+    logic [31:0] remote_addr = 32'h0060_0000;
+    int          spare, first, offers, accepted, n;
+    bit [7:0]    slots_before;
+    logic [2:0]  freed_tag;
+    first = write_headers;
+    hold_pool(0, local_addr, remote_addr, 10, 51, spare);
+    wait_staged(spare, local_addr, 51, 7);
+    wait_held(7);
+    count_offers(2000, offers);
+    expect_equal("header offers while every tag is held", offers, 0);
+    expect_equal("write headers while every tag is held", write_headers - first, 7);
+    if (held.size() != 0) begin
+      int accept_cycle, offer_cycle;
+      slots_before = slot_held;
+      freed_tag    = hdr_tag(held[0].hdr);
+      accepted     = accepted_cycle_log.size();
+      offers       = offer_cycle_log.size();
+      release_responses(1);
+      while (write_headers < first + 8 && n < 2000) begin
+        tick();
+        n++;
+      end
+      if (write_headers < first + 8 || accepted_cycle_log.size() == accepted) begin
+        fail("no eighth header after a response was released");
+      end else begin
+        accept_cycle = accepted_cycle_log[accepted];
+        offer_cycle  = offer_cycle_log[offers];
+        $display("     write_tag_after_staging: eighth header offered %0d cycles after the response freeing tag %0d, slot %0d",
+                 offer_cycle - accept_cycle, freed_tag, write_slot_log[first + 7]);
+        if (offer_cycle <= accept_cycle || offer_cycle - accept_cycle > OFFER_BOUND)
+          fail($sformatf("eighth header offered %0d cycles after the freeing response, bound 1 to %0d",
+                         offer_cycle - accept_cycle, OFFER_BOUND));
+        expect_equal("eighth header tag", hdr_tag(write_hdr_log[first + 7]), freed_tag);
+        expect_equal("eighth header slot", write_slot_log[first + 7], spare);
+        if (slots_before[write_slot_log[first + 7]]) fail("eighth header names a slot still held");
+      end
+    end
+    release_pool();
+    wait_dma(4'b0001);
+    expect_equal("write error", error_seen[0], 0);
+    expect_equal("frames", dma_frames_done[0], 10);
+    compare(0, local_addr, 1, remote_addr, 40960);
+  endtask
+
+  // Three writes and a read with slots returned late, so that slots are scarce and reused.
+  task automatic test_write_slot_checks();
+    int first = write_headers;
+    int beats = staged_beats;
+    slot_delay_max = 1500;
+    fill(0, 32'h0010_0000, 32768, 71);
+    fill(0, 32'h0018_0408, 32768, 72);
+    fill(0, 32'h0020_0000, 20480, 73);
+    fill(1, 32'h0050_0000, 16384, 74);
+    start_dma(0, 0, 32'h0010_0000, 32'h0060_0000, 32768);
+    start_dma(1, 0, 32'h0018_0408, 32'h0068_0000, 32768);
+    start_dma(2, 1, 32'h0028_0000, 32'h0050_0000, 16384);
+    start_dma(3, 0, 32'h0020_0000, 32'h0FFF_0800, 20480);
+    wait_dma(4'b1111);
+    slot_delay_max = 0;
+    expect_equal("errors", error_seen, 0);
+    compare(0, 32'h0010_0000, 1, 32'h0060_0000, 32768);
+    compare(0, 32'h0018_0408, 1, 32'h0068_0000, 32768);
+    compare(1, 32'h0050_0000, 0, 32'h0028_0000, 16384);
+    compare(0, 32'h0020_0000, 1, 32'h0FFF_0800, 20480);
+    expect_equal("write headers checked", write_headers - first, 22);
+    expect_equal("beats staged", staged_beats - beats, (2 * 32768 + 20480) / 8);
+    $display("     write_slot_checks: %0d write headers and %0d staged beats checked",
+             write_headers - first, staged_beats - beats);
+  endtask
+
+  task automatic test_write_stage_error_no_tag();
+    int first, spare, offers, n;
+    bit flag = fault != "read_error_lost";
+
+    // error in the second frame, tags free
+    fill(0, 32'h0010_0000, 12288, 81);
+    if (flag) u_mem_a.poison_read = (32'h0010_0000 >> 3) + 512 + 200;
+    first = write_headers;
+    start_dma(0, 0, 32'h0010_0000, 32'h0060_0000, 12288);
+    wait_dma(4'b0001, 20_000);
+    expect_equal("read errors flagged", u_mem_a.read_errors_sent, 1);
+    expect_failed(0, write_headers - first, 1);
+    if (u_mem_b.peek(32'h0060_1000 >> 3) == pattern(81, 512)) fail("the failed frame reached the peer");
+
+    // error in the eighth frame, every tag held
+    first = write_headers;
+    if (flag) u_mem_a.poison_read = (32'h0020_0000 >> 3) + 7 * 512 + 300;
+    hold_pool(1, 32'h0020_0000, 32'h0068_0000, 10, 82, spare);
+    while (u_mem_a.read_errors_sent < 2 && n < 5000) begin
+      tick();
+      n++;
+    end
+    expect_equal("read errors flagged", u_mem_a.read_errors_sent, 2);
+    count_offers(1000, offers);
+    expect_equal("header offers after the staging error", offers, 0);
+    wait_held(7);
+    release_responses(1);
+    count_offers(500, offers);
+    expect_equal("header offers after a tag was freed", offers, 0);
+    expect_equal("memory tags held after a tag was freed", tags_held(), 6);
+    release_pool();
+    wait_dma(4'b0010);
+    expect_failed(1, write_headers - first, 7);
+
+    // SDRAM abort in the eighth frame, every tag held
+    first = write_headers;
+    hold_pool(2, 32'h0030_0000, 32'h0070_0000, 10, 83, spare);
+    n = 0;
+    while (slot_fill(spare) < 100 && n < 5000) begin
+      tick();
+      n++;
+    end
+    mem_active_a <= 1'b0;
+    tick(40);
+    mem_active_a <= 1'b1;
+    count_offers(1000, offers);
+    expect_equal("header offers after the SDRAM abort", offers, 0);
+    wait_held(7);
+    release_responses(1);
+    count_offers(500, offers);
+    expect_equal("header offers after a tag was freed", offers, 0);
+    expect_equal("memory tags held after a tag was freed", tags_held(), 6);
+    release_pool();
+    wait_dma(4'b0100);
+    expect_failed(2, write_headers - first, 7);
+
+    check_pool(0, 32'h0040_0000, 32'h0078_0000, 84);
+  endtask
+
+  task automatic test_write_stage_link_loss();
+    int first, spare, beats, n;
+
+    // first frame staging, tags free
+    fill(0, 32'h0010_0000, 12288, 91);
+    first = write_headers;
+    beats = staged_beats;
+    start_dma(0, 0, 32'h0010_0000, 32'h0060_0000, 12288);
+    while (staged_beats - beats < 200 && n < 5000) begin
+      tick();
+      n++;
+    end
+    pulse_link_down();
+    wait_dma(4'b0001, 5000);
+    expect_failed(0, write_headers - first, 0);
+    link_return();
+
+    // eighth frame staging, every tag held
+    first = write_headers;
+    hold_pool(1, 32'h0020_0000, 32'h0068_0000, 10, 92, spare);
+    n = 0;
+    while (slot_fill(spare) < 200 && n < 5000) begin
+      tick();
+      n++;
+    end
+    if (slot_fill(spare) < 200) fail("eighth frame not staging while every tag is held");
+    pulse_link_down();
+    held.delete();
+    hold_responses = 0;
+    wait_dma(4'b0010, 5000);
+    expect_failed(1, write_headers - first, 7);
+    link_return();
+
+    // eighth frame staged and waiting for its tag
+    first = write_headers;
+    hold_pool(2, 32'h0030_0000, 32'h0070_0000, 10, 93, spare);
+    wait_staged(spare, 32'h0030_0000, 93, 7);
+    tick(500);
+    pulse_link_down();
+    held.delete();
+    hold_responses = 0;
+    wait_dma(4'b0100, 5000);
+    expect_failed(2, write_headers - first, 7);
+    link_return();
+
+    check_pool(0, 32'h0040_0000, 32'h0078_0000, 94);
+  endtask
+
+  // Seven reads issued with the timer off hold every tag, then TIMEOUT is set and a write is
+  // staged and waits three timeouts for a tag. Its response comes back in time in round 0
+  // and is withheld in round 1, where it must time out TIMEOUT after the header.
+  localparam int WRITE_TIMEOUT = 2000;
+  localparam int TIMER_BOUND   = 8;
+
+  task automatic test_write_timer_from_header();
+    logic [31:0] read_local   = 32'h0020_0000;
+    logic [31:0] read_remote  = 32'h0050_0000;
+    logic [31:0] write_local  = 32'h0010_0000;
+    logic [31:0] write_remote = 32'h0060_0000;
+    for (int round = 0; round < 2; round++) begin
+      int first, beats, offers, offer_index, timeouts_before, stale_before, n;
+      logic [2:0] freed_tag;
+      fill(1, read_remote, 28672, 101 + round);
+      fill(0, write_local, 4096, 111 + round);
+      timeout_cycles <= 32'd0;
+      hold_responses = 1;
+      tick();
+      start_dma(1, 1, read_local, read_remote, 28672);
+      n = 0;
+      while (tags_held() < 7 && n < 5000) begin
+        tick();
+        n++;
+      end
+      expect_equal("memory tags held by reads", tags_held(), 7);
+      timeout_cycles <= 32'(WRITE_TIMEOUT);
+      tick(2);
+
+      first           = write_headers;
+      beats           = staged_beats;
+      timeouts_before = timeouts_seen;
+      stale_before    = stale_seen;
+      start_dma(0, 0, write_local, write_remote, 4096);
+      n = 0;
+      while (staged_beats - beats < 512 && n < 3000) begin
+        tick();
+        n++;
+      end
+      expect_equal("write beats staged while every tag is held", staged_beats - beats, 512);
+      count_offers(3 * WRITE_TIMEOUT, offers);
+      expect_equal("header offers while every tag is held", offers, 0);
+      expect_equal("timeouts while the write waits for its tag", timeouts_seen - timeouts_before, 0);
+
+      wait_held(7);
+      freed_tag   = hdr_tag(held[0].hdr);
+      offer_index = offer_cycle_log.size();
+      release_responses(1);
+      n = 0;
+      while (write_headers == first && n < 5000) begin
+        tick();
+        n++;
+      end
+      if (write_headers == first) begin
+        fail("no write header after a read freed its tag");
+      end else begin
+        expect_equal("write header tag", hdr_tag(write_hdr_log[first]), freed_tag);
+        if (round == 0) begin
+          hold_responses = 0;
+          wait_dma(4'b0001, 20_000);
+          expect_equal("write error", error_seen[0], 0);
+          expect_equal("timeouts", timeouts_seen - timeouts_before, 0);
+          compare(0, write_local, 1, write_remote, 4096);
+        end else begin
+          int delay;
+          n = 0;
+          while (timeouts_seen == timeouts_before && n < 3 * WRITE_TIMEOUT) begin
+            tick();
+            n++;
+          end
+          if (timeouts_seen == timeouts_before) begin
+            fail("the withheld write response did not time out");
+          end else begin
+            delay = timeout_cycle_log[timeouts_before] - offer_cycle_log[offer_index];
+            $display("     write_timer_from_header: timeout %0d cycles after the header offer, TIMEOUT %0d",
+                     delay, WRITE_TIMEOUT);
+            if (delay < WRITE_TIMEOUT - TIMER_BOUND || delay > WRITE_TIMEOUT + TIMER_BOUND)
+              fail($sformatf("timeout %0d cycles after the header, expected %0d +- %0d", delay,
+                             WRITE_TIMEOUT, TIMER_BOUND));
+          end
+          wait_dma(4'b0001, 20_000);
+          expect_equal("write error", error_seen[0], 1);
+        end
+      end
+      hold_responses = 0;
+      release_responses();
+      wait_dma(4'b0010);
+      expect_equal("read error", error_seen[1], 0);
+      compare(1, read_remote, 0, read_local, 28672);
+      if (round == 1) expect_equal("stale write responses", stale_seen - stale_before, 1);
+      timeout_cycles <= 32'd50_000;
+      tick(2);
+    end
+  endtask
+
   // SEQUENCE
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "write_4k";
@@ -1234,6 +1655,11 @@ module tb_mem;
       "target_link_down":  test_target_link_down();
       "control":           test_control();
       "core_reset":        test_core_reset();
+      "write_tag_after_staging":  test_write_tag_after_staging();
+      "write_slot_checks":        test_write_slot_checks();
+      "write_stage_error_no_tag": test_write_stage_error_no_tag();
+      "write_stage_link_loss":    test_write_stage_link_loss();
+      "write_timer_from_header":  test_write_timer_from_header();
       default:             fail("unknown test");
     endcase
 
