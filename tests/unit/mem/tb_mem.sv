@@ -44,6 +44,7 @@ module tb_mem;
   logic [2:0]  txbuf_free_slot = '0;
   logic        ini_tx_valid, ini_tx_ready = 1'b0;
   logic [63:0] ini_tx_hdr;
+  logic [2:0]  ini_tx_slot;
 
   logic        a_cmd_valid, a_cmd_ready, a_cmd_write;
   logic [24:0] a_cmd_addr;
@@ -70,8 +71,8 @@ module tb_mem;
     .ini_rsp_data_valid, .ini_rsp_data_ready, .ini_rsp_data, .ini_rsp_data_last,
     .ini_rsp_data_ecc_fatal,
     .txbuf_wr_en, .txbuf_wr_slot, .txbuf_wr_index, .txbuf_wr_data,
-    .txbuf_free_valid, .txbuf_free_slot,
-    .ini_tx_valid, .ini_tx_ready, .ini_tx_hdr,
+    .txbuf_free_valid(initiator_free_valid), .txbuf_free_slot(initiator_free_slot),
+    .ini_tx_valid, .ini_tx_ready, .ini_tx_hdr, .ini_tx_slot,
     .ini_mem_cmd_valid(a_cmd_valid), .ini_mem_cmd_ready(a_cmd_ready),
     .ini_mem_cmd_write(a_cmd_write), .ini_mem_cmd_addr(a_cmd_addr), .ini_mem_cmd_len(a_cmd_len),
     .ini_mem_wdata_valid(a_wdata_valid), .ini_mem_wdata_ready(a_wdata_ready),
@@ -231,49 +232,184 @@ module tb_mem;
     return 0;
   endfunction
 
-  // TAG OWNERSHIP MONITOR
-  // A request leaves with a tag only when no earlier request of this generation on that tag
-  // is still waiting for its response.
-  bit [7:0] in_flight = '0;
-  int       peak_in_flight = 0;
-  int       requests_sent = 0;
+  // BENCH FAULTS
+  // Each fault breaks the bench on purpose, to show that a check catches it: tag_alias reads
+  // every request tag as 0, early_free hands a write slot back to the initiator as soon as its
+  // header is taken, slot_name takes the payload from the slot after the one the header names,
+  // read_error_lost never flags the staging read error, and keep_tag leaves one read
+  // outstanding before the tag pool is checked.
+  string fault = "";
+  initial void'($value$plusargs("fault=%s", fault));
 
   // FRAMER TX OF SIDE A
-  int free_due [$];
-  int free_slot [$];
+  // A slot returns a few cycles after its payload has left, later by up to slot_delay_max
+  // random cycles, or when a test lets withheld slots go. A frame taken while the link is
+  // down is dropped and its slot returned at once. A core reset empties the framer.
+  int         free_due [$];
+  int         free_slot [$];
+  int         slots_withheld [$];
+  bit         hold_slots = 0;
+  int         slot_delay_max = 0;
+  logic [2:0] header_slot;
+  logic       early_free_valid = 1'b0;
+  logic [2:0] early_free_slot = '0;
+  logic       initiator_free_valid;
+  logic [2:0] initiator_free_slot;
+
+  assign header_slot          = fault == "slot_name" ? ini_tx_slot + 3'd1 : ini_tx_slot;
+  assign initiator_free_valid = fault == "early_free" ? early_free_valid : txbuf_free_valid;
+  assign initiator_free_slot  = fault == "early_free" ? early_free_slot : txbuf_free_slot;
+
   always @(posedge clk) begin
     ini_tx_ready <= $urandom % 4 != 0;
     txbuf_free_valid <= 1'b0;
-    if (free_due.size() != 0 && free_due[0] <= cycle) begin
-      void'(free_due.pop_front());
-      txbuf_free_valid <= 1'b1;
-      txbuf_free_slot  <= 3'(free_slot.pop_front());
+    early_free_valid <= 1'b0;
+    begin
+      int due;
+      due = -1;
+      foreach (free_due[i]) if (due < 0 && free_due[i] <= cycle) due = i;
+      if (due >= 0) begin
+        txbuf_free_valid <= 1'b1;
+        txbuf_free_slot  <= 3'(free_slot[due]);
+        free_due.delete(due);
+        free_slot.delete(due);
+      end
     end
-    if (ini_tx_valid && ini_tx_ready && link_up && !link_down) begin
+    if (ini_tx_valid && ini_tx_ready) begin
       frame_t f;
       frame_hdr_t h;
       int n;
+      bit live;
       h     = frame_hdr_t'(ini_tx_hdr);
+      live  = link_up && !link_down;
       f.beats.delete();
       f.hdr = ini_tx_hdr;
       f.due = cycle + WIRE_DELAY;
       n     = data_beats(ini_tx_hdr);
-      for (int i = 0; i < n; i++) f.beats.push_back(txbuf[h.tag][i]);
+      for (int i = 0; i < n; i++) f.beats.push_back(txbuf[header_slot][i]);
       if (n != 0) begin
-        free_due.push_back(cycle + n + 4);
-        free_slot.push_back(int'(h.tag));
+        early_free_valid <= 1'b1;
+        early_free_slot  <= header_slot;
+        if (!live) begin
+          free_due.push_back(cycle + 1);
+          free_slot.push_back(int'(header_slot));
+        end else if (hold_slots) begin
+          slots_withheld.push_back(int'(header_slot));
+        end else begin
+          free_due.push_back(cycle + n + 4 + (slot_delay_max > 0 ? $urandom % slot_delay_max : 0));
+          free_slot.push_back(int'(header_slot));
+        end
       end
-      if (h.gen != generation) fail("request offered with an old generation");
-      if (h.cls == CLS_MEM_REQ || (h.cls == CLS_CTL_REQ && h.cmd != CMD_REINIT && h.cmd != CMD_REMOTE_RESET)) begin
-        if (in_flight[h.tag]) fail($sformatf("tag %0d outstanding twice", h.tag));
-        in_flight[h.tag] = 1'b1;
+      if (live) begin
+        if (h.gen != generation) fail("request offered with an old generation");
+        if (drop_requests > 0) drop_requests--;
+        else to_target.push_back(f);
+      end
+    end
+    if (link_down) release_slots();
+    if (rst) begin
+      free_due.delete();
+      free_slot.delete();
+      slots_withheld.delete();
+    end
+  end
+
+  function automatic void release_slots();
+    hold_slots = 0;
+    while (slots_withheld.size() != 0) begin
+      free_due.push_back(cycle);
+      free_slot.push_back(slots_withheld.pop_front());
+    end
+  endfunction
+
+  // TAG AND SLOT MONITOR
+  // Active in every test. A request leaves with a tag only when no earlier request of this
+  // generation on that tag is still waiting for its response. A slot named by a write header
+  // stays held until the framer returns it, and no beat is staged into it and no header names
+  // it meanwhile. The named slot must hold every beat of the payload, staged since the framer
+  // last returned it. Beats of a staging that was given up (link loss, SDRAM abort, read
+  // error) are forgotten, so that they never count for a later header.
+  bit [7:0]    in_flight = '0;
+  int          peak_in_flight = 0;
+  int          requests_sent = 0;
+  bit [7:0]    slot_held = '0;
+  bit          slot_staged [8][512];
+  int          slot_writes [8];
+  int          last_staged_slot = 0;
+  int          staged_beats = 0;
+  int          write_headers = 0;
+  logic [63:0] write_hdr_log [$];
+  int          write_slot_log [$];
+  int          write_cycle_log [$];
+  int          offer_cycle_log [$];
+  bit          offer_pending = 0;
+  int          local_read_addr [$];
+  int          local_read_len [$];
+
+  always @(posedge clk) begin
+    if (ini_tx_valid && !offer_pending) offer_cycle_log.push_back(cycle);
+    offer_pending = ini_tx_valid && !ini_tx_ready;
+    if (a_cmd_valid && a_cmd_ready && !a_cmd_write) begin
+      local_read_addr.push_back(int'(a_cmd_addr));
+      local_read_len.push_back(int'(a_cmd_len));
+    end
+
+    if (txbuf_free_valid) begin
+      if (!slot_held[txbuf_free_slot]) fail($sformatf("slot %0d returned while not held", txbuf_free_slot));
+      slot_held[txbuf_free_slot] = 1'b0;
+      for (int i = 0; i < 512; i++) slot_staged[txbuf_free_slot][i] = 1'b0;
+    end
+
+    if (link_down || !port_active_a || (a_rdata_valid && a_rdata_ready && a_rdata_error))
+      for (int s = 0; s < 8; s++)
+        if (!slot_held[s] && (s == last_staged_slot || !(a_rdata_valid && a_rdata_error)))
+          for (int i = 0; i < 512; i++) slot_staged[s][i] = 1'b0;
+
+    if (txbuf_wr_en) begin
+      staged_beats++;
+      slot_writes[txbuf_wr_slot]++;
+      last_staged_slot = int'(txbuf_wr_slot);
+      if (slot_held[txbuf_wr_slot])
+        fail($sformatf("beat %0d staged into slot %0d, which the framer holds", txbuf_wr_index,
+                       txbuf_wr_slot));
+      slot_staged[txbuf_wr_slot][txbuf_wr_index] = 1'b1;
+    end
+
+    if (ini_tx_valid && ini_tx_ready) begin
+      frame_hdr_t h;
+      logic [2:0] tag;
+      int n;
+      h = frame_hdr_t'(ini_tx_hdr);
+      n = data_beats(ini_tx_hdr);
+      if (n != 0) begin
+        int missing;
+        missing = 0;
+        write_headers++;
+        write_hdr_log.push_back(ini_tx_hdr);
+        write_slot_log.push_back(int'(header_slot));
+        write_cycle_log.push_back(cycle);
+        for (int i = 0; i < n; i++) if (!slot_staged[header_slot][i]) missing++;
+        if (slot_held[header_slot])
+          fail($sformatf("write header tag %0d names slot %0d, which the framer holds", h.tag,
+                         header_slot));
+        else if (missing != 0)
+          fail($sformatf("write header tag %0d names slot %0d, which lacks %0d of its %0d beats",
+                         h.tag, header_slot, missing, n));
+        for (int i = 0; i < 512; i++) slot_staged[header_slot][i] = 1'b0;
+        slot_held[header_slot] = 1'b1;
+      end
+      if (link_up && !link_down &&
+          (h.cls == CLS_MEM_REQ ||
+           (h.cls == CLS_CTL_REQ && h.cmd != CMD_REINIT && h.cmd != CMD_REMOTE_RESET))) begin
+        tag = fault == "tag_alias" ? 3'd0 : h.tag;
+        if (in_flight[tag]) fail($sformatf("tag %0d outstanding twice", tag));
+        in_flight[tag] = 1'b1;
         requests_sent++;
         if ($countones(in_flight[6:0]) > peak_in_flight) peak_in_flight = $countones(in_flight[6:0]);
       end
-      if (drop_requests > 0) drop_requests--;
-      else to_target.push_back(f);
     end
     if (link_down) in_flight = '0;
+    if (rst) slot_held = '0;
   end
 
   // FRAMER RX OF SIDE B
@@ -378,6 +514,8 @@ module tb_mem;
   bit     rx_a_header = 0, rx_a_data = 0;
   int     rx_a_beat;
   int     poison_reply_beat = -1;
+  logic [63:0] accepted_hdr_log [$];
+  int          accepted_cycle_log [$];
   always @(posedge clk) begin
     if (ini_rsp_valid && ini_rsp_ready) begin
       frame_hdr_t h;
@@ -388,7 +526,9 @@ module tb_mem;
       rx_a_beat   = 0;
       responses_seen++;
       last_status = h.status;
-      if (h.gen == generation) in_flight[h.tag] = 1'b0;
+      accepted_hdr_log.push_back(rx_a.hdr);
+      accepted_cycle_log.push_back(cycle);
+      if (h.gen == generation) in_flight[fault == "tag_alias" ? 3'd0 : h.tag] = 1'b0;
     end
     if (ini_rsp_data_valid && ini_rsp_data_ready) begin
       ini_rsp_data_valid <= 1'b0;
@@ -426,6 +566,7 @@ module tb_mem;
   bit       ctl_done_seen = 0, ctl_error_seen = 0;
   int       timeouts_seen = 0, stale_seen = 0, reinits_seen = 0, posts_seen = 0;
   int       target_fatal_seen = 0;
+  int       timeout_cycle_log [$];
   always @(posedge clk) begin
     if (ini_tx_valid && ini_tx_ready) posts_seen++;
     if (tgt_ecc_fatal) target_fatal_seen++;
@@ -433,7 +574,10 @@ module tb_mem;
     error_seen = error_seen | dma_error_set;
     if (ctl_done_set) ctl_done_seen = 1;
     if (ctl_error_set) ctl_error_seen = 1;
-    if (cnt_timeout) timeouts_seen++;
+    if (cnt_timeout) begin
+      timeouts_seen++;
+      timeout_cycle_log.push_back(cycle);
+    end
     if (cnt_stale) stale_seen++;
     if (reinit_timeout) reinits_seen++;
   end
@@ -1059,6 +1203,426 @@ module tb_mem;
     compare(0, 32'h0038_0000, 1, 32'h00C0_0000, 16384);
   endtask
 
+  // WRITE STAGING AND TAGS
+
+  function automatic int tags_held();
+    return $countones(in_flight[6:0]);
+  endfunction
+
+  function automatic bit tags_free();
+    for (int t = 0; t < 8; t++) if (u_initiator.tag_state[t] != 2'd0) return 0;
+    return 1;
+  endfunction
+
+  function automatic logic [63:0] pattern(input int seed, input int word);
+    return {32'(seed), 32'(word)} ^ 64'h5A5A_0000_0000_0000;
+  endfunction
+
+  // Beats staged into a slot since the pool was started, each index counted once.
+  function automatic int slot_fill(input int slot);
+    int n = 0;
+    if (slot < 0) return 0;
+    for (int i = 0; i < 512; i++) n += int'(slot_staged[slot][i]);
+    return n < slot_writes[slot] - pool_writes[slot] ? n : slot_writes[slot] - pool_writes[slot];
+  endfunction
+
+  task automatic release_responses(input int count = 64);
+    while (count > 0 && held.size() != 0) begin
+      frame_t f;
+      f = held.pop_front();
+      f.due = cycle;
+      to_initiator.push_back(f);
+      count--;
+    end
+  endtask
+
+  task automatic release_pool();
+    release_slots();
+    hold_responses = 0;
+    release_responses();
+  endtask
+
+  task automatic count_offers(input int cycles, output int offers);
+    int first = offer_cycle_log.size();
+    tick(cycles);
+    offers = offer_cycle_log.size() - first;
+  endtask
+
+  task automatic wait_held(input int count);
+    int n = 0;
+    while (held.size() < count && n < 20_000) begin
+      tick();
+      n++;
+    end
+    expect_equal("responses withheld", held.size(), count);
+  endtask
+
+  // Start a write of 4 KB frames with every response and returned slot withheld, and wait
+  // until seven of its headers hold the seven memory tags and seven slots.
+  int pool_writes [8];
+
+  task automatic hold_pool(input int ch, input logic [31:0] local_addr,
+                           input logic [31:0] remote_addr, input int frames, input int seed,
+                           output int spare);
+    int first = write_headers;
+    int n = 0;
+    spare = -1;
+    pool_writes = slot_writes;
+    fill(0, local_addr, frames * 4096, seed);
+    hold_responses = 1;
+    hold_slots = 1;
+    start_dma(ch, 0, local_addr, remote_addr, frames * 4096);
+    while (write_headers < first + 7 && n < 20_000) begin
+      tick();
+      n++;
+    end
+    tick();
+    if (write_headers < first + 7) begin
+      fail($sformatf("%0d write headers posted, expected 7 before the tags run out",
+                     write_headers - first));
+      return;
+    end
+    expect_equal("memory tags held", tags_held(), 7);
+    expect_equal("slots held", $countones(slot_held), 7);
+    for (int s = 0; s < 8; s++) if (!slot_held[s]) spare = s;
+  endtask
+
+  // The eighth frame must be staged into the spare slot while every tag is held, from the
+  // local reads of its own words.
+  task automatic wait_staged(input int spare, input logic [31:0] local_addr, input int seed,
+                             input int frame);
+    int n = 0;
+    int read_beats = 0;
+    int base = int'(local_addr[27:3]) + frame * 512;
+    while (slot_fill(spare) < 512 && n < 5000) begin
+      tick();
+      n++;
+    end
+    if (slot_fill(spare) < 512) begin
+      fail($sformatf("frame %0d not staged while every tag is held, %0d beats in slot %0d",
+                     frame, slot_fill(spare), spare));
+      return;
+    end
+    expect_equal("memory tags held after staging", tags_held(), 7);
+    for (int i = 0; i < 512; i++)
+      if (txbuf[spare][i] !== pattern(seed, frame * 512 + i)) begin
+        fail($sformatf("slot %0d beat %0d is %h, expected %h", spare, i, txbuf[spare][i],
+                       pattern(seed, frame * 512 + i)));
+        break;
+      end
+    foreach (local_read_addr[i])
+      if (local_read_addr[i] >= base && local_read_addr[i] < base + 512) read_beats += local_read_len[i];
+    expect_equal("local read beats of the staged frame", read_beats, 512);
+  endtask
+
+  task automatic expect_failed(input int ch, input int headers, input int expected_headers);
+    tick(600);
+    expect_equal($sformatf("channel %0d done", ch), done_seen[ch], 1);
+    expect_equal($sformatf("channel %0d error", ch), error_seen[ch], 1);
+    expect_equal($sformatf("channel %0d busy", ch), dma_busy[ch], 0);
+    expect_equal($sformatf("write headers of channel %0d", ch), headers, expected_headers);
+    if (!tags_free()) fail("a memory tag is left busy");
+  endtask
+
+  // A write of ten frames must take all seven tags and stage its eighth frame in the last
+  // slot, then complete exactly once everything is released.
+  task automatic check_pool(input int ch, input logic [31:0] local_addr,
+                            input logic [31:0] remote_addr, input int seed);
+    int spare;
+    if (fault == "keep_tag") begin
+      drop_requests = 1;
+      start_dma(3, 1, 32'h0070_0000, 32'h0070_0000, 4096);
+      tick(200);
+    end
+    hold_pool(ch, local_addr, remote_addr, 10, seed, spare);
+    wait_staged(spare, local_addr, seed, 7);
+    release_pool();
+    wait_dma(4'(1 << ch));
+    expect_equal("pool write error", error_seen[ch], 0);
+    expect_equal("pool write frames", dma_frames_done[ch], 10);
+    compare(0, local_addr, 1, remote_addr, 40960);
+  endtask
+
+  // The eighth header must be offered within OFFER_BOUND cycles of the response that frees its
+  // tag: one cycle to free the tag, two for the lookup and commit stages of the tag table and
+  // one for the header register. A restaged payload (512 beats) or a wire trip (60 cycles)
+  // is far beyond it.
+  localparam int OFFER_BOUND = 4;
+
+  task automatic test_write_tag_after_staging();
+    logic [31:0] local_addr = 32'h0010_0000;
+    logic [31:0] remote_addr = 32'h0060_0000;
+    int          spare, first, offers, accepted, n;
+    bit [7:0]    slots_before;
+    logic [2:0]  freed_tag;
+    first = write_headers;
+    hold_pool(0, local_addr, remote_addr, 10, 51, spare);
+    wait_staged(spare, local_addr, 51, 7);
+    wait_held(7);
+    count_offers(2000, offers);
+    expect_equal("header offers while every tag is held", offers, 0);
+    expect_equal("write headers while every tag is held", write_headers - first, 7);
+    if (held.size() != 0) begin
+      int accept_cycle, offer_cycle;
+      slots_before = slot_held;
+      freed_tag    = hdr_tag(held[0].hdr);
+      accepted     = accepted_cycle_log.size();
+      offers       = offer_cycle_log.size();
+      release_responses(1);
+      while (write_headers < first + 8 && n < 2000) begin
+        tick();
+        n++;
+      end
+      if (write_headers < first + 8 || accepted_cycle_log.size() == accepted) begin
+        fail("no eighth header after a response was released");
+      end else begin
+        accept_cycle = accepted_cycle_log[accepted];
+        offer_cycle  = offer_cycle_log[offers];
+        $display("     write_tag_after_staging: eighth header offered %0d cycles after the response freeing tag %0d, slot %0d",
+                 offer_cycle - accept_cycle, freed_tag, write_slot_log[first + 7]);
+        if (offer_cycle <= accept_cycle || offer_cycle - accept_cycle > OFFER_BOUND)
+          fail($sformatf("eighth header offered %0d cycles after the freeing response, bound 1 to %0d",
+                         offer_cycle - accept_cycle, OFFER_BOUND));
+        expect_equal("eighth header tag", hdr_tag(write_hdr_log[first + 7]), freed_tag);
+        expect_equal("eighth header slot", write_slot_log[first + 7], spare);
+        if (slots_before[write_slot_log[first + 7]]) fail("eighth header names a slot still held");
+      end
+    end
+    release_pool();
+    wait_dma(4'b0001);
+    expect_equal("write error", error_seen[0], 0);
+    expect_equal("frames", dma_frames_done[0], 10);
+    compare(0, local_addr, 1, remote_addr, 40960);
+  endtask
+
+  // Three writes and a read with slots returned late, so that slots are scarce and reused.
+  task automatic test_write_slot_checks();
+    int first = write_headers;
+    int beats = staged_beats;
+    slot_delay_max = 1500;
+    fill(0, 32'h0010_0000, 32768, 71);
+    fill(0, 32'h0018_0408, 32768, 72);
+    fill(0, 32'h0020_0000, 20480, 73);
+    fill(1, 32'h0050_0000, 16384, 74);
+    start_dma(0, 0, 32'h0010_0000, 32'h0060_0000, 32768);
+    start_dma(1, 0, 32'h0018_0408, 32'h0068_0000, 32768);
+    start_dma(2, 1, 32'h0028_0000, 32'h0050_0000, 16384);
+    start_dma(3, 0, 32'h0020_0000, 32'h0FFF_0800, 20480);
+    wait_dma(4'b1111);
+    slot_delay_max = 0;
+    expect_equal("errors", error_seen, 0);
+    compare(0, 32'h0010_0000, 1, 32'h0060_0000, 32768);
+    compare(0, 32'h0018_0408, 1, 32'h0068_0000, 32768);
+    compare(1, 32'h0050_0000, 0, 32'h0028_0000, 16384);
+    compare(0, 32'h0020_0000, 1, 32'h0FFF_0800, 20480);
+    expect_equal("write headers checked", write_headers - first, 22);
+    expect_equal("beats staged", staged_beats - beats, (2 * 32768 + 20480) / 8);
+    $display("     write_slot_checks: %0d write headers and %0d staged beats checked",
+             write_headers - first, staged_beats - beats);
+  endtask
+
+  task automatic test_write_stage_error_no_tag();
+    int first, spare, offers, n;
+    bit flag = fault != "read_error_lost";
+
+    // error in the second frame, tags free
+    fill(0, 32'h0010_0000, 12288, 81);
+    if (flag) u_mem_a.poison_read = (32'h0010_0000 >> 3) + 512 + 200;
+    first = write_headers;
+    start_dma(0, 0, 32'h0010_0000, 32'h0060_0000, 12288);
+    wait_dma(4'b0001, 20_000);
+    expect_equal("read errors flagged", u_mem_a.read_errors_sent, 1);
+    expect_failed(0, write_headers - first, 1);
+    if (u_mem_b.peek(32'h0060_1000 >> 3) == pattern(81, 512)) fail("the failed frame reached the peer");
+
+    // error in the eighth frame, every tag held
+    first = write_headers;
+    if (flag) u_mem_a.poison_read = (32'h0020_0000 >> 3) + 7 * 512 + 300;
+    hold_pool(1, 32'h0020_0000, 32'h0068_0000, 10, 82, spare);
+    while (u_mem_a.read_errors_sent < 2 && n < 5000) begin
+      tick();
+      n++;
+    end
+    expect_equal("read errors flagged", u_mem_a.read_errors_sent, 2);
+    count_offers(1000, offers);
+    expect_equal("header offers after the staging error", offers, 0);
+    wait_held(7);
+    release_responses(1);
+    count_offers(500, offers);
+    expect_equal("header offers after a tag was freed", offers, 0);
+    expect_equal("memory tags held after a tag was freed", tags_held(), 6);
+    release_pool();
+    wait_dma(4'b0010);
+    expect_failed(1, write_headers - first, 7);
+
+    // SDRAM abort in the eighth frame, every tag held
+    first = write_headers;
+    hold_pool(2, 32'h0030_0000, 32'h0070_0000, 10, 83, spare);
+    n = 0;
+    while (slot_fill(spare) < 100 && n < 5000) begin
+      tick();
+      n++;
+    end
+    mem_active_a <= 1'b0;
+    tick(40);
+    mem_active_a <= 1'b1;
+    count_offers(1000, offers);
+    expect_equal("header offers after the SDRAM abort", offers, 0);
+    wait_held(7);
+    release_responses(1);
+    count_offers(500, offers);
+    expect_equal("header offers after a tag was freed", offers, 0);
+    expect_equal("memory tags held after a tag was freed", tags_held(), 6);
+    release_pool();
+    wait_dma(4'b0100);
+    expect_failed(2, write_headers - first, 7);
+
+    check_pool(0, 32'h0040_0000, 32'h0078_0000, 84);
+  endtask
+
+  task automatic test_write_stage_link_loss();
+    int first, spare, beats, n;
+
+    // first frame staging, tags free
+    fill(0, 32'h0010_0000, 12288, 91);
+    first = write_headers;
+    beats = staged_beats;
+    start_dma(0, 0, 32'h0010_0000, 32'h0060_0000, 12288);
+    while (staged_beats - beats < 200 && n < 5000) begin
+      tick();
+      n++;
+    end
+    pulse_link_down();
+    wait_dma(4'b0001, 5000);
+    expect_failed(0, write_headers - first, 0);
+    link_return();
+
+    // eighth frame staging, every tag held
+    first = write_headers;
+    hold_pool(1, 32'h0020_0000, 32'h0068_0000, 10, 92, spare);
+    n = 0;
+    while (slot_fill(spare) < 200 && n < 5000) begin
+      tick();
+      n++;
+    end
+    if (slot_fill(spare) < 200) fail("eighth frame not staging while every tag is held");
+    pulse_link_down();
+    held.delete();
+    hold_responses = 0;
+    wait_dma(4'b0010, 5000);
+    expect_failed(1, write_headers - first, 7);
+    link_return();
+
+    // eighth frame staged and waiting for its tag
+    first = write_headers;
+    hold_pool(2, 32'h0030_0000, 32'h0070_0000, 10, 93, spare);
+    wait_staged(spare, 32'h0030_0000, 93, 7);
+    tick(500);
+    pulse_link_down();
+    held.delete();
+    hold_responses = 0;
+    wait_dma(4'b0100, 5000);
+    expect_failed(2, write_headers - first, 7);
+    link_return();
+
+    check_pool(0, 32'h0040_0000, 32'h0078_0000, 94);
+  endtask
+
+  // Seven reads issued with the timer off hold every tag, then TIMEOUT is set and a write is
+  // staged and waits three timeouts for a tag. Its response comes back in time in round 0
+  // and is withheld in round 1, where it must time out TIMEOUT after the header.
+  localparam int WRITE_TIMEOUT = 2000;
+  localparam int TIMER_BOUND   = 8;
+
+  task automatic test_write_timer_from_header();
+    logic [31:0] read_local   = 32'h0020_0000;
+    logic [31:0] read_remote  = 32'h0050_0000;
+    logic [31:0] write_local  = 32'h0010_0000;
+    logic [31:0] write_remote = 32'h0060_0000;
+    for (int round = 0; round < 2; round++) begin
+      int first, beats, offers, offer_index, timeouts_before, stale_before, n;
+      logic [2:0] freed_tag;
+      fill(1, read_remote, 28672, 101 + round);
+      fill(0, write_local, 4096, 111 + round);
+      timeout_cycles <= 32'd0;
+      hold_responses = 1;
+      tick();
+      start_dma(1, 1, read_local, read_remote, 28672);
+      n = 0;
+      while (tags_held() < 7 && n < 5000) begin
+        tick();
+        n++;
+      end
+      expect_equal("memory tags held by reads", tags_held(), 7);
+      timeout_cycles <= 32'(WRITE_TIMEOUT);
+      tick(2);
+
+      first           = write_headers;
+      beats           = staged_beats;
+      timeouts_before = timeouts_seen;
+      stale_before    = stale_seen;
+      start_dma(0, 0, write_local, write_remote, 4096);
+      n = 0;
+      while (staged_beats - beats < 512 && n < 3000) begin
+        tick();
+        n++;
+      end
+      expect_equal("write beats staged while every tag is held", staged_beats - beats, 512);
+      count_offers(3 * WRITE_TIMEOUT, offers);
+      expect_equal("header offers while every tag is held", offers, 0);
+      expect_equal("timeouts while the write waits for its tag", timeouts_seen - timeouts_before, 0);
+
+      wait_held(7);
+      freed_tag   = hdr_tag(held[0].hdr);
+      offer_index = offer_cycle_log.size();
+      release_responses(1);
+      n = 0;
+      while (write_headers == first && n < 5000) begin
+        tick();
+        n++;
+      end
+      if (write_headers == first) begin
+        fail("no write header after a read freed its tag");
+      end else begin
+        expect_equal("write header tag", hdr_tag(write_hdr_log[first]), freed_tag);
+        if (round == 0) begin
+          hold_responses = 0;
+          wait_dma(4'b0001, 20_000);
+          expect_equal("write error", error_seen[0], 0);
+          expect_equal("timeouts", timeouts_seen - timeouts_before, 0);
+          compare(0, write_local, 1, write_remote, 4096);
+        end else begin
+          int delay;
+          n = 0;
+          while (timeouts_seen == timeouts_before && n < 3 * WRITE_TIMEOUT) begin
+            tick();
+            n++;
+          end
+          if (timeouts_seen == timeouts_before) begin
+            fail("the withheld write response did not time out");
+          end else begin
+            delay = timeout_cycle_log[timeouts_before] - offer_cycle_log[offer_index];
+            $display("     write_timer_from_header: timeout %0d cycles after the header offer, TIMEOUT %0d",
+                     delay, WRITE_TIMEOUT);
+            if (delay < WRITE_TIMEOUT - TIMER_BOUND || delay > WRITE_TIMEOUT + TIMER_BOUND)
+              fail($sformatf("timeout %0d cycles after the header, expected %0d +- %0d", delay,
+                             WRITE_TIMEOUT, TIMER_BOUND));
+          end
+          wait_dma(4'b0001, 20_000);
+          expect_equal("write error", error_seen[0], 1);
+        end
+      end
+      hold_responses = 0;
+      release_responses();
+      wait_dma(4'b0010);
+      expect_equal("read error", error_seen[1], 0);
+      compare(1, read_remote, 0, read_local, 28672);
+      if (round == 1) expect_equal("stale write responses", stale_seen - stale_before, 1);
+      timeout_cycles <= 32'd50_000;
+      tick(2);
+    end
+  endtask
+
   // SEQUENCE
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "write_4k";
@@ -1091,6 +1655,11 @@ module tb_mem;
       "target_link_down":  test_target_link_down();
       "control":           test_control();
       "core_reset":        test_core_reset();
+      "write_tag_after_staging":  test_write_tag_after_staging();
+      "write_slot_checks":        test_write_slot_checks();
+      "write_stage_error_no_tag": test_write_stage_error_no_tag();
+      "write_stage_link_loss":    test_write_stage_link_loss();
+      "write_timer_from_header":  test_write_timer_from_header();
       default:             fail("unknown test");
     endcase
 
