@@ -40,6 +40,7 @@ ooc sdram_ctrl c2c_sdram_ctrl 190 "$root/rtl/board/c2c_sdram_ctrl.sv"
 # Register bank and arbiter are core logic, timed a third above 50 MHz.
 ooc regbank c2c_regbank 67 "$root/rtl/subsystem/c2c_pkg.sv" "$root/rtl/subsystem/regs/c2c_regbank.sv"
 ooc mem_arbiter c2c_mem_arbiter 67 "$root/rtl/subsystem/mem/c2c_mem_arbiter.sv"
+ooc initiator c2c_initiator 67 "$root/rtl/subsystem/c2c_pkg.sv" "$root/rtl/subsystem/mem/c2c_initiator.sv"
 
 # PIN-LEVEL RUNS OF THE BRIDGES
 # Each bridge is placed with its I/O cells on the banks of the pin plan, which shows the I/O
