@@ -154,6 +154,13 @@ module c2c_initiator
     return stored;
   endfunction
 
+  // Bytes left, up to the next remote 4 KB boundary.
+  function automatic logic [12:0] frame_bytes(input logic [31:0] left, input logic [11:0] remote_offset);
+    logic [12:0] room;
+    room = 13'd4096 - {1'b0, remote_offset};
+    return left > {19'd0, room} ? room : left[12:0];
+  endfunction
+
   // Beats up to the next local 4 KB boundary.
   function automatic logic [9:0] first_beats(input logic [8:0] page_offset, input logic [9:0] beats);
     logic [9:0] room;
@@ -164,6 +171,8 @@ module c2c_initiator
   // DMA CHANNELS
   logic [CHANNELS-1:0]       ch_busy, ch_error, ch_dir;
   logic [CHANNELS-1:0][31:0] ch_local, ch_remote, ch_left, ch_frames;
+  logic [CHANNELS-1:0]       ch_more;              // ch_left is not 0
+  logic [CHANNELS-1:0][12:0] ch_frame;             // bytes of the channel's next frame
   logic [CHANNELS-1:0][3:0]  ch_out;               // frames issued and not yet finished
   logic [CHANNELS-1:0]       ch_want;
   logic [CHANNELS-1:0]       ch_issued;
@@ -280,12 +289,6 @@ module c2c_initiator
   end
 
   always_comb begin
-    slot_posted = '0;
-    for (int i = 0; i < 8; i++) begin
-      if (4'(i) < post_count && post_hdr[3'(post_head + 4'(i))][1:0] == CLS_MEM_REQ &&
-          post_hdr[3'(post_head + 4'(i))][5:2] == CMD_WRITE)
-        slot_posted[post_slot[3'(post_head + 4'(i))]] = 1'b1;
-    end
     slot_busy = slot_held | slot_posted;
     if (engine != E_IDLE)                               slot_busy[engine_slot] = 1'b1;
     if (commit.valid && commit.action == A_STAGE)       slot_busy[commit.tag]  = 1'b1;
@@ -333,19 +336,13 @@ module c2c_initiator
 
   // FRAME SIZE OF THE PICKED CHANNEL
   // A frame ends at the next 4 KB boundary of the remote address. Its local side is split
-  // into two memory commands where it crosses a local boundary.
-  logic [31:0] pick_local, pick_remote, pick_left, pick_bytes;
-  logic [12:0] remote_room;
+  // into two memory commands where it crosses a local boundary. Each channel's next frame size
+  // is kept in a register, which is current whenever the channel can be picked.
+  logic [31:0] pick_local, pick_remote, pick_bytes;
 
   assign pick_local  = ch_local[pick_channel[1:0]];
   assign pick_remote = ch_remote[pick_channel[1:0]];
-  assign pick_left   = ch_left[pick_channel[1:0]];
-  assign remote_room = 13'd4096 - {1'b0, pick_remote[11:0]};
-
-  always_comb begin
-    pick_bytes = pick_left;
-    if (pick_bytes > {19'd0, remote_room}) pick_bytes = {19'd0, remote_room};
-  end
+  assign pick_bytes  = {19'd0, ch_frame[pick_channel[1:0]]};
 
   // RESPONSE MATCH
   logic       rsp_match;
@@ -413,9 +410,14 @@ module c2c_initiator
         lookup.local_addr  = {20'd0, ctl_address};
         lookup.remote_addr = ctl_data;
       end else begin
-        lookup.action      = ch_dir[pick_channel[1:0]] ? A_ALLOCATE : A_STAGE;
+        if (ch_dir[pick_channel[1:0]]) begin
+          lookup.action = A_ALLOCATE;
+          lookup.tag    = pick_tag;
+        end else begin
+          lookup.action = A_STAGE;
+          lookup.tag    = pick_slot;
+        end
         lookup.owner       = pick_channel;
-        lookup.tag         = ch_dir[pick_channel[1:0]] ? pick_tag : pick_slot;
         lookup.write       = !ch_dir[pick_channel[1:0]];
         lookup.cmd         = ch_dir[pick_channel[1:0]] ? CMD_READ : CMD_WRITE;
         lookup.bytes       = pick_bytes;
@@ -609,13 +611,15 @@ module c2c_initiator
         ch_left[c]   <= ch_left[c] - commit.bytes;
         ch_local[c]  <= ch_local[c] + commit.bytes;
         ch_remote[c] <= ch_remote[c] + commit.bytes;
+        ch_more[c]   <= ch_left[c] != commit.bytes;
+        ch_frame[c]  <= frame_bytes(ch_left[c] - commit.bytes, 12'(ch_remote[c] + commit.bytes));
       end
 
       // A frame of an old generation that is still staging does not hold its channel. The
       // engine drains the beats of its read on its own, and no write frame is picked until it
       // is idle again.
       if (ch_busy[c] && ch_out[c] == 0 && !ch_issued[c] && ch_finished[c] == 0 &&
-          (ch_left[c] == 0 || ch_error[c]) &&
+          (!ch_more[c] || ch_error[c]) &&
           !(lookup.valid && (lookup.action == A_ALLOCATE || lookup.action == A_STAGE) &&
             lookup.owner == 3'(c)) &&
           !(engine != E_IDLE && engine_gen == generation && engine_owner == 3'(c))) begin
@@ -629,6 +633,8 @@ module c2c_initiator
         ch_local[c]  <= dma_local_addr[c];
         ch_remote[c] <= dma_remote_addr[c];
         ch_left[c]   <= dma_length[c];
+        ch_more[c]   <= dma_length[c] != 0;
+        ch_frame[c]  <= frame_bytes(dma_length[c], 12'(dma_remote_addr[c]));
         ch_frames[c] <= '0;
         ch_error[c]  <= 1'b0;
         if (!link_up || gen_change || dma_length[c] == 0 || (dma_length[c] & 32'd7) != 0 ||
@@ -655,6 +661,7 @@ module c2c_initiator
       rr_next     <= '0;
       ctl_pending <= 1'b0;
       ch_busy     <= '0;
+      ch_more     <= '0;
       ch_error    <= '0;
       for (int c = 0; c < CHANNELS; c++) begin
         ch_out[c]    <= '0;
@@ -671,7 +678,7 @@ module c2c_initiator
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++)
-      ch_want[c] = ch_busy[c] && !ch_error[c] && ch_left[c] != 0 && link_up &&
+      ch_want[c] = ch_busy[c] && !ch_error[c] && ch_more[c] && link_up &&
                    (ch_dir[c] || (engine == E_IDLE && !c_stage));
   end
 
@@ -860,8 +867,10 @@ module c2c_initiator
   always_ff @(posedge clk) begin
     if (ini_tx_valid && ini_tx_ready) begin
       post_head <= post_head + 4'd1;
-      if (link_up && ini_tx_hdr[1:0] == CLS_MEM_REQ && ini_tx_hdr[5:2] == CMD_WRITE)
-        slot_held[ini_tx_slot] <= 1'b1;
+      if (ini_tx_hdr[1:0] == CLS_MEM_REQ && ini_tx_hdr[5:2] == CMD_WRITE) begin
+        slot_posted[ini_tx_slot] <= 1'b0;
+        if (link_up) slot_held[ini_tx_slot] <= 1'b1;
+      end
     end
     if (txbuf_free_valid) slot_held[txbuf_free_slot] <= 1'b0;
 
@@ -869,16 +878,19 @@ module c2c_initiator
       post_hdr[post_tail[2:0]]  <= request_hdr;
       post_slot[post_tail[2:0]] <= engine_slot;
       post_tail                 <= post_tail + 4'd1;
+      if (commit.staged) slot_posted[engine_slot] <= 1'b1;
     end
 
     if (gen_change) begin
-      post_head <= '0;
-      post_tail <= '0;
+      post_head   <= '0;
+      post_tail   <= '0;
+      slot_posted <= '0;
     end
     if (rst) begin
-      post_head <= '0;
-      post_tail <= '0;
-      slot_held <= '0;
+      post_head   <= '0;
+      post_tail   <= '0;
+      slot_held   <= '0;
+      slot_posted <= '0;
     end
   end
 
