@@ -118,7 +118,7 @@ Each entry says what is missing or weak and why.
 10. The ECC counters add one for each buffer that reports in a cycle, but they do not say which buffer it was. Only the trace buffer has its own count (TRACE_ECC_STATUS).
 11. The host bridge drops a command whose next byte is 8192 host cycles (136.5 us) late. That limit assumes a busy USB bus delays a bulk packet by at most about 100 us, and a command that the host splits across two USB writes can still be cut by it, so the host must send each command in one write.
 12. CTL_CMD codes 5 to 7 end at once with done and error and send nothing, but the CTL_CMD write itself is answered without error, so software learns of a bad code only from CTL_STATUS.
-13. A write takes its tag before its payload is staged from local SDRAM, and by the specification's arithmetic seven tags carry 3.49 Gb/s on average but 2.58 Gb/s with every wait at its worst. In the full-length writes a channel waited with all seven tags held in 2.9% and 3.0% of the cycles, and the link, not the pool, set the rate. The reads keep the pool full while the link runs at its ceiling, so they cannot show its margin. The TX frame buffer slot is tied to the tag, so taking the tag after staging needs its own slot allocation.
+13. A write now stages its payload into a free TX frame buffer slot and takes its tag only when staged, so by the specification's arithmetic seven tags carry 3.07 Gb/s of writes with every wait at its worst. A read still holds its tag through the local write of its reply, and seven tags carry 2.57 Gb/s of reads at worst. The reads keep the pool full while the link runs at its ceiling, so they cannot show that margin. One staging engine stages one frame at a time, so a staged frame that waits for a tag also holds back the next frame's staging. The Murphi tag pipeline model has no separate staging step: it models allocation at issue only.
 14. Only the host port is reached from the pins in the first cycle after its reset (`top_first_cycle`). After a core reset a waiting USB read reaches the register bus 9 core cycles after the reset ends, the memory port has no pin, and the transmit lanes take nothing from the pins, so the exact first cycle of those ports is tested in the unit suites only. The forced host resets drive the host reset net directly, because the reset command has no bit for the host domain.
 15. In `top_timeout` a timed-out tag is retired for only 2 core cycles before the re-init that the timeout starts frees it, and its late-reply case rests on a timer calibrated from one read. `top_lane_loss` drops lanes for 2.0 to 6.0 us only, and its relock figure runs to the first write frame at the target, so it includes the host's re-issue over USB.
 16. DMA payloads are staged in the TX frame buffer's slots rather than in a 512 x 72 buffer per channel, and trace is read over the register bus rather than from a dual-clock RAM by the host. Both differ from the plan's memories (Chip-to-chip link architecture, section Units and memories), so the design uses 168 block RAMs with the payload checker's 32 against the plan's estimate of 178. The trace change is row 17 of the review table.
@@ -137,6 +137,6 @@ Each entry says what is missing or weak and why.
 29. The traffic meter counts every byte through the subsystem's memory port, so at the sending board a write's window includes staging reads that run ahead of the link and a short write shows more than 3.10 Gb/s. The host rate is therefore taken at the destination. Local counters are read one register at a time, so a lane's five counters can come from two consecutive copies, and only the peer's counters come from one SNAPSHOT.
 30. On the looped board a remote reset advances GENERATION by 1, not 2 as between two boards, and a peer write to LINK_CTRL, which the specification says re-inits the board's own link, has no test. `loop_cable_pull` delivers the first payload 81.5 to 97.1 us after the cable returns, which includes the host's re-issue, so little of the 100 us is left. The loop rate runs use one seed and one skew pattern.
 31. The late-start runs are not in CI, because they need their own build of board B with the 20 ps list (about 8 minutes of compile). In the run where A starts late, A has no lane off tap 40. The first frame is measured at the late board's target, so it includes the running board's USB latency. A USB clock that starts after power-up needs one clock edge during the power-on reset in simulation, because Verilator applies the asynchronous set of the reset synchronizer on an edge.
-32. The board instances and the SDRAM trace blocks of `tb/tb_top.sv` are still written once per board. A host reset during a board-window operation, and the reply it cuts short, are not tested. Two runs of `tests/top/run.sh` in one build folder remove each other's results.
-33. The host program's 2 MB rate run (`host_rate`) reaches 2.888 and 2.889 Gb/s in the window each way, below 2.9 Gb/s, with every byte equal and the host and testbench figures within 0.05% of each other. The testbench-driven `top_rate_write` on the same image reaches 3.009 and 3.020 Gb/s. Sampling the meter densely or every 100 us gives the same figure, so the host's register traffic is not the cause, and the cause has not been found. The two runs differ in how the DMA channels are started (one USB command each, A and B in turn) and in the cable's random skews.
-34. CI takes longer than its 20-minute aim: `.ci/run` of bb2edd5 took 1,306 s (21.8 minutes) on a clean clone, partly beside the release run, and 1,481 s for 0ec0f6d beside the release. The top-level set runs 23 tests four at a time, and the host program's bench session (about 420 s), its short eye scan (about 380 s) and looped remote reset (about 200 s) are the longest.
+32. The board instances and the SDRAM trace blocks of `tb/tb_top.sv` are still written once per board. A host reset during a board-window operation, and the reply it cuts short, are not tested. Two runs of the same test in one build folder remove each other's results.
+33. The write rate depends on the phase in which the two directions' frames fall. In release 1.3's first run the host program's 2 MB run (`host_rate`) settled in a phase where almost every write acknowledge waited a whole request frame, the pool of tags ran out, and the window reached only 2.888 Gb/s, while `top_rate_write` on the same image reached 3.009 Gb/s (runs/2026-12-23-write-tag-after-staging.md). Taking a write's tag after staging fixed that run (HOSTRATE), but each rate run still tries one start order, one seed and one skew pattern, so other phases are not searched.
+34. CI has little time in hand against its 20-minute aim: `.ci/run` of d78d0e4 took 1,055 s (17.6 minutes) on a clean clone with nothing beside it. The top-level suite sets that time. Its testbench build takes about 480 s, most of it compiling one generated file that holds every test task as a single coroutine, and its longest run, the host program's short eye scan, about 555 s. The other top-level tests run six at a time beside it, longest first, so a longer eye scan or a slower build adds directly to the CI time.
