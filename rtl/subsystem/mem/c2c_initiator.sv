@@ -93,15 +93,24 @@ module c2c_initiator
   // link_down pulses again when rx_bonded falls after link_up has fallen, as at the peer's re-init,
   // whose bond bit turns 0 before its lane restart reaches us. That pulse finds no command
   // outstanding and is not counted, so one loss advances the generation once.
+  // The link state is taken through a register, because link_up is logic of three bond
+  // flops and reached every issue and abort decision in one cycle. The framer TX still
+  // sees it at once, and discards a header it takes in the cycle of the loss.
+  logic link_up_r, link_down_r;
   logic rst_q;
   logic link_up_q;
   logic gen_change;
 
-  assign gen_change = link_down && link_up_q && !rst;
+  always_ff @(posedge clk) begin
+    link_up_r   <= link_up && !rst;
+    link_down_r <= link_down && !rst;
+  end
+
+  assign gen_change = link_down_r && link_up_q && !rst;
 
   always_ff @(posedge clk) begin
     rst_q     <= rst;
-    link_up_q <= link_up && !rst;
+    link_up_q <= link_up_r && !rst;
     if (por)                               generation <= '0;
     else if ((rst_q && !rst) || gen_change) generation <= generation + 8'd1;
   end
@@ -314,7 +323,7 @@ module c2c_initiator
     end
   end
 
-  assign ctl_can_issue = ctl_pending && link_up &&
+  assign ctl_can_issue = ctl_pending && link_up_r &&
                          !(commit.valid && commit.owner == OWNER_CTL &&
                            (commit.action == A_ALLOCATE || commit.action == A_POST)) &&
                          (ctl_command == CMD_REINIT[2:0] || ctl_command == CMD_REMOTE_RESET[2:0] ||
@@ -598,7 +607,7 @@ module c2c_initiator
       ctl_command <= ctl_cmd;
       ctl_address <= ctl_addr;
       ctl_data    <= ctl_wdata;
-      if (link_up && !gen_change && ctl_cmd <= CMD_REMOTE_RESET[2:0]) ctl_pending <= 1'b1;
+      if (link_up_r && !gen_change && ctl_cmd <= CMD_REMOTE_RESET[2:0]) ctl_pending <= 1'b1;
       else begin ctl_error_set <= 1'b1; ctl_done_set <= 1'b1; end
     end
 
@@ -637,7 +646,7 @@ module c2c_initiator
         ch_frame[c]  <= frame_bytes(dma_length[c], 12'(dma_remote_addr[c]));
         ch_frames[c] <= '0;
         ch_error[c]  <= 1'b0;
-        if (!link_up || gen_change || dma_length[c] == 0 || (dma_length[c] & 32'd7) != 0 ||
+        if (!link_up_r || gen_change || dma_length[c] == 0 || (dma_length[c] & 32'd7) != 0 ||
             (dma_local_addr[c] & 32'd7) != 0 || (dma_remote_addr[c] & 32'd7) != 0 ||
             dma_length[c] > 32'h0100_0000 ||
             {1'b0, dma_local_addr[c]} + {1'b0, dma_length[c]} > 33'h1000_0000 ||
@@ -678,7 +687,7 @@ module c2c_initiator
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++)
-      ch_want[c] = ch_busy[c] && !ch_error[c] && ch_more[c] && link_up &&
+      ch_want[c] = ch_busy[c] && !ch_error[c] && ch_more[c] && link_up_r &&
                    (ch_dir[c] || (engine == E_IDLE && !c_stage));
   end
 
@@ -869,7 +878,7 @@ module c2c_initiator
       post_head <= post_head + 4'd1;
       if (ini_tx_hdr[1:0] == CLS_MEM_REQ && ini_tx_hdr[5:2] == CMD_WRITE) begin
         slot_posted[ini_tx_slot] <= 1'b0;
-        if (link_up) slot_held[ini_tx_slot] <= 1'b1;
+        if (link_up_r) slot_held[ini_tx_slot] <= 1'b1;
       end
     end
     if (txbuf_free_valid) slot_held[txbuf_free_slot] <= 1'b0;
