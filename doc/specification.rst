@@ -732,6 +732,11 @@ When ``link_up`` falls:
 - a WRITE already streaming to the SDRAM completes there, because the memory
   port needs its full length, but its acknowledge is not sent.
 
+The initiator takes ``link_up`` and ``link_down`` through a register, so it
+acts on a fall one core cycle after the framer. A request header that it
+offers in that cycle is taken and discarded by the framer, and ends with an
+error in the next cycle with every other outstanding command.
+
 We decided that a DMA go or a control command that arrives while ``link_up``
 is low ends at once with done and error set, because no frame can leave. A
 tag's timer runs from its allocation, so a frame that is never sent still ends
