@@ -55,23 +55,23 @@ POOL top_rate_read board A: all 7 memory tags held 98.3% of 280661 core cycles, 
 
 ## Status
 
-Release 1.3 is commit e3b853e, on which `make release` ran from a clean clone with an empty build folder (runs/2026-12-22-release-1.3/README.md). Every clock is met on all four seeds, with the left receive lanes at 104.38 to 124.04 MHz and the core at 59.14 to 60.96 MHz. The image adds the memory engine and traffic meter, registers the RX PCS block classes a lane cycle after the descrambler, and moves the receive delays only at a host request. The host step of that run failed for two faults of the test runner, which commit 0ec0f6d fixed, and its rerun on that commit passed the full eye scan through the host program and failed the 2 MB host rate run at 2.888 Gb/s (known issue 33). Later commits change one test (fb65df1, the eye scan task on the looped board), one placement rule (4855016, the receive reset flops held in their lane regions, with its own four seeds, known issue 22), the documents and the run records. Release 1.2 was commit 9ce5af9, release 1.1 commit 092d483 and release 1.0 commit f4f0950. Run records are under `runs/`.
+Release 1.3 is commit c0ea2ae, on which `make release` ran from a clean clone with an empty build folder and passed every step (runs/2026-12-23-release-1.3/README.md). Every clock is met on all four seeds with every margin aim met: the core at 63.66 to 67.18 MHz and the left receive lanes at 120.16 to 128.62 MHz. Against the first release 1.3 run (e3b853e, runs/2026-12-22-release-1.3/README.md) it takes a write's tag only after its payload is staged, which brought the host program's 2 MB rate run from 2.888 to 3.020 Gb/s each way, holds the receive reset flops in their lane regions, and takes the link state into the initiator through a register. `make release` also passed every step on d78d0e4, the same design without that register, whose core missed the 15% aim on two seeds (55.40 and 55.58 MHz). Later commits change only the documents and the run records. Release 1.2 was commit 9ce5af9, release 1.1 commit 092d483 and release 1.0 commit f4f0950. Run records are under `runs/`.
 
 | Requirement or check | State | Figure and run |
 |---|---|---|
-| Whole image builds, synthesizes and packs for LFE5U-85F-8BG756 | met | 38,291 LUT4 and carry cells, 36,029 FF, 168 DP16KD on seed 1 (release 1.3) |
-| Every clock meets its constraint on the committed seed and at least one other | met on 4 of 4 seeds | every clock met on seeds 1 to 4 (release 1.3). The aims of 15% in hand on the core and 5% on every lane clock on every seed: core met (18% to 22%), lanes met on seeds 1, 2 and 4 and missed on seed 3 by 0.6% (clk_rx_left 104.38 MHz, known issue 22). After the release, holding the receive reset flops in their lane regions (commit 4855016) met every aim on all four seeds: left lanes 114.26 to 122.76 MHz, core 58.66 to 61.72 MHz |
-| Hold on every clock | no violation reported | 0 violations on seeds 1 to 4 (release 1.3), nextpnr-ecp5 0.11.1 (known issue 1) |
-| Place and route time | not met on seed 1 | placement 370 to 465 s and routing 891 to 2,242 s a seed beside the other release steps, longest seed 2,707 s against the 45-minute aim (2,700 s), limit 90 minutes (release 1.3, known issue 19) |
-| No edge clock on general routing; every clocking primitive on its planned site | met | every seed of release 1.3 |
+| Whole image builds, synthesizes and packs for LFE5U-85F-8BG756 | met | 38,912 LUT4 and carry cells, 36,062 FF, 168 DP16KD on seed 1 (release 1.3, c0ea2ae) |
+| Every clock meets its constraint on the committed seed and at least one other | met on 4 of 4 seeds | every clock met on seeds 1 to 4 (release 1.3, c0ea2ae), with the aims of 15% in hand on the core and 5% on every lane clock met on every seed: core 63.66 to 67.18 MHz, left receive lanes 120.16 to 128.62 MHz, right receive lanes 112.88 to 132.86 MHz (known issue 22) |
+| Hold on every clock | no violation reported | 0 violations on seeds 1 to 4 (release 1.3, c0ea2ae), nextpnr-ecp5 0.11.1 (known issue 1) |
+| Place and route time | met | placement 370 to 455 s and routing 713 to 1,881 s a seed beside the other release steps, longest seed 2,336 s against the 45-minute aim (release 1.3, c0ea2ae; known issue 19) |
+| No edge clock on general routing; every clocking primitive on its planned site | met | every seed of release 1.3 (c0ea2ae) |
 | Every port has its pin and I/O standard | met | release steps `constraints` and `pin-table` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | 185 crossings listed, each bounded in the routed delays of all four seeds (release 1.3); not rerun on the seeds of commit 4855016 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | 185 crossings listed, each bounded in the routed delays of all four seeds (release 1.3, c0ea2ae) |
 | No multicycle or false path inside one clock | met | the constraint check refuses BLOCK, MULTICYCLE and MAXDELAY statements, shown on `tests/cases/constraints/core_multicycle.lpf` |
 | Interface timing budgets | written, assumed figures | doc/io_timing.rst; the smallest USB margin is the 0.74 ns input hold, which rests on the DELAYF tap |
 | Bond accepts any permutation and up to 32 blocks of skew | met | `top_bringup_perm`: identity, reversed and 8 random permutations |
 | 4 KB writes read back byte-exact, one at the last 4 KB of 256 MB | met | `top_dma_4k` |
 | A square-wave lane locks its headers and stays out of the bond | met | `top_square_wave` |
-| 2.9 Gb/s of payload each way for writes and for reads, every byte compared | met | release 1.3 with the memory engine in the image: 2 MB each way in `top_rate_write`, `top_rate_read` and `top_both_read`, and 2 MB on the looped board in `loop_rate_write` and `loop_rate_read`; lowest window 3.009 Gb/s, lowest end-to-end 2.935 Gb/s |
+| 2.9 Gb/s of payload each way for writes and for reads, every byte compared | met | release 1.3 (c0ea2ae): 2 MB each way in `top_rate_write`, `top_rate_read` and `top_both_read`, and 2 MB on the looped board in `loop_rate_write` and `loop_rate_read`; lowest window 3.009 Gb/s, lowest end-to-end 2.989 Gb/s |
 | Loss ends commands with an error; relock and payload within 100 us, no host action | met | `top_relock_budget`: 82.2 to 88.0 us from the clock's return to the first payload; `top_lane_loss` and `top_lane_loss_short`: 63.9 to 76.1 us from a lane's return to the first write frame at the peer's target, with the clock present (release 1.0 coverage run and commit 1d3cf5a); every top-level test passed again in the coverage step of release 1.1 |
 | A lost response times out, its tag stays retired, the late copy is discarded | met | `top_timeout` |
 | Control frames in mid-traffic: peer register access, counter snapshot, peer lane counters, re-init, remote reset | met | `top_control_frames` |
@@ -84,21 +84,22 @@ Release 1.3 is commit e3b853e, on which `make release` ran from a clean clone wi
 | Out-of-context timing of every unit the checker changed, a third in hand | met | lane unit 149.77 to 186.46 MHz at 133, bond 147.69, scheduler 109.96, bond at the die sides 71.01, register bank 122.46 MHz at 67 (runs/2026-12-22-payload-checker.md) |
 | The review cases | met | every row of doc/design_review.rst names its test, rows 27 to 35 the payload checker's and the FIFO reset's |
 | Protocol models | met | message model with cut frames in three settings, 1,087,534, 716,294 and 986,361 states in 134, 96 and 140 s, and the tag pipeline, 126,441 states in 43 s (runs/2026-12-22-message-model-abort.md) |
-| Planted faults in CI | met | 12 of 12 caught, faults 9 to 12 in the memory engine (`.ci/run` of 0ec0f6d) |
-| Line coverage of rtl/ by the top-level tests, 90% | met, one run failed | 94.4% of 2,897 lines with every top-level test except the full-rate and host program runs; 58 runs passed and loop_eye_scan_short failed on a fault of the scan task on the loop, fixed in fb65df1, after which it passed (release 1.3; known issue 4) |
-| Netlist smoke test and pattern session | met | `top_bringup_perm` on the reversed cable and `top_pattern_pins` pass with both boards on the synthesized netlist, and all 4 wire captures agree with the reference model (release 1.3; known issue 2) |
-| Four-state run of the top level in Icarus, from power-up alone | met | receive clock late and early, a pattern session of 5 periods exact on 8 lanes in each run, no x or z on the SDRAM, USB, LED and TX lane outputs after any reset, three planted unknowns caught (release 1.3; known issue 3) |
-| Bitstream | met | board_a and board_b packed from seed 1 of release 1.3, 1,414,640 bytes each, DEL_VALUE read back on 8 inputs each; an image packed with the host program's calibration list (39 33 86 74 61 96 49 91) read back every tap; with both committed lists at 40 taps the two board images do not differ (known issue 6) |
+| Planted faults in CI | met | 13 of 13 caught, faults 9 to 12 in the memory engine and 13 in the initiator's slot rule (`.ci/run` of c0ea2ae) |
+| Line coverage of rtl/ by the top-level tests, 90% | met | 94.7% of 2,929 lines with every top-level test except the full-rate and host program runs, 58 runs passed (release 1.3, c0ea2ae; known issue 4) |
+| Netlist smoke test and pattern session | met | `top_bringup_perm` on the reversed cable and `top_pattern_pins` pass with both boards on the synthesized netlist, and all 4 wire captures agree with the reference model (release 1.3, c0ea2ae; known issue 2) |
+| Four-state run of the top level in Icarus, from power-up alone | met | receive clock late and early, a pattern session of 5 periods exact on 8 lanes in each run, no x or z on the SDRAM, USB, LED and TX lane outputs after any reset, three planted unknowns caught (release 1.3, c0ea2ae; known issue 3) |
+| Bitstream | met | board_a and board_b packed from seed 1 of release 1.3 (c0ea2ae), 1,408,996 bytes each, DEL_VALUE read back on 8 inputs each; an image packed with the host program's calibration list (39 33 86 74 61 96 49 91) read back every tap; with both committed lists at 40 taps the two board images do not differ (known issue 6) |
 | Trace capture | met | `tests/unit/trace/run.sh`, and `top_trace` in the full image |
 | Receive delay control from the host, refused while `link_up` is high | met | `top_delay_refused`, board suite (27 passed) |
-| Eye scan with the payload checker | met | `top_eye_scan` at 25 and 20 ps a tap in the coverage step of release 1.3; `top_eye_scan_void` at Verilator seeds 1 to 3 after the per-tap limit was counted from the tap's first reading (known issue 25); `top_eye_scan_short` in CI |
+| Eye scan with the payload checker | met | `top_eye_scan` at 25 and 20 ps a tap in the coverage step of release 1.3 (c0ea2ae); `top_eye_scan_void` at Verilator seeds 1 to 3 after the per-tap limit was counted from the tap's first reading (known issue 25); `top_eye_scan_short` in CI |
 | Power-up at calibrated taps | met | `top_calibrated_powerup`: link up with no host access, relock 41.1 and 45.3 us after a forwarded clock returns; `top_calibrated_powerup_missing` stays out of link-up without the list |
 | Memory engine and traffic meter in the board register window | met | memory engine suite (72 passed), `top_mem_engine_short` in CI and `top_mem_engine` (2 MB fill 5.29 ms, check 5.25 ms, one inverted byte found once at its word, a DMA copy to the last 2 MB below 256 MB equal, the same check without the copy reporting every differing byte); engine out of context 118.7 MHz at 67 MHz (commit 0e683c4) |
-| Host program `c2c_host`: transport, protocol, operations | met in simulation | host suite (25 passed, with recorded streams, the register map against the RTL and the pattern word against the RTL), `host_bench_session`, `host_loop_remote_reset` and `host_eye_scan` (taps 60 to 90) in CI, `host_fault_injector` (96 operations, 0 wrong values); the full scan through the host program found the model's centres on every lane and its list was packed and read back (release 1.3 rerun, commit 0ec0f6d). Not run on a bench (known issue 28) |
-| Window rate of 2.9 Gb/s each way from the host program alone (`host_rate`) | not met | 2.888 and 2.889 Gb/s, within 0.05% of the testbench's own count, 2 MB each way with no byte differing (release 1.3 rerun, commit 0ec0f6d; known issue 33) |
-| Looped board | met | `loop_bringup`, `loop_dma_4k`, `loop_control`, `loop_pattern` in CI; `loop_cable_pull` relinks and delivers within 81.5 to 97.1 us of the cable's return; `loop_rate_write` and `loop_rate_read` 3.021 Gb/s window in release 1.3; loop_eye_scan_short passed at fb65df1 |
-| A board configured while its peer runs | met | `top_peer_late_start` in five variants: link up 39.1 and 46.4 us after the late board's forwarded clock, first frame at its target at 72.4 us, no receive tap moved, a 4 KB write and read issued at link-up finish byte-exact after waiting for the first SDRAM initialization (coverage step of release 1.3) |
-| CI from a clean checkout within 20 minutes | not met | 1,306 s (21.8 minutes), `790 passed, 0 failed` (`.ci/run` on a clean clone of bb2edd5 with an empty HOME and build folder, its first 8 minutes beside the end of the release run; known issue 34) |
+| Host program `c2c_host`: transport, protocol, operations | met in simulation | host suite (25 passed, with recorded streams, the register map against the RTL and the pattern word against the RTL), `host_bench_session`, `host_loop_remote_reset` and `host_eye_scan` (taps 60 to 90) in CI, `host_fault_injector` (96 operations, 0 wrong values); the full scan through the host program found the model's centres on every lane (39 33 86 74 61 96 49 91) and its list was packed and read back (release 1.3, c0ea2ae). Not run on a bench (known issue 28) |
+| Window rate of 2.9 Gb/s each way from the host program alone (`host_rate`) | met | 3.020 Gb/s each way in the host's window, within 0.05% of the testbench's own count, 2 MB each way filled, moved and checked from the host program with no byte differing (release 1.3, c0ea2ae); 2.888 Gb/s in the first 1.3 run, before a write's tag was taken after staging (known issue 33) |
+| A write's tag taken after its payload is staged, with the initiator out of context a third in hand | met | memory unit suite 32 passed with five staging cases and six bench faults; planted fault 13; initiator 76.03 MHz out of context at 67 MHz (c0ea2ae, seed 1, run by hand with the commands of `flow/ooc/memhost/run.sh`); runs/2026-12-23-write-tag-after-staging.md |
+| Looped board | met | `loop_bringup`, `loop_dma_4k`, `loop_control`, `loop_pattern` in CI; `loop_cable_pull` relinks and delivers within 81.5 to 97.1 us of the cable's return; `loop_rate_write` and `loop_rate_read` 3.021 Gb/s window (release 1.3, c0ea2ae); `loop_eye_scan_short` in the coverage step |
+| A board configured while its peer runs | met | `top_peer_late_start` in five variants: link up 39.1 to 46.6 us after the late board's forwarded clock, first frame at its target at 72.4 us, no receive tap moved, a 4 KB write and read issued at link-up finish byte-exact after waiting for the first SDRAM initialization (coverage step of release 1.3, c0ea2ae) |
+| CI from a clean checkout within 20 minutes | met | 1,055 s (17.6 minutes), `802 passed, 0 failed` (`.ci/run` on a clean clone of d78d0e4 with an empty HOME and build folder and nothing beside it); c0ea2ae 1,194 s with the same count beside the release run (known issue 34) |
 
 `.ci/run` on a clean clone of commit 9ce5af9 with an empty HOME and an empty build folder ended with `671 passed, 0 failed` in 729 s (12 minutes), beside the release run of the same commit (release 1.2 record).
 
@@ -109,7 +110,7 @@ Each entry says what is missing or weak and why.
 1. Hold is checked only as far as nextpnr-ecp5 0.11.1 analyses it. After routing, nextpnr checks the paths within one clock and between related clocks, and prints nothing when it finds no violation. The planted cases in `tests/cases/hold_violation` show that it reports a capture clock made late by fabric routing. The seed check fails a seed on any reported violation, on a log whose hold section it cannot read and on a nextpnr version not seen on those cases. Global clock nets are timed without skew, so on the image, whose clocks are all global, each path is compared only with its register's own hold figure, and no skew figure for the device is in our documents. nextpnr also applies the delay between related clocks with its sign reversed and misses a capture clock made late through logic, so the seed check fails any related pair instead; the release seeds had none. Paths from inputs are not analysed for hold, and the interface timing document budgets them with assumed figures.
 2. The netlist smoke test runs the netlist before placement without delays in two-state Verilator, so it shows neither timing nor unknown values, and it reads each board only at its pins, so DQ contention between the FPGA and the SDRAM is not seen there. The tests that reach inside the design (the domain resets, lane loss, timeout, control frames, first cycle, ECC and most pattern tests among them) are left out of the gate-level build. Its pattern session, `top_pattern_pins`, loads every pattern word through the host and runs one direction only. Its power-up wait is a fixed 65,536 oscillator cycles, which would go wrong without warning if the RTL's power-on count changed.
 3. The four-state run uses its own bench of one looped image (`tb/xprop/tb_xprop.sv`), because Icarus 13 cannot compile the top testbench. It now comes up from power-up alone with the receive clock started late and early, but the TX lane clocks start with the board's edge-clock sequence, about 0.6 us after the core reset, and the bench cannot start them earlier. Its pattern session loads most pattern words by backdoor. The proof of the FIFO unit reset shows reset safety and liveness unbounded, but the check that every entry read was written and keeps its value is bounded to 40 steps: abc pdr ran 15 and 24 minutes on it without closing.
-4. Line coverage is 94.4% of 2,897 lines in release 1.3, but the SECDED encoder and decoder functions show low figures because Verilator counts the lines of a function called from combinational logic poorly, and they are exercised by every ECC test. The host program's runs (`host_*`) are not in the coverage build, because they need the sockets and a program beside the simulation, so the memory engine's lines are counted from `top_mem_engine` and its short form only. In release 1.3's coverage step `loop_eye_scan_short` failed, because the scan task read board B's PATTERN_CTRL as the peer's on the loop; commit fb65df1 fixed the task and the test then passed, but the coverage step was not run again.
+4. Line coverage is 94.7% of 2,929 lines in release 1.3 (c0ea2ae), but the SECDED encoder and decoder functions show low figures because Verilator counts the lines of a function called from combinational logic poorly, and they are exercised by every ECC test. The host program's runs (`host_*`) are not in the coverage build, because they need the sockets and a program beside the simulation, so the memory engine's lines are counted from `top_mem_engine` and its short form only.
 5. The full-length runs pass with little margin: the lowest figure is 2.935 Gb/s end to end (writes into A at 32 blocks of skew), 1.2% above the target, in release 1.1 as in 1.0. The writes pass through one staging engine, which stages about 3.07 Gb/s, 2% over the link. `top_rate_read` and `top_both_read` move the same traffic, and `top_both_read` adds one peer register read. Only one seed and one skew pattern are run, and the rate probes have not been checked against a planted fault.
 6. The forwarded receive clock has no DELAYF, because on this package nextpnr routes that delay's output to the edge clock only over general routing. The data inputs' DELAYFs power up at the taps of the board's calibration list and can be loaded and stepped from the host while `link_up` is low, and the eye scan finds each lane's eye with the payload checker. Both committed lists still hold 40 taps on every input, which is not a measured value, so the two board images are identical. The bitstream step reads back one DEL_VALUE word per receive lane, 8 an image. The tap size (25 ps) and CFLAG at a range end are taken from the models, not from a board. The power-up measurement now runs only at the first accepted delay request, with `link_up` low, but a request that has been accepted still runs to its end if `link_up` rises during its measurement. A step refused on every lane still updates the RX_DELAY_CTRL value that reads back.
 7. Every figure of the external interfaces is assumed. The USB inputs are taken on the rising edge behind 127-tap DELAYFs, and their smallest margin is the 0.74 ns hold at an assumed shortest tap of 20 ps; it closes down to 14.2 ps a tap. The phase between the two SDRAM clocks is not seen by nextpnr; the capture hop was read from an out-of-context run by hand (2.91 ns of 4.37 ns).
@@ -127,7 +128,7 @@ Each entry says what is missing or weak and why.
 19. The placement regions are given by cell names, and a packed group whose cells name two regions is left free. Groups are found along carry chains and LUT-to-DI connections only, so another packing rule that ties cells would not be seen. With the memory engine in the board suite's stand-in image, the static placer left 5 cells of the SDRAM and host regions one to four rows outside their regions, next to the free engine logic. Freeing every group that joins a region with free cells kept the stand-in image inside its regions but freed 9,608 cells of the full image, whose seed 1 then missed clk_sdram at 140.71 MHz, so that rule was withdrawn and the stand-in image takes a stand-in engine, as it does for the subsystem and the SDRAM and host bridges. The full image is not checked for cells outside their regions.
 20. The memory-path unit bench covers a read that passes a write whose beats are withheld, and the reset sweep of that case with a reset around the held write's last beat was run outside the committed benches. Commands shorter than 4 KB were measured only there too: one-at-a-time staging of 1 KB frames beside the target's writes reached 2.84 Gb/s, below the 2.918 Gb/s that 1 KB frames allow on the link; the specification sets no rate for them.
 21. Pattern mode has these limits. `top_pattern_cut_frame` hits its one-cycle window by timing the last USB byte of the PATTERN_CTRL write from the testbench and tries up to 12 times; in the round that hits, B's own read reply, released by the flagged row, is dropped at B's fall, so B's read ends with an error. The message model does not represent the ABORT with which the row scheduler closes a frame cut by any fall of `link_up` (review row 35). The pattern RAMs start with unknown contents on a part without configuration, so the host must load them before a session. A bit error that corrupts a sync header makes its block missing rather than differing.
-22. The receive lanes' margin aim (5% on every lane clock on every seed) is missed on one seed of release 1.3. The RX PCS now registers its block classes a lane cycle after the descrambler, which removed release 1.2's worst path (descrambler output to a PCS counter enable, 9.68 to 9.93 ns) and took the out-of-context lane unit from 166.44 to 187.06 MHz. In release 1.3 the left lanes reach 109.57, 106.08, 104.38 and 124.04 MHz on seeds 1 to 4, so seed 3 keeps 4.4%. Its worst path, like that of seeds 1 and 2, starts at the `rst_rx_left` reset flop, which the placer left at the top of the core, 3.14 ns of routing from lane 2. Holding both receive reset flops in their lane regions (commit 4855016, after the release) gave 114.26 to 122.76 MHz on the left lanes (14.3% to 22.8% in hand), 118.44 to 121.58 MHz on the right and 58.66 to 61.72 MHz on the core (17.3% to 23.4%), every clock met on all four seeds, placement 432 to 530 s and routing 717 to 1,200 s, from the netlist of release 1.3 beside its coverage step, crossings not rerun; that change has not been through a whole release. Release 1.2's two earlier attempts (the checker's registered input and moved lane regions) are in its record.
+22. The receive lanes and the core meet their margin aims on all four seeds of release 1.3 (c0ea2ae), but the lanes keep 12.9% at the least (clk_rx_right 112.88 MHz on seed 3) and the left lanes 20.2%. The RX PCS registers its block classes a lane cycle after the descrambler, which removed release 1.2's worst path (descrambler output to a PCS counter enable, 9.68 to 9.93 ns), and the receive reset flops are held in their lane regions, which removed the first 1.3 run's worst left path (`rst_rx_left` placed at the top of the core, 104.38 MHz on seed 3). The core's worst path ran from the bond's link state into the initiator's issue and abort logic (55.40 to 58.52 MHz on d78d0e4, 17.09 to 18.05 ns) until the initiator took the link state through a register; it now runs in the trace unit's read path (14.89 to 15.71 ns). Release 1.2's two earlier attempts at the lanes (the checker's registered input and moved lane regions) are in its record.
 23. The netlist step now takes about 108 minutes beside the other release steps: the build 2,244 s, the smoke run 1,366 s and the pattern session 4,215 s, most of it loading 8,072 pattern words a board through the host. The netlist pattern session runs from A to B only.
 24. A planted fault counts as not caught when its check has not ended within its time limit, now an hour. Beside a release, the memory-path suite with fault 4 had not ended within the earlier 1,800 s although 9 of its cases had failed.
 25. The eye scan's per-tap limit is counted from the reply to the tap's first reading, which fixed the failure of `top_eye_scan_void` at Verilator seed 1 (lane 7, read last in the full 56-register reading, ran out of time while clean), and the scan now reads the peer's PATTERN_CTRL after each tap. On a bench the 48.2 us limit is shorter than one USB round trip, so the host program's first poll already lands after it and its readings cover more periods than N + 1. Counts other than periods checked grow from the previous sound reading, so errors counted between that reading and the step are charged to the new tap, which can move an eye edge by one tap.
@@ -138,5 +139,5 @@ Each entry says what is missing or weak and why.
 30. On the looped board a remote reset advances GENERATION by 1, not 2 as between two boards, and a peer write to LINK_CTRL, which the specification says re-inits the board's own link, has no test. `loop_cable_pull` delivers the first payload 81.5 to 97.1 us after the cable returns, which includes the host's re-issue, so little of the 100 us is left. The loop rate runs use one seed and one skew pattern.
 31. The late-start runs are not in CI, because they need their own build of board B with the 20 ps list (about 8 minutes of compile). In the run where A starts late, A has no lane off tap 40. The first frame is measured at the late board's target, so it includes the running board's USB latency. A USB clock that starts after power-up needs one clock edge during the power-on reset in simulation, because Verilator applies the asynchronous set of the reset synchronizer on an edge.
 32. The board instances and the SDRAM trace blocks of `tb/tb_top.sv` are still written once per board. A host reset during a board-window operation, and the reply it cuts short, are not tested. Two runs of the same test in one build folder remove each other's results.
-33. The write rate depends on the phase in which the two directions' frames fall. In release 1.3's first run the host program's 2 MB run (`host_rate`) settled in a phase where almost every write acknowledge waited a whole request frame, the pool of tags ran out, and the window reached only 2.888 Gb/s, while `top_rate_write` on the same image reached 3.009 Gb/s (runs/2026-12-23-write-tag-after-staging.md). Taking a write's tag after staging fixed that run (HOSTRATE), but each rate run still tries one start order, one seed and one skew pattern, so other phases are not searched.
+33. The write rate depends on the phase in which the two directions' frames fall. In release 1.3's first run the host program's 2 MB run (`host_rate`) settled in a phase where almost every write acknowledge waited a whole request frame, the pool of tags ran out, and the window reached only 2.888 Gb/s, while `top_rate_write` on the same image reached 3.009 Gb/s (runs/2026-12-23-write-tag-after-staging.md). Taking a write's tag after staging fixed that run (3.020 Gb/s each way in release 1.3, c0ea2ae), but each rate run still tries one start order, one seed and one skew pattern, so other phases are not searched.
 34. CI has little time in hand against its 20-minute aim: `.ci/run` of d78d0e4 took 1,055 s (17.6 minutes) on a clean clone with nothing beside it. The top-level suite sets that time. Its testbench build takes about 480 s, most of it compiling one generated file that holds every test task as a single coroutine, and its longest run, the host program's short eye scan, about 555 s. The other top-level tests run six at a time beside it, longest first, so a longer eye scan or a slower build adds directly to the CI time.

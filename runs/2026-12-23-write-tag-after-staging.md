@@ -22,7 +22,7 @@ A write frame now stages its payload into a free TX frame buffer slot and takes 
 | `top_rate_read` window, each way | not run | 3.009 Gb/s |
 | `top_both_read` window, each way | not run | 3.009 Gb/s |
 
-The first version scanned the post queue for posted write slots and brought the initiator out of context down to 63.63 MHz at 67. The posted slots are now a register, and each channel's next frame size and its remaining-bytes flag are registered, so the pick compares no 32-bit counts. The initiator now reaches 76.57 MHz out of context at 67 MHz, against 69.42 MHz before the change (seed 1, `flow/ooc/memhost/run.sh`).
+The first version scanned the post queue for posted write slots and brought the initiator out of context down to 63.63 MHz at 67. The posted slots are now a register, and each channel's next frame size and its remaining-bytes flag are registered, so the pick compares no 32-bit counts. The initiator then reached 76.57 MHz out of context at 67 MHz, against 69.42 MHz before the change, and 76.03 MHz once it took the link state through a register (seed 1, each run by hand with the commands of `flow/ooc/memhost/run.sh`).
 
 The memory unit suite gained five cases for the new rule (a write staged while every tag is held and posted 3 cycles after the freeing response, the slot and tag monitor under late slot returns, a staging read error and an SDRAM abort without a tag, link loss while staging or waiting for a tag, and the timer counted from the header), and planted fault 13 (a posted payload's slot counted free) is caught by it. The previous initiator fails four of the five cases, which was run by hand with a wrapper for the slot output and is not in the suite.
 
