@@ -99,7 +99,7 @@ Release 1.3 is commit c0ea2ae, on which `make release` ran from a clean clone wi
 | A write's tag taken after its payload is staged, with the initiator out of context a third in hand | met | memory unit suite 32 passed with five staging cases and six bench faults; planted fault 13; initiator 76.03 MHz out of context at 67 MHz (c0ea2ae, seed 1, run by hand with the commands of `flow/ooc/memhost/run.sh`); runs/2026-12-23-write-tag-after-staging.md |
 | Looped board | met | `loop_bringup`, `loop_dma_4k`, `loop_control`, `loop_pattern` in CI; `loop_cable_pull` relinks and delivers within 81.5 to 97.1 us of the cable's return; `loop_rate_write` and `loop_rate_read` 3.021 Gb/s window (release 1.3, c0ea2ae); `loop_eye_scan_short` in the coverage step |
 | A board configured while its peer runs | met | `top_peer_late_start` in five variants: link up 39.1 to 46.6 us after the late board's forwarded clock, first frame at its target at 72.4 us, no receive tap moved, a 4 KB write and read issued at link-up finish byte-exact after waiting for the first SDRAM initialization (coverage step of release 1.3, c0ea2ae) |
-| CI from a clean checkout within 20 minutes | met | 1,055 s (17.6 minutes), `802 passed, 0 failed` (`.ci/run` on a clean clone of d78d0e4 with an empty HOME and build folder and nothing beside it); c0ea2ae 1,194 s with the same count beside the release run (known issue 34) |
+| CI from a clean checkout within 20 minutes | met | 1,055 s (17.6 minutes), `802 passed, 0 failed` (`.ci/run` on a clean clone of d78d0e4 with an empty HOME and build folder and nothing beside it); c0ea2ae 1,194 s with the same count beside the release run, and b16f6a4 1,141 s with the same count and nothing beside it (known issue 34) |
 
 `.ci/run` on a clean clone of commit 9ce5af9 with an empty HOME and an empty build folder ended with `671 passed, 0 failed` in 729 s (12 minutes), beside the release run of the same commit (release 1.2 record).
 
