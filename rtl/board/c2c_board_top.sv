@@ -179,6 +179,7 @@ module c2c_board_top #(
   logic [31:0] host_reg_rsp_rdata;
 
   logic [3:0]  led_status;
+  logic        link_hold;
 
   c2c_subsystem u_subsystem (
     .clk_tx_left        (clk_tx_left),
@@ -218,6 +219,7 @@ module c2c_board_top #(
     .host_reg_rsp_valid (host_reg_rsp_valid),
     .host_reg_rsp_rdata (host_reg_rsp_rdata),
     .host_reg_rsp_error (host_reg_rsp_error),
+    .link_hold          (link_hold),
     .rx_lane_reset_req  (rx_lane_reset_req),
     .remote_reset_req   (remote_reset_req),
     .led_status         (led_status)
@@ -347,7 +349,10 @@ module c2c_board_top #(
   c2c_rx_delay_ctrl #(.RX_DELAY_TAPS(RX_DELAY_TAPS)) u_rx_delay (
     .clk_host        (clk_host),
     .rst_host        (rst_host),
+    .clk_core        (clk_core),
+    .por             (por),
     .link_up         (led_status[0]),
+    .link_hold       (link_hold),
     .delay_loadn     (delay_loadn),
     .delay_move      (delay_move),
     .delay_direction (delay_direction),

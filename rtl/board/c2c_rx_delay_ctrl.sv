@@ -4,7 +4,10 @@ module c2c_rx_delay_ctrl #(
 ) (
   input  logic        clk_host,
   input  logic        rst_host,
+  input  logic        clk_core,
+  input  logic        por,               // core domain, power-on only
   input  logic        link_up,           // core domain
+  output logic        link_hold,         // core domain
 
   // DELAY LINES
   output logic [7:0]  delay_loadn,
@@ -31,19 +34,50 @@ module c2c_rx_delay_ctrl #(
   localparam logic [1:0] OP_DOWN = 2'd3;
 
   localparam int MEASURE_STEPS = 128;   // down steps that bring tap 127 to a refused step at 0
+  localparam int ANSWER_LIMIT  = 1023;  // host cycles for the core's answer, 17 us
 
   // SYNCHRONIZERS
+  // The core raises at most one answer bit at a time and holds it until the request falls, so
+  // the two bits may share one synchronizer.
   logic       link_up_host;
   logic [7:0] cflag_host;
+  logic       hold_request;
+  logic       request_core;
+  logic       granted_core, refused_core;
+  logic       granted_host, refused_host;
 
   c2c_sync_bit #(.WIDTH(1)) link_sync (.clk(clk_host), .d(link_up), .q(link_up_host));
   c2c_sync_bit #(.WIDTH(8)) cflag_sync (.clk(clk_host), .d(delay_cflag), .q(cflag_host));
+  c2c_sync_bit #(.WIDTH(1)) request_sync (.clk(clk_core), .d(hold_request), .q(request_core));
+  c2c_sync_bit #(.WIDTH(2)) answer_sync (
+    .clk (clk_host),
+    .d   ({refused_core, granted_core}),
+    .q   ({refused_host, granted_host})
+  );
+
+  // HOLD GRANT
+  // The grant is taken against link_up in its own domain, and the granted flop gates link_up
+  // from the same edge, so the link cannot come up between the check and the hold. A request
+  // that finds the link up is refused until it is withdrawn. Only por clears these flops, so a
+  // write is still answered during a core domain reset, when link_up is low anyway.
+  always_ff @(posedge clk_core) begin
+    if (por) begin
+      granted_core <= 1'b0;
+      refused_core <= 1'b0;
+    end else begin
+      granted_core <= request_core && !refused_core && (granted_core || !link_up);
+      refused_core <= request_core && !granted_core && (refused_core || link_up);
+    end
+  end
+
+  assign link_hold = granted_core;
 
   // KEPT STATE
   // These flops have power-up values and no reset, so the taps and what we know of them
   // survive a host-domain reset. The measurement runs once per configuration, at the first
-  // accepted request. A host reset that cuts it short leaves measuring set, and the inputs
-  // are then loaded back to their power-up taps, because they may stand anywhere below them.
+  // granted request. A host reset that cuts it short leaves measuring set, and the inputs
+  // are then loaded back to their power-up taps under a new hold, because they may stand
+  // anywhere below them.
   /* verilator lint_off PROCASSINIT */
   logic [7:0][6:0] shadow  = RX_DELAY_TAPS;
   logic [7:0][6:0] powerup = RX_DELAY_TAPS;
@@ -77,19 +111,28 @@ module c2c_rx_delay_ctrl #(
   logic [7:0]  op_refused;
   logic [7:0]  steps_left;
   logic [7:0]  refused;
-  logic [31:0] ctrl_value;
-  logic        pending;                 // accepted request waiting for the measurement
+  logic [31:0] ctrl_value;              // last write carried out
+  logic [31:0] request_value;           // write being served
+  logic        asked;                   // write waiting for the hold
+  logic        pending;                 // granted request waiting for the measurement
+  logic [9:0]  answer_timer;
 
   // Request decode
   logic        ctrl_write;
-  logic        ctrl_allowed;
-  logic [7:0]  mask;
-  logic [1:0]  operation;
+  logic        write_open;
+  logic        waiting;
+  logic        answered;
+  logic        timed_out;
+  logic [7:0]  request_mask;
+  logic [1:0]  request_operation;
 
-  assign ctrl_write   = reg_req_valid && reg_req_write && reg_req_offset == OFFSET_CTRL;
-  assign ctrl_allowed = !link_up_host && state == IDLE && !pending && !rst_host;
-  assign mask         = reg_req_wdata[7:0];
-  assign operation    = reg_req_wdata[9:8];
+  assign ctrl_write        = reg_req_valid && reg_req_write && reg_req_offset == OFFSET_CTRL;
+  assign write_open        = asked || pending || (state != IDLE && mode == MODE_HOST);
+  assign waiting           = asked || (hold_request && !granted_host && !refused_host);
+  assign answered          = granted_host || refused_host;
+  assign timed_out         = answer_timer == 10'(ANSWER_LIMIT);
+  assign request_mask      = request_value[7:0];
+  assign request_operation = request_value[9:8];
 
   // Outcome of a finished step
   logic [7:0] cflag_refused;
@@ -168,15 +211,57 @@ module c2c_rx_delay_ctrl #(
     reg_rsp_rdata <= '0;
     shadow        <= shadow_next;
 
+    if (!waiting)       answer_timer <= '0;
+    else if (!timed_out) answer_timer <= answer_timer + 10'd1;
+
     case (state)
       IDLE: begin
         if (pending) begin
           pending <= 1'b0;
-          start_operation(ctrl_value[7:0], ctrl_value[9:8]);
-        end else if (measuring) begin
-          delay_loadn <= '0;
-          mode        <= MODE_RESTORE;
-          state       <= LOAD_FIRST;
+          start_operation(request_mask, request_operation);
+
+        // Granted: serve the write, or restore the taps of a measurement cut short
+        end else if (hold_request && granted_host) begin
+          if (asked) begin
+            asked <= 1'b0;
+            if (request_mask == '0 || request_operation == 2'd0) begin
+              ctrl_value    <= request_value;
+              reg_rsp_valid <= 1'b1;
+            end else if (measured) begin
+              start_operation(request_mask, request_operation);
+            end else begin
+              // The power-up measurement goes first, started with a load so that a run cut
+              // short by a reset begins again from the configured taps
+              pending     <= 1'b1;
+              measuring   <= 1'b1;
+              delay_loadn <= '0;
+              mode        <= MODE_DOWN;
+              state       <= LOAD_FIRST;
+            end
+          end else if (measuring) begin
+            delay_loadn <= '0;
+            mode        <= MODE_RESTORE;
+            state       <= LOAD_FIRST;
+          end else begin
+            hold_request <= 1'b0;
+          end
+
+        // Refused, or no answer from a stopped core clock
+        end else if (hold_request && (refused_host || timed_out)) begin
+          hold_request <= 1'b0;
+          if (asked) begin
+            asked         <= 1'b0;
+            reg_rsp_valid <= 1'b1;
+            reg_rsp_error <= 1'b1;
+          end
+
+        // Ask once the answer to the last request has been withdrawn
+        end else if (!hold_request && !answered && (asked || (measuring && !link_up_host))) begin
+          hold_request <= 1'b1;
+        end else if (asked && timed_out) begin
+          asked         <= 1'b0;
+          reg_rsp_valid <= 1'b1;
+          reg_rsp_error <= 1'b1;
         end
       end
 
@@ -195,6 +280,7 @@ module c2c_rx_delay_ctrl #(
           delay_direction <= '1;
           state           <= RAISE;
         end else begin
+          ctrl_value    <= request_value;
           reg_rsp_valid <= 1'b1;
           state         <= IDLE;
         end
@@ -221,6 +307,7 @@ module c2c_rx_delay_ctrl #(
             refused       <= op_refused | cflag_refused;
             reg_rsp_valid <= 1'b1;
             reg_rsp_error <= (op_refused | cflag_refused) != '0;
+            if ((op_refused | cflag_refused) != request_mask) ctrl_value <= request_value;
           end
 
           // Count each lane's accepted steps down until CFLAG refuses one at tap 0
@@ -265,23 +352,11 @@ module c2c_rx_delay_ctrl #(
     if (reg_req_valid) begin
       reg_rsp_valid <= 1'b1;
       if (ctrl_write) begin
-        reg_rsp_valid <= !ctrl_allowed || mask == '0 || operation == 2'd0;
-        reg_rsp_error <= !ctrl_allowed;
-        if (ctrl_allowed) begin
-          ctrl_value <= reg_req_wdata;
-          if (mask != '0 && operation != 2'd0) begin
-            if (measured) begin
-              start_operation(mask, operation);
-            end else begin
-              // The power-up measurement goes first, started with a load so that a run cut
-              // short by a reset begins again from the configured taps
-              pending     <= 1'b1;
-              measuring   <= 1'b1;
-              delay_loadn <= '0;
-              mode        <= MODE_DOWN;
-              state       <= LOAD_FIRST;
-            end
-          end
+        reg_rsp_valid <= write_open;
+        reg_rsp_error <= write_open;
+        if (!write_open) begin
+          asked         <= 1'b1;
+          request_value <= reg_req_wdata;
         end
       end else if (reg_req_write) begin
         reg_rsp_error <= 1'b1;
@@ -305,6 +380,10 @@ module c2c_rx_delay_ctrl #(
       steps_left      <= '0;
       refused         <= '0;
       ctrl_value      <= '0;
+      request_value   <= '0;
+      asked           <= 1'b0;
+      hold_request    <= 1'b0;
+      answer_timer    <= '0;
       pending         <= 1'b0;
       delay_loadn     <= '1;
       delay_move      <= '0;

@@ -52,6 +52,7 @@ module c2c_subsystem
   output logic        host_reg_rsp_error,
 
   // RESET REQUESTS AND STATUS
+  input  logic        link_hold,            // core flop, raised only while link_up is low
   output logic [1:0]  rx_lane_reset_req,    // [0] left, [1] right
   output logic        remote_reset_req,
   output logic [3:0]  led_status
@@ -331,6 +332,7 @@ module c2c_subsystem
     .rx_clk_present      (rx_clk_present),
     .reinit              (reinit),
     .pattern_hold        (pattern_held || tx_pattern || rx_pattern),
+    .link_hold           (link_hold),
     .rx_blk_valid        (rx_blk_valid),
     .rx_blk_ctrl         (rx_blk_ctrl),
     .rx_blk_data         (rx_blk_data),
@@ -351,6 +353,8 @@ module c2c_subsystem
   );
 
   // ROW SCHEDULER
+  // Our bond is announced as down while the board holds the link, so the peer's link waits too
+  // and no peer request reaches a target that would drop it.
   logic tx_blk_valid, tx_blk_ready, tx_blk_ctrl;
   logic [63:0] tx_blk_data;
 
@@ -361,7 +365,7 @@ module c2c_subsystem
     .tx_blk_ready  (tx_blk_ready),
     .tx_blk_ctrl   (tx_blk_ctrl),
     .tx_blk_data   (tx_blk_data),
-    .rx_bonded     (rx_bonded),
+    .rx_bonded     (rx_bonded && !link_hold),
     .link_up       (link_up),
     .reinit        (reinit),
     .pattern_request(pattern_request),

@@ -12,6 +12,7 @@ module c2c_bond_sides
   input  logic [1:0]                        rx_clk_present,
   input  logic                              reinit,
   input  logic                              pattern_hold,
+  input  logic                              link_hold,
   output logic                              rx_blk_valid,
   output logic                              rx_blk_ctrl,
   output logic [63:0]                       rx_blk_data,

@@ -18,6 +18,7 @@ module c2c_bond
   input  logic [1:0]                        rx_clk_present,   // [0] left, [1] right
   input  logic                              reinit,
   input  logic                              pattern_hold,     // either direction in pattern mode
+  input  logic                              link_hold,        // board hold, from a flop
 
   // BONDED BLOCK STREAM
   output logic                              rx_blk_valid,
@@ -404,7 +405,9 @@ module c2c_bond
     end
   end
 
-  assign link_up       = rx_bonded && tx_up && !pattern_hold_q;
+  // The board grants its hold only while link_up is low and drives it from a flop, so it is
+  // taken here unregistered. A registered copy would let link_up rise for one cycle after the grant.
+  assign link_up       = rx_bonded && tx_up && !pattern_hold_q && !link_hold;
   assign link_down     = (link_up_q && !link_up) || (rx_bonded_q && !rx_bonded);
   assign rx_bond_lost  = rx_bonded_q && !rx_bonded;
   assign cnt_bond_loss = rx_bond_lost;

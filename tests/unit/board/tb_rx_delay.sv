@@ -3,6 +3,7 @@
 module tb_rx_delay;
 
   localparam real HOST_PERIOD = 16667.0;
+  localparam real CORE_PERIOD = 20000.0;
   localparam logic [55:0] TAPS = {7'd63, 7'd40, 7'd126, 7'd1, 7'd127, 7'd87, 7'd40, 7'd0};
 
   localparam logic [7:0] CTRL   = 8'h00;
@@ -10,12 +11,21 @@ module tb_rx_delay;
   localparam logic [7:0] TAP0   = 8'h08;
   localparam logic [1:0] LOAD = 2'd1, UP = 2'd2, DOWN = 2'd3;
 
-  // CLOCK AND DUT
+  // CLOCKS AND DUT
+  // The core's link_up is modelled as the bond's ready term gated by the hold, as in the bond.
   logic clk_host = 1'b0;
+  logic clk_core = 1'b0;
+  logic core_running = 1'b1;
   logic rst_host = 1'b1;
-  logic link_up = 1'b1;
+  logic por = 1'b1;
+  logic link_ready = 1'b1;
+  logic link_up;
+  logic link_hold;
 
   always #(HOST_PERIOD / 2.0) clk_host = !clk_host;
+  always #(CORE_PERIOD / 2.0) if (core_running) clk_core = !clk_core;
+
+  assign link_up = link_ready && !link_hold;
 
   logic        reg_req_valid = 1'b0;
   logic        reg_req_write = 1'b0;
@@ -26,7 +36,7 @@ module tb_rx_delay;
   logic [7:0]  loadn, move, direction, cflag;
 
   c2c_rx_delay_ctrl #(.RX_DELAY_TAPS(TAPS)) dut (
-    .clk_host, .rst_host, .link_up,
+    .clk_host, .rst_host, .clk_core, .por, .link_up, .link_hold,
     .delay_loadn(loadn), .delay_move(move), .delay_direction(direction), .delay_cflag(cflag),
     .reg_req_valid, .reg_req_write, .reg_req_offset, .reg_req_wdata,
     .reg_rsp_valid, .reg_rsp_rdata, .reg_rsp_error
@@ -37,6 +47,9 @@ module tb_rx_delay;
   int      move_rises [8];
   int      loadn_falls [8];
   int      control_faults = 0;
+  int      hold_faults = 0;              // a control moved without the hold
+  int      hold_rises = 0;
+  int      link_falls = 0;
   realtime direction_changed [8];
   realtime move_rose [8];
   realtime loadn_fell [8];
@@ -73,6 +86,10 @@ module tb_rx_delay;
     always @(posedge move[lane]) begin
       move_rises[lane]++;
       move_rose[lane] = $realtime;
+      if (link_hold !== 1'b1 || link_up !== 1'b0) begin
+        hold_faults++;
+        $display("%0t lane %0d: MOVE rose with link_hold %b, link_up %b", $time, lane, link_hold, link_up);
+      end
       if (direction[lane] !== direction_recorded ||
           $realtime - direction_changed[lane] < HOST_PERIOD - 1.0) begin
         control_faults++;
@@ -91,6 +108,10 @@ module tb_rx_delay;
     always @(negedge loadn[lane]) begin
       loadn_falls[lane]++;
       loadn_fell[lane] = $realtime;
+      if (link_hold !== 1'b1 || link_up !== 1'b0) begin
+        hold_faults++;
+        $display("%0t lane %0d: LOADN fell with link_hold %b, link_up %b", $time, lane, link_hold, link_up);
+      end
     end
 
     always @(posedge loadn[lane]) begin
@@ -100,6 +121,9 @@ module tb_rx_delay;
       end
     end
   end
+
+  always @(posedge link_hold) hold_rises++;
+  always @(negedge link_up) if (!por) link_falls++;
 
   // RESULTS
   `include "check_results.svh"
@@ -220,6 +244,8 @@ module tb_rx_delay;
   logic [31:0] data;
   logic [31:0] status_before, ctrl_before;
   int          activity_before;
+  int          hold_rises_before;
+  logic [31:0] ctrl_value;
   realtime     measure_start;
 
   initial begin
@@ -228,13 +254,14 @@ module tb_rx_delay;
     // POWER-UP: the taps stay where configuration put them until a request is accepted
     repeat (10) @(negedge clk_host);
     rst_host <= 1'b0;
+    por      <= 1'b0;
     repeat (100) @(negedge clk_host);
     read(STATUS, data);
     check("power-up with the link up: not measured, idle", data[10:8] == 3'b001 && activity() == 0);
     write_ctrl(UP, 8'hFF, error);
     check("link up and not measured: write NAK, nothing moved", error && activity() == 0 &&
           taps_are_powerup());
-    link_up <= 1'b0;
+    link_ready <= 1'b0;
     repeat (2000) @(negedge clk_host);
     read(STATUS, data);
     read_taps();
@@ -260,16 +287,24 @@ module tb_rx_delay;
     check("measurement running: STATUS busy, not valid", data[10:9] == 2'b10 && data[8] == 1'b0);
     write_ctrl(DOWN, 8'h01, error);
     read(CTRL, data);
-    check("write during the measurement: NAK, CTRL keeps the accepted request",
-          error && data == command(DOWN, 8'h02));
+    check("write during the measurement: NAK, CTRL still reads the last write carried out",
+          error && data == command(UP, 8'h00));
+    link_ready <= 1'b1;
+    repeat (50) @(negedge clk_host);
+    check("link ready during the measurement: held low", link_hold && !link_up);
     rst_host <= 1'b1;
     repeat (5) @(negedge clk_host);
     activity_before = activity();
     rst_host <= 1'b0;
     repeat (100) @(negedge clk_host);
     read(STATUS, data);
-    check("measurement cut by a host reset: one load back to the power-up taps, not measured",
-          activity() == activity_before + 8 && taps_are_powerup() && data[10:9] == 2'b00);
+    check("host reset ends the hold, and the restore waits while the link is up",
+          link_up && activity() == activity_before && !taps_are_powerup());
+    link_ready <= 1'b0;
+    repeat (100) @(negedge clk_host);
+    read(STATUS, data);
+    check("measurement cut by a host reset: one load back to the power-up taps once the link is down",
+          activity() == activity_before + 8 && taps_are_powerup() && data[10:9] == 2'b00 && !link_hold);
 
     // MEASUREMENT RUN WHOLE, then the request acts
     activity_before = activity();
@@ -281,7 +316,16 @@ module tb_rx_delay;
         $display("INFO measurement after the load: %0.2f us", ($realtime - measure_start) / 1.0e6);
       end
       write_ctrl(DOWN, 8'h02, error);
+      begin
+        @(negedge loadn[0]);
+        #(5.0e6);
+        link_ready <= 1'b1;
+      end
     join
+    check("link ready during the measurement: link_up low until the reply", !link_up && link_hold);
+    repeat (12) @(negedge clk_host);
+    check("hold released after the reply, link_up rises", link_up && !link_hold);
+    link_ready <= 1'b0;
     check("measurement under 25 us at 60 MHz", $realtime - measure_start < 25.0e6);
     expect_powerup();
     expected[1]--;
@@ -327,10 +371,14 @@ module tb_rx_delay;
     check("step up with lane 3 at 127: NAK, lane 1 moved, lane 3 not",
           error && taps_are_expected());
     check("STATUS refused lane 3", data[7:0] == 8'b0000_1000 && data[10:9] == 2'b01);
+    read(CTRL, ctrl_before);
+    check("a step refused on some lanes is kept in CTRL", ctrl_before == command(UP, 8'b0000_1010));
     write_ctrl(DOWN, 8'b0000_0001, error);
     read(STATUS, data);
     check("step down with lane 0 at 0: NAK, nothing moved", error && taps_are_expected());
     check("STATUS refused lane 0", data[7:0] == 8'b0000_0001);
+    read(CTRL, data);
+    check("a step refused on every lane leaves CTRL unchanged", data == ctrl_before);
     write_ctrl(DOWN, 8'b0000_0010, error);
     read(STATUS, data);
     expected[1]--;
@@ -350,6 +398,18 @@ module tb_rx_delay;
     write_ctrl(LOAD, 8'b0001_0100, error);
     check("load after a CFLAG refusal: taps and shadows agree", !error && taps_are_powerup());
     shadows_match("load after a CFLAG refusal: shadows");
+    jam[2] <= 1'b0;
+    #1;
+    jam[2] <= 1'b1;
+    #1;
+    read(CTRL, ctrl_before);
+    write_ctrl(UP, 8'b0000_0100, error);
+    read(STATUS, data);
+    read(CTRL, ctrl_value);
+    check("step refused by CFLAG on its only lane: NAK, CTRL unchanged",
+          error && data[7:0] == 8'b0000_0100 && ctrl_value == ctrl_before);
+    write_ctrl(LOAD, 8'b0000_0100, error);
+    shadows_match("load after the second CFLAG refusal: shadows");
 
     // NOTHING TO DO
     activity_before = activity();
@@ -388,12 +448,14 @@ module tb_rx_delay;
     // LINK UP: refused, nothing changes
     write_ctrl(UP, 8'h02, error);
     write_ctrl(DOWN, 8'h01, error);
-    link_up <= 1'b1;
+    link_ready <= 1'b1;
     repeat (4) @(negedge clk_host);
     read(STATUS, status_before);
     read(CTRL, ctrl_before);
     keep_taps();
     activity_before = activity();
+    hold_rises_before = hold_rises;
+    link_falls = 0;
     check("STATUS shows the link up", status_before[8] && status_before[7:0] == 8'h01);
     write_ctrl(UP, 8'hFF, error);
     check("link up: step answers NAK", error);
@@ -408,8 +470,91 @@ module tb_rx_delay;
     read(CTRL, data);
     check("link up: CTRL unchanged", data == ctrl_before);
     shadows_match("link up: shadows unchanged");
-    link_up <= 1'b0;
+    check("link up: no hold granted, link never dropped", hold_rises == hold_rises_before &&
+          link_falls == 0);
+    link_ready <= 1'b0;
     repeat (4) @(negedge clk_host);
+
+    // WRITES ACROSS THE RISE OF LINK_UP
+    // The write reaches the control from 10 host cycles before the bond is ready to 4 after. A
+    // write before the rise is held, and link_up comes up after its reply. One in the cycles
+    // where the core has link_up and the host domain not yet is refused, and so is any later one.
+    begin
+      int  held;
+      int  window;
+      int  after;
+      bit  good;
+      bit  core_seen;
+      bit  host_seen;
+      good = 1'b1;
+      held = 0;
+      window = 0;
+      after = 0;
+      for (int offset = -10; offset <= 4; offset++) begin
+        logic        step_down;
+        int          falls_before;
+        realtime     replied;
+        step_down = held % 2 == 1;
+        link_ready <= 1'b0;
+        repeat (20) @(negedge clk_host);
+        read(CTRL, ctrl_before);
+        keep_taps();
+        activity_before = activity();
+        falls_before = link_falls;
+        fork
+          begin
+            repeat (offset < 0 ? 0 : offset) @(negedge clk_host);
+            reg_req_valid  <= 1'b1;
+            reg_req_write  <= 1'b1;
+            reg_req_offset <= CTRL;
+            reg_req_wdata  <= command(step_down ? DOWN : UP, 8'h10);
+            @(posedge clk_host);
+            core_seen = link_up;
+            host_seen = dut.link_up_host;
+            @(negedge clk_host);
+            reg_req_valid <= 1'b0;
+            while (!reg_rsp_valid) @(negedge clk_host);
+            error = reg_rsp_error;
+            replied = $realtime;
+          end
+          begin
+            repeat (offset < 0 ? -offset : 0) @(negedge clk_host);
+            link_ready <= 1'b1;
+          end
+        join
+        repeat (12) @(negedge clk_host);
+        read(CTRL, data);
+        if (!error) begin
+          held++;
+          good = good && !core_seen && link_up && activity() == activity_before + 1 && data != ctrl_before;
+          if (core_seen) $display("offset %0d: write taken with link_up high was acknowledged", offset);
+        end else begin
+          if (core_seen && !host_seen) window++;
+          if (host_seen) after++;
+          good = good && activity() == activity_before && taps_are_kept() && data == ctrl_before;
+        end
+        good = good && link_falls == falls_before;
+        $display("INFO offset %0d: core %b host %b, %s", offset, core_seen, host_seen, error ? "NAK" : "ACK");
+      end
+      check("writes across the rise: held ones before link_up, refused ones move nothing, link never dropped",
+            good && hold_faults == 0);
+      check("writes across the rise: held, refused in the crossing window and refused after it",
+            held > 0 && window > 0 && after > 0);
+    end
+    link_ready <= 1'b0;
+    write_ctrl(LOAD, 8'hFF, error);
+
+    // CORE CLOCK STOPPED: no answer, NAK after the limit
+    @(negedge clk_core);
+    core_running <= 1'b0;
+    activity_before = activity();
+    write_ctrl(UP, 8'hFF, error);
+    check("core clock stopped: NAK after about 1024 host cycles, nothing moved",
+          error && last_cycles > 1000 && last_cycles < 1100 && activity() == activity_before);
+    core_running <= 1'b1;
+    repeat (10) @(negedge clk_host);
+    write_ctrl(LOAD, 8'hFF, error);
+    check("core clock back: a load is acknowledged", !error && taps_are_powerup());
 
     // HOST RESET
     write_ctrl(UP, 8'b0100_0000, error);
@@ -464,6 +609,7 @@ module tb_rx_delay;
 
     check("DIRECTION settled a cycle before every MOVE, MOVE and LOADN held 2 cycles",
           control_faults == 0);
+    check("every LOADN and MOVE under the hold with link_up low", hold_faults == 0);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -19,7 +19,7 @@ module tb_bond;
   logic [LANES-1:0][9:0]             rd_level;
   logic [1:0]                        rx_clk_present;
   logic                              reinit;
-  logic                              pattern_hold = 1'b0, rx_pattern;
+  logic                              pattern_hold = 1'b0, link_hold = 1'b0, rx_pattern;
   logic                              rx_blk_valid, rx_blk_ctrl, rx_blk_sync_bad, rx_blk_bad;
   logic [63:0]                       rx_blk_data;
   logic                              rx_bonded, rx_bond_lost, tx_up, link_up, link_down, row_marker_ok;

@@ -60,7 +60,7 @@ module tb_link_loop;
 
   c2c_bond bond (
     .clk, .rst, .rd_valid, .rd_data, .rd_level, .rd_active, .rd_en, .rx_clk_present(2'b11),
-    .reinit(1'b0), .pattern_hold(1'b0), .rx_blk_valid, .rx_blk_ctrl, .rx_blk_data, .rx_blk_sync_bad,
+    .reinit(1'b0), .pattern_hold(1'b0), .link_hold(1'b0), .rx_blk_valid, .rx_blk_ctrl, .rx_blk_data, .rx_blk_sync_bad,
     .rx_blk_bad, .rx_bonded, .rx_bond_lost, .tx_up, .link_up, .link_down, .row_marker_ok, .rx_pattern(),
     .bond_lane_map,
     .lane_in_bond, .cnt_bond_up, .cnt_bond_loss, .cnt_peer_bond_change

@@ -37,6 +37,7 @@ module c2c_subsystem (
   output logic        host_reg_rsp_valid,
   output logic [31:0] host_reg_rsp_rdata,
   output logic        host_reg_rsp_error,
+  input  logic        link_hold,
   output logic [1:0]  rx_lane_reset_req,
   output logic        remote_reset_req,
   output logic [3:0]  led_status
@@ -112,6 +113,6 @@ module c2c_subsystem (
   assign rx_lane_reset_req  = scratch[1:0];
   assign remote_reset_req   = scratch[2] && !por;
   assign led_status         = {^signature_core[7:4], ^signature_core[3:0], mem_wresp_valid ^ mem_wresp_error ^ mem_cmd_ready
-                               ^ mem_wdata_ready, count[25]};
+                               ^ mem_wdata_ready, count[25] && !link_hold};
 
 endmodule
