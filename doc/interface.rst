@@ -982,7 +982,9 @@ their offset. The board registers sit in the host domain beside the bridge,
 so a board access never enters the host crossing. It does not wait for the
 core (there is no 1024-cycle wait), it is answered while the core is in
 reset, and a read of the window is answered at any time, also while a delay
-operation or the power-up measurement runs.
+operation or the power-up measurement runs. The one exception is a write of
+RX_DELAY_CTRL, which waits a few cycles for the core to grant or refuse its
+hold on link-up, and at most 1024 host cycles.
 
 .. list-table::
    :header-rows: 1
@@ -991,7 +993,7 @@ operation or the power-up measurement runs.
      - Read
      - Write
    * - 0x00, RX_DELAY_CTRL
-     - ACK and the last accepted write
+     - ACK and the last write carried out
      - ACK or NAK as in section Board registers
    * - 0x01, RX_DELAY_STATUS
      - ACK and the status
@@ -1003,11 +1005,13 @@ operation or the power-up measurement runs.
      - NAK and 4 zero bytes
      - NAK, nothing changes
 
-A write to RX_DELAY_CTRL is accepted when ``link_up`` is low in the host
-domain, the power-up measurement is done and no delay operation runs. Its
-whole 32-bit value is then kept and read back, also when the step is refused
-on every selected lane and the reply is NAK. A write that is not accepted
-leaves the kept value as it was.
+A write to RX_DELAY_CTRL is accepted when the core grants its hold, which it
+does only while ``link_up`` is low in the core domain (Chip-to-chip link
+specification, section Delay moves while the link is up), and no other write
+of it is being served. Its whole 32-bit value is kept and read back once it
+has been carried out, also when the step is refused on some of the selected
+lanes and the reply is NAK. A write that is not accepted, and a step that is
+refused on every selected lane, leave the kept value as it was.
 
 A host domain reset ends the command in progress, a board access too, with
 no reply, and a reply already being written to the FIFO is cut short. A load
@@ -1134,7 +1138,8 @@ configuration put them and the shadow counts read as not valid.
      - [7:0] lane mask, bit p for input p. [9:8] operation: 0 none, 1 load
        (back to the power-up value), 2 step up (one tap more delay,
        DIRECTION 0), 3 step down (one tap less, DIRECTION 1). Other bits are
-       ignored. A read returns the last accepted write.
+       ignored. A read returns the last write carried out. A step refused on
+       every selected lane is not kept.
    * - 0x8001
      - RX_DELAY_STATUS
      - RO
@@ -1157,10 +1162,11 @@ A write to RX_DELAY_CTRL is answered after its operation has finished.
    * - Write
      - Action
      - Reply
-   * - any, while ``link_up`` is high in the host domain, whether or not
-       the power-up taps have been measured
+   * - any, while the core refuses the hold (``link_up`` high in the core
+       domain), whether or not the power-up taps have been measured, or with
+       no answer from the core within 1024 host cycles
      - none. No LOADN or MOVE, no shadow count changes, and the refused
-       lanes of RX_DELAY_STATUS stay as they were.
+       lanes of RX_DELAY_STATUS and RX_DELAY_CTRL stay as they were.
      - NAK
    * - operation 0, or an empty mask
      - none, and no measurement
@@ -1595,10 +1601,10 @@ is in the Chip-to-chip link specification (section Resets).
    * - CHECK_NAMES written while a checker is armed or active
      - It answers with an error and changes nothing.
    * - A delay write while ``link_up`` is high
-     - NAK, and nothing changes. The value of ``link_up`` in the host domain
-       at the write decides. The host moves delays before link-up or while a
-       direction is in pattern mode (Chip-to-chip link specification, section
-       Delay moves while the link is up).
+     - NAK, and nothing changes. The value of ``link_up`` in the core domain
+       when the hold is asked for decides. The host moves delays before
+       link-up or while a direction is in pattern mode (Chip-to-chip link
+       specification, section Delay moves while the link is up).
    * - A delay write before the power-up measurement is done
      - With ``link_up`` low, the first load or step runs the measurement and
        then acts, and its reply follows both. With ``link_up`` high it answers
@@ -1611,17 +1617,19 @@ is in the Chip-to-chip link specification (section Resets).
        the write answers NAK, and RX_DELAY_STATUS[7:0] names the refused
        lanes.
    * - A step racing a rising ``link_up``
-     - A write taken while ``link_up`` was low in the host domain runs to its
-       end. A lane that the step puts out of its eye is a lane fault like any
-       other, handled by loss and recovery (Chip-to-chip link specification,
-       section Loss and recovery).
+     - The core decides. A write whose hold is granted before ``link_up``
+       rises runs to its end, and ``link_up`` rises only after the write has
+       been answered. A write that reaches the core after the rise is
+       refused, also in the cycles before the host domain sees ``link_up``
+       high. No tap moves while ``link_up`` is high.
    * - A reset of any domain, the host's included, and the receive delays
      - Taps and shadow counts are kept, because their flip-flops have
        power-up values and no reset. Only a load or a new configuration
        returns them to the power-up values, and the power-up measurement
        runs once per configuration, at the first accepted load or step. A
        host domain reset that cuts the measurement short loads every input
-       back to its power-up tap when the reset ends. LOADN, MOVE and DIRECTION return to idle
+       back to its power-up tap, under a new hold once ``link_up`` is low,
+       after the reset ends. LOADN, MOVE and DIRECTION return to idle
        (LOADN high, MOVE low), and a falling MOVE never steps. A reset during
        an eye scan voids its reading (Chip-to-chip link specification,
        section Eye scan).

@@ -1140,15 +1140,49 @@ eye scan below, and the list keeps them in the board's image.
 Delay moves while the link is up
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A load or a step is refused while ``link_up`` is high. A tap at the edge of a
-lane's eye can keep header lock, the markers and qualification while it
-corrupts payload, and the link has no checksum, so frames with wrong bytes
-would be acknowledged as good. At a bit error rate of 1e-4 a 4 KB frame takes
-about 0.4 line errors on each lane, and each makes 1 to 3 bytes wrong
-(section Bytes that differ). The host therefore moves delays before link-up,
-or while a direction is in pattern mode, which takes ``link_up`` down while
-the bond stays up. A step that races a rising ``link_up`` is a lane fault like
-any other and is left to loss and recovery.
+A load or a step moves a tap only while ``link_up`` is low, and ``link_up``
+cannot rise until it has ended. A tap at the edge of a lane's eye can keep
+header lock, the markers and qualification while it corrupts payload, and the
+link has no checksum, so frames with wrong bytes would be acknowledged as
+good. At a bit error rate of 1e-4 a 4 KB frame takes about 0.4 line errors on
+each lane, and each makes 1 to 3 bytes wrong (section Bytes that differ). The
+host therefore moves delays before link-up, or while a direction is in pattern
+mode, which takes ``link_up`` down while the bond stays up.
+
+The rule is kept by a hold on link-up that the core domain grants:
+
+- A write of RX_DELAY_CTRL raises a hold request in the host domain, which
+  crosses into the core domain through a two-flop synchronizer.
+- The core grants the hold when ``link_up`` is low in that cycle and refuses
+  it when ``link_up`` is high. The granted flop takes ``link_up`` low from the
+  same edge, so the link cannot come up between the check and the hold.
+- While the hold is granted, IDLE and MARKER blocks carry a receive bond bit
+  of 0, so the peer's ``link_up`` stays low as well and no peer request
+  reaches a target that would drop it.
+- The answer returns through a two-flop synchronizer. A granted write is
+  carried out and answered, and a refused one is answered with NAK and moves
+  nothing. The request is then withdrawn and the core releases the hold two
+  or three core cycles later. A new request is raised only once the answer to
+  the last one has been withdrawn.
+
+We grant the hold in the core because ``link_up`` reaches the host domain two
+or three host cycles late. A write accepted in that window would find the link
+already up, and a hold could then only drop the link or move a tap under it.
+A write that meets the rise of ``link_up`` is now either refused or held, and
+in both cases no tap moves while ``link_up`` is high. A step holds the link
+for about 0.2 us, and a write that runs the power-up measurement for about
+22 us.
+
+A request that has no answer within 1024 host cycles (17 us), as when the core
+clock has stopped, is withdrawn and its write is answered with NAK. Only the
+power-on reset clears the grant flops, so a write is still answered during a
+core domain reset, in which ``link_up`` is low and the hold is granted.
+
+Note that a hold granted while our ``link_up`` is low and the peer's is
+already high, as in the few microseconds between the two sides' rises, drops
+the peer's ``link_up`` when the peer sees our bond bit at 0. The peer ends its
+outstanding commands with an error as on any loss, and both sides come up
+again when the hold ends.
 
 Power-up measurement
 ~~~~~~~~~~~~~~~~~~~~
@@ -1157,8 +1191,8 @@ The DELAYF reports no tap, and the power-up tap of each input is written into
 the image after routing, so the board logic learns it once after
 configuration. The taps never move without a host request, so the
 measurement runs at the first load or step that the board accepts (a write of
-RX_DELAY_CTRL with a nonzero operation and a non-empty mask while ``link_up``
-is low), before that request acts:
+RX_DELAY_CTRL with a nonzero operation and a non-empty mask whose hold the
+core grants), before that request acts:
 
 1. All eight inputs are loaded, then stepped down together until the step of
    each one is refused by CFLAG at tap 0. The accepted steps of each input are
@@ -1169,19 +1203,23 @@ is low), before that request acts:
    shadow counts are marked valid.
 4. The accepted load or step is then carried out, and the write is answered.
 
+The hold is kept through all four steps, so a bond that becomes ready during
+the measurement raises ``link_up`` only after the write has been answered.
+
 The measurement takes at most 2 x 128 steps, under 25 us at 60 MHz, and runs
 once per configuration, because its done flag has a power-up value and no
-reset. Until it is done the shadow counts read as not valid. A write while
-``link_up`` is high is refused with NAK before the measurement as after it,
-and starts nothing. A write with operation 0 or an empty mask is answered
-without a measurement. The request that started the measurement is carried
-out even if ``link_up`` rises meanwhile, which is the race of a step with a
-rising ``link_up`` above.
+reset. Until it is done the shadow counts read as not valid. A write whose
+hold is refused is answered with NAK before the measurement as after it, and
+starts nothing. A write with operation 0 or an empty mask is granted its hold
+and answered without a measurement.
 
-A host domain reset during the measurement drops the request, and when the
-reset ends every input is loaded back to its power-up tap, because a cut
-measurement can leave an input anywhere below it. The measurement runs again
-at the next accepted request.
+A host domain reset during the measurement drops the request and its hold,
+because a cut measurement can leave an input anywhere below its power-up tap.
+Once the reset has ended and ``link_up`` is low in the host domain, every
+input is loaded back to its power-up tap under a new hold. If the link has
+come up meanwhile, the load waits until it falls, because it would otherwise
+move taps under a live link. The measurement runs again at the next accepted
+request.
 
 We moved the measurement from the host domain's first reset release to the
 first request because a board configured while its peer runs would otherwise
