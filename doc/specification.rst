@@ -1170,8 +1170,8 @@ or three host cycles late. A write accepted in that window would find the link
 already up, and a hold could then only drop the link or move a tap under it.
 A write that meets the rise of ``link_up`` is now either refused or held, and
 in both cases no tap moves while ``link_up`` is high. A step holds the link
-for about 0.2 us, and a write that runs the power-up measurement for about
-22 us.
+for about 0.2 us, and a write that runs the power-up measurement for as long
+as the measurement takes (7 us with every tap at 40).
 
 A request that has no answer within 1024 host cycles (17 us), as when the core
 clock has stopped, is withdrawn and its write is answered with NAK. Only the

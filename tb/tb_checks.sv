@@ -374,6 +374,28 @@ bind c2c_row_scheduler tb_tx_fill_check #(.LANES(c2c_pkg::LANES), .LEVEL_W(LEVEL
                                           .LIMIT(c2c_pkg::TX_FILL_ROWS))
   tx_fill_check (.clk(clk), .rst(rst), .wr_level(wr_level), .wr_active(wr_active));
 
+// A receive delay may move only while link_up is low: no LOADN low and no rising MOVE while it
+// is high, and link_up never rises on a LOADN still low.
+module tb_delay_move_check (
+  input logic [7:0] loadn,
+  input logic [7:0] move,
+  input logic       link_up
+);
+
+  logic [7:0] move_was = '0;
+
+  always @(loadn or move or link_up) begin
+    if (link_up === 1'b1 && (loadn !== 8'hFF || (move & ~move_was) != '0))
+      tb_checks_pkg::report($sformatf("%m: receive delay LOADN %02h, MOVE %02h from %02h with link_up high",
+                                      loadn, move, move_was));
+    move_was = move;
+  end
+
+endmodule
+
+bind c2c_board_top tb_delay_move_check delay_move_check (
+  .loadn(delay_loadn), .move(delay_move), .link_up(led_status[0]));
+
 bind c2c_async_fifo tb_fifo_overflow_check
   fifo_overflow_check (.wr_clk(wr_clk), .wr_rst(wr_rst), .wr_en(wr_en), .wr_full(wr_full),
                        .wr_active(wr_active));

@@ -42,6 +42,7 @@
 `include "top_eye_scan_flip.svh"
 `include "top_eye_scan_void.svh"
 `include "top_delay_refused.svh"
+`include "top_delay_linkup.svh"
 `include "top_calibrated_powerup.svh"
 `include "top_mem_engine_common.svh"
 `include "top_mem_engine.svh"
@@ -102,6 +103,7 @@ task automatic run_test(input string name);
   else if (name == "top_eye_scan_flip") run_eye_test(name);
   else if (name == "top_eye_scan_void") run_eye_test(name);
   else if (name == "top_delay_refused") run_eye_test(name);
+  else if (name == "top_delay_linkup") top_delay_linkup();
   else if (name == "top_calibrated_powerup") run_eye_test(name);
   else if (name == "top_calibrated_powerup_missing") run_eye_test(name);
   else if (name == "top_mem_engine") run_engine_test(name);
