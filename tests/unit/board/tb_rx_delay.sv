@@ -122,7 +122,14 @@ module tb_rx_delay;
     end
   end
 
-  always @(posedge link_hold) hold_rises++;
+  realtime hold_rose_at;
+  realtime hold_fell_at;
+
+  always @(posedge link_hold) begin
+    hold_rises++;
+    hold_rose_at = $realtime;
+  end
+  always @(negedge link_hold) hold_fell_at = $realtime;
   always @(negedge link_up) if (!por) link_falls++;
 
   // RESULTS
@@ -534,7 +541,9 @@ module tb_rx_delay;
           good = good && activity() == activity_before && taps_are_kept() && data == ctrl_before;
         end
         good = good && link_falls == falls_before;
-        $display("INFO offset %0d: core %b host %b, %s", offset, core_seen, host_seen, error ? "NAK" : "ACK");
+        if (error) $display("INFO offset %0d: core %b host %b, NAK", offset, core_seen, host_seen);
+        else       $display("INFO offset %0d: core %b host %b, ACK, hold %0.0f ns", offset, core_seen, host_seen,
+                            (hold_fell_at - hold_rose_at) / 1000.0);
       end
       check("writes across the rise: held ones before link_up, refused ones move nothing, link never dropped",
             good && hold_faults == 0);
