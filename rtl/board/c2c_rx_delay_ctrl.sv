@@ -41,10 +41,14 @@ module c2c_rx_delay_ctrl #(
   // the two bits may share one synchronizer.
   logic       link_up_host;
   logic [7:0] cflag_host;
-  logic       hold_request;
   logic       request_core;
   logic       granted_core, refused_core;
   logic       granted_host, refused_host;
+
+  // The request has a power-up value, so the core sees a clean 0 before the USB clock starts.
+  /* verilator lint_off PROCASSINIT */
+  logic       hold_request = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   c2c_sync_bit #(.WIDTH(1)) link_sync (.clk(clk_host), .d(link_up), .q(link_up_host));
   c2c_sync_bit #(.WIDTH(8)) cflag_sync (.clk(clk_host), .d(delay_cflag), .q(cflag_host));
