@@ -3,19 +3,22 @@
 # is model[:SWITCH[+SWITCH]], each switch a constant set from 0 to 1.
 
 MODEL_DIR   := model
-MODEL_BUILD := build/mem/model
+MODEL_BUILD := $(BUILD)/mem/model
 RUMUR_FLAGS := --threads 2
 MODEL_CC    := cc -O2 -mcx16
 
-# The three message runs go in parallel, then the tag pipeline.
+# The three message runs go in parallel, then the two tag pipeline runs.
 MODEL_WAVES := "c2c_messages c2c_messages:PATTERN_RUN c2c_messages:PATTERN_FAULT_RUN" \
-               "c2c_tag_pipeline"
+               "c2c_tag_pipeline c2c_tag_pipeline:TIMER_RUN"
 MODEL_BUGS  := c2c_messages:BUG_NO_GEN_CHECK c2c_messages:BUG_FREE_ON_TIMEOUT \
                c2c_messages:BUG_RESPONSE_PRIORITY \
                c2c_messages:PATTERN_RUN+BUG_PEER_KEEPS_LINK \
                c2c_messages:PATTERN_RUN+BUG_REQUEST_NOT_HELD \
                c2c_messages:PATTERN_RUN+BUG_ABORT_OWN_REQUEST_ONLY \
-               c2c_tag_pipeline:BUG_NO_BYPASS c2c_tag_pipeline:BUG_NO_SQUASH
+               c2c_tag_pipeline:BUG_NO_BYPASS c2c_tag_pipeline:BUG_NO_SQUASH \
+               c2c_tag_pipeline:BUG_TAG_AT_STAGE c2c_tag_pipeline:BUG_PICK_WAITS_ON_READ \
+               c2c_tag_pipeline:BUG_OLD_FRAME_TAKES_TAG c2c_tag_pipeline:BUG_POSTED_SLOT_KEPT \
+               c2c_tag_pipeline:BUG_STAGE_NOT_MASKED
 
 # $(call model_build,ENTRY) sets $$m, $$run and $$bin and builds the verifier
 define model_build
