@@ -13,6 +13,7 @@ const
 
   MEM_TAGS: 2;
   CTL_TAG: 2;              -- tags 0..1 memory, tag 2 control
+  UNUSED_TAG: CTL_TAG + 1; -- a tag field value that is never sent
   VERSIONS: 2 - PATTERN_RUN - PATTERN_FAULT_RUN;   -- writes by side A
   B_TAGS: 1;               -- side B reads A's memory on this many tags
   FAULTS: 1 - PATTERN_RUN;
@@ -33,6 +34,7 @@ const
 type
   side_t: 0..1;
   tag_t: 0..CTL_TAG;
+  tag_field_t: 0..UNUSED_TAG;
   ver_t: 0..VERSIONS;
   count_t: 0..WIRE_DEPTH;
   queue_count_t: 0..QUEUE_DEPTH;
@@ -45,7 +47,7 @@ type
 
   frame_t: record
     kind: kind_t;
-    tag: tag_t;
+    tag: tag_field_t;
     stale: boolean;        -- the initiator's generation has advanced since issue
     value: ver_t;          -- write version, or read data
     status: status_t;
@@ -401,6 +403,9 @@ begin
   if f.stale & BUG_NO_GEN_CHECK = 0 then
     return;                                  -- stale, discarded and counted
   endif;
+  if f.tag = UNUSED_TAG then
+    return;                                  -- no such tag, discarded and counted
+  endif;
 
   switch tags[s][f.tag].state
   case TAG_RETIRED:
@@ -734,6 +739,19 @@ ruleset s: side_t do
   begin
     pop_wire(s);
   end;
+
+  -- A bit error in the tag field of a response header can give a tag that
+  -- is never sent (9 to 15 on the link).
+  ruleset i: count_t do
+    rule "response tag corrupted"
+      faults < FAULTS & i < wire[s].count & !is_request(wire[s].slot[i]) &
+      !is_marker(wire[s].slot[i]) & !wire[s].slot[i].stale
+    ==>
+    begin
+      faults := faults + 1;
+      wire[s].slot[i].tag := UNUSED_TAG;
+    end;
+  endruleset;
 
   rule "malformed frame dropped"
     wire[s].count > 0 & faults < FAULTS & !is_marker(wire[s].slot[0])
