@@ -18,7 +18,7 @@ MODEL_BUGS  := c2c_messages:BUG_NO_GEN_CHECK c2c_messages:BUG_FREE_ON_TIMEOUT \
                c2c_tag_pipeline:BUG_NO_BYPASS c2c_tag_pipeline:BUG_NO_SQUASH \
                c2c_tag_pipeline:BUG_TAG_AT_STAGE c2c_tag_pipeline:BUG_PICK_WAITS_ON_READ \
                c2c_tag_pipeline:BUG_OLD_FRAME_TAKES_TAG c2c_tag_pipeline:BUG_POSTED_SLOT_KEPT \
-               c2c_tag_pipeline:BUG_STAGE_NOT_MASKED
+               c2c_tag_pipeline:BUG_STAGE_NOT_MASKED c2c_tag_pipeline:BUG_READ_FIRST
 
 # $(call model_build,ENTRY) sets $$m, $$run and $$bin and builds the verifier
 define model_build
