@@ -1646,13 +1646,21 @@ scheduler builds one row in 8 cycles (160 ns against 165 ns).
 Round trip against the pool
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A read's tag is held from its request to the last reply beat written
-locally, and a write's from its header to the delivered response, because a
-write stages its payload into a free slot before it takes its tag. Seven tags
-carry 7 x 32,768 bits per tag lifetime. The lifetime of a 4 KB write with both sides
-writing, at 32 blocks of skew, is below. The averages hold in steady state,
-because a frame period of about 66 rows walks through the 64-row marker
-period.
+Each image has 8 memory tags, and a tag carries one 4 KB frame (32,768 bits)
+per lifetime, so the pool carries 8 x 32,768 bits per lifetime. A write's tag
+is held from its header to the accepted acknowledge, because a write stages
+its payload into a free TX frame buffer slot before it takes its tag. A
+read's tag is held from its request header until the initiator takes the
+reply header, which it does only once the previous reply has streamed to the
+memory port. The read's channel completes later, on the write response of its
+last local write, but by then the tag is already free.
+
+The tables give each lifetime at 32 blocks of skew, with every wait at its
+worst and on average. The averages hold in steady state, because a frame
+period of about 66 rows walks through the 64-row marker period. Each lifetime
+is the sum of the rounded steps shown.
+
+Writes, with both sides writing:
 
 .. list-table::
    :header-rows: 1
@@ -1683,10 +1691,10 @@ period.
      - 5.3 us
    * - Lifetime
      - 74.8 us
-     - 55.4 us
-   * - Rate of 7 tags
-     - 3.07 Gb/s
-     - 4.14 Gb/s
+     - 55.3 us
+   * - Rate of 8 tags
+     - 3.50 Gb/s
+     - 4.74 Gb/s
 
 A commit cannot start its burst before its last beat has arrived at the core
 rate, and then may wait for one read burst that was passed ahead of it
@@ -1695,30 +1703,134 @@ measured in the memory-path unit bench with the target's write stream beside
 one-at-a-time staging reads (``tests/unit/memhost/tb_mempath.sv``, 14.12 us).
 Staging, which reads 512 beats at the core rate (10.24 us) after at most one
 write burst already passed to the SDRAM (3.8 us), is outside the lifetime.
-While the engine stages, every tag can be out, and the staged frame takes
-the first tag to return.
+The same bench measures it at 10.44 us on average. While the engine stages,
+every tag can be out, and the staged frame takes the first tag to return.
+
+Reads, with both sides reading:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Worst
+     - Average
+   * - Request waits behind the reply that our framer is sending
+     - 10.8 us
+     - 5.4 us
+   * - Request row, TX lane FIFO, wire, skew
+     - 7.3 us
+     - 7.3 us
+   * - Release at the target
+     - 10.6 us
+     - 5.3 us
+   * - Read 512 beats from SDRAM into the reply slot
+     - 14.1 us
+     - 10.4 us
+   * - Send 515 blocks, with markers and a request beside it
+     - 10.8 us
+     - 10.8 us
+   * - TX lane FIFO, wire, skew
+     - 7.1 us
+     - 7.1 us
+   * - Release at the initiator
+     - 10.6 us
+     - 5.3 us
+   * - Previous reply streams to the memory port
+     - 10.2 us
+     - 0
+   * - Lifetime
+     - 81.5 us
+     - 51.6 us
+   * - Rate of 8 tags
+     - 3.22 Gb/s
+     - 5.08 Gb/s
+
+The TX arbiter alternates, so a request waits for one response frame at most.
+The reply slot is filled the way staging fills a TX slot, 512 beats at the
+core rate after at most one write burst, so it has the same worst case and we
+take the staging average for it. The last step is bounded by the previous
+reply's own stream, 512 beats at the core rate (10.24 us). Two 4 KB replies
+are released at least one marker period (10.56 us) apart, because the later
+one's 515 blocks lie between their ENDs, so in steady state the wait is 0. We
+count it at its bound in the worst case all the same. The initiator also
+holds a reply header while six local writes wait for their write responses,
+which cannot happen at one reply in 10 us.
+
+Mixed traffic, where each side's tags carry its writes and its reads, adds two
+waits to a read. The target takes the next request header only after a
+write's 512 beats have streamed to the memory port (10.24 us), and a read
+request that follows a write frame on the wire is usually released with it.
+The reply then waits behind the write frame that the peer's framer is
+sending, because the arbiter alternates (10.8 us). A reply that followed a
+write frame is released at least two frame periods after the reply before it,
+so the wait for the previous reply drops out. Writes keep the lifetime above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Worst
+     - Average
+   * - Request waits behind the reply that our framer is sending
+     - 10.8 us
+     - 5.4 us
+   * - Request row, TX lane FIFO, wire, skew
+     - 7.3 us
+     - 7.3 us
+   * - Release at the target
+     - 10.6 us
+     - 5.3 us
+   * - Target streams a write released with the request
+     - 10.2 us
+     - 5.1 us
+   * - Read 512 beats from SDRAM into the reply slot
+     - 14.1 us
+     - 10.4 us
+   * - Reply waits behind the peer's write frame
+     - 10.8 us
+     - 5.4 us
+   * - Send 515 blocks, with markers and a request beside it
+     - 10.8 us
+     - 10.8 us
+   * - TX lane FIFO, wire, skew
+     - 7.1 us
+     - 7.1 us
+   * - Release at the initiator
+     - 10.6 us
+     - 5.3 us
+   * - Read lifetime
+     - 92.3 us
+     - 62.1 us
+   * - Write lifetime, as above
+     - 74.8 us
+     - 55.3 us
+   * - Mean lifetime
+     - 83.6 us
+     - 58.7 us
+   * - Rate of 8 tags
+     - 3.14 Gb/s
+     - 4.47 Gb/s
+
+With equal read and write payload, the pool needs one read lifetime and one
+write lifetime for every two frames, so its rate follows from the mean. That
+rate is the payload of each direction, because each direction carries one
+side's writes and the other side's replies.
+
+With every wait at its worst in the same lifetime, 8 tags carry 3.50 Gb/s of
+writes, 3.22 Gb/s of reads and 3.14 Gb/s of mixed traffic. Each is above the
+3.02 Gb/s that the link allows, so the link and not the pool sets the rate in
+every phase. The mixed figure has the least margin, 4%. The plan's round trip
+(Chip-to-chip link architecture, section Budgets) was 46 us. Release gating
+adds 21.1 us to it at worst, and mixed traffic adds two more waits of 10.2
+and 10.8 us to a read.
 
 The averages do not always hold. When the pool sets the pace, a write's
 header leaves as a response frees a tag, so the frame period locks to the
 response timing instead of walking through the marker period, and the waits
 can settle near their worst. With the tag taken at issue, as in release 1.3,
 the host program's 2 MB run settled there at 2.888 Gb/s each way while the
-testbench's run of the same traffic reached 3.009 Gb/s.
-
-A 4 KB read with both sides reading has the same shape. Its request waits
-behind the current reply (10.8 us worst), the target reads the SDRAM into the
-reply slot (14.1 us), and the initiator writes the reply into local SDRAM
-(17.6 us) before the tag is free. Its lifetime is 89.1 us worst and 65.9 us on
-average, 2.57 and 3.48 Gb/s.
-
-With every wait at its worst in the same lifetime, 7 tags carry 3.07 Gb/s of
-writes, above the 3.02 Gb/s that the link allows, so the link sets the write
-rate. Reads keep 2.57 Gb/s at worst, below the 2.9 Gb/s target. That needs
-each of four waits at its worst at once, and the full-length runs count the
-cycles in which a request waits for a free tag. The plan's round trip
-(Chip-to-chip link architecture, section Budgets) was 46 us. Release gating
-adds 21.1 us to it at worst, and the local write of a read reply adds up to
-17.6 us, because the tag is held while it runs.
+testbench's run of the same traffic reached 3.009 Gb/s. The full-length runs
+count the cycles in which a request waits for a free tag.
 
 Memory port and SDRAM
 ~~~~~~~~~~~~~~~~~~~~~
