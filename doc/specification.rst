@@ -2119,47 +2119,71 @@ Protocol models
 The ordering, tag and loss rules are model-checked in Murphi with two models.
 The message model covers both sides' initiators, targets and TX arbiters with
 lane loss, dropped frames, core resets, timeouts and pattern mode on each
-direction. The tag-pipeline model follows the bridge's tag table cycle by
-cycle. Their findings, and the points that their writer had to decide, are
-listed below.
+direction. The tag-pipeline model follows the initiator's tag table and its
+write staging cycle by cycle. Their findings, and the points that their
+writer had to decide, are listed below.
 
-Both models run with ``make model`` (rumur, two threads each). The message
-model runs in three settings in parallel and finishes in under five minutes.
-The message model follows each frame to its END or ABORT, or to neither when
-a fall of ``link_up`` cuts it, and keeps per side whether the RX framer holds
-a frame open. It asserts that no START reaches a framer holding a frame
-open. The figures below are from the run record of 2026-12-22 on the message
-model with cut frames (rumur 2025.02.02, two threads).
+Both models run with ``make model`` (rumur), each run limited to five
+minutes. The message model follows each frame to its END or ABORT, or to
+neither when a fall of ``link_up`` cuts it, and keeps per side whether the RX
+framer holds a frame open. It asserts that no START reaches a framer holding
+a frame open. Its tags are values of the header field. Two memory tags stand
+for the eight, the control tag is a value of its own, and one more value
+stands for the unused tags 9 to 15. A bit error in a response's tag field may
+turn it into that value, and the initiator must discard the response, which
+then ends its command by the timeout like a dropped frame.
+
+The tag-pipeline model has two memory tags standing for the eight, three TX
+frame buffer slots standing for the nine, the staging engine, two DMA
+channels and two generation changes. Channel 0 writes and channel 1 reads or
+writes, so a read waiting for a tag meets a write that can stage, and two
+writes meet at the engine. Two memory tags are the smallest pool in which the
+lookup and the commit stage allocate different tags in consecutive cycles and
+in which every tag is held while a staged frame and a read both wait. The
+slots keep the design's rule of one more than the memory tags. The model runs
+twice. The staging run has one timeout and no control requests. The timer
+run has the control registers as a third requester, two timeouts and read
+frames only, which is the scope of the model before write staging. With
+three memory tags the timer run took 301 s (2,288,608 states), over the
+limit, and we did not try three in the staging run.
+
+The figures below are from ``make model`` on 2026-12-23, one run at a time on
+three threads of a shared machine (rumur 2025.02.02).
 
 .. list-table::
    :header-rows: 1
 
-   * - Model and setting
+   * - Model and run
      - States
      - Time
    * - Message model, one fault
-     - 1,087,534
-     - 134 s
+     - 1,115,738
+     - 126 s
    * - Message model, pattern mode on both sides, no fault
      - 716,294
-     - 96 s
+     - 85 s
    * - Message model, pattern mode on side A, one fault
-     - 986,361
-     - 140 s
-   * - Tag pipeline
-     - 126,441
-     - 43 s
+     - 1,010,799
+     - 116 s
+   * - Tag pipeline, write staging and the pick
+     - 2,214,588
+     - 160 s
+   * - Tag pipeline, timers and the control tag
+     - 219,616
+     - 15 s
 
-Eight planted faults, one at a time, are each caught. The eighth writes the
-ABORT only at the side's own pattern request, and fails in the pattern-mode
-setting with a START inside a frame that a ``link_up`` fall left open. What the models leave
-out is listed in the models' own notes in ``model/``.
+Fourteen planted faults, one at a time, are each caught. Six of them are in
+the write staging step and the pick, and they are the six findings of that
+step below. What the models leave out is listed in the models' own notes in
+``model/``.
 
 Findings
 ~~~~~~~~
 
-Each finding is now a rule of this specification and a case under
-``tests/cases/protocol/``.
+Each finding is now a rule of this specification. The findings up to
+``pattern_peer_fall_closes_frame`` are cases under ``tests/cases/protocol/``.
+The six of the write staging step are not yet cases there, and their event
+sequences are given in the tag-pipeline model's notes.
 
 .. list-table::
    :header-rows: 1
@@ -2210,6 +2234,29 @@ Each finding is now a rule of this specification and a case under
      - planted fault, ABORT only at the side's own pattern request
      - A frame cut by any fall of ``link_up``, the peer's flagged marker row
        included, is closed with ABORT in the next row.
+   * - ``write_tag_after_staging``
+     - planted fault, the tag taken with the slot at issue
+     - A write frame holds a tag only from its posted header on.
+   * - ``write_passes_waiting_read``
+     - planted fault, the pick waits on a read without a tag
+     - The pick passes over channels that cannot act, so a read waiting
+       for a tag never holds back another channel's staging.
+   * - ``staged_frame_ahead_of_read``
+     - planted fault, issue ahead of the staged frame's tag
+     - A staged frame takes a freed tag ahead of a waiting read.
+   * - ``link_loss_as_staging_ends``
+     - planted fault, no generation check on the staged frame's tag
+       request
+     - A frame of an old generation takes no tag, and its channel ends
+       once with an error.
+   * - ``posted_slot_returns_at_link_loss``
+     - planted fault, posted slots kept at a generation change
+     - A generation change returns the slot of every header still in the
+       post queue.
+   * - ``second_write_waits_for_engine``
+     - planted fault, a staging grant in the commit stage not seen
+     - A write channel is not picked while another write's grant is in the
+       commit stage, because the engine is still idle there.
 
 Decisions
 ~~~~~~~~~
@@ -2234,6 +2281,16 @@ To write the models we had to decide these points, and the RTL follows them:
   means the outcome at the target is unknown.
 - The initiator's tag pipeline has two stages. Lookup takes one event a
   cycle in the order response, release of a failed write frame, lowest
-  expired timer, issue. A grant masks its channel until the allocation is
-  committed, and a commit to a tag wins over setting its expired flag in the
-  same cycle.
+  expired timer, a staged frame's tag, issue. A grant masks its channel
+  until the allocation is committed, and a commit to a tag wins over setting
+  its expired flag in the same cycle.
+- The pick is round-robin over the channels that can act in this cycle, a
+  write channel when a TX frame buffer slot is free and the engine is idle
+  with no staging grant in the commit stage, and a read channel when a
+  memory tag is free. The pointer moves past the channel served.
+- A frame whose staging meets a generation change keeps its slot until the
+  engine has drained its read, and no write is picked until then. A frame
+  waiting for its tag when the generation changes leaves the engine in the
+  next cycle without a tag.
+- A response whose tag field holds a value above the control tag is
+  discarded and counted as stale, like any response that does not match.

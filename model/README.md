@@ -1,19 +1,28 @@
 # Protocol models
 
-We check the ordering, tag and loss rules of the remote-memory protocol with two Murphi models before trusting the bridge and DMA RTL. `make model` builds them with rumur and runs each on two threads. The message model runs in three settings at once, chosen by the switches PATTERN_RUN and PATTERN_FAULT_RUN, and the tag pipeline follows. Then one fault at a time is planted in a copy of a model and each copy must fail.
+We check the ordering, tag and loss rules of the remote-memory protocol with two Murphi models before trusting the bridge and DMA RTL. `make model` builds them with rumur and runs the three message settings in parallel (switches PATTERN_RUN and PATTERN_FAULT_RUN), then the two tag pipeline runs (switch TIMER_RUN), each on the threads that RUMUR_FLAGS gives and stopped after five minutes. Then one fault at a time is planted in a copy of a model and each copy must fail.
 
 | Model | Setting | What it covers | States | Time |
 |---|---|---|---|---|
-| c2c_messages.m | none | frames between two sides, links, tags, generations, target, TX arbiter, one fault | 1,087,534 | 134 s |
-| c2c_messages.m | PATTERN_RUN | pattern mode set and cleared by both hosts, no fault | 716,294 | 96 s |
-| c2c_messages.m | PATTERN_FAULT_RUN | pattern mode set and cleared by A, one fault | 986,361 | 140 s |
-| c2c_tag_pipeline.m | | the initiator's tag table pipeline, cycle by cycle | 126,441 | 43 s |
+| c2c_messages.m | none | frames between two sides, links, tags, generations, target, TX arbiter, one fault | 1,115,738 | 126 s |
+| c2c_messages.m | PATTERN_RUN | pattern mode set and cleared by both hosts, no fault | 716,294 | 85 s |
+| c2c_messages.m | PATTERN_FAULT_RUN | pattern mode set and cleared by A, one fault | 1,010,799 | 116 s |
+| c2c_tag_pipeline.m | none | the tag table pipeline with write staging, TX buffer slots and the channel pick | 2,214,588 | 160 s |
+| c2c_tag_pipeline.m | TIMER_RUN | the tag table pipeline with two timeouts and the control tag, reads only | 219,616 | 15 s |
 
-The figures are from the run that added cut frames, on a shared machine, with the four waves run one after another on two cores (MODEL_WAVES given on the command line). The whole of `make model` with the eight planted faults took 569 s. Cutting frames at every fall, bond losses included, took the setting with one fault from 914,402 states to 1,087,534.
+The figures are from the run of 2026-12-23 on a shared machine, with the five runs one after another on three threads:
+
+```
+make model BUILD=... RUMUR_FLAGS="--threads 3" MODEL_WAVES='"c2c_messages" "c2c_messages:PATTERN_RUN" "c2c_messages:PATTERN_FAULT_RUN" "c2c_tag_pipeline" "c2c_tag_pipeline:TIMER_RUN"'
+```
+
+The whole target with the fourteen planted faults took 720 s. An earlier run of the same command on a busier machine took 208 s for the staging run, so its margin against the five minutes is thin when the machine is loaded.
 
 ## Message model
 
-Side A has two memory tags, on which it writes and reads the one address of B's memory, and the control tag. Side B reads A's memory on one tag, so responses and requests meet in both TX arbiters. Each direction holds two frames in flight and A writes two versions, or one frame and one version in the pattern settings. One fault is allowed per run: a lane loss, a dropped frame, a core reset, a memory abort at the target, or the timeout of a command that is merely slow. A command whose frames are all gone may time out at any time, unless the peer's flagged marker row is on its way.
+Side A has two memory tags, on which it writes and reads the one address of B's memory, and the control tag. Side B reads A's memory on one tag, so responses and requests meet in both TX arbiters. Each direction holds two frames in flight and A writes two versions, or one frame and one version in the pattern settings. One fault is allowed per run: a lane loss, a dropped frame, a response whose tag field is corrupted, a core reset, a memory abort at the target, or the timeout of a command that is merely slow. A command whose frames are all gone may time out at any time, unless the peer's flagged marker row is on its way.
+
+The tag of a frame is the value of its header field. The two memory tags stand for the eight of the four-bit field, the control tag is a value of its own, and one more value stands for 9 to 15, which are never sent. A bit error in a response's tag field can give that value, since the link has no checksum. The initiator discards such a response and counts it as stale, so its command ends by the timeout as after a dropped frame. A bit error that turns one sent tag into another is not modelled. In the RTL a memory response that becomes the control tag fails the class match and is discarded too. Adding the corrupted tag took the setting with one fault from 1,087,534 states to 1,115,738.
 
 Keeping the generation as a stale flag on each frame, with the fields of a stale response dropped, took the setting without pattern mode from 2,089,425 states to 914,402 with the same properties.
 
@@ -76,13 +85,59 @@ Left out to stay under five minutes: pattern mode on both sides together with a 
 
 ## Tag pipeline model
 
-The lookup stage takes one event a cycle, a response header first, then the lowest expired timer, then a tag request, and reads the tag table with the commit stage's write bypassed in. The commit stage writes the table one cycle later. These are the RTL's rules:
+The lookup stage takes one event a cycle: a response header first, then the release of a write frame that failed to stage, the lowest expired timer, the tag of a staged write frame, and last an issue, with the control registers ahead of the channels. It reads the tag table with the commit stage's write bypassed in, and the commit stage writes the table one cycle later. These are the RTL's rules:
 - a grant masks the requester until its allocation has been committed;
 - a generation change squashes both stages, frees every tag and ends every busy command with an error;
 - a timer sees the registered state, and a commit to the same tag in the same cycle wins over setting its expired flag;
 - a timeout that finds its tag no longer busy only clears the flag.
 
-The model has three memory tags and the control tag, two channels and the control requester, two generation changes and two timeouts. The RTL adds a release event for a write frame whose local read failed; it is ordered between responses and timeouts and uses the accepted-response action on the table.
+A write channel's grant takes the lowest free TX frame buffer slot, and the staging engine starts on it when the grant commits. The staging read ends good or with an error (a read error or an SDRAM abort) at a time the model chooses. A good frame asks for a tag, and its allocation posts the header with the slot beside it. A failed frame goes to release, which ends its channel with an error and frees the slot. The framer takes a posted header and later returns its slot, at any time, also after the response or a generation change. A generation change ends the frame in the engine with an error, flushes the post queue and so frees the slots of posted headers. The engine drops a frame of an old generation without a tag once its read has drained, and no write is picked until then.
+
+The pick is round-robin over the channels that can act in this cycle: a write channel when a slot is free, the engine idle and no staging grant in the commit stage, and a read channel when a memory tag is free. The pointer moves past the channel served.
+
+The clock rule is one core cycle, with a response header, an expiring timer and a generation change as its inputs, because the pipeline uses them in the cycle in which they arrive. The other inputs are rules that fire between two clock rules, which is the same as a change at the earlier clock edge: a requester raising its request, the end of a staging read, the framer taking a posted header and the framer returning a slot.
+
+The model has two memory tags standing for the eight, three slots standing for the nine, two channels and two generation changes. Channel 0 writes and channel 1 reads or writes, so a read waiting for a tag meets a write that can stage, and two writes meet at the engine. Two memory tags are the smallest pool in which the two stages allocate different tags in consecutive cycles and in which every tag is held while a staged frame and a read both wait. The rules treat the tags alike apart from the lowest-free pick, so more tags add states and no new order of events. It runs twice:
+- the staging run, with one timeout and no control requests;
+- TIMER_RUN, with the control registers as a third requester, two timeouts and read frames only, which is the scope of the model before write staging.
+
+Three memory tags in TIMER_RUN took 301 s for 2,288,608 states, and the staging run with the control requester had passed 2.6 million states in 280 s on one thread without finishing, so both were cut to the sizes above.
+
+The properties are:
+- a busy tag has one live command, and an expired flag belongs to a busy tag or is about to clear;
+- a slot has one holder at a time (the commit stage, the engine, the post queue or the framer), and no two posted headers name one slot;
+- a posted slot belongs to a posted write that holds a tag, and a write holds a tag only from its posted header on;
+- a frame of an old generation never takes a tag;
+- every frame of a channel is counted once, as a busy tag or as the frame in the engine, and ends once;
+- a cycle without an event never passes over a channel that can act, and a read never takes the tag that a staged frame waits for;
+- from every state, every request can be granted, every command can complete, every slot can be free again and every channel's frames can end (rumur liveness).
+
+Left out: the order of the RTL's post queue (the framer may take posted headers in any order), byte counts and frame sizes, the response router and the local write of a reply (a read frame ends when its response is accepted), the link state (issue may start in the cycle after a generation change), REINIT and REMOTE_RESET, which are posted without a tag, and fairness between two channels that can both act, which the model follows but does not assert. The RTL's commit register carries the slot in its tag field for a staging grant and 0 for a release, and the timer then holds back the expired flag of the tag with that number for one cycle. The model holds it back only for a commit that names a tag. The RTL's extra cycle delays a timeout by one cycle and changes none of the properties.
+
+## Write staging faults and their sequences
+
+No run of the real model failed. Each of the six planted faults of the write staging step fails, and its shortest trace (one thread) is a case for the memory unit bench. The sequences below are the traces in terms of the RTL with eight tags.
+
+| Case | Fault | Caught by |
+|---|---|---|
+| write_tag_after_staging | BUG_TAG_AT_STAGE, the tag taken with the slot at the grant | a write holds a tag only from its posted header on |
+| write_passes_waiting_read | BUG_PICK_WAITS_ON_READ, the pick of release 1.3 | a channel that could act was passed over |
+| staged_frame_ahead_of_read | BUG_READ_FIRST, issue ahead of the staged frame's tag | a read took the tag that a staged frame waited for |
+| link_loss_as_staging_ends | BUG_OLD_FRAME_TAKES_TAG, no generation check on the tag request | a frame of an old generation took a tag |
+| posted_slot_returns_at_link_loss | BUG_POSTED_SLOT_KEPT, posted slots kept at a generation change | a posted slot belongs to a posted write with a tag |
+| second_write_waits_for_engine | BUG_STAGE_NOT_MASKED, a staging grant in the commit stage not seen | every frame of a channel is counted once |
+
+write_tag_after_staging. A write of one frame is started with every tag free. No tag may be busy while the frame stages, and its tag is allocated only after the last staged beat. The memory unit tests write_tag_after_staging and write_timer_from_header already check this.
+
+write_passes_waiting_read. Responses are withheld. Channel 1 starts a read of at least nine frames and takes all eight tags. Channel 0 then starts a write of at least two frames, is picked with the pointer past channel 1, stages its first frame and waits for a tag, and the pointer now stands on channel 1. One read reply is released, and the staged frame takes the freed tag. Channel 1 still waits with a read and no tag is free. Expected: channel 0's second frame is granted a slot in the next cycle in which the engine is idle, and stages while every tag is held. With the pick of release 1.3 nothing issues until another tag is freed, and channel 1's read then takes it first.
+
+staged_frame_ahead_of_read. This is the step in the middle of the sequence above: a staged frame waiting for its tag and a read waiting on another channel meet on one freed tag. Expected: the staged frame's header is offered within 4 cycles of the response that freed the tag, with that tag, and the read keeps waiting. The model's shortest trace has free tags and the read raised in the cycle in which the staging read ends, and the staged frame must still be served first.
+
+link_loss_as_staging_ends. Every tag is free. A write of one frame is started, and link_down is pulsed so that the initiator's generation change falls in the cycle after the last staged beat, when the frame first asks for its tag. The pulse is swept over a few cycles around that point. Expected: no tag is allocated and no header offered for the frame in the new generation, the channel ends once with done and error, the slot is free again, and a transfer after the link returns can use all eight tags and nine slots.
+
+posted_slot_returns_at_link_loss. A write of one frame stages and takes its tag, and the framer holds ini_tx_ready low, so the header stays in the post queue. link_down is pulsed. Expected: the slot is free in the new generation without a return from the framer, no header of the old generation is offered, and a write of nine frames after the link returns stages into all nine slots while its responses are withheld.
+
+second_write_waits_for_engine. Channels 0 and 1 start writes in the same cycle with every tag and slot free. Channel 0 is granted first. Expected: channel 1 is not granted while channel 0's grant is in the commit stage, its first frame starts staging only after channel 0's frame has left the engine, and every frame is staged into its own slot, posted once and completed without error.
 
 ## Findings
 
@@ -100,3 +155,9 @@ The model has three memory tags and the control tag, two channels and the contro
 | pattern_flag_drops_peer_link | planted fault: peer keeps link_up at the flag | the peer's link_up falls at the flagged marker row, so its command ends with an error and never by timeout |
 | pattern_request_cleared_before_marker | planted fault: request not held | a request taken sends at least one flagged marker row even if cleared at once |
 | pattern_peer_fall_closes_frame | planted fault: ABORT only at the side's own request | the row scheduler closes a frame left open by any fall of link_up with ABORT, so the peer never holds it open through a pattern period |
+| write_tag_after_staging | planted fault: tag taken at the grant | a write takes its tag only when its payload is staged |
+| write_passes_waiting_read | planted fault: the pick waits on a read | the pick passes over channels that cannot act |
+| staged_frame_ahead_of_read | planted fault: issue ahead of the staged frame | a staged frame takes a freed tag ahead of a waiting read |
+| link_loss_as_staging_ends | planted fault: no generation check on the tag request | a frame of an old generation takes no tag |
+| posted_slot_returns_at_link_loss | planted fault: posted slots kept | a generation change frees the slots of posted headers |
+| second_write_waits_for_engine | planted fault: staging grant in the commit stage not seen | no write is picked while a staging grant is in the commit stage |
