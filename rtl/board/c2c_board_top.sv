@@ -260,6 +260,7 @@ module c2c_board_top #(
   c2c_mem_engine u_mem_engine (
     .clk_core            (clk_core),
     .rst_core            (rst_core),
+    .por                 (por),
     .reg_req_valid       (engine_req_valid),
     .reg_req_ready       (engine_req_ready),
     .reg_req_write       (bridge_req_write),

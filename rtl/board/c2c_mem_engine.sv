@@ -1,9 +1,12 @@
 // Memory engine and traffic meter, sharing the memory port with the subsystem ahead of the speed bridge.
 module c2c_mem_engine
   import c2c_board_pkg::*;
-(
+#(
+  parameter int INIT_DEADLINE = 20000   // core cycles from the end of power-on, 400 us
+) (
   input  logic        clk_core,
   input  logic        rst_core,
+  input  logic        por,
 
   // BOARD REGISTERS
   input  logic        reg_req_valid,
@@ -95,11 +98,25 @@ module c2c_mem_engine
   // Power-up value and no reset, so only a new configuration brings the wait back. Until the
   // bridge first reports the port active, the subsystem sees it active and its commands wait,
   // because the first initialization (200 us) would otherwise end them with an error.
-  /* verilator lint_off PROCASSINIT */
-  logic first_init = 1'b1;
-  /* verilator lint_on PROCASSINIT */
+  // The wait ends at a deadline of twice the part's figure, counted from the end of power-on
+  // and kept through core resets. An SDRAM that is still in reset then has mem_active low, so
+  // every waiting command ends with an error instead of stalling the port for good.
+  localparam int DEADLINE_W = $clog2(INIT_DEADLINE + 1);
 
-  always_ff @(posedge clk_core) if (mem_active) first_init <= 1'b0;
+  /* verilator lint_off PROCASSINIT */
+  logic                  first_init = 1'b1;
+  logic [DEADLINE_W-1:0] init_cycles = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic                  init_expired;
+
+  assign init_expired = init_cycles == DEADLINE_W'(INIT_DEADLINE);
+
+  always_ff @(posedge clk_core) begin
+    if (por)                init_cycles <= '0;
+    else if (!init_expired) init_cycles <= init_cycles + 1'b1;
+
+    if (mem_active || init_expired) first_init <= 1'b0;
+  end
 
   assign sub_mem_active = first_init || mem_active;
 

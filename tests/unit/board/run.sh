@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Board logic: lint, pins, synthesis, pack, place and route with stand-in units, report parser,
-# the lane loopback simulation on the primitive models and the receive delay control.
+# the lane loopback simulation on the primitive models, the receive delay control and the first
+# SDRAM initialization deadline.
 set -u
 cd "$(dirname "$0")/../../.."
 
@@ -161,6 +162,25 @@ delay_verilator() {
   grep -q "^[1-9][0-9]* passed, 0 failed" "$WORK/rx_delay_verilator.out"
 }
 run rx_delay_verilator delay_verilator
+
+# FIRST SDRAM INITIALIZATION DEADLINE
+# The memory engine against the memory suite's bridge model, at the real count of 400 us.
+DEADLINE_SOURCES="rtl/board/c2c_board_pkg.sv rtl/board/c2c_mem_engine.sv tests/unit/memengine/tb_mem_bridge.sv tests/unit/board/tb_sdram_deadline.sv"
+deadline_build() {
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
+    --top-module tb_sdram_deadline -Mdir "$WORK/verilator_deadline" $DEADLINE_SOURCES \
+    > "$WORK/verilator_deadline_build.log" 2>&1 || { cat "$WORK/verilator_deadline_build.log"; return 1; }
+}
+
+deadline_case() {
+  timeout 300 "$WORK/verilator_deadline/Vtb_sdram_deadline" +test="$1" | tee "$WORK/deadline_$1.out"
+  grep -q "^[1-9][0-9]* passed, 0 failed" "$WORK/deadline_$1.out"
+}
+
+run sdram_deadline_build deadline_build
+for name in held early core_reset power_on_again; do
+  run sdram_deadline_$name deadline_case $name
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -42,6 +42,7 @@ module tb_mem_engine;
   // CLOCK AND RESET
   logic clk_core = 1'b0;
   logic rst_core = 1'b1;
+  logic por = 1'b1;
   logic sdram_up = 1'b0;
 
   always #10 clk_core = ~clk_core;
@@ -1281,6 +1282,7 @@ module tb_mem_engine;
 
     repeat (8) @(negedge clk_core);
     rst_core = 1'b0;
+    por = 1'b0;
     if (test_name != "first_init") begin
       repeat (4) @(negedge clk_core);
       sdram_up = 1'b1;

@@ -2,6 +2,9 @@
 module c2c_mem_engine (
   input  logic        clk_core,
   input  logic        rst_core,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        por,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        reg_req_valid,
   output logic        reg_req_ready,
   input  logic        reg_req_write,
