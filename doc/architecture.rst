@@ -141,7 +141,9 @@ from one of commit 89f61f5. They add up to 168.
      - order FIFOs of 16 for write responses and read data in registers.
        Fills and checks local SDRAM for the host, reads and writes one word,
        and counts the subsystem's memory traffic (Chip-to-chip link
-       interface, section Memory engine and traffic meter).
+       interface, section Memory engine and traffic meter). Holds the
+       subsystem's ``mem_active`` through the first SDRAM initialization, up
+       to its 400 us deadline.
      -
    * - Host bridge
      - ``c2c_host_bridge``

@@ -251,7 +251,10 @@ the core domain. Valid and ready transfer when both are high.
        after configuration takes the SDRAM part's power-up wait (200 us,
        Chip-to-chip link specification, section SDRAM part figures). Until
        it ends the board holds ``mem_active`` high and ``mem_cmd_ready``
-       low, so commands wait for it instead of ending with an error.
+       low, so commands wait for it instead of ending with an error. The
+       board stops holding it 400 us after power-on ends, and an SDRAM that
+       is not initialized by then takes ``mem_active`` low (same
+       specification, section First initialization).
 
 The board's speed bridge crosses the port to the sdram domain through four
 dual-clock FIFOs: commands (16), write data (1024 beats), read data (1024
@@ -1352,7 +1355,9 @@ Requests that meet the engine:
      - ends at once with done, error and cause 4
    * - any operation while the SDRAM is in its first initialization after
        configuration
-     - waits for it, then runs
+     - waits for it, then runs. If 400 us after power-on pass first, the
+       operation ends with done, error and cause 3, as does any operation
+       started later until the SDRAM is initialized.
    * - an SDRAM reset after the first initialization (``mem_active`` falls,
        or is low when the operation starts)
      - the operation ends with done, error and cause 3. Words of a fill may

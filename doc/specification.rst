@@ -1518,7 +1518,7 @@ crossing FIFOs, whose other side goes inactive at once.
        the words of a write that the reset cut.
      - The memory port is inactive until the SDRAM is initialized, except
        during the first initialization after configuration, when commands
-       wait for it (section SDRAM part figures). Commands
+       wait for it up to a deadline (section SDRAM part figures). Commands
        in flight end with TARGET_ERROR at the target, and the core aborts
        them and discards their remaining beats and late responses. Local DMA
        transfers that use the memory port end with an error. The link stays
@@ -1990,15 +1990,56 @@ that only configuration clears records the first completed initialization and
 selects the short one with CKE high after it. We decided that ``mem_active``
 rises only after initialization, about 200 us after the first sdram reset ends
 and under 1 us after a later one, and that the controller executes commands one
-at a time in the order it accepts them. The board's memory engine holds the
-subsystem's ``mem_active`` high until the bridge's first rises after
-configuration, and passes no command meanwhile, so a peer request that meets
-the first initialization waits for it, well inside the 1 ms response timeout.
-A later sdram reset takes ``mem_active`` low and still ends requests with an
-error. A refresh that falls due during a
+at a time in the order it accepts them. A refresh that falls due during a
 command waits for its end, so one gap can reach about 11 us (1100 cycles and a
 4 KB command), while the count of owed refreshes keeps the average at one every
 1100 cycles, 8192 in 63 ms. Up to 7 can be owed.
+
+First initialization
+~~~~~~~~~~~~~~~~~~~~
+
+The board's memory engine holds the subsystem's ``mem_active`` high through the
+first initialization after configuration and passes no command meanwhile, so a
+peer request that meets it waits instead of ending with TARGET_ERROR. The wait
+has one deadline, 400 us (20,000 core cycles) after power-on ends, which is
+where the first initialization starts. At the deadline the engine stops
+holding ``mem_active``, and the subsystem and the engine see the bridge's own
+value from then on. When the SDRAM is initialized by then, nothing changes. When
+it is not, ``mem_active`` falls, and the existing rules end every waiting and
+later memory access at once:
+
+- the target answers each queued memory request with TARGET_ERROR,
+- the initiator ends a reply write or a write staging with an error, so the
+  channel ends with done and error,
+- the memory engine ends its operation with cause 3.
+
+The link stays up and no tag times out. An SDRAM that leaves reset after the
+deadline still runs the first initialization with its 200 us wait, because
+only a completed initialization sets the configuration flag, and
+``mem_active`` rises at its end. Requests during that initialization end with
+an error, as after any later sdram reset.
+
+The count runs in the core domain from the fall of ``por``. A core reset
+does not restart it. Power-on from the reset pin restarts it, as it restarts
+the initialization, but only while the first initialization is still pending.
+
+We chose one deadline from the start of the initialization over a bound per
+request, because the target serves one request at a time and per-request
+bounds add up behind each other. The margins are as follows:
+
+- The first initialization ends 200.8 us after ``rst_sdram`` is released
+  (28,600 cycles of power-up wait and 85 for the precharge, refreshes and
+  mode register), and ``mem_active`` follows a few cycles later. That release
+  follows the end of power-on by a few cycles when PLL1 is locked, so the
+  deadline leaves about 199 us for a PLL1 that locks late.
+- No peer request reaches the target before our link is up, and the link
+  needs the core out of power-on, so a peer tag waits at most 400 us for the
+  deadline. The target then drains each queued write's payload at one beat a
+  cycle (10.24 us for 4 KB) and answers the 7 queued memory requests within
+  about 72 us. With the trip back and release gating, a peer tag ends at most
+  about 500 us after it was allocated, half the 1 ms response timeout.
+- In a late start the peer's first requests wait for an initialization that
+  ends about 201 us after power-on, so they complete without error.
 
 
 Protocol models
