@@ -19,7 +19,7 @@ MORE_TESTS="top_lane_hold12 top_relock_budget top_reset_tx_left top_reset_tx_rig
   top_peer_late_start+delayf_step_ps=20+osc_delay_b_us=200+host_clk_after_fclk_b_us=10
   top_peer_late_start+delayf_step_ps=20+osc_delay_b_us=200+host_clk_after_fclk_b_us=60
   top_peer_late_start+delayf_step_ps=20+osc_delay_b_us=200+host_clk_after_link_b
-  top_peer_late_start+delayf_step_ps=20+osc_delay_a_us=200+host_clk_after_fclk_a_us=0
+  top_peer_late_start+delayf_step_ps=20+osc_delay_a_us=200+host_clk_after_fclk_a_us=0 top_sdram_held_reset
   host_fault_injector host_bench_session+pattern_through_host"
 RATE_SELF_TEST=1
 HOST_SELF_TEST=1

@@ -54,6 +54,7 @@
 `include "loop_eye_scan_short.svh"
 `include "loop_rate.svh"
 `include "top_peer_late_start.svh"
+`include "top_sdram_held_reset.svh"
 
 task automatic run_test(input string name);
   if (name == "top_smoke") top_smoke();
@@ -116,6 +117,7 @@ task automatic run_test(input string name);
   else if (name == "loop_rate_write") run_loop_test(name);
   else if (name == "loop_rate_read") run_loop_test(name);
   else if (name == "top_peer_late_start") run_late_start_test();
+  else if (name == "top_sdram_held_reset") run_held_reset_test();
   else
     fail($sformatf("unknown test %s", name));
 endtask
