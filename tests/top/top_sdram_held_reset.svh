@@ -22,6 +22,13 @@ task automatic held_dma(input int board, input int channel, input logic [31:0] l
   reg_write(board, base + 4, 32'h6);
 endtask
 
+// Branches of a ?: on string literals are padded to one width, which prints a NUL
+function automatic string held_kind(input bit read);
+  if (read)
+    return "read";
+  return "write";
+endfunction
+
 function automatic string held_status_text(input logic [2:0] status);
   return status[0] ? "still busy" : status[2] ? "done with error" : status[1] ? "done without error" : "idle";
 endfunction
@@ -149,7 +156,7 @@ task automatic top_sdram_held_reset();
   for (int r = 0; r < 6; r++)
     claim(status[r] == 3'b110 && ended[r] >= deadline && ended[r] <= deadline + HELD_ERROR_BOUND_NS,
           $sformatf("%s's %s on channel %0d: %s %.1f us after the deadline", board_name(board_of[r]),
-                    read_of[r] ? "read" : "write", channel_of[r], held_status_text(status[r]),
+                    held_kind(read_of[r]), channel_of[r], held_status_text(status[r]),
                     (ended[r] - deadline) / 1000.0));
   mem_wait(B, 100, fill);
   claim(fill.finished && fill.status[2:1] == 2'b11 && fill.status[6:4] == 3'(MEM_CAUSE_SDRAM),
@@ -207,7 +214,7 @@ task automatic top_sdram_held_reset();
     #(1000);
   for (int r = 0; r < 6; r++)
     claim(status[r] == 3'b010, $sformatf("%s's %s on channel %0d after the release: %s", board_name(board_of[r]),
-                                         read_of[r] ? "read" : "write", channel_of[r], held_status_text(status[r])));
+                                         held_kind(read_of[r]), channel_of[r], held_status_text(status[r])));
   engine_backdoor_equal(B, B_REMOTE, 32'h2000, SEED_A, B_REMOTE, "A's writes into B");
   engine_backdoor_equal(A, A_LANDING, 32'h2000, SEED_B, A_LANDING - 32'h2000, "A's reads of B");
   engine_backdoor_equal(B, B_LANDING, 32'h1000, SEED_A, B_LANDING - 32'h4000, "B's read of A");
