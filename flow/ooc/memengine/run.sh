@@ -23,19 +23,4 @@ nextpnr-ecp5 --quiet --85k --package CABGA756 --speed 8 --out-of-context --freq 
 
 # SUMMARY
 # A run that misses its frequency, names no clock or leaves no report fails.
-python3 - "$OUT/report.json" <<'PY'
-import json, sys
-report = json.load(open(sys.argv[1]))
-met = True
-for clock, figures in report["fmax"].items():
-    print(f"{clock}: achieved {figures['achieved']:.1f} MHz, constraint {figures['constraint']:.1f} MHz")
-    met = met and figures["achieved"] >= figures["constraint"]
-util = report["utilization"]
-for cell in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "TRELLIS_RAMW"):
-    if cell in util:
-        print(f"{cell}: {util[cell]['used']} of {util[cell]['available']}")
-if not report["fmax"]:
-    print("no clock in the timing report")
-    met = False
-sys.exit(0 if met else 1)
-PY
+python3 flow/ooc/fmax_check.py "$OUT/report.json"
