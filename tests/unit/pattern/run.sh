@@ -20,7 +20,7 @@ fail() { echo "FAIL $1"; failed=$((failed + 1)); }
 
 build() {
   local name=$1 top=$2; shift 2
-  if ! verilator $SIM_FLAGS --top-module "$top" -Mdir "$OUT/obj_$name" -o sim "$@" > "$OUT/build_$name.log" 2>&1; then
+  if ! verilator $SIM_FLAGS +incdir+"$TESTS" --top-module "$top" -Mdir "$OUT/obj_$name" -o sim "$@" > "$OUT/build_$name.log" 2>&1; then
     fail "build_$name"; grep -m 10 "%Error" "$OUT/build_$name.log"
     return 1
   fi

@@ -38,26 +38,8 @@ module tb_pattern_check;
   c2c_pattern_check dut (.*);
 
   // RESULTS
-  int passed = 0;
-  int failed = 0;
-  int errors = 0;
-
-  task automatic expect_that(input logic ok, input string what);
-    if (!ok) begin
-      errors++;
-      $display("ERROR at %0t: %s", $time, what);
-    end
-  endtask
-
-  task automatic step(input string name, input int errors_before);
-    if (errors == errors_before) begin
-      passed++;
-      $display("PASS pattern_check_%s", name);
-    end else begin
-      failed++;
-      $display("FAIL pattern_check_%s", name);
-    end
-  endtask
+  localparam string BENCH = "check";
+  `include "step_results.svh"
 
   // PATTERN
   function automatic logic [63:0] word_of(input int seed, input int index);

@@ -80,26 +80,8 @@ module tb_pattern_regs;
   );
 
   // RESULTS
-  int passed = 0;
-  int failed = 0;
-  int errors = 0;
-
-  task automatic expect_that(input logic ok, input string what);
-    if (!ok) begin
-      errors++;
-      $display("ERROR at %0t: %s", $time, what);
-    end
-  endtask
-
-  task automatic step(input string name, input int errors_before);
-    if (errors == errors_before) begin
-      passed++;
-      $display("PASS pattern_regs_%s", name);
-    end else begin
-      failed++;
-      $display("FAIL pattern_regs_%s", name);
-    end
-  endtask
+  localparam string BENCH = "regs";
+  `include "step_results.svh"
 
   // RAM WRITES SEEN
   int          ram_writes = 0;
