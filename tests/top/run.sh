@@ -15,6 +15,7 @@ MORE_TESTS="top_lane_hold12 top_relock_budget top_reset_tx_left top_reset_tx_rig
   top_pattern_race top_pattern_misrouted top_pattern_reset top_pattern_link_hold top_pattern_cut_frame
   top_pattern_pins top_eye_scan_flip top_eye_scan_void top_delay_refused top_calibrated_powerup
   top_calibrated_powerup_missing loop_cable_pull+loop loop_eye_scan_short+loop
+  top_reset_host_window loop_link_ctrl+loop top_pattern_blip_read
   top_peer_late_start+delayf_step_ps=20+osc_delay_b_us=200+host_clk_after_fclk_b_us=0
   top_peer_late_start+delayf_step_ps=20+osc_delay_b_us=200+host_clk_after_fclk_b_us=10
   top_peer_late_start+delayf_step_ps=20+osc_delay_b_us=200+host_clk_after_fclk_b_us=60

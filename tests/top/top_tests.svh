@@ -54,6 +54,9 @@
 `include "loop_eye_scan_short.svh"
 `include "loop_rate.svh"
 `include "top_peer_late_start.svh"
+`include "top_reset_host_window.svh"
+`include "loop_link_ctrl.svh"
+`include "top_pattern_blip_read.svh"
 
 task automatic run_test(input string name);
   if (name == "top_smoke") top_smoke();
@@ -116,6 +119,9 @@ task automatic run_test(input string name);
   else if (name == "loop_rate_write") run_loop_test(name);
   else if (name == "loop_rate_read") run_loop_test(name);
   else if (name == "top_peer_late_start") run_late_start_test();
+  else if (name == "top_reset_host_window") run_reset_host_window();
+  else if (name == "loop_link_ctrl") run_loop_link_ctrl();
+  else if (name == "top_pattern_blip_read") run_pattern_blip_read();
   else
     fail($sformatf("unknown test %s", name));
 endtask
