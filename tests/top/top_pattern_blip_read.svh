@@ -185,8 +185,8 @@ endtask
 // The request is set and cleared by two host writes back to back, so one flagged marker period
 // goes out. The blip waits until both boards have written the given number of beats since the
 // phase began.
-task automatic blip_after(input int board, input int beats_from [2], input int beats, input realtime limit,
-                          output realtime at);
+task automatic blip_after(input int board, input int beats_from [2], input int beats, input realtime limit);
+  realtime at;
   while ((blip_beats[A] - beats_from[A] < beats || blip_beats[B] - beats_from[B] < beats) && $realtime < limit)
     #(500);
   at = $realtime;
@@ -196,6 +196,22 @@ task automatic blip_after(input int board, input int beats_from [2], input int b
            at, blip_beats[A] - beats_from[A], blip_beats[B] - beats_from[B]);
 endtask
 
+// Once both sides are up again: every read of the phase ended, the blip cut reads on both
+// sides, and each side's link_up came back within two marker periods with no relock.
+task automatic blip_judge(input string phase, input int board, input int blips);
+  wait (board_a.u_subsystem.link_up && board_b.u_subsystem.link_up);
+  #(1000);
+  claim(blip_hung[A] + blip_hung[B] == 0, $sformatf("every read of the %s phase ended", phase));
+  claim(blip_failed[A] > 0 && blip_failed[B] > 0, $sformatf("the blip from %s cut reads on both sides (%0d on A, %0d on B)",
+                                                  board_name(board), blip_failed[A], blip_failed[B]));
+  claim(blip_falls[A] == blips && blip_falls[B] == blips && blip_rises[A] == blips && blip_rises[B] == blips,
+        $sformatf("link_up fell and rose %0d times on each side so far (A %0d and %0d, B %0d and %0d)", blips,
+                  blip_falls[A], blip_rises[A], blip_falls[B], blip_rises[B]));
+  claim(blip_rise[A] - blip_fall[A] < 25_000.0 && blip_rise[B] - blip_fall[B] < 25_000.0,
+        $sformatf("link_up was back %.1f us after its fall on A and %.1f us on B, with no relock",
+                  (blip_rise[A] - blip_fall[A]) / 1000.0, (blip_rise[B] - blip_fall[B]) / 1000.0));
+endtask
+
 task automatic top_pattern_blip_read();
   int           kilobytes = 32;
   logic [31:0]  length;
@@ -203,7 +219,6 @@ task automatic top_pattern_blip_read();
   int           corrupt_word = -1;
   bit           up;
   counter_set_t counts_before, counts_after;
-  realtime      blip_at [2];
   int           beats_from [2];
   int           cut = 0;
 
@@ -259,19 +274,9 @@ task automatic top_pattern_blip_read();
   beats_from = blip_beats;
   fork
     blip_phase(0, length);
-    blip_after(A, beats_from, words, $realtime + 2_000_000.0, blip_at[A]);
+    blip_after(A, beats_from, words, $realtime + 2_000_000.0);
   join
-  wait (board_a.u_subsystem.link_up && board_b.u_subsystem.link_up);
-  #(1000);
-  claim(blip_hung[A] + blip_hung[B] == 0, "every read of the first phase ended");
-  claim(blip_failed[A] > 0 && blip_failed[B] > 0, $sformatf("the blip from A cut reads on both sides (%0d on A, %0d on B)",
-                                                  blip_failed[A], blip_failed[B]));
-  claim(blip_falls[A] == 1 && blip_falls[B] == 1 && blip_rises[A] == 1 && blip_rises[B] == 1,
-        $sformatf("link_up fell and rose once on each side (A %0d and %0d, B %0d and %0d)", blip_falls[A],
-                  blip_rises[A], blip_falls[B], blip_rises[B]));
-  claim(blip_rise[A] - blip_fall[A] < 25_000.0 && blip_rise[B] - blip_fall[B] < 25_000.0,
-        $sformatf("link_up was back %.1f us after its fall on A and %.1f us on B, with no relock",
-                  (blip_rise[A] - blip_fall[A]) / 1000.0, (blip_rise[B] - blip_fall[B]) / 1000.0));
+  blip_judge("first", A, 1);
 
   // B BLIPS SOON AFTER THE RESTART
   // The new reads go as soon as both sides are up, so their replies arrive while the cut ones
@@ -279,19 +284,9 @@ task automatic top_pattern_blip_read();
   beats_from = blip_beats;
   fork
     blip_phase(1, length);
-    blip_after(B, beats_from, 512, $realtime + 2_000_000.0, blip_at[B]);
+    blip_after(B, beats_from, 512, $realtime + 2_000_000.0);
   join
-  wait (board_a.u_subsystem.link_up && board_b.u_subsystem.link_up);
-  #(1000);
-  claim(blip_hung[A] + blip_hung[B] == 0, "every read of the second phase ended");
-  claim(blip_failed[A] > 0 && blip_failed[B] > 0, $sformatf("the blip from B cut reads on both sides (%0d on A, %0d on B)",
-                                                  blip_failed[A], blip_failed[B]));
-  claim(blip_falls[A] == 2 && blip_falls[B] == 2 && blip_rises[A] == 2 && blip_rises[B] == 2,
-        $sformatf("link_up fell and rose twice on each side in all (A %0d and %0d, B %0d and %0d)", blip_falls[A],
-                  blip_rises[A], blip_falls[B], blip_rises[B]));
-  claim(blip_rise[A] - blip_fall[A] < 25_000.0 && blip_rise[B] - blip_fall[B] < 25_000.0,
-        $sformatf("link_up was back %.1f us after its fall on A and %.1f us on B, with no relock",
-                  (blip_rise[A] - blip_fall[A]) / 1000.0, (blip_rise[B] - blip_fall[B]) / 1000.0));
+  blip_judge("second", B, 2);
 
   // CLEAN READS
   blip_phase(2, length);
