@@ -57,8 +57,9 @@ package c2c_pkg;
   localparam logic [1:0] ST_BAD_REQUEST  = 2'd2;
 
   localparam int MAX_BEATS    = 512;
-  localparam int MEM_TAGS     = 7;
-  localparam logic [2:0] CTL_TAG = 3'd7;
+  localparam int MEM_TAGS     = 8;
+  localparam logic [3:0] CTL_TAG = 4'd8;
+  localparam int TX_SLOTS     = MEM_TAGS + 1;   // every write tag and one frame being staged
   localparam int TIMEOUT_RESET = 50_000;   // core cycles, 1 ms
   localparam int MEM_WORD_ADDR_W = 25;     // 256 MB of 64-bit words
 
@@ -66,8 +67,7 @@ package c2c_pkg;
     logic [31:0] addr;     // byte address, or control data
     logic [11:0] length;   // beats, or register word address
     logic [7:0]  gen;
-    logic        rsvd;
-    logic [2:0]  tag;
+    logic [3:0]  tag;
     logic [1:0]  status;
     logic [3:0]  cmd;
     logic [1:0]  cls;

@@ -428,12 +428,12 @@ module c2c_subsystem
 
   // FRAMER TX
   logic        txbuf_wr_en, txbuf_free_valid;
-  logic [2:0]  txbuf_wr_slot, txbuf_free_slot;
+  logic [3:0]  txbuf_wr_slot, txbuf_free_slot;
   logic [8:0]  txbuf_wr_index;
   logic [63:0] txbuf_wr_data;
   logic        ini_tx_valid, ini_tx_ready;
   logic [63:0] ini_tx_hdr;
-  logic [2:0]  ini_tx_slot;
+  logic [3:0]  ini_tx_slot;
   logic        tgt_tx_valid, tgt_tx_ready, tgt_tx_data_valid, tgt_tx_data_ready, tgt_tx_data_abort;
   logic [63:0] tgt_tx_hdr, tgt_tx_data;
 

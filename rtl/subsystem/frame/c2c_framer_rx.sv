@@ -44,8 +44,8 @@ module c2c_framer_rx
   output logic        cnt_ecc_fatal
 );
 
-  localparam int SLOTS     = 16;
-  localparam int SLOT_W    = 4;
+  localparam int SLOTS     = 18;
+  localparam int SLOT_W    = 5;
   localparam int INDEX_W   = 9;          // 512 words a slot
   localparam int BEATS_W   = 10;
   localparam int PTR_W     = $clog2(HDR_DEPTH) + 1;

@@ -9,17 +9,17 @@ module c2c_framer_tx
 
   // FRAME BUFFER WRITE PORT
   input  logic        txbuf_wr_en,
-  input  logic [2:0]  txbuf_wr_slot,
+  input  logic [3:0]  txbuf_wr_slot,
   input  logic [8:0]  txbuf_wr_index,
   input  logic [63:0] txbuf_wr_data,
   output logic        txbuf_free_valid,
-  output logic [2:0]  txbuf_free_slot,
+  output logic [3:0]  txbuf_free_slot,
 
   // REQUEST FRAMES FROM THE INITIATOR
   input  logic        ini_tx_valid,
   output logic        ini_tx_ready,
   input  logic [63:0] ini_tx_hdr,
-  input  logic [2:0]  ini_tx_slot,       // frame buffer slot of a write request's payload
+  input  logic [3:0]  ini_tx_slot,       // frame buffer slot of a write request's payload
 
   // RESPONSE FRAMES FROM THE TARGET
   input  logic        tgt_tx_valid,
@@ -42,7 +42,7 @@ module c2c_framer_tx
   output logic        cnt_ecc_fatal
 );
 
-  localparam int SLOTS     = 8;
+  localparam int SLOTS     = TX_SLOTS;
   localparam int BEATS_W   = 10;
   localparam int OUT_DEPTH = 4;
 
@@ -65,7 +65,7 @@ module c2c_framer_tx
 
   // FRAME BUFFER
   logic        buffer_rd_en;
-  logic [11:0] buffer_rd_addr;
+  logic [12:0] buffer_rd_addr;
   logic [71:0] buffer_wr_code;
   logic [71:0] buffer_rd_code;
 
@@ -112,7 +112,7 @@ module c2c_framer_tx
   logic [63:0]        gen_hdr;
   logic [BEATS_W-1:0] gen_left;
   logic [8:0]         gen_index;
-  logic [2:0]         gen_slot;
+  logic [3:0]         gen_slot;
   logic               gen_slot_held;
   logic               last_was_response;
 
@@ -326,7 +326,7 @@ module c2c_framer_tx
     for (int s = SLOTS - 1; s >= 0; s--) begin
       if (free_pending[s]) begin
         txbuf_free_valid = 1'b1;
-        txbuf_free_slot  = 3'(s);
+        txbuf_free_slot  = 4'(s);
       end
     end
     if (rst) txbuf_free_valid = 1'b0;

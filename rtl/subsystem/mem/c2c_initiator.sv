@@ -1,4 +1,4 @@
-// Initiator: four DMA channels and the control registers sharing eight tags to the peer.
+// Initiator: four DMA channels and the control registers sharing eight memory tags and a control tag.
 // A write frame stages its payload into a free TX frame buffer slot first and takes its tag only
 // when the payload is staged, so a tag is held from the request header to its response.
 module c2c_initiator
@@ -22,15 +22,15 @@ module c2c_initiator
 
   // REQUESTS TO FRAMER TX
   output logic        txbuf_wr_en,
-  output logic [2:0]  txbuf_wr_slot,
+  output logic [3:0]  txbuf_wr_slot,
   output logic [8:0]  txbuf_wr_index,
   output logic [63:0] txbuf_wr_data,
   input  logic        txbuf_free_valid,
-  input  logic [2:0]  txbuf_free_slot,
+  input  logic [3:0]  txbuf_free_slot,
   output logic        ini_tx_valid,
   input  logic        ini_tx_ready,
   output logic [63:0] ini_tx_hdr,
-  output logic [2:0]  ini_tx_slot,
+  output logic [3:0]  ini_tx_slot,
 
   // MEMORY CLIENT PORT
   output logic        ini_mem_cmd_valid,
@@ -80,8 +80,9 @@ module c2c_initiator
   output logic        cnt_stale
 );
 
-  localparam int TAGS     = 8;
+  localparam int TAGS     = MEM_TAGS + 1;
   localparam int CHANNELS = 4;
+  localparam int POSTS    = 16;
   localparam logic [2:0] OWNER_CTL = 3'd4;
 
   typedef enum logic [1:0] { FREE, BUSY, RETIRED } tag_state_t;
@@ -125,13 +126,13 @@ module c2c_initiator
   logic [31:0]       tag_timer [TAGS];
   logic [TAGS-1:0]   tag_expired;
   logic [TAGS-1:0]   tag_timed;              // TIMEOUT was not 0 at allocation
-  logic [TAGS-1:0]   slot_held;              // TX buffer slot taken by the framer and not yet returned
+  logic [TX_SLOTS-1:0] slot_held;            // TX buffer slot taken by the framer and not yet returned
 
   // COMMIT STAGE REGISTER
   typedef struct packed {
     logic        valid;
     action_t     action;
-    logic [2:0]  tag;          // the TX buffer slot for A_STAGE
+    logic [3:0]  tag;          // the TX buffer slot for A_STAGE
     logic        staged;       // A_ALLOCATE of a staged write frame's tag
     logic [2:0]  owner;
     logic        rsp_ok;       // response status OK
@@ -149,8 +150,8 @@ module c2c_initiator
   commit_t commit, lookup;
 
   // Lookup sees the table with the commit stage's write applied.
-  function automatic tag_state_t seen_state(input logic [2:0] t, input logic commit_valid,
-                                            input logic [2:0] commit_tag, input action_t action,
+  function automatic tag_state_t seen_state(input logic [3:0] t, input logic commit_valid,
+                                            input logic [3:0] commit_tag, input action_t action,
                                             input tag_state_t stored);
     if (commit_valid && commit_tag == t) begin
       case (action)
@@ -182,8 +183,9 @@ module c2c_initiator
   logic [CHANNELS-1:0][31:0] ch_local, ch_remote, ch_left, ch_frames;
   logic [CHANNELS-1:0]       ch_more;              // ch_left is not 0
   logic [CHANNELS-1:0][12:0] ch_frame;             // bytes of the channel's next frame
-  logic [CHANNELS-1:0][3:0]  ch_out;               // frames issued and not yet finished
+  logic [CHANNELS-1:0][4:0]  ch_out;               // frames issued and not yet finished
   logic [CHANNELS-1:0]       ch_want;
+  logic [CHANNELS-1:0]       ch_can_act;           // wants a frame and has what it needs now
   logic [CHANNELS-1:0]       ch_issued;
 
   // CONTROL REQUESTER
@@ -197,7 +199,7 @@ module c2c_initiator
   // its header. A frame that fails to stage ends without a tag.
   typedef enum logic [2:0] { E_IDLE, E_CMD, E_DATA, E_TAG, E_RELEASE } engine_t;
   engine_t     engine;
-  logic [2:0]  engine_slot;
+  logic [3:0]  engine_slot;
   logic [2:0]  engine_owner;
   logic [24:0] engine_local;
   logic [31:0] engine_remote;
@@ -229,19 +231,19 @@ module c2c_initiator
   logic [3:0]  wresp_count;
 
   // POSTED REQUEST HEADERS
-  logic [63:0] post_hdr [8];
-  logic [2:0]  post_slot [8];
-  logic [3:0]  post_head, post_tail;
-  logic [3:0]  post_count;
+  logic [63:0] post_hdr [POSTS];
+  logic [3:0]  post_slot [POSTS];
+  logic [4:0]  post_head, post_tail;
+  logic [4:0]  post_count;
   logic        post_push_s2;
 
   // TX BUFFER SLOTS
   // A slot is in use from the issue of its write frame until the framer returns it, or until the
   // frame ends without being posted.
-  logic [TAGS-1:0] slot_posted;
-  logic [TAGS-1:0] slot_busy;
-  logic [2:0]      pick_slot;
-  logic            pick_slot_valid;
+  logic [TX_SLOTS-1:0] slot_posted;
+  logic [TX_SLOTS-1:0] slot_busy;
+  logic [3:0]          pick_slot;
+  logic                pick_slot_valid;
 
   // MEMORY PORT ABORT
   logic mem_active_q, mem_abort;
@@ -255,13 +257,13 @@ module c2c_initiator
   /* verilator lint_on UNUSEDSIGNAL */
   logic       take_rsp, take_release, take_timeout, take_tag, take_issue;
   logic       tag_req;
-  logic [2:0] expired_tag;
+  logic [3:0] expired_tag;
   logic       any_expired;
   logic       release_req;
   logic [2:0] rr_next;          // round-robin start channel
   logic [2:0] pick_channel;
   logic       pick_valid;
-  logic [2:0] pick_tag;
+  logic [3:0] pick_tag;
   logic       pick_tag_valid;
   logic       ctl_can_issue;
   logic [CHANNELS-1:0] grant_mask;
@@ -274,7 +276,7 @@ module c2c_initiator
     for (int t = TAGS - 1; t >= 0; t--) begin
       if (tag_expired[t]) begin
         any_expired = 1'b1;
-        expired_tag = 3'(t);
+        expired_tag = 4'(t);
       end
     end
   end
@@ -290,9 +292,9 @@ module c2c_initiator
     pick_tag_valid = 1'b0;
     pick_tag       = '0;
     for (int t = MEM_TAGS - 1; t >= 0; t--) begin
-      if (seen_state(3'(t), commit.valid, commit.tag, commit.action, tag_state[t]) == FREE) begin
+      if (seen_state(4'(t), commit.valid, commit.tag, commit.action, tag_state[t]) == FREE) begin
         pick_tag_valid = 1'b1;
-        pick_tag       = 3'(t);
+        pick_tag       = 4'(t);
       end
     end
   end
@@ -303,20 +305,26 @@ module c2c_initiator
     if (commit.valid && commit.action == A_STAGE)       slot_busy[commit.tag]  = 1'b1;
     pick_slot_valid = 1'b0;
     pick_slot       = '0;
-    for (int s = TAGS - 1; s >= 0; s--) begin
+    for (int s = TX_SLOTS - 1; s >= 0; s--) begin
       if (!slot_busy[s]) begin
         pick_slot_valid = 1'b1;
-        pick_slot       = 3'(s);
+        pick_slot       = 4'(s);
       end
     end
+  end
+
+  // A channel that cannot act now is passed over, so a read waiting for a tag never holds back
+  // the staging of another channel's write, which needs a slot but no tag.
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++)
+      ch_can_act[c] = ch_want[c] && !grant_mask[c] && (ch_dir[c] ? pick_tag_valid : pick_slot_valid);
   end
 
   always_comb begin
     pick_valid   = 1'b0;
     pick_channel = '0;
     for (int i = CHANNELS - 1; i >= 0; i--) begin
-      if (ch_want[(32'(rr_next) + 32'(i)) % CHANNELS] &&
-          !grant_mask[(32'(rr_next) + 32'(i)) % CHANNELS]) begin
+      if (ch_can_act[(32'(rr_next) + 32'(i)) % CHANNELS]) begin
         pick_valid   = 1'b1;
         pick_channel = 3'((32'(rr_next) + 32'(i)) % CHANNELS);
       end
@@ -331,15 +339,14 @@ module c2c_initiator
                                      tag_state[CTL_TAG]) == FREE);
 
   // One event a cycle: response, then release, then timeout, then a staged frame's tag, then issue.
-  // A write frame is issued with a free slot and a read frame with a free tag.
+  // A staged frame therefore takes a freed tag ahead of a waiting read.
   assign take_rsp     = !gen_change && ini_rsp_valid && router == R_IDLE && wresp_count < 4'd6 &&
                         !(commit.valid && (commit.action == A_ACCEPT || commit.action == A_DISCARD));
   assign take_release = !gen_change && !take_rsp && release_req;
   assign take_timeout = !gen_change && !take_rsp && !release_req && any_expired;
   assign take_tag     = !gen_change && !take_rsp && !release_req && !any_expired && tag_req && pick_tag_valid;
   assign take_issue   = !gen_change && !take_rsp && !release_req && !any_expired && !take_tag &&
-                        (ctl_can_issue ||
-                         (pick_valid && (ch_dir[pick_channel[1:0]] ? pick_tag_valid : pick_slot_valid)));
+                        (ctl_can_issue || pick_valid);
 
   assign ini_rsp_ready = take_rsp && !rst;
 
@@ -355,18 +362,22 @@ module c2c_initiator
 
   // RESPONSE MATCH
   logic       rsp_match;
-  logic [2:0] rsp_tag;
+  logic       rsp_known;
+  logic [3:0] rsp_tag;
   logic       rsp_has_data;
   logic [1:0] expect_cls;
   logic [3:0] expect_cmd;
 
-  assign rsp_tag      = rsp_hdr.tag;
+  // Tags above the control tag are never sent. Such a response is looked up as the control tag
+  // and then discarded, so the table needs no entries for them.
+  assign rsp_known    = rsp_hdr.tag <= CTL_TAG;
+  assign rsp_tag      = rsp_hdr.tag[3] ? CTL_TAG : rsp_hdr.tag;
   assign expect_cls   = rsp_tag == CTL_TAG ? CLS_CTL_RSP : CLS_MEM_RSP;
   assign expect_cmd   = tag_cmd[rsp_tag];
   assign rsp_has_data = rsp_hdr.cls == CLS_MEM_RSP && rsp_hdr.cmd == CMD_READ_REPLY &&
                         rsp_hdr.status == ST_OK;
-  assign rsp_match    = seen_state(rsp_tag, commit.valid, commit.tag, commit.action,
-                                   tag_state[rsp_tag]) == BUSY &&
+  assign rsp_match    = rsp_known && seen_state(rsp_tag, commit.valid, commit.tag, commit.action,
+                                                 tag_state[rsp_tag]) == BUSY &&
                         rsp_hdr.gen == generation && rsp_hdr.cls == expect_cls &&
                         rsp_hdr.cmd == expect_cmd &&
                         (rsp_tag == CTL_TAG || rsp_hdr.length[9:0] == tag_len[rsp_tag]);
@@ -468,7 +479,7 @@ module c2c_initiator
   end
 
   // Frame results for the channels this cycle.
-  logic [CHANNELS-1:0][3:0] ch_finished;
+  logic [CHANNELS-1:0][4:0] ch_finished;
   logic [CHANNELS-1:0]      ch_failed, ch_succeeded;
   logic                     router_finish_error;   // reply ended without a write response
   logic                     wresp_take;
@@ -483,26 +494,26 @@ module c2c_initiator
       if (commit.owner == 3'(c)) begin
         if ((c_accept && !(commit.rsp_ok && commit.rsp_data && !commit.write) && !gen_change) ||
             (c_release && !gen_change) || (c_retire && !gen_change)) begin
-          ch_finished[c] = ch_finished[c] + 4'd1;
+          ch_finished[c] = ch_finished[c] + 5'd1;
           if (c_accept && commit.rsp_ok) ch_succeeded[c] = 1'b1;
           else                           ch_failed[c]    = 1'b1;
         end
       end
       if (router_finish_error && router_owner == 3'(c)) begin
-        ch_finished[c] = ch_finished[c] + 4'd1;
+        ch_finished[c] = ch_finished[c] + 5'd1;
         ch_failed[c]   = 1'b1;
       end
       if (mem_abort) begin
         for (int i = 0; i < 8; i++) begin
           if (4'(i) < wresp_count && wresp_owner[3'(wresp_head + 4'(i))] == 3'(c) &&
               wresp_final[3'(wresp_head + 4'(i))]) begin
-            ch_finished[c] = ch_finished[c] + 4'd1;
+            ch_finished[c] = ch_finished[c] + 5'd1;
             ch_failed[c]   = 1'b1;
           end
         end
       end else if (wresp_take && wresp_owner[wresp_head[2:0]] == 3'(c) &&
                    wresp_final[wresp_head[2:0]]) begin
-        ch_finished[c] = ch_finished[c] + 4'd1;
+        ch_finished[c] = ch_finished[c] + 5'd1;
         if (wresp_error[wresp_head[2:0]] || ini_mem_wresp_error || wresp_carry)
           ch_failed[c] = 1'b1;
         else
@@ -511,13 +522,13 @@ module c2c_initiator
       // Every busy tag ends with an error when the generation changes, and so does a write
       // frame that is staging or waiting for its tag.
       if (gen_change && engine != E_IDLE && engine_gen == generation && engine_owner == 3'(c)) begin
-        ch_finished[c] = ch_finished[c] + 4'd1;
+        ch_finished[c] = ch_finished[c] + 5'd1;
         ch_failed[c]   = 1'b1;
       end
       if (gen_change) begin
         for (int t = 0; t < MEM_TAGS; t++) begin
           if (tag_state[t] == BUSY && tag_owner[t] == 3'(c)) begin
-            ch_finished[c] = ch_finished[c] + 4'd1;
+            ch_finished[c] = ch_finished[c] + 5'd1;
             ch_failed[c]   = 1'b1;
           end
         end
@@ -541,7 +552,7 @@ module c2c_initiator
     for (int t = 0; t < TAGS; t++) begin
       if (tag_state[t] == BUSY && tag_timer[t] != 0) tag_timer[t] <= tag_timer[t] - 32'd1;
       if (tag_state[t] == BUSY && tag_timed[t] && tag_timer[t] == 0 &&
-          !(commit.valid && commit.tag == 3'(t)))
+          !(commit.valid && commit.tag == 4'(t)))
         tag_expired[t] <= 1'b1;
     end
 
@@ -613,7 +624,7 @@ module c2c_initiator
 
     // CHANNELS
     for (int c = 0; c < CHANNELS; c++) begin
-      ch_out[c] <= ch_out[c] + {3'd0, ch_issued[c]} - ch_finished[c];
+      ch_out[c] <= ch_out[c] + {4'd0, ch_issued[c]} - ch_finished[c];
       if (ch_succeeded[c]) ch_frames[c] <= ch_frames[c] + 32'd1;
       if (ch_failed[c] || (gen_change && ch_busy[c])) ch_error[c] <= 1'b1;
       if (ch_issued[c]) begin
@@ -875,7 +886,7 @@ module c2c_initiator
 
   always_ff @(posedge clk) begin
     if (ini_tx_valid && ini_tx_ready) begin
-      post_head <= post_head + 4'd1;
+      post_head <= post_head + 5'd1;
       if (ini_tx_hdr[1:0] == CLS_MEM_REQ && ini_tx_hdr[5:2] == CMD_WRITE) begin
         slot_posted[ini_tx_slot] <= 1'b0;
         if (link_up_r) slot_held[ini_tx_slot] <= 1'b1;
@@ -884,9 +895,9 @@ module c2c_initiator
     if (txbuf_free_valid) slot_held[txbuf_free_slot] <= 1'b0;
 
     if (post_push_s2) begin
-      post_hdr[post_tail[2:0]]  <= request_hdr;
-      post_slot[post_tail[2:0]] <= engine_slot;
-      post_tail                 <= post_tail + 4'd1;
+      post_hdr[post_tail[3:0]]  <= request_hdr;
+      post_slot[post_tail[3:0]] <= engine_slot;
+      post_tail                 <= post_tail + 5'd1;
       if (commit.staged) slot_posted[engine_slot] <= 1'b1;
     end
 
@@ -905,7 +916,7 @@ module c2c_initiator
 
   assign post_count   = post_tail - post_head;
   assign ini_tx_valid = !rst && post_count != 0 && !gen_change;
-  assign ini_tx_hdr   = post_hdr[post_head[2:0]];
-  assign ini_tx_slot  = post_slot[post_head[2:0]];
+  assign ini_tx_hdr   = post_hdr[post_head[3:0]];
+  assign ini_tx_slot  = post_slot[post_head[3:0]];
 
 endmodule

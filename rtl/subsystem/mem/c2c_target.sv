@@ -62,11 +62,12 @@ module c2c_target
   output logic        ecc_fatal
 );
 
-  localparam int ENTRIES = 8;          // order queue entries, one read-reply slot each
+  localparam int ENTRIES = MEM_TAGS + 1;    // the peer's memory tags and its control tag
+  localparam int REPLIES = MEM_TAGS;        // read-reply slots
+  localparam int WAITS   = 16;              // pending completions, a power of two above ENTRIES
 
   // ORDER QUEUE
   // Every executed request owns one entry from dispatch until its response has left.
-  // Entry i uses read-reply slot i, so a read never waits for a slot.
   frame_hdr_t       entry_hdr [ENTRIES];
   logic [1:0]       entry_status [ENTRIES];
   logic [31:0]      entry_word [ENTRIES];    // register read data
@@ -77,18 +78,33 @@ module c2c_target
   logic [ENTRIES-1:0] entry_drop;      // response will not be sent
   logic [ENTRIES-1:0] entry_data;      // READ_REPLY with payload
   logic [ENTRIES-1:0] entry_mem_wait;  // waiting for the memory port
+  logic [ENTRIES-1:0] entry_reply;     // holds a read-reply slot
+  logic [2:0]       entry_reply_slot [ENTRIES];
 
-  logic [2:0] head, tail;
+  logic [3:0] head, tail;
   logic [3:0] used;
   logic       queue_full;
 
+  function automatic logic [3:0] next_entry(input logic [3:0] entry);
+    return entry == 4'(ENTRIES - 1) ? 4'd0 : entry + 4'd1;
+  endfunction
+
   assign queue_full = used == 4'(ENTRIES);
+
+  // READ-REPLY SLOTS
+  // Every memory read takes a slot when its entry is allocated, in queue order, and gives it back
+  // when the entry leaves, also in queue order. The head entry's slot is therefore reply_head.
+  logic [2:0] reply_head, reply_tail;
+  logic [3:0] reply_used;
+  logic       reply_full;
+
+  assign reply_full = reply_used == 4'(REPLIES);
 
   // PENDING MEMORY COMPLETIONS
   // Write responses and read data return in command order, so two small FIFOs of entry
   // numbers say which entry each completion belongs to.
-  logic [2:0] wait_write [ENTRIES];
-  logic [2:0] wait_read  [ENTRIES];
+  logic [3:0] wait_write [WAITS];
+  logic [3:0] wait_read  [WAITS];
   logic [3:0] write_head, write_tail, read_head, read_tail;
   logic [3:0] write_count, read_count;
   logic [8:0] read_beat;
@@ -102,7 +118,7 @@ module c2c_target
   logic [3:0]  request_cmd;
   logic [31:0] request_addr;
   logic [11:0] request_length;
-  logic [2:0] slot;                  // entry of the request being dispatched
+  logic [3:0] slot;                  // entry of the request being dispatched
   logic [9:0] beats_left;
   logic       write_abort;           // memory port went down during this write
   logic       mem_active_q;
@@ -130,8 +146,13 @@ module c2c_target
 
   assign mem_abort = mem_active_q && !tgt_mem_active;
 
-  // A new header is taken only with an entry free for its response.
-  assign tgt_req_ready = !rst && dispatch == D_IDLE && !queue_full && !link_down;
+  // A new header is taken only with an entry free for its response, and a read only with a
+  // reply slot free. Any READ header takes a slot, even one answered at once, to keep this check short.
+  logic req_needs_reply;
+
+  assign req_needs_reply = req_is_read;
+  assign tgt_req_ready   = !rst && dispatch == D_IDLE && !queue_full && !link_down &&
+                           !(req_needs_reply && reply_full);
   assign req_take      = tgt_req_valid && tgt_req_ready;
 
   // REQUEST DECODE
@@ -192,12 +213,12 @@ module c2c_target
   // STATE
   logic       send_pop;
   logic       wresp_take, rdata_take;
-  logic [2:0] wresp_entry, rdata_entry;
+  logic [3:0] wresp_entry, rdata_entry;
 
   assign wresp_take  = tgt_mem_wresp_valid && write_count != 0 && tgt_mem_active;
   assign rdata_take  = tgt_mem_rdata_valid && read_count != 0 && tgt_mem_active;
-  assign wresp_entry = wait_write[write_head[2:0]];
-  assign rdata_entry = wait_read[read_head[2:0]];
+  assign wresp_entry = wait_write[write_head];
+  assign rdata_entry = wait_read[read_head];
 
   logic [9:0] rdata_length;
   assign rdata_length = entry_len[rdata_entry];
@@ -232,7 +253,9 @@ module c2c_target
           entry_drop[tail]     <= 1'b0;
           entry_data[tail]     <= req_is_read && !alloc_done;
           entry_mem_wait[tail] <= req_is_mem && !alloc_done;
-          tail                 <= tail + 3'd1;
+          entry_reply[tail]    <= req_needs_reply;
+          entry_reply_slot[tail] <= reply_tail;
+          tail                 <= next_entry(tail);
         end
       end
 
@@ -243,11 +266,11 @@ module c2c_target
           dispatch <= D_IDLE;
         end else if (tgt_mem_cmd_ready) begin
           if (request_cmd == CMD_WRITE) begin
-            wait_write[write_tail[2:0]] <= slot;
+            wait_write[write_tail] <= slot;
             write_tail                  <= write_tail + 4'd1;
             dispatch               <= D_WRITE_DATA;
           end else begin
-            wait_read[read_tail[2:0]] <= slot;
+            wait_read[read_tail] <= slot;
             read_tail                 <= read_tail + 4'd1;
             dispatch             <= D_IDLE;
           end
@@ -323,8 +346,13 @@ module c2c_target
     // RESPONSE LEAVES
     if (send_pop) begin
       entry_valid[head] <= 1'b0;
-      head              <= head + 3'd1;
+      head              <= next_entry(head);
     end
+
+    used       <= used + 4'(req_take && alloc) - 4'(send_pop);
+    reply_used <= reply_used + 4'(req_take && alloc && req_needs_reply) - 4'(send_pop && entry_reply[head]);
+    if (req_take && alloc && req_needs_reply) reply_tail <= reply_tail + 3'd1;
+    if (send_pop && entry_reply[head])        reply_head <= reply_head + 3'd1;
 
     // LINK DOWN
     // Queued and unsent responses are dropped. Entries still waiting for memory stay until
@@ -342,6 +370,11 @@ module c2c_target
       entry_drop     <= '0;
       entry_data     <= '0;
       entry_mem_wait <= '0;
+      entry_reply    <= '0;
+      used           <= '0;
+      reply_head     <= '0;
+      reply_tail     <= '0;
+      reply_used     <= '0;
       write_head     <= '0;
       write_tail     <= '0;
       read_head      <= '0;
@@ -351,7 +384,6 @@ module c2c_target
     end
   end
 
-  assign used        = 4'(tail - head) + (entry_valid[head] && tail == head ? 4'd8 : 4'd0);
   assign write_count = write_tail - write_head;
   assign read_count  = read_tail - read_head;
 
@@ -382,14 +414,14 @@ module c2c_target
   logic [63:0] buf_rd_data;
   logic        buf_corrected, buf_fatal;
 
-  assign buf_wr_addr = {rdata_entry, read_beat};
+  assign buf_wr_addr = {entry_reply_slot[rdata_entry], read_beat};
 
   c2c_secded_enc u_enc (
     .data(tgt_mem_rdata),
     .code(buf_wr_code)
   );
 
-  c2c_sram_2p #(.DEPTH(4096), .WIDTH(72)) u_reply_buffer (
+  c2c_sram_2p #(.DEPTH(REPLIES * 512), .WIDTH(72)) u_reply_buffer (
     .wr_clk (clk),
     .wr_en  (rdata_take && !tgt_mem_rdata_error),
     .wr_addr(buf_wr_addr),
@@ -435,7 +467,7 @@ module c2c_target
   assign beat_pop   = tgt_tx_data_valid && tgt_tx_data_ready;
   assign buf_rd_en  = (send == S_HEADER || send == S_DATA) && fetch_left != 0 &&
                       ({1'b0, beat_count} + {3'b0, fetch_pending} - {3'b0, beat_pop}) < 4'd4;
-  assign buf_rd_addr = {head, fetch_index};
+  assign buf_rd_addr = {reply_head, fetch_index};
 
   assign tgt_tx_valid      = !rst && send == S_HEADER && link_up && !link_down &&
                              (!entry_data[head] ||

@@ -24,14 +24,15 @@ module tb_framer;
   logic        row_marker_ok = 1'b0;
 
   logic        txbuf_wr_en = 1'b0;
-  logic [2:0]  txbuf_wr_slot = '0;
+  logic [3:0]  txbuf_wr_slot = '0;
   logic [8:0]  txbuf_wr_index = '0;
   logic [63:0] txbuf_wr_data = '0;
   logic        txbuf_free_valid;
-  logic [2:0]  txbuf_free_slot;
+  logic [3:0]  txbuf_free_slot;
   logic        ini_tx_valid = 1'b0;
   logic        ini_tx_ready;
   logic [63:0] ini_tx_hdr = '0;
+  logic [3:0]  ini_tx_slot = '0;
   logic        tgt_tx_valid = 1'b0;
   logic        tgt_tx_ready;
   logic [63:0] tgt_tx_hdr = '0;
@@ -88,7 +89,7 @@ module tb_framer;
     .ini_tx_valid      (ini_tx_valid),
     .ini_tx_ready      (ini_tx_ready),
     .ini_tx_hdr        (ini_tx_hdr),
-    .ini_tx_slot       (ini_tx_hdr[10:8]),   // this bench gives each write the slot of its tag
+    .ini_tx_slot       (ini_tx_slot),
     .tgt_tx_valid      (tgt_tx_valid),
     .tgt_tx_ready      (tgt_tx_ready),
     .tgt_tx_hdr        (tgt_tx_hdr),
@@ -157,9 +158,9 @@ module tb_framer;
   endfunction
 
   function automatic logic [63:0] make_hdr(input logic [1:0] cls, input logic [3:0] cmd,
-                                           input logic [1:0] status, input logic [2:0] tag,
+                                           input logic [1:0] status, input logic [3:0] tag,
                                            input logic [11:0] length, input logic [31:0] addr);
-    return {addr, length, 8'($urandom), 1'b0, tag, status, cmd, cls};
+    return {addr, length, 8'($urandom), tag, status, cmd, cls};
   endfunction
 
   function automatic int beats_of(input logic [63:0] hdr);
@@ -191,12 +192,13 @@ module tb_framer;
   int request_write_pct = 40;
   int request_read_pct  = 30;
 
-  function automatic frame_c random_request(input bit allow_write, input logic [2:0] write_tag);
+  // Tags 9 to 15 are never sent by an initiator, but the framers pass them like any other.
+  function automatic frame_c random_request(input bit allow_write, input logic [3:0] write_tag);
     int roll = $urandom_range(99);
     if (allow_write && roll < request_write_pct)
       return with_payload(make_hdr(CLS_MEM_REQ, CMD_WRITE, ST_OK, write_tag, pick_length(), pick_addr()));
     if (roll < request_write_pct + request_read_pct)
-      return with_payload(make_hdr(CLS_MEM_REQ, CMD_READ, ST_OK, 3'($urandom_range(6)), pick_length(),
+      return with_payload(make_hdr(CLS_MEM_REQ, CMD_READ, ST_OK, 4'($urandom_range(15)), pick_length(),
                                    pick_addr()));
     return with_payload(make_hdr(CLS_CTL_REQ, 4'($urandom_range(4)), ST_OK, CTL_TAG, 12'($urandom),
                                  $urandom));
@@ -210,9 +212,9 @@ module tb_framer;
     logic [3:0] ctl_cmds [3] = '{4'd0, 4'd1, 4'd3};
     if (roll < response_reply_pct)
       return with_payload(make_hdr(CLS_MEM_RSP, CMD_READ_REPLY, ($urandom_range(99) < reply_error_pct) ? ST_TARGET_ERROR : ST_OK,
-                                   3'($urandom_range(6)), pick_length(), pick_addr()));
+                                   4'($urandom_range(15)), pick_length(), pick_addr()));
     if (roll < 80)
-      return with_payload(make_hdr(CLS_MEM_RSP, CMD_WRITE_ACK, 2'($urandom_range(1)), 3'($urandom_range(6)),
+      return with_payload(make_hdr(CLS_MEM_RSP, CMD_WRITE_ACK, 2'($urandom_range(1)), 4'($urandom_range(15)),
                                    pick_length(), pick_addr()));
     return with_payload(make_hdr(CLS_CTL_RSP, ctl_cmds[$urandom_range(2)], ST_OK, CTL_TAG, 12'($urandom),
                                  $urandom));
@@ -222,13 +224,13 @@ module tb_framer;
   frame_c expect_initiator [$];       // responses, at the initiator port
 
   // INITIATOR SOURCE
-  // Writes the payload into the frame buffer slot of its tag, then offers the header.
+  // Writes the payload into the lowest free frame buffer slot, then offers the header beside it.
   int          ini_frames_left = 0;
   int          ini_gap_pct = 20;
-  int          inflight_limit = 7;       // frames sent and not yet delivered, per direction; 0 = none
+  int          inflight_limit = MEM_TAGS;   // frames sent and not yet delivered, per direction; 0 = none
   int          ini_sent = 0;
   int          ini_discarded = 0;
-  logic [6:0]  tag_busy = '0;
+  logic [TX_SLOTS-1:0] slot_busy = '0;
   int          ini_phase = 0;            // 0 idle, 1 writing payload, 2 offering
   int          ini_windex = 0;
   frame_c      ini_frame;
@@ -238,25 +240,26 @@ module tb_framer;
   always @(posedge clk) begin
     if (rst) begin
       ini_phase    = 0;
-      tag_busy     = '0;
+      slot_busy     = '0;
       ini_tx_valid <= 1'b0;
       txbuf_wr_en  <= 1'b0;
     end else begin
       if (txbuf_free_valid) begin
-        if (!tag_busy[txbuf_free_slot]) fail($sformatf("txbuf_free for slot %0d that was not in use", txbuf_free_slot));
-        tag_busy[txbuf_free_slot] = 1'b0;
+        if (!slot_busy[txbuf_free_slot]) fail($sformatf("txbuf_free for slot %0d that was not in use", txbuf_free_slot));
+        slot_busy[txbuf_free_slot] = 1'b0;
       end
 
       case (ini_phase)
         0: begin
           if (ini_frames_left > 0 && (inflight_limit == 0 || ini_sent - target_delivered < inflight_limit) &&
               $urandom_range(99) >= ini_gap_pct) begin
-            logic [2:0] free_tag;
-            free_tag = 3'd7;
-            for (int t = 6; t >= 0; t--) if (!tag_busy[t]) free_tag = 3'(t);
-            ini_frame = random_request(free_tag != 3'd7, free_tag);
+            int free_slot;
+            free_slot = TX_SLOTS;
+            for (int t = TX_SLOTS - 1; t >= 0; t--) if (!slot_busy[t]) free_slot = t;
+            ini_frame = random_request(free_slot != TX_SLOTS, 4'($urandom_range(MEM_TAGS - 1)));
             if (ini_frame.data.size() != 0) begin
-              tag_busy[free_tag] = 1'b1;
+              slot_busy[free_slot] = 1'b1;
+              ini_tx_slot <= 4'(free_slot);
               ini_windex = 0;
               ini_phase  = 1;
             end else begin
@@ -270,7 +273,7 @@ module tb_framer;
         1: begin
           if (ini_windex < ini_frame.data.size()) begin
             txbuf_wr_en    <= 1'b1;
-            txbuf_wr_slot  <= ini_frame.hdr[10:8];
+            txbuf_wr_slot  <= ini_tx_slot;
             txbuf_wr_index <= 9'(ini_windex);
             txbuf_wr_data  <= ini_frame.data[ini_windex];
             ini_windex++;
@@ -723,16 +726,16 @@ module tb_framer;
     link_up = 1'b1;
   endtask
 
-  function automatic frame_c write_frame(input int length, input logic [2:0] tag = 3'd0);
+  function automatic frame_c write_frame(input int length, input logic [3:0] tag = 4'd0);
     return with_payload(make_hdr(CLS_MEM_REQ, CMD_WRITE, ST_OK, tag, 12'(length), pick_addr()));
   endfunction
 
   function automatic frame_c read_frame(input int length = 8);
-    return with_payload(make_hdr(CLS_MEM_REQ, CMD_READ, ST_OK, 3'd1, 12'(length), pick_addr()));
+    return with_payload(make_hdr(CLS_MEM_REQ, CMD_READ, ST_OK, 4'd1, 12'(length), pick_addr()));
   endfunction
 
   function automatic frame_c reply_frame(input int length);
-    return with_payload(make_hdr(CLS_MEM_RSP, CMD_READ_REPLY, ST_OK, 3'd2, 12'(length), pick_addr()));
+    return with_payload(make_hdr(CLS_MEM_RSP, CMD_READ_REPLY, ST_OK, 4'd2, 12'(length), pick_addr()));
   endfunction
 
   // LOOPBACK TESTS
@@ -748,7 +751,7 @@ module tb_framer;
     expect_count("dropped", n_dropped, 0);
     expect_count("ecc corrected", n_rx_corrected + n_tx_corrected, 0);
     expect_count("ecc fatal", n_rx_fatal + n_tx_fatal, 0);
-    if (tag_busy != '0) fail($sformatf("transmit slots never returned: %b", tag_busy));
+    if (slot_busy != '0) fail($sformatf("transmit slots never returned: %b", slot_busy));
     $display("loop: %0d requests, %0d responses, %0d request beats, %0d response beats",
              ini_sent, tgt_sent, target_beats, initiator_beats);
   endtask
@@ -891,19 +894,19 @@ module tb_framer;
     put_frame(frame);
     expect_rule("reply without its payload", 1);
 
-    put_frame(with_payload(make_hdr(CLS_MEM_REQ, CMD_READ, ST_OK, 3'd0, 12'd0, 32'h0)));
-    put_frame(with_payload(make_hdr(CLS_MEM_RSP, CMD_WRITE_ACK, ST_OK, 3'd0, 12'd0, 32'h0)));
+    put_frame(with_payload(make_hdr(CLS_MEM_REQ, CMD_READ, ST_OK, 4'd0, 12'd0, 32'h0)));
+    put_frame(with_payload(make_hdr(CLS_MEM_RSP, CMD_WRITE_ACK, ST_OK, 4'd0, 12'd0, 32'h0)));
     expect_rule("length 0", 2);
 
     frame = write_frame(512);
     frame.hdr[31:20] = 12'd513;
     frame.data.push_back(64'h1);
     put_frame(frame);
-    put_frame(with_payload(make_hdr(CLS_MEM_REQ, CMD_READ, ST_OK, 3'd0, 12'd4095, 32'h0)));
+    put_frame(with_payload(make_hdr(CLS_MEM_REQ, CMD_READ, ST_OK, 4'd0, 12'd4095, 32'h0)));
     expect_rule("length above 512", 2);
 
-    put_frame(with_payload(make_hdr(CLS_MEM_REQ, 4'd2, ST_OK, 3'd0, 12'd1, 32'h0)));
-    put_frame(with_payload(make_hdr(CLS_MEM_RSP, 4'd5, ST_OK, 3'd0, 12'd1, 32'h0)));
+    put_frame(with_payload(make_hdr(CLS_MEM_REQ, 4'd2, ST_OK, 4'd0, 12'd1, 32'h0)));
+    put_frame(with_payload(make_hdr(CLS_MEM_RSP, 4'd5, ST_OK, 4'd0, 12'd1, 32'h0)));
     put_frame(with_payload(make_hdr(CLS_CTL_REQ, 4'd5, ST_OK, CTL_TAG, 12'd1, 32'h0)));
     put_frame(with_payload(make_hdr(CLS_CTL_RSP, 4'd2, ST_OK, CTL_TAG, 12'd1, 32'h0)));
     put_frame(with_payload(make_hdr(CLS_CTL_RSP, 4'd4, ST_OK, CTL_TAG, 12'd1, 32'h0)));
@@ -987,10 +990,13 @@ module tb_framer;
     clear_tallies();
     target_ready_pct = 100;
 
-    // 16 held payload frames fill every slot, the 17th is dropped and a header-only frame still fits
-    for (int n = 0; n < 16; n++) put_good(write_frame(n == 0 ? 512 : 1 + n * 31, 3'(n % 7)));
+    // 9 held writes and 9 held replies fill every slot, the next write is dropped and a
+    // header-only frame still fits
+    for (int n = 0; n < 18; n++)
+      if (n % 2 == 0) put_good(write_frame(n == 0 ? 512 : 1 + n * 28, 4'(n / 2)));
+      else            put_good(reply_frame(1 + n * 28));
     put_frame(write_frame(10));
-    put_good(with_payload(make_hdr(CLS_MEM_RSP, CMD_WRITE_ACK, ST_OK, 3'd4, 12'd64, 32'h100)));
+    put_good(with_payload(make_hdr(CLS_MEM_RSP, CMD_WRITE_ACK, ST_OK, 4'd4, 12'd64, 32'h100)));
     flush_channel();
     idle(1000);
     expect_count("delivered before the marker", target_delivered, 0);
@@ -998,11 +1004,13 @@ module tb_framer;
     drain(40000);
     expect_count("dropped with slots exhausted", n_dropped, 1);
     expect_count("malformed", n_malformed, 0);
-    expect_count("received", n_received, 17);
+    expect_count("received", n_received, 19);
 
-    // after the slots came back, 16 more fit again
+    // after the slots came back, 18 more fit again
     clear_tallies();
-    for (int n = 0; n < 16; n++) put_good(reply_frame(7));
+    for (int n = 0; n < 18; n++)
+      if (n % 2 == 0) put_good(write_frame(7, 4'(n / 2)));
+      else            put_good(reply_frame(7));
     put_marker();
     drain(40000);
     expect_count("dropped after return", n_dropped, 0);
@@ -1080,13 +1088,15 @@ module tb_framer;
     expect_count("dropped behind the streaming frame", n_dropped, 1);
     bring_link_up();
 
-    // every slot is back: 16 full frames are held at once without a drop
+    // every slot is back: 18 full frames are held at once without a drop
     clear_tallies();
-    for (int n = 0; n < 16; n++) put_good(write_frame(512, 3'(n % 7)));
+    for (int n = 0; n < 18; n++)
+      if (n % 2 == 0) put_good(write_frame(512, 4'(n / 2)));
+      else            put_good(reply_frame(512));
     put_marker();
     drain(100000);
     expect_count("dropped after link loss recovery", n_dropped, 0);
-    expect_count("received after link loss recovery", n_received, 16);
+    expect_count("received after link loss recovery", n_received, 18);
   endtask
 
   // LINK LOSS ON TRANSMIT
@@ -1106,7 +1116,7 @@ module tb_framer;
     expect_count("requests discarded", ini_discarded, 6);
     expect_count("responses discarded", tgt_discarded, 6);
     expect_count("blocks sent while down", tx_blocks, 0);
-    if (tag_busy != '0) fail($sformatf("discarded write slots not returned: %b", tag_busy));
+    if (slot_busy != '0) fail($sformatf("discarded write slots not returned: %b", slot_busy));
 
     // the link returns while a discarded reply is still streaming
     tgt_data_gap_pct = 60;
@@ -1130,7 +1140,7 @@ module tb_framer;
     while (!(tx_blk_valid && tx_blk_ready && !tx_blk_ctrl && data_blocks_seen > 200)) @(posedge clk);
     pulse_link_down();
     idle(100);
-    if (tag_busy != '0) fail($sformatf("aborted write slot not returned: %b", tag_busy));
+    if (slot_busy != '0) fail($sformatf("aborted write slot not returned: %b", slot_busy));
     put_marker();
     idle(2000);
     expect_count("partial write delivered", target_delivered, 0);
@@ -1191,7 +1201,7 @@ module tb_framer;
     initiator_delivered = 0;
 
     // first cycle after reset
-    first_response = with_payload(make_hdr(CLS_MEM_RSP, CMD_WRITE_ACK, ST_OK, 3'd5, 12'd8, 32'h40));
+    first_response = with_payload(make_hdr(CLS_MEM_RSP, CMD_WRITE_ACK, ST_OK, 4'd5, 12'd8, 32'h40));
     first_request  = read_frame();
     first_received = write_frame(3);
     put_frame(first_received);
@@ -1264,21 +1274,22 @@ module tb_framer;
     clear_tallies();
     fatal_beats = 0;
     bring_link_up();
-    frame = write_frame(16, 3'd3);
-    tag_busy[3] = 1'b1;
+    frame = write_frame(16, 4'd3);
+    slot_busy[TX_SLOTS - 1] = 1'b1;
     for (int n = 0; n < 16; n++) begin
       @(negedge clk);
       txbuf_wr_en    = 1'b1;
-      txbuf_wr_slot  = 3'd3;
+      txbuf_wr_slot  = 4'(TX_SLOTS - 1);
       txbuf_wr_index = 9'(n);
       txbuf_wr_data  = frame.data[n];
     end
     @(negedge clk);
     txbuf_wr_en = 1'b0;
-    u_tx.u_buffer.mem[3 * 512 + 1][0]  = ~u_tx.u_buffer.mem[3 * 512 + 1][0];
-    u_tx.u_buffer.mem[3 * 512 + 9][12] = ~u_tx.u_buffer.mem[3 * 512 + 9][12];
-    u_tx.u_buffer.mem[3 * 512 + 9][40] = ~u_tx.u_buffer.mem[3 * 512 + 9][40];
+    u_tx.u_buffer.mem[(TX_SLOTS - 1) * 512 + 1][0]  = ~u_tx.u_buffer.mem[(TX_SLOTS - 1) * 512 + 1][0];
+    u_tx.u_buffer.mem[(TX_SLOTS - 1) * 512 + 9][12] = ~u_tx.u_buffer.mem[(TX_SLOTS - 1) * 512 + 9][12];
+    u_tx.u_buffer.mem[(TX_SLOTS - 1) * 512 + 9][40] = ~u_tx.u_buffer.mem[(TX_SLOTS - 1) * 512 + 9][40];
     ini_tx_hdr   = frame.hdr;
+    ini_tx_slot  = 4'(TX_SLOTS - 1);
     ini_tx_valid = 1'b1;
     #1;
     while (!ini_tx_ready) begin
@@ -1298,7 +1309,7 @@ module tb_framer;
     expect_count("delivered", target_delivered, 2);
     expect_count("request beats", target_beats, 8);
     if (expect_target.size() != 0) fail("aborted write not delivered");
-    if (tag_busy != '0) fail("slot not returned after the cut frame");
+    if (slot_busy != '0) fail("slot not returned after the cut frame");
   endtask
 
   // MAIN

@@ -18,7 +18,7 @@ module tb_framer_xcheck;
   logic [63:0] loop_data;
 
   logic        ini_tx_ready, tgt_tx_ready, tgt_tx_data_ready, txbuf_free_valid;
-  logic [2:0]  txbuf_free_slot;
+  logic [3:0]  txbuf_free_slot;
   logic [2:0]  tx_counts;
   logic [4:0]  rx_counts;
   logic        tgt_req_valid, tgt_req_aborted, tgt_req_data_valid, tgt_req_data_last, tgt_req_data_ecc_fatal;
@@ -27,9 +27,9 @@ module tb_framer_xcheck;
 
   c2c_framer_tx u_tx (
     .clk (clk), .rst (rst), .link_up (link_up), .link_down (link_down),
-    .txbuf_wr_en (1'b0), .txbuf_wr_slot (3'd0), .txbuf_wr_index (9'd0), .txbuf_wr_data (64'd0),
+    .txbuf_wr_en (1'b0), .txbuf_wr_slot (4'd0), .txbuf_wr_index (9'd0), .txbuf_wr_data (64'd0),
     .txbuf_free_valid (txbuf_free_valid), .txbuf_free_slot (txbuf_free_slot),
-    .ini_tx_valid (ini_tx_valid), .ini_tx_ready (ini_tx_ready), .ini_tx_hdr (ini_tx_hdr), .ini_tx_slot (ini_tx_hdr[10:8]),
+    .ini_tx_valid (ini_tx_valid), .ini_tx_ready (ini_tx_ready), .ini_tx_hdr (ini_tx_hdr), .ini_tx_slot (4'd1),
     .tgt_tx_valid (1'b0), .tgt_tx_ready (tgt_tx_ready), .tgt_tx_hdr (64'd0),
     .tgt_tx_data_valid (1'b0), .tgt_tx_data_ready (tgt_tx_data_ready), .tgt_tx_data (64'd0),
     .tgt_tx_data_abort (1'b0),
@@ -80,7 +80,7 @@ module tb_framer_xcheck;
     rst = 1'b0;
     link_up = 1'b1;
     repeat (4) @(negedge clk);
-    ini_tx_hdr   = {32'h100, 12'd8, 8'd3, 1'b0, 3'd1, ST_OK, CMD_READ, CLS_MEM_REQ};
+    ini_tx_hdr   = {32'h100, 12'd8, 8'd3, 4'd1, ST_OK, CMD_READ, CLS_MEM_REQ};
     ini_tx_valid = 1'b1;
     #1;
     while (!ini_tx_ready) begin

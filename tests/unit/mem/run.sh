@@ -61,7 +61,7 @@ run_test() {
 tests="write_4k read_4k all_channels timeout timeout_zero stale_reply link_down_mid link_down_issue
        link_down_twice mem_abort bad_request reply_ecc write_aborted target_order target_link_down control
        core_reset write_tag_after_staging write_slot_checks write_stage_error_no_tag write_stage_link_loss
-       write_timer_from_header"
+       write_timer_from_header pick_passes_waiting_read target_reply_slots"
 
 # Every protocol case of this unit must name a test that exists here.
 for case_file in "$root"/tests/cases/protocol/*.txt; do
@@ -116,14 +116,14 @@ expect_fault() {
 
 expect_fault duplicate_tag_detected tag_alias write_slot_checks "tag 0 outstanding twice"
 expect_fault staging_into_held_slot_detected early_free write_slot_checks \
-  "beat [0-9]+ staged into slot [0-7], which the framer holds"
+  "beat [0-9]+ staged into slot [0-8], which the framer holds"
 expect_fault header_on_held_slot_detected early_free write_tag_after_staging \
-  "write header tag [0-7] names slot [0-7], which the framer holds"
+  "write header tag [0-7] names slot [0-8], which the framer holds"
 expect_fault slot_without_payload_detected slot_name write_slot_checks \
-  "write header tag [0-7] names slot [0-7], which lacks"
+  "write header tag [0-7] names slot [0-8], which lacks"
 expect_fault lost_staging_error_detected read_error_lost write_stage_error_no_tag \
   "channel 0 error is 0, expected 1"
-expect_fault leaked_tag_detected keep_tag write_stage_link_loss "6 write headers posted, expected 7"
+expect_fault leaked_tag_detected keep_tag write_stage_link_loss "7 write headers posted, expected 8"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

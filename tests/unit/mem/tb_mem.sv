@@ -37,14 +37,14 @@ module tb_mem;
   logic [63:0] ini_rsp_data = '0;
   logic        ini_rsp_data_last = 1'b0, ini_rsp_data_ecc_fatal = 1'b0;
   logic        txbuf_wr_en;
-  logic [2:0]  txbuf_wr_slot;
+  logic [3:0]  txbuf_wr_slot;
   logic [8:0]  txbuf_wr_index;
   logic [63:0] txbuf_wr_data;
   logic        txbuf_free_valid = 1'b0;
-  logic [2:0]  txbuf_free_slot = '0;
+  logic [3:0]  txbuf_free_slot = '0;
   logic        ini_tx_valid, ini_tx_ready = 1'b0;
   logic [63:0] ini_tx_hdr;
-  logic [2:0]  ini_tx_slot;
+  logic [3:0]  ini_tx_slot;
 
   logic        a_cmd_valid, a_cmd_ready, a_cmd_write;
   logic [24:0] a_cmd_addr;
@@ -199,7 +199,7 @@ module tb_mem;
   logic [1:0] last_status;
   logic [63:0] response_log [$];
 
-  logic [63:0] txbuf [8][512];
+  logic [63:0] txbuf [TX_SLOTS][512];
   bit debug = 0;
   initial debug = $test$plusargs("debug");
   // READ DATA READY
@@ -223,7 +223,7 @@ module tb_mem;
   function automatic logic [1:0] hdr_status(input logic [63:0] hdr); return hdr[7:6]; endfunction
   function automatic logic [7:0] hdr_gen(input logic [63:0] hdr); return hdr[19:12]; endfunction
   function automatic logic [3:0] hdr_cmd(input logic [63:0] hdr); return hdr[5:2]; endfunction
-  function automatic logic [2:0] hdr_tag(input logic [63:0] hdr); return hdr[10:8]; endfunction
+  function automatic logic [3:0] hdr_tag(input logic [63:0] hdr); return hdr[11:8]; endfunction
 
   function automatic int data_beats(input logic [63:0] hdr);
     frame_hdr_t h = frame_hdr_t'(hdr);
@@ -250,13 +250,14 @@ module tb_mem;
   int         slots_withheld [$];
   bit         hold_slots = 0;
   int         slot_delay_max = 0;
-  logic [2:0] header_slot;
+  logic [3:0] header_slot;
   logic       early_free_valid = 1'b0;
-  logic [2:0] early_free_slot = '0;
+  logic [3:0] early_free_slot = '0;
   logic       initiator_free_valid;
-  logic [2:0] initiator_free_slot;
+  logic [3:0] initiator_free_slot;
 
-  assign header_slot          = fault == "slot_name" ? ini_tx_slot + 3'd1 : ini_tx_slot;
+  assign header_slot          = fault != "slot_name" ? ini_tx_slot :
+                                ini_tx_slot == 4'(TX_SLOTS - 1) ? 4'd0 : ini_tx_slot + 4'd1;
   assign initiator_free_valid = fault == "early_free" ? early_free_valid : txbuf_free_valid;
   assign initiator_free_slot  = fault == "early_free" ? early_free_slot : txbuf_free_slot;
 
@@ -270,7 +271,7 @@ module tb_mem;
       foreach (free_due[i]) if (due < 0 && free_due[i] <= cycle) due = i;
       if (due >= 0) begin
         txbuf_free_valid <= 1'b1;
-        txbuf_free_slot  <= 3'(free_slot[due]);
+        txbuf_free_slot  <= 4'(free_slot[due]);
         free_due.delete(due);
         free_slot.delete(due);
       end
@@ -329,12 +330,12 @@ module tb_mem;
   // it meanwhile. The named slot must hold every beat of the payload, staged since the framer
   // last returned it. Beats of a staging that was given up (link loss, SDRAM abort, read
   // error) are forgotten, so that they never count for a later header.
-  bit [7:0]    in_flight = '0;
+  bit [CTL_TAG:0] in_flight = '0;
   int          peak_in_flight = 0;
   int          requests_sent = 0;
-  bit [7:0]    slot_held = '0;
-  bit          slot_staged [8][512];
-  int          slot_writes [8];
+  bit [TX_SLOTS-1:0] slot_held = '0;
+  bit          slot_staged [TX_SLOTS][512];
+  int          slot_writes [TX_SLOTS];
   int          last_staged_slot = 0;
   int          staged_beats = 0;
   int          write_headers = 0;
@@ -361,7 +362,7 @@ module tb_mem;
     end
 
     if (link_down || !port_active_a || (a_rdata_valid && a_rdata_ready && a_rdata_error))
-      for (int s = 0; s < 8; s++)
+      for (int s = 0; s < TX_SLOTS; s++)
         if (!slot_held[s] && (s == last_staged_slot || !(a_rdata_valid && a_rdata_error)))
           for (int i = 0; i < 512; i++) slot_staged[s][i] = 1'b0;
 
@@ -377,7 +378,7 @@ module tb_mem;
 
     if (ini_tx_valid && ini_tx_ready) begin
       frame_hdr_t h;
-      logic [2:0] tag;
+      logic [3:0] tag;
       int n;
       h = frame_hdr_t'(ini_tx_hdr);
       n = data_beats(ini_tx_hdr);
@@ -401,11 +402,12 @@ module tb_mem;
       if (link_up && !link_down &&
           (h.cls == CLS_MEM_REQ ||
            (h.cls == CLS_CTL_REQ && h.cmd != CMD_REINIT && h.cmd != CMD_REMOTE_RESET))) begin
-        tag = fault == "tag_alias" ? 3'd0 : h.tag;
+        tag = fault == "tag_alias" ? 4'd0 : h.tag;
         if (in_flight[tag]) fail($sformatf("tag %0d outstanding twice", tag));
         in_flight[tag] = 1'b1;
         requests_sent++;
-        if ($countones(in_flight[6:0]) > peak_in_flight) peak_in_flight = $countones(in_flight[6:0]);
+        if ($countones(in_flight[MEM_TAGS-1:0]) > peak_in_flight)
+          peak_in_flight = $countones(in_flight[MEM_TAGS-1:0]);
       end
     end
     if (link_down) in_flight = '0;
@@ -466,8 +468,9 @@ module tb_mem;
   bit     tx_b_data = 0;
   int     reply_gaps = 0;
   int     replies_aborted = 0;
+  bit     stall_target_tx = 0;
   always @(posedge clk) begin
-    tgt_tx_ready      <= !tx_b_data && $urandom % 3 != 0;
+    tgt_tx_ready      <= !tx_b_data && !stall_target_tx && $urandom % 3 != 0;
     tgt_tx_data_ready <= tx_b_data || !link_up;
     if (tgt_tx_valid && tgt_tx_ready) begin
       tx_b.hdr = tgt_tx_hdr;
@@ -528,7 +531,7 @@ module tb_mem;
       last_status = h.status;
       accepted_hdr_log.push_back(rx_a.hdr);
       accepted_cycle_log.push_back(cycle);
-      if (h.gen == generation) in_flight[fault == "tag_alias" ? 3'd0 : h.tag] = 1'b0;
+      if (h.gen == generation) in_flight[fault == "tag_alias" ? 4'd0 : h.tag] = 1'b0;
     end
     if (ini_rsp_data_valid && ini_rsp_data_ready) begin
       ini_rsp_data_valid <= 1'b0;
@@ -660,7 +663,7 @@ module tb_mem;
     to_target.push_back(f);
   endtask
 
-  function automatic frame_hdr_t mem_request(input logic [3:0] cmd, input logic [2:0] tag,
+  function automatic frame_hdr_t mem_request(input logic [3:0] cmd, input logic [3:0] tag,
                                              input logic [7:0] gen, input int beats,
                                              input logic [31:0] addr);
     frame_hdr_t h = '0;
@@ -741,7 +744,7 @@ module tb_mem;
     compare(1, 32'h0050_0000, 0, 32'h0018_0000, 16384);
     compare(0, 32'h0014_0000, 1, 32'h0064_0000, 16384);
     compare(1, 32'h0054_0000, 0, 32'h001C_0000, 16384);
-    if (peak_in_flight > 7) fail("more than 7 memory tags outstanding");
+    if (peak_in_flight > MEM_TAGS) fail($sformatf("more than %0d memory tags outstanding", MEM_TAGS));
     if (peak_in_flight < 5) fail($sformatf("only %0d tags outstanding at the peak", peak_in_flight));
     $display("     all_channels: peak of %0d memory tags outstanding", peak_in_flight);
   endtask
@@ -763,7 +766,7 @@ module tb_mem;
       // late response for the retired tag in the current generation
       frame_t f;
       frame_hdr_t h = '0;
-      h.cls = CLS_MEM_RSP; h.cmd = CMD_READ_REPLY; h.tag = 3'd0; h.gen = generation;
+      h.cls = CLS_MEM_RSP; h.cmd = CMD_READ_REPLY; h.tag = 4'd0; h.gen = generation;
       h.length = 12'd512; h.addr = 32'h0070_0000;
       f.hdr = h;
       f.due = cycle;
@@ -852,7 +855,7 @@ module tb_mem;
     expect_equal("read ended with error", error_seen[1], 1);
     tick(200);
     expect_equal("channels idle", dma_busy, 0);
-    for (int t = 0; t < 8; t++)
+    for (int t = 0; t <= CTL_TAG; t++)
       if (u_initiator.tag_state[t] != 2'd0) fail($sformatf("tag %0d not free after link_down", t));
     link_return();
     start_dma(0, 0, 32'h0024_0000, 32'h0080_0000, 32768);
@@ -899,7 +902,7 @@ module tb_mem;
       wait_dma(4'b0001, 20_000);
       tick(300);
       if (!error_seen[0]) fail($sformatf("offset %0d: transfer did not end with error", offset));
-      for (int t = 0; t < 8; t++)
+      for (int t = 0; t <= CTL_TAG; t++)
         if (u_initiator.tag_state[t] != 2'd0) fail($sformatf("offset %0d: tag %0d left busy", offset, t));
       if (u_initiator.ch_out[0] != 0) fail($sformatf("offset %0d: frames left outstanding", offset));
       link_return();
@@ -962,7 +965,7 @@ module tb_mem;
     fill(0, 32'h0009_0000, 4096, 98);
     start_dma(0, 1, 32'h0009_0000, 32'h0046_0000, 4096);
     while (!(tgt_tx_valid && tgt_tx_ready)) @(negedge clk);
-    slot = u_target.head;
+    slot = u_target.reply_head;
     word = {slot, 9'd100};
     u_target.u_reply_buffer.mem[word][3]  = ~u_target.u_reply_buffer.mem[word][3];
     u_target.u_reply_buffer.mem[word][50] = ~u_target.u_reply_buffer.mem[word][50];
@@ -1011,7 +1014,7 @@ module tb_mem;
     inject_request(mem_request(CMD_WRITE, 3'd4, generation, 16, 32'h00A0_0000), 16, 22);
     inject_request(mem_request(CMD_READ, 3'd5, generation, 16, 32'h00A0_0000), 0, 0);
     for (int i = 0; i < 6; i++)
-      inject_request(mem_request(CMD_READ, 3'(i), generation, 512, 32'h00A1_0000), 0, 0);
+      inject_request(mem_request(CMD_READ, 4'(i), generation, 512, 32'h00A1_0000), 0, 0);
     begin
       int start = cycle;
       wait_responses(first + 10, 60_000);
@@ -1206,11 +1209,11 @@ module tb_mem;
   // WRITE STAGING AND TAGS
 
   function automatic int tags_held();
-    return $countones(in_flight[6:0]);
+    return $countones(in_flight[MEM_TAGS-1:0]);
   endfunction
 
   function automatic bit tags_free();
-    for (int t = 0; t < 8; t++) if (u_initiator.tag_state[t] != 2'd0) return 0;
+    for (int t = 0; t <= CTL_TAG; t++) if (u_initiator.tag_state[t] != 2'd0) return 0;
     return 1;
   endfunction
 
@@ -1258,8 +1261,8 @@ module tb_mem;
   endtask
 
   // Start a write of 4 KB frames with every response and returned slot withheld, and wait
-  // until seven of its headers hold the seven memory tags and seven slots.
-  int pool_writes [8];
+  // until MEM_TAGS of its headers hold every memory tag and as many slots.
+  int pool_writes [TX_SLOTS];
 
   task automatic hold_pool(input int ch, input logic [31:0] local_addr,
                            input logic [31:0] remote_addr, input int frames, input int seed,
@@ -1272,23 +1275,23 @@ module tb_mem;
     hold_responses = 1;
     hold_slots = 1;
     start_dma(ch, 0, local_addr, remote_addr, frames * 4096);
-    while (write_headers < first + 7 && n < 20_000) begin
+    while (write_headers < first + MEM_TAGS && n < 20_000) begin
       tick();
       n++;
     end
     tick();
-    if (write_headers < first + 7) begin
-      fail($sformatf("%0d write headers posted, expected 7 before the tags run out",
-                     write_headers - first));
+    if (write_headers < first + MEM_TAGS) begin
+      fail($sformatf("%0d write headers posted, expected %0d before the tags run out",
+                     write_headers - first, MEM_TAGS));
       return;
     end
-    expect_equal("memory tags held", tags_held(), 7);
-    expect_equal("slots held", $countones(slot_held), 7);
-    for (int s = 0; s < 8; s++) if (!slot_held[s]) spare = s;
+    expect_equal("memory tags held", tags_held(), MEM_TAGS);
+    expect_equal("slots held", $countones(slot_held), MEM_TAGS);
+    for (int s = 0; s < TX_SLOTS; s++) if (!slot_held[s]) spare = s;
   endtask
 
-  // The eighth frame must be staged into the spare slot while every tag is held, from the
-  // local reads of its own words.
+  // The frame after the pool must be staged into the spare slot while every tag is held, from
+  // the local reads of its own words.
   task automatic wait_staged(input int spare, input logic [31:0] local_addr, input int seed,
                              input int frame);
     int n = 0;
@@ -1303,7 +1306,7 @@ module tb_mem;
                      frame, slot_fill(spare), spare));
       return;
     end
-    expect_equal("memory tags held after staging", tags_held(), 7);
+    expect_equal("memory tags held after staging", tags_held(), MEM_TAGS);
     for (int i = 0; i < 512; i++)
       if (txbuf[spare][i] !== pattern(seed, frame * 512 + i)) begin
         fail($sformatf("slot %0d beat %0d is %h, expected %h", spare, i, txbuf[spare][i],
@@ -1324,7 +1327,7 @@ module tb_mem;
     if (!tags_free()) fail("a memory tag is left busy");
   endtask
 
-  // A write of ten frames must take all seven tags and stage its eighth frame in the last
+  // A write of ten frames must take every memory tag and stage its next frame in the last
   // slot, then complete exactly once everything is released.
   task automatic check_pool(input int ch, input logic [31:0] local_addr,
                             input logic [31:0] remote_addr, input int seed);
@@ -1335,7 +1338,7 @@ module tb_mem;
       tick(200);
     end
     hold_pool(ch, local_addr, remote_addr, 10, seed, spare);
-    wait_staged(spare, local_addr, seed, 7);
+    wait_staged(spare, local_addr, seed, MEM_TAGS);
     release_pool();
     wait_dma(4'(1 << ch));
     expect_equal("pool write error", error_seen[ch], 0);
@@ -1343,7 +1346,7 @@ module tb_mem;
     compare(0, local_addr, 1, remote_addr, 40960);
   endtask
 
-  // The eighth header must be offered within OFFER_BOUND cycles of the response that frees its
+  // The header after the pool must be offered within OFFER_BOUND cycles of the response that frees its
   // tag: one cycle to free the tag, two for the lookup and commit stages of the tag table and
   // one for the header register. A restaged payload (512 beats) or a wire trip (60 cycles)
   // is far beyond it.
@@ -1353,15 +1356,15 @@ module tb_mem;
     logic [31:0] local_addr = 32'h0010_0000;
     logic [31:0] remote_addr = 32'h0060_0000;
     int          spare, first, offers, accepted, n;
-    bit [7:0]    slots_before;
-    logic [2:0]  freed_tag;
+    bit [TX_SLOTS-1:0] slots_before;
+    logic [3:0]  freed_tag;
     first = write_headers;
     hold_pool(0, local_addr, remote_addr, 10, 51, spare);
-    wait_staged(spare, local_addr, 51, 7);
-    wait_held(7);
+    wait_staged(spare, local_addr, 51, MEM_TAGS);
+    wait_held(MEM_TAGS);
     count_offers(2000, offers);
     expect_equal("header offers while every tag is held", offers, 0);
-    expect_equal("write headers while every tag is held", write_headers - first, 7);
+    expect_equal("write headers while every tag is held", write_headers - first, MEM_TAGS);
     if (held.size() != 0) begin
       int accept_cycle, offer_cycle;
       slots_before = slot_held;
@@ -1369,23 +1372,23 @@ module tb_mem;
       accepted     = accepted_cycle_log.size();
       offers       = offer_cycle_log.size();
       release_responses(1);
-      while (write_headers < first + 8 && n < 2000) begin
+      while (write_headers < first + MEM_TAGS + 1 && n < 2000) begin
         tick();
         n++;
       end
-      if (write_headers < first + 8 || accepted_cycle_log.size() == accepted) begin
-        fail("no eighth header after a response was released");
+      if (write_headers < first + MEM_TAGS + 1 || accepted_cycle_log.size() == accepted) begin
+        fail("no header after a response was released");
       end else begin
         accept_cycle = accepted_cycle_log[accepted];
         offer_cycle  = offer_cycle_log[offers];
-        $display("     write_tag_after_staging: eighth header offered %0d cycles after the response freeing tag %0d, slot %0d",
-                 offer_cycle - accept_cycle, freed_tag, write_slot_log[first + 7]);
+        $display("     write_tag_after_staging: header %0d offered %0d cycles after the response freeing tag %0d, slot %0d",
+                 MEM_TAGS + 1, offer_cycle - accept_cycle, freed_tag, write_slot_log[first + MEM_TAGS]);
         if (offer_cycle <= accept_cycle || offer_cycle - accept_cycle > OFFER_BOUND)
-          fail($sformatf("eighth header offered %0d cycles after the freeing response, bound 1 to %0d",
-                         offer_cycle - accept_cycle, OFFER_BOUND));
-        expect_equal("eighth header tag", hdr_tag(write_hdr_log[first + 7]), freed_tag);
-        expect_equal("eighth header slot", write_slot_log[first + 7], spare);
-        if (slots_before[write_slot_log[first + 7]]) fail("eighth header names a slot still held");
+          fail($sformatf("header %0d offered %0d cycles after the freeing response, bound 1 to %0d",
+                         MEM_TAGS + 1, offer_cycle - accept_cycle, OFFER_BOUND));
+        expect_equal("tag of the header after the pool", hdr_tag(write_hdr_log[first + MEM_TAGS]), freed_tag);
+        expect_equal("slot of the header after the pool", write_slot_log[first + MEM_TAGS], spare);
+        if (slots_before[write_slot_log[first + MEM_TAGS]]) fail("the header after the pool names a slot still held");
       end
     end
     release_pool();
@@ -1435,9 +1438,9 @@ module tb_mem;
     expect_failed(0, write_headers - first, 1);
     if (u_mem_b.peek(32'h0060_1000 >> 3) == pattern(81, 512)) fail("the failed frame reached the peer");
 
-    // error in the eighth frame, every tag held
+    // error in the frame after the pool, every tag held
     first = write_headers;
-    if (flag) u_mem_a.poison_read = (32'h0020_0000 >> 3) + 7 * 512 + 300;
+    if (flag) u_mem_a.poison_read = (32'h0020_0000 >> 3) + MEM_TAGS * 512 + 300;
     hold_pool(1, 32'h0020_0000, 32'h0068_0000, 10, 82, spare);
     while (u_mem_a.read_errors_sent < 2 && n < 5000) begin
       tick();
@@ -1446,16 +1449,16 @@ module tb_mem;
     expect_equal("read errors flagged", u_mem_a.read_errors_sent, 2);
     count_offers(1000, offers);
     expect_equal("header offers after the staging error", offers, 0);
-    wait_held(7);
+    wait_held(MEM_TAGS);
     release_responses(1);
     count_offers(500, offers);
     expect_equal("header offers after a tag was freed", offers, 0);
-    expect_equal("memory tags held after a tag was freed", tags_held(), 6);
+    expect_equal("memory tags held after a tag was freed", tags_held(), MEM_TAGS - 1);
     release_pool();
     wait_dma(4'b0010);
-    expect_failed(1, write_headers - first, 7);
+    expect_failed(1, write_headers - first, MEM_TAGS);
 
-    // SDRAM abort in the eighth frame, every tag held
+    // SDRAM abort in the frame after the pool, every tag held
     first = write_headers;
     hold_pool(2, 32'h0030_0000, 32'h0070_0000, 10, 83, spare);
     n = 0;
@@ -1468,14 +1471,14 @@ module tb_mem;
     mem_active_a <= 1'b1;
     count_offers(1000, offers);
     expect_equal("header offers after the SDRAM abort", offers, 0);
-    wait_held(7);
+    wait_held(MEM_TAGS);
     release_responses(1);
     count_offers(500, offers);
     expect_equal("header offers after a tag was freed", offers, 0);
-    expect_equal("memory tags held after a tag was freed", tags_held(), 6);
+    expect_equal("memory tags held after a tag was freed", tags_held(), MEM_TAGS - 1);
     release_pool();
     wait_dma(4'b0100);
-    expect_failed(2, write_headers - first, 7);
+    expect_failed(2, write_headers - first, MEM_TAGS);
 
     check_pool(0, 32'h0040_0000, 32'h0078_0000, 84);
   endtask
@@ -1497,7 +1500,7 @@ module tb_mem;
     expect_failed(0, write_headers - first, 0);
     link_return();
 
-    // eighth frame staging, every tag held
+    // frame after the pool staging, every tag held
     first = write_headers;
     hold_pool(1, 32'h0020_0000, 32'h0068_0000, 10, 92, spare);
     n = 0;
@@ -1505,30 +1508,30 @@ module tb_mem;
       tick();
       n++;
     end
-    if (slot_fill(spare) < 200) fail("eighth frame not staging while every tag is held");
+    if (slot_fill(spare) < 200) fail("frame after the pool not staging while every tag is held");
     pulse_link_down();
     held.delete();
     hold_responses = 0;
     wait_dma(4'b0010, 5000);
-    expect_failed(1, write_headers - first, 7);
+    expect_failed(1, write_headers - first, MEM_TAGS);
     link_return();
 
-    // eighth frame staged and waiting for its tag
+    // frame after the pool staged and waiting for its tag
     first = write_headers;
     hold_pool(2, 32'h0030_0000, 32'h0070_0000, 10, 93, spare);
-    wait_staged(spare, 32'h0030_0000, 93, 7);
+    wait_staged(spare, 32'h0030_0000, 93, MEM_TAGS);
     tick(500);
     pulse_link_down();
     held.delete();
     hold_responses = 0;
     wait_dma(4'b0100, 5000);
-    expect_failed(2, write_headers - first, 7);
+    expect_failed(2, write_headers - first, MEM_TAGS);
     link_return();
 
     check_pool(0, 32'h0040_0000, 32'h0078_0000, 94);
   endtask
 
-  // Seven reads issued with the timer off hold every tag, then TIMEOUT is set and a write is
+  // MEM_TAGS reads issued with the timer off hold every tag, then TIMEOUT is set and a write is
   // staged and waits three timeouts for a tag. Its response comes back in time in round 0
   // and is withheld in round 1, where it must time out TIMEOUT after the header.
   localparam int WRITE_TIMEOUT = 2000;
@@ -1541,19 +1544,19 @@ module tb_mem;
     logic [31:0] write_remote = 32'h0060_0000;
     for (int round = 0; round < 2; round++) begin
       int first, beats, offers, offer_index, timeouts_before, stale_before, n;
-      logic [2:0] freed_tag;
-      fill(1, read_remote, 28672, 101 + round);
+      logic [3:0] freed_tag;
+      fill(1, read_remote, MEM_TAGS * 4096, 101 + round);
       fill(0, write_local, 4096, 111 + round);
       timeout_cycles <= 32'd0;
       hold_responses = 1;
       tick();
-      start_dma(1, 1, read_local, read_remote, 28672);
+      start_dma(1, 1, read_local, read_remote, MEM_TAGS * 4096);
       n = 0;
-      while (tags_held() < 7 && n < 5000) begin
+      while (tags_held() < MEM_TAGS && n < 5000) begin
         tick();
         n++;
       end
-      expect_equal("memory tags held by reads", tags_held(), 7);
+      expect_equal("memory tags held by reads", tags_held(), MEM_TAGS);
       timeout_cycles <= 32'(WRITE_TIMEOUT);
       tick(2);
 
@@ -1572,7 +1575,7 @@ module tb_mem;
       expect_equal("header offers while every tag is held", offers, 0);
       expect_equal("timeouts while the write waits for its tag", timeouts_seen - timeouts_before, 0);
 
-      wait_held(7);
+      wait_held(MEM_TAGS);
       freed_tag   = hdr_tag(held[0].hdr);
       offer_index = offer_cycle_log.size();
       release_responses(1);
@@ -1616,11 +1619,139 @@ module tb_mem;
       release_responses();
       wait_dma(4'b0010);
       expect_equal("read error", error_seen[1], 0);
-      compare(1, read_remote, 0, read_local, 28672);
+      compare(1, read_remote, 0, read_local, MEM_TAGS * 4096);
       if (round == 1) expect_equal("stale write responses", stale_seen - stale_before, 1);
       timeout_cycles <= 32'd50_000;
       tick(2);
     end
+  endtask
+
+  // PICK AND READ-REPLY SLOTS
+
+  // A read channel holds every tag and waits for more while a write channel has two frames.
+  // The first write frame is staged, waits for a tag and takes the first one freed, ahead of
+  // the read. The round-robin pointer then points at the read channel, which cannot act, and
+  // the second write frame must be staged anyway with no further tag freed.
+  task automatic test_pick_passes_waiting_read();
+    logic [31:0] read_local   = 32'h0020_0000;
+    logic [31:0] read_remote  = 32'h0050_0000;
+    logic [31:0] write_local  = 32'h0010_0000;
+    logic [31:0] write_remote = 32'h0060_0000;
+    int          first, beats, n;
+    logic [3:0]  freed_tag;
+    fill(1, read_remote, (MEM_TAGS + 2) * 4096, 121);
+    fill(0, write_local, 8192, 122);
+    timeout_cycles <= 32'd0;
+    hold_responses = 1;
+    tick();
+    start_dma(1, 1, read_local, read_remote, (MEM_TAGS + 2) * 4096);
+    n = 0;
+    while (tags_held() < MEM_TAGS && n < 5000) begin
+      tick();
+      n++;
+    end
+    expect_equal("memory tags held by reads", tags_held(), MEM_TAGS);
+
+    first = write_headers;
+    beats = staged_beats;
+    start_dma(2, 0, write_local, write_remote, 8192);
+    n = 0;
+    while (staged_beats - beats < 512 && n < 3000) begin
+      tick();
+      n++;
+    end
+    expect_equal("first write frame staged while every tag is held", staged_beats - beats, 512);
+    wait_held(MEM_TAGS);
+
+    freed_tag = hdr_tag(held[0].hdr);
+    release_responses(1);
+    n = 0;
+    while (write_headers == first && n < 2000) begin
+      tick();
+      n++;
+    end
+    if (write_headers == first) begin
+      fail("the staged write did not take the freed tag");
+    end else begin
+      expect_equal("tag of the staged write", hdr_tag(write_hdr_log[first]), freed_tag);
+      expect_equal("memory tags held after the write took its tag", tags_held(), MEM_TAGS);
+    end
+
+    n = 0;
+    while (staged_beats - beats < 1024 && n < 3000) begin
+      tick();
+      n++;
+    end
+    $display("     pick_passes_waiting_read: second write frame staged %0d cycles after the first header",
+             n);
+    expect_equal("second write frame staged past the waiting read", staged_beats - beats, 1024);
+
+    hold_responses = 0;
+    release_responses();
+    wait_dma(4'b0110);
+    expect_equal("read error", error_seen[1], 0);
+    expect_equal("write error", error_seen[2], 0);
+    compare(1, read_remote, 0, read_local, (MEM_TAGS + 2) * 4096);
+    compare(0, write_local, 1, write_remote, 8192);
+    timeout_cycles <= 32'd50_000;
+    tick(2);
+  endtask
+
+  // With the target's responses held back, MEM_TAGS reads take every read-reply slot, and the
+  // next read waits with an entry still free. Then MEM_TAGS reads and a write fill every entry,
+  // and a further write waits. Every response leaves in order with its data once released.
+  task automatic check_target_replies(input int first, input logic [31:0] base, input int count);
+    wait_responses(first + count, 60_000);
+    if (held.size() != count) begin
+      fail($sformatf("%0d responses held, expected %0d", held.size(), count));
+      return;
+    end
+    for (int i = 0; i < count; i++) begin
+      frame_hdr_t h = frame_hdr_t'(held[i].hdr);
+      expect_equal($sformatf("response %0d status", i), h.status, ST_OK);
+      expect_equal($sformatf("response %0d address", i), h.addr, base + 32'(i * 128));
+      if (h.cmd == CMD_READ_REPLY)
+        expect_equal($sformatf("response %0d beat 3", i), held[i].beats[3],
+                     u_mem_b.peek(25'((base + 32'(i * 128)) >> 3) + 25'd3));
+    end
+    held.delete();
+  endtask
+
+  task automatic test_target_reply_slots();
+    logic [31:0] base = 32'h00E0_0000;
+    int          first, commands;
+    fill(1, base, 16 * 128, 61);
+    hold_responses = 1;
+    held.delete();
+
+    stall_target_tx = 1;
+    first    = response_log.size();
+    commands = u_mem_b.commands_seen;
+    for (int i = 0; i <= MEM_TAGS; i++)
+      inject_request(mem_request(CMD_READ, 4'(i % MEM_TAGS), generation, 16, base + 32'(i * 128)), 0, 0);
+    tick(2000);
+    expect_equal("reads executed with every reply slot taken", u_mem_b.commands_seen - commands, MEM_TAGS);
+    expect_equal("entries in use", $countones(u_target.entry_valid), MEM_TAGS);
+    expect_equal("read waiting for a reply slot", tgt_req_valid && !tgt_req_ready, 1);
+    stall_target_tx = 0;
+    check_target_replies(first, base, MEM_TAGS + 1);
+
+    stall_target_tx = 1;
+    first    = response_log.size();
+    commands = u_mem_b.commands_seen;
+    for (int i = 0; i < MEM_TAGS; i++)
+      inject_request(mem_request(CMD_READ, 4'(i), generation, 16, base + 32'(i * 128)), 0, 0);
+    inject_request(mem_request(CMD_WRITE, CTL_TAG, generation, 16, base + 32'(MEM_TAGS * 128)), 16, 62);
+    inject_request(mem_request(CMD_WRITE, 4'd0, generation, 16, base + 32'((MEM_TAGS + 1) * 128)), 16, 63);
+    tick(2000);
+    expect_equal("requests executed with every entry taken", u_mem_b.commands_seen - commands, MEM_TAGS + 1);
+    expect_equal("entries in use", $countones(u_target.entry_valid), MEM_TAGS + 1);
+    expect_equal("write waiting for an entry", tgt_req_valid && !tgt_req_ready, 1);
+    stall_target_tx = 0;
+    check_target_replies(first, base, MEM_TAGS + 2);
+    expect_equal("written data", u_mem_b.peek(25'((base + 32'((MEM_TAGS + 1) * 128)) >> 3) + 25'd5),
+                 {32'd63, 32'd5});
+    hold_responses = 0;
   endtask
 
   // SEQUENCE
@@ -1660,6 +1791,8 @@ module tb_mem;
       "write_stage_error_no_tag": test_write_stage_error_no_tag();
       "write_stage_link_loss":    test_write_stage_link_loss();
       "write_timer_from_header":  test_write_timer_from_header();
+      "pick_passes_waiting_read": test_pick_passes_waiting_read();
+      "target_reply_slots":       test_target_reply_slots();
       default:             fail("unknown test");
     endcase
 

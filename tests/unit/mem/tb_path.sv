@@ -31,12 +31,12 @@ module tb_path;
   logic [63:0] ini_rsp_hdr, ini_rsp_data;
   logic        ini_rsp_data_last, ini_rsp_data_ecc_fatal;
   logic        txbuf_wr_en, txbuf_free_valid;
-  logic [2:0]  txbuf_wr_slot, txbuf_free_slot;
+  logic [3:0]  txbuf_wr_slot, txbuf_free_slot;
   logic [8:0]  txbuf_wr_index;
   logic [63:0] txbuf_wr_data;
   logic        ini_tx_valid, ini_tx_ready;
   logic [63:0] ini_tx_hdr;
-  logic [2:0]  ini_tx_slot;
+  logic [3:0]  ini_tx_slot;
 
   logic        a_cmd_valid, a_cmd_ready, a_cmd_write;
   logic [24:0] a_cmd_addr;
@@ -147,9 +147,9 @@ module tb_path;
 
   c2c_framer_tx u_ftx_b (
     .clk, .rst, .link_up, .link_down,
-    .txbuf_wr_en(1'b0), .txbuf_wr_slot(3'd0), .txbuf_wr_index(9'd0), .txbuf_wr_data(64'd0),
+    .txbuf_wr_en(1'b0), .txbuf_wr_slot(4'd0), .txbuf_wr_index(9'd0), .txbuf_wr_data(64'd0),
     .txbuf_free_valid(), .txbuf_free_slot(),
-    .ini_tx_valid(1'b0), .ini_tx_ready(), .ini_tx_hdr(64'd0), .ini_tx_slot(3'd0),
+    .ini_tx_valid(1'b0), .ini_tx_ready(), .ini_tx_hdr(64'd0), .ini_tx_slot(4'd0),
     .tgt_tx_valid, .tgt_tx_ready, .tgt_tx_hdr, .tgt_tx_data_valid, .tgt_tx_data_ready, .tgt_tx_data,
     .tgt_tx_data_abort,
     .tx_blk_valid(ba_tx_valid), .tx_blk_ready(ba_tx_ready), .tx_blk_ctrl(ba_tx_ctrl),
@@ -345,7 +345,7 @@ module tb_path;
       dma(1, 32'h0002_0000, 32'h0010_0000, 4096, cycles);
       begin
         while (!(tgt_tx_valid && tgt_tx_ready)) @(negedge clk);
-        word = {u_target.head, 9'd200};
+        word = {u_target.reply_head, 9'd200};
         u_target.u_reply_buffer.mem[word][7]  = ~u_target.u_reply_buffer.mem[word][7];
         u_target.u_reply_buffer.mem[word][61] = ~u_target.u_reply_buffer.mem[word][61];
       end
@@ -368,7 +368,7 @@ module tb_path;
   task automatic test_write_ecc();
     int          cycles;
     int          commands;
-    logic [11:0] word;
+    logic [12:0] word;
     fill(0, 32'h0004_0000, 512, 3);
     fill(1, 32'h0020_0000, 512, 4);
     commands = u_mem_b.commands_seen;
