@@ -486,52 +486,54 @@ module c2c_initiator
 
   assign wresp_take = ini_mem_wresp_valid && wresp_count != 0 && ini_mem_active;
 
+  function automatic logic [3:0] ones8(input logic [7:0] bits);
+    return (4'(bits[0]) + 4'(bits[1])) + (4'(bits[2]) + 4'(bits[3])) +
+           ((4'(bits[4]) + 4'(bits[5])) + (4'(bits[6]) + 4'(bits[7])));
+  endfunction
+
+  // Frame ends are gathered as flags and added in a shallow tree, because a chain of
+  // conditional increments over the tags and the write-response queue was too slow.
+  logic [7:0]                wresp_live;
+  logic [CHANNELS-1:0]       end_commit, end_router, end_wresp, end_engine;
+  logic [CHANNELS-1:0][7:0]  end_aborted, end_tags;
+  logic [CHANNELS-1:0][2:0]  end_single;
+
   always_comb begin
-    ch_finished  = '0;
+    for (int e = 0; e < 8; e++)
+      wresp_live[e] = 4'(3'(3'(e) - wresp_head[2:0])) < wresp_count;
+  end
+
+  always_comb begin
     ch_failed    = '0;
     ch_succeeded = '0;
     for (int c = 0; c < CHANNELS; c++) begin
-      if (commit.owner == 3'(c)) begin
-        if ((c_accept && !(commit.rsp_ok && commit.rsp_data && !commit.write) && !gen_change) ||
-            (c_release && !gen_change) || (c_retire && !gen_change)) begin
-          ch_finished[c] = ch_finished[c] + 5'd1;
-          if (c_accept && commit.rsp_ok) ch_succeeded[c] = 1'b1;
-          else                           ch_failed[c]    = 1'b1;
-        end
-      end
-      if (router_finish_error && router_owner == 3'(c)) begin
-        ch_finished[c] = ch_finished[c] + 5'd1;
-        ch_failed[c]   = 1'b1;
-      end
-      if (mem_abort) begin
-        for (int i = 0; i < 8; i++) begin
-          if (4'(i) < wresp_count && wresp_owner[3'(wresp_head + 4'(i))] == 3'(c) &&
-              wresp_final[3'(wresp_head + 4'(i))]) begin
-            ch_finished[c] = ch_finished[c] + 5'd1;
-            ch_failed[c]   = 1'b1;
-          end
-        end
-      end else if (wresp_take && wresp_owner[wresp_head[2:0]] == 3'(c) &&
-                   wresp_final[wresp_head[2:0]]) begin
-        ch_finished[c] = ch_finished[c] + 5'd1;
-        if (wresp_error[wresp_head[2:0]] || ini_mem_wresp_error || wresp_carry)
-          ch_failed[c] = 1'b1;
-        else
-          ch_succeeded[c] = 1'b1;
-      end
+      end_commit[c] = commit.owner == 3'(c) && !gen_change &&
+                      ((c_accept && !(commit.rsp_ok && commit.rsp_data && !commit.write)) ||
+                       c_release || c_retire);
+      end_router[c] = router_finish_error && router_owner == 3'(c);
+      end_wresp[c]  = !mem_abort && wresp_take && wresp_owner[wresp_head[2:0]] == 3'(c) &&
+                      wresp_final[wresp_head[2:0]];
+      for (int e = 0; e < 8; e++)
+        end_aborted[c][e] = mem_abort && wresp_live[e] && wresp_owner[e] == 3'(c) && wresp_final[e];
+
       // Every busy tag ends with an error when the generation changes, and so does a write
       // frame that is staging or waiting for its tag.
-      if (gen_change && engine != E_IDLE && engine_gen == generation && engine_owner == 3'(c)) begin
-        ch_finished[c] = ch_finished[c] + 5'd1;
-        ch_failed[c]   = 1'b1;
+      end_engine[c] = gen_change && engine != E_IDLE && engine_gen == generation && engine_owner == 3'(c);
+      for (int t = 0; t < MEM_TAGS; t++)
+        end_tags[c][t] = gen_change && tag_state[t] == BUSY && tag_owner[t] == 3'(c);
+
+      end_single[c]  = (3'(end_commit[c]) + 3'(end_router[c])) + (3'(end_wresp[c]) + 3'(end_engine[c]));
+      ch_finished[c] = {2'd0, end_single[c]} + ({1'b0, ones8(end_aborted[c])} + {1'b0, ones8(end_tags[c])});
+
+      if (end_commit[c]) begin
+        if (c_accept && commit.rsp_ok) ch_succeeded[c] = 1'b1;
+        else                           ch_failed[c]    = 1'b1;
       end
-      if (gen_change) begin
-        for (int t = 0; t < MEM_TAGS; t++) begin
-          if (tag_state[t] == BUSY && tag_owner[t] == 3'(c)) begin
-            ch_finished[c] = ch_finished[c] + 5'd1;
-            ch_failed[c]   = 1'b1;
-          end
-        end
+      if (end_router[c] || end_engine[c] || end_aborted[c] != '0 || end_tags[c] != '0)
+        ch_failed[c] = 1'b1;
+      if (end_wresp[c]) begin
+        if (wresp_error[wresp_head[2:0]] || ini_mem_wresp_error || wresp_carry) ch_failed[c]    = 1'b1;
+        else                                                                   ch_succeeded[c] = 1'b1;
       end
     end
   end
