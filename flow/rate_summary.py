@@ -6,9 +6,9 @@ import sys
 
 RATE = re.compile(r"^RATE (\S+) (writes|reads) into ([AB]): window (\d+\.\d+) Gb/s, "
                   r"end-to-end (\d+\.\d+) Gb/s, (\d+) bytes compared, (\d+) differ$")
-POOL = re.compile(r"^POOL (\S+) board ([AB]): all 7 memory tags held (\d+\.\d)% of (\d+) core cycles, "
+POOL = re.compile(r"^POOL (\S+) board ([AB]): all 8 memory tags held (\d+\.\d)% of (\d+) core cycles, "
                   r"held with a channel waiting (\d+\.\d)%, no tag for a waiting channel (\d+\.\d)%, "
-                  r"most held ([0-7])$")
+                  r"most held ([0-8])$")
 
 
 def main():

@@ -190,14 +190,14 @@ def bits_to_block(bits):
 # FRAMES
 
 def make_header(cls, cmd, tag=0, gen=0, status=0, length=0, addr=0):
-    return ((cls & 3) | ((cmd & 15) << 2) | ((status & 3) << 6) | ((tag & 7) << 8)
+    return ((cls & 3) | ((cmd & 15) << 2) | ((status & 3) << 6) | ((tag & 15) << 8)
             | ((gen & 0xFF) << 12) | ((length & 0xFFF) << 20) | ((addr & 0xFFFFFFFF) << 32))
 
 
 def header_fields(hdr):
     return {
         'cls': hdr & 3, 'cmd': (hdr >> 2) & 15, 'status': (hdr >> 6) & 3,
-        'tag': (hdr >> 8) & 7, 'rsvd': (hdr >> 11) & 1, 'gen': (hdr >> 12) & 0xFF,
+        'tag': (hdr >> 8) & 15, 'gen': (hdr >> 12) & 0xFF,
         'len': (hdr >> 20) & 0xFFF, 'addr': hdr >> 32,
     }
 

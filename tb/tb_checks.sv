@@ -72,8 +72,8 @@ package tb_rate_pkg;
 
   // initiator, core cycles
   longint unsigned core_cycles [2];
-  longint unsigned tags_held [2][8];          // cycles with n memory tags not free
-  longint unsigned pool_full_waiting [2];     // all 7 held and a channel waits for a tag
+  longint unsigned tags_held [2][c2c_pkg::MEM_TAGS + 1];   // cycles with n memory tags not free
+  longint unsigned pool_full_waiting [2];     // every memory tag held and a channel waits for a tag
   longint unsigned no_tag_waiting [2];        // a channel waits and no tag can be taken
   longint unsigned slot_only_waiting [2];     // a free tag is kept only by its TX slot
   longint unsigned write_idle_engine [2];     // a write channel has work and staging is idle
@@ -159,8 +159,7 @@ endpackage
 module tb_initiator_probe (
   input logic       clk,
   input logic       rst,
-  input logic [6:0] tag_busy,
-  input logic [6:0] tag_slot_held,
+  input logic [c2c_pkg::MEM_TAGS-1:0] tag_busy,
   input logic       channel_waits,
   input logic       tag_free,
   input logic       write_work,
@@ -182,9 +181,9 @@ module tb_initiator_probe (
       tb_rate_pkg::core_cycles[board]++;
       tb_rate_pkg::tags_held[board][held]++;
       if (held > tb_rate_pkg::most_held[board]) tb_rate_pkg::most_held[board] = held;
-      if (held == 7 && channel_waits) tb_rate_pkg::pool_full_waiting[board]++;
+      if (held == c2c_pkg::MEM_TAGS && channel_waits) tb_rate_pkg::pool_full_waiting[board]++;
       if (!tag_free && channel_waits) tb_rate_pkg::no_tag_waiting[board]++;
-      if (!tag_free && channel_waits && held < 7) tb_rate_pkg::slot_only_waiting[board]++;
+      if (!tag_free && channel_waits && held < c2c_pkg::MEM_TAGS) tb_rate_pkg::slot_only_waiting[board]++;
       if (write_work && engine_idle) tb_rate_pkg::write_idle_engine[board]++;
       if (write_work && !engine_idle) tb_rate_pkg::write_waits_engine[board]++;
       if (engine_command) tb_rate_pkg::engine_command[board]++;
@@ -339,9 +338,9 @@ bind c2c_regbank tb_dma_status_probe dma_status_probe (
 
 bind c2c_initiator tb_initiator_probe initiator_probe (
   .clk(clk), .rst(rst),
-  .tag_busy({tag_state[6] != FREE, tag_state[5] != FREE, tag_state[4] != FREE, tag_state[3] != FREE,
-             tag_state[2] != FREE, tag_state[1] != FREE, tag_state[0] != FREE}),
-  .tag_slot_held(slot_held[6:0]), .channel_waits(pick_valid || engine == E_TAG), .tag_free(pick_tag_valid),
+  .tag_busy({tag_state[7] != FREE, tag_state[6] != FREE, tag_state[5] != FREE, tag_state[4] != FREE,
+             tag_state[3] != FREE, tag_state[2] != FREE, tag_state[1] != FREE, tag_state[0] != FREE}),
+  .channel_waits(|(ch_want & ~grant_mask) || engine == E_TAG), .tag_free(pick_tag_valid),
   .write_work(|(ch_busy & ~ch_dir & ~ch_error & {ch_left[3] != 0, ch_left[2] != 0, ch_left[1] != 0,
                                                   ch_left[0] != 0})),
   .engine_idle(engine == E_IDLE), .engine_command(engine == E_CMD), .engine_data(engine == E_DATA),

@@ -30,7 +30,7 @@ def header_text(header):
     klass = CLASSES[header & 3]
     command = header >> 2 & 0xF
     name = COMMANDS.get((klass, command), f"command {command}")
-    text = (f"{klass} {name} tag {header >> 8 & 7} generation {header >> 12 & 0xFF}")
+    text = (f"{klass} {name} tag {header >> 8 & 0xF} generation {header >> 12 & 0xFF}")
     if header & 1:
         text += f" {STATUSES[header >> 6 & 3]}"
     if klass.startswith("MEM"):

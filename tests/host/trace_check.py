@@ -20,7 +20,7 @@ def expected_lines(entries):
             first = first_half.pop(kind & 1, None)
             if first is not None:
                 header = payload << 32 | first[2]
-                fields = {"class": CLASSES[header & 3], "tag": header >> 8 & 7, "generation": header >> 12 & 0xFF,
+                fields = {"class": CLASSES[header & 3], "tag": header >> 8 & 0xF, "generation": header >> 12 & 0xFF,
                           "upper": header >> 20 & 0xFFF, "word": header >> 32}
                 lines.append((first[0], first[1], "RX header" if kind == 6 else "TX header", fields))
         else:

@@ -17,7 +17,7 @@ task automatic tmo_retire_monitor();
       if (!tmo_watch)
         continue;
       if (tmo_retired_tag < 0 && board_a.u_subsystem.u_initiator.cnt_timeout) begin
-        for (int t = 0; t < 8; t++)
+        for (int t = 0; t <= c2c_pkg::CTL_TAG; t++)
           if (int'(board_a.u_subsystem.u_initiator.tag_state[t]) == 2)
             tmo_retired_tag = t;
         tmo_retire_generation = board_a.u_subsystem.u_initiator.generation;

@@ -39,24 +39,24 @@ def random_frames(rng, count):
         gen = rng.randrange(256)
         if kind == 0:
             length = rng.randint(1, 64)
-            frames.append((ref.make_header(0, 0, rng.randrange(7), gen, 0, length,
+            frames.append((ref.make_header(0, 0, rng.randrange(8), gen, 0, length,
                                            rng.randrange(1 << 25) * 8),
                            [rng.getrandbits(64) for _ in range(length)]))
         elif kind == 1:
-            frames.append((ref.make_header(0, 1, rng.randrange(7), gen, 0, rng.randint(1, 512),
+            frames.append((ref.make_header(0, 1, rng.randrange(8), gen, 0, rng.randint(1, 512),
                                            rng.randrange(1 << 25) * 8), []))
         elif kind == 2:
-            frames.append((ref.make_header(1, 0, rng.randrange(7), gen, rng.randrange(3),
+            frames.append((ref.make_header(1, 0, rng.randrange(8), gen, rng.randrange(3),
                                            rng.randint(1, 512), rng.randrange(1 << 25) * 8), []))
         elif kind == 3:
             length = rng.randint(1, 40)
-            frames.append((ref.make_header(1, 1, rng.randrange(7), gen, 0, length, 0x40),
+            frames.append((ref.make_header(1, 1, rng.randrange(8), gen, 0, length, 0x40),
                            [rng.getrandbits(64) for _ in range(length)]))
         elif kind == 4:
-            frames.append((ref.make_header(1, 1, rng.randrange(7), gen, 1, 300, 0x80), []))
+            frames.append((ref.make_header(1, 1, rng.randrange(8), gen, 1, 300, 0x80), []))
         else:
             cls, cmd = rng.choice([(2, 0), (2, 1), (2, 2), (2, 3), (2, 4), (3, 0), (3, 1), (3, 3)])
-            frames.append((ref.make_header(cls, cmd, 7, gen, 0, rng.randrange(4096),
+            frames.append((ref.make_header(cls, cmd, 8, gen, 0, rng.randrange(4096),
                                            rng.getrandbits(32)), []))
     return frames
 
@@ -429,7 +429,7 @@ def test_command_line():
         with open(spec, 'w') as handle:
             handle.write('frame MEM_REQ WRITE tag=2 gen=9 len=2 addr=0x0fffffe0 '
                          'data=00112233445566778899aabbccddeeff\n')
-            handle.write('frame CTL_REQ REG_READ tag=7 gen=9 reg=0x002\n')
+            handle.write('frame CTL_REQ REG_READ tag=8 gen=9 reg=0x002\n')
             handle.write('frame MEM_RSP READ_REPLY tag=1 gen=9 len=3 addr=0x00000100 abort=1 '
                          'data=000000000000000a000000000000000b000000000000000c\n')
         capture = os.path.join(tmp, 'capture.txt')

@@ -354,7 +354,6 @@ module tb_trace;
   function automatic logic [63:0] random_header();
     logic [63:0] header;
     header = {$urandom, $urandom};
-    header[11] = 1'b0;
     return header;
   endfunction
 
