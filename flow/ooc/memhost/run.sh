@@ -23,12 +23,13 @@ ooc() {
     status=FAILED
     failures=$((failures + 1))
   fi
-  local fmax luts ffs
+  local fmax luts ffs brams
   fmax=$(grep -E "Max frequency for clock" "$name.nextpnr.log" | tail -n 1 | sed -E 's/.*: ([0-9.]+) MHz.*/\1/')
   luts=$(grep -E "TRELLIS_COMB:" "$name.nextpnr.log" | tail -n 1 | awk '{print $3}' | cut -d/ -f1)
   ffs=$(grep -E "TRELLIS_FF:" "$name.nextpnr.log" | tail -n 1 | awk '{print $3}' | cut -d/ -f1)
-  printf '%-14s target %6s MHz  achieved %8s MHz  LUT4 %6s  FF %6s  %s\n' \
-    "$name" "$freq" "${fmax:-none}" "${luts:-none}" "${ffs:-none}" "$status" | tee -a summary.txt
+  brams=$(grep -E "DP16KD:" "$name.nextpnr.log" | tail -n 1 | awk '{print $3}' | cut -d/ -f1)
+  printf '%-14s target %6s MHz  achieved %8s MHz  LUT4 %6s  FF %6s  DP16KD %3s  %s\n' \
+    "$name" "$freq" "${fmax:-none}" "${luts:-none}" "${ffs:-none}" "${brams:-0}" "$status" | tee -a summary.txt
   [ -n "$fmax" ] || failures=$((failures + 1))
 }
 
@@ -41,6 +42,9 @@ ooc sdram_ctrl c2c_sdram_ctrl 190 "$root/rtl/board/c2c_sdram_ctrl.sv"
 ooc regbank c2c_regbank 67 "$root/rtl/subsystem/c2c_pkg.sv" "$root/rtl/subsystem/regs/c2c_regbank.sv"
 ooc mem_arbiter c2c_mem_arbiter 67 "$root/rtl/subsystem/mem/c2c_mem_arbiter.sv"
 ooc initiator c2c_initiator 67 "$root/rtl/subsystem/c2c_pkg.sv" "$root/rtl/subsystem/mem/c2c_initiator.sv"
+ooc target c2c_target 67 "$root/rtl/subsystem/c2c_pkg.sv" "$common/c2c_sram_2p.sv" \
+  "$root/rtl/subsystem/frame/c2c_secded_enc.sv" "$root/rtl/subsystem/frame/c2c_secded_dec.sv" \
+  "$root/rtl/subsystem/mem/c2c_target.sv"
 
 # PIN-LEVEL RUNS OF THE BRIDGES
 # Each bridge is placed with its I/O cells on the banks of the pin plan, which shows the I/O
