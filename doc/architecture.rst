@@ -29,8 +29,9 @@ port), the lane and SDRAM FIFOs included. On the FPGA a 512 x 72 RAM takes two
 DP16KD block RAMs (512 x 36 each), and deeper ones take two per 512 words.
 Queues of 16 entries or fewer are register arrays or small FIFOs, which
 synthesis puts in distributed RAM. The block RAM counts below were read
-by instance from a synthesis of commit 2ce4f28, and the payload checker's 32
-from one of commit 89f61f5. They add up to 168.
+by instance from a synthesis of commit 2ce4f28, the payload checker's 32
+from one of commit 89f61f5, and the framers' 54 from an out-of-context
+synthesis of commit 6f01b71. They add up to 174.
 
 .. list-table::
    :header-rows: 1
@@ -90,21 +91,21 @@ from one of commit 89f61f5. They add up to 168.
      - 0
    * - Framer RX
      - ``c2c_framer_rx``, ``c2c_secded_dec``
-     - 32
-     - RX frame buffer, 8192 x 72 with SECDED, 16 slots of 512 words. Two
+     - 36
+     - RX frame buffer, 9216 x 72 with SECDED, 18 slots of 512 words. Two
        header queues of 16 in distributed RAM.
      - 48 with the framer TX
    * - Framer TX
      - ``c2c_framer_tx``, ``c2c_secded_enc``
-     - 16
-     - TX frame buffer, 4096 x 72 with SECDED, 8 slots. It holds the DMA
+     - 18
+     - TX frame buffer, 4608 x 72 with SECDED, 9 slots. It holds the DMA
        write payloads, each staged into a free slot before its frame takes a
        tag.
      -
    * - Target
      - ``c2c_target``
      - 16
-     - read-reply buffer, 4096 x 72 with SECDED, 8 slots. Request queue of 8
+     - read-reply buffer, 4096 x 72 with SECDED, 8 slots. Request queue of 9
        in distributed RAM.
      - 16
    * - Initiator: four DMA channels, control requester, tag table
@@ -155,7 +156,7 @@ from one of commit 89f61f5. They add up to 168.
      - 0
    * - Total
      -
-     - 168
+     - 174
      -
      - 178
 
@@ -462,17 +463,17 @@ section of the specification that derives each, are:
      - 50 M blocks/s against 48.49 M, 3.1% slack
      - Core slack
    * - Outstanding requests
-     - 7 memory tags and 1 control tag per image. A 4 KB write holds its tag
-       78.2 us at worst and 62.2 us on average, so 7 tags carry 2.93 to
-       3.69 Gb/s.
+     - 8 memory tags and 1 control tag per image. With every wait at its
+       worst, 8 tags carry 3.50 Gb/s of writes, 3.21 Gb/s of reads and
+       3.13 Gb/s in mixed traffic, above the 3.02 Gb/s that the link allows.
      - Round trip against the pool
    * - SDRAM
      - 9.14 Gb/s peak, 8.2 Gb/s deliverable in 512-byte commands, 6.11 Gb/s
        worst demand
      - Memory port and SDRAM
    * - Buffers
-     - RX frame buffer 16 slots, TX frame buffer 8, read-reply buffer 8,
-       header queues 16, target request queue 8, lane FIFOs 512 entries
+     - RX frame buffer 18 slots, TX frame buffer 9, read-reply buffer 8,
+       header queues 16, target request queue 9, lane FIFOs 512 entries
      - Buffers
    * - TX lane FIFO fill
      - at most 8 entries, 1.3 us
@@ -484,7 +485,7 @@ section of the specification that derives each, are:
      - 81.6 us against 100 us
      - Loss and recovery
    * - Response timeout
-     - 1 ms default against 198 us for the slowest control response
+     - 1 ms default against 219 us for the slowest control response
      - Timeout
    * - Trace readout
      - 8192 entries in about 3.3 ms
@@ -513,7 +514,7 @@ the die:
      - 50 MHz
      - 67 MHz
      - both framers, bond, row scheduler, trace, register bank, memory
-       arbiter
+       arbiter, initiator, target
    * - lane clocks
      - 100 MHz
      - 133 MHz
@@ -527,9 +528,8 @@ the die:
      - 60 MHz
      - host bridge at its pins
 
-The target and the initiator are timed only in the full image. The release
-run met every constraint on four seeds for both commits it records. The
-lowest recorded figures are 53.5 MHz on the core, 106.1 MHz on a lane clock,
-154.5 MHz on the sdram clock and 145.3 MHz on the host clock. Hold and the
-external interfaces are outside these figures, and the External interface
-timing budgets the interfaces with assumed figures.
+The release run met every constraint on four seeds for both commits it
+records. The lowest recorded figures are 53.5 MHz on the core, 106.1 MHz on a
+lane clock, 154.5 MHz on the sdram clock and 145.3 MHz on the host clock. Hold
+and the external interfaces are outside these figures, and the External
+interface timing budgets the interfaces with assumed figures.

@@ -1444,8 +1444,9 @@ is in the Chip-to-chip link specification (section Resets).
    * - Case
      - Outcome
    * - Two DMA channels on one SDRAM address
-     - Channels take tags round-robin per frame, and the order of their
-       frames at the target is the order in which they leave. Between
+     - Channels are served round-robin per frame among those that can act in
+       that cycle, so a channel waiting for a tag is passed over. The order
+       of their frames at the target is the order in which they leave. Between
        channels that order is free. Each frame is one memory command, or two
        at a local 4 KB boundary, executed whole, so a read returns for each
        command either all or none of an overlapping write's data. Within one
@@ -1463,13 +1464,14 @@ is in the Chip-to-chip link specification (section Resets).
        data is still arriving (Memory port). The order is free. Each client's
        own commands keep their order.
    * - A control request and DMA frames ready to issue in the same cycle
-     - The control request is issued first. It has tag 7 to itself, so it
-       never waits for a memory tag, and the channels never take tag 7. The
+     - The control request is issued first. It has tag 8 to itself, so it
+       never waits for a memory tag, and the channels never take tag 8. The
        tag table takes one event a cycle, in the order response, staging
-       failure, timeout, issue. A write frame posts its header only when its
-       payload is staged, so a control request or a read frame issued after
-       it can leave first. Between control requests and DMA frames the order
-       on the link is free.
+       failure, timeout, the tag of a staged write, issue, so a staged write
+       takes a freed tag ahead of a waiting read. A write frame posts its
+       header only when its payload is staged, so a control request or a
+       read frame issued after it can leave first. Between control requests
+       and DMA frames the order on the link is free.
    * - Request and response frames both waiting at the framer TX
      - Whole frames alternate while both wait, so a request leaves after the
        current response frame and a waiting response after the current

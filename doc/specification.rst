@@ -463,10 +463,8 @@ Header beat
      - command, by class
    * - [7:6]
      - status in responses (0 OK, 1 TARGET_ERROR, 2 BAD_REQUEST), 0 in requests
-   * - [10:8]
-     - tag: 0 to 6 memory, 7 control
-   * - [11]
-     - 0
+   * - [11:8]
+     - tag: 0 to 7 memory, 8 control, 9 to 15 never sent
    * - [19:12]
      - generation of the initiator, echoed by the target
    * - [31:20]
@@ -651,8 +649,16 @@ responses leave in execution order. A WRITE streams its buffer slot to the
 SDRAM, waits for the write response, and sends WRITE_ACK. A READ reads the
 SDRAM into a read-reply slot and offers READ_REPLY only when the whole payload
 is in the slot, so the beats leave without gaps. Register requests go to the
-local register bus. The request queue holds 8, the peer's 7 memory requests
-and its control request.
+local register bus. The request queue holds 9, the peer's 8 memory requests
+and its control request. The target echoes the tag of every request without
+checking it, so a request with a tag of 9 to 15 is executed like any other.
+
+The read-reply buffer has 8 slots, one for each of the peer's memory tags.
+Every READ takes a slot when it enters the queue, even one answered at once
+with an error, and gives it back when its response has left. Both happen in
+queue order. A READ that finds every slot taken waits in the header queue of
+the framer RX. That can only happen while requests of an earlier generation
+still hold entries after a link loss.
 
 We decided that while ``mem_active`` is low the target answers every memory
 request at once with TARGET_ERROR and no data, so the peer sees an error
@@ -669,12 +675,18 @@ starve one side's reads when both sides read.
 Tags and the generation
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each image has 7 memory tags (0 to 6), shared by the four DMA channels, and 1
-control tag (7). These fixed limits replace credits and must be the same in
+Each image has 8 memory tags (0 to 7), shared by the four DMA channels, and 1
+control tag (8). These fixed limits replace credits and must be the same in
 both images.
 
 - We decided that a DMA frame takes the lowest free tag, and that channels with
   a frame ready are served round-robin, one frame at a time.
+- The round-robin pick considers only the channels that can act in that
+  cycle. A write channel can act when a TX frame buffer slot is free and the
+  staging engine is idle, and a read channel when a memory tag is free. The
+  others are passed over, and the pointer moves past the channel served. A
+  read channel waiting for a tag therefore never holds back the staging of
+  another channel's write, which needs a slot but no tag.
 - A write frame takes a free TX frame buffer slot, and its payload is staged
   from local SDRAM into that slot. It takes its tag only when the whole
   payload is staged, and its header is offered at once, with the slot named
@@ -682,8 +694,14 @@ both images.
   when the response is accepted. A frame that fails to stage, or that a
   generation change meets while it stages or waits for its tag, ends its
   channel with an error and takes no tag.
-- A read frees its tag when the last beat of the reply has been accepted by
-  the memory port. The channel completes when every write response is back.
+- The tag table takes one event a cycle, in the order response, staging
+  failure, timeout, the tag of a staged write, issue. A staged write frame
+  therefore takes the first tag to be freed, ahead of a waiting read.
+- A read frees its tag when the initiator takes the reply header, which it
+  does only after the previous reply's beats have gone to the memory port.
+  The beats are then written to local memory, and the read frame ends with
+  the write response of its last local write. A channel completes when all
+  its frames have ended.
 
 The generation is 8 bits. It advances when ``link_up`` falls and when any core
 reset ends. A fall of ``rx_bonded`` while ``link_up`` is already low, as at the
@@ -691,7 +709,8 @@ peer's re-init, whose bond bit turns 0 before its lane restart reaches us,
 finds no command outstanding and does not advance it. It is cleared only by
 ``por``, which the board supplies apart from ``rst_core``. A response is accepted only when
 its tag is outstanding and its generation equals the current one. Any other
-response is discarded and counted as stale.
+response, one with a tag of 9 to 15 among them, is discarded and counted as
+stale.
 
 Timeout
 ~~~~~~~
@@ -713,11 +732,11 @@ TIMEOUT of 0 disables the timer and that a new value applies to timers started
 after the write.
 
 The timeout has a wide margin. A control request first waits behind our
-current response frame (10.8 us). At the target it waits behind 7 memory
+current response frame (10.8 us). At the target it waits behind 8 memory
 requests, whose replies take 10.8 us each on the wire and may each alternate
-with one request frame of the same length, so they drain in 7 x 21.6 = 151 us.
+with one request frame of the same length, so they drain in 8 x 21.6 = 173 us.
 With two trips of 7.1 us and two release waits of 10.6 us, the response is
-back within 198 us, a fifth of the default.
+back within 219 us, less than a quarter of the default.
 
 Leaving link-up
 ~~~~~~~~~~~~~~~
@@ -1815,28 +1834,28 @@ for every buffer that reports in a cycle.
      - Most in use
      - Reason
    * - RX frame buffer
-     - 8192 x 72, 16 slots of 512 words
-     - 16
-     - 7 peer writes and 7 replies to our reads, plus at most one frame for
-       each consumer still streaming out after a bond loss
+     - 9216 x 72, 18 slots of 512 words
+     - 17
+     - 8 peer writes, 8 replies to our reads, and the reply streaming out
+       whose tag was freed when its header was taken
    * - RX header queues
      - 16 headers for requests, 16 for responses
-     - 8 each
-     - the peer's 7 memory requests and 1 control request, and the responses
-       to our 7 memory requests and 1 control request
+     - 9 each
+     - the peer's 8 memory requests and 1 control request, and the responses
+       to our 8 memory requests and 1 control request
    * - Target request queue
-     - 8
-     - 8
-     - the peer's 7 memory requests and 1 control request
+     - 9
+     - 9
+     - the peer's 8 memory requests and 1 control request
    * - TX frame buffer
-     - 4096 x 72, 8 slots of 512 words
-     - 8
-     - 7 write frames with their tags, waiting for the framer or being sent,
+     - 4608 x 72, 9 slots of 512 words
+     - 9
+     - 8 write frames with their tags, waiting for the framer or being sent,
        and 1 being staged
    * - Read-reply buffer
      - 4096 x 72, 8 slots of 512 words
-     - 7
-     - the peer's 7 reads
+     - 8
+     - the peer's 8 reads
    * - RX lane FIFO
      - 512 x 72 per lane
      - about 100
@@ -1847,14 +1866,27 @@ for every buffer that reports in a cycle.
      - 8
      - fill limit
 
-The RX frame buffer bound is structural. A peer write holds its slot only until
-the target has read it, which is before the acknowledge that frees the peer's
-tag, and a reply holds its slot only until the initiator has read it. The two
-slots beyond 14 cover frames that are still streaming out when the link drops.
-Such a frame drains in 10.5 us, long before a relock can deliver a frame, so
-in practice 14 is the most. The header queue size of 16 per consumer is our
-decision. It leaves room for 8 more headers in each queue, which only frames
-beyond the outstanding limits could use.
+The RX frame buffer bound follows from the tags. A peer write holds its slot
+only until the target has read it, which is before the acknowledge that frees
+the peer's tag, so peer writes hold at most 8 slots. A reply holds its slot
+until the initiator has read it, but its tag is free as soon as its header is
+taken. A read that takes the tag again at once can have its own reply's
+header beat arrive about 7.5 us later (request trip 1.8 us, SDRAM read
+3.6 us, reply trip 1.8 us, no release wait), while the earlier reply still
+streams out, which takes at least 10.24 us. Only one reply streams at a time,
+so replies hold at most 9 slots and 17 slots can be in use.
+
+The 18th slot is a margin. When the link drops, the framer drops every frame
+that no consumer has taken, waiting replies included, and at most one frame
+for each consumer still streams out. Such a frame drains in 10.5 us, long
+before a relock can deliver a frame of the new generation.
+
+The TX frame buffer holds a write's payload from its staging until the framer
+has read the last word, which is before the response that frees the write's
+tag, so at most 8 slots hold tagged frames and one more is staged. The header
+queue size of 16 per consumer is our decision. It leaves room for 7 more
+headers in each queue, which only frames beyond the outstanding limits could
+use.
 
 TX lane FIFO
 ~~~~~~~~~~~~
