@@ -495,7 +495,7 @@ module c2c_initiator
   // conditional increments over the tags and the write-response queue was too slow.
   logic [7:0]                wresp_live;
   logic [CHANNELS-1:0]       end_commit, end_router, end_wresp, end_engine;
-  logic [CHANNELS-1:0][7:0]  end_aborted, end_tags;
+  logic [8*CHANNELS-1:0]     end_aborted, end_tags;      // eight flags a channel, flat for Icarus
   logic [CHANNELS-1:0][2:0]  end_single;
 
   always_comb begin
@@ -514,22 +514,23 @@ module c2c_initiator
       end_wresp[c]  = !mem_abort && wresp_take && wresp_owner[wresp_head[2:0]] == 3'(c) &&
                       wresp_final[wresp_head[2:0]];
       for (int e = 0; e < 8; e++)
-        end_aborted[c][e] = mem_abort && wresp_live[e] && wresp_owner[e] == 3'(c) && wresp_final[e];
+        end_aborted[8*c + e] = mem_abort && wresp_live[e] && wresp_owner[e] == 3'(c) && wresp_final[e];
 
       // Every busy tag ends with an error when the generation changes, and so does a write
       // frame that is staging or waiting for its tag.
       end_engine[c] = gen_change && engine != E_IDLE && engine_gen == generation && engine_owner == 3'(c);
       for (int t = 0; t < MEM_TAGS; t++)
-        end_tags[c][t] = gen_change && tag_state[t] == BUSY && tag_owner[t] == 3'(c);
+        end_tags[8*c + t] = gen_change && tag_state[t] == BUSY && tag_owner[t] == 3'(c);
 
       end_single[c]  = (3'(end_commit[c]) + 3'(end_router[c])) + (3'(end_wresp[c]) + 3'(end_engine[c]));
-      ch_finished[c] = {2'd0, end_single[c]} + ({1'b0, ones8(end_aborted[c])} + {1'b0, ones8(end_tags[c])});
+      ch_finished[c] = {2'd0, end_single[c]} +
+                       ({1'b0, ones8(end_aborted[8*c +: 8])} + {1'b0, ones8(end_tags[8*c +: 8])});
 
       if (end_commit[c]) begin
         if (c_accept && commit.rsp_ok) ch_succeeded[c] = 1'b1;
         else                           ch_failed[c]    = 1'b1;
       end
-      if (end_router[c] || end_engine[c] || end_aborted[c] != '0 || end_tags[c] != '0)
+      if (end_router[c] || end_engine[c] || end_aborted[8*c +: 8] != '0 || end_tags[8*c +: 8] != '0)
         ch_failed[c] = 1'b1;
       if (end_wresp[c]) begin
         if (wresp_error[wresp_head[2:0]] || ini_mem_wresp_error || wresp_carry) ch_failed[c]    = 1'b1;
