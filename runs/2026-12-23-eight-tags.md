@@ -27,6 +27,34 @@ Synthesized alone, framer TX takes 18 DP16KD (9 rows of two 512 x 36 blocks) and
 
 The target's worst path is unchanged: the read-reply buffer's output (4.26 ns clock to output) through the SECDED decoder into the beat FIFO, 12.63 ns. It meets the 76 MHz floor but not the aim of 89 MHz. Registering the buffer output, as the framers do, would add a cycle to the reply prefetch, and was not tried.
 
+## Rate at 256 KB
+
+The rate runs at 256 KB a direction were run on the base commit and on the eight tags (tb_top built from commit c7d267d, whose initiator differs from ba37716 only in how the frame-end flags are declared). Both fail the same way: the window figures pass, and the end-to-end figure, which carries the start and the tail of the run, stays below 2.9 Gb/s at this size.
+
+| Run, window / end-to-end in Gb/s | Commit e970b8f, 7 tags | Commit c7d267d, 8 tags |
+|---|---|---|
+| `top_rate_write+kilobytes=256`, into B | 3.010 / 2.776 | 3.010 / 2.776 |
+| `top_rate_write+kilobytes=256`, into A | 3.009 / 2.779 | 3.009 / 2.779 |
+| `top_both_read+kilobytes=256`, into A | 3.103 / 2.808 | 3.175 / 2.808 |
+| `top_both_read+kilobytes=256`, into B | 3.009 / 2.804 | 3.090 / 2.804 |
+| Writes, every memory tag held, board A / B | 24.9% / 24.0% | 0.0% / 0.6% |
+| Reads, every memory tag held, board A / B | 88.4% / 88.3% | 87.0% / 86.9% |
+
+At 2 MB, the size that the release runs, both runs pass on the eight tags with the figures of the release 1.3 record, because the link sets the rate:
+
+| Run, 2 MB, window / end-to-end in Gb/s | Release 1.3 record, 7 tags | Commit c7d267d, 8 tags |
+|---|---|---|
+| `top_rate_write`, into B / A | 3.009 / 2.995, 3.020 / 2.989 | 3.009 / 2.995, 3.020 / 2.989 |
+| `top_both_read`, into B | 3.021 / 2.993 | 3.021 / 2.993 |
+| `top_both_read`, into A | not in the record | 3.020 / 2.993 |
+| Writes, every memory tag held, board A | 65.0% | 60.4% |
+
+```
+POOL top_both_read board A: all 8 memory tags held 98.1% of 280723 core cycles, held with a channel waiting 97.9%, no tag for a waiting channel 97.9%, most held 8
+```
+
+Reads still hold every tag almost all the time, so these runs cannot show the reads' margin. Mixed traffic and other phases are the rate matrix's to show.
+
 ## Whole image
 
 `flow/synth_pack.sh` on commit e4cc10f synthesized and packed the image (3 passed, 0 failed):
