@@ -72,7 +72,8 @@ package tb_rate_pkg;
 
   // initiator, core cycles
   longint unsigned core_cycles [2];
-  longint unsigned tags_held [2][c2c_pkg::MEM_TAGS + 1];   // cycles with n memory tags not free
+  int              pool_tags = 0;             // memory tags of an initiator, set by its probe
+  longint unsigned tags_held [2][17];         // cycles with n memory tags not free
   longint unsigned pool_full_waiting [2];     // every memory tag held and a channel waits for a tag
   longint unsigned no_tag_waiting [2];        // a channel waits and no tag can be taken
   longint unsigned slot_only_waiting [2];     // a free tag is kept only by its TX slot
@@ -156,10 +157,12 @@ package tb_rate_pkg;
   endfunction
 endpackage
 
-module tb_initiator_probe (
+module tb_initiator_probe #(
+  parameter int TAGS = 8
+) (
   input logic       clk,
   input logic       rst,
-  input logic [c2c_pkg::MEM_TAGS-1:0] tag_busy,
+  input logic [TAGS-1:0] tag_busy,
   input logic       channel_waits,
   input logic       tag_free,
   input logic       write_work,
@@ -173,7 +176,10 @@ module tb_initiator_probe (
   int board;
   bit first_beat_in;
 
-  initial board = tb_rate_pkg::board_of($sformatf("%m"));
+  initial begin
+    board = tb_rate_pkg::board_of($sformatf("%m"));
+    tb_rate_pkg::pool_tags = TAGS;
+  end
 
   always @(posedge clk) begin
     if (!rst && tb_rate_pkg::counting) begin
@@ -181,9 +187,9 @@ module tb_initiator_probe (
       tb_rate_pkg::core_cycles[board]++;
       tb_rate_pkg::tags_held[board][held]++;
       if (held > tb_rate_pkg::most_held[board]) tb_rate_pkg::most_held[board] = held;
-      if (held == c2c_pkg::MEM_TAGS && channel_waits) tb_rate_pkg::pool_full_waiting[board]++;
+      if (held == TAGS && channel_waits) tb_rate_pkg::pool_full_waiting[board]++;
       if (!tag_free && channel_waits) tb_rate_pkg::no_tag_waiting[board]++;
-      if (!tag_free && channel_waits && held < c2c_pkg::MEM_TAGS) tb_rate_pkg::slot_only_waiting[board]++;
+      if (!tag_free && channel_waits && held < TAGS) tb_rate_pkg::slot_only_waiting[board]++;
       if (write_work && engine_idle) tb_rate_pkg::write_idle_engine[board]++;
       if (write_work && !engine_idle) tb_rate_pkg::write_waits_engine[board]++;
       if (engine_command) tb_rate_pkg::engine_command[board]++;
@@ -336,7 +342,7 @@ bind c2c_regbank tb_dma_status_probe dma_status_probe (
   .clk(clk), .rst(rst), .busy(dma_busy), .done(dma_done | dma_done_set),
   .error(dma_error | dma_error_set));
 
-bind c2c_initiator tb_initiator_probe initiator_probe (
+bind c2c_initiator tb_initiator_probe #(.TAGS(c2c_pkg::MEM_TAGS)) initiator_probe (
   .clk(clk), .rst(rst),
   .tag_busy({tag_state[7] != FREE, tag_state[6] != FREE, tag_state[5] != FREE, tag_state[4] != FREE,
              tag_state[3] != FREE, tag_state[2] != FREE, tag_state[1] != FREE, tag_state[0] != FREE}),

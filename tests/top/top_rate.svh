@@ -69,12 +69,12 @@ task automatic rate_probe_report(input longint sdram_reads [2], input longint sd
       fail($sformatf("no probe cycles counted on board %s", board_name(board)));
       continue;
     end
-    for (int n = 0; n <= c2c_pkg::MEM_TAGS; n++)
+    for (int n = 0; n <= tb_rate_pkg::pool_tags; n++)
       histogram = {histogram, $sformatf(" %0d:%.1f%%", n, 100.0 * tb_rate_pkg::tags_held[board][n] / cycles)};
 
     $display("POOL %s board %s: all %0d memory tags held %.1f%% of %0d core cycles, held with a channel waiting %.1f%%, no tag for a waiting channel %.1f%%, most held %0d",
-             test_name, board_name(board), c2c_pkg::MEM_TAGS,
-             100.0 * tb_rate_pkg::tags_held[board][c2c_pkg::MEM_TAGS] / cycles,
+             test_name, board_name(board), tb_rate_pkg::pool_tags,
+             100.0 * tb_rate_pkg::tags_held[board][tb_rate_pkg::pool_tags] / cycles,
              tb_rate_pkg::core_cycles[board], 100.0 * tb_rate_pkg::pool_full_waiting[board] / cycles,
              100.0 * tb_rate_pkg::no_tag_waiting[board] / cycles, tb_rate_pkg::most_held[board]);
     $display("  board %s tags held, share of cycles:%s", board_name(board), histogram);
