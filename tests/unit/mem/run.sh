@@ -116,14 +116,16 @@ expect_fault() {
 
 expect_fault duplicate_tag_detected tag_alias write_slot_checks "tag 0 outstanding twice"
 expect_fault staging_into_held_slot_detected early_free write_slot_checks \
-  "beat [0-9]+ staged into slot [0-7], which the framer holds"
+  "beat [0-9]+ staged into slot [0-9]+, which the framer holds"
 expect_fault header_on_held_slot_detected early_free write_tag_after_staging \
-  "write header tag [0-7] names slot [0-7], which the framer holds"
+  "write header tag [0-9]+ names slot [0-9]+, which the framer holds"
 expect_fault slot_without_payload_detected slot_name write_slot_checks \
-  "write header tag [0-7] names slot [0-7], which lacks"
+  "write header tag [0-9]+ names slot [0-9]+, which lacks"
 expect_fault lost_staging_error_detected read_error_lost write_stage_error_no_tag \
   "channel 0 error is 0, expected 1"
-expect_fault leaked_tag_detected keep_tag write_stage_link_loss "6 write headers posted, expected 7"
+tags=$(sed -n 's/^ *localparam int MEM_TAGS *= *\([0-9]*\);.*/\1/p' "$root/rtl/subsystem/c2c_pkg.sv")
+expect_fault leaked_tag_detected keep_tag write_stage_link_loss \
+  "$((tags - 1)) write headers posted, expected $tags"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

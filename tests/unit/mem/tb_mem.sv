@@ -2,6 +2,13 @@
 module tb_mem;
   import c2c_pkg::*;
 
+  // SIZES
+  // The TX frame buffer has one slot per memory tag and one for the frame being staged.
+  localparam int TAG_W    = $bits(CTL_TAG);
+  localparam int TX_SLOTS = MEM_TAGS + 1;
+  localparam int SLOT_W   = $clog2(TX_SLOTS);
+  localparam int POOL_FRAMES = MEM_TAGS + 3;   // frames of a write that outlasts the tag pool
+
   // CLOCK AND CONTROL
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -37,14 +44,14 @@ module tb_mem;
   logic [63:0] ini_rsp_data = '0;
   logic        ini_rsp_data_last = 1'b0, ini_rsp_data_ecc_fatal = 1'b0;
   logic        txbuf_wr_en;
-  logic [2:0]  txbuf_wr_slot;
+  logic [SLOT_W-1:0] txbuf_wr_slot;
   logic [8:0]  txbuf_wr_index;
   logic [63:0] txbuf_wr_data;
   logic        txbuf_free_valid = 1'b0;
-  logic [2:0]  txbuf_free_slot = '0;
+  logic [SLOT_W-1:0] txbuf_free_slot = '0;
   logic        ini_tx_valid, ini_tx_ready = 1'b0;
   logic [63:0] ini_tx_hdr;
-  logic [2:0]  ini_tx_slot;
+  logic [SLOT_W-1:0] ini_tx_slot;
 
   logic        a_cmd_valid, a_cmd_ready, a_cmd_write;
   logic [24:0] a_cmd_addr;
@@ -199,7 +206,7 @@ module tb_mem;
   logic [1:0] last_status;
   logic [63:0] response_log [$];
 
-  logic [63:0] txbuf [8][512];
+  logic [63:0] txbuf [TX_SLOTS][512];
   bit debug = 0;
   initial debug = $test$plusargs("debug");
   // READ DATA READY
@@ -223,7 +230,10 @@ module tb_mem;
   function automatic logic [1:0] hdr_status(input logic [63:0] hdr); return hdr[7:6]; endfunction
   function automatic logic [7:0] hdr_gen(input logic [63:0] hdr); return hdr[19:12]; endfunction
   function automatic logic [3:0] hdr_cmd(input logic [63:0] hdr); return hdr[5:2]; endfunction
-  function automatic logic [2:0] hdr_tag(input logic [63:0] hdr); return hdr[10:8]; endfunction
+  function automatic logic [TAG_W-1:0] hdr_tag(input logic [63:0] hdr);
+    frame_hdr_t h = frame_hdr_t'(hdr);
+    return h.tag;
+  endfunction
 
   function automatic int data_beats(input logic [63:0] hdr);
     frame_hdr_t h = frame_hdr_t'(hdr);
@@ -250,13 +260,14 @@ module tb_mem;
   int         slots_withheld [$];
   bit         hold_slots = 0;
   int         slot_delay_max = 0;
-  logic [2:0] header_slot;
-  logic       early_free_valid = 1'b0;
-  logic [2:0] early_free_slot = '0;
-  logic       initiator_free_valid;
-  logic [2:0] initiator_free_slot;
+  logic [SLOT_W-1:0] header_slot;
+  logic              early_free_valid = 1'b0;
+  logic [SLOT_W-1:0] early_free_slot = '0;
+  logic              initiator_free_valid;
+  logic [SLOT_W-1:0] initiator_free_slot;
 
-  assign header_slot          = fault == "slot_name" ? ini_tx_slot + 3'd1 : ini_tx_slot;
+  assign header_slot          = fault == "slot_name" ? SLOT_W'((int'(ini_tx_slot) + 1) % TX_SLOTS)
+                                                     : ini_tx_slot;
   assign initiator_free_valid = fault == "early_free" ? early_free_valid : txbuf_free_valid;
   assign initiator_free_slot  = fault == "early_free" ? early_free_slot : txbuf_free_slot;
 
@@ -270,7 +281,7 @@ module tb_mem;
       foreach (free_due[i]) if (due < 0 && free_due[i] <= cycle) due = i;
       if (due >= 0) begin
         txbuf_free_valid <= 1'b1;
-        txbuf_free_slot  <= 3'(free_slot[due]);
+        txbuf_free_slot  <= SLOT_W'(free_slot[due]);
         free_due.delete(due);
         free_slot.delete(due);
       end
@@ -329,12 +340,12 @@ module tb_mem;
   // it meanwhile. The named slot must hold every beat of the payload, staged since the framer
   // last returned it. Beats of a staging that was given up (link loss, SDRAM abort, read
   // error) are forgotten, so that they never count for a later header.
-  bit [7:0]    in_flight = '0;
+  bit [CTL_TAG:0] in_flight = '0;
   int          peak_in_flight = 0;
   int          requests_sent = 0;
-  bit [7:0]    slot_held = '0;
-  bit          slot_staged [8][512];
-  int          slot_writes [8];
+  bit [TX_SLOTS-1:0] slot_held = '0;
+  bit          slot_staged [TX_SLOTS][512];
+  int          slot_writes [TX_SLOTS];
   int          last_staged_slot = 0;
   int          staged_beats = 0;
   int          write_headers = 0;
@@ -361,7 +372,7 @@ module tb_mem;
     end
 
     if (link_down || !port_active_a || (a_rdata_valid && a_rdata_ready && a_rdata_error))
-      for (int s = 0; s < 8; s++)
+      for (int s = 0; s < TX_SLOTS; s++)
         if (!slot_held[s] && (s == last_staged_slot || !(a_rdata_valid && a_rdata_error)))
           for (int i = 0; i < 512; i++) slot_staged[s][i] = 1'b0;
 
@@ -377,7 +388,7 @@ module tb_mem;
 
     if (ini_tx_valid && ini_tx_ready) begin
       frame_hdr_t h;
-      logic [2:0] tag;
+      logic [TAG_W-1:0] tag;
       int n;
       h = frame_hdr_t'(ini_tx_hdr);
       n = data_beats(ini_tx_hdr);
@@ -401,11 +412,11 @@ module tb_mem;
       if (link_up && !link_down &&
           (h.cls == CLS_MEM_REQ ||
            (h.cls == CLS_CTL_REQ && h.cmd != CMD_REINIT && h.cmd != CMD_REMOTE_RESET))) begin
-        tag = fault == "tag_alias" ? 3'd0 : h.tag;
+        tag = fault == "tag_alias" ? '0 : h.tag;
         if (in_flight[tag]) fail($sformatf("tag %0d outstanding twice", tag));
         in_flight[tag] = 1'b1;
         requests_sent++;
-        if ($countones(in_flight[6:0]) > peak_in_flight) peak_in_flight = $countones(in_flight[6:0]);
+        if (tags_held() > peak_in_flight) peak_in_flight = tags_held();
       end
     end
     if (link_down) in_flight = '0;
@@ -528,7 +539,7 @@ module tb_mem;
       last_status = h.status;
       accepted_hdr_log.push_back(rx_a.hdr);
       accepted_cycle_log.push_back(cycle);
-      if (h.gen == generation) in_flight[fault == "tag_alias" ? 3'd0 : h.tag] = 1'b0;
+      if (h.gen == generation) in_flight[fault == "tag_alias" ? '0 : h.tag] = 1'b0;
     end
     if (ini_rsp_data_valid && ini_rsp_data_ready) begin
       ini_rsp_data_valid <= 1'b0;
@@ -660,7 +671,7 @@ module tb_mem;
     to_target.push_back(f);
   endtask
 
-  function automatic frame_hdr_t mem_request(input logic [3:0] cmd, input logic [2:0] tag,
+  function automatic frame_hdr_t mem_request(input logic [3:0] cmd, input logic [TAG_W-1:0] tag,
                                              input logic [7:0] gen, input int beats,
                                              input logic [31:0] addr);
     frame_hdr_t h = '0;
@@ -741,7 +752,7 @@ module tb_mem;
     compare(1, 32'h0050_0000, 0, 32'h0018_0000, 16384);
     compare(0, 32'h0014_0000, 1, 32'h0064_0000, 16384);
     compare(1, 32'h0054_0000, 0, 32'h001C_0000, 16384);
-    if (peak_in_flight > 7) fail("more than 7 memory tags outstanding");
+    if (peak_in_flight > MEM_TAGS) fail($sformatf("more than %0d memory tags outstanding", MEM_TAGS));
     if (peak_in_flight < 5) fail($sformatf("only %0d tags outstanding at the peak", peak_in_flight));
     $display("     all_channels: peak of %0d memory tags outstanding", peak_in_flight);
   endtask
@@ -852,7 +863,7 @@ module tb_mem;
     expect_equal("read ended with error", error_seen[1], 1);
     tick(200);
     expect_equal("channels idle", dma_busy, 0);
-    for (int t = 0; t < 8; t++)
+    for (int t = 0; t <= int'(CTL_TAG); t++)
       if (u_initiator.tag_state[t] != 2'd0) fail($sformatf("tag %0d not free after link_down", t));
     link_return();
     start_dma(0, 0, 32'h0024_0000, 32'h0080_0000, 32768);
@@ -899,7 +910,7 @@ module tb_mem;
       wait_dma(4'b0001, 20_000);
       tick(300);
       if (!error_seen[0]) fail($sformatf("offset %0d: transfer did not end with error", offset));
-      for (int t = 0; t < 8; t++)
+      for (int t = 0; t <= int'(CTL_TAG); t++)
         if (u_initiator.tag_state[t] != 2'd0) fail($sformatf("offset %0d: tag %0d left busy", offset, t));
       if (u_initiator.ch_out[0] != 0) fail($sformatf("offset %0d: frames left outstanding", offset));
       link_return();
@@ -955,7 +966,7 @@ module tb_mem;
 
   // A double-bit error in the read-reply buffer after the reply header has left.
   task automatic test_reply_ecc();
-    logic [2:0]  slot;
+    logic [SLOT_W-1:0] slot;
     logic [11:0] word;
     int          start;
     fill(1, 32'h0046_0000, 4096, 17);
@@ -1206,11 +1217,11 @@ module tb_mem;
   // WRITE STAGING AND TAGS
 
   function automatic int tags_held();
-    return $countones(in_flight[6:0]);
+    return $countones(in_flight[MEM_TAGS-1:0]);
   endfunction
 
   function automatic bit tags_free();
-    for (int t = 0; t < 8; t++) if (u_initiator.tag_state[t] != 2'd0) return 0;
+    for (int t = 0; t <= int'(CTL_TAG); t++) if (u_initiator.tag_state[t] != 2'd0) return 0;
     return 1;
   endfunction
 
@@ -1258,8 +1269,8 @@ module tb_mem;
   endtask
 
   // Start a write of 4 KB frames with every response and returned slot withheld, and wait
-  // until seven of its headers hold the seven memory tags and seven slots.
-  int pool_writes [8];
+  // until its headers hold every memory tag and as many slots.
+  int pool_writes [TX_SLOTS];
 
   task automatic hold_pool(input int ch, input logic [31:0] local_addr,
                            input logic [31:0] remote_addr, input int frames, input int seed,
@@ -1272,23 +1283,23 @@ module tb_mem;
     hold_responses = 1;
     hold_slots = 1;
     start_dma(ch, 0, local_addr, remote_addr, frames * 4096);
-    while (write_headers < first + 7 && n < 20_000) begin
+    while (write_headers < first + MEM_TAGS && n < 20_000) begin
       tick();
       n++;
     end
     tick();
-    if (write_headers < first + 7) begin
-      fail($sformatf("%0d write headers posted, expected 7 before the tags run out",
-                     write_headers - first));
+    if (write_headers < first + MEM_TAGS) begin
+      fail($sformatf("%0d write headers posted, expected %0d before the tags run out",
+                     write_headers - first, MEM_TAGS));
       return;
     end
-    expect_equal("memory tags held", tags_held(), 7);
-    expect_equal("slots held", $countones(slot_held), 7);
-    for (int s = 0; s < 8; s++) if (!slot_held[s]) spare = s;
+    expect_equal("memory tags held", tags_held(), MEM_TAGS);
+    expect_equal("slots held", $countones(slot_held), MEM_TAGS);
+    for (int s = 0; s < TX_SLOTS; s++) if (!slot_held[s]) spare = s;
   endtask
 
-  // The eighth frame must be staged into the spare slot while every tag is held, from the
-  // local reads of its own words.
+  // The frame after the pool must be staged into the spare slot while every tag is held,
+  // from the local reads of its own words.
   task automatic wait_staged(input int spare, input logic [31:0] local_addr, input int seed,
                              input int frame);
     int n = 0;
@@ -1303,7 +1314,7 @@ module tb_mem;
                      frame, slot_fill(spare), spare));
       return;
     end
-    expect_equal("memory tags held after staging", tags_held(), 7);
+    expect_equal("memory tags held after staging", tags_held(), MEM_TAGS);
     for (int i = 0; i < 512; i++)
       if (txbuf[spare][i] !== pattern(seed, frame * 512 + i)) begin
         fail($sformatf("slot %0d beat %0d is %h, expected %h", spare, i, txbuf[spare][i],
@@ -1324,8 +1335,8 @@ module tb_mem;
     if (!tags_free()) fail("a memory tag is left busy");
   endtask
 
-  // A write of ten frames must take all seven tags and stage its eighth frame in the last
-  // slot, then complete exactly once everything is released.
+  // A write of POOL_FRAMES frames must take every memory tag and stage the next frame in the
+  // last slot, then complete exactly once everything is released.
   task automatic check_pool(input int ch, input logic [31:0] local_addr,
                             input logic [31:0] remote_addr, input int seed);
     int spare;
@@ -1334,16 +1345,16 @@ module tb_mem;
       start_dma(3, 1, 32'h0070_0000, 32'h0070_0000, 4096);
       tick(200);
     end
-    hold_pool(ch, local_addr, remote_addr, 10, seed, spare);
-    wait_staged(spare, local_addr, seed, 7);
+    hold_pool(ch, local_addr, remote_addr, POOL_FRAMES, seed, spare);
+    wait_staged(spare, local_addr, seed, MEM_TAGS);
     release_pool();
     wait_dma(4'(1 << ch));
     expect_equal("pool write error", error_seen[ch], 0);
-    expect_equal("pool write frames", dma_frames_done[ch], 10);
-    compare(0, local_addr, 1, remote_addr, 40960);
+    expect_equal("pool write frames", dma_frames_done[ch], POOL_FRAMES);
+    compare(0, local_addr, 1, remote_addr, POOL_FRAMES * 4096);
   endtask
 
-  // The eighth header must be offered within OFFER_BOUND cycles of the response that frees its
+  // The staged header must be offered within OFFER_BOUND cycles of the response that frees its
   // tag: one cycle to free the tag, two for the lookup and commit stages of the tag table and
   // one for the header register. A restaged payload (512 beats) or a wire trip (60 cycles)
   // is far beyond it.
@@ -1353,15 +1364,15 @@ module tb_mem;
     logic [31:0] local_addr = 32'h0010_0000;
     logic [31:0] remote_addr = 32'h0060_0000;
     int          spare, first, offers, accepted, n;
-    bit [7:0]    slots_before;
-    logic [2:0]  freed_tag;
+    bit [TX_SLOTS-1:0] slots_before;
+    logic [TAG_W-1:0] freed_tag;
     first = write_headers;
-    hold_pool(0, local_addr, remote_addr, 10, 51, spare);
-    wait_staged(spare, local_addr, 51, 7);
-    wait_held(7);
+    hold_pool(0, local_addr, remote_addr, POOL_FRAMES, 51, spare);
+    wait_staged(spare, local_addr, 51, MEM_TAGS);
+    wait_held(MEM_TAGS);
     count_offers(2000, offers);
     expect_equal("header offers while every tag is held", offers, 0);
-    expect_equal("write headers while every tag is held", write_headers - first, 7);
+    expect_equal("write headers while every tag is held", write_headers - first, MEM_TAGS);
     if (held.size() != 0) begin
       int accept_cycle, offer_cycle;
       slots_before = slot_held;
@@ -1369,30 +1380,30 @@ module tb_mem;
       accepted     = accepted_cycle_log.size();
       offers       = offer_cycle_log.size();
       release_responses(1);
-      while (write_headers < first + 8 && n < 2000) begin
+      while (write_headers < first + MEM_TAGS + 1 && n < 2000) begin
         tick();
         n++;
       end
-      if (write_headers < first + 8 || accepted_cycle_log.size() == accepted) begin
-        fail("no eighth header after a response was released");
+      if (write_headers < first + MEM_TAGS + 1 || accepted_cycle_log.size() == accepted) begin
+        fail("no staged header after a response was released");
       end else begin
         accept_cycle = accepted_cycle_log[accepted];
         offer_cycle  = offer_cycle_log[offers];
-        $display("     write_tag_after_staging: eighth header offered %0d cycles after the response freeing tag %0d, slot %0d",
-                 offer_cycle - accept_cycle, freed_tag, write_slot_log[first + 7]);
+        $display("     write_tag_after_staging: header %0d offered %0d cycles after the response freeing tag %0d, slot %0d",
+                 MEM_TAGS + 1, offer_cycle - accept_cycle, freed_tag, write_slot_log[first + MEM_TAGS]);
         if (offer_cycle <= accept_cycle || offer_cycle - accept_cycle > OFFER_BOUND)
-          fail($sformatf("eighth header offered %0d cycles after the freeing response, bound 1 to %0d",
+          fail($sformatf("staged header offered %0d cycles after the freeing response, bound 1 to %0d",
                          offer_cycle - accept_cycle, OFFER_BOUND));
-        expect_equal("eighth header tag", hdr_tag(write_hdr_log[first + 7]), freed_tag);
-        expect_equal("eighth header slot", write_slot_log[first + 7], spare);
-        if (slots_before[write_slot_log[first + 7]]) fail("eighth header names a slot still held");
+        expect_equal("staged header tag", hdr_tag(write_hdr_log[first + MEM_TAGS]), freed_tag);
+        expect_equal("staged header slot", write_slot_log[first + MEM_TAGS], spare);
+        if (slots_before[write_slot_log[first + MEM_TAGS]]) fail("staged header names a slot still held");
       end
     end
     release_pool();
     wait_dma(4'b0001);
     expect_equal("write error", error_seen[0], 0);
-    expect_equal("frames", dma_frames_done[0], 10);
-    compare(0, local_addr, 1, remote_addr, 40960);
+    expect_equal("frames", dma_frames_done[0], POOL_FRAMES);
+    compare(0, local_addr, 1, remote_addr, POOL_FRAMES * 4096);
   endtask
 
   // Three writes and a read with slots returned late, so that slots are scarce and reused.
@@ -1435,10 +1446,10 @@ module tb_mem;
     expect_failed(0, write_headers - first, 1);
     if (u_mem_b.peek(32'h0060_1000 >> 3) == pattern(81, 512)) fail("the failed frame reached the peer");
 
-    // error in the eighth frame, every tag held
+    // error in the frame after the pool, every tag held
     first = write_headers;
-    if (flag) u_mem_a.poison_read = (32'h0020_0000 >> 3) + 7 * 512 + 300;
-    hold_pool(1, 32'h0020_0000, 32'h0068_0000, 10, 82, spare);
+    if (flag) u_mem_a.poison_read = (32'h0020_0000 >> 3) + MEM_TAGS * 512 + 300;
+    hold_pool(1, 32'h0020_0000, 32'h0068_0000, POOL_FRAMES, 82, spare);
     while (u_mem_a.read_errors_sent < 2 && n < 5000) begin
       tick();
       n++;
@@ -1446,18 +1457,18 @@ module tb_mem;
     expect_equal("read errors flagged", u_mem_a.read_errors_sent, 2);
     count_offers(1000, offers);
     expect_equal("header offers after the staging error", offers, 0);
-    wait_held(7);
+    wait_held(MEM_TAGS);
     release_responses(1);
     count_offers(500, offers);
     expect_equal("header offers after a tag was freed", offers, 0);
-    expect_equal("memory tags held after a tag was freed", tags_held(), 6);
+    expect_equal("memory tags held after a tag was freed", tags_held(), MEM_TAGS - 1);
     release_pool();
     wait_dma(4'b0010);
-    expect_failed(1, write_headers - first, 7);
+    expect_failed(1, write_headers - first, MEM_TAGS);
 
-    // SDRAM abort in the eighth frame, every tag held
+    // SDRAM abort in the frame after the pool, every tag held
     first = write_headers;
-    hold_pool(2, 32'h0030_0000, 32'h0070_0000, 10, 83, spare);
+    hold_pool(2, 32'h0030_0000, 32'h0070_0000, POOL_FRAMES, 83, spare);
     n = 0;
     while (slot_fill(spare) < 100 && n < 5000) begin
       tick();
@@ -1468,14 +1479,14 @@ module tb_mem;
     mem_active_a <= 1'b1;
     count_offers(1000, offers);
     expect_equal("header offers after the SDRAM abort", offers, 0);
-    wait_held(7);
+    wait_held(MEM_TAGS);
     release_responses(1);
     count_offers(500, offers);
     expect_equal("header offers after a tag was freed", offers, 0);
-    expect_equal("memory tags held after a tag was freed", tags_held(), 6);
+    expect_equal("memory tags held after a tag was freed", tags_held(), MEM_TAGS - 1);
     release_pool();
     wait_dma(4'b0100);
-    expect_failed(2, write_headers - first, 7);
+    expect_failed(2, write_headers - first, MEM_TAGS);
 
     check_pool(0, 32'h0040_0000, 32'h0078_0000, 84);
   endtask
@@ -1497,38 +1508,38 @@ module tb_mem;
     expect_failed(0, write_headers - first, 0);
     link_return();
 
-    // eighth frame staging, every tag held
+    // frame after the pool staging, every tag held
     first = write_headers;
-    hold_pool(1, 32'h0020_0000, 32'h0068_0000, 10, 92, spare);
+    hold_pool(1, 32'h0020_0000, 32'h0068_0000, POOL_FRAMES, 92, spare);
     n = 0;
     while (slot_fill(spare) < 200 && n < 5000) begin
       tick();
       n++;
     end
-    if (slot_fill(spare) < 200) fail("eighth frame not staging while every tag is held");
+    if (slot_fill(spare) < 200) fail("frame after the pool not staging while every tag is held");
     pulse_link_down();
     held.delete();
     hold_responses = 0;
     wait_dma(4'b0010, 5000);
-    expect_failed(1, write_headers - first, 7);
+    expect_failed(1, write_headers - first, MEM_TAGS);
     link_return();
 
-    // eighth frame staged and waiting for its tag
+    // frame after the pool staged and waiting for its tag
     first = write_headers;
-    hold_pool(2, 32'h0030_0000, 32'h0070_0000, 10, 93, spare);
-    wait_staged(spare, 32'h0030_0000, 93, 7);
+    hold_pool(2, 32'h0030_0000, 32'h0070_0000, POOL_FRAMES, 93, spare);
+    wait_staged(spare, 32'h0030_0000, 93, MEM_TAGS);
     tick(500);
     pulse_link_down();
     held.delete();
     hold_responses = 0;
     wait_dma(4'b0100, 5000);
-    expect_failed(2, write_headers - first, 7);
+    expect_failed(2, write_headers - first, MEM_TAGS);
     link_return();
 
     check_pool(0, 32'h0040_0000, 32'h0078_0000, 94);
   endtask
 
-  // Seven reads issued with the timer off hold every tag, then TIMEOUT is set and a write is
+  // Reads issued with the timer off hold every tag, then TIMEOUT is set and a write is
   // staged and waits three timeouts for a tag. Its response comes back in time in round 0
   // and is withheld in round 1, where it must time out TIMEOUT after the header.
   localparam int WRITE_TIMEOUT = 2000;
@@ -1541,19 +1552,19 @@ module tb_mem;
     logic [31:0] write_remote = 32'h0060_0000;
     for (int round = 0; round < 2; round++) begin
       int first, beats, offers, offer_index, timeouts_before, stale_before, n;
-      logic [2:0] freed_tag;
-      fill(1, read_remote, 28672, 101 + round);
+      logic [TAG_W-1:0] freed_tag;
+      fill(1, read_remote, MEM_TAGS * 4096, 101 + round);
       fill(0, write_local, 4096, 111 + round);
       timeout_cycles <= 32'd0;
       hold_responses = 1;
       tick();
-      start_dma(1, 1, read_local, read_remote, 28672);
+      start_dma(1, 1, read_local, read_remote, MEM_TAGS * 4096);
       n = 0;
-      while (tags_held() < 7 && n < 5000) begin
+      while (tags_held() < MEM_TAGS && n < 5000) begin
         tick();
         n++;
       end
-      expect_equal("memory tags held by reads", tags_held(), 7);
+      expect_equal("memory tags held by reads", tags_held(), MEM_TAGS);
       timeout_cycles <= 32'(WRITE_TIMEOUT);
       tick(2);
 
@@ -1572,7 +1583,7 @@ module tb_mem;
       expect_equal("header offers while every tag is held", offers, 0);
       expect_equal("timeouts while the write waits for its tag", timeouts_seen - timeouts_before, 0);
 
-      wait_held(7);
+      wait_held(MEM_TAGS);
       freed_tag   = hdr_tag(held[0].hdr);
       offer_index = offer_cycle_log.size();
       release_responses(1);
@@ -1616,7 +1627,7 @@ module tb_mem;
       release_responses();
       wait_dma(4'b0010);
       expect_equal("read error", error_seen[1], 0);
-      compare(1, read_remote, 0, read_local, 28672);
+      compare(1, read_remote, 0, read_local, MEM_TAGS * 4096);
       if (round == 1) expect_equal("stale write responses", stale_seen - stale_before, 1);
       timeout_cycles <= 32'd50_000;
       tick(2);

@@ -2,6 +2,8 @@
 module tb_path;
   import c2c_pkg::*;
 
+  localparam int SLOT_W = $clog2(MEM_TAGS + 1);   // TX frame buffer slots
+
   // CLOCK AND CONTROL
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -31,12 +33,12 @@ module tb_path;
   logic [63:0] ini_rsp_hdr, ini_rsp_data;
   logic        ini_rsp_data_last, ini_rsp_data_ecc_fatal;
   logic        txbuf_wr_en, txbuf_free_valid;
-  logic [2:0]  txbuf_wr_slot, txbuf_free_slot;
+  logic [SLOT_W-1:0] txbuf_wr_slot, txbuf_free_slot;
   logic [8:0]  txbuf_wr_index;
   logic [63:0] txbuf_wr_data;
   logic        ini_tx_valid, ini_tx_ready;
   logic [63:0] ini_tx_hdr;
-  logic [2:0]  ini_tx_slot;
+  logic [SLOT_W-1:0] ini_tx_slot;
 
   logic        a_cmd_valid, a_cmd_ready, a_cmd_write;
   logic [24:0] a_cmd_addr;
@@ -147,9 +149,9 @@ module tb_path;
 
   c2c_framer_tx u_ftx_b (
     .clk, .rst, .link_up, .link_down,
-    .txbuf_wr_en(1'b0), .txbuf_wr_slot(3'd0), .txbuf_wr_index(9'd0), .txbuf_wr_data(64'd0),
+    .txbuf_wr_en(1'b0), .txbuf_wr_slot('0), .txbuf_wr_index(9'd0), .txbuf_wr_data(64'd0),
     .txbuf_free_valid(), .txbuf_free_slot(),
-    .ini_tx_valid(1'b0), .ini_tx_ready(), .ini_tx_hdr(64'd0), .ini_tx_slot(3'd0),
+    .ini_tx_valid(1'b0), .ini_tx_ready(), .ini_tx_hdr(64'd0), .ini_tx_slot('0),
     .tgt_tx_valid, .tgt_tx_ready, .tgt_tx_hdr, .tgt_tx_data_valid, .tgt_tx_data_ready, .tgt_tx_data,
     .tgt_tx_data_abort,
     .tx_blk_valid(ba_tx_valid), .tx_blk_ready(ba_tx_ready), .tx_blk_ctrl(ba_tx_ctrl),
