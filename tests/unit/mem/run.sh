@@ -61,7 +61,8 @@ run_test() {
 tests="write_4k read_4k all_channels timeout timeout_zero stale_reply link_down_mid link_down_issue
        link_down_twice mem_abort bad_request reply_ecc write_aborted target_order target_link_down control
        core_reset write_tag_after_staging write_slot_checks write_stage_error_no_tag write_stage_link_loss
-       write_timer_from_header"
+       write_timer_from_header staged_write_wins_tag control_while_write_waits core_reset_staging
+       replies_1k_together pick_skips_blocked_channels"
 
 # Every protocol case of this unit must name a test that exists here.
 for case_file in "$root"/tests/cases/protocol/*.txt; do
@@ -123,6 +124,7 @@ expect_fault slot_without_payload_detected slot_name write_slot_checks \
   "write header tag [0-9]+ names slot [0-9]+, which lacks"
 expect_fault lost_staging_error_detected read_error_lost write_stage_error_no_tag \
   "channel 0 error is 0, expected 1"
+expect_fault swapped_reply_tags_detected tag_swap replies_1k_together "word 0 differs"
 tags=$(sed -n 's/^ *localparam int MEM_TAGS *= *\([0-9]*\);.*/\1/p' "$root/rtl/subsystem/c2c_pkg.sv")
 expect_fault leaked_tag_detected keep_tag write_stage_link_loss \
   "$((tags - 1)) write headers posted, expected $tags"

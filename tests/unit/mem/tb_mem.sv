@@ -246,8 +246,9 @@ module tb_mem;
   // Each fault breaks the bench on purpose, to show that a check catches it: tag_alias reads
   // every request tag as 0, early_free hands a write slot back to the initiator as soon as its
   // header is taken, slot_name takes the payload from the slot after the one the header names,
-  // read_error_lost never flags the staging read error, and keep_tag leaves one read
-  // outstanding before the tag pool is checked.
+  // read_error_lost never flags the staging read error, keep_tag leaves one read
+  // outstanding before the tag pool is checked, and tag_swap exchanges the tags of two
+  // withheld read replies.
   string fault = "";
   initial void'($value$plusargs("fault=%s", fault));
 
@@ -578,8 +579,14 @@ module tb_mem;
   int       timeouts_seen = 0, stale_seen = 0, reinits_seen = 0, posts_seen = 0;
   int       target_fatal_seen = 0;
   int       timeout_cycle_log [$];
+  logic [63:0] request_log [$];
+  int          request_cycle_log [$];
   always @(posedge clk) begin
-    if (ini_tx_valid && ini_tx_ready) posts_seen++;
+    if (ini_tx_valid && ini_tx_ready) begin
+      posts_seen++;
+      request_log.push_back(ini_tx_hdr);
+      request_cycle_log.push_back(cycle);
+    end
     if (tgt_ecc_fatal) target_fatal_seen++;
     done_seen  = done_seen | dma_done_set;
     error_seen = error_seen | dma_error_set;
@@ -1634,6 +1641,367 @@ module tb_mem;
     end
   endtask
 
+  // TAG PICK, CONTROL, RESET AND REPLY TESTS
+
+  task automatic wait_requests(input int count, input int limit = 2000);
+    int n = 0;
+    while (request_log.size() < count && n < limit) begin
+      tick();
+      n++;
+    end
+  endtask
+
+  task automatic start_control(input logic [2:0] command, input logic [11:0] address,
+                               input logic [31:0] data);
+    ctl_addr  <= address;
+    ctl_wdata <= data;
+    ctl_cmd   <= command;
+    ctl_done_seen  = 0;
+    ctl_error_seen = 0;
+    tick();
+    ctl_go <= 1'b1;
+    tick();
+    ctl_go <= 1'b0;
+  endtask
+
+  // Let the control response out of the withheld responses, leaving the memory ones held.
+  task automatic release_control_response();
+    int n = 0;
+    int index = -1;
+    while (index < 0 && n < 20_000) begin
+      foreach (held[i]) if (held[i].hdr[1:0] == CLS_CTL_RSP && index < 0) index = i;
+      if (index < 0) tick();
+      n++;
+    end
+    if (index < 0) begin
+      fail("no control response from the target");
+      return;
+    end
+    held[index].due = cycle;
+    to_initiator.push_back(held[index]);
+    held.delete(index);
+  endtask
+
+  task automatic pulse_core_reset();
+    rst     <= 1'b1;
+    link_up <= 1'b0;
+    to_target.delete();
+    to_initiator.delete();
+    repeat (20) begin
+      tick();
+      if (txbuf_wr_en || ini_tx_valid) fail("staging or posting during reset");
+    end
+    rst <= 1'b0;
+    tick();
+    in_flight = '0;
+    held.delete();
+    hold_responses = 0;
+    hold_slots = 0;
+    link_up <= 1'b1;
+  endtask
+
+  // Every tag is held and a staged write waits for one, while a read waits on another channel.
+  // The first freed tag must go to the staged write, the next to the read.
+  task automatic test_staged_write_wins_tag();
+    logic [31:0]      write_local = 32'h0010_0000, write_remote = 32'h0060_0000;
+    logic [31:0]      read_local = 32'h0020_0000, read_remote = 32'h0050_0000;
+    logic [TAG_W-1:0] freed_tag;
+    int               spare, posted, accepted;
+    fill(1, read_remote, 4096, 121);
+    fill(0, read_local, 4096, 122);
+    hold_pool(0, write_local, write_remote, MEM_TAGS + 1, 123, spare);
+    wait_staged(spare, write_local, 123, MEM_TAGS);
+    posted = request_log.size();
+    start_dma(1, 1, read_local, read_remote, 4096);
+    wait_held(MEM_TAGS);
+    tick(500);
+    expect_equal("requests while every tag is held", request_log.size() - posted, 0);
+
+    // first freed tag
+    freed_tag = hdr_tag(held[0].hdr);
+    accepted  = accepted_cycle_log.size();
+    release_responses(1);
+    wait_requests(posted + 1);
+    tick(300);
+    if (request_log.size() != posted + 1) begin
+      fail($sformatf("%0d requests after the first tag was freed, expected 1",
+                     request_log.size() - posted));
+    end else begin
+      expect_equal("command on the first freed tag", hdr_cmd(request_log[posted]), CMD_WRITE);
+      expect_equal("tag of the staged write", hdr_tag(request_log[posted]), freed_tag);
+      if (request_cycle_log[posted] - accepted_cycle_log[accepted] > OFFER_BOUND + 8)
+        fail($sformatf("staged write posted %0d cycles after its tag was freed",
+                       request_cycle_log[posted] - accepted_cycle_log[accepted]));
+    end
+
+    // next freed tag
+    posted    = request_log.size();
+    freed_tag = hdr_tag(held[0].hdr);
+    release_responses(1);
+    wait_requests(posted + 1);
+    if (request_log.size() == posted) begin
+      fail("no request after the second tag was freed");
+    end else begin
+      expect_equal("command on the next freed tag", hdr_cmd(request_log[posted]), CMD_READ);
+      expect_equal("tag of the read", hdr_tag(request_log[posted]), freed_tag);
+    end
+
+    release_pool();
+    wait_dma(4'b0011);
+    expect_equal("errors", error_seen[1:0], 0);
+    compare(0, write_local, 1, write_remote, (MEM_TAGS + 1) * 4096);
+    compare(1, read_remote, 0, read_local, 4096);
+  endtask
+
+  // A control request goes out at once while a staged write waits for a memory tag, because
+  // the control tag is separate.
+  localparam int CONTROL_BOUND = 16;
+
+  task automatic test_control_while_write_waits();
+    logic [31:0] write_local = 32'h0010_0000, write_remote = 32'h0060_0000;
+    int          spare, first, posted, go_cycle;
+    first = write_headers;
+    hold_pool(0, write_local, write_remote, MEM_TAGS + 1, 131, spare);
+    wait_staged(spare, write_local, 131, MEM_TAGS);
+    wait_held(MEM_TAGS);
+
+    for (int step = 0; step < 2; step++) begin
+      posted = request_log.size();
+      if (step == 0) start_control(3'(CMD_REG_WRITE), REG_SCRATCH, 32'hC0DE_0131);
+      else           start_control(3'(CMD_REG_READ), REG_SCRATCH, 32'd0);
+      go_cycle = cycle;
+      wait_requests(posted + 1, 200);
+      if (request_log.size() == posted) begin
+        fail($sformatf("control request %0d not posted while the write waits for a tag", step));
+        break;
+      end
+      expect_equal("control request class", request_log[posted][1:0], CLS_CTL_REQ);
+      expect_equal("control request tag", hdr_tag(request_log[posted]), CTL_TAG);
+      if (request_cycle_log[posted] - go_cycle > CONTROL_BOUND)
+        fail($sformatf("control request posted %0d cycles after go, bound %0d",
+                       request_cycle_log[posted] - go_cycle, CONTROL_BOUND));
+      release_control_response();
+      while (!ctl_done_seen) tick();
+      expect_equal("control error", ctl_error_seen, 0);
+    end
+    expect_equal("scratch written", scratch, 32'hC0DE_0131);
+    expect_equal("scratch read back", ctl_rdata, 32'hC0DE_0131);
+    expect_equal("write headers while the write waits", write_headers - first, MEM_TAGS);
+    expect_equal("memory tags held", tags_held(), MEM_TAGS);
+
+    release_pool();
+    wait_dma(4'b0001);
+    expect_equal("write error", error_seen[0], 0);
+    compare(0, write_local, 1, write_remote, (MEM_TAGS + 1) * 4096);
+  endtask
+
+  // A core reset while a frame stages with the tags free, while the frame after the pool
+  // stages, and while it waits for its tag. The staging stops, the frame posts no header and
+  // takes no tag, and a pool write afterwards needs every slot again.
+  task automatic test_core_reset_staging();
+    int first, beats, spare, n;
+    logic [31:0] pool_local;
+    fill(0, 32'h0010_0000, 8192, 141);
+    for (int round = 0; round < 3; round++) begin
+      pool_local = 32'h0010_0000 + 32'(round) * 32'h0010_0000;
+      first = write_headers;
+      beats = staged_beats;
+      n     = 0;
+      if (round == 0) begin
+        start_dma(0, 0, 32'h0010_0000, 32'h0060_0000, 8192);
+        while (staged_beats - beats < 200 && n < 5000) begin
+          tick();
+          n++;
+        end
+        if (staged_beats - beats < 200) fail("first frame not staging");
+      end else begin
+        hold_pool(1, pool_local, 32'h0068_0000, POOL_FRAMES, 142 + round, spare);
+        if (round == 1) begin
+          while (slot_fill(spare) < 200 && n < 5000) begin
+            tick();
+            n++;
+          end
+          if (slot_fill(spare) < 200) fail("frame after the pool not staging");
+        end else begin
+          wait_staged(spare, pool_local, 142 + round, MEM_TAGS);
+          tick(200);
+        end
+        first = write_headers;
+      end
+      pulse_core_reset();
+      beats = staged_beats;
+      tick(1000);
+      expect_equal($sformatf("round %0d beats staged after the reset", round), staged_beats - beats, 0);
+      expect_equal($sformatf("round %0d write headers after the reset", round), write_headers - first, 0);
+      expect_equal($sformatf("round %0d channels busy", round), dma_busy, 0);
+      if (!tags_free()) fail($sformatf("round %0d: a tag is busy after the reset", round));
+    end
+
+    check_pool(2, 32'h0040_0000, 32'h0070_0000, 145);
+  endtask
+
+  // Four channels read 2 KB each across a remote 4 KB boundary, so every frame is 1 KB. Their
+  // replies are released together, and a channel that has finished reads again on a freed tag
+  // while older replies still wait.
+  task automatic test_replies_1k_together();
+    localparam int READS = 8;
+    logic [31:0] local_addr [5];
+    logic [31:0] remote_addr [5];
+    int          expected_held, waiting, stale_before, again, n;
+    for (int c = 0; c < 5; c++) begin
+      local_addr[c]  = 32'h0030_0200 + 32'(c) * 32'h1000;
+      remote_addr[c] = 32'h0080_0C00 + 32'(c) * 32'h1_0000;
+      fill(1, remote_addr[c], 2048, 150 + c);
+      fill(0, local_addr[c], 2048, 160 + c);
+    end
+    stale_before  = stale_seen;
+    expected_held = READS < MEM_TAGS ? READS : MEM_TAGS;
+    hold_responses = 1;
+    for (int c = 0; c < 4; c++) start_dma(c, 1, local_addr[c], remote_addr[c], 2048);
+    wait_held(expected_held);
+    tick(300);
+    expect_equal("replies withheld", held.size(), expected_held);
+    foreach (held[i]) expect_equal("reply beats", held[i].hdr[31:20], 128);
+    if (fault == "tag_swap" && held.size() >= 2) begin
+      logic [TAG_W-1:0] tag;
+      tag = hdr_tag(held[0].hdr);
+      held[0].hdr[8 +: TAG_W] = held[1].hdr[8 +: TAG_W];
+      held[1].hdr[8 +: TAG_W] = tag;
+    end
+    hold_responses = 0;
+    $display("     replies_1k_together: %0d replies of 1 KB released in cycle %0d", held.size(), cycle);
+    release_responses();
+
+    // a read reissued on a freed tag
+    again = -1;
+    n     = 0;
+    while (again < 0 && n < 20_000) begin
+      for (int c = 0; c < 4; c++) if (done_seen[c] && again < 0) again = c;
+      if (again < 0) tick();
+      n++;
+    end
+    if (again < 0) begin
+      fail("no channel finished");
+      return;
+    end
+    expect_equal($sformatf("channel %0d error", again), error_seen[again], 0);
+    compare(1, remote_addr[again], 0, local_addr[again], 2048);
+    waiting = to_initiator.size() + int'(rx_a_header || rx_a_data);
+    start_dma(again, 1, local_addr[4], remote_addr[4], 1024);
+    $display("     replies_1k_together: channel %0d reads again with %0d replies still waiting",
+             again, waiting);
+    if (waiting == 0) fail("no reply left waiting when the tag was reissued");
+
+    wait_dma(4'b1111);
+    expect_equal("errors", error_seen, 0);
+    for (int c = 0; c < 4; c++) begin
+      if (c != again) begin
+        expect_equal($sformatf("channel %0d frames", c), dma_frames_done[c], 2);
+        compare(1, remote_addr[c], 0, local_addr[c], 2048);
+      end
+    end
+    expect_equal("frames of the reissued read", dma_frames_done[again], 1);
+    compare(1, remote_addr[4], 0, local_addr[4], 1024);
+    expect_equal("stale replies", stale_seen - stale_before, 0);
+    expect_equal("local commands crossing 4 KB", u_mem_a.write_boundary_errors, 0);
+  endtask
+
+  // A channel that cannot act must not hold back one that can. First a read channel waits for
+  // a tag while a write channel wants to stage its next frame into a free slot, and the write
+  // must stage without a tag being freed. Then a write channel waits for a slot while a read
+  // channel has a free tag for its second frame, which must go out at once.
+  localparam int STAGE_BOUND = 2000;
+
+  task automatic test_pick_skips_blocked_channels();
+    logic [31:0] read_local = 32'h0020_0000, read_remote = 32'h0050_0000;
+    logic [31:0] write_local = 32'h0010_0000, write_remote = 32'h0060_0000;
+    int          first, beats, n, start;
+    fill(1, read_remote, (MEM_TAGS + 1) * 4096, 171);
+    fill(0, write_local, 8192, 172);
+    hold_responses = 1;
+    start_dma(1, 1, read_local, read_remote, (MEM_TAGS + 1) * 4096);
+    n = 0;
+    while (tags_held() < MEM_TAGS && n < 5000) begin
+      tick();
+      n++;
+    end
+    expect_equal("memory tags held by reads", tags_held(), MEM_TAGS);
+
+    // first write frame stages and waits for a tag
+    first = write_headers;
+    beats = staged_beats;
+    start_dma(0, 0, write_local, write_remote, 8192);
+    n = 0;
+    while (staged_beats - beats < 512 && n < STAGE_BOUND) begin
+      tick();
+      n++;
+    end
+    expect_equal("beats of the first write frame", staged_beats - beats, 512);
+    wait_held(MEM_TAGS);
+    release_responses(1);
+    n = 0;
+    while (write_headers == first && n < 2000) begin
+      tick();
+      n++;
+    end
+    expect_equal("write headers on the freed tag", write_headers - first, 1);
+
+    // second write frame stages while the read still waits
+    beats = staged_beats;
+    start = cycle;
+    n     = 0;
+    while (staged_beats - beats < 512 && n < STAGE_BOUND) begin
+      tick();
+      n++;
+    end
+    $display("     pick_skips_blocked_channels: %0d beats of the second frame staged in %0d cycles",
+             staged_beats - beats, cycle - start);
+    if (staged_beats - beats < 512)
+      fail($sformatf("second write frame staged %0d of 512 beats in %0d cycles while a read waits for a tag",
+                     staged_beats - beats, STAGE_BOUND));
+    expect_equal("memory tags held while the second frame stages", tags_held(), MEM_TAGS);
+
+    release_pool();
+    wait_dma(4'b0011);
+    expect_equal("errors", error_seen[1:0], 0);
+    compare(0, write_local, 1, write_remote, 8192);
+    compare(1, read_remote, 0, read_local, (MEM_TAGS + 1) * 4096);
+
+    // every slot held by the framer, tags free, a read of two frames on channel 2
+    fill(0, 32'h0030_0000, (TX_SLOTS + 1) * 4096, 173);
+    fill(1, 32'h0058_0000, 8192, 174);
+    hold_slots = 1;
+    first = write_headers;
+    start_dma(0, 0, 32'h0030_0000, 32'h0068_0000, (TX_SLOTS + 1) * 4096);
+    n = 0;
+    while (!(write_headers - first == TX_SLOTS && tags_held() == 0) && n < 40_000) begin
+      tick();
+      n++;
+    end
+    tick(200);
+    expect_equal("write headers with every slot held", write_headers - first, TX_SLOTS);
+    expect_equal("slots held", $countones(slot_held), TX_SLOTS);
+    begin
+      int posted = request_log.size();
+      start_dma(2, 1, 32'h0028_0000, 32'h0058_0000, 8192);
+      wait_requests(posted + 2, 500);
+      if (request_log.size() - posted != 2) begin
+        fail($sformatf("%0d of 2 read frames issued while a write waits for a slot",
+                       request_log.size() - posted));
+      end else begin
+        expect_equal("first request", hdr_cmd(request_log[posted]), CMD_READ);
+        expect_equal("second request", hdr_cmd(request_log[posted + 1]), CMD_READ);
+        $display("     pick_skips_blocked_channels: second read frame issued %0d cycles after the first",
+                 request_cycle_log[posted + 1] - request_cycle_log[posted]);
+      end
+    end
+    release_slots();
+    wait_dma(4'b0101);
+    expect_equal("errors", error_seen, 0);
+    compare(0, 32'h0030_0000, 1, 32'h0068_0000, (TX_SLOTS + 1) * 4096);
+    compare(1, 32'h0058_0000, 0, 32'h0028_0000, 8192);
+  endtask
+
   // SEQUENCE
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "write_4k";
@@ -1671,6 +2039,11 @@ module tb_mem;
       "write_stage_error_no_tag": test_write_stage_error_no_tag();
       "write_stage_link_loss":    test_write_stage_link_loss();
       "write_timer_from_header":  test_write_timer_from_header();
+      "staged_write_wins_tag":    test_staged_write_wins_tag();
+      "control_while_write_waits": test_control_while_write_waits();
+      "core_reset_staging":       test_core_reset_staging();
+      "replies_1k_together":      test_replies_1k_together();
+      "pick_skips_blocked_channels": test_pick_skips_blocked_channels();
       default:             fail("unknown test");
     endcase
 
