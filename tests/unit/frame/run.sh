@@ -58,7 +58,7 @@ run_case() {
   local verdict=none
   grep -q '^PASS ' "$log" && verdict=pass
   grep -q '^FAIL ' "$log" && verdict=fail
-  grep '^ERROR\|^FAIL\|^PASS\|^rate:\|^abort:\|^arbiter:\|^loop:\|^secded:\|^xcheck:\|^reset:\|^rule' "$log" \
+  grep '^ERROR\|^FAIL\|^PASS\|^rate:\|^abort:\|^arbiter:\|^loop:\|^secded:\|^xcheck:\|^reset:\|^rule\|^rx_bound:' "$log" \
     | head -8 | sed 's/^/    /'
   if [ "$expect" = pass ] && [ "$verdict" = pass ]; then
     record pass "$name"
@@ -77,7 +77,7 @@ run_case secded_bad_input "$OUT/tb_secded/tb_secded" fail +bad_input
 build tb_framer tb_framer $RTL $SRAM tests/unit/frame/tb_framer.sv || record fail "build tb_framer"
 
 TB="$OUT/tb_framer/tb_framer"
-for test in loop_mixed loop_short loop_full arbiter rate malformed slots gating txlink reset; do
+for test in loop_mixed loop_short loop_full arbiter rate malformed slots gating rx_bound txlink reset; do
   run_case "framer_$test" "$TB" pass +test=$test
 done
 for seed in 7 1234; do
@@ -86,6 +86,7 @@ done
 run_case framer_ecc "$TB" pass +test=ecc
 run_case framer_abort "$TB" pass +test=abort
 run_case framer_corrupted_beat "$TB" fail +test=loop_mixed +corrupt
+run_case framer_rx_bound_one_over "$TB" fail +test=rx_bound +one_over
 
 # FOUR-STATE RUN
 if iverilog -g2012 -o "$OUT/xcheck.vvp" $RTL $SRAM tests/unit/frame/tb_framer_xcheck.sv -s tb_framer_xcheck \

@@ -482,6 +482,7 @@ module tb_framer;
   int     initiator_beats = 0;
   int     fatal_beats = 0;
   bit     allow_fatal = 1'b0;
+  bit     hold_data = 1'b0;              // consumers take headers but no beats
 
   frame_c      target_frame;
   logic [63:0] target_hdr_seen;
@@ -540,7 +541,7 @@ module tb_framer;
       end
 
       tgt_req_ready      <= $urandom_range(99) < target_ready_pct;
-      tgt_req_data_ready <= $urandom_range(99) < target_ready_pct;
+      tgt_req_data_ready <= !hold_data && $urandom_range(99) < target_ready_pct;
     end
   end
 
@@ -599,7 +600,7 @@ module tb_framer;
       end
 
       ini_rsp_ready      <= $urandom_range(99) < initiator_ready_pct;
-      ini_rsp_data_ready <= $urandom_range(99) < initiator_ready_pct;
+      ini_rsp_data_ready <= !hold_data && $urandom_range(99) < initiator_ready_pct;
     end
   end
 
@@ -1089,6 +1090,69 @@ module tb_framer;
     expect_count("received after link loss recovery", n_received, 16);
   endtask
 
+  // RECEIVE BUFFER BOUND
+  // Every peer write and every reply to our reads is held at once, first alone and then beside
+  // one write and one reply whose headers were taken before a bond loss and which still stream.
+  // The one_over switch adds a write beyond the bound, which must be dropped.
+  task automatic run_rx_bound();
+    frame_c write_streaming;
+    frame_c reply_streaming;
+    auto_markers = 1'b0;
+
+    // all outstanding frames held
+    clear_tallies();
+    target_ready_pct    = 0;
+    initiator_ready_pct = 0;
+    for (int n = 0; n < MEM_TAGS; n++) begin
+      put_good(write_frame(512));
+      put_good(reply_frame(512));
+    end
+    flush_channel();
+    put_marker();
+    idle(200);
+    expect_count("frames held", n_received, 2 * MEM_TAGS);
+    expect_count("dropped with every frame held", n_dropped, 0);
+    expect_count("delivered while held", target_delivered + initiator_delivered, 0);
+    target_ready_pct    = 80;
+    initiator_ready_pct = 80;
+    drain(200000);
+    expect_count("delivered", target_delivered + initiator_delivered, 2 * MEM_TAGS);
+
+    // two frames stream on through a bond loss
+    clear_tallies();
+    target_delivered    = 0;
+    initiator_delivered = 0;
+    target_ready_pct    = 100;
+    initiator_ready_pct = 100;
+    hold_data           = 1'b1;
+    write_streaming = write_frame(512);
+    reply_streaming = reply_frame(512);
+    put_good(write_streaming);
+    put_good(reply_streaming);
+    put_marker();
+    while (!(target_streaming && initiator_streaming)) @(posedge clk);
+    pulse_link_down();
+    idle(50);
+    bring_link_up();
+    for (int n = 0; n < MEM_TAGS; n++) begin
+      put_good(write_frame(512));
+      put_good(reply_frame(512));
+    end
+    if ($test$plusargs("one_over")) put_frame(write_frame(512));
+    flush_channel();
+    put_marker();
+    idle(200);
+    if (!(target_streaming && initiator_streaming)) fail("streaming frames ended before the check");
+    expect_count("frames held beside the streaming ones", n_received, 2 + 2 * MEM_TAGS);
+    expect_count("dropped beside the streaming frames", n_dropped, 0);
+    hold_data           = 1'b0;
+    target_ready_pct    = 80;
+    initiator_ready_pct = 80;
+    drain(200000);
+    $display("rx_bound: %0d writes and %0d replies held beside 2 streaming frames, %0d dropped",
+             MEM_TAGS, MEM_TAGS, n_dropped);
+  endtask
+
   // LINK LOSS ON TRANSMIT
   task automatic run_txlink();
     int sent_before;
@@ -1332,6 +1396,7 @@ module tb_framer;
       "malformed": run_malformed();
       "slots":     run_slots();
       "gating":    run_gating();
+      "rx_bound":  run_rx_bound();
       "txlink":    run_txlink();
       "ecc":       run_ecc();
       "abort": begin
