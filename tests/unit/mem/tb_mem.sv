@@ -3,9 +3,7 @@ module tb_mem;
   import c2c_pkg::*;
 
   // SIZES
-  // The TX frame buffer has one slot per memory tag and one for the frame being staged.
   localparam int TAG_W    = $bits(CTL_TAG);
-  localparam int TX_SLOTS = MEM_TAGS + 1;
   localparam int SLOT_W   = $clog2(TX_SLOTS);
   localparam int POOL_FRAMES = MEM_TAGS + 3;   // frames of a write that outlasts the tag pool
 
@@ -478,8 +476,9 @@ module tb_mem;
   bit     tx_b_data = 0;
   int     reply_gaps = 0;
   int     replies_aborted = 0;
+  bit     stall_target_tx = 0;
   always @(posedge clk) begin
-    tgt_tx_ready      <= !tx_b_data && $urandom % 3 != 0;
+    tgt_tx_ready      <= !tx_b_data && !stall_target_tx && $urandom % 3 != 0;
     tgt_tx_data_ready <= tx_b_data || !link_up;
     if (tgt_tx_valid && tgt_tx_ready) begin
       tx_b.hdr = tgt_tx_hdr;
@@ -973,14 +972,14 @@ module tb_mem;
 
   // A double-bit error in the read-reply buffer after the reply header has left.
   task automatic test_reply_ecc();
-    logic [SLOT_W-1:0] slot;
+    logic [2:0]  slot;
     logic [11:0] word;
     int          start;
     fill(1, 32'h0046_0000, 4096, 17);
     fill(0, 32'h0009_0000, 4096, 98);
     start_dma(0, 1, 32'h0009_0000, 32'h0046_0000, 4096);
     while (!(tgt_tx_valid && tgt_tx_ready)) @(negedge clk);
-    slot = u_target.head;
+    slot = u_target.reply_head;
     word = {slot, 9'd100};
     u_target.u_reply_buffer.mem[word][3]  = ~u_target.u_reply_buffer.mem[word][3];
     u_target.u_reply_buffer.mem[word][50] = ~u_target.u_reply_buffer.mem[word][50];
@@ -1029,7 +1028,7 @@ module tb_mem;
     inject_request(mem_request(CMD_WRITE, 3'd4, generation, 16, 32'h00A0_0000), 16, 22);
     inject_request(mem_request(CMD_READ, 3'd5, generation, 16, 32'h00A0_0000), 0, 0);
     for (int i = 0; i < 6; i++)
-      inject_request(mem_request(CMD_READ, 3'(i), generation, 512, 32'h00A1_0000), 0, 0);
+      inject_request(mem_request(CMD_READ, TAG_W'(i), generation, 512, 32'h00A1_0000), 0, 0);
     begin
       int start = cycle;
       wait_responses(first + 10, 60_000);
@@ -1641,6 +1640,134 @@ module tb_mem;
     end
   endtask
 
+  // PICK AND READ-REPLY SLOTS
+
+  // A read channel holds every tag and waits for more while a write channel has two frames.
+  // The first write frame is staged, waits for a tag and takes the first one freed, ahead of
+  // the read. The round-robin pointer then points at the read channel, which cannot act, and
+  // the second write frame must be staged anyway with no further tag freed.
+  task automatic test_pick_passes_waiting_read();
+    logic [31:0] read_local   = 32'h0020_0000;
+    logic [31:0] read_remote  = 32'h0050_0000;
+    logic [31:0] write_local  = 32'h0010_0000;
+    logic [31:0] write_remote = 32'h0060_0000;
+    int          first, beats, n;
+    logic [3:0]  freed_tag;
+    fill(1, read_remote, (MEM_TAGS + 2) * 4096, 121);
+    fill(0, write_local, 8192, 122);
+    timeout_cycles <= 32'd0;
+    hold_responses = 1;
+    tick();
+    start_dma(1, 1, read_local, read_remote, (MEM_TAGS + 2) * 4096);
+    n = 0;
+    while (tags_held() < MEM_TAGS && n < 5000) begin
+      tick();
+      n++;
+    end
+    expect_equal("memory tags held by reads", tags_held(), MEM_TAGS);
+
+    first = write_headers;
+    beats = staged_beats;
+    start_dma(2, 0, write_local, write_remote, 8192);
+    n = 0;
+    while (staged_beats - beats < 512 && n < 3000) begin
+      tick();
+      n++;
+    end
+    expect_equal("first write frame staged while every tag is held", staged_beats - beats, 512);
+    wait_held(MEM_TAGS);
+
+    freed_tag = hdr_tag(held[0].hdr);
+    release_responses(1);
+    n = 0;
+    while (write_headers == first && n < 2000) begin
+      tick();
+      n++;
+    end
+    if (write_headers == first) begin
+      fail("the staged write did not take the freed tag");
+    end else begin
+      expect_equal("tag of the staged write", hdr_tag(write_hdr_log[first]), freed_tag);
+      expect_equal("memory tags held after the write took its tag", tags_held(), MEM_TAGS);
+    end
+
+    n = 0;
+    while (staged_beats - beats < 1024 && n < 3000) begin
+      tick();
+      n++;
+    end
+    $display("     pick_passes_waiting_read: second write frame staged %0d cycles after the first header",
+             n);
+    expect_equal("second write frame staged past the waiting read", staged_beats - beats, 1024);
+
+    hold_responses = 0;
+    release_responses();
+    wait_dma(4'b0110);
+    expect_equal("read error", error_seen[1], 0);
+    expect_equal("write error", error_seen[2], 0);
+    compare(1, read_remote, 0, read_local, (MEM_TAGS + 2) * 4096);
+    compare(0, write_local, 1, write_remote, 8192);
+    timeout_cycles <= 32'd50_000;
+    tick(2);
+  endtask
+
+  // With the target's responses held back, MEM_TAGS reads take every read-reply slot, and the
+  // next read waits with an entry still free. Then MEM_TAGS reads and a write fill every entry,
+  // and a further write waits. Every response leaves in order with its data once released.
+  task automatic check_target_replies(input int first, input logic [31:0] base, input int count);
+    wait_responses(first + count, 60_000);
+    if (held.size() != count) begin
+      fail($sformatf("%0d responses held, expected %0d", held.size(), count));
+      return;
+    end
+    for (int i = 0; i < count; i++) begin
+      frame_hdr_t h = frame_hdr_t'(held[i].hdr);
+      expect_equal($sformatf("response %0d status", i), h.status, ST_OK);
+      expect_equal($sformatf("response %0d address", i), h.addr, base + 32'(i * 128));
+      if (h.cmd == CMD_READ_REPLY)
+        expect_equal($sformatf("response %0d beat 3", i), held[i].beats[3],
+                     u_mem_b.peek(25'((base + 32'(i * 128)) >> 3) + 25'd3));
+    end
+    held.delete();
+  endtask
+
+  task automatic test_target_reply_slots();
+    logic [31:0] base = 32'h00E0_0000;
+    int          first, commands;
+    fill(1, base, 16 * 128, 61);
+    hold_responses = 1;
+    held.delete();
+
+    stall_target_tx = 1;
+    first    = response_log.size();
+    commands = u_mem_b.commands_seen;
+    for (int i = 0; i <= MEM_TAGS; i++)
+      inject_request(mem_request(CMD_READ, 4'(i % MEM_TAGS), generation, 16, base + 32'(i * 128)), 0, 0);
+    tick(2000);
+    expect_equal("reads executed with every reply slot taken", u_mem_b.commands_seen - commands, MEM_TAGS);
+    expect_equal("entries in use", $countones(u_target.entry_valid), MEM_TAGS);
+    expect_equal("read waiting for a reply slot", tgt_req_valid && !tgt_req_ready, 1);
+    stall_target_tx = 0;
+    check_target_replies(first, base, MEM_TAGS + 1);
+
+    stall_target_tx = 1;
+    first    = response_log.size();
+    commands = u_mem_b.commands_seen;
+    for (int i = 0; i < MEM_TAGS; i++)
+      inject_request(mem_request(CMD_READ, 4'(i), generation, 16, base + 32'(i * 128)), 0, 0);
+    inject_request(mem_request(CMD_WRITE, CTL_TAG, generation, 16, base + 32'(MEM_TAGS * 128)), 16, 62);
+    inject_request(mem_request(CMD_WRITE, 4'd0, generation, 16, base + 32'((MEM_TAGS + 1) * 128)), 16, 63);
+    tick(2000);
+    expect_equal("requests executed with every entry taken", u_mem_b.commands_seen - commands, MEM_TAGS + 1);
+    expect_equal("entries in use", $countones(u_target.entry_valid), MEM_TAGS + 1);
+    expect_equal("write waiting for an entry", tgt_req_valid && !tgt_req_ready, 1);
+    stall_target_tx = 0;
+    check_target_replies(first, base, MEM_TAGS + 2);
+    expect_equal("written data", u_mem_b.peek(25'((base + 32'((MEM_TAGS + 1) * 128)) >> 3) + 25'd5),
+                 {32'd63, 32'd5});
+    hold_responses = 0;
+  endtask
+
   // TAG PICK, CONTROL, RESET AND REPLY TESTS
 
   task automatic wait_requests(input int count, input int limit = 2000);
@@ -2044,6 +2171,8 @@ module tb_mem;
       "core_reset_staging":       test_core_reset_staging();
       "replies_1k_together":      test_replies_1k_together();
       "pick_skips_blocked_channels": test_pick_skips_blocked_channels();
+      "pick_passes_waiting_read": test_pick_passes_waiting_read();
+      "target_reply_slots":       test_target_reply_slots();
       default:             fail("unknown test");
     endcase
 

@@ -2,7 +2,7 @@
 module tb_path;
   import c2c_pkg::*;
 
-  localparam int SLOT_W = $clog2(MEM_TAGS + 1);   // TX frame buffer slots
+  localparam int SLOT_W = $clog2(TX_SLOTS);
 
   // CLOCK AND CONTROL
   logic clk = 1'b0;
@@ -347,7 +347,7 @@ module tb_path;
       dma(1, 32'h0002_0000, 32'h0010_0000, 4096, cycles);
       begin
         while (!(tgt_tx_valid && tgt_tx_ready)) @(negedge clk);
-        word = {u_target.head, 9'd200};
+        word = {u_target.reply_head, 9'd200};
         u_target.u_reply_buffer.mem[word][7]  = ~u_target.u_reply_buffer.mem[word][7];
         u_target.u_reply_buffer.mem[word][61] = ~u_target.u_reply_buffer.mem[word][61];
       end
@@ -370,7 +370,7 @@ module tb_path;
   task automatic test_write_ecc();
     int          cycles;
     int          commands;
-    logic [11:0] word;
+    logic [SLOT_W+8:0] word;
     fill(0, 32'h0004_0000, 512, 3);
     fill(1, 32'h0020_0000, 512, 4);
     commands = u_mem_b.commands_seen;
