@@ -2,6 +2,11 @@
 module tb_mem;
   import c2c_pkg::*;
 
+  // SIZES
+  localparam int TAG_W    = $bits(CTL_TAG);
+  localparam int SLOT_W   = $clog2(TX_SLOTS);
+  localparam int POOL_FRAMES = MEM_TAGS + 3;   // frames of a write that outlasts the tag pool
+
   // CLOCK AND CONTROL
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -37,14 +42,14 @@ module tb_mem;
   logic [63:0] ini_rsp_data = '0;
   logic        ini_rsp_data_last = 1'b0, ini_rsp_data_ecc_fatal = 1'b0;
   logic        txbuf_wr_en;
-  logic [3:0]  txbuf_wr_slot;
+  logic [SLOT_W-1:0] txbuf_wr_slot;
   logic [8:0]  txbuf_wr_index;
   logic [63:0] txbuf_wr_data;
   logic        txbuf_free_valid = 1'b0;
-  logic [3:0]  txbuf_free_slot = '0;
+  logic [SLOT_W-1:0] txbuf_free_slot = '0;
   logic        ini_tx_valid, ini_tx_ready = 1'b0;
   logic [63:0] ini_tx_hdr;
-  logic [3:0]  ini_tx_slot;
+  logic [SLOT_W-1:0] ini_tx_slot;
 
   logic        a_cmd_valid, a_cmd_ready, a_cmd_write;
   logic [24:0] a_cmd_addr;
@@ -223,7 +228,10 @@ module tb_mem;
   function automatic logic [1:0] hdr_status(input logic [63:0] hdr); return hdr[7:6]; endfunction
   function automatic logic [7:0] hdr_gen(input logic [63:0] hdr); return hdr[19:12]; endfunction
   function automatic logic [3:0] hdr_cmd(input logic [63:0] hdr); return hdr[5:2]; endfunction
-  function automatic logic [3:0] hdr_tag(input logic [63:0] hdr); return hdr[11:8]; endfunction
+  function automatic logic [TAG_W-1:0] hdr_tag(input logic [63:0] hdr);
+    frame_hdr_t h = frame_hdr_t'(hdr);
+    return h.tag;
+  endfunction
 
   function automatic int data_beats(input logic [63:0] hdr);
     frame_hdr_t h = frame_hdr_t'(hdr);
@@ -236,8 +244,9 @@ module tb_mem;
   // Each fault breaks the bench on purpose, to show that a check catches it: tag_alias reads
   // every request tag as 0, early_free hands a write slot back to the initiator as soon as its
   // header is taken, slot_name takes the payload from the slot after the one the header names,
-  // read_error_lost never flags the staging read error, and keep_tag leaves one read
-  // outstanding before the tag pool is checked.
+  // read_error_lost never flags the staging read error, keep_tag leaves one read
+  // outstanding before the tag pool is checked, and tag_swap exchanges the tags of two
+  // withheld read replies.
   string fault = "";
   initial void'($value$plusargs("fault=%s", fault));
 
@@ -250,14 +259,14 @@ module tb_mem;
   int         slots_withheld [$];
   bit         hold_slots = 0;
   int         slot_delay_max = 0;
-  logic [3:0] header_slot;
-  logic       early_free_valid = 1'b0;
-  logic [3:0] early_free_slot = '0;
-  logic       initiator_free_valid;
-  logic [3:0] initiator_free_slot;
+  logic [SLOT_W-1:0] header_slot;
+  logic              early_free_valid = 1'b0;
+  logic [SLOT_W-1:0] early_free_slot = '0;
+  logic              initiator_free_valid;
+  logic [SLOT_W-1:0] initiator_free_slot;
 
-  assign header_slot          = fault != "slot_name" ? ini_tx_slot :
-                                ini_tx_slot == 4'(TX_SLOTS - 1) ? 4'd0 : ini_tx_slot + 4'd1;
+  assign header_slot          = fault == "slot_name" ? SLOT_W'((int'(ini_tx_slot) + 1) % TX_SLOTS)
+                                                     : ini_tx_slot;
   assign initiator_free_valid = fault == "early_free" ? early_free_valid : txbuf_free_valid;
   assign initiator_free_slot  = fault == "early_free" ? early_free_slot : txbuf_free_slot;
 
@@ -271,7 +280,7 @@ module tb_mem;
       foreach (free_due[i]) if (due < 0 && free_due[i] <= cycle) due = i;
       if (due >= 0) begin
         txbuf_free_valid <= 1'b1;
-        txbuf_free_slot  <= 4'(free_slot[due]);
+        txbuf_free_slot  <= SLOT_W'(free_slot[due]);
         free_due.delete(due);
         free_slot.delete(due);
       end
@@ -378,7 +387,7 @@ module tb_mem;
 
     if (ini_tx_valid && ini_tx_ready) begin
       frame_hdr_t h;
-      logic [3:0] tag;
+      logic [TAG_W-1:0] tag;
       int n;
       h = frame_hdr_t'(ini_tx_hdr);
       n = data_beats(ini_tx_hdr);
@@ -402,12 +411,11 @@ module tb_mem;
       if (link_up && !link_down &&
           (h.cls == CLS_MEM_REQ ||
            (h.cls == CLS_CTL_REQ && h.cmd != CMD_REINIT && h.cmd != CMD_REMOTE_RESET))) begin
-        tag = fault == "tag_alias" ? 4'd0 : h.tag;
+        tag = fault == "tag_alias" ? '0 : h.tag;
         if (in_flight[tag]) fail($sformatf("tag %0d outstanding twice", tag));
         in_flight[tag] = 1'b1;
         requests_sent++;
-        if ($countones(in_flight[MEM_TAGS-1:0]) > peak_in_flight)
-          peak_in_flight = $countones(in_flight[MEM_TAGS-1:0]);
+        if (tags_held() > peak_in_flight) peak_in_flight = tags_held();
       end
     end
     if (link_down) in_flight = '0;
@@ -531,7 +539,7 @@ module tb_mem;
       last_status = h.status;
       accepted_hdr_log.push_back(rx_a.hdr);
       accepted_cycle_log.push_back(cycle);
-      if (h.gen == generation) in_flight[fault == "tag_alias" ? 4'd0 : h.tag] = 1'b0;
+      if (h.gen == generation) in_flight[fault == "tag_alias" ? '0 : h.tag] = 1'b0;
     end
     if (ini_rsp_data_valid && ini_rsp_data_ready) begin
       ini_rsp_data_valid <= 1'b0;
@@ -570,8 +578,14 @@ module tb_mem;
   int       timeouts_seen = 0, stale_seen = 0, reinits_seen = 0, posts_seen = 0;
   int       target_fatal_seen = 0;
   int       timeout_cycle_log [$];
+  logic [63:0] request_log [$];
+  int          request_cycle_log [$];
   always @(posedge clk) begin
-    if (ini_tx_valid && ini_tx_ready) posts_seen++;
+    if (ini_tx_valid && ini_tx_ready) begin
+      posts_seen++;
+      request_log.push_back(ini_tx_hdr);
+      request_cycle_log.push_back(cycle);
+    end
     if (tgt_ecc_fatal) target_fatal_seen++;
     done_seen  = done_seen | dma_done_set;
     error_seen = error_seen | dma_error_set;
@@ -663,7 +677,7 @@ module tb_mem;
     to_target.push_back(f);
   endtask
 
-  function automatic frame_hdr_t mem_request(input logic [3:0] cmd, input logic [3:0] tag,
+  function automatic frame_hdr_t mem_request(input logic [3:0] cmd, input logic [TAG_W-1:0] tag,
                                              input logic [7:0] gen, input int beats,
                                              input logic [31:0] addr);
     frame_hdr_t h = '0;
@@ -766,7 +780,7 @@ module tb_mem;
       // late response for the retired tag in the current generation
       frame_t f;
       frame_hdr_t h = '0;
-      h.cls = CLS_MEM_RSP; h.cmd = CMD_READ_REPLY; h.tag = 4'd0; h.gen = generation;
+      h.cls = CLS_MEM_RSP; h.cmd = CMD_READ_REPLY; h.tag = 3'd0; h.gen = generation;
       h.length = 12'd512; h.addr = 32'h0070_0000;
       f.hdr = h;
       f.due = cycle;
@@ -855,7 +869,7 @@ module tb_mem;
     expect_equal("read ended with error", error_seen[1], 1);
     tick(200);
     expect_equal("channels idle", dma_busy, 0);
-    for (int t = 0; t <= CTL_TAG; t++)
+    for (int t = 0; t <= int'(CTL_TAG); t++)
       if (u_initiator.tag_state[t] != 2'd0) fail($sformatf("tag %0d not free after link_down", t));
     link_return();
     start_dma(0, 0, 32'h0024_0000, 32'h0080_0000, 32768);
@@ -902,7 +916,7 @@ module tb_mem;
       wait_dma(4'b0001, 20_000);
       tick(300);
       if (!error_seen[0]) fail($sformatf("offset %0d: transfer did not end with error", offset));
-      for (int t = 0; t <= CTL_TAG; t++)
+      for (int t = 0; t <= int'(CTL_TAG); t++)
         if (u_initiator.tag_state[t] != 2'd0) fail($sformatf("offset %0d: tag %0d left busy", offset, t));
       if (u_initiator.ch_out[0] != 0) fail($sformatf("offset %0d: frames left outstanding", offset));
       link_return();
@@ -1014,7 +1028,7 @@ module tb_mem;
     inject_request(mem_request(CMD_WRITE, 3'd4, generation, 16, 32'h00A0_0000), 16, 22);
     inject_request(mem_request(CMD_READ, 3'd5, generation, 16, 32'h00A0_0000), 0, 0);
     for (int i = 0; i < 6; i++)
-      inject_request(mem_request(CMD_READ, 4'(i), generation, 512, 32'h00A1_0000), 0, 0);
+      inject_request(mem_request(CMD_READ, TAG_W'(i), generation, 512, 32'h00A1_0000), 0, 0);
     begin
       int start = cycle;
       wait_responses(first + 10, 60_000);
@@ -1213,7 +1227,7 @@ module tb_mem;
   endfunction
 
   function automatic bit tags_free();
-    for (int t = 0; t <= CTL_TAG; t++) if (u_initiator.tag_state[t] != 2'd0) return 0;
+    for (int t = 0; t <= int'(CTL_TAG); t++) if (u_initiator.tag_state[t] != 2'd0) return 0;
     return 1;
   endfunction
 
@@ -1261,7 +1275,7 @@ module tb_mem;
   endtask
 
   // Start a write of 4 KB frames with every response and returned slot withheld, and wait
-  // until MEM_TAGS of its headers hold every memory tag and as many slots.
+  // until its headers hold every memory tag and as many slots.
   int pool_writes [TX_SLOTS];
 
   task automatic hold_pool(input int ch, input logic [31:0] local_addr,
@@ -1290,8 +1304,8 @@ module tb_mem;
     for (int s = 0; s < TX_SLOTS; s++) if (!slot_held[s]) spare = s;
   endtask
 
-  // The frame after the pool must be staged into the spare slot while every tag is held, from
-  // the local reads of its own words.
+  // The frame after the pool must be staged into the spare slot while every tag is held,
+  // from the local reads of its own words.
   task automatic wait_staged(input int spare, input logic [31:0] local_addr, input int seed,
                              input int frame);
     int n = 0;
@@ -1327,8 +1341,8 @@ module tb_mem;
     if (!tags_free()) fail("a memory tag is left busy");
   endtask
 
-  // A write of ten frames must take every memory tag and stage its next frame in the last
-  // slot, then complete exactly once everything is released.
+  // A write of POOL_FRAMES frames must take every memory tag and stage the next frame in the
+  // last slot, then complete exactly once everything is released.
   task automatic check_pool(input int ch, input logic [31:0] local_addr,
                             input logic [31:0] remote_addr, input int seed);
     int spare;
@@ -1337,16 +1351,16 @@ module tb_mem;
       start_dma(3, 1, 32'h0070_0000, 32'h0070_0000, 4096);
       tick(200);
     end
-    hold_pool(ch, local_addr, remote_addr, 10, seed, spare);
+    hold_pool(ch, local_addr, remote_addr, POOL_FRAMES, seed, spare);
     wait_staged(spare, local_addr, seed, MEM_TAGS);
     release_pool();
     wait_dma(4'(1 << ch));
     expect_equal("pool write error", error_seen[ch], 0);
-    expect_equal("pool write frames", dma_frames_done[ch], 10);
-    compare(0, local_addr, 1, remote_addr, 40960);
+    expect_equal("pool write frames", dma_frames_done[ch], POOL_FRAMES);
+    compare(0, local_addr, 1, remote_addr, POOL_FRAMES * 4096);
   endtask
 
-  // The header after the pool must be offered within OFFER_BOUND cycles of the response that frees its
+  // The staged header must be offered within OFFER_BOUND cycles of the response that frees its
   // tag: one cycle to free the tag, two for the lookup and commit stages of the tag table and
   // one for the header register. A restaged payload (512 beats) or a wire trip (60 cycles)
   // is far beyond it.
@@ -1357,9 +1371,9 @@ module tb_mem;
     logic [31:0] remote_addr = 32'h0060_0000;
     int          spare, first, offers, accepted, n;
     bit [TX_SLOTS-1:0] slots_before;
-    logic [3:0]  freed_tag;
+    logic [TAG_W-1:0] freed_tag;
     first = write_headers;
-    hold_pool(0, local_addr, remote_addr, 10, 51, spare);
+    hold_pool(0, local_addr, remote_addr, POOL_FRAMES, 51, spare);
     wait_staged(spare, local_addr, 51, MEM_TAGS);
     wait_held(MEM_TAGS);
     count_offers(2000, offers);
@@ -1377,25 +1391,25 @@ module tb_mem;
         n++;
       end
       if (write_headers < first + MEM_TAGS + 1 || accepted_cycle_log.size() == accepted) begin
-        fail("no header after a response was released");
+        fail("no staged header after a response was released");
       end else begin
         accept_cycle = accepted_cycle_log[accepted];
         offer_cycle  = offer_cycle_log[offers];
         $display("     write_tag_after_staging: header %0d offered %0d cycles after the response freeing tag %0d, slot %0d",
                  MEM_TAGS + 1, offer_cycle - accept_cycle, freed_tag, write_slot_log[first + MEM_TAGS]);
         if (offer_cycle <= accept_cycle || offer_cycle - accept_cycle > OFFER_BOUND)
-          fail($sformatf("header %0d offered %0d cycles after the freeing response, bound 1 to %0d",
-                         MEM_TAGS + 1, offer_cycle - accept_cycle, OFFER_BOUND));
-        expect_equal("tag of the header after the pool", hdr_tag(write_hdr_log[first + MEM_TAGS]), freed_tag);
-        expect_equal("slot of the header after the pool", write_slot_log[first + MEM_TAGS], spare);
-        if (slots_before[write_slot_log[first + MEM_TAGS]]) fail("the header after the pool names a slot still held");
+          fail($sformatf("staged header offered %0d cycles after the freeing response, bound 1 to %0d",
+                         offer_cycle - accept_cycle, OFFER_BOUND));
+        expect_equal("staged header tag", hdr_tag(write_hdr_log[first + MEM_TAGS]), freed_tag);
+        expect_equal("staged header slot", write_slot_log[first + MEM_TAGS], spare);
+        if (slots_before[write_slot_log[first + MEM_TAGS]]) fail("staged header names a slot still held");
       end
     end
     release_pool();
     wait_dma(4'b0001);
     expect_equal("write error", error_seen[0], 0);
-    expect_equal("frames", dma_frames_done[0], 10);
-    compare(0, local_addr, 1, remote_addr, 40960);
+    expect_equal("frames", dma_frames_done[0], POOL_FRAMES);
+    compare(0, local_addr, 1, remote_addr, POOL_FRAMES * 4096);
   endtask
 
   // Three writes and a read with slots returned late, so that slots are scarce and reused.
@@ -1441,7 +1455,7 @@ module tb_mem;
     // error in the frame after the pool, every tag held
     first = write_headers;
     if (flag) u_mem_a.poison_read = (32'h0020_0000 >> 3) + MEM_TAGS * 512 + 300;
-    hold_pool(1, 32'h0020_0000, 32'h0068_0000, 10, 82, spare);
+    hold_pool(1, 32'h0020_0000, 32'h0068_0000, POOL_FRAMES, 82, spare);
     while (u_mem_a.read_errors_sent < 2 && n < 5000) begin
       tick();
       n++;
@@ -1460,7 +1474,7 @@ module tb_mem;
 
     // SDRAM abort in the frame after the pool, every tag held
     first = write_headers;
-    hold_pool(2, 32'h0030_0000, 32'h0070_0000, 10, 83, spare);
+    hold_pool(2, 32'h0030_0000, 32'h0070_0000, POOL_FRAMES, 83, spare);
     n = 0;
     while (slot_fill(spare) < 100 && n < 5000) begin
       tick();
@@ -1502,7 +1516,7 @@ module tb_mem;
 
     // frame after the pool staging, every tag held
     first = write_headers;
-    hold_pool(1, 32'h0020_0000, 32'h0068_0000, 10, 92, spare);
+    hold_pool(1, 32'h0020_0000, 32'h0068_0000, POOL_FRAMES, 92, spare);
     n = 0;
     while (slot_fill(spare) < 200 && n < 5000) begin
       tick();
@@ -1518,7 +1532,7 @@ module tb_mem;
 
     // frame after the pool staged and waiting for its tag
     first = write_headers;
-    hold_pool(2, 32'h0030_0000, 32'h0070_0000, 10, 93, spare);
+    hold_pool(2, 32'h0030_0000, 32'h0070_0000, POOL_FRAMES, 93, spare);
     wait_staged(spare, 32'h0030_0000, 93, MEM_TAGS);
     tick(500);
     pulse_link_down();
@@ -1531,7 +1545,7 @@ module tb_mem;
     check_pool(0, 32'h0040_0000, 32'h0078_0000, 94);
   endtask
 
-  // MEM_TAGS reads issued with the timer off hold every tag, then TIMEOUT is set and a write is
+  // Reads issued with the timer off hold every tag, then TIMEOUT is set and a write is
   // staged and waits three timeouts for a tag. Its response comes back in time in round 0
   // and is withheld in round 1, where it must time out TIMEOUT after the header.
   localparam int WRITE_TIMEOUT = 2000;
@@ -1544,7 +1558,7 @@ module tb_mem;
     logic [31:0] write_remote = 32'h0060_0000;
     for (int round = 0; round < 2; round++) begin
       int first, beats, offers, offer_index, timeouts_before, stale_before, n;
-      logic [3:0] freed_tag;
+      logic [TAG_W-1:0] freed_tag;
       fill(1, read_remote, MEM_TAGS * 4096, 101 + round);
       fill(0, write_local, 4096, 111 + round);
       timeout_cycles <= 32'd0;
@@ -1754,6 +1768,367 @@ module tb_mem;
     hold_responses = 0;
   endtask
 
+  // TAG PICK, CONTROL, RESET AND REPLY TESTS
+
+  task automatic wait_requests(input int count, input int limit = 2000);
+    int n = 0;
+    while (request_log.size() < count && n < limit) begin
+      tick();
+      n++;
+    end
+  endtask
+
+  task automatic start_control(input logic [2:0] command, input logic [11:0] address,
+                               input logic [31:0] data);
+    ctl_addr  <= address;
+    ctl_wdata <= data;
+    ctl_cmd   <= command;
+    ctl_done_seen  = 0;
+    ctl_error_seen = 0;
+    tick();
+    ctl_go <= 1'b1;
+    tick();
+    ctl_go <= 1'b0;
+  endtask
+
+  // Let the control response out of the withheld responses, leaving the memory ones held.
+  task automatic release_control_response();
+    int n = 0;
+    int index = -1;
+    while (index < 0 && n < 20_000) begin
+      foreach (held[i]) if (held[i].hdr[1:0] == CLS_CTL_RSP && index < 0) index = i;
+      if (index < 0) tick();
+      n++;
+    end
+    if (index < 0) begin
+      fail("no control response from the target");
+      return;
+    end
+    held[index].due = cycle;
+    to_initiator.push_back(held[index]);
+    held.delete(index);
+  endtask
+
+  task automatic pulse_core_reset();
+    rst     <= 1'b1;
+    link_up <= 1'b0;
+    to_target.delete();
+    to_initiator.delete();
+    repeat (20) begin
+      tick();
+      if (txbuf_wr_en || ini_tx_valid) fail("staging or posting during reset");
+    end
+    rst <= 1'b0;
+    tick();
+    in_flight = '0;
+    held.delete();
+    hold_responses = 0;
+    hold_slots = 0;
+    link_up <= 1'b1;
+  endtask
+
+  // Every tag is held and a staged write waits for one, while a read waits on another channel.
+  // The first freed tag must go to the staged write, the next to the read.
+  task automatic test_staged_write_wins_tag();
+    logic [31:0]      write_local = 32'h0010_0000, write_remote = 32'h0060_0000;
+    logic [31:0]      read_local = 32'h0020_0000, read_remote = 32'h0050_0000;
+    logic [TAG_W-1:0] freed_tag;
+    int               spare, posted, accepted;
+    fill(1, read_remote, 4096, 121);
+    fill(0, read_local, 4096, 122);
+    hold_pool(0, write_local, write_remote, MEM_TAGS + 1, 123, spare);
+    wait_staged(spare, write_local, 123, MEM_TAGS);
+    posted = request_log.size();
+    start_dma(1, 1, read_local, read_remote, 4096);
+    wait_held(MEM_TAGS);
+    tick(500);
+    expect_equal("requests while every tag is held", request_log.size() - posted, 0);
+
+    // first freed tag
+    freed_tag = hdr_tag(held[0].hdr);
+    accepted  = accepted_cycle_log.size();
+    release_responses(1);
+    wait_requests(posted + 1);
+    tick(300);
+    if (request_log.size() != posted + 1) begin
+      fail($sformatf("%0d requests after the first tag was freed, expected 1",
+                     request_log.size() - posted));
+    end else begin
+      expect_equal("command on the first freed tag", hdr_cmd(request_log[posted]), CMD_WRITE);
+      expect_equal("tag of the staged write", hdr_tag(request_log[posted]), freed_tag);
+      if (request_cycle_log[posted] - accepted_cycle_log[accepted] > OFFER_BOUND + 8)
+        fail($sformatf("staged write posted %0d cycles after its tag was freed",
+                       request_cycle_log[posted] - accepted_cycle_log[accepted]));
+    end
+
+    // next freed tag
+    posted    = request_log.size();
+    freed_tag = hdr_tag(held[0].hdr);
+    release_responses(1);
+    wait_requests(posted + 1);
+    if (request_log.size() == posted) begin
+      fail("no request after the second tag was freed");
+    end else begin
+      expect_equal("command on the next freed tag", hdr_cmd(request_log[posted]), CMD_READ);
+      expect_equal("tag of the read", hdr_tag(request_log[posted]), freed_tag);
+    end
+
+    release_pool();
+    wait_dma(4'b0011);
+    expect_equal("errors", error_seen[1:0], 0);
+    compare(0, write_local, 1, write_remote, (MEM_TAGS + 1) * 4096);
+    compare(1, read_remote, 0, read_local, 4096);
+  endtask
+
+  // A control request goes out at once while a staged write waits for a memory tag, because
+  // the control tag is separate.
+  localparam int CONTROL_BOUND = 16;
+
+  task automatic test_control_while_write_waits();
+    logic [31:0] write_local = 32'h0010_0000, write_remote = 32'h0060_0000;
+    int          spare, first, posted, go_cycle;
+    first = write_headers;
+    hold_pool(0, write_local, write_remote, MEM_TAGS + 1, 131, spare);
+    wait_staged(spare, write_local, 131, MEM_TAGS);
+    wait_held(MEM_TAGS);
+
+    for (int step = 0; step < 2; step++) begin
+      posted = request_log.size();
+      if (step == 0) start_control(3'(CMD_REG_WRITE), REG_SCRATCH, 32'hC0DE_0131);
+      else           start_control(3'(CMD_REG_READ), REG_SCRATCH, 32'd0);
+      go_cycle = cycle;
+      wait_requests(posted + 1, 200);
+      if (request_log.size() == posted) begin
+        fail($sformatf("control request %0d not posted while the write waits for a tag", step));
+        break;
+      end
+      expect_equal("control request class", request_log[posted][1:0], CLS_CTL_REQ);
+      expect_equal("control request tag", hdr_tag(request_log[posted]), CTL_TAG);
+      if (request_cycle_log[posted] - go_cycle > CONTROL_BOUND)
+        fail($sformatf("control request posted %0d cycles after go, bound %0d",
+                       request_cycle_log[posted] - go_cycle, CONTROL_BOUND));
+      release_control_response();
+      while (!ctl_done_seen) tick();
+      expect_equal("control error", ctl_error_seen, 0);
+    end
+    expect_equal("scratch written", scratch, 32'hC0DE_0131);
+    expect_equal("scratch read back", ctl_rdata, 32'hC0DE_0131);
+    expect_equal("write headers while the write waits", write_headers - first, MEM_TAGS);
+    expect_equal("memory tags held", tags_held(), MEM_TAGS);
+
+    release_pool();
+    wait_dma(4'b0001);
+    expect_equal("write error", error_seen[0], 0);
+    compare(0, write_local, 1, write_remote, (MEM_TAGS + 1) * 4096);
+  endtask
+
+  // A core reset while a frame stages with the tags free, while the frame after the pool
+  // stages, and while it waits for its tag. The staging stops, the frame posts no header and
+  // takes no tag, and a pool write afterwards needs every slot again.
+  task automatic test_core_reset_staging();
+    int first, beats, spare, n;
+    logic [31:0] pool_local;
+    fill(0, 32'h0010_0000, 8192, 141);
+    for (int round = 0; round < 3; round++) begin
+      pool_local = 32'h0010_0000 + 32'(round) * 32'h0010_0000;
+      first = write_headers;
+      beats = staged_beats;
+      n     = 0;
+      if (round == 0) begin
+        start_dma(0, 0, 32'h0010_0000, 32'h0060_0000, 8192);
+        while (staged_beats - beats < 200 && n < 5000) begin
+          tick();
+          n++;
+        end
+        if (staged_beats - beats < 200) fail("first frame not staging");
+      end else begin
+        hold_pool(1, pool_local, 32'h0068_0000, POOL_FRAMES, 142 + round, spare);
+        if (round == 1) begin
+          while (slot_fill(spare) < 200 && n < 5000) begin
+            tick();
+            n++;
+          end
+          if (slot_fill(spare) < 200) fail("frame after the pool not staging");
+        end else begin
+          wait_staged(spare, pool_local, 142 + round, MEM_TAGS);
+          tick(200);
+        end
+        first = write_headers;
+      end
+      pulse_core_reset();
+      beats = staged_beats;
+      tick(1000);
+      expect_equal($sformatf("round %0d beats staged after the reset", round), staged_beats - beats, 0);
+      expect_equal($sformatf("round %0d write headers after the reset", round), write_headers - first, 0);
+      expect_equal($sformatf("round %0d channels busy", round), dma_busy, 0);
+      if (!tags_free()) fail($sformatf("round %0d: a tag is busy after the reset", round));
+    end
+
+    check_pool(2, 32'h0040_0000, 32'h0070_0000, 145);
+  endtask
+
+  // Four channels read 2 KB each across a remote 4 KB boundary, so every frame is 1 KB. Their
+  // replies are released together, and a channel that has finished reads again on a freed tag
+  // while older replies still wait.
+  task automatic test_replies_1k_together();
+    localparam int READS = 8;
+    logic [31:0] local_addr [5];
+    logic [31:0] remote_addr [5];
+    int          expected_held, waiting, stale_before, again, n;
+    for (int c = 0; c < 5; c++) begin
+      local_addr[c]  = 32'h0030_0200 + 32'(c) * 32'h1000;
+      remote_addr[c] = 32'h0080_0C00 + 32'(c) * 32'h1_0000;
+      fill(1, remote_addr[c], 2048, 150 + c);
+      fill(0, local_addr[c], 2048, 160 + c);
+    end
+    stale_before  = stale_seen;
+    expected_held = READS < MEM_TAGS ? READS : MEM_TAGS;
+    hold_responses = 1;
+    for (int c = 0; c < 4; c++) start_dma(c, 1, local_addr[c], remote_addr[c], 2048);
+    wait_held(expected_held);
+    tick(300);
+    expect_equal("replies withheld", held.size(), expected_held);
+    foreach (held[i]) expect_equal("reply beats", held[i].hdr[31:20], 128);
+    if (fault == "tag_swap" && held.size() >= 2) begin
+      logic [TAG_W-1:0] tag;
+      tag = hdr_tag(held[0].hdr);
+      held[0].hdr[8 +: TAG_W] = held[1].hdr[8 +: TAG_W];
+      held[1].hdr[8 +: TAG_W] = tag;
+    end
+    hold_responses = 0;
+    $display("     replies_1k_together: %0d replies of 1 KB released in cycle %0d", held.size(), cycle);
+    release_responses();
+
+    // a read reissued on a freed tag
+    again = -1;
+    n     = 0;
+    while (again < 0 && n < 20_000) begin
+      for (int c = 0; c < 4; c++) if (done_seen[c] && again < 0) again = c;
+      if (again < 0) tick();
+      n++;
+    end
+    if (again < 0) begin
+      fail("no channel finished");
+      return;
+    end
+    expect_equal($sformatf("channel %0d error", again), error_seen[again], 0);
+    compare(1, remote_addr[again], 0, local_addr[again], 2048);
+    waiting = to_initiator.size() + int'(rx_a_header || rx_a_data);
+    start_dma(again, 1, local_addr[4], remote_addr[4], 1024);
+    $display("     replies_1k_together: channel %0d reads again with %0d replies still waiting",
+             again, waiting);
+    if (waiting == 0) fail("no reply left waiting when the tag was reissued");
+
+    wait_dma(4'b1111);
+    expect_equal("errors", error_seen, 0);
+    for (int c = 0; c < 4; c++) begin
+      if (c != again) begin
+        expect_equal($sformatf("channel %0d frames", c), dma_frames_done[c], 2);
+        compare(1, remote_addr[c], 0, local_addr[c], 2048);
+      end
+    end
+    expect_equal("frames of the reissued read", dma_frames_done[again], 1);
+    compare(1, remote_addr[4], 0, local_addr[4], 1024);
+    expect_equal("stale replies", stale_seen - stale_before, 0);
+    expect_equal("local commands crossing 4 KB", u_mem_a.write_boundary_errors, 0);
+  endtask
+
+  // A channel that cannot act must not hold back one that can. First a read channel waits for
+  // a tag while a write channel wants to stage its next frame into a free slot, and the write
+  // must stage without a tag being freed. Then a write channel waits for a slot while a read
+  // channel has a free tag for its second frame, which must go out at once.
+  localparam int STAGE_BOUND = 2000;
+
+  task automatic test_pick_skips_blocked_channels();
+    logic [31:0] read_local = 32'h0020_0000, read_remote = 32'h0050_0000;
+    logic [31:0] write_local = 32'h0010_0000, write_remote = 32'h0060_0000;
+    int          first, beats, n, start;
+    fill(1, read_remote, (MEM_TAGS + 1) * 4096, 171);
+    fill(0, write_local, 8192, 172);
+    hold_responses = 1;
+    start_dma(1, 1, read_local, read_remote, (MEM_TAGS + 1) * 4096);
+    n = 0;
+    while (tags_held() < MEM_TAGS && n < 5000) begin
+      tick();
+      n++;
+    end
+    expect_equal("memory tags held by reads", tags_held(), MEM_TAGS);
+
+    // first write frame stages and waits for a tag
+    first = write_headers;
+    beats = staged_beats;
+    start_dma(0, 0, write_local, write_remote, 8192);
+    n = 0;
+    while (staged_beats - beats < 512 && n < STAGE_BOUND) begin
+      tick();
+      n++;
+    end
+    expect_equal("beats of the first write frame", staged_beats - beats, 512);
+    wait_held(MEM_TAGS);
+    release_responses(1);
+    n = 0;
+    while (write_headers == first && n < 2000) begin
+      tick();
+      n++;
+    end
+    expect_equal("write headers on the freed tag", write_headers - first, 1);
+
+    // second write frame stages while the read still waits
+    beats = staged_beats;
+    start = cycle;
+    n     = 0;
+    while (staged_beats - beats < 512 && n < STAGE_BOUND) begin
+      tick();
+      n++;
+    end
+    $display("     pick_skips_blocked_channels: %0d beats of the second frame staged in %0d cycles",
+             staged_beats - beats, cycle - start);
+    if (staged_beats - beats < 512)
+      fail($sformatf("second write frame staged %0d of 512 beats in %0d cycles while a read waits for a tag",
+                     staged_beats - beats, STAGE_BOUND));
+    expect_equal("memory tags held while the second frame stages", tags_held(), MEM_TAGS);
+
+    release_pool();
+    wait_dma(4'b0011);
+    expect_equal("errors", error_seen[1:0], 0);
+    compare(0, write_local, 1, write_remote, 8192);
+    compare(1, read_remote, 0, read_local, (MEM_TAGS + 1) * 4096);
+
+    // every slot held by the framer, tags free, a read of two frames on channel 2
+    fill(0, 32'h0030_0000, (TX_SLOTS + 1) * 4096, 173);
+    fill(1, 32'h0058_0000, 8192, 174);
+    hold_slots = 1;
+    first = write_headers;
+    start_dma(0, 0, 32'h0030_0000, 32'h0068_0000, (TX_SLOTS + 1) * 4096);
+    n = 0;
+    while (!(write_headers - first == TX_SLOTS && tags_held() == 0) && n < 40_000) begin
+      tick();
+      n++;
+    end
+    tick(200);
+    expect_equal("write headers with every slot held", write_headers - first, TX_SLOTS);
+    expect_equal("slots held", $countones(slot_held), TX_SLOTS);
+    begin
+      int posted = request_log.size();
+      start_dma(2, 1, 32'h0028_0000, 32'h0058_0000, 8192);
+      wait_requests(posted + 2, 500);
+      if (request_log.size() - posted != 2) begin
+        fail($sformatf("%0d of 2 read frames issued while a write waits for a slot",
+                       request_log.size() - posted));
+      end else begin
+        expect_equal("first request", hdr_cmd(request_log[posted]), CMD_READ);
+        expect_equal("second request", hdr_cmd(request_log[posted + 1]), CMD_READ);
+        $display("     pick_skips_blocked_channels: second read frame issued %0d cycles after the first",
+                 request_cycle_log[posted + 1] - request_cycle_log[posted]);
+      end
+    end
+    release_slots();
+    wait_dma(4'b0101);
+    expect_equal("errors", error_seen, 0);
+    compare(0, 32'h0030_0000, 1, 32'h0068_0000, (TX_SLOTS + 1) * 4096);
+    compare(1, 32'h0058_0000, 0, 32'h0028_0000, 8192);
+  endtask
+
   // SEQUENCE
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "write_4k";
@@ -1791,6 +2166,11 @@ module tb_mem;
       "write_stage_error_no_tag": test_write_stage_error_no_tag();
       "write_stage_link_loss":    test_write_stage_link_loss();
       "write_timer_from_header":  test_write_timer_from_header();
+      "staged_write_wins_tag":    test_staged_write_wins_tag();
+      "control_while_write_waits": test_control_while_write_waits();
+      "core_reset_staging":       test_core_reset_staging();
+      "replies_1k_together":      test_replies_1k_together();
+      "pick_skips_blocked_channels": test_pick_skips_blocked_channels();
       "pick_passes_waiting_read": test_pick_passes_waiting_read();
       "target_reply_slots":       test_target_reply_slots();
       default:             fail("unknown test");
