@@ -409,7 +409,7 @@ module c2c_target
 
   // READ-REPLY BUFFER
   logic [11:0] buf_wr_addr, buf_rd_addr;
-  logic [71:0] buf_wr_code, buf_rd_code;
+  logic [71:0] buf_wr_code, buf_rd_code, buf_code;
   logic        buf_rd_en;
   logic [63:0] buf_rd_data;
   logic        buf_corrected, buf_fatal;
@@ -432,8 +432,12 @@ module c2c_target
     .rd_data(buf_rd_code)
   );
 
+  // The buffer output is registered before the decoder, which keeps the decoder and the block
+  // RAM read multiplexer out of one cycle. A beat then reaches the FIFO two cycles after its read.
+  always_ff @(posedge clk) buf_code <= buf_rd_code;
+
   c2c_secded_dec u_dec (
-    .code     (buf_rd_code),
+    .code     (buf_code),
     .data     (buf_rd_data),
     .corrected(buf_corrected),
     .fatal    (buf_fatal)
@@ -441,14 +445,17 @@ module c2c_target
 
   // RESPONSE SENDER
   // Beats are prefetched into a four-entry FIFO before the header is offered, so the payload
-  // follows the header without gaps. A beat read with a double-bit error is passed on marked bad,
-  // and the framer then aborts the reply in its place.
+  // follows the header without gaps. Reads still in the two pipeline stages count against the
+  // four entries, which cover the three cycles from a pop to the beat that refills it. A beat
+  // read with a double-bit error is passed on marked bad, and the framer then aborts the reply
+  // in its place.
   typedef enum logic [1:0] { S_IDLE, S_HEADER, S_DATA } send_t;
 
   send_t       send;
   logic [9:0]  fetch_left, send_left;
   logic [8:0]  fetch_index;
   logic        fetch_pending;           // read issued last cycle
+  logic        decode_pending;          // read issued two cycles ago
   logic [63:0] beat_fifo [4];
   logic [3:0]  beat_bad;
   logic [1:0]  beat_wr, beat_rd;
@@ -463,10 +470,11 @@ module c2c_target
     head_hdr.status = entry_status[head];
     if (entry_reg_read[head]) head_hdr.addr = entry_word[head];
   end
-  assign beat_push  = fetch_pending;
+  assign beat_push  = decode_pending;
   assign beat_pop   = tgt_tx_data_valid && tgt_tx_data_ready;
   assign buf_rd_en  = (send == S_HEADER || send == S_DATA) && fetch_left != 0 &&
-                      ({1'b0, beat_count} + {3'b0, fetch_pending} - {3'b0, beat_pop}) < 4'd4;
+                      ({1'b0, beat_count} + {3'b0, fetch_pending} + {3'b0, decode_pending} -
+                       {3'b0, beat_pop}) < 4'd4;
   assign buf_rd_addr = {reply_head, fetch_index};
 
   assign tgt_tx_valid      = !rst && send == S_HEADER && link_up && !link_down &&
@@ -483,7 +491,8 @@ module c2c_target
                     (send != S_IDLE && link_down);
 
   always_ff @(posedge clk) begin
-    fetch_pending <= buf_rd_en;
+    fetch_pending  <= buf_rd_en;
+    decode_pending <= fetch_pending;
     if (buf_rd_en) begin
       fetch_index <= fetch_index + 9'd1;
       fetch_left  <= fetch_left - 10'd1;
@@ -521,8 +530,9 @@ module c2c_target
       beat_wr       <= '0;
       beat_rd       <= '0;
       beat_count    <= '0;
-      fetch_left    <= '0;
-      fetch_pending <= 1'b0;
+      fetch_left     <= '0;
+      fetch_pending  <= 1'b0;
+      decode_pending <= 1'b0;
     end
     if (link_down) send <= S_IDLE;
 
@@ -530,14 +540,15 @@ module c2c_target
       send          <= S_IDLE;
       fetch_left    <= '0;
       fetch_index   <= '0;
-      fetch_pending <= 1'b0;
-      beat_wr       <= '0;
-      beat_rd       <= '0;
-      beat_count    <= '0;
+      fetch_pending  <= 1'b0;
+      decode_pending <= 1'b0;
+      beat_wr        <= '0;
+      beat_rd        <= '0;
+      beat_count     <= '0;
     end
   end
 
-  assign ecc_corrected = fetch_pending && buf_corrected;
-  assign ecc_fatal     = fetch_pending && buf_fatal;
+  assign ecc_corrected = decode_pending && buf_corrected;
+  assign ecc_fatal     = decode_pending && buf_fatal;
 
 endmodule
