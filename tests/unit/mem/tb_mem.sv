@@ -1047,6 +1047,7 @@ module tb_mem;
       for (int i = 4; i < 10; i++) expect_equal("read order tag", hdr_tag(held[i].hdr), i - 4);
     end
     $display("     target_order: %0d gaps inside reply payloads", reply_gaps);
+    expect_equal("gaps inside reply payloads", reply_gaps, 0);
     held.delete();
     hold_responses = 0;
   endtask
