@@ -33,8 +33,10 @@ Seed 1, 67 MHz, the target command of `flow/ooc/memhost/run.sh`.
 | DP16KD | 16 | 16 |
 | `target_order`, 3104 beats | 3777 cycles | 3778 cycles |
 
-The new worst path (7.90 ns) runs from the read completion queue (`wait_read`, `read_head`) through the entry length and the last-beat compare back into `read_head`.
+Seeds 2 and 3 of the same netlists give 79.88 and 79.26 MHz before the change and 118.05 and 121.55 MHz after it.
+
+The new worst path on seed 1 (7.90 ns) runs from the read completion queue (`wait_read`, `read_head`) through the entry length and the last-beat compare back into `read_head`.
 
 ## Not run
 
-Only seed 1 was run, and only the target unit, so the other units of `flow/ooc/memhost/run.sh` and the pin-level bridge runs were not repeated. The whole image was not placed and routed with this change, so the core's margin with it is unknown. The frame unit tests do not contain the target and were not run.
+Only the target unit was run, so the other units of `flow/ooc/memhost/run.sh` and the pin-level bridge runs were not repeated. The whole image was not placed and routed with this change, so the core's margin with it is unknown. The frame unit tests do not contain the target and were not run.
