@@ -527,9 +527,9 @@ module c2c_target
     if (send == S_HEADER && entry_drop[head]) send <= S_IDLE;
 
     if (send_pop || (send == S_HEADER && entry_drop[head])) begin
-      beat_wr       <= '0;
-      beat_rd       <= '0;
-      beat_count    <= '0;
+      beat_wr        <= '0;
+      beat_rd        <= '0;
+      beat_count     <= '0;
       fetch_left     <= '0;
       fetch_pending  <= 1'b0;
       decode_pending <= 1'b0;
@@ -537,9 +537,9 @@ module c2c_target
     if (link_down) send <= S_IDLE;
 
     if (rst) begin
-      send          <= S_IDLE;
-      fetch_left    <= '0;
-      fetch_index   <= '0;
+      send           <= S_IDLE;
+      fetch_left     <= '0;
+      fetch_index    <= '0;
       fetch_pending  <= 1'b0;
       decode_pending <= 1'b0;
       beat_wr        <= '0;
