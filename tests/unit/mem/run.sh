@@ -62,7 +62,8 @@ tests="write_4k read_4k all_channels timeout timeout_zero stale_reply link_down_
        link_down_twice mem_abort bad_request reply_ecc write_aborted target_order target_link_down control
        core_reset write_tag_after_staging write_slot_checks write_stage_error_no_tag write_stage_link_loss
        write_timer_from_header staged_write_wins_tag control_while_write_waits core_reset_staging
-       replies_1k_together pick_skips_blocked_channels pick_passes_waiting_read target_reply_slots"
+       replies_1k_together pick_skips_blocked_channels pick_passes_waiting_read target_reply_slots
+       link_loss_as_staging_ends posted_slot_returns_at_link_loss second_write_waits_for_engine"
 
 # Every protocol case of this unit must name a test that exists here.
 for case_file in "$root"/tests/cases/protocol/*.txt; do

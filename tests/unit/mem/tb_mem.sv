@@ -270,8 +270,10 @@ module tb_mem;
   assign initiator_free_valid = fault == "early_free" ? early_free_valid : txbuf_free_valid;
   assign initiator_free_slot  = fault == "early_free" ? early_free_slot : txbuf_free_slot;
 
+  bit         stall_initiator_tx = 0;
+
   always @(posedge clk) begin
-    ini_tx_ready <= $urandom % 4 != 0;
+    ini_tx_ready <= !stall_initiator_tx && $urandom % 4 != 0;
     txbuf_free_valid <= 1'b0;
     early_free_valid <= 1'b0;
     begin
@@ -355,6 +357,8 @@ module tb_mem;
   bit          offer_pending = 0;
   int          local_read_addr [$];
   int          local_read_len [$];
+  int          first_beat_cycle = -1;
+  int          last_beat_cycle = -1;
 
   always @(posedge clk) begin
     if (ini_tx_valid && !offer_pending) offer_cycle_log.push_back(cycle);
@@ -370,13 +374,18 @@ module tb_mem;
       for (int i = 0; i < 512; i++) slot_staged[txbuf_free_slot][i] = 1'b0;
     end
 
+    // The framer still takes a header offered in the cycle of link_down, so its slot keeps
+    // its beats until the header check below.
     if (link_down || !port_active_a || (a_rdata_valid && a_rdata_ready && a_rdata_error))
       for (int s = 0; s < TX_SLOTS; s++)
-        if (!slot_held[s] && (s == last_staged_slot || !(a_rdata_valid && a_rdata_error)))
+        if (!slot_held[s] && (s == last_staged_slot || !(a_rdata_valid && a_rdata_error)) &&
+            !(ini_tx_valid && ini_tx_ready && data_beats(ini_tx_hdr) != 0 && s == int'(header_slot)))
           for (int i = 0; i < 512; i++) slot_staged[s][i] = 1'b0;
 
     if (txbuf_wr_en) begin
       staged_beats++;
+      last_beat_cycle = cycle;
+      if (txbuf_wr_index == 0) first_beat_cycle = cycle;
       slot_writes[txbuf_wr_slot]++;
       last_staged_slot = int'(txbuf_wr_slot);
       if (slot_held[txbuf_wr_slot])
@@ -420,6 +429,50 @@ module tb_mem;
     end
     if (link_down) in_flight = '0;
     if (rst) slot_held = '0;
+  end
+
+  // STAGING MONITOR
+  // Active in every test. No write channel is granted a slot while another staging grant sits
+  // in the commit stage, because the engine still looks idle there, and no beat is staged into
+  // a slot whose header waits in the post queue.
+  int stage_grant_owner [$];
+  int stage_grant_cycle [$];
+  int stage_start_owner [$];
+  int stage_start_cycle [$];
+  int staged_tag_cycle [$];
+  int engine_owner_log [$];
+  int gen_change_cycle = -1;
+  int slot_returns = 0;
+  int beats_with_tag_busy = 0;
+
+  always @(posedge clk) begin
+    if (u_initiator.lookup.valid && u_initiator.lookup.action == u_initiator.A_STAGE) begin
+      stage_grant_owner.push_back(int'(u_initiator.lookup.owner));
+      stage_grant_cycle.push_back(cycle);
+      if (u_initiator.c_stage)
+        fail($sformatf("channel %0d granted a slot while channel %0d's grant is in the commit stage",
+                       u_initiator.lookup.owner, u_initiator.commit.owner));
+    end
+    if (txbuf_wr_en) begin
+      if (u_initiator.slot_posted[txbuf_wr_slot])
+        fail($sformatf("beat %0d staged into slot %0d, whose header waits in the post queue",
+                       txbuf_wr_index, txbuf_wr_slot));
+      for (int t = 0; t < MEM_TAGS; t++)
+        if (u_initiator.tag_state[t] == 2'd1) begin
+          beats_with_tag_busy++;
+          break;
+        end
+      if (txbuf_wr_index == 0) begin
+        stage_start_owner.push_back(int'(u_initiator.engine_owner));
+        stage_start_cycle.push_back(cycle);
+      end
+    end
+    if (u_initiator.c_allocate && u_initiator.commit.staged && !u_initiator.gen_change) begin
+      staged_tag_cycle.push_back(cycle);
+      engine_owner_log.push_back(int'(u_initiator.engine_owner));
+    end
+    if (u_initiator.gen_change) gen_change_cycle = cycle;
+    if (txbuf_free_valid) slot_returns++;
   end
 
   // FRAMER RX OF SIDE B
@@ -574,6 +627,7 @@ module tb_mem;
 
   // HOST SIDE
   bit [3:0] done_seen = '0, error_seen = '0;
+  int       done_count [4] = '{default: 0};
   bit       ctl_done_seen = 0, ctl_error_seen = 0;
   int       timeouts_seen = 0, stale_seen = 0, reinits_seen = 0, posts_seen = 0;
   int       target_fatal_seen = 0;
@@ -587,6 +641,7 @@ module tb_mem;
       request_cycle_log.push_back(cycle);
     end
     if (tgt_ecc_fatal) target_fatal_seen++;
+    for (int c = 0; c < 4; c++) done_count[c] += int'(dma_done_set[c]);
     done_seen  = done_seen | dma_done_set;
     error_seen = error_seen | dma_error_set;
     if (ctl_done_set) ctl_done_seen = 1;
@@ -2129,6 +2184,185 @@ module tb_mem;
     compare(1, 32'h0058_0000, 0, 32'h0028_0000, 8192);
   endtask
 
+  // STAGING AND THE GENERATION
+
+  function automatic int busy_memory_tags();
+    int n = 0;
+    for (int t = 0; t < MEM_TAGS; t++) n += int'(u_initiator.tag_state[t] == 2'd1);
+    return n;
+  endfunction
+
+  // Offset 0 puts the initiator's generation change in the cycle after the last staged beat,
+  // the first cycle in which the frame asks for its tag.
+  localparam int LOSS_SWEEP = 3;
+
+  task automatic test_link_loss_as_staging_ends();
+    logic [31:0] local_addr = 32'h0010_0000, remote_addr = 32'h0060_0000;
+    fill(0, local_addr, 4096, 181);
+    for (int offset = -LOSS_SWEEP; offset <= LOSS_SWEEP; offset++) begin
+      int          beats, done_before, headers_before, target, n;
+      bit          offered, tag_busy;
+      logic [7:0]  gen_before;
+      beats          = staged_beats;
+      done_before    = done_count[0];
+      headers_before = write_hdr_log.size();
+      gen_before     = generation;
+      start_dma(0, 0, local_addr, remote_addr, 4096);
+      n = 0;
+      while (staged_beats == beats && n < 2000) begin
+        tick();
+        n++;
+      end
+      if (staged_beats == beats) begin
+        fail($sformatf("offset %0d: frame not staging", offset));
+        return;
+      end
+
+      // Local reads stream a beat a cycle, so the last beat is due 511 cycles after the first.
+      target = first_beat_cycle + 511 + offset;
+      while (cycle < target) tick();
+      pulse_link_down();
+
+      offered  = 0;
+      tag_busy = 0;
+      for (int i = 0; i < 600; i++) begin
+        if (generation != gen_before) begin
+          offered  |= ini_tx_valid;
+          tag_busy |= busy_memory_tags() != 0;
+        end
+        tick();
+      end
+      expect_equal($sformatf("offset %0d: staged beats", offset), last_beat_cycle - first_beat_cycle, 511);
+      expect_equal($sformatf("offset %0d: generation change after the last beat", offset),
+                   gen_change_cycle - last_beat_cycle, offset + 1);
+      expect_equal($sformatf("offset %0d: generation", offset), generation, 8'(gen_before + 8'd1));
+      if (offered) fail($sformatf("offset %0d: header offered in the new generation", offset));
+      if (tag_busy) fail($sformatf("offset %0d: memory tag busy in the new generation", offset));
+      for (int i = headers_before; i < write_hdr_log.size(); i++)
+        if (hdr_gen(write_hdr_log[i]) != gen_before)
+          fail($sformatf("offset %0d: write header of generation %0d taken", offset,
+                         hdr_gen(write_hdr_log[i])));
+      expect_equal($sformatf("offset %0d: channel 0 completions", offset), done_count[0] - done_before, 1);
+      expect_equal($sformatf("offset %0d: channel 0 error", offset), error_seen[0], 1);
+      expect_equal($sformatf("offset %0d: channel 0 busy", offset), dma_busy[0], 0);
+      expect_equal($sformatf("offset %0d: slots in use", offset), u_initiator.slot_busy, 0);
+      link_return();
+    end
+    $display("     link_loss_as_staging_ends: generation change from %0d to %0d cycles after the last staged beat",
+             1 - LOSS_SWEEP, 1 + LOSS_SWEEP);
+
+    check_pool(0, 32'h0040_0000, 32'h0078_0000, 182);
+  endtask
+
+  // The framer stalls, so the staged frame's header waits in the post queue with its tag
+  // when the link is lost. The slot must come back without a return from the framer.
+  task automatic test_posted_slot_returns_at_link_loss();
+    logic [31:0] local_addr = 32'h0010_0000, remote_addr = 32'h0060_0000;
+    int          first, returns, spare, n;
+    bit          offered;
+    logic [7:0]  gen_before;
+    fill(0, local_addr, 4096, 191);
+    first = write_headers;
+    stall_initiator_tx = 1;
+    tick(2);
+    start_dma(0, 0, local_addr, remote_addr, 4096);
+    n = 0;
+    while (!ini_tx_valid && n < 3000) begin
+      tick();
+      n++;
+    end
+    if (!ini_tx_valid) fail("no header offered after the frame was staged");
+    tick(50);
+    expect_equal("write headers taken while the framer stalls", write_headers - first, 0);
+    expect_equal("memory tags busy with the header posted", busy_memory_tags(), 1);
+    expect_equal("slots in use with the header posted", $countones(u_initiator.slot_busy), 1);
+
+    gen_before = generation;
+    returns    = slot_returns;
+    pulse_link_down();
+    stall_initiator_tx = 0;
+    offered = 0;
+    for (int i = 0; i < 300; i++) begin
+      offered |= ini_tx_valid;
+      tick();
+    end
+    expect_equal("generation", generation, 8'(gen_before + 8'd1));
+    if (offered) fail("header of the old generation offered after the link loss");
+    expect_equal("slot returns by the framer", slot_returns - returns, 0);
+    expect_equal("slots in use after the link loss", u_initiator.slot_busy, 0);
+    expect_equal("write headers taken", write_headers - first, 0);
+    expect_equal("channel 0 completions", done_count[0], 1);
+    expect_equal("channel 0 error", error_seen[0], 1);
+    link_return();
+
+    // nine frames, responses and returned slots withheld
+    hold_pool(1, 32'h0020_0000, 32'h0068_0000, MEM_TAGS + 1, 192, spare);
+    wait_staged(spare, 32'h0020_0000, 192, MEM_TAGS);
+    $display("     posted_slot_returns_at_link_loss: frame %0d staged into slot %0d with %0d slots held",
+             MEM_TAGS + 1, spare, $countones(slot_held));
+    release_pool();
+    wait_dma(4'b0010);
+    expect_equal("write error", error_seen[1], 0);
+    expect_equal("frames", dma_frames_done[1], MEM_TAGS + 1);
+    compare(0, 32'h0020_0000, 1, 32'h0068_0000, (MEM_TAGS + 1) * 4096);
+  endtask
+
+  // Two write channels started in the same cycle, two frames each.
+  task automatic test_second_write_waits_for_engine();
+    logic [31:0] local_addr [2]  = '{32'h0010_0000, 32'h0020_0000};
+    logic [31:0] remote_addr [2] = '{32'h0060_0000, 32'h0068_0000};
+    int          grants, starts, tags, headers, first_leaves, posts;
+    grants  = stage_grant_owner.size();
+    starts  = stage_start_owner.size();
+    tags    = staged_tag_cycle.size();
+    headers = write_hdr_log.size();
+    for (int c = 0; c < 2; c++) begin
+      fill(0, local_addr[c], 8192, 201 + c);
+      done_seen[c]  = 0;
+      error_seen[c] = 0;
+      dma_dir[c]         <= 1'b0;
+      dma_local_addr[c]  <= local_addr[c];
+      dma_remote_addr[c] <= remote_addr[c];
+      dma_length[c]      <= 32'd8192;
+    end
+    tick();
+    dma_go <= 4'b0011;
+    tick();
+    dma_go <= 4'b0000;
+    wait_dma(4'b0011);
+    expect_equal("errors", error_seen[1:0], 0);
+    expect_equal("channel 0 frames", dma_frames_done[0], 2);
+    expect_equal("channel 1 frames", dma_frames_done[1], 2);
+    compare(0, local_addr[0], 1, remote_addr[0], 8192);
+    compare(0, local_addr[1], 1, remote_addr[1], 8192);
+
+    expect_equal("staging grants", stage_grant_owner.size() - grants, 4);
+    expect_equal("frames staged", stage_start_owner.size() - starts, 4);
+    expect_equal("staged frames given a tag", staged_tag_cycle.size() - tags, 4);
+    if (stage_grant_owner.size() - grants < 2 || staged_tag_cycle.size() - tags < 1) return;
+    expect_equal("first staging grant", stage_grant_owner[grants], 0);
+    expect_equal("second staging grant", stage_grant_owner[grants + 1], 1);
+    first_leaves = staged_tag_cycle[tags];
+    $display("     second_write_waits_for_engine: channel 1 granted %0d cycles after channel 0, %0d after channel 0's frame left the engine",
+             stage_grant_cycle[grants + 1] - stage_grant_cycle[grants],
+             stage_grant_cycle[grants + 1] - first_leaves);
+    if (stage_grant_cycle[grants + 1] <= first_leaves)
+      fail("channel 1 granted before channel 0's frame left the engine");
+    for (int i = starts; i < stage_start_owner.size(); i++)
+      if (stage_start_owner[i] == 1 && stage_start_cycle[i] <= first_leaves)
+        fail("channel 1 staged before channel 0's frame left the engine");
+
+    // every frame posted once
+    for (int c = 0; c < 2; c++)
+      for (int f = 0; f < 2; f++) begin
+        posts = 0;
+        for (int i = headers; i < write_hdr_log.size(); i++)
+          if (write_hdr_log[i][63:32] == remote_addr[c] + 32'(f * 4096)) posts++;
+        expect_equal($sformatf("posts of channel %0d frame %0d", c, f), posts, 1);
+      end
+    expect_equal("write headers", write_hdr_log.size() - headers, 4);
+  endtask
+
   // SEQUENCE
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "write_4k";
@@ -2173,6 +2407,9 @@ module tb_mem;
       "pick_skips_blocked_channels": test_pick_skips_blocked_channels();
       "pick_passes_waiting_read": test_pick_passes_waiting_read();
       "target_reply_slots":       test_target_reply_slots();
+      "link_loss_as_staging_ends": test_link_loss_as_staging_ends();
+      "posted_slot_returns_at_link_loss": test_posted_slot_returns_at_link_loss();
+      "second_write_waits_for_engine": test_second_write_waits_for_engine();
       default:             fail("unknown test");
     endcase
 
