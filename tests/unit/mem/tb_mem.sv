@@ -1427,7 +1427,29 @@ module tb_mem;
     int          spare, first, offers, accepted, n;
     bit [TX_SLOTS-1:0] slots_before;
     logic [TAG_W-1:0] freed_tag;
+    int          busy_before, tags_before;
+
+    // one frame with every tag free
+    fill(0, 32'h0030_0000, 4096, 50);
+    busy_before = beats_with_tag_busy;
+    tags_before = staged_tag_cycle.size();
+    first       = write_headers;
+    start_dma(1, 0, 32'h0030_0000, 32'h0070_0000, 4096);
+    wait_dma(4'b0010);
+    expect_equal("single frame error", error_seen[1], 0);
+    expect_equal("beats staged with a memory tag busy", beats_with_tag_busy - busy_before, 0);
+    expect_equal("tags taken by the single frame", staged_tag_cycle.size() - tags_before, 1);
+    if (staged_tag_cycle.size() > tags_before) begin
+      $display("     write_tag_after_staging: single frame's tag committed %0d cycles after its last staged beat",
+               staged_tag_cycle[tags_before] - last_beat_cycle);
+      if (staged_tag_cycle[tags_before] <= last_beat_cycle)
+        fail("single frame's tag committed before its last staged beat");
+    end
+    expect_equal("single frame headers", write_headers - first, 1);
+    compare(0, 32'h0030_0000, 1, 32'h0070_0000, 4096);
+
     first = write_headers;
+    n     = 0;
     hold_pool(0, local_addr, remote_addr, POOL_FRAMES, 51, spare);
     wait_staged(spare, local_addr, 51, MEM_TAGS);
     wait_held(MEM_TAGS);
@@ -1888,7 +1910,7 @@ module tb_mem;
     logic [31:0]      write_local = 32'h0010_0000, write_remote = 32'h0060_0000;
     logic [31:0]      read_local = 32'h0020_0000, read_remote = 32'h0050_0000;
     logic [TAG_W-1:0] freed_tag;
-    int               spare, posted, accepted;
+    int               spare, posted, accepted, offers;
     fill(1, read_remote, 4096, 121);
     fill(0, read_local, 4096, 122);
     hold_pool(0, write_local, write_remote, MEM_TAGS + 1, 123, spare);
@@ -1902,6 +1924,7 @@ module tb_mem;
     // first freed tag
     freed_tag = hdr_tag(held[0].hdr);
     accepted  = accepted_cycle_log.size();
+    offers    = offer_cycle_log.size();
     release_responses(1);
     wait_requests(posted + 1);
     tick(300);
@@ -1914,6 +1937,11 @@ module tb_mem;
       if (request_cycle_log[posted] - accepted_cycle_log[accepted] > OFFER_BOUND + 8)
         fail($sformatf("staged write posted %0d cycles after its tag was freed",
                        request_cycle_log[posted] - accepted_cycle_log[accepted]));
+      if (offer_cycle_log.size() > offers &&
+          (offer_cycle_log[offers] <= accepted_cycle_log[accepted] ||
+           offer_cycle_log[offers] - accepted_cycle_log[accepted] > OFFER_BOUND))
+        fail($sformatf("staged write offered %0d cycles after the freeing response, bound 1 to %0d",
+                       offer_cycle_log[offers] - accepted_cycle_log[accepted], OFFER_BOUND));
     end
 
     // next freed tag
@@ -2097,7 +2125,7 @@ module tb_mem;
   task automatic test_pick_skips_blocked_channels();
     logic [31:0] read_local = 32'h0020_0000, read_remote = 32'h0050_0000;
     logic [31:0] write_local = 32'h0010_0000, write_remote = 32'h0060_0000;
-    int          first, beats, n, start;
+    int          first, beats, n, start, grants, leaves;
     fill(1, read_remote, (MEM_TAGS + 1) * 4096, 171);
     fill(0, write_local, 8192, 172);
     hold_responses = 1;
@@ -2120,6 +2148,9 @@ module tb_mem;
     end
     expect_equal("beats of the first write frame", staged_beats - beats, 512);
     wait_held(MEM_TAGS);
+    expect_equal("pick pointer while the staged frame waits", u_initiator.rr_next, 1);
+    grants = stage_grant_cycle.size();
+    leaves = staged_tag_cycle.size();
     release_responses(1);
     n = 0;
     while (write_headers == first && n < 2000) begin
@@ -2141,6 +2172,9 @@ module tb_mem;
     if (staged_beats - beats < 512)
       fail($sformatf("second write frame staged %0d of 512 beats in %0d cycles while a read waits for a tag",
                      staged_beats - beats, STAGE_BOUND));
+    else if (stage_grant_cycle.size() > grants && staged_tag_cycle.size() > leaves)
+      expect_equal("cycles from the first frame leaving the engine to the next grant",
+                   stage_grant_cycle[grants] - staged_tag_cycle[leaves], 1);
     expect_equal("memory tags held while the second frame stages", tags_held(), MEM_TAGS);
 
     release_pool();
