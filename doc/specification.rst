@@ -2268,27 +2268,32 @@ sequences are given in the tag-pipeline model's notes.
        included, is closed with ABORT in the next row.
    * - ``write_tag_after_staging``
      - planted fault, the tag taken with the slot at issue
-     - A write frame holds a tag only from its posted header on.
+     - A write frame holds a tag only from its posted header on. Memory unit
+       test ``write_tag_after_staging``.
    * - ``write_passes_waiting_read``
      - planted fault, the pick waits on a read without a tag
      - The pick passes over channels that cannot act, so a read waiting
-       for a tag never holds back another channel's staging.
+       for a tag never holds back another channel's staging. Memory unit
+       test ``pick_skips_blocked_channels``.
    * - ``staged_frame_ahead_of_read``
      - planted fault, issue ahead of the staged frame's tag
-     - A staged frame takes a freed tag ahead of a waiting read.
+     - A staged frame takes a freed tag ahead of a waiting read. Memory
+       unit test ``staged_write_wins_tag``, which has every tag held when
+       the two meet.
    * - ``link_loss_as_staging_ends``
      - planted fault, no generation check on the staged frame's tag
        request
      - A frame of an old generation takes no tag, and its channel ends
-       once with an error.
+       once with an error. Memory unit test ``link_loss_as_staging_ends``.
    * - ``posted_slot_returns_at_link_loss``
      - planted fault, posted slots kept at a generation change
      - A generation change returns the slot of every header still in the
-       post queue.
+       post queue. Memory unit test ``posted_slot_returns_at_link_loss``.
    * - ``second_write_waits_for_engine``
      - planted fault, a staging grant in the commit stage not seen
      - A write channel is not picked while another write's grant is in the
-       commit stage, because the engine is still idle there.
+       commit stage, because the engine is still idle there. Memory unit
+       test ``second_write_waits_for_engine``.
 
 Decisions
 ~~~~~~~~~

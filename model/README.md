@@ -155,9 +155,9 @@ second_write_waits_for_engine. Channels 0 and 1 start writes in the same cycle w
 | pattern_flag_drops_peer_link | planted fault: peer keeps link_up at the flag | the peer's link_up falls at the flagged marker row, so its command ends with an error and never by timeout |
 | pattern_request_cleared_before_marker | planted fault: request not held | a request taken sends at least one flagged marker row even if cleared at once |
 | pattern_peer_fall_closes_frame | planted fault: ABORT only at the side's own request | the row scheduler closes a frame left open by any fall of link_up with ABORT, so the peer never holds it open through a pattern period |
-| write_tag_after_staging | planted fault: tag taken at the grant | a write takes its tag only when its payload is staged |
-| write_passes_waiting_read | planted fault: the pick waits on a read | the pick passes over channels that cannot act |
-| staged_frame_ahead_of_read | planted fault: issue ahead of the staged frame | a staged frame takes a freed tag ahead of a waiting read |
-| link_loss_as_staging_ends | planted fault: no generation check on the tag request | a frame of an old generation takes no tag |
-| posted_slot_returns_at_link_loss | planted fault: posted slots kept | a generation change frees the slots of posted headers |
-| second_write_waits_for_engine | planted fault: staging grant in the commit stage not seen | no write is picked while a staging grant is in the commit stage |
+| write_tag_after_staging | planted fault: tag taken at the grant | a write takes its tag only when its payload is staged (memory unit test write_tag_after_staging) |
+| write_passes_waiting_read | planted fault: the pick waits on a read | the pick passes over channels that cannot act (memory unit test pick_skips_blocked_channels) |
+| staged_frame_ahead_of_read | planted fault: issue ahead of the staged frame | a staged frame takes a freed tag ahead of a waiting read (memory unit test staged_write_wins_tag, which does not replay the shortest trace with free tags) |
+| link_loss_as_staging_ends | planted fault: no generation check on the tag request | a frame of an old generation takes no tag (memory unit test link_loss_as_staging_ends) |
+| posted_slot_returns_at_link_loss | planted fault: posted slots kept | a generation change frees the slots of posted headers (memory unit test posted_slot_returns_at_link_loss) |
+| second_write_waits_for_engine | planted fault: staging grant in the commit stage not seen | no write is picked while a staging grant is in the commit stage (memory unit test second_write_waits_for_engine) |
