@@ -4,11 +4,11 @@ import os
 import re
 import sys
 
-RATE = re.compile(r"^RATE (\S+) (writes|reads) into ([AB]): window (\d+\.\d+) Gb/s, "
+RATE = re.compile(r"^RATE (\S+) (writes|reads|mixed) into ([AB]): window (\d+\.\d+) Gb/s, "
                   r"end-to-end (\d+\.\d+) Gb/s, (\d+) bytes compared, (\d+) differ$")
-POOL = re.compile(r"^POOL (\S+) board ([AB]): all 7 memory tags held (\d+\.\d)% of (\d+) core cycles, "
+POOL = re.compile(r"^POOL (\S+) board ([AB]): all (\d+) memory tags held (\d+\.\d)% of (\d+) core cycles, "
                   r"held with a channel waiting (\d+\.\d)%, no tag for a waiting channel (\d+\.\d)%, "
-                  r"most held ([0-7])$")
+                  r"most held (\d+)$")
 
 
 def main():
@@ -72,14 +72,17 @@ def main():
             if differ:
                 problems.append(f"{test}: {differ} of {size} bytes {kind} into {into} differ")
 
-        # A looped board has one link direction, and its rate runs print no tag pool lines.
+        # A looped board has one link direction and one tag pool in use.
         if looped:
             if len(directions) != 1:
                 problems.append(f"{test}: {len(directions)} directions reported on the loop, one expected")
-        elif len(directions) != 2 or len({kind for kind, _ in directions}) != 1:
-            problems.append(f"{test}: {len(directions)} directions reported, two of one kind expected")
-        if not looped and len(boards) != 2:
-            problems.append(f"{test}: tag pool of {len(boards)} boards reported, two expected")
+            if boards != {"A"}:
+                problems.append(f"{test}: tag pool of {len(boards)} boards reported on the loop, board A expected")
+        else:
+            if len(directions) != 2 or len({kind for kind, _ in directions}) != 1:
+                problems.append(f"{test}: {len(directions)} directions reported, two of one kind expected")
+            if len(boards) != 2:
+                problems.append(f"{test}: tag pool of {len(boards)} boards reported, two expected")
         if f"TEST {test} PASSED" not in lines:
             problems.append(f"{test}: no 'TEST {test} PASSED' line")
 

@@ -72,8 +72,8 @@ package tb_rate_pkg;
 
   // initiator, core cycles
   longint unsigned core_cycles [2];
-  longint unsigned tags_held [2][8];          // cycles with n memory tags not free
-  longint unsigned pool_full_waiting [2];     // all 7 held and a channel waits for a tag
+  longint unsigned tags_held [2][c2c_pkg::MEM_TAGS + 1];   // cycles with n memory tags not free
+  longint unsigned pool_full_waiting [2];     // every memory tag held and a channel waits for a tag
   longint unsigned no_tag_waiting [2];        // a channel waits and no tag can be taken
   longint unsigned slot_only_waiting [2];     // a free tag is kept only by its TX slot
   longint unsigned write_idle_engine [2];     // a write channel has work and staging is idle
@@ -157,18 +157,18 @@ package tb_rate_pkg;
 endpackage
 
 module tb_initiator_probe (
-  input logic       clk,
-  input logic       rst,
-  input logic [6:0] tag_busy,
-  input logic [6:0] tag_slot_held,
-  input logic       channel_waits,
-  input logic       tag_free,
-  input logic       write_work,
-  input logic       engine_idle,
-  input logic       engine_command,
-  input logic       engine_data,
-  input logic       engine_post,
-  input logic       beat
+  input logic                         clk,
+  input logic                         rst,
+  input logic [1:0]                   tag_state [c2c_pkg::MEM_TAGS + 1],   // FREE is 0, the last is the control tag
+  input logic [c2c_pkg::MEM_TAGS-1:0] tag_slot_held,
+  input logic                         channel_waits,
+  input logic                         tag_free,
+  input logic                         write_work,
+  input logic                         engine_idle,
+  input logic                         engine_command,
+  input logic                         engine_data,
+  input logic                         engine_post,
+  input logic                         beat
 );
 
   int board;
@@ -178,13 +178,16 @@ module tb_initiator_probe (
 
   always @(posedge clk) begin
     if (!rst && tb_rate_pkg::counting) begin
-      int held = $countones(tag_busy);
+      int held;
+      held = 0;
+      for (int t = 0; t < c2c_pkg::MEM_TAGS; t++)
+        if (tag_state[t] != 2'd0) held++;
       tb_rate_pkg::core_cycles[board]++;
       tb_rate_pkg::tags_held[board][held]++;
       if (held > tb_rate_pkg::most_held[board]) tb_rate_pkg::most_held[board] = held;
-      if (held == 7 && channel_waits) tb_rate_pkg::pool_full_waiting[board]++;
+      if (held == c2c_pkg::MEM_TAGS && channel_waits) tb_rate_pkg::pool_full_waiting[board]++;
       if (!tag_free && channel_waits) tb_rate_pkg::no_tag_waiting[board]++;
-      if (!tag_free && channel_waits && held < 7) tb_rate_pkg::slot_only_waiting[board]++;
+      if (!tag_free && channel_waits && held < c2c_pkg::MEM_TAGS) tb_rate_pkg::slot_only_waiting[board]++;
       if (write_work && engine_idle) tb_rate_pkg::write_idle_engine[board]++;
       if (write_work && !engine_idle) tb_rate_pkg::write_waits_engine[board]++;
       if (engine_command) tb_rate_pkg::engine_command[board]++;
@@ -332,6 +335,41 @@ module tb_dma_status_probe (
 
 endmodule
 
+// PLANTED RESPONSE DELAY
+// With +tag_return_delay_ns=N every response header waits N ns at the head of the framer's
+// response queue before the initiator may take it, so every tag returns late. Nothing is held
+// without the plusarg. tb_top forces the initiator's take low while open is low.
+module tb_response_hold (
+  input logic clk,
+  input logic rst,
+  input logic valid,
+  input logic ready
+);
+
+  int unsigned hold_cycles = 0;
+  int unsigned waited = 0;
+  bit          open = 0;
+
+  initial begin
+    int delay_ns;
+    if ($value$plusargs("tag_return_delay_ns=%d", delay_ns) && delay_ns > 0)
+      hold_cycles = delay_ns / 20;                  // core cycles
+  end
+
+  always @(posedge clk)
+    if (rst || hold_cycles == 0 || (valid && ready)) begin
+      open <= 0;
+      waited <= 0;
+    end else if (valid && !open) begin
+      waited <= waited + 1;
+      if (waited + 1 >= hold_cycles) open <= 1;
+    end
+
+endmodule
+
+bind c2c_initiator tb_response_hold response_hold (
+  .clk(clk), .rst(rst), .valid(ini_rsp_valid), .ready(ini_rsp_ready));
+
 // The status is watched as a read returns it, with the done and error pulses of the cycle.
 bind c2c_regbank tb_dma_status_probe dma_status_probe (
   .clk(clk), .rst(rst), .busy(dma_busy), .done(dma_done | dma_done_set),
@@ -339,9 +377,8 @@ bind c2c_regbank tb_dma_status_probe dma_status_probe (
 
 bind c2c_initiator tb_initiator_probe initiator_probe (
   .clk(clk), .rst(rst),
-  .tag_busy({tag_state[6] != FREE, tag_state[5] != FREE, tag_state[4] != FREE, tag_state[3] != FREE,
-             tag_state[2] != FREE, tag_state[1] != FREE, tag_state[0] != FREE}),
-  .tag_slot_held(slot_held[6:0]), .channel_waits(pick_valid || engine == E_TAG), .tag_free(pick_tag_valid),
+  .tag_state(tag_state), .tag_slot_held(slot_held[MEM_TAGS-1:0]),
+  .channel_waits(pick_valid || engine == E_TAG), .tag_free(pick_tag_valid),
   .write_work(|(ch_busy & ~ch_dir & ~ch_error & {ch_left[3] != 0, ch_left[2] != 0, ch_left[1] != 0,
                                                   ch_left[0] != 0})),
   .engine_idle(engine == E_IDLE), .engine_command(engine == E_CMD), .engine_data(engine == E_DATA),

@@ -173,6 +173,59 @@ module tb_top;
     end
   endtask
 
+  // Rate runs take another lane order from +lane_map=DDDDDDDD, whose digit p names the TX lane
+  // that RX lane p carries, and +skew_bits_random adds 0 to 65 bits to every lane from the seed.
+  function automatic bit lane_map_plusarg(output logic [23:0] map);
+    string  text;
+    bit     [7:0] used = '0;
+    map = '0;
+    if (!$value$plusargs("lane_map=%s", text))
+      return 0;
+    if (text.len() != 8) begin
+      fail($sformatf("+lane_map=%s does not name 8 lanes", text));
+      return 0;
+    end
+    for (int p = 0; p < 8; p++) begin
+      int lane = text[p] - "0";
+      if (lane < 0 || lane > 7 || used[lane]) begin
+        fail($sformatf("+lane_map=%s is not a permutation of lanes 0 to 7", text));
+        return 0;
+      end
+      used[lane] = 1;
+      map[3*p +: 3] = 3'(lane);
+    end
+    return 1;
+  endfunction
+
+  function automatic int skew_bits_plusarg();
+    return $test$plusargs("skew_bits_random") ? $urandom_range(65) : 0;
+  endfunction
+
+  task automatic rate_cable(input int skew_blocks);
+    logic [23:0] map;
+    int          bits [2][8];
+    string       text = "";
+    board_cable(skew_blocks);
+    if (lane_map_plusarg(map)) begin
+      cable_ab.set_permutation(map);
+      cable_ba.set_permutation(map);
+      text = $sformatf("lanes in the order %s both ways", permutation_text(map));
+    end else begin
+      text = "reversed lanes both ways";
+    end
+    for (int p = 0; p < 8; p++) begin
+      bits[0][p] = skew_bits_plusarg();
+      bits[1][p] = skew_bits_plusarg();
+      cable_ab.set_skew_blocks(p, skew_blocks * p / 7, bits[0][p]);
+      cable_ba.set_skew_blocks(p, skew_blocks * (7 - p) / 7, bits[1][p]);
+    end
+    $display("%s, skew 0 to %0d blocks", text, skew_blocks);
+    if ($test$plusargs("skew_bits_random"))
+      $display("further bits of skew, AtoB %0d,%0d,%0d,%0d,%0d,%0d,%0d,%0d, BtoA %0d,%0d,%0d,%0d,%0d,%0d,%0d,%0d",
+               bits[0][0], bits[0][1], bits[0][2], bits[0][3], bits[0][4], bits[0][5], bits[0][6], bits[0][7],
+               bits[1][0], bits[1][1], bits[1][2], bits[1][3], bits[1][4], bits[1][5], bits[1][6], bits[1][7]);
+  endtask
+
   // MEMORIES AND HOST CHIPS
   // board traces between image A and its SDRAM
   logic        a_part_clk, a_part_cke, a_part_cs_n, a_part_ras_n, a_part_cas_n, a_part_we_n;
@@ -601,12 +654,22 @@ module tb_top;
   task automatic dma(input int board, input int channel, input logic [31:0] local_address,
                      input logic [31:0] remote_address, input logic [31:0] length, input bit read,
                      input int timeout_us, output bit ok);
+    dma_setup(board, channel, local_address, remote_address, length);
+    dma_go(board, channel, read, timeout_us, ok);
+  endtask
+
+  task automatic dma_setup(input int board, input int channel, input logic [31:0] local_address,
+                           input logic [31:0] remote_address, input logic [31:0] length);
     logic [11:0] base = 12'h040 + 12'(8 * channel);
-    logic [31:0] status;
-    realtime     limit = $realtime + timeout_us * 1000.0;
     reg_write(board, base + 0, local_address);
     reg_write(board, base + 1, remote_address);
     reg_write(board, base + 2, length);
+  endtask
+
+  task automatic dma_go(input int board, input int channel, input bit read, input int timeout_us, output bit ok);
+    logic [11:0] base = 12'h040 + 12'(8 * channel);
+    logic [31:0] status;
+    realtime     limit = $realtime + timeout_us * 1000.0;
     reg_write(board, base + 3, {30'd0, read, 1'b1});
     dma_go_time[board][channel] = $realtime;
     // A channel that shows neither busy, done nor error was cleared by a reset of its core.
@@ -1024,8 +1087,6 @@ module tb_top;
   // end, and their report follows the second RATE line.
   int     host_windows_open;
   int     host_windows_done;
-  longint host_sdram_reads [2];
-  longint host_sdram_writes [2];
 
   task automatic host_rate_window(input int board, input longint bytes);
     longint  beats = bytes / 8;
@@ -1034,29 +1095,15 @@ module tb_top;
     wait (host_port_beats[board] >= beats / 4);
     first = host_port_beats[board];
     start = $realtime;
-    if (host_windows_open++ == 0) begin
-      host_sdram_reads[A]  = -longint'(sdram_a.reads);
-      host_sdram_reads[B]  = -longint'(sdram_b.reads);
-      host_sdram_writes[A] = -longint'(sdram_a.writes);
-      host_sdram_writes[B] = -longint'(sdram_b.writes);
-`ifdef TB_PROBES
-      tb_rate_pkg::clear();
-      tb_rate_pkg::counting = 1;
-`endif
-    end
+    if (host_windows_open++ == 0)
+      rate_probes_start();
     wait (host_port_beats[board] >= beats * 3 / 4);
     $display("RATE host_socket writes into %s: window %.3f Gb/s, %0d beats from %t to %t", board_name(board),
              (host_port_beats[board] - first) * 64.0 / ($realtime - start), host_port_beats[board] - first, start,
              $realtime);
     if (++host_windows_done == 2) begin
-`ifdef TB_PROBES
-      tb_rate_pkg::counting = 0;
-`endif
-      host_sdram_reads[A]  += longint'(sdram_a.reads);
-      host_sdram_reads[B]  += longint'(sdram_b.reads);
-      host_sdram_writes[A] += longint'(sdram_a.writes);
-      host_sdram_writes[B] += longint'(sdram_b.writes);
-      rate_probe_report(host_sdram_reads, host_sdram_writes);
+      rate_probes_stop();
+      rate_probe_report();
     end
     // the host program reads this line from the log while the run goes on
     $fflush();
@@ -1081,6 +1128,32 @@ module tb_top;
     power_up(1);
     host_serve();
   endtask
+
+  // PLANTED RESPONSE DELAY
+  // The initiator's take of a response is forced low rather than the response valid, because
+  // the valid is one net with the framer's own and a force there would hold the framer too.
+`ifdef TB_PROBES
+  initial begin
+    int delay_ns = 0;
+    if ($value$plusargs("tag_return_delay_ns=%d", delay_ns) && delay_ns > 0) begin
+      $display("planted delay: every response header is held %0d ns before its initiator may take it", delay_ns);
+      fork
+        forever begin
+          force board_a.u_subsystem.u_initiator.take_rsp = 1'b0;
+          wait (board_a.u_subsystem.u_initiator.response_hold.open);
+          release board_a.u_subsystem.u_initiator.take_rsp;
+          wait (!board_a.u_subsystem.u_initiator.response_hold.open);
+        end
+        forever begin
+          force board_b.u_subsystem.u_initiator.take_rsp = 1'b0;
+          wait (board_b.u_subsystem.u_initiator.response_hold.open);
+          release board_b.u_subsystem.u_initiator.take_rsp;
+          wait (!board_b.u_subsystem.u_initiator.response_hold.open);
+        end
+      join_none
+    end
+  end
+`endif
 
   // RUN
   initial begin

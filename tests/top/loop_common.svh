@@ -2,21 +2,40 @@
 
 // BENCH
 // The board's reversed cable with one lane at 32 blocks of skew and one at none, the others
-// between, as on a looped board.
+// between, as on a looped board. The rate matrix sets the lane order with +lane_map and the skew
+// with +skew_blocks=N, which puts RX lane p N * p / 7 blocks behind as on the two-board runs.
 task automatic loop_bench();
-  int far = $urandom_range(7);
-  int near = (far + 1 + $urandom_range(6)) % 8;
-  string skews = "";
+  int          far = $urandom_range(7);
+  int          near = (far + 1 + $urandom_range(6)) % 8;
+  int          skew_blocks;
+  logic [23:0] map;
+  string       order = "reversed lanes";
+  string       skews = "";
   #(1);
   if (!loop_board)
     fail("the loop tests need the looped wiring (+loop)");
   cable_ab.set_reversed();
+  if (lane_map_plusarg(map)) begin
+    cable_ab.set_permutation(map);
+    order = $sformatf("lanes in the order %s", permutation_text(map));
+  end
+
+  if ($value$plusargs("skew_blocks=%d", skew_blocks)) begin
+    for (int p = 0; p < 8; p++) begin
+      int bits = skew_bits_plusarg();
+      cable_ab.set_skew_blocks(p, skew_blocks * p / 7, bits);
+      skews = {skews, p ? "," : "", $sformatf("%0d+%0d", skew_blocks * p / 7, bits)};
+    end
+    $display("looped board A: %s, skew %s blocks and bits", order, skews);
+    return;
+  end
+
   for (int p = 0; p < 8; p++) begin
     int blocks = p == far ? 32 : p == near ? 0 : $urandom_range(32);
     cable_ab.set_skew_blocks(p, blocks, $urandom_range(65));
     skews = {skews, p ? "," : "", $sformatf("%0d", blocks)};
   end
-  $display("looped board A: reversed lanes, skew %s blocks", skews);
+  $display("looped board A: %s, skew %s blocks", order, skews);
 endtask
 
 // link_up of A at its status LED, so the host is not involved.

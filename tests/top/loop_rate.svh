@@ -1,32 +1,5 @@
 // Full-length rate runs on the looped board, writes and reads in separate runs, four channels
 // busy, each destination apart from its source and every byte compared with the engine's pattern.
-int      loop_rate_finished;
-longint  loop_window_beats;
-realtime loop_window_start;
-realtime loop_window_end;
-
-// A's SDRAM write beats between a quarter and three quarters of the transfer. On a loop they are
-// the destination's writes alone.
-task automatic loop_rate_window(input longint beats);
-  longint base = sdram_a.writes;
-  longint count = base;
-  longint start_count;
-  loop_window_beats = 0;
-  while (count - base < beats / 4 && loop_rate_finished < 4) begin
-    #(100);
-    count = sdram_a.writes;
-  end
-  start_count = count;
-  loop_window_start = $realtime;
-  while (count - base < beats * 3 / 4 && loop_rate_finished < 4) begin
-    #(100);
-    count = sdram_a.writes;
-  end
-  loop_window_end = $realtime;
-  if (count - base >= beats * 3 / 4)
-    loop_window_beats = count - start_count;
-endtask
-
 task automatic loop_rate_run(input bit read);
   logic [31:0] source_base = 32'h0100_0000;
   logic [31:0] destination_base = 32'h0800_0000;
@@ -38,7 +11,8 @@ task automatic loop_rate_run(input bit read);
   logic [31:0] length;
   longint      differ = 0;
   bit          up;
-  bit          window_done = 0;
+  bit          staged;
+  realtime     goes_start;
   realtime     first_go, last_go, first_done, last_done;
   real         window = 0.0;
   real         end_to_end;
@@ -66,13 +40,21 @@ task automatic loop_rate_run(input bit read);
   if (!up)
     return;
 
-  loop_rate_finished = 0;
+  // On a loop the window counts A's SDRAM writes, which are the destination's writes alone.
+  rate_channels = 4;
+  rate_finished = 0;
+  rate_windows_open = 0;
+  rate_windows_done = 0;
   fork
-    begin
-      loop_rate_window(bytes / 8);
-      window_done = 1;
-    end
+    rate_window(A, bytes / 8, 1);
   join_none
+  // With start offsets the addresses go in first and only the goes wait, as on two boards.
+  staged = rate_start_ns(A, 1) != 0;
+  if (staged)
+    for (int channel = 0; channel < 4; channel++)
+      dma_setup(A, channel, (read ? destination_base : source_base) + (32'(channel) << 22),
+                (read ? source_base : destination_base) + (32'(channel) << 22), length);
+  goes_start = $realtime;
   for (int c = 0; c < 4; c++) begin
     automatic int channel = c;
     fork
@@ -80,14 +62,22 @@ task automatic loop_rate_run(input bit read);
         bit          ok;
         logic [31:0] source = source_base + (32'(channel) << 22);
         logic [31:0] destination = destination_base + (32'(channel) << 22);
-        // a read's local side is its destination, a write's its source
-        dma(A, channel, read ? destination : source, read ? source : destination, length, read, 100_000, ok);
+        if (staged) begin
+          if (goes_start + rate_start_ns(A, channel) > $realtime)
+            #(goes_start + rate_start_ns(A, channel) - $realtime);
+          dma_go(A, channel, read, 100_000, ok);
+        end else begin
+          // a read's local side is its destination, a write's its source
+          dma(A, channel, read ? destination : source, read ? source : destination, length, read, 100_000, ok);
+        end
         claim(ok, $sformatf("%s on channel %0d end without error", kind, channel));
-        loop_rate_finished++;
+        rate_finished++;
       end
     join_none
   end
-  while (loop_rate_finished < 4 || !window_done) #(1000);
+  while (rate_finished < 4 || rate_windows_done < 1) #(1000);
+  $display("goes after the first, us: %s", rate_goes_text(1));
+  rate_probe_report(1);
 
   if (corrupt_byte >= 0) begin
     logic [31:0] address = destination_base + (32'(corrupt_byte / int'(length)) << 22) + 32'(corrupt_byte % int'(length));
@@ -112,15 +102,15 @@ task automatic loop_rate_run(input bit read);
                             channel_differ, first);
     differ += channel_differ;
   end
-  if (loop_window_beats > 0)
-    window = loop_window_beats * 64.0 / (loop_window_end - loop_window_start);
+  if (rate_window_beats[A] > 0)
+    window = rate_window_beats[A] * 64.0 / (rate_window_end[A] - rate_window_start[A]);
   end_to_end = bytes * 8.0 / (last_done - first_go);
   $display("  %s on the loop: window of %0d beats from %t to %t, goes from %t to %t, dones from %t to %t", kind,
-           loop_window_beats, loop_window_start, loop_window_end, first_go, last_go, first_done, last_done);
+           rate_window_beats[A], rate_window_start[A], rate_window_end[A], first_go, last_go, first_done, last_done);
   $display("RATE %s %s into A: window %.3f Gb/s, end-to-end %.3f Gb/s, %0d bytes compared, %0d differ", test_name,
            kind, window, end_to_end, bytes, differ);
   claim(last_go < first_done, "every channel started before any ended");
-  claim(loop_window_beats > 0, "the window closed before the transfers ended");
+  claim(rate_window_beats[A] > 0, "the window closed before the transfers ended");
   claim(window >= RATE_TARGET_GBPS && end_to_end >= RATE_TARGET_GBPS,
         $sformatf("%s at %.3f Gb/s in the window and %.3f Gb/s end to end, at least %.1f", kind, window, end_to_end,
                   RATE_TARGET_GBPS));

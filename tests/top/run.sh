@@ -27,7 +27,8 @@ case "${1:-ci}" in
   ci)   TESTS=$CI_TESTS ;;
   more) TESTS="$CI_TESTS $MORE_TESTS" ;;
   full) TESTS="$CI_TESTS $MORE_TESTS top_eye_scan top_eye_scan+delayf_step_ps=20 top_rate_write top_rate_read
-    top_both_read loop_rate_write+loop loop_rate_read+loop top_mem_engine+timeout_us=60000
+    top_both_read top_rate_mixed loop_rate_write+loop loop_rate_read+loop top_rate_1k top_rate_1k+reads
+    top_mem_engine+timeout_us=60000
     host_eye_scan+eye_spread+eye_full host_rate+host_rate_kb=2048 host_fault_injector+fault_full" ;;
   build) TESTS= RATE_SELF_TEST= HOST_SELF_TEST= ;;
   -h|--help)
@@ -65,6 +66,19 @@ Plusargs of the testbench:
                          +delayf_step_ps=20)
   +host_connect_limit_s=N, +host_record_limit_s=N
                          real-time limits of the host sockets (60 and 300 s)
+
+Plusargs of the rate runs (top_rate_*, top_both_read, loop_rate_*):
+  +megabytes=N, +kilobytes=N
+                         bytes a direction (2 MB by default)
+  +skew_blocks=N         RX lane p of each direction N * p / 7 blocks behind
+  +skew_bits_random      each lane a further 0 to 65 bits from the seed
+  +lane_map=DDDDDDDD     digit p names the TX lane that RX lane p carries
+                         (76543210, the reversed cable, by default)
+  +board_offset_ns=N     board B's channels start N ns after A's
+  +channel_offset_ns=N   each channel starts N ns after the one before
+  +tag_return_delay_ns=N every response header waits N ns before its
+                         initiator may take it (a planted fault)
+  +reads                 top_rate_1k reads instead of writing
 
 Environment: PLUSARGS (every test), PLUSARGS_<test> (that test alone), SEED,
 TOP_JOBS (4), SKIP_BUILD=1, BUILD, HOST_TIME_LIMIT.

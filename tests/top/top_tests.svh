@@ -81,6 +81,8 @@ task automatic run_test(input string name);
   else if (name == "top_rate_write") top_rate_write();
   else if (name == "top_rate_read") top_rate_read();
   else if (name == "top_both_read") top_both_read();
+  else if (name == "top_rate_mixed") top_rate_mixed();
+  else if (name == "top_rate_1k") top_rate_1k();
   else if (name == "top_sdram_hold") top_sdram_hold();
   else if (name == "top_trace") top_trace();
   else if (name == "top_host_protocol") top_host_protocol();
