@@ -6,7 +6,7 @@ RELEASE_DIR    ?= $(BUILD)/signoff
 RELEASE_SEEDS  ?= $(FPGA_SEED) 2 3 4
 RELEASE_JOBS   ?= 4
 COVERAGE_JOBS  ?= 4
-RELEASE_STEPS  ?= seeds constraints pin-table rate host crossings coverage netlist-smoke xprop bitstream
+RELEASE_STEPS  ?= seeds constraints pin-table rate rate-matrix host crossings coverage netlist-smoke xprop bitstream
 SMOKE_TEST     ?= top_bringup_perm
 # A test with plusargs is given as name+plusarg=value. The calibrated power-up test needs board
 # B built with its calibration list, so it runs on a second build.
@@ -19,7 +19,7 @@ COVERAGE_LATE ?= $(addprefix top_peer_late_start+delayf_step_ps=20,+osc_delay_b_
   +osc_delay_b_us=200+host_clk_after_fclk_b_us=60 +osc_delay_b_us=200+host_clk_after_link_b \
   +osc_delay_a_us=200+host_clk_after_fclk_a_us=0)
 COVERAGE_LATE_LIST ?= tests/cases/calibration/board_b_eye_20ps.txt
-COVERAGE_TESTS ?= $(filter-out top_rate_write top_rate_read top_mem_engine top_peer_late_start $(COVERAGE_CALIBRATED),$(shell sed -n 's/.*name == "\(top_[a-z0-9_]*\)".*/\1/p' tests/top/top_tests.svh)) $(COVERAGE_EXTRA)
+COVERAGE_TESTS ?= $(filter-out top_rate_write top_rate_read top_rate_mixed top_rate_1k top_mem_engine top_peer_late_start $(COVERAGE_CALIBRATED),$(shell sed -n 's/.*name == "\(top_[a-z0-9_]*\)".*/\1/p' tests/top/top_tests.svh)) $(COVERAGE_EXTRA)
 
 RELEASE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 YOSYS_SHARE := $(shell yosys-config --datdir 2>/dev/null)
@@ -27,7 +27,7 @@ ECP5_SIM     = $(YOSYS_SHARE)/ecp5
 TB_FLAGS   = --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --top-module tb_top \
   +incdir+tests/top
 
-.PHONY: release crossings-doc $(addprefix release-,$(RELEASE_STEPS))
+.PHONY: release crossings-doc rate_matrix $(addprefix release-,$(RELEASE_STEPS))
 
 # Synthesis runs first, because several steps read its netlist. The steps that read only
 # the netlist or the sources then run side by side, and the crossing check and the bitstream
@@ -77,9 +77,9 @@ release-pin-table:
 	$(PYTHON) flow/check_pin_table.py doc/interface.rst $(FPGA_LPF)
 
 # FULL-LENGTH RATE RUNS
-# One build serves the five runs, which go side by side because each simulator is single-threaded.
+# One build serves the six runs, which go side by side because each simulator is single-threaded.
 # Old logs are removed first, so a run that fails to start is never judged by an earlier one.
-RATE_TESTS     ?= top_rate_write top_rate_read top_both_read loop_rate_write+loop loop_rate_read+loop
+RATE_TESTS     ?= top_rate_write top_rate_read top_both_read top_rate_mixed loop_rate_write+loop loop_rate_read+loop
 RATE_ARGS      ?= +megabytes=2
 RATE_MIN_BYTES ?= 2097152
 RATE_BUILD      = $(abspath $(RELEASE_DIR)/rate)
@@ -96,6 +96,22 @@ release-rate:
 	cat $(foreach test,$(RATE_TESTS),$(RATE_BUILD)/$(test).out)
 	$(PYTHON) flow/rate_summary.py --min-bytes $(RATE_MIN_BYTES) \
 	  $(foreach run,$(RATE_RUNS),$(RATE_BUILD)/$(run)/sim.log)
+
+# RATE MATRIX
+# Writes, reads, both sides reading, mixed traffic and the looped board, 512 KB a direction, each
+# over start offsets, skews, lane orders and seeds as flow/rate_matrix.py lays them out, and
+# then the first write cell again with a planted response delay, which must fail with its pool
+# figure up. Every factor is a plusarg, so one build serves every run. Each run is judged on
+# its window, its pool lines and its compare, and the step ends with the table and the count.
+RATE_MATRIX_BUILD ?= $(abspath $(RELEASE_DIR)/matrix)
+RATE_MATRIX_JOBS  ?= 6
+
+rate_matrix:
+	mkdir -p $(RATE_MATRIX_BUILD)
+	BUILD=$(RATE_MATRIX_BUILD) bash tests/top/run.sh build
+	$(PYTHON) flow/rate_matrix.py run --build $(RATE_MATRIX_BUILD) --jobs $(RATE_MATRIX_JOBS)
+
+release-rate-matrix: rate_matrix
 
 # HOST PROGRAM RUNS
 # The full eye scan and the 2 MB rate run, each driven by the host program through the
