@@ -337,6 +337,41 @@ module tb_dma_status_probe (
 
 endmodule
 
+// PLANTED RESPONSE DELAY
+// With +tag_return_delay_ns=N every response header waits N ns at the head of the framer's
+// response queue before the initiator may take it, so every tag returns late. Nothing is held
+// without the plusarg. tb_top forces the initiator's take low while open is low.
+module tb_response_hold (
+  input logic clk,
+  input logic rst,
+  input logic valid,
+  input logic ready
+);
+
+  int unsigned hold_cycles = 0;
+  int unsigned waited = 0;
+  bit          open = 0;
+
+  initial begin
+    int delay_ns;
+    if ($value$plusargs("tag_return_delay_ns=%d", delay_ns) && delay_ns > 0)
+      hold_cycles = delay_ns / 20;                  // core cycles
+  end
+
+  always @(posedge clk)
+    if (rst || hold_cycles == 0 || (valid && ready)) begin
+      open <= 0;
+      waited <= 0;
+    end else if (valid && !open) begin
+      waited <= waited + 1;
+      if (waited + 1 >= hold_cycles) open <= 1;
+    end
+
+endmodule
+
+bind c2c_initiator tb_response_hold response_hold (
+  .clk(clk), .rst(rst), .valid(ini_rsp_valid), .ready(ini_rsp_ready));
+
 // The status is watched as a read returns it, with the done and error pulses of the cycle.
 bind c2c_regbank tb_dma_status_probe dma_status_probe (
   .clk(clk), .rst(rst), .busy(dma_busy), .done(dma_done | dma_done_set),
