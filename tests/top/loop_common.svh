@@ -139,13 +139,13 @@ initial forever begin
   @(loop_test_go);
   claims_held = 0;
   claims_failed = 0;
-  if (loop_test_name == "loop_bringup") loop_bringup();
-  else if (loop_test_name == "loop_dma_4k") loop_dma_4k();
-  else if (loop_test_name == "loop_control") loop_control();
-  else if (loop_test_name == "loop_cable_pull") loop_cable_pull();
-  else if (loop_test_name == "loop_pattern") loop_pattern();
-  else if (loop_test_name == "loop_eye_scan_short") loop_eye_scan_short();
-  else if (loop_test_name == "loop_rate_write") loop_rate_write();
-  else loop_rate_read();
+  if (loop_test_name == "loop_bringup") fork loop_bringup(); join
+  else if (loop_test_name == "loop_dma_4k") fork loop_dma_4k(); join
+  else if (loop_test_name == "loop_control") fork loop_control(); join
+  else if (loop_test_name == "loop_cable_pull") fork loop_cable_pull(); join
+  else if (loop_test_name == "loop_pattern") fork loop_pattern(); join
+  else if (loop_test_name == "loop_eye_scan_short") fork loop_eye_scan_short(); join
+  else if (loop_test_name == "loop_rate_write") fork loop_rate_write(); join
+  else fork loop_rate_read(); join
   -> loop_test_done;
 end

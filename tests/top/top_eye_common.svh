@@ -733,12 +733,12 @@ endtask
 
 initial forever begin
   @(eye_test_go);
-  if (eye_test_name == "top_eye_scan") top_eye_scan();
-  else if (eye_test_name == "top_eye_scan_short") top_eye_scan_short();
-  else if (eye_test_name == "top_eye_scan_flip") top_eye_scan_flip();
-  else if (eye_test_name == "top_eye_scan_void") top_eye_scan_void();
-  else if (eye_test_name == "top_delay_refused") top_delay_refused();
-  else if (eye_test_name == "top_calibrated_powerup") top_calibrated_powerup();
-  else top_calibrated_powerup_missing();
+  if (eye_test_name == "top_eye_scan") fork top_eye_scan(); join
+  else if (eye_test_name == "top_eye_scan_short") fork top_eye_scan_short(); join
+  else if (eye_test_name == "top_eye_scan_flip") fork top_eye_scan_flip(); join
+  else if (eye_test_name == "top_eye_scan_void") fork top_eye_scan_void(); join
+  else if (eye_test_name == "top_delay_refused") fork top_delay_refused(); join
+  else if (eye_test_name == "top_calibrated_powerup") fork top_calibrated_powerup(); join
+  else fork top_calibrated_powerup_missing(); join
   -> eye_test_done;
 end

@@ -239,7 +239,7 @@ endtask
 
 initial forever begin
   @(engine_test_go);
-  if (engine_test_name == "top_mem_engine") top_mem_engine();
-  else top_mem_engine_short();
+  if (engine_test_name == "top_mem_engine") fork top_mem_engine(); join
+  else fork top_mem_engine_short(); join
   -> engine_test_done;
 end

@@ -413,16 +413,16 @@ endtask
 
 initial forever begin
   @(pat_test_go);
-  if (pat_test_name == "top_pattern") top_pattern();
-  else if (pat_test_name == "top_pattern_short") top_pattern_short();
-  else if (pat_test_name == "top_pattern_errors") top_pattern_errors();
-  else if (pat_test_name == "top_pattern_lane_loss") top_pattern_lane_loss();
-  else if (pat_test_name == "top_pattern_traffic") top_pattern_traffic();
-  else if (pat_test_name == "top_pattern_race") top_pattern_race();
-  else if (pat_test_name == "top_pattern_misrouted") top_pattern_misrouted();
-  else if (pat_test_name == "top_pattern_link_hold") top_pattern_link_hold();
-  else if (pat_test_name == "top_pattern_cut_frame") top_pattern_cut_frame();
-  else if (pat_test_name == "top_pattern_pins") top_pattern_pins();
-  else top_pattern_reset();
+  if (pat_test_name == "top_pattern") fork top_pattern(); join
+  else if (pat_test_name == "top_pattern_short") fork top_pattern_short(); join
+  else if (pat_test_name == "top_pattern_errors") fork top_pattern_errors(); join
+  else if (pat_test_name == "top_pattern_lane_loss") fork top_pattern_lane_loss(); join
+  else if (pat_test_name == "top_pattern_traffic") fork top_pattern_traffic(); join
+  else if (pat_test_name == "top_pattern_race") fork top_pattern_race(); join
+  else if (pat_test_name == "top_pattern_misrouted") fork top_pattern_misrouted(); join
+  else if (pat_test_name == "top_pattern_link_hold") fork top_pattern_link_hold(); join
+  else if (pat_test_name == "top_pattern_cut_frame") fork top_pattern_cut_frame(); join
+  else if (pat_test_name == "top_pattern_pins") fork top_pattern_pins(); join
+  else fork top_pattern_reset(); join
   -> pat_test_done;
 end

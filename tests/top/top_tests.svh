@@ -55,67 +55,70 @@
 `include "loop_rate.svh"
 `include "top_peer_late_start.svh"
 
+// Each call runs in a fork of its own. Verilator inlines a task into its caller, so without the
+// fork every test lands in this one process, which becomes a single C++ function that takes
+// most of the build and cannot be compiled in parallel.
 task automatic run_test(input string name);
-  if (name == "top_smoke") top_smoke();
-  else if (name == "top_bringup_perm") top_bringup_perm();
-  else if (name == "top_dma_4k") top_dma_4k();
-  else if (name == "top_square_wave") top_square_wave();
-  else if (name == "top_lane_hold12") top_lane_hold12();
-  else if (name == "top_relock_budget") top_relock_budget();
-  else if (name == "top_reset_tx_left") top_reset_tx_left();
-  else if (name == "top_reset_tx_right") top_reset_domain(1);
-  else if (name == "top_reset_rx_left") top_reset_domain(2);
-  else if (name == "top_reset_rx_right") top_reset_domain(3);
-  else if (name == "top_reset_core") top_reset_domain(4);
-  else if (name == "top_reset_sdram") top_reset_sdram();
-  else if (name == "top_reset_host") top_reset_host();
-  else if (name == "top_lane_toggle") top_lane_toggle();
-  else if (name == "top_idle_bit_error") top_idle_bit_error();
-  else if (name == "top_lane_counter_stale") top_lane_counter_stale();
-  else if (name == "top_timeout") top_timeout();
-  else if (name == "top_lane_loss") top_lane_loss();
-  else if (name == "top_lane_loss_short") top_lane_loss_short();
-  else if (name == "top_reset_core_short") top_reset_core_short();
-  else if (name == "top_control_frames") top_control_frames();
-  else if (name == "top_first_cycle") top_first_cycle();
-  else if (name == "top_rate_write") top_rate_write();
-  else if (name == "top_rate_read") top_rate_read();
-  else if (name == "top_both_read") top_both_read();
-  else if (name == "top_sdram_hold") top_sdram_hold();
-  else if (name == "top_trace") top_trace();
-  else if (name == "top_host_protocol") top_host_protocol();
-  else if (name == "top_reply_ecc") top_reply_ecc();
+  if (name == "top_smoke") fork top_smoke(); join
+  else if (name == "top_bringup_perm") fork top_bringup_perm(); join
+  else if (name == "top_dma_4k") fork top_dma_4k(); join
+  else if (name == "top_square_wave") fork top_square_wave(); join
+  else if (name == "top_lane_hold12") fork top_lane_hold12(); join
+  else if (name == "top_relock_budget") fork top_relock_budget(); join
+  else if (name == "top_reset_tx_left") fork top_reset_tx_left(); join
+  else if (name == "top_reset_tx_right") fork top_reset_domain(1); join
+  else if (name == "top_reset_rx_left") fork top_reset_domain(2); join
+  else if (name == "top_reset_rx_right") fork top_reset_domain(3); join
+  else if (name == "top_reset_core") fork top_reset_domain(4); join
+  else if (name == "top_reset_sdram") fork top_reset_sdram(); join
+  else if (name == "top_reset_host") fork top_reset_host(); join
+  else if (name == "top_lane_toggle") fork top_lane_toggle(); join
+  else if (name == "top_idle_bit_error") fork top_idle_bit_error(); join
+  else if (name == "top_lane_counter_stale") fork top_lane_counter_stale(); join
+  else if (name == "top_timeout") fork top_timeout(); join
+  else if (name == "top_lane_loss") fork top_lane_loss(); join
+  else if (name == "top_lane_loss_short") fork top_lane_loss_short(); join
+  else if (name == "top_reset_core_short") fork top_reset_core_short(); join
+  else if (name == "top_control_frames") fork top_control_frames(); join
+  else if (name == "top_first_cycle") fork top_first_cycle(); join
+  else if (name == "top_rate_write") fork top_rate_write(); join
+  else if (name == "top_rate_read") fork top_rate_read(); join
+  else if (name == "top_both_read") fork top_both_read(); join
+  else if (name == "top_sdram_hold") fork top_sdram_hold(); join
+  else if (name == "top_trace") fork top_trace(); join
+  else if (name == "top_host_protocol") fork top_host_protocol(); join
+  else if (name == "top_reply_ecc") fork top_reply_ecc(); join
   // every test named on a line of its own, because the coverage run takes its list from this file
-  else if (name == "top_pattern") run_pattern_test(name);
-  else if (name == "top_pattern_short") run_pattern_test(name);
-  else if (name == "top_pattern_errors") run_pattern_test(name);
-  else if (name == "top_pattern_lane_loss") run_pattern_test(name);
-  else if (name == "top_pattern_traffic") run_pattern_test(name);
-  else if (name == "top_pattern_race") run_pattern_test(name);
-  else if (name == "top_pattern_misrouted") run_pattern_test(name);
-  else if (name == "top_pattern_reset") run_pattern_test(name);
-  else if (name == "top_pattern_link_hold") run_pattern_test(name);
-  else if (name == "top_pattern_cut_frame") run_pattern_test(name);
-  else if (name == "top_pattern_pins") run_pattern_test(name);
-  else if (name == "top_eye_scan") run_eye_test(name);
-  else if (name == "top_eye_scan_short") run_eye_test(name);
-  else if (name == "top_eye_scan_flip") run_eye_test(name);
-  else if (name == "top_eye_scan_void") run_eye_test(name);
-  else if (name == "top_delay_refused") run_eye_test(name);
-  else if (name == "top_calibrated_powerup") run_eye_test(name);
-  else if (name == "top_calibrated_powerup_missing") run_eye_test(name);
-  else if (name == "top_mem_engine") run_engine_test(name);
-  else if (name == "top_mem_engine_short") run_engine_test(name);
-  else if (name == "host_socket") host_socket();
-  else if (name == "loop_bringup") run_loop_test(name);
-  else if (name == "loop_dma_4k") run_loop_test(name);
-  else if (name == "loop_control") run_loop_test(name);
-  else if (name == "loop_cable_pull") run_loop_test(name);
-  else if (name == "loop_pattern") run_loop_test(name);
-  else if (name == "loop_eye_scan_short") run_loop_test(name);
-  else if (name == "loop_rate_write") run_loop_test(name);
-  else if (name == "loop_rate_read") run_loop_test(name);
-  else if (name == "top_peer_late_start") run_late_start_test();
+  else if (name == "top_pattern") fork run_pattern_test(name); join
+  else if (name == "top_pattern_short") fork run_pattern_test(name); join
+  else if (name == "top_pattern_errors") fork run_pattern_test(name); join
+  else if (name == "top_pattern_lane_loss") fork run_pattern_test(name); join
+  else if (name == "top_pattern_traffic") fork run_pattern_test(name); join
+  else if (name == "top_pattern_race") fork run_pattern_test(name); join
+  else if (name == "top_pattern_misrouted") fork run_pattern_test(name); join
+  else if (name == "top_pattern_reset") fork run_pattern_test(name); join
+  else if (name == "top_pattern_link_hold") fork run_pattern_test(name); join
+  else if (name == "top_pattern_cut_frame") fork run_pattern_test(name); join
+  else if (name == "top_pattern_pins") fork run_pattern_test(name); join
+  else if (name == "top_eye_scan") fork run_eye_test(name); join
+  else if (name == "top_eye_scan_short") fork run_eye_test(name); join
+  else if (name == "top_eye_scan_flip") fork run_eye_test(name); join
+  else if (name == "top_eye_scan_void") fork run_eye_test(name); join
+  else if (name == "top_delay_refused") fork run_eye_test(name); join
+  else if (name == "top_calibrated_powerup") fork run_eye_test(name); join
+  else if (name == "top_calibrated_powerup_missing") fork run_eye_test(name); join
+  else if (name == "top_mem_engine") fork run_engine_test(name); join
+  else if (name == "top_mem_engine_short") fork run_engine_test(name); join
+  else if (name == "host_socket") fork host_socket(); join
+  else if (name == "loop_bringup") fork run_loop_test(name); join
+  else if (name == "loop_dma_4k") fork run_loop_test(name); join
+  else if (name == "loop_control") fork run_loop_test(name); join
+  else if (name == "loop_cable_pull") fork run_loop_test(name); join
+  else if (name == "loop_pattern") fork run_loop_test(name); join
+  else if (name == "loop_eye_scan_short") fork run_loop_test(name); join
+  else if (name == "loop_rate_write") fork run_loop_test(name); join
+  else if (name == "loop_rate_read") fork run_loop_test(name); join
+  else if (name == "top_peer_late_start") fork run_late_start_test(); join
   else
     fail($sformatf("unknown test %s", name));
 endtask

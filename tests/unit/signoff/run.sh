@@ -365,6 +365,11 @@ sed 's/^word: IOLOGICA.DELAY.DEL_VALUE 1111111$/word: IOLOGICA.DELAY.DEL_VALUE 1
 refuse calibration_compare_host_word "differ outside the lane DEL_VALUE words" \
   $CALIBRATION compare "$WORK/lanes_routed.json" $EXCERPT "$WORK/excerpt_host_changed.config"
 
+# TOP-LEVEL DISPATCH
+accept dispatch_forked python3 flow/check_dispatch.py
+refuse dispatch_unforked "test top_unforked is called outside a fork" \
+  python3 flow/check_dispatch.py $CASES/dispatch/unforked.svh
+
 # RELEASE BENCHES
 # The netlist smoke test and the four-state run are release steps, so CI only sees that their
 # benches still elaborate. The top testbench's gate-level variant is linted against a board
