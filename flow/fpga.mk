@@ -57,9 +57,9 @@ PNR_ARGS = $(NEXTPNR_DEVICE) --json $(FPGA_NETLIST) --lpf $(FPGA_LPF) \
   --textcfg $(FPGA_SEED_DIR)/$(FPGA_TOP).config
 
 # A placer that stalls ends as a failed run rather than holding the release. With the
-# registered checker and the delay control, four seeds side by side placed in 318 to 383 s and
-# routed in 631 to 2,529 s, so 90 minutes leave room for a slower router.
-PNR_TIMEOUT ?= 5400
+# eight-tag image, three seeds beside a loaded machine (load about 25 on 15 cores) placed in 770
+# to 1,166 s and routed in 2,871 to 4,078 s, so the limit is two hours.
+PNR_TIMEOUT ?= 7200
 
 pnr: $(FPGA_SEED_DIR)/report.txt
 
