@@ -16,7 +16,9 @@ from a review of the release 1.2 plan (receive delay control, eye scan and
 routing with the checker) before its design work. Rows 47 to 52 came from a
 review of the release 1.3 plan (memory engine, host program and its
 transport, looped board, a board configured while its peer runs) before its
-design work. Every fix below is in the
+design work. Rows 53 to 59 came from a review of the release 1.4 plan (the
+rate in every phase, CI time and robustness) before its design work, and row
+59 is a fault of the channel pick that the same review found. Every fix below is in the
 Chip-to-chip link architecture, the specification, the interface, the flow
 or the RTL.
 
@@ -873,3 +875,97 @@ row 45, no run of them is recorded here yet.
        loop relinks. It passes in 199 s: GENERATION went from 1 to 2 and was
        seen 1,004 us after the request. ``host_bench_session`` does the same
        between two boards.
+   * - 53
+     - Mixed traffic: each side's seven tags carry its writes and its reads.
+       A reply waits behind the peer's 4 KB write frame (10.8 us) and the
+       target takes the next header only after a write's 512 beats have
+       streamed (10.24 us), so the pool carries about 2.74 Gb/s each way,
+       below the link's 3.02 Gb/s.
+     - serious
+     - Eight memory tags through a four-bit tag field (header bits 11 to 8,
+       control tag 8). The TX frame buffer holds 9 slots, the RX frame
+       buffer 18, the target queue 9 (174 DP16KD of 208). The specification's
+       round trip gains the read lifetime with the tag freed at the reply
+       header and the mixed-traffic lifetime: 8 tags carry 3.14 Gb/s mixed
+       at worst.
+     - ``top_rate_mixed`` (release rate step, 2 MB each way, two channels
+       writing and two reading on each board) and the mixed rows of the
+       rate matrix (``make rate_matrix``, release step), each judged at
+       2.9 Gb/s in the window with every byte compared. Memory unit suite
+       (``tests/unit/mem``, CI): ``write_tag_after_staging`` holds all 8
+       tags and posts a ninth frame within 4 cycles of the freeing
+       response; ``target_reply_slots``; framer unit suite ``rx_bound``
+       holds 8 peer writes and 8 replies at once.
+   * - 54
+     - The initiator frees a read's tag when it takes the reply header, so
+       the specification's read lifetime did not describe the RTL. Freeing
+       tags at acceptance, as first planned, lets several 1 KB replies
+       released together be matched to reissued tags and written to a new
+       read's address.
+     - serious
+     - The change to acceptance is withdrawn, and the specification's read
+       lifetime follows the RTL.
+     - ``tests/unit/mem`` case ``replies_1k_together`` (CI): four channels
+       with 1 KB replies released together, a read reissued on a freed tag
+       while five replies still wait; every reply lands at its own address
+       and every channel completes. The bench fault ``tag_swap`` must fail
+       it.
+   * - 55
+     - Completing a read channel when its last local write is accepted by
+       the port reports done while the bridge may still wait before the
+       burst, and an SDRAM reset in that window loses the data with done and
+       no error.
+     - serious
+     - Completion stays on the write response of the last local write.
+     - ``top_reset_sdram`` (``more``) keeps its check that no command
+       reports done over lost data.
+   * - 56
+     - A per-request bound on the first SDRAM initialization adds up over
+       the requests that queue behind it, and with the SDRAM held in reset
+       from configuration accepted replies wait in the router for good.
+     - serious
+     - One deadline of 20,000 core cycles (400 us) after power-on ends; at
+       it the board drops ``mem_active``, so every waiting and later request
+       ends with an error.
+     - ``tests/unit/board`` bench ``tb_sdram_deadline`` (CI) at the real
+       count, and ``top_sdram_held_reset`` (``more``): B's SDRAM held in
+       reset from configuration, A's writes and reads, B's DMA read with its
+       reply accepted and B's engine fill each end with an error, the link
+       stays up, and after the release every transfer is exact. On the
+       previous RTL it fails 11 of its 28 claims. The late-start runs
+       still complete the peer's first write and read without error.
+   * - 57
+     - With no spare RX frame buffer slots the drain argument fails after a
+       pattern-mode blip or a loop re-init.
+     - minor
+     - The RX frame buffer keeps two spare slots (18 for 8 + 8), and the
+       framer still drops waiting replies at a generation change.
+     - The specification's buffer bound; ``top_pattern_blip_read``
+       (``more``): both sides read at full rate while each side blips
+       pattern mode, every read ends exact or with an error, no beat is
+       written outside a destination, and no frame finds the RX buffer
+       full.
+   * - 58
+     - A delay request cannot hold link-up off in the crossing race, because
+       the host sees ``link_up`` a few host cycles late.
+     - minor
+     - The core grants the hold only while ``link_up`` is low and keeps the
+       link down until the request has ended, and the host answers the
+       RX_DELAY_CTRL write only after the grant. A step refused on every
+       lane leaves RX_DELAY_CTRL unchanged.
+     - ``tests/unit/board`` bench ``tb_rx_delay`` (CI) with grant, refusal,
+       hold and timeout cases, and ``top_delay_linkup`` (``more``): writes
+       timed before, in and after the crossing window are each refused or
+       held with ``link_up`` rising only after the hold, and a bound check
+       on the DELAYF controls fails on any LOADN or MOVE with ``link_up``
+       high (it fires when the hold is left out of ``link_up``).
+   * - 59
+     - The channel pick chooses a channel before it checks for a free tag
+       and advances only on an issue, so a read channel waiting for a tag
+       holds back the write channels' staging.
+     - minor
+     - The pick passes over channels that cannot act now.
+     - ``tests/unit/mem`` cases ``pick_passes_waiting_read`` and
+       ``pick_skips_blocked_channels`` (CI), which fail with the old pick;
+       the tag pipeline model's ``BUG_PICK_WAITS_ON_READ`` copy must fail
+       in ``make model``.
