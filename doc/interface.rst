@@ -1018,9 +1018,12 @@ refused on every selected lane, leave the kept value as it was.
 
 A host domain reset ends the command in progress, a board access too, with
 no reply, and a reply already being written to the FIFO is cut short. A load
-or step that it cuts short stops with LOADN and MOVE released, and the shadow
-count still equals the tap, because a step is counted on the edge that
-raises MOVE. The taps, the shadow counts, the power-up values and the
+or step that it cuts short stops with LOADN and MOVE released. A reset seen
+before the edge that raises MOVE leaves the shadow count equal to the tap,
+but one that meets that edge can leave every lane being stepped one step
+apart from its shadow count, so the host loads those lanes before it relies
+on their shadow counts. A board-window write cut in the host crossing takes
+effect whole or not at all. The taps, the shadow counts, the power-up values and the
 measured flag survive the reset. RX_DELAY_CTRL then reads 0 and the refused
 lanes of RX_DELAY_STATUS are cleared.
 

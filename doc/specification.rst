@@ -874,10 +874,13 @@ it, is below.
        source leaves the range as it was whether or not a frame arrived.
      - done, as on two boards
    * - Peer register write or read
-     - Reaches the board's own register. A peer write to LINK_CTRL
-       re-inits the board's own link, so its acknowledge can be lost with
-       the link.
-     - done, as on two boards
+     - Reaches the board's own register. A peer write of 1 to LINK_CTRL
+       re-inits the board's own link, and the acknowledge is always lost
+       with it. The link relocks in about 25 us and GENERATION advances by
+       one. A write of 0 changes nothing. A peer write to PATTERN_CTRL is
+       refused with BAD_REQUEST.
+     - done, as on two boards, except done with error after a LINK_CTRL
+       re-init
    * - Counter snapshot
      - Copies the board's own counters into its own snapshot registers.
      - done, as on two boards
