@@ -112,18 +112,18 @@ Each entry says what is missing or weak and why.
 3. The four-state run uses its own bench of one looped image (`tb/xprop/tb_xprop.sv`), because Icarus 13 cannot compile the top testbench. It now comes up from power-up alone with the receive clock started late and early, but the TX lane clocks start with the board's edge-clock sequence, about 0.6 us after the core reset, and the bench cannot start them earlier. Its pattern session loads most pattern words by backdoor. The proof of the FIFO unit reset shows reset safety and liveness unbounded, but the check that every entry read was written and keeps its value is bounded to 40 steps: abc pdr ran 15 and 24 minutes on it without closing.
 4. Line coverage is 94.7% of 2,929 lines in release 1.3 (c0ea2ae), but the SECDED encoder and decoder functions show low figures because Verilator counts the lines of a function called from combinational logic poorly, and they are exercised by every ECC test. The host program's runs (`host_*`) are not in the coverage build, because they need the sockets and a program beside the simulation, so the memory engine's lines are counted from `top_mem_engine` and its short form only.
 5. The full-length runs pass with little margin: the lowest figure is 2.935 Gb/s end to end (writes into A at 32 blocks of skew), 1.2% above the target, in release 1.1 as in 1.0. The writes pass through one staging engine, which stages about 3.07 Gb/s, 2% over the link. `top_rate_read` and `top_both_read` move the same traffic, and `top_both_read` adds one peer register read. Only one seed and one skew pattern are run, and the rate probes have not been checked against a planted fault.
-6. The forwarded receive clock has no DELAYF, because on this package nextpnr routes that delay's output to the edge clock only over general routing. The data inputs' DELAYFs power up at the taps of the board's calibration list and can be loaded and stepped from the host while `link_up` is low, and the eye scan finds each lane's eye with the payload checker. Both committed lists still hold 40 taps on every input, which is not a measured value, so the two board images are identical. The bitstream step reads back one DEL_VALUE word per receive lane, 8 an image. The tap size (25 ps) and CFLAG at a range end are taken from the models, not from a board. The power-up measurement now runs only at the first accepted delay request, with `link_up` low, but a request that has been accepted still runs to its end if `link_up` rises during its measurement. A step refused on every lane still updates the RX_DELAY_CTRL value that reads back.
+6. The forwarded receive clock has no DELAYF, because on this package nextpnr routes that delay's output to the edge clock only over general routing. The data inputs' DELAYFs power up at the taps of the board's calibration list and can be loaded and stepped from the host while `link_up` is low, and the eye scan finds each lane's eye with the payload checker. Both committed lists still hold 40 taps on every input, which is not a measured value, so the two board images are identical. The bitstream step reads back one DEL_VALUE word per receive lane, 8 an image. The tap size (25 ps) and CFLAG at a range end are taken from the models, not from a board. A delay request now holds the link down from the core's grant to its end, and the host answers the write only after the grant (`top_delay_linkup`), but a hold granted while our `link_up` is low and the peer's is already up drops the peer's link, so the peer's outstanding commands end with an error. An RX_DELAY_CTRL write can wait up to 1,024 host cycles for the grant. `top_delay_linkup` depends on timing: in its run only one held write spanned the bond becoming ready, and a measurement at tap 127 holding off a ready link is tested in the board bench only. The grant's path into `link_up` is not registered.
 7. Every figure of the external interfaces is assumed. The USB inputs are taken on the rising edge behind 127-tap DELAYFs, and their smallest margin is the 0.74 ns hold at an assumed shortest tap of 20 ps; it closes down to 14.2 ps a tap. The phase between the two SDRAM clocks is not seen by nextpnr; the capture hop was read from an out-of-context run by hand (2.91 ns of 4.37 ns).
 8. The IDDRX2F and ODDRX2F bit order (Q0 and D0 earliest) could not be confirmed from a vendor waveform, and the simulation models were written on the same reading as the RTL, so a wrong reading would not show in simulation.
 9. An uncorrectable word in a read reply or a write payload aborts its frame, and the command ends with an error after one round trip. The receiving side counts the aborted frame only as received, so there it cannot be told from a memory-port TARGET_ERROR. A double-bit error in the RX frame buffer is found only while the payload streams out, so the command ends with an error but the memory range it was writing is left unknown. The write-payload abort is tested in the unit suites only.
 10. The ECC counters add one for each buffer that reports in a cycle, but they do not say which buffer it was. Only the trace buffer has its own count (TRACE_ECC_STATUS).
 11. The host bridge drops a command whose next byte is 8192 host cycles (136.5 us) late. That limit assumes a busy USB bus delays a bulk packet by at most about 100 us, and a command that the host splits across two USB writes can still be cut by it, so the host must send each command in one write.
 12. CTL_CMD codes 5 to 7 end at once with done and error and send nothing, but the CTL_CMD write itself is answered without error, so software learns of a bad code only from CTL_STATUS.
-13. A write now stages its payload into a free TX frame buffer slot and takes its tag only when staged, so by the specification's arithmetic seven tags carry 3.07 Gb/s of writes with every wait at its worst. A read still holds its tag through the local write of its reply, and seven tags carry 2.57 Gb/s of reads at worst. The reads keep the pool full while the link runs at its ceiling, so they cannot show that margin. One staging engine stages one frame at a time, so a staged frame that waits for a tag also holds back the next frame's staging. The Murphi tag pipeline model has no separate staging step: it models allocation at issue only.
+13. Each image has eight memory tags, and by the specification's arithmetic they carry 3.50 Gb/s of writes, 3.22 Gb/s of reads and 3.14 Gb/s of mixed traffic with every wait at its worst (section Round trip against the pool). Two read waits in that table are estimates, not measurements, and the mixed figure keeps only 4% against the link. One staging engine stages one frame at a time, so a staged frame that waits for a tag also holds back the next frame's staging, although the pick no longer lets a read waiting for a tag hold back a write. Every READ at the target takes a read-reply slot, an error answer too, so a read that finds all 8 taken would hold back later requests, which only stale entries after a link loss could cause. The post queue grew to 16 entries, and the earlier 8 could in principle have overflowed with 8 tagged headers and a REINIT; that case was never tested. The RX frame buffer bound allows 17 of its 18 slots in use, but no test fills 17.
 14. Only the host port is reached from the pins in the first cycle after its reset (`top_first_cycle`). After a core reset a waiting USB read reaches the register bus 9 core cycles after the reset ends, the memory port has no pin, and the transmit lanes take nothing from the pins, so the exact first cycle of those ports is tested in the unit suites only. The forced host resets drive the host reset net directly, because the reset command has no bit for the host domain.
 15. In `top_timeout` a timed-out tag is retired for only 2 core cycles before the re-init that the timeout starts frees it, and its late-reply case rests on a timer calibrated from one read. `top_lane_loss` drops lanes for 2.0 to 6.0 us only, and its relock figure runs to the first write frame at the target, so it includes the host's re-issue over USB.
 16. DMA payloads are staged in the TX frame buffer's slots rather than in a 512 x 72 buffer per channel, and trace is read over the register bus rather than from a dual-clock RAM by the host. Both differ from the plan's memories (Chip-to-chip link architecture, section Units and memories), so the design uses 168 block RAMs with the payload checker's 32 against the plan's estimate of 178. The trace change is row 17 of the review table.
-17. The protocol models leave out a second read tag on side B, two faults in one run, and REINIT and REMOTE_RESET as frames, to stay under five minutes.
+17. The protocol models leave out a second read tag on side B, two faults in one run, and REINIT and REMOTE_RESET as frames, to stay under five minutes. The tag pipeline model has 2 memory tags standing for 8 and 3 slots for 9, its staging run has one timeout and no control requester, its timer run has reads only, and it does not keep the post queue's order or the local write of a read reply. Round-robin fairness is modelled but not asserted. The staging run took 160 to 208 s against its five minutes. The models found no fault in the design; their six staging findings come from planted faults, and each names the memory unit test that replays it.
 18. Out of context the SDRAM bridge with its pins reaches 168.80 MHz against the 190 MHz aim of a third in hand (commit 624c30e), on a path inside the controller, which alone reaches 197.20 MHz; 181.9 MHz was measured before the write hold on another placement. The full image closes it at 155.91 to 167.48 MHz against 143.0 on the four release seeds.
 19. The placement regions are given by cell names, and a packed group whose cells name two regions is left free. Groups are found along carry chains and LUT-to-DI connections only, so another packing rule that ties cells would not be seen. With the memory engine in the board suite's stand-in image, the static placer left 5 cells of the SDRAM and host regions one to four rows outside their regions, next to the free engine logic. Freeing every group that joins a region with free cells kept the stand-in image inside its regions but freed 9,608 cells of the full image, whose seed 1 then missed clk_sdram at 140.71 MHz, so that rule was withdrawn and the stand-in image takes a stand-in engine, as it does for the subsystem and the SDRAM and host bridges. The full image is not checked for cells outside their regions.
 20. The memory-path unit bench covers a read that passes a write whose beats are withheld, and the reset sweep of that case with a reset around the held write's last beat was run outside the committed benches. Commands shorter than 4 KB were measured only there too: one-at-a-time staging of 1 KB frames beside the target's writes reached 2.84 Gb/s, below the 2.918 Gb/s that 1 KB frames allow on the link; the specification sets no rate for them.
@@ -133,11 +133,14 @@ Each entry says what is missing or weak and why.
 24. A planted fault counts as not caught when its check has not ended within its time limit, now an hour. Beside a release, the memory-path suite with fault 4 had not ended within the earlier 1,800 s although 9 of its cases had failed.
 25. The eye scan's per-tap limit is counted from the reply to the tap's first reading, which fixed the failure of `top_eye_scan_void` at Verilator seed 1 (lane 7, read last in the full 56-register reading, ran out of time while clean), and the scan now reads the peer's PATTERN_CTRL after each tap. On a bench the 48.2 us limit is shorter than one USB round trip, so the host program's first poll already lands after it and its readings cover more periods than N + 1. Counts other than periods checked grow from the previous sound reading, so errors counted between that reading and the step are charged to the new tap, which can move an eye edge by one tap.
 26. The delay control crossings are bounded in the routed delays of every seed of release 1.2, but the host sets DIRECTION one host cycle before MOVE by the RTL alone, and the DELAYF's own settling time is taken from its model.
-27. The memory engine takes 1,853 LUT4 and carry cells and 1,195 flip-flops out of context (commit 0e683c4), several times the few hundred of the architecture's estimate. Most of it is what the registers ask for: three 64-bit meter counters with their copies, the read mux of 20 registers and the 64-bit data muxes and compare. The engine takes the memory port only when the subsystem has no command waiting, so a subsystem that never pauses would hold off a fill. An unaligned MEM_BASE ends a word operation with cause 2 although word operations do not use it. A board whose SDRAM is held in reset from configuration makes every memory request wait without end rather than fail.
+27. The memory engine takes 1,853 LUT4 and carry cells and 1,195 flip-flops out of context (commit 0e683c4), several times the few hundred of the architecture's estimate. Most of it is what the registers ask for: three 64-bit meter counters with their copies, the read mux of 20 registers and the 64-bit data muxes and compare. The engine takes the memory port only when the subsystem has no command waiting, so a subsystem that never pauses would hold off a fill. An unaligned MEM_BASE ends a word operation with cause 2 although word operations do not use it. The first SDRAM initialization's 400 us deadline is counted from the end of power-on, not from the release of the SDRAM reset, so a second PLL that locked more than about 199 us after the first could meet it during a normal first initialization, and a host SDRAM reset before the first initialization ends restarts the SDRAM's 200 us wait but not the count. `top_sdram_held_reset` holds the SDRAM reset with a testbench force, so the netlist build cannot run it, and it queues two writes and two reads, not the eight of the specification's drain figure.
 28. No image has been loaded on a board, so the host program has run only against the simulation (Unix socket) and against its fake boards (TCP and a bench program). The bench program's contract is untested with a FIFO chip, and the bench reply timeout of 250 ms is a guess. Resynchronization assumes that bytes are lost but never invented, and several bytes lost within one round could still mislead it. The host protocol has no checksum, so a lost command byte can make a board write wrong data, and a failed batch keeps the effect of the commands the board already ran.
 29. The traffic meter counts every byte through the subsystem's memory port, so at the sending board a write's window includes staging reads that run ahead of the link and a short write shows more than 3.10 Gb/s. The host rate is therefore taken at the destination. Local counters are read one register at a time, so a lane's five counters can come from two consecutive copies, and only the peer's counters come from one SNAPSHOT.
-30. On the looped board a remote reset advances GENERATION by 1, not 2 as between two boards, and a peer write to LINK_CTRL, which the specification says re-inits the board's own link, has no test. `loop_cable_pull` delivers the first payload 81.5 to 97.1 us after the cable returns, which includes the host's re-issue, so little of the 100 us is left. The loop rate runs use one seed and one skew pattern.
+30. On the looped board a remote reset advances GENERATION by 1, not 2 as between two boards. A peer write of 1 to LINK_CTRL re-inits the board's own link and always ends done with error, because the acknowledge is lost with the link (`loop_link_ctrl`). `loop_cable_pull` delivers the first payload 81.5 to 97.1 us after the cable returns, which includes the host's re-issue, so little of the 100 us is left.
 31. The late-start runs are not in CI, because they need their own build of board B with the 20 ps list (about 8 minutes of compile). In the run where A starts late, A has no lane off tap 40. The first frame is measured at the late board's target, so it includes the running board's USB latency. A USB clock that starts after power-up needs one clock edge during the power-on reset in simulation, because Verilator applies the asynchronous set of the reset synchronizer on an edge.
-32. The board instances and the SDRAM trace blocks of `tb/tb_top.sv` are still written once per board. A host reset during a board-window operation, and the reply it cuts short, are not tested. Two runs of the same test in one build folder remove each other's results.
+32. The board instances and the SDRAM trace blocks of `tb/tb_top.sv` are still written once per board. `top_reset_host_window` cuts delay operations, board reads, engine reads and MEM_CTRL writes with a host reset forced on the host reset net, because the reset command has no host bit. In simulation a reset that meets the edge raising MOVE left every stepped lane one step from its shadow count, which the interface now states, but that is a race between the forced net and the clock, not a measurement. Two runs of the same test in one build folder remove each other's results.
 33. The write rate depends on the phase in which the two directions' frames fall. In release 1.3's first run the host program's 2 MB run (`host_rate`) settled in a phase where almost every write acknowledge waited a whole request frame, the pool of tags ran out, and the window reached only 2.888 Gb/s, while `top_rate_write` on the same image reached 3.009 Gb/s (runs/2026-12-23-write-tag-after-staging.md). Taking a write's tag after staging fixed that run (3.020 Gb/s each way in release 1.3, c0ea2ae), but each rate run still tries one start order, one seed and one skew pattern, so other phases are not searched.
 34. CI has little time in hand against its 20-minute aim: `.ci/run` of d78d0e4 took 1,055 s (17.6 minutes) on a clean clone with nothing beside it. The top-level suite sets that time. Its testbench build takes about 480 s, most of it compiling one generated file that holds every test task as a single coroutine, and its longest run, the host program's short eye scan, about 555 s. The other top-level tests run six at a time beside it, longest first, so a longer eye scan or a slower build adds directly to the CI time.
+35. Some memory unit tests rest on bench choices. `rx_bound` takes its bound from the specification's rule (2 x 8 + 2) rather than the RTL, and holds the frames still streaming after a bond loss with data-ready low. `control_while_write_waits` bounds only how soon the control request is posted (16 cycles). `core_reset_staging` does not check whether done or error pulse at the reset, which the specification does not say. `replies_1k_together` needs at least one reply still waiting when a tag is reissued, so a change of bench timing could trip it without a fault. The target's gap-free reply payload is checked with its data-ready held high only, and its ECC reports, one cycle later since the read-reply buffer output is registered, are not tested at subsystem level.
+36. `top_pattern_blip_read` reads in both directions but writes nothing, so at most 4 of the RX frame buffer's slots were in use, and the buffer bound with peer writes beside replies is tested only in the framer unit suite. Its slot probe reads framer RX signals by name and will break the build if they are renamed.
+37. `duplicates` lists 311 same-shape pairs over the project's own files (it prints at most 200, so the rest came from runs per folder, and it does not read `.svh`, so the top-level tests were checked as copies). The OOC report check and the payload checker benches' tally were merged. The pairs that stay are port lists and instance maps between RTL units and their stand-ins, OOC harnesses and bench models, per-lane blocks inside one unit, the setup and tally lines of each suite script, separate cases of one bench, the pattern word function copied in four benches (one include would serve them), tb/sdram_model.sv beside the memory-path bench's own SDRAM model, and the host program's eye scan and trace decode written again in their tests on purpose.
