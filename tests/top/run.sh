@@ -132,7 +132,9 @@ build_sim() {
   echo "building tb_top from ${#sources[@]} files in $obj $*"
   TRACE_FLAGS=
   [ -n "${TRACE:-}" ] && TRACE_FLAGS="--trace --trace-depth 6"
-  if ! verilator --binary --timing -j "${TOP_BUILD_JOBS:-6}" $TRACE_FLAGS -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+  # The fast path is compiled at -O2 instead of Verilator's -Os. It costs about 40% more compile
+  # time, spread over the parallel jobs, and runs the two-board tests about a fifth faster.
+  if ! verilator --binary --timing -j "${TOP_BUILD_JOBS:-6}" -MAKEFLAGS "OPT_FAST=-O2" $TRACE_FLAGS -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
       --top-module tb_top -Mdir "$obj" -o sim +incdir+"$ROOT/tests/top" "$@" \
       "${sources[@]}" > "$obj.log" 2>&1; then
     grep -m 20 -E '%Error' "$obj.log"
