@@ -45,24 +45,28 @@ RATE top_rate_read reads into A: window 3.020 Gb/s, end-to-end 2.993 Gb/s, 20971
 
 The window figure counts SDRAM write beats at the destination from a quarter to three quarters of the transfer. The end-to-end figure runs from the first go to the last done, as the host sees them (a go at its acknowledge, a done at the status read that shows it). Both must reach 2.9 Gb/s, and no byte may differ. Short runs are useful for the compare but not for the end-to-end figure, because the first and the last round trips do not shrink with the size. `+corrupt_byte=N` inverts byte N of the data that arrived before the compare, to show the compare failing, and the CI top-level suite does this on a 64 KB write.
 
-Probes bound into the design count, from the first go to the last done, how the initiator's seven memory tags are used, and each board gives one line, followed by the staging, target, speed bridge, SDRAM and TX figures of that board:
+Probes bound into the design count, from the first go to the last done, how the initiator's eight memory tags are used, and each board gives one line, followed by the staging, target, speed bridge, SDRAM and TX figures of that board:
 
 ```
-POOL top_rate_read board A: all 7 memory tags held 98.3% of 280661 core cycles, held with a channel waiting 98.1%, no tag for a waiting channel 98.1%, most held 7
+POOL top_rate_read board A: all 8 memory tags held 98.1% of 280661 core cycles, held with a channel waiting 98.0%, no tag for a waiting channel 98.0%, most held 8
 ```
 
 `flow/rate_summary.py` reads the logs and fails on a missing or unreadable log or line, a failed test, a direction under 2 MB, a figure under 2.9 Gb/s or a byte that differs.
 
+`top_rate_mixed` has each board run two channels writing to the peer and two reading from it, and judges each direction's payload. `make rate_matrix` (a release step) runs writes, reads, both sides reading, mixed traffic and the looped board at start offsets of 0, 3,600 and 7,200 ns between the boards and between channels, skews of 0, 16 and 32 blocks, two lane orders and three Verilator seeds, 512 KB a direction each, six at a time from one build, and one run with every response held 12,000 ns (`+tag_return_delay_ns=N`) that must fail with its pool figure up. `flow/rate_matrix.py summary` prints one table and a closing count.
+
 ## Status
+
+Release 1.4 has not passed. Its first `make release`, of commit 1940607 on a clean clone, was cut short before its coverage, 2 MB rate, host, netlist, crossing and bitstream steps ended, and its rate matrix failed: mixed traffic falls to 2.649 Gb/s in the window (runs/2026-12-23-release-1.4-partial/README.md, known issues 33 and 38). That commit holds eight memory tags with the buffers that follow and the new channel pick, the target's registered read-reply output, the first SDRAM initialization deadline, the delay hold against link-up, the rate matrix, `top_rate_mixed` and the split top-level build; later commits change only tests, the top-level build's optimization flag and the documents. The figures below come from release 1.3 unless a row names the first 1.4 run.
 
 Release 1.3 is commit c0ea2ae, on which `make release` ran from a clean clone with an empty build folder and passed every step (runs/2026-12-23-release-1.3/README.md). Every clock is met on all four seeds with every margin aim met: the core at 63.66 to 67.18 MHz and the left receive lanes at 120.16 to 128.62 MHz. Against the first release 1.3 run (e3b853e, runs/2026-12-22-release-1.3/README.md) it takes a write's tag only after its payload is staged, which brought the host program's 2 MB rate run from 2.888 to 3.020 Gb/s each way, holds the receive reset flops in their lane regions, and takes the link state into the initiator through a register. `make release` also passed every step on d78d0e4, the same design without that register, whose core missed the 15% aim on two seeds (55.40 and 55.58 MHz). Later commits change only the documents and the run records. Release 1.2 was commit 9ce5af9, release 1.1 commit 092d483 and release 1.0 commit f4f0950. Run records are under `runs/`.
 
 | Requirement or check | State | Figure and run |
 |---|---|---|
-| Whole image builds, synthesizes and packs for LFE5U-85F-8BG756 | met | 38,912 LUT4 and carry cells, 36,062 FF, 168 DP16KD on seed 1 (release 1.3, c0ea2ae) |
-| Every clock meets its constraint on the committed seed and at least one other | met on 4 of 4 seeds | every clock met on seeds 1 to 4 (release 1.3, c0ea2ae), with the aims of 15% in hand on the core and 5% on every lane clock met on every seed: core 63.66 to 67.18 MHz, left receive lanes 120.16 to 128.62 MHz, right receive lanes 112.88 to 132.86 MHz (known issue 22) |
+| Whole image builds, synthesizes and packs for LFE5U-85F-8BG756 | met | 39,671 LUT4 and carry cells, 36,317 FF, 174 DP16KD of 208 on seed 2 of the first 1.4 run (1940607); release 1.3 (c0ea2ae) 38,912, 36,062 and 168 |
+| Every clock meets its constraint on the committed seed and at least one other | met on 4 of 4 seeds in release 1.3; 3 of 4 ended in the first 1.4 run | every clock met on seeds 1 to 4 of release 1.3 (c0ea2ae) with every aim: core 63.66 to 67.18 MHz, left receive lanes 120.16 to 128.62 MHz, right 112.88 to 132.86 MHz (known issue 22). First 1.4 run (1940607): seeds 2 to 4 met every clock with every aim, core 64.38 to 69.18 MHz, lanes at least 124.29 MHz; seed 1 had not ended (known issue 38) |
 | Hold on every clock | no violation reported | 0 violations on seeds 1 to 4 (release 1.3, c0ea2ae), nextpnr-ecp5 0.11.1 (known issue 1) |
-| Place and route time | met | placement 370 to 455 s and routing 713 to 1,881 s a seed beside the other release steps, longest seed 2,336 s against the 45-minute aim (release 1.3, c0ea2ae; known issue 19) |
+| Place and route time | not met in the first 1.4 run | 3,222 to 3,540 s of routing a seed on a machine loaded at 25 to 53 (first 1.4 run, 1940607), against 713 to 1,881 s in release 1.3 (c0ea2ae) and the 45-minute aim (known issues 19 and 38) |
 | No edge clock on general routing; every clocking primitive on its planned site | met | every seed of release 1.3 (c0ea2ae) |
 | Every port has its pin and I/O standard | met | release steps `constraints` and `pin-table` |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met | 185 crossings listed, each bounded in the routed delays of all four seeds (release 1.3, c0ea2ae) |
@@ -71,7 +75,7 @@ Release 1.3 is commit c0ea2ae, on which `make release` ran from a clean clone wi
 | Bond accepts any permutation and up to 32 blocks of skew | met | `top_bringup_perm`: identity, reversed and 8 random permutations |
 | 4 KB writes read back byte-exact, one at the last 4 KB of 256 MB | met | `top_dma_4k` |
 | A square-wave lane locks its headers and stays out of the bond | met | `top_square_wave` |
-| 2.9 Gb/s of payload each way for writes and for reads, every byte compared | met | release 1.3 (c0ea2ae): 2 MB each way in `top_rate_write`, `top_rate_read` and `top_both_read`, and 2 MB on the looped board in `loop_rate_write` and `loop_rate_read`; lowest window 3.009 Gb/s, lowest end-to-end 2.989 Gb/s |
+| 2.9 Gb/s of payload each way for writes and for reads, every byte compared | met in release 1.3; mixed traffic not met | release 1.3 (c0ea2ae): 2 MB each way in `top_rate_write`, `top_rate_read`, `top_both_read`, `loop_rate_write` and `loop_rate_read`, lowest window 3.009 Gb/s, lowest end-to-end 2.989 Gb/s. Rate matrix of the first 1.4 run (1940607, 512 KB a direction): writes, reads, both sides reading and the looped board at 3.008 Gb/s or more in every window, mixed traffic down to 2.649 Gb/s; `top_rate_mixed` at 2 MB had not ended (known issues 5 and 33) |
 | Loss ends commands with an error; relock and payload within 100 us, no host action | met | `top_relock_budget`: 82.2 to 88.0 us from the clock's return to the first payload; `top_lane_loss` and `top_lane_loss_short`: 63.9 to 76.1 us from a lane's return to the first write frame at the peer's target, with the clock present (release 1.0 coverage run and commit 1d3cf5a); every top-level test passed again in the coverage step of release 1.1 |
 | A lost response times out, its tag stays retired, the late copy is discarded | met | `top_timeout` |
 | Control frames in mid-traffic: peer register access, counter snapshot, peer lane counters, re-init, remote reset | met | `top_control_frames` |
@@ -82,8 +86,8 @@ Release 1.3 is commit c0ea2ae, on which `make release` ran from a clean clone wi
 | Per-lane payload checker: pattern mode, checkers, counters, pattern RAMs | met | `top_pattern`: 17 periods each way and both at once, every lane 8,568 bytes compared, 0 differ, 0 missing, 0 misrouted, as the reference model predicts; `top_pattern_errors`, `_lane_loss`, `_traffic`, `_race`, `_misrouted`, `_reset`, `_link_hold`, `_cut_frame` and `top_pattern_short` in CI (runs/2026-12-22-payload-checker.md) |
 | Pattern mode leaves link-up without timeout, re-init or relock | met | `top_pattern_traffic`, `top_pattern_link_hold`, `top_pattern_cut_frame`; known issue 21 |
 | Out-of-context timing of every unit the checker changed, a third in hand | met | lane unit 149.77 to 186.46 MHz at 133, bond 147.69, scheduler 109.96, bond at the die sides 71.01, register bank 122.46 MHz at 67 (runs/2026-12-22-payload-checker.md) |
-| The review cases | met | every row of doc/design_review.rst names its test, rows 27 to 35 the payload checker's and the FIFO reset's |
-| Protocol models | met | message model with cut frames in three settings, 1,087,534, 716,294 and 986,361 states in 134, 96 and 140 s, and the tag pipeline, 126,441 states in 43 s (runs/2026-12-22-message-model-abort.md) |
+| The review cases | met, except row 53's rate runs | every row of doc/design_review.rst names its test; rows 53 to 59 come from the release 1.4 plan, and row 53's mixed-traffic rate runs miss 2.9 Gb/s (known issue 33) |
+| Protocol models | met | tag pipeline with the write staging step and the pick, 2,214,588 states in 160 s and its timer run 219,616 states in 15 s; message model with the tag as a value in three settings, 1,115,738, 716,294 and 1,010,799 states in 126, 85 and 116 s; 14 planted faults caught (`make model` of commit ee7b3ff, known issue 17) |
 | Planted faults in CI | met | 13 of 13 caught, faults 9 to 12 in the memory engine and 13 in the initiator's slot rule (`.ci/run` of c0ea2ae) |
 | Line coverage of rtl/ by the top-level tests, 90% | met | 94.7% of 2,929 lines with every top-level test except the full-rate and host program runs, 58 runs passed (release 1.3, c0ea2ae; known issue 4) |
 | Netlist smoke test and pattern session | met | `top_bringup_perm` on the reversed cable and `top_pattern_pins` pass with both boards on the synthesized netlist, and all 4 wire captures agree with the reference model (release 1.3, c0ea2ae; known issue 2) |
@@ -96,10 +100,13 @@ Release 1.3 is commit c0ea2ae, on which `make release` ran from a clean clone wi
 | Memory engine and traffic meter in the board register window | met | memory engine suite (72 passed), `top_mem_engine_short` in CI and `top_mem_engine` (2 MB fill 5.29 ms, check 5.25 ms, one inverted byte found once at its word, a DMA copy to the last 2 MB below 256 MB equal, the same check without the copy reporting every differing byte); engine out of context 118.7 MHz at 67 MHz (commit 0e683c4) |
 | Host program `c2c_host`: transport, protocol, operations | met in simulation | host suite (25 passed, with recorded streams, the register map against the RTL and the pattern word against the RTL), `host_bench_session`, `host_loop_remote_reset` and `host_eye_scan` (taps 60 to 90) in CI, `host_fault_injector` (96 operations, 0 wrong values); the full scan through the host program found the model's centres on every lane (39 33 86 74 61 96 49 91) and its list was packed and read back (release 1.3, c0ea2ae). Not run on a bench (known issue 28) |
 | Window rate of 2.9 Gb/s each way from the host program alone (`host_rate`) | met | 3.020 Gb/s each way in the host's window, within 0.05% of the testbench's own count, 2 MB each way filled, moved and checked from the host program with no byte differing (release 1.3, c0ea2ae); 2.888 Gb/s in the first 1.3 run, before a write's tag was taken after staging (known issue 33) |
-| A write's tag taken after its payload is staged, with the initiator out of context a third in hand | met | memory unit suite 32 passed with five staging cases and six bench faults; planted fault 13; initiator 76.03 MHz out of context at 67 MHz (c0ea2ae, seed 1, run by hand with the commands of `flow/ooc/memhost/run.sh`); runs/2026-12-23-write-tag-after-staging.md |
+| Eight memory tags, the channel pick, the units out of context a third in hand | met | memory unit suite with the eight-tag, pick, staging-finding, 1 KB reply and reset cases (40 passed in `make test` of the merged main before the last test additions), framer suite 25 passed with `rx_bound`; out of context at 67 MHz: initiator 90.33 MHz, framers 101.44 MHz, target 126.60 MHz with its read-reply output registered (runs/2026-12-23-eight-tags.md, runs/2026-12-23-target-reply-register.md) |
 | Looped board | met | `loop_bringup`, `loop_dma_4k`, `loop_control`, `loop_pattern` in CI; `loop_cable_pull` relinks and delivers within 81.5 to 97.1 us of the cable's return; `loop_rate_write` and `loop_rate_read` 3.021 Gb/s window (release 1.3, c0ea2ae); `loop_eye_scan_short` in the coverage step |
 | A board configured while its peer runs | met | `top_peer_late_start` in five variants: link up 39.1 to 46.6 us after the late board's forwarded clock, first frame at its target at 72.4 us, no receive tap moved, a 4 KB write and read issued at link-up finish byte-exact after waiting for the first SDRAM initialization (coverage step of release 1.3, c0ea2ae) |
-| CI from a clean checkout within 20 minutes | met | 1,055 s (17.6 minutes), `802 passed, 0 failed` (`.ci/run` on a clean clone of d78d0e4 with an empty HOME and build folder and nothing beside it); c0ea2ae 1,194 s with the same count beside the release run, and b16f6a4 1,141 s with the same count and nothing beside it (known issue 34) |
+| CI from a clean checkout within 20 minutes, aim 15 | not shown on the final commit | `.ci/run` of the split build on a clean clone with an empty HOME: `804 passed, 0 failed` in 1,691 s beside a release run (load 28 to 40); release 1.3's d78d0e4 took 1,055 s with nothing beside it (known issue 34) |
+| First SDRAM initialization ends at one deadline | met | `tb_sdram_deadline` in the board suite at the real 400 us; `top_sdram_held_reset` (`more`): every request to a board whose SDRAM is held in reset from configuration ends with an error 0.7 to 26.9 us after the deadline, the link stays up, traffic is exact after the release; five late-start variants passed (known issues 27 and 39) |
+| No tap moves under a live link; the delay hold against link-up | met | `tb_rx_delay` cases in the board suite and `top_delay_linkup` (`more`), with the DELAYF control check seen to fire when the hold is left out (known issue 6) |
+| Host reset in a board-window operation; peer LINK_CTRL write on the looped board; pattern blip during full-rate reads | met | `top_reset_host_window`, `loop_link_ctrl+loop`, `top_pattern_blip_read` (`more`; known issues 30, 32 and 36) |
 
 `.ci/run` on a clean clone of commit 9ce5af9 with an empty HOME and an empty build folder ended with `671 passed, 0 failed` in 729 s (12 minutes), beside the release run of the same commit (release 1.2 record).
 
@@ -111,7 +118,7 @@ Each entry says what is missing or weak and why.
 2. The netlist smoke test runs the netlist before placement without delays in two-state Verilator, so it shows neither timing nor unknown values, and it reads each board only at its pins, so DQ contention between the FPGA and the SDRAM is not seen there. The tests that reach inside the design (the domain resets, lane loss, timeout, control frames, first cycle, ECC and most pattern tests among them) are left out of the gate-level build. Its pattern session, `top_pattern_pins`, loads every pattern word through the host and runs one direction only. Its power-up wait is a fixed 65,536 oscillator cycles, which would go wrong without warning if the RTL's power-on count changed.
 3. The four-state run uses its own bench of one looped image (`tb/xprop/tb_xprop.sv`), because Icarus 13 cannot compile the top testbench. It now comes up from power-up alone with the receive clock started late and early, but the TX lane clocks start with the board's edge-clock sequence, about 0.6 us after the core reset, and the bench cannot start them earlier. Its pattern session loads most pattern words by backdoor. The proof of the FIFO unit reset shows reset safety and liveness unbounded, but the check that every entry read was written and keeps its value is bounded to 40 steps: abc pdr ran 15 and 24 minutes on it without closing.
 4. Line coverage is 94.7% of 2,929 lines in release 1.3 (c0ea2ae), but the SECDED encoder and decoder functions show low figures because Verilator counts the lines of a function called from combinational logic poorly, and they are exercised by every ECC test. The host program's runs (`host_*`) are not in the coverage build, because they need the sockets and a program beside the simulation, so the memory engine's lines are counted from `top_mem_engine` and its short form only.
-5. The full-length runs pass with little margin: the lowest figure is 2.935 Gb/s end to end (writes into A at 32 blocks of skew), 1.2% above the target, in release 1.1 as in 1.0. The writes pass through one staging engine, which stages about 3.07 Gb/s, 2% over the link. `top_rate_read` and `top_both_read` move the same traffic, and `top_both_read` adds one peer register read. Only one seed and one skew pattern are run, and the rate probes have not been checked against a planted fault.
+5. The 2 MB rate runs last passed in release 1.3 (c0ea2ae), lowest window 3.009 Gb/s and lowest end-to-end 2.989 Gb/s, 3.1% above the target. On the eight-tag pool the 2 MB write and read runs gave the same figures (runs/2026-12-23-eight-tags.md), but the release 1.4 rate step, with `top_rate_mixed` beside the five earlier runs, had not ended when the first release 1.4 run was cut short (runs/2026-12-23-release-1.4-partial/README.md), so `top_rate_mixed` has no 2 MB figure yet.
 6. The forwarded receive clock has no DELAYF, because on this package nextpnr routes that delay's output to the edge clock only over general routing. The data inputs' DELAYFs power up at the taps of the board's calibration list and can be loaded and stepped from the host while `link_up` is low, and the eye scan finds each lane's eye with the payload checker. Both committed lists still hold 40 taps on every input, which is not a measured value, so the two board images are identical. The bitstream step reads back one DEL_VALUE word per receive lane, 8 an image. The tap size (25 ps) and CFLAG at a range end are taken from the models, not from a board. A delay request now holds the link down from the core's grant to its end, and the host answers the write only after the grant (`top_delay_linkup`), but a hold granted while our `link_up` is low and the peer's is already up drops the peer's link, so the peer's outstanding commands end with an error. An RX_DELAY_CTRL write can wait up to 1,024 host cycles for the grant. `top_delay_linkup` depends on timing: in its run only one held write spanned the bond becoming ready, and a measurement at tap 127 holding off a ready link is tested in the board bench only. The grant's path into `link_up` is not registered.
 7. Every figure of the external interfaces is assumed. The USB inputs are taken on the rising edge behind 127-tap DELAYFs, and their smallest margin is the 0.74 ns hold at an assumed shortest tap of 20 ps; it closes down to 14.2 ps a tap. The phase between the two SDRAM clocks is not seen by nextpnr; the capture hop was read from an out-of-context run by hand (2.91 ns of 4.37 ns).
 8. The IDDRX2F and ODDRX2F bit order (Q0 and D0 earliest) could not be confirmed from a vendor waveform, and the simulation models were written on the same reading as the RTL, so a wrong reading would not show in simulation.
@@ -139,8 +146,10 @@ Each entry says what is missing or weak and why.
 30. On the looped board a remote reset advances GENERATION by 1, not 2 as between two boards. A peer write of 1 to LINK_CTRL re-inits the board's own link and always ends done with error, because the acknowledge is lost with the link (`loop_link_ctrl`). `loop_cable_pull` delivers the first payload 81.5 to 97.1 us after the cable returns, which includes the host's re-issue, so little of the 100 us is left.
 31. The late-start runs are not in CI, because they need their own build of board B with the 20 ps list (about 8 minutes of compile). In the run where A starts late, A has no lane off tap 40. The first frame is measured at the late board's target, so it includes the running board's USB latency. A USB clock that starts after power-up needs one clock edge during the power-on reset in simulation, because Verilator applies the asynchronous set of the reset synchronizer on an edge.
 32. The board instances and the SDRAM trace blocks of `tb/tb_top.sv` are still written once per board. `top_reset_host_window` cuts delay operations, board reads, engine reads and MEM_CTRL writes with a host reset forced on the host reset net, because the reset command has no host bit. In simulation a reset that meets the edge raising MOVE left every stepped lane one step from its shadow count, which the interface now states, but that is a race between the forced net and the clock, not a measurement. Two runs of the same test in one build folder remove each other's results.
-33. The write rate depends on the phase in which the two directions' frames fall. In release 1.3's first run the host program's 2 MB run (`host_rate`) settled in a phase where almost every write acknowledge waited a whole request frame, the pool of tags ran out, and the window reached only 2.888 Gb/s, while `top_rate_write` on the same image reached 3.009 Gb/s (runs/2026-12-23-write-tag-after-staging.md). Taking a write's tag after staging fixed that run (3.020 Gb/s each way in release 1.3, c0ea2ae), but each rate run still tries one start order, one seed and one skew pattern, so other phases are not searched.
-34. CI has little time in hand against its 20-minute aim: `.ci/run` of d78d0e4 took 1,055 s (17.6 minutes) on a clean clone with nothing beside it. The top-level suite sets that time. Its testbench build takes about 480 s, most of it compiling one generated file that holds every test task as a single coroutine, and its longest run, the host program's short eye scan, about 555 s. The other top-level tests run six at a time beside it, longest first, so a longer eye scan or a slower build adds directly to the CI time.
+33. The rate depends on the phase in which the two directions' frames fall. The rate matrix of the first release 1.4 run (commit 1940607, 45 runs of 512 KB over start offsets, skews, lane orders and three seeds) kept every window of writes, reads, both sides reading and the looped board at 3.008 Gb/s or more, but mixed traffic (two channels writing and two reading on each board) fell to 2.649 Gb/s in the window, with all eight tags held and a channel waiting in 58 to 75% of the cycles. The pool, not the link, sets the mixed rate, although the specification's arithmetic gives 3.14 Gb/s at worst, so some wait of the mixed lifetime is longer than its table allows; which one was not found. Five other matrix rows fail only the test's own end-to-end bar at 512 KB, which the matrix should not apply at that size, and the matrix summary misread its planted run, whose log shows the delay caught (window 2.720 Gb/s, pool wait up about 9.6 points). The 1 KB commands (`top_rate_1k`) were not run.
+34. CI has not been measured with nothing beside it on the final commit. The top-level build now runs every test call in a fork of its own, so Verilator compiles each test as its own coroutine instead of one function of 177,000 lines (C++ build CPU 2,088 s down to 921 s at -Os, largest file 799 s down to 212 s), and its fast path is compiled at -O2, which runs `top_smoke` in 44.5 s of CPU against 56.5 s. `.ci/run` on a clean clone of that change with an empty HOME gave `804 passed, 0 failed` in 1,691 s beside a release run and six rate simulations (load 28 to 40), against 3,656 s for the top-level suite of e970b8f at a similar load, where the host program's short eye scan ran into its 1,800 s real-time limit. The eye scan (941 s under that load) is still the longest CI test. A check run of the merged main beside the release (load 40 to 53) failed two suites on their time limits only: the bounded FIFO entries proof and the SDRAM bridge bench (`tb_sdram ran to its end`); the same suites passed on the merged main in an earlier run at lower load (817 passed, 0 failed). The 15-minute aim is not shown.
 35. Some memory unit tests rest on bench choices. `rx_bound` takes its bound from the specification's rule (2 x 8 + 2) rather than the RTL, and holds the frames still streaming after a bond loss with data-ready low. `control_while_write_waits` bounds only how soon the control request is posted (16 cycles). `core_reset_staging` does not check whether done or error pulse at the reset, which the specification does not say. `replies_1k_together` needs at least one reply still waiting when a tag is reissued, so a change of bench timing could trip it without a fault. The target's gap-free reply payload is checked with its data-ready held high only, and its ECC reports, one cycle later since the read-reply buffer output is registered, are not tested at subsystem level.
 36. `top_pattern_blip_read` reads in both directions but writes nothing, so at most 4 of the RX frame buffer's slots were in use, and the buffer bound with peer writes beside replies is tested only in the framer unit suite. Its slot probe reads framer RX signals by name and will break the build if they are renamed.
 37. `duplicates` lists 311 same-shape pairs over the project's own files (it prints at most 200, so the rest came from runs per folder, and it does not read `.svh`, so the top-level tests were checked as copies). The OOC report check and the payload checker benches' tally were merged. The pairs that stay are port lists and instance maps between RTL units and their stand-ins, OOC harnesses and bench models, per-lane blocks inside one unit, the setup and tally lines of each suite script, separate cases of one bench, the pattern word function copied in four benches (one include would serve them), tb/sdram_model.sv beside the memory-path bench's own SDRAM model, and the host program's eye scan and trace decode written again in their tests on purpose.
+38. The first release 1.4 run (runs/2026-12-23-release-1.4-partial/README.md) did not end: seed 1, the 2 MB rate runs, the host program's runs, coverage, the netlist smoke test, crossings and the bitstream had not ended when it was cut short, and its four-state step timed out at its 900 s limit under load and passed when run again. Seeds 2 to 4 met every clock with every margin aim (core 64.38 to 69.18 MHz, lanes at least 124.29 MHz) and routed in 3,222 to 3,540 s, two to three times release 1.3's times on a more loaded machine, so the place-and-route limit is now two hours. The delay hold's two new crossings (187 in all) have not been bounded in routed delays.
+39. The late-start and calibrated power-up runs were not run after the delay hold joined `link_up`; they were run after the first SDRAM initialization deadline (all five late-start variants passed).

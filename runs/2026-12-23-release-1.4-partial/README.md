@@ -1,0 +1,65 @@
+# Release 1.4, first run (not complete)
+
+`make release` was started at 12:23 on a clean clone of commit 1940607 with an empty build folder. That commit holds the eight-tag pool, the channel pick, the target's registered read-reply output, the first SDRAM initialization deadline, the delay hold against link-up, the rate matrix and `top_rate_mixed`, and the split top-level build. Later commits change only tests, the top-level build's optimization flag and the documents. The run had not ended when this record was written at 14:05, because the coverage build and the 2 MB rate runs were still going beside the seeds, with CI runs and other simulations on the machine (load 25 to 53 on 15 cores). So release 1.4 has not passed. This record gives the steps that had ended.
+
+| Step | Result |
+|---|---|
+| constraints | PASS |
+| pin-table | PASS |
+| seeds | seeds 2, 3 and 4 ended, every clock met with every aim; seed 1 still routing after 4,098 s |
+| rate-matrix | FAIL: 31 of 46 rows passed (below) |
+| xprop | FAIL in the release at its 900 s limit (both full runs timed out at about 23% of a core each); rerun beside the seeds on the same clone: PASS, link up from power-up in 2 runs, pattern session exact on 8 lanes in each, 3 of 3 planted unknowns caught |
+| rate, host, coverage, netlist-smoke, crossings, bitstream | not ended |
+
+## Seeds
+
+| Clock | Constraint | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| clk_core | 50 MHz | 65.63 | 69.18 | 64.38 |
+| clk_rx_left | 100 MHz | 129.28 | 128.87 | 126.76 |
+| clk_rx_right | 100 MHz | 133.26 | 124.29 | 134.68 |
+| clk_tx_left | 100 MHz | 148.94 | 141.92 | 139.16 |
+| clk_tx_right | 100 MHz | 143.66 | 136.80 | 135.03 |
+| clk_sdram | 143 MHz | 167.14 | 162.00 | 154.56 |
+| usb_clkout | 60 MHz | 95.40 | 106.81 | 101.03 |
+| clk25 | 25 MHz | 223.46 | 255.95 | 247.71 |
+| Placement | | 950 s | 1,233 s | 946 s |
+| Routing | | 3,222 s | 3,540 s | 3,253 s |
+
+No hold violation is reported on the three seeds. Resources on seed 2: 39,671 LUT4 and carry cells, 36,317 flip-flops, 174 DP16KD of 208. The core keeps 28.8 to 38.4% in hand and the lanes at least 24.3%. The worst core paths are the framer RX's drop flag from a consumer's read pointer (seed 2, 15.24 ns) and the trace read path (seed 4, 15.53 ns). Routing took two to three times as long as in release 1.3 (713 to 1,881 s), on a machine loaded about twice as heavily, so the two-hour place-and-route limit was set before this run. A trial of seeds 1 to 3 on commit e4cc10f (eight tags, before the delay hold and the target register) met every clock too, core 66.80 to 69.39 MHz.
+
+| Pool | Release 1.3 (c0ea2ae) | This run |
+|---|---|---|
+| Memory tags | 7 | 8, control tag 8 |
+| TX frame buffer | 8 slots | 9 slots |
+| RX frame buffer | 16 slots | 18 slots |
+| Target queue | 8 | 9 |
+| DP16KD | 168 | 174 |
+| LUT4 and carry cells, seed 1 / seed 2 | 38,912 | 39,671 |
+
+## Rate matrix
+
+`make rate_matrix` ran 45 runs of 512 KB a direction from one build, six at a time, and the planted response delay as run 46. The whole table is in `matrix_table.txt` (the summary of `flow/rate_matrix.py`). In short:
+
+| Traffic | Runs | Lowest window | Highest window | Pool wait (all tags held with a channel waiting) | Rows failed |
+|---|---|---|---|---|---|
+| writes | 9 | 3.008 | 3.061 | 0.0 to 1.3% | 1 |
+| reads | 9 | 3.009 | 3.213 | 99.8% | 1 |
+| both sides reading | 9 | 3.009 | 3.213 | 99.8% | 1 |
+| mixed | 9 | **2.649** | 3.094 | 57.7 to 74.6% | 9 |
+| looped board | 9 | 3.009 | 3.080 | 0.1 to 99.8% | 2 |
+
+- Mixed traffic misses 2.9 Gb/s in four runs' windows (2.649, 2.773, 2.811 and 2.888 Gb/s), and every mixed run failed its own end-to-end bar. Its pool figures show why: all eight tags are held with a channel waiting in 58 to 75% of the cycles, so the pool, not the link, sets the rate. The specification's arithmetic gives 3.14 Gb/s at worst for mixed traffic, so some wait in the mixed lifetime is longer than that table allows. It was not found.
+- The five other failed rows (runs 8, 18, 27, 43 and 45) pass the window bar and fail only the test's own end-to-end bar (2.861 to 2.897 Gb/s). At 512 KB that bar is not meant to apply, because the first and last round trips do not shrink with the size, but the runs still apply it. That is a fault of the matrix set-up.
+- The planted response delay (every response held 12,000 ns) did its work, but the matrix summary misread it. Its log shows windows of 2.721 and 2.720 Gb/s, the test failing below 2.9 Gb/s, and all eight tags held with a channel waiting in 9.6 and 10.6% of cycles against 0.0 and 0.0% in run 1:
+
+  ```
+  POOL top_rate_write board A: all 8 memory tags held 98.2% of 38566 core cycles, held with a channel waiting 9.6%, no tag for a waiting channel 9.6%, most held 8
+  RATE top_rate_write writes into A: window 2.720 Gb/s, end-to-end 2.620 Gb/s, 524288 bytes compared, 0 differ
+  ```
+
+  The summary printed "NOT CAUGHT, no window under the target, pool wait up 0.0 and 0.0 points", so it did not read that run's lines. Its cause was not found. The summary still failed overall, as it must on a planted run it cannot judge.
+
+## Not checked
+
+The 2 MB rate runs with `top_rate_mixed`, the host program's full eye scan and `host_rate`, coverage, the netlist smoke test and pattern session, crossings and the bitstream had not ended. Seed 1 had not ended. No placement picture was made for this run.
