@@ -45,10 +45,10 @@ RATE top_rate_read reads into A: window 3.020 Gb/s, end-to-end 2.993 Gb/s, 20971
 
 The window figure counts SDRAM write beats at the destination from a quarter to three quarters of the transfer. The end-to-end figure runs from the first go to the last done, as the host sees them (a go at its acknowledge, a done at the status read that shows it). Both must reach 2.9 Gb/s, and no byte may differ. Short runs are useful for the compare but not for the end-to-end figure, because the first and the last round trips do not shrink with the size. `+corrupt_byte=N` inverts byte N of the data that arrived before the compare, to show the compare failing, and the CI top-level suite does this on a 64 KB write.
 
-Probes bound into the design count, from the first go to the last done, how the initiator's eight memory tags are used, and each board gives one line, followed by the staging, target, speed bridge, SDRAM and TX figures of that board:
+Probes bound into the design count, from the first go to the last done, how the initiator's eight memory tags are used, and each board gives one line (here from a 512 KB run of the rate matrix, commit 1940607), followed by the staging, target, speed bridge, SDRAM and TX figures of that board:
 
 ```
-POOL top_rate_read board A: all 8 memory tags held 98.1% of 280661 core cycles, held with a channel waiting 98.0%, no tag for a waiting channel 98.0%, most held 8
+POOL top_rate_read board A: all 8 memory tags held 99.8% of 34066 core cycles, held with a channel waiting 99.8%, no tag for a waiting channel 99.8%, most held 8
 ```
 
 `flow/rate_summary.py` reads the logs and fails on a missing or unreadable log or line, a failed test, a direction under 2 MB, a figure under 2.9 Gb/s or a byte that differs.
