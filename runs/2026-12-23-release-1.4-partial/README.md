@@ -62,4 +62,4 @@ No hold violation is reported on the three seeds. Resources on seed 2: 39,671 LU
 
 ## Not checked
 
-The 2 MB rate runs with `top_rate_mixed`, the host program's full eye scan and `host_rate`, coverage, the netlist smoke test and pattern session, crossings and the bitstream had not ended. Seed 1 had not ended. No placement picture was made for this run.
+The 2 MB rate runs with `top_rate_mixed`, the host program's full eye scan and `host_rate`, coverage, the netlist smoke test and pattern session, crossings and the bitstream had not ended. Seed 1 had not ended. `placement_seed2.png` shows seed 2 coloured by unit (flow/placement_png.py).
