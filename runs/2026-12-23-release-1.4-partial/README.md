@@ -49,7 +49,15 @@ No hold violation is reported on the three seeds. Resources on seed 2: 39,671 LU
 | mixed | 9 | **2.649** | 3.094 | 57.7 to 74.6% | 9 |
 | looped board | 9 | 3.009 | 3.080 | 0.1 to 99.8% | 2 |
 
-- Mixed traffic misses 2.9 Gb/s in four runs' windows (2.649, 2.773, 2.811 and 2.888 Gb/s), and every mixed run failed its own end-to-end bar. Its pool figures show why: all eight tags are held with a channel waiting in 58 to 75% of the cycles, so the pool, not the link, sets the rate. The specification's arithmetic gives 3.14 Gb/s at worst for mixed traffic, so some wait in the mixed lifetime is longer than that table allows. It was not found.
+- Mixed traffic misses 2.9 Gb/s in four runs' windows (2.649, 2.773, 2.811 and 2.888 Gb/s), and every mixed run failed its own end-to-end bar. Its pool figures show why: all eight tags are held with a channel waiting in 58 to 75% of the cycles, so the pool, not the link, sets the rate. The specification's arithmetic gives 3.14 Gb/s at worst for mixed traffic, so some wait in the mixed lifetime is longer than that table allows. The probes of the worst run (run 29, 2.649 Gb/s into A) point at the memory port of the board that sends, not at the link. Board B sends A's read replies and its own write payloads, so its SDRAM carries both directions: it is busy with read and write beats 61.8% of its cycles and idle with no command 28.4%, while B's staging waits for its read command 27.6% of the core cycles and B's target for its memory command 16.6%, and B's speed bridge holds writes 99.3% of the time. B's TX then sends IDLE fill in 12.8% of its blocks with nothing offered by the framer in 13.4% of its rows. So in mixed traffic the staging and reply reads wait at the memory port, one command at a time per client, the tags stay out longer, and the pool fills. A fix was not tried.
+
+```
+board B staging: beats 35.6%, command waits 27.6%, first beat waits 28.3%, gaps 0.0%, header waits 8.4%; write work with staging idle 0.1%, behind staging 99.9%
+board B target: nothing released 40.1%, memory command waits 16.6%, write beats 42.7%, write beat stalls 0.1%
+board B bridge: write held 99.3%, command refused 0.0%
+board B SDRAM: 113080 cycles, read beats 28.2%, write beats 33.6%, other busy 1.5% (refresh 0.8%), idle with no command 28.4%, idle with a command waiting 8.2%
+board B TX: 4798 rows, markers 1.6%, IDLE fill 12.8% of blocks, framer with nothing offered 13.4%, request behind a response 21.8%, response behind a request 15.0%
+```
 - The five other failed rows (runs 8, 18, 27, 43 and 45) pass the window bar and fail only the test's own end-to-end bar (2.861 to 2.897 Gb/s). At 512 KB that bar is not meant to apply, because the first and last round trips do not shrink with the size, but the runs still apply it. That is a fault of the matrix set-up.
 - The planted response delay (every response held 12,000 ns) brought both windows under the target (2.720 and 2.721 Gb/s) and raised the pool wait by 9.6 and 10.6 points over run 1, but the summary asks for a rise of 20 points, so it judged the run NOT CAUGHT. The 20-point threshold was set without a measured planted run, and 10 points already separates the planted run from every write run of the matrix (at most 1.3%). It was left as it is, so the matrix's planted check fails as committed.
 
