@@ -25,8 +25,11 @@ TRAFFIC = ["top_rate_write", "top_rate_read", "top_both_read", "top_rate_mixed",
 
 # The planted run repeats the first write cell with every response held 12 us at the initiator.
 # That is longer than a frame period, so it caps each board at one 4 KB tag return per 12 us.
+# It must miss the target, and both pool figures of each board must rise over the clean cell:
+# the share of cycles with every tag held and the share with a channel waiting for a tag.
 PLANTED_DELAY_NS = 12000
-PLANTED_POOL_RISE = 20.0                    # points of "no tag for a waiting channel" over the clean cell
+PLANTED_HELD_RISE = 25.0
+PLANTED_WAIT_RISE = 4.0
 RUN_LIMIT_S = 3600
 
 
@@ -92,7 +95,7 @@ def judge(run, build):
     """The figures of one run and what is wrong with them."""
     path = Path(build) / run["dir"] / "sim.log"
     looped = run["test"].startswith("loop_")
-    result = {"window": {}, "end_to_end": {}, "wait": {}, "problems": []}
+    result = {"window": {}, "end_to_end": {}, "held": {}, "wait": {}, "problems": []}
     problems = result["problems"]
     try:
         lines = path.read_text().splitlines()
@@ -126,6 +129,7 @@ def judge(run, build):
             if match.group(1) != run["test"] or match.group(2) in result["wait"]:
                 problems.append(f"unexpected line '{line}'")
                 continue
+            result["held"][match.group(2)] = float(match.group(4))
             result["wait"][match.group(2)] = float(match.group(7))
 
     boards = ["A"] if looped else ["A", "B"]
@@ -153,6 +157,7 @@ def summary(runs, build, times):
     rows = []
     passed = failed = 0
     notes = []
+    failures = []
     judged = {}
     lowest = None
     for run in runs:
@@ -161,20 +166,25 @@ def summary(runs, build, times):
         problems = result["problems"]
         if run["planted_of"]:
             # a planted run must miss the target and show the late returns in the pool figure
-            clean = judged.get(run["planted_of"])
+            clean = judged.get(run["planted_of"], {"held": {}, "wait": {}})
             slow = [p for p in problems if "under" in p]
-            rises = [result["wait"].get(b, 0.0) - (clean["wait"].get(b, 100.0) if clean else 100.0)
-                     for b in ("A", "B")]
-            caught = bool(slow) and all(rise >= PLANTED_POOL_RISE for rise in rises)
+            held = [result["held"].get(b, 0.0) - clean["held"].get(b, 100.0) for b in ("A", "B")]
+            wait = [result["wait"].get(b, 0.0) - clean["wait"].get(b, 100.0) for b in ("A", "B")]
+            caught = (bool(slow) and min(held) >= PLANTED_HELD_RISE and min(wait) >= PLANTED_WAIT_RISE)
             verdict = "caught" if caught else "NOT CAUGHT"
-            notes.append(f"run {run['id']}, every response held {PLANTED_DELAY_NS} ns: {verdict}, "
-                         f"{'; '.join(slow) or 'no window under the target'}, pool wait up "
-                         f"{' and '.join(f'{rise:.1f}' for rise in rises)} points on run {run['planted_of']}")
+            note = (f"run {run['id']}, every response held {PLANTED_DELAY_NS} ns: {verdict}, "
+                    f"{'; '.join(slow) or 'no window under the target'}, against run {run['planted_of']} "
+                    f"every tag held up {held[0]:.1f} and {held[1]:.1f} points (at least {PLANTED_HELD_RISE:.0f}), "
+                    f"pool wait up {wait[0]:.1f} and {wait[1]:.1f} points (at least {PLANTED_WAIT_RISE:.0f})")
+            notes.append(note)
+            if not caught:
+                failures.append(note)
             ok = caught
         else:
             ok = not problems
             for problem in problems:
                 notes.append(f"run {run['id']}: {problem}")
+                failures.append(notes[-1])
             if result["window"]:
                 low = min(result["window"].values())
                 lowest = low if lowest is None else min(lowest, low)
@@ -194,8 +204,7 @@ def summary(runs, build, times):
     for note in notes:
         print(f"  {note}")
     if failed:
-        first = next((note for note in notes if "NOT CAUGHT" in note or "planted" not in note), notes[0] if notes else "")
-        print(f"FAIL rate matrix: {failed} of {len(runs)} rows failed, first: {first}")
+        print(f"FAIL rate matrix: {failed} of {len(runs)} rows failed, first: {failures[0]}")
     else:
         print(f"PASS rate matrix: {passed} rows, lowest window {lowest:.3f} Gb/s against {TARGET_GBPS}")
     print(f"{passed} passed, {failed} failed")

@@ -111,7 +111,7 @@ task automatic loop_rate_run(input bit read);
            kind, window, end_to_end, bytes, differ);
   claim(last_go < first_done, "every channel started before any ended");
   claim(rate_window_beats[A] > 0, "the window closed before the transfers ended");
-  claim(window >= RATE_TARGET_GBPS && end_to_end >= RATE_TARGET_GBPS,
+  claim(window >= RATE_TARGET_GBPS && (bytes < END_TO_END_BYTES || end_to_end >= RATE_TARGET_GBPS),
         $sformatf("%s at %.3f Gb/s in the window and %.3f Gb/s end to end, at least %.1f", kind, window, end_to_end,
                   RATE_TARGET_GBPS));
   claim(differ == 0, $sformatf("%0d of %0d bytes of the %s differ from their source", differ, bytes, kind));

@@ -1,6 +1,9 @@
 // Full-length rate runs with every channel of both boards busy and every byte compared at its destination.
 localparam real RATE_TARGET_GBPS = 2.9;
 localparam real LINK_1K_GBPS = 2.918;       // 1 KB frames with both sides sending
+// The end-to-end figure is judged from 2 MB a direction up, because the first and the last round
+// trips do not shrink with the size.
+localparam longint END_TO_END_BYTES = 2 * 1024 * 1024;
 
 // shared with the forked channel and window processes
 int      rate_channels;
@@ -356,7 +359,7 @@ task automatic rate_run(input logic [3:0] reads, input bit peer_probe, input int
       if (last_go >= first_done)
         fail($sformatf("a channel into %s ended at %t before the last one started at %t",
                        board_name(destination), first_done, last_go));
-      if (window < RATE_TARGET_GBPS || end_to_end < RATE_TARGET_GBPS)
+      if (window < RATE_TARGET_GBPS || (bytes >= END_TO_END_BYTES && end_to_end < RATE_TARGET_GBPS))
         fail($sformatf("%s into %s below %.1f Gb/s", kind, board_name(destination), RATE_TARGET_GBPS));
     end
     if (rate_window_beats[destination] == 0)

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off scripts on small designs and on altered reports: crossings, coverage, seeds, hold, rates, release benches.
+# Sign-off scripts on small designs and on altered reports: crossings, coverage, seeds, hold, rates, rate matrix, release benches.
 set -u
 cd "$(dirname "$0")/../../.."
 
@@ -253,6 +253,21 @@ refuse rate_unparsed_pool "unparsed line 'POOL top_rate_write board A" \
   $RATE_SUMMARY $RATE_CASES/unparsed_pool/top_rate_write/sim.log
 refuse rate_no_log "cannot read" $RATE_SUMMARY "$WORK/rate_absent/top_rate_read/sim.log"
 
+# RATE MATRIX SUMMARY
+# The RATE, POOL and TEST lines of matrix runs 1, 10, 35, 37 and 46 on seven tags, taken from
+# their logs by grep. The bad sets are run 35 as it ran (mixed traffic under 2.9 Gb/s) and good
+# logs with one line dropped, or with run 1's lines in place of the planted run's.
+MATRIX_CASES=$CASES/rate_matrix
+MATRIX="python3 flow/rate_matrix.py summary"
+accept matrix_good $MATRIX --build $MATRIX_CASES/good --runs 1,10,37
+accept matrix_planted $MATRIX --build $MATRIX_CASES/good --runs 1,46
+refuse matrix_slow "run 35: window into B at 2.878 Gb/s, under 2.9" $MATRIX --build $MATRIX_CASES/slow --runs 35
+refuse matrix_no_pool "run 1: no POOL line of board B" $MATRIX --build $MATRIX_CASES/no_pool --runs 1
+refuse matrix_no_rate "run 37: no RATE line into A" $MATRIX --build $MATRIX_CASES/no_rate --runs 37
+refuse matrix_no_log "run 10: no log" $MATRIX --build $MATRIX_CASES/no_pool --runs 10
+refuse matrix_planted_missed "run 46, every response held 12000 ns: NOT CAUGHT" \
+  $MATRIX --build $MATRIX_CASES/planted_missed --runs 1,46
+
 # CALIBRATION LIST
 CALIBRATION="python3 flow/calibration.py"
 accept calibration_good $CALIBRATION check $CASES/calibration/good.txt
@@ -390,7 +405,8 @@ gate_lint() {
   fi
 }
 accept tb_top_gate_level gate_lint +define+TB_NO_PROBES
-refuse tb_top_gate_level_probes "Can't find definition of 'u_sdram'" gate_lint
+# the rate probes size their tag counts from the design package, so the lint stops there first
+refuse tb_top_gate_level_probes "Package/class for ':: reference' not found: 'c2c_pkg'" gate_lint
 accept tb_xprop_builds iverilog -g2012 -s tb_xprop -o "$WORK/tb_xprop.vvp" rtl/subsystem/c2c_pkg.sv \
   rtl/subsystem/*/*.sv rtl/subsystem/c2c_subsystem.sv rtl/board/*.sv tb/models/ecp5/*.sv tb/sdram_model.sv \
   tb/usb_fifo_model.sv tb/xprop/xprop_watch.sv tb/xprop/tb_xprop.sv
