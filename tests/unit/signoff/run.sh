@@ -410,8 +410,7 @@ gate_lint() {
   fi
 }
 accept tb_top_gate_level gate_lint +define+TB_NO_PROBES
-# the rate probes size their tag counts from the design package, so the lint stops there first
-refuse tb_top_gate_level_probes "Package/class for ':: reference' not found: 'c2c_pkg'" gate_lint
+refuse tb_top_gate_level_probes "Can't find definition of 'u_sdram'" gate_lint
 accept tb_xprop_builds iverilog -g2012 -s tb_xprop -o "$WORK/tb_xprop.vvp" rtl/subsystem/c2c_pkg.sv \
   rtl/subsystem/*/*.sv rtl/subsystem/c2c_subsystem.sv rtl/board/*.sv tb/models/ecp5/*.sv tb/sdram_model.sv \
   tb/usb_fifo_model.sv tb/xprop/xprop_watch.sv tb/xprop/tb_xprop.sv
