@@ -9,7 +9,8 @@
 | seeds | seeds 2, 3 and 4 ended, every clock met with every aim; seed 1 still routing after 4,098 s |
 | rate-matrix | FAIL: 31 of 46 rows passed, 4,974 s (below) |
 | xprop | FAIL in the release at its 900 s limit (both full runs timed out at about 23% of a core each); rerun beside the seeds on the same clone: PASS, link up from power-up in 2 runs, pattern session exact on 8 lanes in each, 3 of 3 planted unknowns caught |
-| rate, host, coverage, netlist-smoke, crossings, bitstream | not ended |
+| netlist-smoke | FAIL: the netlist build timed out at its 5,400 s limit (it took 2,244 s in release 1.3) |
+| rate, host, coverage, crossings, bitstream | not ended |
 
 ## Seeds
 
@@ -70,4 +71,4 @@ The release's own matrix step ended in 4,974 s with `FAIL rate matrix: 15 of 46 
 
 ## Not checked
 
-The 2 MB rate runs with `top_rate_mixed`, the host program's full eye scan and `host_rate`, coverage, the netlist smoke test and pattern session, crossings and the bitstream had not ended. Seed 1 had not ended. `placement_seed2.png` shows seed 2 coloured by unit (flow/placement_png.py).
+The 2 MB rate runs with `top_rate_mixed`, the host program's full eye scan and `host_rate`, coverage, crossings and the bitstream had not ended, and the netlist smoke test and pattern session did not run because their build timed out. Seed 1 had not ended. `placement_seed2.png` shows seed 2 coloured by unit (flow/placement_png.py).
