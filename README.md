@@ -150,6 +150,6 @@ Each entry says what is missing or weak and why.
 34. CI has not been measured with nothing beside it on the final commit. The top-level build now runs every test call in a fork of its own, so Verilator compiles each test as its own coroutine instead of one function of 177,000 lines (C++ build CPU 2,088 s down to 921 s at -Os, largest file 799 s down to 212 s), and its fast path is compiled at -O2, which runs `top_smoke` in 44.5 s of CPU against 56.5 s. `.ci/run` on a clean clone of that change with an empty HOME gave `804 passed, 0 failed` in 1,691 s beside a release run and six rate simulations (load 28 to 40), against 3,656 s for the top-level suite of e970b8f at a similar load, where the host program's short eye scan ran into its 1,800 s real-time limit. The eye scan (941 s under that load) is still the longest CI test. A check run of the merged main beside the release (load 40 to 53) failed two suites on their time limits only: the bounded FIFO entries proof and the SDRAM bridge bench (`tb_sdram ran to its end`); the same suites passed on the merged main in an earlier run at lower load (817 passed, 0 failed). The 15-minute aim is not shown.
 35. Some memory unit tests rest on bench choices. `rx_bound` takes its bound from the specification's rule (2 x 8 + 2) rather than the RTL, and holds the frames still streaming after a bond loss with data-ready low. `control_while_write_waits` bounds only how soon the control request is posted (16 cycles). `core_reset_staging` does not check whether done or error pulse at the reset, which the specification does not say. `replies_1k_together` needs at least one reply still waiting when a tag is reissued, so a change of bench timing could trip it without a fault. The target's gap-free reply payload is checked with its data-ready held high only, and its ECC reports, one cycle later since the read-reply buffer output is registered, are not tested at subsystem level.
 36. `top_pattern_blip_read` reads in both directions but writes nothing, so at most 4 of the RX frame buffer's slots were in use, and the buffer bound with peer writes beside replies is tested only in the framer unit suite. Its slot probe reads framer RX signals by name and will break the build if they are renamed.
-37. `duplicates` lists 311 same-shape pairs over the project's own files (it prints at most 200, so the rest came from runs per folder, and it does not read `.svh`, so the top-level tests were checked as copies). The OOC report check and the payload checker benches' tally were merged. The pairs that stay are port lists and instance maps between RTL units and their stand-ins, OOC harnesses and bench models, per-lane blocks inside one unit, the setup and tally lines of each suite script, separate cases of one bench, the pattern word function copied in four benches (one include would serve them), tb/sdram_model.sv beside the memory-path bench's own SDRAM model, and the host program's eye scan and trace decode written again in their tests on purpose.
+37. `duplicates` lists 311 same-shape pairs over the project's own files (it prints at most 200, so the rest came from runs per folder, and it does not read `.svh`, so the top-level tests were checked as copies). The OOC report check and the payload checker benches' tally were merged. The pairs that stay are port lists and instance maps between RTL units and their stand-ins, OOC harnesses and bench models, per-lane blocks inside one unit, the setup and tally lines of each suite script, separate cases of one bench, the pattern word function copied in four benches (one include would serve them), tb/sdram_model.sv beside the memory-path bench's own SDRAM model, and the host program's eye scan and trace decode written again in their tests on purpose. Against release 1.3 (e970b8f), `duplicates --change` lists 19 new pairs, none merged: the first SDRAM initialization bench repeats the memory engine bench's set-up and port wiring (28 lines), the memory unit bench repeats the shape of its new test cases in 16 runs, the testbench's planted response delay is written once per board, and the rest are short same-shape runs against RTL units, models and other benches.
 38. The first release 1.4 run (runs/2026-12-23-release-1.4-partial/README.md) did not end: seed 1, the 2 MB rate runs, the host program's runs, coverage, crossings and the bitstream had not ended when it was cut short, its netlist build timed out at 5,400 s, and its four-state step timed out at its 900 s limit under load and passed when run again. Seeds 2 to 4 met every clock with every margin aim (core 64.38 to 69.18 MHz, lanes at least 124.29 MHz) and routed in 3,222 to 3,540 s, two to three times release 1.3's times on a more loaded machine, so the place-and-route limit is now two hours. The delay hold's two new crossings (187 in all) have not been bounded in routed delays.
 39. The late-start and calibrated power-up runs were not run after the delay hold joined `link_up`; they were run after the first SDRAM initialization deadline (all five late-start variants passed).
