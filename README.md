@@ -57,7 +57,7 @@ POOL top_rate_read board A: all 8 memory tags held 99.8% of 34066 core cycles, h
 
 ## Status
 
-Release 1.4 has not passed. Its first `make release`, of commit 1940607 on a clean clone, was cut short before its coverage, 2 MB rate, host, netlist, crossing and bitstream steps ended, and its rate matrix failed: mixed traffic falls to 2.649 Gb/s in the window (runs/2026-12-23-release-1.4-partial/README.md, known issues 33 and 38). That commit holds eight memory tags with the buffers that follow and the new channel pick, the target's registered read-reply output, the first SDRAM initialization deadline, the delay hold against link-up, the rate matrix, `top_rate_mixed` and the split top-level build; later commits change only tests, the top-level build's optimization flag and the documents. The figures below come from release 1.3 unless a row names the first 1.4 run.
+Release 1.4 has not passed. Its first `make release`, of commit 1940607 on a clean clone, was cut short before its coverage, 2 MB rate, host, netlist, crossing and bitstream steps ended, and its rate matrix failed: mixed traffic falls to 2.649 Gb/s in the window (runs/2026-12-23-release-1.4-partial/README.md, known issues 33 and 38). That commit holds eight memory tags with the buffers that follow and the new channel pick, the target's registered read-reply output, the first SDRAM initialization deadline, the delay hold against link-up, the rate matrix, `top_rate_mixed` and the split top-level build; later commits change only tests, the rate matrix summary, the top-level build's optimization flag and the documents. The figures below come from release 1.3 unless a row names the first 1.4 run.
 
 Release 1.3 is commit c0ea2ae, on which `make release` ran from a clean clone with an empty build folder and passed every step (runs/2026-12-23-release-1.3/README.md). Every clock is met on all four seeds with every margin aim met: the core at 63.66 to 67.18 MHz and the left receive lanes at 120.16 to 128.62 MHz. Against the first release 1.3 run (e3b853e, runs/2026-12-22-release-1.3/README.md) it takes a write's tag only after its payload is staged, which brought the host program's 2 MB rate run from 2.888 to 3.020 Gb/s each way, holds the receive reset flops in their lane regions, and takes the link state into the initiator through a register. `make release` also passed every step on d78d0e4, the same design without that register, whose core missed the 15% aim on two seeds (55.40 and 55.58 MHz). Later commits change only the documents and the run records. Release 1.2 was commit 9ce5af9, release 1.1 commit 092d483 and release 1.0 commit f4f0950. Run records are under `runs/`.
 

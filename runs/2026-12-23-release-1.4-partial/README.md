@@ -1,6 +1,6 @@
 # Release 1.4, first run (not complete)
 
-`make release` was started at 12:23 on a clean clone of commit 1940607 with an empty build folder. That commit holds the eight-tag pool, the channel pick, the target's registered read-reply output, the first SDRAM initialization deadline, the delay hold against link-up, the rate matrix and `top_rate_mixed`, and the split top-level build. Later commits change only tests, the top-level build's optimization flag and the documents. The run had not ended when this record was written at 14:05, because the coverage build and the 2 MB rate runs were still going beside the seeds, with CI runs and other simulations on the machine (load 25 to 53 on 15 cores). So release 1.4 has not passed. This record gives the steps that had ended.
+`make release` was started at 12:23 on a clean clone of commit 1940607 with an empty build folder. That commit holds the eight-tag pool, the channel pick, the target's registered read-reply output, the first SDRAM initialization deadline, the delay hold against link-up, the rate matrix and `top_rate_mixed`, and the split top-level build. Later commits change only tests, the rate matrix summary, the top-level build's optimization flag and the documents. The run had not ended when this record was written at 14:05, because the coverage build and the 2 MB rate runs were still going beside the seeds, with CI runs and other simulations on the machine (load 25 to 53 on 15 cores). So release 1.4 has not passed. This record gives the steps that had ended.
 
 | Step | Result |
 |---|---|
