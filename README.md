@@ -57,16 +57,16 @@ POOL top_rate_read board A: all 8 memory tags held 99.8% of 34066 core cycles, h
 
 ## Status
 
-Release 1.4 has not passed. Its first `make release`, of commit 1940607 on a clean clone, was cut short before its coverage, 2 MB rate, host, netlist, crossing and bitstream steps ended, and its rate matrix failed: mixed traffic falls to 2.649 Gb/s in the window (runs/2026-12-23-release-1.4-partial/README.md, known issues 33 and 38). That commit holds eight memory tags with the buffers that follow and the new channel pick, the target's registered read-reply output, the first SDRAM initialization deadline, the delay hold against link-up, the rate matrix, `top_rate_mixed` and the split top-level build; later commits change only tests, the rate matrix summary, the top-level build's optimization flag and the documents. The figures below come from release 1.3 unless a row names the first 1.4 run.
+Release 1.4 has not passed. Its first `make release`, of commit 1940607 on a clean clone, was cut short before its coverage, 2 MB rate, host, crossing and bitstream steps ended, its netlist build timed out under load, its four seeds met every clock with every aim,, and its rate matrix failed: mixed traffic falls to 2.649 Gb/s in the window (runs/2026-12-23-release-1.4-partial/README.md, known issues 33 and 38). That commit holds eight memory tags with the buffers that follow and the new channel pick, the target's registered read-reply output, the first SDRAM initialization deadline, the delay hold against link-up, the rate matrix, `top_rate_mixed` and the split top-level build; later commits change only tests, the rate matrix summary, the top-level build's optimization flag and the documents. The figures below come from release 1.3 unless a row names the first 1.4 run.
 
 Release 1.3 is commit c0ea2ae, on which `make release` ran from a clean clone with an empty build folder and passed every step (runs/2026-12-23-release-1.3/README.md). Every clock is met on all four seeds with every margin aim met: the core at 63.66 to 67.18 MHz and the left receive lanes at 120.16 to 128.62 MHz. Against the first release 1.3 run (e3b853e, runs/2026-12-22-release-1.3/README.md) it takes a write's tag only after its payload is staged, which brought the host program's 2 MB rate run from 2.888 to 3.020 Gb/s each way, holds the receive reset flops in their lane regions, and takes the link state into the initiator through a register. `make release` also passed every step on d78d0e4, the same design without that register, whose core missed the 15% aim on two seeds (55.40 and 55.58 MHz). Later commits change only the documents and the run records. Release 1.2 was commit 9ce5af9, release 1.1 commit 092d483 and release 1.0 commit f4f0950. Run records are under `runs/`.
 
 | Requirement or check | State | Figure and run |
 |---|---|---|
 | Whole image builds, synthesizes and packs for LFE5U-85F-8BG756 | met | 39,671 LUT4 and carry cells, 36,317 FF, 174 DP16KD of 208 on seed 2 of the first 1.4 run (1940607); release 1.3 (c0ea2ae) 38,912, 36,062 and 168 |
-| Every clock meets its constraint on the committed seed and at least one other | met on 4 of 4 seeds in release 1.3; 3 of 4 ended in the first 1.4 run | every clock met on seeds 1 to 4 of release 1.3 (c0ea2ae) with every aim: core 63.66 to 67.18 MHz, left receive lanes 120.16 to 128.62 MHz, right 112.88 to 132.86 MHz (known issue 22). First 1.4 run (1940607): seeds 2 to 4 met every clock with every aim, core 64.38 to 69.18 MHz, lanes at least 124.29 MHz; seed 1 had not ended (known issue 38) |
+| Every clock meets its constraint on the committed seed and at least one other | met on 4 of 4 seeds in release 1.3 and in the first 1.4 run | every clock met on seeds 1 to 4 of release 1.3 (c0ea2ae) with every aim: core 63.66 to 67.18 MHz, left receive lanes 120.16 to 128.62 MHz, right 112.88 to 132.86 MHz (known issue 22). First 1.4 run (1940607): all four seeds met every clock with every aim, core 64.38 to 69.18 MHz, lanes at least 120.47 MHz, no hold violation (known issue 38) |
 | Hold on every clock | no violation reported | 0 violations on seeds 1 to 4 (release 1.3, c0ea2ae), nextpnr-ecp5 0.11.1 (known issue 1) |
-| Place and route time | not met in the first 1.4 run | 3,222 to 3,540 s of routing a seed on a machine loaded at 25 to 53 (first 1.4 run, 1940607), against 713 to 1,881 s in release 1.3 (c0ea2ae) and the 45-minute aim (known issues 19 and 38) |
+| Place and route time | not met in the first 1.4 run | 3,222 to 5,410 s of routing a seed on a machine loaded at 25 to 53 (first 1.4 run, 1940607), against 713 to 1,881 s in release 1.3 (c0ea2ae) and the 45-minute aim (known issues 19 and 38) |
 | No edge clock on general routing; every clocking primitive on its planned site | met | every seed of release 1.3 (c0ea2ae) |
 | Every port has its pin and I/O standard | met | release steps `constraints` and `pin-table` |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met | 185 crossings listed, each bounded in the routed delays of all four seeds (release 1.3, c0ea2ae) |
@@ -151,5 +151,5 @@ Each entry says what is missing or weak and why.
 35. Some memory unit tests rest on bench choices. `rx_bound` takes its bound from the specification's rule (2 x 8 + 2) rather than the RTL, and holds the frames still streaming after a bond loss with data-ready low. `control_while_write_waits` bounds only how soon the control request is posted (16 cycles). `core_reset_staging` does not check whether done or error pulse at the reset, which the specification does not say. `replies_1k_together` needs at least one reply still waiting when a tag is reissued, so a change of bench timing could trip it without a fault. The target's gap-free reply payload is checked with its data-ready held high only, and its ECC reports, one cycle later since the read-reply buffer output is registered, are not tested at subsystem level.
 36. `top_pattern_blip_read` reads in both directions but writes nothing, so at most 4 of the RX frame buffer's slots were in use, and the buffer bound with peer writes beside replies is tested only in the framer unit suite. Its slot probe reads framer RX signals by name and will break the build if they are renamed.
 37. `duplicates` lists 311 same-shape pairs over the project's own files (it prints at most 200, so the rest came from runs per folder, and it does not read `.svh`, so the top-level tests were checked as copies). The OOC report check and the payload checker benches' tally were merged. The pairs that stay are port lists and instance maps between RTL units and their stand-ins, OOC harnesses and bench models, per-lane blocks inside one unit, the setup and tally lines of each suite script, separate cases of one bench, the pattern word function copied in four benches (one include would serve them), tb/sdram_model.sv beside the memory-path bench's own SDRAM model, and the host program's eye scan and trace decode written again in their tests on purpose. Against release 1.3 (e970b8f), `duplicates --change` lists 19 new pairs, none merged: the first SDRAM initialization bench repeats the memory engine bench's set-up and port wiring (28 lines), the memory unit bench repeats the shape of its new test cases in 16 runs, the testbench's planted response delay is written once per board, and the rest are short same-shape runs against RTL units, models and other benches.
-38. The first release 1.4 run (runs/2026-12-23-release-1.4-partial/README.md) did not end: seed 1, the 2 MB rate runs, the host program's runs, coverage, crossings and the bitstream had not ended when it was cut short, its netlist build timed out at 5,400 s, and its four-state step timed out at its 900 s limit under load and passed when run again. Seeds 2 to 4 met every clock with every margin aim (core 64.38 to 69.18 MHz, lanes at least 124.29 MHz) and routed in 3,222 to 3,540 s, two to three times release 1.3's times on a more loaded machine, so the place-and-route limit is now two hours. The delay hold's two new crossings (187 in all) have not been bounded in routed delays.
+38. The first release 1.4 run (runs/2026-12-23-release-1.4-partial/README.md) did not end: the 2 MB rate runs (the looped ones gave 3.021 Gb/s), the host program's runs, coverage, crossings and the bitstream had not ended when it was cut short, its netlist build timed out at 5,400 s, and its four-state step timed out at its 900 s limit under load and passed when run again. All four seeds met every clock with every margin aim (core 64.38 to 69.18 MHz, lanes at least 120.47 MHz) and routed in 3,222 to 5,410 s, two to three times release 1.3's times on a more loaded machine, so the place-and-route limit is now two hours. The delay hold's two new crossings (187 in all) have not been bounded in routed delays.
 39. The late-start and calibrated power-up runs were not run after the delay hold joined `link_up`; they were run after the first SDRAM initialization deadline (all five late-start variants passed).

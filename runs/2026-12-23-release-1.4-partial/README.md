@@ -6,28 +6,29 @@
 |---|---|
 | constraints | PASS |
 | pin-table | PASS |
-| seeds | seeds 2, 3 and 4 ended, every clock met with every aim; seed 1 still routing after 4,098 s |
+| seeds | all four seeds met every clock with every aim; seed 1 routed in 5,410 s, inside the two-hour limit and over the earlier 90 minutes |
 | rate-matrix | FAIL: 31 of 46 rows passed, 4,974 s (below) |
 | xprop | FAIL in the release at its 900 s limit (both full runs timed out at about 23% of a core each); rerun beside the seeds on the same clone: PASS, link up from power-up in 2 runs, pattern session exact on 8 lanes in each, 3 of 3 planted unknowns caught |
 | netlist-smoke | FAIL: the netlist build timed out at its 5,400 s limit (it took 2,244 s in release 1.3) |
-| rate, host, coverage, crossings, bitstream | not ended |
+| rate | not ended at 14:21; the two looped 2 MB runs had given 3.021 Gb/s in the window each (end to end 2.995 and 2.992 Gb/s) |
+| host, coverage, crossings, bitstream | not ended |
 
 ## Seeds
 
-| Clock | Constraint | Seed 2 | Seed 3 | Seed 4 |
-|---|---|---|---|---|
-| clk_core | 50 MHz | 65.63 | 69.18 | 64.38 |
-| clk_rx_left | 100 MHz | 129.28 | 128.87 | 126.76 |
-| clk_rx_right | 100 MHz | 133.26 | 124.29 | 134.68 |
-| clk_tx_left | 100 MHz | 148.94 | 141.92 | 139.16 |
-| clk_tx_right | 100 MHz | 143.66 | 136.80 | 135.03 |
-| clk_sdram | 143 MHz | 167.14 | 162.00 | 154.56 |
-| usb_clkout | 60 MHz | 95.40 | 106.81 | 101.03 |
-| clk25 | 25 MHz | 223.46 | 255.95 | 247.71 |
-| Placement | | 950 s | 1,233 s | 946 s |
-| Routing | | 3,222 s | 3,540 s | 3,253 s |
+| Clock | Constraint | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 50 MHz | 67.32 | 65.63 | 69.18 | 64.38 |
+| clk_rx_left | 100 MHz | 120.47 | 129.28 | 128.87 | 126.76 |
+| clk_rx_right | 100 MHz | 128.11 | 133.26 | 124.29 | 134.68 |
+| clk_tx_left | 100 MHz | 136.13 | 148.94 | 141.92 | 139.16 |
+| clk_tx_right | 100 MHz | 142.53 | 143.66 | 136.80 | 135.03 |
+| clk_sdram | 143 MHz | 163.48 | 167.14 | 162.00 | 154.56 |
+| usb_clkout | 60 MHz | 100.90 | 95.40 | 106.81 | 101.03 |
+| clk25 | 25 MHz | 242.84 | 223.46 | 255.95 | 247.71 |
+| Placement | | 950 s | 854 s | 1,233 s | 946 s |
+| Routing | | 3,222 s | 5,410 s | 3,540 s | 3,253 s |
 
-No hold violation is reported on the three seeds. Resources on seed 2: 39,671 LUT4 and carry cells, 36,317 flip-flops, 174 DP16KD of 208. The core keeps 28.8 to 38.4% in hand and the lanes at least 24.3%. The worst core paths are the framer RX's drop flag from a consumer's read pointer (seed 2, 15.24 ns) and the trace read path (seed 4, 15.53 ns). Routing took two to three times as long as in release 1.3 (713 to 1,881 s), on a machine loaded about twice as heavily, so the two-hour place-and-route limit was set before this run. A trial of seeds 1 to 3 on commit e4cc10f (eight tags, before the delay hold and the target register) met every clock too, core 66.80 to 69.39 MHz.
+No hold violation is reported on any seed. Resources on seed 2: 39,671 LUT4 and carry cells, 36,317 flip-flops, 174 DP16KD of 208. The core keeps 28.8 to 38.4% in hand and the lanes at least 20.5%. The worst core paths are the framer RX's drop flag from a consumer's read pointer (seed 2, 15.24 ns) and the trace read path (seed 4, 15.53 ns). Routing took two to three times as long as in release 1.3 (713 to 1,881 s), on a machine loaded about twice as heavily, so the two-hour place-and-route limit was set before this run. A trial of seeds 1 to 3 on commit e4cc10f (eight tags, before the delay hold and the target register) met every clock too, core 66.80 to 69.39 MHz.
 
 | Pool | Release 1.3 (c0ea2ae) | This run |
 |---|---|---|
@@ -71,4 +72,4 @@ The release's own matrix step ended in 4,974 s with `FAIL rate matrix: 15 of 46 
 
 ## Not checked
 
-The 2 MB rate runs with `top_rate_mixed`, the host program's full eye scan and `host_rate`, coverage, crossings and the bitstream had not ended, and the netlist smoke test and pattern session did not run because their build timed out. Seed 1 had not ended. `placement_seed2.png` shows seed 2 coloured by unit (flow/placement_png.py).
+The 2 MB rate runs with `top_rate_mixed`, the host program's full eye scan and `host_rate`, coverage, crossings and the bitstream had not ended, and the netlist smoke test and pattern session did not run because their build timed out. `placement_seed2.png` shows seed 2 coloured by unit (flow/placement_png.py).
