@@ -28,7 +28,7 @@
 | Placement | | 854 s | 950 s | 1,233 s | 946 s |
 | Routing | | 5,410 s | 3,222 s | 3,540 s | 3,253 s |
 
-No hold violation is reported on any seed. Resources on seed 2: 39,671 LUT4 and carry cells, 36,317 flip-flops, 174 DP16KD of 208. The core keeps 28.8 to 38.4% in hand and the lanes at least 20.5%. The worst core paths are the framer RX's drop flag from a consumer's read pointer (seed 2, 15.24 ns) and the trace read path (seed 4, 15.53 ns). Routing took two to three times as long as in release 1.3 (713 to 1,881 s), on a machine loaded about twice as heavily, so the two-hour place-and-route limit was set before this run. A trial of seeds 1 to 3 on commit e4cc10f (eight tags, before the delay hold and the target register) met every clock too, core 66.80 to 69.39 MHz.
+No hold violation is reported on any seed. Resources on seed 2: 39,671 LUT4 and carry cells, 36,317 flip-flops, 174 DP16KD of 208. The core keeps 28.8 to 38.4% in hand and the lanes at least 20.5%. The worst core paths are the framer RX's drop flag from a consumer's read pointer (seed 2, 15.24 ns) and the trace read path (seed 4, 15.53 ns). Routing took 3,222 to 5,410 s against 713 to 1,881 s in release 1.3, on a machine loaded about twice as heavily. The two-hour place-and-route limit was set before this run, and seed 1 would have failed the earlier 90 minutes. A trial of seeds 1 to 3 on commit e4cc10f (eight tags, before the delay hold and the target register) met every clock too, core 66.80 to 69.39 MHz.
 
 | Pool | Release 1.3 (c0ea2ae) | This run |
 |---|---|---|
