@@ -153,3 +153,4 @@ Each entry says what is missing or weak and why.
 37. `duplicates` lists 311 same-shape pairs over the project's own files (it prints at most 200, so the rest came from runs per folder, and it does not read `.svh`, so the top-level tests were checked as copies). The OOC report check and the payload checker benches' tally were merged. The pairs that stay are port lists and instance maps between RTL units and their stand-ins, OOC harnesses and bench models, per-lane blocks inside one unit, the setup and tally lines of each suite script, separate cases of one bench, the pattern word function copied in four benches (one include would serve them), tb/sdram_model.sv beside the memory-path bench's own SDRAM model, and the host program's eye scan and trace decode written again in their tests on purpose. Against release 1.3 (e970b8f), `duplicates --change` lists 19 new pairs, none merged: the first SDRAM initialization bench repeats the memory engine bench's set-up and port wiring (28 lines), the memory unit bench repeats the shape of its new test cases in 16 runs, the testbench's planted response delay is written once per board, and the rest are short same-shape runs against RTL units, models and other benches.
 38. The first release 1.4 run (runs/2026-12-23-release-1.4-partial/README.md) did not end: the 2 MB rate runs (the looped ones gave 3.021 Gb/s), the host program's runs, coverage, crossings and the bitstream had not ended when it was cut short, its netlist build timed out at 5,400 s, and its four-state step timed out at its 900 s limit under load and passed when run again. All four seeds met every clock with every margin aim (core 64.38 to 69.18 MHz, lanes at least 120.47 MHz) and routed in 3,222 to 5,410 s, two to three times release 1.3's times on a more loaded machine, so the place-and-route limit is now two hours. The delay hold's two new crossings (187 in all) have not been bounded in routed delays.
 39. The late-start and calibrated power-up runs were not run after the delay hold joined `link_up`; they were run after the first SDRAM initialization deadline (all five late-start variants passed).
+40. An SDRAM domain reset while the board reads from its peer into its own SDRAM dropped the link in a read variant of `top_reset_sdram` run on the seven-tag RTL: `link_up` fell 0.7 us after the reset request, the board counted a bond loss, both generations advanced, the reads issued after the memory port returned all ended with an error, and the SDRAM took no write after the reset. The reads that reported done were exact, so no done was reported over lost data, but the specification keeps the link up through an SDRAM reset. The cause was not looked for, and that read variant is not yet among the project's tests; the write variant passes.
