@@ -25,8 +25,17 @@ CONTAINERS = {"c2c_async_fifo", "c2c_pulse_sync", "c2c_snapshot"}
 # specification, section Payload checker).
 GUARDED_RAMS = {"u_pattern_ram", "u_check_ram"}
 
-# Same PLL, same frequency, fixed phase: timed as a phase transfer, not synchronized
-RELATED = {("clk_sdram_capture", "clk_sdram")}
+# Same PLL, same frequency, fixed phase: timed as a phase transfer, not synchronized. The hop
+# gets the rest of the cycle after the lag of the launching clock (12 steps of 0.219 ns), less
+# the assumed register setup (External interface timing, section Read capture).
+RELATED = {("clk_sdram_capture", "clk_sdram"): 2.625}
+SETUP_NS = 0.3
+
+
+def pair_bound(launch, capture, periods):
+    if (launch, capture) in RELATED:
+        return periods[capture] - RELATED[(launch, capture)] - SETUP_NS
+    return min(periods[launch], periods[capture])
 
 # The gearbox resets are applied while the edge clock is stopped, in the reset sequence
 GEARBOX_RESET = {("IDDRX2F", "RST"), ("ODDRX2F", "RST"), ("ODDRX1F", "RST")}
@@ -329,17 +338,20 @@ def bound_crossing(key, entry, periods, pairs, arrivals, detailed):
         worst = max(figures)
         return worst <= bound, worst, (f"control net {worst:.2f} ns against one {launch} cycle, "
                                        f"{bound:.2f} ns")
-    bound = min(periods[launch], periods[capture])
+    bound = pair_bound(launch, capture, periods)
+    arrival = None
     if detailed:
         figures = [arrivals.get((flop, launch)) for flop in sorted(entry["flops"])]
         if None not in figures:
-            worst = max(figures)
-            if worst <= bound:
-                return True, worst, f"arrival {worst:.2f} ns (launch clock insertion included) against {bound:.2f} ns"
+            arrival = max(figures)
+            if arrival <= bound:
+                return True, arrival, f"arrival {arrival:.2f} ns (launch clock insertion included) against {bound:.2f} ns"
     if (launch, capture) in pairs:
         worst, sink = pairs[(launch, capture)]
         return worst <= bound, worst, (f"worst {launch} -> {capture} path {worst:.2f} ns (into {sink}) "
                                        f"against {bound:.2f} ns")
+    if arrival is not None:
+        return False, arrival, f"arrival {arrival:.2f} ns (launch clock insertion included) against {bound:.2f} ns"
     return False, None, "no routed delay for this pair of clocks in the report"
 
 
@@ -351,7 +363,8 @@ def render(crossings, periods):
              "another clock is listed below, grouped by the synchronizer instance that holds it.",
              "Two kinds need no synchronizer. A gearbox reset reaches the I/O gearing while the",
              "reset sequence holds its edge clock stopped, and the SDRAM capture clock and",
-             "``clk_sdram`` are two outputs of one PLL at a fixed phase. A direct flop is a fault.",
+             "``clk_sdram`` are two outputs of one PLL at a fixed phase. That hop is bounded by the",
+             "rest of the cycle after the capture lag, less a register setup. A direct flop is a fault.",
              "A block RAM written on one clock and read on another outside a FIFO is listed too,",
              "with its count of block RAMs in the Flops column. Only the pattern RAMs of the",
              "payload checker may do so (guarded RAM), because a write is refused while the lane",
@@ -362,7 +375,7 @@ def render(crossings, periods):
              "``link_up`` is low, so a sample disturbed by a move never reaches payload. DIRECTION",
              "is set a host cycle before MOVE rises, so the bound is one host period on each",
              "control net.",
-             "The bound is one period of the faster of the two clocks and is checked against the",
+             "Any other bound is one period of the faster of the two clocks. Each is checked against the",
              "routed delays of every place-and-route run. With per-endpoint timings in the nextpnr",
              "report, the figure is the arrival at each listed flop, which includes the insertion",
              "delay of the launching clock and so errs high. Without them it is the worst path that",
@@ -373,7 +386,7 @@ def render(crossings, periods):
              ".. list-table::", "   :header-rows: 1", "",
              "   * - Instance", "     - Kind", "     - From", "     - To", "     - Flops", "     - Bound (ns)"]
     for (scope, launch, capture), entry in sorted(crossings.items()):
-        bound = (f"{min(periods[launch], periods[capture]):.2f}"
+        bound = (f"{pair_bound(launch, capture, periods):.2f}"
                  if launch in periods and capture in periods else "none")
         if entry["kind"] == "guarded RAM":
             bound = "no timed path"

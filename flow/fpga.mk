@@ -26,13 +26,14 @@ define fpga_stamp
 endef
 
 # SYNTHESIS
-SYNTH_SCRIPT = read_slang --empty-blackboxes $(ECP5_CELLS) $(FPGA_SOURCES) --top $(FPGA_TOP); \
+SYNTH_CELLS  = flow/ecp5_io_cells.v
+SYNTH_SCRIPT = read_slang --empty-blackboxes $(ECP5_CELLS) $(SYNTH_CELLS) $(FPGA_SOURCES) --top $(FPGA_TOP); \
   synth_ecp5 -nowidelut -top $(FPGA_TOP) -json $(FPGA_NETLIST)
 
 synth: $(FPGA_NETLIST)
 
 $(FPGA_BUILD)/synth.hash: fpga-force
-	$(call fpga_stamp,$(FPGA_SOURCES),$(SYNTH_SCRIPT))
+	$(call fpga_stamp,$(SYNTH_CELLS) $(FPGA_SOURCES),$(SYNTH_SCRIPT))
 
 $(FPGA_NETLIST): $(FPGA_BUILD)/synth.hash
 	yosys -q -l $(FPGA_BUILD)/synth.log -p "$(SYNTH_SCRIPT)"
@@ -52,7 +53,7 @@ $(FPGA_BUILD)/pack.log: $(FPGA_BUILD)/pack.hash
 # PLACE AND ROUTE
 PNR_ARGS = $(NEXTPNR_DEVICE) --json $(FPGA_NETLIST) --lpf $(FPGA_LPF) \
   --placer static --seed $(FPGA_SEED) --threads 2 --pre-place flow/preplace.py \
-  --pre-route flow/stage_time.py --post-route flow/clock_sites.py \
+  --pre-route flow/stage_time.py --post-route flow/post_route.py \
   --write $(FPGA_SEED_DIR)/routed.json --report $(FPGA_SEED_DIR)/timing.json --detailed-timing-report \
   --textcfg $(FPGA_SEED_DIR)/$(FPGA_TOP).config
 
@@ -64,7 +65,7 @@ PNR_TIMEOUT ?= 7200
 pnr: $(FPGA_SEED_DIR)/report.txt
 
 $(FPGA_SEED_DIR)/pnr.hash: $(FPGA_NETLIST) fpga-force
-	$(call fpga_stamp,$(FPGA_NETLIST) $(FPGA_LPF) flow/preplace.py flow/stage_time.py flow/clock_sites.py,$(PNR_ARGS))
+	$(call fpga_stamp,$(FPGA_NETLIST) $(FPGA_LPF) flow/preplace.py flow/stage_time.py flow/post_route.py flow/clock_sites.py flow/pad_delays.py,$(PNR_ARGS))
 
 REPORT_ARGS = --sites $(FPGA_SEED_DIR)/pnr.out --timing $(FPGA_SEED_DIR)/timing.json \
   --json $(FPGA_SEED_DIR)/report.json

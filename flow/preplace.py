@@ -1,16 +1,19 @@
 import re
 import sys
 import time
+from types import SimpleNamespace
 
 sys.setrecursionlimit(10000)
 
 # REGIONS, device tile coordinates (x0, y0, x1, y1) of the 127 x 96 grid
 # The core region reaches the bottom edge over the SDRAM region, because a core region filled
 # to 61% to 67% of its LUTs took the router four to seven times as long. The lane regions reach
-# row 70, above the SDRAM region, to hold the payload checkers.
+# row 70, above the SDRAM region, to hold the payload checkers, and leave the three columns at
+# each side edge to the SDRAM pad registers. Overlapping them, the strict legaliser did not
+# finish in 20 minutes.
 REGIONS = {
-    "lanes_left": (2, 4, 36, 70),      # beside bank 7
-    "lanes_right": (90, 4, 124, 70),   # beside bank 2
+    "lanes_left": (5, 4, 36, 70),      # beside bank 7, clear of the SDRAM pad registers
+    "lanes_right": (90, 4, 121, 70),   # beside bank 2, clear of the SDRAM pad registers
     "core_middle": (37, 14, 89, 93),   # bond, crossbar, framer, bridge, DMA
     "host_top": (37, 2, 89, 16),       # host bridge and trace read port, under banks 0 and 1
     "sdram_bottom": (20, 72, 106, 93), # SDRAM controller over bank 4 and the lower side banks
@@ -33,6 +36,63 @@ RULES = [
     (re.compile(r"^u_host\."), "host_top"),
     (re.compile(r"^u_sdram\."), "sdram_bottom"),
 ]
+# SDRAM PAD REGISTERS
+# The DQ and DQM output and tristate registers and the flip-flop that takes each word from a DQ
+# input register are held within a tile of their pin, because the write setup and the read
+# capture hop leave no room for fabric routing (External interface timing, section SDRAM).
+# They are found from the pads, so a register that drives two pins stays in the region of the
+# first and fails the pad delay check.
+PAD_PINS = re.compile(r"^sdram_(dq|dqm)\[\d+\]$")
+PAD_REACH = 1
+
+
+def pad_pin(cell):
+    net = port_net(cell, "B")
+    return re.sub(r"\$TRELLIS_IO_(IN|OUT)$", "", net.name) if net is not None else None
+
+
+# The packer leaves a constrained I/O cell unbound, with its site in the BEL attribute
+def bel_location(cell):
+    for item in cell.attrs:
+        if item.first == "BEL":
+            site = re.match(r"X(\d+)/Y(\d+)/", str(item.second))
+            if site:
+                return SimpleNamespace(x=int(site.group(1)), y=int(site.group(2)))
+    raise RuntimeError(f"preplace: I/O cell {cell.name} has no site")
+
+
+def pad_registers():
+    found = {}
+    for cell_name, cell in ctx.cells:
+        if cell.type != "TRELLIS_IO" or not PAD_PINS.search(pad_pin(cell) or ""):
+            continue
+        loc = ctx.getBelLocation(cell.bel) if cell.bel is not None else bel_location(cell)
+        if loc.x == 0:
+            columns = (2, 2 + 2 * PAD_REACH)
+        elif loc.x == 126:
+            columns = (124 - 2 * PAD_REACH, 124)
+        else:
+            raise RuntimeError(f"preplace: SDRAM pin {pad_pin(cell)} is not on a side bank")
+        region = (columns[0], loc.y - PAD_REACH, columns[1], loc.y + PAD_REACH)
+        name = f"sdram_pads_{loc.x}_{loc.y}"
+        members = []
+        for port in ("I", "T"):
+            net = port_net(cell, port)
+            if net is not None and net.driver.cell is not None and net.driver.cell.type == "TRELLIS_FF":
+                members.append(net.driver.cell.name)
+        net = port_net(cell, "O")
+        for user in net_users(net) if net is not None else []:
+            capture = user.cell
+            for item in capture.ports:
+                out = item.second.net
+                if out is None or out is net or out.driver.cell is None or out.driver.cell.name != capture.name:
+                    continue
+                members += [sink.cell.name for sink in net_users(out) if sink.cell.type == "TRELLIS_FF"]
+        for member in members:
+            found.setdefault(member, (name, region))
+    return found
+
+
 # Block RAMs stay free: the middle region holds fewer block RAM sites than the framer, bridge
 # and trace buffers need, and the strict legaliser never finishes when a region is short.
 PLACEABLE = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
@@ -148,10 +208,15 @@ def fed_regions(cells, named):
 
 def assign():
     cells, named = {}, {}
+    pads = pad_registers()
+    for name, region in pads.values():
+        REGIONS.setdefault(name, region)
     for cell_name, cell in ctx.cells:
         cells[cell_name] = cell
         named[cell_name] = region_of(cell_name, cell.type,
                                      clock_of(cell) if cell.type == "TRELLIS_FF" else None)
+        if cell_name in pads:
+            named[cell_name] = pads[cell_name][0]
     fed = fed_regions(cells, named)
     region = dict(named)
     moved = freed = 0
@@ -179,16 +244,20 @@ def assign():
 
 def constrain():
     print(f"stage: {time.time():.1f}")
+    region, moved = assign()
     for name, (x0, y0, x1, y1) in REGIONS.items():
         ctx.createRectangularRegion(name, x0, y0, x1, y1)
-    region, moved = assign()
     counts = {name: 0 for name in REGIONS}
     for cell_name, cell_region in region.items():
         if cell_region is not None:
             ctx.constrainCellToRegion(cell_name, cell_region)
             counts[cell_region] += 1
     for name, count in counts.items():
-        print(f"preplace: {count} cells constrained to {name}")
+        if not name.startswith("sdram_pads_"):
+            print(f"preplace: {count} cells constrained to {name}")
+    pads = [name for name in counts if name.startswith("sdram_pads_")]
+    print(f"preplace: {sum(counts[name] for name in pads)} SDRAM pad registers held beside "
+          f"{len(pads)} pin tiles")
     print(f"preplace: freed {moved} cells of packed groups that name two regions")
 
 

@@ -6,7 +6,7 @@ RELEASE_DIR    ?= $(BUILD)/signoff
 RELEASE_SEEDS  ?= $(FPGA_SEED) 2 3 4
 RELEASE_JOBS   ?= 4
 COVERAGE_JOBS  ?= 4
-RELEASE_STEPS  ?= seeds constraints pin-table rate rate-matrix host crossings coverage netlist-smoke xprop bitstream
+RELEASE_STEPS  ?= seeds constraints pin-table rate rate-matrix host crossings pad-delays coverage netlist-smoke xprop bitstream
 SMOKE_TEST     ?= top_bringup_perm
 # A test with plusargs is given as name+plusarg=value. The calibrated power-up test needs board
 # B built with its calibration list, so it runs on a second build.
@@ -35,7 +35,7 @@ TB_FLAGS   = --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDR
 # so they keep the normal priority and every other step runs beside them at a lower one. A
 # simulation then takes only the cores that the seeds leave idle. Each result line ends with
 # the step's own time.
-RELEASE_LATE = $(filter crossings bitstream,$(RELEASE_STEPS))
+RELEASE_LATE = $(filter crossings pad-delays bitstream,$(RELEASE_STEPS))
 RELEASE_EARLY = $(filter-out $(RELEASE_LATE),$(RELEASE_STEPS))
 RELEASE_FIRST = seeds
 RELEASE_NICE ?= 10
@@ -163,6 +163,13 @@ release-crossings: synth
 	@mkdir -p $(RELEASE_DIR)
 	$(PYTHON) flow/crossings.py $(FPGA_NETLIST) --top $(FPGA_TOP) --lpf $(FPGA_LPF) --listed $(CROSSINGS_TABLE) \
 	  --write $(RELEASE_DIR)/crossings.rst $(foreach seed,$(RELEASE_SEEDS),--seed $(seed)=$(FPGA_BUILD)/seed$(seed))
+
+# SDRAM PAD DELAYS
+# Every seed's routed delay from each DQ and DQM output and tristate register to its pad, and the
+# routing of the DQ capture hop, as the post-route script of each run printed them
+release-pad-delays: synth
+	$(PYTHON) flow/check_pad_delays.py --netlist $(FPGA_NETLIST) \
+	  $(foreach seed,$(RELEASE_SEEDS),$(seed)=$(FPGA_BUILD)/seed$(seed))
 
 crossings-doc: synth
 	$(PYTHON) flow/crossings.py $(FPGA_NETLIST) --lpf $(FPGA_LPF) --write doc/crossings.rst

@@ -259,7 +259,7 @@ module tb_top;
 `ifdef TB_NO_PROBES
     .fpga_oe(a_fpga_oe), .fpga_out(a_fpga_out),
 `else
-    .fpga_oe(board_a.u_sdram.dq_oe), .fpga_out(board_a.u_sdram.dq_out),
+    .fpga_oe(~board_a.u_sdram.dq_hiz), .fpga_out(board_a.u_sdram.dq_out),
 `endif
     .fpga_sees_oe(a_fpga_sees_oe), .fpga_sees(a_fpga_sees),
     .part_clk(a_part_clk), .part_cke(a_part_cke), .part_cs_n(a_part_cs_n),
@@ -307,7 +307,7 @@ module tb_top;
 `ifdef TB_NO_PROBES
     .fpga_oe(b_fpga_oe), .fpga_out(b_fpga_out),
 `else
-    .fpga_oe(board_b.u_sdram.dq_oe), .fpga_out(board_b.u_sdram.dq_out),
+    .fpga_oe(~board_b.u_sdram.dq_hiz), .fpga_out(board_b.u_sdram.dq_out),
 `endif
     .fpga_sees_oe(b_fpga_sees_oe), .fpga_sees(b_fpga_sees),
     .part_clk(b_part_clk), .part_cke(b_part_cke), .part_cs_n(b_part_cs_n),

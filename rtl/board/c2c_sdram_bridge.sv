@@ -73,7 +73,8 @@ module c2c_sdram_bridge #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic [63:0] dq_out;
-  logic [63:0] dq_oe;
+  logic [63:0] dq_hiz;
+  logic [63:0] dq_in;
 
   logic [15:0] beats_owed;
   logic        cmd_fire;
@@ -256,8 +257,8 @@ module c2c_sdram_bridge #(
     .sdram_a     (sdram_a),
     .sdram_dqm   (sdram_dqm),
     .sdram_dq_out(dq_out),
-    .sdram_dq_oe (dq_oe),
-    .sdram_dq_in (sdram_dq)
+    .sdram_dq_hiz(dq_hiz),
+    .sdram_dq_in (dq_in)
   );
 
   // PIN BUFFERS
@@ -272,7 +273,12 @@ module c2c_sdram_bridge #(
   );
 
   for (genvar bit_index = 0; bit_index < 64; bit_index++) begin : g_dq
-    assign sdram_dq[bit_index] = dq_oe[bit_index] ? dq_out[bit_index] : 1'bz;
+    BB dq_pad (
+      .I (dq_out[bit_index]),
+      .T (dq_hiz[bit_index]),
+      .O (dq_in[bit_index]),
+      .B (sdram_dq[bit_index])
+    );
   end
 
 endmodule

@@ -52,7 +52,7 @@ module c2c_sdram_ctrl #(
   output logic [12:0] sdram_a,
   output logic [7:0]  sdram_dqm,
   output logic [63:0] sdram_dq_out,
-  output logic [63:0] sdram_dq_oe,
+  output logic [63:0] sdram_dq_hiz,       // 1 leaves the pin to the part
   input  logic [63:0] sdram_dq_in
 );
 
@@ -137,7 +137,7 @@ module c2c_sdram_ctrl #(
   logic [12:0] cmd_a;
   logic [7:0]  cmd_dqm;
   logic [63:0] cmd_dq;
-  logic [63:0] cmd_oe;
+  logic        cmd_hiz;
 
   // I/O REGISTERS
   (* syn_useioff *) logic        cke_q;
@@ -148,11 +148,14 @@ module c2c_sdram_ctrl #(
   (* syn_useioff *) logic [63:0] dq_capture;
 
   // An I/O cell has one clock for its registers and the DQ input register takes the capture
-  // clock, so the DQ output and enable registers stay in the fabric beside the pins. Writes
-  // keep half a cycle of margin on either side of the SDRAM clock edge.
+  // clock, so the DQ output and tristate registers stay in the fabric, and the placement holds
+  // each beside its pin. Every pin has registers of its own, which synthesis must not merge,
+  // and the tristate register drives the buffer's T input with no inverter between.
   logic [63:0] dq_out_q;
-  logic [63:0] dq_oe_q;
-  logic [7:0]  dqm_q;      // static after init, one register for all bytes
+  /* verilator lint_off PROCASSINIT */
+  logic [63:0] dq_hiz_q = '1;               // configuration value, released
+  /* verilator lint_on PROCASSINIT */
+  logic [7:0]  dqm_q;
   logic [63:0] dq_sync;
 
   // The pipes start from the registered issue flags, one cycle after the READ decision
@@ -170,7 +173,7 @@ module c2c_sdram_ctrl #(
   assign sdram_dqm   = dqm_q;
 
   assign sdram_dq_out = dq_out_q;
-  assign sdram_dq_oe  = dq_oe_q;
+  assign sdram_dq_hiz = dq_hiz_q;
 
   // READ CAPTURE
   // With the board and pad delays the word read at one SDRAM edge reaches the input registers
@@ -229,7 +232,7 @@ module c2c_sdram_ctrl #(
   always_ff @(posedge clk) begin
     cmd_cs_n       <= 1'b0;
     cmd_op         <= OP_NOP;
-    cmd_oe         <= '0;
+    cmd_hiz        <= 1'b1;
     cmd_ready      <= 1'b0;
     wresp_push     <= 1'b0;
     refresh_issued   <= 1'b0;
@@ -341,7 +344,7 @@ module c2c_sdram_ctrl #(
           read_issued_last <= !burst_write && burst_last;
           cmd_ba           <= burst_bank;
           cmd_a            <= {3'b000, burst_column};
-          cmd_oe           <= {64{burst_write}};
+          cmd_hiz          <= !burst_write;
           burst_column     <= burst_column + 10'd1;
           burst_remaining  <= burst_remaining - 10'd1;
           burst_last       <= burst_remaining == 10'd2;
@@ -395,7 +398,7 @@ module c2c_sdram_ctrl #(
       cmd_a              <= '0;
       cmd_op             <= OP_NOP;
       cmd_dqm            <= 8'hFF;
-      cmd_oe             <= '0;
+      cmd_hiz            <= 1'b1;
       cmd_ready          <= 1'b0;
       wresp_push         <= 1'b0;
       burst_ok           <= 1'b0;
@@ -424,18 +427,26 @@ module c2c_sdram_ctrl #(
     op_q     <= write_stall ? OP_NOP : cmd_op;
     ba_q     <= cmd_ba;
     a_q      <= cmd_a;
-    dqm_q    <= cmd_dqm;
     dq_out_q <= cmd_dq;
-    dq_oe_q  <= cmd_oe;
     if (rst) begin
       cke_q   <= powered;
       cs_n_q  <= 1'b1;
       op_q    <= OP_NOP;
       ba_q    <= '0;
       a_q     <= '0;
-      dqm_q   <= 8'hFF;
-      dq_oe_q <= '0;
     end
+  end
+
+  // The tristate registers follow cmd_hiz, which a reset sets, without a reset of their own,
+  // because a reset term would put one LUT before all 64 of them and pull them together.
+  for (genvar pin = 0; pin < 64; pin++) begin : g_dq_pin
+    (* keep *) always_ff @(posedge clk) dq_hiz_q[pin] <= cmd_hiz;
+  end
+
+  for (genvar pin = 0; pin < 8; pin++) begin : g_dqm_pin
+    (* keep *) always_ff @(posedge clk)
+      if (rst) dqm_q[pin] <= 1'b1;
+      else dqm_q[pin] <= cmd_dqm[pin];
   end
 
   // READ RETURN

@@ -106,8 +106,8 @@ module tb_xprop;
                         sdram_a, sdram_dqm};
 
   // Each direction of DQ is delayed from its own driver, so the two never feed back.
-  always @(board.u_sdram.dq_oe or board.u_sdram.dq_out)
-    {part_sees_oe, part_sees} <= #(WRITE_DELAY) {board.u_sdram.dq_oe, board.u_sdram.dq_out};
+  always @(board.u_sdram.dq_hiz or board.u_sdram.dq_out)
+    {part_sees_oe, part_sees} <= #(WRITE_DELAY) {~board.u_sdram.dq_hiz, board.u_sdram.dq_out};
 
   always @(part_oe or sdram.dq_out)
     {fpga_sees_oe, fpga_sees} <= #(READ_DELAY) {part_oe, sdram.dq_out};
@@ -141,8 +141,8 @@ module tb_xprop;
     .clk(board.clk_sdram), .rst(board.rst_sdram), .value({sdram_ba, sdram_a})
   );
 
-  xprop_watch #(.NAME("sdram_dq_oe"), .WIDTH(64)) watch_dq_oe (
-    .clk(board.clk_sdram), .rst(board.rst_sdram), .value(board.u_sdram.dq_oe)
+  xprop_watch #(.NAME("sdram_dq_hiz"), .WIDTH(64)) watch_dq_hiz (
+    .clk(board.clk_sdram), .rst(board.rst_sdram), .value(board.u_sdram.dq_hiz)
   );
 
   xprop_watch #(.NAME("usb_strobes"), .WIDTH(4)) watch_usb (
@@ -311,7 +311,7 @@ module tb_xprop;
   int dq_oe_high = 0;
 
   always @(posedge board.clk_sdram)
-    if (board.u_sdram.dq_oe[0] === 1'b1)
+    if (board.u_sdram.dq_hiz[0] === 1'b0)
       dq_oe_high++;
 
   // PATTERN SESSION
@@ -407,7 +407,7 @@ module tb_xprop;
   endtask
 
   function automatic int unknown_samples();
-    return watch_sdram.unknown + watch_sdram_address.unknown + watch_dq_oe.unknown + watch_usb.unknown +
+    return watch_sdram.unknown + watch_sdram_address.unknown + watch_dq_hiz.unknown + watch_usb.unknown +
            watch_usb_oe.unknown + watch_led.unknown + watch_tx_left.unknown + watch_tx_right.unknown;
   endfunction
 
@@ -563,7 +563,7 @@ module tb_xprop;
                 releases_expected[5]);
     check_watch("sdram_address", watch_sdram_address.releases, watch_sdram_address.samples,
                 watch_sdram_address.unknown, releases_expected[5]);
-    check_watch("sdram_dq_oe", watch_dq_oe.releases, watch_dq_oe.samples, watch_dq_oe.unknown,
+    check_watch("sdram_dq_hiz", watch_dq_hiz.releases, watch_dq_hiz.samples, watch_dq_hiz.unknown,
                 releases_expected[5]);
     check_watch("usb_strobes", watch_usb.releases, watch_usb.samples, watch_usb.unknown,
                 releases_expected[6]);

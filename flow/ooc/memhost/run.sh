@@ -58,7 +58,7 @@ pins() {
   local name=$1 harness=$2 pin_script=$3 clocks=$4
   shift 4
   python3 "$pin_script" "$database" "$name.lpf"
-  yosys -l "$name.yosys.log" -q -p "read_slang --empty-blackboxes $cells $* $harness \
+  yosys -l "$name.yosys.log" -q -p "read_slang --empty-blackboxes $cells $root/flow/ecp5_io_cells.v $* $harness \
     --top ${name}_pins; synth_ecp5 -nowidelut -top ${name}_pins; write_json $name.json"
   if nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf "$name.lpf" --pre-pack "$clocks" \
        --seed 1 --threads 2 --json "$name.json" --log "$name.nextpnr.log" --quiet; then

@@ -38,7 +38,7 @@ lint() {
 fifo_sources="$common/c2c_sync_bit.sv $common/c2c_reset_sync.sv $common/c2c_sram_2p.sv $common/c2c_async_fifo.sv"
 lint c2c_sdram_ctrl rtl/board/c2c_sdram_ctrl.sv
 lint c2c_sdram_bridge $fifo_sources rtl/board/c2c_sdram_ctrl.sv rtl/board/c2c_sdram_bridge.sv \
-  "$root/tb/models/ecp5/ODDRX1F.sv" --timescale 1ps/1ps
+  "$root/tb/models/ecp5/ODDRX1F.sv" "$root/tb/models/ecp5/BB.sv" --timescale 1ps/1ps
 lint c2c_host_bridge $fifo_sources rtl/board/c2c_host_bridge.sv "$root/tb/models/ecp5/DELAYF.sv" --timescale 1ps/1ps
 lint c2c_mem_arbiter rtl/subsystem/mem/c2c_mem_arbiter.sv
 lint c2c_regbank rtl/subsystem/c2c_pkg.sv rtl/subsystem/regs/c2c_regbank.sv
@@ -68,11 +68,11 @@ simulate() {
 }
 
 sdram_sources="$common/c2c_sync_bit.sv $common/c2c_reset_sync.sv $common/c2c_sram_2p.sv $common/c2c_async_fifo.sv rtl/board/c2c_sdram_ctrl.sv
-  rtl/board/c2c_sdram_bridge.sv $root/tb/models/ecp5/ODDRX1F.sv $here/sdram_model.sv $here/tb_sdram.sv"
+  rtl/board/c2c_sdram_bridge.sv $root/tb/models/ecp5/ODDRX1F.sv $root/tb/models/ecp5/BB.sv $here/sdram_model.sv $here/tb_sdram.sv"
 
 simulate tb_sdram 600 "" "" $sdram_sources
 simulate tb_mempath 300 "" "" $common/c2c_sync_bit.sv $common/c2c_reset_sync.sv $common/c2c_sram_2p.sv $common/c2c_async_fifo.sv \
-  rtl/board/c2c_sdram_ctrl.sv rtl/board/c2c_sdram_bridge.sv "$root/tb/models/ecp5/ODDRX1F.sv" \
+  rtl/board/c2c_sdram_ctrl.sv rtl/board/c2c_sdram_bridge.sv "$root/tb/models/ecp5/ODDRX1F.sv" "$root/tb/models/ecp5/BB.sv" \
   rtl/subsystem/mem/c2c_mem_arbiter.sv "$here/sdram_model.sv" "$here/tb_mempath.sv"
 host_sources="$fifo_sources $root/tb/models/ecp5/DELAYF.sv rtl/board/c2c_host_bridge.sv $here/tb_host.sv"
 simulate tb_host 300 "" "" $host_sources

@@ -109,7 +109,7 @@ module tb_mempath;
       #(4.0) {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm};
 
   for (genvar bit_index = 0; bit_index < 64; bit_index++) begin : g_drive
-    assign fpga_drive[bit_index] = bridge.dq_oe[bit_index] ? bridge.dq_out[bit_index] : 1'bz;
+    assign fpga_drive[bit_index] = !bridge.dq_hiz[bit_index] ? bridge.dq_out[bit_index] : 1'bz;
   end
 
   always @(fpga_drive) write_at_part <= #(5.0) fpga_drive;

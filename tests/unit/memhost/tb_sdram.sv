@@ -79,7 +79,7 @@ module tb_sdram #(
 
   // The two directions of DQ are delayed apart, each from its own driver.
   for (genvar bit_index = 0; bit_index < 64; bit_index++) begin : g_drive
-    assign fpga_drive[bit_index] = dut.dq_oe[bit_index] ? dut.dq_out[bit_index] : 1'bz;
+    assign fpga_drive[bit_index] = !dut.dq_hiz[bit_index] ? dut.dq_out[bit_index] : 1'bz;
   end
 
   always @(fpga_drive) write_at_part <= #(WRITE_DELAY) fpga_drive;

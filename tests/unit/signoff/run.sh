@@ -141,6 +141,25 @@ sha256sum "$WORK/cdc_direct.json" > "$SEEDS/seed3/pnr.hash"
 cp "$WORK/cdc_timing.json" "$SEEDS/seed3/timing.json"
 refuse crossings_step_other_netlist "FAIL seed 3: routed from another netlist" release_crossings 1 3
 
+# The SDRAM capture hop is bounded by the rest of the cycle after the capture lag, not by a period
+related_bound() {
+  python3 - "$1" <<'PY'
+import sys
+sys.path.insert(0, "flow")
+import crossings
+periods = {"clk_sdram_capture": 6.998, "clk_sdram": 6.998}
+entry = {"kind": "related clocks", "flops": {"dq_sync_TRELLIS_FF_Q"}}
+arrival = float(sys.argv[1])
+ok, worst, detail = crossings.bound_crossing(("u_sdram.controller", "clk_sdram_capture", "clk_sdram"), entry,
+                                             periods, {}, {("dq_sync_TRELLIS_FF_Q", "clk_sdram_capture"): arrival}, True)
+print(f"{'PASS' if ok else 'FAIL'} capture hop: {detail}")
+sys.exit(0 if ok else 1)
+PY
+}
+accept crossings_related_within related_bound 3.90
+refuse crossings_related_over "FAIL capture hop: arrival 4.20 ns (launch clock insertion included) against 4.07 ns" \
+  related_bound 4.20
+
 # CLOCK SOURCES
 # The clock wrappers in their prototype form, then a clock gated by an AND gate and one divided by a flop
 synth_clocks() {
