@@ -228,11 +228,15 @@ clock and of the signals cancel down to the pin skew.
      - 0.3 skew + 0.3 flight + 0.8 tIH
      - 2.10 ns
 
-The DQ output and enable registers stay in the fabric because the DQ input
+The DQ output and tristate registers stay in the fabric because the DQ input
 register of each I/O cell takes the capture clock. Their clock-to-out (0.4 ns)
 and fabric routing come on top of the pin delay, so the routed delay from
-``dq_out_q`` and ``dq_oe_q`` to the pad must stay below 1.0 ns for the write
-setup to close. No script checks that figure in the routed reports yet.
+``dq_out_q``, ``dq_hiz_q`` and ``dqm_q`` to the pad must stay below 1.0 ns for
+the write setup to close. Each pin has registers of its own, the tristate
+register drives the buffer's T input with no LUT between, and the placement
+holds each register within a tile of its pin. The release step ``pad-delays``
+reads every seed's routed delay into each of the 136 pad inputs and fails above
+1.0 ns.
 
 Read capture
 ~~~~~~~~~~~~
@@ -249,10 +253,10 @@ the launching edge. The DQ input registers take ``clk_sdram_capture`` and
 ``dq_sync`` takes the word at the next rising edge of ``clk_sdram``, so that
 hop gets the rest of the cycle (6.993 - 2.625 = 4.37 ns). This is why the lag
 is kept below half a period. nextpnr does not model the phase between the two
-PLL outputs and bounds the hop by a whole period, so we read its figure
-directly. The out-of-context run of the bridge at its pins reports 2.91 ns
-for the worst ``clk_sdram_capture`` to ``clk_sdram`` path, 1.46 ns inside the
-4.37 ns. The READ leaves its I/O register two edges before the launching edge,
+PLL outputs and bounds the hop by a whole period, so the crossing check bounds
+it instead by the period less the lag and a 0.3 ns setup, 4.07 ns at the
+constraint, on every seed. ``dq_sync`` is held beside its pin with the write
+registers. The READ leaves its I/O register two edges before the launching edge,
 so ``READ_LATENCY`` is 7 cycles from the controller's decision to ``dq_sync``.
 
 .. list-table:: Capture edge against the window (15.20 ns to 17.99 ns)

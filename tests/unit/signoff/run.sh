@@ -252,6 +252,36 @@ PY
 refuse seeds_no_hold "FAIL seed 2: no hold result in the report" python3 flow/seed_table.py --committed 1 \
   $CASES/seeds/seed1/report.json "$HOLD_WORK/seed2/report.json"
 
+# SDRAM PAD DELAYS
+# The post-route lines of two full images: one with the pad registers in the SDRAM region and
+# the tristate through an inverter LUT, one with them beside their pins. Each seed directory
+# holds the lines as its run output and a stamp of the netlist it was routed from.
+PADS=$WORK/pads
+rm -rf "$PADS"
+pad_seed() {
+  mkdir -p "$PADS/$1"
+  cp "$2" "$PADS/$1/pnr.out"
+  echo "$(sha256sum < "$CASES/pad_delays/netlist.txt" | cut -d' ' -f1)  netlist" > "$PADS/$1/pnr.hash"
+}
+pad_seed beside $CASES/pad_delays/beside.out
+pad_seed apart $CASES/pad_delays/apart.out
+PAD_CHECK="python3 flow/check_pad_delays.py --netlist $CASES/pad_delays/netlist.txt"
+accept pad_delays_beside $PAD_CHECK 1=$PADS/beside
+refuse pad_delays_apart "FAIL seed 2: 136 of 136 pad nets, worst" $PAD_CHECK 1=$PADS/beside 2=$PADS/apart
+refuse pad_delays_inverter "is driven by TRELLIS_COMB" $PAD_CHECK 2=$PADS/apart
+pad_seed slow "$CASES/pad_delays/beside.out"
+sed -i '0,/^paddelay: sdram_dq\[5\] T \(.*\) [0-9]*$/s//paddelay: sdram_dq[5] T \1 1043/' "$PADS/slow/pnr.out"
+refuse pad_delays_over "sdram_dq[5] T 1.043 ns" $PAD_CHECK 3=$PADS/slow
+pad_seed short "$CASES/pad_delays/beside.out"
+sed -i '/^paddelay: sdram_dqm\[7\] /d' "$PADS/short/pnr.out"
+refuse pad_delays_missing "1 pad nets not reported, first sdram_dqm[7] I" $PAD_CHECK 4=$PADS/short
+pad_seed garbled "$CASES/pad_delays/beside.out"
+echo "paddelay: sdram_dq[9] I" >> "$PADS/garbled/pnr.out"
+refuse pad_delays_unparsed "unparsed line: paddelay: sdram_dq[9] I" $PAD_CHECK 5=$PADS/garbled
+refuse pad_delays_other_netlist "FAIL seed 1: routed from another netlist" \
+  python3 flow/check_pad_delays.py --netlist $CASES/pad_delays/apart.out 1=$PADS/beside
+refuse pad_delays_no_run "FAIL seed 6: cannot read" $PAD_CHECK 6=$PADS/absent
+
 # RATE SUMMARY
 # Each bad log is the good write log with one change.
 RATE_CASES=$CASES/rate
