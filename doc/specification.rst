@@ -429,10 +429,11 @@ than one block, and a lane that kept its started flag across it would find
 its FIFO empty, report an underrun and restart all lanes again without end.
 
 On a restart the TX PCS keeps its gearbox phase, so the peer keeps header
-lock. It sends a few IDLE blocks with the bond bit 0, the first of them
-scrambled from the all-ones state, until its FIFO holds 4 entries. Its first
-block from the FIFO is then the marker row with sequence count 0. The
-scrambler is reloaded only when the lane had started before the restart. A
+lock. The block in flight at the flush is scrambled from the all-ones state,
+so the peer receives it garbled. In a pattern period it is sent as IDLE. IDLE
+blocks with the bond bit 0 follow until the TX lane FIFO holds 4 entries.
+Its first block from the FIFO is then the marker row with sequence count 0.
+The scrambler is reloaded only when the lane had started before the restart. A
 second restart before the start level leaves the state running, which the
 self-synchronizing descrambler does not notice.
 
