@@ -283,7 +283,8 @@ still owes beats, and for any command in the cycle that takes a write's last
 beat. A write's beats can wait for reads ahead of it to leave the read data
 FIFO, so the subsystem must never make ``mem_rdata_ready`` wait for a command
 or a write beat to be accepted. Both of its clients hold it high out of
-reset.
+reset. The subsystem holds it high while a read's beats are owed. Its value
+is free otherwise.
 
 
 Registers
