@@ -552,8 +552,9 @@ A go that arrives while ``link_up`` is low sets done and error at once and
 sends nothing, because no frame can leave and a waiting go would hide a link
 that never returns. When every frame has completed, busy clears and done
 sets, and error sets in the same cycle if any frame failed. After an error the
-channel sends no further frames and waits for those outstanding. An error
-means the outcome at the target is unknown.
+channel starts no further frames. A write frame whose staging has begun is
+still sent, and the channel waits for the frames outstanding. An error means
+the outcome at the target is unknown.
 
 A word that a buffer holds with a double-bit error is never reported good.
 The outcomes at the ports are these:

@@ -772,10 +772,11 @@ We decided that the local memory accesses of one frame are split at local 4 KB
 boundaries, so a frame needs one or two memory commands. The full rates need
 both addresses 4 KB aligned.
 
-On an error in any of its frames a channel issues no further frames, waits for
-its outstanding ones, and ends with done and error set. A control request that
-fails, by its response status, its timeout or a link loss, also sets done
-together with error. Done therefore marks the end of every transfer and
+After an error the channel starts no further frames. A write frame whose
+staging has begun is still sent. The channel waits for its outstanding frames
+and ends with done and error set. A control request that fails, by its
+response status, its timeout or a link loss, also sets done together with
+error. Done therefore marks the end of every transfer and
 request, and error is never set alone.
 
 
