@@ -589,7 +589,9 @@ A write to CTL_CMD sends one control request to the peer with CTL_ADDR and
 CTL_WDATA, copied at the write, and sets busy. A request started while
 ``link_up`` is low ends at once with done and error. Every request ends with
 done set, and a failed one sets error in the same cycle, so software can wait
-for done alone and then read error.
+for done alone and then read error. A write to CTL_CMD leaves done and error
+as they are, so software clears them in CTL_STATUS before it starts a
+request.
 
 .. list-table::
    :header-rows: 1
