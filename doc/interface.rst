@@ -208,6 +208,58 @@ The reversed cable joins our lane i to the peer's lane 7-i and our ``fclk_tx``
 on the peer's bridged receive half.
 
 
+Subsystem ports
+---------------
+
+The taped-out subsystem, ``c2c_subsystem``, has the memory port of the next
+section and the ports below, which only the board drives or reads. Unless a
+row says otherwise, a port is timed to ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``clk_tx_left``, ``clk_tx_right``, ``clk_rx_left``, ``clk_rx_right``,
+       ``clk_core``, ``rst_tx_left``, ``rst_tx_right``, ``rst_rx_left``,
+       ``rst_rx_right``, ``rst_core``, ``por``
+     - in
+     - clocks and active-high resets. Each ``rst_*`` is synchronous to its
+       own clock, and ``por`` is synchronous to ``clk_core``. The left
+       clocks serve lanes 0 to 3 and the right clocks lanes 4 to 7.
+   * - ``rx_bits[4p+3:4p]``, ``tx_bits[4p+3:4p]``
+     - in, out
+     - lane p, 4 bits per lane clock cycle, bit 0 first on the wire
+   * - ``host_reg_req_valid``, ``host_reg_req_ready``, ``host_reg_req_write``,
+       ``host_reg_req_addr[11:0]``, ``host_reg_req_wdata[31:0]``,
+       ``host_reg_rsp_valid``, ``host_reg_rsp_rdata[31:0]``,
+       ``host_reg_rsp_error``
+     - in, out, in, in, in, out, out, out
+     - host register port (section Registers). ``host_reg_req_valid`` and
+       ``host_reg_req_ready`` transfer a request when both are high at a
+       rising edge of ``clk_core``. ``host_reg_rsp_valid`` is high for one
+       cycle and is sampled at the second rising edge after the transfer
+       (the third for a read of 0x280 to 0x2FF), with ``host_reg_rsp_rdata``
+       and ``host_reg_rsp_error``.
+   * - ``link_hold``
+     - in
+     - while high, ``link_up`` stays low and IDLE and MARKER carry the bond
+       bit 0. It is raised only while ``link_up`` is low.
+   * - ``rx_lane_reset_req[1:0]``
+     - out
+     - [0] left, [1] right. A bit is high from a reported loss of that
+       side's clock until the hold after its return ends (Chip-to-chip link
+       specification, section Loss and recovery).
+   * - ``remote_reset_req``
+     - out
+     - a one-cycle pulse when a peer's REMOTE_RESET executes. The board then
+       holds the core in reset for 65 oscillator cycles.
+   * - ``led_status[3:0]``
+     - out
+     - as ``led[3:0]`` (section Board ports)
+
+
 Memory port
 -----------
 
