@@ -327,7 +327,10 @@ data output and enable registers stay in the fabric. The sequencer puts each
 byte on D a cycle before WR# falls, and the enable rises a cycle before the
 first WR#, so only the strobes meet the chip's setup at the edge that follows
 them. The chip's figures are assumed, typical of a synchronous 8-bit FIFO
-mode.
+mode. The bridge expects the chip's synchronous FIFO mode: the chip drives D
+from the CLKOUT edge after it samples OE# low, a byte is read at a rising edge
+with RXF#, OE# and RD# low, and written at a rising edge with TXE# and WR#
+low.
 
 .. list-table:: Figures
    :header-rows: 1
