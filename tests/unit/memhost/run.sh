@@ -80,6 +80,38 @@ simulate tb_arbiter 300 "" "" rtl/subsystem/mem/c2c_mem_arbiter.sv "$here/tb_arb
 simulate tb_regbank 300 "" "" rtl/subsystem/c2c_pkg.sv rtl/subsystem/regs/c2c_regbank.sv \
   "$here/tb_regbank.sv"
 
+# FIRST INITIALIZATION FROM AN ARBITRARY START
+# The controller alone in Verilator, started from deposited values and from random values of
+# every flop without a configuration value. Every start must wait the full 200 us.
+powerup_case() {
+  local name=$1
+  shift
+  local log=$out/tb_sdram_powerup_$name.log
+  timeout 120 "$out/verilator_powerup/Vtb_sdram_powerup" "$@" > "$log" 2>&1
+  grep -E "^(PASS|FAIL|INFO)" "$log" | sed "s/^/  [powerup $name] /"
+  local counts
+  counts=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$log" | tail -n 1)
+  if [ -z "$counts" ]; then
+    result "powerup $name ran to its end" fail
+    return
+  fi
+  passed=$((passed + $(echo "$counts" | awk '{print $1}')))
+  failed=$((failed + $(echo "$counts" | awk '{print $3}')))
+}
+
+if verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 -I"$root/tests/unit/common" \
+     --top-module tb_sdram_powerup -Mdir "$out/verilator_powerup" $common/c2c_reset_sync.sv \
+     rtl/board/c2c_sdram_ctrl.sv "$here/tb_sdram_powerup.sv" > "$out/tb_sdram_powerup_build.log" 2>&1; then
+  powerup_case deposit_done +deposit=done
+  powerup_case deposit_sequencer +deposit=sequencer
+  for seed in 1 2 3 4 5 6 7 8; do
+    powerup_case random_$seed +verilator+rand+reset+2 +verilator+seed+$seed
+  done
+else
+  tail -20 "$out/tb_sdram_powerup_build.log"
+  result "tb_sdram_powerup builds" fail
+fi
+
 # CAPTURE WINDOW
 # The testbench puts the assumed board delays between the pins and the SDRAM model. The fast
 # board closes the read window at a lag of 3.70 ns and the slow board opens it at 1.51 ns, as
