@@ -98,12 +98,19 @@ module c2c_sdram_ctrl #(
   // Only the first initialization after configuration needs the 200 us wait. A later reset of
   // the sdram domain alone restarts at the precharge with CKE kept high, so the parts go without
   // refresh only for the reset itself. The flag is cleared by configuration, never by rst.
+  // init_done and the sequencer have no configuration value, so the flag takes init_done only
+  // once rst has acted, and a start that finds init_done set cannot skip the long wait.
   localparam int REINIT_WAIT = 8;
   /* verilator lint_off PROCASSINIT */
   logic powered = 1'b0;                        // configuration value, as the FPGA loads it
+  logic reset_seen = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
-  always_ff @(posedge clk) if (init_done) powered <= 1'b1;
+  always_ff @(posedge clk) begin
+    if (rst) reset_seen <= 1'b1;
+    if (init_done && reset_seen) powered <= 1'b1;
+  end
+
   logic [WAIT_W-1:0] wait_count;
   logic [3:0]  ras_count;
   logic [3:0]  rc_count;
