@@ -163,6 +163,30 @@ delay_verilator() {
 }
 run rx_delay_verilator delay_verilator
 
+# RECEIVE DELAY CONTROL FROM AN ARBITRARY START
+# From a deposited sequencer state and from random values of every flop without a
+# configuration value, the taps must read as not measured and stay put until the first
+# request, which must measure.
+POWERUP_SOURCES="$MODELS rtl/subsystem/common/c2c_reset_sync.sv rtl/subsystem/common/c2c_sync_bit.sv rtl/board/c2c_rx_delay_ctrl.sv tests/unit/board/tb_rx_delay_powerup.sv"
+delay_powerup_build() {
+  verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 -Itests/unit/common \
+    --top-module tb_rx_delay_powerup -Mdir "$WORK/verilator_rx_delay_powerup" $POWERUP_SOURCES \
+    > "$WORK/verilator_rx_delay_powerup_build.log" 2>&1 || { cat "$WORK/verilator_rx_delay_powerup_build.log"; return 1; }
+}
+
+delay_powerup_case() {
+  local name=$1
+  shift
+  timeout 120 "$WORK/verilator_rx_delay_powerup/Vtb_rx_delay_powerup" "$@" | tee "$WORK/rx_delay_powerup_$name.out"
+  grep -q "^[1-9][0-9]* passed, 0 failed" "$WORK/rx_delay_powerup_$name.out"
+}
+
+run rx_delay_powerup_build delay_powerup_build
+run rx_delay_powerup_deposit delay_powerup_case deposit +deposit
+for seed in 1 2 3 4 5 6 7 8; do
+  run rx_delay_powerup_random_$seed delay_powerup_case random_$seed +verilator+rand+reset+2 +verilator+seed+$seed
+done
+
 # FIRST SDRAM INITIALIZATION DEADLINE
 # The memory engine against the memory suite's bridge model, at the real count of 400 us.
 DEADLINE_SOURCES="rtl/board/c2c_board_pkg.sv rtl/board/c2c_mem_engine.sv tests/unit/memengine/tb_mem_bridge.sv tests/unit/board/tb_sdram_deadline.sv"
