@@ -11,7 +11,9 @@ module c2c_rx_delay_ctrl #(
 
   // DELAY LINES
   output logic [7:0]  delay_loadn,
-  output logic [7:0]  delay_move,
+  /* verilator lint_off PROCASSINIT */
+  output logic [7:0]  delay_move = '0,   // configuration value
+  /* verilator lint_on PROCASSINIT */
   output logic [7:0]  delay_direction,   // 1 for less delay
   input  logic [7:0]  delay_cflag,
 
@@ -121,6 +123,21 @@ module c2c_rx_delay_ctrl #(
   logic        pending;                 // granted request waiting for the measurement
   logic [9:0]  answer_timer;
 
+  // The sequencer has no configuration value, so until rst_host has acted once it is held in
+  // reset and acts as IDLE, and a start in any state leaves the kept state alone. MOVE starts
+  // low from configuration, because a MOVE high from the start could step a tap.
+  /* verilator lint_off PROCASSINIT */
+  logic        reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  state_t      acting_state;
+
+  always_comb begin
+    acting_state = IDLE;
+    if (reset_seen) acting_state = state;
+  end
+
+  always_ff @(posedge clk_host) if (rst_host) reset_seen <= 1'b1;
+
   // Request decode
   logic        ctrl_write;
   logic        write_open;
@@ -162,7 +179,7 @@ module c2c_rx_delay_ctrl #(
   always_comb begin
     adjust      = '0;
     adjust_down = step_down;
-    case (state)
+    case (acting_state)
       RAISE:  if (mode != MODE_DOWN && !rst_host) adjust = moving;
       DECIDE: begin
         adjust_down = !step_down;
@@ -218,7 +235,7 @@ module c2c_rx_delay_ctrl #(
     if (!waiting)       answer_timer <= '0;
     else if (!timed_out) answer_timer <= answer_timer + 10'd1;
 
-    case (state)
+    case (acting_state)
       IDLE: begin
         if (pending) begin
           pending <= 1'b0;
@@ -375,7 +392,7 @@ module c2c_rx_delay_ctrl #(
       end
     end
 
-    if (rst_host) begin
+    if (rst_host || !reset_seen) begin
       state           <= IDLE;
       mode            <= MODE_HOST;
       moving          <= '0;
