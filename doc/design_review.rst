@@ -18,9 +18,10 @@ review of the release 1.3 plan (memory engine, host program and its
 transport, looped board, a board configured while its peer runs) before its
 design work. Rows 53 to 59 came from a review of the release 1.4 plan (the
 rate in every phase, CI time and robustness) before its design work, and row
-59 is a fault of the channel pick that the same review found. Every fix below is in the
-Chip-to-chip link architecture, the specification, the interface, the flow
-or the RTL.
+59 is a fault of the channel pick that the same review found. Row 60 is a fault
+of the board logic's power-up state found later and fixed in its RTL. Every fix
+below is in the Chip-to-chip link architecture, the specification, the
+interface, the flow or the RTL.
 
 The review recomputed and found sound the link rates (3.103, 3.055 and
 3.019 Gb/s), the 3% core slack at +-100 ppm, the SDRAM demand against its peak,
@@ -969,3 +970,23 @@ row 45, no run of them is recorded here yet.
        ``pick_skips_blocked_channels`` (CI), which fail with the old pick;
        the tag pipeline model's ``BUG_PICK_WAITS_ON_READ`` copy must fail
        in ``make model``.
+   * - 60
+     - Two power-up flags can be set from flops that have no power-up
+       value. With those flops at arbitrary values, PLL1 running and no
+       host request, ``init_done`` found high at the first edges, before
+       the sdram reset has acted, marks the SDRAM as initialized, so the
+       first initialization is the short one. The receive delay sequencer
+       can start in DECIDE and mark the taps measured (RX_DELAY_STATUS
+       0x200, tap 0 0xA8), so the first request does not measure.
+     - minor
+     - The SDRAM controller's flag takes ``init_done`` only once the sdram
+       reset has acted, which a flag with a power-up value records. The
+       delay sequencer is held in reset and acts as IDLE until the host
+       reset has acted once, and its MOVE outputs power up low.
+     - ``tests/unit/memhost`` bench ``tb_sdram_powerup`` and
+       ``tests/unit/board`` bench ``tb_rx_delay_powerup`` (CI), each
+       started from the failing values deposited at time zero and from
+       random flop values at Verilator seeds 1 to 8. They require the
+       200 us wait on the first initialization, and taps that stay put and
+       read as not measured until the first request, which must measure.
+       Both fail on the previous RTL.

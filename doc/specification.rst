@@ -1230,10 +1230,13 @@ the measurement raises ``link_up`` only after the write has been answered.
 
 The measurement takes at most 2 x 128 steps, under 25 us at 60 MHz, and runs
 once per configuration, because its done flag has a power-up value and no
-reset. Until it is done the shadow counts read as not valid. A write whose
-hold is refused is answered with NAK before the measurement as after it, and
-starts nothing. A write with operation 0 or an empty mask is granted its hold
-and answered without a measurement.
+reset. The sequencer that sets it has no power-up value, so it is held idle
+until the first host domain reset has acted, and the MOVE outputs power up low.
+From any start no tap moves and none is marked measured before a request is
+accepted. Until the measurement is done the shadow counts read as not valid.
+A write whose hold is refused is answered with NAK before the measurement as
+after it, and starts nothing. A write with operation 0 or an empty mask is
+granted its hold and answered without a measurement.
 
 A host domain reset during the measurement drops the request and its hold,
 because a cut measurement can leave an input anywhere below its power-up tap.
@@ -2172,10 +2175,13 @@ and row ``addr[24:12]``. A 4 KB request is 512 words inside one 1024-word row,
 so it never needs a second activate. All writes are whole 64-bit words, so we
 decided that DQM stays low after initialization (it is high during it). A flag
 that only configuration clears records the first completed initialization and
-selects the short one with CKE high after it. We decided that ``mem_active``
-rises only after initialization, about 200 us after the first sdram reset ends
-and under 1 us after a later one, and that the controller executes commands one
-at a time in the order it accepts them. A refresh that falls due during a
+selects the short one with CKE high after it. The sequencer and ``init_done``
+have no configuration value, so the flag takes an initialization only once an
+sdram reset has acted, and the first initialization has its 200 us wait from
+any start. We decided that ``mem_active`` rises only after initialization,
+about 200 us after the first sdram reset ends and under 1 us after a later one,
+and that the controller executes commands one at a time in the order it
+accepts them. A refresh that falls due during a
 command waits for its end, so one gap can reach about 11 us (1100 cycles and a
 4 KB command), while the count of owed refreshes keeps the average at one every
 1100 cycles, 8192 in 63 ms. Up to 7 can be owed.
