@@ -84,9 +84,9 @@ module tb_rx_delay_powerup;
   endtask
 
   // DEPOSITED START
-  // +deposit starts the sequencer in DECIDE after the up steps with no lane moving, which once
-  // left RX_DELAY_STATUS at 0x200 and tap 0 at 0xA8 before any request. The host reset chain
-  // starts clear, so the first edge sees no reset.
+  // +deposit starts the sequencer in DECIDE after the up steps with no lane moving, a start that
+  // can mark the taps measured (RX_DELAY_STATUS 0x200, tap 0 0xA8) before any request. The host
+  // reset chain starts clear, so the first edge sees no reset.
   initial begin
     if ($test$plusargs("deposit")) begin
       host_sync.chain = '0;
