@@ -254,7 +254,7 @@ row says otherwise, a port is timed to ``clk_core``.
    * - ``remote_reset_req``
      - out
      - a one-cycle pulse when a peer's REMOTE_RESET executes. The board then
-       holds the core in reset for 65 oscillator cycles.
+       holds the core in reset for 64 oscillator cycles.
    * - ``led_status[3:0]``
      - out
      - as ``led[3:0]`` (section Board ports)

@@ -114,7 +114,7 @@ module c2c_reset_ctrl #(
   always_ff @(posedge clk_ref) begin
     if (remote_pulse)                     remote_count <= '0;
     else if (!remote_count[STRETCH_LOG2]) remote_count <= remote_count + 1'b1;
-    remote_hold <= remote_pulse || !remote_count[STRETCH_LOG2];
+    remote_hold <= !remote_count[STRETCH_LOG2];
   end
 
   // EDGE-CLOCK START-UP

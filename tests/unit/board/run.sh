@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Board logic: lint, pins, synthesis, pack, place and route with stand-in units, report parser,
-# the lane loopback simulation on the primitive models, the receive delay control and the first
-# SDRAM initialization deadline.
+# the lane loopback simulation on the primitive models, the receive delay control, the first
+# SDRAM initialization deadline and the remote reset stretch.
 set -u
 cd "$(dirname "$0")/../../.."
 
@@ -181,6 +181,15 @@ run sdram_deadline_build deadline_build
 for name in held early core_reset power_on_again; do
   run sdram_deadline_$name deadline_case $name
 done
+
+# REMOTE RESET STRETCH
+REMOTE_SOURCES="$MODELS $COMMON rtl/board/c2c_reset_ctrl.sv tests/unit/board/tb_remote_hold.sv"
+remote_hold() {
+  iverilog -g2012 -s tb_remote_hold -o "$WORK/tb_remote_hold.vvp" $REMOTE_SOURCES || return 1
+  timeout 300 vvp -n "$WORK/tb_remote_hold.vvp" | tee "$WORK/remote_hold.out"
+  grep -q "^[1-9][0-9]* passed, 0 failed" "$WORK/remote_hold.out"
+}
+run remote_hold remote_hold
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
