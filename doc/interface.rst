@@ -208,6 +208,58 @@ The reversed cable joins our lane i to the peer's lane 7-i and our ``fclk_tx``
 on the peer's bridged receive half.
 
 
+Subsystem ports
+---------------
+
+The taped-out subsystem, ``c2c_subsystem``, has the memory port of the next
+section and the ports below, which only the board drives or reads. Unless a
+row says otherwise, a port is timed to ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``clk_tx_left``, ``clk_tx_right``, ``clk_rx_left``, ``clk_rx_right``,
+       ``clk_core``, ``rst_tx_left``, ``rst_tx_right``, ``rst_rx_left``,
+       ``rst_rx_right``, ``rst_core``, ``por``
+     - in
+     - clocks and active-high resets. Each ``rst_*`` is synchronous to its
+       own clock, and ``por`` is synchronous to ``clk_core``. The left
+       clocks serve lanes 0 to 3 and the right clocks lanes 4 to 7.
+   * - ``rx_bits[4p+3:4p]``, ``tx_bits[4p+3:4p]``
+     - in, out
+     - lane p, 4 bits per lane clock cycle, bit 0 first on the wire
+   * - ``host_reg_req_valid``, ``host_reg_req_ready``, ``host_reg_req_write``,
+       ``host_reg_req_addr[11:0]``, ``host_reg_req_wdata[31:0]``,
+       ``host_reg_rsp_valid``, ``host_reg_rsp_rdata[31:0]``,
+       ``host_reg_rsp_error``
+     - in, out, in, in, in, out, out, out
+     - host register port (section Registers). ``host_reg_req_valid`` and
+       ``host_reg_req_ready`` transfer a request when both are high at a
+       rising edge of ``clk_core``. ``host_reg_rsp_valid`` is high for one
+       cycle and is sampled at the second rising edge after the transfer
+       (the third for a read of 0x280 to 0x2FF), with ``host_reg_rsp_rdata``
+       and ``host_reg_rsp_error``.
+   * - ``link_hold``
+     - in
+     - while high, ``link_up`` stays low and IDLE and MARKER carry the bond
+       bit 0. It is raised only while ``link_up`` is low.
+   * - ``rx_lane_reset_req[1:0]``
+     - out
+     - [0] left, [1] right. A bit is high from a reported loss of that
+       side's clock until the hold after its return ends (Chip-to-chip link
+       specification, section Loss and recovery).
+   * - ``remote_reset_req``
+     - out
+     - a one-cycle pulse when a peer's REMOTE_RESET executes. The board then
+       holds the core in reset for 64 oscillator cycles.
+   * - ``led_status[3:0]``
+     - out
+     - as ``led[3:0]`` (section Board ports)
+
+
 Memory port
 -----------
 
@@ -283,7 +335,8 @@ still owes beats, and for any command in the cycle that takes a write's last
 beat. A write's beats can wait for reads ahead of it to leave the read data
 FIFO, so the subsystem must never make ``mem_rdata_ready`` wait for a command
 or a write beat to be accepted. Both of its clients hold it high out of
-reset.
+reset. The subsystem holds it high while a read's beats are owed. Its value
+is free otherwise.
 
 
 Registers
@@ -348,7 +401,8 @@ chose them as a user of the link would expect them.
    * - 0x004
      - GENERATION
      - RO
-     - 0 at power-on
+     - 1 after power-on (the end of the power-on core reset advances it
+       from 0)
      - [7:0] current generation
    * - 0x005
      - TIMEOUT
@@ -550,8 +604,9 @@ A go that arrives while ``link_up`` is low sets done and error at once and
 sends nothing, because no frame can leave and a waiting go would hide a link
 that never returns. When every frame has completed, busy clears and done
 sets, and error sets in the same cycle if any frame failed. After an error the
-channel sends no further frames and waits for those outstanding. An error
-means the outcome at the target is unknown.
+channel starts no further frames. A write frame whose staging has begun is
+still sent, and the channel waits for the frames outstanding. An error means
+the outcome at the target is unknown.
 
 A word that a buffer holds with a double-bit error is never reported good.
 The outcomes at the ports are these:
@@ -586,7 +641,9 @@ A write to CTL_CMD sends one control request to the peer with CTL_ADDR and
 CTL_WDATA, copied at the write, and sets busy. A request started while
 ``link_up`` is low ends at once with done and error. Every request ends with
 done set, and a failed one sets error in the same cycle, so software can wait
-for done alone and then read error.
+for done alone and then read error. A write to CTL_CMD leaves done and error
+as they are, so software clears them in CTL_STATUS before it starts a
+request.
 
 .. list-table::
    :header-rows: 1
