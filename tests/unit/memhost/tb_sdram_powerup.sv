@@ -25,7 +25,7 @@ module tb_sdram_powerup;
   logic [1:0]  sdram_ba;
   logic [12:0] sdram_a;
   logic [7:0]  sdram_dqm;
-  logic [63:0] sdram_dq_out, sdram_dq_oe;
+  logic [63:0] sdram_dq_out, sdram_dq_hiz;
 
   c2c_sdram_ctrl dut (
     .clk, .rst, .clk_capture(clk), .enable(1'b0), .init_done,
@@ -34,7 +34,7 @@ module tb_sdram_powerup;
     .rdata_level(11'd0), .rdata_push, .rdata, .rdata_last,
     .wresp_space(1'b1), .wresp_push,
     .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_ba, .sdram_a,
-    .sdram_dqm, .sdram_dq_out, .sdram_dq_oe, .sdram_dq_in(64'd0)
+    .sdram_dqm, .sdram_dq_out, .sdram_dq_hiz, .sdram_dq_in(64'd0)
   );
 
   // DEPOSITED START
