@@ -206,6 +206,23 @@ for name in held early core_reset power_on_again; do
   run sdram_deadline_$name deadline_case $name
 done
 
+# From mem_active deposited high and from random flop values before power-on, the hold must
+# last until the real rise of mem_active or the deadline.
+deadline_start_case() {
+  local name=$1 test=$2
+  shift 2
+  timeout 300 "$WORK/verilator_deadline/Vtb_sdram_deadline" +test="$test" "$@" | tee "$WORK/deadline_$name.out"
+  grep -q "^[1-9][0-9]* passed, 0 failed" "$WORK/deadline_$name.out"
+}
+
+for test in start_held start_early; do
+  run sdram_deadline_${test}_deposit deadline_start_case ${test}_deposit $test +start_active
+  for seed in 1 2 3 4; do
+    run sdram_deadline_${test}_random_$seed deadline_start_case ${test}_random_$seed $test \
+      +verilator+rand+reset+2 +verilator+seed+$seed
+  done
+done
+
 # REMOTE RESET STRETCH
 REMOTE_SOURCES="$MODELS $COMMON rtl/board/c2c_reset_ctrl.sv tests/unit/board/tb_remote_hold.sv"
 remote_hold() {

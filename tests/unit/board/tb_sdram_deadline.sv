@@ -57,10 +57,20 @@ module tb_sdram_deadline;
   logic [63:0] mem_rdata;
   logic        mem_rdata_last, mem_rdata_error, mem_active;
 
+  // The bridge's crossing has no value before the resets act, so a start can find mem_active
+  // high. The bench models that with a flop of no declared value that rst_core clears.
+  logic bridge_active;
+  logic start_active;
+
+  always @(posedge clk_core) if (rst_core) start_active <= 1'b0;
+
+  assign mem_active = bridge_active || start_active;
+
   c2c_mem_engine dut (.*);
 
   tb_mem_bridge bridge (
-    .clk (clk_core),
+    .clk        (clk_core),
+    .mem_active (bridge_active),
     .*
   );
 
@@ -87,10 +97,18 @@ module tb_sdram_deadline;
   endfunction
 
   // MONITOR
-  // The cycle in which the subsystem first sees the port inactive
+  // The cycles in which the subsystem first sees the port inactive, the bridge first reports it
+  // active and the engine first offers the bridge a command, all after the first power-on
+  bit powered = 1'b0;
   int fall_cycle = -1;
+  int rise_cycle = -1;
+  int command_cycle = -1;
 
-  always @(posedge clk_core) if (!por && !sub_mem_active && fall_cycle < 0) fall_cycle = since_por;
+  always @(posedge clk_core) begin
+    if (powered && !por && !sub_mem_active && fall_cycle < 0) fall_cycle = since_por;
+    if (powered && !por && bridge_active && rise_cycle < 0) rise_cycle = since_por;
+    if (powered && !por && mem_cmd_valid && command_cycle < 0) command_cycle = since_por;
+  end
 
   // REGISTER PORT
   task automatic reg_access(input bit write, input logic [7:0] offset, input logic [31:0] wdata,
@@ -180,7 +198,20 @@ module tb_sdram_deadline;
     repeat (8) @(negedge clk_core);
     por = 1'b0;
     rst_core = 1'b0;
+    powered = 1'b1;
     @(negedge clk_core);
+  endtask
+
+  // The first edges come before the reset synchronizers assert por and rst_core. +start_active
+  // deposits mem_active high there, and a random start gives the engine and the crossing
+  // arbitrary values.
+  task automatic start_before_resets();
+    por = 1'b0;
+    rst_core = 1'b0;
+    if ($test$plusargs("start_active")) start_active = 1'b1;
+    #1;
+    $display("INFO start: mem_active %0b before power-on", mem_active);
+    repeat (4) @(negedge clk_core);
   endtask
 
   function automatic void expect_fall(input int after, input string what);
@@ -280,6 +311,24 @@ module tb_sdram_deadline;
     claim("power-on asserted again at 8000 cycles restarts the count");
   endtask
 
+  // A start with mem_active high before power-on leaves the hold to the real rise or the deadline.
+  task automatic test_start(input bit sdram_early);
+    if (!dut.first_init) error("first_init cleared before the end of power-on");
+    claim("the first initialization is still held after power-on");
+
+    if (sdram_early) begin
+      test_early();
+      if (command_cycle < 0 || command_cycle < rise_cycle)
+        error($sformatf("first command at cycle %0d, mem_active rose at %0d", command_cycle, rise_cycle));
+      else
+        $display("  start: mem_active rose %0d cycles after power-on, first command at %0d",
+                 rise_cycle, command_cycle);
+      claim("the first command waits for the rise of mem_active");
+    end else begin
+      test_held();
+    end
+  endtask
+
   // SEQUENCE
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "none";
@@ -293,12 +342,15 @@ module tb_sdram_deadline;
       end
     join_none
 
+    if (test_name.substr(0, 5) == "start_") start_before_resets();
     power_on();
     case (test_name)
       "held":           test_held();
       "early":          test_early();
       "core_reset":     test_core_reset();
       "power_on_again": test_power_on_again();
+      "start_held":     test_start(1'b0);
+      "start_early":    test_start(1'b1);
       default: begin
         $display("FAIL unknown test %s", test_name);
         failed++;
