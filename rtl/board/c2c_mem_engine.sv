@@ -101,10 +101,13 @@ module c2c_mem_engine
   // The wait ends at a deadline of twice the part's figure, counted from the end of power-on
   // and kept through core resets. An SDRAM that is still in reset then has mem_active low, so
   // every waiting command ends with an error instead of stalling the port for good.
+  // mem_active comes from the bridge's crossing, which has no value before the resets act, so
+  // the hold ends only after por has been seen and has fallen.
   localparam int DEADLINE_W = $clog2(INIT_DEADLINE + 1);
 
   /* verilator lint_off PROCASSINIT */
   logic                  first_init = 1'b1;
+  logic                  por_seen = 1'b0;
   logic [DEADLINE_W-1:0] init_cycles = '0;
   /* verilator lint_on PROCASSINIT */
   logic                  init_expired;
@@ -115,7 +118,8 @@ module c2c_mem_engine
     if (por)                init_cycles <= '0;
     else if (!init_expired) init_cycles <= init_cycles + 1'b1;
 
-    if (mem_active || init_expired) first_init <= 1'b0;
+    if (por) por_seen <= 1'b1;
+    if (por_seen && !por && (mem_active || init_expired)) first_init <= 1'b0;
   end
 
   assign sub_mem_active = first_init || mem_active;
