@@ -18,8 +18,9 @@ review of the release 1.3 plan (memory engine, host program and its
 transport, looped board, a board configured while its peer runs) before its
 design work. Rows 53 to 59 came from a review of the release 1.4 plan (the
 rate in every phase, CI time and robustness) before its design work, and row
-59 is a fault of the channel pick that the same review found. Row 60 is a fault
-of the board logic's power-up state found later and fixed in its RTL. Every fix
+59 is a fault of the channel pick that the same review found. Rows 60 and 61
+are faults of the board logic's power-up state found later and fixed in its
+RTL. Every fix
 below is in the Chip-to-chip link architecture, the specification, the
 interface, the flow or the RTL.
 
@@ -990,3 +991,21 @@ row 45, no run of them is recorded here yet.
        200 us wait on the first initialization, and taps that stay put and
        read as not measured until the first request, which must measure.
        Both fail on the previous RTL.
+   * - 61
+     - The memory engine's first-initialization hold, a flag with a power-up
+       value and no reset, is cleared by ``mem_active``, which comes from
+       the SDRAM bridge's crossing and has no value before the resets act.
+       A start with ``mem_active`` high at the first edges ends the hold at
+       once, so the subsystem's first memory commands and an engine fill
+       meet the 200 us first initialization and end with an error.
+     - minor
+     - The hold ends only after ``por`` has been asserted, which a flag
+       with a power-up value records, and has fallen. The 400 us deadline
+       is still counted from the end of power-on and kept through core
+       resets.
+     - ``tests/unit/board`` bench ``tb_sdram_deadline`` cases
+       ``start_held`` and ``start_early`` (CI), each started before
+       power-on with ``mem_active`` deposited high and from random flop
+       values at Verilator seeds 1 to 4. They require the hold after
+       power-on, the first command after the real rise of ``mem_active``,
+       and the deadline at 20,000 cycles. Both fail on the previous RTL.

@@ -2213,7 +2213,9 @@ only a completed initialization sets the configuration flag, and
 an error, as after any later sdram reset.
 
 The count runs in the core domain from the fall of ``por``. A core reset
-does not restart it. Power-on from the reset pin restarts it, as it restarts
+does not restart it. The bridge's ``mem_active`` has no defined value before
+the resets act, so the hold ends only after ``por`` has been asserted and has
+fallen. Power-on from the reset pin restarts it, as it restarts
 the initialization, but only while the first initialization is still pending.
 
 We chose one deadline from the start of the initialization over a bound per
