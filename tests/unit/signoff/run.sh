@@ -141,6 +141,25 @@ sha256sum "$WORK/cdc_direct.json" > "$SEEDS/seed3/pnr.hash"
 cp "$WORK/cdc_timing.json" "$SEEDS/seed3/timing.json"
 refuse crossings_step_other_netlist "FAIL seed 3: routed from another netlist" release_crossings 1 3
 
+# The SDRAM capture hop is bounded by the rest of the cycle after the capture lag, not by a period
+related_bound() {
+  python3 - "$1" <<'PY'
+import sys
+sys.path.insert(0, "flow")
+import crossings
+periods = {"clk_sdram_capture": 6.998, "clk_sdram": 6.998}
+entry = {"kind": "related clocks", "flops": {"dq_sync_TRELLIS_FF_Q"}}
+arrival = float(sys.argv[1])
+ok, worst, detail = crossings.bound_crossing(("u_sdram.controller", "clk_sdram_capture", "clk_sdram"), entry,
+                                             periods, {}, {("dq_sync_TRELLIS_FF_Q", "clk_sdram_capture"): arrival}, True)
+print(f"{'PASS' if ok else 'FAIL'} capture hop: {detail}")
+sys.exit(0 if ok else 1)
+PY
+}
+accept crossings_related_within related_bound 3.90
+refuse crossings_related_over "FAIL capture hop: arrival 4.20 ns (launch clock insertion included) against 4.07 ns" \
+  related_bound 4.20
+
 # CLOCK SOURCES
 # The clock wrappers in their prototype form, then a clock gated by an AND gate and one divided by a flop
 synth_clocks() {
@@ -232,6 +251,36 @@ json.dump(report, open(sys.argv[2], "w"))
 PY
 refuse seeds_no_hold "FAIL seed 2: no hold result in the report" python3 flow/seed_table.py --committed 1 \
   $CASES/seeds/seed1/report.json "$HOLD_WORK/seed2/report.json"
+
+# SDRAM PAD DELAYS
+# The post-route lines of two full images: one with the pad registers in the SDRAM region and
+# the tristate through an inverter LUT, one with them beside their pins. Each seed directory
+# holds the lines as its run output and a stamp of the netlist it was routed from.
+PADS=$WORK/pads
+rm -rf "$PADS"
+pad_seed() {
+  mkdir -p "$PADS/$1"
+  cp "$2" "$PADS/$1/pnr.out"
+  echo "$(sha256sum < "$CASES/pad_delays/netlist.txt" | cut -d' ' -f1)  netlist" > "$PADS/$1/pnr.hash"
+}
+pad_seed beside $CASES/pad_delays/beside.out
+pad_seed apart $CASES/pad_delays/apart.out
+PAD_CHECK="python3 flow/check_pad_delays.py --netlist $CASES/pad_delays/netlist.txt"
+accept pad_delays_beside $PAD_CHECK 1=$PADS/beside
+refuse pad_delays_apart "FAIL seed 2: 136 of 136 pad nets, worst" $PAD_CHECK 1=$PADS/beside 2=$PADS/apart
+refuse pad_delays_inverter "is driven by TRELLIS_COMB" $PAD_CHECK 2=$PADS/apart
+pad_seed slow "$CASES/pad_delays/beside.out"
+sed -i '0,/^paddelay: sdram_dq\[5\] T \(.*\) [0-9]*$/s//paddelay: sdram_dq[5] T \1 1043/' "$PADS/slow/pnr.out"
+refuse pad_delays_over "sdram_dq[5] T 1.043 ns" $PAD_CHECK 3=$PADS/slow
+pad_seed short "$CASES/pad_delays/beside.out"
+sed -i '/^paddelay: sdram_dqm\[7\] /d' "$PADS/short/pnr.out"
+refuse pad_delays_missing "1 pad nets not reported, first sdram_dqm[7] I" $PAD_CHECK 4=$PADS/short
+pad_seed garbled "$CASES/pad_delays/beside.out"
+echo "paddelay: sdram_dq[9] I" >> "$PADS/garbled/pnr.out"
+refuse pad_delays_unparsed "unparsed line: paddelay: sdram_dq[9] I" $PAD_CHECK 5=$PADS/garbled
+refuse pad_delays_other_netlist "FAIL seed 1: routed from another netlist" \
+  python3 flow/check_pad_delays.py --netlist $CASES/pad_delays/apart.out 1=$PADS/beside
+refuse pad_delays_no_run "FAIL seed 6: cannot read" $PAD_CHECK 6=$PADS/absent
 
 # RATE SUMMARY
 # Each bad log is the good write log with one change.
