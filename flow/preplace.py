@@ -83,6 +83,8 @@ def pad_registers():
         net = port_net(cell, "O")
         for user in net_users(net) if net is not None else []:
             capture = user.cell
+            if capture.type not in ("IOLOGIC", "SIOLOGIC"):
+                continue
             for item in capture.ports:
                 out = item.second.net
                 if out is None or out is net or out.driver.cell is None or out.driver.cell.name != capture.name:

@@ -43,6 +43,8 @@ module c2c_sdram_bridge (
 
   // SDRAM SIDE
   logic [63:0] drive;
+  logic [63:0] dq_out;
+  logic [7:0]  dqm_out;
   logic [63:0] captured;
   logic [15:0] count;
   logic        write_phase;
@@ -59,9 +61,15 @@ module c2c_sdram_bridge (
     end
   end
 
+  // The pads take registers of their own, which the placement holds beside the pins
+  always_ff @(posedge clk_sdram) begin
+    dq_out  <= drive;
+    dqm_out <= ~drive[12:5];
+  end
+
   always_ff @(posedge clk_sdram_capture) captured <= sdram_dq;
 
-  assign sdram_dq    = count[3] ? drive : 'z;
+  assign sdram_dq    = count[3] ? dq_out : 'z;
   assign sdram_clk   = count[0];
   assign sdram_cke   = !rst_sdram;
   assign sdram_cs_n  = count[1];
@@ -70,7 +78,7 @@ module c2c_sdram_bridge (
   assign sdram_we_n  = count[5];
   assign sdram_ba    = count[7:6];
   assign sdram_a     = {count[15:8], drive[4:0]};
-  assign sdram_dqm   = drive[12:5];
+  assign sdram_dqm   = dqm_out;
 
   logic [63:0] returned;
   c2c_sync_bit #(.WIDTH(1)) return_sync (.clk(clk_core), .d(captured[7]), .q(returned[0]));
