@@ -6,7 +6,8 @@ BUILD=${BUILD:-$ROOT/build/top}
 SEED=${SEED:-1}
 CI_TESTS="host_eye_scan+eye_spread host_bench_session host_loop_remote_reset+loop top_eye_scan_short
   top_mem_engine_short top_bringup_perm loop_control+loop loop_pattern+loop top_pattern_short top_square_wave
-  top_dma_4k loop_dma_4k+loop host_transport_smoke top_reset_core_short host_transport_smoke+loop top_smoke
+  top_dma_4k loop_dma_4k+loop host_transport_smoke top_reset_core_short top_reset_sdram_batch
+  host_transport_smoke+loop top_smoke
   top_lane_loss_short loop_bringup+loop"
 MORE_TESTS="top_lane_hold12 top_relock_budget top_reset_tx_left top_reset_tx_right top_reset_rx_left
   top_reset_rx_right top_reset_core top_reset_sdram top_reset_host top_lane_toggle top_idle_bit_error

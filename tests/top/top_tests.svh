@@ -12,6 +12,7 @@
 `include "top_trace.svh"
 `include "top_lane_toggle.svh"
 `include "top_reset_sdram.svh"
+`include "top_reset_sdram_batch.svh"
 `include "top_reset_host.svh"
 `include "top_idle_bit_error.svh"
 `include "top_reset_tx_left.svh"
@@ -76,6 +77,7 @@ task automatic run_test(input string name);
   else if (name == "top_reset_rx_right") fork top_reset_domain(3); join
   else if (name == "top_reset_core") fork top_reset_domain(4); join
   else if (name == "top_reset_sdram") fork top_reset_sdram(); join
+  else if (name == "top_reset_sdram_batch") fork top_reset_sdram_batch(); join
   else if (name == "top_reset_host") fork top_reset_host(); join
   else if (name == "top_lane_toggle") fork top_lane_toggle(); join
   else if (name == "top_idle_bit_error") fork top_idle_bit_error(); join

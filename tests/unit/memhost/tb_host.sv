@@ -273,13 +273,30 @@ module tb_host #(
   // RESET PULSE MONITOR
   int          reset_cycles = 0;
   logic [5:0]  reset_seen = '0;
+  logic [5:0]  reset_last = '0;
+  int          domain_cycles [6];
+  int          domain_rises [6];
 
   always @(posedge clk_host) begin
     if (domain_reset_req != 6'd0) begin
       reset_cycles++;
       reset_seen |= domain_reset_req;
     end
+    for (int d = 0; d < 6; d++) begin
+      if (domain_reset_req[d]) domain_cycles[d]++;
+      if (domain_reset_req[d] && !reset_last[d]) domain_rises[d]++;
+    end
+    reset_last = domain_reset_req;
   end
+
+  task automatic clear_reset_monitor();
+    reset_cycles = 0;
+    reset_seen = '0;
+    for (int d = 0; d < 6; d++) begin
+      domain_cycles[d] = 0;
+      domain_rises[d] = 0;
+    end
+  endtask
 
   // SEQUENCE
   int requests_before;
@@ -426,6 +443,38 @@ module tb_host #(
     expect_reply("reset command ACK", 8'h06, 1'b0, 0);
     repeat (80) @(posedge clk_host);
     check("reset pulse mask and 64 cycles", reset_seen == 6'h2A && reset_cycles == 64);
+
+    // The field bytes of a command behind the reset must not reach the running pulse
+    clear_reset_monitor();
+    send(8'h58);
+    send(8'h20);
+    send_read(16'h0010);
+    send_write(16'h0003, 32'h0000_0001);
+    expect_reply("reset ACK with commands behind it", 8'h06, 1'b0, 0);
+    expect_reply("read behind a reset answered", 8'h06, 1'b1, 32'h1000_0010);
+    expect_reply("write behind a reset answered", 8'h06, 1'b0, 0);
+    repeat (80) @(posedge clk_host);
+    if (reset_seen != 6'h20 || reset_cycles != 64)
+      $display("  mask %h for %0d cycles", reset_seen, reset_cycles);
+    check("commands behind a reset leave its mask and 64 cycles", reset_seen == 6'h20 && reset_cycles == 64);
+
+    // A second reset during the pulse adds its domains and cuts none short
+    clear_reset_monitor();
+    send(8'h58);
+    send(8'h20);
+    send(8'h58);
+    send(8'h01);
+    expect_reply("first of two resets ACK", 8'h06, 1'b0, 0);
+    expect_reply("second of two resets ACK", 8'h06, 1'b0, 0);
+    repeat (160) @(posedge clk_host);
+    if (reset_seen != 6'h21 || domain_rises[5] != 1 || domain_cycles[5] < 64 || domain_rises[0] != 1 ||
+        domain_cycles[0] != 64)
+      $display("  mask %h, sdram %0d cycles in %0d pulses, tx_lane_left %0d cycles in %0d pulses", reset_seen,
+               domain_cycles[5], domain_rises[5], domain_cycles[0], domain_rises[0]);
+    check("second reset during a pulse keeps the first one's domains in reset",
+          reset_seen == 6'h21 && domain_rises[5] == 1 && domain_cycles[5] >= 64 && domain_cycles[5] < 128);
+    check("second reset during a pulse holds its own domains for 64 cycles",
+          domain_rises[0] == 1 && domain_cycles[0] == 64);
 
     // HOST RESET DURING A READ
     responder_delay = 400;
