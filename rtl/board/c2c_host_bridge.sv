@@ -338,6 +338,8 @@ module c2c_host_bridge (
   always_ff @(posedge clk_host) begin
     reply_start     <= 1'b0;
     board_req_valid <= 1'b0;
+    if (reset_timer != 7'd0) reset_timer <= reset_timer - 7'd1;
+
     case (parse_state)
       PARSE_COMMAND: begin
         wait_timer <= '0;
@@ -352,10 +354,7 @@ module c2c_host_bridge (
       PARSE_FIELDS: begin
         if (rx_pop) begin
           case (field_index)
-            3'd0: begin
-              address[7:0] <= rx_byte;
-              reset_mask   <= rx_byte[5:0];
-            end
+            3'd0:    address[7:0]  <= rx_byte;
             3'd1:    address[15:8] <= rx_byte;
             3'd2:    data[7:0]     <= rx_byte;
             3'd3:    data[15:8]    <= rx_byte;
@@ -374,7 +373,11 @@ module c2c_host_bridge (
       end
 
       PARSE_ISSUE: begin
+        // The mask is taken only here, since every command's first field byte passes through
+        // address. A reset during a running pulse adds its domains and restarts the count, so
+        // no domain leaves reset early.
         if (command == BYTE_RESET) begin
+          reset_mask  <= address[5:0] | (reset_timer != 7'd0 ? reset_mask : 6'd0);
           reset_timer <= 7'(RESET_PULSE);
           set_reply(1'b1, 1'b0, 32'd0);
           parse_state <= PARSE_REPLY;
@@ -417,7 +420,6 @@ module c2c_host_bridge (
       default: parse_state <= PARSE_COMMAND;
     endcase
 
-    if (reset_timer != 7'd0) reset_timer <= reset_timer - 7'd1;
     domain_reset_req <= reset_timer != 7'd0 ? reset_mask : 6'd0;
 
     if (rst_host) begin
