@@ -18,7 +18,8 @@ review of the release 1.3 plan (memory engine, host program and its
 transport, looped board, a board configured while its peer runs) before its
 design work. Rows 53 to 59 came from a review of the release 1.4 plan (the
 rate in every phase, CI time and robustness) before its design work, and row
-59 is a fault of the channel pick that the same review found. Every fix below is in the
+59 is a fault of the channel pick that the same review found. Row 60 is a
+later fault of the host bridge's command parser. Every fix below is in the
 Chip-to-chip link architecture, the specification, the interface, the flow
 or the RTL.
 
@@ -969,3 +970,26 @@ row 45, no run of them is recorded here yet.
        ``pick_skips_blocked_channels`` (CI), which fail with the old pick;
        the tag pipeline model's ``BUG_PICK_WAITS_ON_READ`` copy must fail
        in ``make model``.
+   * - 60
+     - A command sent right after a domain reset, as in a batch, replaced the
+       running pulse's mask with its own first field byte. After an sdram
+       reset (0x58 0x20), a read of 0x010 reset the core instead, a read of
+       0x044 reset ``rx_lane_left`` and a read of 0x003 both TX sides, so
+       the link fell and every command in flight ended with an error. A
+       second reset during the pulse also cut the first one's domains short.
+     - serious
+     - The host bridge takes the mask only from the reset command. A reset
+       during a running pulse adds its domains and restarts the 64 host
+       cycles.
+     - ``top_reset_sdram_batch`` (CI): B's sdram reset with a read of 0x010,
+       0x044 or 0x003, and with a SCRATCH write and read, each in one USB
+       write, and then under B's 4 KB reads from A with a read right after
+       the ACK. Each checks a pulse of 0x20 alone for 64 host cycles with a
+       command parsed during it, the replies, SCRATCH, GENERATION, the bond
+       loss count and ``link_up``, and every read issued after the memory
+       port returned ends exact. ``top_reset_sdram`` (``more``) reads SCRATCH
+       right after the ACK under A's writes. On the previous RTL both fail
+       (pulses of 0x30, 0x24, 0x23, 0x21 and 0x2C, the link falls).
+       ``tests/unit/memhost/tb_host.sv``, checks ``commands behind a reset
+       leave its mask and 64 cycles`` and the two ``second reset during a
+       pulse`` checks, which fail on the previous RTL.

@@ -942,7 +942,7 @@ it, one command at a time and in order. Multi-byte fields are little-endian.
        ``rx_lane_left``, [3] ``rx_lane_right``, [4] ``core``, [5] ``sdram``
      - 0x06, and the resets are pulsed for 64 host cycles
 
-Bytes that do not start a known command are dropped. We decided on three
+Bytes that do not start a known command are dropped. We decided on four
 further rules:
 
 - A register address above 0xFFF (a bit set in addr[15:12]) answers NAK
@@ -957,6 +957,11 @@ further rules:
   (136.5 us) of the one before is dropped without a reply, and the bridge
   waits for a command byte again. Bytes of it that arrive later are parsed as
   new commands.
+- A command sent right after a domain reset is parsed and answered normally
+  while the pulse runs, and it leaves the pulse's mask as it was. A second
+  domain reset during the pulse adds its domains and restarts the 64 host
+  cycles, so every domain stays in reset for at least 64 host cycles after
+  the command that named it.
 
 The inter-byte timeout is set by the USB side of the FIFO chip. A command that
 the host sends in one USB write reaches the chip in one bulk packet, or in two
