@@ -18,7 +18,7 @@ review of the release 1.3 plan (memory engine, host program and its
 transport, looped board, a board configured while its peer runs) before its
 design work. Rows 53 to 59 came from a review of the release 1.4 plan (the
 rate in every phase, CI time and robustness) before its design work, and row
-59 is a fault of the channel pick that the same review found. Rows 60 to 64
+59 is a fault of the channel pick that the same review found. Rows 60 to 65
 are later faults of the board logic's power-up state, the host bridge's
 command parser, the register bank and the SDRAM pad registers, fixed in the
 RTL and the flow. Every fix below is in the Chip-to-chip link architecture,
@@ -1032,3 +1032,34 @@ row 45, no run of them is recorded here yet.
        ``tests/unit/memhost/tb_host.sv``, checks ``commands behind a reset
        leave its mask and 64 cycles`` and the two ``second reset during a
        pulse`` checks, which fail on the previous RTL.
+   * - 63
+     - The SDRAM's DQ output registers sat in the SDRAM region, 20 to 106
+       columns from their pins, one register drove the tristate of all 64
+       DQ pins through an inverter LUT each, and one drove all 8 DQM pins.
+       The routed delay from a register to its pad reached 6.21 ns against
+       the write budget's 1.0 ns, so on a board the part would take a
+       previous beat or a changing bit while every simulation passes.
+     - serious
+     - Each DQ and DQM pin has output registers of its own, kept apart in
+       synthesis. The tristate register drives the buffer's T input
+       directly, and the placement holds these registers and the
+       flip-flops after the DQ input registers within a tile of their pin,
+       with the lane regions kept clear of those columns. A release step
+       reads every seed's routed delay into each of the 136 pad inputs and
+       fails above 1.0 ns.
+     - ``make release`` step ``pad-delays``. The signoff suite's
+       ``pad_delays_apart`` case fails on the post-route lines of the
+       previous image (72 pad inputs over 1.0 ns, 64 driven by a LUT), and
+       its planted slow, missing, unparsed and foreign-netlist cases fail.
+   * - 64
+     - The hop from the DQ input registers (``clk_sdram_capture``) to
+       ``dq_sync`` (``clk_sdram``) was bounded by a whole period in the
+       crossing check and in nextpnr, although the budget leaves it the
+       period less the capture lag (4.37 ns), so a hop anywhere up to
+       6.99 ns passed every release step.
+     - minor
+     - The crossing check bounds that pair by the period less the capture
+       lag and a 0.3 ns setup (4.07 ns) on every seed, and ``dq_sync`` is
+       held beside its pin.
+     - ``make release`` step ``crossings``. The signoff suite's
+       ``crossings_related_over`` case fails an arrival of 4.20 ns.
