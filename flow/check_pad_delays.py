@@ -97,9 +97,9 @@ def main():
         ok, summary, problems = check_seed(name, directory, digest)
         print(f"{'PASS' if ok else 'FAIL'} {summary}")
         for problem in problems[:20]:
-            print(f"  {problem}")
+            print(f"FAIL seed {name}: {problem}")
         if len(problems) > 20:
-            print(f"  and {len(problems) - 20} more")
+            print(f"FAIL seed {name}: and {len(problems) - 20} more")
         failed += not ok
         summaries.append(summary)
     verdict = "PASS" if not failed else "FAIL"

@@ -37,11 +37,12 @@ RULES = [
     (re.compile(r"^u_sdram\."), "sdram_bottom"),
 ]
 # SDRAM PAD REGISTERS
-# The DQ and DQM output and tristate registers and the flip-flop that takes each word from a DQ
-# input register are held within a tile of their pin, because the write setup and the read
-# capture hop leave no room for fabric routing (External interface timing, section SDRAM).
-# They are found from the pads, so a register that drives two pins stays in the region of the
-# first and fails the pad delay check.
+# The DQ and DQM output and tristate registers are held in the column next to their pin, within
+# a row of it, and the flip-flop that takes each word from a DQ input register within three
+# columns, because the write setup and the read capture hop leave no room for fabric routing
+# (External interface timing, section SDRAM). Two columns out, a register routed 1.001 ns to its
+# pad. They are found from the pads, so a register that drives two pins stays in the region of
+# the first and fails the pad delay check.
 PAD_PINS = re.compile(r"^sdram_(dq|dqm)\[\d+\]$")
 PAD_REACH = 1
 
@@ -68,18 +69,19 @@ def pad_registers():
             continue
         loc = ctx.getBelLocation(cell.bel) if cell.bel is not None else bel_location(cell)
         if loc.x == 0:
-            columns = (2, 2 + 2 * PAD_REACH)
+            nearest, step = 2, 1
         elif loc.x == 126:
-            columns = (124 - 2 * PAD_REACH, 124)
+            nearest, step = 124, -1
         else:
             raise RuntimeError(f"preplace: SDRAM pin {pad_pin(cell)} is not on a side bank")
-        region = (columns[0], loc.y - PAD_REACH, columns[1], loc.y + PAD_REACH)
-        name = f"sdram_pads_{loc.x}_{loc.y}"
-        members = []
+        rows = (loc.y - PAD_REACH, loc.y + PAD_REACH)
+        beside = (nearest, rows[0], nearest, rows[1])
+        farther = nearest + 2 * step
+        near = (min(nearest, farther), rows[0], max(nearest, farther), rows[1])
         for port in ("I", "T"):
             net = port_net(cell, port)
             if net is not None and net.driver.cell is not None and net.driver.cell.type == "TRELLIS_FF":
-                members.append(net.driver.cell.name)
+                found.setdefault(net.driver.cell.name, (f"sdram_pads_{loc.x}_{loc.y}", beside))
         net = port_net(cell, "O")
         for user in net_users(net) if net is not None else []:
             capture = user.cell
@@ -89,9 +91,9 @@ def pad_registers():
                 out = item.second.net
                 if out is None or out is net or out.driver.cell is None or out.driver.cell.name != capture.name:
                     continue
-                members += [sink.cell.name for sink in net_users(out) if sink.cell.type == "TRELLIS_FF"]
-        for member in members:
-            found.setdefault(member, (name, region))
+                for sink in net_users(out):
+                    if sink.cell.type == "TRELLIS_FF":
+                        found.setdefault(sink.cell.name, (f"sdram_sync_{loc.x}_{loc.y}", near))
     return found
 
 
@@ -255,11 +257,12 @@ def constrain():
             ctx.constrainCellToRegion(cell_name, cell_region)
             counts[cell_region] += 1
     for name, count in counts.items():
-        if not name.startswith("sdram_pads_"):
+        if not name.startswith(("sdram_pads_", "sdram_sync_")):
             print(f"preplace: {count} cells constrained to {name}")
     pads = [name for name in counts if name.startswith("sdram_pads_")]
-    print(f"preplace: {sum(counts[name] for name in pads)} SDRAM pad registers held beside "
-          f"{len(pads)} pin tiles")
+    syncs = [name for name in counts if name.startswith("sdram_sync_")]
+    print(f"preplace: {sum(counts[name] for name in pads)} SDRAM pad registers and "
+          f"{sum(counts[name] for name in syncs)} capture flip-flops held beside {len(pads)} pin tiles")
     print(f"preplace: freed {moved} cells of packed groups that name two regions")
 
 

@@ -161,8 +161,8 @@ module c2c_sdram_ctrl #(
   logic [63:0] dq_out_q;
   /* verilator lint_off PROCASSINIT */
   logic [63:0] dq_hiz_q = '1;               // configuration value, released
+  logic [7:0]  dqm_q = '1;                  // configuration value, masked
   /* verilator lint_on PROCASSINIT */
-  logic [7:0]  dqm_q;
   logic [63:0] dq_sync;
 
   // The pipes start from the registered issue flags, one cycle after the READ decision
@@ -444,16 +444,15 @@ module c2c_sdram_ctrl #(
     end
   end
 
-  // The tristate registers follow cmd_hiz, which a reset sets, without a reset of their own,
-  // because a reset term would put one LUT before all 64 of them and pull them together.
+  // The tristate and DQM registers follow cmd_hiz and cmd_dqm, which a reset sets, without a
+  // reset of their own. A reset term would put one LUT before all 64 tristate registers and pull
+  // them together, and a reset net would keep a pin's registers out of one tile.
   for (genvar pin = 0; pin < 64; pin++) begin : g_dq_pin
     (* keep *) always_ff @(posedge clk) dq_hiz_q[pin] <= cmd_hiz;
   end
 
   for (genvar pin = 0; pin < 8; pin++) begin : g_dqm_pin
-    (* keep *) always_ff @(posedge clk)
-      if (rst) dqm_q[pin] <= 1'b1;
-      else dqm_q[pin] <= cmd_dqm[pin];
+    (* keep *) always_ff @(posedge clk) dqm_q[pin] <= cmd_dqm[pin];
   end
 
   // READ RETURN
