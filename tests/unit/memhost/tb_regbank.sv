@@ -26,7 +26,7 @@ module tb_regbank;
   logic [31:0] timeout_cycles;
   logic [3:0][31:0] dma_local_addr, dma_remote_addr, dma_length;
   logic [3:0]  dma_dir, dma_go;
-  logic [3:0]  dma_busy = 4'b0100, dma_done_set = '0, dma_error_set = '0;
+  logic [3:0]  dma_busy = '0, dma_done_set = '0, dma_error_set = '0;
   logic [3:0][31:0] dma_frames_done;
   logic [11:0] ctl_addr;
   logic [31:0] ctl_wdata;
@@ -137,6 +137,7 @@ module tb_regbank;
   logic [31:0] value;
   logic        error;
   logic        end_seen;
+  logic        ended_done;
 
   task automatic expect_read(input string name, input logic [11:0] address,
                              input logic [31:0] expected, input logic expected_error);
@@ -163,6 +164,68 @@ module tb_regbank;
     if (ctl_go) ctl_go_pulses++;
     for (int ch = 0; ch < 4; ch++) if (dma_go[ch]) dma_go_pulses[ch]++;
   end
+
+  // CHANNEL 3 STAND-IN
+  // Channel 3 answers its go with the initiator's timing. A go that meets the channel busy is
+  // ignored, and one refused for a link that is down or a LENGTH that is not a multiple of 8 from
+  // 8 up sets done and error in the next cycle. An accepted go runs run_cycles cycles, and busy
+  // falls in the cycle that done pulses, with error when run_error is set.
+  int unsigned run_cycles = 40;
+  logic        run_error = 1'b0;
+  int unsigned run_left = 0;
+
+  always @(posedge clk) begin
+    dma_done_set[3]  <= 1'b0;
+    dma_error_set[3] <= 1'b0;
+    if (dma_busy[3]) begin
+      run_left <= run_left - 1;
+      if (run_left <= 1) begin
+        dma_busy[3]      <= 1'b0;
+        dma_done_set[3]  <= 1'b1;
+        dma_error_set[3] <= run_error;
+      end
+    end
+    if (dma_go[3] && !dma_busy[3]) begin
+      if (!link_up || dma_length[3] == 0 || dma_length[3][2:0] != 3'd0) begin
+        dma_done_set[3]  <= 1'b1;
+        dma_error_set[3] <= 1'b1;
+      end else begin
+        dma_busy[3] <= 1'b1;
+        run_left    <= run_cycles;
+      end
+    end
+  end
+
+  // Channel 3's STATUS as a read in this cycle would return it
+  logic [2:0] status_3;
+  int         stale_cycles = 0;
+
+  assign status_3 = {dut.dma_error[3] | dma_error_set[3], dut.dma_done[3] | dma_done_set[3],
+                     dma_busy[3]};
+
+  always @(posedge clk)
+    if (!rst && status_3[0] && status_3[2:1] != 2'b00) stale_cycles++;
+
+  // A go is written and STATUS read at once, halfway through the run and after its end.
+  task automatic go_and_watch(input string name, input logic with_error, input logic [2:0] at_go,
+                              input logic [2:0] ending);
+    logic [31:0] first, middle, last;
+    int          polls;
+    run_error = with_error;
+    host_access(1'b1, 12'(REG_DMA_BASE + 24 + 3), 32'h1, value, error);
+    host_access(1'b0, 12'(REG_DMA_BASE + 24 + 4), 32'd0, first, error);
+    repeat (run_cycles / 2) @(posedge clk);
+    host_access(1'b0, 12'(REG_DMA_BASE + 24 + 4), 32'd0, middle, error);
+    polls = 0;
+    do begin
+      host_access(1'b0, 12'(REG_DMA_BASE + 24 + 4), 32'd0, last, error);
+      polls++;
+    end while (last[0] && polls < 4 * run_cycles);
+    if (first !== 32'(at_go) || middle !== 32'(at_go) || last !== 32'(ending))
+      $display("  %s: STATUS %h at the go, %h halfway, %h at the end, expected %h, %h and %h", name,
+               first, middle, last, at_go, at_go, ending);
+    check(name, first === 32'(at_go) && middle === 32'(at_go) && last === 32'(ending));
+  endtask
 
   task automatic pulse_counter(input int index, input int times);
     for (int n = 0; n < times; n++) begin
@@ -225,6 +288,9 @@ module tb_regbank;
     write_reg(12'(REG_DMA_BASE + 8 * 2 + 3), 32'h3);
     check("DMA go pulse and direction", dma_go_pulses[2] == 1 && dma_go_pulses[0] == 0 &&
           dma_dir == 4'b0100);
+    dma_busy[2] = 1'b1;
+    write_reg(12'(REG_DMA_BASE + 8 * 2 + 3), 32'h3);
+    check("DMA go to a busy channel is not passed on", dma_go_pulses[2] == 1 && !error);
     expect_read("DMA 2 CTRL", 12'(REG_DMA_BASE + 16 + 3), 32'h2, 1'b0);
     @(posedge clk);
     dma_done_set[2] <= 1'b1;
@@ -262,6 +328,47 @@ module tb_regbank;
       end
     end
     check("DMA STATUS shows busy or done across the end of a channel", end_seen);
+
+    // GO OVER AN ENDED TRANSFER
+    // Every go is written over the previous end without a STATUS clear.
+    link_up = 1'b1;
+    write_reg(12'(REG_DMA_BASE + 24 + 0), 32'h0001_0000);
+    write_reg(12'(REG_DMA_BASE + 24 + 1), 32'h0200_0000);
+    write_reg(12'(REG_DMA_BASE + 24 + 2), 32'd4096);
+    go_and_watch("DMA 3 first transfer ends done", 1'b0, 3'h1, 3'h2);
+    go_and_watch("DMA 3 go after done reads busy alone, ends done with error", 1'b1, 3'h1, 3'h6);
+    go_and_watch("DMA 3 go after an error reads busy alone, ends done", 1'b0, 3'h1, 3'h2);
+    write_reg(12'(REG_DMA_BASE + 24 + 2), 32'd12);
+    go_and_watch("DMA 3 go with LENGTH 12 is refused with done and error", 1'b0, 3'h6, 3'h6);
+    write_reg(12'(REG_DMA_BASE + 24 + 2), 32'd4096);
+    go_and_watch("DMA 3 go after a refusal reads busy alone, ends done", 1'b0, 3'h1, 3'h2);
+    link_up = 1'b0;
+    go_and_watch("DMA 3 go with the link down is refused with done and error", 1'b0, 3'h6, 3'h6);
+    check("DMA 3 refused goes started nothing", !dma_busy[3]);
+
+    // GO AROUND THE END OF A TRANSFER
+    // A second go follows the first by 0 to 11 cycles, across the cycle in which the 6-cycle run
+    // ends. It starts a new transfer or is ignored as a go to a busy channel.
+    link_up = 1'b1;
+    run_cycles = 6;
+    run_error = 1'b0;
+    ended_done = 1'b1;
+    for (int lag = 0; lag < 12; lag++) begin
+      host_access(1'b1, 12'(REG_DMA_BASE + 24 + 3), 32'h1, value, error);
+      repeat (lag) @(posedge clk);
+      host_access(1'b1, 12'(REG_DMA_BASE + 24 + 3), 32'h1, value, error);
+      repeat (20) @(posedge clk);
+      host_access(1'b0, 12'(REG_DMA_BASE + 24 + 4), 32'd0, value, error);
+      if (value !== 32'h2) begin
+        ended_done = 1'b0;
+        $display("  second go %0d cycles after the first: STATUS %h at the end", lag, value);
+      end
+    end
+    check("DMA 3 second go around the end leaves STATUS done", ended_done);
+    if (stale_cycles != 0)
+      $display("  STATUS showed busy with done or error in %0d cycles", stale_cycles);
+    check("DMA 3 STATUS never shows busy with done or error", stale_cycles == 0);
+    link_up = 1'b0;
 
     // CONTROL REQUESTS
     write_reg(REG_CTL_ADDR, 32'h0ABC);
