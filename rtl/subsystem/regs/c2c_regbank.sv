@@ -190,15 +190,22 @@ module c2c_regbank
           3'd2: dma_length[channel]      <= req_wdata;
           3'd3: begin
             dma_dir[channel] <= req_wdata[1];
-            dma_go[channel]  <= req_wdata[0];
+            dma_go[channel]  <= req_wdata[0] && !dma_busy[channel];
           end
           default: ;
         endcase
       end
     end
 
-    // Status bits: a set in the same cycle as a write-one-to-clear wins
+    // Status bits: a set in the same cycle as a clear wins
     for (int ch = 0; ch < 4; ch++) begin
+      // A go is passed on only while its channel is idle, and done and error clear in the cycle
+      // the channel takes it. No set can fall in that cycle, so the previous transfer's end never
+      // shows while the next one runs, and a refused go sets both again one cycle later.
+      if (dma_go[ch]) begin
+        dma_done[ch]  <= 1'b0;
+        dma_error[ch] <= 1'b0;
+      end
       if (write_now && in_block(req_addr, REG_DMA_BASE, 12'd32) && channel == 2'(ch) &&
           offset == 3'd4) begin
         if (req_wdata[1]) dma_done[ch] <= 1'b0;
