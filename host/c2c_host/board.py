@@ -276,7 +276,7 @@ class Board:
         def finished(values):
             if samples is not None:
                 samples.append((values[0], MeterSample(values[1:])))
-            return not values[0] & 1 and values[0] & 2
+            return values[0] & 2
 
         values = self._poll(f"end of the DMA on channel {channel}", reads, finished, timeout_ns)
         status = _decode(f"STATUS_{channel}", values[0])

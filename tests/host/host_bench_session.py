@@ -76,6 +76,12 @@ def memory_and_dma(run):
     a.mem_fill(TARGET_A, 16 * KB, SEED_OTHER)
     a.dma(2, TARGET_A, SOURCE_B, 16 * KB, read=True)
     check_range(run, a, TARGET_A, 16 * KB, SEED_B, "16 KB read of B into A")
+    # the last 4 KB are written over the end of a go refused for its length, without a STATUS clear
+    a.write("LENGTH", 12, 3)
+    a.write("CTRL", 1, 3)
+    status = a.dma_status(3)
+    run.check("a go with LENGTH 12 ends with done and error", status["done"] and status["error"] and
+              not status["busy"], f"STATUS busy {status['busy']} done {status['done']} error {status['error']}")
     a.dma(3, SOURCE_A, LAST_4K, 4 * KB)
     check_range(run, b, LAST_4K, 4 * KB, SEED_A, "4 KB from A at the last 4 KB of B's 256 MB")
 
