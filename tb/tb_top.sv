@@ -684,7 +684,6 @@ module tb_top;
     else if (!ok)
       $display("DMA on board %s channel %0d ended with status %03b at %t", board_name(board), channel,
                status[2:0], $realtime);
-    reg_write(board, base + 4, 32'h6);
   endtask
 
   // MEMORY CONTENTS

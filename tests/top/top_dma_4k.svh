@@ -1,8 +1,9 @@
 // 4 KB DMA writes each way and reads back, one of them at the last 4 KB of the SDRAM.
 task automatic top_dma_4k();
   localparam logic [31:0] DEEP = 32'h0FFF_F000;
-  bit up;
-  bit ok;
+  bit          up;
+  bit          ok;
+  logic [31:0] status;
 
   segment_start("");
   fill_memory(A, 32'h0001_0000, 512, 11);
@@ -14,6 +15,13 @@ task automatic top_dma_4k();
     segment_end();
     return;
   end
+
+  // A go with LENGTH 12 is refused, and the next go of that channel is written over its end
+  dma(A, 0, 32'h0001_0000, DEEP, 12, 0, 2000, ok);
+  reg_read(A, 12'h044, status);
+  if (status[2:0] != 3'b110)
+    fail($sformatf("A's channel 0 shows STATUS %03b after a go with LENGTH 12, expected done and error",
+                   status[2:0]));
 
   // A writes B's deep address, B writes A
   dma(A, 0, 32'h0001_0000, DEEP, 4096, 0, 2000, ok);
