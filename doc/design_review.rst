@@ -18,7 +18,8 @@ review of the release 1.3 plan (memory engine, host program and its
 transport, looped board, a board configured while its peer runs) before its
 design work. Rows 53 to 59 came from a review of the release 1.4 plan (the
 rate in every phase, CI time and robustness) before its design work, and row
-59 is a fault of the channel pick that the same review found. Every fix below is in the
+59 is a fault of the channel pick that the same review found. Row 60 is a
+fault of the register bank found later and fixed there. Every fix below is in the
 Chip-to-chip link architecture, the specification, the interface, the flow
 or the RTL.
 
@@ -969,3 +970,27 @@ row 45, no run of them is recorded here yet.
        ``pick_skips_blocked_channels`` (CI), which fail with the old pick;
        the tag pipeline model's ``BUG_PICK_WAITS_ON_READ`` copy must fail
        in ``make model``.
+   * - 60
+     - A DMA go cleared FRAMES_DONE but not done and error. A go written
+       over an ended transfer without a STATUS clear read 0x3, or 0x7 after
+       an error, until the new transfer ended, so software that waits for
+       done took the running transfer for finished, and a good transfer
+       after a failed one read as failed.
+     - serious
+     - The register bank passes a go on only while its channel is idle and
+       clears done and error in the cycle the channel takes it. No set falls
+       in that cycle, and a refused go sets both again one cycle later. The
+       host program's ``dma_wait`` waits for done alone, and the top-level
+       DMA task no longer clears STATUS after a transfer.
+     - ``tests/unit/memhost`` bench ``tb_regbank`` (CI): goes written over
+       an end with done, with error and with a refusal read 0x1 at once and
+       halfway and end with 0x2 or 0x6, goes refused for LENGTH 12 or with
+       the link down end with done and error, a go to a busy channel is not
+       passed on, and a second go 0 to 11 cycles after a 6-cycle run never
+       shows busy with done or error. Six of these checks fail on the
+       previous register bank. If only the clear is added and a go is
+       still passed on while busy, the sweep shows busy with done for 6
+       cycles.
+       ``top_dma_4k`` and ``host_bench_session`` (CI) run a transfer over a
+       go refused for LENGTH 12, and both fail on the previous register
+       bank.
