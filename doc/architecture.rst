@@ -378,7 +378,8 @@ Floorplan
 The subsystem's logic depth is set for the ASIC library and is not
 repipelined for the FPGA. Timing on the core is closed by placement instead.
 The nextpnr pre-place script ``flow/preplace.py`` constrains logic cells to
-six rectangles of the 127 x 96 tile grid:
+six rectangles of the 127 x 96 tile grid, and the SDRAM pad registers to small
+rectangles beside their pins:
 
 .. list-table::
    :header-rows: 1
@@ -387,11 +388,12 @@ six rectangles of the 127 x 96 tile grid:
      - Tiles (x0, y0) to (x1, y1)
      - Contents
    * - ``lanes_left``
-     - (2, 4) to (36, 60)
-     - TX and RX PCS, status synchronizers and counter snapshots of lanes 0
-       to 3, and the left receive reset flop, beside bank 7
+     - (5, 4) to (36, 70)
+     - TX and RX PCS, payload checkers, status synchronizers and counter
+       snapshots of lanes 0 to 3, and the left receive reset flop, beside
+       bank 7
    * - ``lanes_right``
-     - (90, 4) to (124, 60)
+     - (90, 4) to (121, 70)
      - the same for lanes 4 to 7 and the right receive reset flop, beside
        bank 2
    * - ``core_middle``
@@ -403,11 +405,18 @@ six rectangles of the 127 x 96 tile grid:
      - host bridge, under banks 0 and 1
    * - ``sdram_bottom``
      - (20, 72) to (106, 93)
-     - SDRAM speed bridge and controller, over bank 4 and the lower side
-       banks
+     - SDRAM speed bridge and controller, over bank 4
    * - ``core_reset``
      - (58, 44) to (68, 54)
      - the core's reset flop, amid the core
+   * - ``sdram_pads_X_Y``
+     - (2, Y - 1) to (2, Y + 1), or (124, Y - 1) to (124, Y + 1)
+     - the DQ output and tristate registers and the DQM registers of the
+       pins in the I/O tile (X, Y) of bank 6 or 3, in the column next to it
+   * - ``sdram_sync_X_Y``
+     - (2, Y - 1) to (4, Y + 1), or (122, Y - 1) to (124, Y + 1)
+     - the flip-flops (``dq_sync``) that take the words of that tile's DQ
+       input registers
 
 Only LUTs, flip-flops and distributed RAM are constrained. The lane FIFOs are
 left free to settle between their lane and the core, and the board clocking,
@@ -432,9 +441,13 @@ places a flip-flop with the LUT or carry cell on its DI input, and a carry
 chain, as one group, and a group whose cells fall in two regions is left free,
 because two regions without a common site leave it no legal place.
 
-The lane regions leave room beside each lane's PCS for the per-lane payload
-checker that a later change will add. Its registers are reserved at 0x200 to
-0x2FF (Chip-to-chip link interface, section Registers).
+The lane regions reach row 70 to hold the payload checkers and stop three
+columns short of each side edge. Overlapping the SDRAM pad regions, the strict
+legaliser did not finish in 20 minutes. The SDRAM pad registers are found from
+the pads rather than by name, and they are held beside their pins because the
+write setup leaves 1.0 ns of routing from each register to its pad (External
+interface timing, section SDRAM). Two columns out from the pin, a register
+routed 1.001 ns.
 
 .. figure:: ../runs/2026-12-21-release-1.0/placement_seed1.png
    :alt: Placement of seed 1 of the release run
