@@ -211,7 +211,8 @@ release-coverage:
 # Its block RAM model in cells_sim.v is an empty box, so the two files that cells_sim.v includes
 # are read in its place, without the vendor flip-flop and buffer wrappers (NO_INCLUDES), and the
 # project's own DP16KD model stands in for the block RAM. The I/O and clock primitives are the
-# project's own models. One build serves two runs side by side: the smoke test, one bring-up over
+# project's own models, and each SDRAM DQ pad buffer is mapped back to a tristate cell, because
+# the shipped pad model compares T against z, which Verilator refuses at the pins. One build serves two runs side by side: the smoke test, one bring-up over
 # the reversed cable with random skews, and a pattern session from A to B whose pattern RAMs are
 # all loaded through the host, because the netlist has no RAM arrays to load by backdoor.
 # The board package stays beside the netlist, because the testbench takes the memory engine's
@@ -219,6 +220,7 @@ release-coverage:
 NETLIST_DIR     = $(RELEASE_DIR)/netlist
 NETLIST_MODELS  = tb/models/ecp5_netlist/DP16KD.sv $(ECP5_SIM)/common_sim.vh $(ECP5_SIM)/ccu2c_sim.vh \
   $(YOSYS_SHARE)/simcells.v
+NETLIST_PAD_MAP = tb/models/ecp5_netlist/TRELLIS_IO_map.v
 NETLIST_BUILD_JOBS    ?= 4
 NETLIST_BUILD_TIMEOUT ?= 5400
 NETLIST_RUN_TIMEOUT   ?= 14400
@@ -234,6 +236,7 @@ release-netlist-smoke: synth
 	  test -f $$model || { echo "FAIL netlist smoke: no cell model $$model"; exit 1; }; \
 	done
 	yosys -q -p "read_json $(FPGA_NETLIST); hierarchy -top $(FPGA_TOP); \
+	  techmap -map $(NETLIST_PAD_MAP) c:* t:TRELLIS_IO %i; opt_clean; \
 	  write_verilog -noattr $(NETLIST_DIR)/$(FPGA_TOP).v"
 	@echo "netlist $(NETLIST_DIR)/$(FPGA_TOP).v: $$(wc -l < $(NETLIST_DIR)/$(FPGA_TOP).v) lines"
 	@sources=$$($(PYTHON) flow/tb_sources.py --without rtl/ --keep rtl/board/c2c_board_pkg.sv) || { echo "FAIL netlist smoke: no testbench file list"; exit 1; }; \
