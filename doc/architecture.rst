@@ -401,7 +401,7 @@ rectangles beside their pins:
      - the rest of the subsystem: bond, scheduler, framer, target,
        initiator, arbiter, register bank, trace, activity monitors
    * - ``host_top``
-     - (37, 2) to (89, 16)
+     - (37, 2) to (89, 13)
      - host bridge, under banks 0 and 1
    * - ``sdram_bottom``
      - (20, 72) to (106, 93)

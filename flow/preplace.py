@@ -10,12 +10,13 @@ sys.setrecursionlimit(10000)
 # to 61% to 67% of its LUTs took the router four to seven times as long. The lane regions reach
 # row 70, above the SDRAM region, to hold the payload checkers, and leave the three columns at
 # each side edge to the SDRAM pad registers. Overlapping them, the strict legaliser did not
-# finish in 20 minutes.
+# finish in 20 minutes. The host region stops above the core region, because where the two
+# overlapped the placer left a cell of either one row outside its own.
 REGIONS = {
     "lanes_left": (5, 4, 36, 70),      # beside bank 7, clear of the SDRAM pad registers
     "lanes_right": (90, 4, 121, 70),   # beside bank 2, clear of the SDRAM pad registers
     "core_middle": (37, 14, 89, 93),   # bond, crossbar, framer, bridge, DMA
-    "host_top": (37, 2, 89, 16),       # host bridge and trace read port, under banks 0 and 1
+    "host_top": (37, 2, 89, 13),       # host bridge and trace read port, under banks 0 and 1
     "sdram_bottom": (20, 72, 106, 93), # SDRAM controller over bank 4 and the lower side banks
     "core_reset": (58, 44, 68, 54),    # the core's reset flop, amid its flip-flops
 }
