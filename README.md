@@ -28,7 +28,7 @@ make test
 | `make test` | the CI set, six suites at a time: whole-design lint, every unit suite (the payload checker's and the memory engine's among them), the host program's protocol suite, the reference model, the testbench models, the proof of the FIFO unit reset, the short top-level tests (bring-up on ten permutations, 4 KB DMA both ways, square wave, smoke, a core reset and a lane drop in mid-transfer, a pattern session, a short eye scan, the memory engine through the host port, the looped board's bring-up, DMA, control requests and pattern session, and the host program's bench session, looped remote reset and short eye scan on the simulation), constraint, pin-table, flow-settings and document checks, synthesis and pack, and the planted faults. It ends with `N passed, M failed`. |
 | `make model` | the two Murphi protocol models and their planted faults (needs Debian's `rumur`, outside CI) |
 | `make synth`, `make pnr FPGA_SEED=N`, `make placement-png`, `make bit` | synthesis, place and route of one seed, its placement picture, the bitstream |
-| `make release` | the full-size runs from committed files after one synthesis: the four seeds first at normal priority, and beside them at `nice -n 10` constraints, pin table, full-length rate runs (two boards and the looped board), the host program's full eye scan and 2 MB rate run, coverage, the netlist smoke test and pattern session, and the four-state run, then crossings and the bitstream from the seeds (board A, board B and the host program's calibration list, each read back). Each step writes one result line with its time to `build/signoff/results.txt`. |
+| `make release` | the full-size runs from committed files after one synthesis: the four seeds first at normal priority, and beside them at `nice -n 10` constraints, pin table, full-length rate runs (two boards and the looped board), the host program's full eye scan and 2 MB rate run, coverage, the netlist smoke test and pattern session, and the four-state run, then crossings, the routed delay from each SDRAM DQ and DQM register to its pad, and the bitstream from the seeds (board A, board B and the host program's calibration list, each read back). Each step writes one result line with its time to `build/signoff/results.txt`. |
 | `make release-rate` | the five full-length rate runs side by side from one testbench build, ending with one `PASS rate:` or `FAIL rate:` line |
 | `host/c2c-host` | the host program (Python 3, standard library), doc/host_program.rst |
 | `bash tests/top/run.sh more` | every top-level test except the full-rate runs |
