@@ -58,6 +58,8 @@ DELAY_CONTROLS = ("LOADN", "MOVE", "DIRECTION")
 COMBINATIONAL = {"LUT4", "PFUMX", "L6MUX21", "CCU2C", "INV", "$_TBUF_", "DELAYF"}
 CLOCKING = {"EHXPLLL", "CLKDIVF", "ECLKSYNCB", "ECLKBRIDGECS", "DCCA", "DCSC", "OSCG"}
 IGNORED = {"$scopeinfo"}
+# A pad buffer's output comes from its pin, and its inputs leave the chip
+PADS = {"TRELLIS_IO"}
 # The LUT RAM read port is combinational from its read address
 COMBINATIONAL_PORTS = {"TRELLIS_DPR16X4": (r"RAD\d*", r"DO\d*")}
 
@@ -111,7 +113,7 @@ class Netlist:
         if kind in COMBINATIONAL:
             return None, [bit for name, bits in cell["connections"].items()
                           if cell["port_directions"].get(name) == "input" for bit in bits]
-        if kind in CLOCKING:
+        if kind in CLOCKING or kind in PADS:
             return {}, []
         raise ValueError(f"cell {cell_name} of type {kind} has no timing model here")
 
@@ -159,7 +161,7 @@ class Netlist:
         found = []
         for name, cell in self.cells.items():
             kind = cell["type"]
-            if kind in IGNORED or kind in COMBINATIONAL or kind in CLOCKING:
+            if kind in IGNORED or kind in COMBINATIONAL or kind in CLOCKING or kind in PADS:
                 continue
             if kind not in SEQUENTIAL:
                 raise ValueError(f"cell {name} of type {kind} has no timing model here")

@@ -120,7 +120,7 @@ Each entry says what is missing or weak and why.
 4. Line coverage is 94.7% of 2,929 lines in release 1.3 (c0ea2ae), but the SECDED encoder and decoder functions show low figures because Verilator counts the lines of a function called from combinational logic poorly, and they are exercised by every ECC test. The host program's runs (`host_*`) are not in the coverage build, because they need the sockets and a program beside the simulation, so the memory engine's lines are counted from `top_mem_engine` and its short form only.
 5. The 2 MB rate runs last passed in release 1.3 (c0ea2ae), lowest window 3.009 Gb/s and lowest end-to-end 2.989 Gb/s, 3.1% above the target. On the eight-tag pool the 2 MB write and read runs gave the same figures (runs/2026-12-23-eight-tags.md), but the release 1.4 rate step, with `top_rate_mixed` beside the five earlier runs, had not ended when the first release 1.4 run was cut short (runs/2026-12-23-release-1.4-partial/README.md), so `top_rate_mixed` has no 2 MB figure yet.
 6. The forwarded receive clock has no DELAYF, because on this package nextpnr routes that delay's output to the edge clock only over general routing. The data inputs' DELAYFs power up at the taps of the board's calibration list and can be loaded and stepped from the host while `link_up` is low, and the eye scan finds each lane's eye with the payload checker. Both committed lists still hold 40 taps on every input, which is not a measured value, so the two board images are identical. The bitstream step reads back one DEL_VALUE word per receive lane, 8 an image. The tap size (25 ps) and CFLAG at a range end are taken from the models, not from a board. A delay request now holds the link down from the core's grant to its end, and the host answers the write only after the grant (`top_delay_linkup`), but a hold granted while our `link_up` is low and the peer's is already up drops the peer's link, so the peer's outstanding commands end with an error. An RX_DELAY_CTRL write can wait up to 1,024 host cycles for the grant. `top_delay_linkup` depends on timing: in its run only one held write spanned the bond becoming ready, and a measurement at tap 127 holding off a ready link is tested in the board bench only. The grant's path into `link_up` is not registered.
-7. Every figure of the external interfaces is assumed. The USB inputs are taken on the rising edge behind 127-tap DELAYFs, and their smallest margin is the 0.74 ns hold at an assumed shortest tap of 20 ps; it closes down to 14.2 ps a tap. The phase between the two SDRAM clocks is not seen by nextpnr; the capture hop was read from an out-of-context run by hand (2.91 ns of 4.37 ns).
+7. Every figure of the external interfaces is assumed. The USB inputs are taken on the rising edge behind 127-tap DELAYFs, and their smallest margin is the 0.74 ns hold at an assumed shortest tap of 20 ps; it closes down to 14.2 ps a tap. nextpnr does not see the phase between the two SDRAM clocks, so the crossing check bounds the capture hop by the period less the capture lag and an assumed 0.3 ns setup, {HOPFIG}.
 8. The IDDRX2F and ODDRX2F bit order (Q0 and D0 earliest) could not be confirmed from a vendor waveform, and the simulation models were written on the same reading as the RTL, so a wrong reading would not show in simulation.
 9. An uncorrectable word in a read reply or a write payload aborts its frame, and the command ends with an error after one round trip. The receiving side counts the aborted frame only as received, so there it cannot be told from a memory-port TARGET_ERROR. A double-bit error in the RX frame buffer is found only while the payload streams out, so the command ends with an error but the memory range it was writing is left unknown. The write-payload abort is tested in the unit suites only.
 10. The ECC counters add one for each buffer that reports in a cycle, but they do not say which buffer it was. Only the trace buffer has its own count (TRACE_ECC_STATUS).
@@ -132,7 +132,7 @@ Each entry says what is missing or weak and why.
 16. DMA payloads are staged in the TX frame buffer's slots rather than in a 512 x 72 buffer per channel, and trace is read over the register bus rather than from a dual-clock RAM by the host. Both differ from the plan's memories (Chip-to-chip link architecture, section Units and memories), so the design uses 168 block RAMs with the payload checker's 32 against the plan's estimate of 178. The trace change is row 17 of the review table.
 17. The protocol models leave out a second read tag on side B, two faults in one run, and REINIT and REMOTE_RESET as frames, to stay under five minutes. The tag pipeline model has 2 memory tags standing for 8 and 3 slots for 9, its staging run has one timeout and no control requester, its timer run has reads only, and it does not keep the post queue's order or the local write of a read reply. Round-robin fairness is modelled but not asserted. The staging run took 160 to 208 s against its five minutes. The models found no fault in the design; their six staging findings come from planted faults, and each names the memory unit test that replays it.
 18. Out of context the SDRAM bridge with its pins reaches 168.80 MHz against the 190 MHz aim of a third in hand (commit 624c30e), on a path inside the controller, which alone reaches 197.20 MHz; 181.9 MHz was measured before the write hold on another placement. The full image closes it at 155.91 to 167.48 MHz against 143.0 on the four release seeds.
-19. The placement regions are given by cell names, and a packed group whose cells name two regions is left free. Groups are found along carry chains and LUT-to-DI connections only, so another packing rule that ties cells would not be seen. With the memory engine in the board suite's stand-in image, the static placer left 5 cells of the SDRAM and host regions one to four rows outside their regions, next to the free engine logic. Freeing every group that joins a region with free cells kept the stand-in image inside its regions but freed 9,608 cells of the full image, whose seed 1 then missed clk_sdram at 140.71 MHz, so that rule was withdrawn and the stand-in image takes a stand-in engine, as it does for the subsystem and the SDRAM and host bridges. The full image is not checked for cells outside their regions.
+19. The placement regions are given by cell names, and a packed group whose cells name two regions is left free. Groups are found along carry chains and LUT-to-DI connections only, so another packing rule that ties cells would not be seen. With the memory engine in the board suite's stand-in image, the static placer left 5 cells of the SDRAM and host regions one to four rows outside their regions, next to the free engine logic. Freeing every group that joins a region with free cells kept the stand-in image inside its regions but freed 9,608 cells of the full image, whose seed 1 then missed clk_sdram at 140.71 MHz, so that rule was withdrawn and the stand-in image takes a stand-in engine, as it does for the subsystem and the SDRAM and host bridges. The full image is not checked for cells outside their regions. Where the host and core regions overlapped (rows 14 to 16), the stand-in image left one or two cells of either region one row outside its own after small changes elsewhere in the board logic, so the host region now stops at row 13. The core region still overlaps the SDRAM region by design, and the stand-in check passes for the netlist it was last run on; a change to the stand-in image can still move a cell across such a boundary. The SDRAM pad registers are found from the pads, not by name.
 20. The memory-path unit bench covers a read that passes a write whose beats are withheld, and the reset sweep of that case with a reset around the held write's last beat was run outside the committed benches. Commands shorter than 4 KB were measured only there too: one-at-a-time staging of 1 KB frames beside the target's writes reached 2.84 Gb/s, below the 2.918 Gb/s that 1 KB frames allow on the link; the specification sets no rate for them.
 21. Pattern mode has these limits. `top_pattern_cut_frame` hits its one-cycle window by timing the last USB byte of the PATTERN_CTRL write from the testbench and tries up to 12 times; in the round that hits, B's own read reply, released by the flagged row, is dropped at B's fall, so B's read ends with an error. The message model does not represent the ABORT with which the row scheduler closes a frame cut by any fall of `link_up` (review row 35). The pattern RAMs start with unknown contents on a part without configuration, so the host must load them before a session. A bit error that corrupts a sync header makes its block missing rather than differing.
 22. The receive lanes and the core meet their margin aims on all four seeds of release 1.3 (c0ea2ae), but the lanes keep 12.9% at the least (clk_rx_right 112.88 MHz on seed 3) and the left lanes 20.2%. The RX PCS registers its block classes a lane cycle after the descrambler, which removed release 1.2's worst path (descrambler output to a PCS counter enable, 9.68 to 9.93 ns), and the receive reset flops are held in their lane regions, which removed the first 1.3 run's worst left path (`rst_rx_left` placed at the top of the core, 104.38 MHz on seed 3). The core's worst path ran from the bond's link state into the initiator's issue and abort logic (55.40 to 58.52 MHz on d78d0e4, 17.09 to 18.05 ns) until the initiator took the link state through a register; it now runs in the trace unit's read path (14.89 to 15.71 ns). Release 1.2's two earlier attempts at the lanes (the checker's registered input and moved lane regions) are in its record.
@@ -152,5 +152,10 @@ Each entry says what is missing or weak and why.
 36. `top_pattern_blip_read` reads in both directions but writes nothing, so at most 4 of the RX frame buffer's slots were in use, and the buffer bound with peer writes beside replies is tested only in the framer unit suite. Its slot probe reads framer RX signals by name and will break the build if they are renamed.
 37. `duplicates` lists 311 same-shape pairs over the project's own files (it prints at most 200, so the rest came from runs per folder, and it does not read `.svh`, so the top-level tests were checked as copies). The OOC report check and the payload checker benches' tally were merged. The pairs that stay are port lists and instance maps between RTL units and their stand-ins, OOC harnesses and bench models, per-lane blocks inside one unit, the setup and tally lines of each suite script, separate cases of one bench, the pattern word function copied in four benches (one include would serve them), tb/sdram_model.sv beside the memory-path bench's own SDRAM model, and the host program's eye scan and trace decode written again in their tests on purpose. Against release 1.3 (e970b8f), `duplicates --change` lists 19 new pairs, none merged: the first SDRAM initialization bench repeats the memory engine bench's set-up and port wiring (28 lines), the memory unit bench repeats the shape of its new test cases in 16 runs, the testbench's planted response delay is written once per board, and the rest are short same-shape runs against RTL units, models and other benches.
 38. The first release 1.4 run (runs/2026-12-23-release-1.4-partial/README.md) did not end: the 2 MB rate runs (the looped ones gave 3.021 Gb/s), the host program's runs, coverage, crossings and the bitstream had not ended when it was cut short, its netlist build timed out at 5,400 s, and its four-state step timed out at its 900 s limit under load and passed when run again. All four seeds met every clock with every margin aim (core 64.38 to 69.18 MHz, lanes at least 120.47 MHz) and routed in 3,222 to 5,410 s, two to three times release 1.3's times on a more loaded machine, so the place-and-route limit is now two hours. The delay hold's two new crossings (187 in all) have not been bounded in routed delays.
-39. The late-start and calibrated power-up runs were not run after the delay hold joined `link_up`; they were run after the first SDRAM initialization deadline (all five late-start variants passed).
-40. An SDRAM domain reset while the board reads from its peer into its own SDRAM dropped the link in a read variant of `top_reset_sdram` run on the seven-tag RTL: `link_up` fell 0.7 us after the reset request, the board counted a bond loss, both generations advanced, the reads issued after the memory port returned all ended with an error, and the SDRAM took no write after the reset. The reads that reported done were exact, so no done was reported over lost data, but the specification keeps the link up through an SDRAM reset. The cause was not looked for, and that read variant is not yet among the project's tests; the write variant passes.
+39. Two late-start variants fail since the delay hold joined `link_up`: with board B's USB clock starting 60 us after its forwarded clock, or after its link is up, the testbench's DELAYF control check finds B's receive delay LOADN low while `link_up` is high (at 257.5 us), before B's host domain has run. The other three variants and `top_calibrated_powerup` pass. The cause was not looked for. {LATEFIG}
+40. The SDRAM DQ and DQM registers meet the 1.0 ns pad budget with little in hand: {PADFIG}. nextpnr does not time a register-to-pad net, so the router takes no account of the figure, and it is held down only by placing each register in the column next to its pin. A trial with the registers up to two columns out routed four pads at 1.001 ns. The tristate and DQM registers have no reset of their own and follow the controller's registers one cycle later, so an SDRAM reset that lands in a write burst leaves the DQ drivers on for up to two cycles. The USB data output and enable registers, also in the fabric, are not in the check.
+41. GENERATION reads 1 after power-on in simulation, where `por` and `rst_core` are released in the same core cycle. On a board they come from two synchronizers of one reset, and if `rst_core` is released a cycle before `por`, the initiator's power-on branch wins that cycle and GENERATION stays 0. The interface's reset value holds only for the simulated release order.
+42. A second domain reset during a running pulse adds its domains and restarts the 64 host cycles, so a domain named in both is held for up to 127 cycles, and that case is tested only in the host bridge bench, because a lane domain's reset drops the link. `top_reset_sdram_batch` reads the bridge's pulse and byte-pop signals by name. The earlier domain-reset tests sent a read of 0x000 right after their reset, which on the previous RTL cut every pulse to about 8 host cycles, so those tests had never run a full pulse.
+43. A DMA go written in the very cycle a transfer ends is now ignored, as a go to a busy channel is, where it used to start the next transfer. A CTL_CMD go still leaves CTL_STATUS done and error as they were, which the interface states. Some top-level tests still clear DMA STATUS after their own transfers, and `host_rate` still polls on busy or not done.
+44. The power-up benches start the units from deposited and random flop values in Verilator only, because Icarus starts every flop unknown, so the four-state run does not exercise these faults. The receive delay bench deposits raw state codes, which a new encoding of the states would silently change, and the DELAYF model counts a MOVE that starts high at time zero as a step, which is why MOVE now has a power-up value; the real cell was not consulted on this.
+45. The bridge turns its D drivers on at the edge after it raises OE#, about 5.9 ns after the chip's edge at the earliest, and the chip's turn-off time after it samples OE# high has no row in the USB budget. The FIFO chip model does not check for both sides driving D.
