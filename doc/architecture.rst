@@ -449,13 +449,13 @@ write setup leaves 1.0 ns of routing from each register to its pad (External
 interface timing, section SDRAM). Two columns out from the pin, a register
 routed 1.001 ns.
 
-.. figure:: ../runs/2026-12-21-release-1.0/placement_seed1.png
-   :alt: Placement of seed 1 of the release run
+.. figure:: ../runs/2026-12-24-release-1.4/placement_seed1.png
+   :alt: Placement of seed 1 of the second release 1.4 run
 
-   Seed 1 of the release 1.0 run. Lanes 0 to 3 at the left (RX blue, TX orange)
-   and 4 to 7 at the right, bond and scheduler magenta, framer green, target
-   and initiator red, trace grey, SDRAM bridge dark blue at the bottom, host
-   bridge teal at the top.
+   Seed 1 of the second release 1.4 run. Lanes 0 to 3 at the left (RX blue, TX
+   orange) and 4 to 7 at the right, bond and scheduler magenta, framer green,
+   target and initiator red, trace grey, SDRAM bridge dark blue at the bottom
+   with its pad registers along both side edges, host bridge teal at the top.
 
 
 Budgets
@@ -543,8 +543,9 @@ the die:
      - 60 MHz
      - host bridge at its pins
 
-The release run met every constraint on four seeds for both commits it
-records. The lowest recorded figures are 53.5 MHz on the core, 106.1 MHz on a
-lane clock, 154.5 MHz on the sdram clock and 145.3 MHz on the host clock. Hold
-and the external interfaces are outside these figures, and the External
-interface timing budgets the interfaces with assumed figures.
+The second release 1.4 run (seeds of commit 176aa02) met every constraint on
+four seeds. The lowest figures are 67.59 MHz on the core, 108.41 MHz on a
+receive lane clock, 115.43 MHz on a transmit lane clock, 151.22 MHz on the
+sdram clock and 104.66 MHz on the host clock. Hold and the external interfaces
+are outside these figures, and the External interface timing budgets the
+interfaces with assumed figures.

@@ -1051,6 +1051,8 @@ row 45, no run of them is recorded here yet.
        ``pad_delays_apart`` case fails on the post-route lines of the
        previous image (72 pad inputs over 1.0 ns, 64 driven by a LUT), and
        its planted slow, missing, unparsed and foreign-netlist cases fail.
+       The step still fails on seeds where the router takes one pad input
+       a few picoseconds over 1.0 ns.
    * - 64
      - The hop from the DQ input registers (``clk_sdram_capture``) to
        ``dq_sync`` (``clk_sdram``) was bounded by a whole period in the

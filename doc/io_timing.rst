@@ -236,7 +236,9 @@ the write setup to close. Each pin has registers of its own, the tristate
 register drives the buffer's T input with no LUT between, and the placement
 holds each register within a tile of its pin. The release step ``pad-delays``
 reads every seed's routed delay into each of the 136 pad inputs and fails above
-1.0 ns.
+1.0 ns. nextpnr times no register-to-pad path, so the router takes no account of
+these nets, and from the adjacent tile a pad input takes 0.18 to 1.01 ns. The
+figure therefore keeps almost nothing in hand and is not met on every seed.
 
 Read capture
 ~~~~~~~~~~~~
