@@ -57,7 +57,7 @@ POOL top_rate_read board A: all 8 memory tags held 99.8% of 34066 core cycles, h
 
 ## Status
 
-Release 1.4 has not passed. Its second `make release` ran on a clean clone of commit 61e4503, the RTL that holds the SDRAM pad registers beside their pins, the host bridge's reset mask taken from the reset command alone, the DMA go's clear of done and error, the power-up flags of the SDRAM controller, the receive delay control and the memory engine, and the remote reset hold of 64 oscillator cycles (runs/2026-12-24-release-1.4/README.md). The rate matrix failed on mixed traffic as in the first run (known issue 33), and the pad delay step failed on seeds 2 and 3, each with one pad input over 1.0 ns (1.010 and 1.004 ns) (known issue 40). Every other step passed, two of them from later commits with the same RTL: the netlist smoke test after the netlist's DQ pad buffers were mapped to tristate cells (3fa8609), and the seeds with the crossing and pad delay steps after the host region was stopped above the core region (176aa02, checked with the crossing script of 49785f0). Later commits change only tests, the crossing check and the documents. The figures below come from that run unless a row names another; its first run, of 1940607, is in runs/2026-12-23-release-1.4-partial/README.md.
+Release 1.4 has not passed. Its second `make release` ran on a clean clone of commit 61e4503, the RTL that holds the SDRAM pad registers beside their pins, the host bridge's reset mask taken from the reset command alone, the DMA go's clear of done and error, the power-up flags of the SDRAM controller, the receive delay control and the memory engine, and the remote reset hold of 64 oscillator cycles (runs/2026-12-24-release-1.4/README.md). The rate matrix failed on mixed traffic as in the first run (known issue 33), and the pad delay step failed on seeds 2 and 3, each with one pad input over 1.0 ns (1.010 and 1.004 ns) (known issue 40). Every other step passed, two of them from later commits with the same RTL: the netlist smoke test after the netlist's DQ pad buffers were mapped to tristate cells (3fa8609), and the seeds with the crossing and pad delay steps after the host region was stopped above the core region (176aa02, checked with the crossing script of 49785f0). Later commits change only the flow as named here, tests and the documents. The figures below come from that run unless a row names another; its first run, of 1940607, is in runs/2026-12-23-release-1.4-partial/README.md.
 
 Release 1.3 is commit c0ea2ae, on which `make release` ran from a clean clone with an empty build folder and passed every step (runs/2026-12-23-release-1.3/README.md). Every clock is met on all four seeds with every margin aim met: the core at 63.66 to 67.18 MHz and the left receive lanes at 120.16 to 128.62 MHz. Against the first release 1.3 run (e3b853e, runs/2026-12-22-release-1.3/README.md) it takes a write's tag only after its payload is staged, which brought the host program's 2 MB rate run from 2.888 to 3.020 Gb/s each way, holds the receive reset flops in their lane regions, and takes the link state into the initiator through a register. `make release` also passed every step on d78d0e4, the same design without that register, whose core missed the 15% aim on two seeds (55.40 and 55.58 MHz). Later commits change only the documents and the run records. Release 1.2 was commit 9ce5af9, release 1.1 commit 092d483 and release 1.0 commit f4f0950. Run records are under `runs/`.
 
@@ -154,7 +154,7 @@ Each entry says what is missing or weak and why.
 37. `duplicates` lists 311 same-shape pairs over the project's own files (it prints at most 200, so the rest came from runs per folder, and it does not read `.svh`, so the top-level tests were checked as copies). The OOC report check and the payload checker benches' tally were merged. The pairs that stay are port lists and instance maps between RTL units and their stand-ins, OOC harnesses and bench models, per-lane blocks inside one unit, the setup and tally lines of each suite script, separate cases of one bench, the pattern word function copied in four benches (one include would serve them), tb/sdram_model.sv beside the memory-path bench's own SDRAM model, and the host program's eye scan and trace decode written again in their tests on purpose. Against release 1.3 (e970b8f), `duplicates --change` lists 19 new pairs, none merged: the first SDRAM initialization bench repeats the memory engine bench's set-up and port wiring (28 lines), the memory unit bench repeats the shape of its new test cases in 16 runs, the testbench's planted response delay is written once per board, and the rest are short same-shape runs against RTL units, models and other benches. Since f0eb48a, `duplicates --change` lists 6 more pairs, none merged: the receive delay power-up bench repeats the set-up of the receive delay bench, the pad delay script repeats the pre-place script's two net helpers (each runs inside nextpnr on its own), the memory-path suite repeats a build-and-run block for the power-up bench, the remote hold bench's clock lines have the shape of the clock wrapper's, and the pad delay check's argument handling has the shape of the rate scripts'.
 38. Release 1.4 has had two runs. The first, of 1940607 (runs/2026-12-23-release-1.4-partial/README.md), was cut short. The second, of 61e4503 (runs/2026-12-24-release-1.4/README.md), ended every step, but its netlist smoke test and its seeds with the crossing and pad delay steps passed or were judged only in runs from later commits with the same RTL, after flow fixes. In its first try of the seeds, with the host region reaching row 16, seeds 2 and 3 were still routing at the two-hour limit, and the rerun's routing took 2,871 to 6,477 s.
 39. Two late-start variants failed after the delay hold joined `link_up` (with board B's USB clock starting 60 us after its forwarded clock, or after its link is up, the testbench's DELAYF control check found B's receive delay LOADN low while `link_up` was high, before B's host domain had run). Since the receive delay control holds its sequencer in reset until its host reset has acted and its MOVE powers up low, all four late-start variants of the coverage step and `top_calibrated_powerup` pass (release run of 61e4503), but the cause of the earlier failure was not traced to that change.
-40. The SDRAM DQ and DQM registers meet the 1.0 ns pad budget with little in hand: the worst pad input on seeds 1 to 4 of 176aa02 is 0.966, 1.010, 1.004 and 0.983 ns, so seeds 2 and 3 miss by 10 and 4 ps and the release step fails. Three placements were tried: registers up to two columns out (1.001 ns on a trial seed), the next column within a row of the pin (the release seeds), and the pin's own row (0.982 ns on a trial of seed 3 alone, not yet run on four seeds). nextpnr does not time a register-to-pad net, so the router takes no account of the figure, and it is held down only by placing each register in the column next to its pin. A trial with the registers up to two columns out routed four pads at 1.001 ns. The tristate and DQM registers have no reset of their own and follow the controller's registers one cycle later, so an SDRAM reset that lands in a write burst leaves the DQ drivers on for up to two cycles. The USB data output and enable registers, also in the fabric, are not in the check.
+40. The SDRAM DQ and DQM registers do not meet the 1.0 ns pad budget on every seed: the worst pad input on seeds 1 to 4 of 176aa02 is 0.966, 1.010, 1.004 and 0.983 ns, so seeds 2 and 3 miss by 10 and 4 ps and the release step fails. Three placements were tried: registers up to two columns out (1.001 ns on a trial seed), the next column within a row of the pin (the release seeds), and the pin's own row (0.982 ns on a trial of seed 3 alone, not yet run on four seeds). nextpnr does not time a register-to-pad net, so the router takes no account of the figure, and it is held down only by placing each register in the column next to its pin. The tristate and DQM registers have no reset of their own and follow the controller's registers one cycle later, so an SDRAM reset that lands in a write burst leaves the DQ drivers on for up to two cycles. The USB data output and enable registers, also in the fabric, are not in the check.
 41. GENERATION reads 1 after power-on in simulation, where `por` and `rst_core` are released in the same core cycle. On a board they come from two synchronizers of one reset, and if `rst_core` is released a cycle before `por`, the initiator's power-on branch wins that cycle and GENERATION stays 0. The interface's reset value holds only for the simulated release order.
 42. A second domain reset during a running pulse adds its domains and restarts the 64 host cycles, so a domain named in both is held for up to 127 cycles, and that case is tested only in the host bridge bench, because a lane domain's reset drops the link. `top_reset_sdram_batch` reads the bridge's pulse and byte-pop signals by name. The earlier domain-reset tests sent a read of 0x000 right after their reset, which on the previous RTL cut every pulse to about 8 host cycles, so those tests had never run a full pulse.
 43. A DMA go written in the very cycle a transfer ends is now ignored, as a go to a busy channel is, where it used to start the next transfer. A CTL_CMD go still leaves CTL_STATUS done and error as they were, which the interface states. Some top-level tests still clear DMA STATUS after their own transfers, and `host_rate` still polls on busy or not done.
