@@ -52,8 +52,8 @@ def main():
         ("place and route sets a seed", "--seed " in values["PNR_ARGS"]),
         ("place and route reports per-net timing for the crossing check",
          "--detailed-timing-report" in values["PNR_ARGS"]),
-        ("place and route stamps the start of routing for the seed times",
-         "--pre-route flow/stage_time.py" in values["PNR_ARGS"]),
+        ("place and route stamps the start of routing and locks the SDRAM pad routes",
+         "--pre-route flow/pre_route.py" in values["PNR_ARGS"]),
         ("the seed report reads the run's output, with the nextpnr version", "--sites " in values["REPORT_ARGS"]),
         ("the seed report reads per-net timing for the shortest paths", "--timing " in values["REPORT_ARGS"]),
     ]

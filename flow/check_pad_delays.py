@@ -11,12 +11,18 @@ LIMIT_PS = 1000
 PINS = {"sdram_dq": 64, "sdram_dqm": 8}
 PORTS = {"sdram_dq": ("I", "T"), "sdram_dqm": ("I",)}
 LINE = re.compile(r"^paddelay: (\S+) (I|T) (\S+) (\S+) (\S+) (\S+) (\S+)$")
+# Lines of flow/pad_route.py, which locks the route of least delay of each pad net before routing
+ROUTE = re.compile(r"^padroute: (\S+) (I|T) (\d+) pips (\d+\.\d{3})( \S+)*$")
+ROUTE_LEFT = re.compile(r"^padroute: (\S+) (I|T) left to the router \(.*\)$")
+ROUTE_PASSES = re.compile(r"^padroute: \d+ passes, \d+ wires shared$")
 HOP = re.compile(r"^capturehop: (\S+) (\S+) (\S+) (\S+) -> (\S+) (\S+) (\S+) (\d+)$")
 
 
-def check_seed(name, directory, digest):
+def check_seed(name, directory, digest, kept_only=False):
     problems = []
     found = {}
+    locked = {}
+    left = []
     hops = []
     path = os.path.join(directory, "pnr.out")
     try:
@@ -41,12 +47,33 @@ def check_seed(name, directory, digest):
                 problems.append(f"{pin} {port}: no routed delay ({delay})")
                 continue
             found[(pin, port)] = (kind, driver, site, int(delay))
+        elif line.startswith("padroute:"):
+            match = ROUTE.match(line)
+            if match:
+                locked[(match.group(1), match.group(2))] = round(float(match.group(4)) * 1000)
+            elif ROUTE_LEFT.match(line):
+                left.append(line)
+            elif not ROUTE_PASSES.match(line):
+                problems.append(f"unparsed line: {line}")
         elif line.startswith("capturehop:"):
             match = HOP.match(line)
             if match and match.group(1).startswith("sdram_dq["):
                 hops.append((int(match.group(8)), match.group(1), match.group(6)))
             elif not match:
                 problems.append(f"unparsed line: {line}")
+    # A route locked before routing must be the route that the router left: the routed delay of
+    # the net equals the delay of the locked route
+    for key, delay in sorted(locked.items()):
+        if key not in found:
+            problems.append(f"{key[0]} {key[1]}: locked before routing but not reported after it")
+        elif abs(found[key][3] - delay) > 1:
+            problems.append(f"{key[0]} {key[1]}: routed {found[key][3] / 1000:.3f} ns, "
+                            f"but its locked route takes {delay / 1000:.3f} ns")
+    if kept_only:
+        summary = f"seed {name}: {len(locked)} pad nets locked before routing, {len(left)} left to the router"
+        if not locked:
+            problems.append("no pad net was locked before routing")
+        return not problems, summary, problems
     expected = [(f"{bus}[{index}]", port) for bus, count in PINS.items()
                 for index in range(count) for port in PORTS[bus]]
     missing = [key for key in expected if key not in found]
@@ -68,7 +95,7 @@ def check_seed(name, directory, digest):
     if registered:
         delay, key = max(registered)
         summary += f"worst {delay / 1000:.3f} ns ({key[0]} {key[1]}), "
-    summary += f"{len(over)} over {LIMIT_PS / 1000:.1f} ns"
+    summary += f"{len(over)} over {LIMIT_PS / 1000:.1f} ns, {len(locked)} locked before routing, {len(left)} left to the router"
     if hops:
         delay, pin, sink = max(hops)
         summary += f", DQ capture hop routing at most {delay / 1000:.3f} ns ({pin})"
@@ -80,6 +107,8 @@ def check_seed(name, directory, digest):
 def main():
     parser = argparse.ArgumentParser(description="routed delays of the SDRAM pad registers")
     parser.add_argument("--netlist", help="the netlist that every seed must be routed from")
+    parser.add_argument("--kept-only", action="store_true",
+                        help="check only that every route locked before routing was kept")
     parser.add_argument("seeds", nargs="+", help="NAME=DIRECTORY of a place-and-route run")
     args = parser.parse_args()
     digest = None
@@ -94,7 +123,7 @@ def main():
     summaries = []
     for spec in args.seeds:
         name, _, directory = spec.partition("=")
-        ok, summary, problems = check_seed(name, directory, digest)
+        ok, summary, problems = check_seed(name, directory, digest, args.kept_only)
         print(f"{'PASS' if ok else 'FAIL'} {summary}")
         for problem in problems[:20]:
             print(f"FAIL seed {name}: {problem}")
@@ -103,8 +132,12 @@ def main():
         failed += not ok
         summaries.append(summary)
     verdict = "PASS" if not failed else "FAIL"
-    print(f"{verdict} pad delays: {len(args.seeds) - failed} of {len(args.seeds)} seeds with every DQ and DQM "
-          f"register within {LIMIT_PS / 1000:.1f} ns of its pad")
+    if args.kept_only:
+        print(f"{verdict} pad routes: {len(args.seeds) - failed} of {len(args.seeds)} seeds with every route "
+              f"locked before routing kept by the router")
+    else:
+        print(f"{verdict} pad delays: {len(args.seeds) - failed} of {len(args.seeds)} seeds with every DQ and DQM "
+              f"register within {LIMIT_PS / 1000:.1f} ns of its pad")
     return 1 if failed else 0
 
 

@@ -53,19 +53,20 @@ $(FPGA_BUILD)/pack.log: $(FPGA_BUILD)/pack.hash
 # PLACE AND ROUTE
 PNR_ARGS = $(NEXTPNR_DEVICE) --json $(FPGA_NETLIST) --lpf $(FPGA_LPF) \
   --placer static --seed $(FPGA_SEED) --threads 2 --pre-place flow/preplace.py \
-  --pre-route flow/stage_time.py --post-route flow/post_route.py \
+  --pre-route flow/pre_route.py --post-route flow/post_route.py \
   --write $(FPGA_SEED_DIR)/routed.json --report $(FPGA_SEED_DIR)/timing.json --detailed-timing-report \
   --textcfg $(FPGA_SEED_DIR)/$(FPGA_TOP).config
 
-# A placer that stalls ends as a failed run rather than holding the release. With the
-# eight-tag image, three seeds beside a loaded machine (load about 25 on 15 cores) placed in 770
-# to 1,166 s and routed in 2,871 to 4,078 s, so the limit is two hours.
-PNR_TIMEOUT ?= 7200
+# A placer that stalls ends as a failed run rather than holding the release. In the release run
+# of 176aa02, four seeds beside the other release steps placed in 518 to 673 s and routed in
+# 2,871 to 6,477 s, and seed 4 ended three minutes inside the earlier two-hour limit, so the
+# limit is two and a half hours.
+PNR_TIMEOUT ?= 9000
 
 pnr: $(FPGA_SEED_DIR)/report.txt
 
 $(FPGA_SEED_DIR)/pnr.hash: $(FPGA_NETLIST) fpga-force
-	$(call fpga_stamp,$(FPGA_NETLIST) $(FPGA_LPF) flow/preplace.py flow/stage_time.py flow/post_route.py flow/clock_sites.py flow/pad_delays.py,$(PNR_ARGS))
+	$(call fpga_stamp,$(FPGA_NETLIST) $(FPGA_LPF) flow/preplace.py flow/stage_time.py flow/pre_route.py flow/pad_route.py flow/post_route.py flow/clock_sites.py flow/pad_delays.py,$(PNR_ARGS))
 
 REPORT_ARGS = --sites $(FPGA_SEED_DIR)/pnr.out --timing $(FPGA_SEED_DIR)/timing.json \
   --json $(FPGA_SEED_DIR)/report.json

@@ -68,6 +68,7 @@ run pack_check $MAKE_FPGA pack-check FPGA_SOURCES="$SOURCES"
 run pnr $MAKE_FPGA pnr FPGA_SOURCES="$SOURCES"
 run timing_met grep -q "report: PASS" "$WORK/flow/seed1/report.txt"
 run eclk_dedicated grep -q "on general routing: 0" "$WORK/flow/seed1/report.txt"
+run pad_routes_kept python3 flow/check_pad_delays.py --kept-only 1=$WORK/flow/seed1
 run preplace_regions bash -c "test \$(grep -c '^preplace: [1-9][0-9]* cells' $WORK/flow/seed1/pnr.out) -eq 6"
 
 # The placement keeps every constrained cell inside its region

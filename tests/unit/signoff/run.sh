@@ -281,6 +281,23 @@ refuse pad_delays_unparsed "unparsed line: paddelay: sdram_dq[9] I" $PAD_CHECK 5
 refuse pad_delays_other_netlist "FAIL seed 1: routed from another netlist" \
   python3 flow/check_pad_delays.py --netlist $CASES/pad_delays/apart.out 1=$PADS/beside
 refuse pad_delays_no_run "FAIL seed 6: cannot read" $PAD_CHECK 6=$PADS/absent
+# The pre-route script locks the least-delay route of each pad net and prints it; the router
+# must leave it, so the routed delay equals the locked route's
+LOCKED_ROUTE="padroute: sdram_dq[5] T 6 pips 0.782 X2/Y51/Q4 X2/Y51/V01S0100 X1/Y52/H02W0101 X1/Y52/JB0 X0/Y50/JPADDTB X0/Y50/PADDTB_PIO"
+pad_seed locked "$CASES/pad_delays/beside.out"
+{ echo "padroute: 3 passes, 0 wires shared"; echo "$LOCKED_ROUTE"; } >> "$PADS/locked/pnr.out"
+accept pad_routes_kept python3 flow/check_pad_delays.py --kept-only 1=$PADS/locked
+accept pad_delays_locked $PAD_CHECK 1=$PADS/locked
+pad_seed moved "$CASES/pad_delays/beside.out"
+echo "${LOCKED_ROUTE/0.782/0.700}" >> "$PADS/moved/pnr.out"
+refuse pad_routes_moved "sdram_dq[5] T: routed 0.782 ns, but its locked route takes 0.700 ns" \
+  python3 flow/check_pad_delays.py --kept-only 1=$PADS/moved
+refuse pad_delays_moved "but its locked route takes 0.700 ns" $PAD_CHECK 1=$PADS/moved
+pad_seed garbled_route "$CASES/pad_delays/beside.out"
+echo "padroute: sdram_dq[5] T six pips" >> "$PADS/garbled_route/pnr.out"
+refuse pad_routes_unparsed "unparsed line: padroute: sdram_dq[5] T six pips" $PAD_CHECK 1=$PADS/garbled_route
+refuse pad_routes_none "no pad net was locked before routing" \
+  python3 flow/check_pad_delays.py --kept-only 1=$PADS/beside
 
 # RATE SUMMARY
 # Each bad log is the good write log with one change.
