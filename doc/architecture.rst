@@ -447,12 +447,13 @@ legaliser did not finish in 20 minutes. The SDRAM pad registers are found from
 the pads rather than by name, and they are held beside their pins because the
 write setup leaves 1.0 ns of routing from each register to its pad (External
 interface timing, section SDRAM). Two columns out from the pin, a register
-routed 1.001 ns.
+routed 1.001 ns. The route from each of these registers to its pad is found
+and locked before the router runs (External interface timing, section SDRAM).
 
-.. figure:: ../runs/2026-12-24-release-1.4/placement_seed1.png
-   :alt: Placement of seed 1 of the second release 1.4 run
+.. figure:: ../runs/2026-12-24-release-1.4-third/placement_seed1.png
+   :alt: Placement of seed 1 of the third release 1.4 run
 
-   Seed 1 of the second release 1.4 run. Lanes 0 to 3 at the left (RX blue, TX
+   Seed 1 of the third release 1.4 run. Lanes 0 to 3 at the left (RX blue, TX
    orange) and 4 to 7 at the right, bond and scheduler magenta, framer green,
    target and initiator red, trace grey, SDRAM bridge dark blue at the bottom
    with its pad registers along both side edges, host bridge teal at the top.
@@ -543,9 +544,12 @@ the die:
      - 60 MHz
      - host bridge at its pins
 
-The second release 1.4 run (seeds of commit 176aa02) met every constraint on
-four seeds. The lowest figures are 67.59 MHz on the core, 108.41 MHz on a
-receive lane clock, 115.43 MHz on a transmit lane clock, 151.22 MHz on the
-sdram clock and 104.66 MHz on the host clock. Hold and the external interfaces
-are outside these figures, and the External interface timing budgets the
+The third release 1.4 run (commit 1d37697) met every constraint on seeds 1, 2
+and 4. The lowest figures over the four seeds are 68.39 MHz on the core, 106.61
+MHz on a receive lane clock, 115.33 MHz on a transmit lane clock and 105.08 MHz
+on the host clock. The sdram clock reached 156.10 MHz or more on seeds 1, 2 and
+4 and 141.76 MHz on seed 3, 57 ps short of its constraint, on the write data
+FIFO's gray-to-binary conversion of its synchronized write pointer, which
+synthesis built ten LUTs deep. Hold and the external interfaces are outside
+these figures, and the External interface timing budgets the
 interfaces with assumed figures.

@@ -1044,15 +1044,22 @@ row 45, no run of them is recorded here yet.
        synthesis. The tristate register drives the buffer's T input
        directly, and the placement holds these registers and the
        flip-flops after the DQ input registers within a tile of their pin,
-       with the lane regions kept clear of those columns. A release step
-       reads every seed's routed delay into each of the 136 pad inputs and
-       fails above 1.0 ns.
+       with the lane regions kept clear of those columns. Before routing,
+       each register's route to its pad is found by least delay, negotiated
+       among the 136 nets, and locked, because nextpnr's router does not
+       time these nets. A release step reads every seed's routed delay into
+       each of the 136 pad inputs, fails above 1.0 ns and fails where a
+       routed delay differs from its locked route.
      - ``make release`` step ``pad-delays``. The signoff suite's
        ``pad_delays_apart`` case fails on the post-route lines of the
        previous image (72 pad inputs over 1.0 ns, 64 driven by a LUT), and
-       its planted slow, missing, unparsed and foreign-netlist cases fail.
-       The step still fails on seeds where the router takes one pad input
-       a few picoseconds over 1.0 ns.
+       its planted slow, missing, unparsed and foreign-netlist cases fail,
+       as do ``pad_routes_moved`` (a routed delay that differs from its
+       locked route), ``pad_routes_unparsed`` and ``pad_routes_none``. The
+       board suite's ``pad_routes_kept`` checks that the stand-in image
+       keeps its locked routes. In the release run of 1d37697 the worst pad
+       input takes 0.971 ns (seed 1), where the router alone had taken up
+       to 1.010 ns.
    * - 64
      - The hop from the DQ input registers (``clk_sdram_capture``) to
        ``dq_sync`` (``clk_sdram``) was bounded by a whole period in the

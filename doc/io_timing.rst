@@ -234,11 +234,18 @@ and fabric routing come on top of the pin delay, so the routed delay from
 ``dq_out_q``, ``dq_hiz_q`` and ``dqm_q`` to the pad must stay below 1.0 ns for
 the write setup to close. Each pin has registers of its own, the tristate
 register drives the buffer's T input with no LUT between, and the placement
-holds each register within a tile of its pin. The release step ``pad-delays``
-reads every seed's routed delay into each of the 136 pad inputs and fails above
-1.0 ns. nextpnr times no register-to-pad path, so the router takes no account of
-these nets, and from the adjacent tile a pad input takes 0.18 to 1.01 ns. The
-figure therefore keeps almost nothing in hand and is not met on every seed.
+holds each register within a tile of its pin. nextpnr times no register-to-pad
+path, so its router takes no account of these nets, and from the adjacent tile
+it took a pad input 0.18 to 1.01 ns. The pre-route script ``flow/pad_route.py``
+therefore routes the 136 nets before any other, each by its path of least delay
+in nextpnr's model of the pips, negotiates among them where two need one wire,
+and locks the routes so that the router keeps them. The release step
+``pad-delays`` reads every seed's routed delay into each pad input, fails above
+1.0 ns, and fails where a routed delay differs from its locked route. In the
+release run of 1d37697 the worst pad input takes 0.971, 0.952, 0.956 and 0.959
+ns on seeds 1 to 4. Alone, each net has a route of at most 0.80 ns; the eight
+nets of an I/O tile row compete for the few inputs of its tile, and that sets
+the worst figure, so the budget keeps 29 ps in hand.
 
 Read capture
 ~~~~~~~~~~~~

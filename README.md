@@ -57,21 +57,21 @@ POOL top_rate_read board A: all 8 memory tags held 99.8% of 34066 core cycles, h
 
 ## Status
 
-Release 1.4 has not passed. Its second `make release` ran on a clean clone of commit 61e4503, the RTL that holds the SDRAM pad registers beside their pins, the host bridge's reset mask taken from the reset command alone, the DMA go's clear of done and error, the power-up flags of the SDRAM controller, the receive delay control and the memory engine, and the remote reset hold of 64 oscillator cycles (runs/2026-12-24-release-1.4/README.md). The rate matrix failed on mixed traffic as in the first run (known issue 33), and the pad delay step failed on seeds 2 and 3, each with one pad input over 1.0 ns (1.010 and 1.004 ns) (known issue 40). Every other step passed, two of them from later commits with the same RTL: the netlist smoke test after the netlist's DQ pad buffers were mapped to tristate cells (3fa8609), and the seeds with the crossing and pad delay steps after the host region was stopped above the core region (176aa02, checked with the crossing script of 49785f0). Later commits change only the flow as named here, tests and the documents. The figures below come from that run unless a row names another; its first run, of 1940607, is in runs/2026-12-23-release-1.4-partial/README.md.
+Release 1.4 has not passed. Its third `make release` ran on a clean clone of commit 1d37697 and every step ran from that commit (runs/2026-12-24-release-1.4-third/README.md). Its RTL is that of 61e4503: the SDRAM pad registers beside their pins, the host bridge's reset mask taken from the reset command alone, the DMA go's clear of done and error, the power-up flags of the SDRAM controller, the receive delay control and the memory engine, and the remote reset hold of 64 oscillator cycles. The flow now locks the route of each SDRAM DQ and DQM register to its pad before routing. Every step passed except the rate matrix, which failed on mixed traffic as in the two earlier runs (known issue 33). The seeds step passed with seeds 1, 2 and 4 meeting every clock; seed 3 missed `clk_sdram` by 57 ps (known issue 46). Later commits change only the documents and the run record. The figures below come from that run unless a row names another; the second run, of 61e4503, is in runs/2026-12-24-release-1.4/README.md and the first, of 1940607, in runs/2026-12-23-release-1.4-partial/README.md.
 
 Release 1.3 is commit c0ea2ae, on which `make release` ran from a clean clone with an empty build folder and passed every step (runs/2026-12-23-release-1.3/README.md). Every clock is met on all four seeds with every margin aim met: the core at 63.66 to 67.18 MHz and the left receive lanes at 120.16 to 128.62 MHz. Against the first release 1.3 run (e3b853e, runs/2026-12-22-release-1.3/README.md) it takes a write's tag only after its payload is staged, which brought the host program's 2 MB rate run from 2.888 to 3.020 Gb/s each way, holds the receive reset flops in their lane regions, and takes the link state into the initiator through a register. `make release` also passed every step on d78d0e4, the same design without that register, whose core missed the 15% aim on two seeds (55.40 and 55.58 MHz). Later commits change only the documents and the run records. Release 1.2 was commit 9ce5af9, release 1.1 commit 092d483 and release 1.0 commit f4f0950. Run records are under `runs/`.
 
 | Requirement or check | State | Figure and run |
 |---|---|---|
-| Whole image builds, synthesizes and packs for LFE5U-85F-8BG756 | met | 39,653 LUT4 and carry cells, 36,396 FF, 174 DP16KD of 208 (release run of 61e4503, seeds from 176aa02) |
-| Every clock meets its constraint on the committed seed and at least one other | met | every clock met on seeds 1 to 4 (176aa02): core 67.59 to 70.26 MHz, left receive lanes 108.41 to 130.67 MHz, right 132.07 to 137.72 MHz, no hold violation (known issue 22) |
-| Hold on every clock | no violation reported | 0 violations on every seed that finished (176aa02), nextpnr-ecp5 0.11.1 (known issue 1) |
-| Place and route time | not met | 2,871 to 6,477 s of routing a seed (176aa02) against the 45-minute aim, with other runs on the machine (known issues 19 and 38) |
-| No edge clock on general routing; every clocking primitive on its planned site | met | every seed that finished (176aa02) |
+| Whole image builds, synthesizes and packs for LFE5U-85F-8BG756 | met | 39,653 LUT4 and carry cells, 36,396 FF, 174 DP16KD of 208 (release run of 1d37697) |
+| Every clock meets its constraint on the committed seed and at least one other | met | every clock met on seeds 1, 2 and 4 of 1d37697: core 68.39 to 69.17 MHz, left receive lanes 106.61 to 123.95 MHz, right 136.89 to 139.33 MHz, sdram 156.10 to 160.26 MHz; seed 3 misses `clk_sdram` at 141.76 MHz against 143.00 MHz (known issues 22 and 46) |
+| Hold on every clock | no violation reported | 0 violations on seeds 1 to 4 of 1d37697, nextpnr-ecp5 0.11.1 (known issue 1) |
+| Place and route time | not met | 3,238 to 7,175 s of routing a seed (1d37697) against the 45-minute aim, with other runs on the machine (known issues 19 and 38) |
+| No edge clock on general routing; every clocking primitive on its planned site | met | seeds 1 to 4 of 1d37697 |
 | Every port has its pin and I/O standard | met | release steps `constraints` and `pin-table` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | 187 crossings listed, each bounded in the routed delays of all four seeds (176aa02); the SDRAM capture hop arrives in 1.38 ns against its bound of 4.07 ns, the period less the capture lag and setup |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | 187 crossings listed, each bounded in the routed delays of all four seeds of 1d37697; the SDRAM capture hop arrives in 1.38 ns against its bound of 4.07 ns, the period less the capture lag and setup |
 | No multicycle or false path inside one clock | met | the constraint check refuses BLOCK, MULTICYCLE and MAXDELAY statements, shown on `tests/cases/constraints/core_multicycle.lpf` |
-| Interface timing budgets | written, assumed figures; the SDRAM pad delay not met on every seed | doc/io_timing.rst; the smallest USB margin is the 0.74 ns input hold, which rests on the DELAYF tap. The routed delay from each SDRAM DQ and DQM register to its pad, budgeted at 1.0 ns, is read on every seed by the release step `pad-delays`: worst 0.966, 1.010, 1.004 and 0.983 ns on seeds 1 to 4 of 176aa02, so seeds 2 and 3 miss by 10 and 4 ps (known issue 40) |
+| Interface timing budgets | written, assumed figures; the SDRAM pad delay met on every seed | doc/io_timing.rst; the smallest USB margin is the 0.74 ns input hold, which rests on the DELAYF tap. The routed delay from each SDRAM DQ and DQM register to its pad, budgeted at 1.0 ns, is locked before routing and read on every seed by the release step `pad-delays`: worst 0.971, 0.952, 0.956 and 0.959 ns on seeds 1 to 4 of 1d37697, every route kept as locked (known issue 40) |
 | Bond accepts any permutation and up to 32 blocks of skew | met | `top_bringup_perm`: identity, reversed and 8 random permutations |
 | 4 KB writes read back byte-exact, one at the last 4 KB of 256 MB | met | `top_dma_4k` |
 | A square-wave lane locks its headers and stays out of the bond | met | `top_square_wave` |
@@ -86,20 +86,20 @@ Release 1.3 is commit c0ea2ae, on which `make release` ran from a clean clone wi
 | Per-lane payload checker: pattern mode, checkers, counters, pattern RAMs | met | `top_pattern`: 17 periods each way and both at once, every lane 8,568 bytes compared, 0 differ, 0 missing, 0 misrouted, as the reference model predicts; `top_pattern_errors`, `_lane_loss`, `_traffic`, `_race`, `_misrouted`, `_reset`, `_link_hold`, `_cut_frame` and `top_pattern_short` in CI (runs/2026-12-22-payload-checker.md) |
 | Pattern mode leaves link-up without timeout, re-init or relock | met | `top_pattern_traffic`, `top_pattern_link_hold`, `top_pattern_cut_frame`; known issue 21 |
 | Out-of-context timing of every unit the checker changed, a third in hand | met | lane unit 149.77 to 186.46 MHz at 133, bond 147.69, scheduler 109.96, bond at the die sides 71.01, register bank 122.46 MHz at 67 (runs/2026-12-22-payload-checker.md) |
-| The review cases | met, except row 53's rate runs and row 63's pad delay on two seeds | every row of doc/design_review.rst names its test; rows 53 to 59 come from the release 1.4 plan and rows 60 to 65 are later faults; row 53's mixed-traffic rate runs miss 2.9 Gb/s (known issue 33), and row 63's pad delay misses 1.0 ns on seeds 2 and 3, each with one pad input over 1.0 ns (1.010 and 1.004 ns) (known issue 40) |
+| The review cases | met, except row 53's rate runs | every row of doc/design_review.rst names its test; rows 53 to 59 come from the release 1.4 plan and rows 60 to 65 are later faults; row 53's mixed-traffic rate runs miss 2.9 Gb/s (known issue 33); row 63's pad delay is within 1.0 ns on all four seeds of 1d37697 (known issue 40) |
 | Protocol models | met | tag pipeline with the write staging step and the pick, 2,214,588 states in 160 s and its timer run 219,616 states in 15 s; message model with the tag as a value in three settings, 1,115,738, 716,294 and 1,010,799 states in 126, 85 and 116 s; 14 planted faults caught (`make model` of commit ee7b3ff, known issue 17) |
 | Planted faults in CI | met | 13 of 13 caught, faults 9 to 12 in the memory engine and 13 in the initiator's slot rule (`.ci/run` of c0ea2ae) |
-| Line coverage of rtl/ by the top-level tests, 90% | met | 95.5% of 2,997 lines with every top-level test except the full-rate and host program runs, 63 runs passed, 0 failed (release run of 61e4503; known issue 4) |
-| Netlist smoke test and pattern session | met | `top_bringup_perm` on the reversed cable and `top_pattern_pins` (8 of 8 lanes of B exact) pass with both boards on the synthesized netlist, built in 1,745 s, and all 4 wire captures agree with the reference model (release 1.4 step run again from 3fa8609, same RTL; known issue 2) |
-| Four-state run of the top level in Icarus, from power-up alone | met | receive clock late and early, a pattern session of 5 periods exact on 8 lanes in each run, no x or z on the SDRAM, USB, LED and TX lane outputs after any reset, three planted unknowns caught (release run of 61e4503; known issue 3) |
-| Bitstream | met | board_a and board_b packed from seed 1 (176aa02), 1,438,421 bytes each, DEL_VALUE read back on 8 inputs each; an image packed with the host program's calibration list (39 33 86 74 61 96 49 91) read back every tap; with both committed lists at 40 taps the two board images do not differ (known issue 6) |
+| Line coverage of rtl/ by the top-level tests, 90% | met | 95.5% of 2,997 lines with every top-level test except the full-rate and host program runs, 63 runs passed, 0 failed (release run of 1d37697; known issue 4) |
+| Netlist smoke test and pattern session | met | `top_bringup_perm` on the reversed cable and `top_pattern_pins` (8 of 8 lanes of B exact) pass with both boards on the synthesized netlist, and all 4 wire captures agree with the reference model (release run of 1d37697, 4,184 s; known issue 2) |
+| Four-state run of the top level in Icarus, from power-up alone | met | receive clock late and early, a pattern session of 5 periods exact on 8 lanes in each run, no x or z on the SDRAM, USB, LED and TX lane outputs after any reset, three planted unknowns caught (release run of 1d37697; known issue 3) |
+| Bitstream | met | board_a and board_b packed from seed 1 (1d37697), 1,439,970 bytes each, DEL_VALUE read back on 8 inputs each; an image packed with the host program's calibration list (39 33 86 74 61 96 49 91) read back every tap; with both committed lists at 40 taps the two board images do not differ (known issue 6) |
 | Trace capture | met | `tests/unit/trace/run.sh`, and `top_trace` in the full image |
 | Receive delay control from the host, refused while `link_up` is high | met | `top_delay_refused`, board suite (27 passed) |
 | Eye scan with the payload checker | met | `top_eye_scan` at 25 and 20 ps a tap in the coverage step of release 1.3 (c0ea2ae); `top_eye_scan_void` at Verilator seeds 1 to 3 after the per-tap limit was counted from the tap's first reading (known issue 25); `top_eye_scan_short` in CI |
 | Power-up at calibrated taps | met | `top_calibrated_powerup`: link up with no host access, relock 41.1 and 45.3 us after a forwarded clock returns; `top_calibrated_powerup_missing` stays out of link-up without the list |
 | Memory engine and traffic meter in the board register window | met | memory engine suite (72 passed), `top_mem_engine_short` in CI and `top_mem_engine` (2 MB fill 5.29 ms, check 5.25 ms, one inverted byte found once at its word, a DMA copy to the last 2 MB below 256 MB equal, the same check without the copy reporting every differing byte); engine out of context 118.7 MHz at 67 MHz (commit 0e683c4) |
 | Host program `c2c_host`: transport, protocol, operations | met in simulation | host suite (25 passed, with recorded streams, the register map against the RTL and the pattern word against the RTL), `host_bench_session`, `host_loop_remote_reset` and `host_eye_scan` (taps 60 to 90) in CI, `host_fault_injector` (96 operations, 0 wrong values); the full scan through the host program found the model's centres on every lane (39 33 86 74 61 96 49 91) and its list was packed and read back (release 1.3, c0ea2ae). Not run on a bench (known issue 28) |
-| Window rate of 2.9 Gb/s each way from the host program alone (`host_rate`) | met | 3.020 Gb/s each way in the host's window, equal to the testbench's own count, 2 MB each way filled, moved and checked from the host program with no byte differing (release run of 61e4503) |
+| Window rate of 2.9 Gb/s each way from the host program alone (`host_rate`) | met | 3.020 Gb/s each way in the host's window, equal to the testbench's own count, 2 MB each way filled, moved and checked from the host program with no byte differing (release run of 1d37697) |
 | Eight memory tags, the channel pick, the units out of context a third in hand | met | memory unit suite with the eight-tag, pick, staging-finding, 1 KB reply and reset cases (40 passed in `make test` of the merged main before the last test additions), framer suite 25 passed with `rx_bound`; out of context at 67 MHz: initiator 90.33 MHz, framers 101.44 MHz, target 126.60 MHz with its read-reply output registered (runs/2026-12-23-eight-tags.md, runs/2026-12-23-target-reply-register.md) |
 | Looped board | met | `loop_bringup`, `loop_dma_4k`, `loop_control`, `loop_pattern` in CI; `loop_cable_pull` relinks and delivers within 81.5 to 97.1 us of the cable's return; `loop_rate_write` and `loop_rate_read` 3.021 Gb/s window (release 1.3, c0ea2ae); `loop_eye_scan_short` in the coverage step |
 | A board configured while its peer runs | met | `top_peer_late_start` in five variants: link up 39.1 to 46.6 us after the late board's forwarded clock, first frame at its target at 72.4 us, no receive tap moved, a 4 KB write and read issued at link-up finish byte-exact after waiting for the first SDRAM initialization (coverage step of release 1.3, c0ea2ae) |
@@ -119,9 +119,9 @@ Each entry says what is missing or weak and why.
 2. The netlist smoke test runs the netlist before placement without delays in two-state Verilator, so it shows neither timing nor unknown values, and it reads each board only at its pins, so DQ contention between the FPGA and the SDRAM is not seen there. The tests that reach inside the design (the domain resets, lane loss, timeout, control frames, first cycle, ECC and most pattern tests among them) are left out of the gate-level build. Its pattern session, `top_pattern_pins`, loads every pattern word through the host and runs one direction only. Its power-up wait is a fixed 65,536 oscillator cycles, which would go wrong without warning if the RTL's power-on count changed.
 3. The four-state run uses its own bench of one looped image (`tb/xprop/tb_xprop.sv`), because Icarus 13 cannot compile the top testbench. It now comes up from power-up alone with the receive clock started late and early, but the TX lane clocks start with the board's edge-clock sequence, about 0.6 us after the core reset, and the bench cannot start them earlier. Its pattern session loads most pattern words by backdoor. The proof of the FIFO unit reset shows reset safety and liveness unbounded, but the check that every entry read was written and keeps its value is bounded to 40 steps: abc pdr ran 15 and 24 minutes on it without closing.
 4. Line coverage is 94.7% of 2,929 lines in release 1.3 (c0ea2ae), but the SECDED encoder and decoder functions show low figures because Verilator counts the lines of a function called from combinational logic poorly, and they are exercised by every ECC test. The host program's runs (`host_*`) are not in the coverage build, because they need the sockets and a program beside the simulation, so the memory engine's lines are counted from `top_mem_engine` and its short form only.
-5. The 2 MB rate runs pass in the release run of 61e4503, lowest window 2.916 Gb/s (`top_rate_mixed` into A, 0.6% above the target) and lowest end-to-end 2.908 Gb/s; writes, reads, both sides reading and the looped board keep 3.009 Gb/s or more in the window. Mixed traffic keeps the least in hand, and at 512 KB it misses in four rows of the rate matrix (known issue 33).
+5. The 2 MB rate runs pass in the release runs of 61e4503 and 1d37697, lowest window 2.916 Gb/s (`top_rate_mixed` into A, 0.6% above the target) and lowest end-to-end 2.908 Gb/s; writes, reads, both sides reading and the looped board keep 3.009 Gb/s or more in the window. Mixed traffic keeps the least in hand, and at 512 KB it misses in four rows of the rate matrix (known issue 33).
 6. The forwarded receive clock has no DELAYF, because on this package nextpnr routes that delay's output to the edge clock only over general routing. The data inputs' DELAYFs power up at the taps of the board's calibration list and can be loaded and stepped from the host while `link_up` is low, and the eye scan finds each lane's eye with the payload checker. Both committed lists still hold 40 taps on every input, which is not a measured value, so the two board images are identical. The bitstream step reads back one DEL_VALUE word per receive lane, 8 an image. The tap size (25 ps) and CFLAG at a range end are taken from the models, not from a board. A delay request now holds the link down from the core's grant to its end, and the host answers the write only after the grant (`top_delay_linkup`), but a hold granted while our `link_up` is low and the peer's is already up drops the peer's link, so the peer's outstanding commands end with an error. An RX_DELAY_CTRL write can wait up to 1,024 host cycles for the grant. `top_delay_linkup` depends on timing: in its run only one held write spanned the bond becoming ready, and a measurement at tap 127 holding off a ready link is tested in the board bench only. The grant's path into `link_up` is not registered.
-7. Every figure of the external interfaces is assumed. The USB inputs are taken on the rising edge behind 127-tap DELAYFs, and their smallest margin is the 0.74 ns hold at an assumed shortest tap of 20 ps; it closes down to 14.2 ps a tap. nextpnr does not see the phase between the two SDRAM clocks, so the crossing check bounds the capture hop by the period less the capture lag and an assumed 0.3 ns setup, 1.38 ns against 4.07 ns on every seed of 176aa02.
+7. Every figure of the external interfaces is assumed. The USB inputs are taken on the rising edge behind 127-tap DELAYFs, and their smallest margin is the 0.74 ns hold at an assumed shortest tap of 20 ps; it closes down to 14.2 ps a tap. nextpnr does not see the phase between the two SDRAM clocks, so the crossing check bounds the capture hop by the period less the capture lag and an assumed 0.3 ns setup, 1.38 ns against 4.07 ns on every seed of 176aa02 and of 1d37697.
 8. The IDDRX2F and ODDRX2F bit order (Q0 and D0 earliest) could not be confirmed from a vendor waveform, and the simulation models were written on the same reading as the RTL, so a wrong reading would not show in simulation.
 9. An uncorrectable word in a read reply or a write payload aborts its frame, and the command ends with an error after one round trip. The receiving side counts the aborted frame only as received, so there it cannot be told from a memory-port TARGET_ERROR. A double-bit error in the RX frame buffer is found only while the payload streams out, so the command ends with an error but the memory range it was writing is left unknown. The write-payload abort is tested in the unit suites only.
 10. The ECC counters add one for each buffer that reports in a cycle, but they do not say which buffer it was. Only the trace buffer has its own count (TRACE_ECC_STATUS).
@@ -136,7 +136,7 @@ Each entry says what is missing or weak and why.
 19. The placement regions are given by cell names, and a packed group whose cells name two regions is left free. Groups are found along carry chains and LUT-to-DI connections only, so another packing rule that ties cells would not be seen. With the memory engine in the board suite's stand-in image, the static placer left 5 cells of the SDRAM and host regions one to four rows outside their regions, next to the free engine logic. Freeing every group that joins a region with free cells kept the stand-in image inside its regions but freed 9,608 cells of the full image, whose seed 1 then missed clk_sdram at 140.71 MHz, so that rule was withdrawn and the stand-in image takes a stand-in engine, as it does for the subsystem and the SDRAM and host bridges. The full image is not checked for cells outside their regions. Where the host and core regions overlapped (rows 14 to 16), the stand-in image left one or two cells of either region one row outside its own after small changes elsewhere in the board logic, so the host region now stops at row 13. The core region still overlaps the SDRAM region by design, and the stand-in check passes for the netlist it was last run on; a change to the stand-in image can still move a cell across such a boundary. The SDRAM pad registers are found from the pads, not by name.
 20. The memory-path unit bench covers a read that passes a write whose beats are withheld, and the reset sweep of that case with a reset around the held write's last beat was run outside the committed benches. Commands shorter than 4 KB were measured only there too: one-at-a-time staging of 1 KB frames beside the target's writes reached 2.84 Gb/s, below the 2.918 Gb/s that 1 KB frames allow on the link; the specification sets no rate for them.
 21. Pattern mode has these limits. `top_pattern_cut_frame` hits its one-cycle window by timing the last USB byte of the PATTERN_CTRL write from the testbench and tries up to 12 times; in the round that hits, B's own read reply, released by the flagged row, is dropped at B's fall, so B's read ends with an error. The message model does not represent the ABORT with which the row scheduler closes a frame cut by any fall of `link_up` (review row 35). The pattern RAMs start with unknown contents on a part without configuration, so the host must load them before a session. A bit error that corrupts a sync header makes its block missing rather than differing.
-22. The receive lanes and the core meet their margin aims on all four seeds of release 1.3 (c0ea2ae), but the lanes keep 12.9% at the least (clk_rx_right 112.88 MHz on seed 3) and the left lanes 20.2%. The RX PCS registers its block classes a lane cycle after the descrambler, which removed release 1.2's worst path (descrambler output to a PCS counter enable, 9.68 to 9.93 ns), and the receive reset flops are held in their lane regions, which removed the first 1.3 run's worst left path (`rst_rx_left` placed at the top of the core, 104.38 MHz on seed 3). The core's worst path ran from the bond's link state into the initiator's issue and abort logic (55.40 to 58.52 MHz on d78d0e4, 17.09 to 18.05 ns) until the initiator took the link state through a register; it now runs in the trace unit's read path (14.89 to 15.71 ns). Release 1.2's two earlier attempts at the lanes (the checker's registered input and moved lane regions) are in its record. In the second release 1.4 run (seeds of 176aa02) the core kept at least 35% in hand, but the left receive lanes fell to 8.4% on seed 2 (108.41 MHz), with the other seeds at 17.6% or more; that seed's lane paths were not examined.
+22. The receive lanes and the core meet their margin aims on all four seeds of release 1.3 (c0ea2ae), but the lanes keep 12.9% at the least (clk_rx_right 112.88 MHz on seed 3) and the left lanes 20.2%. The RX PCS registers its block classes a lane cycle after the descrambler, which removed release 1.2's worst path (descrambler output to a PCS counter enable, 9.68 to 9.93 ns), and the receive reset flops are held in their lane regions, which removed the first 1.3 run's worst left path (`rst_rx_left` placed at the top of the core, 104.38 MHz on seed 3). The core's worst path ran from the bond's link state into the initiator's issue and abort logic (55.40 to 58.52 MHz on d78d0e4, 17.09 to 18.05 ns) until the initiator took the link state through a register; it now runs in the trace unit's read path (14.89 to 15.71 ns). Release 1.2's two earlier attempts at the lanes (the checker's registered input and moved lane regions) are in its record. In the second release 1.4 run (seeds of 176aa02) the core kept at least 35% in hand, but the left receive lanes fell to 8.4% on seed 2 (108.41 MHz), and in the third (1d37697) to 6.6% on seed 2 (106.61 MHz), with the other seeds at 14.9% or more; that seed's lane paths were not examined.
 23. The netlist step builds in about 30 minutes beside the other release steps (1,745 s in its run from 3fa8609), and its pattern session loads 8,072 pattern words a board through the host, most of the step's run time. The netlist pattern session runs from A to B only. The netlist's SDRAM DQ pad buffers are mapped back to tristate cells before the build, so the netlist run does not exercise the shipped pad model.
 24. A planted fault counts as not caught when its check has not ended within its time limit, now an hour. Beside a release, the memory-path suite with fault 4 had not ended within the earlier 1,800 s although 9 of its cases had failed.
 25. The eye scan's per-tap limit is counted from the reply to the tap's first reading, which fixed the failure of `top_eye_scan_void` at Verilator seed 1 (lane 7, read last in the full 56-register reading, ran out of time while clean), and the scan now reads the peer's PATTERN_CTRL after each tap. On a bench the 48.2 us limit is shorter than one USB round trip, so the host program's first poll already lands after it and its readings cover more periods than N + 1. Counts other than periods checked grow from the previous sound reading, so errors counted between that reading and the step are charged to the new tap, which can move an eye edge by one tap.
@@ -151,12 +151,13 @@ Each entry says what is missing or weak and why.
 34. `.ci/run` of 139eaac with nothing beside it gave `919 passed, 0 failed` in 560 s, and of 49785f0 with two place-and-route runs and one coverage simulation beside it (load 6 to 10 on 15 cores) 759 s; the top-level suite is the longest at 558 to 752 s. Under heavier load (40 to 53) two suites have failed on their time limits alone, the bounded FIFO entries proof and the SDRAM bridge bench.
 35. Some memory unit tests rest on bench choices. `rx_bound` takes its bound from the specification's rule (2 x 8 + 2) rather than the RTL, and holds the frames still streaming after a bond loss with data-ready low. `control_while_write_waits` bounds only how soon the control request is posted (16 cycles). `core_reset_staging` does not check whether done or error pulse at the reset, which the specification does not say. `replies_1k_together` needs at least one reply still waiting when a tag is reissued, so a change of bench timing could trip it without a fault. The target's gap-free reply payload is checked with its data-ready held high only, and its ECC reports, one cycle later since the read-reply buffer output is registered, are not tested at subsystem level.
 36. `top_pattern_blip_read` reads in both directions but writes nothing, so at most 4 of the RX frame buffer's slots were in use, and the buffer bound with peer writes beside replies is tested only in the framer unit suite. Its slot probe reads framer RX signals by name and will break the build if they are renamed.
-37. `duplicates` lists 311 same-shape pairs over the project's own files (it prints at most 200, so the rest came from runs per folder, and it does not read `.svh`, so the top-level tests were checked as copies). The OOC report check and the payload checker benches' tally were merged. The pairs that stay are port lists and instance maps between RTL units and their stand-ins, OOC harnesses and bench models, per-lane blocks inside one unit, the setup and tally lines of each suite script, separate cases of one bench, the pattern word function copied in four benches (one include would serve them), tb/sdram_model.sv beside the memory-path bench's own SDRAM model, and the host program's eye scan and trace decode written again in their tests on purpose. Against release 1.3 (e970b8f), `duplicates --change` lists 19 new pairs, none merged: the first SDRAM initialization bench repeats the memory engine bench's set-up and port wiring (28 lines), the memory unit bench repeats the shape of its new test cases in 16 runs, the testbench's planted response delay is written once per board, and the rest are short same-shape runs against RTL units, models and other benches. Since f0eb48a, `duplicates --change` lists 6 more pairs, none merged: the receive delay power-up bench repeats the set-up of the receive delay bench, the pad delay script repeats the pre-place script's two net helpers (each runs inside nextpnr on its own), the memory-path suite repeats a build-and-run block for the power-up bench, the remote hold bench's clock lines have the shape of the clock wrapper's, and the pad delay check's argument handling has the shape of the rate scripts'.
-38. Release 1.4 has had two runs. The first, of 1940607 (runs/2026-12-23-release-1.4-partial/README.md), was cut short. The second, of 61e4503 (runs/2026-12-24-release-1.4/README.md), ended every step, but its netlist smoke test and its seeds with the crossing and pad delay steps passed or were judged only in runs from later commits with the same RTL, after flow fixes. In its first try of the seeds, with the host region reaching row 16, seeds 2 and 3 were still routing at the two-hour limit, and the rerun's routing took 2,871 to 6,477 s.
+37. `duplicates` lists 311 same-shape pairs over the project's own files (it prints at most 200, so the rest came from runs per folder, and it does not read `.svh`, so the top-level tests were checked as copies). The OOC report check and the payload checker benches' tally were merged. The pairs that stay are port lists and instance maps between RTL units and their stand-ins, OOC harnesses and bench models, per-lane blocks inside one unit, the setup and tally lines of each suite script, separate cases of one bench, the pattern word function copied in four benches (one include would serve them), tb/sdram_model.sv beside the memory-path bench's own SDRAM model, and the host program's eye scan and trace decode written again in their tests on purpose. Against release 1.3 (e970b8f), `duplicates --change` lists 19 new pairs, none merged: the first SDRAM initialization bench repeats the memory engine bench's set-up and port wiring (28 lines), the memory unit bench repeats the shape of its new test cases in 16 runs, the testbench's planted response delay is written once per board, and the rest are short same-shape runs against RTL units, models and other benches. Since f0eb48a, `duplicates --change` lists 6 more pairs, none merged: the receive delay power-up bench repeats the set-up of the receive delay bench, the pad delay script repeats the pre-place script's two net helpers (each runs inside nextpnr on its own), the memory-path suite repeats a build-and-run block for the power-up bench, the remote hold bench's clock lines have the shape of the clock wrapper's, and the pad delay check's argument handling has the shape of the rate scripts'. The pre-route pad route script and its checks added no pair (`duplicates --change` at 1d37697).
+38. Release 1.4 has had three runs. The first, of 1940607 (runs/2026-12-23-release-1.4-partial/README.md), was cut short. The second, of 61e4503 (runs/2026-12-24-release-1.4/README.md), ended every step, but its netlist smoke test and its seeds with the crossing and pad delay steps passed or were judged only in runs from later commits with the same RTL, after flow fixes. The third, of 1d37697 (runs/2026-12-24-release-1.4-third/README.md), ran every step from one commit; its seeds routed in 3,238 to 7,175 s, and seed 4 would have ended outside the earlier two-hour limit, so the limit is now 2.5 hours.
 39. Two late-start variants failed after the delay hold joined `link_up` (with board B's USB clock starting 60 us after its forwarded clock, or after its link is up, the testbench's DELAYF control check found B's receive delay LOADN low while `link_up` was high, before B's host domain had run). Since the receive delay control holds its sequencer in reset until its host reset has acted and its MOVE powers up low, all four late-start variants of the coverage step and `top_calibrated_powerup` pass (release run of 61e4503), but the cause of the earlier failure was not traced to that change.
-40. The SDRAM DQ and DQM registers do not meet the 1.0 ns pad budget on every seed: the worst pad input on seeds 1 to 4 of 176aa02 is 0.966, 1.010, 1.004 and 0.983 ns, so seeds 2 and 3 miss by 10 and 4 ps and the release step fails. Three placements were tried: registers up to two columns out (1.001 ns on a trial seed), the next column within a row of the pin (the release seeds), and the pin's own row (0.982 ns on a trial of seed 3 alone, not yet run on four seeds). nextpnr does not time a register-to-pad net, so the router takes no account of the figure, and it is held down only by placing each register in the column next to its pin. The tristate and DQM registers have no reset of their own and follow the controller's registers one cycle later, so an SDRAM reset that lands in a write burst leaves the DQ drivers on for up to two cycles. The USB data output and enable registers, also in the fabric, are not in the check.
+40. The SDRAM DQ and DQM pad budget of 1.0 ns keeps little in hand: with each register's route to its pad found by least delay and locked before routing, the worst pad input on seeds 1 to 4 of 1d37697 takes 0.971, 0.952, 0.956 and 0.959 ns, so 29 ps is left on seed 1. Alone, each net has a route of at most 0.80 ns; the eight nets of an I/O tile row compete for the few inputs of that tile, and that sets the figure. The routes are chosen and judged by nextpnr's own pip delays, the only figures read. A net for which the script finds no route within 1.5 ns would be left to the router, which does not time it; the pad check would still fail it above 1.0 ns. The tristate and DQM registers have no reset of their own and follow the controller's registers one cycle later, so an SDRAM reset that lands in a write burst leaves the DQ drivers on for up to two cycles. The USB data output and enable registers, also in the fabric, are not in the check.
 41. GENERATION reads 1 after power-on in simulation, where `por` and `rst_core` are released in the same core cycle. On a board they come from two synchronizers of one reset, and if `rst_core` is released a cycle before `por`, the initiator's power-on branch wins that cycle and GENERATION stays 0. The interface's reset value holds only for the simulated release order.
 42. A second domain reset during a running pulse adds its domains and restarts the 64 host cycles, so a domain named in both is held for up to 127 cycles, and that case is tested only in the host bridge bench, because a lane domain's reset drops the link. `top_reset_sdram_batch` reads the bridge's pulse and byte-pop signals by name. The earlier domain-reset tests sent a read of 0x000 right after their reset, which on the previous RTL cut every pulse to about 8 host cycles, so those tests had never run a full pulse.
 43. A DMA go written in the very cycle a transfer ends is now ignored, as a go to a busy channel is, where it used to start the next transfer. A CTL_CMD go still leaves CTL_STATUS done and error as they were, which the interface states. Some top-level tests still clear DMA STATUS after their own transfers, and `host_rate` still polls on busy or not done.
 44. The power-up benches start the units from deposited and random flop values in Verilator only, because Icarus starts every flop unknown, so the four-state run does not exercise these faults. The receive delay bench deposits raw state codes, which a new encoding of the states would silently change, and the DELAYF model counts a MOVE that starts high at time zero as a step, which is why MOVE now has a power-up value; the real cell was not consulted on this.
 45. The bridge turns its D drivers on at the edge after it raises OE#, about 5.9 ns after the chip's edge at the earliest, and the chip's turn-off time after it samples OE# high has no row in the USB budget. The FIFO chip model does not check for both sides driving D.
+46. Seed 3 of 1d37697 misses `clk_sdram` by 57 ps (141.76 MHz against 143.00 MHz). Its path runs from the SDRAM write data FIFO's synchronized write pointer through the gray-to-binary conversion to `wr_ptr_at_rd`, ten LUTs deep in the image (7.05 ns, 4.86 ns of it routing); the same FIFO synthesizes 4 deep alone and 7 deep inside the SDRAM bridge alone. The placement is that of seed 3 of 176aa02, which met at 151.22 MHz; only the routing differs, after the pad nets were locked. A form that keeps the XOR of each group of four gray bits as a wire of its own still came out 7 deep in the image, so it was not adopted. The mapper appears to relax paths to the depth of the image's deepest logic, which it cannot tell from slower clocks' paths; this is inferred from the depths and not confirmed. The seeds step passes, because it asks for the committed seed and at least one other; the aim of every clock on all four seeds is not met in this run.
