@@ -103,13 +103,13 @@ Release 1.3 is commit c0ea2ae, on which `make release` ran from a clean clone wi
 | Eight memory tags, the channel pick, the units out of context a third in hand | met | memory unit suite with the eight-tag, pick, staging-finding, 1 KB reply and reset cases (40 passed in `make test` of the merged main before the last test additions), framer suite 25 passed with `rx_bound`; out of context at 67 MHz: initiator 90.33 MHz, framers 101.44 MHz, target 126.60 MHz with its read-reply output registered (runs/2026-12-23-eight-tags.md, runs/2026-12-23-target-reply-register.md) |
 | Looped board | met | `loop_bringup`, `loop_dma_4k`, `loop_control`, `loop_pattern` in CI; `loop_cable_pull` relinks and delivers within 81.5 to 97.1 us of the cable's return; `loop_rate_write` and `loop_rate_read` 3.021 Gb/s window (release 1.3, c0ea2ae); `loop_eye_scan_short` in the coverage step |
 | A board configured while its peer runs | met | `top_peer_late_start` in five variants: link up 39.1 to 46.6 us after the late board's forwarded clock, first frame at its target at 72.4 us, no receive tap moved, a 4 KB write and read issued at link-up finish byte-exact after waiting for the first SDRAM initialization (coverage step of release 1.3, c0ea2ae) |
-| CI from a clean checkout within 20 minutes, aim 15 | met | `.ci/run` of 139eaac on a clean clone with an empty HOME and nothing beside it: `919 passed, 0 failed` in 560 s; of 49785f0 with two place-and-route runs beside it, 759 s (known issue 34) |
+| CI from a clean checkout within 20 minutes, aim 15 | met | `.ci/run` of dba2ffb on a clean clone with an empty HOME and nothing beside it: `926 passed, 0 failed` in about 550 s; of 139eaac, 919 passed in 560 s; of 49785f0 with two place-and-route runs beside it, 759 s (known issue 34) |
 | First SDRAM initialization ends at one deadline | met | `tb_sdram_deadline` in the board suite at the real 400 us; `top_sdram_held_reset` (`more`): every request to a board whose SDRAM is held in reset from configuration ends with an error 0.7 to 26.9 us after the deadline, the link stays up, traffic is exact after the release; five late-start variants passed (known issues 27 and 39) |
 | A DMA go clears done and error; the power-up flags from any start; the remote reset hold | met | memory-path bench `tb_regbank` (goes over an ended, failed and refused transfer read 0x1 until the end), `top_dma_4k` and `host_bench_session` over a refused go; `tb_sdram_powerup`, `tb_rx_delay_powerup` and the `tb_sdram_deadline` start cases from deposited and random flop values at several Verilator seeds; `tb_remote_hold` (64 oscillator cycles). Each failed on the previous RTL (known issues 41, 43 and 44) |
 | No tap moves under a live link; the delay hold against link-up | met | `tb_rx_delay` cases in the board suite and `top_delay_linkup` (`more`), with the DELAYF control check seen to fire when the hold is left out (known issue 6) |
 | Host reset in a board-window operation; peer LINK_CTRL write on the looped board; pattern blip during full-rate reads | met | `top_reset_host_window`, `loop_link_ctrl+loop`, `top_pattern_blip_read` (`more`; known issues 30, 32 and 36) |
 
-`.ci/run` on a clean clone of commit 139eaac with an empty HOME and an empty build folder ended with `919 passed, 0 failed` in 560 s (9.3 minutes), with nothing else on the machine.
+`.ci/run` on a clean clone of commit dba2ffb with an empty HOME and an empty build folder ended with `926 passed, 0 failed` in about 550 s (9.2 minutes), with nothing else on the machine. The commit after it changes only the README.
 
 ## Known issues
 
@@ -148,7 +148,7 @@ Each entry says what is missing or weak and why.
 31. The late-start runs are not in CI, because they need their own build of board B with the 20 ps list (about 8 minutes of compile). In the run where A starts late, A has no lane off tap 40. The first frame is measured at the late board's target, so it includes the running board's USB latency. A USB clock that starts after power-up needs one clock edge during the power-on reset in simulation, because Verilator applies the asynchronous set of the reset synchronizer on an edge.
 32. The board instances and the SDRAM trace blocks of `tb/tb_top.sv` are still written once per board. `top_reset_host_window` cuts delay operations, board reads, engine reads and MEM_CTRL writes with a host reset forced on the host reset net, because the reset command has no host bit. In simulation a reset that meets the edge raising MOVE left every stepped lane one step from its shadow count, which the interface now states, but that is a race between the forced net and the clock, not a measurement. Two runs of the same test in one build folder remove each other's results.
 33. The rate depends on the phase in which the two directions' frames fall. The rate matrix of the first release 1.4 run (commit 1940607, 45 runs of 512 KB over start offsets, skews, lane orders and three seeds) kept every window of writes, reads, both sides reading and the looped board at 3.008 Gb/s or more, but mixed traffic (two channels writing and two reading on each board) fell to 2.649 Gb/s in the window, with all eight tags held and a channel waiting in 58 to 75% of the cycles. The pool, not the link, sets the mixed rate, although the specification's arithmetic gives 3.14 Gb/s at worst. The probes of the worst run point at the sending board's memory port: its SDRAM carries both directions and sits idle with no command 28.4% of its cycles while its staging waits for a read command 27.6% and its target 16.6% of the core cycles, so the tags stay out longer than the round-trip table allows, and its TX sends IDLE fill in 12.8% of its blocks. A fix was not tried. Five other matrix rows fail only the test's own end-to-end bar at 512 KB, which the matrix should not apply at that size, and the planted run (every response held 12 us) fell to 2.720 Gb/s with its pool wait up 9.6 and 10.6 points, which the summary of that run judged not caught against its 20-point threshold. The summary now judges the share of cycles with every tag held (at least 25 points up) and the waiting figure (at least 4), thresholds set after that run was seen, and on its logs finds the planted run caught. The rate runs now judge the end-to-end figure only from 2 MB up; the matrix has not run again since. The 1 KB commands (`top_rate_1k`) were not run.
-34. `.ci/run` of 139eaac with nothing beside it gave `919 passed, 0 failed` in 560 s, and of 49785f0 with two place-and-route runs and one coverage simulation beside it (load 6 to 10 on 15 cores) 759 s; the top-level suite is the longest at 558 to 752 s. Under heavier load (40 to 53) two suites have failed on their time limits alone, the bounded FIFO entries proof and the SDRAM bridge bench.
+34. `.ci/run` of dba2ffb with nothing beside it gave `926 passed, 0 failed` in about 550 s, of 1d37697 beside the first 14 minutes of a release 926 passed in about 14 minutes, of 139eaac 919 passed in 560 s, and of 49785f0 with two place-and-route runs and one coverage simulation beside it (load 6 to 10 on 15 cores) 759 s; the top-level suite is the longest at 558 to 752 s. Under heavier load (40 to 53) two suites have failed on their time limits alone, the bounded FIFO entries proof and the SDRAM bridge bench.
 35. Some memory unit tests rest on bench choices. `rx_bound` takes its bound from the specification's rule (2 x 8 + 2) rather than the RTL, and holds the frames still streaming after a bond loss with data-ready low. `control_while_write_waits` bounds only how soon the control request is posted (16 cycles). `core_reset_staging` does not check whether done or error pulse at the reset, which the specification does not say. `replies_1k_together` needs at least one reply still waiting when a tag is reissued, so a change of bench timing could trip it without a fault. The target's gap-free reply payload is checked with its data-ready held high only, and its ECC reports, one cycle later since the read-reply buffer output is registered, are not tested at subsystem level.
 36. `top_pattern_blip_read` reads in both directions but writes nothing, so at most 4 of the RX frame buffer's slots were in use, and the buffer bound with peer writes beside replies is tested only in the framer unit suite. Its slot probe reads framer RX signals by name and will break the build if they are renamed.
 37. `duplicates` lists 311 same-shape pairs over the project's own files (it prints at most 200, so the rest came from runs per folder, and it does not read `.svh`, so the top-level tests were checked as copies). The OOC report check and the payload checker benches' tally were merged. The pairs that stay are port lists and instance maps between RTL units and their stand-ins, OOC harnesses and bench models, per-lane blocks inside one unit, the setup and tally lines of each suite script, separate cases of one bench, the pattern word function copied in four benches (one include would serve them), tb/sdram_model.sv beside the memory-path bench's own SDRAM model, and the host program's eye scan and trace decode written again in their tests on purpose. Against release 1.3 (e970b8f), `duplicates --change` lists 19 new pairs, none merged: the first SDRAM initialization bench repeats the memory engine bench's set-up and port wiring (28 lines), the memory unit bench repeats the shape of its new test cases in 16 runs, the testbench's planted response delay is written once per board, and the rest are short same-shape runs against RTL units, models and other benches. Since f0eb48a, `duplicates --change` lists 6 more pairs, none merged: the receive delay power-up bench repeats the set-up of the receive delay bench, the pad delay script repeats the pre-place script's two net helpers (each runs inside nextpnr on its own), the memory-path suite repeats a build-and-run block for the power-up bench, the remote hold bench's clock lines have the shape of the clock wrapper's, and the pad delay check's argument handling has the shape of the rate scripts'. The pre-route pad route script and its checks added no pair (`duplicates --change` at 1d37697).
