@@ -401,8 +401,8 @@ chose them as a user of the link would expect them.
    * - 0x004
      - GENERATION
      - RO
-     - 1 after power-on (the end of the power-on core reset advances it
-       from 0)
+     - 1 after power-on where ``por`` falls no later than ``rst_core``,
+       otherwise 0
      - [7:0] current generation
    * - 0x005
      - TIMEOUT

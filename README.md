@@ -57,14 +57,14 @@ POOL top_rate_read board A: all 8 memory tags held 99.8% of 34066 core cycles, h
 
 ## Status
 
-Release 1.4 has not passed. Its third `make release` ran on a clean clone of commit 1d37697 and every step ran from that commit (runs/2026-12-24-release-1.4-third/README.md). Its RTL is that of 61e4503: the SDRAM pad registers beside their pins, the host bridge's reset mask taken from the reset command alone, the DMA go's clear of done and error, the power-up flags of the SDRAM controller, the receive delay control and the memory engine, and the remote reset hold of 64 oscillator cycles. The flow now locks the route of each SDRAM DQ and DQM register to its pad before routing. Every step passed except the rate matrix, which failed on mixed traffic as in the two earlier runs (known issue 33). The seeds step passed with seeds 1, 2 and 4 meeting every clock; seed 3 missed `clk_sdram` by 57 ps (known issue 46). Later commits change only the documents and the run record. The figures below come from that run unless a row names another; the second run, of 61e4503, is in runs/2026-12-24-release-1.4/README.md and the first, of 1940607, in runs/2026-12-23-release-1.4-partial/README.md.
+Release 1.4 has not passed. Its third `make release` ran on a clean clone of commit 1d37697 and every step ran from that commit (runs/2026-12-24-release-1.4-third/README.md). Its RTL is that of 61e4503: the SDRAM pad registers beside their pins, the host bridge's reset mask taken from the reset command alone, the DMA go's clear of done and error, the power-up flags of the SDRAM controller, the receive delay control and the memory engine, and the remote reset hold of 64 oscillator cycles. The flow now locks the route of each SDRAM DQ and DQM register to its pad before routing. Every step passed except the rate matrix, which failed on mixed traffic as in the two earlier runs (known issue 33). The seeds step passed with seeds 1, 2 and 4 meeting every clock; seed 3 missed `clk_sdram` by 57 ps (known issue 45). Later commits change only the documents and the run record. The figures below come from that run unless a row names another; the second run, of 61e4503, is in runs/2026-12-24-release-1.4/README.md and the first, of 1940607, in runs/2026-12-23-release-1.4-partial/README.md.
 
 Release 1.3 is commit c0ea2ae, on which `make release` ran from a clean clone with an empty build folder and passed every step (runs/2026-12-23-release-1.3/README.md). Every clock is met on all four seeds with every margin aim met: the core at 63.66 to 67.18 MHz and the left receive lanes at 120.16 to 128.62 MHz. Against the first release 1.3 run (e3b853e, runs/2026-12-22-release-1.3/README.md) it takes a write's tag only after its payload is staged, which brought the host program's 2 MB rate run from 2.888 to 3.020 Gb/s each way, holds the receive reset flops in their lane regions, and takes the link state into the initiator through a register. `make release` also passed every step on d78d0e4, the same design without that register, whose core missed the 15% aim on two seeds (55.40 and 55.58 MHz). Later commits change only the documents and the run records. Release 1.2 was commit 9ce5af9, release 1.1 commit 092d483 and release 1.0 commit f4f0950. Run records are under `runs/`.
 
 | Requirement or check | State | Figure and run |
 |---|---|---|
 | Whole image builds, synthesizes and packs for LFE5U-85F-8BG756 | met | 39,653 LUT4 and carry cells, 36,396 FF, 174 DP16KD of 208 (release run of 1d37697) |
-| Every clock meets its constraint on the committed seed and at least one other | met | every clock met on seeds 1, 2 and 4 of 1d37697: core 68.39 to 69.17 MHz, left receive lanes 106.61 to 123.95 MHz, right 136.89 to 139.33 MHz, sdram 156.10 to 160.26 MHz; seed 3 misses `clk_sdram` at 141.76 MHz against 143.00 MHz (known issues 22 and 46) |
+| Every clock meets its constraint on the committed seed and at least one other | met | every clock met on seeds 1, 2 and 4 of 1d37697: core 68.39 to 69.17 MHz, left receive lanes 106.61 to 123.95 MHz, right 136.89 to 139.33 MHz, sdram 156.10 to 160.26 MHz; seed 3 misses `clk_sdram` at 141.76 MHz against 143.00 MHz (known issues 22 and 45) |
 | Hold on every clock | no violation reported | 0 violations on seeds 1 to 4 of 1d37697, nextpnr-ecp5 0.11.1 (known issue 1) |
 | Place and route time | not met | 3,238 to 7,175 s of routing a seed (1d37697) against the 45-minute aim, with other runs on the machine (known issues 19 and 38) |
 | No edge clock on general routing; every clocking primitive on its planned site | met | seeds 1 to 4 of 1d37697 |
@@ -80,7 +80,7 @@ Release 1.3 is commit c0ea2ae, on which `make release` ran from a clean clone wi
 | A lost response times out, its tag stays retired, the late copy is discarded | met | `top_timeout` |
 | Control frames in mid-traffic: peer register access, counter snapshot, peer lane counters, re-init, remote reset | met | `top_control_frames` |
 | Wrong data never reported good | met | `top_reply_ecc`: an uncorrectable reply word ends the read with an error after one round trip |
-| Each reset alone in mid-traffic, access just after it ends | met | `top_reset_tx_left`, `_tx_right`, `_rx_left`, `_rx_right`, `_core`, `_sdram`, `_host`, `top_sdram_hold`, `top_reset_core_short`; `top_reset_sdram_batch` (CI) sends an sdram reset and a read or write in one USB write, also under reads from the peer, and only the sdram domain is reset for 64 host cycles with the link up; `top_first_cycle` takes a USB byte in the first host cycle after the host reset (known issues 14 and 42) |
+| Each reset alone in mid-traffic, access just after it ends | met | `top_reset_tx_left`, `_tx_right`, `_rx_left`, `_rx_right`, `_core`, `_sdram`, `_host`, `top_sdram_hold`, `top_reset_core_short`; `top_reset_sdram_batch` (CI) sends an sdram reset and a read or write in one USB write, also under reads from the peer, and only the sdram domain is reset for 64 host cycles with the link up; `top_first_cycle` takes a USB byte in the first host cycle after the host reset (known issues 14 and 41) |
 | Power-up without a joint reset | met | the FIFO unit reset: `tests/formal/fifo_reset` proves by abc pdr that from any two-state start and any order of clock starts and reset releases both sides become active and neither takes a transfer before, and three planted faults fail (runs/2026-12-21-fifo-unit-reset.md); the value check is bounded (known issue 3) |
 | Clock gates and dividers behind wrappers, no logic-driven clock in the image | met | `c2c_clock_gate` and `c2c_clock_divider` map to clock enables; the flow check refuses a clock pin driven by logic (doc/specification.rst, section Clock gates and dividers) |
 | Per-lane payload checker: pattern mode, checkers, counters, pattern RAMs | met | `top_pattern`: 17 periods each way and both at once, every lane 8,568 bytes compared, 0 differ, 0 missing, 0 misrouted, as the reference model predicts; `top_pattern_errors`, `_lane_loss`, `_traffic`, `_race`, `_misrouted`, `_reset`, `_link_hold`, `_cut_frame` and `top_pattern_short` in CI (runs/2026-12-22-payload-checker.md) |
@@ -105,7 +105,7 @@ Release 1.3 is commit c0ea2ae, on which `make release` ran from a clean clone wi
 | A board configured while its peer runs | met | `top_peer_late_start` in five variants: link up 39.1 to 46.6 us after the late board's forwarded clock, first frame at its target at 72.4 us, no receive tap moved, a 4 KB write and read issued at link-up finish byte-exact after waiting for the first SDRAM initialization (coverage step of release 1.3, c0ea2ae) |
 | CI from a clean checkout within 20 minutes, aim 15 | met | `.ci/run` of dba2ffb on a clean clone with an empty HOME and nothing beside it: `926 passed, 0 failed` in about 550 s; of 139eaac, 919 passed in 560 s; of 49785f0 with two place-and-route runs beside it, 759 s (known issue 34) |
 | First SDRAM initialization ends at one deadline | met | `tb_sdram_deadline` in the board suite at the real 400 us; `top_sdram_held_reset` (`more`): every request to a board whose SDRAM is held in reset from configuration ends with an error 0.7 to 26.9 us after the deadline, the link stays up, traffic is exact after the release; five late-start variants passed (known issues 27 and 39) |
-| A DMA go clears done and error; the power-up flags from any start; the remote reset hold | met | memory-path bench `tb_regbank` (goes over an ended, failed and refused transfer read 0x1 until the end), `top_dma_4k` and `host_bench_session` over a refused go; `tb_sdram_powerup`, `tb_rx_delay_powerup` and the `tb_sdram_deadline` start cases from deposited and random flop values at several Verilator seeds; `tb_remote_hold` (64 oscillator cycles). Each failed on the previous RTL (known issues 41, 43 and 44) |
+| A DMA go clears done and error; the power-up flags from any start; the remote reset hold | met | memory-path bench `tb_regbank` (goes over an ended, failed and refused transfer read 0x1 until the end), `top_dma_4k` and `host_bench_session` over a refused go; `tb_sdram_powerup`, `tb_rx_delay_powerup` and the `tb_sdram_deadline` start cases from deposited and random flop values at several Verilator seeds; `tb_remote_hold` (64 oscillator cycles). Each failed on the previous RTL (known issues 42 and 43) |
 | No tap moves under a live link; the delay hold against link-up | met | `tb_rx_delay` cases in the board suite and `top_delay_linkup` (`more`), with the DELAYF control check seen to fire when the hold is left out (known issue 6) |
 | Host reset in a board-window operation; peer LINK_CTRL write on the looped board; pattern blip during full-rate reads | met | `top_reset_host_window`, `loop_link_ctrl+loop`, `top_pattern_blip_read` (`more`; known issues 30, 32 and 36) |
 
@@ -132,7 +132,7 @@ Each entry says what is missing or weak and why.
 15. In `top_timeout` a timed-out tag is retired for only 2 core cycles before the re-init that the timeout starts frees it, and its late-reply case rests on a timer calibrated from one read. `top_lane_loss` drops lanes for 2.0 to 6.0 us only, and its relock figure runs to the first write frame at the target, so it includes the host's re-issue over USB.
 16. DMA payloads are staged in the TX frame buffer's slots rather than in a 512 x 72 buffer per channel, and trace is read over the register bus rather than from a dual-clock RAM by the host. Both differ from the plan's memories (Chip-to-chip link architecture, section Units and memories), so the design uses 168 block RAMs with the payload checker's 32 against the plan's estimate of 178. The trace change is row 17 of the review table.
 17. The protocol models leave out a second read tag on side B, two faults in one run, and REINIT and REMOTE_RESET as frames, to stay under five minutes. The tag pipeline model has 2 memory tags standing for 8 and 3 slots for 9, its staging run has one timeout and no control requester, its timer run has reads only, and it does not keep the post queue's order or the local write of a read reply. Round-robin fairness is modelled but not asserted. The staging run took 160 to 208 s against its five minutes. The models found no fault in the design; their six staging findings come from planted faults, and each names the memory unit test that replays it.
-18. Out of context the SDRAM bridge with its pins reaches 168.80 MHz against the 190 MHz aim of a third in hand (commit 624c30e), on a path inside the controller, which alone reaches 197.20 MHz; 181.9 MHz was measured before the write hold on another placement. The full image closes it at 155.91 to 167.48 MHz against 143.0 on the four release seeds.
+18. Out of context the SDRAM bridge with its pins reaches 168.80 MHz against the 190 MHz aim of a third in hand (commit 624c30e), on a path inside the controller, which alone reaches 197.20 MHz; 181.9 MHz was measured before the write hold on another placement.
 19. The placement regions are given by cell names, and a packed group whose cells name two regions is left free. Groups are found along carry chains and LUT-to-DI connections only, so another packing rule that ties cells would not be seen. With the memory engine in the board suite's stand-in image, the static placer left 5 cells of the SDRAM and host regions one to four rows outside their regions, next to the free engine logic. Freeing every group that joins a region with free cells kept the stand-in image inside its regions but freed 9,608 cells of the full image, whose seed 1 then missed clk_sdram at 140.71 MHz, so that rule was withdrawn and the stand-in image takes a stand-in engine, as it does for the subsystem and the SDRAM and host bridges. The full image is not checked for cells outside their regions. Where the host and core regions overlapped (rows 14 to 16), the stand-in image left one or two cells of either region one row outside its own after small changes elsewhere in the board logic, so the host region now stops at row 13. The core region still overlaps the SDRAM region by design, and the stand-in check passes for the netlist it was last run on; a change to the stand-in image can still move a cell across such a boundary. The SDRAM pad registers are found from the pads, not by name.
 20. The memory-path unit bench covers a read that passes a write whose beats are withheld, and the reset sweep of that case with a reset around the held write's last beat was run outside the committed benches. Commands shorter than 4 KB were measured only there too: one-at-a-time staging of 1 KB frames beside the target's writes reached 2.84 Gb/s, below the 2.918 Gb/s that 1 KB frames allow on the link; the specification sets no rate for them.
 21. Pattern mode has these limits. `top_pattern_cut_frame` hits its one-cycle window by timing the last USB byte of the PATTERN_CTRL write from the testbench and tries up to 12 times; in the round that hits, B's own read reply, released by the flagged row, is dropped at B's fall, so B's read ends with an error. The message model does not represent the ABORT with which the row scheduler closes a frame cut by any fall of `link_up` (review row 35). The pattern RAMs start with unknown contents on a part without configuration, so the host must load them before a session. A bit error that corrupts a sync header makes its block missing rather than differing.
@@ -155,9 +155,8 @@ Each entry says what is missing or weak and why.
 38. Release 1.4 has had three runs. The first, of 1940607 (runs/2026-12-23-release-1.4-partial/README.md), was cut short. The second, of 61e4503 (runs/2026-12-24-release-1.4/README.md), ended every step, but its netlist smoke test and its seeds with the crossing and pad delay steps passed or were judged only in runs from later commits with the same RTL, after flow fixes. The third, of 1d37697 (runs/2026-12-24-release-1.4-third/README.md), ran every step from one commit; its seeds routed in 3,238 to 7,175 s, and seed 4 would have ended outside the earlier two-hour limit, so the limit is now 2.5 hours.
 39. Two late-start variants failed after the delay hold joined `link_up` (with board B's USB clock starting 60 us after its forwarded clock, or after its link is up, the testbench's DELAYF control check found B's receive delay LOADN low while `link_up` was high, before B's host domain had run). Since the receive delay control holds its sequencer in reset until its host reset has acted and its MOVE powers up low, all four late-start variants of the coverage step and `top_calibrated_powerup` pass (release run of 61e4503), but the cause of the earlier failure was not traced to that change.
 40. The SDRAM DQ and DQM pad budget of 1.0 ns keeps little in hand: with each register's route to its pad found by least delay and locked before routing, the worst pad input on seeds 1 to 4 of 1d37697 takes 0.971, 0.952, 0.956 and 0.959 ns, so 29 ps is left on seed 1. Alone, each net has a route of at most 0.80 ns; the eight nets of an I/O tile row compete for the few inputs of that tile, and that sets the figure. The routes are chosen and judged by nextpnr's own pip delays, the only figures read. A net for which the script finds no route within 1.5 ns would be left to the router, which does not time it; the pad check would still fail it above 1.0 ns. The tristate and DQM registers have no reset of their own and follow the controller's registers one cycle later, so an SDRAM reset that lands in a write burst leaves the DQ drivers on for up to two cycles. The USB data output and enable registers, also in the fabric, are not in the check.
-41. GENERATION reads 1 after power-on in simulation, where `por` and `rst_core` are released in the same core cycle. On a board they come from two synchronizers of one reset, and if `rst_core` is released a cycle before `por`, the initiator's power-on branch wins that cycle and GENERATION stays 0. The interface's reset value holds only for the simulated release order.
-42. A second domain reset during a running pulse adds its domains and restarts the 64 host cycles, so a domain named in both is held for up to 127 cycles, and that case is tested only in the host bridge bench, because a lane domain's reset drops the link. `top_reset_sdram_batch` reads the bridge's pulse and byte-pop signals by name. The earlier domain-reset tests sent a read of 0x000 right after their reset, which on the previous RTL cut every pulse to about 8 host cycles, so those tests had never run a full pulse.
-43. A DMA go written in the very cycle a transfer ends is now ignored, as a go to a busy channel is, where it used to start the next transfer. A CTL_CMD go still leaves CTL_STATUS done and error as they were, which the interface states. Some top-level tests still clear DMA STATUS after their own transfers, and `host_rate` still polls on busy or not done.
-44. The power-up benches start the units from deposited and random flop values in Verilator only, because Icarus starts every flop unknown, so the four-state run does not exercise these faults. The receive delay bench deposits raw state codes, which a new encoding of the states would silently change, and the DELAYF model counts a MOVE that starts high at time zero as a step, which is why MOVE now has a power-up value; the real cell was not consulted on this.
-45. The bridge turns its D drivers on at the edge after it raises OE#, about 5.9 ns after the chip's edge at the earliest, and the chip's turn-off time after it samples OE# high has no row in the USB budget. The FIFO chip model does not check for both sides driving D.
-46. Seed 3 of 1d37697 misses `clk_sdram` by 57 ps (141.76 MHz against 143.00 MHz). Its path runs from the SDRAM write data FIFO's synchronized write pointer through the gray-to-binary conversion to `wr_ptr_at_rd`, ten LUTs deep in the image (7.05 ns, 4.86 ns of it routing); the same FIFO synthesizes 4 deep alone and 7 deep inside the SDRAM bridge alone. The placement is that of seed 3 of 176aa02, which met at 151.22 MHz; only the routing differs, after the pad nets were locked. A form that keeps the XOR of each group of four gray bits as a wire of its own still came out 7 deep in the image, so it was not adopted. The mapper appears to relax paths to the depth of the image's deepest logic, which it cannot tell from slower clocks' paths; this is inferred from the depths and not confirmed. The seeds step passes, because it asks for the committed seed and at least one other; the aim of every clock on all four seeds is not met in this run.
+41. A second domain reset during a running pulse adds its domains and restarts the 64 host cycles, so a domain named in both is held for up to 127 cycles, and that case is tested only in the host bridge bench, because a lane domain's reset drops the link. `top_reset_sdram_batch` reads the bridge's pulse and byte-pop signals by name. The earlier domain-reset tests sent a read of 0x000 right after their reset, which on the previous RTL cut every pulse to about 8 host cycles, so those tests had never run a full pulse.
+42. A DMA go written in the very cycle a transfer ends is now ignored, as a go to a busy channel is, where it used to start the next transfer. A CTL_CMD go still leaves CTL_STATUS done and error as they were, which the interface states. Some top-level tests still clear DMA STATUS after their own transfers, and `host_rate` still polls on busy or not done.
+43. The power-up benches start the units from deposited and random flop values in Verilator only, because Icarus starts every flop unknown, so the four-state run does not exercise these faults. The receive delay bench deposits raw state codes, which a new encoding of the states would silently change, and the DELAYF model counts a MOVE that starts high at time zero as a step, which is why MOVE now has a power-up value; the real cell was not consulted on this.
+44. The bridge turns its D drivers on at the edge after it raises OE#, about 5.9 ns after the chip's edge at the earliest, and the chip's turn-off time after it samples OE# high has no row in the USB budget. The FIFO chip model does not check for both sides driving D.
+45. Seed 3 of 1d37697 misses `clk_sdram` by 57 ps (141.76 MHz against 143.00 MHz). Its path runs from the SDRAM write data FIFO's synchronized write pointer through the gray-to-binary conversion to `wr_ptr_at_rd`, ten LUTs deep in the image (7.05 ns, 4.86 ns of it routing); the same FIFO synthesizes 4 deep alone and 7 deep inside the SDRAM bridge alone. The placement is that of seed 3 of 176aa02, which met at 151.22 MHz; only the routing differs, after the pad nets were locked. A form that keeps the XOR of each group of four gray bits as a wire of its own still came out 7 deep in the image, so it was not adopted. The mapper appears to relax paths to the depth of the image's deepest logic, which it cannot tell from slower clocks' paths; this is inferred from the depths and not confirmed. The seeds step passes, because it asks for the committed seed and at least one other; the aim of every clock on all four seeds is not met in this run.
